@@ -118,7 +118,7 @@ $(BUILD)/synth/alzette.json: $(RTL) $(CELLS)
 	  yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -v $(CELLS) $(RTL) --top alzette_top; script flow/synth.ys; write_json $@; tee -o $(BUILD)/synth/stat.txt stat -top alzette_top"
 
 synth: $(BUILD)/synth/alzette.json
-	python3 flow/report_synth.py $(BUILD)/synth/utilization.txt
+	python3 flow/unit_usage.py $< | tee $(BUILD)/synth/units.txt
 
 pack: $(BUILD)/synth/alzette.json
 	mkdir -p $(BUILD)/pack

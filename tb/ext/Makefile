@@ -15,7 +15,7 @@ RTL := $(ROOT)/rtl/alz_pkg.sv \
 
 SIM := $(BUILD)/sim/Valz_ext_array
 
-.PHONY: all lint sim run selftest ooc clean
+.PHONY: all lint sim run selftest ooc ooc-array clean
 all: lint run selftest
 
 lint:
@@ -53,6 +53,17 @@ ooc:
 	  done; wait; \
 	done
 	@grep -H "Max frequency" $(OOC)/unit_s*_seed*.log
+
+# Whole array of 16 units alone, grade 8, two seeds
+ooc-array:
+	mkdir -p $(OOC)
+	yosys -q -l $(OOC)/synth_array.log -p "read_slang $(RTL) --top alz_ext_array; \
+	  synth_ecp5 -nowidelut -top alz_ext_array -json $(OOC)/array.json; tee -o $(OOC)/array_stat.txt stat"
+	for s in 1 2; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 100 \
+	    --json $(OOC)/array.json --seed $$s --placer static -l $(OOC)/array_s8_seed$$s.log > /dev/null 2>&1 & \
+	done; wait
+	@grep -H "Max frequency" $(OOC)/array_s8_seed*.log
 
 clean:
 	rm -rf $(BUILD)/sim
