@@ -130,14 +130,18 @@ pack: $(BUILD)/synth/alzette.json
 # ----------------------------------------------------------------------------
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 
+# router2 stalled near 47,000 overused wires on this fill, so router1 is used
+ROUTER ?= router1
+
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router router2 --threads 4 --textcfg $(PNR_DIR)/alzette.config \
+	  --placer static --router $(ROUTER) --threads 4 --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
+	python3 flow/route_report.py $(PNR_DIR)/nextpnr.log | tee $(PNR_DIR)/route_report.txt
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
