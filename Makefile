@@ -118,7 +118,8 @@ $(BUILD)/synth/alzette.json: $(RTL) $(CELLS)
 	  yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -v $(CELLS) $(RTL) --top alzette_top; script flow/synth.ys; write_json $@; tee -o $(BUILD)/synth/stat.txt stat -top alzette_top"
 
 synth: $(BUILD)/synth/alzette.json
-	python3 flow/unit_usage.py $< | tee $(BUILD)/synth/units.txt
+	python3 flow/unit_usage.py $< > $(BUILD)/synth/units.txt; \
+	  status=$$?; cat $(BUILD)/synth/units.txt; exit $$status
 
 pack: $(BUILD)/synth/alzette.json
 	mkdir -p $(BUILD)/pack
@@ -141,7 +142,8 @@ pnr: $(BUILD)/synth/alzette.json
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
-	python3 flow/route_report.py $(PNR_DIR)/nextpnr.log | tee $(PNR_DIR)/route_report.txt
+	python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
+	  status=$$?; cat $(PNR_DIR)/route_report.txt; exit $$status
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
