@@ -72,20 +72,23 @@ tbtop_reset_cmd    := --test resets.bridge_cmd --case basic
 tbtop_host_death   := --test host_death --case dr5_variants
 tbtop_power_on     := --test resets.power_on --case hull
 tbtop_power_random := --test resets.power_on --case hull --random-init
+tbtop_abort_restart := --test abort_restart --case ext_dense
 
-TBTOP_SHORT := dr8 dr6 basic_a basic_b basic_c stalls errors t1 reset_ext reset_sdram reset_soft reset_bridge \
-               reset_cmd host_death power_on power_random
+TBTOP_SHORT := dr8 reset_sdram reset_cmd abort_restart dr6 basic_a basic_b basic_c stalls errors t1 reset_ext \
+               reset_soft reset_bridge host_death power_on power_random
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
 	cd $(TBTOP_ROOT) && timeout $(TBTOP_LIMIT) $(TBTOP_BIN) $(tbtop_$*) --cases $(TBTOP_CASES) > $@ 2>&1; \
 	  echo $$? > $(basename $@).rc
 
+# The planted faults run beside the short set, behind its longest run
 tb-top-short: $(TBTOP_BIN)
-	rm -rf $(TBTOP_BUILD)/logs/short
-	-$(MAKE) -f $(TBTOP_DIR)/Makefile -j $(TBTOP_PAR) $(TBTOP_SHORT:%=$(TBTOP_BUILD)/logs/short/%.log)
+	rm -rf $(TBTOP_BUILD)/logs/short $(TBTOP_BUILD)/logs/negative
+	-$(MAKE) -f $(TBTOP_DIR)/Makefile -j $(TBTOP_PAR) $(TBTOP_SHORT:%=$(TBTOP_BUILD)/logs/short/%.log) \
+	  $(TBTOP_NEGATIVE:%=$(TBTOP_BUILD)/logs/negative/%.log)
 	status=0; bash $(TBTOP_DIR)/summary.sh $(TBTOP_BUILD)/logs/short || status=1; \
-	  $(MAKE) -f $(TBTOP_DIR)/Makefile tb-top-negative || status=1; exit $$status
+	  bash $(TBTOP_DIR)/summary.sh $(TBTOP_BUILD)/logs/negative negative || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Planted harness faults: each check must fail once on a bad input
@@ -106,8 +109,21 @@ tbtop_neg_counter       := --test basic --case hull --plant counter
 tbtop_want_counter      := seeds released
 tbtop_neg_replay_word   := --test resets.bridge --case basic --plant replay_word
 tbtop_want_replay_word  := replayed with different contents
+tbtop_neg_stale_result  := --test abort_restart --case ext_dense --plant stale_result
+tbtop_want_stale_result := results of the aborted pass reported
+tbtop_neg_late_start    := --test abort_restart --case ext_dense --plant late_start
+tbtop_want_late_start   := after ABORT was answered, limit
+tbtop_neg_abort_state   := --test abort_restart --case ext_dense --plant abort_state
+tbtop_want_abort_state  := after ABORT, state
+tbtop_neg_pass_count    := --test abort_restart --case ext_dense --plant pass_count
+tbtop_want_pass_count   := before the aborted pass
+tbtop_neg_skip_wait     := --test resets.bridge_cmd --case basic --plant skip_wait
+tbtop_want_skip_wait    := STATUS after the bridge reset answered with nothing
+tbtop_neg_early_answer  := --test resets.bridge_cmd --case basic --plant early_answer
+tbtop_want_early_answer := STATUS sent before the bridge reset answered with ERROR
 
-TBTOP_NEGATIVE := expected_pair result_word duplicate drop_result bus_word error_code counter replay_word
+TBTOP_NEGATIVE := skip_wait early_answer replay_word stale_result late_start abort_state pass_count expected_pair \
+                  result_word duplicate drop_result bus_word error_code counter
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

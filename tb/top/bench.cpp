@@ -97,6 +97,16 @@ bool Bench::header_read_in_core_reset(uint32_t header) const {
   return found != headers_read_.end() && found->second;
 }
 
+uint64_t Bench::header_read_cycle(uint32_t header) const {
+  auto found = header_read_cycles_.find(header);
+  return found == header_read_cycles_.end() ? 0 : found->second;
+}
+
+uint64_t Bench::card_header_cycle(uint32_t header) const {
+  auto found = card_header_cycles_.find(header);
+  return found == card_header_cycles_.end() ? 0 : found->second;
+}
+
 void Bench::sample_sdram_pins(alz::SdramPins& pins) const {
   pins.cke = top_->sdram_cke_o;
   pins.cs_n = top_->sdram_cs_n_o;
@@ -177,8 +187,12 @@ void Bench::advance() {
         bool core_reset = core_in_reset();
         if (core_reset) ++words_read_in_core_reset_;
         uint32_t word = device_.pins().data;
-        if (word >> 16 == bridge::HOST_SYNC) headers_read_[word] = core_reset;
+        if (word >> 16 == bridge::HOST_SYNC) {
+          headers_read_[word] = core_reset;
+          header_read_cycles_[word] = bridge_edges_ + 1;
+        }
       }
+      if (write && card.data >> 16 == bridge::CARD_SYNC) card_header_cycles_[card.data] = bridge_edges_ + 1;
       if ((read || write) && bridge_reset && bridge_reset_before_) ++transfers_in_bridge_reset_;
       bridge_reset_before_ = bridge_reset;
     }

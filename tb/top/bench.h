@@ -78,6 +78,9 @@ class Bench {
   uint64_t transfers_in_bridge_reset() const { return transfers_in_bridge_reset_; }
   // Whether a host header word was last read by the card with its core in reset
   bool header_read_in_core_reset(uint32_t header) const;
+  // Bridge cycle at which a header word last crossed the bus, 0 if never
+  uint64_t header_read_cycle(uint32_t header) const;
+  uint64_t card_header_cycle(uint32_t header) const;
 
   // Internal resets, read for timing reports only
   bool core_in_reset() const;
@@ -131,6 +134,8 @@ class Bench {
   uint64_t words_read_in_core_reset_ = 0;
   uint64_t transfers_in_bridge_reset_ = 0;
   std::map<uint32_t, bool> headers_read_;
+  std::map<uint32_t, uint64_t> header_read_cycles_;
+  std::map<uint32_t, uint64_t> card_header_cycles_;
 
   std::vector<std::string> pin_errors_;
 };

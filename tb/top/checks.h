@@ -37,6 +37,12 @@ struct Planted {
   bool error_code    = false;   // one expected error code altered
   bool counter       = false;   // one expected pass counter altered
   bool replay_word   = false;   // one replayed result word altered
+  bool stale_result  = false;   // a result of the aborted pass taken into the next one
+  bool late_start    = false;   // PASS_START sent 20 us after ABORT is answered
+  bool abort_state   = false;   // the expected stop report after ABORT altered
+  bool pass_count    = false;   // the expected pass count altered
+  bool skip_wait     = false;   // STATUS sent before RESET_N has risen again
+  bool early_answer  = false;   // a wrong answer to a command lost in a bridge reset
 };
 
 Planted& planted();

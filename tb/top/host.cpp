@@ -197,6 +197,7 @@ uint8_t Host::next_seq() {
   seq_ = uint8_t(seq_ + 1);
   silent_.erase(seq_);
   forgotten_.erase(seq_);
+  late_.erase(seq_);
   return seq_;
 }
 
@@ -244,6 +245,7 @@ void Host::take_frame(CardFrame& frame) {
       if (pending == outstanding_.end() && forgotten_.count(frame.seq)) {
         ++stale_;
         forgotten_.erase(frame.seq);
+        late_[frame.seq] = frame;
         std::printf("stale %s seq %u code %u dropped\n", opcode_name(frame.opcode), frame.seq, frame.arg);
         return;
       }
@@ -260,6 +262,11 @@ void Host::take_frame(CardFrame& frame) {
         silent_.erase(frame.seq);
       }
       outstanding_.erase(pending);
+      results_before_[frame.seq] = results_.received();
+      if (pass_start_waiting_ && frame.seq == pass_start_seq_) {
+        pass_start_waiting_ = false;
+        if (frame.opcode == bridge::CARD_ACK) begin_new_pass();
+      }
       answers_[frame.seq] = frame;
       return;
     }
@@ -338,6 +345,18 @@ void Host::forget_outstanding() {
 void Host::restart() {
   for (const auto& entry : outstanding_) forgotten_.insert(entry.first);
   forget_outstanding();
+}
+
+uint32_t Host::results_before_answer(uint8_t seq) const {
+  auto found = results_before_.find(seq);
+  return found == results_before_.end() ? 0 : found->second;
+}
+
+bool Host::late_answer(uint8_t seq, CardFrame& frame) const {
+  auto found = late_.find(seq);
+  if (found == late_.end()) return false;
+  frame = found->second;
+  return true;
 }
 
 void Host::check_quiet(uint64_t duration_ps, const char* what) {
@@ -555,6 +574,31 @@ void Host::maybe_ack() {
   if (next <= acked_) return;
   if (next - acked_ < ack_batch && bench_.now() - last_ack_ps_ < ack_interval_ps) return;
   ack(next);
+}
+
+// Results that arrive before the ACK of this PASS_START belong to the pass
+// before it, so the log of the new pass opens when the ACK is taken.
+uint8_t Host::send_pass_start(uint32_t buffer) {
+  pass_start_seq_ = send(bridge::command(bridge::PASS_START, next_seq(), buffer));
+  pass_start_waiting_ = true;
+  return pass_start_seq_;
+}
+
+void Host::begin_new_pass() {
+  previous_ = results_;
+  previous_reported_ = pass_report_.valid;
+  results_.begin_pass();
+  pass_report_ = StopReport();
+  acked_ = 0;
+  last_ack_ps_ = bench_.now();
+  ++passes_begun_;
+
+  // Planted: the last result of the pass before arrives as the first of this one
+  if (planted().stale_result && !previous_.records_.empty()) {
+    planted().stale_result = false;
+    Record stale = previous_.records_.rbegin()->second;
+    results_.take(stale.words.data(), bench_.now());
+  }
 }
 
 bool Host::start_pass(uint32_t buffer) {

@@ -67,6 +67,7 @@ struct StopReport {
   uint32_t dropped() const { return words[13]; }
   uint32_t reported() const { return words[14]; }
   uint32_t framing_errors() const { return words[15]; }
+  uint32_t pass_count() const { return words[8] >> 16; }
   std::string describe() const;
 };
 
@@ -151,6 +152,9 @@ class Host {
   void      forget_outstanding();
   void      restart();
   unsigned  stale() const { return stale_; }
+  bool      late_answer(uint8_t seq, CardFrame& frame) const;
+  uint32_t  results_before_answer(uint8_t seq) const;
+  void      inject(CardFrame frame) { take_frame(frame); }
   void      check_quiet(uint64_t duration_ps, const char* what);
 
   // Commands
@@ -171,6 +175,10 @@ class Host {
 
   // Pass
   bool start_pass(uint32_t buffer);
+  uint8_t send_pass_start(uint32_t buffer);
+  unsigned passes_begun() const { return passes_begun_; }
+  const ResultLog& previous_results() const { return previous_; }
+  bool previous_reported() const { return previous_reported_; }
   bool wait_pass_report(uint64_t timeout_ps);
   void ack(uint32_t count);
   bool ack_all(const char* what);
@@ -196,6 +204,7 @@ class Host {
   void check_reset_rule(uint8_t seq, const CardFrame& frame, const char* what);
   void service_stream();
   void maybe_ack();
+  void begin_new_pass();
 
   Bench&          bench_;
   bridge::Model&  device_;
@@ -205,6 +214,8 @@ class Host {
   std::map<uint8_t, uint32_t>  sent_headers_;
   std::set<uint8_t>            silent_;        // RESULT_ACK, answered only on error
   std::set<uint8_t>            forgotten_;     // sent before a restart or bridge reset
+  std::map<uint8_t, CardFrame> late_;          // answers to forgotten commands
+  std::map<uint8_t, uint32_t>  results_before_;   // results received ahead of each answer
   unsigned        stale_ = 0;
   unsigned        missed_ = 0;   // answers timed out in a row
   uint64_t        power_on_errors_ = 0;   // bridge bus errors before the card was ready
@@ -214,6 +225,14 @@ class Host {
   ResultLog       results_;
   StopReport      pass_report_;
   unsigned        pass_reports_ = 0;
+
+  // A PASS_START sent with send_pass_start opens a new result log at its ACK
+  bool            pass_start_waiting_ = false;
+  uint8_t         pass_start_seq_ = 0;
+  unsigned        passes_begun_ = 0;
+  ResultLog       previous_;
+  bool            previous_reported_ = false;
+
   uint32_t        acked_ = 0;
   uint64_t        last_ack_ps_ = 0;
   uint64_t        last_pump_frames_ = 0;

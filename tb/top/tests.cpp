@@ -7,11 +7,14 @@
 #include <cstdlib>
 #include <cstring>
 #include <functional>
+#include <iterator>
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <stdexcept>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "alz/model.hpp"
@@ -778,19 +781,43 @@ void reset_soft(const Expected& e, Host& host) {
   run_pass(host, e, 0);
 }
 
+// A BRIDGE_RESET takes effect 1 ms after its ACK, so the pass of the command
+// run is long enough to be frozen by it rather than done.
 void reset_bridge(const Expected& e, Host& host, bool by_command) {
   Expected big = tiled_case(e, 8);
+  Expected scanned = by_command ? tiled_case(e, 24) : e;
+  if (by_command) {
+    host.load_registers(scanned.search.regs);
+    host.start_chunk(0, scanned.search.chunk, 512, 2);
+    host.finish_chunk(20 * kMs);
+  }
+  // Results are not acknowledged before the reset, so some are always replayed
   unsigned pulses = host.bench().reset_n_pulses();
+  host.auto_ack = false;
   host.start_pass(0);
   host.start_chunk(1, big.search.chunk, 512, 2);
-  host.wait_until([&] { return host.results().received() >= 1; }, pass_time_ps(e), "a first result");
+  host.wait_until([&] { return host.results().received() >= 1; }, pass_time_ps(scanned), "a first result");
   host.wait_until([&] { return host.bench().card_writing() && host.bench().card_word() >> 8 == 0x5EB190; },
-                  pass_time_ps(e), "a RESULTS frame on the bus");
+                  pass_time_ps(scanned), "a RESULTS frame on the bus");
   host.wait(25 * kUs / 1000);
   uint64_t stop = host.bench().now();
+  uint8_t early = 0;
+  const uint32_t early_nonce = 0xEA51;
   if (by_command) {
-    host.send(bridge::command(bridge::BRIDGE_RESET, host.next_seq()));
-    host.wait(100 * kUs);
+    // A command sent between the ACK and the end of the reset may be lost with
+    // the device's words, and is checked if it is answered all the same.
+    host.expect_ack(bridge::command(bridge::BRIDGE_RESET, host.next_seq()), "BRIDGE_RESET");
+    uint64_t acked = host.bench().now();
+    early = host.send(bridge::command(bridge::STATUS, host.next_seq(), early_nonce));
+    if (planted().skip_wait) {
+      host.wait(100 * kUs);
+    } else {
+      host.wait_until([&] { return !host.bench().reset_n(); }, 1200 * kUs, "RESET_N low after BRIDGE_RESET");
+      uint64_t fall = host.bench().now();
+      host.wait_until([&] { return host.bench().reset_n(); }, 3 * kMs, "RESET_N high after BRIDGE_RESET");
+      std::printf("RESET_N fell %.1f us after the ACK of BRIDGE_RESET and stayed low for %.1f us\n",
+                  double(fall - acked) / 1e6, double(host.bench().now() - fall) / 1e6);
+    }
   } else {
     host.device().stop_clock(stop, 40 * kUs);
     host.wait_until([&] { return !host.bench().reset_n(); }, 100 * kUs, "RESET_N low");
@@ -825,10 +852,28 @@ void reset_bridge(const Expected& e, Host& host, bool by_command) {
     EXPECT(host.bench().reset_n_pulses() == pulses + 1, "%u RESET_N pulses for one loss",
            host.bench().reset_n_pulses() - pulses);
 
+  // Commands are answered in order, so the early STATUS has been answered by
+  // now or is lost
+  if (by_command) {
+    if (planted().early_answer) {
+      CardFrame wrong;
+      wrong.opcode = bridge::CARD_ERROR;
+      wrong.seq = early;
+      wrong.arg = bridge::IN_RESET;
+      host.inject(wrong);
+    }
+    CardFrame late;
+    if (host.late_answer(early, late))
+      EXPECT(late.opcode == bridge::CARD_STOP_REPORT && late.arg == early_nonce && late.payload.size() == 16,
+             "STATUS sent before the bridge reset answered with %s code %u, %zu words", opcode_name(late.opcode),
+             late.arg, late.payload.size());
+    std::printf("STATUS sent right after the ACK of BRIDGE_RESET: %s\n",
+                host.late_answer(early, late) ? "answered" : "lost in the reset");
+  }
+
   // Acknowledge what arrived, resume, finish the chunk from the reported count
   uint32_t received = host.results().received();
   EXPECT(received <= report.sent(), "host holds %u results, card sent %u", received, report.sent());
-  host.auto_ack = false;
   uint32_t ack = std::max(report.ack_point(), received / 2);
   host.ack(ack);
   host.resume_at(ack, "RESUME");
@@ -837,10 +882,10 @@ void reset_bridge(const Expected& e, Host& host, bool by_command) {
   uint32_t committed = host.status("committed count after the bridge reset").committed(1);
   host.start_chunk(1, big.search.chunk, 512, 2, committed);
   host.finish_chunk(20 * kMs);
-  host.wait_pass_report(pass_time_ps(e));
+  host.wait_pass_report(pass_time_ps(scanned));
   PassChecks checks;
   checks.stopped = true;
-  check_pass(host, e, checks);
+  check_pass(host, scanned, checks);
   host.load_registers(big.search.regs);
   run_pass(host, big, 1);
 }
@@ -930,6 +975,151 @@ void test_host_death(const std::string& name) {
 }
 
 // ----------------------------------------------------------------------------
+// 9 abort in mid-pass, then a new pass
+// ----------------------------------------------------------------------------
+// After ABORT, PASS_START is answered BUSY for about 3 us, or until a RESULTS
+// frame open at the ABORT has been read. The limit adds a whole frame of 260
+// words at one word per bridge cycle and two reads of the device by the host,
+// 2 us apart at the longest, and runs from the ACK of ABORT at the host.
+constexpr uint64_t kAbortSettle = 3 * kUs + 2600 * kUs / 1000 + 2 * 2 * kUs;
+
+// The same registers, store and slots over a rotated chunk give other pairs
+Expected rotated_case(const Expected& e, uint32_t shift) {
+  Expected t;
+  t.name = e.name + " rotated by " + std::to_string(shift);
+  t.search = e.search;
+  std::rotate(t.search.chunk.begin(), t.search.chunk.begin() + shift, t.search.chunk.end());
+  t.model = alz::run(t.search);
+  t.pairs = t.model.pairs;
+  std::vector<alz::Pair> first = e.pairs, second = t.pairs, common;
+  std::sort(first.begin(), first.end());
+  std::sort(second.begin(), second.end());
+  std::set_intersection(first.begin(), first.end(), second.begin(), second.end(), std::back_inserter(common));
+  std::printf("case %s: %zu expected pairs, %zu of them also in %s\n", t.name.c_str(), t.pairs.size(), common.size(),
+              e.name.c_str());
+  return t;
+}
+
+void abort_and_restart(Host& host, const Expected& aborted, uint32_t from, const Expected& next, uint32_t to,
+                       const char* what) {
+  uint32_t passes = host.status("pass count").pass_count();
+
+  // The aborted pass holds every result it sends and stops a quarter through them
+  host.auto_ack = false;
+  host.start_pass(from);
+  uint32_t quarter = std::max<uint32_t>(1, uint32_t(aborted.pairs.size() / 4));
+  host.wait_until([&] { return host.results().received() >= quarter || host.pass_report().valid; },
+                  pass_time_ps(aborted), "a quarter of the results");
+  StopReport before = host.status("before ABORT");
+  std::printf("%s, before ABORT: %s\n", what, before.describe().c_str());
+  const alz::Registers& regs = aborted.search.regs;
+  uint32_t lane0_end = std::min(regs.chunk_len, regs.midpoint + regs.guard);
+  EXPECT(before.state() == RUNNING && before.held() > 0 && before.lane_position(0) < lane0_end &&
+             before.lane_position(1) < regs.chunk_len,
+         "%s: ABORT not in mid-pass: %s", what, before.describe().c_str());
+
+  // STATUS and PASS_START wait in the device behind ABORT, so the card takes
+  // them as soon as it reads again after answering ABORT
+  const uint32_t nonce = 0xAB07;
+  unsigned begun = host.passes_begun();
+  uint8_t abort_seq = host.send(bridge::command(bridge::ABORT, host.next_seq()));
+  uint8_t status_seq = host.send(bridge::command(bridge::STATUS, host.next_seq(), nonce));
+  uint8_t start_seq = planted().late_start ? 0 : host.send_pass_start(to);
+  CardFrame reply = host.answer(abort_seq, 3 * kMs, "ABORT");
+  EXPECT(reply.opcode == bridge::CARD_ACK, "%s: ABORT answered with %s code %u", what, opcode_name(reply.opcode),
+         reply.arg);
+  uint64_t answered = host.bench().now();
+  uint32_t received_at_ack = host.results_before_answer(abort_seq);
+
+  reply = host.answer(status_seq, 3 * kMs, "STATUS after ABORT");
+  StopReport after;
+  if (EXPECT(reply.opcode == bridge::CARD_STOP_REPORT && reply.arg == nonce && reply.payload.size() == 16,
+             "%s: STATUS after ABORT answered with %s code %u", what, opcode_name(reply.opcode), reply.arg))
+    std::copy(reply.payload.begin(), reply.payload.end(), after.words.begin());
+  std::printf("%s, after ABORT: %s\n", what, after.describe().c_str());
+  uint32_t ack_point = planted().abort_state ? 1 : 0;
+  EXPECT(after.state() == ABORTED && after.held() == 0 && after.ack_point() == ack_point,
+         "%s: after ABORT, state %u, %u results held, ack point %u", what, after.state(), after.held(),
+         after.ack_point());
+
+  const Bench& bench = host.bench();
+  uint32_t abort_header = uint32_t(bridge::HOST_SYNC) << 16 | uint32_t(bridge::ABORT) << 8 | abort_seq;
+  uint32_t status_header = uint32_t(bridge::HOST_SYNC) << 16 | uint32_t(bridge::STATUS) << 8 | status_seq;
+  uint32_t ack_header = uint32_t(bridge::CARD_SYNC) << 16 | uint32_t(bridge::CARD_ACK) << 8 | abort_seq;
+  long long after_abort = (long long)(bench.header_read_cycle(status_header) - bench.header_read_cycle(abort_header));
+  long long before_ack = (long long)(bench.card_header_cycle(ack_header) - bench.header_read_cycle(status_header));
+  std::printf("%s: STATUS header read %lld bridge cycles after the ABORT header, %lld before the ACK of ABORT "
+              "went out\n", what, after_abort, before_ack);
+
+  // PASS_START answered BUSY is sent again until it is taken
+  if (planted().late_start) {
+    planted().late_start = false;
+    host.wait(20 * kUs);
+    start_seq = host.send_pass_start(to);
+  }
+  unsigned busy = 0;
+  reply = host.answer(start_seq, 3 * kMs, "PASS_START after ABORT");
+  while (reply.opcode == bridge::CARD_ERROR && reply.arg == bridge::BUSY &&
+         host.bench().now() - answered <= kAbortSettle) {
+    ++busy;
+    start_seq = host.send_pass_start(to);
+    reply = host.answer(start_seq, 3 * kMs, "PASS_START after ABORT");
+  }
+  uint64_t waited = host.bench().now() - answered;
+  bool started = EXPECT(reply.opcode == bridge::CARD_ACK,
+                        "%s: PASS_START answered with %s code %u %.1f us after ABORT was answered, %u BUSY answers "
+                        "before", what, opcode_name(reply.opcode), reply.arg, double(waited) / 1e6, busy);
+  EXPECT(waited <= kAbortSettle, "%s: PASS_START taken %.1f us after ABORT was answered, limit %.1f us", what,
+         double(waited) / 1e6, double(kAbortSettle) / 1e6);
+  std::printf("%s: PASS_START on buffer %u taken after %u BUSY answers, %.1f us after ABORT was answered\n", what, to,
+              busy, double(waited) / 1e6);
+  if (!started) return;
+  EXPECT(host.passes_begun() == begun + 1, "%s: no result log opened at the ACK of PASS_START", what);
+  std::printf("%s: %u results of the aborted pass received, %u of them after the ACK of ABORT, %s\n", what,
+              host.previous_results().received(), host.previous_results().received() - received_at_ack,
+              host.previous_reported() ? "with a pass report" : "no pass report");
+
+  // The new pass against the model, with indices from 0
+  host.auto_ack = true;
+  host.wait_pass_report(pass_time_ps(next));
+  check_pass(host, next, PassChecks());
+  uint32_t pass_count = passes + (planted().pass_count ? 3 : 2);
+  EXPECT(host.pass_report().pass_count() == pass_count,
+         "%s: pass count %u at the end, %u before the aborted pass", what, host.pass_report().pass_count(), passes);
+
+  // No result of the aborted pass that the new pass does not give itself
+  std::set<std::tuple<uint32_t, uint32_t, uint32_t, uint32_t, uint32_t>> expected, old;
+  for (const alz::Pair& p : next.pairs) expected.emplace(p.lane, p.ds, p.qs, p.length, p.score);
+  for (const auto& entry : host.previous_results().records()) {
+    const alz::Pair& p = entry.second.pair;
+    old.emplace(p.lane, p.ds, p.qs, p.length, p.score);
+  }
+  unsigned stale = 0;
+  for (const auto& entry : host.results().records()) {
+    const alz::Pair& p = entry.second.pair;
+    auto key = std::make_tuple(p.lane, p.ds, p.qs, p.length, p.score);
+    if (old.count(key) && !expected.count(key) && ++stale <= 5)
+      std::printf("  result %u: lane %u ds %u qs %u length %u score %u, received in the aborted pass\n", entry.first,
+                  p.lane, p.ds, p.qs, p.length, p.score);
+  }
+  EXPECT(stale == 0, "%s: %u results of the aborted pass reported in the pass on buffer %u", what, stale, to);
+}
+
+void test_abort_restart(const std::string& name) {
+  Expected e = expect_case(name);
+  Expected other = rotated_case(e, e.search.regs.chunk_len / 3);
+  BenchConfig config = config_for(11);
+  config.bridge.host_write_gap = 0;
+  std::unique_ptr<Card> card = power_up(config);
+  Host& host = card->host;
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  write_chunk(host, other, 1);
+  abort_and_restart(host, e, 0, other, 1, "A aborted, then B");
+  abort_and_restart(host, e, 0, e, 0, "A aborted, then A");
+}
+
+// ----------------------------------------------------------------------------
 // Rate: one long pass, bases per core cycle and the per-pass overhead
 // ----------------------------------------------------------------------------
 void test_rate(const std::string& name) {
@@ -976,6 +1166,7 @@ const std::map<std::string, TestFunction>& registry() {
       {"resets.bridge_cmd", [](const std::string& n) { test_resets("bridge_cmd", n); }},
       {"resets.power_on", test_power_on},
       {"host_death", test_host_death},
+      {"abort_restart", test_abort_restart},
       {"rate", test_rate},
   };
   return tests;
@@ -987,7 +1178,8 @@ int usage() {
               "              [--coverage PREFIX]\n"
               "tests:");
   for (const auto& entry : registry()) std::printf(" %s", entry.first.c_str());
-  std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n");
+  std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
+              "        stale_result late_start abort_state pass_count skip_wait early_answer\n");
   return 2;
 }
 
@@ -1026,6 +1218,12 @@ int main(int argc, char** argv) {
         else if (fault == "error_code") p.error_code = true;
         else if (fault == "counter") p.counter = true;
         else if (fault == "replay_word") p.replay_word = true;
+        else if (fault == "stale_result") p.stale_result = true;
+        else if (fault == "skip_wait") p.skip_wait = true;
+        else if (fault == "early_answer") p.early_answer = true;
+        else if (fault == "late_start") p.late_start = true;
+        else if (fault == "abort_state") p.abort_state = true;
+        else if (fault == "pass_count") p.pass_count = true;
         else return usage();
       } else if (arg.rfind("+", 0) == 0) {
         continue;

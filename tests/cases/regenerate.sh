@@ -49,6 +49,14 @@ rm -f ./*.case ./*.pairs ./*.truth ./*.chunk
     --coverage 5 --divergence 1 --homology 200:512
 
 # ----------------------------------------------------------------------------
+# Extensions throughout
+# ----------------------------------------------------------------------------
+# Short poly-A runs in the database and the queries keep several extension
+# units busy at every point of the pass, beside 26 reported pairs.
+"$gen" --out ext_dense --seed 31 --database 32768 --queries 6:300 --coverage 5 \
+    --divergence 2 --homology 30:80 --db-repeat A:24:4 --query-repeat A:16:1
+
+# ----------------------------------------------------------------------------
 # Midpoint homology
 # ----------------------------------------------------------------------------
 # 12 exact bases at mid - 78, a weak stretch of net -14 whose prefix sums seen

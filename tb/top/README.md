@@ -100,10 +100,11 @@ chunk buffer, with SOFT_RESET between them.
 | resets.ext | EXT_RESET after the first result, STATUS burst across it, results unchanged |
 | resets.sdram | a 1,024-word CHUNK_WRITE, SDRAM_RESET and a 4,096-word CHUNK_WRITE back to back during a pass: the second frame is answered SDRAM_RESET and flagged, the count stays at the last commit, a frame at the old end is refused with OFFSET, the write restarts from the reported count, and the pass (resumed if it stopped with the SDRAM_RESET reason) and a pass over the rewritten buffer match the model |
 | resets.soft | SOFT_RESET in a pass, a burst of 12 REG_READs across it, at least one of them waiting while the core is in reset and every one answered with the ID, registers at reset values, slots unloaded, store and chunk kept |
-| resets.bridge | bridge clock stopped inside a RESULTS frame during a chunk write, one RESET_N pulse of 1 ms, the first command taken after STABLE_TIME, FROZEN with BRIDGE_LOST, RESUME with replay |
-| resets.bridge_cmd | the same after a BRIDGE_RESET command |
+| resets.bridge | bridge clock stopped inside a RESULTS frame during a chunk write, one RESET_N pulse of 1 ms, the first command taken after STABLE_TIME, FROZEN with BRIDGE_LOST, RESUME with replay of the results that the host held unacknowledged at the reset |
+| resets.bridge_cmd | the same after a BRIDGE_RESET command, on a 24-fold tiled chunk that is still being scanned when the reset starts 1 ms after the ACK: a STATUS sent right after the ACK may be lost but, if answered, carries its own stop report, STATUS sent once RESET_N has risen again shows FROZEN with BRIDGE_RESET, and after RESUME every result of the pass arrives exactly once |
 | host_death | a host dies 1,000 words into a 4,096-word CHUNK_WRITE during a pass over a 16-fold tiled chunk, whose results then back up behind it, a restarted host reads STATUS after the scan time (FROZEN by HOST_TIMEOUT, 4,096 words committed, one abandoned frame), acknowledges what the old host saved and resumes |
 | resets.power_on | the first ID reads wait for the core and are answered with the ID, and the bridge bus sees no strobe before the card is ready; run with zero and with random register start values |
+| abort_restart | two passes aborted a quarter of the way through their results, with every result held, then a new pass, first on the other buffer over a rotated chunk and then on the same buffer: STATUS and PASS_START queued behind ABORT, ABORTED with no result held and the acknowledgement point at 0, PASS_START sent again after each BUSY until taken within the limit, then the new pass against the model with indices from 0, no result of the aborted pass and the pass count raised by one per accepted PASS_START |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
@@ -111,6 +112,16 @@ to be taken. Behind a stalled host the card can place about 530 words (its
 512-word transmit FIFO, the bridge unit's 4 and the device's 12), and results
 that come one at a time take 8 words each, so the freeze needs more than 66
 waiting results. The tiled chunk gives 160.
+
+In the `ext_dense` case an extension starts every 22 core cycles on average
+and takes 100 to 250 extension cycles, so an ABORT is expected to find several
+units busy beside seeds in the queues and words in the lane FIFOs. The units
+themselves are not observed at the pins. Results that arrive after the ACK of
+ABORT and before that of the accepted PASS_START belong to the aborted pass
+and must continue its indices. After ABORT, PASS_START may be answered BUSY
+for about 3 us, or until a RESULTS frame open at the ABORT has been read. The
+test allows 9.6 us from the ACK of ABORT, which adds the reading of a whole
+frame of 260 words and two reads of the device by the host.
 
 Every wait has a time limit. A pass may take 8 times its scan plus 2 cycles
 per expanded seed and 100 per extension of the model's run, plus 4 ms, and
@@ -123,12 +134,30 @@ test. Each run prints `N passed, N failed` over its test items and exits with
 | Target | Runs |
 |---|---|
 | `tb-top-build` | the Verilator build in `build/tbtop/sim` |
-| `tb-top-short` | the CI set, four runs side by side, then `tb-top-negative` |
+| `tb-top-short` | the CI set and the planted faults, `TBTOP_PAR` runs side by side (4 by default) |
 | `tb-top-negative` | each planted harness fault must make its run fail with its own message |
 | `tb-top-full` | every case with 1,024-word frames, a generated 1-Mbase case and the rate run (`RATE_BASES`, a full 2^27-base chunk by default), outside CI |
 | `tb-top-coverage` | the CI set built with `--coverage-line`, line coverage of `rtl/` per file, outside CI |
 
-The planted faults are harness options (`--plant`): an altered expected pair, an
-altered result word, a result made a duplicate of an earlier one, a dropped
-result, a card word flipped on the bridge bus, an altered expected error code
-an altered expected seed counter and an altered replayed result.
+The planted faults are harness options (`--plant`).
+
+| Fault | Run | Check that must fail |
+|---|---|---|
+| expected_pair | basic | pair set against the model |
+| result_word | basic | pair set against the model |
+| duplicate | basic | a pair reported twice |
+| drop_result | basic | index order |
+| bus_word | basic | card frames and words outside frames |
+| error_code | errors | expected error code |
+| counter | basic | seeds released in the pass report |
+| replay_word | resets.bridge | replayed record equal to the first |
+| stale_result | abort_restart | no result of the aborted pass in the new one |
+| late_start | abort_restart | PASS_START taken within the limit after ABORT |
+| abort_state | abort_restart | stop report after ABORT |
+| pass_count | abort_restart | pass count after the new pass |
+| skip_wait | resets.bridge_cmd | STATUS sent before RESET_N rises is lost, so FROZEN is not reported |
+| early_answer | resets.bridge_cmd | a command lost in the reset is never answered wrongly |
+
+The stale result is the last record of the aborted pass, taken as the first of
+the new one. The wrong answer of `early_answer` is an IN_RESET error injected
+for the STATUS sent right after the ACK of BRIDGE_RESET.
