@@ -223,41 +223,70 @@ module alz_ext_array
   // ==========================================================================
   // Round-robin choice
   // ==========================================================================
-  function automatic logic [UNIT_W:0] pick(input logic [UNITS-1:0] request, input logic [UNIT_W-1:0] last);
-    logic [UNITS-1:0] above;
-    above = request & ~((UNITS'(2) << last) - UNITS'(1));
-    for (int i = UNITS - 1; i >= 0; i--)
-      if (request[i]) pick = {1'b1, UNIT_W'(i)};
-    if (request == '0) pick = '0;
-    for (int i = UNITS - 1; i >= 0; i--)
-      if (above[i]) pick = {1'b1, UNIT_W'(i)};
+  // Each arbiter registers a one-hot grant and checks it against the live
+  // request when it is used, so the choice and the 16-way data select fall in
+  // different cycles. A grant that is used is left out of the next choice.
+  function automatic logic [UNITS-1:0] first_request(input logic [UNITS-1:0] request,
+                                                     input logic [UNITS-1:0] above);
+    logic [2*UNITS-1:0] both;
+    logic [2*UNITS-1:0] lowest;
+    both   = {request, request & above};
+    lowest = both & ~(both - 1'b1);
+    return lowest[2*UNITS-1:UNITS] | lowest[UNITS-1:0];
+  endfunction
+
+  function automatic logic [UNITS-1:0] above_grant(input logic [UNITS-1:0] grant);
+    return ~(grant | (grant - 1'b1));
+  endfunction
+
+  function automatic logic [UNIT_W-1:0] grant_index(input logic [UNITS-1:0] grant);
+    grant_index = '0;
+    for (int i = 0; i < UNITS; i++)
+      if (grant[i]) grant_index = grant_index | UNIT_W'(i);
   endfunction
 
   // ==========================================================================
   // Fetch requests
   // ==========================================================================
-  logic [UNIT_W:0]   fetch_pick;
-  logic [UNIT_W-1:0] fetch_last;
-  logic              fetch_load;
+  logic [UNITS-1:0]   fetch_grant;
+  logic [UNITS-1:0]   fetch_above;
+  logic [UNITS-1:0]   fetch_hit;
+  logic               fetch_space;
+  logic               fetch_load;
+  logic [EPOCH_W-1:0] fetch_epoch_pick;
+  logic [BLOCK_W-1:0] fetch_block_pick;
 
-  assign fetch_pick = pick(unit_fetch_valid, fetch_last);
-  assign fetch_load = fetch_pick[UNIT_W] && (!fetch_req_valid || fetch_req_ready) && !fetch_hold && !rst;
+  assign fetch_space      = (!fetch_req_valid || fetch_req_ready) && !fetch_hold && !rst;
+  assign fetch_hit        = fetch_grant & unit_fetch_valid;
+  assign fetch_load       = fetch_space && fetch_hit != '0;
+  assign unit_fetch_grant = fetch_space ? fetch_hit : '0;
 
   always_comb begin
-    unit_fetch_grant = '0;
-    if (fetch_load) unit_fetch_grant[fetch_pick[UNIT_W-1:0]] = 1'b1;
+    fetch_epoch_pick = '0;
+    fetch_block_pick = '0;
+    for (int u = 0; u < UNITS; u++)
+      if (fetch_grant[u]) begin
+        fetch_epoch_pick = fetch_epoch_pick | unit_fetch_epoch[u];
+        fetch_block_pick = fetch_block_pick | unit_fetch_block[u];
+      end
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_grant <= '0;
+      fetch_above <= '0;
+    end else begin
+      fetch_grant <= first_request(unit_fetch_valid & ~(fetch_space ? fetch_grant : '0), fetch_above);
+      if (fetch_load) fetch_above <= above_grant(fetch_grant);
+    end
+
     if (rst || fetch_hold) begin
       fetch_req_valid <= 1'b0;
-      fetch_last      <= '0;
     end else if (fetch_load) begin
       fetch_req_valid <= 1'b1;
-      fetch_last      <= fetch_pick[UNIT_W-1:0];
-      fetch_req.unit  <= fetch_pick[UNIT_W-1:0];
-      fetch_req.epoch <= unit_fetch_epoch[fetch_pick[UNIT_W-1:0]];
-      fetch_req.block <= unit_fetch_block[fetch_pick[UNIT_W-1:0]];
+      fetch_req.unit  <= grant_index(fetch_grant);
+      fetch_req.epoch <= fetch_epoch_pick;
+      fetch_req.block <= fetch_block_pick;
     end else if (fetch_req_ready) begin
       fetch_req_valid <= 1'b0;
     end
@@ -267,33 +296,43 @@ module alz_ext_array
   // Reports
   // ==========================================================================
   // A report of an older epoch is dropped at the unit without being sent.
-  logic [UNITS-1:0]  current;
-  logic [UNIT_W:0]   report_pick;
-  logic [UNIT_W-1:0] report_last;
-  logic              report_load;
+  logic [UNITS-1:0] current;
+  logic [UNITS-1:0] report_grant;
+  logic [UNITS-1:0] report_above;
+  logic [UNITS-1:0] report_hit;
+  logic             report_space;
+  logic             report_load;
+  ext_report_t      report_pick;
 
   always_comb
     for (int u = 0; u < UNITS; u++)
       current[u] = unit_report_valid[u] && unit_report[u].epoch == epoch;
 
-  assign report_pick = pick(current, report_last);
-  assign report_load = report_pick[UNIT_W] && (!report_valid || report_ready) && !rst;
+  assign report_space     = (!report_valid || report_ready) && !rst;
+  assign report_hit       = report_grant & current;
+  assign report_load      = report_space && report_hit != '0;
+  assign unit_report_take = (unit_report_valid & ~current) | (report_space ? report_hit : '0);
 
   always_comb begin
-    unit_report_take = unit_report_valid & ~current;
-    if (report_load) unit_report_take[report_pick[UNIT_W-1:0]] = 1'b1;
+    report_pick = '0;
+    for (int u = 0; u < UNITS; u++)
+      if (report_grant[u]) report_pick = report_pick | unit_report[u];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
-      report_last  <= '0;
-    end else if (report_load) begin
-      report_valid <= 1'b1;
-      report_last  <= report_pick[UNIT_W-1:0];
-      report       <= unit_report[report_pick[UNIT_W-1:0]];
-    end else if (report_ready) begin
-      report_valid <= 1'b0;
+      report_grant <= '0;
+      report_above <= '0;
+    end else begin
+      report_grant <= first_request(current & ~(report_space ? report_grant : '0), report_above);
+      if (report_load) begin
+        report_valid <= 1'b1;
+        report_above <= above_grant(report_grant);
+        report       <= report_pick;
+      end else if (report_ready) begin
+        report_valid <= 1'b0;
+      end
     end
   end
 

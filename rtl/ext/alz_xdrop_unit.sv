@@ -56,6 +56,11 @@ module alz_xdrop_unit
   ext_task_t pending_task;
   ext_task_t work;
 
+  // The unit keeps its own copy of the pass constants, because one register
+  // cannot drive 16 drop loops in a cycle. The copy is loaded with each seed,
+  // which also keeps synthesis from merging the 16 copies back into one.
+  xdrop_const_t scoring;
+
   assign task_ready = !pending && !rst;
 
   typedef enum logic [2:0] {IDLE, START, RIGHT, RIGHT_END, LEFT, LEFT_END, FINISH} state_t;
@@ -147,8 +152,12 @@ module alz_xdrop_unit
   assign data_block = data_word[9:3];
   assign data_beat  = left_side ? ~data_word[2:0] : data_word[2:0];
 
-  // Reads
-  assign data_issue     = running && data_want && buffer_turn && data_block < arrived[left_side];
+  // Reads, with both rings compared so the side select follows the carry chains
+  logic [1:0] block_ready;
+
+  assign block_ready[0] = data_block < arrived[0];
+  assign block_ready[1] = data_block < arrived[1];
+  assign data_issue     = running && data_want && buffer_turn && block_ready[left_side];
   assign query_issue    = running && query_want;
   assign buffer_read    = data_issue;
   assign buffer_address = {left_side, data_block[3:0], data_beat};
@@ -339,11 +348,11 @@ module alz_xdrop_unit
 
   // The drop never exceeds X + P (270), so the unsigned sums cannot wrap.
   assign drop_s        = $signed({2'b0, drop});
-  assign less_r        = drop_s - $signed({7'b0, constants.reward});
-  assign less_2r       = drop_s - $signed({6'b0, constants.reward2});
-  assign plus_p_less_r = drop_s + 11'(constants.penalty_less_reward);
-  assign plus_p        = drop + 9'(constants.penalty);
-  assign plus_2p       = drop + 9'(constants.penalty2);
+  assign less_r        = drop_s - $signed({7'b0, scoring.reward});
+  assign less_2r       = drop_s - $signed({6'b0, scoring.reward2});
+  assign plus_p_less_r = drop_s + 11'(scoring.penalty_less_reward);
+  assign plus_p        = drop + 9'(scoring.penalty);
+  assign plus_2p       = drop + 9'(scoring.penalty2);
 
   function automatic logic [8:0] clamp(input logic signed [10:0] value);
     return value < 0 ? 9'd0 : value[8:0];
@@ -361,31 +370,31 @@ module alz_xdrop_unit
   logic signed [17:0] score_both;
 
   always_comb begin
-    stop_first     = !match0 && drop_s > 11'(constants.stop_first);
+    stop_first     = !match0 && drop_s > 11'(scoring.stop_first);
     improve_first  = match0 && less_r < 0;
     improve_second = match1 && !stop_first && (match0 ? less_2r < 0 : plus_p_less_r < 0);
     if (match0)
-      stop_second = !match1 && (drop_s > 11'(constants.stop_after_match) || constants.penalty_over_xdrop);
+      stop_second = !match1 && (drop_s > 11'(scoring.stop_after_match) || scoring.penalty_over_xdrop);
     else
-      stop_second = !match1 && drop_s > 11'(constants.stop_after_mismatch);
+      stop_second = !match1 && drop_s > 11'(scoring.stop_after_mismatch);
 
     if (!pair_two || stop_first)
       drop_next = match0 ? clamp(less_r) : plus_p;
     else
       case ({match0, match1})
         2'b11:   drop_next = clamp(less_2r);
-        2'b10:   drop_next = less_r < 0 ? {5'b0, constants.penalty} : plus_p_less_r[8:0];
+        2'b10:   drop_next = less_r < 0 ? {5'b0, scoring.penalty} : plus_p_less_r[8:0];
         2'b01:   drop_next = clamp(plus_p_less_r);
         default: drop_next = plus_2p;
       endcase
 
     step_stop = stop_first || (pair_two && stop_second);
 
-    gain_first = match0 ? $signed({2'b0, constants.reward}) : -$signed({2'b0, constants.penalty});
+    gain_first = match0 ? $signed({2'b0, scoring.reward}) : -$signed({2'b0, scoring.penalty});
     case ({match0, match1})
-      2'b11:   gain_both = $signed({1'b0, constants.reward2});
-      2'b00:   gain_both = -$signed({1'b0, constants.penalty2});
-      default: gain_both = -6'(constants.penalty_less_reward);
+      2'b11:   gain_both = $signed({1'b0, scoring.reward2});
+      2'b00:   gain_both = -$signed({1'b0, scoring.penalty2});
+      default: gain_both = -6'(scoring.penalty_less_reward);
     endcase
     score_first = running_score + 18'(gain_first);
     score_both  = running_score + 18'(gain_both);
@@ -444,7 +453,7 @@ module alz_xdrop_unit
         coordinate    <= work.query_end;
         best_end      <= work.query_end;
         best_start    <= work.query;
-        score         <= SCORE_W'(constants.seed_score);
+        score         <= SCORE_W'(scoring.seed_score);
       end
       RIGHT_END, LEFT_END: begin
         side_done     <= 1'b0;
@@ -475,6 +484,7 @@ module alz_xdrop_unit
           if (pending && drained && !(report_valid && report.done)) begin
             pending <= 1'b0;
             work    <= pending_task;
+            scoring <= constants;
             state   <= START;
           end
         START:     state <= work.bad ? FINISH : RIGHT;
@@ -494,6 +504,15 @@ module alz_xdrop_unit
   // ==========================================================================
   // Report register
   // ==========================================================================
+  // A progress report is sent the cycle after the best end moves, from the
+  // registered best end, to keep the drop compares off the report enables.
+  // FINISH is at least two cycles after the last right step, so a completion
+  // is never overtaken.
+  logic published;
+
+  always_ff @(posedge clk)
+    published <= moved && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
@@ -504,12 +523,12 @@ module alz_xdrop_unit
       report.q_start <= fault ? '0 : best_start;
       report.q_end   <= fault ? '0 : best_end;
       report.score   <= fault ? '0 : score;
-    end else if (moved) begin
+    end else if (published) begin
       report_valid   <= 1'b1;
       report.done    <= 1'b0;
       report.fault   <= 1'b0;
       report.q_start <= work.query;
-      report.q_end   <= moved_to;
+      report.q_end   <= best_end;
       report.score   <= '0;
     end else if (report_take) begin
       report_valid <= 1'b0;

@@ -54,16 +54,18 @@ ooc:
 	done
 	@grep -H "Max frequency" $(OOC)/unit_s*_seed*.log
 
-# Whole array of 16 units alone, grade 8, two seeds
+# Whole array of 16 units alone, two seeds, grade 8 unless GRADE is given
+GRADE ?= 8
+
 ooc-array:
 	mkdir -p $(OOC)
 	yosys -q -l $(OOC)/synth_array.log -p "read_slang $(RTL) --top alz_ext_array; \
 	  synth_ecp5 -nowidelut -top alz_ext_array -json $(OOC)/array.json; tee -o $(OOC)/array_stat.txt stat"
 	for s in 1 2; do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 100 \
-	    --json $(OOC)/array.json --seed $$s --placer static -l $(OOC)/array_s8_seed$$s.log > /dev/null 2>&1 & \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --freq 100 \
+	    --json $(OOC)/array.json --seed $$s --placer static -l $(OOC)/array_s$(GRADE)_seed$$s.log > /dev/null 2>&1 & \
 	done; wait
-	@grep -H "Max frequency" $(OOC)/array_s8_seed*.log
+	@grep -H "Max frequency" $(OOC)/array_s$(GRADE)_seed*.log
 
 clean:
 	rm -rf $(BUILD)/sim

@@ -81,3 +81,133 @@ Only the unit was placed and routed. The full array (16 units, 8 shared block
 buffers, the seed preparation stage and the two arbiters) was synthesized but
 not placed, and paths that cross into the shared block buffer were not timed
 in this run.
+
+## 5 Array alone
+
+The whole array (16 units, 8 shared block buffers, the seed preparation stage
+and both arbiters) was synthesized with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --out-of-context --freq 100 --placer static` on
+seeds 1 and 2. The commands are the `ooc-array` target of `tb/ext/Makefile`,
+run as `make -C tb/ext ooc-array BUILD=build/extarray/<run>` for grade 8 and
+with `GRADE=7` added for grade 7.
+
+The array first failed at its own 75 MHz clock on grade 8 (run `base`, the
+committed RTL before this change):
+
+    ERROR: Max frequency for clock 'clk': 72.96 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock 'clk': 79.48 MHz (FAIL at 100.00 MHz)
+
+The final results (run `r3`) are listed below.
+
+| Grade | Seed | Fmax before (MHz) | Fmax after (MHz) | Result at 100 MHz |
+|-------|------|------------------:|-----------------:|-------------------|
+| 8     | 1    | 72.96             | 110.28           | pass              |
+| 8     | 2    | 79.48             | 114.67           | pass              |
+| 7     | 1    | not run           | 94.21            | fail              |
+| 7     | 2    | not run           | 102.93           | pass              |
+
+Utilization of the array (grade 8, seed 1) is given below.
+
+| Resource     | Before | After  |
+|--------------|-------:|-------:|
+| LUT4         | 14,557 | 13,669 |
+| CCU2C        | 2,811  | 2,981  |
+| TRELLIS_COMB | 22,201 | 21,841 |
+| TRELLIS_FF   | 11,147 | 11,989 |
+| DP16KD       | 24     | 24     |
+
+## 6 Array causes and fixes
+
+Both worst paths of the first run started at the shared constants register of
+the array, which drives all 16 units, ran through a drop-loop compare and the
+best-end move decision, and ended at the synchronous reset (LSR) of the unit's
+report register. Yosys had decoded that reset and the register's enable from
+the move, so the whole report update sat behind the compare chains.
+
+    clk-to-q  0.40  0.40 Source constants_TRELLIS_FF_Q_1.Q
+     routing  1.40  1.79 Net constants[29] (28,68) -> (28,56)
+     ...
+     routing  1.06 13.42 Net g_unit[7].unit.report_TRELLIS_FF_Q_2_LSR (39,45) -> (40,60)
+       setup  0.29 13.71 Source g_unit[7].unit.report_TRELLIS_FF_Q_9.LSR
+    2.84 ns logic, 10.86 ns routing
+
+A progress report is now written one cycle after the best end moves, from a
+registered flag and the best-end register, so the report enables decode only
+flip-flops. Each unit also keeps its own copy of the pass constants, loaded
+when it takes a seed. A plain registered copy in every unit is merged back
+into one register by synthesis (checked on a two-instance example, with and
+without a keep attribute), and the seed load gives every copy its own enable.
+This run (`r1`) moved the worst paths into the arbiters without raising Fmax.
+
+    ERROR: Max frequency for clock 'clk': 78.00 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock 'clk': 75.80 MHz (FAIL at 100.00 MHz)
+
+Both arbiters chose a unit from all 16 requests in one cycle, from the index
+of the last grant, then selected the unit's fields with a 16-way index mux and
+returned the grant to the unit's counters in the same cycle. The fetch path
+ran from a unit's request flag through the choice into another unit's
+fetch-order register, the report path from a unit's report flag through the
+epoch compare and the choice into the output report register. Each arbiter now
+registers a one-hot grant, checks it against the live request when it is used,
+and selects the fields with an AND-OR tree. The next choice is the lowest
+request above the last grant, found with one 32-bit carry chain, and a grant
+that is used is left out of the next choice. Run `r2` reached 109.63 and
+100.77 MHz.
+
+The last path of seed 2 in `r2` ran from the side flag through the ring select
+ahead of the block-readable compare to the block buffer read. Both rings are
+now compared and the side select follows the carry chains (run `r3`).
+
+The remaining worst paths of `r3` stay inside one unit, and routing is about
+four fifths of each:
+
+| Seed | Path                                                       | Logic   | Routing |
+|------|------------------------------------------------------------|--------:|--------:|
+| 1    | side done flag, take decision, data window load enable     | 1.48 ns | 7.59 ns |
+| 2    | read word counter, block-readable compare, its own reset   | 2.20 ns | 6.52 ns |
+
+## 7 Behaviour kept and changed
+
+The drop loop is unchanged. Every completion stays bit-identical with the
+reference model: `make -C tb/ext all BUILD=build/extarray` passes on all eight
+seeds of 1,500 extensions, and its corrupted self-test fails as required.
+A fetch waits one more cycle for its grant, and a unit can send at most one
+report every second cycle, so a best end that is overtaken while it waits is
+sent only as the later end. With resets and holds off (`+noresets
++noholds`, 1,500 extensions) the bench gave these counts.
+
+| Seed | Cycles before | Cycles after | Progress reports before | Progress reports after |
+|------|--------------:|-------------:|------------------------:|-----------------------:|
+| 1    | 138,547       | 138,665      | 74,115                  | 58,049                 |
+| 2    | 120,643       | 120,577      | 50,177                  | 37,655                 |
+| 3    | 131,306       | 130,738      | 66,335                  | 51,442                 |
+| 4    | 103,719       | 103,595      | 21,679                  | 14,813                 |
+
+The unit alone was placed again with the `ooc` target (run `unit`). It gave
+150.15 and 144.57 MHz on grade 8 and 128.93 and 130.55 MHz on grade 7, at
+1,316 TRELLIS_COMB and 732 flip-flops. Its worst path is now the drop loop
+itself, from the drop through the stop compares to the side done flag.
+
+## 8 Array not met or not checked
+
+Grade 7 does not reach 100 MHz on seed 1 (94.21 MHz), though it clears the
+75 MHz clock. Its worst path is the seed 1 path of grade 8, with a 3.72 ns
+route from the side done flag to the take decision.
+
+The local constant copies are 816 of the 842 added flip-flops. The array is still about 1,365
+TRELLIS_COMB per unit against the requirements' estimate of 1,000. With
+`-nowidelut` one unit synthesizes to 777 LUT4 and 178 CCU2C, of which the two
+base streams take 102 LUT4 each. These reductions were found but not made:
+
+- The running score uses two 18-bit adders, one per possible step count, with
+  a select after them. One adder with the gain selected ahead of it saves 9
+  CCU2C per unit, but puts the stop compare ahead of the adder in the loop.
+- The two 20-bit fetch block adders (right block plus offset, left block minus
+  offset) could share one adder, for about 10 CCU2C per unit, at the cost of a
+  20-bit input select.
+- The coordinate keeps separate 13-bit +1, +2 and -1 paths, which could share
+  one adder with a selected step.
+
+Paths into alz_core (the issue, report, fetch and copy ports) and the
+whole-design placement were not timed here, and the top-level testbench was not
+run.
