@@ -416,6 +416,8 @@ lane0_word_end        24     out   lane 0 chunk words 0 to this, exclusive
 lane1_word_first/end  47     out   lane 1 chunk words, end exclusive
 pass_freeze           1      out   pass frozen
 pass_abort            1      out   pulse, pass ended by ABORT
+abort_busy            1      in    units of an aborted pass still being
+                                   cleared (section 5.1)
 front_done            1      in    both lanes past their last base
 dispatch_idle         1      in    queues empty, no extension in flight
 lane0/1_position      56     in    next base of each lane, 28 bits each
@@ -452,7 +454,11 @@ The other units must keep these rules.
    each lane's next base.
 6. chunk_abort_clear is pulsed after a STOP_REPORT whose word 8 showed
    chunk_abort has been sent, and alz_core carries it to alz_sdram's
-   abort_clear. The two flags may merge a second abort that comes in between.
+   abort_clear with a four-phase handshake (section 5.2). The two flags may
+   merge a second abort that comes in between.
+7. abort_busy rises in the cycle after pass_abort and falls only when the
+   units of the aborted pass are clear (section 5.1). PASS_START is answered
+   with BUSY while it is high, also while ext_in_reset is high with it.
 
 The parser checks each frame before it acts on it. REG_WRITE, STORE_WRITE and
 SLOT_LOAD payloads are held in one 512-word block RAM until the check word has
@@ -511,7 +517,7 @@ configuration clears.
 Reset         Asserted by                                      Released in
 ============  ===============================================  ================
 core_rst      power-on, PLL A unlocked, SOFT_RESET             core_clk
-ext_rst       core_rst, EXT_RESET                              ext_clk
+ext_rst       core_rst, EXT_RESET, ABORT                       ext_clk
 sdram_rst     power-on, PLL B unlocked, SDRAM_RESET            sdram_clk
 sdram_por     power-on only (committed chunk counts)           sdram_clk
 bridge_rst    power-on, watchdog loss or BRIDGE_RESET,         bridge_clk
@@ -522,12 +528,50 @@ A host reset request leaves alz_host as a one-cycle pulse. alz_core holds it
 as a level until the reset it asks for is seen, because the sequencer samples
 it at 25 MHz, and the sequencer holds the domain for 64 osc_clk cycles.
 
+ABORT clears the units of the pass without a core reset. On pass_abort,
+alz_core asks for the ext reset that EXT_RESET uses and holds the units below
+until that reset has been seen to start and to end, and until the chunk mover
+has acknowledged its stop.
+
+=======================  ==================================================
+Unit                     Held by ABORT
+=======================  ==================================================
+alz_front, alz_dispatch  in reset, the hold being ORed into core_rst
+alz_formatter            abort_pass held high, so it takes no HSP, and the
+                         RESULTS frame in progress is completed
+chunk mover              lanes stopped as in a core reset, through a level
+                         synchronized into sdram_clk
+lane FIFOs, pass FIFO    both ends in reset, so stale lane words and stale
+                         start and restart commands are dropped
+=======================  ==================================================
+
+The mover acknowledges the stop on the same sdram_clk edge at which its lane
+hold takes effect. Beats that it requested before are dropped on arrival,
+because the hold clears the lanes' live flags, and a new pass command waits
+until every such beat has landed. Once everything is released, abort_busy
+stays high until the acknowledgement has fallen, the pass FIFO's write side
+shows ready and the formatter has drained. Result output is not stopped for
+this ext reset, as it is for EXT_RESET, because the formatter is not in the
+ext domain and completes its frame in any case.
+
+The clearing takes about 2.9 us: up to 160 ns until the sequencer has sampled
+the request and started the reset, 65 osc_clk cycles (2.6 us) of ext reset,
+about 70 ns for the release to reach the core and about 60 ns for the
+acknowledgement to fall. An ext reset already under way when ABORT arrives is
+used as it is, so it only shortens the wait, while a second ABORT starts the
+clearing again. A RESULTS frame open at ABORT keeps abort_busy high until the
+transmit side has taken its last word. If PLL B loses lock meanwhile,
+sdram_clk stops and the acknowledgement waits for it, but sdram_in_reset then
+answers PASS_START with IN_RESET anyway.
+
 5.2 Crossings
 -------------
 
 Every signal that crosses between clocks is listed below. A FIFO resets both
 of its ends when either domain resets, and its write side shows ready low
-while it is held.
+while it is held. ABORT also holds the lane FIFOs and the pass command FIFO
+in reset from a core_clk register, which reaches the sdram_clk end through
+the FIFO's own two-flop reset synchronizer.
 
 =======================  ==============  ==============  =======================
 Crossing                 From            To              Cell
@@ -538,6 +582,11 @@ lane words (x2)          sdram_clk       core_clk        async FIFO 512 x 32
 chunk writes and marks   core_clk        sdram_clk       async FIFO 512 x 58
 pass command             core_clk        sdram_clk       async FIFO 4 x 96
 commit status            sdram_clk       core_clk        toggle and held data
+chunk abort clear        core_clk        sdram_clk       level, two-flop,
+                                                         four-phase request
+clear acknowledge        sdram_clk       core_clk        level, two-flop
+mover stop (ABORT)       core_clk        sdram_clk       level, two-flop
+stop acknowledge         sdram_clk       core_clk        level, two-flop
 issue                    core_clk        ext_clk         async FIFO 16 x 73
 report                   ext_clk         core_clk        async FIFO 16 x 51
 query copy writes        core_clk        ext_clk         async FIFO 16 x 41
@@ -551,6 +600,14 @@ PLL C lock               bridge PLL      osc_clk         two-flop
 search registers         core_clk        ext_clk         held for the pass
 read data capture        sdram_rclk      sdram_clk       101.25 degrees, bounded
 =======================  ==============  ==============  =======================
+
+The chunk abort clear is a four-phase handshake. The SDRAM side clears the
+flag once for each rising request and answers with a level, and the core
+raises the next request only after that answer has fallen. Both SDRAM-side
+registers are reset only at power-on, and a core reset can only lower the
+request, so a reset of either domain never clears a flag that the host has
+not seen. A clear cut off by a core reset is lost, and the flag then shows
+again in the next stop report.
 
 The commit status (two counts, the ok flag and the abort flag) is held still
 for 16 sdram_clk cycles after its toggle moves. The core samples it one cycle

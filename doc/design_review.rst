@@ -227,7 +227,9 @@ pulse.
      - ABORT stops the mover, empties the lane FIFOs and resets the units;
        PASS_START is BUSY until idle (specification 7.5).
      - top-level abort then pass start
-     - open, listed
+     - fixed; top-level abort_restart passes (two aborts with seeds,
+       extensions and results in flight, BUSY retried, new passes equal to
+       the model)
    * - R3-5
      - Results still in the bridge device when a pass ends are lost if the
        host restarts, and no command replays them.

@@ -174,7 +174,8 @@ BAD_CHECK    1      frame check failed
 BAD_ARG      2      argument or register value out of range
 BUSY         3      chunk write to the buffer being scanned, register write,
                     store write or slot load while a pass runs, pass start while
-                    one runs or while results of the last pass are held
+                    one runs, while results of the last pass are held or while
+                    an aborted pass is being cleared
 OFFSET       4      chunk write offset differs from the committed count
 ACK_RANGE    5      acknowledgement beyond the last index sent
 NOT_FROZEN   6      RESUME in IDLE or ABORTED
@@ -206,7 +207,11 @@ The outcome is fixed wherever requests can meet on one address or resource.
    has ended every unacknowledged result is sent again, oldest first. A
    frozen pass then runs on, and it never ends while it is frozen.
 6. ABORT in any state ends the pass, drops every held result and clears the
-   acknowledgement point. It is answered with ACK even when no pass runs.
+   acknowledgement point. It is answered with ACK even when no pass runs. A
+   RESULTS frame that has started is completed, and no later frame carries a
+   result of the aborted pass. Once the units are clear, words 1 to 5 and 9 to
+   14 of the stop report read 0, except a freeze count held at 2^32 - 1,
+   which stays until the next PASS_START.
 7. A command in the first cycle after a reset of the domain that serves it is
    taken normally. While the core domain is in reset the receive FIFO is held
    as well, so commands wait in the bridge device and are answered once the
@@ -221,7 +226,10 @@ The outcome is fixed wherever requests can meet on one address or resource.
    that frame alone.
 9. PASS_START is rejected with BUSY while the front end, the dispatcher or the
    extension units of an earlier pass are not idle, and with BAD_ARG when N is
-   above 16 times the committed count of the chosen buffer.
+   above 16 times the committed count of the chosen buffer. After ABORT this
+   lasts about 3 us, or until a RESULTS frame open at the ABORT has been
+   read, and it gives BUSY rather than IN_RESET during the ext reset that
+   ABORT uses.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
     EXT_RESET start after that once the RESULTS frame in progress has ended,

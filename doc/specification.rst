@@ -463,6 +463,12 @@ and reports of the aborted pass therefore never reach the next one. PASS_START
 is answered with BUSY until the front end, the dispatcher and the extension
 units are idle and the lane FIFOs are empty.
 
+The extension units go through the same ext-domain reset as after EXT_RESET,
+and the other units are held until that reset has ended and the mover has
+stopped. A RESULTS frame that was open when ABORT arrived is completed. The
+time for which PASS_START stays BUSY and the stop report after ABORT are given
+in the interface specification, section 3.
+
 8 Memories
 ==========
 

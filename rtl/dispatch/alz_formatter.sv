@@ -50,8 +50,16 @@ module alz_formatter
     CHECK
   } frame_state_t;
 
+  // An abort clears the indices at once, but a frame that has started is
+  // completed from the retention buffer, which the clear leaves in place. Its
+  // send indices are cleared once its last word has been taken.
   logic clear;
-  assign clear = rst || start || abort_pass;
+  logic frame_clear;
+  logic abort_wait;
+  logic abort_pending;
+
+  assign clear         = rst || start || abort_pass;
+  assign abort_pending = abort_pass || abort_wait;
 
   // --------------------------------------------------------------------------
   // Reporting rules
@@ -141,7 +149,8 @@ module alz_formatter
 
   assign waiting_results = reported - sent;
   assign frame_start     = state == IDLE && waiting_results != '0 && !stop_output && !replay && !resume
-                        && sent >= ack_point;
+                        && sent >= ack_point && !abort_pending;
+  assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
   assign load            = !tx_valid || tx_ready;
 
   always_comb
@@ -161,7 +170,13 @@ module alz_formatter
     endcase
 
   always_ff @(posedge clk)
-    if (clear) begin
+    if (frame_clear)
+      abort_wait <= 1'b0;
+    else if (abort_pass)
+      abort_wait <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (frame_clear) begin
       state    <= IDLE;
       sent     <= '0;
       cursor   <= '0;
@@ -237,6 +252,6 @@ module alz_formatter
       endcase
     end
 
-  assign drained = state == IDLE && sent == reported && !tx_valid && !replay;
+  assign drained = state == IDLE && sent == reported && !tx_valid && !replay && !abort_wait;
 
 endmodule

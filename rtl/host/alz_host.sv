@@ -77,6 +77,7 @@ module alz_host
   output logic [23:0]        lane1_word_end,
   output logic               pass_freeze,
   output logic               pass_abort,
+  input  logic               abort_busy,
   input  logic               front_done,
   input  logic               dispatch_idle,
 
@@ -747,9 +748,11 @@ module alz_host
       return pass_running ? E_BUSY : E_BAD_ARG;
     if (command.chunk_write)
       return chunk_cut ? E_SDRAM_RESET : chunk_verdict;
+    // The ext reset that ABORT starts is part of its clearing, which answers
+    // BUSY throughout
     if (command.pass_start)
-      return core_in_reset || ext_in_reset || sdram_in_reset ? E_IN_RESET
-           : pass_running || held ? E_BUSY : start_bad ? E_BAD_ARG : E_NONE;
+      return core_in_reset || sdram_in_reset || (ext_in_reset && !abort_busy) ? E_IN_RESET
+           : pass_running || held || abort_busy ? E_BUSY : start_bad ? E_BAD_ARG : E_NONE;
     if (command.result_ack)
       return core_in_reset ? E_IN_RESET : ack_beyond ? E_ACK_RANGE : E_NONE;
     if (command.resume)

@@ -78,6 +78,7 @@ module alz_core
   logic ext_pulse;
   logic sdram_pulse;
   logic bridge_pulse;
+  logic pass_abort;
 
   always_ff @(posedge core_clk)
     if (core_rst) begin
@@ -88,7 +89,7 @@ module alz_core
     end else begin
       if (soft_pulse)
         soft_reset_req <= 1'b1;
-      if (ext_pulse)
+      if (ext_pulse || pass_abort)
         ext_reset_req <= 1'b1;
       else if (ext_rst_core)
         ext_reset_req <= 1'b0;
@@ -101,6 +102,58 @@ module alz_core
       else if (bridge_down_core)
         bridge_reset_req <= 1'b0;
     end
+
+  // --------------------------------------------------------------------------
+  // Pass abort
+  // --------------------------------------------------------------------------
+  // The units of the pass, the lane FIFOs and the pass command FIFO are held
+  // until the ext reset that ABORT asks for has ended and the mover has shown
+  // that it stopped. PASS_START stays refused until the release has reached
+  // both ends of every FIFO and an open RESULTS frame has ended.
+  logic results_drained;
+  logic pass_cmd_space;
+  logic abort_hold;
+  logic abort_release;
+  logic abort_ext_seen;
+  logic mover_stop_sdram;
+  logic mover_stop_ack;
+  logic mover_stop_ack_core;
+  logic units_rst;
+
+  always_ff @(posedge core_clk)
+    if (core_rst) begin
+      abort_hold     <= 1'b0;
+      abort_release  <= 1'b0;
+      abort_ext_seen <= 1'b0;
+    end else if (pass_abort) begin
+      abort_hold     <= 1'b1;
+      abort_release  <= 1'b0;
+      abort_ext_seen <= ext_rst_core;
+    end else if (abort_hold) begin
+      if (ext_rst_core)
+        abort_ext_seen <= 1'b1;
+      if (abort_ext_seen && !ext_rst_core && mover_stop_ack_core) begin
+        abort_hold    <= 1'b0;
+        abort_release <= 1'b1;
+      end
+    end else if (abort_release && !mover_stop_ack_core && pass_cmd_space && results_drained) begin
+      abort_release <= 1'b0;
+    end
+
+  assign units_rst = core_rst | abort_hold;
+
+  // The acknowledgement is registered on the same edge as the mover's own
+  // copy of its hold, so once it is seen the mover writes no lane word.
+  alz_sync mover_stop_sync (
+    .clk(sdram_clk), .rst(1'b0), .async_in(abort_hold), .sync_out(mover_stop_sdram)
+  );
+
+  always_ff @(posedge sdram_clk)
+    mover_stop_ack <= mover_stop_sdram;
+
+  alz_sync mover_stop_ack_sync (
+    .clk(core_clk), .rst(1'b0), .async_in(mover_stop_ack), .sync_out(mover_stop_ack_core)
+  );
 
   // --------------------------------------------------------------------------
   // Bridge and its FIFOs
@@ -166,7 +219,6 @@ module alz_core
   logic [22:0]          lane1_word_first;
   logic [23:0]          lane1_word_end;
   logic                 pass_freeze;
-  logic                 pass_abort;
 
   logic                 result_valid;
   logic                 result_ready;
@@ -176,7 +228,6 @@ module alz_core
   logic [31:0]          results_held;
   logic [31:0]          ack_point;
   logic [31:0]          results_reported;
-  logic                 results_drained;
   logic                 ack_valid;
   logic [31:0]          ack_index;
   logic                 replay;
@@ -280,6 +331,7 @@ module alz_core
     .lane1_word_end       (lane1_word_end),
     .pass_freeze          (pass_freeze),
     .pass_abort           (pass_abort),
+    .abort_busy           (abort_hold || abort_release),
     .front_done           (front_done),
     .dispatch_idle        (dispatch_idle),
     .lane0_position       ({1'b0, lane_position[0]}),
@@ -394,7 +446,7 @@ module alz_core
       .wr_clk(sdram_clk), .wr_rst(sdram_rst),
       .wr_valid(lane_fill_valid[lane]), .wr_data(lane_fill_data[lane]),
       .wr_ready(), .wr_level(lane_fill_level[lane]),
-      .rd_clk(core_clk), .rd_rst(core_rst),
+      .rd_clk(core_clk), .rd_rst(core_rst | abort_hold),
       .rd_valid(lane_word_valid[lane]), .rd_data(lane_word_data[lane]), .rd_ready(lane_word_ready[lane])
     );
   end
@@ -415,7 +467,7 @@ module alz_core
 
   alz_front front (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (units_rst),
     .threshold      (regs.threshold),
     .window         (regs.window),
     .lane0_end      (lane0_end),
@@ -469,7 +521,7 @@ module alz_core
 
   alz_dispatch dispatch (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (units_rst),
     .start         (pass_start),
     .window        (regs.window),
     .ext_reset     (ext_rst_core),
@@ -526,7 +578,7 @@ module alz_core
     .ack_index   (ack_index),
     .stop_output (stop_output),
     .resume      (replay),
-    .abort_pass  (pass_abort),
+    .abort_pass  (pass_abort || abort_hold),
     .held        (results_held),
     .sent        (results_sent),
     .ack_point   (ack_point),
@@ -662,7 +714,6 @@ module alz_core
   logic [95:0]       restart_cmd;
   logic              restart_wait;
   logic              restart_send;
-  logic              pass_cmd_space;
 
   // Restart command, from each lane's next base to its last word
   always_comb begin
@@ -688,13 +739,13 @@ module alz_core
   assign restart_send = (lanes_restart || restart_wait) && pass_cmd_space && !pass_start;
 
   always_ff @(posedge core_clk)
-    if (core_rst || pass_start || sdram_rst_core)
+    if (core_rst || pass_start || sdram_rst_core || abort_hold)
       restart_wait <= 1'b0;
     else
       restart_wait <= (lanes_restart || restart_wait) && !restart_send;
 
   alz_async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) pass_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(core_rst | abort_hold),
     .wr_valid(pass_start || restart_send), .wr_data(pass_cmd_core), .wr_ready(pass_cmd_space), .wr_level(),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst),
     .rd_valid(pass_cmd_valid), .rd_data(pass_cmd), .rd_ready(pass_cmd_ready)
@@ -741,10 +792,15 @@ module alz_core
       commit_ok_core   <= commit_ok;
     end
 
-  // Chunk-write abort flag, a level, and its clear, a toggle
-  logic abort_clear_toggle;
+  // Chunk-write abort flag, a level, and its clear, a four-phase handshake.
+  // The SDRAM side clears the flag only on a rising request. A core reset can
+  // merely drop the request, and the SDRAM side registers are cleared only at
+  // power-on, so neither domain's reset can clear a flag that was not shown.
+  logic abort_clear_request;
+  logic abort_clear_pending;
   logic abort_clear_sdram;
-  logic abort_clear_seen;
+  logic abort_clear_ack;
+  logic abort_clear_ack_core;
   logic abort_clear_pulse;
 
   alz_sync abort_flag_sync (
@@ -752,24 +808,36 @@ module alz_core
   );
 
   always_ff @(posedge core_clk)
-    if (core_rst)
-      abort_clear_toggle <= 1'b0;
-    else if (chunk_abort_clear)
-      abort_clear_toggle <= !abort_clear_toggle;
+    if (core_rst) begin
+      abort_clear_request <= 1'b0;
+      abort_clear_pending <= 1'b0;
+    end else if (abort_clear_request) begin
+      if (abort_clear_ack_core)
+        abort_clear_request <= 1'b0;
+      if (chunk_abort_clear)
+        abort_clear_pending <= 1'b1;
+    end else if (!abort_clear_ack_core && (abort_clear_pending || chunk_abort_clear)) begin
+      abort_clear_request <= 1'b1;
+      abort_clear_pending <= 1'b0;
+    end else if (chunk_abort_clear) begin
+      abort_clear_pending <= 1'b1;
+    end
 
-  // Only power-on clears the SDRAM side, so that a domain reset cannot make
-  // the toggle look moved and clear the flag that the reset has just set
   alz_sync abort_clear_sync (
-    .clk(sdram_clk), .rst(sdram_por), .async_in(abort_clear_toggle), .sync_out(abort_clear_sdram)
+    .clk(sdram_clk), .rst(sdram_por), .async_in(abort_clear_request), .sync_out(abort_clear_sdram)
   );
 
   always_ff @(posedge sdram_clk)
     if (sdram_por)
-      abort_clear_seen <= 1'b0;
+      abort_clear_ack <= 1'b0;
     else
-      abort_clear_seen <= abort_clear_sdram;
+      abort_clear_ack <= abort_clear_sdram;
 
-  assign abort_clear_pulse = abort_clear_sdram != abort_clear_seen;
+  assign abort_clear_pulse = abort_clear_sdram && !abort_clear_ack;
+
+  alz_sync abort_clear_ack_sync (
+    .clk(core_clk), .rst(1'b0), .async_in(abort_clear_ack), .sync_out(abort_clear_ack_core)
+  );
 
   // --------------------------------------------------------------------------
   // SDRAM controller and chunk mover
@@ -786,7 +854,7 @@ module alz_core
     .pass_valid      (pass_cmd_valid),
     .pass_ready      (pass_cmd_ready),
     .pass_cmd        (pass_cmd),
-    .core_reset      (core_rst_sdram),
+    .core_reset      (core_rst_sdram || mover_stop_sdram),
     .lane_valid      (lane_fill_valid),
     .lane_data       (lane_fill_data),
     .lane_level      (lane_fill_level),

@@ -100,6 +100,7 @@ private:
             fail("HSP taken while %u are held", dut_->held);
         if (dut_->hsp_valid && !dut_->hsp_ready && !dut_->abort_pass && !dut_->start)
             refused_++;
+        may_start_ = dut_->reported != dut_->sent && !dut_->stop_output;
         max_held_ = std::max<uint32_t>(max_held_, dut_->held);
         dut_->clk = 1;
         dut_->eval();
@@ -157,6 +158,26 @@ private:
             fail("header %08x", frame_[0]);
         uint32_t first = frame_[1];
         uint32_t count = frame_[2] / 4;
+
+        // The first frame after an abort may be the one that was open then,
+        // which is completed with records of the aborted pass
+        bool earlier = false;
+        for (const Aborted& aborted : aborted_) {
+            bool match = first == aborted.received && first + count <= aborted.kept.size();
+            for (uint32_t i = 0; match && i < count; i++) {
+                const uint32_t* words = &frame_[3 + 4 * i];
+                Record record{words[1] >> 31, words[1] & 0x7FFFFFFu, words[2] & 0x1FFFu,
+                              (words[2] >> 16) & 0x3FFFu, words[3] & 0x1FFFFu};
+                match = words[0] == first + i && record == aborted.kept[first + i];
+            }
+            earlier = earlier || match;
+        }
+        aborted_.clear();
+        if (earlier) {
+            completed_++;
+            frames_++;
+            return;
+        }
         if (first != received_)
             fail("frame starts at %u, expected %u", first, received_);
         for (uint32_t i = 0; i < count; i++) {
@@ -238,8 +259,11 @@ private:
         dut_->abort_pass = 0;
         if (plan_.aborts && random_.chance(1.0 / 60000) && cycle_ < plan_.cycles) {
             dut_->abort_pass = 1;
+            // Only a frame that is open, or may have opened at the last edge,
+            // can still come from the aborted pass
+            if (!frame_.empty() || dut_->tx_valid || may_start_)
+                aborted_.push_back(Aborted{kept_, received_});
             kept_.clear();
-            frame_.clear();
             received_ = 0;
             acked_ = 0;
             stopped_ = false;
@@ -265,9 +289,10 @@ private:
             fail("%u stall cycles where none are allowed", dut_->full_stalls);
         if (plan_.expect_stalls == 1 && dut_->full_stalls == 0)
             fail("no stall where the retention must fill");
-        std::printf("%s %s: results %zu frames %llu replays %u aborts %u max held %u stall cycles %u cycles %llu\n",
+        std::printf("%s %s: results %zu frames %llu replays %u aborts %u (%u frames completed after them) "
+                    "max held %u stall cycles %u cycles %llu\n",
                     errors_ ? "FAIL" : "ok", plan_.name.c_str(), kept_.size(), (unsigned long long)frames_,
-                    replays_, aborts_, max_held_, dut_->full_stalls, (unsigned long long)cycle_);
+                    replays_, aborts_, completed_, max_held_, dut_->full_stalls, (unsigned long long)cycle_);
     }
 
     Plan plan_;
@@ -278,15 +303,23 @@ private:
     uint64_t cycle_ = 0;
     int errors_ = 0;
 
+    // Records and send point of each abort since the last whole frame
+    struct Aborted {
+        std::vector<Record> kept;
+        uint32_t received;
+    };
+
     std::vector<Record> kept_;
+    std::vector<Aborted> aborted_;
     Record offer_{};
     bool offering_ = false;
+    bool may_start_ = false;
     std::vector<uint32_t> frame_;
     uint32_t received_ = 0, acked_ = 0;
     bool stopped_ = false;
     uint64_t stop_until_ = 0;
     uint64_t refused_ = 0, frames_ = 0;
-    uint32_t replays_ = 0, aborts_ = 0, max_held_ = 0;
+    uint32_t replays_ = 0, aborts_ = 0, completed_ = 0, max_held_ = 0;
 };
 
 std::vector<Plan> plans(const std::string& test) {

@@ -82,6 +82,10 @@ struct Stubs {
   bool core_hold = false;
   bool ext_hold = false;
 
+  // Clearing after ABORT, as alz_core keeps it
+  int  abort_cycles = 0;
+  bool abort_hold = false;
+
   // Formatter
   std::vector<Result> produced;
   uint32_t pass_results = 0;
@@ -142,6 +146,7 @@ struct Sim {
     top->bridge_rst = 1;
     top->core_rst = 1;
     top->dispatch_idle = 1;
+    top->abort_busy = 0;
     top->results_drained = 1;
     top->front_done = 1;
     top->pin_txe_n = 1;
@@ -299,6 +304,7 @@ struct Sim {
     }
     if (top->pass_abort) {
       ++s.abort_seen;
+      s.abort_cycles = 40;
       s.produced.clear();
       s.sent = s.ack = 0;
       s.running = false;
@@ -344,6 +350,8 @@ struct Sim {
     top->core_in_reset = core_reset;
     top->ext_in_reset = ext_reset;
     top->sdram_in_reset = sdram_reset;
+    top->abort_busy = s.abort_hold || s.abort_cycles > 0;
+    if (s.abort_cycles > 0) --s.abort_cycles;
 
     // SDRAM
     if (sdram_reset) {
@@ -930,11 +938,28 @@ static void test_abort(Sim& sim) {
   start_pass(sim, 0);
   sim.run_until([&] { return sim.result_index_seen.size() >= 20; }, 100000);
   unsigned aborts = sim.stubs.abort_seen;
+  unsigned starts = sim.stubs.starts;
   expect_ack(sim, bridge::command(bridge::ABORT, sim.next_seq()), 0, "ABORT in pass");
   CHECK(sim.stubs.abort_seen == aborts + 1 && sim.stubs.ack == 0 && sim.stubs.produced.empty(),
         "abort reached the formatter");
   auto s = status(sim);
   CHECK(s[0] == 4 && s[3] == 0 && s[5] == 0, "ABORTED, nothing held (state %u)", s[0]);
+
+  // PASS_START is BUSY while the units are cleared, also in the ext reset that
+  // the clearing uses, and an ext reset alone still answers IN_RESET
+  sim.stubs.abort_hold = true;
+  sim.stubs.ext_hold = true;
+  expect_error(sim, bridge::command(bridge::PASS_START, sim.next_seq(), 0), bridge::BUSY,
+               "PASS_START in the ext reset of an abort");
+  sim.stubs.ext_hold = false;
+  expect_error(sim, bridge::command(bridge::PASS_START, sim.next_seq(), 0), bridge::BUSY,
+               "PASS_START while an abort clears the units");
+  sim.stubs.abort_hold = false;
+  sim.stubs.ext_hold = true;
+  expect_error(sim, bridge::command(bridge::PASS_START, sim.next_seq(), 0), bridge::IN_RESET,
+               "PASS_START in an ext reset");
+  sim.stubs.ext_hold = false;
+  CHECK(sim.stubs.starts == starts, "a refused PASS_START reached the front end");
   sim.run_cycles(500);
   sim.result_index_seen.clear();
   sim.results.clear();

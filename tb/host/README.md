@@ -71,7 +71,7 @@ tests cover:
 | chunk writes       | offsets, OFFSET, BAD_ARG, full 4,096-word frames, LEN 4,097, restart at offset 0 |
 | store and slots    | store ranges, slot fields and limits, SLOT_STATUS, a failed build, SLOT_MASK |
 | pass               | PASS_START checks, collision rules 1, 2, 4 and 5, RESUME while running, results, acknowledgements, pass report, start with results held |
-| abort              | collision rule 6 in IDLE and in a pass                                  |
+| abort              | collision rule 6 in IDLE and in a pass, PASS_START BUSY while abort_busy is high, also in an ext reset, and IN_RESET in an ext reset alone |
 | host timeout       | read stall, freeze, stop report, RESUME and replay, every result received |
 | dead host          | a 4,096-word chunk write cut after 1,000 words, then a new host after GAP_TIMEOUT: status, acknowledgements, RESUME and the chunk again |
 | bridge loss        | BRIDGE_RESET, clock lost in a chunk write and in a result burst, each resumed |
