@@ -556,10 +556,12 @@ void test_errors(const std::string& name) {
   EXPECT(ack_point == 0, "ack point %u after a RESULT_ACK %u beyond the last index %u", ack_point, beyond,
          running.sent());
 
-  // An acknowledgement at or below the ack point is no error and has no answer
+  // An acknowledgement at or below the ack point is no error and has no answer.
+  // It is checked after the pass report, because result frames of the running
+  // pass may come at any time before it.
+  host.wait_pass_report(pass_time_ps(e));
   host.ack(0);
   host.check_quiet(20 * kUs, "RESULT_ACK 0");
-  host.wait_pass_report(pass_time_ps(e));
 
   // PASS_START while results of the last pass are held
   host.expect_error(bridge::command(bridge::PASS_START, host.next_seq(), 0), bridge::BUSY,
@@ -746,6 +748,10 @@ void reset_sdram(const Expected& e, Host& host) {
 void reset_soft(const Expected& e, Host& host) {
   host.start_pass(0);
   host.wait_until([&] { return host.results().received() >= 1; }, pass_time_ps(e), "a first result");
+
+  // A result still in the bridge at the reset would otherwise be acknowledged
+  // after it, which the card rightly answers with ACK_RANGE
+  host.auto_ack = false;
   host.expect_ack(bridge::command(bridge::SOFT_RESET, host.next_seq()), "SOFT_RESET");
 
   // Reads sent across the reset wait for the core and are answered normally
@@ -775,10 +781,14 @@ void reset_soft(const Expected& e, Host& host) {
   EXPECT(report.held() == 0, "%u results held after SOFT_RESET", report.held());
   check_reset_values(host, "after SOFT_RESET in a pass");
 
-  // Store and chunk were kept: reload registers and slots only
+  // Store and chunk were kept: reload registers and slots only. Results
+  // are acknowledged again once the new pass has begun.
   host.wait(20 * kUs);
   load_search(host, e, false);
-  run_pass(host, e, 0);
+  host.start_pass(0);
+  host.auto_ack = true;
+  host.wait_pass_report(pass_time_ps(e));
+  check_pass(host, e, PassChecks());
 }
 
 // A BRIDGE_RESET takes effect 1 ms after its ACK, so the pass of the command
