@@ -52,3 +52,42 @@ against the required 200 Mbases/s with 2 % planted coverage. The overhead of
 796 cycles is the guard of 510 plus the pipeline fill and the pass end. The
 run used 8 Mbases rather than a full 2^27-base chunk, which would take about an
 hour of simulation at this speed. It was not run.
+
+## 3 ABORT flush and the X-drop array change
+
+Three changes met the short set together: the top-level `abort_restart` test
+(two aborts with seeds, extensions and results in flight, PASS_START retried
+while BUSY, each new pass compared with the model), `reset_cmd` rewritten to
+send its checked STATUS after RESET_N has risen, and the RTL that flushes an
+aborted pass. On the committed RTL before the flush, `abort_restart` failed as
+the review finding predicted:
+
+    PASS_START on B taken at once with no BUSY, FAULTS 3,779 (model 0),
+    0 of 26 pairs reported, seeds 1,013/846 against the model's 1,212/906
+
+With the X-drop array's report and arbiter change of commit 5169f43, `errors`
+and `reset_soft` failed on timing races in the testbench, not in the card.
+The first checked for silence after RESULT_ACK 0 while the pass could still
+send results, and the second let the host acknowledge, after SOFT_RESET, a
+result that was still in the bridge at the reset, which the card answered
+with ACK_RANGE as the interface says. Both races were also seen on other
+seeds with the earlier RTL. The quiet check now follows the pass report, and
+the host stops acknowledging across SOFT_RESET until the next pass begins.
+
+| Run set | Before | After (b90e633) |
+|---|---|---|
+| short set | 15 of 16 runs, `reset_cmd` listed | 17 of 17 runs, 25 of 25 tests, nothing listed |
+| planted harness faults | 8 of 8 caught | 14 of 14 caught |
+| full set | 15 of 15 | 15 of 15 |
+
+The short set ran inside `make ci` (`JOBS=5`) on a working tree equal to
+b90e633. The full set ran with `make -f tb/top/Makefile tb-top-full
+RATE_BASES=8388608 TBTOP_PAR=3` on a clean export of b90e633 in 9 min 16 s:
+
+    rate: 8388608 bases in 4195115 core cycles, 1.9996 bases per core cycle,
+    overhead 811 cycles (0.0193 %), guard 510, freeze cycles 29
+
+PASS_START was taken 2.3 to 4.9 us after the ACK of ABORT, after two or three
+BUSY answers, against the 9.6 us that the test allows (the interface's 3 us of
+clearing, 2.6 us to read a RESULTS frame open at the abort and two device
+reads of 2 us).

@@ -67,23 +67,99 @@ dispatcher squeezed between them, so every seed and report crosses the die
 between the two largest units. The SDRAM unit sits by its pins on the right
 and the host at the bottom.
 
-## 4 Cause and next step
+## 4 Routing runs on the placed netlists
 
-The design fills 92 % of the logic cells, against the requirements' estimate
-of 59 %, and both runs are routing-bound: the router1 pass of run A gained
-about 2,600 arcs a minute with heavy rip-up. The out-of-context front end
-(109 to 115 MHz) and dispatcher (111 to 121 MHz) already fall short of the
-third of margin that the whole device takes back, so core_clk lands near
-50 to 64 MHz once everything competes for the same routing. Closing core_clk
-needs the logic brought down towards the estimate, above all in the front end
-(about 33,000 LUT equivalents against 22,300) and the extension array (about
-21,200 against 16,000), and the front end's arbiter loop and the dispatcher's
-decision loop shortened. A later run should route with the router that
-finishes first on this fill and report the routed figures, hold slack and all
-four seeds.
+Run C's placed netlist was routed again, without placing it anew
+(`--no-pack --no-place` on the netlist that `--write` kept), and the commit
+of that time (8485240, the RTL of 71ad4d6 with the lane restart) was
+synthesized, placed and routed in one run (H). No run finished routing.
 
-## 5 Not done
+| Run | Netlist | Router | Threads | Result |
+|---|---|---|---|---|
+| D | run C's placement | router1 | 2 | stalled near 148,000 arcs, stopped after 4,755 s |
+| E | run C's placement | router2 | 4 | overused wires level at about 47,000 after 8 passes, stopped |
+| F | run C's placement | router2, bounding-box margin 6 and history weight 2 | 2 | overused wires level at about 50,500 after 6 passes, stopped |
+| G | run C's placement | router2 with congestion maps, 5 passes | 2 | maps of section 5 |
+| H | commit 8485240, placed anew | router1 | 4 | placed in 32 min; routing as in run D (table below) |
+
+Run F tested whether router2 stalled because nets could not leave their
+bounding boxes. With twice the margin and twice the history weight it
+levelled off at the same overuse, so the stall is a shortage of wires, not a
+setting.
+
+The arcs left to route, from the router's own progress lines:
+
+| Routing time | Run D, arcs left | Run H, arcs left |
+|---|---|---|
+| 0 s | 330,870 | 331,043 |
+| 600 s | 237,581 | 232,677 |
+| 1,200 s | 204,638 | 196,808 |
+| 1,800 s | 181,507 | 171,932 |
+| 2,400 s | 174,427 | 158,640 |
+| 3,000 s | 168,037 | 144,739 |
+| 3,600 s | 155,560 | |
+| 4,200 s | 148,446 | |
+| 4,755 s | 147,796 | |
+
+Run D's last thousand router iterations took 335 s, and it ripped up about as
+many arcs as it routed:
+
+    Info:     521000 |   147122     372000 |  472   528 |    148446|     137.43    4213.29|
+    Info:     524000 |   148162     373960 |  389   611 |    147796|     334.90    4754.76|
+
+Run H's placement estimates differ from run B's, on a netlist that is nearly
+the same (77,748 logic cells against 77,608):
+
+| Clock | Target | Run B | Run H |
+|---|---|---|---|
+| core_clk | 100 MHz | 49.97 MHz | 64.16 MHz |
+| ext_clk | 75 MHz | 73.55 MHz | 58.72 MHz |
+| sdram_clk | 133.33 MHz | 129.48 MHz | 111.94 MHz |
+| bridge_clk | 100 MHz | 155.40 MHz | 133.64 MHz |
+
+## 5 Congestion
+
+Run G wrote router2's congestion maps. After five passes 97,796 wire
+overuses remain, spread over most of the die, with the densest tiles in three
+places:
+
+| Tiles | Cells placed there, by unit |
+|---|---|
+| X70-80, Y12-24 | dispatcher 634, its two lane halves 579, window units of lane 0 251 |
+| X84-90, Y4-10 | dispatcher 404, window units of lane 0 84 |
+| X38-50, Y80-90 | loader 699, dispatcher 276, window units 439, receive FIFO 77 |
+
+The nets with the most overused wires are the packer's ground net (311), the
+loader's latched slot select (`load_slot_latched[1]` 275 and `[0]` 221) and
+`core_rst` (238). By wire type the overuse is in the short general wires
+(V02, H02, H01, V01, H00, V00) and the six-tile wires (H06, V06), so it is not
+one long-distance bus.
+
+## 6 Cause and next step
+
+The design does not route at its present size. 92 % of the logic cells are
+used, and router2 is left with about 47,000 overused wires whatever its
+settings, while router1 stalls near 148,000 unrouted arcs. The
+cause is the logic above the requirements' estimates (README, known issues):
+by `flow/unit_usage.py` on the synthesized netlist of 8485240 the front end
+takes 30,489 LUT equivalents against 22,300, the extension units 19,981
+against 16,000, and the dispatcher and formatter 10,803 against 3,000.
+Packing adds 5,834 logic cells to the 71,914 LUTs of synthesis. Where they
+come from was not traced.
+
+Routing therefore needs the logic brought down by at least the dispatcher's
+and the window units' excess, roughly 10,000 logic cells, before a seed can
+route and before core_clk can be timed on routed delays. The loader's slot
+select and `core_rst`, which cross the die to every table and unit, should be
+registered near their loads.
+
+## 7 Not done
 
 No routed timing, no hold figure, no bitstream, no second seed and no grade-7
 run. The crossing delays of `doc/design.rst` section 5.2 were not bounded
-because no routed netlist exists.
+in routed delays. `flow/route_report.py`, which `make pnr` now runs after
+routing, checks every clock, every crossing against the smaller of its two
+periods (4.6 ns for the read capture) and the hold report. Its crossing table
+on run B's placement estimates, read the same way, showed every crossing
+within its bound (largest 5.94 ns, osc_clk to ext_clk, against 13.33 ns), but
+those are estimates, not routed delays.
