@@ -260,6 +260,12 @@ occurrence of its word in the slot's piece, following NEXT from qpos in list
 order. Occurrence i gives the query coordinate q = BASE + i. The expanded seeds
 keep the order of their seeds.
 
+A valid list visits at most the positions 0 to 254, so it reaches the end mark
+within 254 steps. A walk that has taken 255 steps without reaching it follows a
+corrupt list. The dispatcher expands the occurrence that step 255 reaches, then
+stops the walk and discards the rest of that seed's expansion. The stop is a
+fault and is counted with the seed word mismatches of section 6.1.
+
 5.2 Filter rule
 ---------------
 

@@ -58,11 +58,11 @@ module alz_dispatch
   typedef enum logic [2:0] {
     IDLE,
     MERGE,      // new coverage and HSP
-    SELECT,     // waiting seeds against the new coverage
+    SELECT,     // waiting seeds against the new coverage, table write, lane replay
     PICK,       // drops and oldest survivor
     RECALL,     // survivor seed
     RESOLVE,    // unit release and reissue
-    STORE       // table write, successor word order, lane replay
+    STORE       // successor word order
   } completion_state_t;
 
   // Fields of an in-flight entry that are read by unit number
@@ -211,10 +211,15 @@ module alz_dispatch
   logic               completion_allocates;
   completion_state_t  state_next;
 
-  // A completion holds its lane's decision from the wait-buffer select to the
-  // table write, then replays every seed of that lane that has not yet been
-  // decided, so that no stage needs to see the table write or unit release.
-  // The state decodes are registered because they reach the decision.
+  // A completion holds its lane's decisions from the wait-buffer select to
+  // the end of the completion, and replays every seed of that lane that has
+  // not yet been decided, so that no stage needs to see the table write or
+  // the unit release. The table is written and the replay starts in the
+  // select cycle. The first replayed seed then reads the table one cycle
+  // after the write and reaches the in-flight lookup in the store cycle,
+  // after the release, because the table read takes three cycles. A shorter
+  // read path would need a later replay. The state decodes are registered
+  // because they reach the decision.
   always_ff @(posedge clk)
     if (flush) begin
       hold                 <= '0;
@@ -223,7 +228,7 @@ module alz_dispatch
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         hold[lane]   <= state_next inside {SELECT, PICK, RECALL, RESOLVE, STORE} && done_lane == 1'(lane);
-        replay[lane] <= state_next == STORE && done_lane == 1'(lane);
+        replay[lane] <= state_next == SELECT && done_lane == 1'(lane);
       end
       completion_allocates <= state_next == RESOLVE;
     end
@@ -257,6 +262,7 @@ module alz_dispatch
   logic [LANES-1:0]                 feed_empty;
   logic [LANES-1:0]                 seed_taken;
   logic [LANES-1:0]                 expanded_one;
+  logic [LANES-1:0]                 chain_fault;
 
   // Table read, table data, lookup buffer
   logic [LANES-1:0]                 read_valid;
@@ -385,7 +391,7 @@ module alz_dispatch
       .head_valid(head_valid[lane]), .head_pop(head_pop[lane]), .head(head[lane]),
       .commit(fire[lane]), .rewind(replay[lane]),
       .seed_taken(seed_taken[lane]), .expanded_one(expanded_one[lane]),
-      .empty(feed_empty[lane])
+      .chain_fault(chain_fault[lane]), .empty(feed_empty[lane])
     );
 
     // ------------------------------------------------------------------------
@@ -787,7 +793,7 @@ module alz_dispatch
 
   always_comb
     for (int lane = 0; lane < LANES; lane++)
-      table_write[lane] = state == STORE && done_lane == 1'(lane) && merged_valid
+      table_write[lane] = state == SELECT && done_lane == 1'(lane) && merged_valid
                        && !done_superseded;
 
   // HSP
@@ -979,7 +985,7 @@ module alz_dispatch
   logic [LANES-1:0][DROP_W:0]   drop_step;
   logic [LANES-1:0][DROP_W:0]   early_step;
   logic [1:0]                   issue_step;
-  logic                         fault_step;
+  logic [1:0]                   fault_step;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -990,7 +996,7 @@ module alz_dispatch
       early_step[lane]  <= (DROP_W + 1)'(fire[lane] && decide_early[lane]) + (DROP_W + 1)'(progress_drops[lane]);
     end
     issue_step <= 2'(lane_alloc[0]) + 2'(lane_alloc[1]) + 2'(reissue);
-    fault_step <= state == RESOLVE && done_fault;
+    fault_step <= 2'(state == RESOLVE && done_fault) + 2'(chain_fault[0]) + 2'(chain_fault[1]);
   end
 
   always_ff @(posedge clk)

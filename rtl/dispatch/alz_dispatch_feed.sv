@@ -33,6 +33,7 @@ module alz_dispatch_feed
 
   output logic                    seed_taken,
   output logic                    expanded_one,
+  output logic                    chain_fault,
   output logic                    empty
 );
 
@@ -142,6 +143,9 @@ module alz_dispatch_feed
   // --------------------------------------------------------------------------
   logic                 chain_active;
   logic [QPOS_W-1:0]    chain_offset;
+  logic [QPOS_W-1:0]    chain_steps;
+  logic                 chain_limit;
+  logic                 at_limit;
   logic [POS_W-1:0]     current_position;
   logic [SLOT_W-1:0]    current_slot;
   logic [QC_W-1:0]      current_base;
@@ -161,6 +165,13 @@ module alz_dispatch_feed
   assign chain_address    = {chain_active ? current_slot : staged.seed.slot, candidate_next};
   assign expanded_one     = emit;
 
+  // A valid list ends within 254 steps, so a walk that reaches step 255
+  // without an end follows a corrupt list. It stops after that occurrence and
+  // counts a fault. The list read at the limit is left ungated to keep the
+  // list address path short, and its data is never used.
+  assign at_limit    = chain_active && chain_limit;
+  assign chain_fault = emit && at_limit && candidate_next != EMPTY_POS;
+
   // A credit comes back one cycle after its commit.
   always_ff @(posedge clk)
     if (rst) begin
@@ -170,7 +181,7 @@ module alz_dispatch_feed
       credit       <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
     end else begin
       if (emit)
-        chain_active <= candidate_next != EMPTY_POS;
+        chain_active <= candidate_next != EMPTY_POS && !at_limit;
       if (emit)
         chain_valid <= 1'b0;
       else if (chain_1)
@@ -180,8 +191,11 @@ module alz_dispatch_feed
     end
 
   always_ff @(posedge clk) begin
-    if (emit)
+    if (emit) begin
       chain_offset <= candidate_next;
+      chain_steps  <= chain_active ? chain_steps + 1'b1 : QPOS_W'(1);
+      chain_limit  <= chain_active && chain_steps == QPOS_W'(254);
+    end
     if (stage_pop) begin
       current_position <= staged.seed.position;
       current_slot     <= staged.seed.slot;

@@ -63,6 +63,7 @@ dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --scenario=late_seed --passes=2
 	$< --scenario=newer_owner --passes=1
 	$< --scenario=live_cut --passes=4
+	$< --scenario=chain_loop --passes=2
 	$< --seed=1 --seeds=600
 	$< --seed=2 --seeds=600 --near-zero
 	$< --seed=3 --seeds=600 --ext-resets=3
@@ -76,6 +77,7 @@ dispatch-formatter: $(BUILD)/formatter/Valz_formatter
 # Each check is run once on a bad input and must fail
 dispatch-fail-check: $(BUILD)/filter/Valz_dispatch $(BUILD)/index/Valz_diag_index $(BUILD)/formatter/Valz_formatter
 	! $(BUILD)/filter/Valz_dispatch --seed=1 --seeds=300 --passes=1 --inject=reference
+	! $(BUILD)/filter/Valz_dispatch --scenario=chain_loop --passes=1 --inject=chain_limit
 	! $(BUILD)/index/Valz_diag_index --chunks=1 --inject=reference
 	! $(BUILD)/formatter/Valz_formatter --test=random --inject=checksum
 

@@ -25,6 +25,7 @@ constexpr int kSlots = 32;
 constexpr int kUnits = 16;
 constexpr int kDiagEntries = 9216;
 constexpr uint32_t kEmpty = 255;
+constexpr uint32_t kChainSteps = 255;   // longest walk along a NEXT list
 
 // ----------------------------------------------------------------------------
 // Search setup
@@ -91,6 +92,8 @@ Extension extension_of(const Scenario& scenario, uint32_t lane, uint32_t positio
             }
             break;
         }
+    // The left side stops at the chunk start as well as at QUERY_LO
+    start = std::max<int64_t>(start, int64_t(query) - int64_t(position));
     result.q_start = uint32_t(std::max<int64_t>(start, query_lo));
     result.q_end = uint32_t(std::min<int64_t>(end, query_hi));
     result.score = (result.q_end - result.q_start + 1) + uint32_t((h >> 24) % 50);
@@ -123,14 +126,20 @@ Interval new_coverage(const Interval* cover, uint32_t query, uint32_t window, ui
     return {std::min(start, q_start), std::max(cover->second, q_end)};
 }
 
-Expected reference(const Scenario& scenario) {
+Expected reference(const Scenario& scenario, uint32_t chain_steps = kChainSteps) {
     Expected expected;
     for (uint32_t lane = 0; lane < kLanes; lane++) {
         std::map<int64_t, Interval> cover;
         for (const Seed& seed : scenario.seeds[lane]) {
             expected.seeds[lane]++;
             const Slot& slot = scenario.slots[seed.slot];
-            for (uint32_t i = seed.qpos; i != kEmpty; i = slot.next[i]) {
+            uint32_t steps = 0;
+            for (uint32_t i = seed.qpos; i != kEmpty; i = slot.next[i], steps++) {
+                // A walk past the limit follows a corrupt list and ends with one fault
+                if (steps > chain_steps) {
+                    expected.faults++;
+                    break;
+                }
                 uint32_t query = slot.base + i;
                 int64_t diagonal = int64_t(seed.position) - int64_t(query);
                 expected.expanded[lane]++;
@@ -377,9 +386,57 @@ Scenario case_live_cut(bool ends_below, bool slow) {
     return scenario;
 }
 
+// Corrupt NEXT lists that loop, each walked to the step limit and counted as
+// a fault, beside the longest valid list. Both lanes take the same seeds, so
+// their faults can fall in the same cycle.
+Scenario case_chain_loop() {
+    Scenario scenario;
+    scenario.name = "chain_loop";
+    scenario.faults = false;
+    scenario.window = 100;
+    tb::Random random(23);
+    for (uint32_t s = 0; s < kSlots; s++) {
+        set_slot(scenario.slots[s], 0, 256, 0, 1023);
+        build_words(scenario.slots[s], random, 0.0);
+    }
+
+    // Two-position loop, self loop, loop behind a 200-step tail
+    scenario.slots[2].next[5] = 7;
+    scenario.slots[2].next[7] = 5;
+    scenario.slots[3].next[9] = 9;
+    for (uint32_t i = 0; i < 200; i++)
+        scenario.slots[5].next[i] = uint8_t(i + 1);
+    scenario.slots[5].next[200] = 100;
+
+    // Longest valid list, 254 steps from position 0
+    for (uint32_t i = 0; i < 254; i++)
+        scenario.slots[4].next[i] = uint8_t(i + 1);
+    scenario.slots[4].next[254] = uint8_t(kEmpty);
+
+    for (uint32_t lane = 0; lane < kLanes; lane++) {
+        auto& seeds = scenario.seeds[lane];
+        uint32_t origin = 20000 + 5000 * lane;
+        seeds.push_back({origin, 2, origin, 5});
+        seeds.push_back({origin + 1, 0, origin + 1, 30});
+        seeds.push_back({origin + 2, 3, origin + 2, 9});
+        seeds.push_back({origin + 3, 4, origin + 3, 0});
+        seeds.push_back({origin + 4, 5, origin + 4, 0});
+        seeds.push_back({origin + 5, 1, origin + 5, 40});
+        seeds.push_back({origin + 6, 2, origin + 6, 7});
+        order_seeds(seeds);
+    }
+    return scenario;
+}
+
+struct RateLoad {
+    uint32_t words = 246;          // seeds of one homology
+    uint32_t extension_cycles = 10;
+    uint32_t extension_steps = 1;  // published ends before the completion
+};
+
 // Long homologies in both lanes: each starts one short extension that covers
 // it, and every later seed on it is dropped
-Scenario rate_scenario(uint32_t homologies) {
+Scenario rate_scenario(uint32_t homologies, const RateLoad& load) {
     Scenario scenario;
     scenario.name = "rate";
     scenario.faults = false;
@@ -392,9 +449,9 @@ Scenario rate_scenario(uint32_t homologies) {
         auto& seeds = scenario.seeds[lane];
         for (uint32_t h = 0; h < homologies; h++) {
             uint32_t origin = 50000 + h * 3000 + lane;
-            for (uint32_t i = 0; i < 246; i++)
+            for (uint32_t i = 0; i < load.words; i++)
                 seeds.push_back({origin + i, 0, origin + i, i});
-            scenario.chosen[{lane, origin, 0}] = {false, 0, 1023, 1024, 10, 1};
+            scenario.chosen[{lane, origin, 0}] = {false, 0, 1023, 1024, load.extension_cycles, load.extension_steps};
         }
         order_seeds(seeds);
     }
@@ -420,6 +477,7 @@ struct Options {
     bool near_zero = false;
     std::string scenario = "random";
     std::string inject;
+    RateLoad rate;
     uint64_t max_cycles = 4000000;
 };
 
@@ -447,8 +505,10 @@ private:
             return case_newer_owner();
         if (options_.scenario == "live_cut")
             return case_live_cut(pass % 4 < 2, pass % 2 == 1);
+        if (options_.scenario == "chain_loop")
+            return case_chain_loop();
         if (options_.scenario == "rate")
-            return rate_scenario(options_.seeds_per_lane / 246 + 1);
+            return rate_scenario(options_.seeds_per_lane / options_.rate.words + 1, options_.rate);
         return random_scenario(options_.seed * 1000 + pass, options_.seeds_per_lane, options_.near_zero);
     }
 
@@ -505,7 +565,7 @@ private:
 
     int run_pass(Scenario& scenario, uint32_t pass) {
         scenario_ = &scenario;
-        Expected expected = reference(scenario);
+        Expected expected = reference(scenario, options_.inject == "chain_limit" ? kChainSteps - 1 : kChainSteps);
         if (options_.inject == "reference" && !expected.hsps.empty()) {
             Hsp first = *expected.hsps.begin();
             expected.hsps.erase(expected.hsps.begin());
@@ -871,12 +931,22 @@ int main(int argc, char** argv) {
             options.scenario = v;
         else if (const char* v = value("--inject="))
             options.inject = v;
+        else if (const char* v = value("--homology-words="))
+            options.rate.words = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--extension-cycles="))
+            options.rate.extension_cycles = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--extension-steps="))
+            options.rate.extension_steps = uint32_t(std::strtoul(v, nullptr, 0));
         else if (arg == "--near-zero")
             options.near_zero = true;
         else if (arg.rfind("+", 0) != 0) {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;
         }
+    }
+    if (options.rate.words < 1 || options.rate.words > 246) {
+        std::printf("homology words must be 1 to 246\n");
+        return 2;
     }
     Bench bench(options);
     int failures = bench.run();

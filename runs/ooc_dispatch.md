@@ -199,3 +199,177 @@ registered bank outputs of the two diagonal tables. The logic LUTs still exceed
 the requirements' estimate of 3,000 for the filter and formatter together.
 Not checked here: hold timing, the formatter after these changes (its RTL was
 not touched), and grade 7 on seed 3.
+
+## 5 NEXT walk limit and earlier completion replay
+
+### 5.1 Walk limit
+
+The feed followed a NEXT list until it read the end mark, so a list that loops
+kept the lane busy for as long as the pass ran. The feed now counts the steps
+of each walk. The occurrence reached by step 255 is still expanded, and if its
+entry is not the end mark the walk stops there, the rest of the seed's
+expansion is dropped and the fault counter is raised, as section 5.1 of the
+specification requires. The list read issued at the limit is not gated,
+because the gate would sit on the list address path, one of the paths of
+section 4. Its data is never used.
+
+The `chain_loop` scenario of the testbench gives both lanes the same seven
+seeds, four of them on looping lists (a two-position loop entered at either
+end, a self loop and a loop behind a 200-step tail) and one on the longest
+valid list (positions 0 to 254, 254 steps). The reference walks at most 255
+steps and counts a fault for each seed that would go on. Built from the
+dispatcher files of commit bf7a42e with the new testbench, the pass never went
+idle:
+
+    Valz_dispatch --scenario=chain_loop --passes=1
+    FAIL chain_loop pass 0: not idle after 4000000 cycles
+    FAIL lane 0 counters: seeds 7/7 expanded 1999911/1281 dropped 1999902/1019 early 8
+    FAIL counters: issued 4/522 faults 0/8
+
+On the new RTL both passes match the reference with 1,281 expanded seeds and
+4 faults per lane. With the reference limit moved down by one step
+(`--inject=chain_limit`, now part of `dispatch-fail-check`) the expanded and
+dropped counts differ by 4 per lane and the run fails.
+
+### 5.2 Rate scenario
+
+The rate scenario feeds both lanes with 41 homologies of 246 seeds each, one
+seed per cycle, and the first seed of each homology starts an extension that
+lasts 10 cycles and publishes its end once. A copy of the testbench in the
+build folder, with the model built with `--public-flat-rw`, sorted every
+lane 0 decision-stage cycle from the pass start to the last seed taken. The
+copy is not part of the repository. The feed queue stayed full for the run,
+so the input could never run above one seed a cycle and each cycle lost at the
+decision was lost for good. The 681 cycles in which no seed was taken were 520
+with the queue credits exhausted and 161 with the input buffer full while the
+credits came back.
+
+The table below gives the decision-stage cycles of lane 0 before and after the
+change.
+
+| Decision-stage cycle              | Before |  After | Per homology, before | After |
+|-----------------------------------|-------:|-------:|---------------------:|------:|
+| Seed decided                      | 10,052 | 10,052 |                  245 |   245 |
+| Wait buffer full                  |    246 |    246 |                    6 |     6 |
+| Completion hold                   |    205 |     41 |                    5 |     1 |
+| Empty after the completion replay |    246 |    246 |                    6 |     6 |
+| Other bubbles and grant stalls    |     18 |     18 |                      |       |
+| Total                             | 10,767 | 10,603 |                      |       |
+
+Three stalls cost a homology 17 cycles on the previous RTL:
+
+1. The seeds behind the first one lie on its diagonal and wait, because its
+   end is not yet published. The eight-entry wait buffer fills 9 cycles after
+   the fire and the decision stalls for 6 cycles until the first published end
+   drops the waiting seeds.
+2. The completion held the lane's decision for 5 cycles, SELECT to STORE.
+3. The replay started in STORE, and the first replayed seed needed 6 further
+   cycles through the queue read, the table read, the lookup buffer and the
+   two in-flight lookup stages.
+
+The table write now takes place in the SELECT cycle, where the new coverage is
+already registered, and the replay starts in the same cycle. The first
+replayed seed reads the table one cycle after the write and does its
+in-flight lookup in STORE, after the unit release and reissue of RESOLVE, so
+the ordering that the replay exists for is kept. Its decision follows three
+cycles after STORE. A homology now costs 13 cycles, and the rate is 0.951
+seeds a cycle against 0.937. Two variants of the new RTL were run against the
+filter set to show that the order matters: with the replay one cycle earlier
+(MERGE), or with the table write left in STORE, seven of the ten filter runs
+fail (every random run, rate and chain_loop).
+
+The wait-buffer stall was left alone. It lasts as long as the first
+publication takes beyond eight seeds, and a deeper buffer adds to the wait
+insert and the oldest-survivor pick, which are among the slowest paths.
+
+### 5.3 Against the specified loads
+
+At the average load of 2 % planted coverage about one position in 50 lies in
+a homology, so a lane brings of the order of 0.02 seeds a cycle, far below the
+dispatcher's rate. This is reasoned from the load and was not measured in the
+unit test. A 256-base homology costs 13 lost cycles in the unit test and so
+leaves a backlog of about 13 seeds when it ends, which the 2,048-seed hit queue
+takes with room to spare. The top-level rate run (top-level test record,
+section 2: 1.9996 bases per core cycle with 29 freeze cycles) agrees. The
+dispatcher rate does not limit the average load.
+
+The densest load of section 10 of the specification, back-to-back 100-base
+homologies in both lanes, brings 90 seeds every 100 cycles to each lane when
+every query word lies in one slot, or 0.9 seeds a cycle. The testbench sets
+the homology length with `--homology-words` and the extension with
+`--extension-cycles` and `--extension-steps` (published ends before the
+completion). The runs below use `Valz_dispatch --scenario=rate --seeds=10000
+--passes=1` with the options given, built by `tb/dispatch/Makefile` from the
+new RTL and, for the first column, from the dispatcher files of commit bf7a42e
+with the same testbench.
+
+| Options                                                          | Before | After |
+|------------------------------------------------------------------|-------:|------:|
+| none                                                             |  0.937 | 0.951 |
+| `--homology-words=90`                                            |  0.842 | 0.875 |
+| `--homology-words=90 --extension-cycles=60 --extension-steps=4`  |  0.791 | 0.820 |
+| `--homology-words=90 --extension-cycles=150 --extension-steps=4` |  0.696 | 0.718 |
+| `--extension-cycles=150 --extension-steps=4`                     |  0.864 | 0.877 |
+
+The figures are seeds a cycle. Every dense run is below 0.9, so at the densest
+load a lane falls behind its seeds. After the change the backlog grows by
+about 3 seeds a homology with 10-cycle extensions and by about 23 with
+150-cycle extensions, and the hit queue fills after roughly 800 or 90
+homologies, after which the front end freezes. The loss comes from the
+wait-buffer stall, which grows with the time to the first published end, and
+from the completion. This is an open miss against the densest load. It was not
+run at top level, and the extension times of a real unit were not measured
+here.
+
+### 5.4 Timing
+
+The change was placed as in section 4, from the RTL before (run 8, which
+repeats run 6 and gives the same netlist and the same Fmax) and after (run 9).
+Runs 9a and 9b place the walk limit alone and the earlier replay alone, to
+tell the two apart. The seed 3 figure of run 8 is that of run 6.
+
+| Run | RTL             | LUT4  | CCU2C | FF    | COMB  | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|-----------------|------:|------:|------:|------:|-------------:|-------------:|-------------:|
+| 8   | before          | 5,323 | 1,030 | 5,524 | 9,767 |       110.61 |       117.59 |       121.49 |
+| 9   | after           | 5,314 | 1,038 | 5,543 | 9,780 |       111.20 |       106.80 |       115.98 |
+| 9a  | walk limit only | 5,312 | 1,038 | 5,543 | 9,778 |       105.63 |       108.44 | not run      |
+| 9b  | replay only     | 5,336 | 1,030 | 5,524 | 9,780 |       111.45 |       111.14 | not run      |
+
+The longest-path pass over the SDF of section 4 was repeated with a new
+build-folder script, which again reproduces nextpnr's Fmax to 0.01 MHz. The
+table below gives the failing endpoints at 133 MHz and their total negative
+slack (TNS).
+
+| Run | Seed 1 failing | Seed 1 TNS (ns) | Seed 2 failing | Seed 2 TNS (ns) | Seed 3 failing | Seed 3 TNS (ns) |
+|-----|---------------:|----------------:|---------------:|----------------:|---------------:|----------------:|
+| 8   |            442 |          -109.9 |            114 |           -32.1 | not run        |                 |
+| 9   |            219 |           -47.1 |            755 |          -254.5 |            559 |          -168.9 |
+| 9a  |          1,056 |          -568.1 |            379 |          -159.7 | not run        |                 |
+| 9b  |            670 |          -220.5 |            688 |          -245.9 | not run        |                 |
+
+Every worst path lies in a group that section 4 already lists, and none passes
+through the changed logic:
+
+    Run 8, seed 1:  decide valid -> grant -> fire (commit) -> capture RAM -> found_right_end LSR  9.04 ns
+    Run 8, seed 2:  lookup buffer read pointer -> RAM -> in-flight compare -> match        8.50 ns
+    Run 9, seed 1:  lookup buffer read pointer -> RAM -> in-flight compare -> match        8.99 ns
+    Run 9, seed 2:  wait valid -> free entry -> fire (commit) -> wait insert -> valid CE   9.36 ns
+    Run 9, seed 3:  lookup buffer read pointer -> RAM -> in-flight compare -> match        8.62 ns
+    Run 9a, seed 2: wait valid -> older -> fire (commit) -> decide, found and match takes  9.22 ns
+    Run 9b, seed 1: wait valid -> free entry -> fire (commit) -> wait insert -> older      8.97 ns
+
+Logic takes 1.65 to 1.84 ns on each of these paths and routing the rest. The
+failing endpoints of every run fall in the same groups (the allocation writes
+of the in-flight copies, the free list, the in-flight compare, the list
+address and the wait buffer), and the worst path into the superseded flags,
+traced on runs 8 and 9b, has the same seven LUT levels through the fire and the
+allocation in both. The walk limit adds an 8-bit step counter and a flag
+beside the list walk, and the earlier replay only moves two state decodes.
+
+The figures after the change are nevertheless lower on two seeds of three,
+and the failing endpoints are more on five of the seven new placements. The
+spread of one netlist over seeds (110.6 to 121.5 MHz for run 8, 114 to 442
+failing endpoints) is as large as the difference, so these runs cannot tell a
+placement effect from a real one. The change is taken not to lengthen the
+worst path by logic, and a loss of a few MHz through placement is not ruled
+out. Not checked here: grade 7 and hold timing.
