@@ -17,7 +17,8 @@ YOSYS_SHARE := $(shell yosys-config --datdir)
 export TMPDIR := /tmp
 
 .PHONY: ci lint pins synth pack pnr seeds clean model-build model-test unit-tests \
-        tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-top-short mutants model model-full
+        tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-top-short mutants model model-full \
+        tb-gate tb-fourstate
 
 # ----------------------------------------------------------------------------
 # Continuous integration: checks and tests side by side with synthesis
@@ -65,6 +66,15 @@ tb-host:
 
 tb-top-short: model-build
 	$(MAKE) -f tb/top/Makefile tb-top-short
+
+# ----------------------------------------------------------------------------
+# Netlist and four-state runs, outside CI
+# ----------------------------------------------------------------------------
+tb-gate:
+	$(MAKE) -f tb/gate/Makefile tb-gate tb-gate-negative BUILD=$(BUILD)
+
+tb-fourstate:
+	$(MAKE) -f tb/fourstate/Makefile tb-fourstate tb-fourstate-negative BUILD=$(BUILD)
 
 # ----------------------------------------------------------------------------
 # Planted bugs and protocol models

@@ -1,0 +1,86 @@
+<!-- ======================================================================== -->
+<!-- coverage.md    Line coverage of the RTL under the top-level testbench  -->
+<!-- ======================================================================== -->
+# Line coverage under the top-level testbench
+
+## 1 Runs
+
+The short set of the top-level testbench was built with Verilator
+`--coverage-line` and run twice on the same RTL, which commits 8485240 and
+bf7a42e share. The second run adds the testbench changes of bf7a42e, among
+them the `abort_restart` test. Each run read an export of its commit, or a
+working tree in which every file that the build read (`rtl/`, `tb/top`,
+`tb/sim`, `tb/host`, `tb/sdram`, `model/` and `tests/cases`) was as
+committed.
+
+    make -f tb/top/Makefile tb-top-coverage TBTOP_BUILD=build/signoff/tbtop TBTOP_JOBS=2 TBTOP_PAR=3
+    make -f <export of bf7a42e>/tb/top/Makefile tb-top-coverage TBTOP_BUILD=build/signoff/tbtop-bf7a42e \
+      TBTOP_JOBS=2 TBTOP_PAR=2
+
+The testbench Makefile takes its build folder from `TBTOP_BUILD`, not from
+`BUILD`. The coverage of failing runs is merged with the others, as the
+target does. The table below gives the two runs.
+
+| Testbench | Runs | Tests | Listed miss | Wall time | Lines hit | Cover |
+|---|---|---|---|---|---|---|
+| 8485240 | 15 of 16 pass | 23 of 24 pass | `reset_cmd` | 10 min 19 s | 3,380 of 3,451 | 97.9 % |
+| bf7a42e | 16 of 17 pass | 24 of 25 pass | `abort_restart` | 14 min 50 s | 3,384 of 3,451 | 98.1 % |
+
+## 2 Result
+
+The requirement is 90 % of the RTL's lines, which both runs meet. The earlier
+figure of 97.8 % was taken on a copy of the RTL from before commit 1b08fbb.
+The table below gives the figure per unit for the testbench of bf7a42e. The
+only difference from 8485240 is the dispatcher's wait unit, which the
+`abort_restart` run takes from 94.4 % to 100 %.
+
+| Unit | Lines | Hit | Cover |
+|---|---|---|---|
+| common (FIFO and synchronizers) | 44 | 44 | 100.0 % |
+| front (lanes, tables, window units, arbiters) | 534 | 534 | 100.0 % |
+| top (clocks, core, pads) | 179 | 179 | 100.0 % |
+| sdram (mover and controller) | 392 | 390 | 99.5 % |
+| dispatch (dispatcher and formatter) | 699 | 694 | 99.3 % |
+| ext (X-drop array) | 317 | 314 | 99.1 % |
+| host (parser, registers, bridge) | 983 | 944 | 96.0 % |
+| loader | 303 | 285 | 94.1 % |
+| total | 3,451 | 3,384 | 98.1 % |
+
+The per-file figures are in `coverage.txt` of each build folder. The lowest
+files are `alz_loader.sv` (94.0 %) and `alz_host.sv` (95.8 %).
+
+## 3 Uncovered blocks
+
+The largest runs of uncovered lines are listed below, with line numbers of
+the shared RTL. The wait-unit lines were reached only by the testbench of
+bf7a42e. Most of the remaining single lines are `default` arms of state
+machines that no legal state reaches.
+
+| File and lines | Lines | Code not reached |
+|---|---|---|
+| `alz_loader.sv` 569-584, 511-512 | 16 | FAIL_NEXT, the build of a slot whose selects all fail |
+| `alz_host.sv` 920-925 | 4 | chunk admission refused with IN_RESET or BAD_ARG |
+| `alz_host.sv` 937-939, 947 | 4 | an offset-0 chunk write whose count clear meets an SDRAM-domain reset or a failed answer |
+| `alz_host.sv` 1026-1031, 1039-1040 | 7 | chunk write answered SDRAM_RESET at the commit mark, or after a failed commit answer |
+| `alz_host.sv` 1141-1152 | 6 | SLOT_LOAD answered IN_RESET during its send or build |
+| `alz_host.sv` 1166-1167, 733 | 3 | a word with a byte enable low inside a frame, answered FRAMING |
+| `alz_dispatch_wait.sv` 191-195 | 4 | a resolve in which a surviving entry that is not the oldest moves to the successor unit (8485240 only) |
+| `alz_host.sv` 216-220 | 4 | register width lookup for addresses 0x4, 0x5 and 0x8 and its default |
+| `alz_host.sv` 735, 747, 1090 | 3 | BAD_CHECK, BUSY and BAD_ARG on paths the error test does not take |
+| `alz_dispatch.sv` 882, 889 | 2 | an entry marked to send again, and an entry superseded by a newer diagonal |
+| `alz_host.sv` 1617, 1652 | 2 | stop reason BRIDGE after a bridge reset request, and the freeze counter saturating |
+| `alz_formatter.sv` 96 | 1 | the full-retention stall counter |
+| `alz_xdrop_unit.sv` 421 | 1 | one side of an extension ending on its own |
+
+The framing case is an error path of the interface that the short set never
+takes. The error test sets a byte enable low on the header word of its frame,
+which lies outside a frame, so a word inside a frame with a byte enable low and
+its FRAMING answer are never simulated.
+
+## 4 Not covered by this figure
+
+Line coverage says that a line ran, not that its result was checked. The
+`SYNTHESIS` branch of `alz_table_ram.sv`, which places the DP16KD cells, is
+not simulated by the RTL testbench and is not counted. It runs only in the
+gate-level smoke test (`runs/gate_and_fourstate.md`). Toggle, branch and
+expression coverage were not measured.

@@ -1,0 +1,66 @@
+<!--
+============================================================================
+README.md    Gate-level smoke test of the synthesized netlist
+============================================================================
+-->
+
+# Gate-level smoke test
+
+## 1 Design
+
+The smoke test runs the top-level testbench of `tb/top` on the netlist that
+the project's synthesis writes (`$(BUILD)/synth/alzette.json`) in place of the
+RTL. The harness, the bridge and SDRAM models and the comparison with the
+search model are the same sources, built against the netlist by this folder's
+Makefile. One short test is run, `basic` on the `hull` case by default.
+
+The netlist is read back into yosys and written as Verilog. Two changes are
+made on the way, neither of which alters the logic:
+
+| Step | Reason |
+|---|---|
+| PLL and output DDR parameters that the stand-ins do not declare are removed (`standins.ys`) | they are library defaults that drive no modelled behaviour |
+| single-bit pad tristate cells become conditional assignments (`tbuf_map.v`) | the netlist writer prints them as instances of an undefined cell |
+
+The cells are simulated with the installed yosys ECP5 library, read from the
+install: `common_sim.vh` and `ccu2c_sim.vh`, which are what `cells_sim.v`
+includes apart from its DP16KD black box and the vendor-named flip-flop
+wrappers. The PLL and output DDR stand-ins come from `tb/sim`.
+
+### 1.1 Block RAM
+
+The installed library declares DP16KD as a black box, so `dp16kd_sim.sv`
+models it. It follows the conventions of the synthesis library's block RAM
+mapping, not a vendor model.
+
+| Item | Model |
+|---|---|
+| Array | 1,024 rows of 18 bits, loaded from `INITVAL_00` to `INITVAL_3F` |
+| 9, 18 and 36-bit ports | address 9-bit units, word address on the high address pins |
+| 1, 2 and 4-bit ports | address the data bits only, skipping the ninth bit of each byte |
+| Byte enables | `AD1:AD0` for 18 bits, `ADA3:ADA0` for a 36-bit write |
+| 36-bit pair | port A writes `DIB:DIA`, port B reads onto `DOB:DOA` |
+| Write modes | NORMAL keeps the output latch, WRITETHROUGH shows the new word, READBEFOREWRITE the old |
+| Output register | `REGMODE` OUTREG adds one stage enabled by `OCE` |
+| Reset | SYNC clears the outputs and blocks the port's write, ASYNC clears them at once |
+
+Pin inversions other than the clocks are not modelled. Two ports that meet on
+one address in the same edge resolve in simulator order, not as unknown data.
+With `DP16KD_X_INIT` defined, the array and latches start unknown, which the
+four-state run uses.
+
+## 2 Targets
+
+| Target | Runs |
+|---|---|
+| `tb-gate` | synthesis if its inputs changed, the netlist, the Verilator build and the smoke test |
+| `gate-build` | the netlist and the Verilator build only |
+| `tb-gate-negative` | the smoke test with a planted wrong expected pair, which must fail |
+
+`GATE_JSON` names a netlist to use instead of running synthesis, and
+`GATE_SRC` a tree from which the testbench, model and cases are read, such as
+an export of the commit that was synthesized. `GATE_TEST` sets the harness
+arguments.
+
+The run is a zero-delay simulation of the mapped cells. It says nothing of
+timing, which the place-and-route reports cover.
