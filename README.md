@@ -47,9 +47,12 @@ Targets outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr SEED=n SPEED=8` | place and route of the whole design on one seed |
+| `make synth` | synthesis of the whole design and its cell counts by unit |
+| `make pnr SEED=n SPEED=8` | place and route of the whole design on one seed, then the routed timing and crossing check (`flow/route_report.py`) |
 | `make seeds SPEED=8` | four seeds side by side |
 | `make model` | the Murphi models (rumur, C built with -O2 -mcx16) |
+| `make tb-gate` | the top-level smoke test on the synthesized netlist |
+| `make tb-fourstate` | the four-state power-on run on Icarus Verilog |
 | `make -f tb/top/Makefile tb-top-full` | longer top-level runs and the rate run |
 | `make -f tb/top/Makefile tb-top-coverage` | line coverage of the RTL under the top-level testbench |
 
@@ -70,13 +73,15 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `make unit-tests`, see each `tb/*/` |
-| Top-level testbench, short set | partly | 15 of 16 runs pass (23 of 24 tests); `reset_cmd` fails as listed in `tb/top/known_misses.txt`; 8 of 8 planted harness faults caught | `runs/top_level_tests.md`, b795d5d with the testbench of the next commit |
-| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, 71ad4d6 |
-| Scan rate at 2 % coverage | met on 8 Mbases | 1.9996 bases per core cycle, overhead 796 cycles (0.019 %) | `runs/top_level_tests.md`, 71ad4d6 |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `make ci` on a tree equal to b90e633; see each `tb/*/` |
+| Top-level testbench, short set | met | 17 of 17 runs, 25 of 25 tests, nothing listed; 14 of 14 planted harness faults caught | `runs/top_level_tests.md`, b90e633 |
+| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, b90e633 |
+| Scan rate at 2 % coverage | met on 8 Mbases | 1.9996 bases per core cycle, overhead 811 cycles (0.019 %) | `runs/top_level_tests.md`, b90e633 |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
 | Planted bugs | met | 3 caught, 1 listed as equivalent | `make mutants`, 53d25e9 |
-| Line coverage under the top-level testbench | partly measured | 97.8 % of lines on an earlier RTL copy; not measured on the final RTL | `tb-top-coverage` on an RTL copy taken before commit 1b08fbb |
+| Line coverage under the top-level testbench | met | 98.1 % of 3,451 lines (RTL of 8485240, testbench of bf7a42e) | `runs/coverage.md` |
+| Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md`, 8485240 |
+| Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 8485240 |
 
 ### Timing, out of context, grade 8
 
@@ -84,89 +89,100 @@ a full device takes that back.
 |---|---|---|---|---|---|
 | Front end, whole | 100 MHz | 133 MHz | 115.1, 109.4, 114.7 | missed, three attempts | `runs/ooc_front.md` |
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
-| Dispatcher | 100 MHz | 133 MHz | 110.6, 117.6, 121.5 | missed, three attempts | `runs/ooc_dispatch.md` |
-| Formatter | 100 MHz | 133 MHz | 135.6 | met | `runs/ooc_dispatch.md` |
-| X-drop unit | 75 MHz | 100 MHz | 158.2, 154.6 | met | `runs/ooc_ext.md` |
-| X-drop array, 16 units | 75 MHz | 100 MHz | not placed alone | open | `runs/ooc_ext.md` |
+| Dispatcher | 100 MHz | 133 MHz | 111.2, 106.8, 116.0 | missed, three attempts | `runs/ooc_dispatch.md`, aca7e5a |
+| Formatter | 100 MHz | 133 MHz | 140.7, 133.8 | met | `runs/ooc_dispatch.md`, 1ad2f92 |
+| X-drop unit | 75 MHz | 100 MHz | 150.2, 144.6 | met | `runs/ooc_ext.md`, 5169f43 |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 110.3, 114.7 | met | `runs/ooc_ext.md`, 5169f43 |
 | Query loader | 100 MHz | 133 MHz | 146.5, 144.6 | met | `runs/ooc_loader.md` |
 | SDRAM controller and mover | 133.33 MHz | 178 MHz | 190.6, 189.4 | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 138.9, 151.6 | met | `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
 
-Grade 7, for release 2.0: the X-drop unit reaches 128 to 132 MHz (met), the
-SDRAM unit 162 to 163 MHz (missed against 178), the dispatcher 91 to 97 MHz
-and the host, in the version before its review fixes, 119 to 127 MHz (missed).
+Grade 7, for release 2.0: the X-drop unit reaches 128.9 to 130.6 MHz (met)
+and the X-drop array 94.2 and 102.9 MHz (missed on one seed), the SDRAM unit
+162 to 163 MHz (missed against 178), the dispatcher 91 to 97 MHz and the host,
+in the version before its review fixes, 119 to 127 MHz (missed).
 
 ### Whole design, grade 8
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 47,570 LUT4, 7,192 CCU2C, 42,072 FF, 199 of 208 EBR; 77,608 logic cells, 92 % of the device | `make ci` on a clean clone of 71ad4d6; first runs in `runs/whole_design_synthesis.md` |
-| Place and route | not met | placed on one seed; core_clk estimated at 50 MHz, ext_clk 74 MHz, sdram_clk 129 MHz; not yet routed | `runs/whole_design_pnr.md`, 71ad4d6 |
+| Synthesis and packing | met | 46,787 LUT4, 7,414 CCU2C, 1,645 DPR16X4, 42,956 FF, 199 of 208 EBR; 77,515 logic cells, 92 % of the device | `make ci` on a tree equal to b90e633 |
+| Place and route | not met | placed in 32 min; not routed: router1 stalls near 90,000 to 150,000 unrouted arcs, router2 near 47,000 overused wires | `runs/whole_design_pnr.md`, runs D to I on 71ad4d6 and 8485240 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **Core and extension clocks are not closed on the whole device, and the
-   whole design has not yet routed.** On commit 71ad4d6 the placer estimated
-   50 MHz for core_clk, 74 MHz for ext_clk and 129 MHz for sdram_clk against
-   100, 75 and 133.33 MHz; routing had not finished when this README was
-   written, so there is no routed Fmax, hold slack or bitstream
-   (`runs/whole_design_pnr.md`).
-2. **Front end out of context at 109 to 115 MHz against 133 MHz** after three
+1. **The whole design does not route on grade 8, so no clock is closed.**
+   At 92 % of the logic cells router1 stalls (on 8485240, 87,283 of 331,043
+   arcs were still unrouted after 7,739 s) and router2 stays near 47,000
+   overused wires whatever its bounding box and history settings. The densest
+   tiles hold the dispatcher and the loader. There is therefore no routed
+   Fmax, hold figure, bitstream or second seed. The placer estimated 64 MHz
+   for core_clk, 59 MHz for ext_clk and 112 MHz for sdram_clk against 100,
+   75 and 133.33 MHz (`runs/whole_design_pnr.md`).
+2. **Logic above the requirements' LUT estimates, which now blocks routing.**
+   By `flow/unit_usage.py` on the netlist of b90e633 (LUT equivalents, a
+   CCU2C as two and a DPR16X4 as six): front end 30,552 against 22,300,
+   extension units 19,489 against 16,000, dispatcher and formatter 11,120
+   against 3,000, loader 3,401 against 1,500, host and bridge about 2,900
+   against 2,500. Packing adds a further 5,834 logic cells whose source was
+   not traced. The estimates are not targets, but the fill at which a seed
+   routes is not yet known, and the dispatcher's and the window units'
+   excesses are the largest.
+3. **Front end out of context at 109 to 115 MHz against 133 MHz** after three
    attempts. The arbiter's take loop depends on the head flags of 32 window
    units spread across the die (`runs/ooc_front.md`).
-3. **Dispatcher out of context at 111 to 121 MHz against 133 MHz** after three
+4. **Dispatcher out of context at 107 to 116 MHz against 133 MHz** after three
    attempts, and 91 to 97 MHz on grade 7. The limits are the lookup buffer
    into the 16-entry in-flight compare, the published-end compare and the NEXT
    chain (`runs/ooc_dispatch.md`).
-4. **Logic above the requirements' LUT estimates.** The whole design uses 92 %
-   of the logic cells (77,608 at commit 71ad4d6) against an estimate of 59 %. The front end is
-   about 33,000 LUT equivalents against 22,300, the extension array about
-   21,200 against 16,000, the dispatcher 5,300 against 3,000 with the
-   formatter, the host and bridge about 4,200 against 2,500 and the loader
-   about 2,500 against 1,500. The estimates are not targets, but the fill
-   makes closure harder.
-5. **ABORT does not yet flush the lane FIFOs, stop the mover or reset the
-   extension units** (design review R3-4), so words of an aborted pass can
-   reach the next one. Not tested at top level.
-6. **Top-level run `reset_cmd` fails.** After BRIDGE_RESET its STATUS is
-   sent 100 us later, waits in the bridge device's receive side and is dropped
-   there by RESET_N, as the interface allows. Sent after RESET_N rises, it is
-   answered, but the short pass has by then ended, so the test also needs a
-   longer pass. The test is unchanged and listed.
-7. **SDRAM read data is captured in fabric registers**, because an I/O cell
-    takes one clock and the DQ output registers use sdram_clk. The SDRAM timing
-    budget assumed input registers in the pads, so the capture phase must be
-    derived again from routed delays. Not done.
-8. **Tristate controls of the bridge and SDRAM buses are fabric registers**,
-    because the placer packs no register into a pad's tristate path. The
-    budgets assumed pad registers.
-9. **Clock crossings are listed and synchronized but not yet bounded in the
-    routed delays** (`doc/design.rst` section 5.2), including the commit status
-    and the read-capture path.
-10. **Not run:** four seeds per grade, hold timing, the gate-level smoke test,
-    the Icarus four-state run, the full-length 2^27-base Verilator rate run
-    (DR-10 was measured on 8 Mbases), the 2,048- and 8K-base homology runs
-    (DR-2) and the clustered acknowledgement run at full length (DR-9, R2-6).
-11. **Release 2.0 is not started:** no word masks in the loader and no grade-7
+5. **The dispatcher takes 0.82 to 0.875 seeds per cycle at the densest load**
+   (back-to-back 100-base homologies, which need 0.9 and must not stall,
+   specification section 10), measured in its unit test. A lane's hit queue
+   of 2,048 seeds absorbs the difference for about 25,000 cycles of such a
+   cluster, after which the lanes freeze. The 8-entry wait buffer filling
+   behind the first extension is the largest loss. Not run at top level. The
+   2 % average load is met (1.9996 bases per core cycle).
+6. **SDRAM read data is captured in fabric registers**, because an I/O cell
+   takes one clock and the DQ output registers use sdram_clk. The SDRAM timing
+   budget assumed input registers in the pads, so the capture phase must be
+   derived again from routed delays. Not done.
+7. **Tristate controls of the bridge and SDRAM buses are fabric registers**,
+   because the placer packs no register into a pad's tristate path, and
+   synthesis merges each bus's per-pin enables into one register and one LUT
+   (32 SDRAM DQ enables, 36 bridge enables). The budgets assumed pad
+   registers.
+8. **Clock crossings are listed and synchronized but not bounded in routed
+   delays** (`doc/design.rst` section 5.2), because nothing has routed.
+   `flow/route_report.py` checks them after `make pnr`; on placement estimates
+   every crossing was within its bound.
+9. **Not run:** four seeds per grade, hold timing, the 2,048- and 8K-base
+   homology runs (DR-2) and the clustered acknowledgement run at full length
+   (DR-9, R2-6). The full-length 2^27-base rate run is recorded in
+   `runs/top_level_tests.md` only once it has run. The netlist smoke test ran
+   one short test, and the four-state run covered idle and one command.
+10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
-12. **Host link details open:** RESULT_ACK is checked against the number sent,
+11. **Host link details open:** RESULT_ACK is checked against the number sent,
     which a replay moves back to the acknowledgement point, so a host that
     acknowledges results it already holds during a replay gets ACK_RANGE; the
     testbench's host acknowledges only results received since RESUME
     (host-link model decision H6); the pass count is
     in the stop report but not in the PASS_START ACK (H8); SOFT_RESET and
     EXT_RESET wait without a limit for an open RESULTS frame.
-13. **The protocol models check one fault kind per run**, because the full
+12. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes; faults of different runs are never combined
     (`doc/protocol_models.rst`).
-14. **The dispatcher's rate fell to 0.937 seeds per cycle** in its unit test
-    after its timing rework, and it follows a NEXT chain without a step limit,
-    which only a corrupted list could make endless.
-15. **A core reset can clear the SDRAM unit's chunk-write abort flag** through
-    the clear toggle, which the core reset returns to zero.
-16. **PLL A or B losing lock is not simulated**, because the PLL stand-ins never
+13. **PLL A or B losing lock is not simulated**, because the PLL stand-ins never
     lose it.
+14. **Weaknesses seen and left:** every ABORT runs the whole clearing, so
+    PASS_START is BUSY for about 3 us after any ABORT, and the ABORT's ext
+    reset makes the loader write the query copies again, which delays the next
+    pass's first extensions. The formatter testbench would miss an old frame
+    started in the one cycle after an abort. The loader takes about 23,000
+    cycles to give up on a slot whose hash selects all fail. A progress report
+    of an X-drop unit that is overtaken before it is sent now goes out only as
+    the later end, so the dispatcher sees 20 to 30 % fewer of them.

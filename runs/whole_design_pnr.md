@@ -81,6 +81,12 @@ synthesized, placed and routed in one run (H). No run finished routing.
 | F | run C's placement | router2, bounding-box margin 6 and history weight 2 | 2 | overused wires level at about 50,500 after 6 passes, stopped |
 | G | run C's placement | router2 with congestion maps, 5 passes | 2 | maps of section 5 |
 | H | commit 8485240, placed anew | router1 | 4 | placed in 32 min; routing as in run D (table below) |
+| I | commit 8485240, placed anew without timing weights (`--no-tmdriv`) | router1 | 3 | placed in 15 min with 830,326 of wire against run H's 627,362; 226,331 arcs left after 3,404 s, stopped |
+
+Run I tested whether a placement without timing weights, which the placer
+spreads by wire length alone, routes more easily. It used 32 % more wire, its
+estimates fell to 27 MHz for core_clk, and it routed more slowly than run H
+from the start, so timing-driven placement was kept.
 
 Run F tested whether router2 stalled because nets could not leave their
 bounding boxes. With twice the margin and twice the history weight it
@@ -147,9 +153,10 @@ against 16,000, and the dispatcher and formatter 10,803 against 3,000.
 Packing adds 5,834 logic cells to the 71,914 LUTs of synthesis. Where they
 come from was not traced.
 
-Routing therefore needs the logic brought down by at least the dispatcher's
-and the window units' excess, roughly 10,000 logic cells, before a seed can
-route and before core_clk can be timed on routed delays. The loader's slot
+Routing therefore needs less logic before core_clk can be timed on routed
+delays. By how much is not yet known. The largest excesses over the
+estimates are the window units' (about 20,700 LUT equivalents for 64 units
+against 7,700) and the dispatcher's (about 8,000 above its 3,000). The loader's slot
 select and `core_rst`, which cross the die to every table and unit, should be
 registered near their loads.
 
