@@ -490,15 +490,21 @@ left.
 Command       Action taken                           stop_output held until
 ============  =====================================  =======================
 RESUME        when no RESULTS frame is open          the cycle after replay
-SOFT_RESET,   when no RESULTS frame is open          ext_in_reset is seen, at
-EXT_RESET                                            most 1,024 cycles
+SOFT_RESET,   when no RESULTS frame is open, or      ext_in_reset is seen, at
+EXT_RESET     once HOST_TIMEOUT has expired          most 1,024 cycles
 SDRAM_RESET   at once                                not raised
 BRIDGE_RESET  after 1,000 x CYCLES_PER_US cycles     bridge_down is seen, at
               (1 ms)                                 most 1,024 cycles
 ============  =====================================  =======================
 
 A 17-bit counter times the 1 ms, which lets the bridge pass on the ACK and up
-to 511 words queued ahead of it while the host reads. If the core units enter
+to 511 words queued ahead of it while the host reads.
+
+An acknowledgement may pass the cursor of a replay frame that is still being
+sent, because RESULT_ACK is checked against the highest index ever sent. The
+formatter then stops taking new results two records before one of them would
+overwrite a record that the frame has still to send, so a full retention
+buffer can never change a replayed record. If the core units enter
 reset inside a RESULTS frame, the transmit side completes the frame itself
 with zero words up to its LEN and a check word that fails.
 

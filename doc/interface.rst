@@ -131,7 +131,8 @@ Opcode    Name             ARG                     Payload and response
                                                    must equal the buffer's
                                                    committed count; response ACK
                                                    when committed
-0x30      PASS_START       buffer                  response ACK
+0x30      PASS_START       buffer                  response ACK with the pass
+                                                   count (section 2.4)
 0x31      RESULT_ACK       index n                 acknowledges indices below n
 0x32      RESUME           0                       response ACK, then replay
 0x33      ABORT            0                       response ACK
@@ -153,7 +154,8 @@ of FRAMING, BAD_CHECK, IN_RESET, BUSY, BAD_ARG and OFFSET.
 ========  ===============  ================================================
 Opcode    Name             Payload
 ========  ===============  ================================================
-0x81      ACK              none, ARG echoes the command's ARG
+0x81      ACK              none except for PASS_START, ARG echoes the
+                           command's ARG
 0x82      REG_DATA         register values
 0x90      RESULTS          1 to 64 result records of 4 words
 0x91      STOP_REPORT      stop report (section 5), ARG echoes the nonce
@@ -163,6 +165,10 @@ Opcode    Name             Payload
 0xE0      ERROR            ARG: error code, payload: words 0 to 2 of the
                            failing frame
 ========  ===============  ================================================
+
+The ACK of PASS_START has LEN 1. Its payload word is word 8 of the stop report
+(section 5) as it stands once the pass has started, so bits 31:16 hold the
+pass count that includes this pass.
 
 2.5 Error codes
 ---------------
@@ -177,7 +183,7 @@ BUSY         3      chunk write to the buffer being scanned, register write,
                     one runs, while results of the last pass are held or while
                     an aborted pass is being cleared
 OFFSET       4      chunk write offset differs from the committed count
-ACK_RANGE    5      acknowledgement beyond the last index sent
+ACK_RANGE    5      acknowledgement beyond the highest index sent in the pass
 NOT_FROZEN   6      RESUME in IDLE or ABORTED
 SDRAM_RESET  7      chunk write aborted by an SDRAM-domain reset
 IN_RESET     8      command received while the logic behind it is in reset
@@ -199,9 +205,13 @@ The outcome is fixed wherever requests can meet on one address or resource.
    at offset 0 is always accepted and restarts the buffer. Its count is set to
    0 when the frame is admitted and becomes LEN when the frame is committed, so
    a failed restart leaves the buffer empty rather than holding the old count.
-4. RESULT_ACK n with n above the number of results sent (the last index sent
-   plus one) is rejected with ACK_RANGE and changes nothing. With n at or below
-   the current acknowledgement point it changes nothing and is not an error.
+4. RESULT_ACK n with n above the highest index sent in the pass plus one
+   (stop report word 4) is rejected with ACK_RANGE and changes nothing. A
+   replay does not lower this limit, so the host can acknowledge results that
+   it already holds while they are being sent again. The RESULTS frame in
+   progress may still carry some of them with their own records, and the
+   replay then goes on from n. With n at or below the current acknowledgement
+   point RESULT_ACK changes nothing and is not an error.
 5. RESUME in IDLE or ABORTED is rejected with NOT_FROZEN. In FROZEN, RUNNING
    and DONE it is answered with ACK, and once the RESULTS frame in progress
    has ended every unacknowledged result is sent again, oldest first. A
@@ -220,7 +230,8 @@ The outcome is fixed wherever requests can meet on one address or resource.
    taken before a bridge-domain reset are lost with it.
 8. The order between results and command responses on the transmit side is
    free, but each frame is whole. Before a core or ext reset starts, result
-   output is stopped at a frame boundary, so no RESULTS frame is cut off. A
+   output is stopped at a frame boundary, so no RESULTS frame is cut off
+   unless the host has stopped reading (rule 10). A
    RESULTS frame that is cut short at its source all the same is completed
    to its LEN with zero words and a check word that fails, so the host drops
    that frame alone.
@@ -233,10 +244,16 @@ The outcome is fixed wherever requests can meet on one address or resource.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
     EXT_RESET start after that once the RESULTS frame in progress has ended,
-    and no new RESULTS frame begins until the reset has started. BRIDGE_RESET
-    starts 1 ms after the transmit FIFO has taken its ACK, with result output
-    stopped meanwhile, so the ACK reaches the host if the host reads the
-    bridge within that time.
+    and no new RESULTS frame begins until the reset has started. The wait
+    ends early when a word of that frame has waited HOST_TIMEOUT at the
+    transmit side (specification, section 7.3), and the reset then starts
+    with the frame open. After EXT_RESET the frame is completed whole once the
+    host reads again. SOFT_RESET empties the transmit FIFO with the core
+    domain, so the host receives the frame cut short and drops it by its
+    check, as after a bridge reset. The ACK is lost as well if it was still in
+    the FIFO. BRIDGE_RESET starts 1 ms after the transmit FIFO has taken its
+    ACK, with result output stopped meanwhile, so the ACK reaches the host if
+    the host reads the bridge within that time.
 11. A STORE_WRITE that overlaps the piece of a loaded slot marks that slot not
     loaded. It is acknowledged after the extension units' copies are written.
 
@@ -270,7 +287,7 @@ Word    Contents
 1       lane 0 position, the next base it would take (28 bits)
 2       lane 1 position (28 bits)
 3       results held
-4       last index sent plus one
+4       highest index sent in the pass plus one
 5       acknowledgement point
 6       committed words of buffer A
 7       committed words of buffer B
@@ -290,11 +307,12 @@ States are IDLE 0, RUNNING 1, FROZEN 2, DONE 3 and ABORTED 4. Stop reasons
 are NONE 0, BRIDGE_LOST 1, HOST_TIMEOUT 2, BRIDGE_RESET 3 and SDRAM_RESET 4.
 
 The pass count is the number of PASS_START commands accepted since the core
-domain was last reset, modulo 2^16, so a restarted host can tell whether its
-PASS_START was executed. The chunk write aborted flag is set when an
-SDRAM-domain reset aborts a chunk write, whether the SDRAM unit or the parser
-sees it. It is cleared after a STOP_REPORT showing it has been sent, while a
-REG_READ of COUNTERS or a PASS_REPORT leaves it set.
+domain was last reset, modulo 2^16. The ACK of PASS_START carries it as well
+(section 2.4), so a restarted host can tell whether its PASS_START was
+executed. The chunk write aborted flag is set when an SDRAM-domain reset
+aborts a chunk write, whether the SDRAM unit or the parser sees it. It is
+cleared after a STOP_REPORT showing it has been sent, while a REG_READ of
+COUNTERS, a PASS_REPORT or the ACK of PASS_START leaves it set.
 
 6 Registers
 ===========

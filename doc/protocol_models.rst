@@ -394,6 +394,8 @@ dispatcher TABLE = 2    dispatcher    table one entry below the legal size  deci
 ==================
 
 The models were not run with all faults at once or with more than one fault
-of a kind, because such runs pass five minutes. No directed test of section 5
-has been run yet, since the RTL testbench that will implement them is not
-written.
+of a kind, because such runs pass five minutes. The directed tests of section
+5 are kept as scenario descriptions. Rules H6 and H8 are checked in the host
+unit testbench, and the top-level testbench runs replay, reset, host-loss and
+abort scenarios, but the scenarios have not been matched one by one to those
+tests.

@@ -442,8 +442,8 @@ reset stops PLL B. A frozen pass never ends by itself, even when its last
 extension completes while it is frozen.
 
 The host then reads the stop report (interface specification, section 5), which
-gives the stop reason, where each lane stopped, the results held, the last
-index sent and the committed words of each chunk buffer. It acknowledges what it
+gives the stop reason, where each lane stopped, the results held, the highest
+index sent in the pass and the committed words of each chunk buffer. It acknowledges what it
 has received and sends RESUME. The card sends every unacknowledged result
 again, oldest first, and continues the pass. After an SDRAM-domain reset the
 chunk mover restarts each lane at the word that holds the lane's next base,

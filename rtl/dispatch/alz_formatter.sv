@@ -73,7 +73,6 @@ module alz_formatter
   assign owned     = hsp.lane ? hsp.db_start >= midpoint : hsp.db_start < midpoint;
   assign in_window = hsp.db_start >= report_lo && LEN_W'(hsp.db_start) < report_hi;
   assign keep      = owned && in_window && hsp.score >= report_min;
-  assign full      = held[RETAIN_LOG2];
   assign hsp_ready = !full && !clear;
   assign take      = hsp_valid && hsp_ready && keep;
 
@@ -152,6 +151,30 @@ module alz_formatter
                         && sent >= ack_point && !abort_pending;
   assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
   assign load            = !tx_valid || tx_ready;
+
+  // During a replay an acknowledgement can pass the cursor of the frame in
+  // progress and free records that the frame has still to send. While it is
+  // ahead, or moving, no result is taken within two records of overwriting
+  // one of them, which covers the delay of the registered guard. The send
+  // point stands for the cursor between frames, which also covers a frame
+  // that is starting. Both differences stay within RETAIN of that point, so
+  // 14 bits hold them, and they are formed from both points at once to keep
+  // one carry chain ahead of the register.
+  logic [13:0] ack_ahead;
+  logic [13:0] frame_span;
+  logic        frame_guard;
+
+  assign ack_ahead  = state == IDLE ? ack_point[13:0] - sent[13:0] : ack_point[13:0] - cursor[13:0];
+  assign frame_span = state == IDLE ? reported[13:0] - sent[13:0] : reported[13:0] - cursor[13:0];
+
+  always_ff @(posedge clk)
+    if (clear)
+      frame_guard <= 1'b0;
+    else
+      frame_guard <= !abort_pending && ((ack_ahead != '0 && !ack_ahead[13]) || ack_moves)
+                  && frame_span >= 14'(RETAIN - 2);
+
+  assign full = held[RETAIN_LOG2] || frame_guard;
 
   always_comb
     case (state)

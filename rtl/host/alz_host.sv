@@ -261,6 +261,7 @@ module alz_host
 
   logic                soft_apply;
   logic                pass_running;
+  logic [31:0]         sent_high;        // highest index sent in the pass, plus one
 
   assign pass_running = pass_state == S_RUNNING || pass_state == S_FROZEN;
 
@@ -387,7 +388,7 @@ module alz_host
         3'h1:    read_part[4] <= 32'(lane0_position);
         3'h2:    read_part[4] <= 32'(lane1_position);
         3'h3:    read_part[4] <= results_held;
-        3'h4:    read_part[4] <= results_sent;
+        3'h4:    read_part[4] <= sent_high;
         3'h5:    read_part[4] <= ack_point;
         3'h6:    read_part[4] <= 32'(committed[0]);
         default: read_part[4] <= 32'(committed[1]);
@@ -498,6 +499,9 @@ module alz_host
   logic        result_open;
   logic [1:0]  seen_wait;
   logic [$clog2(SEEN_CYCLES)-1:0] seen_count;
+  logic [6:0]  host_tick;
+  logic [15:0] host_us;
+  logic        host_expired;     // a word has waited HOST_TIMEOUT at the transmit side
 
   parse_t      p_state;
   logic [31:0] header;
@@ -606,7 +610,7 @@ module alz_host
 
   // Command checks, settled before the frame's check word is taken
   always_ff @(posedge clk) begin
-    ack_beyond <= arg > results_sent;
+    ack_beyond <= arg > sent_high;
     ack_new    <= arg > ack_point;
     store_bad  <= arg[3:0] != '0 || arg[31:13] != '0 || 13'(arg[12:4]) + len > 13'(BUF_WORDS);
     slot_bad   <= arg[31:5] != '0 || len != 13'd2;
@@ -1293,7 +1297,7 @@ module alz_host
           t_quiet   <= 1'b0;
           if (resp_load) begin
             t_seq       <= header[7:0];
-            t_base      <= command.reg_read ? arg[7:0] : 8'h80;
+            t_base      <= command.reg_read ? arg[7:0] : command.pass_start ? 8'h88 : 8'h80;
             if (req_error) begin
               t_opcode <= CARD_ERROR;
               t_arg    <= 32'(req_code);
@@ -1304,9 +1308,10 @@ module alz_host
               t_opcode <= command.reg_read ? CARD_REG_DATA
                         : command.status   ? CARD_STOP_REPORT : CARD_ACK;
               t_arg    <= arg;
-              t_len    <= command.reg_read ? 13'(req_count)
-                        : command.status   ? 13'd16 : 13'd0;
-              t_source <= command.reg_read || command.status ? SRC_REGS : SRC_NONE;
+              t_len    <= command.reg_read   ? 13'(req_count)
+                        : command.status     ? 13'd16
+                        : command.pass_start ? 13'd1 : 13'd0;
+              t_source <= command.reg_read || command.status || command.pass_start ? SRC_REGS : SRC_NONE;
               t_post   <= command.resume       ? POST_RESUME
                         : command.soft_reset   ? POST_SOFT
                         : command.ext_reset    ? POST_EXT
@@ -1386,13 +1391,16 @@ module alz_host
 
         // Actions that follow the response. RESUME and the core and ext
         // resets first let an open RESULTS frame end, and BRIDGE_RESET gives
-        // the bridge 1 ms to pass the ACK on.
+        // the bridge 1 ms to pass the ACK on. A host that stops reading would
+        // keep a frame open for ever, so the resets go ahead with the frame
+        // open once the host timeout has expired.
         T_POST: begin
           t_drain <= t_drain + 1'b1;
           if (t_dropped) begin
             t_state <= T_IDLE;
           end else if (t_post == POST_BRIDGE ? t_drain == DRAIN_W'(DRAIN_CYCLES - 1)
-                       : t_post == POST_NONE || t_post == POST_SDRAM || !result_open) begin
+                       : t_post == POST_NONE || t_post == POST_SDRAM || !result_open
+                         || ((t_post == POST_SOFT || t_post == POST_EXT) && host_expired)) begin
             case (t_post)
               POST_RESUME: resume_post          <= 1'b1;
               POST_SOFT:   soft_apply           <= 1'b1;
@@ -1506,10 +1514,6 @@ module alz_host
   // --------------------------------------------------------------------------
   // Host timeout
   // --------------------------------------------------------------------------
-  logic [6:0]  host_tick;
-  logic [15:0] host_us;
-  logic        host_expired;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       host_tick    <= '0;
@@ -1623,6 +1627,28 @@ module alz_host
 
   assign pass_buffer = active_buffer;
   assign pass_freeze = pass_state == S_FROZEN;
+
+  // --------------------------------------------------------------------------
+  // Highest index sent
+  // --------------------------------------------------------------------------
+  // A replay moves the formatter's send point back, so RESULT_ACK is checked
+  // against the highest point it has reached in the pass. The formatter
+  // clears its count two cycles after a start, and the guard keeps the count
+  // of the pass before from being taken.
+  logic [1:0] sent_guard;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sent_high  <= '0;
+      sent_guard <= '0;
+    end else if (cmd_start || cmd_abort || soft_apply) begin
+      sent_high  <= '0;
+      sent_guard <= '1;
+    end else if (sent_guard != 0) begin
+      sent_guard <= sent_guard - 1'b1;
+    end else if (pass_live && results_sent > sent_high) begin
+      sent_high <= results_sent;
+    end
 
   // Output stays stopped through the replay pulse so that the formatter sees
   // the replay before it may start a frame

@@ -12,9 +12,9 @@ COMMON := $(RTL)/common/alz_sync.sv $(RTL)/common/alz_reset_sync.sv $(RTL)/commo
 HOST   := $(RTL)/host/alz_bridge.sv $(RTL)/host/alz_host.sv
 MODEL  := $(TB)/bridge_model.cpp
 
-.PHONY: host-test host-lint host-synth tb-bridge tb-host host-fail ooc
+.PHONY: host-test host-lint host-synth tb-bridge tb-host tb-replay host-fail ooc
 
-host-test: host-lint host-synth tb-bridge tb-host host-fail
+host-test: host-lint host-synth tb-bridge tb-host tb-replay host-fail
 
 # ----------------------------------------------------------------------------
 # Lint and synthesis
@@ -41,11 +41,19 @@ $(BUILD)/host/Vtb_host_top: $(PKG) $(COMMON) $(HOST) $(TB)/tb_bridge_pads.sv $(T
 	verilator $(VFLAGS) --cc --exe --build -j 2 --public-flat-rw $(TB)/lint.vlt --Mdir $(BUILD)/host --top-module tb_host_top \
 	  -CFLAGS -I$(TB) $(PKG) $(COMMON) $(HOST) $(TB)/tb_bridge_pads.sv $(TB)/tb_host_top.sv $(TB)/tb_host.cpp $(MODEL)
 
+$(BUILD)/replay/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_replay.cpp
+	mkdir -p $(BUILD)/replay
+	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/replay --top-module alz_formatter \
+	  $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_replay.cpp
+
 tb-bridge: $(BUILD)/bridge/Vtb_bridge_pads
 	$(BUILD)/bridge/Vtb_bridge_pads
 
 tb-host: $(BUILD)/host/Vtb_host_top
 	$(BUILD)/host/Vtb_host_top
+
+tb-replay: $(BUILD)/replay/Valz_formatter
+	$(BUILD)/replay/Valz_formatter
 
 # A bit flipped on the bus must be caught by both testbenches
 host-fail: $(BUILD)/bridge/Vtb_bridge_pads $(BUILD)/host/Vtb_host_top

@@ -93,6 +93,7 @@ struct Stubs {
   uint32_t result_interval = 50;
   uint64_t next_result = 0;
   uint32_t sent = 0, ack = 0;
+  uint32_t sent_high = 0;       // highest send point of the pass
   Words    frame;
   size_t   frame_pos = 0;
   uint32_t frame_end = 0;
@@ -183,9 +184,20 @@ struct Sim {
   std::map<uint8_t, bool> ack_end_frame_open;  // a RESULTS frame was open then
   uint64_t soft_request_cycle = 0, ext_request_cycle = 0, sdram_request_cycle = 0,
            bridge_request_cycle = 0;
+  uint64_t tx_moved_cycle = 0;         // last cycle without a refused word at the port
+  bool     request_frame_open = false; // at the last core or ext reset request
+  uint64_t request_stall_cycles = 0;
+  uint64_t request_timeout_cycles = 0;
+  uint32_t passes = 0;                 // PASS_START accepted since the last soft reset
+
+  uint64_t tx_stall_cycles() const { return core_cycle - tx_moved_cycle; }
+  uint64_t host_timeout_cycles() const {
+    return uint64_t(top->rootp->tb_host_top__DOT__host__DOT__host_timeout) * 100;
+  }
 
   void tx_monitor() {
     auto* r = top->rootp;
+    if (!r->tb_host_top__DOT__host_tx_valid || r->tb_host_top__DOT__host_tx_ready) tx_moved_cycle = core_cycle;
     if (top->bridge_down) {
       tx_frame.clear();
       return;
@@ -290,11 +302,12 @@ struct Sim {
       if (s.frame_pos == s.frame.size()) {
         s.frame_active = false;
         s.sent = s.frame_end;
+        s.sent_high = std::max(s.sent_high, s.sent);
       }
     }
     if (top->ack_valid) {
-      CHECK(top->ack_index > s.ack && top->ack_index <= s.sent, "ack %u outside (%u, %u]",
-            top->ack_index, s.ack, s.sent);
+      CHECK(top->ack_index > s.ack && top->ack_index <= s.sent_high, "ack %u outside (%u, %u]",
+            top->ack_index, s.ack, s.sent_high);
       s.ack = top->ack_index;
     }
     if (top->replay) {
@@ -306,13 +319,14 @@ struct Sim {
       ++s.abort_seen;
       s.abort_cycles = 40;
       s.produced.clear();
-      s.sent = s.ack = 0;
+      s.sent = s.ack = s.sent_high = 0;
       s.running = false;
     }
     if (top->pass_start) {
       ++s.starts;
+      ++passes;
       s.produced.clear();
-      s.sent = s.ack = 0;
+      s.sent = s.ack = s.sent_high = 0;
       s.running = true;
       s.pass_target = s.pass_results;
       s.front_left = s.pass_cycles;
@@ -324,9 +338,17 @@ struct Sim {
       s.lane1_word_end = top->lane1_word_end;
       s.pass_buffer = top->pass_buffer;
     }
-    if (top->soft_reset_request || top->ext_reset_request)
-      CHECK(top->stop_output && !s.frame_active && tx_frame.empty(),
-            "core or ext reset request with result output running or a frame open");
+    // A frame may be open only once a word has waited HOST_TIMEOUT at the port
+    if (top->soft_reset_request || top->ext_reset_request) {
+      bool open = s.frame_active || !tx_frame.empty();
+      CHECK(top->stop_output && (!open || tx_stall_cycles() >= host_timeout_cycles()),
+            "core or ext reset request with result output running, or a frame open after %llu stalled cycles",
+            (unsigned long long)tx_stall_cycles());
+      request_frame_open = open;
+      request_stall_cycles = tx_stall_cycles();
+      request_timeout_cycles = host_timeout_cycles();
+    }
+    if (top->soft_reset_request) passes = 0;
     if (top->soft_reset_request) soft_request_cycle = core_cycle;
     if (top->ext_reset_request) ext_request_cycle = core_cycle;
     if (top->sdram_reset_request) sdram_request_cycle = core_cycle;
@@ -403,10 +425,11 @@ struct Sim {
     s.last_t_state = t_state;
     bool gate_open = s.frame_gate == Stubs::GATE_FREE || (s.frame_gate == Stubs::GATE_AT_LOAD && load_now);
     s.frame_starting = false;
+    if (!s.frame_active && s.sent < s.ack) s.sent = s.ack;
     if (core_reset) {
       s.frame_active = false;
       s.produced.clear();
-      s.sent = s.ack = 0;
+      s.sent = s.ack = s.sent_high = 0;
       s.running = false;
     } else if (!s.frame_active && !top->stop_output && s.sent < s.produced.size() && gate_open) {
       if (s.frame_gate == Stubs::GATE_AT_LOAD) s.frame_gate = Stubs::GATE_FREE;
@@ -654,11 +677,22 @@ static void fill_buffer(Sim& sim, uint32_t buffer, uint32_t target) {
   }
 }
 
-static void start_pass(Sim& sim, uint32_t buffer) {
+// The ACK of PASS_START carries stop report word 8, with the pass count
+// that includes this pass in bits 31:16
+static uint32_t start_pass(Sim& sim, uint32_t buffer) {
   sim.result_index_seen.clear();
   sim.results.clear();
   sim.pass_reports.clear();
-  expect_ack(sim, bridge::command(bridge::PASS_START, sim.next_seq(), buffer), buffer, "PASS_START");
+  CardFrame r;
+  bool got = sim.transact(bridge::command(bridge::PASS_START, sim.next_seq(), buffer), r);
+  CHECK(got && r.opcode == bridge::CARD_ACK && r.arg == buffer, "PASS_START: opcode 0x%02X arg %u, expected ACK %u",
+        got ? r.opcode : 0, got ? r.arg : 0, buffer);
+  if (!got || r.opcode != bridge::CARD_ACK) return 0xFFFFFFFF;
+  uint32_t word = r.payload.empty() ? 0xFFFFFFFF : r.payload[0];
+  CHECK(r.payload.size() == 1 && word >> 16 == (sim.passes & 0xFFFF),
+        "PASS_START ACK with %zu payload words, word 0x%08X, expected pass count %u", r.payload.size(), word,
+        sim.passes & 0xFFFF);
+  return word;
 }
 
 static void configure_pass(Sim& sim, uint32_t n, uint32_t midpoint, uint32_t guard) {
@@ -1294,9 +1328,10 @@ static void test_stop_report(Sim& sim) {
   CHECK(status(sim)[8] >> 16 == passes, "a refused PASS_START is not counted");
   sim.stubs.pass_results = 3;
   sim.stubs.pass_cycles = 1000;
-  start_pass(sim, 1);
+  uint32_t ack_word = start_pass(sim, 1);
   s = status(sim);
   CHECK(s[8] >> 16 == passes + 1, "pass count %u after a start, %u before", s[8] >> 16, passes);
+  CHECK(ack_word == s[8], "PASS_START ACK word 0x%08X, stop report word 8 0x%08X", ack_word, s[8]);
   CHECK(s[9] == 4, "freeze hold released by PASS_START (0x%X)", s[9]);
   bool done = sim.run_until([&] { ack_all(sim); return !sim.pass_reports.empty(); }, 100000);
   CHECK(done && sim.pass_reports.front().payload[8] >> 16 == passes + 1, "pass count in the PASS_REPORT");
@@ -1498,6 +1533,129 @@ static void test_reset_during_results(Sim& sim) {
   sim.stubs.result_interval = 50;
 }
 
+// RESULT_ACK during a replay is checked against the highest index sent
+static void test_ack_in_replay(Sim& sim) {
+  current_test = "ack in replay";
+  sim.stubs.result_interval = 20;
+  sim.stubs.pass_results = 200;
+  sim.stubs.pass_cycles = 20000;
+  start_pass(sim, 1);
+  sim.run_until([&] { return sim.result_index_seen.size() >= 60 && !sim.stubs.frame_active; }, 100000);
+  sim.model.send(bridge::command(bridge::RESULT_ACK, sim.next_seq(), 10));
+  sim.run_until([&] { return sim.stubs.ack == 10; }, 20000);
+
+  // The formatter holds its frames, so the replay stays at the ack point
+  sim.stubs.frame_gate = Stubs::GATE_HOLD;
+  unsigned replays = sim.stubs.replay_seen;
+  expect_ack(sim, bridge::command(bridge::RESUME, sim.next_seq()), 0, "RESUME");
+  CHECK(sim.run_until([&] { return sim.stubs.replay_seen == replays + 1; }, 20000), "replay after RESUME");
+  uint32_t high = sim.stubs.sent_high;
+  CHECK(sim.stubs.sent == 10 && high >= 60, "send point %u after the replay, highest %u", sim.stubs.sent, high);
+  auto s = status(sim);
+  CHECK(s[4] == high && s[5] == 10, "stop report words 4 and 5 are %u and %u in the replay, expected %u and 10",
+        s[4], s[5], high);
+
+  expect_error(sim, bridge::command(bridge::RESULT_ACK, sim.next_seq(), high + 1), bridge::ACK_RANGE,
+               "ack beyond the highest index sent, in a replay");
+  uint8_t quiet = sim.next_seq();
+  sim.model.send(bridge::command(bridge::RESULT_ACK, quiet, high));
+  sim.run_until([&] { return sim.stubs.ack == high; }, 20000);
+  sim.run_cycles(3000);
+  bool answered = false;
+  for (auto& f : sim.responses) answered |= f.seq == quiet;
+  CHECK(!answered && sim.stubs.ack == high, "ack %u in a replay at send point 10 %s, formatter ack %u", high,
+        answered ? "answered" : "silent", sim.stubs.ack);
+  CHECK(status(sim)[5] == high, "ack point after the ack in the replay");
+
+  // Results acknowledged in the replay are not sent again
+  auto before = sim.result_index_seen;
+  sim.stubs.frame_gate = Stubs::GATE_FREE;
+  finish_pass(sim);
+  bool kept = true;
+  for (uint32_t i = 0; i < high; ++i) kept &= sim.result_index_seen[i] == before[i];
+  CHECK(kept, "results below %u sent again after their ack", high);
+  CHECK(sim.result_index_seen.size() == 200, "all 200 results received (%zu)", sim.result_index_seen.size());
+
+  // A new pass starts from zero
+  sim.stubs.pass_results = 100;
+  start_pass(sim, 1);
+  sim.run_until([&] { return sim.result_index_seen.size() >= 5; }, 100000);
+  expect_error(sim, bridge::command(bridge::RESULT_ACK, sim.next_seq(), high), bridge::ACK_RANGE,
+               "ack of the pass before in a new pass");
+  finish_pass(sim);
+  sim.stubs.result_interval = 50;
+}
+
+// SOFT_RESET and EXT_RESET wait for an open RESULTS frame at most until the
+// host timeout expires
+static void test_reset_wait_bound(Sim& sim) {
+  current_test = "reset wait bound";
+  for (bool ext : {true, false}) {
+    const char* name = ext ? "EXT_RESET" : "SOFT_RESET";
+    uint64_t& request_cycle = ext ? sim.ext_request_cycle : sim.soft_request_cycle;
+    expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x01B, {20}), 0x01B, "HOST_TIMEOUT 20 us");
+    sim.stubs.result_interval = 40;
+    sim.stubs.pass_results = 1000;
+    sim.stubs.pass_cycles = 400000;
+    start_pass(sim, 1);
+
+    // One-record frames fill the bridge and then the transmit FIFO to within
+    // a few words, then results gather behind a held formatter
+    sim.model.set_reading(false);
+    CHECK(sim.run_until([&] { return sim.tx_level() >= 496 && !sim.stubs.frame_active; }, 200000),
+          "%s: transmit FIFO at %u words", name, sim.tx_level());
+    sim.stubs.frame_gate = Stubs::GATE_HOLD;
+    sim.run_cycles(800);
+    CHECK(!sim.top->pass_freeze && sim.tx_level() < 508, "%s: room for the ACK (%u words queued)", name,
+          sim.tx_level());
+
+    // The frame that starts with the ACK's load cannot end while the host does not read
+    unsigned failed = sim.tx_failed_frames;
+    uint64_t last_request = request_cycle;
+    sim.stubs.frame_gate = Stubs::GATE_AT_LOAD;
+    uint8_t sq = sim.next_seq();
+    sim.ack_end_cycle.erase(sq);
+    sim.model.send(bridge::command(ext ? bridge::EXT_RESET : bridge::SOFT_RESET, sq));
+    CHECK(sim.run_until([&] { return sim.ack_end_cycle.count(sq) != 0; }, 50000), "%s: ACK taken", name);
+    CHECK(sim.ack_end_frame_open[sq], "%s: RESULTS frame open behind the ACK", name);
+    bool requested = sim.run_until([&] { return request_cycle != last_request; }, 20000);
+    CHECK(requested, "%s: no reset request within 200 us of a stalled frame", name);
+    CHECK(sim.request_frame_open && sim.request_timeout_cycles == 2000 && sim.request_stall_cycles >= 2000 &&
+              sim.request_stall_cycles < 2300,
+          "%s: request %llu stalled cycles into an open frame, host timeout %llu cycles", name,
+          (unsigned long long)sim.request_stall_cycles, (unsigned long long)sim.request_timeout_cycles);
+    sim.stubs.frame_gate = Stubs::GATE_FREE;
+    sim.run_cycles(500);
+    sim.model.set_reading(true);
+
+    if (ext) {
+      // The frame goes on after the ext reset and is whole
+      sim.run_until([&] { return !sim.stubs.frame_active; }, 50000);
+      auto s = status(sim);
+      CHECK(s[0] == (2u | 2u << 8), "%s: FROZEN with HOST_TIMEOUT (0x%X)", name, s[0]);
+      CHECK(sim.tx_failed_frames == failed, "%s: open frame completed whole", name);
+      ack_all(sim);
+      expect_ack(sim, bridge::command(bridge::RESUME, sim.next_seq()), 0, "RESUME");
+      finish_pass(sim);
+      CHECK(sim.result_index_seen.size() == 1000, "%s: all 1000 results received (%zu)", name,
+            sim.result_index_seen.size());
+      expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x01B, {1000}), 0x01B, "HOST_TIMEOUT back");
+    } else {
+      // The core reset cuts the frame, which is completed with a failing check
+      sim.run_cycles(3000);
+      CHECK(sim.tx_failed_frames == failed + 1 && sim.tx_frame.empty(), "%s: cut frame completed with a failing "
+            "check (%u)", name, sim.tx_failed_frames - failed);
+      auto s = status(sim);
+      CHECK(s[0] == 0 && s[8] >> 16 == 0 && read_reg(sim, 0x01B) == 1000, "%s: IDLE, registers back (0x%X 0x%X)",
+            name, s[0], s[8]);
+      sim.results.clear();
+      sim.result_index_seen.clear();
+    }
+  }
+  configure_pass(sim, 100000, 50000, 300);
+  sim.stubs.result_interval = 50;
+}
+
 // The ACK of BRIDGE_RESET waits behind a backlog and still reaches the host
 static void test_reset_ack_order(Sim& sim) {
   current_test = "reset ack order";
@@ -1578,6 +1736,8 @@ int main(int argc, char** argv) {
   test_resume_rules(sim);
   test_reset_during_results(sim);
   test_reset_ack_order(sim);
+  test_ack_in_replay(sim);
+  test_reset_wait_bound(sim);
   test_frames_whole(sim);
 
   std::printf("tb_host: %d checks, %d failures, %llu core cycles, %llu bridge cycles, %u bridge resets\n",

@@ -58,8 +58,11 @@ SDRAM stub adds LEN to the count at a good commit and clears it at a clear
 mark, as alz_sdram does, and keeps an abort flag that an SDRAM reset in an
 open frame sets. A monitor on the host's transmit port checks that every
 frame there ends with tx_last after exactly LEN + 4 words, and counts the
-frames whose check fails. The stubs check that replay and every core or ext
-reset request come with stop_output high and no RESULTS frame open. The
+frames whose check fails. The stubs check that replay comes with stop_output
+high and no RESULTS frame open, and that every core or ext reset request
+comes with stop_output high and with no RESULTS frame open unless a word has
+waited HOST_TIMEOUT at the port. Every PASS_START must be answered with an ACK
+whose one payload word holds the pass count counted by the testbench. The
 tests cover:
 
 | Test               | Content                                                                 |
@@ -78,24 +81,32 @@ tests cover:
 | domain resets      | SOFT_RESET, EXT_RESET, SDRAM_RESET, IN_RESET, a command in the first cycle after a reset and in its last cycle, a chunk cut by an SDRAM reset, a pass frozen by one |
 | chunk restart      | clear, data and commit of an offset-0 frame, a restart cut by an SDRAM reset and one with a bad check leaving the buffer empty, N against 16 times the count |
 | byte error in frame | FRAMING for a byte enable low in a payload, in the ARG word and in a chunk write after 500 words, with no effect |
-| stop report        | STATUS nonce, 28-bit lane positions, freeze cycles held at 2^32 - 1, pass count, abort flag cleared by a STOP_REPORT only |
+| stop report        | STATUS nonce, 28-bit lane positions, freeze cycles held at 2^32 - 1, pass count, the ACK of PASS_START equal to word 8, abort flag cleared by a STOP_REPORT only |
 | resume rules       | NOT_FROZEN when aborted, replay in RUNNING and DONE, a frozen pass that does not end, lanes_restart after an SDRAM reset in a pass and in a freeze |
 | reset in results   | EXT_RESET and SOFT_RESET while RESULTS frames go out, a frame cut by a core reset completed with a failing check, SDRAM_RESET right after its ACK |
 | reset ack order    | BRIDGE_RESET whose ACK waits behind a full backlog while the host does not read, requested 1 ms after the ACK |
+| ack in replay      | collision rule 4 in a replay held at the ack point: word 4 keeps the highest index sent, ACK_RANGE one above it, a silent ack up to it, acknowledged results not sent again, ACK_RANGE for the old limit in a new pass |
+| reset wait bound   | EXT_RESET and SOFT_RESET behind a RESULTS frame that the host does not read: requested HOST_TIMEOUT after the port stalled, the frame then whole after EXT_RESET and completed with a failing check after SOFT_RESET |
 | frames whole       | collision rule 8: the frames that failed their check are the ones sent so, no bus protocol error |
 
 Collision rule 3 is covered by the chunk, bad check, bridge loss and domain
 reset tests, and rule 7 by the domain reset and power-on tests.
 
+`tb_replay.cpp` runs `alz_formatter` alone. It sends 100 results, fills the
+retention buffer to 4,096 behind a replay and acknowledges the 100 while the
+replay frame goes out, at 14 delays from the frame's start. Every record sent
+must carry its own index's HSP, so a new result may not overwrite a record
+that the frame has still to send.
+
 ## Running
 
     make -f tb/host/Makefile host-test
 
-runs lint, synthesis, both testbenches and the planted-fault check. Each
+runs lint, synthesis, the three testbenches and the planted-fault check. Each
 testbench exits with a non-zero status on any mismatch. `host-fail` runs both
 testbenches with a bit flipped in the first word the card writes and passes
 only if both fail. `ooc` runs placement and routing of both units out of
 context at 133 MHz on seeds 1 and 2. Output goes to build/host/, or to the
 folder given as `BUILD=`.
 
-Both testbenches take `--seed N`.
+The bridge and host testbenches take `--seed N`.
