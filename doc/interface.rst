@@ -224,8 +224,9 @@ The outcome is fixed wherever requests can meet on one address or resource.
    which stays until the next PASS_START.
 7. A command in the first cycle after a reset of the domain that serves it is
    taken normally. While the core domain is in reset the receive FIFO is held
-   as well, so commands wait in the bridge device and are answered once the
-   reset ends. A command that needs the ext or sdram domain while that domain
+   as well. The bridge interface then takes at most the 8 words of its own
+   receive buffer, further commands wait in the bridge device, and all are
+   answered once the reset ends. A command that needs the ext or sdram domain while that domain
    is in reset is answered with IN_RESET. Words that the bridge device had
    taken before a bridge-domain reset are lost with it.
 8. The order between results and command responses on the transmit side is

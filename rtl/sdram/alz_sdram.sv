@@ -244,15 +244,21 @@ module alz_sdram
     end
   end
 
+  // The scanned buffer survives a domain reset, because the frozen pass keeps
+  // its extensions running and their fetches must still read that buffer.
+  always_ff @(posedge clk)
+    if (por)
+      scan_buffer <= 1'b0;
+    else if (pass_take)
+      scan_buffer <= pass.buffer;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_buffer <= 1'b0;
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
     end else begin
       if (pass_take) begin
-        scan_buffer <= pass.buffer;
         lane_live   <= {2{!pass.stop}};
         lane_next   <= {pass.first1, pass.first0};
         lane_left   <= pass.stop ? '0 : {pass.count1, pass.count0};

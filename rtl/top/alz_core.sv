@@ -774,9 +774,12 @@ module alz_core
     .clk(core_clk), .rst(core_rst), .async_in(commit_toggle), .sync_out(commit_toggle_core)
   );
 
+  // A core reset clears the host's copy of the counts, so the status is
+  // sampled once as the reset ends, whatever the toggle. A sample that meets a
+  // change in flight is taken again when that change's toggle arrives.
   always_ff @(posedge core_clk)
     if (core_rst) begin
-      commit_toggle_seen <= 1'b0;
+      commit_toggle_seen <= !commit_toggle_core;
       commit_sample      <= 1'b0;
       commit_valid       <= 1'b0;
     end else begin
