@@ -39,7 +39,7 @@ GATE_CPP := $(GATE_SRC)/tb/top/tests.cpp $(GATE_SRC)/tb/top/host.cpp $(GATE_SRC)
 GATE_VFLAGS = --cc --exe --build -j $(GATE_JOBS) --timing --pins-inout-enables --timescale 1ps/1ps \
               -O3 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
               --top-module alzette_top +define+NO_INCLUDES \
-              -CFLAGS "-O1 -std=c++17 -I$(GATE_SRC)/tb/top -I$(GATE_SRC)/tb/host -I$(GATE_SRC)/tb/sdram \
+              -CFLAGS "-O1 -std=c++17 -DALZ_NETLIST -I$(GATE_SRC)/tb/top -I$(GATE_SRC)/tb/host -I$(GATE_SRC)/tb/sdram \
               -I$(GATE_SRC)/model/include" -LDFLAGS "$(GATE_MODEL)" \
               $(GATE_SRC)/tb/top/tb_top.vlt -o tb_gate
 

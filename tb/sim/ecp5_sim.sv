@@ -6,6 +6,12 @@
 // The PLL stand-in assumes a 25 MHz reference and derives its outputs from
 // the divider parameters. A unity-ratio PLL, used to deskew a clock from a
 // pin, passes CLKI through instead and drops LOCK when CLKI stops.
+//
+// A deriving PLL loses lock for loss_ps when a testbench raises lose_lock.
+// LOCK falls at once, and the outputs either stop low, as behind a PLL reset
+// or a standby, or run at SLOW_RATIO of their rate, as when the loop pumps the
+// VCO down for want of reference edges. After loss_ps the outputs return to
+// their rate and phase grid, LOCK rises LOCK_NS later and lose_lock falls.
 module EHXPLLL #(
   parameter string PLLRST_ENA      = "DISABLED",
   parameter string INTFB_WAKE      = "DISABLED",
@@ -42,6 +48,11 @@ module EHXPLLL #(
 
   localparam bit FOLLOW = CLKI_DIV == CLKFB_DIV;
 
+  // Lock loss, driven by the testbench
+  bit              lose_lock  = 1'b0;
+  bit              loss_stops = 1'b0;
+  longint unsigned loss_ps    = 0;
+
   initial begin
     CLKOS2 = 1'b0;
     CLKOS3 = 1'b0;
@@ -73,6 +84,18 @@ module EHXPLLL #(
         LOCK = 1'b1;
     end
   end else begin : derive
+    localparam real SLOW_RATIO = 0.8;
+
+    bit  stopped = 1'b0;
+    real stretch = 1.0;
+
+    // Each output follows a phase that never stops, gated while it is low,
+    // so that a stop keeps the outputs' phase relation and leaves no runt
+    bit  op_phase = 1'b0;
+    bit  os_phase = 1'b0;
+    bit  op_gated = 1'b0;
+    bit  os_gated = 1'b0;
+
     initial begin
       CLKOP = 1'b0;
       CLKOS = 1'b0;
@@ -80,11 +103,32 @@ module EHXPLLL #(
       #(LOCK_NS * 1000) LOCK = 1'b1;
     end
 
-    initial forever #(OP_HALF) CLKOP = ~CLKOP;
+    initial forever begin
+      #(OP_HALF * stretch);
+      op_phase = ~op_phase;
+      if (!op_phase) op_gated = stopped;
+      CLKOP = op_phase && !op_gated;
+    end
 
     initial begin
       #(OS_SHIFT);
-      forever #(OS_HALF) CLKOS = ~CLKOS;
+      forever begin
+        #(OS_HALF * stretch);
+        os_phase = ~os_phase;
+        if (!os_phase) os_gated = stopped;
+        CLKOS = os_phase && !os_gated;
+      end
+    end
+
+    always @(posedge lose_lock) begin
+      LOCK = 1'b0;
+      if (loss_stops) stopped = 1'b1;
+      else stretch = 1.0 / SLOW_RATIO;
+      #(loss_ps);
+      stopped = 1'b0;
+      stretch = 1.0;
+      #(LOCK_NS * 1000) LOCK = 1'b1;
+      lose_lock = 1'b0;
     end
   end
 

@@ -73,9 +73,12 @@ tbtop_host_death   := --test host_death --case dr5_variants
 tbtop_power_on     := --test resets.power_on --case hull
 tbtop_power_random := --test resets.power_on --case hull --random-init
 tbtop_abort_restart := --test abort_restart --case ext_dense
+tbtop_pll_a_loss   := --test pll_a_loss --case ext_dense
+tbtop_pll_b_loss   := --test pll_b_loss --case basic
+tbtop_abort_flag   := --test abort_flag_kept --case basic
 
-TBTOP_SHORT := dr8 reset_sdram reset_cmd abort_restart dr6 basic_a basic_b basic_c stalls errors t1 reset_ext \
-               reset_soft reset_bridge host_death power_on power_random
+TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6 basic_a basic_b basic_c stalls \
+               errors t1 reset_ext reset_soft reset_bridge host_death abort_flag power_on power_random
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
@@ -121,9 +124,26 @@ tbtop_neg_skip_wait     := --test resets.bridge_cmd --case basic --plant skip_wa
 tbtop_want_skip_wait    := STATUS after the bridge reset answered with nothing
 tbtop_neg_early_answer  := --test resets.bridge_cmd --case basic --plant early_answer
 tbtop_want_early_answer := STATUS sent before the bridge reset answered with ERROR
+tbtop_neg_no_lock_loss  := --test pll_a_loss --case basic --plant no_lock_loss
+tbtop_want_no_lock_loss := core and ext resets not seen
+tbtop_neg_late_commands := --test pll_a_loss --case basic --plant late_commands
+tbtop_want_late_commands := no command waiting in the bridge device when the core reset ended
+tbtop_neg_core_report   := --test pll_a_loss --case basic --plant core_report
+tbtop_want_core_report  := pass count 0, expected 1
+tbtop_neg_frame_answer  := --test pll_b_loss --case hull --plant frame_answer
+tbtop_want_frame_answer := answered with ERROR code 7, expected ERROR code 8
+tbtop_neg_burst_order   := --test pll_b_loss --case hull --plant burst_order
+tbtop_want_burst_order  := frames answered IN_RESET after the frame taken
+tbtop_neg_freeze_state  := --test pll_b_loss --case hull --plant freeze_state
+tbtop_want_freeze_state := expected FROZEN reason 2
+tbtop_neg_flag_lost     := --test abort_flag_kept --case hull --plant flag_lost
+tbtop_want_flag_lost    := with the flag unseen: abort flag clear
+tbtop_neg_flag_kept     := --test abort_flag_kept --case hull --plant flag_kept
+tbtop_want_flag_kept    := once shown: abort flag clear, expected set
 
-TBTOP_NEGATIVE := skip_wait early_answer replay_word stale_result late_start abort_state pass_count expected_pair \
-                  result_word duplicate drop_result bus_word error_code counter
+TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
+                  freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
+                  expected_pair result_word duplicate drop_result bus_word error_code counter
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

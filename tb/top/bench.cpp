@@ -92,6 +92,49 @@ bool Bench::ext_in_reset() const { return top_->rootp->alzette_top__DOT__ext_rst
 bool Bench::sdram_in_reset() const { return top_->rootp->alzette_top__DOT__sdram_rst; }
 bool Bench::bridge_in_reset() const { return top_->rootp->alzette_top__DOT__bridge_rst; }
 
+// ----------------------------------------------------------------------------
+// PLL lock loss
+// ----------------------------------------------------------------------------
+// The synthesized netlist keeps no PLL hierarchy, so its build leaves these out
+#ifdef ALZ_NETLIST
+void Bench::lose_pll_lock(char, uint64_t, bool) {
+  throw std::runtime_error("PLL lock loss is not available on the netlist");
+}
+
+bool Bench::pll_loss_active(char) const { return false; }
+
+bool Bench::pll_locked(char) const { return true; }
+#else
+void Bench::lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs) {
+  if (planted().no_lock_loss) return;
+  Valzette_top___024root* root = top_->rootp;
+  if (pll == 'A') {
+    root->alzette_top__DOT__clocks__DOT__pll_a__DOT__loss_ps = duration_ps;
+    root->alzette_top__DOT__clocks__DOT__pll_a__DOT__loss_stops = stop_outputs;
+    root->alzette_top__DOT__clocks__DOT__pll_a__DOT__lose_lock = 1;
+  } else if (pll == 'B') {
+    root->alzette_top__DOT__clocks__DOT__pll_b__DOT__loss_ps = duration_ps;
+    root->alzette_top__DOT__clocks__DOT__pll_b__DOT__loss_stops = stop_outputs;
+    root->alzette_top__DOT__clocks__DOT__pll_b__DOT__lose_lock = 1;
+  } else {
+    throw std::runtime_error(std::string("no PLL ") + pll + " to unlock");
+  }
+  top_->eval();
+}
+
+bool Bench::pll_loss_active(char pll) const {
+  const Valzette_top___024root* root = top_->rootp;
+  return pll == 'A' ? root->alzette_top__DOT__clocks__DOT__pll_a__DOT__lose_lock
+                    : root->alzette_top__DOT__clocks__DOT__pll_b__DOT__lose_lock;
+}
+
+bool Bench::pll_locked(char pll) const {
+  const Valzette_top___024root* root = top_->rootp;
+  return pll == 'A' ? root->alzette_top__DOT__clocks__DOT__pll_a_locked
+                    : root->alzette_top__DOT__clocks__DOT__pll_b_locked;
+}
+#endif
+
 bool Bench::header_read_in_core_reset(uint32_t header) const {
   auto found = headers_read_.find(header);
   return found != headers_read_.end() && found->second;

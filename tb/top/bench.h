@@ -88,6 +88,13 @@ class Bench {
   bool sdram_in_reset() const;
   bool bridge_in_reset() const;
 
+  // PLL A (core and ext clocks) or B (SDRAM clocks) loses lock for a set time
+  // with its outputs stopped or slowed. LOCK rises again about 2 us after the
+  // outputs return.
+  void lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs);
+  bool pll_loss_active(char pll) const;
+  bool pll_locked(char pll) const;
+
   // SDRAM model findings, and bus findings of the harness itself
   const std::vector<std::string>& pin_errors() const { return pin_errors_; }
   void clear_pin_errors() { pin_errors_.clear(); }

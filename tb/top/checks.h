@@ -43,6 +43,14 @@ struct Planted {
   bool pass_count    = false;   // the expected pass count altered
   bool skip_wait     = false;   // STATUS sent before RESET_N has risen again
   bool early_answer  = false;   // a wrong answer to a command lost in a bridge reset
+  bool no_lock_loss  = false;   // a PLL is never made to lose lock
+  bool late_commands = false;   // the commands across a core reset sent after it
+  bool core_report   = false;   // the expected pass count after a core reset altered
+  bool frame_answer  = false;   // the expected answer to an aborted chunk write altered
+  bool burst_order   = false;   // an IN_RESET answer added after the first frame taken
+  bool freeze_state  = false;   // the expected stop reason after a PLL B loss altered
+  bool flag_lost     = false;   // the chunk write abort flag dropped from a stop report
+  bool flag_kept     = false;   // the flag expected to stay set after it was shown
 };
 
 Planted& planted();

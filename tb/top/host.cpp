@@ -173,6 +173,7 @@ Host::Host(Bench& bench) : bench_(bench), device_(bench.device()) {}
 
 void Host::advance() {
   bench_.advance();
+  if (watcher) watcher();
   pump();
 }
 
@@ -437,6 +438,14 @@ StopReport Host::status(const char* what) {
   return report;
 }
 
+StopReport Host::counters(const char* what) {
+  StopReport report;
+  std::vector<uint32_t> words = read_regs(REG_COUNTERS, 16, what);
+  report.valid = words[0] != 0xDEADDEADu;
+  std::copy(words.begin(), words.end(), report.words.begin());
+  return report;
+}
+
 // ----------------------------------------------------------------------------
 // Case loading
 // ----------------------------------------------------------------------------
@@ -541,13 +550,13 @@ void Host::service_stream() {
   if (s.in_flight.empty() && s.next_offset >= s.words.size()) s.active = false;
 }
 
-bool Host::finish_chunk(uint64_t timeout_ps) {
+bool Host::finish_chunk(uint64_t timeout_ps, bool by_counters) {
   ChunkStream& s = stream_;
   bool ok = wait_until([&] { return !s.active || (s.halt_on_error && s.errors && s.in_flight.empty()); },
                        timeout_ps, "chunk write");
   ok &= EXPECT(s.errors == 0, "chunk write to buffer %u: %u frames answered with errors, last code %u", s.buffer,
                s.errors, s.last_error);
-  StopReport report = status("committed count");
+  StopReport report = by_counters ? counters("committed count") : status("committed count");
   ok &= EXPECT(report.committed(int(s.buffer)) == s.committed,
                "buffer %u committed count %u, %u words acknowledged", s.buffer, report.committed(int(s.buffer)),
                s.committed);
@@ -652,8 +661,8 @@ bool Host::resume_at(uint32_t ack_point, const char* what) {
 }
 
 void Host::end_checks(const char* what) {
-  EXPECT(device_.bad_card_frames() == 0, "%s: host dropped %llu card frames with a bad check", what,
-         (unsigned long long)device_.bad_card_frames());
+  EXPECT(device_.bad_card_frames() == excused_bad_frames_, "%s: host dropped %llu card frames with a bad check",
+         what, (unsigned long long)(device_.bad_card_frames() - excused_bad_frames_));
   EXPECT(device_.discarded_card_words() == 0, "%s: host discarded %llu card words outside frames", what,
          (unsigned long long)device_.discarded_card_words());
   EXPECT(device_.protocol_errors() == power_on_errors_, "%s: %llu bridge bus protocol errors after power-on", what,

@@ -163,6 +163,7 @@ class Host {
   std::vector<uint32_t> read_regs(uint32_t address, uint32_t count, const char* what);
   uint32_t   read_reg(uint32_t address, const char* what);
   StopReport status(const char* what);
+  StopReport counters(const char* what);
 
   // Case loading
   bool load_registers(const alz::Registers& regs);
@@ -170,7 +171,9 @@ class Host {
   bool load_slots(const alz::Case& search_case);
   void start_chunk(uint32_t buffer, const std::vector<uint8_t>& chunk, uint32_t frame_words,
                    unsigned window, uint32_t from_offset = 0);
-  bool finish_chunk(uint64_t timeout_ps);
+  // The committed count is read from COUNTERS rather than STATUS when asked,
+  // so that the chunk write abort flag is left as it stands
+  bool finish_chunk(uint64_t timeout_ps, bool by_counters = false);
   ChunkStream& chunk_stream() { return stream_; }
 
   // Pass
@@ -187,6 +190,9 @@ class Host {
   const StopReport& pass_report() const { return pass_report_; }
   ResultLog& results() { return results_; }
 
+  // Called after every time slot, for observations that a test keeps itself
+  std::function<void()> watcher;
+
   // Acknowledgement policy
   bool     auto_ack = true;
   uint64_t ack_interval_ps = 20 * kUs;
@@ -195,6 +201,9 @@ class Host {
   // Frames nobody asked for
   unsigned unexpected() const { return unexpected_; }
   std::vector<CardFrame>& stray_errors() { return stray_errors_; }
+
+  // Card frames with a bad check that a test has accounted for itself
+  void excuse_bad_frames(uint64_t count) { excused_bad_frames_ += count; }
 
   void end_checks(const char* what);
 
@@ -219,6 +228,7 @@ class Host {
   unsigned        stale_ = 0;
   unsigned        missed_ = 0;   // answers timed out in a row
   uint64_t        power_on_errors_ = 0;   // bridge bus errors before the card was ready
+  uint64_t        excused_bad_frames_ = 0;
   std::vector<CardFrame>       stray_errors_;
   unsigned        unexpected_ = 0;
 

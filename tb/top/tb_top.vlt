@@ -8,3 +8,10 @@ public_flat_rd -module "alzette_top" -var "core_rst"
 public_flat_rd -module "alzette_top" -var "ext_rst"
 public_flat_rd -module "alzette_top" -var "sdram_rst"
 public_flat_rd -module "alzette_top" -var "bridge_rst"
+
+// PLL lock loss is asked for, and PLL lock read, by the harness
+public_flat_rw -module "EHXPLLL" -var "lose_lock"
+public_flat_rw -module "EHXPLLL" -var "loss_stops"
+public_flat_rw -module "EHXPLLL" -var "loss_ps"
+public_flat_rd -module "alz_clocks" -var "pll_a_locked"
+public_flat_rd -module "alz_clocks" -var "pll_b_locked"

@@ -1130,6 +1130,539 @@ void test_abort_restart(const std::string& name) {
 }
 
 // ----------------------------------------------------------------------------
+// 10 PLL lock loss
+// ----------------------------------------------------------------------------
+// Lock is lost for 20 us, and LOCK rises 2 us after the outputs return. The
+// SDRAM model tracks refresh on 256 rows, which leaves 80 us of slack per row,
+// so an SDRAM-domain reset of this length loses no chunk data.
+constexpr uint64_t kLossTime = 20 * kUs;
+
+// Domain resets seen at every time slot while a test runs
+struct ResetWatch {
+  bool     core = false, ext = false, sdram = false, bridge = false;
+  bool     core_now = false, sdram_now = false;
+  uint64_t core_end_ps = 0, sdram_end_ps = 0, sdram_end_edge = 0;
+  bool     waiting_at_core_end = false;   // host words in the device as the core reset ended
+  uint64_t unlocked_ps = 0, unlocked_since = 0;
+  uint64_t core_reads = 0, first_core_read_ps = 0;   // bridge words read in the core reset
+  char     pll = 'A';
+  Host*    watched = nullptr;
+
+  ResetWatch() = default;
+  ResetWatch(const ResetWatch&) = delete;
+  ~ResetWatch() { stop(); }
+
+  void start(Host& host, char which) {
+    stop();
+    core = ext = sdram = bridge = core_now = sdram_now = waiting_at_core_end = false;
+    core_end_ps = sdram_end_ps = sdram_end_edge = unlocked_ps = unlocked_since = first_core_read_ps = 0;
+    core_reads = host.bench().words_read_in_core_reset();
+    pll = which;
+    watched = &host;
+    host.watcher = [this, &host] { sample(host); };
+  }
+
+  void stop() {
+    if (watched) watched->watcher = nullptr;
+    watched = nullptr;
+  }
+
+  void sample(Host& host) {
+    const Bench& bench = host.bench();
+    bool core_reset = bench.core_in_reset(), sdram_reset = bench.sdram_in_reset();
+    if (bench.words_read_in_core_reset() != core_reads && !first_core_read_ps) first_core_read_ps = bench.now();
+    core |= core_reset;
+    ext |= bench.ext_in_reset();
+    sdram |= sdram_reset;
+    bridge |= bench.bridge_in_reset();
+    if (core_now && !core_reset) {
+      core_end_ps = bench.now();
+      waiting_at_core_end = host.device().host_queue() > 0 || !host.device().pins().rxf_n;
+    }
+    if (sdram_now && !sdram_reset) {
+      sdram_end_ps = bench.now();
+      sdram_end_edge = bench.bridge_edges();
+    }
+    core_now = core_reset;
+    sdram_now = sdram_reset;
+    bool locked = bench.pll_locked(pll);
+    if (!locked && !unlocked_since) unlocked_since = bench.now();
+    if (locked && unlocked_since) {
+      unlocked_ps += bench.now() - unlocked_since;
+      unlocked_since = 0;
+    }
+  }
+};
+
+const char* loss_mode(bool stop) { return stop ? "outputs stopped" : "outputs slowed"; }
+
+uint32_t header_of(uint8_t opcode, uint8_t seq) {
+  return uint32_t(bridge::HOST_SYNC) << 16 | uint32_t(opcode) << 8 | seq;
+}
+
+// Results of an earlier pass that the model does not give for this one
+unsigned stale_results(const std::map<uint32_t, Record>& old_records, const Expected& next, const ResultLog& now) {
+  std::set<std::tuple<uint32_t, uint32_t, uint32_t, uint32_t, uint32_t>> expected, old;
+  for (const alz::Pair& p : next.pairs) expected.emplace(p.lane, p.ds, p.qs, p.length, p.score);
+  for (const auto& entry : old_records) {
+    const alz::Pair& p = entry.second.pair;
+    old.emplace(p.lane, p.ds, p.qs, p.length, p.score);
+  }
+  unsigned stale = 0;
+  for (const auto& entry : now.records()) {
+    const alz::Pair& p = entry.second.pair;
+    auto key = std::make_tuple(p.lane, p.ds, p.qs, p.length, p.score);
+    if (old.count(key) && !expected.count(key) && ++stale <= 5)
+      std::printf("  result %u: lane %u ds %u qs %u length %u score %u, received in the lost pass\n", entry.first,
+                  p.lane, p.ds, p.qs, p.length, p.score);
+  }
+  return stale;
+}
+
+// A pass on one buffer loses PLL A a quarter of the way through its results.
+// Commands sent once the core is in reset wait in the bridge device, so the
+// first of them is read as the reset ends. A store write among them needs the
+// ext domain as well and may be answered IN_RESET until that domain is out.
+void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t to, bool stop, const char* what) {
+  const Expected& lost = *chunks[from];
+  const Expected& next = *chunks[to];
+  Bench& bench = host.bench();
+  host.auto_ack = false;
+  host.start_pass(from);
+  uint32_t quarter = std::max<uint32_t>(1, uint32_t(lost.pairs.size() / 4));
+  host.wait_until([&] { return host.results().received() >= quarter || host.pass_report().valid; },
+                  pass_time_ps(lost), "a quarter of the results");
+  StopReport before = host.status("before the PLL A loss");
+  std::printf("%s, before the PLL A loss: %s\n", what, before.describe().c_str());
+  const alz::Registers& regs = lost.search.regs;
+  uint32_t lane0_end = std::min(regs.chunk_len, regs.midpoint + regs.guard);
+  EXPECT(before.state() == RUNNING && before.lane_position(0) < lane0_end &&
+             before.lane_position(1) < regs.chunk_len,
+         "%s: PLL A loss not in mid-pass: %s", what, before.describe().c_str());
+  std::map<uint32_t, Record> lost_records = host.results().records();
+  unsigned pulses = bench.reset_n_pulses();
+  uint64_t bad_frames = host.device().bad_card_frames();
+
+  ResetWatch watch;
+  watch.start(host, 'A');
+  uint64_t lost_at = bench.now();
+  bench.lose_pll_lock('A', kLossTime, stop);
+  host.wait_until([&] { return watch.core; }, 1 * kUs, "the core reset after the PLL A loss");
+
+  // Let the hold of the receive FIFO settle before anything is sent
+  host.wait(1 * kUs);
+  if (planted().late_commands)
+    host.wait_until([&] { return !bench.core_in_reset(); }, kLossTime + 10 * kUs, "the end of the core reset");
+  uint64_t read_in_reset = bench.words_read_in_core_reset();
+  Words store = pack_bases(lost.search.store, 0, 512);
+  uint8_t store_seq = host.send(bridge::store_write(host.next_seq(), 0, store));
+  std::vector<uint8_t> reads;
+  for (int i = 0; i < 12; ++i) reads.push_back(host.send(bridge::reg_read(host.next_seq(), REG_ID, 1)));
+  const uint32_t nonce = 0xA10C;
+  uint8_t status_seq = host.send(bridge::command(bridge::STATUS, host.next_seq(), nonce));
+  host.wait_until([&] { return host.answered(status_seq); }, 3 * kMs, "answers to the commands sent in the core reset");
+
+  // Store write first, then the reads and STATUS, in the order sent
+  unsigned store_in_reset = 0;
+  CardFrame reply = host.answer(store_seq, 1 * kUs, "STORE_WRITE sent in the core reset");
+  while (reply.opcode == bridge::CARD_ERROR && reply.arg == bridge::IN_RESET && store_in_reset < 100) {
+    ++store_in_reset;
+    reply = host.call(bridge::store_write(host.next_seq(), 0, store), "STORE_WRITE after the core reset");
+  }
+  EXPECT(reply.opcode == bridge::CARD_ACK, "%s: STORE_WRITE after the PLL A loss answered with %s code %u", what,
+         opcode_name(reply.opcode), reply.arg);
+  unsigned normal = 0;
+  for (uint8_t seq : reads) {
+    reply = host.answer(seq, 1 * kUs, "REG_READ sent in the core reset");
+    if (EXPECT(reply.opcode == bridge::CARD_REG_DATA && reply.payload.size() == 1 && reply.payload[0] == kCardId,
+               "%s: REG_READ sent in the core reset answered with %s code %u", what, opcode_name(reply.opcode),
+               reply.arg))
+      ++normal;
+  }
+  reply = host.answer(status_seq, 1 * kUs, "STATUS sent in the core reset");
+  StopReport after;
+  if (EXPECT(reply.opcode == bridge::CARD_STOP_REPORT && reply.arg == nonce && reply.payload.size() == 16,
+             "%s: STATUS sent in the core reset answered with %s code %u", what, opcode_name(reply.opcode), reply.arg))
+    std::copy(reply.payload.begin(), reply.payload.end(), after.words.begin());
+  watch.stop();
+
+  std::printf("%s: LOCK low for %.2f us, core reset ended %.2f us after the loss began with %s; %u of %zu REG_READ "
+              "answered with the ID, STORE_WRITE taken after %u IN_RESET answers\n",
+              what, double(watch.unlocked_ps) / 1e6, double(watch.core_end_ps - lost_at) / 1e6,
+              watch.waiting_at_core_end ? "host words waiting in the device" : "nothing waiting", normal, reads.size(),
+              store_in_reset);
+  std::printf("%s, after the PLL A loss: %s\n", what, after.describe().c_str());
+  EXPECT(watch.core && watch.ext && watch.unlocked_ps > 0, "%s: core and ext resets not seen (core %d, ext %d, LOCK "
+         "low for %.2f us)", what, watch.core, watch.ext, double(watch.unlocked_ps) / 1e6);
+  EXPECT(!watch.sdram && !watch.bridge && bench.reset_n_pulses() == pulses,
+         "%s: the PLL A loss reset other domains (sdram %d, bridge %d, %u RESET_N pulses)", what, watch.sdram,
+         watch.bridge, bench.reset_n_pulses() - pulses);
+  EXPECT(watch.waiting_at_core_end, "%s: no command waiting in the bridge device when the core reset ended", what);
+  uint64_t read_in_core_reset = bench.words_read_in_core_reset() - read_in_reset;
+  EXPECT(read_in_core_reset <= 8, "%s: %llu bridge words read with the core in reset, more than the 8 of the "
+         "bridge's receive buffer, the first %.0f ns before it ended", what, (unsigned long long)read_in_core_reset,
+         double(watch.core_end_ps - watch.first_core_read_ps) / 1e3);
+
+  // Pass aborted, counters at their reset values, chunk counts and flag kept
+  bool cleared = true;
+  for (int i : {1, 2, 3, 4, 5, 9, 10, 11, 12, 13, 14, 15}) cleared &= after.words[i] == 0;
+  uint32_t pass_count = planted().core_report ? 1 : 0;
+  EXPECT((after.state() == IDLE || after.state() == ABORTED) && cleared && after.pass_count() == pass_count &&
+             !after.chunk_aborted() && !after.fault_seen(),
+         "%s: after the PLL A loss, state %u, pass count %u, expected %u: %s", what, after.state(),
+         after.pass_count(), pass_count, after.describe().c_str());
+  EXPECT(after.committed(0) == before.committed(0) && after.committed(1) == before.committed(1),
+         "%s: committed counts %u/%u after the PLL A loss, %u/%u before", what, after.committed(0),
+         after.committed(1), before.committed(0), before.committed(1));
+  uint64_t dropped = host.device().bad_card_frames() - bad_frames;
+  EXPECT(dropped <= 1, "%s: %llu card frames with a bad check, at most the RESULTS frame cut by the reset", what,
+         (unsigned long long)dropped);
+  host.excuse_bad_frames(dropped);
+  std::printf("%s: %llu card frames dropped with a bad check\n", what, (unsigned long long)dropped);
+  check_reset_values(host, "after the PLL A loss");
+
+  // A host must write again a chunk whose count the card no longer shows
+  for (uint32_t buffer : {0u, 1u}) {
+    uint32_t words = (chunks[buffer]->search.regs.chunk_len + 15) / 16;
+    if (after.committed(int(buffer)) >= words) continue;
+    std::printf("%s: buffer %u written again from word %u\n", what, buffer, after.committed(int(buffer)));
+    host.start_chunk(buffer, chunks[buffer]->search.chunk, 512, 2, after.committed(int(buffer)));
+    host.finish_chunk(20 * kMs);
+  }
+
+  // A new pass from the kept store, with no result of the lost one
+  load_search(host, next, false);
+  host.auto_ack = true;
+  if (!host.start_pass(to)) return;
+  host.wait_pass_report(pass_time_ps(next));
+  check_pass(host, next, PassChecks());
+  EXPECT(host.pass_report().pass_count() == 1, "%s: pass count %u in the first pass after the PLL A loss", what,
+         host.pass_report().pass_count());
+  unsigned stale = stale_results(lost_records, next, host.results());
+  EXPECT(stale == 0, "%s: %u results of the pass lost with PLL A reported in the pass on buffer %u", what, stale, to);
+}
+
+void test_pll_a_loss(const std::string& name) {
+  Expected e = expect_case(name);
+  Expected other = rotated_case(e, e.search.regs.chunk_len / 3);
+  std::unique_ptr<Card> card = power_up(config_for(12));
+  Host& host = card->host;
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  write_chunk(host, other, 1);
+  const Expected* chunks[2] = {&e, &other};
+  for (bool stop : {true, false}) {
+    host.load_registers(e.search.regs);
+    lose_pll_a(host, chunks, 0, 1, stop, loss_mode(stop));
+  }
+}
+
+// PLL B is made to lose lock 100 words into a chunk-write frame, sent with a
+// window of one so that no other frame is in flight. Returns that frame.
+struct ChunkFrame {
+  uint8_t  seq = 0;
+  uint32_t offset = 0;
+  uint32_t length = 0;
+  uint64_t lost_at = 0;   // time of the loss
+};
+
+ChunkFrame lose_pll_b_in_frame(Host& host, ResetWatch& watch, bool stop, const char* what) {
+  Bench& bench = host.bench();
+  ChunkStream& stream = host.chunk_stream();
+  ChunkFrame frame;
+  bool found = false;
+  uint64_t header_words = 0;
+
+  // A frame past the stream's first, which may restart the buffer at 0
+  uint32_t first = stream.committed;
+  host.wait_until([&] { return stream.committed > first || !stream.active; }, 500 * kUs, "a first frame taken");
+  uint64_t mark = bench.bridge_edges();
+  host.wait_until(
+      [&] {
+        if (!found) {
+          uint32_t end = stream.next_offset;
+          for (auto it = stream.in_flight.rbegin(); it != stream.in_flight.rend(); ++it) {
+            end -= it->second;
+            if (bench.header_read_cycle(header_of(bridge::CHUNK_WRITE, it->first)) > mark) {
+              frame = {it->first, end, it->second, 0};
+              found = true;
+              header_words = bench.words_read();
+            }
+          }
+          return false;
+        }
+        return bench.words_read() >= header_words + 100;
+      },
+      500 * kUs, "a chunk-write frame 100 words in");
+  EXPECT(found && stream.in_flight.size() == 1 && frame.length > 100,
+         "%s: %zu chunk-write frames in flight at the PLL B loss, %u words in the one hit", what,
+         stream.in_flight.size(), frame.length);
+  watch.start(host, 'B');
+  frame.lost_at = bench.now();
+  bench.lose_pll_lock('B', kLossTime, stop);
+
+  // The stream stops here, so that the test takes the answer itself
+  stream.active = false;
+  stream.in_flight.clear();
+  return frame;
+}
+
+void expect_frame_aborted(Host& host, const ChunkFrame& frame, const char* what) {
+  CardFrame reply = host.answer(frame.seq, 3 * kMs, "chunk-write frame in progress at the loss");
+  uint32_t code = planted().frame_answer ? uint32_t(bridge::IN_RESET) : uint32_t(bridge::SDRAM_RESET_ERROR);
+  EXPECT(reply.opcode == bridge::CARD_ERROR && reply.arg == code,
+         "%s: chunk-write frame in progress at the PLL B loss (offset %u) answered with %s code %u, expected "
+         "ERROR code %u", what, frame.offset, opcode_name(reply.opcode), reply.arg, code);
+}
+
+// Frames at the committed count are kept queued in the bridge device while
+// the SDRAM domain is in reset, so that one is read in the first cycles after
+// the reset ends. Those before the first taken are answered IN_RESET, and
+// those after it OFFSET, because the count has moved on.
+uint32_t burst_across_sdram_reset(Host& host, ResetWatch& watch, uint32_t buffer, const std::vector<uint32_t>& words,
+                                  uint32_t from, const char* what) {
+  Bench& bench = host.bench();
+  const uint32_t length = 16;
+  Words payload(words.begin() + from, words.begin() + from + length);
+  std::vector<uint8_t> seqs;
+  uint64_t released = 0;
+  host.wait_until(
+      [&] {
+        if (!released && !bench.sdram_in_reset()) released = bench.now();
+        if (released && bench.now() - released >= 3 * kUs) return true;
+        if (host.device().host_queue() < 2 * (length + 4))
+          seqs.push_back(host.send(bridge::chunk_write(host.next_seq(), buffer, from, payload)));
+        return seqs.size() >= 400;
+      },
+      kLossTime + 1 * kMs, "frames across the SDRAM reset");
+
+  std::vector<uint32_t> codes;
+  uint8_t taken_seq = 0;
+  for (uint8_t seq : seqs) {
+    CardFrame reply = host.answer(seq, 3 * kMs, "CHUNK_WRITE across the SDRAM reset");
+    uint32_t code = reply.opcode == bridge::CARD_ACK ? 0 : reply.opcode == bridge::CARD_ERROR ? reply.arg : 0xFFFF;
+    if (code == 0 && !taken_seq) taken_seq = seq;
+    codes.push_back(code);
+    if (code == 0 && planted().burst_order) codes.push_back(bridge::IN_RESET);
+  }
+  unsigned in_reset = 0, taken = 0, offset = 0, late = 0, other = 0;
+  for (uint32_t code : codes) {
+    if (code == 0) ++taken;
+    else if (code == bridge::IN_RESET) ++(taken ? late : in_reset);
+    else if (code == bridge::OFFSET && taken) ++offset;
+    else ++other;
+  }
+  long long cycles = (long long)bench.header_read_cycle(header_of(bridge::CHUNK_WRITE, taken_seq)) -
+                     (long long)watch.sdram_end_edge;
+  std::printf("%s: %zu frames at offset %u across the SDRAM reset: %u IN_RESET, %u taken, %u OFFSET; the frame taken "
+              "was read %lld bridge cycles after the SDRAM reset ended\n",
+              what, seqs.size(), from, in_reset, taken, offset, cycles);
+  EXPECT(in_reset > 0, "%s: no frame answered IN_RESET, none was read in the SDRAM reset", what);
+  EXPECT(taken == 1, "%s: %u frames at offset %u taken across the SDRAM reset", what, taken, from);
+  EXPECT(late == 0, "%s: %u frames answered IN_RESET after the frame taken", what, late);
+  EXPECT(other == 0, "%s: %u frames across the SDRAM reset answered with another code", what, other);
+  return taken ? from + length : from;
+}
+
+// A pass on one buffer and a chunk write to the other when PLL B loses lock
+void lose_pll_b(Host& host, const Expected& scanned, uint32_t pass_buffer, const Expected& written,
+                uint32_t write_buffer, bool stop, const char* what) {
+  Bench& bench = host.bench();
+  host.load_registers(scanned.search.regs);
+  StopReport start = host.status("before the PLL B loss");
+  std::vector<uint32_t> regs_before = host.read_regs(REG_WINDOW, 13, "registers before the PLL B loss");
+  std::vector<uint32_t> words = pack_bases(written.search.chunk, 0, written.search.chunk.size());
+
+  host.start_pass(pass_buffer);
+  host.wait(20 * kUs);
+  host.start_chunk(write_buffer, written.search.chunk, 256, 1);
+  ResetWatch watch;
+  ChunkFrame frame = lose_pll_b_in_frame(host, watch, stop, what);
+  expect_frame_aborted(host, frame, what);
+  uint32_t next = burst_across_sdram_reset(host, watch, write_buffer, words, frame.offset, what);
+  host.wait_until([&] { return !bench.pll_loss_active('B') && bench.pll_locked('B') && !bench.sdram_in_reset(); },
+                  1 * kMs, "the end of the PLL B loss");
+  watch.stop();
+  std::printf("%s: LOCK low for %.2f us, SDRAM reset ended %.2f us after the loss began\n", what,
+              double(watch.unlocked_ps) / 1e6, double(watch.sdram_end_ps - frame.lost_at) / 1e6);
+  EXPECT(watch.sdram && watch.unlocked_ps > 0, "%s: SDRAM reset not seen (LOCK low for %.2f us)", what,
+         double(watch.unlocked_ps) / 1e6);
+  EXPECT(!watch.core && !watch.ext && !watch.bridge, "%s: the PLL B loss reset other domains (core %d, ext %d, "
+         "bridge %d)", what, watch.core, watch.ext, watch.bridge);
+
+  // COUNTERS leave the abort flag set for the pass report
+  StopReport frozen = host.counters("after the PLL B loss");
+  std::printf("%s, after the PLL B loss: %s\n", what, frozen.describe().c_str());
+  uint32_t reason = planted().freeze_state ? uint32_t(HOST_TIMEOUT) : uint32_t(SDRAM_RESET_STOP);
+  EXPECT(frozen.state() == FROZEN && frozen.reason() == reason, "%s: after the PLL B loss, state %u reason %u, "
+         "expected FROZEN reason %u", what, frozen.state(), frozen.reason(), reason);
+  EXPECT(frozen.committed(write_buffer) == next && frozen.committed(pass_buffer) == start.committed(pass_buffer),
+         "%s: committed counts %u/%u after the PLL B loss, expected %u on buffer %u and %u on %u", what,
+         frozen.committed(0), frozen.committed(1), next, write_buffer, start.committed(pass_buffer), pass_buffer);
+  EXPECT(frozen.chunk_aborted(), "%s: chunk write abort not flagged after the PLL B loss", what);
+  EXPECT(frozen.pass_count() == start.pass_count() + 1, "%s: pass count %u after the PLL B loss, %u before the pass",
+         what, frozen.pass_count(), start.pass_count());
+  EXPECT(host.read_regs(REG_WINDOW, 13, "registers after the PLL B loss") == regs_before,
+         "%s: registers changed by the PLL B loss", what);
+
+  // A frozen pass stands still
+  host.wait(50 * kUs);
+  StopReport still = host.counters("frozen pass after the PLL B loss");
+  EXPECT(still.state() == FROZEN && still.lane_position(0) == frozen.lane_position(0) &&
+             still.lane_position(1) == frozen.lane_position(1) && !host.pass_report().valid,
+         "%s: pass frozen by the PLL B loss moved on: %s", what, still.describe().c_str());
+
+  // Resume, write the rest of the chunk and finish the pass
+  host.resume("RESUME after the PLL B loss");
+  host.start_chunk(write_buffer, written.search.chunk, 256, 2, next);
+  host.finish_chunk(20 * kMs, true);
+  host.wait_pass_report(pass_time_ps(scanned));
+
+  // The pass report shows the flag and leaves it, a STOP_REPORT clears it
+  EXPECT(host.pass_report().chunk_aborted(), "%s: pass report does not show the chunk write abort", what);
+  EXPECT(host.status("abort flag after the pass report").chunk_aborted(),
+         "%s: chunk write abort flag cleared by the pass report", what);
+  EXPECT(!host.status("abort flag once shown").chunk_aborted(),
+         "%s: chunk write abort flag still set after a STOP_REPORT showed it", what);
+  PassChecks checks;
+  checks.stopped = true;
+  check_pass(host, scanned, checks);
+  EXPECT(host.pass_report().pass_count() == start.pass_count() + 1, "%s: pass count %u at the end, %u before", what,
+         host.pass_report().pass_count(), start.pass_count());
+
+  // The chunk written across the loss gives the model's pairs
+  host.load_registers(written.search.regs);
+  run_pass(host, written, write_buffer);
+}
+
+void test_pll_b_loss(const std::string& name) {
+  Expected e = expect_case(name);
+  Expected big = tiled_case(e, 4);
+  Expected turned = rotated_case(big, big.search.regs.chunk_len / 3);
+  std::unique_ptr<Card> card = power_up(config_for(13));
+  Host& host = card->host;
+  load_search(host, big);
+  host.start_chunk(0, big.search.chunk, 512, 2);
+  host.finish_chunk(20 * kMs);
+  lose_pll_b(host, big, 0, turned, 1, true, loss_mode(true));
+  lose_pll_b(host, turned, 1, big, 0, false, loss_mode(false));
+}
+
+// ----------------------------------------------------------------------------
+// 11 chunk write abort flag across core resets
+// ----------------------------------------------------------------------------
+// A STOP_REPORT clears the flag once it has shown it
+bool expect_flag(Host& host, bool set, const char* what) {
+  StopReport report = host.status(what);
+  return EXPECT(report.chunk_aborted() == set, "%s: abort flag %s, expected %s", what,
+                report.chunk_aborted() ? "set" : "clear", set ? "set" : "clear");
+}
+
+void end_pll_b_loss(Host& host, const char* what) {
+  Bench& bench = host.bench();
+  host.wait_until([&] { return !bench.pll_loss_active('B') && bench.pll_locked('B') && !bench.sdram_in_reset(); },
+                  1 * kMs, what);
+}
+
+void test_abort_flag_kept(const std::string& name) {
+  Expected e = expect_case(name);
+  Expected big = tiled_case(e, 4);
+  std::unique_ptr<Card> card = power_up(config_for(14));
+  Host& host = card->host;
+  Bench& bench = card->bench;
+  load_search(host, big);
+  std::vector<uint32_t> words = pack_bases(big.search.chunk, 0, big.search.chunk.size());
+  auto part = [&](uint32_t from, uint32_t to) { return Words(words.begin() + from, words.begin() + to); };
+  uint32_t eighth = uint32_t(words.size() / 8);
+
+  // SDRAM_RESET aborts a frame. COUNTERS leave the flag, STATUS clears it.
+  host.expect_ack(bridge::chunk_write(host.next_seq(), 1, 0, part(0, eighth)), "first CHUNK_WRITE");
+  uint8_t reset_seq = host.send(bridge::command(bridge::SDRAM_RESET, host.next_seq()));
+  uint8_t frame_seq = host.send(bridge::chunk_write(host.next_seq(), 1, eighth, part(eighth, 5 * eighth)));
+  CardFrame reply = host.answer(reset_seq, 3 * kMs, "SDRAM_RESET");
+  EXPECT(reply.opcode == bridge::CARD_ACK, "SDRAM_RESET answered with %s code %u", opcode_name(reply.opcode),
+         reply.arg);
+  reply = host.answer(frame_seq, 3 * kMs, "CHUNK_WRITE in progress at SDRAM_RESET");
+  EXPECT(reply.opcode == bridge::CARD_ERROR && reply.arg == bridge::SDRAM_RESET_ERROR,
+         "CHUNK_WRITE in progress at SDRAM_RESET answered with %s code %u", opcode_name(reply.opcode), reply.arg);
+  StopReport counted = host.counters("COUNTERS after SDRAM_RESET");
+  EXPECT(counted.chunk_aborted() && counted.committed(1) == eighth,
+         "COUNTERS after SDRAM_RESET: flag %d, buffer B committed %u, expected %u", counted.chunk_aborted(),
+         counted.committed(1), eighth);
+  expect_flag(host, true, "STATUS after SDRAM_RESET and COUNTERS");
+  expect_flag(host, planted().flag_kept, "after SDRAM_RESET, once shown");
+
+  // Write on to three eighths, then a SOFT_RESET with the flag clear
+  uint32_t next = chunk_write_after_reset(host, 1, words, eighth, "CHUNK_WRITE after SDRAM_RESET");
+  host.expect_ack(bridge::chunk_write(host.next_seq(), 1, next, part(next, 3 * eighth)), "CHUNK_WRITE to 3/8");
+  soft_reset(host);
+  StopReport report = host.status("after SOFT_RESET with the flag clear");
+  EXPECT(!report.chunk_aborted() && report.committed(1) == 3 * eighth,
+         "after SOFT_RESET with the flag clear: flag %d, buffer B committed %u, expected %u",
+         report.chunk_aborted(), report.committed(1), 3 * eighth);
+
+  // PLL B loss in a frame with the outputs stopped, then SOFT_RESET before
+  // any stop report: the flag must survive the core reset. Every write goes
+  // on from the count that the card reports, as a host's would.
+  ResetWatch watch;
+  host.start_chunk(1, big.search.chunk, 256, 1, report.committed(1));
+  ChunkFrame frame = lose_pll_b_in_frame(host, watch, true, "first PLL B loss");
+  expect_frame_aborted(host, frame, "first PLL B loss");
+  end_pll_b_loss(host, "the end of the first PLL B loss");
+  watch.stop();
+  EXPECT(watch.sdram, "first PLL B loss: SDRAM reset not seen");
+  soft_reset(host);
+  report = host.status("after SOFT_RESET with the flag unseen");
+  if (planted().flag_lost) report.words[8] &= ~1u;
+  std::printf("after SOFT_RESET with the flag unseen: %s\n", report.describe().c_str());
+  EXPECT(report.chunk_aborted() && report.committed(1) == frame.offset,
+         "after SOFT_RESET with the flag unseen: abort flag %s, buffer B committed %u, expected set and %u",
+         report.chunk_aborted() ? "set" : "clear", report.committed(1), frame.offset);
+  expect_flag(host, planted().flag_kept, "after SOFT_RESET, once shown");
+
+  // PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset
+  next = chunk_write_after_reset(host, 1, words, report.committed(1), "CHUNK_WRITE after the first PLL B loss");
+  host.start_chunk(1, big.search.chunk, 256, 1, next);
+  frame = lose_pll_b_in_frame(host, watch, false, "second PLL B loss");
+  expect_frame_aborted(host, frame, "second PLL B loss");
+  bool inside = bench.sdram_in_reset();
+  soft_reset(host);
+  std::printf("second PLL B loss: SOFT_RESET sent %s the SDRAM reset\n", inside ? "inside" : "after");
+  EXPECT(inside, "second PLL B loss: SOFT_RESET not sent inside the SDRAM reset");
+  end_pll_b_loss(host, "the end of the second PLL B loss");
+  watch.stop();
+
+  // STATUS and SOFT_RESET back to back: a clear cut off by the core reset
+  // leaves the flag set, so it may show once more, but never is it lost
+  const uint32_t nonce = 0xF1A6;
+  uint8_t status_seq = host.send(bridge::command(bridge::STATUS, host.next_seq(), nonce));
+  uint8_t soft_seq = host.send(bridge::command(bridge::SOFT_RESET, host.next_seq()));
+  reply = host.answer(status_seq, 3 * kMs, "STATUS before SOFT_RESET");
+  bool shown = reply.opcode == bridge::CARD_STOP_REPORT && reply.payload.size() == 16 && (reply.payload[8] & 1);
+  EXPECT(shown && reply.payload[7] == frame.offset,
+         "second PLL B loss, STATUS before SOFT_RESET answered with %s, %zu words, flag %d, buffer B committed %u, "
+         "expected set and %u", opcode_name(reply.opcode), reply.payload.size(), shown,
+         reply.payload.size() == 16 ? reply.payload[7] : 0, frame.offset);
+  reply = host.answer(soft_seq, 3 * kMs, "SOFT_RESET after STATUS");
+  EXPECT(reply.opcode == bridge::CARD_ACK, "SOFT_RESET after STATUS answered with %s code %u",
+         opcode_name(reply.opcode), reply.arg);
+  CardFrame id = host.call(bridge::reg_read(host.next_seq(), REG_ID, 1), "ID after SOFT_RESET");
+  EXPECT(id.opcode == bridge::CARD_REG_DATA && id.payload.size() == 1 && id.payload[0] == kCardId,
+         "ID read after SOFT_RESET answered with %s code %u", opcode_name(id.opcode), id.arg);
+  report = host.status("after STATUS and SOFT_RESET back to back");
+  std::printf("after STATUS and SOFT_RESET back to back: flag %s\n",
+              report.chunk_aborted() ? "shown again" : "clear");
+  if (report.chunk_aborted()) expect_flag(host, false, "after the flag was shown again");
+
+  // The chunk written across every reset gives the model's pairs
+  next = chunk_write_after_reset(host, 1, words, report.committed(1), "CHUNK_WRITE after the second PLL B loss");
+  host.start_chunk(1, big.search.chunk, 512, 2, next);
+  host.finish_chunk(20 * kMs);
+  load_search(host, big, false);
+  run_pass(host, big, 1);
+}
+
+// ----------------------------------------------------------------------------
 // Rate: one long pass, bases per core cycle and the per-pass overhead
 // ----------------------------------------------------------------------------
 void test_rate(const std::string& name) {
@@ -1177,6 +1710,9 @@ const std::map<std::string, TestFunction>& registry() {
       {"resets.power_on", test_power_on},
       {"host_death", test_host_death},
       {"abort_restart", test_abort_restart},
+      {"pll_a_loss", test_pll_a_loss},
+      {"pll_b_loss", test_pll_b_loss},
+      {"abort_flag_kept", test_abort_flag_kept},
       {"rate", test_rate},
   };
   return tests;
@@ -1189,7 +1725,8 @@ int usage() {
               "tests:");
   for (const auto& entry : registry()) std::printf(" %s", entry.first.c_str());
   std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
-              "        stale_result late_start abort_state pass_count skip_wait early_answer\n");
+              "        stale_result late_start abort_state pass_count skip_wait early_answer no_lock_loss\n"
+              "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n");
   return 2;
 }
 
@@ -1234,6 +1771,14 @@ int main(int argc, char** argv) {
         else if (fault == "late_start") p.late_start = true;
         else if (fault == "abort_state") p.abort_state = true;
         else if (fault == "pass_count") p.pass_count = true;
+        else if (fault == "no_lock_loss") p.no_lock_loss = true;
+        else if (fault == "late_commands") p.late_commands = true;
+        else if (fault == "core_report") p.core_report = true;
+        else if (fault == "frame_answer") p.frame_answer = true;
+        else if (fault == "burst_order") p.burst_order = true;
+        else if (fault == "freeze_state") p.freeze_state = true;
+        else if (fault == "flag_lost") p.flag_lost = true;
+        else if (fault == "flag_kept") p.flag_kept = true;
         else return usage();
       } else if (arg.rfind("+", 0) == 0) {
         continue;

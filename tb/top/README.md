@@ -17,6 +17,19 @@ card's clocks come from the PLL and output DDR stand-ins in `tb/sim`, and its
 resets come from its own power-on logic. Expected results come from the search
 model library (`model/`), run on the same case file in the same process.
 
+The harness can make PLL A (core and ext clocks) or PLL B (SDRAM clocks) lose
+lock for a set time, through variables of the stand-in that `tb_top.vlt` makes
+writable. LOCK falls at once, and the outputs either stop low or run at 80 %
+of their rate. A stopped output ends its high phase first and restarts on its
+old phase grid, so the outputs of one PLL keep their phase relation. The slow
+case is that of a loop that has lost its reference edges and pumps the VCO
+down, and the stopped case that of a PLL held in reset or standby. Either is
+possible on the board, and the reset plan must hold for both. After the set
+time the outputs return to their rate and LOCK rises 2 us later. In the slow
+case the shift of the SDRAM capture clock keeps its value in picoseconds, not
+in degrees, until the outputs return. Without a request the stand-in behaves
+exactly as before.
+
 Verilator splits every inout port into an input, an `__out` and an `__en`
 signal (`--pins-inout-enables`). The harness resolves each bus itself, so a
 pin reads the card's own value where the card drives it, the device's value
@@ -105,6 +118,9 @@ chunk buffer, with SOFT_RESET between them.
 | host_death | a host dies 1,000 words into a 4,096-word CHUNK_WRITE during a pass over a 16-fold tiled chunk, whose results then back up behind it, a restarted host reads STATUS after the scan time (FROZEN by HOST_TIMEOUT, 4,096 words committed, one abandoned frame), acknowledges what the old host saved and resumes |
 | resets.power_on | the first ID reads wait for the core and are answered with the ID, and the bridge bus sees no strobe before the card is ready; run with zero and with random register start values |
 | abort_restart | two passes aborted a quarter of the way through their results, with every result held, then a new pass, first on the other buffer over a rotated chunk and then on the same buffer: STATUS and PASS_START queued behind ABORT, ABORTED with no result held and the acknowledgement point at 0, PASS_START sent again after each BUSY until taken within the limit, then the new pass against the model with indices from 0, no result of the aborted pass and the pass count raised by one per accepted PASS_START |
+| pll_a_loss | a pass that loses PLL A a quarter of the way through its results, once with the outputs stopped and once slowed, for 20 us: a store write, 12 REG_READs and STATUS sent once the core is in reset wait in the bridge device, one is waiting as the reset ends and none is read before, the store write is answered IN_RESET until the ext domain is out, then ACK, STATUS shows the pass aborted with its counters at reset values, pass count 0 and both committed counts kept, registers and slots are at reset values, at most the one RESULTS frame cut by the reset is dropped, the SDRAM and bridge domains are not reset, then a pass over a rotated chunk on the other buffer matches the model with no result of the lost pass and pass count 1 |
+| pll_b_loss | a pass on one buffer and a chunk write in 256-word frames to the other lose PLL B for 20 us 100 words into a frame, first with the outputs stopped, then slowed with the buffers swapped: the frame is answered SDRAM_RESET, frames at the committed count kept queued across the end of the reset are answered IN_RESET until exactly one is taken, then OFFSET, COUNTERS show FROZEN with reason SDRAM_RESET, both counts as expected, the abort flag, the pass count and registers unchanged, the frozen pass stands still for 50 us, then RESUME, the rest of the chunk, the pass report with the flag, a STATUS with the flag and one without it, the pass against the model with every result once, and a pass over the chunk written across the loss |
+| abort_flag_kept | SDRAM_RESET aborts a chunk write: COUNTERS show the flag and leave it, a STATUS shows it and the next one does not; a SOFT_RESET keeps the count; PLL B loss with the outputs stopped aborts a frame and a SOFT_RESET follows before any stop report: the flag shows after it; PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset: the flag shows; STATUS and SOFT_RESET back to back: the flag may show once more, then is clear; writes restart from the reported count each time, and a pass over the chunk matches the model |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
@@ -157,7 +173,24 @@ The planted faults are harness options (`--plant`).
 | pass_count | abort_restart | pass count after the new pass |
 | skip_wait | resets.bridge_cmd | STATUS sent before RESET_N rises is lost, so FROZEN is not reported |
 | early_answer | resets.bridge_cmd | a command lost in the reset is never answered wrongly |
+| no_lock_loss | pll_a_loss | the core and ext resets are seen when PLL A loses lock |
+| late_commands | pll_a_loss | a command is waiting in the device as the core reset ends |
+| core_report | pll_a_loss | stop report after the PLL A loss |
+| frame_answer | pll_b_loss | answer to the chunk-write frame in progress at the PLL B loss |
+| burst_order | pll_b_loss | no IN_RESET answer after the first frame taken |
+| freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
+| flag_lost | abort_flag_kept | abort flag shown after a SOFT_RESET with the flag unseen |
+| flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
 
 The stale result is the last record of the aborted pass, taken as the first of
 the new one. The wrong answer of `early_answer` is an IN_RESET error injected
-for the STATUS sent right after the ACK of BRIDGE_RESET.
+for the STATUS sent right after the ACK of BRIDGE_RESET. With `no_lock_loss`
+the bench drops the request to the PLL, and with `late_commands` the commands
+of `pll_a_loss` are sent after the core reset has ended. `flag_lost` clears
+the flag in the stop report read after the SOFT_RESET, and the other faults
+of the PLL and flag runs alter one expected value.
+
+With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
+slack per row. A PLL B loss of 20 us, with 2 us to lock again, stays inside
+it, so no chunk data may be lost. A longer unlock can lose data, which the
+card cannot detect (specification, section 9.3).
