@@ -41,7 +41,7 @@ module alz_front
   input  logic [SLOTS-1:0]        slot_enable,
 
   // Counters of the pass
-  output logic [1:0][POS_W-1:0]   lane_position,
+  output logic [1:0][LEN_W-1:0]   lane_position,
   output logic [31:0]             freeze_cycles,
   output logic [31:0]             pending_cycles,
   output logic [31:0]             log_cycles,
@@ -157,7 +157,7 @@ module alz_front
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       logic [POS_W-1:0] word_position;
-      word_position  = lane_position[l] - POS_W'(11);
+      word_position  = POS_W'(lane_position[l] - LEN_W'(11));
       valid_2[l]    <= !rst && valid_1[l];
       hash_2[l]     <= word_hash(word_1[l]);
       tick_2[l]     <= take_1[l] && word_position[7:0] == 8'd0;

@@ -23,7 +23,7 @@ module alz_lane
   output logic              out_take,
   output logic              out_word_valid,
   output logic [WORD_W-1:0] out_word,
-  output logic [POS_W-1:0]  position     // next base to take
+  output logic [LEN_W-1:0]  position     // next base to take, up to 2^27
 );
 
   logic [LEN_W-1:0] remaining;
@@ -64,7 +64,7 @@ module alz_lane
       final_base     <= LEN_W'(first) + LEN_W'(1) == last;
       loaded         <= 1'b0;
       taken          <= '0;
-      position       <= first;
+      position       <= LEN_W'(first);
       out_take       <= 1'b0;
       out_word_valid <= 1'b0;
     end else begin

@@ -265,7 +265,7 @@ module alz_core
   logic                 lanes_restart;
   logic                 chunk_abort_core;
   logic                 chunk_abort_clear;
-  logic [1:0][POS_W-1:0] lane_position;
+  logic [1:0][LEN_W-1:0] lane_position;
   logic [31:0]          freeze_cycles;
   logic [31:0]          pending_cycles;
   logic [31:0]          log_cycles;
@@ -334,8 +334,8 @@ module alz_core
     .abort_busy           (abort_hold || abort_release),
     .front_done           (front_done),
     .dispatch_idle        (dispatch_idle),
-    .lane0_position       ({1'b0, lane_position[0]}),
-    .lane1_position       ({1'b0, lane_position[1]}),
+    .lane0_position       (lane_position[0]),
+    .lane1_position       (lane_position[1]),
     .freeze_cycles        (freeze_cycles),
     .seeds_lane0          (seeds_released[0]),
     .seeds_lane1          (seeds_released[1]),
@@ -717,8 +717,8 @@ module alz_core
 
   // Restart command, from each lane's next base to its last word
   always_comb begin
-    restart_needs[0] = {1'b0, lane_position[0]} < lane0_end;
-    restart_needs[1] = {1'b0, lane_position[1]} < regs.chunk_len;
+    restart_needs[0] = lane_position[0] < lane0_end;
+    restart_needs[1] = lane_position[1] < regs.chunk_len;
     restart_first[0] = lane_position[0][POS_W-1:4];
     restart_first[1] = lane_position[1][POS_W-1:4];
     restart_count[0] = restart_needs[0] ? lane0_word_end - {1'b0, restart_first[0]} : '0;

@@ -349,7 +349,7 @@ public:
                 o.lane_restarts++;
                 bool inside = false;
                 for (int l = 0; l < 2; l++) {
-                    uint32_t position = uint32_t(dut->lane_position >> (27 * l)) & 0x7FFFFFF;
+                    uint32_t position = uint32_t(dut->lane_position >> (28 * l)) & 0xFFFFFFF;
                     if (position < last[l]) {
                         next_word[l] = position / 16 + stalls.restart_skew;
                         inside = inside || position % 16 != 0;
