@@ -73,10 +73,11 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `make ci` on a tree equal to b90e633; see each `tb/*/` |
-| Top-level testbench, short set | met | 17 of 17 runs, 25 of 25 tests, nothing listed; 14 of 14 planted harness faults caught | `runs/top_level_tests.md`, b90e633 |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `make ci` on a clean clone of the commit named under Building and testing; see each `tb/*/` |
+| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `runs/top_level_tests.md`, 9e88b6d |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, b90e633 |
-| Scan rate at 2 % coverage | met on 8 Mbases | 1.9996 bases per core cycle, overhead 811 cycles (0.019 %) | `runs/top_level_tests.md`, b90e633 |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 787 cycles (0.0012 %); 1.9996 on 8 Mbases | `runs/top_level_tests.md`, b90e633 |
+| Full-length run at 2^27 bases | not met on b90e633 | every pair right, lane 1's end position reported as 0; fixed in 9e88b6d, full-length run on it pending | `runs/top_level_tests.md` |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
 | Planted bugs | met | 3 caught, 1 listed as equivalent | `make mutants`, 53d25e9 |
 | Line coverage under the top-level testbench | met | 98.1 % of 3,451 lines (RTL of 8485240, testbench of bf7a42e) | `runs/coverage.md` |
@@ -161,23 +162,28 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    every crossing was within its bound.
 9. **Not run:** four seeds per grade, hold timing, the 2,048- and 8K-base
    homology runs (DR-2) and the clustered acknowledgement run at full length
-   (DR-9, R2-6). The full-length 2^27-base rate run is recorded in
-   `runs/top_level_tests.md` only once it has run. The netlist smoke test ran
-   one short test, and the four-state run covered idle and one command.
+   (DR-9, R2-6). The netlist smoke test ran one short test, on the netlist of
+   8485240, and the four-state run covered idle and one command; neither was
+   repeated on the later RTL. Line coverage was measured before the ABORT
+   flush, the host-link rules and the PLL-loss runs.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
-11. **Host link details open:** RESULT_ACK is checked against the number sent,
-    which a replay moves back to the acknowledgement point, so a host that
-    acknowledges results it already holds during a replay gets ACK_RANGE; the
-    testbench's host acknowledges only results received since RESUME
-    (host-link model decision H6); the pass count is
-    in the stop report but not in the PASS_START ACK (H8); SOFT_RESET and
-    EXT_RESET wait without a limit for an open RESULTS frame.
+11. **SOFT_RESET can lose words already in the transmit FIFO**, because the
+    core reset empties both of its ends. A completed frame, or the ACK of
+    SOFT_RESET itself, is lost when the host is slow to read, which the
+    interface's rule that no RESULTS frame is cut off does not allow for. The
+    wait before SOFT_RESET and EXT_RESET is bounded per word by HOST_TIMEOUT,
+    so a host that reads one word per timeout can stretch it to the frame
+    length times HOST_TIMEOUT. The pass count's wrap at 2^16 is not tested, and
+    the formatter's replay guard is checked by simulation only.
 12. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes; faults of different runs are never combined
     (`doc/protocol_models.rst`).
-13. **PLL A or B losing lock is not simulated**, because the PLL stand-ins never
-    lose it.
+13. **The full-length 2^27-base run has not passed yet.** On b90e633 it
+    scanned at 2.0000 bases per core cycle and received every pair once, but
+    lane 1's end position wrapped to 0 in the pass report. Commit 9e88b6d
+    widens the lane position; its own full-length run had not finished when
+    this README was written.
 14. **Weaknesses seen and left:** every ABORT runs the whole clearing, so
     PASS_START is BUSY for about 3 us after any ABORT, and the ABORT's ext
     reset makes the loader write the query copies again, which delays the next

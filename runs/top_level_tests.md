@@ -91,3 +91,40 @@ PASS_START was taken 2.3 to 4.9 us after the ACK of ABORT, after two or three
 BUSY answers, against the 9.6 us that the test allows (the interface's 3 us of
 clearing, 2.6 us to read a RESULTS frame open at the abort and two device
 reads of 2 us).
+
+## 4 PLL lock loss, the chunk-abort flag and a full-length chunk
+
+The PLL stand-in can now lose lock for a set time, with its outputs stopped
+low or slowed to 80 % of their rate, and is unchanged otherwise (a 200 us
+trace of both PLLs matched the old stand-in edge for edge). Three runs were
+added to the short set: `pll_a_loss`, `pll_b_loss` and `abort_flag_kept`.
+They failed on commit 7f75b5d, on three faults of the card:
+
+| Fault | Seen as | Fix (f153f9f) |
+|---|---|---|
+| the core took the commit status again after its reset only if the SDRAM side's toggle stood at 1 | committed counts 2,048/2,048 read 0/0 after a PLL A loss or SOFT_RESET | the core samples the status once as its reset ends |
+| an SDRAM-domain reset returned the mover's scanned buffer to A | a frozen pass on buffer B counted 58 seed-word faults and issued 103 extensions against the model's 0 and 45 | the scanned buffer is cleared only at power-on |
+| the bridge interface took 8 words while the core was in reset, where the interface had commands wait in the bridge device | 8 words read in reset, answered correctly after it | the interface now states the 8 words of the receive buffer; the test's bound was seen to fail at 7 |
+
+After the fixes the short set passed 28 of 28 tests in 20 runs and caught
+22 of 22 planted harness faults, in 5 min 40 s at five runs side by side
+(`make -f tb/top/Makefile tb-top-short TBTOP_PAR=5`, commit 6f4714a).
+
+The full-length rate run (`make -f tb/top/Makefile
+<build>/tbtop_full/logs/full/full_rate.log`, RATE_BASES = 2^27) was made once
+on a clean export of b90e633. It took 88 min and scanned at the full rate:
+
+    rate: 134217728 bases in 67109651 core cycles, 2.0000 bases per core cycle,
+    overhead 787 cycles (0.0012 %), guard 510, freeze cycles 29
+
+Every one of the model's 10,753 pairs was received exactly once, but the run
+failed on the pass report:
+
+    FAIL [rate/rate] tests.cpp:229: lane positions 67109374 and 0 at pass end,
+    expected 67109374 and 134217728
+
+Lane 1 ends at 2^27, which its 27-bit position wrapped to 0. The same wrap
+would have made an SDRAM-reset restart of such a pass scan lane 1 again from
+its start. Commit 9e88b6d carries the lane position in 28 bits; tb/front and
+the short set pass on it. The full-length run on 9e88b6d is recorded below
+when it has finished.
