@@ -40,8 +40,8 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit 465afa7 passed in 9 min 32 s on the
-development machine (15 cores).
+`.ci/run` on a clean clone of commit a6d5480 passed in 14 min 16 s on the
+development machine (15 cores), the package step included.
 
 Targets outside CI:
 
@@ -73,7 +73,7 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `make ci` on a clean clone of the commit named under Building and testing; see each `tb/*/` |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of a6d5480; see each `tb/*/` |
 | Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `runs/top_level_tests.md`, 9e88b6d |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, b90e633 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 787 cycles (0.0012 %); 1.9996 on 8 Mbases | `runs/top_level_tests.md`, b90e633 |
@@ -108,7 +108,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 46,787 LUT4, 7,414 CCU2C, 1,645 DPR16X4, 42,956 FF, 199 of 208 EBR; 77,515 logic cells, 92 % of the device | `make ci` on a tree equal to b90e633 |
+| Synthesis and packing | met | 46,895 LUT4, 7,472 CCU2C, 1,645 DPR16X4, 43,012 FF, 199 of 208 EBR; 77,765 logic cells, 92 % of the device | `.ci/run` on a clean clone of a6d5480 |
 | Place and route | not met | placed in 32 min; not routed: router1 stalls near 90,000 to 150,000 unrouted arcs, router2 near 47,000 overused wires | `runs/whole_design_pnr.md`, runs D to I on 71ad4d6 and 8485240 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
@@ -125,10 +125,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    for core_clk, 59 MHz for ext_clk and 112 MHz for sdram_clk against 100,
    75 and 133.33 MHz (`runs/whole_design_pnr.md`).
 2. **Logic above the requirements' LUT estimates, which now blocks routing.**
-   By `flow/unit_usage.py` on the netlist of b90e633 (LUT equivalents, a
-   CCU2C as two and a DPR16X4 as six): front end 30,552 against 22,300,
-   extension units 19,489 against 16,000, dispatcher and formatter 11,120
-   against 3,000, loader 3,401 against 1,500, host and bridge about 2,900
+   By `flow/unit_usage.py` on the netlist of a6d5480 (LUT equivalents, a
+   CCU2C as two and a DPR16X4 as six): front end 30,472 against 22,300,
+   extension units 19,508 against 16,000, dispatcher and formatter 11,209
+   against 3,000, loader 3,444 against 1,500, host and bridge about 3,300
    against 2,500. Packing adds a further 5,834 logic cells whose source was
    not traced. The estimates are not targets, but the fill at which a seed
    routes is not yet known, and the dispatcher's and the window units'
