@@ -618,7 +618,11 @@ again in the next stop report.
 The commit status (two counts, the ok flag and the abort flag) is held still
 for 16 sdram_clk cycles after its toggle moves. The core samples it one cycle
 after the synchronized toggle changes, so the data has been stable for at
-least two core cycles, provided its routed skew is below 10 ns.
+least two core cycles, provided its routed skew is below 10 ns. A core reset
+clears the host's copy of the counts, so the core also samples the status once
+as its reset ends. Should that sample meet a change in flight, the change's
+toggle arrives two or three cycles later and the status is sampled again
+before any command can use it.
 
 REWARD, PENALTY, XDROP and CHUNK_LEN reach the extension units without
 synchronizers. They can be written only while no pass runs, and the first
