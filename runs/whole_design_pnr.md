@@ -141,7 +141,34 @@ loader's latched slot select (`load_slot_latched[1]` 275 and `[0]` 221) and
 (V02, H02, H01, V01, H00, V00) and the six-tile wires (H06, V06), so it is not
 one long-distance bus.
 
-## 6 Cause and next step
+## 6 Routing at a lower fill
+
+To find out whether the fill alone stops routing, a copy of commit 7f75b5d
+was built with 8 X-drop units in place of 16 (UNITS = 8 in the package, an
+experiment only, never a design), and placed and routed with the flags of
+run H (run J). It filled 66,059 logic cells (78 %) against run H's 77,748
+(92 %), with 36,680 flip-flops and 187 block RAMs.
+
+| Figure | Run H, 16 units | Run J, 8 units |
+|---|---|---|
+| logic cells | 77,748 (92 %) | 66,059 (78 %) |
+| arcs to route | 331,043 | 286,877 |
+| arcs left after 600 s | 232,677 (70 %) | 133,265 (46 %) |
+| arcs left after 1,200 s | 196,808 (59 %) | 91,188 (32 %) |
+| arcs left after 1,700 s | 171,932 (52 %) | 70,107 (24 %) |
+| core_clk estimate | 64.16 MHz | 60.03 MHz |
+| ext_clk estimate | 58.72 MHz | 111.77 MHz |
+| sdram_clk estimate | 111.94 MHz | 124.35 MHz |
+
+At 78 % the router moves about twice as fast, but it too slows as it goes,
+so the state of run J when this record was written is given in section 8.
+Two things follow from the estimates. The extension clock suffers from the
+spread of its 16 units at full fill, not from its logic, since it estimates
+at 112 MHz once they have room. core_clk estimates near 60 MHz at either
+fill, so its limit lies in the front end and dispatcher paths that are
+placed far apart, and fewer cells alone will not close it.
+
+## 7 Cause and next step
 
 The design does not route at its present size. 92 % of the logic cells are
 used, and router2 is left with about 47,000 overused wires whatever its
@@ -154,13 +181,16 @@ Packing adds 5,834 logic cells to the 71,914 LUTs of synthesis. Where they
 come from was not traced.
 
 Routing therefore needs less logic before core_clk can be timed on routed
-delays. By how much is not yet known. The largest excesses over the
-estimates are the window units' (about 20,700 LUT equivalents for 64 units
-against 7,700) and the dispatcher's (about 8,000 above its 3,000). The loader's slot
-select and `core_rst`, which cross the die to every table and unit, should be
-registered near their loads.
+delays. Run J suggests that about 12,000 fewer logic cells let the router
+progress twice as fast, but whether they let it finish is open. The largest
+excesses over the estimates are the window units' (about 20,700 LUT
+equivalents for 64 units against 7,700) and the dispatcher's (about 8,000
+above its 3,000). core_clk needs its own work on top, because it estimates
+near 60 MHz at either fill. The loader's slot select and `core_rst`, which
+cross the die to every table and unit, should be registered near their
+loads.
 
-## 7 Not done
+## 8 Not done
 
 No routed timing, no hold figure, no bitstream, no second seed and no grade-7
 run. The crossing delays of `doc/design.rst` section 5.2 were not bounded
