@@ -333,3 +333,45 @@ pulse.
      - Coverage is cut to its live part before the hull (specification 5.2).
      - tests/cases cross-query case; alz_model compare
      - fixed in the plan
+
+6 Found by the top-level testbench
+==================================
+
+The runs added for PLL lock loss and the chunk-abort flag, and the first
+full-length chunk, found the faults below in the RTL. None needed a change of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - T-1
+     - After a PLL A loss or SOFT_RESET the committed counts read 0/0 (2,048
+       each before), because the core took the commit status again only when
+       the SDRAM side's toggle stood at 1.
+     - high
+     - The core samples the status once as its reset ends.
+     - top-level pll_a_loss and abort_flag_kept
+     - fixed
+   * - T-2
+     - An SDRAM-domain reset returned the mover's scanned buffer to A, so a
+       frozen pass on buffer B fetched extension blocks from A (58 seed-word
+       faults, 103 extensions against 45).
+     - high
+     - The scanned buffer is cleared only at power-on.
+     - top-level pll_b_loss
+     - fixed
+   * - T-3
+     - A 2^27-base chunk ended lane 1 at position 0, because the 27-bit lane
+       position wrapped, and an SDRAM-reset restart of such a pass would have
+       scanned lane 1 again.
+     - medium
+     - The lane position is 28 bits.
+     - full-length rate run
+     - fixed; full-length run on the fix pending
