@@ -80,7 +80,7 @@ a full device takes that back.
 | Full-length run at 2^27 bases | not met on b90e633 | every pair right, lane 1's end position reported as 0; fixed in 9e88b6d, full-length run on it pending | `runs/top_level_tests.md` |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
 | Planted bugs | met | 3 caught, 1 listed as equivalent | `make mutants`, 53d25e9 |
-| Line coverage under the top-level testbench | met | 98.1 % of 3,451 lines (RTL of 8485240, testbench of bf7a42e) | `runs/coverage.md` |
+| Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
 | Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md`, 8485240 |
 | Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 8485240 |
 
@@ -164,8 +164,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    homology runs (DR-2) and the clustered acknowledgement run at full length
    (DR-9, R2-6). The netlist smoke test ran one short test, on the netlist of
    8485240, and the four-state run covered idle and one command; neither was
-   repeated on the later RTL. Line coverage was measured before the ABORT
-   flush, the host-link rules and the PLL-loss runs.
+   repeated on the later RTL.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **SOFT_RESET can lose words already in the transmit FIFO**, because the

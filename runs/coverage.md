@@ -84,3 +84,25 @@ Line coverage says that a line ran, not that its result was checked. The
 not simulated by the RTL testbench and is not counted. It runs only in the
 gate-level smoke test (`runs/gate_and_fourstate.md`). Toggle, branch and
 expression coverage were not measured.
+
+## 4 Run on the later RTL
+
+The same target ran again on commit 86ad619, after the ABORT flush, the
+host-link rules, the PLL-loss runs and their fixes:
+
+    make -f tb/top/Makefile tb-top-coverage TBTOP_BUILD=<build>/cov TBTOP_JOBS=3 TBTOP_PAR=4
+
+It passed 28 of 28 tests in 8 min 26 s and covered 3,456 of 3,528 lines,
+98.0 %.
+
+| Unit | Lines | Hit | Cover |
+|---|---|---|---|
+| common | 44 | 44 | 100.0 % |
+| front | 534 | 534 | 100.0 % |
+| sdram | 395 | 393 | 99.5 % |
+| ext | 337 | 334 | 99.1 % |
+| top | 207 | 205 | 99.0 % |
+| dispatch | 713 | 703 | 98.6 % |
+| host | 995 | 958 | 96.3 % |
+| loader | 303 | 285 | 94.1 % |
+| total | 3,528 | 3,456 | 98.0 % |
