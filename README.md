@@ -109,7 +109,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 46,895 LUT4, 7,472 CCU2C, 1,645 DPR16X4, 43,012 FF, 199 of 208 EBR; 77,765 logic cells, 92 % of the device | `.ci/run` on a clean clone of a6d5480 |
-| Place and route | not met | placed in 32 min; not routed: router1 stalls near 90,000 to 150,000 unrouted arcs, router2 near 47,000 overused wires | `runs/whole_design_pnr.md`, runs D to I on 71ad4d6 and 8485240 |
+| Place and route | not met | placed in 32 min; not routed: router1 left 51,006 of 331,043 arcs after 3.7 h, router2 stays near 47,000 overused wires; a copy with 8 X-drop units (78 % fill) routed at 86.78 MHz core_clk | `runs/whole_design_pnr.md`, runs D to J on 71ad4d6, 8485240 and 7f75b5d |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 ## Known issues
@@ -117,13 +117,17 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 Missed targets, failing tests and parts not yet built stand in this one list.
 
 1. **The whole design does not route on grade 8, so no clock is closed.**
-   At 92 % of the logic cells router1 stalls (on 8485240, 87,283 of 331,043
-   arcs were still unrouted after 7,739 s) and router2 stays near 47,000
+   At 92 % of the logic cells router1 stalls (on 8485240, 51,006 of 331,043
+   arcs were still unrouted after 13,467 s) and router2 stays near 47,000
    overused wires whatever its bounding box and history settings. The densest
    tiles hold the dispatcher and the loader. There is therefore no routed
    Fmax, hold figure, bitstream or second seed. The placer estimated 64 MHz
    for core_clk, 59 MHz for ext_clk and 112 MHz for sdram_clk against 100,
-   75 and 133.33 MHz (`runs/whole_design_pnr.md`).
+   75 and 133.33 MHz. An experiment with 8 X-drop units in place of 16 (78 %
+   fill) routed in 72 minutes at 86.78 MHz core_clk, 111.35 MHz ext_clk and
+   145.03 MHz sdram_clk, with every crossing within its bound and no hold
+   violation reported; its worst core_clk path is the synchronous clear that
+   ABORT and the core reset share (`runs/whole_design_pnr.md`, run J).
 2. **Logic above the requirements' LUT estimates, which now blocks routing.**
    By `flow/unit_usage.py` on the netlist of a6d5480 (LUT equivalents, a
    CCU2C as two and a DPR16X4 as six): front end 30,472 against 22,300,

@@ -160,13 +160,32 @@ run H (run J). It filled 66,059 logic cells (78 %) against run H's 77,748
 | ext_clk estimate | 58.72 MHz | 111.77 MHz |
 | sdram_clk estimate | 111.94 MHz | 124.35 MHz |
 
-At 78 % the router moves about twice as fast, but it too slows as it goes,
-so the state of run J when this record was written is given in section 8.
-Two things follow from the estimates. The extension clock suffers from the
-spread of its 16 units at full fill, not from its logic, since it estimates
-at 112 MHz once they have room. core_clk estimates near 60 MHz at either
-fill, so its limit lies in the front end and dispatcher paths that are
-placed far apart, and fewer cells alone will not close it.
+Run J routed in 4,295 s (95 min for the whole nextpnr run, 2.3 GB). Its
+routed figures, read by `flow/route_report.py`, are far above its placement
+estimates:
+
+| Clock | Target | Run J estimate | Run J routed |
+|---|---|---|---|
+| core_clk | 100 MHz | 60.03 MHz | 86.78 MHz |
+| ext_clk | 75 MHz | 111.77 MHz | 111.35 MHz |
+| sdram_clk | 133.33 MHz | 124.35 MHz | 145.03 MHz |
+| bridge_clk | 100 MHz | 136.13 MHz | 158.35 MHz |
+| osc_clk | 25 MHz | 144.38 MHz | 178.60 MHz |
+
+Every crossing was within its bound (largest 5.82 ns, core_clk to ext_clk,
+against 10 ns; read capture to sdram_clk 1.36 ns against 4.6 ns), and nextpnr
+reported no hold violation. Its worst core_clk path is a reset path, 11.52 ns
+with 8.38 ns of routing:
+
+    clocks.core_reset FF -> core_rst (2.17 ns) -> units_rst (2.36 ns)
+    -> dispatcher flush (1.18 ns) -> formatter clear -> frame_guard -> take
+    -> host cmd_ack carry chain -> formatter held register
+
+So at 78 % the design routes, the extension and SDRAM clocks close, and the
+first core_clk limit is the synchronous clear that ABORT and the core reset
+share, which crosses the die twice in one cycle and can take a register
+stage. These figures are of the experiment, not of the design, which has 16
+units.
 
 ## 7 Cause and next step
 
@@ -181,22 +200,21 @@ Packing adds 5,834 logic cells to the 71,914 LUTs of synthesis. Where they
 come from was not traced.
 
 Routing therefore needs less logic before core_clk can be timed on routed
-delays. Run J suggests that about 12,000 fewer logic cells let the router
-progress twice as fast, but whether they let it finish is open. The largest
+delays. Run J shows that about 11,700 fewer logic cells (78 % fill) let one
+seed route in 72 minutes. The largest
 excesses over the estimates are the window units' (about 20,700 LUT
 equivalents for 64 units against 7,700) and the dispatcher's (about 8,000
-above its 3,000). core_clk needs its own work on top, because it estimates
-near 60 MHz at either fill. The loader's slot select and `core_rst`, which
+above its 3,000). core_clk needs its own work on top: routed at 78 % it
+reaches 86.78 MHz, limited first by the shared synchronous clear. The loader's slot select and `core_rst`, which
 cross the die to every table and unit, should be registered near their
 loads.
 
 ## 8 Not done
 
-No routed timing, no hold figure, no bitstream, no second seed and no grade-7
-run. The crossing delays of `doc/design.rst` section 5.2 were not bounded
-in routed delays. `flow/route_report.py`, which `make pnr` now runs after
-routing, checks every clock, every crossing against the smaller of its two
-periods (4.6 ns for the read capture) and the hold report. Its crossing table
-on run B's placement estimates, read the same way, showed every crossing
-within its bound (largest 5.94 ns, osc_clk to ext_clk, against 13.33 ns), but
-those are estimates, not routed delays.
+The design itself has no routed timing, hold figure, bitstream, second seed or
+grade-7 run, and its crossings are not bounded in routed delays. Run H was
+still routing when this record was written, with 51,006 of 331,043 arcs left
+after 13,467 s. The routed figures above are those of run J, a copy with 8
+X-drop units, whose placement picture and bitstream were not made. Its hold
+result is only that nextpnr printed no hold violation, which its ECP5 timing
+model checks with zero clock skew on the global networks.
