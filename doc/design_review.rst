@@ -374,4 +374,4 @@ the plan.
      - medium
      - The lane position is 28 bits.
      - full-length rate run
-     - fixed; full-length run on the fix pending
+     - fixed; the full-length run passes on the fix

@@ -76,13 +76,12 @@ a full device takes that back.
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of a6d5480; see each `tb/*/` |
 | Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `runs/top_level_tests.md`, 9e88b6d |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, b90e633 |
-| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 787 cycles (0.0012 %); 1.9996 on 8 Mbases | `runs/top_level_tests.md`, b90e633 |
-| Full-length run at 2^27 bases | not met on b90e633 | every pair right, lane 1's end position reported as 0; fixed in 9e88b6d, full-length run on it pending | `runs/top_level_tests.md` |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 9e88b6d |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
 | Planted bugs | met | 3 caught, 1 listed as equivalent | `make mutants`, 53d25e9 |
 | Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
 | Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md`, 8485240 |
-| Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 8485240 |
+| Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 86ad619 |
 
 ### Timing, out of context, grade 8
 
@@ -167,8 +166,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 9. **Not run:** four seeds per grade, hold timing, the 2,048- and 8K-base
    homology runs (DR-2) and the clustered acknowledgement run at full length
    (DR-9, R2-6). The netlist smoke test ran one short test, on the netlist of
-   8485240, and the four-state run covered idle and one command; neither was
-   repeated on the later RTL.
+   8485240 only, and the four-state run covered idle and one command.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **SOFT_RESET can lose words already in the transmit FIFO**, because the
@@ -182,12 +180,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 12. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes; faults of different runs are never combined
     (`doc/protocol_models.rst`).
-13. **The full-length 2^27-base run has not passed yet.** On b90e633 it
-    scanned at 2.0000 bases per core cycle and received every pair once, but
-    lane 1's end position wrapped to 0 in the pass report. Commit 9e88b6d
-    widens the lane position; its own full-length run had not finished when
-    this README was written.
-14. **Weaknesses seen and left:** every ABORT runs the whole clearing, so
+13. **Weaknesses seen and left:** every ABORT runs the whole clearing, so
     PASS_START is BUSY for about 3 us after any ABORT, and the ABORT's ext
     reset makes the loader write the query copies again, which delays the next
     pass's first extensions. The formatter testbench would miss an old frame

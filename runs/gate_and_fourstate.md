@@ -197,3 +197,17 @@ An `if` or `case` with an unknown select takes its else or default branch in
 Verilog, and the converted multiplexers keep that behaviour, so an unknown
 can be hidden inside the design and not reach an output. The run shows only
 that none reached the control outputs in this sequence.
+
+## Run on the later RTL
+
+`make -f tb/fourstate/Makefile tb-fourstate` ran again on commit 86ad619,
+after the ABORT flush, the host-link rules and the PLL stand-in change, in
+59 min 28 s:
+
+    fourstate: 303605 clock edges checked, 0 unknown control values, 0 other failures
+    fourstate: passed at 1040715000 ps
+
+The netlist smoke test was built again with the harness of 6f4714a, which
+leaves the PLL controls out of the netlist build, against the netlist of
+8485240. `basic` on the hull case passed (129,116 core cycles at 536 per
+second). The netlist of the later RTL was not simulated.

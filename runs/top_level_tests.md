@@ -126,5 +126,14 @@ failed on the pass report:
 Lane 1 ends at 2^27, which its 27-bit position wrapped to 0. The same wrap
 would have made an SDRAM-reset restart of such a pass scan lane 1 again from
 its start. Commit 9e88b6d carries the lane position in 28 bits; tb/front and
-the short set pass on it. The full-length run on 9e88b6d is recorded below
-when it has finished.
+the short set pass on it. The full-length run on a clean export of 9e88b6d
+then passed in 89 min:
+
+    rate: 134217728 bases in 67109611 core cycles, 2.0000 bases per core cycle,
+    overhead 747 cycles (0.0011 %), guard 510, freeze cycles 29
+    pass report: state 3 reason 0 lanes 67109374/134217728 held 0 sent 10753
+    PASS rate/rate
+
+The card scanned the 2^27-base chunk at 200 Mbases/s with 2 % planted
+coverage, stalled for 29 cycles of freeze in 67 million, and reported each of
+the model's 10,753 pairs exactly once.
