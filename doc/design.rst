@@ -186,8 +186,8 @@ a ring of depth D is D - 11.
 
 The mark must also lie above 7, because unsent candidates leave only with
 later hits, and a mark at or below 7 could freeze the front end for good.
-Depth 16 would give a mark of 5, so each ring holds 32 entries of 17 bits (end
-of group, position low byte, qpos) with a mark of 21.
+Depth 16 would give a mark of 5, so each ring holds 32 entries of 16 bits
+(position low byte, qpos) with a mark of 21.
 
 The release log takes at most one record per cycle, two cycles after the unit
 evaluates the hit, so 13 records can follow a crossing. The log holds 32
@@ -214,47 +214,54 @@ apart.
 2.4 Window unit
 ---------------
 
-With every word position y, each unit receives the low ten bits of y and of
+With every word position y, each unit receives the low bits of y and of
 y - W + 1 (the reach). Both are formed once per lane and carried on the
-broadcast tree beside the hashes. The unit keeps the state listed below.
+broadcast tree beside the hashes, and the unit reads bits 7:0 of each. The
+unit keeps the state listed below.
 
-==============  =======  =====================================================
-State           Size     Content
-==============  =======  =====================================================
-pending ring    32 x 17  end of group, position bits 7:0, qpos
-group starts    32 x 6   first ring entry of each released group
-history         16 x 10  position bits 9:0 of the last 16 hits
-pointers        5 x 6    tail, rel, drain, group start write and read
-history read    2 x 4    tail - (T - 1) and the entry after it
-oldest hit      10       history entry T - 1 hits back, read ahead
-counts          3 x 3    unsent candidates, hits since each of the two latest
-                         multiples of 256
-last release    13       valid, position bits 9:0, multiples of 256 passed
-head entries    2 x 17   two head entries with a last-of-group flag each
-==============  =======  =====================================================
+==============  ===========  =================================================
+State           Size         Content
+==============  ===========  =================================================
+pending ring    32 x 16      position bits 7:0, qpos
+group list      32 x 8       first ring entry, low three bits of the last
+history         8 x 8        position bits 7:0 of the last eight hits
+pointers        3 x 5, 2 x 6 tail, rel, drain; group write and read
+oldest          3            oldest followed hit, as a history index
+last reach      8            reach bits 7:0 of the word before
+counts          3            unsent candidates
+last release    4            history index, still inside
+drain state     4            in a group, low bits of the group's last entry
+head entries    2 x 17       two head entries with a last-of-group flag each
+==============  ===========  =================================================
 
-The ring, the group starts and the history are distributed RAM. The history
-is written at the ring's tail address, and the entry T - 1 hits back is read
-one cycle ahead into a register, from the write data when T is 2. A hit at p
-lies in the window of the hit at y when p minus the reach, taken as a 10-bit
-signed difference, is not negative. The difference is exact while y - p is
-below 512, which holds when at most one multiple of 256 lies in (p, y]. The
-hit T - 1 back is that recent exactly when at least T - 1 earlier hits lie at
-or after the second latest multiple of 256, which the two counts show. An
-older hit lies more than 256 positions back, outside every window. The last
-release is judged the same way, with its own count of passed multiples, and
-decides whether a release starts a new qualified region.
+The ring, the group list and the history are distributed RAM. Within a pass
+the reach steps up by exactly one with every word, also across a freeze and a
+lane restart, which both resume at the next word. A hit at p therefore leaves
+every later window in the first word after the reach has stood at p. The unit
+follows the last T - 1 hits that are still inside (the last hit when T is 1)
+and compares only the oldest of them with the previous reach. The positions
+of the followed hits differ and lie within 255 of the reach, because W is at
+most 255, so their low bytes identify them. A hit qualifies when T - 1 hits
+are followed and the oldest does not leave in the same cycle. A release is
+always the newest followed hit, so the region test only watches the release's
+history index until that hit leaves, and a release starts a new qualified
+region when the last one has left.
 
 A release only moves pointers. It covers the ring from rel, the oldest unsent
-candidate, to the arriving hit, and its start is kept in the group-start FIFO.
-The start is written on every hit and kept only by a release, so the window
-test does not reach a RAM write enable. A hit that drops out of the last T - 1
-hits unsent is passed over by rel. While no released group waits, the drain
-pointer follows rel, so such a hit leaves the ring level at once. Between
-released groups the drain jumps from the end of one group to the next start
-and passes over the hits left between them. A run of hits that never
-qualifies therefore keeps the level at most T - 1 and cannot hold a ring at
-its mark.
+candidate, to the arriving hit, and the group is kept in the group list as its
+first entry and the low three bits of its last, which is enough because a
+group holds at most T entries. The group is written on every hit and kept only
+by a release, so the window test does not reach a RAM write enable. A hit that
+drops out of the last T - 1 hits unsent is passed over by rel. While no
+released group waits, the drain pointer follows rel, so such a hit leaves the
+ring level at once. Between released groups the drain jumps from the end of
+one group to the next start and passes over the hits left between them. A run
+of hits that never qualifies therefore keeps the level at most T - 1 and
+cannot hold a ring at its mark.
+
+The ring pointers are five bits wide, so a full ring shows level 0. It is told
+from an empty ring by a group that waits or is being drained, because such a
+group has an entry at or after the drain pointer.
 
 The region tag of the specification, section 4.3, has no reader in this
 design. The unit keeps only the last release position, which decides whether

@@ -19,9 +19,9 @@ FRONT_WAIVERS = $(ROOT)/flow/lint_waivers.vlt
 FRONT_VFLAGS  = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x-initial unique \
                 -CFLAGS "-O2 -std=c++17" $(FRONT_WAIVERS)
 
-.PHONY: front-test front-lint front-run front-fail-check front-synth front-pnr
+.PHONY: front-test front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr
 
-front-test: front-lint front-run front-fail-check
+front-test: front-lint front-run front-fail-check window-run window-fail-check
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -46,6 +46,24 @@ front-run: $(FRONT_BUILD)/tb/Valz_front
 front-fail-check: $(FRONT_BUILD)/tb/Valz_front
 	! $< --seed 3 --passes 2 --skew-window 1
 	! $< --seed 3 --passes 0 --restart-skew 1
+
+# ----------------------------------------------------------------------------
+# Window unit testbench
+# ----------------------------------------------------------------------------
+WINDOW_RTL = $(ROOT)/rtl/alz_pkg.sv $(ROOT)/rtl/front/alz_window_unit.sv
+
+$(FRONT_BUILD)/window/Valz_window_unit: $(WINDOW_RTL) $(ROOT)/tb/front/window_tb.cpp
+	mkdir -p $(FRONT_BUILD)/window
+	$(VERILATOR) $(FRONT_VFLAGS) -Mdir $(FRONT_BUILD)/window $(WINDOW_RTL) \
+	  $(ROOT)/tb/front/window_tb.cpp --top-module alz_window_unit
+
+window-run: $(FRONT_BUILD)/window/Valz_window_unit
+	$< --seed 1
+	$< --seed 9 --passes 100
+
+# The reference's window is one wider than the unit's, which must fail
+window-fail-check: $(FRONT_BUILD)/window/Valz_window_unit
+	! $< --seed 3 --passes 20 --skew-window 1
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and place and route
