@@ -3,71 +3,47 @@
 // ============================================================================
 module alz_diag_index (
   input  logic        clk,
-  input  logic [27:0] offset_diagonal,   // d + 9,216, never negative
+  input  logic [27:0] offset_diagonal,   // d + 18,432, never negative
   output logic [13:0] index,             // three cycles later
   output logic [13:0] tag
 );
 
-  // With a = floor(offset / 1,024) split into 6-bit digits a2 a1 a0, and
-  // 4,096 = 9 * 455 + 1, 64 = 9 * 7 + 1, the quotient by 9 is
-  // 455 a2 + 7 a1 + floor(s / 9) with s = a2 + a1 + a0, and a mod 9 = s mod 9.
-  // The digit sum is folded once more so that the final table has 7 inputs.
+  // With a = floor(offset / 1,024), below 2^18, the tag floor(d / 9,216) + 2
+  // equals floor(a / 9). It is taken as floor(a * 233,017 / 2^21) in a
+  // multiplier block, which is exact for every a below 2^21 because
+  // 9 * 233,017 = 2^21 + 1. The index is (a mod 9) * 1,024 plus the low bits,
+  // and a mod 9 fits in four bits, so only the low four bits of a - 9 * tag
+  // are formed.
+  localparam logic [17:0] RECIPROCAL = 18'd233017;
 
-  function automatic logic [6:0] small_divide(input logic [6:0] value);
-    logic [2:0] quotient;
-    logic [3:0] remainder;
-    quotient  = '0;
-    remainder = value[3:0];
-    for (int k = 1; k < 8; k++)
-      if (int'(value) >= 9 * k) begin
-        quotient  = 3'(k);
-        remainder = 4'(int'(value) - 9 * k);
-      end
-    return {quotient, remainder};
-  endfunction
-
-  // Stage 1: digit sums
-  // Constant products are written as shifts so that no multiplier is placed.
+  // Stage 1: operands
+  logic [17:0] block_1;
   logic [9:0]  low_1;
-  logic [5:0]  fold_1;      // digit sum, low six bits
-  logic [1:0]  carry_1;     // digit sum, bits 7:6
-  logic [14:0] coarse_1;    // 455 a2 + 7 a1
-
-  logic [5:0] digit0, digit1, digit2;
-  logic [7:0] digit_sum;
-
-  assign digit0    = offset_diagonal[15:10];
-  assign digit1    = offset_diagonal[21:16];
-  assign digit2    = offset_diagonal[27:22];
-  assign digit_sum = 8'(digit0) + 8'(digit1) + 8'(digit2);
 
   always_ff @(posedge clk) begin
-    low_1    <= offset_diagonal[9:0];
-    fold_1   <= digit_sum[5:0];
-    carry_1  <= digit_sum[7:6];
-    coarse_1 <= (15'(digit2) << 9) - (15'(digit2) << 6) + (15'(digit2) << 3) - 15'(digit2)
-              + (15'(digit1) << 3) - 15'(digit1);
+    block_1 <= offset_diagonal[27:10];
+    low_1   <= offset_diagonal[9:0];
   end
 
-  // Stage 2: fold, coarse quotient
+  // Stage 2: quotient
+  logic [13:0] quotient_2;
+  logic [3:0]  block_2;
   logic [9:0]  low_2;
-  logic [6:0]  folded_2;
-  logic [14:0] coarse_2;
 
   always_ff @(posedge clk) begin
-    low_2    <= low_1;
-    folded_2 <= 7'(fold_1) + 7'(carry_1);
-    coarse_2 <= coarse_1 + (15'(carry_1) << 3) - 15'(carry_1) + 15'd1;
+    quotient_2 <= 14'((36'(block_1) * 36'(RECIPROCAL)) >> 21);
+    block_2    <= block_1[3:0];
+    low_2      <= low_1;
   end
 
-  // Stage 3: reduced table, quotient
-  logic [6:0] reduced;
+  // Stage 3: residue
+  logic [3:0] residue;
 
-  assign reduced = small_divide(folded_2);
+  assign residue = block_2 - (quotient_2[3:0] + {quotient_2[0], 3'b000});
 
   always_ff @(posedge clk) begin
-    index <= {reduced[3:0], low_2};
-    tag   <= 14'(coarse_2 + 15'(reduced[6:4]));
+    index <= {residue, low_2};
+    tag   <= quotient_2;
   end
 
 endmodule

@@ -77,15 +77,22 @@ module alz_dispatch
     logic               lane;
     logic [INDEX_W-1:0] index;
     logic [TAG_W-1:0]   tag;
-    logic [POS_W-1:0]   position;
+    logic [UPPER_W-1:0] upper;
     logic [SLOT_W-1:0]  slot;
     capture_t           capture;
     logic               superseded;
   } allocation_t;
 
+  // Table entry as seen by one seed, its tag compared before the lookup buffer
   typedef struct packed {
-    expanded_t   seed;
-    diag_entry_t entry;
+    logic            own;
+    logic [QC_W-1:0] cover_start;
+    logic [QC_W-1:0] cover_end;
+  } lookup_t;
+
+  typedef struct packed {
+    expanded_t seed;
+    lookup_t   entry;
   } looked_up_t;
 
   function automatic logic [UNIT_W-1:0] encode(input logic [UNITS-1:0] onehot);
@@ -95,6 +102,14 @@ module alz_dispatch
       if (onehot[u])
         number = number | UNIT_W'(u);
     return number;
+  endfunction
+
+  localparam int DIAGONAL_W = INDEX_W + TAG_W;
+
+  function automatic logic [DIAGONAL_W/2-1:0] slice_equal(input logic [DIAGONAL_W-1:0] a,
+                                                          input logic [DIAGONAL_W-1:0] b);
+    for (int k = 0; k < DIAGONAL_W / 2; k++)
+      slice_equal[k] = a[2*k +: 2] == b[2*k +: 2];
   endfunction
 
   function automatic logic [UNITS-1:0] lowest(input logic [UNITS-1:0] bits);
@@ -151,7 +166,6 @@ module alz_dispatch
   logic [UNITS-1:0][INDEX_W-1:0]   entry_index;
   logic [UNITS-1:0][TAG_W-1:0]     entry_tag;
   logic [UNITS-1:0]                entry_published;
-  logic [UNITS-1:0][QC_W-1:0]      entry_right_end;
   logic [UNITS-1:0]                entry_superseded;
 
   // Allocation, at most one a cycle
@@ -185,8 +199,7 @@ module alz_dispatch
   logic               done_lane;
   logic [INDEX_W-1:0] done_index;
   logic [TAG_W-1:0]   done_tag;
-  logic [POS_W-1:0]   done_position;
-  logic [QC_W-1:0]    done_query;
+  logic [UPPER_W-1:0] done_upper;
   logic [QC_W-1:0]    done_live;
   logic               done_cover_valid;
   logic [QC_W-1:0]    done_cover_start;
@@ -197,12 +210,14 @@ module alz_dispatch
   logic [QC_W-1:0]    done_q_end;
   logic [SCORE_W-1:0] done_score;
 
+  logic               merge_next_valid;
+  logic [QC_W-1:0]    merge_next_start;
+  logic [QC_W-1:0]    merge_next_end;
   logic               merged_valid;
   logic [QC_W-1:0]    merged_start;
   logic [QC_W-1:0]    merged_end;
 
   logic               recalled;
-  logic [POS_W-1:0]   recalled_position;
   logic [SLOT_W-1:0]  recalled_slot;
   logic [QC_W-1:0]    recalled_query;
 
@@ -276,12 +291,13 @@ module alz_dispatch
   // In-flight lookup, first stage: matching units
   logic [LANES-1:0]                 match_valid;
   expanded_t [LANES-1:0]            match_seed;
-  diag_entry_t [LANES-1:0]          match_entry;
+  lookup_t [LANES-1:0]              match_entry;
   logic [LANES-1:0][UNITS-1:0]      match;
 
   // In-flight lookup, second stage: the matching entry
   logic [LANES-1:0]                 found_valid;
   expanded_t [LANES-1:0]            found_seed;
+  logic [LANES-1:0][UPPER_W-1:0]    found_upper;
   logic [LANES-1:0][QC_W-1:0]       found_query_end;
   logic [LANES-1:0]                 found_own;
   logic [LANES-1:0][QC_W-1:0]       found_cover_start;
@@ -296,6 +312,7 @@ module alz_dispatch
   // Decision stage, outcome registered
   logic [LANES-1:0]                 decide_valid;
   expanded_t [LANES-1:0]            decide_seed;
+  logic [LANES-1:0][UPPER_W-1:0]    decide_upper;
   logic [LANES-1:0]                 decide_own;
   logic [LANES-1:0][QC_W-1:0]       decide_cover_start;
   logic [LANES-1:0][QC_W-1:0]       decide_cover_end;
@@ -410,7 +427,7 @@ module alz_dispatch
       .clk(clk),
       .write(clearing || table_write[lane]),
       .write_index(clearing ? clear_index : done_index),
-      .write_entry(clearing ? diag_entry_t'('0) : write_entry),
+      .write_entry(write_entry),
       .read_index(head[lane].index),
       .read_entry(lookup_data[lane])
     );
@@ -436,7 +453,8 @@ module alz_dispatch
     alz_dispatch_fifo #(.WIDTH($bits(looked_up_t)), .DEPTH_LOG2(LOOKUP_LOG2)) lookup_buffer (
       .clk(clk), .rst(lane_flush),
       .write_valid(data_valid[lane]), .write_ready(),
-      .write_data({data_seed[lane], lookup_data[lane]}),
+      .write_data({data_seed[lane], lookup_data[lane].tag == data_seed[lane].tag,
+                   lookup_data[lane].cover_start, lookup_data[lane].cover_end}),
       .read_valid(buffered[lane]), .read_ready(buffer_pop), .read_data(buffer_head[lane]),
       .level()
     );
@@ -465,13 +483,17 @@ module alz_dispatch
     assign join_found = lane_alloc[lane] && {found_seed[lane].index, found_seed[lane].tag}
                                            == {decide_seed[lane].index, decide_seed[lane].tag};
 
+    // The compare is kept as 2-bit slices and an AND tree, because the
+    // delay-driven mapping otherwise spends about 60 % more LUTs on it.
     logic [UNITS-1:0] head_match;
 
-    always_comb
-      for (int u = 0; u < UNITS; u++)
-        head_match[u] = busy[u] && entry_lane[u] == 1'(lane)
-                     && entry_index[u] == buffer_head[lane].seed.index
-                     && entry_tag[u] == buffer_head[lane].seed.tag;
+    for (genvar u = 0; u < UNITS; u++) begin : g_compare
+      (* keep *) logic [DIAGONAL_W/2-1:0] slices;
+
+      assign slices        = slice_equal({entry_index[u], entry_tag[u]},
+                                         {buffer_head[lane].seed.index, buffer_head[lane].seed.tag});
+      assign head_match[u] = busy[u] && entry_lane[u] == 1'(lane) && &slices;
+    end
 
     always_ff @(posedge clk)
       if (lane_flush) begin
@@ -500,16 +522,15 @@ module alz_dispatch
     logic              matched_published;
     logic [QC_W-1:0]   matched_right_end;
 
-    always_comb begin
-      matched_unit      = encode(match[lane]);
-      matched_published = 1'b0;
-      matched_right_end = '0;
-      for (int u = 0; u < UNITS; u++)
-        if (match[lane][u]) begin
-          matched_published = matched_published | entry_published[u];
-          matched_right_end = matched_right_end | entry_right_end[u];
-        end
-    end
+    assign matched_unit      = encode(match[lane]);
+    assign matched_published = |(match[lane] & entry_published);
+
+    // Without a match the end is read from unit 0 and is not used
+    alz_dispatch_lutram #(.WIDTH(QC_W), .DEPTH(UNITS)) right_end_copy (
+      .clk(clk),
+      .write(progress_accept), .write_address(pending_report.unit), .write_data(pending_report.q_end),
+      .read_address(matched_unit), .read_data(matched_right_end)
+    );
 
     alz_dispatch_lutram #(.WIDTH($bits(capture_t)), .DEPTH(UNITS)) capture_copy (
       .clk(clk),
@@ -520,11 +541,12 @@ module alz_dispatch
     always_ff @(posedge clk)
       if (found_take) begin
         found_seed[lane]         <= match_seed[lane];
+        found_upper[lane]        <= diagonal_upper(match_seed[lane].tag, match_seed[lane].index[INDEX_W-1:10]);
         found_query_end[lane]    <= match_seed[lane].query + QC_W'(10);
-        found_own[lane]          <= match_entry[lane].tag == match_seed[lane].tag;
+        found_own[lane]          <= match_entry[lane].own;
         found_cover_start[lane]  <= match_entry[lane].cover_start;
         found_cover_end[lane]    <= match_entry[lane].cover_end;
-        found_inside_table[lane] <= match_entry[lane].tag == match_seed[lane].tag
+        found_inside_table[lane] <= match_entry[lane].own
                                  && match_entry[lane].cover_start <= match_seed[lane].query
                                  && match_seed[lane].query + QC_W'(10) <= match_entry[lane].cover_end;
         if (join_match) begin
@@ -568,6 +590,7 @@ module alz_dispatch
     always_ff @(posedge clk)
       if (decide_take[lane]) begin
         decide_seed[lane]        <= found_seed[lane];
+        decide_upper[lane]       <= found_upper[lane];
         decide_own[lane]         <= found_own[lane];
         decide_cover_start[lane] <= found_cover_start[lane];
         decide_cover_end[lane]   <= found_cover_end[lane];
@@ -602,25 +625,39 @@ module alz_dispatch
   // Waiting seeds
   // --------------------------------------------------------------------------
   // A published end reaches the waiting seeds one cycle after the in-flight
-  // table, which only delays their drop.
+  // table, which only delays their drop. The published end, the new coverage
+  // and the successor query are checked in different cycles, so they load
+  // one set of bound registers for both lanes.
   logic              broadcast;
-  logic [UNIT_W-1:0] broadcast_unit;
-  logic [QC_W-1:0]   broadcast_end;
+  logic [UNIT_W-1:0] check_unit;
+  logic [QC_W-1:0]   low_bound;
+  logic [QC_W-1:0]   high_bound;
 
   always_ff @(posedge clk) begin
-    broadcast      <= progress_accept && !flush;
-    broadcast_unit <= pending_report.unit;
-    broadcast_end  <= pending_report.q_end;
+    broadcast <= progress_accept && !flush;
+    if (progress_accept || completion_start)
+      check_unit <= pending_report.unit;
+    if (progress_accept)
+      high_bound <= pending_report.q_end;
+    if (state == MERGE) begin
+      low_bound  <= merge_next_start;
+      high_bound <= merge_next_end;
+    end
+    if (state == RESOLVE)
+      low_bound <= recalled_query;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!flush && broadcast && state inside {SELECT, STORE})
+      $error("published end checked in a completion step");
+`endif
+
   logic [LANES-1:0]                 survivor;
-  logic [LANES-1:0][POS_W-1:0]      survivor_position;
   logic [LANES-1:0][QC_W-1:0]       survivor_query;
   logic [LANES-1:0][SLOT_W-1:0]     survivor_slot;
   logic [LANES-1:0][DROP_W-1:0]     progress_drops;
   logic [LANES-1:0][DROP_W-1:0]     resolve_drops;
-  logic [UNIT_W-1:0]                successor_unit;
-  logic [QC_W-1:0]                  successor_query;
   logic                             reissue;
 
   // A reissue takes the unit that has just completed.
@@ -632,31 +669,24 @@ module alz_dispatch
       .insert(fire[lane] && decide_wait[lane]),
       .insert_unit(decide_unit[lane]),
       .insert_ahead(decide_ahead[lane]),
-      .insert_position(decide_seed[lane].position),
       .insert_query(decide_seed[lane].query),
       .insert_slot(decide_seed[lane].slot),
       .room(wait_room[lane]),
       .empty(wait_empty[lane]),
+      .check_unit(check_unit),
+      .low_bound(low_bound),
+      .high_bound(high_bound),
       .progress(broadcast),
-      .progress_unit(broadcast_unit),
-      .progress_end(broadcast_end),
       .progress_drops(progress_drops[lane]),
       .select(state == SELECT && done_lane == 1'(lane)),
       .pick(state == PICK && done_lane == 1'(lane)),
       .resolve(state == RESOLVE && done_lane == 1'(lane)),
-      .resolve_unit(done_unit),
       .cover_valid(merged_valid),
-      .cover_start(merged_start),
-      .cover_end(merged_end),
-      .successor_unit(done_unit),
       .survivor(survivor[lane]),
-      .survivor_position(survivor_position[lane]),
       .survivor_query(survivor_query[lane]),
       .survivor_slot(survivor_slot[lane]),
       .resolve_drops(resolve_drops[lane]),
-      .rescan(state == STORE && done_lane == 1'(lane)),
-      .rescan_unit(successor_unit),
-      .rescan_query(successor_query)
+      .rescan(state == STORE && done_lane == 1'(lane))
     );
   end : g_wait
 
@@ -691,9 +721,6 @@ module alz_dispatch
   logic            hsp_load;
   logic            live_valid;
   logic            live_cut;
-  logic            merge_next_valid;
-  logic [QC_W-1:0] merge_next_start;
-  logic [QC_W-1:0] merge_next_end;
 
   assign live_valid = done_cover_valid && done_cover_end >= done_live;
   assign live_cut   = done_cover_start < done_live;
@@ -739,7 +766,7 @@ module alz_dispatch
     logic               lane;
     logic [INDEX_W-1:0] index;
     logic [TAG_W-1:0]   tag;
-    logic [POS_W-1:0]   position;
+    logic [UPPER_W-1:0] upper;
     capture_t           capture;
   } completion_t;
 
@@ -748,7 +775,7 @@ module alz_dispatch
   alz_dispatch_lutram #(.WIDTH($bits(completion_t)), .DEPTH(UNITS)) completion_copy (
     .clk(clk),
     .write(alloc_fire), .write_address(alloc_unit),
-    .write_data({alloc_data.lane, alloc_data.index, alloc_data.tag, alloc_data.position, alloc_data.capture}),
+    .write_data({alloc_data.lane, alloc_data.index, alloc_data.tag, alloc_data.upper, alloc_data.capture}),
     .read_address(pending_report.unit), .read_data(completing)
   );
 
@@ -758,8 +785,7 @@ module alz_dispatch
       done_lane        <= completing.lane;
       done_index       <= completing.index;
       done_tag         <= completing.tag;
-      done_position    <= completing.position;
-      done_query       <= completing.capture.query;
+      done_upper       <= completing.upper;
       done_live        <= live_bound(completing.capture.query, window);
       done_cover_valid <= completing.capture.cover_valid;
       done_cover_start <= completing.capture.cover_start;
@@ -777,19 +803,16 @@ module alz_dispatch
     end
     if (state == RECALL) begin
       recalled          <= survivor[done_lane];
-      recalled_position <= survivor_position[done_lane];
       recalled_slot     <= survivor_slot[done_lane];
       recalled_query    <= survivor_query[done_lane];
-    end
-    if (state == RESOLVE) begin
-      successor_unit  <= done_unit;
-      successor_query <= recalled_query;
     end
   end
 
   // The entry is written unless a newer diagonal has written it since this
   // diagonal was issued, which each table write marks in the in-flight table.
-  assign write_entry = '{tag: done_tag, cover_start: merged_start, cover_end: merged_end};
+  // The clear zeroes the tag alone, because the coverage of an entry whose
+  // tag differs from the seed's own is never used.
+  assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
   always_comb
     for (int lane = 0; lane < LANES; lane++)
@@ -808,7 +831,7 @@ module alz_dispatch
   always_ff @(posedge clk)
     if (hsp_load) begin
       hsp.lane     <= done_lane;
-      hsp.db_start <= done_position - POS_W'(done_query - done_q_start);
+      hsp.db_start <= {done_upper, done_index[9:0]} + POS_W'(done_q_start);
       hsp.q_start  <= done_q_start;
       hsp.length   <= HSPLEN_W'(done_q_end - done_q_start) + 1'b1;
       hsp.score    <= done_score;
@@ -828,7 +851,7 @@ module alz_dispatch
       alloc_data.lane                = done_lane;
       alloc_data.index               = done_index;
       alloc_data.tag                 = done_tag;
-      alloc_data.position            = recalled_position;
+      alloc_data.upper               = done_upper;
       alloc_data.slot                = recalled_slot;
       alloc_data.capture.query       = recalled_query;
       alloc_data.capture.cover_valid = merged_valid;
@@ -839,7 +862,7 @@ module alz_dispatch
       alloc_data.lane                = lane_select;
       alloc_data.index               = decide_seed[lane_select].index;
       alloc_data.tag                 = decide_seed[lane_select].tag;
-      alloc_data.position            = decide_seed[lane_select].position;
+      alloc_data.upper               = decide_upper[lane_select];
       alloc_data.slot                = decide_seed[lane_select].slot;
       alloc_data.capture.query       = decide_seed[lane_select].query;
       alloc_data.capture.cover_valid = decide_own[lane_select];
@@ -889,14 +912,25 @@ module alz_dispatch
       end
     end
 
+  // Superseded flags, index compare kept in slices as in the lookup
+  logic [UNITS-1:0] supersede;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_supersede
+    (* keep *) logic [INDEX_W/2-1:0] slices;
+
+    for (genvar k = 0; k < INDEX_W / 2; k++) begin : g_slice
+      assign slices[k] = entry_index[u][2*k +: 2] == done_index[2*k +: 2];
+    end
+
+    assign supersede[u] = table_write[entry_lane[u]] && busy[u] && &slices && entry_tag[u] < done_tag;
+  end
+
   always_ff @(posedge clk)
     for (int u = 0; u < UNITS; u++) begin
-      if (table_write[entry_lane[u]] && busy[u] && entry_index[u] == done_index && entry_tag[u] < done_tag)
+      if (supersede[u])
         entry_superseded[u] <= 1'b1;
-      if (progress_accept && pending_report.unit == UNIT_W'(u)) begin
+      if (progress_accept && pending_report.unit == UNIT_W'(u))
         entry_published[u] <= 1'b1;
-        entry_right_end[u] <= pending_report.q_end;
-      end
       if (alloc_fire && alloc_onehot[u]) begin
         entry_lane[u]       <= alloc_data.lane;
         entry_index[u]      <= alloc_data.index;
@@ -911,7 +945,8 @@ module alz_dispatch
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic               lane;
-    logic [POS_W-1:0]   position;
+    logic [UPPER_W-1:0] upper;
+    logic [9:0]         low;
     logic [QC_W-1:0]    query;
     logic [SLOT_W-1:0]  slot;
   } send_t;
@@ -922,7 +957,8 @@ module alz_dispatch
   alz_dispatch_lutram #(.WIDTH($bits(send_t)), .DEPTH(UNITS)) issue_copy (
     .clk(clk),
     .write(alloc_fire), .write_address(alloc_unit),
-    .write_data({alloc_data.lane, alloc_data.position, alloc_data.capture.query, alloc_data.slot}),
+    .write_data({alloc_data.lane, alloc_data.upper, alloc_data.index[9:0], alloc_data.capture.query,
+                 alloc_data.slot}),
     .read_address(pick_unit), .read_data(sending)
   );
 
@@ -969,7 +1005,7 @@ module alz_dispatch
       issue.unit     <= read_out_unit;
       issue.epoch    <= epoch;
       issue.lane     <= read_out.lane;
-      issue.position <= read_out.position;
+      issue.position <= {read_out.upper, read_out.low} + POS_W'(read_out.query);
       issue.query    <= read_out.query;
       issue.query_lo <= range_data[2*QC_W-1:QC_W];
       issue.query_hi <= range_data[QC_W-1:0];

@@ -42,7 +42,6 @@ module alz_dispatch_feed
 
   typedef struct packed {
     seed_t             seed;
-    logic [QC_W-1:0]   base;
     logic [QPOS_W-1:0] next;
   } staged_t;
 
@@ -53,7 +52,6 @@ module alz_dispatch_feed
   logic            waiting_valid;
   logic            input_ready;
   logic            fetch;
-  logic [QC_W-1:0] waiting_base;
 
   assign seed_ready = input_ready && enable;
   assign seed_taken = seed_valid && seed_ready;
@@ -66,12 +64,6 @@ module alz_dispatch_feed
     .level()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  alz_dispatch_lutram #(.WIDTH(QC_W), .DEPTH(SLOTS)) bases (
-    .clk(clk),
-    .write(base_write), .write_address(base_slot), .write_data(base_data),
-    .read_address(waiting.slot), .read_data(waiting_base)
-  );
 
   // --------------------------------------------------------------------------
   // List reads
@@ -88,11 +80,9 @@ module alz_dispatch_feed
   logic                  fetch_1;
   logic                  chain_1;
   seed_t                 fetch_seed_1;
-  logic [QC_W-1:0]       fetch_base_1;
 
   logic                  fetch_2;
   seed_t                 fetch_seed_2;
-  logic [QC_W-1:0]       fetch_base_2;
   logic [QPOS_W-1:0]     fetch_next_2;
   logic                  chain_valid;
   logic [QPOS_W-1:0]     chain_next;
@@ -116,9 +106,7 @@ module alz_dispatch_feed
 
   always_ff @(posedge clk) begin
     fetch_seed_1 <= waiting;
-    fetch_base_1 <= waiting_base;
     fetch_seed_2 <= fetch_seed_1;
-    fetch_base_2 <= fetch_base_1;
     fetch_next_2 <= next_data;
     if (chain_1)
       chain_next <= next_data;
@@ -132,7 +120,7 @@ module alz_dispatch_feed
   alz_dispatch_fifo #(.WIDTH($bits(staged_t)), .DEPTH_LOG2(STAGE_LOG2)) staging (
     .clk(clk), .rst(rst),
     .write_valid(fetch_2), .write_ready(),
-    .write_data({fetch_seed_2, fetch_base_2, fetch_next_2}),
+    .write_data({fetch_seed_2, fetch_next_2}),
     .read_valid(staged_valid), .read_ready(stage_pop), .read_data(staged),
     .level()
   );
@@ -148,7 +136,6 @@ module alz_dispatch_feed
   logic                 at_limit;
   logic [POS_W-1:0]     current_position;
   logic [SLOT_W-1:0]    current_slot;
-  logic [QC_W-1:0]      current_base;
   logic [QUEUE_LOG2:0]  credit;
   logic                 returned;
   logic                 candidate_valid;
@@ -199,7 +186,6 @@ module alz_dispatch_feed
     if (stage_pop) begin
       current_position <= staged.seed.position;
       current_slot     <= staged.seed.slot;
-      current_base     <= staged.base;
     end
   end
 
@@ -217,14 +203,19 @@ module alz_dispatch_feed
     if (chain_active) begin
       position_0 <= current_position;
       slot_0     <= current_slot;
-      base_0     <= current_base;
     end else begin
       position_0 <= staged.seed.position;
       slot_0     <= staged.seed.slot;
-      base_0     <= staged.base;
     end
     offset_0 <= candidate_offset;
   end
+
+  // Slots are configured between passes, so the base is read here
+  alz_dispatch_lutram #(.WIDTH(QC_W), .DEPTH(SLOTS)) bases (
+    .clk(clk),
+    .write(base_write), .write_address(base_slot), .write_data(base_data),
+    .read_address(slot_0), .read_data(base_0)
+  );
 
   logic                 valid_1;
   logic [POS_W-1:0]     position_1;
@@ -239,17 +230,15 @@ module alz_dispatch_feed
   end
 
   logic                 valid_2;
-  logic [POS_W-1:0]     position_2;
   logic [SLOT_W-1:0]    slot_2;
   logic [QC_W-1:0]      query_2;
   logic [27:0]          offset_diagonal_2;
 
   always_ff @(posedge clk) begin
     valid_2           <= valid_1 && !rst;
-    position_2        <= position_1;
     slot_2            <= slot_1;
     query_2           <= query_1;
-    offset_diagonal_2 <= 28'(position_1) + 28'(DIAG_ENTRIES) - 28'(query_1);
+    offset_diagonal_2 <= 28'(position_1) + 28'(2 * DIAG_ENTRIES) - 28'(query_1);
   end
 
   // --------------------------------------------------------------------------
@@ -258,7 +247,6 @@ module alz_dispatch_feed
   localparam int INDEX_LATENCY = 3;
 
   logic [INDEX_LATENCY-1:0]             valid_shift;
-  logic [INDEX_LATENCY-1:0][POS_W-1:0]  position_shift;
   logic [INDEX_LATENCY-1:0][SLOT_W-1:0] slot_shift;
   logic [INDEX_LATENCY-1:0][QC_W-1:0]   query_shift;
   logic [INDEX_W-1:0]                   index_5;
@@ -270,7 +258,6 @@ module alz_dispatch_feed
 
   always_ff @(posedge clk) begin
     valid_shift    <= rst ? '0 : {valid_shift[INDEX_LATENCY-2:0], valid_2};
-    position_shift <= {position_shift[INDEX_LATENCY-2:0], position_2};
     slot_shift     <= {slot_shift[INDEX_LATENCY-2:0], slot_2};
     query_shift    <= {query_shift[INDEX_LATENCY-2:0], query_2};
   end
@@ -288,7 +275,6 @@ module alz_dispatch_feed
   logic                  push;
 
   assign push            = valid_shift[INDEX_LATENCY-1];
-  assign queued.position = position_shift[INDEX_LATENCY-1];
   assign queued.query    = query_shift[INDEX_LATENCY-1];
   assign queued.slot     = slot_shift[INDEX_LATENCY-1];
   assign queued.index    = index_5;

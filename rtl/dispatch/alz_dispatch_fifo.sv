@@ -21,7 +21,6 @@ module alz_dispatch_fifo #(
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
-  logic [WIDTH-1:0]      memory [DEPTH];
   logic [DEPTH_LOG2-1:0] write_pointer;
   logic [DEPTH_LOG2-1:0] read_pointer;
   logic                  push;
@@ -29,13 +28,27 @@ module alz_dispatch_fifo #(
 
   assign write_ready = level != (DEPTH_LOG2 + 1)'(DEPTH);
   assign read_valid  = level != '0;
-  assign read_data   = memory[read_pointer];
   assign push        = write_valid && write_ready;
   assign pop         = read_valid && read_ready;
 
-  always_ff @(posedge clk)
-    if (push)
-      memory[write_pointer] <= write_data;
+  // Two entries cost less in flip-flops than in a distributed RAM
+  if (DEPTH_LOG2 == 1) begin : g_registers
+    (* ram_style = "logic" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk)
+      if (push)
+        memory[write_pointer] <= write_data;
+
+    assign read_data = memory[read_pointer];
+  end else begin : g_ram
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk)
+      if (push)
+        memory[write_pointer] <= write_data;
+
+    assign read_data = memory[read_pointer];
+  end
 
   always_ff @(posedge clk)
     if (rst) begin

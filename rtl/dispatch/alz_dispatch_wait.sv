@@ -14,16 +14,19 @@ module alz_dispatch_wait
   input  logic               insert,
   input  logic [UNIT_W-1:0]  insert_unit,
   input  logic               insert_ahead,
-  input  logic [POS_W-1:0]   insert_position,
   input  logic [QC_W-1:0]    insert_query,
   input  logic [SLOT_W-1:0]  insert_slot,
   output logic               room,
   output logic               empty,
 
+  // Unit and bounds of the check in progress. Progress, select and rescan
+  // never fall in the same cycle, so they share one set of compares.
+  input  logic [UNIT_W-1:0]  check_unit,
+  input  logic [QC_W-1:0]    low_bound,      // cover start or successor query
+  input  logic [QC_W-1:0]    high_bound,     // cover end or published end
+
   // Published right end
   input  logic               progress,
-  input  logic [UNIT_W-1:0]  progress_unit,
-  input  logic [QC_W-1:0]    progress_end,
   output logic [COUNT_W-1:0] progress_drops,
 
   // Completion: select registers the bound checks, pick the outcome, and
@@ -31,21 +34,14 @@ module alz_dispatch_wait
   input  logic               select,
   input  logic               pick,
   input  logic               resolve,
-  input  logic [UNIT_W-1:0]  resolve_unit,
   input  logic               cover_valid,
-  input  logic [QC_W-1:0]    cover_start,
-  input  logic [QC_W-1:0]    cover_end,
-  input  logic [UNIT_W-1:0]  successor_unit,
   output logic               survivor,
-  output logic [POS_W-1:0]   survivor_position,
   output logic [QC_W-1:0]    survivor_query,
   output logic [SLOT_W-1:0]  survivor_slot,
   output logic [COUNT_W-1:0] resolve_drops,
 
   // Word order against the successor
-  input  logic               rescan,
-  input  logic [UNIT_W-1:0]  rescan_unit,
-  input  logic [QC_W-1:0]    rescan_query
+  input  logic               rescan
 );
 
   logic [DEPTH-1:0]             valid;
@@ -78,32 +74,25 @@ module alz_dispatch_wait
     end
   end
 
-  assign room       = |free;
-  assign empty      = !(|valid);
+  assign empty = !(|valid);
 
-  // Bound checks, one set for each use
-  logic [DEPTH-1:0] on_progress;
-  logic [DEPTH-1:0] on_resolve;
-  logic [DEPTH-1:0] on_rescan;
-  logic [DEPTH-1:0] below_progress;
-  logic [DEPTH-1:0] inside_cover;
-  logic [DEPTH-1:0] above_rescan;
+  // Bound checks
+  logic [DEPTH-1:0] on_unit;
+  logic [DEPTH-1:0] start_inside;
+  logic [DEPTH-1:0] end_inside;
 
   always_comb
     for (int i = 0; i < DEPTH; i++) begin
-      on_progress[i]    = valid[i] && unit[i] == progress_unit;
-      on_resolve[i]     = valid[i] && unit[i] == resolve_unit;
-      on_rescan[i]      = valid[i] && unit[i] == rescan_unit;
-      below_progress[i] = query_end[i] <= progress_end;
-      inside_cover[i]   = query[i] >= cover_start && query_end[i] <= cover_end;
-      above_rescan[i]   = query[i] >= rescan_query;
+      on_unit[i]      = valid[i] && unit[i] == check_unit;
+      start_inside[i] = query[i] >= low_bound;
+      end_inside[i]   = query_end[i] <= high_bound;
     end
 
   // Early drop on a published end, counted one cycle later
   logic [DEPTH-1:0] progress_drop;
   logic [DEPTH-1:0] progress_dropped;
 
-  assign progress_drop  = {DEPTH{progress}} & on_progress & ahead & below_progress;
+  assign progress_drop  = {DEPTH{progress}} & on_unit & ahead & end_inside;
   assign progress_drops = ones(progress_dropped);
 
   always_ff @(posedge clk)
@@ -118,8 +107,8 @@ module alz_dispatch_wait
 
   always_ff @(posedge clk)
     if (select) begin
-      candidate <= on_resolve;
-      covered   <= {DEPTH{cover_valid}} & inside_cover;
+      candidate <= on_unit;
+      covered   <= {DEPTH{cover_valid}} & start_inside & end_inside;
     end
 
   always_ff @(posedge clk)
@@ -137,14 +126,7 @@ module alz_dispatch_wait
   assign survivor      = |surviving;
   assign resolve_drops = resolve ? ones(resolve_drop) : '0;
 
-  always_comb begin
-    survivor_query = '0;
-    for (int i = 0; i < DEPTH; i++)
-      if (oldest[i])
-        survivor_query = survivor_query | query[i];
-  end
-
-  // Position and slot are needed only for a reissue
+  // The survivor seed is read from a copy
   localparam int SLOT_INDEX_W = $clog2(DEPTH);
 
   function automatic logic [SLOT_INDEX_W-1:0] encode(input logic [DEPTH-1:0] onehot);
@@ -156,26 +138,33 @@ module alz_dispatch_wait
     return number;
   endfunction
 
-  alz_dispatch_lutram #(.WIDTH(POS_W + SLOT_W), .DEPTH(DEPTH)) seed_store (
+  alz_dispatch_lutram #(.WIDTH(QC_W + SLOT_W), .DEPTH(DEPTH)) seed_store (
     .clk(clk),
     .write(insert),
     .write_address(encode(free_first)),
-    .write_data({insert_position, insert_slot}),
+    .write_data({insert_query, insert_slot}),
     .read_address(encode(oldest)),
-    .read_data({survivor_position, survivor_slot})
+    .read_data({survivor_query, survivor_slot})
   );
 
-  // Entry update
+  // Entry update. Room is registered from the next valid bits, because it
+  // gates the decision fire and with it every allocation enable.
+  logic [DEPTH-1:0] leaving;
+
+  assign leaving = progress_drop | ({DEPTH{resolve}} & (resolve_drop | oldest));
+
   always_ff @(posedge clk)
     if (rst) begin
       valid <= '0;
+      room  <= 1'b1;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (progress_drop[i] || (resolve && (resolve_drop[i] || oldest[i])))
+        if (leaving[i])
           valid[i] <= 1'b0;
         if (insert && free_first[i])
           valid[i] <= 1'b1;
       end
+      room <= |leaving || (insert ? |(free & ~free_first) : |free);
     end
 
   always_ff @(posedge clk)
@@ -189,10 +178,9 @@ module alz_dispatch_wait
           older[j][i] <= valid[j];
         older[i] <= '0;
       end else if (resolve && surviving[i] && !oldest[i]) begin
-        unit[i]  <= successor_unit;
         ahead[i] <= 1'b0;
-      end else if (rescan && on_rescan[i]) begin
-        ahead[i] <= above_rescan[i];
+      end else if (rescan && on_unit[i]) begin
+        ahead[i] <= start_inside[i];
       end
     end
 

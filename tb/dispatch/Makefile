@@ -69,6 +69,7 @@ dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --seed=3 --seeds=600 --ext-resets=3
 	$< --seed=4 --seeds=1500 --ext-resets=6 --near-zero
 	$< --seed=5 --seeds=3000 --passes=1
+	$< --seed=6 --seeds=1500 --near-zero --near-end
 	$< --scenario=rate --seeds=10000 --passes=1
 
 dispatch-formatter: $(BUILD)/formatter/Valz_formatter

@@ -54,7 +54,7 @@ int main(int argc, char** argv) {
         // Diagonals enter one a cycle and are checked kLatency cycles later
         for (int64_t d = first; d <= last + kLatency - 1; d++) {
             int64_t applied = std::min(d, last);
-            dut->offset_diagonal = uint32_t(applied + kEntries);
+            dut->offset_diagonal = uint32_t(applied + 2 * kEntries);
             dut->clk = 0;
             dut->eval();
             dut->clk = 1;

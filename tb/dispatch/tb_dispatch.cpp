@@ -200,7 +200,7 @@ void order_seeds(std::vector<Seed>& seeds) {
     });
 }
 
-Scenario random_scenario(uint64_t seed_value, uint32_t seeds_per_lane, bool near_zero) {
+Scenario random_scenario(uint64_t seed_value, uint32_t seeds_per_lane, bool near_zero, bool near_end) {
     tb::Random random(seed_value);
     Scenario scenario;
     scenario.name = "random";
@@ -237,6 +237,9 @@ Scenario random_scenario(uint64_t seed_value, uint32_t seeds_per_lane, bool near
         std::set<std::pair<uint32_t, uint32_t>> taken;
         uint32_t origin = near_zero && lane == 0 ? 0 : random.below((1u << 27) - 200000);
         uint32_t region = random.range(12000, 40000);
+        // Lane 1 reaches the last position of a 2^27-base chunk
+        if (near_end && lane == 1)
+            origin = (1u << 27) - region;
         std::vector<Seed>& seeds = scenario.seeds[lane];
         auto add_hit = [&](uint32_t position, uint32_t s, uint32_t query) {
             const Slot& piece = scenario.slots[s];
@@ -475,6 +478,7 @@ struct Options {
     uint32_t ext_resets = 0;
     uint32_t passes = 2;
     bool near_zero = false;
+    bool near_end = false;
     std::string scenario = "random";
     std::string inject;
     RateLoad rate;
@@ -509,7 +513,8 @@ private:
             return case_chain_loop();
         if (options_.scenario == "rate")
             return rate_scenario(options_.seeds_per_lane / options_.rate.words + 1, options_.rate);
-        return random_scenario(options_.seed * 1000 + pass, options_.seeds_per_lane, options_.near_zero);
+        return random_scenario(options_.seed * 1000 + pass, options_.seeds_per_lane, options_.near_zero,
+                               options_.near_end);
     }
 
     void tick() {
@@ -939,6 +944,8 @@ int main(int argc, char** argv) {
             options.rate.extension_steps = uint32_t(std::strtoul(v, nullptr, 0));
         else if (arg == "--near-zero")
             options.near_zero = true;
+        else if (arg == "--near-end")
+            options.near_end = true;
         else if (arg.rfind("+", 0) != 0) {
             std::printf("unknown option %s\n", arg.c_str());
             return 2;
