@@ -31,7 +31,7 @@ GATE_BIN     := $(GATE_BUILD)/sim/tb_gate
 # DP16KD black box and the vendor-named flip-flop wrappers. The models are
 # read directly, and the black box gives way to the behavioural block RAM.
 GATE_LIB := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh
-GATE_SIM := $(GATE_SRC)/tb/sim/ecp5_sim.sv $(GATE_DIR)/dp16kd_sim.sv
+GATE_SIM := $(GATE_SRC)/tb/sim/ecp5_sim.sv $(GATE_DIR)/dp16kd_sim.sv $(GATE_DIR)/mult18x18d_sim.sv
 
 GATE_CPP := $(GATE_SRC)/tb/top/tests.cpp $(GATE_SRC)/tb/top/host.cpp $(GATE_SRC)/tb/top/bench.cpp \
             $(GATE_SRC)/tb/host/bridge_model.cpp $(GATE_SRC)/tb/sdram/sdram_model.cpp
