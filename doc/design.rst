@@ -174,8 +174,9 @@ a + 10 release vector at the log write
 
 Every hit is written to its unit's pending ring in the cycle it arrives, so a
 ring takes at most one entry per cycle. The ring level counts entries from the
-drain pointer to the tail. Section 2.4 shows that the level falls to the unsent
-candidates, at most T - 1 = 7, whenever no released group waits.
+drain pointer to the tail. Section 2.4 shows that, one cycle after the last
+released group has left the ring, the level falls to the unsent candidates and
+the hit being written, at most T = 8.
 
 The freeze reaches the feed three cycles after a write raises a level to its
 mark (the level register, the unit's mark flag, one OR stage, the freeze
@@ -184,8 +185,8 @@ feed takes its last base in cycle c + 3, and that base reaches the unit in
 cycle c + 11. At most 11 further entries can therefore arrive, and the mark of
 a ring of depth D is D - 11.
 
-The mark must also lie above 7, because unsent candidates leave only with
-later hits, and a mark at or below 7 could freeze the front end for good.
+The mark must also lie above 8, because unsent candidates leave only with
+later hits, and a mark at or below 8 could freeze the front end for good.
 Depth 16 would give a mark of 5, so each ring holds 32 entries of 16 bits
 (position low byte, qpos) with a mark of 21.
 
@@ -196,11 +197,12 @@ records of 59 bits (release position and slot vector) with a mark of 19.
 The arbiter takes nothing while fewer than 16 queue places are free, so the
 queue never overflows. Its reserved count follows the seeds from the queue
 write to the read issue and is judged from its registered value, so the takes
-of the four cycles before are not yet in it. The queue's freeze mark leaves
-room for everything that the pending rings of a lane can still hold, 32 rings
-of 32 entries plus at most 16 seeds in the arbiter pipeline, which gives
-2,048 - 1,024 - 16 = 1,008 seeds. After a queue freeze the rings empty into the
-queue without waiting for the dispatcher.
+of the four cycles before are not yet in it. The queue's freeze mark is
+2,048 - 1,024 - 16 = 1,008 seeds, room for 32 rings of 32 entries and 16 seeds
+in the arbiter pipeline. A unit can also hold two seeds in its head registers,
+so after a queue freeze up to 64 seeds of a lane can wait for the dispatcher to
+free places. No seed is lost, because the arbiter's 16-place rule still
+holds.
 
 Each queue word is 36 bits. It holds the 21-bit seed (offset r - p, slot,
 qpos), the low 14 bits of the release position r and a flag set on the first
@@ -238,11 +240,13 @@ The ring, the group list and the history are distributed RAM. Within a pass
 the reach steps up by exactly one with every word, also across a freeze and a
 lane restart, which both resume at the next word. A hit at p therefore leaves
 every later window in the first word after the reach has stood at p. The unit
-follows the last T - 1 hits that are still inside (the last hit when T is 1)
-and compares only the oldest of them with the previous reach. The positions
+follows the last T - 1 hits that are still inside and compares only the
+oldest of them with the previous reach. With T = 1 every hit qualifies, and the
+last hit is followed only for the region test. The positions
 of the followed hits differ and lie within 255 of the reach, because W is at
-most 255, so their low bytes identify them. A hit qualifies when T - 1 hits
-are followed and the oldest does not leave in the same cycle. A release is
+most 255, so their low bytes identify them. With T of 2 or more, a hit
+qualifies when T - 1 hits are followed and the oldest does not leave in the
+same cycle. A release is
 always the newest followed hit, so the region test only watches the release's
 history index until that hit leaves, and a release starts a new qualified
 region when the last one has left.

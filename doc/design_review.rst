@@ -375,3 +375,66 @@ the plan.
      - The lane position is 28 bits.
      - full-length rate run
      - fixed; the full-length run passes on the fix
+
+7 Review of the changed window unit
+===================================
+
+The window unit was changed to save logic. It now tells that a hit leaves the
+window by comparing the low byte of the oldest followed hit with the previous
+reach, which relies on the reach stepping by one per word within a pass. Its
+ring lost the end-of-group bit, released groups are kept as a first entry and
+the low bits of the last, and the ring pointers are five bits wide. A reviewer
+given only the requirements, the specification's window sections and the
+changed section 2.3 to 2.4 of the design description found the faults below.
+All three are in the text, and the RTL gave the right result in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - W-1
+     - T = 1, W = 5, hits at 10 and 15. Read as written, the rule "T - 1
+       hits followed and the oldest not leaving" rejects hit 15, because the
+       followed hit 10 leaves in that cycle, but with T = 1 every hit must be
+       released.
+     - high if built from the text
+     - The text says that with T = 1 every hit qualifies. The RTL already had
+       the T = 1 term.
+     - tb/front window_tb corner passes (1, 1) and (1, 255); a copy without
+       the T = 1 term fails 17,573 checks
+     - fixed in the text
+   * - W-2
+     - T = 8, W = 8, a hit every second word: the level is 8 with no group
+       waiting, and with T = 2 it reached 25 for one cycle after the last
+       group's last entry was fetched, so the bound "at most T - 1 = 7" and
+       the mark limit "above 7" were wrong.
+     - low
+     - The text gives the level one cycle after the last group leaves, at
+       most T = 8, and a mark above 8. The mark of 21 is unchanged.
+     - directed review testbench, level monitor
+     - fixed in the text
+   * - W-3
+     - T = 1, a hit at every word, no pops: a unit holds 32 ring entries and
+       two head registers, 34 seeds, so a lane can hold 1,104 seeds after a
+       queue freeze against 1,040 places. The statement that the rings always
+       empty into the queue without the dispatcher is false by up to 64
+       seeds per lane. This was already so before the change.
+     - low
+     - No seed is lost, because the arbiter takes nothing with fewer than 16
+       places free; the text now says that up to 64 seeds can wait for the
+       dispatcher. The mark was not lowered.
+     - not run at front-end level; the per-unit figure of 34 was measured
+     - text fixed, open
+
+The reviewer also confirmed by simulation that the ring can reach exactly 32
+entries after the mark (one more cycle of freeze delay trips the overflow
+assertion), that 30 passes each of 31 random seeds with T from 1 to 8 pass,
+that a freeze of 300 cycles in mid-window passes for every T, and that groups of
+eight whose end bits wrap past entry 31 drain correctly. A lane restart and a
+pass start during a pass were checked by reading the RTL, not simulated.
