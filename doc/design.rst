@@ -318,10 +318,13 @@ slot config write      alz_loader    dispatch      slot (5 bits) and
 =====================  ============  ============  ===============================
 
 The NEXT lists are written by the loader through a port of ``alz_dispatch``
-(slot, position, entry). The slot configurations (``slot_cfg_t``) are
-registers of the loader, and alz_core copies a slot's configuration into the
-dispatcher's distributed-RAM copy in the cycle after the loader finishes the
-slot. The search registers reach the ext domain as values that are held still
+(slot, position, entry). alz_core latches the slot number and its
+configuration (``slot_cfg_t``) at the SLOT_LOAD handshake, in the same cycle as
+the loader, and writes them into the dispatcher's distributed-RAM copy in the
+cycle after the loader finishes the slot. The host reads the build outcome
+from the loader's ``load_failed`` and ``config_select`` in the cycle of
+``load_done``, so neither the host nor the dispatcher reads a multiplexer over
+32 slots. The search registers reach the ext domain as values that are held still
 for the whole pass (section 5.2).
 
 4 Host side
@@ -541,6 +544,15 @@ bridge_rst    power-on, watchdog loss or BRIDGE_RESET,         bridge_clk
               PLL C unlocked
 ============  ===============================================  ================
 
+core_rst drives only a tree of eight registers in alz_core, one for each
+region of the core. Each copy is set asynchronously and released on the first
+core_clk edge after core_rst falls, so every core unit and every core-side FIFO
+end leaves reset one cycle after core_rst, all in the same cycle. The copies
+for the front end, the dispatcher, the lane and pass FIFOs and the formatter's
+abort input also carry the ABORT hold, registered from its next value, so the
+hold keeps its timing. Each copy is a process of its own with ``keep``,
+because synthesis merges registers with equal inputs.
+
 A host reset request leaves alz_host as a one-cycle pulse. alz_core holds it
 as a level until the reset it asks for is seen, because the sequencer samples
 it at 25 MHz, and the sequencer holds the domain for 64 osc_clk cycles.
@@ -553,7 +565,7 @@ has acknowledged its stop.
 =======================  ==================================================
 Unit                     Held by ABORT
 =======================  ==================================================
-alz_front, alz_dispatch  in reset, the hold being ORed into core_rst
+alz_front, alz_dispatch  in reset, through their copies of the core reset
 alz_formatter            abort_pass held high, so it takes no HSP, and the
                          RESULTS frame in progress is completed
 chunk mover              lanes stopped as in a core reset, through a level

@@ -81,27 +81,43 @@ module alz_formatter
   // --------------------------------------------------------------------------
   // reported: next index to give, ack_point: oldest held, sent: next index
   // to send once the frame in progress has ended.
-  logic [31:0] advance;
-  logic        ack_moves;
+  logic                  ack_moves;
+  logic [RETAIN_LOG2:0]  span_kept;
+  logic [RETAIN_LOG2:0]  span_acked;
+  logic                  retain_full;
 
   assign ack_moves = ack_valid && ack_index > ack_point;
-  assign advance   = ack_moves ? ack_index - ack_point : '0;
+  assign held      = reported - ack_point;
 
   always_ff @(posedge clk)
     if (clear) begin
       reported    <= '0;
       ack_point   <= '0;
-      held        <= '0;
       full_stalls <= '0;
     end else begin
       if (take)
         reported <= reported + 1'b1;
       if (ack_moves)
         ack_point <= ack_index;
-      held <= held + 32'(take) - advance;
       if (hsp_valid && full)
         full_stalls <= full_stalls + 1'b1;
     end
+
+  // Retention full is bit 12 of the next held count, registered. Both spans
+  // that the next count can start from are formed from registers alone, and
+  // take only adds its carry into bit 12, so neither take nor ack_moves
+  // enters a carry chain. Bit 12 of a difference depends only on the low 13
+  // bits of both indices.
+  assign span_kept  = held[RETAIN_LOG2:0];
+  assign span_acked = reported[RETAIN_LOG2:0] - ack_index[RETAIN_LOG2:0];
+
+  always_ff @(posedge clk)
+    if (clear)
+      retain_full <= 1'b0;
+    else if (ack_moves)
+      retain_full <= span_acked[RETAIN_LOG2] ^ (take && &span_acked[RETAIN_LOG2-1:0]);
+    else
+      retain_full <= span_kept[RETAIN_LOG2] ^ (take && &span_kept[RETAIN_LOG2-1:0]);
 
   // --------------------------------------------------------------------------
   // Retention buffer
@@ -147,7 +163,7 @@ module alz_formatter
   logic [31:0]  next_word;
 
   assign waiting_results = reported - sent;
-  assign frame_start     = state == IDLE && waiting_results != '0 && !stop_output && !replay && !resume
+  assign frame_start     = state == IDLE && reported != sent && !stop_output && !replay && !resume
                         && sent >= ack_point && !abort_pending;
   assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
   assign load            = !tx_valid || tx_ready;
@@ -174,7 +190,7 @@ module alz_formatter
       frame_guard <= !abort_pending && ((ack_ahead != '0 && !ack_ahead[13]) || ack_moves)
                   && frame_span >= 14'(RETAIN - 2);
 
-  assign full = held[RETAIN_LOG2] || frame_guard;
+  assign full = retain_full || frame_guard;
 
   always_comb
     case (state)

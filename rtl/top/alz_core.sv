@@ -47,6 +47,47 @@ module alz_core
   localparam int FETCH_DEPTH_LOG2 = 5;
 
   // --------------------------------------------------------------------------
+  // Core reset tree
+  // --------------------------------------------------------------------------
+  // core_rst drives only these registers, one for each region of the core.
+  // Each copy is set with core_rst at once and released one cycle after it,
+  // so every unit still leaves reset in the same cycle. The hold copies also
+  // carry the ABORT hold, registered from its next value, so ABORT keeps its
+  // timing. Synthesis merges registers with equal inputs despite keep on the
+  // signal, so every copy is a process of its own with keep.
+  localparam int RESET_COPIES = 4;
+  localparam int HOLD_COPIES  = 4;
+
+  logic [RESET_COPIES-1:0] reset_copy;
+  logic [HOLD_COPIES-1:0]  hold_copy;
+  logic                    abort_hold_next;
+
+  for (genvar i = 0; i < RESET_COPIES; i++) begin : g_reset
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) reset_copy[i] <= 1'b1;
+      else          reset_copy[i] <= 1'b0;
+  end
+
+  for (genvar i = 0; i < HOLD_COPIES; i++) begin : g_hold
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) hold_copy[i] <= 1'b1;
+      else          hold_copy[i] <= abort_hold_next;
+  end
+
+  // Copies by region
+  logic reset_core;
+  logic reset_host;
+  logic reset_loader;
+  logic reset_formatter;
+  logic hold_front;
+  logic hold_dispatch;
+  logic hold_fifos;
+  logic hold_formatter;
+
+  assign {reset_formatter, reset_loader, reset_host, reset_core} = reset_copy;
+  assign {hold_formatter, hold_fifos, hold_dispatch, hold_front}  = hold_copy;
+
+  // --------------------------------------------------------------------------
   // Domain status seen from the core
   // --------------------------------------------------------------------------
   logic bridge_down_core;
@@ -62,7 +103,7 @@ module alz_core
   );
 
   alz_sync #(.INIT(1'b1)) core_at_sdram (
-    .clk(sdram_clk), .rst(1'b0), .async_in(core_rst), .sync_out(core_rst_sdram)
+    .clk(sdram_clk), .rst(1'b0), .async_in(reset_core), .sync_out(core_rst_sdram)
   );
 
   alz_sync #(.INIT(1'b1)) sdram_at_ext (
@@ -81,7 +122,7 @@ module alz_core
   logic pass_abort;
 
   always_ff @(posedge core_clk)
-    if (core_rst) begin
+    if (reset_core) begin
       soft_reset_req   <= 1'b0;
       ext_reset_req    <= 1'b0;
       sdram_reset_req  <= 1'b0;
@@ -118,29 +159,36 @@ module alz_core
   logic mover_stop_sdram;
   logic mover_stop_ack;
   logic mover_stop_ack_core;
-  logic units_rst;
+
+  // The hold copies of the reset tree take the same next value
+  always_comb begin
+    abort_hold_next = abort_hold;
+    if (pass_abort)
+      abort_hold_next = 1'b1;
+    else if (abort_ext_seen && !ext_rst_core && mover_stop_ack_core)
+      abort_hold_next = 1'b0;
+    if (reset_core)
+      abort_hold_next = 1'b0;
+  end
 
   always_ff @(posedge core_clk)
-    if (core_rst) begin
-      abort_hold     <= 1'b0;
+    abort_hold <= abort_hold_next;
+
+  always_ff @(posedge core_clk)
+    if (reset_core) begin
       abort_release  <= 1'b0;
       abort_ext_seen <= 1'b0;
     end else if (pass_abort) begin
-      abort_hold     <= 1'b1;
       abort_release  <= 1'b0;
       abort_ext_seen <= ext_rst_core;
     end else if (abort_hold) begin
       if (ext_rst_core)
         abort_ext_seen <= 1'b1;
-      if (abort_ext_seen && !ext_rst_core && mover_stop_ack_core) begin
-        abort_hold    <= 1'b0;
+      if (abort_ext_seen && !ext_rst_core && mover_stop_ack_core)
         abort_release <= 1'b1;
-      end
     end else if (abort_release && !mover_stop_ack_core && pass_cmd_space && results_drained) begin
       abort_release <= 1'b0;
     end
-
-  assign units_rst = core_rst | abort_hold;
 
   // The acknowledgement is registered on the same edge as the mover's own
   // copy of its hold, so once it is seen the mover writes no lane word.
@@ -196,12 +244,12 @@ module alz_core
   alz_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) receive_fifo (
     .wr_clk(bridge_clk), .wr_rst(bridge_rst),
     .wr_valid(bridge_rx_valid), .wr_data(bridge_rx_data), .wr_ready(bridge_rx_ready), .wr_level(),
-    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_clk(core_clk), .rd_rst(reset_host),
     .rd_valid(host_rx_valid), .rd_data(host_rx_data), .rd_ready(host_rx_ready)
   );
 
   alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) transmit_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(reset_host),
     .wr_valid(host_tx_valid), .wr_data(host_tx_data), .wr_ready(host_tx_ready), .wr_level(),
     .rd_clk(bridge_clk), .rd_rst(bridge_rst),
     .rd_valid(bridge_tx_valid), .rd_data(bridge_tx_data), .rd_ready(bridge_tx_ready)
@@ -256,9 +304,7 @@ module alz_core
   logic                 load_failed;
   logic [SLOT_W-1:0]    load_slot_latched;
   logic [SLOTS-1:0]     slot_loaded;
-  logic [SLOTS-1:0]     slot_failed;
-  logic [SLOTS-1:0][2:0] slot_select;
-  slot_cfg_t [SLOTS-1:0] slot_config;
+  logic [2:0]           config_select;
 
   logic                 front_done;
   logic                 dispatch_idle;
@@ -278,7 +324,7 @@ module alz_core
 
   alz_host host (
     .clk                  (core_clk),
-    .rst                  (core_rst),
+    .rst                  (reset_host),
     .rx_valid             (host_rx_valid),
     .rx_ready             (host_rx_ready),
     .rx_data              (host_rx_data),
@@ -318,9 +364,9 @@ module alz_core
     .slot_cfg             (slot_cfg),
     .slot_done            (load_done),
     .slot_done_index      (load_slot_latched),
-    .slot_loaded          (slot_loaded[load_slot_latched]),
-    .slot_failed          (slot_failed[load_slot_latched]),
-    .slot_select          (slot_select[load_slot_latched]),
+    .slot_loaded          (!load_failed),
+    .slot_failed          (load_failed),
+    .slot_select          (config_select),
     .search_regs          (regs),
     .pass_start           (pass_start),
     .pass_buffer          (pass_buffer),
@@ -369,7 +415,6 @@ module alz_core
   logic [9:0]           table_address;
   logic [53:0]          table_row;
   logic                 config_write;
-  logic [2:0]           config_select;
   logic [2:0][QPOS_W-1:0] config_third;
   logic                 copies_busy;
   logic                 next_write;
@@ -377,23 +422,36 @@ module alz_core
   logic [QPOS_W-1:0]    next_position;
   logic [QPOS_W-1:0]    next_entry;
 
-  always_ff @(posedge core_clk)
+  // The host and the dispatcher each take their own copy of the slot being
+  // built, so that neither net crosses the die. The loader's status bits
+  // for the slot equal its build outcome in the cycle of load_done, which
+  // is the only cycle in which the host reads them.
+  logic [SLOT_W-1:0] cfg_slot_latched;
+  slot_cfg_t         cfg_latched;
+
+  (* keep *) always_ff @(posedge core_clk)
     if (slot_valid && slot_ready)
       load_slot_latched <= slot_index;
+
+  (* keep *) always_ff @(posedge core_clk)
+    if (slot_valid && slot_ready) begin
+      cfg_slot_latched <= slot_index;
+      cfg_latched      <= slot_cfg;
+    end
 
   // The dispatcher keeps its own copy of each slot's configuration, written
   // when the loader has finished the slot
   logic slot_cfg_write;
 
   always_ff @(posedge core_clk)
-    if (core_rst)
+    if (reset_loader)
       slot_cfg_write <= 1'b0;
     else
       slot_cfg_write <= load_done;
 
   alz_loader loader (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (reset_loader),
     .store_valid   (store_valid),
     .store_address (store_address),
     .store_data    (store_data),
@@ -420,9 +478,9 @@ module alz_core
     .next_position (next_position),
     .next_entry    (next_entry),
     .slot_loaded   (slot_loaded),
-    .slot_failed   (slot_failed),
-    .slot_select   (slot_select),
-    .slot_config   (slot_config),
+    .slot_failed   (),
+    .slot_select   (),
+    .slot_config   (),
     .ext_reset     (ext_rst_core),
     .copies_busy   (copies_busy)
   );
@@ -446,7 +504,7 @@ module alz_core
       .wr_clk(sdram_clk), .wr_rst(sdram_rst),
       .wr_valid(lane_fill_valid[lane]), .wr_data(lane_fill_data[lane]),
       .wr_ready(), .wr_level(lane_fill_level[lane]),
-      .rd_clk(core_clk), .rd_rst(core_rst | abort_hold),
+      .rd_clk(core_clk), .rd_rst(hold_fifos),
       .rd_valid(lane_word_valid[lane]), .rd_data(lane_word_data[lane]), .rd_ready(lane_word_ready[lane])
     );
   end
@@ -467,7 +525,7 @@ module alz_core
 
   alz_front front (
     .clk            (core_clk),
-    .rst            (units_rst),
+    .rst            (hold_front),
     .threshold      (regs.threshold),
     .window         (regs.window),
     .lane0_end      (lane0_end),
@@ -521,7 +579,7 @@ module alz_core
 
   alz_dispatch dispatch (
     .clk           (core_clk),
-    .rst           (units_rst),
+    .rst           (hold_dispatch),
     .start         (pass_start),
     .window        (regs.window),
     .ext_reset     (ext_rst_core),
@@ -531,8 +589,8 @@ module alz_core
     .seed_ready    (seed_ready),
     .seed          (seed),
     .slot_cfg_write(slot_cfg_write),
-    .slot_cfg_slot (load_slot_latched),
-    .slot_cfg_data (slot_config[load_slot_latched]),
+    .slot_cfg_slot (cfg_slot_latched),
+    .slot_cfg_data (cfg_latched),
     .next_write    (next_write),
     .next_slot     (next_slot),
     .next_position (next_position),
@@ -561,7 +619,7 @@ module alz_core
 
   alz_formatter formatter (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (reset_formatter),
     .start       (pass_start),
     .midpoint    (regs.midpoint),
     .report_lo   (regs.report_lo),
@@ -578,7 +636,7 @@ module alz_core
     .ack_index   (ack_index),
     .stop_output (stop_output),
     .resume      (replay),
-    .abort_pass  (pass_abort || abort_hold),
+    .abort_pass  (pass_abort || hold_formatter),
     .held        (results_held),
     .sent        (results_sent),
     .ack_point   (ack_point),
@@ -607,7 +665,7 @@ module alz_core
   assign issue_ready = issue_fifo_ready && !copies_busy;
 
   alz_async_fifo #(.WIDTH($bits(ext_issue_t)), .DEPTH_LOG2(4)) issue_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst | ext_rst_core),
+    .wr_clk(core_clk), .wr_rst(reset_core | ext_rst_core),
     .wr_valid(issue_valid && !copies_busy), .wr_data(issue), .wr_ready(issue_fifo_ready), .wr_level(),
     .rd_clk(ext_clk), .rd_rst(ext_rst),
     .rd_valid(ext_issue_valid), .rd_data(ext_issue), .rd_ready(ext_issue_ready)
@@ -616,12 +674,12 @@ module alz_core
   alz_async_fifo #(.WIDTH($bits(ext_report_t)), .DEPTH_LOG2(4)) report_fifo (
     .wr_clk(ext_clk), .wr_rst(ext_rst),
     .wr_valid(ext_report_valid), .wr_data(ext_report), .wr_ready(ext_report_ready), .wr_level(),
-    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_clk(core_clk), .rd_rst(reset_core),
     .rd_valid(report_valid), .rd_data(report), .rd_ready(report_ready)
   );
 
   alz_async_fifo #(.WIDTH(41), .DEPTH_LOG2(4)) copy_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(reset_loader),
     .wr_valid(copy_valid), .wr_data({copy_address, copy_data}), .wr_ready(copy_ready), .wr_level(),
     .rd_clk(ext_clk), .rd_rst(ext_rst),
     .rd_valid(ext_copy_valid), .rd_data(ext_copy), .rd_ready(ext_copy_ready)
@@ -739,20 +797,20 @@ module alz_core
   assign restart_send = (lanes_restart || restart_wait) && pass_cmd_space && !pass_start;
 
   always_ff @(posedge core_clk)
-    if (core_rst || pass_start || sdram_rst_core || abort_hold)
+    if (reset_core || pass_start || sdram_rst_core || abort_hold)
       restart_wait <= 1'b0;
     else
       restart_wait <= (lanes_restart || restart_wait) && !restart_send;
 
   alz_async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) pass_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst | abort_hold),
+    .wr_clk(core_clk), .wr_rst(hold_fifos),
     .wr_valid(pass_start || restart_send), .wr_data(pass_cmd_core), .wr_ready(pass_cmd_space), .wr_level(),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst),
     .rd_valid(pass_cmd_valid), .rd_data(pass_cmd), .rd_ready(pass_cmd_ready)
   );
 
   alz_async_fifo #(.WIDTH(58), .DEPTH_LOG2(9)) host_write_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(reset_host),
     .wr_valid(chunk_valid), .wr_data({chunk_kind, chunk_buffer, chunk_address[22:0], chunk_data}),
     .wr_ready(chunk_ready), .wr_level(),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst),
@@ -771,14 +829,14 @@ module alz_core
   logic        commit_sample;
 
   alz_sync commit_sync (
-    .clk(core_clk), .rst(core_rst), .async_in(commit_toggle), .sync_out(commit_toggle_core)
+    .clk(core_clk), .rst(reset_host), .async_in(commit_toggle), .sync_out(commit_toggle_core)
   );
 
   // A core reset clears the host's copy of the counts, so the status is
   // sampled once as the reset ends, whatever the toggle. A sample that meets a
   // change in flight is taken again when that change's toggle arrives.
   always_ff @(posedge core_clk)
-    if (core_rst) begin
+    if (reset_core) begin
       commit_toggle_seen <= !commit_toggle_core;
       commit_sample      <= 1'b0;
       commit_valid       <= 1'b0;
@@ -807,11 +865,11 @@ module alz_core
   logic abort_clear_pulse;
 
   alz_sync abort_flag_sync (
-    .clk(core_clk), .rst(core_rst), .async_in(abort_flag), .sync_out(chunk_abort_core)
+    .clk(core_clk), .rst(reset_host), .async_in(abort_flag), .sync_out(chunk_abort_core)
   );
 
   always_ff @(posedge core_clk)
-    if (core_rst) begin
+    if (reset_core) begin
       abort_clear_request <= 1'b0;
       abort_clear_pending <= 1'b0;
     end else if (abort_clear_request) begin

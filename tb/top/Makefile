@@ -6,7 +6,8 @@
 
 TBTOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TBTOP_DIR   := $(TBTOP_ROOT)/tb/top
-TBTOP_BUILD ?= $(TBTOP_ROOT)/build/tbtop
+# A BUILD folder given to the top Makefile holds this build as well
+TBTOP_BUILD ?= $(if $(BUILD),$(abspath $(BUILD))/tbtop,$(TBTOP_ROOT)/build/tbtop)
 TBTOP_JOBS  ?= 2
 TBTOP_PAR   ?= 4
 TBTOP_LIMIT ?= 900
