@@ -1,7 +1,9 @@
 // ============================================================================
 // alz_base_stream.sv    Two-word base window over 16-base words
 // ============================================================================
-module alz_base_stream (
+module alz_base_stream #(
+  parameter bit HELD_DATA = 1'b0       // read data stays until the next read
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -35,23 +37,39 @@ module alz_base_stream (
   assign has_two   = words == 2'd2 || (words == 2'd1 && index != 4'd15);
   assign want_read = (words == 2'd0) || (words == 2'd1 && !in_flight);
 
-  // Base index + 1 reads the same position of the window shifted down by one
-  logic [31:0] ahead;
+  // Pick
+  // Bases 2k, 2k + 1 and 2k + 2 are chosen by the upper index bits, and the
+  // low bit then picks the pair, so the two outputs share their multiplexers.
+  logic [1:0] even_base;
+  logic [1:0] odd_base;
+  logic [1:0] next_base;
 
-  assign ahead = {following[1:0], current[31:2]};
-
-  function automatic logic [1:0] pick(input logic [31:0] bases, input logic [3:0] at);
-    logic [15:0] half;
-    logic [7:0]  quarter;
-    logic [3:0]  eighth;
-    half    = at[3] ? bases[31:16] : bases[15:0];
-    quarter = at[2] ? half[15:8]   : half[7:0];
-    eighth  = at[1] ? quarter[7:4] : quarter[3:0];
-    return at[0] ? eighth[3:2] : eighth[1:0];
+  function automatic logic [1:0] pick(input logic [15:0] bases, input logic [2:0] at);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    half    = at[2] ? bases[15:8]  : bases[7:0];
+    quarter = at[1] ? half[7:4]    : half[3:0];
+    return at[0] ? quarter[3:2] : quarter[1:0];
   endfunction
 
-  assign base0 = pick(current, index);
-  assign base1 = pick(ahead, index);
+  always_comb begin
+    logic [15:0] evens;
+    logic [15:0] odds;
+    logic [15:0] nexts;
+    for (int k = 0; k < 8; k++) begin
+      evens[2*k +: 2] = current[4*k +: 2];
+      odds[2*k +: 2]  = current[4*k + 2 +: 2];
+    end
+    nexts     = {evens[1:0], evens[15:2]};
+    even_base = pick(evens, index[3:1]);
+    odd_base  = pick(odds, index[3:1]);
+    next_base = pick(nexts, index[3:1]);
+  end
+
+  assign base0 = index[0] ? odd_base  : even_base;
+  // The following word enters at the last level, to keep the read data of a
+  // held source off the multiplexer tree.
+  assign base1 = !index[0] ? odd_base : index[3:1] == 3'b111 ? following[1:0] : next_base;
 
   // Advance and refill
   logic [3:0] index_sum;
@@ -87,8 +105,22 @@ module alz_base_stream (
       words <= words - {1'b0, pop} + {1'b0, landed};
     end
 
-    if (load_current)   current   <= shift_current ? following : read_data;
-    if (load_following) following <= read_data;
+    if (load_current) current <= shift_current ? following : read_data;
+  end
+
+  // A word waits in the read register of a held source, because no read is
+  // issued while two words are present. Its first base is still copied, to
+  // keep the slow block RAM output off the pick.
+  if (HELD_DATA) begin : g_held
+    logic [1:0] first_base;
+
+    always_ff @(posedge clk)
+      if (load_following) first_base <= read_data[1:0];
+
+    assign following = {read_data[31:2], first_base};
+  end else begin : g_following
+    always_ff @(posedge clk)
+      if (load_following) following <= read_data;
   end
 
 endmodule

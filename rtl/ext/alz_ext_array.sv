@@ -112,7 +112,8 @@ module alz_ext_array
             prepared.epoch        <= issue.epoch;
             prepared.right_block  <= issue.position[POS_W-1:7];
             prepared.right_offset <= issue.position[6:0];
-            {prepared.left_block, prepared.left_offset} <= issue.position - POS_W'(1);
+            prepared.left_same    <= issue.position[6:0] != 7'd0;
+            prepared.left_offset  <= issue.position[6:0] - 7'd1;
             prepared.query        <= issue.query;
             prepared.query_before <= issue.query - QC_W'(1);
             prepared.query_end    <= issue.query + QC_W'(10);

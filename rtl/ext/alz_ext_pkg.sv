@@ -22,7 +22,7 @@ package alz_ext_pkg;
     logic [EPOCH_W-1:0] epoch;
     logic               bad;                   // word outside its chunk or query
     logic [BLOCK_W-1:0] right_block;           // block of p
-    logic [BLOCK_W-1:0] left_block;            // block of p - 1
+    logic               left_same;             // p - 1 in the block of p
     logic [6:0]         right_offset;          // p mod 128
     logic [6:0]         left_offset;           // (p - 1) mod 128
     logic [QC_W-1:0]    query;                 // q
@@ -37,35 +37,53 @@ package alz_ext_pkg;
   // --------------------------------------------------------------------------
   // Pass constants derived once from the search registers
   // --------------------------------------------------------------------------
-  // Thresholds are signed because X - P and X - 2P go negative for small X.
+  // A gain is the change of the drop over one cycle before the clamp at zero.
+  // A stop threshold is the smallest drop at the start of a cycle that stops
+  // the side at that step, and 256 never stops it.
   typedef struct packed {
     logic [3:0]         reward;
     logic [3:0]         penalty;
-    logic [4:0]         reward2;
-    logic [4:0]         penalty2;
-    logic signed [5:0]  penalty_less_reward;   // P - R
-    logic signed [9:0]  stop_first;            // X - P
-    logic signed [9:0]  stop_after_match;      // X - P + R
-    logic signed [9:0]  stop_after_mismatch;   // X - 2P
-    logic               penalty_over_xdrop;    // P > X
+    logic [4:0]         reward2;               // 2R
+    logic [3:0]         mixed_limit;           // R - P, at least 0
+    logic signed [5:0]  match_gain;            // -R
+    logic signed [5:0]  mismatch_gain;         // P
+    logic signed [5:0]  match2_gain;           // -2R
+    logic signed [5:0]  mixed_gain;            // P - R
+    logic signed [5:0]  mismatch2_gain;        // 2P
+    logic [8:0]         stop_first;            // X - P + 1
+    logic [8:0]         stop_after_match;      // X - P + R + 1, or 0 when P > X
+    logic [8:0]         stop_after_mismatch;   // X - 2P + 1
     logic [7:0]         seed_score;            // 11R
   } xdrop_const_t;
+
+  function automatic logic [8:0] threshold(input logic signed [10:0] value);
+    if (value < 0)        return 9'd0;
+    else if (value > 256) return 9'd256;
+    else                  return value[8:0];
+  endfunction
 
   function automatic xdrop_const_t derive_constants(
     input logic [3:0]       reward,
     input logic [3:0]       penalty,
     input logic [7:0]       xdrop
   );
-    xdrop_const_t c;
+    xdrop_const_t      c;
+    logic signed [10:0] r, p, x;
+    r = $signed({7'b0, reward});
+    p = $signed({7'b0, penalty});
+    x = $signed({3'b0, xdrop});
     c.reward              = reward;
     c.penalty             = penalty;
     c.reward2             = {reward, 1'b0};
-    c.penalty2            = {penalty, 1'b0};
-    c.penalty_less_reward = $signed({2'b0, penalty}) - $signed({2'b0, reward});
-    c.stop_first          = $signed({2'b0, xdrop}) - $signed({6'b0, penalty});
-    c.stop_after_match    = $signed({2'b0, xdrop}) - $signed({6'b0, penalty}) + $signed({6'b0, reward});
-    c.stop_after_mismatch = $signed({2'b0, xdrop}) - $signed({5'b0, penalty, 1'b0});
-    c.penalty_over_xdrop  = {4'b0, penalty} > xdrop;
+    c.mixed_limit         = reward > penalty ? reward - penalty : 4'd0;
+    c.match_gain          = 6'(-r);
+    c.mismatch_gain       = 6'(p);
+    c.match2_gain         = 6'(-2 * r);
+    c.mixed_gain          = 6'(p - r);
+    c.mismatch2_gain      = 6'(2 * p);
+    c.stop_first          = threshold(x - p + 1);
+    c.stop_after_match    = p > x ? 9'd0 : threshold(x - p + r + 1);
+    c.stop_after_mismatch = threshold(x - 2 * p + 1);
     c.seed_score          = {1'b0, reward, 3'b0} + {3'b0, reward, 1'b0} + {4'b0, reward};
     return c;
   endfunction

@@ -102,7 +102,7 @@ module alz_xdrop_unit
     .read_data     (query_data)
   );
 
-  alz_base_stream query_stream (
+  alz_base_stream #(.HELD_DATA(1'b1)) query_stream (
     .clk         (clk),
     .rst         (rst),
     .start       (stream_start),
@@ -175,6 +175,16 @@ module alz_xdrop_unit
                          && requested[0] <= data_block + BOFF_W'(AHEAD_RIGHT);
   assign request_left  = extending && requested[1] < work.left_blocks && requested[1] <= left_limit;
 
+  // Both rings count from the block of p. The left ring starts one block
+  // lower unless p - 1 is in the same block, so its offset is the complement
+  // of its count with a carry in only in that case. The side is chosen after
+  // the two adders, to keep the request compares off the carry chains.
+  logic [BLOCK_W-1:0] right_fetch;
+  logic [BLOCK_W-1:0] left_fetch;
+
+  assign right_fetch = work.right_block + BLOCK_W'(requested[0]);
+  assign left_fetch  = work.right_block + {{(BLOCK_W-BOFF_W){1'b1}}, ~requested[1]} + BLOCK_W'(work.left_same);
+
   always_ff @(posedge clk) begin
     if (rst || fetch_hold || !extending) begin
       fetch_valid <= 1'b0;
@@ -183,8 +193,7 @@ module alz_xdrop_unit
     end else if (in_flight != 4'(OUTSTANDING) && (request_right || request_left)) begin
       fetch_valid <= 1'b1;
       fetch_ring  <= !request_right;
-      if (request_right) fetch_block <= work.right_block + BLOCK_W'(requested[0]);
-      else               fetch_block <= work.left_block - BLOCK_W'(requested[1]);
+      fetch_block <= request_right ? right_fetch : left_fetch;
     end
   end
 
@@ -313,113 +322,124 @@ module alz_xdrop_unit
   end
 
   // Stage 1: matches
-  logic pair_valid;
-  logic pair_two;
-  logic pair_verify;
-  logic pair_last;
-  logic match0;
-  logic match1;
+  // The pair count follows the wanted count, which equals the take whenever
+  // a pair is valid, to keep the take decision off it.
+  logic              pair_valid;
+  logic              pair_two;
+  logic              pair_verify;
+  logic              pair_last;
+  logic              match0;
+  logic              match1;
+  logic signed [5:0] gain;
+  logic              equal0;
+  logic              equal1;
+
+  assign equal0 = query_base0 == data_base0;
+  assign equal1 = query_base1 == data_base1;
 
   always_ff @(posedge clk) begin
     pair_valid  <= !rst && take != 2'd0;
-    pair_two    <= take == 2'd2;
+    pair_two    <= wanted == 2'd2;
     pair_verify <= verify_left != 4'd0;
     pair_last   <= wanted_last;
-    match0      <= query_base0 == data_base0;
-    match1      <= query_base1 == data_base1;
+    match0      <= equal0;
+    match1      <= equal1;
+
   end
+
+  always_comb
+    case ({pair_two, match0, match1})
+      3'b010, 3'b011: gain = scoring.match_gain;
+      3'b000, 3'b001: gain = scoring.mismatch_gain;
+      3'b111:         gain = scoring.match2_gain;
+      3'b110, 3'b101: gain = scoring.mixed_gain;
+      default:        gain = scoring.mismatch2_gain;
+    endcase
 
   // ==========================================================================
   // Stage 2: drop loop
   // ==========================================================================
   // Both steps of a cycle are computed from the drop at the start of the
-  // cycle: every candidate is one add and one clamp away from it, so the two
-  // chained steps cost a single carry chain in the loop.
-  logic [8:0]         drop;
-  logic signed [17:0] running_score;
+  // cycle. The gain of the cycle is chosen from the match flags, so one adder
+  // serves every case. The stop and improvement decisions are compares of the
+  // drop against fixed thresholds beside it, to keep the adder off the
+  // register enables.
+  //
+  // The drop is at most X (255) whenever a step starts, so 8 bits suffice.
+  // The value left after a stopping step is never used.
+  logic [7:0]         drop;
   logic [QC_W-1:0]    coordinate;
   logic [QC_W-1:0]    best_end;
   logic [QC_W-1:0]    best_start;
   logic [SCORE_W-1:0] score;
 
-  logic signed [10:0] drop_s;
-  logic signed [10:0] less_r, less_2r, plus_p_less_r;
-  logic [8:0]         plus_p, plus_2p;
+  logic signed [9:0]  drop_sum;
+  logic               below_reward;
+  logic               below_reward2;
+  logic               below_mixed;
+  logic signed [5:0]  less_reward;         // drop - R, valid below R
 
-  // The drop never exceeds X + P (270), so the unsigned sums cannot wrap.
-  assign drop_s        = $signed({2'b0, drop});
-  assign less_r        = drop_s - $signed({7'b0, scoring.reward});
-  assign less_2r       = drop_s - $signed({6'b0, scoring.reward2});
-  assign plus_p_less_r = drop_s + 11'(scoring.penalty_less_reward);
-  assign plus_p        = drop + 9'(scoring.penalty);
-  assign plus_2p       = drop + 9'(scoring.penalty2);
+  assign drop_sum      = $signed({2'b0, drop}) + 10'(gain);
+  assign below_reward  = drop < {4'b0, scoring.reward};
+  assign below_reward2 = drop < {3'b0, scoring.reward2};
+  assign below_mixed   = drop < {4'b0, scoring.mixed_limit};
+  assign less_reward   = {2'b11, drop[3:0] - scoring.reward};
 
-  function automatic logic [8:0] clamp(input logic signed [10:0] value);
-    return value < 0 ? 9'd0 : value[8:0];
-  endfunction
-
-  logic               stop_first;
-  logic               stop_second;
-  logic               improve_first;
-  logic               improve_second;
-  logic               step_stop;
-  logic [8:0]         drop_next;
-  logic signed [5:0]  gain_first;
-  logic signed [5:0]  gain_both;
-  logic signed [17:0] score_first;
-  logic signed [17:0] score_both;
+  logic              stop_first;
+  logic              stop_second;
+  logic              improve_first;
+  logic              improve_second;
+  logic              step_stop;
+  logic [7:0]        drop_next;
+  logic signed [5:0] loss;
 
   always_comb begin
-    stop_first     = !match0 && drop_s > 11'(scoring.stop_first);
-    improve_first  = match0 && less_r < 0;
-    improve_second = match1 && !stop_first && (match0 ? less_2r < 0 : plus_p_less_r < 0);
-    if (match0)
-      stop_second = !match1 && (drop_s > 11'(scoring.stop_after_match) || scoring.penalty_over_xdrop);
+    stop_first     = !match0 && {1'b0, drop} >= scoring.stop_first;
+    stop_second    = !match1 && {1'b0, drop} >= (match0 ? scoring.stop_after_match : scoring.stop_after_mismatch);
+    step_stop      = stop_first || (pair_two && stop_second);
+    improve_first  = match0 && below_reward;
+    improve_second = pair_two && match1 && !stop_first && (match0 ? below_reward2 : below_mixed);
+
+    if (pair_two && match0 && !match1 && below_reward)
+      drop_next = {4'b0, scoring.penalty};
+    else if (drop_sum < 0)
+      drop_next = '0;
     else
-      stop_second = !match1 && drop_s > 11'(scoring.stop_after_mismatch);
+      drop_next = drop_sum[7:0];
 
-    if (!pair_two || stop_first)
-      drop_next = match0 ? clamp(less_r) : plus_p;
-    else
-      case ({match0, match1})
-        2'b11:   drop_next = clamp(less_2r);
-        2'b10:   drop_next = less_r < 0 ? {5'b0, scoring.penalty} : plus_p_less_r[8:0];
-        2'b01:   drop_next = clamp(plus_p_less_r);
-        default: drop_next = plus_2p;
-      endcase
-
-    step_stop = stop_first || (pair_two && stop_second);
-
-    gain_first = match0 ? $signed({2'b0, scoring.reward}) : -$signed({2'b0, scoring.penalty});
-    case ({match0, match1})
-      2'b11:   gain_both = $signed({1'b0, scoring.reward2});
-      2'b00:   gain_both = -$signed({1'b0, scoring.penalty2});
-      default: gain_both = -6'(scoring.penalty_less_reward);
-    endcase
-    score_first = running_score + 18'(gain_first);
-    score_both  = running_score + 18'(gain_both);
+    // Best score raised by this cycle, negated
+    if (improve_second)     loss = drop_sum[5:0];
+    else if (improve_first) loss = less_reward;
+    else                    loss = '0;
   end
 
-  // Best right end
-  logic            moved;
-  logic [QC_W-1:0] moved_to;
+  // Coordinates
+  // The right side steps two pairs a cycle except on its last step, so the
+  // coordinate moves by 2 there, and the end after one step is made from it.
   logic            stepping;
+  logic [QC_W-1:0] coordinate_step;
+  logic            moved;
 
-  assign stepping = pair_valid && !side_done && !pair_verify;
+  assign stepping        = pair_valid && !side_done && !pair_verify;
+  assign coordinate_step = coordinate + (left_side ? {QC_W{1'b1}} : QC_W'(2));
+  assign moved           = stepping && state == RIGHT && (improve_first || improve_second);
 
-  always_comb begin
-    moved    = 1'b0;
-    moved_to = best_end;
-    if (stepping && state == RIGHT) begin
-      if (pair_two && improve_second) begin
-        moved    = 1'b1;
-        moved_to = coordinate + QC_W'(2);
-      end else if (improve_first) begin
-        moved    = 1'b1;
-        moved_to = coordinate + QC_W'(1);
-      end
-    end
-  end
+  // Best end: q + 10 during the seed check, then the coordinate after one or
+  // two steps. One step from an odd coordinate crosses into the step sum.
+  logic end_load;
+  logic end_from_step;
+  logic end_flip;
+
+  assign end_load      = moved || (state == RIGHT && verify_left != 4'd0);
+  assign end_from_step = moved && (improve_second || coordinate[0]);
+  assign end_flip      = moved && !improve_second;
+
+  // A fault leaves zero in the result registers, which the report copies.
+  // The score takes each cycle's loss one cycle later.
+  logic              clear_result;
+  logic signed [5:0] step_loss;
+
+  assign clear_result = (state == START && work.bad) || (state == RIGHT_END && fault);
 
   always_ff @(posedge clk) begin
     if (pair_valid && !side_done && pair_verify) begin
@@ -431,39 +451,42 @@ module alz_xdrop_unit
       end
     end
 
+    step_loss <= stepping ? loss : '0;
+
+    if (end_load)
+      best_end <= {end_from_step ? coordinate_step[QC_W-1:1] : coordinate[QC_W-1:1], coordinate[0] ^ end_flip};
+
     if (stepping) begin
-      drop          <= drop_next;
-      running_score <= (!pair_two || stop_first) ? score_first : score_both;
-      if (state == RIGHT) begin
-        coordinate <= coordinate + (pair_two ? QC_W'(2) : QC_W'(1));
-        best_end   <= moved_to;
-      end else begin
-        coordinate <= coordinate - QC_W'(1);
-        if (improve_first) best_start <= coordinate - QC_W'(1);
-      end
+      drop       <= drop_next;
+      coordinate <= coordinate_step;
+      if (state == LEFT && improve_first) best_start <= coordinate_step;
       if (step_stop || pair_last) side_done <= 1'b1;
     end
 
+    score <= score - SCORE_W'(step_loss);
+
     case (state)
       START: begin
-        fault         <= work.bad;
-        side_done     <= 1'b0;
-        drop          <= '0;
-        running_score <= '0;
-        coordinate    <= work.query_end;
-        best_end      <= work.query_end;
-        best_start    <= work.query;
-        score         <= SCORE_W'(scoring.seed_score);
+        fault      <= work.bad;
+        side_done  <= 1'b0;
+        drop       <= '0;
+        coordinate <= work.query_end;
+        best_start <= work.query;
+        score      <= SCORE_W'(scoring.seed_score);
       end
       RIGHT_END, LEFT_END: begin
-        side_done     <= 1'b0;
-        drop          <= '0;
-        running_score <= '0;
-        coordinate    <= work.query;
-        score         <= score + SCORE_W'(running_score) + SCORE_W'(drop);
+        side_done  <= 1'b0;
+        drop       <= '0;
+        coordinate <= work.query;
       end
       default: ;
     endcase
+
+    if (clear_result) begin
+      best_end   <= '0;
+      best_start <= '0;
+      score      <= '0;
+    end
   end
 
   // ==========================================================================
@@ -507,7 +530,8 @@ module alz_xdrop_unit
   // A progress report is sent the cycle after the best end moves, from the
   // registered best end, to keep the drop compares off the report enables.
   // FINISH is at least two cycles after the last right step, so a completion
-  // is never overtaken.
+  // is never overtaken. The best start still holds q while the right side
+  // runs, and the result registers are already zero after a fault.
   logic published;
 
   always_ff @(posedge clk)
@@ -516,20 +540,13 @@ module alz_xdrop_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
-    end else if (state == FINISH) begin
+    end else if (state == FINISH || published) begin
       report_valid   <= 1'b1;
-      report.done    <= 1'b1;
+      report.done    <= state == FINISH;
       report.fault   <= fault;
-      report.q_start <= fault ? '0 : best_start;
-      report.q_end   <= fault ? '0 : best_end;
-      report.score   <= fault ? '0 : score;
-    end else if (published) begin
-      report_valid   <= 1'b1;
-      report.done    <= 1'b0;
-      report.fault   <= 1'b0;
-      report.q_start <= work.query;
+      report.q_start <= best_start;
       report.q_end   <= best_end;
-      report.score   <= '0;
+      report.score   <= state == FINISH ? score : '0;
     end else if (report_take) begin
       report_valid <= 1'b0;
     end

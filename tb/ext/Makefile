@@ -6,6 +6,10 @@ BUILD ?= $(ROOT)/build/ext
 SEEDS ?= 1 2 3 4 5 6 7 8
 COUNT ?= 1500
 
+# Scores R,P,X at the ends of their ranges: a stop threshold past the largest
+# drop, P > X with a large R, X < R - P, and the smallest and largest scores
+CORNERS ?= 15,1,255 15,14,5 15,1,1 1,15,1 1,1,255
+
 RTL := $(ROOT)/rtl/alz_pkg.sv \
        $(ROOT)/rtl/ext/alz_ext_pkg.sv \
        $(ROOT)/rtl/ext/alz_ext_ram.sv \
@@ -15,8 +19,8 @@ RTL := $(ROOT)/rtl/alz_pkg.sv \
 
 SIM := $(BUILD)/sim/Valz_ext_array
 
-.PHONY: all lint sim run selftest ooc ooc-array clean
-all: lint run selftest
+.PHONY: all lint sim run corners selftest ooc ooc-array clean
+all: lint run corners selftest
 
 lint:
 	verilator --lint-only -Wall $(ROOT)/tb/ext/lint.vlt $(RTL) --top-module alz_ext_array
@@ -31,6 +35,10 @@ sim: $(SIM)
 # Every seed must pass
 run: $(SIM)
 	@for s in $(SEEDS); do $(SIM) +seed=$$s +extensions=$(COUNT) || exit 1; done
+
+corners: $(SIM)
+	@for c in $(CORNERS); do set -- $$(echo $$c | tr , ' '); \
+	  $(SIM) +seed=41 +extensions=$(COUNT) +reward=$$1 +penalty=$$2 +xdrop=$$3 || exit 1; done
 
 # Fetched bases are changed part way, so the comparison must fail
 selftest: $(SIM)

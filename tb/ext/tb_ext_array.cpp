@@ -28,6 +28,9 @@ struct Options {
     bool corrupt = false;      // change fetched bases after 20 extensions, so the bench must fail
     uint32_t max_latency = 160;
     long trace_from = -1;
+    uint32_t reward = 0;       // nonzero values replace the drawn scores
+    uint32_t penalty = 0;
+    uint32_t xdrop = 0;
 };
 
 Options parse(int argc, char** argv) {
@@ -42,6 +45,9 @@ Options parse(int argc, char** argv) {
         else if (const char* v = value("+extensions=")) options.extensions = std::strtoul(v, nullptr, 0);
         else if (const char* v = value("+latency=")) options.max_latency = std::strtoul(v, nullptr, 0);
         else if (const char* v = value("+trace=")) options.trace_from = std::strtol(v, nullptr, 0);
+        else if (const char* v = value("+reward=")) options.reward = std::strtoul(v, nullptr, 0);
+        else if (const char* v = value("+penalty=")) options.penalty = std::strtoul(v, nullptr, 0);
+        else if (const char* v = value("+xdrop=")) options.xdrop = std::strtoul(v, nullptr, 0);
         else if (arg == "+noresets") options.resets = false;
         else if (arg == "+noholds") options.holds = false;
         else if (arg == "+corrupt") options.corrupt = true;
@@ -187,6 +193,9 @@ public:
 
     int run() {
         case_ = make_case(rng_, options_.extensions);
+        if (options_.reward) case_.scores.reward = options_.reward;
+        if (options_.penalty) case_.scores.penalty = options_.penalty;
+        if (options_.xdrop) case_.scores.xdrop = options_.xdrop;
         std::printf("seed %u: chunk %zu, R %u P %u X %u, %zu extensions\n", options_.seed, case_.chunk.size(),
                     case_.scores.reward, case_.scores.penalty, case_.scores.xdrop, case_.seeds.size());
         for (size_t k = 0; k < case_.seeds.size(); ++k) queue_.push_back(k);
