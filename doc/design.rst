@@ -327,6 +327,19 @@ from the loader's ``load_failed`` and ``config_select`` in the cycle of
 32 slots. The search registers reach the ext domain as values that are held still
 for the whole pass (section 5.2).
 
+The dispatcher keeps each expanded seed as its query, slot, table index and
+tag (46 bits). The diagonal tag floor(d / 9,216) + 2 is formed from
+a = (d + 18,432) >> 10 as floor(a x 233,017 / 2^21) in one MULT18X18D per
+lane, which equals floor(a / 9) for every a below 2^21 because
+9 x 233,017 = 2^21 + 1. The index is (a mod 9) x 1,024 plus the low ten bits.
+The position is rebuilt from the diagonal and the index where it is needed,
+and the HSP start is d + qs. The lookup buffer keeps a one-bit tag match in
+place of the tag, the table clear writes only the tag (tag 0 reads as empty),
+and each wait-buffer entry has two compares, with the published end, the new
+coverage and the successor query taking turns on one set of registers. The
+staging buffer reads the slot base after it, which is safe because SLOT_LOAD is
+refused during a pass.
+
 4 Host side
 ===========
 
