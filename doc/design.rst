@@ -340,6 +340,25 @@ coverage and the successor query taking turns on one set of registers. The
 staging buffer reads the slot base after it, which is safe because SLOT_LOAD is
 refused during a pass.
 
+Each X-drop unit keeps only the drop (8 bits), the best ends and the score of
+its side. The running score is not kept: the score starts at S0 = 11R and adds
+each cycle's rise of the best score one cycle later. A cycle's one or two
+steps need one adder, whose gain (-R, P, -2R, P - R or 2P) is picked by the
+match flags. Whether the side stops and whether the best moves are compares of
+the drop with thresholds formed once per pass, each clamped to 0 to 256, where
+256 means never:
+
+===================  ====================================================
+Threshold            Value
+===================  ====================================================
+first step           X - P + 1
+after a match        X - P + R + 1, or 0 when P > X
+after a mismatch     X - 2P + 1
+===================  ====================================================
+
+One 13-bit adder forms the coordinates of both sides, and the task carries a
+flag that tells whether the left side starts in the right side's block.
+
 4 Host side
 ===========
 
