@@ -344,7 +344,9 @@ Each X-drop unit keeps only the drop (8 bits), the best ends and the score of
 its side. The running score is not kept: the score starts at S0 = 11R and adds
 each cycle's rise of the best score one cycle later. A cycle's one or two
 steps need one adder, whose gain (-R, P, -2R, P - R or 2P) is picked by the
-match flags. Whether the side stops and whether the best moves are compares of
+match flags. A match and then a mismatch from a drop below R is the one case
+that the adder does not give: the clamp at zero falls between the two steps,
+so the drop becomes P. Whether the side stops and whether the best moves are compares of
 the drop with thresholds formed once per pass, each clamped to 0 to 256, where
 256 means never:
 
@@ -578,8 +580,10 @@ bridge_rst    power-on, watchdog loss or BRIDGE_RESET,         bridge_clk
 
 core_rst drives only a tree of eight registers in alz_core, one for each
 region of the core. Each copy is set asynchronously and released on the first
-core_clk edge after core_rst falls, so every core unit and every core-side FIFO
-end leaves reset one cycle after core_rst, all in the same cycle. The copies
+core_clk edge after core_rst falls, so every core unit leaves reset one cycle
+after core_rst, all in the same cycle. Each core-side FIFO end leaves reset two
+cycles after the units, through its own synchronizer, and shows ready and valid
+low until then. The copies
 for the front end, the dispatcher, the lane and pass FIFOs and the formatter's
 abort input also carry the ABORT hold, registered from its next value, so the
 hold keeps its timing. Each copy is a process of its own with ``keep``,

@@ -438,3 +438,52 @@ assertion), that 30 passes each of 31 random seeds with T from 1 to 8 pass,
 that a freeze of 300 cycles in mid-window passes for every T, and that groups of
 eight whose end bits wrap past entry 31 drain correctly. A lane restart and a
 pass start during a pass were checked by reading the RTL, not simulated.
+
+8 Review of the dispatcher, X-drop and reset changes
+====================================================
+
+The dispatcher's seed format and diagonal tag, the X-drop unit's drop loop
+and per-pass thresholds, the slot configuration latch and the core reset tree
+were changed to save logic and to shorten the core_clk paths. A reviewer given
+only the requirements, the specification and the changed sections 3 and 5.1
+of the design description found the faults below, both in the text. The RTL
+gave the specified result in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - C-1
+     - R = 5, P = 2, X = 10, drop 0, right-side pairs match then mismatch,
+       then two matches. With one adder and a clamp at zero, as the text
+       stated, the best right score is 15 against 13 by the specification's
+       step rule. The clamp falls between the two steps, and 444,580 of the
+       (R, P, X, drop) cases that do not stop are affected.
+     - high if built from the text
+     - The text names the exception: after a match and a mismatch from a drop
+       below R the drop becomes P. The RTL has it.
+     - exhaustive check of the RTL's loop against the step rule over every R,
+       P, X and drop: 0 mismatches; tb/ext random and corner runs. A directed
+       case in tb/ext was not added.
+     - fixed in the text
+   * - C-2
+     - A reset copy driving an alz_async_fifo write end: the unit leaves reset
+       after edge 4, the FIFO shows wr_ready only at edge 7, so the text's
+       "every FIFO end in the same cycle" is false.
+     - low
+     - The text gives the FIFO ends two cycles later, ready and valid low
+       until then. Every core writer honours wr_ready.
+     - reviewer's release testbench; top-level resets tests
+     - fixed in the text
+
+The reviewer also checked, with 0 mismatches, the RTL's stop, improve and
+next-drop logic for every R, P and X and both match flags, and the diagonal
+tag, index and rebuilt position for every diagonal from -8,191 to 2^27 - 1. It
+found by reading, outside the changes, that the dispatcher pops and drops
+extension reports while ABORT holds it in reset (README known issues).
