@@ -19,8 +19,8 @@ RTL := $(ROOT)/rtl/alz_pkg.sv \
 
 SIM := $(BUILD)/sim/Valz_ext_array
 
-.PHONY: all lint sim run corners selftest ooc ooc-array clean
-all: lint run corners selftest
+.PHONY: all lint sim run corners directed directed-mutant selftest ooc ooc-array clean
+all: lint run corners directed selftest
 
 lint:
 	verilator --lint-only -Wall $(ROOT)/tb/ext/lint.vlt $(RTL) --top-module alz_ext_array
@@ -39,6 +39,29 @@ run: $(SIM)
 corners: $(SIM)
 	@for c in $(CORNERS); do set -- $$(echo $$c | tr , ' '); \
 	  $(SIM) +seed=41 +extensions=$(COUNT) +reward=$$1 +penalty=$$2 +xdrop=$$3 || exit 1; done
+
+# A match and a mismatch in one right cycle from a drop below R
+directed: $(SIM)
+	$(SIM) +seed=17 +directed
+
+# The unit with its drop exception removed must fail the directed cases
+MUTANT := $(BUILD)/mutant
+MUTANT_UNIT := $(MUTANT)/alz_xdrop_unit.sv
+MUTANT_SIM := $(MUTANT)/sim/Valz_ext_array
+
+directed-mutant:
+	mkdir -p $(MUTANT)/sim
+	sed -e '/if (pair_two && match0 && !match1 && below_reward)$$/,/drop_next = {4.b0, scoring.penalty};/d' \
+	    -e 's/^    else if (drop_sum < 0)$$/    if (drop_sum < 0)/' $(ROOT)/rtl/ext/alz_xdrop_unit.sv > $(MUTANT_UNIT)
+	@if grep -q 'scoring.penalty}' $(MUTANT_UNIT) || ! grep -q '^    if (drop_sum < 0)$$' $(MUTANT_UNIT); then \
+	  echo "directed-mutant: the exception was not removed"; exit 1; fi
+	diff $(ROOT)/rtl/ext/alz_xdrop_unit.sv $(MUTANT_UNIT) || true
+	verilator --cc --exe --build -j 2 -O2 --trace --top-module alz_ext_array -Mdir $(MUTANT)/sim \
+	  -CFLAGS "-O2 -I$(ROOT)/tb/ext" $(subst $(ROOT)/rtl/ext/alz_xdrop_unit.sv,$(MUTANT_UNIT),$(RTL)) \
+	  $(ROOT)/tb/ext/tb_ext_array.cpp > $(MUTANT)/build.log
+	@if $(MUTANT_SIM) +seed=17 +directed; then \
+	  echo "directed-mutant: the unit without the exception passed"; exit 1; \
+	else echo "directed-mutant: the unit without the exception failed as required"; fi
 
 # Fetched bases are changed part way, so the comparison must fail
 selftest: $(SIM)

@@ -28,6 +28,8 @@ struct ExtResult {
     int right_stop = 0;                  // 0 X-drop, 1 chunk end, 2 query end
     int left_stop = 0;
     uint32_t right_steps = 0;
+    uint32_t right_best = 0;
+    uint32_t clamped_cycles = 0;         // right cycles of a match and a mismatch from a drop below R
 };
 
 // A seed whose word leaves the chunk or its query cannot be checked and is
@@ -51,14 +53,25 @@ inline ExtResult extend_reference(const std::vector<uint8_t>& chunk, const std::
         }
 
     // right side
+    // The unit takes right pairs 2k - 1 and 2k in one cycle, which is where
+    // a match then a mismatch from a drop below R needs its own rule.
     int64_t best = 0, running = 0, best_step = 0;
+    int64_t cycle_drop = 0;
+    bool cycle_match = false;
     for (int64_t i = 1;; ++i) {
         if (p + 10 + i > n - 1 || q + 10 + i > hi) {
             result.right_stop = p + 10 + i > n - 1 ? 1 : 2;
             break;
         }
         result.right_steps = static_cast<uint32_t>(i);
-        running += chunk[p + 10 + i] == store[q + 10 + i] ? reward : -penalty;
+        const bool match = chunk[p + 10 + i] == store[q + 10 + i];
+        if (i % 2 == 1) {
+            cycle_drop = best - running;
+            cycle_match = match;
+        } else if (cycle_match && !match && cycle_drop < reward) {
+            ++result.clamped_cycles;
+        }
+        running += match ? reward : -penalty;
         if (running > best) {
             best = running;
             best_step = i;
@@ -67,6 +80,7 @@ inline ExtResult extend_reference(const std::vector<uint8_t>& chunk, const std::
         if (best - running > xdrop) break;
     }
     const int64_t right_best = best;
+    result.right_best = static_cast<uint32_t>(right_best);
     result.q_end = static_cast<uint32_t>(q + 10 + best_step);
 
     // left side

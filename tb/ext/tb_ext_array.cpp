@@ -1,7 +1,8 @@
 // ============================================================================
-// tb_ext_array.cpp    Random testbench of the extension array
+// tb_ext_array.cpp    Random and directed extension array testbench
 // ============================================================================
 #include "Valz_ext_array.h"
+#include "Valz_ext_array___024root.h"
 #include "verilated.h"
 #include "verilated_vcd_c.h"
 
@@ -26,6 +27,7 @@ struct Options {
     bool resets = true;
     bool holds = true;
     bool corrupt = false;      // change fetched bases after 20 extensions, so the bench must fail
+    bool directed = false;     // directed cases of the drop exception in place of a random case
     uint32_t max_latency = 160;
     long trace_from = -1;
     uint32_t reward = 0;       // nonzero values replace the drawn scores
@@ -51,6 +53,7 @@ Options parse(int argc, char** argv) {
         else if (arg == "+noresets") options.resets = false;
         else if (arg == "+noholds") options.holds = false;
         else if (arg == "+corrupt") options.corrupt = true;
+        else if (arg == "+directed") options.directed = true;
     }
     return options;
 }
@@ -159,6 +162,65 @@ Case make_case(std::mt19937& rng, uint32_t count) {
 }
 
 // ----------------------------------------------------------------------------
+// Directed cases
+// ----------------------------------------------------------------------------
+// A match and then a mismatch in one right cycle, from a drop below R, leave
+// the drop at P, which the cycle's single adder does not give. Each case
+// places its right pairs (M match, x mismatch) after an exact seed word and
+// ends them at QUERY_HI, with QUERY_LO at the seed so no left side is taken.
+// The best right score of each case is worked out by hand from the step rule.
+struct Directed {
+    const char* name;
+    ExtScores scores;
+    std::string pairs;
+    uint32_t right_best;
+    uint32_t clamped_cycles;
+};
+
+const std::vector<Directed>& directed_cases() {
+    static const std::vector<Directed> cases = {
+        {"first cycle from drop 0",   {5, 2, 10},  "MxMM",                                13, 1},
+        {"second cycle from drop 4",  {5, 2, 10},  "xxMxMMMMxxxxMxxxxx",                  19, 1},
+        {"first cycle, R 15 P 1",     {15, 1, 20}, "MxMM",                                44, 1},
+        {"second cycle, R 15 P 1",    {15, 1, 20}, "xMMxMM",                              58, 1},
+        {"drop R - 1, R 15 P 1",      {15, 1, 20}, std::string(14, 'x') + "MxMM",         30, 1},
+        {"first cycle, R 1 P 15",     {1, 15, 20}, "Mx" + std::string(17, 'M'),            3, 1},
+        {"second cycle, R 1 P 15",    {1, 15, 20}, "MMMx" + std::string(21, 'M'),          9, 1},
+    };
+    return cases;
+}
+
+// Seed words at both query parities and at several offsets in a fetch block
+// of 128 bases, two extensions of each
+Case make_directed(std::mt19937& rng, const Directed& directed) {
+    Case c;
+    auto uniform = [&](uint32_t lo, uint32_t hi) { return std::uniform_int_distribution<uint32_t>(lo, hi)(rng); };
+
+    c.chunk.resize(8192);
+    for (auto& base : c.chunk) base = uniform(0, 3);
+    for (auto& base : c.store) base = uniform(0, 3);
+    c.scores = directed.scores;
+
+    const uint32_t length = directed.pairs.size();
+    const uint32_t shifts[8] = {0, 1, 5, 64, 100, 110, 116, 117};
+    for (uint32_t k = 0; k < 8; ++k) {
+        ExtSeed seed;
+        seed.position = 128 * (2 + 7 * k) + shifts[k];
+        seed.query = 200 + 900 * k + (k & 1);
+        seed.query_lo = seed.query;
+        seed.query_hi = seed.query + 10 + length;
+        for (uint32_t i = 0; i <= 10 + length; ++i) {
+            uint8_t base = c.store[seed.query + i];
+            bool mismatch = i > 10 && directed.pairs[i - 11] == 'x';
+            c.chunk[seed.position + i] = mismatch ? (base + 1) & 3 : base;
+        }
+        c.seeds.push_back(seed);
+        c.seeds.push_back(seed);
+    }
+    return c;
+}
+
+// ----------------------------------------------------------------------------
 // Bench
 // ----------------------------------------------------------------------------
 struct Fetch {
@@ -173,13 +235,41 @@ struct Busy {
     uint32_t last_progress = 0;
     size_t progress_index = 0;
     uint64_t since = 0;
+    uint32_t clamped_cycles = 0;
 };
+
+// Drop-loop registers of one unit
+struct Probe {
+    const CData* state;
+    const CData* side_done;
+    const CData* pair_valid;
+    const CData* pair_two;
+    const CData* pair_verify;
+    const CData* match0;
+    const CData* match1;
+    const CData* drop;
+};
+
+// The names are Verilator's flattened ones, so a change to the unit's
+// hierarchy stops the bench from building rather than counting nothing.
+#define UNIT_SIGNAL(n, name) &root->alz_ext_array__DOT__g_unit__BRA__##n##__KET____DOT__unit__DOT__##name
+#define UNIT_PROBE(n)                                                                                   \
+    Probe{UNIT_SIGNAL(n, state),    UNIT_SIGNAL(n, side_done), UNIT_SIGNAL(n, pair_valid),            \
+          UNIT_SIGNAL(n, pair_two), UNIT_SIGNAL(n, pair_verify), UNIT_SIGNAL(n, match0),             \
+          UNIT_SIGNAL(n, match1),   UNIT_SIGNAL(n, drop)}
+
+constexpr CData STATE_RIGHT = 2;
 
 class Bench {
 public:
-    Bench(const Options& options) : options_(options), rng_(options.seed) {
+    Bench(const Options& options, const Directed* directed = nullptr)
+        : options_(options), directed_(directed), rng_(options.seed) {
         context_ = std::make_unique<VerilatedContext>();
         top_ = std::make_unique<Valz_ext_array>(context_.get());
+        const auto* root = top_->rootp;
+        probes_ = {UNIT_PROBE(0),  UNIT_PROBE(1),  UNIT_PROBE(2),  UNIT_PROBE(3),  UNIT_PROBE(4),  UNIT_PROBE(5),
+                   UNIT_PROBE(6),  UNIT_PROBE(7),  UNIT_PROBE(8),  UNIT_PROBE(9),  UNIT_PROBE(10), UNIT_PROBE(11),
+                   UNIT_PROBE(12), UNIT_PROBE(13), UNIT_PROBE(14), UNIT_PROBE(15)};
         if (options_.trace_from >= 0) {
             context_->traceEverOn(true);
             trace_ = std::make_unique<VerilatedVcdC>();
@@ -192,10 +282,15 @@ public:
     }
 
     int run() {
-        case_ = make_case(rng_, options_.extensions);
-        if (options_.reward) case_.scores.reward = options_.reward;
-        if (options_.penalty) case_.scores.penalty = options_.penalty;
-        if (options_.xdrop) case_.scores.xdrop = options_.xdrop;
+        if (directed_) {
+            case_ = make_directed(rng_, *directed_);
+            std::printf("directed %s: pairs %s, ", directed_->name, directed_->pairs.c_str());
+        } else {
+            case_ = make_case(rng_, options_.extensions);
+            if (options_.reward) case_.scores.reward = options_.reward;
+            if (options_.penalty) case_.scores.penalty = options_.penalty;
+            if (options_.xdrop) case_.scores.xdrop = options_.xdrop;
+        }
         std::printf("seed %u: chunk %zu, R %u P %u X %u, %zu extensions\n", options_.seed, case_.chunk.size(),
                     case_.scores.reward, case_.scores.penalty, case_.scores.xdrop, case_.seeds.size());
         for (size_t k = 0; k < case_.seeds.size(); ++k) queue_.push_back(k);
@@ -203,6 +298,21 @@ public:
         for (size_t k = 0; k < case_.seeds.size(); ++k)
             expected_[k] = extend_reference(case_.chunk, case_.store, case_.seeds[k], case_.scores);
         done_.assign(case_.seeds.size(), false);
+
+        // A directed case that the reference does not score as planned would
+        // not test the exception.
+        if (directed_)
+            for (size_t k = 0; k < case_.seeds.size(); ++k) {
+                const ExtResult& want = expected_[k];
+                if (want.fault || want.right_best != directed_->right_best ||
+                    want.clamped_cycles != directed_->clamped_cycles) {
+                    std::printf("  reference fault %d, right best %u, exception cycles %u\n", want.fault,
+                                want.right_best, want.clamped_cycles);
+                    error("directed case is not scored as planned", k);
+                    return 1;
+                }
+                clamped_reference_ += want.clamped_cycles;
+            }
 
         top_->reward = case_.scores.reward;
         top_->penalty = case_.scores.penalty;
@@ -238,6 +348,13 @@ public:
         std::printf("stops right: X-drop %zu, chunk end %zu, query end %zu; left: X-drop %zu, chunk start %zu, "
                     "query start %zu; right sides over 2,048 pairs %zu\n",
                     stops_[0], stops_[1], stops_[2], stops_[3], stops_[4], stops_[5], long_);
+        std::printf("right cycles of a match and a mismatch from a drop below R: %zu in the units, "
+                    "%zu of them in completed extensions\n", clamped_units_, clamped_completed_);
+        if (directed_ && errors_ == 0 && clamped_completed_ != clamped_reference_) {
+            std::printf("ERROR: %zu exception cycles in completed extensions, %zu planned\n", clamped_completed_,
+                        clamped_reference_);
+            ++errors_;
+        }
         return errors_ == 0 ? 0 : 1;
     }
 
@@ -396,8 +513,23 @@ private:
                                 uint32_t(field(request, 0, 20)), due});
         }
         if (top_->report_valid && top_->report_ready) receive(top_->report);
+        if (!in_reset) count_clamped();
 
         clock();
+    }
+
+    // Right cycles that take the exception, seen from the drop-loop registers
+    // before the clock edge that uses them
+    void count_clamped() {
+        for (uint32_t u = 0; u < 16; ++u) {
+            const Probe& probe = probes_[u];
+            bool stepping = *probe.pair_valid && !*probe.side_done && !*probe.pair_verify &&
+                            *probe.state == STATE_RIGHT;
+            if (stepping && *probe.pair_two && *probe.match0 && !*probe.match1 && *probe.drop < case_.scores.reward) {
+                ++units_[u].clamped_cycles;
+                ++clamped_units_;
+            }
+        }
     }
 
     void receive(uint64_t report) {
@@ -435,6 +567,12 @@ private:
                         q_end, score, want.fault, want.q_start, want.q_end, want.score);
             error("completion differs from the reference", b.seed);
         }
+        if (!fault && b.clamped_cycles != want.clamped_cycles) {
+            std::printf("  %u exception cycles in unit %u, %u in the reference\n", b.clamped_cycles, unit,
+                        want.clamped_cycles);
+            error("exception cycles differ from the reference", b.seed);
+        }
+        clamped_completed_ += b.clamped_cycles;
         if (done_[b.seed]) error("seed completed twice", b.seed);
         done_[b.seed] = true;
         faults_ += want.fault;
@@ -448,10 +586,12 @@ private:
     }
 
     Options options_;
+    const Directed* directed_;
     std::mt19937 rng_;
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Valz_ext_array> top_;
     std::unique_ptr<VerilatedVcdC> trace_;
+    std::vector<Probe> probes_;
     Case case_;
     std::vector<ExtResult> expected_;
     std::vector<bool> done_;
@@ -471,6 +611,7 @@ private:
     uint32_t old_reports_ = 0;
     size_t completed_ = 0, faults_ = 0, progress_ = 0, long_ = 0;
     size_t stops_[6] = {0, 0, 0, 0, 0, 0};
+    size_t clamped_units_ = 0, clamped_completed_ = 0, clamped_reference_ = 0;
     uint32_t resets_ = 0, holds_ = 0, errors_ = 0;
 };
 
@@ -478,6 +619,16 @@ private:
 
 int main(int argc, char** argv) {
     Options options = parse(argc, argv);
-    Bench bench(options);
-    return bench.run();
+    if (!options.directed) {
+        Bench bench(options);
+        return bench.run();
+    }
+
+    int failed = 0;
+    for (const Directed& directed : directed_cases()) {
+        Bench bench(options, &directed);
+        failed += bench.run();
+    }
+    std::printf("%d of %zu directed cases failed\n", failed, directed_cases().size());
+    return failed == 0 ? 0 : 1;
 }
