@@ -141,13 +141,16 @@ pack: $(BUILD)/synth/alzette.json
 # ----------------------------------------------------------------------------
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 
-# router2 stalled near 47,000 overused wires on this fill, so router1 is used
+# router2 stalled near 47,000 overused wires at 92 % fill, so router1 is used.
+# Timing failures do not stop nextpnr, so the picture, the bitstream and the
+# route report are always made, and the route report gives the verdict.
 ROUTER ?= router1
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router $(ROUTER) --threads 4 --textcfg $(PNR_DIR)/alzette.config \
+	  --placer static --router $(ROUTER) --threads 4 --timing-allow-fail \
+	  --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png

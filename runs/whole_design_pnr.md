@@ -48,7 +48,9 @@ the placed netlist, in 29 minutes; it gave the same estimates.
 `flow/placement_png.py` drew it, one tile per square, coloured by the unit
 that holds most of the tile's cells:
 
-![Placement of commit 71ad4d6, grade 8](images/placement_grade8.png)
+The picture in `images/placement_grade8.png` is now that of run N (section
+9), the first routed placement of the whole design; the table below is of run
+C.
 
 | Colour | Unit | Cells |
 |---|---|---|
@@ -218,3 +220,91 @@ after 13,467 s. The routed figures above are those of run J, a copy with 8
 X-drop units, whose placement picture and bitstream were not made. Its hold
 result is only that nextpnr printed no hold violation, which its ECP5 timing
 model checks with zero clock skew on the global networks.
+
+## 9 Logic cut, and the design routed
+
+Three changes brought the packed design from 77,765 logic cells (92 %) to
+60,246 (72 %), after which the whole design routed on grade 8:
+
+| Change | Commit | Logic cells (packed) |
+|---|---|---|
+| RTL of ad228cc, synthesis as before | ad228cc | 77,765 (92 %) |
+| adders and comparators up to 12 bits as LUTs (`flow/synth.ys`) | 981139b | 72,363 (86 %) |
+| window unit and dispatcher reworked | 25cbecd | 66,250 (79 %) |
+| X-drop unit reworked, core reset tree, slot latch | 1d7c0cf | 60,246 (72 %) |
+
+The placer gives most short carry chains a pair of feed cells
+(`$nextpnr_CCU2C_*`, 5,750 cells in run H's netlist), which is where the
+packing excess of earlier sections came from. The unit changes and their
+measurements are in `area_window.md`, `area_dispatch.md`, `area_ext.md` and
+`core_paths.md`.
+
+| Run | Netlist | Fill | Router | Result |
+|---|---|---|---|---|
+| K | ad228cc with the 12-bit rule | 86 % | router1 | 272,524 of 332,292 arcs left after 2,735 s, stopped |
+| L | same, seed 2 | 86 % | router2, 4 threads | overused wires level near 37,000 after 8 passes, stopped |
+| M1 | 25cbecd, seed 1 | 79 % | router1 | 17,483 arcs left after 4,220 s, stopped once run N had routed |
+| M2 | 25cbecd, seed 2 | 79 % | router1 | 282,145 arcs left after 1,093 s, each 1,000 iterations taking 200 s; stopped |
+| N1 | 1d7c0cf, seed 1 | 72 % | router1 | **routed** in 2,239 s; whole run 55 min, 2.1 GB |
+| N2 | 1d7c0cf, seed 2 | 72 % | router1 | see below |
+
+Runs K and L ran while other jobs loaded the machine, so their times are
+only a rough guide. All runs used `make pnr` (static placer, `--threads 4`).
+Run N1 stopped with an error after routing, because nextpnr fails a design
+that misses its clocks; the placement picture, the bitstream and the route
+report were then made by the steps that follow in `make pnr`, by hand on the
+written netlist. `make pnr` now passes `--timing-allow-fail` so that these
+steps always run and `flow/route_report.py` gives the verdict.
+
+Run N1's device report:
+
+    Info:               DP16KD:     199/    208    95%
+    Info:           MULT18X18D:       2/    156     1%
+    Info:           TRELLIS_FF:   38450/  83640    45%
+    Info:         TRELLIS_COMB:   60246/  83640    72%
+    Info:         TRELLIS_RAMW:    1377/  10455    13%
+
+Routed timing of run N1, from `flow/route_report.py`:
+
+| Clock | Target | Placement estimate | Routed | Result |
+|---|---|---|---|---|
+| core_clk | 100 MHz | 57.07 MHz | 74.80 MHz | missed |
+| ext_clk | 75 MHz | 63.55 MHz | 87.20 MHz | met |
+| sdram_clk | 133.33 MHz | 85.93 MHz | 122.62 MHz | missed |
+| bridge_clk | 100 MHz | 178.99 MHz | 177.71 MHz | met |
+| osc_clk | 25 MHz | 195.24 MHz | 195.69 MHz | met |
+
+Every clock crossing is within its bound: the largest is core_clk to
+ext_clk, 6.89 ns against 10 ns, and the read capture reaches sdram_clk in
+1.61 ns against 4.6 ns. nextpnr reported no hold violation; its ECP5 model
+takes the skew of the global clock networks as zero, so this is not a hold
+sign-off. The bitstream (`ecppack --compress`, 1,768,207 bytes) was written
+but not loaded on a board.
+
+    clock          Fmax MHz     target result
+    core_clk          74.80     100.00 missed
+    ext_clk           87.20      75.00    met
+    sdram_clk        122.62     133.33 missed
+    core_clk           ext_clk                 6.89     10.00    met
+    sdram_capture_clk  sdram_clk               1.61      4.60    met
+    hold violations reported: 0
+
+The worst core_clk path, 13.37 ns with 11.53 ns of routing, runs from the
+dispatcher's busy flags through the front end's done logic and the
+formatter's drained flag, across the die (5.64 ns in one net) to the abort
+release and the host's PASS_START check:
+
+    core.dispatch.busy FF -> front done (4 LUTs) -> formatter.abort_wait
+    -> 5.64 ns net (107,28) -> (31,75) -> core.abort_release logic
+    -> core.host.start_bad CE
+
+The worst sdram_clk path, 8.15 ns with 6.14 ns of routing, is the commit
+check of the chunk mover: the 24-bit compare of the frame's word count with
+the commit mark, mapped as a chain of seven LUTs, into the clock enable of
+the committed count. The worst ext_clk path starts at the ext reset
+(4.65 ns across the die) and ends at an X-drop unit's clock enable.
+
+Both misses have a fix in the RTL after 1d7c0cf, whose run is section 10:
+the pass-status flags (front done, dispatcher idle, results drained) are
+registered once in alz_core, which the sixteen-cycle wait after a start or
+replay allows, and the mover compares the word count a cycle ahead.
