@@ -40,7 +40,7 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit a6d5480 passed in 14 min 16 s on the
+`.ci/run` on a clean clone of commit 1d7c0cf passed in 14 min 54 s on the
 development machine (15 cores), the package step included.
 
 Targets outside CI:
@@ -73,14 +73,14 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of a6d5480; see each `tb/*/` |
-| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `runs/top_level_tests.md`, 9e88b6d |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 1d7c0cf; see each `tb/*/` |
+| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `.ci/run` on a clean clone of 1d7c0cf; `runs/top_level_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them | `runs/top_level_tests.md`, b90e633 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 9e88b6d |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
-| Planted bugs | met | 3 caught, 1 listed as equivalent | `make mutants`, 53d25e9 |
+| Planted bugs | met | 2 caught, 1 listed as equivalent; one row retired with the logic it named | `make mutants`, `.ci/run` on 1d7c0cf |
 | Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
-| Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md`, 8485240 |
+| Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `make tb-gate` on the netlists of 981139b's flow on ad228cc, of 25cbecd and of 1d7c0cf; `runs/gate_and_fourstate.md` |
 | Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 86ad619 |
 
 ### Timing, out of context, grade 8
@@ -89,13 +89,14 @@ a full device takes that back.
 |---|---|---|---|---|---|
 | Front end, whole | 100 MHz | 133 MHz | 115.1, 109.4, 114.7 | missed, three attempts | `runs/ooc_front.md` |
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
-| Dispatcher | 100 MHz | 133 MHz | 111.2, 106.8, 116.0 | missed, three attempts | `runs/ooc_dispatch.md`, aca7e5a |
-| Formatter | 100 MHz | 133 MHz | 140.7, 133.8 | met | `runs/ooc_dispatch.md`, 1ad2f92 |
-| X-drop unit | 75 MHz | 100 MHz | 150.2, 144.6 | met | `runs/ooc_ext.md`, 5169f43 |
-| X-drop array, 16 units | 75 MHz | 100 MHz | 110.3, 114.7 | met | `runs/ooc_ext.md`, 5169f43 |
-| Query loader | 100 MHz | 133 MHz | 146.5, 144.6 | met | `runs/ooc_loader.md` |
+| Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
+| Dispatcher | 100 MHz | 133 MHz | 119.8, 116.5, 118.8 | missed, four attempts | `runs/area_dispatch.md`, 827ff09 |
+| Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
+| X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 121.6, 114.9 | met | `runs/area_ext.md`, 1d7c0cf |
+| Query loader | 100 MHz | 133 MHz | 120.6 (seed 1, present synthesis flow); 146.5, 144.6 before it | missed on the present flow | `runs/core_paths.md`, `runs/ooc_loader.md` |
 | SDRAM controller and mover | 133.33 MHz | 178 MHz | 190.6, 189.4 | met | `runs/ooc_sdram.md` |
-| Host parser and registers | 100 MHz | 133 MHz | 138.9, 151.6 | met | `runs/ooc_host.md` |
+| Host parser and registers | 100 MHz | 133 MHz | 147.5 (seed 1, present flow); 138.9, 151.6 before it | met | `runs/core_paths.md`, `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
 
 Grade 7, for release 2.0: the X-drop unit reaches 128.9 to 130.6 MHz (met)
@@ -107,66 +108,79 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 46,895 LUT4, 7,472 CCU2C, 1,645 DPR16X4, 43,012 FF, 199 of 208 EBR; 77,765 logic cells, 92 % of the device | `.ci/run` on a clean clone of a6d5480 |
-| Place and route | not met | placed in 32 min; not routed: router1 left 51,006 of 331,043 arcs after 3.7 h, router2 stays near 47,000 overused wires; a copy with 8 X-drop units (78 % fill) routed at 86.78 MHz core_clk | `runs/whole_design_pnr.md`, runs D to J on 71ad4d6, 8485240 and 7f75b5d |
+| Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
+| Place and route | routed, two clocks missed | seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; every crossing within its bound; no hold violation reported; bitstream written | `runs/whole_design_pnr.md` run N1, 1d7c0cf |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
+
+The placement of run N1, one square per tile, coloured by the unit that holds
+most of its cells (front end red, extension units green, dispatcher blue, host
+orange, SDRAM unit cyan, loader magenta, formatter olive):
+
+![Placement of 1d7c0cf on grade 8](runs/images/placement_grade8.png)
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **The whole design does not route on grade 8, so no clock is closed.**
-   At 92 % of the logic cells router1 stalls (on 8485240, 51,006 of 331,043
-   arcs were still unrouted after 13,467 s) and router2 stays near 47,000
-   overused wires whatever its bounding box and history settings. The densest
-   tiles hold the dispatcher and the loader. There is therefore no routed
-   Fmax, hold figure, bitstream or second seed. The placer estimated 64 MHz
-   for core_clk, 59 MHz for ext_clk and 112 MHz for sdram_clk against 100,
-   75 and 133.33 MHz. An experiment with 8 X-drop units in place of 16 (78 %
-   fill) routed in 72 minutes at 86.78 MHz core_clk, 111.35 MHz ext_clk and
-   145.03 MHz sdram_clk, with every crossing within its bound and no hold
-   violation reported; its worst core_clk path is the synchronous clear that
-   ABORT and the core reset share (`runs/whole_design_pnr.md`, run J).
-2. **Logic above the requirements' LUT estimates, which now blocks routing.**
-   By `flow/unit_usage.py` on the netlist of a6d5480 (LUT equivalents, a
-   CCU2C as two and a DPR16X4 as six): front end 30,472 against 22,300,
-   extension units 19,508 against 16,000, dispatcher and formatter 11,209
-   against 3,000, loader 3,444 against 1,500, host and bridge about 3,300
-   against 2,500. Packing adds a further 5,834 logic cells whose source was
-   not traced. The estimates are not targets, but the fill at which a seed
-   routes is not yet known, and the dispatcher's and the window units'
-   excesses are the largest.
-3. **Front end out of context at 109 to 115 MHz against 133 MHz** after three
-   attempts. The arbiter's take loop depends on the head flags of 32 window
-   units spread across the die (`runs/ooc_front.md`).
-4. **Dispatcher out of context at 107 to 116 MHz against 133 MHz** after three
-   attempts, and 91 to 97 MHz on grade 7. The limits are the lookup buffer
-   into the 16-entry in-flight compare, the published-end compare and the NEXT
-   chain (`runs/ooc_dispatch.md`).
-5. **The dispatcher takes 0.82 to 0.875 seeds per cycle at the densest load**
+1. **core_clk reaches 74.80 MHz and sdram_clk 122.62 MHz on the routed
+   design, against 100 and 133.33 MHz** (`runs/whole_design_pnr.md`, run N1 on
+   1d7c0cf, one seed). The worst core_clk path takes the dispatcher's busy
+   flags through the front end's done logic and the formatter's drained flag
+   across the die (one net of 5.64 ns) into the abort release and the host's
+   PASS_START check. The worst sdram_clk path is the mover's 24-bit commit
+   compare, mapped as a chain of seven LUTs. The RTL after 1d7c0cf registers
+   the pass-status flags in alz_core and compares the commit count a cycle
+   ahead; its routed result is in `runs/whole_design_pnr.md` section 10 where
+   a run has finished. Other core_clk paths beyond these two were not
+   studied, and the front end (109 to 115 MHz) and the dispatcher (116 to
+   120 MHz) miss 133 MHz alone, so 100 MHz on the whole design is not
+   expected from these fixes alone.
+2. **Only one seed has routed.** Seed 2 of the same netlist routed more slowly
+   (run N2), and seed 2 of 25cbecd (79 % fill) was stopped with 282,145 arcs
+   left. Four seeds per grade, grade 7 and a hold analysis with clock skew
+   were not run. nextpnr reported no hold violation, but its ECP5 model takes
+   the global clock skew as zero.
+3. **Logic above the requirements' LUT estimates.** By `flow/unit_usage.py` on
+   the netlist of 1d7c0cf (LUT equivalents, a CCU2C as two and a DPR16X4 as
+   six): front end 29,092 against 22,300 (the 64 window units 16,756 against
+   7,700, after three reworks, `runs/area_window.md`), dispatcher and
+   formatter 7,368 against 3,000, host and bridge about 3,300 against 2,500.
+   The extension units (14,376 against 16,000) and the loader (1,067 against
+   1,500) are now below theirs. The word tables grew from 5,701 to 8,044 LUT
+   equivalents between the netlists of 25cbecd and 1d7c0cf without a change
+   to their RTL; the cause was not traced (the mapper's delay-driven choices
+   are suspected).
+4. **Front end out of context at 109 to 115 MHz against 133 MHz** after three
+   attempts (before the window-unit rework, which is faster alone). The
+   arbiter's take loop depends on the head flags of 32 window units spread
+   across the die (`runs/ooc_front.md`).
+5. **Dispatcher out of context at 116.5 to 119.8 MHz against 133 MHz** after
+   four attempts, 91 to 97 MHz on grade 7 before the last one
+   (`runs/area_dispatch.md`, `runs/ooc_dispatch.md`). About 580 of its
+   logic cells saved depend on `keep` on 2-bit compare slices, which stops the
+   mapper from duplicating them.
+6. **The dispatcher takes 0.82 to 0.875 seeds per cycle at the densest load**
    (back-to-back 100-base homologies, which need 0.9 and must not stall,
    specification section 10), measured in its unit test. A lane's hit queue
    of 2,048 seeds absorbs the difference for about 25,000 cycles of such a
    cluster, after which the lanes freeze. The 8-entry wait buffer filling
    behind the first extension is the largest loss. Not run at top level. The
-   2 % average load is met (1.9996 bases per core cycle).
-6. **SDRAM read data is captured in fabric registers**, because an I/O cell
-   takes one clock and the DQ output registers use sdram_clk. The SDRAM timing
-   budget assumed input registers in the pads, so the capture phase must be
-   derived again from routed delays. Not done.
-7. **Tristate controls of the bridge and SDRAM buses are fabric registers**,
+   2 % average load is met (2.0000 bases per core cycle).
+7. **SDRAM read data is captured in fabric registers**, because an I/O cell
+   takes one clock and the DQ output registers use sdram_clk. The routed
+   capture-to-sdram_clk delay is 1.61 ns against its 4.6 ns bound (run N1),
+   but the capture phase was not derived again from the routed pad-to-register
+   delays.
+8. **Tristate controls of the bridge and SDRAM buses are fabric registers**,
    because the placer packs no register into a pad's tristate path, and
    synthesis merges each bus's per-pin enables into one register and one LUT
    (32 SDRAM DQ enables, 36 bridge enables). The budgets assumed pad
-   registers.
-8. **Clock crossings are listed and synchronized but not bounded in routed
-   delays** (`doc/design.rst` section 5.2), because nothing has routed.
-   `flow/route_report.py` checks them after `make pnr`; on placement estimates
-   every crossing was within its bound.
-9. **Not run:** four seeds per grade, hold timing, the 2,048- and 8K-base
-   homology runs (DR-2) and the clustered acknowledgement run at full length
-   (DR-9, R2-6). The netlist smoke test ran one short test, on the netlist of
-   8485240 only, and the four-state run covered idle and one command.
+   registers, and the routed enable delays were not checked against them.
+9. **Not run:** the 2,048- and 8K-base homology runs (DR-2) and the clustered
+   acknowledgement run at full length (DR-9, R2-6). The netlist smoke test
+   runs one short test; the four-state run covered idle and one command and
+   was not repeated on the RTL after ad228cc; line coverage was not measured
+   again after 86ad619.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **SOFT_RESET can lose words already in the transmit FIFO**, because the
@@ -177,14 +191,38 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     so a host that reads one word per timeout can stretch it to the frame
     length times HOST_TIMEOUT. The pass count's wrap at 2^16 is not tested, and
     the formatter's replay guard is checked by simulation only.
-12. **The protocol models check one fault kind per run**, because the full
+12. **The dispatcher pops and drops extension reports while ABORT holds it in
+    reset**, because its report ready does not depend on its reset. No wrong
+    result follows, since the ABORT discards those extensions, but it breaks
+    the rule that no port accepts a transfer while the logic behind it is in
+    reset. Found by reading in the design review (`doc/design_review.rst`
+    section 8), not simulated, not fixed.
+13. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes; faults of different runs are never combined
     (`doc/protocol_models.rst`).
-13. **Weaknesses seen and left:** every ABORT runs the whole clearing, so
-    PASS_START is BUSY for about 3 us after any ABORT, and the ABORT's ext
-    reset makes the loader write the query copies again, which delays the next
-    pass's first extensions. The formatter testbench would miss an old frame
-    started in the one cycle after an abort. The loader takes about 23,000
-    cycles to give up on a slot whose hash selects all fail. A progress report
-    of an X-drop unit that is overtaken before it is sent now goes out only as
-    the later end, so the dispatcher sees 20 to 30 % fewer of them.
+14. **Weaknesses seen and left:**
+    - every ABORT runs the whole clearing, so PASS_START is BUSY for about
+      3 us after any ABORT, and the ABORT's ext reset makes the loader write
+      the query copies again, which delays the next pass's first extensions;
+    - the formatter testbench would miss an old frame started in the one
+      cycle after an abort;
+    - the loader takes about 23,000 cycles to give up on a slot whose hash
+      selects all fail, and no top-level case builds such a slot;
+    - a progress report of an X-drop unit that is overtaken before it is sent
+      goes out only as the later end, so the dispatcher sees 20 to 30 % fewer
+      of them;
+    - the window unit relies on the reach stepping by one per word within a
+      pass (also across a freeze and a lane restart); a future restart that
+      skipped words would keep hits in the window;
+    - after a queue freeze up to 64 seeds per lane wait in the window units'
+      head registers for the dispatcher (review finding W-3; the queue mark
+      was not lowered);
+    - pass_start is still one host register that reaches the front end,
+      dispatcher, formatter and pass FIFO, and the formatter's held count is
+      a 32-bit difference that the host registers;
+    - SLOT_STATUS still reads a slot as loaded after a STORE_WRITE that
+      overlaps it, while the loader has cleared its own flag; the
+      specification does not say which is right;
+    - the extension testbench's exception count reads Verilator's internal
+      signal names, so a rename of the unit's generate block breaks its
+      build.

@@ -3,6 +3,11 @@
 <!-- ======================================================================== -->
 # Whole-design place and route, grade 8
 
+The whole design first routed on grade 8 in run N1 (section 9), on commit
+1d7c0cf at 72 % logic fill: core_clk 74.80 MHz and sdram_clk 122.62 MHz
+against 100 and 133.33 MHz, the other clocks met. Sections 1 to 8 record the
+runs at 86 to 92 % fill that did not route and what they showed.
+
 ## 1 Runs
 
 Two place-and-route runs of the whole design were started on speed grade 8,
