@@ -493,7 +493,11 @@ The other units must keep these rules.
    open, and moves the next index to send back to ack_point.
 3. front_done, dispatch_idle and results_drained must fall within eight cycles
    of pass_start and of replay, because the pass end is not tested for sixteen
-   cycles after either.
+   cycles after either. alz_core registers the three once on their way to the
+   host and the abort release, which the sixteen cycles cover. During the
+   abort release no result can arrive and RESUME is refused, so the drained
+   flag only rises there and the registered copy is never late in the unsafe
+   direction.
 4. sdram_in_reset must be high for as long as either end of the chunk FIFO is
    held in reset, so that no data word of a frame is lost unseen.
 5. lanes_restart is pulsed with the replay of a RESUME when the SDRAM domain

@@ -403,7 +403,12 @@ module alz_sdram
   // aborts. Every mark is answered with a toggle, and a commit is applied only
   // when every word of its frame arrived since the previous mark, so words
   // lost in a reset are never counted.
-  assign frame_complete = frame_words == head.data[23:0];
+  //
+  // The word count is compared a cycle ahead. A mark is applied at the
+  // earliest in the second cycle after it enters the head register, and no
+  // word is taken while it waits there, so the registered compare is current.
+  always_ff @(posedge clk)
+    frame_complete <= frame_words == head.data[23:0];
 
   always_ff @(posedge clk) begin
     if (por) begin

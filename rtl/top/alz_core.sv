@@ -308,6 +308,9 @@ module alz_core
 
   logic                 front_done;
   logic                 dispatch_idle;
+  logic                 front_done_unit;
+  logic                 dispatch_idle_unit;
+  logic                 formatter_drained;
   logic                 lanes_restart;
   logic                 chunk_abort_core;
   logic                 chunk_abort_clear;
@@ -534,7 +537,7 @@ module alz_core
     .start          (pass_start),
     .lanes_restart  (lanes_restart),
     .busy           (front_busy),
-    .done           (front_done),
+    .done           (front_done_unit),
     .word_valid     (front_word_valid),
     .word_data      (lane_word_data),
     .word_ready     (front_word_ready),
@@ -584,7 +587,7 @@ module alz_core
     .window        (regs.window),
     .ext_reset     (ext_rst_core),
     .clearing      (dispatch_clearing),
-    .idle          (dispatch_idle),
+    .idle          (dispatch_idle_unit),
     .seed_valid    (seed_valid),
     .seed_ready    (seed_ready),
     .seed          (seed),
@@ -642,8 +645,24 @@ module alz_core
     .ack_point   (ack_point),
     .reported    (results_reported),
     .full_stalls (full_stalls),
-    .drained     (results_drained)
+    .drained     (formatter_drained)
   );
+
+  // Pass status, registered once near the host. The units' flags cross the
+  // die to the host and the abort release, which do not need them at once:
+  // the pass end is not tested for sixteen cycles after a start or replay,
+  // and during the abort release no result can arrive and RESUME is refused,
+  // so the drained flag only rises.
+  always_ff @(posedge core_clk)
+    if (reset_core) begin
+      front_done      <= 1'b0;
+      dispatch_idle   <= 1'b0;
+      results_drained <= 1'b0;
+    end else begin
+      front_done      <= front_done_unit;
+      dispatch_idle   <= dispatch_idle_unit;
+      results_drained <= formatter_drained;
+    end
 
   // --------------------------------------------------------------------------
   // Crossings to the extension units
