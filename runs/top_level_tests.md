@@ -137,3 +137,19 @@ then passed in 89 min:
 The card scanned the 2^27-base chunk at 200 Mbases/s with 2 % planted
 coverage, stalled for 29 cycles of freeze in 67 million, and reported each of
 the model's 10,753 pairs exactly once.
+
+## After the logic rework
+
+The window unit, dispatcher, X-drop unit, core reset tree and pass-status
+registers were reworked to make the design routable (commits 2a337ec to
+63deac1). The runs below were made on an export of 63deac1's RTL.
+
+| Set | Result | Wall time | Command |
+|---|---|---|---|
+| short | 20 of 20 runs, 28 of 28 tests, 22 of 22 planted harness faults caught | about 11 min | `make tb-top-short BUILD=<dir> TBTOP_PAR=4` |
+| full | 15 of 15 tests | about 10 min | `make -f tb/top/Makefile tb-top-full RATE_BASES=8388608 TBTOP_PAR=3` |
+
+The rate run of the full set scanned 8 Mbases at the full rate:
+
+    rate: 8388608 bases in 4195115 core cycles, 1.9996 bases per core cycle,
+    overhead 811 cycles (0.0193 %), guard 510, freeze cycles 29
