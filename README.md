@@ -109,7 +109,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
-| Place and route | routed, two clocks missed | seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; every crossing within its bound; no hold violation reported; bitstream written | `runs/whole_design_pnr.md` run N1, 1d7c0cf |
+| Place and route | routed, two clocks missed | seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; every crossing within its bound; no hold violation reported; bitstream written | `runs/whole_design_pnr.md` runs N1 and N2, 1d7c0cf |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 The placement of run N1, one square per tile, coloured by the unit that holds
@@ -135,11 +135,12 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    studied, and the front end (109 to 115 MHz) and the dispatcher (116 to
    120 MHz) miss 133 MHz alone, so 100 MHz on the whole design is not
    expected from these fixes alone.
-2. **Only one seed has routed.** Seed 2 of the same netlist routed more slowly
-   (run N2), and seed 2 of 25cbecd (79 % fill) was stopped with 282,145 arcs
-   left. Four seeds per grade, grade 7 and a hold analysis with clock skew
-   were not run. nextpnr reported no hold violation, but its ECP5 model takes
-   the global clock skew as zero.
+2. **Two seeds of four have routed.** Seeds 1 and 2 of 1d7c0cf routed in 37
+   and 55 min of routing; seed 2 of 25cbecd (79 % fill) was stopped with
+   282,145 arcs left. Seeds 3 and 4, grade 7 and a hold analysis with clock
+   skew were not run. nextpnr reported no hold violation, but its ECP5 model
+   takes the global clock skew as zero. On seed 2 the worst core_clk path is
+   the arbiter's take loop (item 4), at 85.01 MHz.
 3. **Logic above the requirements' LUT estimates.** By `flow/unit_usage.py` on
    the netlist of 1d7c0cf (LUT equivalents, a CCU2C as two and a DPR16X4 as
    six): front end 29,092 against 22,300 (the 64 window units 16,756 against

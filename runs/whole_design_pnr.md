@@ -251,7 +251,7 @@ measurements are in `area_window.md`, `area_dispatch.md`, `area_ext.md` and
 | M1 | 25cbecd, seed 1 | 79 % | router1 | 17,483 arcs left after 4,220 s, stopped once run N had routed |
 | M2 | 25cbecd, seed 2 | 79 % | router1 | 282,145 arcs left after 1,093 s, each 1,000 iterations taking 200 s; stopped |
 | N1 | 1d7c0cf, seed 1 | 72 % | router1 | **routed** in 2,239 s; whole run 55 min, 2.1 GB |
-| N2 | 1d7c0cf, seed 2 | 72 % | router1 | see below |
+| N2 | 1d7c0cf, seed 2 | 72 % | router1 | **routed** in 3,278 s; whole run 73 min |
 
 Runs K and L ran while other jobs loaded the machine, so their times are
 only a rough guide. All runs used `make pnr` (static placer, `--threads 4`).
@@ -279,7 +279,15 @@ Routed timing of run N1, from `flow/route_report.py`:
 | bridge_clk | 100 MHz | 178.99 MHz | 177.71 MHz | met |
 | osc_clk | 25 MHz | 195.24 MHz | 195.69 MHz | met |
 
-Every clock crossing is within its bound: the largest is core_clk to
+Run N2 routed the same netlist on seed 2 with core_clk at 85.01 MHz,
+ext_clk 86.38 MHz, sdram_clk 122.79 MHz and bridge_clk 180.73 MHz, every
+crossing within its bound (largest core_clk to ext_clk, 8.27 ns) and no hold
+violation reported. Its worst core_clk path is a different one, 11.76 ns
+with 9.39 ns of routing: the head flags of lane 1's window units through the
+arbiter's take and advance logic into its slot register, the loop that
+limits the front end alone (README known issues).
+
+In run N1 every clock crossing is within its bound: the largest is core_clk to
 ext_clk, 6.89 ns against 10 ns, and the read capture reaches sdram_clk in
 1.61 ns against 4.6 ns. nextpnr reported no hold violation; its ECP5 model
 takes the skew of the global clock networks as zero, so this is not a hold
