@@ -40,8 +40,9 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit 1d7c0cf passed in 14 min 54 s on the
-development machine (15 cores), the package step included.
+`.ci/run` on a clean clone of commit bb1b066 (the RTL of 63deac1) passed in
+12 min 27 s on the development machine (15 cores), the package step
+included, and on 1d7c0cf in 14 min 54 s.
 
 Targets outside CI:
 
