@@ -321,3 +321,34 @@ Both misses have a fix in the RTL after 1d7c0cf, whose run is section 10:
 the pass-status flags (front done, dispatcher idle, results drained) are
 registered once in alz_core, which the sixteen-cycle wait after a start or
 replay allows, and the mover compares the word count a cycle ahead.
+
+## 10 Runs on 63deac1
+
+Commit 63deac1 registers the pass-status flags in alz_core and compares the
+commit count a cycle ahead (section 9). Its RTL was placed and routed with
+`make pnr SEED=n PNR_FLAGS=--timing-allow-fail` on four seeds side by side
+(60,216 logic cells, 71 %, and 38,454 FF).
+
+| Run | Seed | Routing | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold |
+|---|---|---|---|---|---|---|---|---|
+| O1 | 1 | 1,827 s | 84.96 MHz | 93.60 MHz | 119.67 MHz | 164.53 MHz | core_clk to ext_clk 7.72 ns of 10 | none reported |
+
+Both paths that the change aimed at left the top of the list. The worst
+core_clk path of run O1 is now inside the dispatcher, 11.77 ns with 9.03 ns
+of routing, from a decided seed through the wait buffer's room, the feed's
+commit and the allocation fire into the clock enable of the send register:
+
+    core.dispatch.decide_valid FF -> token -> g_wait[1].waiting.room
+    -> g_lane[1].feed.commit -> decide_extend -> alloc_fire -> busy
+    -> to_send CE
+
+This is the loop that holds the dispatcher alone at 116 to 120 MHz (README
+known issues). The worst sdram_clk path, 8.36 ns, starts at the host write
+FIFO's block RAM, whose unregistered read port takes 4.26 ns from the clock,
+and decodes the entry's operation into the clock enable of the mover's frame
+state. The fix would take the FIFO's output through the block RAM's output
+register, which changes the FIFO's read latency; it was not made.
+
+    Info:   clk-to-q  4.26  4.26 Source core.host_write_fifo.mem.0.1.DOB3
+    Info:      setup  0.00  8.36 Source core.sdram.frame_open_TRELLIS_FF_Q.CE
+    Info: 4.62 ns logic, 3.73 ns routing
