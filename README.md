@@ -110,7 +110,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
-| Place and route | routed, two clocks missed | seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; every crossing within its bound; no hold violation reported; bitstream written | `runs/whole_design_pnr.md` runs N1 and N2, 1d7c0cf |
+| Place and route | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 seed 1: core_clk 84.96, sdram_clk 119.67, ext_clk 93.60; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 The placement of run N1, one square per tile, coloured by the unit that holds
@@ -123,19 +123,18 @@ orange, SDRAM unit cyan, loader magenta, formatter olive):
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk reaches 74.80 MHz and sdram_clk 122.62 MHz on the routed
-   design, against 100 and 133.33 MHz** (`runs/whole_design_pnr.md`, run N1 on
-   1d7c0cf, one seed). The worst core_clk path takes the dispatcher's busy
-   flags through the front end's done logic and the formatter's drained flag
-   across the die (one net of 5.64 ns) into the abort release and the host's
-   PASS_START check. The worst sdram_clk path is the mover's 24-bit commit
-   compare, mapped as a chain of seven LUTs. The RTL after 1d7c0cf registers
-   the pass-status flags in alz_core and compares the commit count a cycle
-   ahead; its routed result is in `runs/whole_design_pnr.md` section 10 where
-   a run has finished. Other core_clk paths beyond these two were not
-   studied, and the front end (109 to 115 MHz) and the dispatcher (116 to
-   120 MHz) miss 133 MHz alone, so 100 MHz on the whole design is not
-   expected from these fixes alone.
+1. **core_clk and sdram_clk miss 100 and 133.33 MHz on the routed design.**
+   On 1d7c0cf (`runs/whole_design_pnr.md`, runs N1 and N2) core_clk reached
+   74.80 and 85.01 MHz and sdram_clk 122.62 and 122.79 MHz. The worst paths
+   were the pass-status flags crossing the die into the abort release and the
+   host, the arbiter's take loop over the window-unit heads, and the mover's
+   24-bit commit compare. 63deac1 registers the status flags and compares the
+   commit count a cycle ahead; on its seed 1 (run O1) core_clk reaches 84.96
+   MHz, limited by the dispatcher's decide-to-send loop (item 5), and
+   sdram_clk 119.67 MHz, limited by the unregistered read port of the host
+   write FIFO's block RAM (4.26 ns from the clock) into the mover's frame
+   state. Neither was fixed. 100 MHz needs the arbiter and dispatcher loops
+   cut (items 4 and 5), which three attempts each have not done alone.
 2. **Two seeds of four have routed.** Seeds 1 and 2 of 1d7c0cf routed in 37
    and 55 min of routing; seed 2 of 25cbecd (79 % fill) was stopped with
    282,145 arcs left. Seeds 3 and 4, grade 7 and a hold analysis with clock
