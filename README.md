@@ -77,7 +77,7 @@ a full device takes that back.
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 1d7c0cf; see each `tb/*/` |
 | Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `.ci/run` on a clean clone of 1d7c0cf; on 63deac1's RTL, `runs/top_level_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
-| Scan rate at 2 % coverage | met before the logic rework | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 9e88b6d; not yet repeated at full length on the reworked RTL |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
 | Planted bugs | met | 2 caught, 1 listed as equivalent; one row retired with the logic it named | `make mutants`, `.ci/run` on 1d7c0cf |
 | Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
@@ -110,7 +110,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
-| Place and route | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 seed 1: core_clk 84.96, sdram_clk 119.67, ext_clk 93.60; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 |
+| Place and route | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 The placement of run N1, one square per tile, coloured by the unit that holds
@@ -129,18 +129,19 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    were the pass-status flags crossing the die into the abort release and the
    host, the arbiter's take loop over the window-unit heads, and the mover's
    24-bit commit compare. 63deac1 registers the status flags and compares the
-   commit count a cycle ahead; on its seed 1 (run O1) core_clk reaches 84.96
-   MHz, limited by the dispatcher's decide-to-send loop (item 5), and
-   sdram_clk 119.67 MHz, limited by the unregistered read port of the host
-   write FIFO's block RAM (4.26 ns from the clock) into the mover's frame
-   state. Neither was fixed. 100 MHz needs the arbiter and dispatcher loops
+   commit count a cycle ahead; on its four seeds (runs O1 to O4) core_clk
+   reaches 84.14 to 87.06 MHz, limited by the dispatcher's decide-to-send
+   loop (item 5), the arbiter's take loop (item 4) or the receive FIFO's
+   unregistered block RAM read port into the host's parser. sdram_clk meets
+   133.33 MHz on seeds 3 and 4 and misses it on seeds 1 and 2 (119.67 and
+   126.94 MHz), limited by the unregistered read port of the host write
+   FIFO's block RAM (4.26 ns from the clock) into the mover's frame state.
+   None of these was fixed. 100 MHz needs the arbiter and dispatcher loops
    cut (items 4 and 5), which three attempts each have not done alone.
-2. **Two seeds of four have routed.** Seeds 1 and 2 of 1d7c0cf routed in 37
-   and 55 min of routing; seed 2 of 25cbecd (79 % fill) was stopped with
-   282,145 arcs left. Seeds 3 and 4, grade 7 and a hold analysis with clock
-   skew were not run. nextpnr reported no hold violation, but its ECP5 model
-   takes the global clock skew as zero. On seed 2 the worst core_clk path is
-   the arbiter's take loop (item 4), at 85.01 MHz.
+2. **Grade 7, a hold analysis with clock skew and a board test were not
+   run.** Four seeds of 63deac1 and two of 1d7c0cf routed on grade 8; nextpnr
+   reported no hold violation on any, but its ECP5 model takes the global
+   clock skew as zero. ext_clk has 2.4 % to spare on seed 3 (76.80 MHz).
 3. **Logic above the requirements' LUT estimates.** By `flow/unit_usage.py` on
    the netlist of 1d7c0cf (LUT equivalents, a CCU2C as two and a DPR16X4 as
    six): front end 29,092 against 22,300 (the 64 window units 16,756 against

@@ -153,3 +153,12 @@ The rate run of the full set scanned 8 Mbases at the full rate:
 
     rate: 8388608 bases in 4195115 core cycles, 1.9996 bases per core cycle,
     overhead 811 cycles (0.0193 %), guard 510, freeze cycles 29
+
+The full-length rate run (`make -f tb/top/Makefile
+<build>/logs/full/full_rate.log RATE_BASES=134217728`) on the same export
+passed in 82 min, with the same cycle count as before the rework:
+
+    rate: 134217728 bases in 67109611 core cycles, 2.0000 bases per core cycle,
+    overhead 747 cycles (0.0011 %), guard 510, freeze cycles 29
+    pass report: state 3 reason 0 lanes 67109374/134217728 held 0 sent 10753
+    PASS rate/rate

@@ -332,6 +332,9 @@ commit count a cycle ahead (section 9). Its RTL was placed and routed with
 | Run | Seed | Routing | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold |
 |---|---|---|---|---|---|---|---|---|
 | O1 | 1 | 1,827 s | 84.96 MHz | 93.60 MHz | 119.67 MHz | 164.53 MHz | core_clk to ext_clk 7.72 ns of 10 | none reported |
+| O2 | 2 | 4,216 s | 84.14 MHz | 92.34 MHz | 126.94 MHz | 183.49 MHz | core_clk to ext_clk 8.51 ns of 10 | none reported |
+| O3 | 3 | 2,309 s | 87.06 MHz | 76.80 MHz | 150.69 MHz | 157.11 MHz | core_clk to ext_clk 7.36 ns of 10 | none reported |
+| O4 | 4 | 2,153 s | 84.65 MHz | 94.11 MHz | 135.10 MHz | 144.30 MHz | core_clk to ext_clk 8.08 ns of 10 | none reported |
 
 Both paths that the change aimed at left the top of the list. The worst
 core_clk path of run O1 is now inside the dispatcher, 11.77 ns with 9.03 ns
@@ -352,3 +355,12 @@ register, which changes the FIFO's read latency; it was not made.
     Info:   clk-to-q  4.26  4.26 Source core.host_write_fifo.mem.0.1.DOB3
     Info:      setup  0.00  8.36 Source core.sdram.frame_open_TRELLIS_FF_Q.CE
     Info: 4.62 ns logic, 3.73 ns routing
+
+Seeds 3 and 4 meet sdram_clk (150.69 and 135.10 MHz) and seeds 1 and 2 miss
+it (119.67 and 126.94 MHz), so the miss depends on where the placer puts the
+host write FIFO. core_clk stays between 84.14 and 87.06 MHz on every seed, limited by three kinds of path: the
+dispatcher's loop (O1), the arbiter's take loop over the window-unit heads
+(O3, 11.49 ns with 8.93 ns of routing), and the receive FIFO's unregistered
+block RAM read port (4.10 ns from the clock) into the host's parser (O4).
+ext_clk meets 75 MHz on every seed, with 2.4 % to spare on seed 3, where an
+X-drop unit's query and data streams limit it.
