@@ -74,12 +74,12 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 1d7c0cf; see each `tb/*/` |
-| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `.ci/run` on a clean clone of 1d7c0cf; on 63deac1's RTL, `runs/top_level_tests.md` |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on clean clones of 1d7c0cf and bb1b066; see each `tb/*/` |
+| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `.ci/run` on clean clones of 1d7c0cf and bb1b066 (63deac1's RTL); `runs/top_level_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
-| Planted bugs | met | 2 caught, 1 listed as equivalent; one row retired with the logic it named | `make mutants`, `.ci/run` on 1d7c0cf |
+| Planted bugs | met | 2 caught, 1 listed as equivalent; one row retired with the logic it named | `make mutants`, `.ci/run` on bb1b066 |
 | Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
 | Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `make tb-gate` on the netlists of 981139b's flow on ad228cc, of 25cbecd and of 1d7c0cf; `runs/gate_and_fourstate.md` |
 | Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 86ad619 |
@@ -88,7 +88,7 @@ a full device takes that back.
 
 | Unit | Clock | Aim | Fmax (seeds) | Status | Record |
 |---|---|---|---|---|---|
-| Front end, whole | 100 MHz | 133 MHz | 115.1, 109.4, 114.7 | missed, three attempts | `runs/ooc_front.md` |
+| Front end, whole | 100 MHz | 133 MHz | 115.1, 109.4, 114.7 (before the window-unit rework) | missed, three attempts | `runs/ooc_front.md` |
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
 | Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
 | Dispatcher | 100 MHz | 133 MHz | 119.8, 116.5, 118.8 | missed, four attempts | `runs/area_dispatch.md`, 827ff09 |
