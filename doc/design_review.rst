@@ -383,7 +383,7 @@ The window unit was changed to save logic. It now tells that a hit leaves the
 window by comparing the low byte of the oldest followed hit with the previous
 reach, which relies on the reach stepping by one per word within a pass. Its
 ring lost the end-of-group bit, released groups are kept as a first entry and
-the low bits of the last, and the ring pointers are five bits wide. A reviewer
+the low bits of the last, and the ring pointers are five bits wide. A review
 given only the requirements, the specification's window sections and the
 changed section 2.3 to 2.4 of the design description found the faults below.
 All three are in the text, and the RTL gave the right result in each case.
@@ -432,7 +432,7 @@ All three are in the text, and the RTL gave the right result in each case.
      - not run at front-end level; the per-unit figure of 34 was measured
      - text fixed, open
 
-The reviewer also confirmed by simulation that the ring can reach exactly 32
+The review also confirmed by simulation that the ring can reach exactly 32
 entries after the mark (one more cycle of freeze delay trips the overflow
 assertion), that 30 passes each of 31 random seeds with T from 1 to 8 pass,
 that a freeze of 300 cycles in mid-window passes for every T, and that groups of
@@ -444,7 +444,7 @@ pass start during a pass were checked by reading the RTL, not simulated.
 
 The dispatcher's seed format and diagonal tag, the X-drop unit's drop loop
 and per-pass thresholds, the slot configuration latch and the core reset tree
-were changed to save logic and to shorten the core_clk paths. A reviewer given
+were changed to save logic and to shorten the core_clk paths. A review given
 only the requirements, the specification and the changed sections 3 and 5.1
 of the design description found the faults below, both in the text. The RTL
 gave the specified result in each case.
@@ -479,10 +479,10 @@ gave the specified result in each case.
      - low
      - The text gives the FIFO ends two cycles later, ready and valid low
        until then. Every core writer honours wr_ready.
-     - reviewer's release testbench; top-level resets tests
+     - the review's release testbench; top-level resets tests
      - fixed in the text
 
-The reviewer also checked, with 0 mismatches, the RTL's stop, improve and
+The review also checked, with 0 mismatches, the RTL's stop, improve and
 next-drop logic for every R, P and X and both match flags, and the diagonal
 tag, index and rebuilt position for every diagonal from -8,191 to 2^27 - 1. It
 found by reading, outside the changes, that the dispatcher pops and drops
