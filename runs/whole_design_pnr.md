@@ -289,9 +289,10 @@ limits the front end alone (README known issues).
 
 In run N1 every clock crossing is within its bound: the largest is core_clk to
 ext_clk, 6.89 ns against 10 ns, and the read capture reaches sdram_clk in
-1.61 ns against 4.6 ns. nextpnr reported no hold violation; its ECP5 model
-takes the skew of the global clock networks as zero, so this is not a hold
-sign-off. The bitstream (`ecppack --compress`, 1,768,207 bytes) was written
+1.61 ns against 4.6 ns. nextpnr reported no hold violation. It prints no
+hold slack figure, only a count of violations when there are any, and its
+ECP5 model takes the skew of the global clock networks as zero, so this is
+not a hold sign-off and no hold slack is recorded. The bitstream (`ecppack --compress`, 1,768,207 bytes) was written
 but not loaded on a board.
 
     clock          Fmax MHz     target result
