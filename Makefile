@@ -16,7 +16,7 @@ YOSYS_SHARE := $(shell yosys-config --datdir)
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint pins synth pack pnr seeds clean model-build model-test unit-tests \
+.PHONY: ci lint pins synth pack pnr pnr-diag seeds clean model-build model-test unit-tests \
         tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-top-short mutants model model-full \
         tb-gate tb-fourstate
 
@@ -25,6 +25,7 @@ export TMPDIR := /tmp
 # ----------------------------------------------------------------------------
 ci:
 	$(MAKE) lint pins
+	python3 flow/route_report.py --self-test
 	$(MAKE) -j$(JOBS) --output-sync=target ci-parallel
 	python3 flow/check_pack.py $(BUILD)/pack/nextpnr.log
 	@echo "ci: every check passed; the top-level runs that fail as listed are in tb/top/known_misses.txt and the README"
@@ -142,24 +143,41 @@ pack: $(BUILD)/synth/alzette.json
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 
 # router2 stalled near 47,000 overused wires at 92 % fill, so router1 is used.
-# Timing failures do not stop nextpnr, so the picture, the bitstream and the
-# route report are always made, and the route report gives the verdict.
+# The sign-off run has no allow-fail option: nextpnr stops on a missed clock
+# before writing the configuration, and the route report still gives the
+# verdict from the log. pnr-diag keeps going on a miss, so that its picture,
+# bitstream and report show the routed state of a failing design.
 ROUTER ?= router1
-
-pnr: $(BUILD)/synth/alzette.json
-	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router $(ROUTER) --threads 4 --timing-allow-fail \
+PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
+	  --placer static --router $(ROUTER) --threads 4 \
 	  --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
+
+pnr: $(BUILD)/synth/alzette.json
+	mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
+	nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
+	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
+	  status=$$?; cat $(PNR_DIR)/route_report.txt; \
+	  test $$placed -eq 0 -a $$status -eq 0
+	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
+
+pnr-diag: PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)_diag
+pnr-diag: $(BUILD)/synth/alzette.json
+	mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 $(PNR_ARGS) --timing-allow-fail
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
 	python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  status=$$?; cat $(PNR_DIR)/route_report.txt; exit $$status
 
 seeds: $(BUILD)/synth/alzette.json
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \
+	  for seed in 1 2 3 4; do echo "seed $$seed:"; \
+	    grep "route_report:\|hold violations" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/route_report.txt; done; \
+	  exit $$status
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
