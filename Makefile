@@ -16,8 +16,8 @@ YOSYS_SHARE := $(shell yosys-config --datdir)
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint pins synth pack pnr pnr-diag seeds clean model-build model-test unit-tests \
-        tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-top-short mutants model model-full \
+.PHONY: ci lint pins synth pack pnr pnr-diag seeds release clean model-build model-test unit-tests \
+        tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo tb-top-short mutants model model-full \
         tb-gate tb-fourstate
 
 # ----------------------------------------------------------------------------
@@ -26,6 +26,7 @@ export TMPDIR := /tmp
 ci:
 	$(MAKE) lint pins
 	python3 flow/route_report.py --self-test
+	python3 flow/release_summary.py --self-test
 	$(MAKE) -j$(JOBS) --output-sync=target ci-parallel
 	python3 flow/check_pack.py $(BUILD)/pack/nextpnr.log
 	@echo "ci: every check passed; the top-level runs that fail as listed are in tb/top/known_misses.txt and the README"
@@ -45,7 +46,7 @@ model-test: model-build
 # ----------------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------------
-unit-tests: tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host
+unit-tests: tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo
 
 tb-front:
 	$(MAKE) -f tb/front/Makefile front-test
@@ -64,6 +65,9 @@ tb-sdram:
 
 tb-host:
 	$(MAKE) -f tb/host/Makefile host-test
+
+tb-fifo:
+	$(MAKE) -f tb/common/Makefile fifo-test
 
 tb-top-short: model-build
 	$(MAKE) -f tb/top/Makefile tb-top-short
@@ -181,6 +185,44 @@ seeds: $(BUILD)/synth/alzette.json
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# ----------------------------------------------------------------------------
+# Release: every full-size run on one checkout, then one verdict
+# ----------------------------------------------------------------------------
+# Steps run side by side and each leaves STEP.log and STEP.rc. The summary
+# fails on any miss that flow/release_known.txt does not list.
+RELEASE := $(BUILD)/release
+LONG    := clustered clustered-slow heavy homology-2k homology-8k
+
+release_lint      := $(MAKE) lint
+release_pins      := $(MAKE) pins
+release_synth     := $(MAKE) synth
+release_seeds     := $(MAKE) seeds
+release_gate      := $(MAKE) tb-gate
+release_fourstate := $(MAKE) tb-fourstate
+release_coverage  := $(MAKE) -f tb/top/Makefile tb-top-coverage BUILD=$(BUILD)
+release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD)
+release_tbtop     := $(MAKE) -f tb/top/Makefile tb-top-build BUILD=$(BUILD)
+$(foreach run,$(LONG),$(eval release_$(run) := $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD)))
+
+RELEASE_STEPS := lint pins synth seeds gate fourstate tbtop coverage full $(LONG)
+
+# One build of each shared binary or file before the steps that use it
+$(RELEASE)/synth.rc: $(RELEASE)/lint.rc
+$(RELEASE)/seeds.rc $(RELEASE)/gate.rc: $(RELEASE)/synth.rc
+$(addprefix $(RELEASE)/,$(addsuffix .rc,coverage full $(LONG))): $(RELEASE)/tbtop.rc
+
+$(RELEASE)/%.rc:
+	@mkdir -p $(RELEASE)
+	@echo "release: $* started $$(date +%T)"
+	-$(release_$*) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
+	@echo "release: $* ended $$(date +%T) with status $$(cat $@)"
+
+release:
+	rm -rf $(RELEASE) $(BUILD)/pnr
+	-$(MAKE) -k -j16 $(RELEASE_STEPS:%=$(RELEASE)/%.rc)
+	python3 flow/release_summary.py $(RELEASE) flow/release_known.txt $(BUILD)/pnr > $(RELEASE)/summary.txt; \
+	  status=$$?; cat $(RELEASE)/summary.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,7 +3,8 @@
 // ============================================================================
 module alz_async_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -86,26 +87,63 @@ module alz_async_fifo #(
   );
 
   assign empty = rd_gray == wr_gray_at_rd;
-  assign load  = !empty && (!rd_valid || rd_ready);
-
-  always_ff @(posedge rd_clk)
-    if (load)
-      rd_data <= mem[rd_bin[A-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
-      rd_bin   <= '0;
-      rd_gray  <= '0;
-      rd_valid <= 1'b0;
-    end else begin
-      if (load) begin
-        rd_bin  <= rd_bin + 1'b1;
-        rd_gray <= to_gray(rd_bin + 1'b1);
-      end
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (load) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+
+  if (OUTPUT_REG) begin : g_output_reg
+    // Block RAM read data takes about 4.2 ns from the clock on its own, so it
+    // is registered once more in the fabric before any logic sees it. The
+    // extra stage keeps the show-ahead order and costs one cycle of latency.
+    logic [WIDTH-1:0] ram_word;
+    logic             ram_valid;
+    logic             advance;
+
+    assign advance = ram_valid && (!rd_valid || rd_ready);
+    assign load    = !empty && (!ram_valid || advance);
+
+    always_ff @(posedge rd_clk)
       if (load)
+        ram_word <= mem[rd_bin[A-1:0]];
+
+    always_ff @(posedge rd_clk)
+      if (advance)
+        rd_data <= ram_word;
+
+    always_ff @(posedge rd_clk or posedge rd_hold)
+      if (rd_hold) begin
+        ram_valid <= 1'b0;
+        rd_valid  <= 1'b0;
+      end else begin
+        if (load)
+          ram_valid <= 1'b1;
+        else if (advance)
+          ram_valid <= 1'b0;
+        if (advance)
+          rd_valid <= 1'b1;
+        else if (rd_ready)
+          rd_valid <= 1'b0;
+      end
+  end else begin : g_ram_output
+    assign load = !empty && (!rd_valid || rd_ready);
+
+    always_ff @(posedge rd_clk)
+      if (load)
+        rd_data <= mem[rd_bin[A-1:0]];
+
+    always_ff @(posedge rd_clk or posedge rd_hold)
+      if (rd_hold)
+        rd_valid <= 1'b0;
+      else if (load)
         rd_valid <= 1'b1;
       else if (rd_ready)
         rd_valid <= 1'b0;
-    end
+  end
 
 endmodule

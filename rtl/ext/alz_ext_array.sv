@@ -43,6 +43,34 @@ module alz_ext_array
 );
 
   // ==========================================================================
+  // Reset tree
+  // ==========================================================================
+  // rst drives only these copies, one for the shared logic and one for each
+  // unit, so that no reset net crosses the array. Each copy is set with rst at
+  // once and released one cycle after it, so every part leaves reset in the
+  // same cycle. Synthesis merges registers with equal inputs despite keep on
+  // the signal, so every copy is a process of its own with keep.
+  logic             reset_shared;
+  logic [UNITS-1:0] reset_unit;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) reset_shared <= 1'b1;
+    else     reset_shared <= 1'b0;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_reset
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) reset_unit[u] <= 1'b1;
+      else     reset_unit[u] <= 1'b0;
+  end
+
+  // The ports also close on rst itself. In simulation a copy is set only by
+  // a rising rst or a clock edge, so it reads clear until the first edge
+  // after power-on.
+  logic ports_closed;
+
+  assign ports_closed = rst || reset_shared;
+
+  // ==========================================================================
   // Pass constants
   // ==========================================================================
   xdrop_const_t          constants;
@@ -60,10 +88,10 @@ module alz_ext_array
   logic [8:0]  copy_address_q;
   logic [31:0] copy_data_q;
 
-  assign copy_ready = !rst;
+  assign copy_ready = !ports_closed;
 
   always_ff @(posedge clk) begin
-    copy_write     <= copy_valid && !rst;
+    copy_write     <= copy_valid && !ports_closed;
     copy_address_q <= copy_address;
     copy_data_q    <= copy_data;
   end
@@ -71,10 +99,10 @@ module alz_ext_array
   logic        fill_valid;
   fetch_data_t fill;
 
-  assign fetch_data_ready = !rst;
+  assign fetch_data_ready = !ports_closed;
 
   always_ff @(posedge clk) begin
-    fill_valid <= fetch_data_valid && !rst;
+    fill_valid <= fetch_data_valid && !ports_closed;
     fill       <= fetch_data;
   end
 
@@ -97,11 +125,11 @@ module alz_ext_array
   logic unused_lane;
   assign unused_lane = issue.lane;
 
-  assign issue_ready = !rst && prepare_step == 2'd0 && unit_task_ready[issue.unit];
+  assign issue_ready = !ports_closed && prepare_step == 2'd0 && unit_task_ready[issue.unit];
 
   always_ff @(posedge clk) begin
     task_valid <= 1'b0;
-    if (rst) begin
+    if (reset_shared) begin
       prepare_step <= 2'd0;
     end else begin
       case (prepare_step)
@@ -164,7 +192,7 @@ module alz_ext_array
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     alz_xdrop_unit #(.UNIT(UNIT_W'(u))) unit (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (reset_unit[u]),
       .constants      (constants),
       .task_valid     (task_valid && prepare_unit == UNIT_W'(u)),
       .task_in        (prepared),
@@ -207,8 +235,8 @@ module alz_ext_array
     assign write_address = {odd, odd ? unit_fill_address[2 * k + 1] : unit_fill_address[2 * k]};
 
     always_ff @(posedge clk)
-      if (rst) turn[k] <= 1'b0;
-      else     turn[k] <= !turn[k];
+      if (reset_shared) turn[k] <= 1'b0;
+      else              turn[k] <= !turn[k];
 
     alz_ext_ram buffer (
       .clk           (clk),
@@ -257,7 +285,7 @@ module alz_ext_array
   logic [EPOCH_W-1:0] fetch_epoch_pick;
   logic [BLOCK_W-1:0] fetch_block_pick;
 
-  assign fetch_space      = (!fetch_req_valid || fetch_req_ready) && !fetch_hold && !rst;
+  assign fetch_space      = (!fetch_req_valid || fetch_req_ready) && !fetch_hold && !reset_shared;
   assign fetch_hit        = fetch_grant & unit_fetch_valid;
   assign fetch_load       = fetch_space && fetch_hit != '0;
   assign unit_fetch_grant = fetch_space ? fetch_hit : '0;
@@ -273,7 +301,7 @@ module alz_ext_array
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_shared) begin
       fetch_grant <= '0;
       fetch_above <= '0;
     end else begin
@@ -281,7 +309,7 @@ module alz_ext_array
       if (fetch_load) fetch_above <= above_grant(fetch_grant);
     end
 
-    if (rst || fetch_hold) begin
+    if (reset_shared || fetch_hold) begin
       fetch_req_valid <= 1'b0;
     end else if (fetch_load) begin
       fetch_req_valid <= 1'b1;
@@ -309,7 +337,7 @@ module alz_ext_array
     for (int u = 0; u < UNITS; u++)
       current[u] = unit_report_valid[u] && unit_report[u].epoch == epoch;
 
-  assign report_space     = (!report_valid || report_ready) && !rst;
+  assign report_space     = (!report_valid || report_ready) && !reset_shared;
   assign report_hit       = report_grant & current;
   assign report_load      = report_space && report_hit != '0;
   assign unit_report_take = (unit_report_valid & ~current) | (report_space ? report_hit : '0);
@@ -321,7 +349,7 @@ module alz_ext_array
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_shared) begin
       report_valid <= 1'b0;
       report_grant <= '0;
       report_above <= '0;

@@ -619,7 +619,17 @@ module alz_loader
   end
 
   assign load_ready = copies_open;
-  assign table_slot = slot;
-  assign next_slot  = slot;
+
+  // The word tables and the dispatcher's lists each take their own copy of
+  // the slot number, so that neither fan-out shares the build state's net.
+  // Synthesis merges registers with equal inputs, so each copy is a process
+  // of its own with keep.
+  (* keep *) always_ff @(posedge clk)
+    if (load_valid && load_ready)
+      table_slot <= load_slot;
+
+  (* keep *) always_ff @(posedge clk)
+    if (load_valid && load_ready)
+      next_slot <= load_slot;
 
 endmodule

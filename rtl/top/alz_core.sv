@@ -219,6 +219,7 @@ module alz_core
   logic        host_tx_ready;
   logic [31:0] host_tx_data;
   logic        host_tx_last;
+  logic        link_reset;
 
   alz_bridge bridge (
     .clk      (bridge_clk),
@@ -241,15 +242,17 @@ module alz_core
     .tx_data  (bridge_tx_data)
   );
 
-  alz_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) receive_fifo (
+  // The core ends of both FIFOs take the host's link_reset, which is the
+  // core reset except in a SOFT_RESET, so that no queued word is lost then
+  alz_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .OUTPUT_REG(1'b1)) receive_fifo (
     .wr_clk(bridge_clk), .wr_rst(bridge_rst),
     .wr_valid(bridge_rx_valid), .wr_data(bridge_rx_data), .wr_ready(bridge_rx_ready), .wr_level(),
-    .rd_clk(core_clk), .rd_rst(reset_host),
+    .rd_clk(core_clk), .rd_rst(link_reset),
     .rd_valid(host_rx_valid), .rd_data(host_rx_data), .rd_ready(host_rx_ready)
   );
 
   alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) transmit_fifo (
-    .wr_clk(core_clk), .wr_rst(reset_host),
+    .wr_clk(core_clk), .wr_rst(link_reset),
     .wr_valid(host_tx_valid), .wr_data(host_tx_data), .wr_ready(host_tx_ready), .wr_level(),
     .rd_clk(bridge_clk), .rd_rst(bridge_rst),
     .rd_valid(bridge_tx_valid), .rd_data(bridge_tx_data), .rd_ready(bridge_tx_ready)
@@ -328,6 +331,7 @@ module alz_core
   alz_host host (
     .clk                  (core_clk),
     .rst                  (reset_host),
+    .link_reset           (link_reset),
     .rx_valid             (host_rx_valid),
     .rx_ready             (host_rx_ready),
     .rx_data              (host_rx_data),
@@ -370,6 +374,7 @@ module alz_core
     .slot_loaded          (!load_failed),
     .slot_failed          (load_failed),
     .slot_select          (config_select),
+    .slots_loaded         (slot_loaded),
     .search_regs          (regs),
     .pass_start           (pass_start),
     .pass_buffer          (pass_buffer),
@@ -502,8 +507,8 @@ module alz_core
 
   for (genvar lane = 0; lane < 2; lane++) begin : lane_fifo
     // The mover writes only while the level shows room, so the write side's
-  // ready is not needed.
-  alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2)) words (
+    // ready is not needed.
+    alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2), .OUTPUT_REG(1'b1)) words (
       .wr_clk(sdram_clk), .wr_rst(sdram_rst),
       .wr_valid(lane_fill_valid[lane]), .wr_data(lane_fill_data[lane]),
       .wr_ready(), .wr_level(lane_fill_level[lane]),
@@ -828,7 +833,7 @@ module alz_core
     .rd_valid(pass_cmd_valid), .rd_data(pass_cmd), .rd_ready(pass_cmd_ready)
   );
 
-  alz_async_fifo #(.WIDTH(58), .DEPTH_LOG2(9)) host_write_fifo (
+  alz_async_fifo #(.WIDTH(58), .DEPTH_LOG2(9), .OUTPUT_REG(1'b1)) host_write_fifo (
     .wr_clk(core_clk), .wr_rst(reset_host),
     .wr_valid(chunk_valid), .wr_data({chunk_kind, chunk_buffer, chunk_address[22:0], chunk_data}),
     .wr_ready(chunk_ready), .wr_level(),

@@ -271,3 +271,158 @@ to the top Makefile, and in `build/tbtop` otherwise as before. Until then
   source of the host's failed status (`load_failed`) is checked at the top
   level only for loaded slots. The loader testbench checks `load_failed` and
   `config_select` on its failing builds.
+
+## 8 Registered block RAM reads and reset copies near their loads
+
+### 8.1 Cause
+
+Runs O1 to O4 of the whole-design record (commit 63deac1) left two kinds of
+path that start at a block RAM read port with no output register. The receive
+FIFO's DP16KD took 4.10 ns from the clock before the host's parser logic
+(run O4, core_clk), and the host write FIFO's took 4.26 ns before the mover's
+frame state (runs O1 and O2, sdram_clk at 119.67 and 126.94 MHz). In
+`alz_async_fifo` the read data register is the block RAM's own output latch,
+so every consumer of a deep FIFO started its cycle with that delay. Run N1
+also had its worst ext_clk path start at `ext_rst`, 4.65 ns across the die
+into an X-drop unit's clock enable, because `ext_rst` reached all sixteen
+units and the array's shared logic from one synchronizer register.
+
+### 8.2 Changes
+
+`alz_async_fifo` has a new parameter `OUTPUT_REG`. With it set, the block RAM
+read goes into a first register (`ram_word`, which yosys merges into the
+DP16KD read port) and from there into `rd_data`, a fabric register. The read
+side stays show-ahead, the order of the words is kept and the throughput
+stays one word per read cycle. Yosys 0.69 maps the block RAM with
+`REGMODE_B = "NOREG"` in either case, because its DP16KD description has no
+output register, so the second stage is a row of 32 to 58 TRELLIS_FF in the
+fabric. In the synthesized netlist every `rd_data` bit of the FIFOs below is
+a TRELLIS_FF whose D input is a DP16KD data output and which drives one or
+two loads. The parameter is set on these FIFOs:
+
+| FIFO | Size | Read clock | Consumer |
+|---|---|---|---|
+| `receive_fifo` | 512 x 33 | core_clk | host parser |
+| `host_write_fifo` | 512 x 58 | sdram_clk | chunk mover head register and frame state |
+| `lane_fifo[0..1].words` | 512 x 32 | core_clk | lanes |
+
+The transmit FIFO feeds the bridge's own buffer on bridge_clk, which met
+100 MHz with 44 % or more to spare in runs O1 to O4, so it was left as it was.
+The fetch data, issue, report, copy, fetch request and pass FIFOs are built in
+LUT RAM (TRELLIS_DPR16X4) and already read into a fabric register.
+
+`alz_ext_array` now has a reset tree of seventeen registers with `keep`, one
+for the shared issue sequencer, arbiters and input registers and one for each
+X-drop unit, built like the core tree of section 2.1. The array's issue,
+copy and fetch-data ready also fall with `ext_rst` itself, because in
+simulation a copy set by a rising edge reads clear before the first clock
+edge after power-on. The extension testbench stopped on this at cycle 0 with
+the first version of the tree.
+
+The loader's slot number leaves the loader from three registers: the build
+state's own `slot`, `table_slot` for the 32 word tables and `next_slot` for
+the dispatcher's NEXT lists, each a process with `keep` and loaded on the same
+edge. `core_rst` already drove only the tree of section 2.1, which is
+unchanged. The host's reset copy is left alone because the SOFT_RESET change
+to the transmit FIFO reworks that wiring at the same time.
+
+### 8.3 Latency
+
+The changes add the cycles below. Every other latency is unchanged.
+
+| Event | Added |
+|---|---|
+| Word written to the receive, host write or a lane FIFO, until it shows at the read side | one read-clock cycle |
+| Words a FIFO with `OUTPUT_REG` holds | one more (2^DEPTH_LOG2 + 2) |
+| Release of the X-drop units and the array's shared logic after `ext_rst` falls | one ext_clk cycle, all parts in the same cycle |
+| Release of the ext ends of the five FIFOs to the array | none, now one cycle after the array |
+| Slot number at the word tables and the NEXT lists | none |
+
+The deassertion order of the design description (section 5.1) still holds.
+The array is released before the FIFO ends that serve it, and it shows ready
+low while any part of it is held. The core sees the end of an ext reset
+through the same synchronizer as before, so the ABORT and EXT_RESET sequences
+keep their timing.
+
+### 8.4 Results
+
+The whole design was synthesized with `make synth` and packed with
+`make pack` on a copy of commit a020d69 (whose RTL equals that of 63deac1)
+with the four changed RTL files, in a build folder of its own. The packed
+counts compare as follows with the figures of runs O1 to O4 on 63deac1.
+
+| Figure | 63deac1 (runs O1 to O4) | With the changes | Change |
+|---|---|---|---|
+| TRELLIS_COMB | 60,216 (71 %) | 60,243 (72 %) | +27 |
+| TRELLIS_FF | 38,454 | 38,640 | +186 |
+| DP16KD | 199 | 199 | 0 |
+| TRELLIS_RAMW | 1,377 | 1,377 | 0 |
+
+The 186 flip-flops are the read registers (34, 59 and twice 33), the 17
+reset copies and the 10 bits of the two slot copies. Synthesis of the
+unchanged copy of a020d69 in the same way gave 45,602 LUT4 and 38,579
+TRELLIS_FF against 45,629 and 38,765 with the changes, and the same CCU2C,
+DPR16X4 and DP16KD counts. Its load counts are compared below.
+
+| Net | Loads before | Loads after |
+|---|---|---|
+| `ext_rst` | 655 | 30 |
+| array shared reset copy | none | 90 |
+| X-drop unit reset copies | none | 37 or 38 each |
+| loader `slot` (also `table_slot` and `next_slot` before) | 5 to 33 per bit | 4 to 34 |
+| `table_slot` | same net as `slot` | 16 per bit, 64 on bit 4 |
+| `next_slot` | same net as `slot` | 1 per bit |
+
+The slot number was a small net before, since the 743-load select of
+section 1 was the latched copy in `alz_core` that section 2.3 split. Its copy for the word tables
+still reaches all 32 tables from one register, because `alz_front` has one
+table port. A copy per branch of the broadcast tree needs a port change in
+`alz_front`, which was not made. `flow/unit_usage.py` moves about 900 LUT4
+among the host, the loader and `alz_core` between the two netlists, with no
+change to the host's RTL, so its per-unit split is not a measure of these
+changes, and only the totals are quoted.
+
+### 8.5 Tests
+
+Every test below ran on the copy of a020d69 with the changed files, in its
+own build folder, so that other work in the tree could not mix in.
+
+| Command | Result |
+|---|---|
+| `make -f tb/common/Makefile fifo-test` | passed: lint of both settings, 12 runs (depths 16 and 512, both settings, seeds 1 to 3), four planted faults caught |
+| `make tb-ext` | passed, self-test failed as required (after the ready fix of section 8.2; the first tree failed at cycle 0) |
+| `make tb-loader tb-sdram tb-host` | passed, with their planted faults |
+| `make -f tb/top/Makefile tb-top-short TBTOP_PAR=2` | 20 runs, 28 tests passed, 22 planted harness faults caught (first tree version) |
+| `make -f tb/top/Makefile tb-top-short TBTOP_PAR=1` | 20 runs, 28 tests passed, 22 planted harness faults caught (final version) |
+| `make lint` | passed, on the copy and on the working tree |
+
+The FIFO testbench runs both clocks with half periods that drift between 3.4
+and 7.4 ns, random write valid and read ready in bursts of changing rates,
+and 60 resets of one side or the other in mid traffic. It checks the order
+and content of every word, that a held word stays still, that no side is
+ready or valid in reset, that the level never exceeds the depth, that a full
+FIFO holds exactly 2^DEPTH_LOG2 + 1 words (or + 2 with `OUTPUT_REG`), that
+a full FIFO streams one word per read cycle, and that every written word
+comes out. A run fails if it saw no full write side, no held word, no read
+that waited for a word in flight, fewer than five writes in the first ready
+cycle after a reset or fewer than ten resets of either side. Each planted fault replaces one line in a copy of the FIFO and
+must stop the run with its own message.
+
+| Fault | Configuration | Caught by |
+|---|---|---|
+| output register ignores `rd_ready` | depth 16, `OUTPUT_REG` | held word changed |
+| RAM output register ignores `rd_ready` | depth 16, no `OUTPUT_REG` | held word changed |
+| RAM stage refills only when empty | depth 512, `OUTPUT_REG` | 255 gaps in the read stream |
+| write side ready during its reset | depth 16, `OUTPUT_REG` | write side ready in reset |
+
+### 8.6 Not done
+
+- No place and route was run on the changed design, so the removal of the
+  three paths of runs O1, O2, O4 and N1 is expected from the netlist, not
+  measured.
+- The transmit FIFO keeps its unregistered read into the bridge.
+- The X-drop units' query and data streams, which limited ext_clk on run O3,
+  take their block RAM read data straight into logic. Adding one changes
+  `alz_xdrop_unit` and `alz_base_stream`, which were not part of this change.
+- The four-state, gate-level and coverage runs were not repeated.
+
