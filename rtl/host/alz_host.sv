@@ -65,6 +65,7 @@ module alz_host
   input  logic               slot_loaded,
   input  logic               slot_failed,
   input  logic [2:0]         slot_select,
+  input  logic [SLOTS-1:0]   slots_loaded,
 
   // Pass control
   output search_regs_t       search_regs,
@@ -101,7 +102,8 @@ module alz_host
   output logic               soft_reset_request,
   output logic               ext_reset_request,
   output logic               sdram_reset_request,
-  output logic               bridge_reset_request
+  output logic               bridge_reset_request,
+  output logic               link_reset
 );
 
   // --------------------------------------------------------------------------
@@ -260,6 +262,9 @@ module alz_host
   logic [31:0]         check_errors;
 
   logic                soft_apply;
+  /* verilator lint_off PROCASSINIT */
+  logic                link_keep = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic                pass_running;
   logic [31:0]         sent_high;        // highest index sent in the pass, plus one
 
@@ -374,10 +379,11 @@ module alz_host
     else
       read_part[2] <= '0;
 
-    // Slot status
+    // Slot status, the loaded bit is the loader's own
     if (read_address[7:5] == 3'b010 && slot_known[read_address[4:0]])
       read_part[3] <= {7'd0, slot_info[read_address[4:0]][13:5], 9'd0,
-                       slot_info[read_address[4:0]][4:2], 2'd0, slot_info[read_address[4:0]][1:0]};
+                       slot_info[read_address[4:0]][4:2], 2'd0, slot_info[read_address[4:0]][1],
+                       slots_loaded[read_address[4:0]]};
     else
       read_part[3] <= '0;
 
@@ -444,7 +450,13 @@ module alz_host
   logic        byte_take;
   logic        byte_cut;
 
-  assign byte_word = replay_count == 0 && rx_valid && rx_data[32];
+  // No word is taken after a SOFT_RESET frame until the core reset is over,
+  // because the receive FIFO keeps its words through that reset
+  logic input_hold;
+  logic soft_pending;
+
+  assign input_hold = rst || soft_pending || link_keep;
+  assign byte_word  = replay_count == 0 && rx_valid && rx_data[32] && !input_hold;
   assign in_valid  = replay_count != 0 || (rx_valid && !rx_data[32]);
   assign in_word   = replay_count != 0 ? replay_word[0] : rx_data[31:0];
   assign rx_ready  = byte_take || (replay_count == 0 && in_take);
@@ -490,6 +502,10 @@ module alz_host
   logic        t_loaded;
   logic [DRAIN_W-1:0] t_drain;
   logic        t_quiet;          // results held back around this command
+  logic        post_go;
+  logic [6:0]  post_tick;
+  logic [15:0] post_us;
+  logic        post_expired;     // HOST_TIMEOUT since the ACK's last word
   logic        resp_valid;
   logic        resp_ready;
   logic [31:0] resp_data;
@@ -643,6 +659,8 @@ module alz_host
       default:
         in_take = 1'b0;
     endcase
+    if (input_hold)
+      in_take = 1'b0;
   end
 
   // Chunk stream
@@ -1224,6 +1242,73 @@ module alz_host
   assign resp_idle = t_state == T_IDLE;
   assign resp_load = p_state == P_RESPOND && req_send && t_state == T_IDLE;
 
+  // RESUME and the core and ext resets first let an open RESULTS frame end,
+  // and BRIDGE_RESET gives the bridge 1 ms to pass the ACK on. A host that
+  // reads slowly could keep a frame open for as long as it likes, so the
+  // resets go ahead with the frame open once HOST_TIMEOUT has passed since
+  // the ACK's last word, however many words the host takes meanwhile.
+  always_comb
+    case (t_post)
+      POST_BRIDGE:        post_go = t_drain == DRAIN_W'(DRAIN_CYCLES - 1);
+      POST_SOFT, POST_EXT: post_go = !result_open || post_expired;
+      POST_RESUME:        post_go = !result_open;
+      default:            post_go = 1'b1;
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      post_tick    <= '0;
+      post_us      <= '0;
+      post_expired <= 1'b0;
+    end else if (t_state != T_POST) begin
+      post_tick    <= '0;
+      post_us      <= '0;
+      post_expired <= 1'b0;
+    end else begin
+      post_tick <= post_tick == 7'(CYCLES_PER_US - 1) ? '0 : post_tick + 1'b1;
+      if (post_tick == 7'(CYCLES_PER_US - 1))
+        post_us <= post_us + 1'b1;
+      post_expired <= post_us >= host_timeout;
+    end
+
+  // Link keep
+  // Set with the SOFT_RESET request and cleared two cycles after the core
+  // reset, it keeps the bridge FIFOs and the transmit side out of that reset,
+  // so no queued word is lost. Power-on and a PLL A unlock find it clear and
+  // reset them with the core. No reset may clear it, so it starts from its
+  // configuration value, and it lapses after 1,024 cycles without a reset.
+  logic reset_over;
+  logic reset_over_last;
+  logic keep_lapsed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reset_over      <= 1'b0;
+      reset_over_last <= 1'b0;
+    end else begin
+      reset_over      <= 1'b1;
+      reset_over_last <= reset_over;
+    end
+
+  assign keep_lapsed = seen_wait != SEEN_NONE && seen_count == '1;
+
+  always_ff @(posedge clk)
+    if (t_state == T_POST && !t_dropped && post_go && t_post == POST_SOFT)
+      link_keep <= 1'b1;
+    else if ((reset_over && !reset_over_last) || keep_lapsed)
+      link_keep <= 1'b0;
+
+  assign link_reset = rst && !link_keep;
+
+  // A SOFT_RESET whose ACK is lost with the bridge is not carried out
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      soft_pending <= 1'b0;
+    else if (p_state == P_APPLY && verdict == E_NONE && command.soft_reset)
+      soft_pending <= 1'b1;
+    else if ((t_state == T_POST && t_post == POST_SOFT && t_dropped) || keep_lapsed)
+      soft_pending <= 1'b0;
+
   always_ff @(posedge clk)
     read_address <= t_base[7:0] + t_index[7:0];
 
@@ -1324,7 +1409,7 @@ module alz_host
             t_header[1] <= arg_seen ? arg : '0;
             t_header[2] <= len_seen ? 32'(len) : '0;
             t_state     <= T_HEAD;
-          end else if (report_pending) begin
+          end else if (report_pending && !link_keep) begin
             t_opcode <= CARD_PASS_REPORT;
             t_seq    <= '0;
             t_arg    <= '0;
@@ -1389,18 +1474,12 @@ module alz_host
               t_state <= T_POST;
           end
 
-        // Actions that follow the response. RESUME and the core and ext
-        // resets first let an open RESULTS frame end, and BRIDGE_RESET gives
-        // the bridge 1 ms to pass the ACK on. A host that stops reading would
-        // keep a frame open for ever, so the resets go ahead with the frame
-        // open once the host timeout has expired.
+        // Actions that follow the response
         T_POST: begin
           t_drain <= t_drain + 1'b1;
           if (t_dropped) begin
             t_state <= T_IDLE;
-          end else if (t_post == POST_BRIDGE ? t_drain == DRAIN_W'(DRAIN_CYCLES - 1)
-                       : t_post == POST_NONE || t_post == POST_SDRAM || !result_open
-                         || ((t_post == POST_SOFT || t_post == POST_EXT) && host_expired)) begin
+          end else if (post_go) begin
             case (t_post)
               POST_RESUME: resume_post          <= 1'b1;
               POST_SOFT:   soft_apply           <= 1'b1;
@@ -1431,10 +1510,13 @@ module alz_host
   // domain is down every word is taken and dropped. When the core units
   // enter reset inside a RESULTS frame, the frame is completed with zero
   // words and a check that fails, so the host drops exactly that frame.
+  // This part runs on through the core reset of a SOFT_RESET, with the
+  // transmit FIFO, and its own reset is link_reset.
   typedef enum logic [1:0] {OWN_NONE, OWN_RESP, OWN_RESULT, OWN_FILL} owner_t;
 
   owner_t      owner;
   owner_t      grant;
+  logic        core_down;
   logic        out_ready;
   logic [1:0]  result_word;      // 3 once LEN has been taken
   logic [12:0] result_left;      // words after the one in hand
@@ -1445,11 +1527,13 @@ module alz_host
   logic        result_step;
   logic        result_end;
 
+  assign core_down = rst || core_in_reset;
+
   always_comb begin
     grant = owner;
     if (owner == OWN_NONE)
-      grant = resp_valid ? OWN_RESP : result_valid && !core_in_reset ? OWN_RESULT : OWN_NONE;
-    else if (owner == OWN_RESULT && core_in_reset)
+      grant = resp_valid ? OWN_RESP : result_valid && !core_down ? OWN_RESULT : OWN_NONE;
+    else if (owner == OWN_RESULT && core_down)
       grant = OWN_FILL;
   end
 
@@ -1467,10 +1551,10 @@ module alz_host
 
   assign result_step = out_ready && (grant == OWN_FILL || (grant == OWN_RESULT && result_valid));
   assign result_end  = grant == OWN_FILL ? fill_last : result_last;
-  assign result_open = owner == OWN_RESULT || owner == OWN_FILL || (result_valid && !core_in_reset);
+  assign result_open = owner == OWN_RESULT || owner == OWN_FILL || (result_valid && !core_down);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge link_reset)
+    if (link_reset)
       owner <= OWN_NONE;
     else if (grant == OWN_RESP && resp_valid && out_ready)
       owner <= resp_last ? OWN_NONE : OWN_RESP;
@@ -1485,8 +1569,8 @@ module alz_host
 
   assign result_len = grant == OWN_FILL ? '0 : result_data[12:0];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge link_reset)
+    if (link_reset) begin
       result_word  <= '0;
       result_left  <= '0;
       result_final <= 1'b0;

@@ -12,9 +12,9 @@ COMMON := $(RTL)/common/alz_sync.sv $(RTL)/common/alz_reset_sync.sv $(RTL)/commo
 HOST   := $(RTL)/host/alz_bridge.sv $(RTL)/host/alz_host.sv
 MODEL  := $(TB)/bridge_model.cpp
 
-.PHONY: host-test host-lint host-synth tb-bridge tb-host tb-replay host-fail ooc
+.PHONY: host-test host-lint host-synth tb-bridge tb-host tb-replay host-fail host-planted ooc
 
-host-test: host-lint host-synth tb-bridge tb-host tb-replay host-fail
+host-test: host-lint host-synth tb-bridge tb-host tb-replay tb-scenarios host-fail
 
 # ----------------------------------------------------------------------------
 # Lint and synthesis
@@ -46,6 +46,11 @@ $(BUILD)/replay/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb
 	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/replay --top-module alz_formatter \
 	  $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_replay.cpp
 
+$(BUILD)/scenarios/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_scenarios.cpp
+	mkdir -p $(BUILD)/scenarios
+	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/scenarios --top-module alz_formatter \
+	  $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_scenarios.cpp
+
 tb-bridge: $(BUILD)/bridge/Vtb_bridge_pads
 	$(BUILD)/bridge/Vtb_bridge_pads
 
@@ -55,6 +60,11 @@ tb-host: $(BUILD)/host/Vtb_host_top
 tb-replay: $(BUILD)/replay/Valz_formatter
 	$(BUILD)/replay/Valz_formatter
 
+# Protocol scenario of the retention buffer
+.PHONY: tb-scenarios
+tb-scenarios: $(BUILD)/scenarios/Valz_formatter
+	$(BUILD)/scenarios/Valz_formatter
+
 # A bit flipped on the bus must be caught by both testbenches
 host-fail: $(BUILD)/bridge/Vtb_bridge_pads $(BUILD)/host/Vtb_host_top
 	! $(BUILD)/bridge/Vtb_bridge_pads --flip-card-word > $(BUILD)/fail_bridge.log 2>&1
@@ -62,6 +72,12 @@ host-fail: $(BUILD)/bridge/Vtb_bridge_pads $(BUILD)/host/Vtb_host_top
 	! $(BUILD)/host/Vtb_host_top --flip-card-word > $(BUILD)/fail_host.log 2>&1
 	grep -q FAIL $(BUILD)/fail_host.log
 	@echo "host-fail: both testbenches failed on a flipped bus bit, as they must"
+
+# Faults planted in copies of alz_host, each caught by its own test. About
+# ten minutes, so outside host-test.
+host-planted:
+	mkdir -p $(BUILD)/planted
+	python3 $(TB)/planted.py $(ROOT) $(BUILD)/planted
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, two seeds side by side

@@ -195,6 +195,13 @@ void Model::host_side() {
   if (reading_) {
     if (drain_wait_ > 0) {
       --drain_wait_;
+    } else if (read_words_ != 0) {
+      size_t take = std::min<size_t>(read_words_, tx_.size());
+      host_words_read_ += take;
+      host_in_.insert(host_in_.end(), tx_.begin(), tx_.begin() + long(take));
+      tx_.erase(tx_.begin(), tx_.begin() + long(take));
+      drain_wait_ = read_interval_;
+      parse_card_words();
     } else {
       host_words_read_ += tx_.size();
       host_in_.insert(host_in_.end(), tx_.begin(), tx_.end());

@@ -114,6 +114,8 @@ class Model {
   bool   pop_frame(CardFrame& frame);
   size_t frames_waiting() const { return frames_.size(); }
   void   set_reading(bool on) { reading_ = on; }
+  // A slow host takes at most words each interval cycles, 0 for the whole buffer
+  void   set_read_rate(unsigned words, unsigned interval) { read_words_ = words; read_interval_ = interval; }
   void   stop_clock(uint64_t now_ps, uint64_t duration_ps);
   bool   clock_running() const { return !stopped_; }
 
@@ -155,6 +157,8 @@ class Model {
   std::deque<CardFrame> frames_;
   bool     reading_      = true;
   unsigned drain_wait_   = 0;
+  unsigned read_words_   = 0;
+  unsigned read_interval_ = 0;
   unsigned txe_high_for_ = 0;
   bool     oe_seen_      = false;   // OE_N low at the previous edge
 

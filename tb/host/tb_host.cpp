@@ -1,6 +1,8 @@
 // ============================================================================
 // tb_host.cpp    Host unit testbench with the bridge model and unit stubs
 // ============================================================================
+#include <algorithm>
+#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -75,12 +77,19 @@ struct Stubs {
   bool     fail_next_build = false;
   bool     fail_build = false;
   uint64_t last_slot_cfg = 0;
+  uint32_t loaded_flags = 0;            // the loader's slot_loaded, cleared by overlapping store words
+  uint32_t slot_first_word[32] = {};
+  uint32_t slot_last_word[32] = {};
 
-  // Resets of other domains
+  // Resets of other domains. A SOFT_RESET resets the host unit as well, as
+  // alz_core does, once the sequencer has sampled the request.
   int  core_reset_cycles = 0;
   int  ext_reset_cycles = 0;
   bool core_hold = false;
   bool ext_hold = false;
+  uint64_t soft_reset_at = 0;
+  int  host_reset_cycles = 0;
+  unsigned host_resets = 0;
 
   // Clearing after ABORT, as alz_core keeps it
   int  abort_cycles = 0;
@@ -184,9 +193,16 @@ struct Sim {
   std::map<uint8_t, bool> ack_end_frame_open;  // a RESULTS frame was open then
   uint64_t soft_request_cycle = 0, ext_request_cycle = 0, sdram_request_cycle = 0,
            bridge_request_cycle = 0;
+  uint64_t last_ack_end = 0;            // cycle the last word of the latest ACK was taken
+  std::vector<CardFrame> tx_good;       // frames with a good check at the transmit port, in order
+  std::vector<CardFrame> received;      // frames the host found, in order
+  uint64_t host_reset_begin = 0;        // cycle of the last host unit reset
+  uint32_t tx_level_at_reset = 0;
   uint64_t tx_moved_cycle = 0;         // last cycle without a refused word at the port
   bool     request_frame_open = false; // at the last core or ext reset request
   uint64_t request_stall_cycles = 0;
+  uint64_t request_since_ack = 0;
+  uint64_t stall_since_ack = 0;         // longest wait of a word at the port since the last ACK
   uint64_t request_timeout_cycles = 0;
   uint32_t passes = 0;                 // PASS_START accepted since the last soft reset
 
@@ -198,6 +214,7 @@ struct Sim {
   void tx_monitor() {
     auto* r = top->rootp;
     if (!r->tb_host_top__DOT__host_tx_valid || r->tb_host_top__DOT__host_tx_ready) tx_moved_cycle = core_cycle;
+    stall_since_ack = std::max(stall_since_ack, tx_stall_cycles());
     if (top->bridge_down) {
       tx_frame.clear();
       return;
@@ -220,6 +237,16 @@ struct Sim {
       if (uint8_t(tx_frame[0] >> 8) == bridge::CARD_ACK) {
         ack_end_cycle[uint8_t(tx_frame[0])] = core_cycle;
         ack_end_frame_open[uint8_t(tx_frame[0])] = stubs.frame_active;
+        last_ack_end = core_cycle;
+        stall_since_ack = 0;
+      }
+      if (sum == 0) {
+        CardFrame f;
+        f.opcode = uint8_t(tx_frame[0] >> 8);
+        f.seq = uint8_t(tx_frame[0]);
+        f.arg = tx_frame[1];
+        f.payload.assign(tx_frame.begin() + 3, tx_frame.end() - 1);
+        tx_good.push_back(f);
       }
       tx_frame.clear();
     } else if (length_known && tx_frame.size() >= expected) {
@@ -292,10 +319,18 @@ struct Sim {
     if (top->store_valid && top->store_ready) {
       s.store[top->store_address] = top->store_data;
       ++s.store_words;
+      for (int slot = 0; slot < 32; ++slot)
+        if (top->store_address >= s.slot_first_word[slot] && top->store_address <= s.slot_last_word[slot])
+          s.loaded_flags &= ~(1u << slot);
     }
     if (top->slot_valid && top->slot_ready) {
+      uint32_t slot = top->slot_index;
       s.last_slot_cfg = top->slot_cfg;
-      s.builds.push_back({core_cycle + 40, uint32_t(top->slot_index)});
+      s.builds.push_back({core_cycle + 40, slot});
+      uint32_t base = uint32_t(s.last_slot_cfg >> 35) & 0x1FFF, length = uint32_t(s.last_slot_cfg >> 26) & 0x1FF;
+      s.slot_first_word[slot] = base / 16;
+      s.slot_last_word[slot] = (base + length - 1) / 16;
+      s.loaded_flags &= ~(1u << slot);
     }
     if (top->result_valid && top->result_ready) {
       ++s.frame_pos;
@@ -338,14 +373,19 @@ struct Sim {
       s.lane1_word_end = top->lane1_word_end;
       s.pass_buffer = top->pass_buffer;
     }
-    // A frame may be open only once a word has waited HOST_TIMEOUT at the port
+    // Interface section 3, rule 10: the request follows the ACK within
+    // HOST_TIMEOUT x 100 + 4 cycles, and with a frame open not before
+    // HOST_TIMEOUT has passed
     if (top->soft_reset_request || top->ext_reset_request) {
       bool open = s.frame_active || !tx_frame.empty();
-      CHECK(top->stop_output && (!open || tx_stall_cycles() >= host_timeout_cycles()),
-            "core or ext reset request with result output running, or a frame open after %llu stalled cycles",
-            (unsigned long long)tx_stall_cycles());
+      uint64_t since_ack = core_cycle - last_ack_end;
+      CHECK(top->stop_output && since_ack <= host_timeout_cycles() + 4 &&
+                (!open || since_ack >= host_timeout_cycles()),
+            "core or ext reset request %llu cycles after the ACK, frame %s, host timeout %llu cycles",
+            (unsigned long long)since_ack, open ? "open" : "closed", (unsigned long long)host_timeout_cycles());
       request_frame_open = open;
-      request_stall_cycles = tx_stall_cycles();
+      request_stall_cycles = stall_since_ack;
+      request_since_ack = since_ack;
       request_timeout_cycles = host_timeout_cycles();
     }
     if (top->soft_reset_request) passes = 0;
@@ -353,14 +393,29 @@ struct Sim {
     if (top->ext_reset_request) ext_request_cycle = core_cycle;
     if (top->sdram_reset_request) sdram_request_cycle = core_cycle;
     if (top->bridge_reset_request) bridge_request_cycle = core_cycle;
-    if (top->soft_reset_request) s.core_reset_cycles = 30;
-    if (top->soft_reset_request || top->ext_reset_request) s.ext_reset_cycles = 30;
+    if (top->soft_reset_request) s.soft_reset_at = core_cycle + 12;
+    if (top->ext_reset_request) s.ext_reset_cycles = 30;
     if (top->sdram_reset_request) s.sdram_reset_cycles = 30;
     if (top->bridge_reset_request) start_bridge_reset();
   }
 
   void stubs_after() {
     Stubs& s = stubs;
+
+    // Core reset of a SOFT_RESET, 64 oscillator cycles long
+    if (s.soft_reset_at != 0 && core_cycle >= s.soft_reset_at) {
+      s.soft_reset_at = 0;
+      s.host_reset_cycles = s.core_reset_cycles = s.ext_reset_cycles = 256;
+      host_reset_begin = core_cycle;
+      tx_level_at_reset = tx_level();
+      ++s.host_resets;
+    }
+    // alz_core samples the commit status once as the core reset ends
+    if (s.host_reset_cycles > 0) {
+      top->core_rst = --s.host_reset_cycles > 0;
+      s.loaded_flags = 0;
+      if (s.host_reset_cycles == 0) s.records.push_back({core_cycle + 3, true});
+    }
 
     // Reset domains
     bool core_reset = s.core_hold || s.core_reset_cycles > 0;
@@ -394,6 +449,7 @@ struct Sim {
 
     // Loader
     if (core_reset) s.builds.clear();
+    top->slots_loaded = s.loaded_flags;
     top->store_ready = !core_reset && s.percent(80);
     top->slot_ready = !core_reset && s.percent(80);
     top->slot_done = 0;
@@ -402,6 +458,10 @@ struct Sim {
       top->slot_done = 1;
       top->slot_done_index = s.builds.front().slot;
       top->slot_loaded = !fail;
+      if (fail)
+        s.loaded_flags &= ~(1u << s.builds.front().slot);
+      else
+        s.loaded_flags |= 1u << s.builds.front().slot;
       top->slot_failed = fail;
       top->slot_select = s.builds.front().slot & 7;
       s.builds.pop_front();
@@ -546,6 +606,7 @@ struct Sim {
   void collect() {
     CardFrame f;
     while (model.pop_frame(f)) {
+      received.push_back(f);
       if (f.opcode == bridge::CARD_RESULTS) {
         for (size_t i = 0; i + 3 < f.payload.size(); i += 4) ++result_index_seen[f.payload[i]];
         results.push_back(f);
@@ -1586,30 +1647,70 @@ static void test_ack_in_replay(Sim& sim) {
   sim.stubs.result_interval = 50;
 }
 
-// SOFT_RESET and EXT_RESET wait for an open RESULTS frame at most until the
-// host timeout expires
+// Every good frame at the transmit port since a mark reaches the host, in order
+static void expect_frames_received(Sim& sim, size_t sent_mark, size_t received_mark, const char* what) {
+  size_t sent = sim.tx_good.size() - sent_mark, got = sim.received.size() - received_mark;
+  CHECK(sent == got, "%s: %zu good frames left the host unit, the host found %zu", what, sent, got);
+  size_t first_difference = std::min(sent, got);
+  for (size_t i = 0; i < std::min(sent, got); ++i) {
+    const CardFrame& a = sim.tx_good[sent_mark + i];
+    const CardFrame& b = sim.received[received_mark + i];
+    if (a.opcode != b.opcode || a.seq != b.seq || a.arg != b.arg || a.payload != b.payload) {
+      first_difference = i;
+      break;
+    }
+  }
+  CHECK(first_difference == std::min(sent, got), "%s: frame %zu of %zu differs (opcode 0x%02X sent)", what,
+        first_difference, sent, first_difference < sent ? sim.tx_good[sent_mark + first_difference].opcode : 0);
+}
+
+// Position of the response with a SEQ among the frames found since a mark
+static size_t received_at(Sim& sim, size_t mark, uint8_t opcode, uint8_t seq) {
+  for (size_t i = mark; i < sim.received.size(); ++i)
+    if (sim.received[i].opcode == opcode && sim.received[i].seq == seq) return i;
+  return SIZE_MAX;
+}
+
+// Results fill the bridge device and then the transmit FIFO to within a few
+// words while the host does not read, in one-record frames. The marks are
+// taken when the host has found every frame sent before them.
+struct Marks {
+  size_t sent = 0, received = 0;
+};
+
+static bool fill_transmit_side(Sim& sim, const char* name, Marks& marks) {
+  expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x01B, {20}), 0x01B, "HOST_TIMEOUT 20 us");
+  configure_pass(sim, 100000, 50000, 300);
+  fill_buffer(sim, 1, 6250);
+  marks.sent = sim.tx_good.size();
+  marks.received = sim.received.size();
+  sim.stubs.result_interval = 40;
+  sim.stubs.pass_results = 1000;
+  sim.stubs.pass_cycles = 400000;
+  start_pass(sim, 1);
+  sim.model.set_reading(false);
+  bool full = sim.run_until([&] { return sim.tx_level() >= 496 && !sim.stubs.frame_active; }, 200000);
+  CHECK(full, "%s: transmit FIFO at %u words", name, sim.tx_level());
+  return full;
+}
+
+// Interface section 3, rule 10: SOFT_RESET and EXT_RESET wait for an open
+// RESULTS frame at most HOST_TIMEOUT from the ACK, also for a host that
+// takes a word every 3 us and so never lets one word wait HOST_TIMEOUT
 static void test_reset_wait_bound(Sim& sim) {
   current_test = "reset wait bound";
   for (bool ext : {true, false}) {
     const char* name = ext ? "EXT_RESET" : "SOFT_RESET";
     uint64_t& request_cycle = ext ? sim.ext_request_cycle : sim.soft_request_cycle;
-    expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x01B, {20}), 0x01B, "HOST_TIMEOUT 20 us");
-    sim.stubs.result_interval = 40;
-    sim.stubs.pass_results = 1000;
-    sim.stubs.pass_cycles = 400000;
-    start_pass(sim, 1);
+    Marks marks;
+    if (!fill_transmit_side(sim, name, marks)) return;
 
-    // One-record frames fill the bridge and then the transmit FIFO to within
-    // a few words, then results gather behind a held formatter
-    sim.model.set_reading(false);
-    CHECK(sim.run_until([&] { return sim.tx_level() >= 496 && !sim.stubs.frame_active; }, 200000),
-          "%s: transmit FIFO at %u words", name, sim.tx_level());
+    // Results gather behind a held formatter, and the frame that starts
+    // with the ACK's load carries about 20 of them
     sim.stubs.frame_gate = Stubs::GATE_HOLD;
     sim.run_cycles(800);
     CHECK(!sim.top->pass_freeze && sim.tx_level() < 508, "%s: room for the ACK (%u words queued)", name,
           sim.tx_level());
-
-    // The frame that starts with the ACK's load cannot end while the host does not read
     unsigned failed = sim.tx_failed_frames;
     uint64_t last_request = request_cycle;
     sim.stubs.frame_gate = Stubs::GATE_AT_LOAD;
@@ -1618,33 +1719,40 @@ static void test_reset_wait_bound(Sim& sim) {
     sim.model.send(bridge::command(ext ? bridge::EXT_RESET : bridge::SOFT_RESET, sq));
     CHECK(sim.run_until([&] { return sim.ack_end_cycle.count(sq) != 0; }, 50000), "%s: ACK taken", name);
     CHECK(sim.ack_end_frame_open[sq], "%s: RESULTS frame open behind the ACK", name);
+    sim.model.set_read_rate(1, 300);
+    sim.model.set_reading(true);
     bool requested = sim.run_until([&] { return request_cycle != last_request; }, 20000);
-    CHECK(requested, "%s: no reset request within 200 us of a stalled frame", name);
-    CHECK(sim.request_frame_open && sim.request_timeout_cycles == 2000 && sim.request_stall_cycles >= 2000 &&
-              sim.request_stall_cycles < 2300,
-          "%s: request %llu stalled cycles into an open frame, host timeout %llu cycles", name,
-          (unsigned long long)sim.request_stall_cycles, (unsigned long long)sim.request_timeout_cycles);
+    CHECK(requested, "%s: no reset request within 200 us of the ACK", name);
+    CHECK(sim.request_frame_open && sim.request_timeout_cycles == 2000 && sim.request_since_ack >= 2000 &&
+              sim.request_since_ack <= 2004 && request_cycle == sim.ack_end_cycle[sq] + sim.request_since_ack,
+          "%s: request %llu cycles after the ACK, frame %s, host timeout %llu cycles", name,
+          (unsigned long long)sim.request_since_ack, sim.request_frame_open ? "open" : "closed",
+          (unsigned long long)sim.request_timeout_cycles);
+    CHECK(sim.request_stall_cycles < 2000, "%s: a word waited %llu cycles at the port, the host was not slow enough",
+          name, (unsigned long long)sim.request_stall_cycles);
+    std::printf("%s: request %llu cycles after the ACK with the frame open, no word waited more than %llu cycles\n", name,
+                (unsigned long long)sim.request_since_ack, (unsigned long long)sim.request_stall_cycles);
     sim.stubs.frame_gate = Stubs::GATE_FREE;
     sim.run_cycles(500);
-    sim.model.set_reading(true);
+    sim.model.set_read_rate(0, 0);
 
     if (ext) {
       // The frame goes on after the ext reset and is whole
       sim.run_until([&] { return !sim.stubs.frame_active; }, 50000);
-      auto s = status(sim);
-      CHECK(s[0] == (2u | 2u << 8), "%s: FROZEN with HOST_TIMEOUT (0x%X)", name, s[0]);
       CHECK(sim.tx_failed_frames == failed, "%s: open frame completed whole", name);
       ack_all(sim);
-      expect_ack(sim, bridge::command(bridge::RESUME, sim.next_seq()), 0, "RESUME");
       finish_pass(sim);
       CHECK(sim.result_index_seen.size() == 1000, "%s: all 1000 results received (%zu)", name,
             sim.result_index_seen.size());
       expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x01B, {1000}), 0x01B, "HOST_TIMEOUT back");
     } else {
-      // The core reset cuts the frame, which is completed with a failing check
+      // The core reset cuts the frame, which is completed with a failing
+      // check, and every frame before it arrives whole
       sim.run_cycles(3000);
       CHECK(sim.tx_failed_frames == failed + 1 && sim.tx_frame.empty(), "%s: cut frame completed with a failing "
             "check (%u)", name, sim.tx_failed_frames - failed);
+      expect_frames_received(sim, marks.sent, marks.received, name);
+      CHECK(received_at(sim, marks.received, bridge::CARD_ACK, sq) != SIZE_MAX, "%s: ACK received", name);
       auto s = status(sim);
       CHECK(s[0] == 0 && s[8] >> 16 == 0 && read_reg(sim, 0x01B) == 1000, "%s: IDLE, registers back (0x%X 0x%X)",
             name, s[0], s[8]);
@@ -1654,6 +1762,117 @@ static void test_reset_wait_bound(Sim& sim) {
   }
   configure_pass(sim, 100000, 50000, 300);
   sim.stubs.result_interval = 50;
+}
+
+// Interface section 3, rules 7 and 10: SOFT_RESET loses no word. The frames
+// queued at the core reset, the ACK among them, reach a host that reads
+// slowly, and commands queued behind SOFT_RESET are answered after it
+static void test_soft_reset_slow_host(Sim& sim) {
+  current_test = "soft reset, slow host";
+  expect_ack(sim, bridge::reg_write(sim.next_seq(), 0x014, {77}), 0x014, "XDROP 77");
+  Marks marks;
+  if (!fill_transmit_side(sim, "SOFT_RESET", marks)) return;
+  sim.stubs.frame_gate = Stubs::GATE_HOLD;
+  size_t received_mark = marks.received;
+  unsigned failed = sim.tx_failed_frames;
+  uint64_t bad = sim.model.bad_card_frames();
+  unsigned resets = sim.stubs.host_resets;
+
+  uint8_t sq = sim.next_seq();
+  sim.model.send(bridge::command(bridge::SOFT_RESET, sq));
+  uint8_t read_seq = sim.next_seq();
+  sim.model.send(bridge::reg_read(read_seq, 0x014, 1));
+  uint8_t status_seq = sim.next_seq();
+  sim.model.send(bridge::command(bridge::STATUS, status_seq, 0x5EED));
+  CHECK(sim.run_until([&] { return sim.stubs.host_resets == resets + 1; }, 20000), "core reset after SOFT_RESET");
+  CHECK(sim.tx_level_at_reset >= 480, "%u words in the transmit FIFO at the core reset", sim.tx_level_at_reset);
+  CHECK(received_at(sim, received_mark, bridge::CARD_ACK, sq) == SIZE_MAX, "ACK read before the core reset");
+
+  // Four words every 1 us
+  sim.stubs.frame_gate = Stubs::GATE_FREE;
+  sim.model.set_read_rate(4, 100);
+  sim.model.set_reading(true);
+  bool answered = sim.run_until([&] { return received_at(sim, received_mark, bridge::CARD_STOP_REPORT,
+                                                         status_seq) != SIZE_MAX; }, 200000);
+  CHECK(answered, "STATUS queued behind SOFT_RESET not answered");
+  sim.model.set_read_rate(0, 0);
+  sim.run_cycles(2000);
+
+  size_t ack_at = received_at(sim, received_mark, bridge::CARD_ACK, sq);
+  size_t read_at = received_at(sim, received_mark, bridge::CARD_REG_DATA, read_seq);
+  size_t status_at = received_at(sim, received_mark, bridge::CARD_STOP_REPORT, status_seq);
+  CHECK(ack_at != SIZE_MAX && read_at != SIZE_MAX && status_at != SIZE_MAX && ack_at < read_at && read_at < status_at,
+        "ACK, REG_READ and STATUS at %lld, %lld and %lld of the frames found", (long long)ack_at,
+        (long long)read_at, (long long)status_at);
+  if (read_at != SIZE_MAX)
+    CHECK(sim.received[read_at].payload == Words{20}, "XDROP read behind SOFT_RESET is not the reset value");
+  if (status_at != SIZE_MAX) {
+    const Words& s = sim.received[status_at].payload;
+    CHECK(s.size() == 16 && s[0] == 0 && s[8] >> 16 == 0, "stop report behind SOFT_RESET not IDLE with pass count 0");
+  }
+  expect_frames_received(sim, marks.sent, marks.received, "SOFT_RESET");
+  std::printf("SOFT_RESET with a slow host: %u words queued at the core reset, %zu frames found in order\n",
+              sim.tx_level_at_reset, sim.received.size() - marks.received);
+  CHECK(sim.tx_failed_frames == failed && sim.model.bad_card_frames() == bad,
+        "%u frames sent with a failing check, %llu found so", sim.tx_failed_frames - failed,
+        (unsigned long long)(sim.model.bad_card_frames() - bad));
+  sim.responses.clear();
+  sim.results.clear();
+  sim.result_index_seen.clear();
+  configure_pass(sim, 100000, 50000, 300);
+  sim.stubs.result_interval = 50;
+}
+
+// Interface section 5: the pass count wraps at 2^16. It is set to 2^16 - 2
+// through the simulator rather than by 65,534 passes.
+static void test_pass_count_wrap(Sim& sim) {
+  current_test = "pass count wrap";
+  configure_pass(sim, 100000, 50000, 300);
+  fill_buffer(sim, 1, 6250);
+  sim.stubs.pass_results = 3;
+  sim.stubs.pass_cycles = 2000;
+  sim.top->rootp->tb_host_top__DOT__host__DOT__pass_count = 0xFFFE;
+  sim.top->eval();
+  sim.passes = 0xFFFE;
+  for (uint32_t expected : {0xFFFFu, 0x0000u, 0x0001u}) {
+    uint32_t word = start_pass(sim, 1);
+    CHECK(word >> 16 == expected, "PASS_START ACK carries pass count 0x%04X, expected 0x%04X", word >> 16, expected);
+    CHECK(status(sim)[8] >> 16 == expected, "stop report word 8 with pass count 0x%04X", expected);
+    finish_pass(sim);
+  }
+  sim.stubs.pass_results = 100;
+}
+
+// Interface section 3, rule 11, and section 6: SLOT_STATUS bit 0 is the
+// loader's flag, which a STORE_WRITE that shares a store word with the
+// slot clears, while the failed bit, select and LENGTH stay
+static void test_slot_status_overlap(Sim& sim) {
+  current_test = "slot status after a store write";
+  expect_ack(sim, bridge::slot_load(sim.next_seq(), 7, 100, 50, 100, 149), 7, "slot 7, store words 6 to 9");
+  expect_ack(sim, bridge::slot_load(sim.next_seq(), 8, 300, 20, 300, 319), 8, "slot 8, store words 18 to 19");
+  sim.stubs.fail_build = true;
+  expect_ack(sim, bridge::slot_load(sim.next_seq(), 9, 100, 60, 100, 159), 9, "slot 9 fails its build");
+  sim.stubs.fail_build = false;
+  const uint32_t loaded7 = 1u | 7u << 4 | 50u << 16, loaded8 = 1u | 0u << 4 | 20u << 16,
+                 failed9 = 2u | 1u << 4 | 60u << 16;
+  auto slots = read_regs(sim, 0x047, 3);
+  CHECK(slots == (std::vector<uint32_t>{loaded7, loaded8, failed9}), "SLOT_STATUS[7..9] = 0x%08X 0x%08X 0x%08X",
+        slots[0], slots[1], slots[2]);
+
+  expect_ack(sim, bridge::store_write(sim.next_seq(), 160, pattern(3, 1)), 160, "store word 10");
+  slots = read_regs(sim, 0x047, 3);
+  CHECK(slots == (std::vector<uint32_t>{loaded7, loaded8, failed9}),
+        "SLOT_STATUS[7..9] = 0x%08X 0x%08X 0x%08X after a store write beside them", slots[0], slots[1], slots[2]);
+
+  // Word 9 holds bases 144 to 159, which slot 7 ends short of
+  expect_ack(sim, bridge::store_write(sim.next_seq(), 144, pattern(4, 1)), 144, "store word 9");
+  slots = read_regs(sim, 0x047, 3);
+  CHECK(slots == (std::vector<uint32_t>{loaded7 & ~1u, loaded8, failed9}),
+        "SLOT_STATUS[7..9] = 0x%08X 0x%08X 0x%08X after a store write over slots 7 and 9", slots[0], slots[1],
+        slots[2]);
+
+  expect_ack(sim, bridge::slot_load(sim.next_seq(), 7, 100, 50, 100, 149), 7, "slot 7 again");
+  CHECK(read_reg(sim, 0x047) == loaded7, "SLOT_STATUS[7] after its new build");
 }
 
 // The ACK of BRIDGE_RESET waits behind a backlog and still reaches the host
@@ -1738,6 +1957,9 @@ int main(int argc, char** argv) {
   test_reset_ack_order(sim);
   test_ack_in_replay(sim);
   test_reset_wait_bound(sim);
+  test_soft_reset_slow_host(sim);
+  test_pass_count_wrap(sim);
+  test_slot_status_overlap(sim);
   test_frames_whole(sim);
 
   std::printf("tb_host: %d checks, %d failures, %llu core cycles, %llu bridge cycles, %u bridge resets\n",

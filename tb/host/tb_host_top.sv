@@ -60,6 +60,7 @@ module tb_host_top
   input  logic               slot_loaded,
   input  logic               slot_failed,
   input  logic [2:0]         slot_select,
+  input  logic [SLOTS-1:0]   slots_loaded,
   output logic [$bits(search_regs_t)-1:0] search_regs,
   output logic               pass_start,
   output logic               pass_buffer,
@@ -90,7 +91,8 @@ module tb_host_top
   output logic               ext_reset_request,
   output logic               sdram_reset_request,
   output logic               bridge_reset_request,
-  output logic               bridge_down
+  output logic               bridge_down,
+  output logic               link_reset
 );
 
   logic        bridge_rx_valid;
@@ -125,16 +127,17 @@ module tb_host_top
   // Bridge domain state seen from the core clock
   alz_reset_sync #(.STAGES(2)) down_sync (.clk(core_clk), .arst(bridge_rst), .rst(bridge_down));
 
+  // The core ends take the host's link_reset, as in alz_core
   alz_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) rx_fifo (
     .wr_clk(usb_clk), .wr_rst(bridge_rst),
     .wr_valid(bridge_rx_valid), .wr_data(bridge_rx_data), .wr_ready(bridge_rx_ready),
     .wr_level(rx_level),
-    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_clk(core_clk), .rd_rst(link_reset),
     .rd_valid(host_rx_valid), .rd_data(host_rx_data), .rd_ready(host_rx_ready)
   );
 
   alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) tx_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(link_reset),
     .wr_valid(host_tx_valid), .wr_data(host_tx_data), .wr_ready(host_tx_ready),
     .wr_level(tx_level),
     .rd_clk(usb_clk), .rd_rst(bridge_rst),
@@ -153,7 +156,7 @@ module tb_host_top
     .commit_valid, .commit_ok, .committed_a, .committed_b, .chunk_abort, .chunk_abort_clear,
     .store_valid, .store_ready, .store_address, .store_data,
     .slot_valid, .slot_ready, .slot_index, .slot_cfg(slot_cfg_record),
-    .slot_done, .slot_done_index, .slot_loaded, .slot_failed, .slot_select,
+    .slot_done, .slot_done_index, .slot_loaded, .slot_failed, .slot_select, .slots_loaded,
     .search_regs(search_regs_record),
     .pass_start, .pass_buffer, .lane0_end, .lane1_start,
     .lane0_word_end, .lane1_word_first, .lane1_word_end,
@@ -161,7 +164,8 @@ module tb_host_top
     .lane0_position, .lane1_position, .freeze_cycles, .seeds_lane0, .seeds_lane1,
     .extensions_issued, .seeds_dropped, .results_reported, .stall_cycles, .faults,
     .bridge_down, .core_in_reset, .ext_in_reset, .sdram_in_reset,
-    .soft_reset_request, .ext_reset_request, .sdram_reset_request, .bridge_reset_request
+    .soft_reset_request, .ext_reset_request, .sdram_reset_request, .bridge_reset_request,
+    .link_reset
   );
 
   // End of frame is not carried by the transmit FIFO

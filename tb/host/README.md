@@ -32,8 +32,9 @@ The host API builds every command of the interface specification, section
 `chunk_write`, and `command` for the rest), damages frames (`corrupt_check`,
 `cut`), sends random words that are never a host SYNC (`send_random`), marks
 the next received word with a byte enable low (`byte_error_next`), stops
-reading (`set_reading(false)`) and stops the clock for a time
-(`stop_clock`). Card frames are found by their SYNC and check, and
+reading (`set_reading(false)`), reads slowly (`set_read_rate(words,
+interval)`, at most that many words every interval cycles) and stops the
+clock for a time (`stop_clock`). Card frames are found by their SYNC and check, and
 `pop_frame` returns them in order. Words outside a frame and frames whose
 check fails are counted.
 
@@ -56,12 +57,19 @@ lost clock the way the specification, section 9.2 describes with shorter times
 (loss after 2 us, RESET_N low for 3 us, release after 3 us of clock). The
 SDRAM stub adds LEN to the count at a good commit and clears it at a clear
 mark, as alz_sdram does, and keeps an abort flag that an SDRAM reset in an
-open frame sets. A monitor on the host's transmit port checks that every
+open frame sets. The loader stub keeps the loader's slot_loaded flags, which a
+build sets or clears and a store word inside a slot's words clears. A
+SOFT_RESET request resets the host unit 12 cycles later for 256 cycles, as the
+sequencer does through alz_core. The bridge FIFOs' core ends take the host's
+link_reset as in alz_core, and the commit status is sampled again as the
+reset ends. A monitor on the host's transmit port checks that every
 frame there ends with tx_last after exactly LEN + 4 words, and counts the
 frames whose check fails. The stubs check that replay comes with stop_output
 high and no RESULTS frame open, and that every core or ext reset request
-comes with stop_output high and with no RESULTS frame open unless a word has
-waited HOST_TIMEOUT at the port. Every PASS_START must be answered with an ACK
+comes with stop_output high, at most HOST_TIMEOUT x 100 + 4 cycles after the
+ACK left the port, and with no RESULTS frame open unless HOST_TIMEOUT has
+passed since then. Every frame with a good check at the port is logged, so a
+test can compare it with the frames that the host found. Every PASS_START must be answered with an ACK
 whose one payload word holds the pass count counted by the testbench. The
 tests cover:
 
@@ -86,7 +94,10 @@ tests cover:
 | reset in results   | EXT_RESET and SOFT_RESET while RESULTS frames go out, a frame cut by a core reset completed with a failing check, SDRAM_RESET right after its ACK |
 | reset ack order    | BRIDGE_RESET whose ACK waits behind a full backlog while the host does not read, requested 1 ms after the ACK |
 | ack in replay      | collision rule 4 in a replay held at the ack point: word 4 keeps the highest index sent, ACK_RANGE one above it, a silent ack up to it, acknowledged results not sent again, ACK_RANGE for the old limit in a new pass |
-| reset wait bound   | EXT_RESET and SOFT_RESET behind a RESULTS frame that the host does not read: requested HOST_TIMEOUT after the port stalled, the frame then whole after EXT_RESET and completed with a failing check after SOFT_RESET |
+| reset wait bound   | EXT_RESET and SOFT_RESET behind a RESULTS frame of about 20 records that a host reading one word every 3 us cannot finish in time: requested 2,000 to 2,004 cycles after the ACK with HOST_TIMEOUT 20 us, the frame then whole after EXT_RESET, and completed with a failing check after SOFT_RESET while every frame before it reaches the host |
+| soft reset, slow host | SOFT_RESET with 500 words in the transmit FIFO and the bridge device full, followed by REG_READ and STATUS: the host, reading four words a microsecond, finds every frame sent before the reset, the ACK and both answers in order, with reset values |
+| pass count wrap    | pass count set to 2^16 - 2 through the simulator, then three passes: the ACK of PASS_START and stop report word 8 show 0xFFFF, 0 and 1 |
+| slot status after a store write | SLOT_STATUS bit 0 follows the loader's flag: a store word beside slot 7 leaves it, one that shares a word with slots 7 and 9 clears bit 0 and keeps failed, select and LENGTH, and a new build sets it |
 | frames whole       | collision rule 8: the frames that failed their check are the ones sent so, no bus protocol error |
 
 Collision rule 3 is covered by the chunk, bad check, bridge loss and domain
@@ -102,7 +113,12 @@ that the frame has still to send.
 
     make -f tb/host/Makefile host-test
 
-runs lint, synthesis, the three testbenches and the planted-fault check. Each
+runs lint, synthesis, the three testbenches and the planted-fault check.
+`host-planted` (about ten minutes, outside `host-test`) builds `tb_host` on five
+copies of `alz_host` with a fault planted by `planted.py` and passes only if
+each copy fails its own test: the bridge FIFOs reset by SOFT_RESET, the parser
+free before the reset, the wait bounded per word, SLOT_STATUS from the host's
+own flag and a pass count that stops at 2^16 - 1. Each
 testbench exits with a non-zero status on any mismatch. `host-fail` runs both
 testbenches with a bit flipped in the first word the card writes and passes
 only if both fail. `ooc` runs placement and routing of both units out of
