@@ -5,7 +5,7 @@ module alz_dispatch
   import alz_pkg::*;
   import alz_dispatch_pkg::*;
 #(
-  parameter int WAIT_DEPTH = 8
+  parameter int WAIT_DEPTH = 32
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -51,12 +51,11 @@ module alz_dispatch
   output logic [31:0]             faults
 );
 
-  localparam int DROP_W        = $clog2(WAIT_DEPTH + 1);
-  localparam int LOOKUP_LOG2   = 3;
-  localparam int LOOKUP_DEPTH  = 2 ** LOOKUP_LOG2;
+  localparam int DROP_W = $clog2(WAIT_DEPTH + 1);
 
   typedef enum logic [2:0] {
     IDLE,
+    LIVE,       // compares of the live cut
     MERGE,      // new coverage and HSP
     SELECT,     // waiting seeds against the new coverage, table write, lane replay
     PICK,       // drops and oldest survivor
@@ -89,11 +88,6 @@ module alz_dispatch
     logic [QC_W-1:0] cover_start;
     logic [QC_W-1:0] cover_end;
   } lookup_t;
-
-  typedef struct packed {
-    expanded_t seed;
-    lookup_t   entry;
-  } looked_up_t;
 
   function automatic logic [UNIT_W-1:0] encode(input logic [UNITS-1:0] onehot);
     logic [UNIT_W-1:0] number;
@@ -168,20 +162,16 @@ module alz_dispatch
   logic [UNITS-1:0]                entry_published;
   logic [UNITS-1:0]                entry_superseded;
 
-  // Allocation, at most one a cycle
-  logic                            alloc_fire;
-  logic [UNITS-1:0]                alloc_onehot;
-  logic [UNIT_W-1:0]               alloc_unit;
-  allocation_t                     alloc_data;
+  // Allocation, one write bus per lane
+  (* keep *) logic [LANES-1:0]     lane_alloc;
+  logic [LANES-1:0]                write_enable;
+  logic [LANES-1:0][UNIT_W-1:0]    write_unit;
+  logic [LANES-1:0][UNITS-1:0]     write_onehot;
+  allocation_t [LANES-1:0]         write_data;
 
   logic [EPOCH_W-1:0]              epoch;
   logic                            ext_reset_seen;
   completion_state_t               state;
-
-  logic             token;
-
-  always_ff @(posedge clk)
-    token <= rst ? 1'b0 : !token;
 
   // --------------------------------------------------------------------------
   // Completion registers
@@ -192,10 +182,12 @@ module alz_dispatch
   /* verilator lint_on UNUSEDSIGNAL */
   logic               pending_valid;
   logic               pending_current;
+  logic               pending_lane;
   logic               progress_accept;
   logic               completion_start;
 
   logic [UNIT_W-1:0]  done_unit;
+  logic [UNITS-1:0]   done_onehot;
   logic               done_lane;
   logic [INDEX_W-1:0] done_index;
   logic [TAG_W-1:0]   done_tag;
@@ -217,13 +209,15 @@ module alz_dispatch
   logic [QC_W-1:0]    merged_start;
   logic [QC_W-1:0]    merged_end;
 
+  logic [LANES-1:0]   survivor;
   logic               recalled;
   logic [SLOT_W-1:0]  recalled_slot;
   logic [QC_W-1:0]    recalled_query;
 
   logic [LANES-1:0]   hold;
   logic [LANES-1:0]   replay;
-  logic               completion_allocates;
+  logic [LANES-1:0]   reissue_lane;
+  logic               reissue;
   completion_state_t  state_next;
 
   // A completion holds its lane's decisions from the wait-buffer select to
@@ -232,36 +226,41 @@ module alz_dispatch
   // the unit release. The table is written and the replay starts in the
   // select cycle. The first replayed seed then reads the table one cycle
   // after the write and reaches the in-flight lookup in the store cycle,
-  // after the release, because the table read takes three cycles. A shorter
-  // read path would need a later replay. The state decodes are registered
-  // because they reach the decision.
+  // after the release, because the table read and the look stage take three
+  // cycles. A shorter path would need a later replay.
   always_ff @(posedge clk)
     if (flush) begin
-      hold                 <= '0;
-      replay               <= '0;
-      completion_allocates <= 1'b0;
+      hold         <= '0;
+      replay       <= '0;
+      reissue_lane <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hold[lane]   <= state_next inside {SELECT, PICK, RECALL, RESOLVE, STORE} && done_lane == 1'(lane);
-        replay[lane] <= state_next == SELECT && done_lane == 1'(lane);
+        hold[lane]         <= state_next inside {SELECT, PICK, RECALL, RESOLVE, STORE} && done_lane == 1'(lane);
+        replay[lane]       <= state_next == SELECT && done_lane == 1'(lane);
+        reissue_lane[lane] <= state == RECALL && survivor[done_lane] && done_lane == 1'(lane);
       end
-      completion_allocates <= state_next == RESOLVE;
     end
+
+  // A reissue takes the unit that has just completed
+  assign reissue = |reissue_lane;
 
   // --------------------------------------------------------------------------
   // Next-occurrence lists
   // --------------------------------------------------------------------------
   logic [LANES-1:0]              next_enable;
   logic [LANES-1:0][12:0]        next_address;
-  logic [LANES-1:0][QPOS_W-1:0]  next_data;
+  logic [LANES-1:0][QPOS_W:0]    next_data;
 
   // The loader writes between passes only, so lane 0 shares the write port.
-  alz_dispatch_ram #(.WIDTH(QPOS_W), .DEPTH(SLOTS * 256)) next_list (
+  // Each entry carries its end flag in a ninth bit, and the list is kept in
+  // 8K x 2 slices, so the walk reads a block RAM output with no logic behind
+  // it. The ninth bit costs a fifth block RAM.
+  alz_dispatch_ram #(.WIDTH(QPOS_W + 1), .DEPTH(SLOTS * 256), .SLICE_W(2)) next_list (
     .clk(clk),
     .a_enable(next_write || next_enable[0]),
     .a_write(next_write),
     .a_address(next_write ? {next_slot, next_position} : next_address[0]),
-    .a_write_data(next_entry),
+    .a_write_data({next_entry == EMPTY_POS, next_entry}),
     .a_read_data(next_data[0]),
     .b_enable(next_enable[1]),
     .b_address(next_address[1]),
@@ -272,21 +271,22 @@ module alz_dispatch
   // Lanes
   // --------------------------------------------------------------------------
   logic [LANES-1:0]                 head_valid;
-  logic [LANES-1:0]                 head_pop;
   expanded_t [LANES-1:0]            head;
+  logic [LANES-1:0]                 feed_ready;
   logic [LANES-1:0]                 feed_empty;
   logic [LANES-1:0]                 seed_taken;
   logic [LANES-1:0]                 expanded_one;
   logic [LANES-1:0]                 chain_fault;
 
-  // Table read, table data, lookup buffer
+  // Table read, table data, look stage
   logic [LANES-1:0]                 read_valid;
   expanded_t [LANES-1:0]            read_seed;
   logic [LANES-1:0]                 data_valid;
   expanded_t [LANES-1:0]            data_seed;
   diag_entry_t [LANES-1:0]          lookup_data;
-  logic [LANES-1:0]                 buffered;
-  looked_up_t [LANES-1:0]           buffer_head;
+  logic [LANES-1:0]                 look_valid;
+  expanded_t [LANES-1:0]            look_seed;
+  lookup_t [LANES-1:0]              look_entry;
 
   // In-flight lookup, first stage: matching units
   logic [LANES-1:0]                 match_valid;
@@ -327,101 +327,163 @@ module alz_dispatch
   logic [LANES-1:0]                 table_write;
   diag_entry_t                      write_entry;
 
-  logic [LANES-1:0] want;
-  logic [LANES-1:0] alloc_grant;
   logic [LANES-1:0] fire;
-  logic [LANES-1:0] lane_alloc;
-  logic [LANES-1:0] decide_take;
+  (* keep *) logic [LANES-1:0] wait_insert;
+  logic [LANES-1:0] able;
+  logic [LANES-1:0] miss;
+  logic [LANES-1:0] replay_request;
+  logic [LANES-1:0] rewind;
   logic [LANES-1:0] wait_room;
   logic [LANES-1:0] wait_empty;
-  logic             prefer_lane0;
-  logic             lane_select;
 
   // --------------------------------------------------------------------------
   // Free units
   // --------------------------------------------------------------------------
-  // Free unit numbers are kept in a list, so that the next unit and whether
-  // any is free are registers. A reissue takes the unit that has just
-  // completed, and a release without one returns it to the list.
+  // Each lane holds one idle unit ahead of need, so that an extension
+  // decision reads a register and never the free list or the other lane.
+  // The free list refills one lane a cycle and takes back a unit released
+  // without a reissue.
   logic [UNITS-1:0][UNIT_W-1:0] free_list;
   logic [UNIT_W-1:0]            free_head;
   logic [UNIT_W-1:0]            free_tail;
   logic [UNIT_W:0]              free_count;
+  logic                         free_any;
+  logic                         free_last;
   logic [UNIT_W-1:0]            free_unit;
-  logic [UNITS-1:0]             free_onehot;
   logic [UNIT_W-1:0]            free_following;
-  logic                         any_idle;
-  logic                         lane_allocates;
+  logic                         free_pop;
   logic                         release_unit;
+  logic [LANES-1:0]             reserved;
+  logic [LANES-1:0][UNIT_W-1:0] reserved_unit;
+  logic [LANES-1:0][UNITS-1:0]  reserved_onehot;
+  logic [LANES-1:0]             need;
+  logic [LANES-1:0]             give;
+  logic                         give_token;
 
+  assign release_unit = state == RESOLVE && !recalled;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      need[lane] = !reserved[lane] || lane_alloc[lane];
+    give[0] = free_any && need[0] && (!need[1] || !give_token);
+    give[1] = free_any && need[1] && !give[0];
+  end
+
+  assign free_pop       = give[0] || give[1];
   assign free_following = free_list[free_head + 1'b1];
-  assign lane_allocates = lane_alloc[0] || lane_alloc[1];
-  assign release_unit   = state == RESOLVE && !recalled;
 
+  // The head unit is a register. A unit released into an empty list, or
+  // into a list about to be emptied by the pop, becomes the head at once.
   always_ff @(posedge clk)
     if (flush) begin
       for (int u = 0; u < UNITS; u++)
         free_list[u] <= UNIT_W'(u);
-      free_head   <= '0;
-      free_tail   <= '0;
-      free_count  <= (UNIT_W + 1)'(UNITS);
-      free_unit   <= '0;
-      free_onehot <= UNITS'(1);
-      any_idle    <= 1'b1;
+      free_head  <= '0;
+      free_tail  <= '0;
+      free_count <= (UNIT_W + 1)'(UNITS);
+      free_any   <= 1'b1;
+      free_last  <= 1'b0;
+      free_unit  <= '0;
+      reserved   <= '0;
+      give_token <= 1'b0;
     end else begin
-      if (lane_allocates) begin
-        free_head   <= free_head + 1'b1;
-        free_count  <= free_count - 1'b1;
-        free_unit   <= free_following;
-        free_onehot <= UNITS'(1) << free_following;
-        any_idle    <= free_count > (UNIT_W + 1)'(1);
-      end else if (release_unit) begin
+      if (release_unit) begin
         free_list[free_tail] <= done_unit;
         free_tail            <= free_tail + 1'b1;
-        free_count           <= free_count + 1'b1;
-        any_idle             <= 1'b1;
-        if (free_count == '0) begin
-          free_unit   <= done_unit;
-          free_onehot <= UNITS'(1) << done_unit;
-        end
       end
+      if (free_pop)
+        free_head <= free_head + 1'b1;
+      free_count <= free_count - (UNIT_W + 1)'(free_pop) + (UNIT_W + 1)'(release_unit);
+      if (free_pop) begin
+        free_any  <= !free_last || release_unit;
+        free_last <= release_unit ? free_last : free_count == (UNIT_W + 1)'(2);
+        free_unit <= free_last ? done_unit : free_following;
+      end else if (release_unit) begin
+        free_any  <= 1'b1;
+        free_last <= !free_any;
+        if (!free_any)
+          free_unit <= done_unit;
+      end
+      if (need[0] && need[1] && free_any)
+        give_token <= !give_token;
+      for (int lane = 0; lane < LANES; lane++)
+        if (give[lane]) begin
+          reserved[lane]      <= 1'b1;
+          reserved_unit[lane] <= free_unit;
+        end else if (lane_alloc[lane]) begin
+          reserved[lane] <= 1'b0;
+        end
     end
 
-  // Extension grant, alternating between the lanes when both want a unit
   always_comb
     for (int lane = 0; lane < LANES; lane++)
-      want[lane] = decide_valid[lane] && decide_extend[lane] && !hold[lane];
+      reserved_onehot[lane] = reserved[lane] ? UNITS'(1) << reserved_unit[lane] : '0;
 
-  assign prefer_lane0   = want[0] && (!token || !want[1]);
-  assign lane_select    = !prefer_lane0;
-  assign alloc_grant[0] = any_idle && !completion_allocates && prefer_lane0;
-  assign alloc_grant[1] = any_idle && !completion_allocates && !prefer_lane0;
+  // --------------------------------------------------------------------------
+  // Allocation buses
+  // --------------------------------------------------------------------------
+  // Each lane writes its reserved unit in every cycle with the seed in its
+  // decision stage, so the in-flight copies hold that seed after the cycle in
+  // which it fires, and the fire drives no write enable. The reserved unit
+  // is idle, so nothing reads what the other cycles write. A reissue uses the
+  // bus of its lane, which is held at the time.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bus
+    logic own_reissue;
+
+    assign own_reissue        = reissue_lane[lane];
+    assign write_enable[lane] = reserved[lane] || own_reissue;
+    assign write_unit[lane]   = own_reissue ? done_unit : reserved_unit[lane];
+    assign write_onehot[lane] = own_reissue ? done_onehot : reserved_onehot[lane];
+
+    always_comb
+      if (own_reissue) begin
+        write_data[lane].lane                = done_lane;
+        write_data[lane].index               = done_index;
+        write_data[lane].tag                 = done_tag;
+        write_data[lane].upper               = done_upper;
+        write_data[lane].slot                = recalled_slot;
+        write_data[lane].capture.query       = recalled_query;
+        write_data[lane].capture.cover_valid = merged_valid;
+        write_data[lane].capture.cover_start = merged_start;
+        write_data[lane].capture.cover_end   = merged_end;
+        write_data[lane].superseded          = done_superseded;
+      end else begin
+        write_data[lane].lane                = 1'(lane);
+        write_data[lane].index               = decide_seed[lane].index;
+        write_data[lane].tag                 = decide_seed[lane].tag;
+        write_data[lane].upper               = decide_upper[lane];
+        write_data[lane].slot                = decide_seed[lane].slot;
+        write_data[lane].capture.query       = decide_seed[lane].query;
+        write_data[lane].capture.cover_valid = decide_own[lane];
+        write_data[lane].capture.cover_start = decide_cover_start[lane];
+        write_data[lane].capture.cover_end   = decide_cover_end[lane];
+        write_data[lane].superseded          = 1'b0;
+      end
+  end : g_bus
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     alz_dispatch_feed feed (
       .clk(clk), .rst(flush), .enable(!clearing),
-      .seed_valid(seed_valid[lane]), .seed_ready(seed_ready[lane]), .seed(seed[lane]),
+      .seed_valid(seed_valid[lane]), .seed_ready(feed_ready[lane]), .seed(seed[lane]),
       .base_write(slot_cfg_write), .base_slot(slot_cfg_slot), .base_data(slot_cfg_data.base),
       .next_enable(next_enable[lane]), .next_address(next_address[lane]),
       .next_data(next_data[lane]),
-      .head_valid(head_valid[lane]), .head_pop(head_pop[lane]), .head(head[lane]),
-      .commit(fire[lane]), .rewind(replay[lane]),
+      .head_valid(head_valid[lane]), .head_pop(head_valid[lane]), .head(head[lane]),
+      .commit(fire[lane]), .rewind(rewind[lane]),
       .seed_taken(seed_taken[lane]), .expanded_one(expanded_one[lane]),
       .chain_fault(chain_fault[lane]), .empty(feed_empty[lane])
     );
 
     // ------------------------------------------------------------------------
-    // Table read into the lookup buffer
+    // Table read and look stage
     // ------------------------------------------------------------------------
-    // Reads run ahead of the decision on credit, so the decision never
-    // reaches the queue or the table.
-    logic [LOOKUP_LOG2:0] lookup_credit;
-    logic                 buffer_pop;
-    logic                 lane_flush;
+    // No stage behind the queue waits for the decision. A seed that reaches
+    // the decision and cannot act there rewinds the lane to itself.
+    logic lane_flush;
 
-    assign lane_flush     = flush || replay[lane];
-    assign head_pop[lane] = head_valid[lane] && lookup_credit != '0;
+    assign rewind[lane] = replay[lane] || replay_request[lane];
+    assign lane_flush   = flush || rewind[lane];
 
     alz_diag_table diagonal_table (
       .clk(clk),
@@ -434,87 +496,76 @@ module alz_dispatch
 
     always_ff @(posedge clk)
       if (lane_flush) begin
-        read_valid[lane] <= 1'b0;
-        data_valid[lane] <= 1'b0;
-        lookup_credit    <= (LOOKUP_LOG2 + 1)'(LOOKUP_DEPTH);
+        read_valid[lane]   <= 1'b0;
+        data_valid[lane]   <= 1'b0;
+        look_valid[lane]   <= 1'b0;
+        match_valid[lane]  <= 1'b0;
+        found_valid[lane]  <= 1'b0;
+        decide_valid[lane] <= 1'b0;
       end else begin
-        read_valid[lane] <= head_pop[lane];
-        data_valid[lane] <= read_valid[lane];
-        lookup_credit    <= lookup_credit - (LOOKUP_LOG2 + 1)'(head_pop[lane])
-                          + (LOOKUP_LOG2 + 1)'(buffer_pop);
+        read_valid[lane]   <= head_valid[lane];
+        data_valid[lane]   <= read_valid[lane];
+        look_valid[lane]   <= data_valid[lane];
+        match_valid[lane]  <= look_valid[lane];
+        found_valid[lane]  <= match_valid[lane];
+        decide_valid[lane] <= found_valid[lane];
       end
 
     always_ff @(posedge clk) begin
-      read_seed[lane] <= head[lane];
-      data_seed[lane] <= read_seed[lane];
+      read_seed[lane]              <= head[lane];
+      data_seed[lane]              <= read_seed[lane];
+      look_seed[lane]              <= data_seed[lane];
+      look_entry[lane].own         <= lookup_data[lane].tag == data_seed[lane].tag;
+      look_entry[lane].cover_start <= lookup_data[lane].cover_start;
+      look_entry[lane].cover_end   <= lookup_data[lane].cover_end;
     end
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    alz_dispatch_fifo #(.WIDTH($bits(looked_up_t)), .DEPTH_LOG2(LOOKUP_LOG2)) lookup_buffer (
-      .clk(clk), .rst(lane_flush),
-      .write_valid(data_valid[lane]), .write_ready(),
-      .write_data({data_seed[lane], lookup_data[lane].tag == data_seed[lane].tag,
-                   lookup_data[lane].cover_start, lookup_data[lane].cover_end}),
-      .read_valid(buffered[lane]), .read_ready(buffer_pop), .read_data(buffer_head[lane]),
-      .level()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // In-flight lookup
     // ------------------------------------------------------------------------
     // A unit allocated by the deciding seed is not yet in the table that the
     // stages behind it read, so each stage adds it when its seed lies on the
-    // same diagonal.
-    logic match_take;
-    logic found_take;
-    logic join_head;
+    // same diagonal. The join does not wait for the fire. A deciding seed
+    // that chose to extend and does not fire is a miss or is held, and the
+    // lane is cleared before any joined seed can fire. The stages move
+    // together, so each diagonal compare is made a cycle ahead against the
+    // seed that will then be deciding.
+    logic extending;
+    logic same_look;
+    logic same_match;
+    logic same_found;
+    logic join_look;
     logic join_match;
     logic join_found;
 
-    assign found_take = decide_take[lane] || !found_valid[lane];
-    assign match_take = decide_take[lane] || !found_valid[lane] || !match_valid[lane];
-    assign buffer_pop = match_take && buffered[lane];
+    always_ff @(posedge clk) begin
+      same_look  <= {data_seed[lane].index, data_seed[lane].tag} == {found_seed[lane].index, found_seed[lane].tag};
+      same_match <= {look_seed[lane].index, look_seed[lane].tag} == {found_seed[lane].index, found_seed[lane].tag};
+      same_found <= {match_seed[lane].index, match_seed[lane].tag} == {found_seed[lane].index, found_seed[lane].tag};
+    end
 
-    assign join_head  = lane_alloc[lane] && {buffer_head[lane].seed.index, buffer_head[lane].seed.tag}
-                                           == {decide_seed[lane].index, decide_seed[lane].tag};
-    assign join_match = lane_alloc[lane] && {match_seed[lane].index, match_seed[lane].tag}
-                                           == {decide_seed[lane].index, decide_seed[lane].tag};
-    assign join_found = lane_alloc[lane] && {found_seed[lane].index, found_seed[lane].tag}
-                                           == {decide_seed[lane].index, decide_seed[lane].tag};
+    assign extending  = decide_valid[lane] && decide_extend[lane];
+    assign join_look  = extending && same_look;
+    assign join_match = extending && same_match;
+    assign join_found = extending && same_found;
 
     // The compare is kept as 2-bit slices and an AND tree, because the
     // delay-driven mapping otherwise spends about 60 % more LUTs on it.
-    logic [UNITS-1:0] head_match;
+    logic [UNITS-1:0] look_match;
 
     for (genvar u = 0; u < UNITS; u++) begin : g_compare
       (* keep *) logic [DIAGONAL_W/2-1:0] slices;
 
       assign slices        = slice_equal({entry_index[u], entry_tag[u]},
-                                         {buffer_head[lane].seed.index, buffer_head[lane].seed.tag});
-      assign head_match[u] = busy[u] && entry_lane[u] == 1'(lane) && &slices;
+                                         {look_seed[lane].index, look_seed[lane].tag});
+      assign look_match[u] = busy[u] && entry_lane[u] == 1'(lane) && &slices;
     end
 
-    always_ff @(posedge clk)
-      if (lane_flush) begin
-        match_valid[lane]  <= 1'b0;
-        found_valid[lane]  <= 1'b0;
-        decide_valid[lane] <= 1'b0;
-      end else begin
-        if (match_take)
-          match_valid[lane] <= buffered[lane];
-        if (found_take)
-          found_valid[lane] <= match_valid[lane];
-        if (decide_take[lane])
-          decide_valid[lane] <= found_valid[lane];
-      end
-
-    always_ff @(posedge clk)
-      if (match_take) begin
-        match_seed[lane]  <= buffer_head[lane].seed;
-        match_entry[lane] <= buffer_head[lane].entry;
-        match[lane]       <= head_match | (join_head ? alloc_onehot : '0);
-      end
+    always_ff @(posedge clk) begin
+      match_seed[lane]  <= look_seed[lane];
+      match_entry[lane] <= look_entry[lane];
+      match[lane]       <= look_match | (join_look ? reserved_onehot[lane] : '0);
+    end
 
     // Matching entry
     logic [UNIT_W-1:0] matched_unit;
@@ -532,40 +583,40 @@ module alz_dispatch
       .read_address(matched_unit), .read_data(matched_right_end)
     );
 
+    // A lane matches only its own units, so only its own bus writes here
     alz_dispatch_lutram #(.WIDTH($bits(capture_t)), .DEPTH(UNITS)) capture_copy (
       .clk(clk),
-      .write(alloc_fire), .write_address(alloc_unit), .write_data(alloc_data.capture),
+      .write(write_enable[lane]), .write_address(write_unit[lane]), .write_data(write_data[lane].capture),
       .read_address(matched_unit), .read_data(matched_capture)
     );
 
-    always_ff @(posedge clk)
-      if (found_take) begin
-        found_seed[lane]         <= match_seed[lane];
-        found_upper[lane]        <= diagonal_upper(match_seed[lane].tag, match_seed[lane].index[INDEX_W-1:10]);
-        found_query_end[lane]    <= match_seed[lane].query + QC_W'(10);
-        found_own[lane]          <= match_entry[lane].own;
-        found_cover_start[lane]  <= match_entry[lane].cover_start;
-        found_cover_end[lane]    <= match_entry[lane].cover_end;
-        found_inside_table[lane] <= match_entry[lane].own
-                                 && match_entry[lane].cover_start <= match_seed[lane].query
-                                 && match_seed[lane].query + QC_W'(10) <= match_entry[lane].cover_end;
-        if (join_match) begin
-          found_hit[lane]                 <= 1'b1;
-          found_unit[lane]                <= alloc_unit;
-          found_capture[lane].query       <= decide_seed[lane].query;
-          found_capture[lane].cover_valid <= decide_own[lane];
-          found_capture[lane].cover_start <= decide_cover_start[lane];
-          found_capture[lane].cover_end   <= decide_cover_end[lane];
-          found_published[lane]           <= 1'b0;
-          found_right_end[lane]           <= '0;
-        end else begin
-          found_hit[lane]       <= |match[lane];
-          found_unit[lane]      <= matched_unit;
-          found_capture[lane]   <= matched_capture;
-          found_published[lane] <= matched_published;
-          found_right_end[lane] <= matched_right_end;
-        end
+    always_ff @(posedge clk) begin
+      found_seed[lane]         <= match_seed[lane];
+      found_upper[lane]        <= diagonal_upper(match_seed[lane].tag, match_seed[lane].index[INDEX_W-1:10]);
+      found_query_end[lane]    <= match_seed[lane].query + QC_W'(10);
+      found_own[lane]          <= match_entry[lane].own;
+      found_cover_start[lane]  <= match_entry[lane].cover_start;
+      found_cover_end[lane]    <= match_entry[lane].cover_end;
+      found_inside_table[lane] <= match_entry[lane].own
+                               && match_entry[lane].cover_start <= match_seed[lane].query
+                               && match_seed[lane].query + QC_W'(10) <= match_entry[lane].cover_end;
+      if (join_match) begin
+        found_hit[lane]                 <= 1'b1;
+        found_unit[lane]                <= reserved_unit[lane];
+        found_capture[lane].query       <= decide_seed[lane].query;
+        found_capture[lane].cover_valid <= decide_own[lane];
+        found_capture[lane].cover_start <= decide_cover_start[lane];
+        found_capture[lane].cover_end   <= decide_cover_end[lane];
+        found_published[lane]           <= 1'b0;
+        found_right_end[lane]           <= '0;
+      end else begin
+        found_hit[lane]       <= |match[lane];
+        found_unit[lane]      <= matched_unit;
+        found_capture[lane]   <= matched_capture;
+        found_published[lane] <= matched_published;
+        found_right_end[lane] <= matched_right_end;
       end
+    end
 
     // ------------------------------------------------------------------------
     // Decision
@@ -587,37 +638,54 @@ module alz_dispatch
       early            = found_hit[lane] && (inside_capture || inside_published);
     end
 
-    always_ff @(posedge clk)
-      if (decide_take[lane]) begin
-        decide_seed[lane]        <= found_seed[lane];
-        decide_upper[lane]       <= found_upper[lane];
-        decide_own[lane]         <= found_own[lane];
-        decide_cover_start[lane] <= found_cover_start[lane];
-        decide_cover_end[lane]   <= found_cover_end[lane];
-        if (join_found) begin
-          decide_drop[lane]   <= found_inside_table[lane];
-          decide_early[lane]  <= found_inside_table[lane];
-          decide_wait[lane]   <= !found_inside_table[lane];
-          decide_extend[lane] <= 1'b0;
-          decide_unit[lane]   <= alloc_unit;
-          decide_ahead[lane]  <= found_seed[lane].query >= decide_seed[lane].query;
-        end else begin
-          decide_drop[lane]   <= early || (!found_hit[lane] && found_inside_table[lane]);
-          decide_early[lane]  <= early;
-          decide_wait[lane]   <= found_hit[lane] && !early;
-          decide_extend[lane] <= !found_hit[lane] && !found_inside_table[lane];
-          decide_unit[lane]   <= found_unit[lane];
-          decide_ahead[lane]  <= ahead;
-        end
+    always_ff @(posedge clk) begin
+      decide_seed[lane]        <= found_seed[lane];
+      decide_upper[lane]       <= found_upper[lane];
+      decide_own[lane]         <= found_own[lane];
+      decide_cover_start[lane] <= found_cover_start[lane];
+      decide_cover_end[lane]   <= found_cover_end[lane];
+      if (join_found) begin
+        decide_drop[lane]   <= found_inside_table[lane];
+        decide_early[lane]  <= found_inside_table[lane];
+        decide_wait[lane]   <= !found_inside_table[lane];
+        decide_extend[lane] <= 1'b0;
+        decide_unit[lane]   <= reserved_unit[lane];
+        decide_ahead[lane]  <= found_seed[lane].query >= decide_seed[lane].query;
+      end else begin
+        decide_drop[lane]   <= early || (!found_hit[lane] && found_inside_table[lane]);
+        decide_early[lane]  <= early;
+        decide_wait[lane]   <= found_hit[lane] && !early;
+        decide_extend[lane] <= !found_hit[lane] && !found_inside_table[lane];
+        decide_unit[lane]   <= found_unit[lane];
+        decide_ahead[lane]  <= ahead;
       end
-
-    always_comb begin
-      fire[lane]        = decide_valid[lane] && !hold[lane]
-                       && (decide_drop[lane] || (decide_wait[lane] && wait_room[lane])
-                           || (decide_extend[lane] && alloc_grant[lane]));
-      lane_alloc[lane]  = fire[lane] && decide_extend[lane];
-      decide_take[lane] = !hold[lane] && (!decide_valid[lane] || fire[lane]);
     end
+
+    // A seed that cannot act rewinds the lane in the next cycle, in which
+    // nothing fires. Wait room and the reserved unit are registers.
+    always_comb begin
+      able[lane]       = decide_drop[lane] || (decide_wait[lane] && wait_room[lane])
+                      || (decide_extend[lane] && reserved[lane]);
+      fire[lane]       = decide_valid[lane] && !hold[lane] && !replay_request[lane] && able[lane];
+      miss[lane]       = decide_valid[lane] && !hold[lane] && !replay_request[lane] && !able[lane];
+    end
+
+    // The insert and the allocation are formed again from the registers,
+    // so that neither waits for the commit logic of the whole fire.
+    assign wait_insert[lane] = decide_valid[lane] && decide_wait[lane] && wait_room[lane]
+                            && !hold[lane] && !replay_request[lane];
+    assign lane_alloc[lane]  = decide_valid[lane] && decide_extend[lane] && reserved[lane]
+                            && !hold[lane] && !replay_request[lane];
+
+    always_ff @(posedge clk)
+      replay_request[lane] <= !flush && miss[lane];
+
+`ifndef SYNTHESIS
+    // A held decision must be one that the completion replays
+    always_ff @(posedge clk)
+      if (!flush && decide_valid[lane] && hold[lane] && !replay[lane])
+        $error("lane %0d decision held outside the replay cycle", lane);
+`endif
 
   end : g_lane
 
@@ -653,20 +721,15 @@ module alz_dispatch
       $error("published end checked in a completion step");
 `endif
 
-  logic [LANES-1:0]                 survivor;
   logic [LANES-1:0][QC_W-1:0]       survivor_query;
   logic [LANES-1:0][SLOT_W-1:0]     survivor_slot;
   logic [LANES-1:0][DROP_W-1:0]     progress_drops;
   logic [LANES-1:0][DROP_W-1:0]     resolve_drops;
-  logic                             reissue;
-
-  // A reissue takes the unit that has just completed.
-  assign reissue = state == RESOLVE && recalled;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wait
     alz_dispatch_wait #(.DEPTH(WAIT_DEPTH)) waiting (
       .clk(clk), .rst(flush),
-      .insert(fire[lane] && decide_wait[lane]),
+      .insert(wait_insert[lane]),
       .insert_unit(decide_unit[lane]),
       .insert_ahead(decide_ahead[lane]),
       .insert_query(decide_seed[lane].query),
@@ -693,13 +756,17 @@ module alz_dispatch
   // --------------------------------------------------------------------------
   // Reports and completion
   // --------------------------------------------------------------------------
-  assign report_ready = state == IDLE && !ext_reset && (!pending_valid || !pending_report.done);
+  // No port takes or offers a transfer while rst is asserted. rst is a
+  // register, so each gate adds one LUT level after registers.
+  assign report_ready = !rst && state == IDLE && !ext_reset && (!pending_valid || !pending_report.done);
 
-  // Validity is taken with the report, and an ext reset drops a report that
-  // is still pending.
+  // Validity and the owning lane are taken with the report, and an ext reset
+  // drops a report that is still pending.
   always_ff @(posedge clk)
-    if (report_valid && report_ready)
+    if (report_valid && report_ready) begin
       pending_current <= report.epoch == epoch && busy[report.unit] && !to_send[report.unit];
+      pending_lane    <= entry_lane[report.unit];
+    end
 
   assign progress_accept  = state == IDLE && pending_valid && !pending_report.done && pending_current;
   assign completion_start = state == IDLE && pending_valid && pending_report.done && pending_current;
@@ -718,12 +785,23 @@ module alz_dispatch
 
   // New coverage, the hull of the live part of the captured coverage and the
   // HSP. A fault records nothing, so the captured coverage stays as it was.
+  // The compares take a cycle of their own, so that the merge is only a
+  // selection between registers.
   logic            hsp_load;
   logic            live_valid;
   logic            live_cut;
+  logic            live_first;
+  logic            cover_first;
+  logic            cover_last;
 
-  assign live_valid = done_cover_valid && done_cover_end >= done_live;
-  assign live_cut   = done_cover_start < done_live;
+  always_ff @(posedge clk)
+    if (state == LIVE) begin
+      live_valid  <= done_cover_valid && done_cover_end >= done_live;
+      live_cut    <= done_cover_start < done_live;
+      live_first  <= done_live < done_q_start;
+      cover_first <= done_cover_start < done_q_start;
+      cover_last  <= done_cover_end > done_q_end;
+    end
 
   always_comb begin
     merge_next_valid = done_cover_valid || !done_fault;
@@ -733,23 +811,27 @@ module alz_dispatch
       merge_next_start = done_q_start;
       merge_next_end   = done_q_end;
       if (live_valid) begin
-        if (live_cut && done_live < done_q_start)
+        if (live_cut && live_first)
           merge_next_start = done_live;
-        else if (!live_cut && done_cover_start < done_q_start)
+        else if (!live_cut && cover_first)
           merge_next_start = done_cover_start;
-        if (done_cover_end > done_q_end)
+        if (cover_last)
           merge_next_end = done_cover_end;
       end
     end
   end
 
-  assign hsp_load = state == MERGE && !done_fault && (!hsp_valid || hsp_ready);
+  logic hsp_full;
+
+  assign hsp_valid = hsp_full && !rst;
+  assign hsp_load  = state == MERGE && !done_fault && (!hsp_full || hsp_ready);
 
   always_comb begin
     state_next = state;
     case (state)
-      IDLE:    if (completion_start) state_next = MERGE;
-      MERGE:   if (done_fault || !hsp_valid || hsp_ready) state_next = SELECT;
+      IDLE:    if (completion_start) state_next = LIVE;
+      LIVE:    state_next = MERGE;
+      MERGE:   if (done_fault || !hsp_full || hsp_ready) state_next = SELECT;
       SELECT:  state_next = PICK;
       PICK:    state_next = RECALL;
       RECALL:  state_next = RESOLVE;
@@ -763,26 +845,33 @@ module alz_dispatch
     state <= flush ? IDLE : state_next;
 
   typedef struct packed {
-    logic               lane;
     logic [INDEX_W-1:0] index;
     logic [TAG_W-1:0]   tag;
     logic [UPPER_W-1:0] upper;
     capture_t           capture;
   } completion_t;
 
-  completion_t completing;
+  // One bank per lane bus, read through the owning lane
+  completion_t [LANES-1:0] completion_bank;
+  completion_t             completing;
 
-  alz_dispatch_lutram #(.WIDTH($bits(completion_t)), .DEPTH(UNITS)) completion_copy (
-    .clk(clk),
-    .write(alloc_fire), .write_address(alloc_unit),
-    .write_data({alloc_data.lane, alloc_data.index, alloc_data.tag, alloc_data.upper, alloc_data.capture}),
-    .read_address(pending_report.unit), .read_data(completing)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_completion
+    alz_dispatch_lutram #(.WIDTH($bits(completion_t)), .DEPTH(UNITS)) completion_copy (
+      .clk(clk),
+      .write(write_enable[lane]), .write_address(write_unit[lane]),
+      .write_data({write_data[lane].index, write_data[lane].tag, write_data[lane].upper,
+                   write_data[lane].capture}),
+      .read_address(pending_report.unit), .read_data(completion_bank[lane])
+    );
+  end : g_completion
+
+  assign completing = completion_bank[pending_lane];
 
   always_ff @(posedge clk) begin
     if (completion_start) begin
       done_unit        <= pending_report.unit;
-      done_lane        <= completing.lane;
+      done_onehot      <= UNITS'(1) << pending_report.unit;
+      done_lane        <= pending_lane;
       done_index       <= completing.index;
       done_tag         <= completing.tag;
       done_upper       <= completing.upper;
@@ -814,19 +903,19 @@ module alz_dispatch
   // tag differs from the seed's own is never used.
   assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
-  always_comb
+  always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      table_write[lane] = state == SELECT && done_lane == 1'(lane) && merged_valid
-                       && !done_superseded;
+      table_write[lane] <= !flush && state_next == SELECT && done_lane == 1'(lane) && merge_next_valid
+                        && !done_superseded;
 
   // HSP
   always_ff @(posedge clk)
     if (flush)
-      hsp_valid <= 1'b0;
+      hsp_full <= 1'b0;
     else if (hsp_load)
-      hsp_valid <= 1'b1;
+      hsp_full <= 1'b1;
     else if (hsp_ready)
-      hsp_valid <= 1'b0;
+      hsp_full <= 1'b0;
 
   always_ff @(posedge clk)
     if (hsp_load) begin
@@ -838,58 +927,39 @@ module alz_dispatch
     end
 
   // --------------------------------------------------------------------------
-  // In-flight table update
+  // In-flight table update and send selection
   // --------------------------------------------------------------------------
-  // The data source follows the grant, which is known early, and the write
-  // enable follows the decision.
-  assign alloc_fire   = reissue || lane_alloc[0] || lane_alloc[1];
-  assign alloc_onehot = completion_allocates ? UNITS'(1) << done_unit : free_onehot;
-  assign alloc_unit   = completion_allocates ? done_unit : free_unit;
-
-  always_comb begin
-    if (completion_allocates) begin
-      alloc_data.lane                = done_lane;
-      alloc_data.index               = done_index;
-      alloc_data.tag                 = done_tag;
-      alloc_data.upper               = done_upper;
-      alloc_data.slot                = recalled_slot;
-      alloc_data.capture.query       = recalled_query;
-      alloc_data.capture.cover_valid = merged_valid;
-      alloc_data.capture.cover_start = merged_start;
-      alloc_data.capture.cover_end   = merged_end;
-      alloc_data.superseded          = done_superseded;
-    end else begin
-      alloc_data.lane                = lane_select;
-      alloc_data.index               = decide_seed[lane_select].index;
-      alloc_data.tag                 = decide_seed[lane_select].tag;
-      alloc_data.upper               = decide_upper[lane_select];
-      alloc_data.slot                = decide_seed[lane_select].slot;
-      alloc_data.capture.query       = decide_seed[lane_select].query;
-      alloc_data.capture.cover_valid = decide_own[lane_select];
-      alloc_data.capture.cover_start = decide_cover_start[lane_select];
-      alloc_data.capture.cover_end   = decide_cover_end[lane_select];
-      alloc_data.superseded          = 1'b0;
-    end
-  end
-
-  // Send selection, unit read and range read, one stage each
+  // Send selection, unit read and range read take one stage each. A stage
+  // loads only when the next one is empty, so the selection reads registers
+  // alone. Units run for many cycles, so one issue in two cycles is enough.
   logic [UNITS-1:0]  send_candidate;
   logic [UNITS-1:0]  send_first;
   logic [UNITS-1:0]  exclude;
   logic              send_pick;
   logic              pick_valid;
   logic [UNIT_W-1:0] pick_unit;
+  logic              pick_lane;
   logic              pick_load;
   logic              read_out_valid;
   logic [UNIT_W-1:0] read_out_unit;
+  logic              issue_full;
   logic              issue_load;
 
-  assign exclude        = state != IDLE ? UNITS'(1) << done_unit : '0;
   assign send_candidate = busy & to_send & ~exclude;
   assign send_first     = lowest(send_candidate);
-  assign issue_load     = read_out_valid && (!issue_valid || issue_ready) && !ext_reset;
-  assign pick_load      = pick_valid && (!read_out_valid || issue_load) && !ext_reset;
-  assign send_pick      = |send_candidate && (!pick_valid || pick_load) && !ext_reset;
+  assign issue_load     = read_out_valid && (!issue_full || issue_ready) && !ext_reset;
+  assign pick_load      = pick_valid && !read_out_valid && !ext_reset;
+  assign send_pick      = |send_candidate && !pick_valid && !ext_reset;
+  assign issue_valid    = issue_full && !rst && !ext_reset;
+
+  // The completing unit is not sent until its completion ends
+  always_ff @(posedge clk)
+    if (flush)
+      exclude <= '0;
+    else if (completion_start)
+      exclude <= UNITS'(1) << pending_report.unit;
+    else if (state == STORE)
+      exclude <= '0;
 
   always_ff @(posedge clk)
     if (flush) begin
@@ -903,7 +973,8 @@ module alz_dispatch
           busy[u]    <= 1'b0;
           to_send[u] <= 1'b0;
         end
-        if (alloc_fire && alloc_onehot[u]) begin
+        if ((lane_alloc[0] && reserved_onehot[0][u]) || (lane_alloc[1] && reserved_onehot[1][u])
+            || (reissue && done_onehot[u])) begin
           busy[u]    <= 1'b1;
           to_send[u] <= 1'b1;
         end
@@ -931,11 +1002,11 @@ module alz_dispatch
         entry_superseded[u] <= 1'b1;
       if (progress_accept && pending_report.unit == UNIT_W'(u))
         entry_published[u] <= 1'b1;
-      if (alloc_fire && alloc_onehot[u]) begin
-        entry_lane[u]       <= alloc_data.lane;
-        entry_index[u]      <= alloc_data.index;
-        entry_tag[u]        <= alloc_data.tag;
-        entry_superseded[u] <= alloc_data.superseded;
+      if (write_onehot[0][u] || write_onehot[1][u]) begin
+        entry_lane[u]       <= write_onehot[1][u];
+        entry_index[u]      <= write_onehot[1][u] ? write_data[1].index : write_data[0].index;
+        entry_tag[u]        <= write_onehot[1][u] ? write_data[1].tag : write_data[0].tag;
+        entry_superseded[u] <= write_onehot[1][u] ? write_data[1].superseded : write_data[0].superseded;
         entry_published[u]  <= 1'b0;
       end
     end
@@ -951,16 +1022,18 @@ module alz_dispatch
     logic [SLOT_W-1:0]  slot;
   } send_t;
 
-  send_t sending;
-  send_t read_out;
+  send_t [LANES-1:0] sending;
+  send_t             read_out;
 
-  alz_dispatch_lutram #(.WIDTH($bits(send_t)), .DEPTH(UNITS)) issue_copy (
-    .clk(clk),
-    .write(alloc_fire), .write_address(alloc_unit),
-    .write_data({alloc_data.lane, alloc_data.upper, alloc_data.index[9:0], alloc_data.capture.query,
-                 alloc_data.slot}),
-    .read_address(pick_unit), .read_data(sending)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
+    alz_dispatch_lutram #(.WIDTH($bits(send_t)), .DEPTH(UNITS)) issue_copy (
+      .clk(clk),
+      .write(write_enable[lane]), .write_address(write_unit[lane]),
+      .write_data({write_data[lane].lane, write_data[lane].upper, write_data[lane].index[9:0],
+                   write_data[lane].capture.query, write_data[lane].slot}),
+      .read_address(pick_unit), .read_data(sending[lane])
+    );
+  end : g_issue
 
   assign range_slot = read_out.slot;
 
@@ -978,7 +1051,7 @@ module alz_dispatch
     if (flush || ext_reset) begin
       pick_valid     <= 1'b0;
       read_out_valid <= 1'b0;
-      issue_valid    <= 1'b0;
+      issue_full     <= 1'b0;
     end else begin
       if (send_pick)
         pick_valid <= 1'b1;
@@ -989,17 +1062,19 @@ module alz_dispatch
       else if (issue_load)
         read_out_valid <= 1'b0;
       if (issue_load)
-        issue_valid <= 1'b1;
+        issue_full <= 1'b1;
       else if (issue_ready)
-        issue_valid <= 1'b0;
+        issue_full <= 1'b0;
     end
 
   always_ff @(posedge clk) begin
-    if (send_pick)
+    if (send_pick) begin
       pick_unit <= encode(send_first);
+      pick_lane <= |(send_first & entry_lane);
+    end
     if (pick_load) begin
       read_out_unit <= pick_unit;
-      read_out      <= sending;
+      read_out      <= sending[pick_lane];
     end
     if (issue_load) begin
       issue.unit     <= read_out_unit;
@@ -1015,7 +1090,7 @@ module alz_dispatch
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  // Increments are registered first, so the counters trail by a cycle or two.
+  // Increments are registered first, so the counters trail by up to four cycles.
   logic [LANES-1:0]             seed_step;
   logic [LANES-1:0]             expand_step;
   logic [LANES-1:0][DROP_W:0]   drop_step;
@@ -1054,9 +1129,14 @@ module alz_dispatch
       faults <= faults + 32'(fault_step);
     end
 
-  assign idle = !clearing && &feed_empty && !(|read_valid) && !(|data_valid) && !(|buffered)
-             && !(|match_valid) && !(|found_valid) && !(|decide_valid) && &wait_empty
-             && busy == '0 && state == IDLE && !pending_valid && !hsp_valid && !issue_valid
-             && !pick_valid && !read_out_valid;
+  // Seed ports
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ready
+    assign seed_ready[lane] = feed_ready[lane] && !rst;
+  end : g_ready
+
+  assign idle = !clearing && &feed_empty && !(|read_valid) && !(|data_valid) && !(|look_valid)
+             && !(|match_valid) && !(|found_valid) && !(|decide_valid) && !(|replay_request)
+             && &wait_empty && busy == '0 && state == IDLE && !pending_valid && !hsp_full
+             && !issue_full && !pick_valid && !read_out_valid;
 
 endmodule

@@ -21,7 +21,7 @@ module alz_dispatch_feed
 
   output logic                    next_enable,
   output logic [12:0]             next_address,
-  input  logic [QPOS_W-1:0]       next_data,
+  input  logic [QPOS_W:0]         next_data,        // end flag and entry
 
   // Queue to the filter: entries leave at commit, and a rewind replays
   // every entry taken since the last commit
@@ -74,7 +74,7 @@ module alz_dispatch_feed
   // output drives nothing but that register.
   logic                  chain_read;
   logic [12:0]           chain_address;
-  logic [STAGE_LOG2:0]   stage_credit;
+  logic [STAGE_LOG2:0]   stage_credit;   // the buffer and its head register
   logic                  stage_pop;
 
   logic                  fetch_1;
@@ -85,6 +85,7 @@ module alz_dispatch_feed
   seed_t                 fetch_seed_2;
   logic [QPOS_W-1:0]     fetch_next_2;
   logic                  chain_valid;
+  logic                  chain_continues;
   logic [QPOS_W-1:0]     chain_next;
 
   assign fetch        = waiting_valid && stage_credit != '0 && !chain_read && enable;
@@ -96,7 +97,7 @@ module alz_dispatch_feed
       fetch_1      <= 1'b0;
       chain_1      <= 1'b0;
       fetch_2      <= 1'b0;
-      stage_credit <= (STAGE_LOG2 + 1)'(2 ** STAGE_LOG2);
+      stage_credit <= (STAGE_LOG2 + 1)'(2 ** STAGE_LOG2 + 1);
     end else begin
       fetch_1      <= fetch;
       chain_1      <= chain_read;
@@ -107,24 +108,49 @@ module alz_dispatch_feed
   always_ff @(posedge clk) begin
     fetch_seed_1 <= waiting;
     fetch_seed_2 <= fetch_seed_1;
-    fetch_next_2 <= next_data;
+    fetch_next_2 <= next_data[QPOS_W-1:0];
     if (chain_1)
-      chain_next <= next_data;
+      chain_next <= next_data[QPOS_W-1:0];
   end
 
-  // Staging buffer, first occurrence and its list entry
+  // Staging buffer, first occurrence and its list entry. Its head is held
+  // in flip-flops, because the chain test on it selects the list address.
+  staged_t stage_out;
+  logic    stage_out_valid;
+  logic    stage_load;
   staged_t staged;
   logic    staged_valid;
+  logic    staged_chains;
 
   /* verilator lint_off PINCONNECTEMPTY */
   alz_dispatch_fifo #(.WIDTH($bits(staged_t)), .DEPTH_LOG2(STAGE_LOG2)) staging (
     .clk(clk), .rst(rst),
     .write_valid(fetch_2), .write_ready(),
     .write_data({fetch_seed_2, fetch_next_2}),
-    .read_valid(staged_valid), .read_ready(stage_pop), .read_data(staged),
+    .read_valid(stage_out_valid), .read_ready(stage_load), .read_data(stage_out),
     .level()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign stage_load = stage_out_valid && (!staged_valid || stage_pop);
+
+  // The valid bits are kept also ANDed with the chain test, so that the
+  // list address select is one LUT from registers.
+  always_ff @(posedge clk)
+    if (rst) begin
+      staged_valid  <= 1'b0;
+      staged_chains <= 1'b0;
+    end else if (stage_load) begin
+      staged_valid  <= 1'b1;
+      staged_chains <= stage_out.next != EMPTY_POS;
+    end else if (stage_pop) begin
+      staged_valid  <= 1'b0;
+      staged_chains <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (stage_load)
+      staged <= stage_out;
 
   // --------------------------------------------------------------------------
   // Occurrences in list order
@@ -137,6 +163,8 @@ module alz_dispatch_feed
   logic [POS_W-1:0]     current_position;
   logic [SLOT_W-1:0]    current_slot;
   logic [QUEUE_LOG2:0]  credit;
+  logic                 credit_any;
+  logic                 candidate_more;
   logic                 returned;
   logic                 candidate_valid;
   logic [QPOS_W-1:0]    candidate_offset;
@@ -146,9 +174,10 @@ module alz_dispatch_feed
   assign candidate_valid  = chain_active ? chain_valid : staged_valid;
   assign candidate_offset = chain_active ? chain_offset : staged.seed.qpos;
   assign candidate_next   = chain_active ? chain_next : staged.next;
-  assign emit             = candidate_valid && credit != '0 && enable;
+  assign candidate_more   = chain_active ? chain_continues : staged_chains;
+  assign emit             = candidate_valid && credit_any;
   assign stage_pop        = emit && !chain_active;
-  assign chain_read       = emit && candidate_next != EMPTY_POS;
+  assign chain_read       = candidate_more && credit_any;
   assign chain_address    = {chain_active ? current_slot : staged.seed.slot, candidate_next};
   assign expanded_one     = emit;
 
@@ -157,24 +186,30 @@ module alz_dispatch_feed
   // counts a fault. The list read at the limit is left ungated to keep the
   // list address path short, and its data is never used.
   assign at_limit    = chain_active && chain_limit;
-  assign chain_fault = emit && at_limit && candidate_next != EMPTY_POS;
+  assign chain_fault = emit && at_limit && candidate_more;
 
   // A credit comes back one cycle after its commit.
   always_ff @(posedge clk)
     if (rst) begin
-      chain_active <= 1'b0;
-      chain_valid  <= 1'b0;
-      returned     <= 1'b0;
-      credit       <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
+      chain_active    <= 1'b0;
+      chain_valid     <= 1'b0;
+      chain_continues <= 1'b0;
+      returned        <= 1'b0;
+      credit          <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
+      credit_any      <= 1'b1;
     end else begin
       if (emit)
-        chain_active <= candidate_next != EMPTY_POS && !at_limit;
-      if (emit)
-        chain_valid <= 1'b0;
-      else if (chain_1)
-        chain_valid <= 1'b1;
-      returned <= commit;
-      credit   <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned);
+        chain_active <= candidate_more && !at_limit;
+      if (emit) begin
+        chain_valid     <= 1'b0;
+        chain_continues <= 1'b0;
+      end else if (chain_1) begin
+        chain_valid     <= 1'b1;
+        chain_continues <= !next_data[QPOS_W];
+      end
+      returned   <= commit;
+      credit     <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned);
+      credit_any <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned) != '0;
     end
 
   always_ff @(posedge clk) begin
@@ -303,7 +338,7 @@ module alz_dispatch_feed
   assign head_valid = read_pointer != write_pointer;
   assign head       = memory[read_pointer[QUEUE_LOG2-1:0]];
 
-  assign empty = !waiting_valid && !fetch_1 && !fetch_2 && !staged_valid && !chain_active
+  assign empty = !waiting_valid && !fetch_1 && !fetch_2 && !stage_out_valid && !staged_valid && !chain_active
               && !valid_0 && !valid_1 && !valid_2 && valid_shift == '0
               && commit_pointer == write_pointer;
 

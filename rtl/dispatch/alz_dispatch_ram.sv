@@ -4,6 +4,7 @@
 module alz_dispatch_ram #(
   parameter int WIDTH      = 18,
   parameter int DEPTH      = 1024,
+  parameter int SLICE_W    = WIDTH,
   parameter int ADDRESS_W  = $clog2(DEPTH)
 ) (
   input  logic                 clk,
@@ -19,19 +20,25 @@ module alz_dispatch_ram #(
   output logic [WIDTH-1:0]     b_read_data
 );
 
-  // A read of an address that the other port writes in the same cycle is
-  // undefined in the device, so users never rely on it.
-  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
+  // A narrow slice fills the depth of one block RAM, which then needs no
+  // output multiplexer behind its slow clock-to-output. A read of an address
+  // that the other port writes in the same cycle is undefined in the device,
+  // so users never rely on it.
+  for (genvar low = 0; low < WIDTH; low += SLICE_W) begin : g_slice
+    localparam int BITS = WIDTH - low < SLICE_W ? WIDTH - low : SLICE_W;
 
-  always_ff @(posedge clk)
-    if (a_enable) begin
-      if (a_write)
-        memory[a_address] <= a_write_data;
-      a_read_data <= memory[a_address];
-    end
+    (* no_rw_check *) logic [BITS-1:0] memory [DEPTH];
 
-  always_ff @(posedge clk)
-    if (b_enable)
-      b_read_data <= memory[b_address];
+    always_ff @(posedge clk)
+      if (a_enable) begin
+        if (a_write)
+          memory[a_address] <= a_write_data[low +: BITS];
+        a_read_data[low +: BITS] <= memory[a_address];
+      end
+
+    always_ff @(posedge clk)
+      if (b_enable)
+        b_read_data[low +: BITS] <= memory[b_address];
+  end
 
 endmodule

@@ -4,7 +4,7 @@
 module alz_dispatch_wait
   import alz_pkg::*;
 #(
-  parameter int DEPTH   = 8,
+  parameter int DEPTH   = 32,
   parameter int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
@@ -44,37 +44,70 @@ module alz_dispatch_wait
   input  logic               rescan
 );
 
+  localparam int POINTER_W = $clog2(DEPTH);
+
   logic [DEPTH-1:0]             valid;
   logic [DEPTH-1:0]             ahead;
   logic [DEPTH-1:0][UNIT_W-1:0] unit;
   logic [DEPTH-1:0][QC_W-1:0]   query;
   logic [DEPTH-1:0][QC_W-1:0]   query_end;
-  logic [DEPTH-1:0][DEPTH-1:0]  older;   // older[j][i]: entry j arrived before entry i
+  logic [DEPTH-1:0][SLOT_W-1:0] slot;
 
-  function automatic logic [COUNT_W-1:0] ones(input logic [DEPTH-1:0] bits);
-    logic [COUNT_W-1:0] total;
-    total = '0;
+  // Drop counts are summed in two registered steps, eight entries at a time
+  // and then the groups, because they only feed the statistics counters.
+  localparam int GROUPS = (DEPTH + 7) / 8;
+
+  typedef logic [GROUPS-1:0][3:0] group_count_t;
+
+  function automatic group_count_t group_ones(input logic [DEPTH-1:0] bits);
+    group_count_t counts;
+    counts = '0;
     for (int i = 0; i < DEPTH; i++)
-      total = total + COUNT_W'(bits[i]);
-    return total;
+      counts[i / 8] = counts[i / 8] + 4'(bits[i]);
+    return counts;
   endfunction
 
-  // Free slot
-  logic [DEPTH-1:0] free;
-  logic [DEPTH-1:0] free_first;
+  function automatic logic [COUNT_W-1:0] total(input group_count_t counts);
+    logic [COUNT_W-1:0] sum;
+    sum = '0;
+    for (int g = 0; g < GROUPS; g++)
+      sum = sum + COUNT_W'(counts[g]);
+    return sum;
+  endfunction
 
-  assign free = ~valid;
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
 
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      free_first[i] = free[i] && !taken;
-      taken         = taken || free[i];
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Ring in decision order
+  // --------------------------------------------------------------------------
+  logic [POINTER_W:0]  head;
+  logic [POINTER_W:0]  tail;
+  logic [DEPTH-1:0]    tail_select;
+  logic [POINTER_W:0]  count;
 
+  assign count = tail - head;
   assign empty = !(|valid);
+
+  // The tail slot is loaded in every cycle with room, so the insert drives
+  // only its valid bit and the tail. Room trails the pointers by one cycle
+  // and keeps one slot in hand for the insert of that cycle.
+  always_ff @(posedge clk)
+    if (rst) begin
+      head        <= '0;
+      tail        <= '0;
+      tail_select <= DEPTH'(1);
+      room        <= 1'b1;
+    end else begin
+      if (insert) begin
+        tail        <= tail + 1'b1;
+        tail_select <= {tail_select[DEPTH-2:0], tail_select[DEPTH-1]};
+      end
+      if (head != tail && !valid[head[POINTER_W-1:0]])
+        head <= head + 1'b1;
+      room <= count < (POINTER_W + 1)'(DEPTH - 1);
+    end
 
   // Bound checks
   logic [DEPTH-1:0] on_unit;
@@ -88,95 +121,110 @@ module alz_dispatch_wait
       end_inside[i]   = query_end[i] <= high_bound;
     end
 
-  // Early drop on a published end, counted one cycle later
+  // Early drop on a published end. The drop leaves one cycle after the
+  // check, which a completion's select never meets, because a published end
+  // is checked only while no completion runs and a completion takes two
+  // cycles before its select. An entry already leaving is not counted again
+  // by the next published end.
   logic [DEPTH-1:0] progress_drop;
-  logic [DEPTH-1:0] progress_dropped;
-
-  assign progress_drop  = {DEPTH{progress}} & on_unit & ahead & end_inside;
-  assign progress_drops = ones(progress_dropped);
+  group_count_t     progress_groups;
 
   always_ff @(posedge clk)
-    progress_dropped <= rst ? '0 : progress_drop;
+    if (rst) begin
+      progress_drop  <= '0;
+      progress_groups <= '0;
+      progress_drops  <= '0;
+    end else begin
+      progress_drop  <= {DEPTH{progress}} & on_unit & ahead & end_inside & ~progress_drop;
+      progress_groups <= group_ones(progress_drop);
+      progress_drops  <= total(progress_groups);
+    end
 
+  // --------------------------------------------------------------------------
   // Resolution against the new coverage
+  // --------------------------------------------------------------------------
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] covered;
   logic [DEPTH-1:0] surviving;
   logic [DEPTH-1:0] oldest;
   logic [DEPTH-1:0] resolve_drop;
+  logic [DEPTH-1:0] after_head;
 
   always_ff @(posedge clk)
     if (select) begin
       candidate <= on_unit;
       covered   <= {DEPTH{cover_valid}} & start_inside & end_inside;
+      for (int i = 0; i < DEPTH; i++)
+        after_head[i] <= POINTER_W'(i) >= head[POINTER_W-1:0];
     end
+
+  // The oldest survivor is the first one at or after the head, else the
+  // first one below it, since slots below the head were filled after a wrap.
+  // The head cannot pass a candidate, so its position at the select holds
+  // for the pick.
+  logic [DEPTH-1:0] left;
+  logic [DEPTH-1:0] from_head;
+
+  assign left      = candidate & ~covered;
+  assign from_head = left & after_head;
 
   always_ff @(posedge clk)
     if (pick) begin
       resolve_drop <= candidate & covered;
-      surviving    <= candidate & ~covered;
-      for (int i = 0; i < DEPTH; i++) begin
-        oldest[i] <= candidate[i] && !covered[i];
-        for (int j = 0; j < DEPTH; j++)
-          if (j != i && candidate[j] && !covered[j] && older[j][i])
-            oldest[i] <= 1'b0;
-      end
+      surviving    <= left;
+      oldest       <= |from_head ? lowest(from_head) : lowest(left);
     end
 
-  assign survivor      = |surviving;
-  assign resolve_drops = resolve ? ones(resolve_drop) : '0;
+  assign survivor = |surviving;
 
-  // The survivor seed is read from a copy
-  localparam int SLOT_INDEX_W = $clog2(DEPTH);
+  // Resolved drops, counted two cycles after the resolve
+  group_count_t resolve_groups;
 
-  function automatic logic [SLOT_INDEX_W-1:0] encode(input logic [DEPTH-1:0] onehot);
-    logic [SLOT_INDEX_W-1:0] number;
-    number = '0;
-    for (int i = 0; i < DEPTH; i++)
-      if (onehot[i])
-        number = number | SLOT_INDEX_W'(i);
-    return number;
-  endfunction
+  always_ff @(posedge clk)
+    if (rst) begin
+      resolve_groups <= '0;
+      resolve_drops  <= '0;
+    end else begin
+      resolve_groups <= resolve ? group_ones(resolve_drop) : '0;
+      resolve_drops  <= total(resolve_groups);
+    end
 
-  alz_dispatch_lutram #(.WIDTH(QC_W + SLOT_W), .DEPTH(DEPTH)) seed_store (
-    .clk(clk),
-    .write(insert),
-    .write_address(encode(free_first)),
-    .write_data({insert_query, insert_slot}),
-    .read_address(encode(oldest)),
-    .read_data({survivor_query, survivor_slot})
-  );
+  // Survivor seed, selected by the one-hot
+  always_comb begin
+    survivor_query = '0;
+    survivor_slot  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      survivor_query = survivor_query | (oldest[i] ? query[i] : '0);
+      survivor_slot  = survivor_slot | (oldest[i] ? slot[i] : '0);
+    end
+  end
 
-  // Entry update. Room is registered from the next valid bits, because it
-  // gates the decision fire and with it every allocation enable.
+  // --------------------------------------------------------------------------
+  // Entry update
+  // --------------------------------------------------------------------------
   logic [DEPTH-1:0] leaving;
 
   assign leaving = progress_drop | ({DEPTH{resolve}} & (resolve_drop | oldest));
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
       valid <= '0;
-      room  <= 1'b1;
-    end else begin
+    else
       for (int i = 0; i < DEPTH; i++) begin
         if (leaving[i])
           valid[i] <= 1'b0;
-        if (insert && free_first[i])
+        if (insert && tail_select[i])
           valid[i] <= 1'b1;
       end
-      room <= |leaving || (insert ? |(free & ~free_first) : |free);
-    end
 
   always_ff @(posedge clk)
     for (int i = 0; i < DEPTH; i++) begin
-      if (insert && free_first[i]) begin
+      if (room && tail_select[i]) begin
         unit[i]      <= insert_unit;
         ahead[i]     <= insert_ahead;
         query[i]     <= insert_query;
         query_end[i] <= insert_query + QC_W'(10);
-        for (int j = 0; j < DEPTH; j++)
-          older[j][i] <= valid[j];
-        older[i] <= '0;
+        slot[i]      <= insert_slot;
       end else if (resolve && surviving[i] && !oldest[i]) begin
         ahead[i] <= 1'b0;
       end else if (rescan && on_unit[i]) begin

@@ -24,9 +24,11 @@ WAIVERS   = $(ROOT)/flow/lint_waivers.vlt
 VFLAGS    = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x-initial unique \
             -CFLAGS "-O2 -std=c++17 -I$(ROOT)/tb/dispatch" $(WAIVERS)
 
-.PHONY: dispatch-test dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check
+.PHONY: dispatch-test dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check \
+        dispatch-scenarios
 
-dispatch-test: dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check
+dispatch-test: dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check \
+               dispatch-scenarios
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -53,6 +55,11 @@ $(BUILD)/formatter/Valz_formatter: $(FORMATTER_RTL) $(ROOT)/tb/dispatch/tb_forma
 	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/formatter $(FORMATTER_RTL) \
 	  $(ROOT)/tb/dispatch/tb_formatter.cpp --top-module alz_formatter
 
+$(BUILD)/scenarios/Valz_dispatch: $(DISPATCH_RTL) $(ROOT)/tb/dispatch/tb_scenarios.cpp $(ROOT)/tb/dispatch/tb_bits.hpp
+	mkdir -p $(BUILD)/scenarios
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/scenarios $(DISPATCH_RTL) \
+	  $(ROOT)/tb/dispatch/tb_scenarios.cpp --top-module alz_dispatch
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -70,10 +77,18 @@ dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --seed=4 --seeds=1500 --ext-resets=6 --near-zero
 	$< --seed=5 --seeds=3000 --passes=1
 	$< --seed=6 --seeds=1500 --near-zero --near-end
+	$< --seed=7 --seeds=1500 --aborts=3 --passes=4
+	$< --seed=8 --seeds=1500 --aborts=2 --passes=3 --ext-resets=3
 	$< --scenario=rate --seeds=10000 --passes=1
+	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90
+	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=60 --extension-steps=4
 
 dispatch-formatter: $(BUILD)/formatter/Valz_formatter
 	$< --test=all
+
+# Protocol scenarios, each the counterexample of one rule
+dispatch-scenarios: $(BUILD)/scenarios/Valz_dispatch
+	$<
 
 # Each check is run once on a bad input and must fail
 dispatch-fail-check: $(BUILD)/filter/Valz_dispatch $(BUILD)/index/Valz_diag_index $(BUILD)/formatter/Valz_formatter

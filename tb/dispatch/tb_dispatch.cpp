@@ -476,6 +476,7 @@ struct Options {
     uint64_t seed = 1;
     uint32_t seeds_per_lane = 400;
     uint32_t ext_resets = 0;
+    uint32_t aborts = 0;           // passes cut short by rst before they run again
     uint32_t passes = 2;
     bool near_zero = false;
     bool near_end = false;
@@ -496,7 +497,16 @@ public:
         reset();
         for (uint32_t pass = 0; pass < options_.passes; pass++) {
             Scenario scenario = make_scenario(pass);
+            if (pass < options_.aborts) {
+                Scenario cut = scenario;
+                failures += run_pass(cut, pass, 300 + random_.below(4000 + 4 * options_.seeds_per_lane));
+            }
             failures += run_pass(scenario, pass);
+        }
+        if (port_errors_) {
+            std::printf("FAIL %llu cycles with a transfer offered or taken in reset\n",
+                        (unsigned long long)port_errors_);
+            failures++;
         }
         return failures;
     }
@@ -568,7 +578,9 @@ private:
         dut_->next_write = 0;
     }
 
-    int run_pass(Scenario& scenario, uint32_t pass) {
+    // A nonzero abort_at asserts rst that many cycles into the pass, with
+    // every input still offered, and ends the pass there.
+    int run_pass(Scenario& scenario, uint32_t pass, uint64_t abort_at = 0) {
         scenario_ = &scenario;
         Expected expected = reference(scenario, options_.inject == "chain_limit" ? kChainSteps - 1 : kChainSteps);
         if (options_.inject == "reference" && !expected.hsps.empty()) {
@@ -600,6 +612,8 @@ private:
         for (Unit& unit : units_)
             unit = Unit{};
         reports_.clear();
+        completed_.clear();
+        stale_report_ = false;
 
         // Ext resets at random points of the pass
         resets_.clear();
@@ -611,6 +625,25 @@ private:
         pass_begin_ = cycle_;
         uint64_t quiet = 0;
         while (cycle_ - begin < options_.max_cycles) {
+            if (abort_at && cycle_ - begin >= abort_at) {
+                uint32_t length = random_.range(1, 8);
+                dut_->rst = 1;
+                for (uint32_t i = 0; i < length; i++) {
+                    drive();
+                    for (Unit& unit : units_)
+                        unit.active = false;
+                    tick();
+                }
+                dut_->rst = 0;
+                dut_->seed_valid = 0;
+                dut_->report_valid = 0;
+                tick();
+                int failures = errors_;
+                errors_ = 0;
+                std::printf("%s %s pass %u: aborted after %llu cycles, rst held %u\n", failures ? "FAIL" : "ok",
+                            scenario.name.c_str(), pass, (unsigned long long)abort_at, length);
+                return failures;
+            }
             drive();
             tick();
             bool fed = fed_[0] == scenario.seeds[0].size() && fed_[1] == scenario.seeds[1].size();
@@ -782,6 +815,13 @@ private:
     }
 
     void sample() {
+        if (dut_->rst && (dut_->seed_ready || dut_->report_ready || dut_->issue_valid || dut_->hsp_valid)) {
+            if (port_errors_ < 5)
+                std::printf("FAIL cycle %llu: in reset, seed_ready %u report_ready %u issue_valid %u hsp_valid %u\n",
+                            (unsigned long long)cycle_, dut_->seed_ready, dut_->report_ready, dut_->issue_valid,
+                            dut_->hsp_valid);
+            port_errors_++;
+        }
         for (int lane = 0; lane < kLanes; lane++)
             seed_fire_[lane] = ((dut_->seed_valid >> lane) & 1) && ((dut_->seed_ready >> lane) & 1);
         issue_fire_ = dut_->issue_valid && dut_->issue_ready;
@@ -894,6 +934,7 @@ private:
     uint64_t pass_begin_ = 0;
     uint64_t last_feed_ = 0;
     int errors_ = 0;
+    uint64_t port_errors_ = 0;
 
     std::array<size_t, kLanes> fed_{};
     std::array<double, kLanes> lane_rate_{1.0, 1.0};
@@ -930,6 +971,8 @@ int main(int argc, char** argv) {
             options.seeds_per_lane = uint32_t(std::strtoul(v, nullptr, 0));
         else if (const char* v = value("--ext-resets="))
             options.ext_resets = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--aborts="))
+            options.aborts = uint32_t(std::strtoul(v, nullptr, 0));
         else if (const char* v = value("--passes="))
             options.passes = uint32_t(std::strtoul(v, nullptr, 0));
         else if (const char* v = value("--scenario="))

@@ -196,3 +196,168 @@ Open points:
   the design used before, so they need a MULT18X18D model before they can run
   on this netlist. They were not run here.
 - The whole design was not synthesized or placed with this RTL.
+
+## 6 Restructured decision loop
+
+### 6.1 Cause
+
+In the routed whole design the decide-to-send loop limited core_clk: the
+decision valid bit, the wait-buffer room, the feed commit, the allocation fire
+and the busy bits into the to_send enables, 11.77 ns with 9.03 ns of routing.
+Alone, the same loop held the dispatcher at 116.5 to 119.8 MHz (section 1).
+The fire gated the take enable of every stage behind the decision, the write
+enables of the five in-flight copies and the two lanes' grant, so it fanned
+out to several hundred registers, and the grant of one lane read the other.
+At the densest load of the specification (back-to-back 100-base homologies in
+both lanes, 0.9 seeds a cycle) the unit test measured 0.875 and 0.820 seeds a
+cycle, mostly because the eight-entry wait buffer filled behind the first
+extension of each homology and stalled the decision.
+
+### 6.2 Change
+
+The design is described in section 3 of the design document. In short:
+
+1. No stage behind the feed queue waits for the decision. The lookup buffer
+   and its credits are gone, and a look stage takes its place. A seed that
+   cannot act registers a miss, and the lane is cleared and rewound to it in
+   the next cycle, as a completion already did.
+2. Each lane holds a reserved idle unit, so an extension decision reads one
+   register and the lanes no longer share a grant.
+3. Each lane writes its reserved unit in every cycle over its own bus, so the
+   fire drives no write enable. The completion and issue copies have a bank
+   per lane.
+4. The wait buffer holds 32 seeds in a ring in decision order. Its room flag
+   comes from the pointers of the previous cycle with one slot in hand, the
+   tail slot is loaded in every cycle with room, and the survivor is selected
+   from the entry registers by the one-hot.
+5. Placement then showed, in turn, the NEXT-walk address, the drop counts,
+   the survivor pick, the merge of a completion, the reissue decode, the table
+   write and the joins. The staging buffer head and its chain test are
+   registers, each NEXT entry carries its end flag as a ninth bit, the drop
+   counts are summed in two registered steps, a published end drops its seeds
+   one cycle after the check, a completion spends one cycle (LIVE) on the
+   compares of the live cut, and the reissue, the table write and the
+   same-diagonal compares of the joins are registered one cycle ahead.
+6. `seed_ready`, `report_ready`, `issue_valid` and `hsp_valid` are gated with
+   `rst`, so no transfer is offered or taken while the dispatcher is held in
+   reset (ABORT), and `issue_valid` is also low during `ext_reset`. Before,
+   `seed_ready` and `report_ready` were high throughout the reset.
+
+### 6.3 Result
+
+The table below compares the RTL of commit 827ff09 (section 1) with the RTL
+of this record. Cells and frequencies were taken with the commands of section
+2 on placer seeds 1 to 3. The rates are those of
+`Valz_dispatch --scenario=rate --seeds=10000 --passes=1` with the options
+given, built from each RTL with the testbench of this record.
+
+| Figure | Before | After |
+|---|---:|---:|
+| LUT4 | 4,006 | 7,308 |
+| CCU2C | 701 | 1,356 |
+| TRELLIS_DPR16X4 | 212 | 198 |
+| TRELLIS_FF | 4,881 | 7,382 |
+| DP16KD | 46 | 47 |
+| MULT18X18D | 2 | 2 |
+| TRELLIS_COMB (nextpnr) | 7,046 | 11,994 |
+| Max frequency, seed 1 (MHz) | 119.79 | 137.84 |
+| Max frequency, seed 2 (MHz) | 116.46 | 131.20 |
+| Max frequency, seed 3 (MHz) | 118.81 | 132.31 |
+| Rate, no options | 0.951 | 0.974 |
+| Rate, `--homology-words=90` | 0.875 | 0.929 |
+| Rate, `--homology-words=90 --extension-cycles=60 --extension-steps=4` | 0.820 | 0.930 |
+| Rate, `--homology-words=90 --extension-cycles=150 --extension-steps=4` | 0.718 | 0.859 |
+
+    rate: 10080 expanded seeds a lane in 10847 cycles, 0.929 a cycle
+    rate: 10080 expanded seeds a lane in 10840 cycles, 0.930 a cycle
+    Info: Max frequency for clock 'clk': 137.84 MHz (PASS at 133.33 MHz)    seed 1
+    ERROR: Max frequency for clock 'clk': 131.20 MHz (FAIL at 133.33 MHz)   seed 2
+
+Both densest-load runs now pass 0.9 seeds a cycle. A homology loses about
+seven cycles, all of them to the completion's hold and replay, and the wait
+buffer no longer fills. With 150-cycle extensions about 36 seeds choose to
+wait before the first published end, more than the 31 usable slots, so the
+misses return and the run stays below 0.9. A run with a 16-entry buffer
+(`-GWAIT_DEPTH=16`) gave 0.928 and 0.859 on the two densest runs, which is why
+the depth is 32.
+
+The decision loop is no longer on top of any placement. Seeds 2 and 3 are
+limited by the refill of a lane's reserved unit after an allocation, which
+runs from the replay request through the allocation, the refill grant and the
+pop into the free count (7.62 and 7.56 ns, with 5.22 and 5.52 ns of routing):
+
+    replay_request -> hold -> lane_alloc -> give -> free_pop -> free_count adder   7.62 ns
+
+Each placement on the way showed a new limit, listed below with the fix that
+followed. Runs 11 to 13 are those of the out-of-context timing record, section 6.
+
+| Placement | Seeds 1, 2 (MHz) | Limit | Fix |
+|---|---|---|---|
+| 1 | 105.66, 103.80 | drop popcount, free-list refill decode | popcounts registered, head unit registered |
+| 2 | 117.74, 121.55 | NEXT-walk list address from the staging RAM | staging head in flip-flops |
+| 3 | 111.41, 124.72 | fire into the joins, published-end compare into the wait valid bits | joins on the extend choice, drop one cycle after the check |
+| 4 | 124.75, 129.23 | fire into the wait insert, survivor read through the encoder | insert formed from registers, survivor selected by the one-hot |
+| 5 | 107.48, 111.11 | survivor encode in the pick | one-hot select, head registered at the select |
+| 6 | 125.55, 126.79 | live-cut compares into the merge, list address | LIVE state, chain test registered |
+| 7 | 118.54, 134.07 | drop popcount of 32 entries | summed in two registered steps |
+| 8 | 134.43, 131.65 | reissue decode into the lane buses | reissue registered per lane |
+| 9 | 134.07, 120.39 | table write enable into the block RAM address | table write registered |
+
+The logic grew by about 4,950 cells. Most of it is the two 32-entry wait
+buffers (two 13-bit compares and 32 flip-flops a slot), the per-unit select
+between the two lane buses and the second banks of the completion and issue
+copies. The dispatcher was already over the requirements' estimate for the
+filter and formatter. In the whole design of the whole-design record, which
+used 60,246 of 83,640 logic cells, this adds about 6 % of the device.
+
+### 6.4 Checks
+
+`make -f tb/dispatch/Makefile` runs of the filter set pass on the new RTL,
+with two new runs that abort passes (`--aborts`) and the two densest-load rate
+runs, which fail below 0.9. Every cycle with `rst` asserted now checks that
+`seed_ready`, `report_ready`, `issue_valid` and `hsp_valid` are low, and the
+abort runs assert `rst` for 1 to 8 cycles in mid-pass with every input
+offered, then run the pass again and compare it with the reference. Built with
+the dispatcher files of 827ff09, the new check fails:
+
+    FAIL cycle 0: in reset, seed_ready 3 report_ready 1 issue_valid 0 hsp_valid 0
+    FAIL 20 cycles with a transfer offered or taken in reset
+
+`make tb-dispatch BUILD=build/dispatch/final` passes on the final RTL,
+including lint, the index test, the formatter, the four runs of
+`dispatch-fail-check` that must fail and the six protocol scenarios.
+
+`make -f tb/top/Makefile tb-top-short BUILD=build/dispatch` was run once on
+the working tree, which held other units' uncommitted changes as well. It
+reported 42 runs passed and one failed (`power_random`, a new reset-port run
+whose three failures are the SDRAM chunk FIFO, the pass command FIFO and the
+fetch request FIFO, none of them a dispatcher port), and the 22 planted
+harness faults were all caught.
+
+    42 passed, 1 failed
+    runs: 0 failed as listed in known_misses.txt, 1 not as listed
+    22 passed, 0 failed
+
+The counters were seen to catch a fault of this change. With the published-end
+drop registered but an entry allowed to be matched by two published ends in a
+row, four of the twelve filter runs failed on their drop counts while their
+extensions and HSPs matched.
+
+### 6.5 Not run and open points
+
+- The 133 MHz aim is met on seed 1 only. Seeds 2 and 3 miss by 0.12 and
+  0.06 ns on the reserved-unit refill (out-of-context timing record,
+  section 6).
+- The 150-cycle densest-load run stays at 0.859 seeds a cycle. Extension
+  times of a real unit at that load were not measured here.
+- The logic grew by about 4,950 cells and the dispatcher uses one more block
+  RAM. The whole design was not synthesized or placed with this RTL.
+- The Murphi model of the dispatcher pipeline still has the stalls of the
+  previous structure. The miss and rewind, the ring order of the wait buffer
+  and the one-cycle delay of the published-end drop are not modelled.
+- Grade 7, hold timing and the netlist runs of `tb/gate` and `tb/fourstate`
+  were not run.
+- The reset check was seen to fail on `seed_ready` and `report_ready` of the
+  previous RTL. No fault was planted in the `issue_valid` or `hsp_valid` gate,
+  and the abort runs only catch one of those if it is high when an abort
+  falls.

@@ -373,3 +373,32 @@ failing endpoints) is as large as the difference, so these runs cannot tell a
 placement effect from a real one. The change is taken not to lengthen the
 worst path by logic, and a loss of a few MHz through placement is not ruled
 out. Not checked here: grade 7 and hold timing.
+
+## 6 Restructured decision loop
+
+The decision loop of sections 4 and 5 was restructured, and the logic-area
+record gives the change, its rates and its cells (section 6 there). Its
+timing alone, with the flow settings of that record and `--placer static`,
+is given in the table below.
+
+| Run | RTL | COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|-----|-----:|-------------:|-------------:|-------------:|
+| 10  | commit 827ff09 | 7,046 | 119.79 | 116.46 | 118.81 |
+| 11  | reissue and table write registered | 12,023 | 132.86 | 133.19 | 136.43 |
+| 12  | as 11, joins compared a cycle ahead, NEXT end flag in a ninth bit | 12,041 | 133.32 | 134.25 | 130.65 |
+| 13  | as 12, NEXT lists in 8K x 2 slices | 11,994 | 137.84 | 131.20 | 132.31 |
+
+Run 10 is the figure of the logic-area record, section 1. Run 11 misses on
+seed 1 through the end-mark compare behind the NEXT list output and on seed 2
+through the join compare into the found stage. Run 12 removes both, but the
+ninth bit made yosys build the list from four 2K x 9 banks, and the
+multiplexer that joins them sits behind their 4.26 ns clock-to-output:
+
+    next_list DOB (4.26 ns) -> bank multiplexer, 2 LUTs -> chain_next     7.65 ns
+
+Run 13 keeps the list in 8K x 2 slices, one block RAM each and five in all,
+so no logic follows the output. Its seeds 2 and 3 are limited by the refill
+of a reserved unit (replay request, allocation, refill grant, free-list pop,
+free count adder, 7.62 and 7.56 ns). The free count could be selected from precomputed
+neighbours to take the adder off that path, which was not tried. Grade 7 and
+hold timing were not checked.
