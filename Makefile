@@ -84,7 +84,8 @@ tb-fourstate:
 # ----------------------------------------------------------------------------
 # Planted bugs and protocol models
 # ----------------------------------------------------------------------------
-mutants:
+# The flow rows pack the netlist of this build rather than synthesize again
+mutants: $(BUILD)/synth/alzette.json
 	python3 scripts/mutants.py run
 
 model:

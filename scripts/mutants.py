@@ -4,7 +4,8 @@
 # ============================================================================
 """Planted bugs that the project's checks must catch.
 
-  mutants.py draw --seed S --rtl N --constraints N   append rows to the table
+  mutants.py draw --seed S --rtl N --constraints N --flow N
+                                                     append rows to the table
   mutants.py apply ID DIR                            write the mutated tree to DIR
   mutants.py run [ID ...]                            apply each row and run its check
 
@@ -106,6 +107,36 @@ def op_lpf_freq(text):
     return text[:match.start()] + f"{int(match.group(1)) // 2} MHZ" + text[match.end():]
 
 
+# Flow settings: a synthesis command or a nextpnr option of the pack step.
+# A dropped option takes its value with it, and the line keeps its indent,
+# which a make recipe needs.
+def op_flow_drop_option(text):
+    indent = text[:len(text) - len(text.lstrip())]
+    tokens = text.split()
+    for index, token in enumerate(tokens[1:], start=1):
+        if not token.startswith("-"):
+            continue
+        cut = 1
+        if index + 1 < len(tokens) and not tokens[index + 1].startswith("-") and tokens[index + 1] != "\\":
+            cut = 2
+        return indent + " ".join(tokens[:index] + tokens[index + cut:])
+    return None
+
+
+def op_flow_const_inc(text):
+    match = re.search(r"(?<![\w$(])(\d+)", text)
+    if not match:
+        return None
+    return text[:match.start()] + str(int(match.group(1)) + 1) + text[match.end():]
+
+
+def op_flow_device(text):
+    for old, new in (("--85k", "--45k"), ("CABGA554", "CABGA381")):
+        if old in text:
+            return text.replace(old, new, 1)
+    return None
+
+
 RTL_OPERATORS = {
     "eq_ne": code_only(op_eq_ne),
     "and_or": code_only(op_and_or),
@@ -119,7 +150,12 @@ LPF_OPERATORS = {
     "lpf_site": op_lpf_site,
     "lpf_freq": op_lpf_freq,
 }
-OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS}
+FLOW_OPERATORS = {
+    "flow_drop_option": op_flow_drop_option,
+    "flow_const_inc": op_flow_const_inc,
+    "flow_device": op_flow_device,
+}
+OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS, **FLOW_OPERATORS}
 
 UNIT_FOLDERS = ["dispatch", "ext", "front", "host", "loader", "sdram"]
 
@@ -134,7 +170,27 @@ CHECKS = {
     "rtl/top": "tb-top-short",
     "rtl/common": "tb-top-short",
     "constr": "pins",
+    "flow/synth.ys": "pack-check",
+    "Makefile": "pack-check",
 }
+
+# A check of several steps, each of which must pass. The pack check is the one
+# that CI runs after packing.
+CHECK_STEPS = {
+    "pack-check": [["make", "pack", "BUILD=build"],
+                   ["python3", "flow/check_pack.py", "build/pack/nextpnr.log"]],
+}
+
+# Flow settings that CI exercises: the synthesis script and the nextpnr
+# options of the pack step. The place-and-route options are left out, because
+# no CI check runs place and route.
+FLOW_LINES = {
+    "flow/synth.ys": re.compile(r"^\s*\w"),
+    "Makefile": re.compile(r"^DEVICE\s*:=|nextpnr-ecp5 .*--pack-only"),
+}
+
+# A check that runs past this is not a catch
+CHECK_LIMIT_S = 1800
 
 
 # ----------------------------------------------------------------------------
@@ -166,9 +222,12 @@ def write_table(rows):
 
 def code_lines(path):
     lines = open(path).read().splitlines()
+    pattern = FLOW_LINES.get(path)
     for index, raw in enumerate(lines):
         text = raw.strip()
         if not text or text.startswith("//") or text.startswith("#"):
+            continue
+        if pattern and not pattern.search(raw):
             continue
         yield index, raw
 
@@ -192,6 +251,7 @@ def draw(args):
                        for name in os.listdir(os.path.join("rtl", folder))
                        if name.endswith(".sv") and not name.endswith("_pkg.sv"))
     plan = [("rtl", rtl_files, RTL_OPERATORS)] * args.rtl + [("lpf", ["constr/alzette.lpf"], LPF_OPERATORS)] * args.constraints
+    plan += [("flow", sorted(FLOW_LINES), FLOW_OPERATORS)] * args.flow
     next_id = max([int(row["id"][1:]) for row in rows] + [0]) + 1
     for _kind, files, operators in plan:
         for _attempt in range(1000):
@@ -238,6 +298,39 @@ def apply(row, destination):
     raise SystemExit(f"mutants: {row['id']}: line not found in {row['file']}")
 
 
+# Gives the first failing step's status, 0 when every step passed, or None
+# when a step ran past the limit
+def run_steps(steps, destination, handle):
+    for step in steps:
+        handle.write(f"mutants: {' '.join(step)}\n")
+        handle.flush()
+        process = subprocess.Popen(step, cwd=destination, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=CHECK_LIMIT_S)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, 9)
+            process.wait()
+            return None
+        if status != 0:
+            return status
+    return 0
+
+
+# A fault in the pack options leaves synthesis as it is, so the netlist of the
+# working tree is taken when present. The stage stamp still decides whether
+# it is current.
+def reuse_netlist(destination):
+    source = os.path.join("build", "synth")
+    files = ["alzette.json", "stamp"]
+    if not all(os.path.exists(os.path.join(source, name)) for name in files):
+        return
+    target = os.path.join(destination, "build", "synth")
+    os.makedirs(target, exist_ok=True)
+    for name in files:
+        shutil.copy2(os.path.join(source, name), os.path.join(target, name))
+
+
 def run(args):
     rows = read_table()
     if not rows:
@@ -252,11 +345,16 @@ def run(args):
         destination = os.path.abspath(os.path.join("build", "mutants", row["id"]))
         before, after = apply(row, destination)
         print(f"mutants: {row['id']} {row['file']}: '{before}' -> '{after}', check {row['check']}")
+        if row["file"] == "Makefile":
+            reuse_netlist(destination)
         log = os.path.join(destination, "check.log")
+        steps = CHECK_STEPS.get(row["check"], [["make", row["check"], "BUILD=build"]])
         with open(log, "w") as handle:
-            result = subprocess.call(["make", "-C", destination, row["check"], "BUILD=build"],
-                                     stdout=handle, stderr=subprocess.STDOUT)
-        if result != 0:
+            result = run_steps(steps, destination, handle)
+        if result is None:
+            missed += 1
+            print(f"mutants: {row['id']} MISSED, its check ran past {CHECK_LIMIT_S} s, log in {log}")
+        elif result != 0:
             caught += 1
             print(f"mutants: {row['id']} caught")
         else:
@@ -273,6 +371,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--flow", type=int, default=0)
     apply_parser = sub.add_parser("apply")
     apply_parser.add_argument("id")
     apply_parser.add_argument("destination")

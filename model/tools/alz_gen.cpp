@@ -36,6 +36,8 @@ const char* kUsage =
     "  --at-piece-overlap K          K segments across piece overlaps\n"
     "  --at-chunk-overlap K          K segments across each chunk boundary\n"
     "  --at-chunk-ends               segments at the first and last base of each chunk\n"
+    "  --cluster OFFSET:LENGTH       back-to-back segments over LENGTH bases from OFFSET\n"
+    "                                of each lane's scan, in both lanes at once\n"
     "  --plant QUERY:OFFSET:LENGTH:DIV@POSITION\n"
     "                                one segment; DIV is a percentage or m followed by\n"
     "                                a repeated M/X pattern; POSITION is a number,\n"
@@ -81,6 +83,7 @@ struct Options {
     int64_t homology_min = 50, homology_max = 300;
     int64_t at_midpoint = 0, at_piece_overlap = 0, at_chunk_overlap = 0;
     bool at_chunk_ends = false;
+    int64_t cluster_offset = 0, cluster_length = 0;
     std::vector<PlantRequest> plants;
     std::vector<std::array<int64_t, 3>> slots;
     std::vector<Repeat> db_repeats, query_repeats;
@@ -237,6 +240,12 @@ Options parse(int argc, char** argv)
             options.at_piece_overlap = integer(value, option);
         } else if (option == "--at-chunk-overlap") {
             options.at_chunk_overlap = integer(value, option);
+        } else if (option == "--cluster") {
+            std::vector<std::string> parts = fields(value, 2, option);
+            options.cluster_offset = integer(parts[0], option);
+            options.cluster_length = integer(parts[1], option);
+            if (options.cluster_offset < 0 || options.cluster_length < 0)
+                throw std::runtime_error(option + ": offset and length must not be negative");
         } else if (option == "--plant") {
             std::vector<std::string> at = split_text(value, '@');
             if (at.size() != 2)
@@ -433,6 +442,7 @@ struct Generator {
     void make_queries();
     void make_database();
     void forced_placements();
+    void cluster();
     void random_coverage();
     void write_outputs() const;
 };
@@ -643,13 +653,41 @@ void Generator::forced_placements()
     }
 }
 
+// Lane 1 scans from MIDPOINT - G, so a cluster at the same offset of both
+// lanes' scans loads the two lanes in the same cycles.
+void Generator::cluster()
+{
+    if (options.cluster_length == 0)
+        return;
+    std::string divergence = percent(options.divergence);
+    int64_t queries = int64_t(plan.queries.size());
+    for (const alz::split::Chunk& chunk : plan.chunks) {
+        int64_t lane_starts[2] = {chunk.start,
+                                  chunk.start + std::max<int64_t>(0, chunk.midpoint - plan.guard)};
+        for (int64_t lane_start : lane_starts) {
+            int64_t position = lane_start + options.cluster_offset;
+            int64_t end = std::min(position + options.cluster_length, chunk.start + chunk.length);
+            while (position < end) {
+                int64_t query = rng.below(queries);
+                const alz::split::Query& q = plan.queries[query];
+                int64_t length = std::min({homology_length(), q.length, end - position});
+                if (length < alz::split::kWordBases)
+                    break;
+                int64_t start = q.start + rng.below(q.length - length + 1);
+                plant(query, start, length, position, divergence, "cluster", true, true);
+                position += length;
+            }
+        }
+    }
+}
+
 void Generator::random_coverage()
 {
     std::string divergence = percent(options.divergence);
     int64_t target = std::llround(double(options.database) * options.coverage / 100.0);
     int64_t planted = 0;
     for (const Segment& segment : segments)
-        planted += segment.reason == "plant" ? 0 : segment.length;
+        planted += segment.reason == "plant" || segment.reason == "cluster" ? 0 : segment.length;
     int64_t misses = 0;
     while (planted < target && misses < 1000) {
         int64_t query = rng.below(int64_t(plan.queries.size()));
@@ -815,6 +853,7 @@ int main(int argc, char** argv)
         generator.make_queries();
         generator.make_database();
         generator.forced_placements();
+        generator.cluster();
         generator.random_coverage();
         generator.write_outputs();
     } catch (const std::exception& error) {

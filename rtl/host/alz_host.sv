@@ -246,7 +246,11 @@ module alz_host
   logic [3:0]          pass_state;
   logic [3:0]          stop_reason;
   logic                active_buffer;
+  logic [23:0]         sdram_count [2];      // counts as the SDRAM unit last reported them
   logic [23:0]         committed [2];
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]          restart_open = 2'b00;
+  /* verilator lint_on PROCASSINIT */
   logic                chunk_aborted;
   logic                abort_shown;
   logic                abort_shown_sdram;
@@ -646,6 +650,21 @@ module alz_host
 
   assign chunk_admit = !sdram_in_reset && !chunk_on_active && chunk_fits && chunk_in_order;
 
+  // Restart in progress
+  // A buffer reads empty from the admission of an offset-0 frame until the
+  // SDRAM unit confirms the clear, because an SDRAM or core reset can drop the
+  // clear mark on its way and leave the old count behind. The flags have no
+  // reset, since they stand for counts that both resets keep.
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++)
+      if (p_state == P_ADMIT && chunk_admit && chunk_restart && arg[31] == 1'(b))
+        restart_open[b] <= 1'b1;
+      else if (p_state == P_CLEAR_WAIT && commit_valid && commit_ok && arg[31] == 1'(b))
+        restart_open[b] <= 1'b0;
+
+  assign committed[0] = restart_open[0] ? '0 : sdram_count[0];
+  assign committed[1] = restart_open[1] ? '0 : sdram_count[1];
+
   always_comb begin
     in_take = 1'b0;
     case (p_state)
@@ -836,8 +855,8 @@ module alz_host
       abandoned       <= '0;
       check_errors    <= '0;
       chunk_aborted   <= 1'b0;
-      committed[0]    <= '0;
-      committed[1]    <= '0;
+      sdram_count[0]  <= '0;
+      sdram_count[1]  <= '0;
       slot_known      <= '0;
       window          <= 8'd100;
       threshold       <= 4'd2;
@@ -877,8 +896,8 @@ module alz_host
         chunk_aborted <= 1'b0;
 
       if (commit_valid) begin
-        committed[0] <= committed_a;
-        committed[1] <= committed_b;
+        sdram_count[0] <= committed_a;
+        sdram_count[1] <= committed_b;
       end
 
 

@@ -46,9 +46,9 @@ $(BUILD)/replay/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb
 	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/replay --top-module alz_formatter \
 	  $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_replay.cpp
 
-$(BUILD)/scenarios/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_scenarios.cpp
-	mkdir -p $(BUILD)/scenarios
-	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/scenarios --top-module alz_formatter \
+$(BUILD)/retention/Valz_formatter: $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_scenarios.cpp
+	mkdir -p $(BUILD)/retention
+	verilator $(VFLAGS) --cc --exe --build -j 2 --Mdir $(BUILD)/retention --top-module alz_formatter \
 	  $(PKG) $(RTL)/dispatch/alz_formatter.sv $(TB)/tb_scenarios.cpp
 
 tb-bridge: $(BUILD)/bridge/Vtb_bridge_pads
@@ -62,8 +62,8 @@ tb-replay: $(BUILD)/replay/Valz_formatter
 
 # Protocol scenario of the retention buffer
 .PHONY: tb-scenarios
-tb-scenarios: $(BUILD)/scenarios/Valz_formatter
-	$(BUILD)/scenarios/Valz_formatter
+tb-scenarios: $(BUILD)/retention/Valz_formatter
+	$(BUILD)/retention/Valz_formatter
 
 # A bit flipped on the bus must be caught by both testbenches
 host-fail: $(BUILD)/bridge/Vtb_bridge_pads $(BUILD)/host/Vtb_host_top

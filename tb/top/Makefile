@@ -20,6 +20,10 @@ TBTOP_RTL := $(TBTOP_PKG) $(filter-out $(TBTOP_PKG),$(sort $(wildcard $(TBTOP_RT
 TBTOP_SIM := $(TBTOP_ROOT)/tb/sim/ecp5_sim.sv
 TBTOP_CPP := $(TBTOP_DIR)/tests.cpp $(TBTOP_DIR)/host.cpp $(TBTOP_DIR)/bench.cpp \
              $(TBTOP_ROOT)/tb/host/bridge_model.cpp $(TBTOP_ROOT)/tb/sdram/sdram_model.cpp
+TBTOP_CPP += $(TBTOP_DIR)/long_tests.cpp
+TBTOP_CPP += $(TBTOP_DIR)/protocol_tests.cpp
+TBTOP_CPP += $(TBTOP_DIR)/reset_port_tests.cpp
+TBTOP_SIM += $(TBTOP_DIR)/reset_ports.sv
 TBTOP_HDR := $(wildcard $(TBTOP_DIR)/*.h) $(TBTOP_ROOT)/tb/host/bridge_model.h \
              $(TBTOP_ROOT)/tb/sdram/sdram_model.h $(TBTOP_ROOT)/model/include/alz/model.hpp
 TBTOP_MODEL := $(TBTOP_BUILD)/model/libalz.a
@@ -77,9 +81,22 @@ tbtop_abort_restart := --test abort_restart --case ext_dense
 tbtop_pll_a_loss   := --test pll_a_loss --case ext_dense
 tbtop_pll_b_loss   := --test pll_b_loss --case basic
 tbtop_abort_flag   := --test abort_flag_kept --case basic
+tbtop_proto_clock  := --test protocol --case bridge_clock_stops_in_reset --case restart_stale_report
+tbtop_proto_lost_ack := --test protocol --case chunk_write_stale_offset --case resume_after_done
+tbtop_proto_abort  := --test protocol --case abort_results_in_flight --case ack_after_resume
+tbtop_proto_busy   := --test protocol --case chunk_write_scanned_buffer --case host_dies_mid_frame \
+                      --case chunk_restart_offset0
+tbtop_proto_sdram  := --test protocol --case sdram_reset_confirm_in_flight
+tbtop_ports_soft   := --test ports.soft_slow --case dense_results
+tbtop_ports_wrap   := --test ports.pass_wrap --case hull
+tbtop_ports_replay := --test ports.replay_guard --case dense_results
+tbtop_ports_slots  := --test ports.slot_status --case basic
+tbtop_ports_fail   := --test ports.hash_fail --case hash_fail
 
 TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6 basic_a basic_b basic_c stalls \
                errors t1 reset_ext reset_soft reset_bridge host_death abort_flag power_on power_random
+TBTOP_SHORT += proto_busy proto_abort proto_clock proto_lost_ack proto_sdram
+TBTOP_SHORT += ports_soft ports_wrap ports_replay ports_slots ports_fail
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
@@ -211,5 +228,35 @@ tb-top-coverage: $(TBTOP_COV)
 	-bash $(TBTOP_DIR)/summary.sh $(TBTOP_BUILD)/logs/coverage
 	verilator_coverage --write-info $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/logs/coverage/*.dat
 	verilator_coverage --annotate $(TBTOP_BUILD)/annotated $(TBTOP_BUILD)/logs/coverage/*.dat > /dev/null
+	python3 $(TBTOP_DIR)/coverage_report.py --self-test
 	python3 $(TBTOP_DIR)/coverage_report.py $(TBTOP_BUILD)/coverage.info $(TBTOP_RTLDIR) \
-	  | tee $(TBTOP_BUILD)/coverage.txt
+	  > $(TBTOP_BUILD)/coverage.txt; status=$$?; cat $(TBTOP_BUILD)/coverage.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Long runs, outside CI: one pass each, judged for stalls, rate and results
+# ----------------------------------------------------------------------------
+# LONG_BASES sets the chunk length, a full chunk by default. Cases of each
+# length go to their own folder, so a shortened check keeps the full cases.
+LONG_BASES ?= 134217728
+LONG_AT    := $(TBTOP_BUILD)/long/$(LONG_BASES)
+LONG_RUNS  := rate clustered clustered-slow heavy homology-2k homology-8k
+
+tbtop_long_rate           := --test long.rate --case rate
+tbtop_long_clustered      := --test long.clustered --case clustered
+tbtop_long_clustered-slow := --test long.clustered_slow --case clustered
+tbtop_long_heavy          := --test long.heavy --case heavy
+tbtop_long_homology-2k    := --test long.homology --case homology_2k
+tbtop_long_homology-8k    := --test long.homology --case homology_8k.c0.b0
+
+.PHONY: $(LONG_RUNS:%=tb-top-%)
+
+$(LONG_AT)/%/cases/stamp: $(TBTOP_ROOT)/tests/cases/long_runs.sh $(TBTOP_MODEL)
+	bash $(TBTOP_ROOT)/tests/cases/long_runs.sh $* $(LONG_BASES) $(dir $@) $(TBTOP_BUILD)/model
+	touch $@
+
+$(LONG_RUNS:%=tb-top-%): tb-top-%: $(TBTOP_BIN) $(LONG_AT)/%/cases/stamp
+	rm -f $(LONG_AT)/$*/*.log $(LONG_AT)/$*/*.rc
+	cd $(TBTOP_ROOT) && $(TBTOP_BIN) $(tbtop_long_$*) --cases $(LONG_AT)/$*/cases \
+	  > $(LONG_AT)/$*/long_$*.log 2>&1; echo $$? > $(LONG_AT)/$*/long_$*.rc
+	-grep -h '^rate:\|^stalls:\|^host:' $(LONG_AT)/$*/long_$*.log
+	bash $(TBTOP_DIR)/summary.sh $(LONG_AT)/$*

@@ -23,6 +23,17 @@
 #include "host.h"
 
 namespace tbtop {
+
+// Full-length runs, in long_tests.cpp; each gives the time it simulated
+uint64_t long_pass(const std::string& kind, const std::string& path, uint64_t seed);
+
+// Protocol scenarios, in protocol_tests.cpp; each gives the time it simulated
+uint64_t protocol_scenario(const std::string& scenario, const std::string& cases_dir, uint64_t seed);
+
+// Port reset rule, host rules and failed slots, in reset_port_tests.cpp
+uint64_t reset_port_test(const std::string& test, const std::string& cases_dir, const std::string& name,
+                         uint64_t seed);
+
 namespace {
 
 // ----------------------------------------------------------------------------
@@ -1714,6 +1725,30 @@ const std::map<std::string, TestFunction>& registry() {
       {"pll_b_loss", test_pll_b_loss},
       {"abort_flag_kept", test_abort_flag_kept},
       {"rate", test_rate},
+      {"long.rate",
+       [](const std::string& n) { total_ps += long_pass("rate", options.cases_dir + "/" + n, options.seed); }},
+      {"long.homology",
+       [](const std::string& n) { total_ps += long_pass("homology", options.cases_dir + "/" + n, options.seed); }},
+      {"long.heavy",
+       [](const std::string& n) { total_ps += long_pass("heavy", options.cases_dir + "/" + n, options.seed); }},
+      {"long.clustered",
+       [](const std::string& n) { total_ps += long_pass("clustered", options.cases_dir + "/" + n, options.seed); }},
+      {"long.clustered_slow",
+       [](const std::string& n) {
+         total_ps += long_pass("clustered_slow", options.cases_dir + "/" + n, options.seed);
+       }},
+      {"protocol",
+       [](const std::string& n) { total_ps += protocol_scenario(n, options.cases_dir, options.seed); }},
+      {"ports.soft_slow",
+       [](const std::string& n) { total_ps += reset_port_test("soft_slow", options.cases_dir, n, options.seed); }},
+      {"ports.pass_wrap",
+       [](const std::string& n) { total_ps += reset_port_test("pass_wrap", options.cases_dir, n, options.seed); }},
+      {"ports.replay_guard",
+       [](const std::string& n) { total_ps += reset_port_test("replay_guard", options.cases_dir, n, options.seed); }},
+      {"ports.slot_status",
+       [](const std::string& n) { total_ps += reset_port_test("slot_status", options.cases_dir, n, options.seed); }},
+      {"ports.hash_fail",
+       [](const std::string& n) { total_ps += reset_port_test("hash_fail", options.cases_dir, n, options.seed); }},
   };
   return tests;
 }

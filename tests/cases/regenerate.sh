@@ -9,7 +9,7 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/cases}
 
 cmake -S "$root/model" -B "$build" > /dev/null
-cmake --build "$build" -j2 --target alz_gen alz_model > /dev/null
+cmake --build "$build" -j2 --target alz alz_gen alz_model > /dev/null
 gen="$build/alz_gen"
 model="$build/alz_model"
 
@@ -92,6 +92,13 @@ done
 # Hull across two queries on one diagonal
 # ----------------------------------------------------------------------------
 python3 cross_query.py
+
+# ----------------------------------------------------------------------------
+# Slot whose hash selects all fail, and results back to back
+# ----------------------------------------------------------------------------
+c++ -O2 -std=c++17 -I"$root/model/include" hash_fail.cpp "$build/libalz.a" -o "$build/hash_fail"
+"$build/hash_fail" hull.case hash_fail
+bash dense_results.sh "$build"
 
 # ----------------------------------------------------------------------------
 # Expected pairs

@@ -162,3 +162,122 @@ passed in 82 min, with the same cycle count as before the rework:
     overhead 747 cycles (0.0011 %), guard 510, freeze cycles 29
     pass report: state 3 reason 0 lanes 67109374/134217728 held 0 sent 10753
     PASS rate/rate
+
+## 5 Long runs: rate, densest cluster, heavy load and long homologies
+
+Each long run is one pass over a generated case, made by its own target in
+`tb/top/Makefile` and judged by `tb/top/long_tests.cpp`. The cases come from
+`tests/cases/long_runs.sh` into the build folder, at the chunk length
+`LONG_BASES` (a full 2^27-base chunk by default), and their pairs from the
+model. A run passes only when the pair set equals the model's, every pair
+arrives once, the pass report's seed, extension and drop counts equal the
+model's, and its stall rule holds.
+
+The runs are listed below with their cases and rules.
+
+| Target | Case | Host acknowledgement | Stall rule |
+|---|---|---|---|
+| `tb-top-rate` | 12 queries of 400 bases, 2 % coverage, 100 to 400-base homologies at 3 % | every 1,024 results or 20 us | none |
+| `tb-top-clustered` | as above with 100-base homologies, plus back-to-back 100-base homologies over a tenth of the chunk, a quarter into both lanes' scans at once | every 1.5 ms, covering what arrived 0.45 ms before | none |
+| `tb-top-clustered-slow` | the clustered case | every 4.5 ms, covering what arrived 0.45 ms before | stalls required and counted |
+| `tb-top-heavy` | as the rate case at 5 % coverage | every 1,024 results or 20 us | counted |
+| `tb-top-homology-2k` | two queries of 2,048 bases, 2 % coverage of 2,048-base homologies at 5 % | every 1,024 results or 20 us | none |
+| `tb-top-homology-8k` | one query of 8,192 bases, 2 % coverage of 8,192-base homologies at 5 %, first of its two slot batches | every 1,024 results or 20 us | none |
+
+The clustered cluster is at least 300,000 bases per lane, so that a shortened
+run still lasts longer than the 2 ms within which every result must be
+acknowledged. The 0.45 ms lag leaves 50 us of the specification's 0.5 ms for
+the bridge and the card. The first batch of the 8K case seeds only the first
+4,728 bases of each homology, and its extensions run the whole 8,192.
+
+The stall rules use the STALLS registers (pending buffer, release log, queue
+and lane FIFO) and the freeze count of the pass report:
+
+1. No stall: the pending buffer, release log and queue count no freeze cycle,
+   and the lane FIFO count and the freeze count stay within the 64 cycles of
+   the mover's first fill.
+2. Counted: the pass takes at most N/2 + G + 2,000 + 1.34 L cycles plus its
+   freeze count, where L is the longest pair of the model's run. The 2,000
+   cycles cover the pipeline fill and the pass end, and 1.34 L an extension
+   that runs wholly to the left at one base per ext_clk cycle. Every run
+   applies this rule.
+3. Stalls required: at least one freeze cycle from the pending buffer,
+   release log or queue.
+
+### 5.1 Shortened runs
+
+The targets ran with `LONG_BASES=1048576` on a clean export of be355d1 with
+the long-run changes added (testbench, generator and case script), one core
+per run:
+
+| Run | Result | Bases per core cycle | Overhead (cycles) | Freeze cycles by source (pending, log, queue, lane FIFO) |
+|---|---|---|---|---|
+| rate | pass | 1.9967 | 857 | 0, 0, 0, 28 |
+| heavy (5 %) | pass | 1.9972 | 733 | 0, 0, 0, 31 |
+| homology-2k | pass | 1.9907 | 2,456 | 0, 0, 0, 32 |
+| homology-8k | fail | 1.9530 | 12,620 | 0, 0, 4,095, 32 |
+| clustered | fail | 1.4331 | 207,411 | 0, 0, 206,704, 31 |
+| clustered-slow | pass | 1.4328 | 207,539 | 0, 0, 206,704, 31 |
+
+Every run matched the model's pairs and counters. The two failures are
+findings on the present RTL, not faults of the runs:
+
+    rate: 1048576 bases in 731699 core cycles, 1.4331 bases per core cycle,
+    overhead 207411 cycles (39.5605 %), guard 510, freeze cycles 206735
+    FAIL queue freeze cycles 206704, the specification allows none at this load
+
+The densest load froze the front end for 206,704 cycles over a cluster of
+300,000 bases per lane, so the lanes ran at about 0.59 of their rate while
+the cluster lasted. The hit queues filled, so the dispatcher, which drains
+them, took about 0.52 seeds per cycle and lane against the 0.88 that the
+cluster brings. That is well below the 0.82 to 0.875 of the dispatcher's unit
+test (known issue 6 of the README), and the difference was not traced. The
+extension units were not observed. The 8K case froze for 4,095 cycles in its shortened chunk. An 8,192-base
+homology brings seeds on one diagonal for about 4,700 cycles, which is more
+than the queue absorbs at the dispatcher's rate. The 2,048-base case did not
+stall.
+
+On this RTL the slow host does not add stalls. The host held at most 3,886
+results unacknowledged, against 2,302 with the host at the specification's
+interval, because the dispatcher limits the cluster to about 1.2 x 10^6 HSPs
+per second and the retention buffer never filled. The run passes its rule
+only through the queue stalls of the dispatcher. The retention buffer's own
+full count is not brought out to a register, so a retention stall shows
+only as a queue stall at the pins.
+
+### 5.2 Checks seen to fail
+
+Each rule was made to fail once on the same shortened cases:
+
+| Fault | Run | Failure |
+|---|---|---|
+| one expected pair altered (`--plant expected_pair`) | rate | 86 pairs expected, 86 reported, 1 missing, 1 extra |
+| one expected counter altered (`--plant counter`) | rate | seeds released 10487/10036, model 10488/10036 |
+| stalls required at the 2 % load | `long.clustered_slow` on the rate case | no stall counted at a load past what the specification allows without stalls |
+| no stall at the densest load | clustered | queue freeze cycles 206704 |
+| freeze count blind to queue holds, in a copy of the RTL (`alz_front.sv`) | clustered-slow | overhead 207539 cycles against 2659 allowed and 31 freeze cycles counted |
+
+### 5.3 Full-length runs
+
+The full-length clustered run (`make -f tb/top/Makefile tb-top-clustered`,
+same export, 6.7 Mbases of cluster per lane) took 109 min and failed on its
+stall rule, as the shortened run did:
+
+    rate: 134217728 bases in 71563437 core cycles, 1.8755 bases per core cycle,
+    overhead 4454573 cycles (6.6378 %), guard 510, freeze cycles 4453826
+    stalls: pending buffer 0, release log 0, queue 4453798, lane FIFO 28
+    FAIL queue freeze cycles 4453798, the specification allows none at this load
+
+All 161,032 of the model's pairs arrived once, the counters equalled the
+model's, and the host at the specification's interval held at most 2,363
+results unacknowledged. The lanes again ran at about 0.60 of their rate
+while the cluster lasted.
+
+The full-length rate run (`tb-top-rate`) was started on the same export, and
+its result is not recorded here. The heavy, clustered-slow and homology runs
+were not made at full length. The runs that count for a release must be made
+on the RTL with the pending dispatcher, front-end and FIFO changes merged.
+
+The 8K finding comes from a 1-Mbase case with three homologies, two of them
+of 8,192 bases. How many of the 328 homologies of a full chunk stall, and for
+how long, only the full-length run can tell.
