@@ -68,6 +68,78 @@ buffer b lies in bank 2b + a[22], row a[21:9] and column a[8:0], so the two
 halves of a chunk, and so the two lanes, use different banks. Refresh is issued
 every 7.8 us.
 
+1.4 Ports and resets
+--------------------
+
+No port takes a transfer while the logic behind it is in reset. The table
+below lists every external port and every ready/valid or enable port between
+units and clock domains, the resets of the logic that receives at it, whether
+a transfer can be taken during one of them, and what ensures it. The resets
+are those of the specification's per-domain table: power-on and PLL A unlock
+and SOFT_RESET reset the core (core_rst, through its reset tree), EXT_RESET
+and ABORT reset the ext domain, ABORT also holds the front end, dispatcher,
+formatter input, lane FIFOs and pass FIFO, PLL B unlock and SDRAM_RESET reset
+the sdram domain, and bridge clock loss, PLL C unlock and BRIDGE_RESET reset
+the bridge domain. A FIFO holds both of its ends while either of its resets is
+asserted and for two cycles of each clock after, with ready and valid low.
+
+=========================  ============================  ========  ===============================
+Port                       Reset behind it               Taken     How ensured
+=========================  ============================  ========  ===============================
+Bridge bus, card reads     bridge                        no        strobes held high by the
+                                                                   asynchronous pad reset
+Bridge bus, card writes    bridge                        no        as above
+SDRAM bus                  sdram                         no        commands from the reset state
+                                                                   machine only
+Receive FIFO write         bridge, core                  no        FIFO hold, which SOFT_RESET
+                                                                   leaves off
+Receive FIFO to parser     host (core)                   no        parser input hold, which lasts
+                                                                   until link_keep falls
+Transmit FIFO write        core, bridge                  no        FIFO hold, which SOFT_RESET
+                                                                   leaves off
+Transmit FIFO to bridge    bridge                        no        tx_ready low in reset
+RESULTS words to host      host (core)                   no        no grant while the core is down
+RESULTS words to host      bridge                        yes       taken and dropped, sent again
+                                                                   after RESUME
+Chunk FIFO write           host (core), sdram            no        FIFO hold
+Chunk FIFO to SDRAM unit   sdram                         no        FIFO hold
+Commit status to host      host (core)                   no        sampled from the core reset tree
+Store words to loader      loader (core)                 no        copies_open low in reset
+Slot builds to loader      loader (core)                 no        copies_open low in reset
+Copy FIFO write            loader (core), ext            no        FIFO hold
+Copy FIFO to ext units     ext                           no        ports closed in reset
+Table and list writes      front end and dispatcher      yes       table, list and configuration
+                           holds (ABORT)                           RAMs are kept through every
+                                                                   reset but power-on
+Lane FIFO write            sdram, lane FIFO hold         no        FIFO hold; the mover does not
+                                                                   look at ready, so such a word
+                                                                   is dropped
+Lane FIFO to front end     front-end hold                no        FIFO hold on the same tree
+Seeds to dispatcher        dispatcher hold               no        seed_ready gated by rst
+Issue FIFO write           core, ext                     no        FIFO hold
+Issue FIFO to ext units    ext                           no        ports closed in reset
+Report FIFO write          ext, core                     no        FIFO hold
+Report FIFO to dispatcher  dispatcher hold               no        report_ready gated by rst
+HSPs to formatter          formatter reset, abort hold   no        hsp_ready low while clearing
+Acknowledgement, resume    formatter reset, abort hold   no        clear takes priority
+Fetch request FIFO write   ext, sdram                    no        FIFO hold
+Fetch request FIFO read    sdram                         no        FIFO hold
+Fetch data FIFO write      sdram, ext                    no        FIFO hold; the SDRAM unit
+                                                                   writes by level, so such a
+                                                                   word is dropped
+Fetch data FIFO read       ext                           no        ports closed in reset
+Pass command FIFO write    pass FIFO hold, sdram         no        FIFO hold
+Pass command FIFO read     sdram                         no        FIFO hold
+Reset requests             osc (power-on)                no        sequencer held by its power-on
+                                                                   count
+=========================  ============================  ========  ===============================
+
+The two ports marked yes are kept by design. Results dropped while the bridge
+domain is down are sent again after RESUME (section 3, rule 5), and slot
+tables written during an ABORT hold are the tables of the next pass. The
+top-level testbench checks the ready/valid rows at every clock edge of every
+run.
+
 2 Host protocol
 ===============
 
@@ -202,9 +274,14 @@ The outcome is fixed wherever requests can meet on one address or resource.
    always served.
 3. A chunk-write frame is committed only when its check is good and the SDRAM
    has confirmed every word. The committed count then advances by LEN. A frame
-   at offset 0 is always accepted and restarts the buffer. Its count is set to
-   0 when the frame is admitted and becomes LEN when the frame is committed, so
-   a failed restart leaves the buffer empty rather than holding the old count.
+   at offset 0 passes the OFFSET check whatever the count and restarts the
+   buffer. Its count is set to 0 when the frame is admitted and becomes LEN
+   when the frame is committed, so a failed restart leaves the buffer empty
+   rather than holding the old count. This holds also when an SDRAM-domain or
+   core reset overtakes the clearing of the count. From the admission on, the
+   stop report, COUNTERS, the OFFSET check and the N check of PASS_START all
+   see a count of 0 for that buffer, and only a later frame at offset 0 can
+   raise it again.
 4. RESULT_ACK n with n above the highest index sent in the pass plus one
    (stop report word 4) is rejected with ACK_RANGE and changes nothing. A
    replay does not lower this limit, so the host can acknowledge results that
@@ -223,19 +300,24 @@ The outcome is fixed wherever requests can meet on one address or resource.
    14 of the stop report read 0, except a freeze count held at 2^32 - 1,
    which stays until the next PASS_START.
 7. A command in the first cycle after a reset of the domain that serves it is
-   taken normally. While the core domain is in reset the receive FIFO is held
-   as well. The bridge interface then takes at most the 8 words of its own
-   receive buffer, further commands wait in the bridge device, and all are
-   answered once the reset ends. A command that needs the ext or sdram domain while that domain
-   is in reset is answered with IN_RESET. Words that the bridge device had
-   taken before a bridge-domain reset are lost with it.
+   taken normally. After a SOFT_RESET frame the parser takes no further word
+   until the core reset has ended, and the receive FIFO keeps its words
+   through that reset and goes on taking words up to its 512. Every command
+   sent after SOFT_RESET is therefore answered after the reset, in the order
+   sent. A core reset of any other cause (power-on, PLL A unlock) holds the
+   receive FIFO in reset as well. The bridge interface then takes at most the
+   8 words of its own receive buffer, further commands wait in the bridge
+   device, and all are answered once the reset ends, while a command whose
+   words were already in the receive FIFO can be lost. A command that needs
+   the ext or sdram domain while that domain is in reset is answered with
+   IN_RESET. Words that the bridge device had taken before a bridge-domain
+   reset are lost with it.
 8. The order between results and command responses on the transmit side is
    free, but each frame is whole. Before a core or ext reset starts, result
    output is stopped at a frame boundary, so no RESULTS frame is cut off
-   unless the host has stopped reading (rule 10). A
-   RESULTS frame that is cut short at its source all the same is completed
-   to its LEN with zero words and a check word that fails, so the host drops
-   that frame alone.
+   unless the wait of rule 10 has run out. A RESULTS frame that is cut short
+   at its source all the same is completed to its LEN with zero words and a
+   check word that fails, so the host drops that frame alone.
 9. PASS_START is rejected with BUSY while the front end, the dispatcher or the
    extension units of an earlier pass are not idle, and with BAD_ARG when N is
    above 16 times the committed count of the chosen buffer. After ABORT this
@@ -245,18 +327,41 @@ The outcome is fixed wherever requests can meet on one address or resource.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
     EXT_RESET start after that once the RESULTS frame in progress has ended,
-    and no new RESULTS frame begins until the reset has started. The wait
-    ends early when a word of that frame has waited HOST_TIMEOUT at the
-    transmit side (specification, section 7.3), and the reset then starts
-    with the frame open. After EXT_RESET the frame is completed whole once the
-    host reads again. SOFT_RESET empties the transmit FIFO with the core
-    domain, so the host receives the frame cut short and drops it by its
-    check, as after a bridge reset. The ACK is lost as well if it was still in
-    the FIFO. BRIDGE_RESET starts 1 ms after the transmit FIFO has taken its
+    and no new RESULTS frame begins until the reset has started. The wait is
+    bounded in time, not per word. It ends at the latest HOST_TIMEOUT after
+    the cycle in which the transmit FIFO took the last word of the ACK,
+    however the host reads meanwhile, and the reset then starts with the
+    frame open. The host unit raises the reset request at most
+    HOST_TIMEOUT x 100 + 4 core cycles after that cycle, and the domain
+    enters reset within 0.2 us of the request. The frame in progress needs at
+    most 260 more words in the transmit FIFO (64 records, header and check),
+    so a host that takes 260 words within HOST_TIMEOUT (about 1 MB/s at the
+    reset value of 1,000 us) always sees the frame end before the reset. A
+    host that takes less is treated as stopped, as by the freeze rule of the
+    specification, section 7.3.
+
+    After EXT_RESET an open frame is completed whole once the host reads
+    again. SOFT_RESET keeps the transmit FIFO and the transmit side of the
+    host unit, so every card frame whose last word the transmit FIFO had
+    taken before the core reset started reaches the host, the ACK of
+    SOFT_RESET included, however slowly the host reads. A RESULTS frame still
+    open at the core reset is completed as in rule 8, and its results are
+    dropped with the pass. A core reset of any other cause (power-on, PLL A
+    unlock) empties the transmit FIFO, and the host then drops the frame cut
+    short by its check, as after a bridge reset.
+
+    BRIDGE_RESET starts 1 ms after the transmit FIFO has taken its
     ACK, with result output stopped meanwhile, so the ACK reaches the host if
     the host reads the bridge within that time.
 11. A STORE_WRITE that overlaps the piece of a loaded slot marks that slot not
-    loaded. It is acknowledged after the extension units' copies are written.
+    loaded. Overlap is counted in store words of 16 bases: the write covers
+    words ARG / 16 to ARG / 16 + LEN - 1, the slot covers words BASE / 16 to
+    (BASE + LENGTH - 1) / 16, and one shared word is enough, even when none
+    of the piece's own bases is written. SLOT_STATUS follows the loader, so
+    bit 0 of SLOT_STATUS of every overlapped slot reads 0 from the ACK of the
+    STORE_WRITE on, and the slot finds no hit until its next
+    SLOT_LOAD (section 6). The STORE_WRITE is acknowledged after the
+    extension units' copies are written.
 
 4 Result record
 ===============
@@ -352,6 +457,15 @@ Address  Name            Acc   Reset       Contents
 0x096    CHECK_ERRORS    RO    0           frames with a bad check
 =======  ==============  ====  ==========  =================================
 
+SLOT_STATUS[s] reads 0 after every core reset (power-on, PLL A unlock,
+SOFT_RESET). Once a SLOT_LOAD of slot s has been answered, bits 1, 6:4 and
+24:16 hold the failed flag, the hash select and LENGTH of that build, and they
+change only with the next SLOT_LOAD of the slot. Bit 0 is the loader's own flag, the one that enables
+the slot's table in the search. It is set by a build that succeeds and cleared
+by a build that fails and by a STORE_WRITE that overlaps the slot (section 3,
+rule 11). After such a STORE_WRITE a slot that was loaded therefore reads
+LENGTH, its select and bits 1:0 = 00.
+
 Each register value is checked when written. A value out of range is rejected
 with BAD_ARG, and a REG_WRITE of several words stops at the first bad one.
 Consistency between registers (T <= W, MIDPOINT < N) is checked at PASS_START,
@@ -369,7 +483,8 @@ section of this document as it is completed.
 
 The bridge bus is registered at the pads in both directions, so every bus
 path runs from a pad register to the bridge device's own register or back,
-within one period of the bridge clock. The bridge clock enters on PCLKT6_0 and
+within one period of the bridge clock. The drive enables of DATA and BE are
+fabric registers, timed as described at the end of this section. The bridge clock enters on PCLKT6_0 and
 clocks the pad registers through a PLL in clock-network compensation mode, so
 that the register clock matches the clock at the pin to within the PLL's phase
 error. The PLL loses lock whenever the bridge clock stops, which is harmless
@@ -378,52 +493,55 @@ STABLE_TIME (specification, section 9.2).
 
 The figures used are listed below. Pad and register figures are those of the
 nextpnr timing database for LFE5U-85F at speed grades 8 and 7 (LVCMOS33, input
-register IREG, output register OREG, tristate register TSREG). Every other
-figure is assumed and marked so, because the reference documents give no
-device or board timing.
+register IREG, output register OREG). Every other figure is assumed and marked
+so, because the reference documents give no device or board timing.
 
-========================================  ========  ========  ==========
-Figure                                    Grade 8   Grade 7   Source
-========================================  ========  ========  ==========
-Bridge clock period, minimum              9.85 ns   9.85 ns   assumed
-Bridge clock-to-out, DATA, BE, flags      1.0-7.0   1.0-7.0   assumed
-Bridge input setup, DATA, BE, strobes     3.0 ns    3.0 ns    assumed
-Bridge input hold                         0.5 ns    0.5 ns    assumed
-Board delay, clock and signals            0.2-0.6   0.2-0.6   assumed
-PLL phase error at the pad registers      +-0.3 ns  +-0.3 ns  assumed
-Pad input, PAD to register                0.92-0.97 0.96-1.06 database
-Input register setup / hold               0.32/0.26 0.38/0.29 database
-Output register clock to pad driver       1.02 ns   1.11 ns   database
-Output driver, LVCMOS33                   1.82-2.19 1.90-2.43 database
-Tristate register and driver              3.31 ns   3.68 ns   database
-========================================  ========  ========  ==========
+========================================  =========  =========  ==========
+Figure                                    Grade 8    Grade 7    Source
+========================================  =========  =========  ==========
+Bridge clock period, minimum              9.85 ns    9.85 ns    assumed
+Bridge clock-to-out, DATA, BE, flags      1.0-7.0    1.0-7.0    assumed
+Bridge input setup, DATA, BE, strobes     3.0 ns     3.0 ns     assumed
+Bridge input hold                         0.5 ns     0.5 ns     assumed
+Board delay, clock and signals            0.2-0.6    0.2-0.6    assumed
+PLL phase error at the pad registers      +-0.3 ns   +-0.3 ns   assumed
+Pad input, PAD to register                0.92-0.97  0.96-1.06  database
+Input register setup / hold               0.32/0.26  0.38/0.29  database
+Output register clock to pad driver       1.02 ns    1.11 ns    database
+Output driver, LVCMOS33                   1.82-2.19  1.90-2.43  database
+Driver enable, T input to pad             2.11-2.54  2.16-2.78  database
+========================================  =========  =========  ==========
 
 Time 0 is the rising edge at the bridge's clock pin. The table gives each path
 with its worst case and margin. Card outputs are launched at the card's clock
 pin time plus the phase error, and card inputs are captured by the next edge
 at the card's clock pin time less the phase error.
 
-================================  ==============================  =======  =======
-Path                              Worst case (grade 8)            Grade 8  Grade 7
-================================  ==============================  =======  =======
-Card output setup at the bridge   0.6 + 0.3 + 1.02 + 2.19 + 0.6   2.14 ns  1.81 ns
+================================  ================================  =======  =======
+Path                              Worst case (grade 8)              Grade 8  Grade 7
+================================  ================================  =======  =======
+Card output setup at the bridge   0.6 + 0.3 + 1.02 + 2.19 + 0.6     2.14 ns  1.81 ns
                                   = 4.71 against 9.85 - 3.0
-Card output hold at the bridge    0.3 - 0.3 + 1.02 + 1.82 + 0.2   2.54 ns  2.71 ns
+Card output hold at the bridge    0.3 - 0.3 + 1.02 + 1.82 + 0.2     2.54 ns  2.71 ns
                                   = 3.04 against 0.5
-Card input setup                  7.0 + 0.6 + 0.97 = 8.57         0.96 ns  0.82 ns
+Card input setup                  7.0 + 0.6 + 0.97 = 8.57           0.96 ns  0.82 ns
                                   against 9.85 + 0.3 - 0.3 - 0.32
-Card input hold                   1.0 + 0.2 + 0.92 = 2.12         0.96 ns  0.97 ns
+Card input hold                   1.0 + 0.2 + 0.92 = 2.12           0.96 ns  0.97 ns
                                   against 0.6 + 0.3 + 0.26
-================================  ==============================  =======  =======
+================================  ================================  =======  =======
 
 Every path closes on both grades with the assumed figures. The smallest margin
 is the card input setup, which depends on the bridge's largest clock-to-out.
 Without compensation the global clock network delays the pad registers by an
 assumed 2.1 to 2.8 ns on grade 8 (2.4 to 3.2 ns on grade 7), and the card
 output setup then fails by 0.36 ns (1.09 ns on grade 7) while the card input
-hold fails by 1.54 ns. The tristate enable of DATA and BE is not timed in one
+hold fails by 1.54 ns. The drive enable of DATA and BE is not timed in one
 cycle, because the bus controller leaves at least two idle cycles at every turn
-of the bus (design document, section 4.1).
+of the bus (design document, section 4.1). It is one fabric register, with the
+inverter that the placer adds at each of the 36 pads. The drive reaches the
+pads E + 2.54 ns after the bridge clock edge (E + 2.78 ns on grade 7), where E
+is the routed delay from the clock edge to the pad's T input, and the two idle
+cycles leave 20 ns for it.
 
 The bus controller also relies on two assumed properties of the bridge device.
 A flag changes only at a clock edge, and once TXE_N has risen it stays high for
@@ -438,21 +556,23 @@ refusal to resolve before the next write.
 -----------------------
 
 The SDRAM runs on sdram_clk at 133.33 MHz (T = 7.5 ns). The controller
-registers every pin signal, and ``alzette_top`` passes each one through an I/O
-output register (OREG, and the tristate register TSREG for the DQ enable), so
-all pins change together on one sdram_clk edge. The clock is forwarded through
-an output DDR cell (ODDRX1F) with D0 = 0 and D1 = 1, so it rises at the falling
-edge of sdram_clk, in the middle of the command and write data window. Read
-data are captured in the I/O input registers (IREG) on sdram_rclk, which is
-PLL B's 133.33 MHz output shifted by 101.25 degrees (2.11 ns, one coarse and one
-fine step of the 533.33 MHz VCO). The controller's capture register takes them
-on the next sdram_clk edge. Counted from the edge that loads READ into the
+registers every pin signal, and ``alzette_top`` passes each output through an
+I/O output register (OREG), so all outputs change together on one sdram_clk
+edge. The DQ drive enable is a fabric register on sdram_clk. The clock is
+forwarded through an output DDR cell (ODDRX1F) with D0 = 0 and D1 = 1, so it
+rises at the falling edge of sdram_clk, in the middle of the command and write
+data window. Read data are captured in fabric registers on sdram_rclk, which is
+PLL B's 133.33 MHz output shifted by 101.25 degrees (2.11 ns, one coarse and one fine step
+of the 533.33 MHz VCO). The capture cannot use the I/O input registers,
+because an I/O cell has one clock and the DQ output registers use sdram_clk.
+The controller's capture register takes the data on the next sdram_clk edge. Counted from the edge that loads READ into the
 controller's command register, the first beat is in the capture register after
 the sixth sdram_clk edge (RD_LATENCY = 6). Without the output register stage
 the latency is 5 and the output budget below does not close.
 
 The figures used are listed below. Pad and register figures are those of the
-nextpnr timing database for LFE5U-85F at speed grades 8 and 7 (LVCMOS33). The
+nextpnr timing database for LFE5U-85F at speed grades 8 and 7 (LVCMOS33).
+Routing delays are those of the routed image and are given with each path. The
 device figures are those of a common 133 MHz SDR SDRAM with CAS latency 3 and
 are assumed, as are the board figures, because the reference documents give
 no device or board timing.
@@ -472,10 +592,11 @@ Skew between sdram_clk and sdram_rclk     0.3 ns      0.3 ns      assumed
 Output register clock to pad driver       1.02 ns     1.11 ns     database
 Output DDR clock to pad driver            0.74 ns     0.86 ns     database
 Output driver, LVCMOS33                   1.82-2.19   1.90-2.43   database
-Tristate register and driver              3.31 ns     3.68 ns     database
-Pad input, PAD to register                0.92-0.97   0.96-1.06   database
-Input register setup / hold               0.32/0.26   0.38/0.29   database
-Input register clock to output            0.36 ns     0.42 ns     database
+Driver enable, T input to pad             2.11-2.54   2.16-2.78   database
+Pad input buffer                          0.92-0.97   0.96-1.06   database
+Fabric register setup / hold              0/0.23      0/0.27      database
+Fabric register clock to output           0.33-0.40   0.38-0.46   database
+Fast routing, share of routed delay       0.6         0.6         assumed
 ========================================  ==========  ==========  ==========
 
 The device timing parameters below are also assumed. The controller turns
@@ -512,56 +633,55 @@ Time 0 in the output budget is the sdram_clk edge at the output registers.
 Command, address and write data reach the device pins at 1.02 + 1.82 + 0.5 =
 3.34 ns at the earliest and 1.02 + 2.19 + 1.0 = 4.21 ns at the latest on grade
 8, and the forwarded clock rises at 3.75 + 0.74 + 1.82 + 0.5 = 6.81 ns to
-3.75 + 0.74 + 2.19 + 1.0 = 7.69 ns. The DQ enable of the first write beat
-arrives up to 0.09 ns after the data (0.14 ns on grade 7) and is charged to the
-DQ setup. The next output change comes one period later. The margins are
-listed below.
+3.75 + 0.74 + 2.19 + 1.0 = 7.69 ns. The DQ enable is a fabric register. Its
+path to the pin is the delay E from the sdram_clk edge to the pad's T input
+(register, the placer's inverter and routing) plus the 2.11 to 2.54 ns driver
+enable, so the first write beat is driven at A, the later of the data
+(3.21 ns) and E + 2.54 ns. The write data setup below holds while E is at most
+0.67 ns (0.76 ns on grade 7) and falls by the excess above it. The next output
+change comes one period later. The margins are listed below.
 
 ================================  ==============================  =======  =======
 Path                              Worst case (grade 8)            Grade 8  Grade 7
 ================================  ==============================  =======  =======
 Command and address setup         6.81 - 4.21 - 1.5 - 0.2         0.90 ns  0.77 ns
 Command and address hold          7.5 + 3.34 - 7.69 - 0.8 - 0.2   2.15 ns  1.96 ns
-Write data setup                  6.81 - 4.31 - 1.5 - 0.2         0.80 ns  0.63 ns
+Write data setup                  6.81 - 1.0 - 1.5 - 0.2 - A      0.90 ns  0.77 ns
 Write data hold                   as command hold                 2.15 ns  1.96 ns
 ================================  ==============================  =======  =======
 
 For read data, time 0 is again the output register edge that launches READ.
 The device takes READ at the forwarded clock edge (6.81 to 7.69 ns), and with
-CAS latency 3 the first beat is valid at the input register from 7.69 + 15 +
-5.4 + 1.0 + 0.97 = 30.06 ns to 6.81 + 22.5 + 2.7 + 0.5 + 0.92 = 33.43 ns on
-grade 8 (30.50 to 33.67 ns on grade 7). The input register samples on the
-sdram_rclk edge at 4T plus the phase shift. The capture phase was chosen from
-the steps of 0.23 ns near the middle of both windows.
+CAS latency 3 the first beat is valid at the FPGA pin from 7.69 + 15 + 5.4 +
+1.0 = 29.09 ns to 6.81 + 22.5 + 2.7 + 0.5 = 32.51 ns on grade 8 (29.44 to
+32.71 ns on grade 7). The pad input buffer and the routing to the capture
+register follow. With R the largest routed delay from the 32 pads to their
+capture registers and r the smallest, the data are valid at the capture
+registers from 29.09 + 0.97 + R to 32.51 + 0.92 + 0.6 r on grade 8. The
+capture registers sample on the sdram_rclk edge at 4T plus the phase shift P,
+so after 0.3 ns of clock skew and the register's hold P must satisfy
+R + 0.36 <= P <= 0.6 r + 2.90 ns on grade 8 and R + 0.80 <= P <= 0.6 r +
+3.10 ns on grade 7. The window is 2.54 ns less R - 0.6 r wide (2.30 ns less
+on grade 7), and P is chosen from the steps of 0.23 ns near its middle. PLL B
+sets P to 2.11 ns (101.25 degrees), which is inside the window while R is at
+most 1.75 ns on grade 8 and 1.31 ns on grade 7, whatever r.
 
-============  ===============  ===============  ===============  ===============
-Phase         Setup, grade 8   Hold, grade 8    Setup, grade 7   Hold, grade 7
-============  ===============  ===============  ===============  ===============
-90.00 deg     1.20 ns          1.00 ns          0.69 ns          1.21 ns
-101.25 deg    1.44 ns          0.76 ns          0.93 ns          0.98 ns
-112.50 deg    1.67 ns          0.53 ns          1.16 ns          0.74 ns
-============  ===============  ===============  ===============  ===============
-
-At 101.25 degrees the smallest read margin is 0.76 ns on grade 8 and 0.93 ns on
-grade 7, each after 0.3 ns of clock skew. Setup is (30 + 2.11 - 0.3 - 0.32) -
-30.06 and hold is 33.43 - (30 + 2.11 + 0.3 + 0.26) on grade 8.
-
-The input registers launch on sdram_rclk and the controller's capture register
-takes the data on the next sdram_clk edge, 7.5 - 2.11 = 5.39 ns later. Both
+The capture registers launch on sdram_rclk and the controller's capture
+register takes the data on the next sdram_clk edge, 7.5 - P later. Both
 clocks come from PLL B at one frequency and a fixed phase, so this is a timed
 transfer between related clocks rather than an asynchronous crossing. After
-the register's 0.36 ns (0.42 ns on grade 7), the clock skew and the capture
-setup, 4.6 ns remain for the routing of each of the 32 paths on both grades.
-Hold is met because the data leave the input registers 2.11 ns after the
-sdram_clk edge that could disturb them. The routed delay of these paths must be
-reported with the clock crossings.
+0.3 ns of clock skew, 7.2 - P remains for each of the 32 paths from the
+sdram_rclk edge, register and routing included (5.09 ns at 101.25 degrees).
+Hold is met because the data leave the capture registers P after the
+sdram_clk edge that could disturb them.
 
 The device drives the last beat of a read burst until tHZ after the forwarded
 clock edge ten cycles after READ, which is at most 7.69 + 75 + 5.4 + 1.0 =
 89.1 ns at the FPGA pin. The controller issues WRITE no earlier than CL + 9 =
 12 cycles after READ, so its DQ enable reaches the pin no earlier than 90 +
-0.76 + 2.11 + 0.5 = 93.4 ns. A WRITE one cycle earlier would overlap the
-device's output, and the testbench's SDRAM model rejects it.
+0.33 + 0.15 + 2.11 + 0.5 = 93.1 ns, with no routing counted. A WRITE one cycle
+earlier would overlap the device's output, and the testbench's SDRAM model
+rejects it.
 
 Lane reads need 12.5 Mwords/s, host writes 12.5 Mwords/s and extension fetches
 at most 2.5 Mwords/s, against 133 Mwords/s at the pins. The controller keeps a
@@ -581,11 +701,8 @@ FIFOs, host frames at 33 Mwords/s and random fetches delivered 12.49 Mwords/s
 to both lanes with no stall cycle, and 82.3 Mwords/s with the lanes drained at
 full speed (testbench of the SDRAM controller, seed 1).
 
-The budget above assumes the read data and the DQ drivers' enables in pad
-registers. The placed design cannot have them there: an I/O cell takes one
-clock, and the DQ output registers already use sdram_clk, so the read data is
-captured in fabric registers on the capture clock, and the enables are fabric
-registers too. The fabric routing delay to the capture registers and from the
-enable registers must be taken from the routed design and the capture phase
-chosen again. Until then the read and turn-around margins of this section are
-not valid for the built image.
+The read capture and the DQ enable run through fabric routing that the placer
+does not constrain, so their margins hold only for the routed image they were
+taken from. Every routed image is checked with its own routing delays R, r
+and E, and the capture phase is set again when P leaves the middle of its
+window.

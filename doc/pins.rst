@@ -65,7 +65,19 @@ sdram_ba_o         3     U26 T26
 sdram_a_o          2     C25 C26 C23 C24 D23 D24 B26 B24 D25 E26 E24 D26 F25
 =================  ====  ==================================================
 
-Outputs and bidirectional pins drive 8 mA with fast slew. Every data, control
-and address pin is registered in its I/O cell (``syn_useioff``), and the SDRAM
-clock leaves through an output DDR cell, so the pad timing does not depend on
-placement.
+Outputs and bidirectional pins drive 8 mA with fast slew. Every bridge and
+SDRAM output is registered in its I/O cell (``syn_useioff``), as is the input
+of every bridge pin, and the SDRAM clock and byte masks leave through output
+DDR cells, so their pad timing does not depend on placement. Three groups of
+pad registers are fabric registers, whose pad paths run through routing that
+the placer does not constrain:
+
+- the SDRAM read capture on sdram_rclk, because an I/O cell has one clock and
+  the DQ output registers use sdram_clk;
+- the drive enable of the SDRAM DQ bus, and that of the bridge DATA and BE
+  buses, because the placer packs no register into the tristate path of an
+  inferred I/O buffer.
+
+Their routed delays are checked against the timing budgets of the interface
+document (section 7) on every routed image. usb_reset_n_o is driven from a
+fabric register in the oscillator domain and is not timed.

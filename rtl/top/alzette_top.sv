@@ -80,7 +80,7 @@ module alzette_top (
   (* syn_useioff *) logic        bridge_wr_n_q = 1'b1;
   (* syn_useioff *) logic        bridge_rd_n_q = 1'b1;
   (* syn_useioff *) logic        bridge_oe_n_q = 1'b1;
-  logic [35:0] bridge_tristate_q = '1;
+  logic [35:0] bridge_drive_q = '0;
   logic [31:0] bridge_data_out;
   logic [3:0]  bridge_be_out;
   logic        bridge_data_oe;
@@ -101,23 +101,25 @@ module alzette_top (
   // reset, which may come while the bridge clock is stopped
   always_ff @(posedge bridge_clk or posedge bridge_rst)
     if (bridge_rst) begin
-      bridge_tristate_q <= '1;
-      bridge_wr_n_q     <= 1'b1;
-      bridge_rd_n_q     <= 1'b1;
-      bridge_oe_n_q     <= 1'b1;
+      bridge_drive_q <= '0;
+      bridge_wr_n_q  <= 1'b1;
+      bridge_rd_n_q  <= 1'b1;
+      bridge_oe_n_q  <= 1'b1;
     end else begin
-      bridge_tristate_q <= {36{!bridge_data_oe}};
-      bridge_wr_n_q     <= bridge_wr_n;
-      bridge_rd_n_q     <= bridge_rd_n;
-      bridge_oe_n_q     <= bridge_oe_n;
+      bridge_drive_q <= {36{bridge_data_oe}};
+      bridge_wr_n_q  <= bridge_wr_n;
+      bridge_rd_n_q  <= bridge_rd_n;
+      bridge_oe_n_q  <= bridge_oe_n;
     end
 
+  // The drive enables are kept active high so that the only inverter between
+  // the register and the buffer's T input is the one the placer adds per pad.
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : usb_data_pad
-    assign usb_data_io[bit_index] = bridge_tristate_q[bit_index] ? 1'bz : bridge_data_out_q[bit_index];
+    assign usb_data_io[bit_index] = bridge_drive_q[bit_index] ? bridge_data_out_q[bit_index] : 1'bz;
   end
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : usb_be_pad
-    assign usb_be_io[bit_index] = bridge_tristate_q[32 + bit_index] ? 1'bz : bridge_be_out_q[bit_index];
+    assign usb_be_io[bit_index] = bridge_drive_q[32 + bit_index] ? bridge_be_out_q[bit_index] : 1'bz;
   end
   assign usb_wr_n_o      = bridge_wr_n_q;
   assign usb_rd_n_o      = bridge_rd_n_q;
@@ -145,7 +147,7 @@ module alzette_top (
   (* syn_useioff *) logic        sdram_we_n_q = 1'b1;
   (* syn_useioff *) logic [1:0]  sdram_ba_q;
   (* syn_useioff *) logic [12:0] sdram_a_q;
-  logic [31:0] sdram_dq_tristate_q = '1;
+  logic [31:0] sdram_dq_drive_q = '0;
   logic [31:0] sdram_dq_out;
   logic        sdram_dq_oe;
   logic        sdram_cke;
@@ -157,23 +159,24 @@ module alzette_top (
   logic [1:0]  sdram_ba;
   logic [12:0] sdram_a;
 
-  // The tristate controls stay in fabric registers, one per pin, because the
-  // placer does not pack a register into the tristate path of a pad. Read
-  // data is captured in fabric registers on the phase-shifted clock, because
-  // one I/O cell takes one clock and the DQ output registers use sdram_clk.
+  // Read data is captured in fabric registers on the phase-shifted clock,
+  // because an I/O cell has one clock and the DQ output registers use
+  // sdram_clk. The drive enables are fabric registers as well, because the
+  // placer packs a register into the tristate path only behind an explicit
+  // I/O buffer, never behind an inferred one.
   always_ff @(posedge sdram_capture_clk)
     sdram_dq_in <= sdram_dq_io;
 
   always_ff @(posedge sdram_clk) begin
-    sdram_dq_out_q <= sdram_dq_out;
-    sdram_dq_tristate_q <= {32{!sdram_dq_oe}};
-    sdram_cke_q    <= sdram_cke;
-    sdram_cs_n_q   <= sdram_cs_n;
-    sdram_ras_n_q  <= sdram_ras_n;
-    sdram_cas_n_q  <= sdram_cas_n;
-    sdram_we_n_q   <= sdram_we_n;
-    sdram_ba_q     <= sdram_ba;
-    sdram_a_q      <= sdram_a;
+    sdram_dq_out_q   <= sdram_dq_out;
+    sdram_dq_drive_q <= {32{sdram_dq_oe}};
+    sdram_cke_q      <= sdram_cke;
+    sdram_cs_n_q     <= sdram_cs_n;
+    sdram_ras_n_q    <= sdram_ras_n;
+    sdram_cas_n_q    <= sdram_cas_n;
+    sdram_we_n_q     <= sdram_we_n;
+    sdram_ba_q       <= sdram_ba;
+    sdram_a_q        <= sdram_a;
   end
 
   // The four byte masks carry one value, so their output registers are DDR
@@ -188,7 +191,7 @@ module alzette_top (
   end
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pad
-    assign sdram_dq_io[bit_index] = sdram_dq_tristate_q[bit_index] ? 1'bz : sdram_dq_out_q[bit_index];
+    assign sdram_dq_io[bit_index] = sdram_dq_drive_q[bit_index] ? sdram_dq_out_q[bit_index] : 1'bz;
   end
   assign sdram_cke_o   = sdram_cke_q;
   assign sdram_cs_n_o  = sdram_cs_n_q;

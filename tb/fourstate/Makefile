@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile    Four-state power-on run on Icarus Verilog
+# Makefile    Four-state run on Icarus Verilog
 # ============================================================================
 # Run from the repository root, outside CI:
 # make -f tb/fourstate/Makefile tb-fourstate BUILD=build/signoff

@@ -10,7 +10,7 @@ BUILD       ?= build
 GATE_BUILD  ?= $(GATE_ROOT)/$(BUILD)/gate
 GATE_JOBS   ?= 4
 GATE_LIMIT  ?= 7200
-GATE_TEST   ?= --test basic --case hull
+GATE_TEST   ?= --test resets.soft --case hull
 YOSYS_SHARE := $(shell yosys-config --datdir)
 
 # Testbench, model and cases are read from GATE_SRC, which can name an
@@ -33,8 +33,12 @@ GATE_BIN     := $(GATE_BUILD)/sim/tb_gate
 GATE_LIB := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh
 GATE_SIM := $(GATE_SRC)/tb/sim/ecp5_sim.sv $(GATE_DIR)/dp16kd_sim.sv $(GATE_DIR)/mult18x18d_sim.sv
 
-GATE_CPP := $(GATE_SRC)/tb/top/tests.cpp $(GATE_SRC)/tb/top/host.cpp $(GATE_SRC)/tb/top/bench.cpp \
-            $(GATE_SRC)/tb/host/bridge_model.cpp $(GATE_SRC)/tb/sdram/sdram_model.cpp
+# The harness sources are the top-level build's own list. Its Verilog
+# probes are left out, because they bind to RTL modules that the netlist
+# no longer has.
+include $(GATE_SRC)/tb/top/Makefile
+GATE_CPP := $(TBTOP_CPP)
+.DEFAULT_GOAL := tb-gate
 
 GATE_VFLAGS = --cc --exe --build -j $(GATE_JOBS) --timing --pins-inout-enables --timescale 1ps/1ps \
               -O3 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \

@@ -106,3 +106,71 @@ It passed 28 of 28 tests in 8 min 26 s and covered 3,456 of 3,528 lines,
 | host | 995 | 958 | 96.3 % |
 | loader | 303 | 285 | 94.1 % |
 | total | 3,528 | 3,456 | 98.0 % |
+
+## 5 Judged run on the working tree of a020d69
+
+The target now judges its figure. `coverage_report.py` fails when line
+coverage of the RTL is below 90 %, when the info file holds no line of the
+RTL folder, when an RTL source other than a package has no line in it, and
+on any line of the info file that it does not understand. Before the report
+the target runs the script's self-test, which feeds it eight small info
+files and requires each verdict below. A failing input must end with the
+script's own FAIL line, so a crash does not count as a caught input.
+
+| Self-test input | Verdict |
+|---|---|
+| 9 of 10 lines hit | pass |
+| every line hit, with branch records | pass |
+| 8 of 10 lines hit | fail |
+| lines of another folder only | fail |
+| empty info file | fail |
+| a line that is no record | fail |
+| a count that is no number | fail |
+| an RTL source missing from the info | fail |
+
+Each check was seen to fail once in a copy of the script with that check
+disabled. Lowering the minimum by 20 points passed the 8 of 10 input, and
+the self-test ended `1 of 8 inputs judged wrongly`. Skipping the empty-RTL
+test made the two inputs without RTL lines crash on a division by zero,
+which the self-test judged wrong (`2 of 8`). Skipping the missing-source
+test passed the input with a source missing (`1 of 8`). On the info file of
+the run of section 1 against an RTL folder of another tree, the script
+stopped with `no RTL lines`.
+
+The run read the copy of the working tree described in section 3.1 of the
+record of the gate-level smoke test and four-state run, with this target's
+Makefile lines and script.
+
+    make -f <copy>/tb/top/Makefile tb-top-coverage TBTOP_BUILD=build/signoff2/tbtop TBTOP_JOBS=1 TBTOP_PAR=2
+
+It took 12 min 6 s after a build of 7 min. Of 25 runs and 38 tests, 37
+passed, and the one failing run, `proto_sdram`, is listed in
+`tb/top/known_misses.txt`. Its coverage is merged with the others, as the
+target does. The report ended as below.
+
+    total                                       3641    3565   97.9%
+    coverage_report: passed, 97.9 % of 3641 lines against a minimum of 90 %
+
+The table below gives the figure per unit.
+
+| Unit | Lines | Hit | Cover |
+|---|---|---|---|
+| common | 64 | 64 | 100.0 % |
+| front | 534 | 534 | 100.0 % |
+| sdram | 397 | 395 | 99.5 % |
+| top | 235 | 233 | 99.1 % |
+| dispatch | 728 | 719 | 98.8 % |
+| ext | 337 | 330 | 97.9 % |
+| host | 1,037 | 999 | 96.3 % |
+| loader | 309 | 291 | 94.2 % |
+| total | 3,641 | 3,565 | 97.9 % |
+
+The loader's FAIL_NEXT build (`alz_loader.sv` 569-584) is still not reached,
+because the copy held no case whose hash selects all fail. The host's
+unreached lines are again a chunk write refused at admission, or whose count
+clear or commit mark meets an SDRAM-domain reset (`alz_host.sv` 949-972,
+1051-1065), SLOT_LOAD answered IN_RESET and a word with a byte enable low
+inside a frame (1166-1192), and the register width lookup (219-223). The remaining lines are single `default` arms and
+clears that no run reaches, among them the clear of an X-drop result
+(`alz_xdrop_unit.sv` 486-488) and a pending abort clear in the core
+(`alz_core.sv` 903, 908).

@@ -211,3 +211,149 @@ The netlist smoke test was built again with the harness of 6f4714a, which
 leaves the PLL controls out of the netlist build, against the netlist of
 8485240. `basic` on the hull case passed (129,116 core cycles at 536 per
 second). The netlist of the later RTL was not simulated.
+
+## 3 Runs on the working tree of a020d69
+
+### 3.1 Tree
+
+These runs read a copy of the working tree on commit a020d69, taken while
+the front end, dispatcher, host and top level carried uncommitted changes.
+The SHA-256 of the 36 RTL sources, concatenated in path order, was
+`d23ff52de4499e4c643b539a81a6bd70bc93445799145efa4b06d0a4843f8cec`. The
+testbench, model and cases came from the same copy. The gate and four-state
+Makefiles and `tb_fourstate.sv` were those of this record.
+
+    make -C <copy> synth BUILD=build/signoff2
+
+Synthesis took 13 min 31 s. The netlist holds the cells below.
+
+| Cell | Count |
+|---|---|
+| LUT4 | 49,334 |
+| TRELLIS_FF | 42,773 |
+| CCU2C | 3,245 |
+| TRELLIS_DPR16X4 | 1,619 |
+| DP16KD | 199 |
+| pad tristate buffers | 68 |
+| ODDRX1F | 5 |
+| EHXPLLL | 3 |
+| MULT18X18D | 2 |
+
+### 3.2 Smoke test with a reset
+
+The smoke test is now `resets.soft` on the `hull` case. A pass is started,
+and once its first result has arrived SOFT_RESET resets the core and ext
+domains while twelve ID reads wait behind it. Registers and slots are loaded
+again and a second pass runs to its end, where its pairs, pass report and
+counters are compared with the model. The harness sources now follow the
+list of `tb/top/Makefile`, so the netlist build takes `long_tests.cpp` and
+`protocol_tests.cpp` as the RTL build does.
+
+    make -f tb/gate/Makefile gate-build BUILD=build/signoff2 GATE_JSON=build/signoff2/synth/alzette.json \
+      GATE_SRC=<copy> GATE_JOBS=2
+    make -f tb/gate/Makefile gate-run BUILD=build/signoff2 GATE_JSON=... GATE_SRC=<copy>
+    make -f tb/gate/Makefile tb-gate-negative BUILD=build/signoff2 GATE_JSON=... GATE_SRC=<copy>
+
+The build took 37 min 34 s with two compile jobs. The run passed in
+5 min 31 s.
+
+    REG_READ across SOFT_RESET: 12 of 12 answered normally, 60 bridge words read with the core in reset
+    pass report: state 3 reason 0 lanes 2606/4096 held 3 sent 4 ack 1 committed 256/0 flags 65536 freeze 29 seeds 6/0 ext 4 dropped 2 reported 4 framing 0
+    PASS resets.soft/hull
+    speed: 463 core cycles per second (153045 core cycles in 330.7 s)
+
+The same test was run on the RTL with the coverage build of section 4 of
+the coverage record. The table below gives both runs.
+
+| Figure | RTL | Netlist |
+|---|---|---|
+| Test result | pass | pass |
+| Card ready | 1,022.1 us | 1,010.9 us |
+| Reads answered across SOFT_RESET | 12 of 12, 60 words read with the core in reset | the same |
+| Second pass report | lanes 2606/4096, sent 4, seeds 6/0, ext 4, dropped 2, reported 4, freeze 29 | the same |
+| Held and acknowledged at the report | 2 and 2 | 3 and 1 |
+| Stale answers dropped by the host | 0 | 1 |
+| Card time | 1.542 ms, 154,175 core cycles | 1.530 ms, 153,045 core cycles |
+| Speed | 8,787 core cycles per second | 463 core cycles per second |
+
+Held and acknowledged counts depend on when the host's acknowledgement
+lands. The stale answer is the reply to a second ID read that the host sent
+while it waited for the card to be ready, and the host drops it by its
+sequence number, because the start-up falls at a different time. Every figure compared with the
+model is the same. With the planted wrong expected pair the netlist run
+failed with `1 missing, 1 extra` and `0 passed, 1 failed` in 5 min 24 s,
+as the RTL run does.
+
+Only the second pass is compared with the model. The first pass is cut by
+the reset after one result, and its results are not checked.
+
+### 3.3 Four-state run with a chunk write and a pass
+
+The four-state testbench now goes on from the ID read to a REG_WRITE of
+CHUNK_LEN 64 and MIDPOINT 32, a CHUNK_WRITE of four words to buffer A and a
+PASS_START on buffer A with no slot loaded, and it waits for the pass
+report. It also checks the SDRAM address and bank outputs whenever a command
+that takes them is on the bus. An unknown address fails the run but does not
+end it. The drive enables are read from `bridge_drive_q` and
+`sdram_dq_drive_q`, which replaced the active-low tristate registers in the
+top level and are active high.
+
+    make -f tb/fourstate/Makefile tb-fourstate BUILD=build/signoff2 FOURSTATE_SRC=<copy>
+    make -f tb/fourstate/Makefile tb-fourstate-negative BUILD=build/signoff2 FOURSTATE_SRC=<copy>
+
+The run took 66 min 44 s, the conversion and the Icarus build included. It
+failed. No control output was unknown, every answer was right and the pass
+ended in DONE 93 us after PASS_START, but the bank address was unknown with
+the MODE REGISTER SET of the SDRAM's initialization.
+
+    FAIL: sdram_ba_o is 00000000000xx with MODE REGISTER SET at 210378751 ps
+    PASS_START on buffer A: card frame 5eb1815d, ARG 00000000, LEN 1 at 1032245000 ps
+    pass report: state DONE, lanes at 64 and 64, 0 results, 93 us after PASS_START
+    fourstate: 340610 clock edges and 14 SDRAM commands checked, 0 unknown control values, 2 unknown addresses, 0 other failures
+    fourstate: failed
+
+The table below compares the run with the run on 86ad619 above.
+
+| Figure | 86ad619 | Working tree of a020d69 |
+|---|---|---|
+| Sequence | power-on, REG_READ | power-on, REG_READ, REG_WRITE, CHUNK_WRITE, PASS_START, pass report |
+| Card time | 1.041 ms | 1.135 ms |
+| Clock edges checked | 303,605 | 340,610 |
+| SDRAM commands with their address checked | none | 14 |
+| Unknown control values | 0 | 0 |
+| Unknown addresses | not checked | 2, one command seen at both clock edges |
+| Wall time | 59 min 28 s | 66 min 44 s |
+| Verdict | passed | failed |
+
+The controller (`alz_sdram_ctrl.sv`) loads the bank pins from the current
+request's bank on every cycle, MODE REGISTER SET included. That register is
+written only when a request is taken, so it is unknown at the first
+initialization. On the device it starts at zero, but after an SDRAM-domain
+reset initialization runs again and the mode register command carries the
+bank of the last request. The bank address must be low with MODE REGISTER
+SET, because on parts with an extended mode register it selects the register
+that is written. The SDRAM model of the testbench does not check it. The fix
+is one line in the pin register, which was not applied here because the
+controller is outside this work:
+
+    ba     <= issue_mrs ? 2'b00 : cur_bank;
+
+A copy of the same tree with the power-on count, the stable time and the
+SDRAM power-up wait cut to 250, 250 and 267 cycles ran the same sequence in
+about 10 min. Without the fix it reported the same two unknown values. With
+the fix it passed with 51,860 clock edges and 14 commands checked and no
+unknown value.
+
+Each planted unknown was caught and named, as before. The table below gives
+the two plants.
+
+| Plant | First report | Unknown values reported |
+|---|---|---|
+| usb_reset_n_o | `FAIL: usb_reset_n_o is ...x at 15180001 ps, osc clock edge` | 25 |
+| sdram_cke_o | `FAIL: sdram_cke_o is ...x at 15198751 ps, sdram clock edge` | 267 |
+
+The SDRAM data outputs were not checked. With no SDRAM model every read
+returns the bus pattern, and with no slot loaded the pass makes no table
+lookup that can hit, so no seed, extension or result frame was simulated in
+four states. Where the pass spends its 93 us beyond the 64 bases that each
+lane scans was not traced.

@@ -12,7 +12,17 @@ The smoke test runs the top-level testbench of `tb/top` on the netlist that
 the project's synthesis writes (`$(BUILD)/synth/alzette.json`) in place of the
 RTL. The harness, the bridge and SDRAM models and the comparison with the
 search model are the same sources, built against the netlist by this folder's
-Makefile. One short test is run, `basic` on the `hull` case by default.
+Makefile, which takes the list of harness sources from `tb/top/Makefile`. The
+Verilog probes of the top-level build are left out, because they bind to RTL
+modules that the netlist no longer has.
+
+One short test is run, `resets.soft` on the `hull` case by default. A pass is
+started and, once its first result has arrived, SOFT_RESET resets the core and
+ext domains while twelve register reads wait behind it. The registers and
+slots are then loaded again and a second pass runs to its end. Its four pairs,
+its pass report and its counters must match the model. The test takes about
+154,000 core cycles, most of them the 1 ms power-on, which is about 5 min at
+the netlist's 500 core cycles per second.
 
 The netlist is read back into yosys and written as Verilog. Two changes are
 made on the way, neither of which alters the logic:

@@ -1,0 +1,146 @@
+<!-- ======================================================================== -->
+<!-- io_timing.md    Pad registers and routed I/O delays, grade 8          -->
+<!-- ======================================================================== -->
+# Pad registers and routed I/O delays, grade 8
+
+## 1 Pad registers the packer takes
+
+Three groups of pad registers were in fabric: the SDRAM read capture on
+sdram_capture_clk, and the drive enables of the SDRAM DQ bus and of the
+bridge DATA and BE buses. The DQ output registers were already in their I/O
+cells (`syn_useioff`, 98 IOLOGIC in every packed run). Each register
+arrangement below was tried on a test design of two SDRAM DQ pins (J24, H25)
+with PLL B's two outputs (its sdram_clk net is named `fb`), synthesized with
+`synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer
+static --seed 1`.
+
+| Input register | Output register | Enable register | Buffer | Packer result |
+|---|---|---|---|---|
+| fabric, capture clock | I/O cell, sdram_clk | fabric | inferred | packed (the present design) |
+| I/O cell, capture clock | fabric | fabric | inferred | packed |
+| fabric, capture clock | I/O cell, sdram_clk | `syn_useioff`, sdram_clk | inferred | `Failed to pack flipflop 'pad[0].ts_reg.q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC` |
+| I/O cell, capture clock | I/O cell, sdram_clk (OFS1P3DX) | fabric | BB | `IOLOGIC 'pad[1].buffer$IOL' has conflicting clocks 'capture_clk' and 'fb'` |
+| I/O cell, sdram_clk (IFS1P3DX) | I/O cell (OFS1P3DX) | I/O cell (OFS1P3BX) | BB | packed, all three in the I/O cell |
+| fabric, capture clock | I/O cell (OFS1P3DX) | I/O cell (OFS1P3BX) | BB | packed |
+
+The packer puts a register into the tristate path only when the register
+drives the T input of an explicit I/O buffer. For an inferred tristate
+(`$_TBUF_`) it adds an inverter LUT between the enable and T, so no register
+ever sits on T, whatever its polarity or attributes. The register merging of
+the old design made this worse: the 32 DQ enables became one register, an
+inverting LUT from synthesis and then the packer's inverter at each pad.
+
+The rows with an explicit buffer (BB) declared the cells to `read_slang` in a
+file of the test design. The explicit cells cannot be used as the flow
+stands. The synthesis and lint
+commands read the ECP5 black-box library, which declares neither BB nor the
+IFS1P3 and OFS1P3 cells, so `read_slang` and Verilator reject an instance of
+them. Declaring them in the project's cell file would let the DQ enable and
+the bridge enables move into their I/O cells (the last row above). The read
+capture cannot join them while it has its own clock. Sampling on the falling
+edge of sdram_clk behind an input delay cell (DELAYG) would put all three DQ
+registers in one I/O cell, at the cost of an assumed delay-cell figure. It was
+not tried.
+
+## 2 Change
+
+`alzette_top` now holds the drive enables active high (`sdram_dq_drive_q`,
+`bridge_drive_q`), so synthesis adds no inverter and the packer's inverter is
+the only LUT between the enable register and each T input. The read capture
+stays in fabric on sdram_capture_clk. No constraint or attribute changed.
+
+## 3 Whole-design run
+
+The whole design was synthesized and placed and routed on grade 8, seed 1,
+from an export of commit be355d1 with the change of section 2 in
+`rtl/top/alzette_top.sv`:
+
+    make synth BUILD=<build>
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constr/alzette.lpf \
+      --json <build>/synth/alzette.json --seed 1 --placer static --router router1 \
+      --threads 2 --timing-allow-fail --textcfg <build>/pnr/alzette.config \
+      --report <build>/pnr/report.json --detailed-timing-report \
+      --write <build>/pnr/routed.json --log <build>/pnr/nextpnr.log
+
+These are the arguments of `make pnr` at be355d1 with two threads in place of
+four and the detailed timing report added, which lists the arrival at every
+timing endpoint, pad inputs and pad T and I pins among them. Synthesis took
+11 min 22 s. The packer took the 98 pad registers as before and put
+sdram_capture_clk on a global network:
+
+    Info: 	             IOLOGIC:      98/    224    43%
+    Info: 	          TRELLIS_FF:   38454/  83640    45%
+    Info: 	        TRELLIS_COMB:   60416/  83640    72%
+    Info:     promoting clock net sdram_capture_clk to global network
+
+Placement ended after about 20 minutes. Routing ran slowly while other
+place-and-route runs shared the machine: 46,636 of 283,719 arcs were left after
+5,121 s of routing, and the run had not finished when this record was
+written, so no routed delay of this image is given below.
+
+## 4 Routed pad delays
+
+Nothing was measured on the whole design. The test design of section 1
+(placed alone, so its fabric registers sit 50 to 60 tiles from their pads)
+showed what each path consists of, with nextpnr's grade-8 figures:
+
+| Path | Clock to output | Logic | Routing | At the pad pin |
+|---|---|---|---|---|
+| pad to fabric capture register | | | 2.86 to 3.00 ns | 2.86 to 3.00 ns |
+| enable register to T, one inverter | 0.40 ns | 0.18 ns | 0.57 + 0.89 ns | 2.04 ns |
+| fabric output register to I | 0.40 ns | | 2.67 to 2.95 ns | 3.07 to 3.35 ns |
+
+The pad input buffer (0.92 to 0.97 ns) and the driver (1.82 to 2.54 ns) come
+on top from the timing database. Routed again with the grade-7 figures
+(`--no-pack --no-place` on the written netlist, 0 arcs to route), the same
+routing gave 3.29 to 3.36 ns from the pads and 1.77 to 2.33 ns to T.
+
+The extraction script (`io_delays.py GRADE routed.json report.json`) was run
+from the build folder and is not yet part of the flow. It lists the I/O logic of every bridge and SDRAM pin and the fabric
+arrival at every pad path, and computes the read window, the capture phase
+with the most margin and the first write beat. It fails when a pad register
+is not in its I/O cell, a pad path is missing or a margin is negative. On
+synthetic inputs it passed a clean design and failed each of three planted
+faults: a missing I/O cell on sdram_a_o[4] (`sdram_a_o[4] has no I/O
+logic`), one capture path at 4.2 ns (`read capture margin negative at
+3.98 ns`) and a DQ enable at 2.2 ns (`first write beat setup margin
+-0.63 ns`).
+
+## 5 Budgets
+
+The SDRAM timing budget of the interface document (section 7.2) now states
+the read window, the write enable and the capture transfer in terms of three
+routed figures: R and r, the largest and smallest routing from a DQ pad to its
+capture register, and E, the delay from sdram_clk to the T input of a DQ pad.
+
+| Check | Grade 8 | Grade 7 |
+|---|---|---|
+| capture phase window | R + 0.36 to 0.6 r + 2.90 ns | R + 0.80 to 0.6 r + 3.10 ns |
+| present phase (2.11 ns) inside while | R <= 1.75 ns | R <= 1.31 ns |
+| first write beat setup, 0.90 ns (0.77 ns) at most, kept while | E <= 0.67 ns | E <= 0.76 ns |
+| capture to sdram_clk, register and routing | 7.2 - P | 7.2 - P |
+| bridge drive enable at the pads | E + 2.54 ns against 20 ns | E + 2.78 ns |
+
+Before this change the budget assumed I/O registers, with 1.44 and 0.76 ns of
+read margin at 101.25 degrees and 0.80 ns of write data setup, none of which
+held for the built image. On the test design's figures (R about 3.0 ns,
+E about 2.0 ns) the present phase would fail the read setup by about 1.2 ns
+and the first write beat setup by about 0.5 ns, so the whole-design figures
+decide whether the phase must move and whether the DQ enable must be driven a
+cycle earlier.
+
+## 6 Not run
+
+- The routed delays of the whole design, and with them the capture phase
+  derived from them, are missing because the run did not finish in time.
+- No grade-7 image was built. The grade-7 figures above are formulas, and
+  the retiming of a grade-8 routing with grade-7 delays was tried only on the
+  test design.
+- nextpnr gives one routing delay per arc. The fast corner is taken as 0.6 of
+  it, about the tenth percentile of the min-to-max ratio of the interconnect
+  entries in the prjtrellis grade-8 timing database, and is assumed.
+- The four-state run reads the enable registers by name and needs their new
+  names; it was not run.
+- The top-level short set passed on be355d1 with this change: 28 of 28 tests,
+  22 of 22 planted harness faults caught (`make -f tb/top/Makefile
+  tb-top-short`, one simulation at a time).
