@@ -126,6 +126,23 @@ module alz_sdram
   assign entry = host_entry;
 
   // --------------------------------------------------------------------------
+  // Reset copies
+  // --------------------------------------------------------------------------
+  // The domain reset comes from the sequencer across the die. Each half takes
+  // its own kept copy, set with rst and released one cycle after it, still
+  // ahead of the FIFO ends, which release two cycles after rst.
+  logic rst_ctrl;
+  logic rst_mover;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_ctrl <= 1'b1;
+    else     rst_ctrl <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_mover <= 1'b1;
+    else     rst_mover <= 1'b0;
+
+  // --------------------------------------------------------------------------
   // Controller
   // --------------------------------------------------------------------------
   logic          req_valid;
@@ -157,7 +174,7 @@ module alz_sdram
     .POWERUP_CYCLES (POWERUP_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES)
   ) ctrl (
-    .clk, .por, .rst,
+    .clk, .por, .rst(rst_ctrl),
     .req_valid, .req_ready, .req_write, .req_bank, .req_row, .req_group,
     .req_mask, .req_data, .req_tag,
     .ret_valid, .ret_beat, .ret_data, .ret_tag,
@@ -217,7 +234,7 @@ module alz_sdram
   logic pass_idle;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_mover)
       pass_idle <= 1'b0;
     else
       pass_idle <= !core_hold && lane_flight[0] == '0 && lane_flight[1] == '0 && lane_take == '0;
@@ -253,7 +270,7 @@ module alz_sdram
       scan_buffer <= pass.buffer;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_mover) begin
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
@@ -279,7 +296,7 @@ module alz_sdram
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_mover) begin
       lane_valid <= '0;
     end else begin
       for (int l = 0; l < 2; l++)
@@ -326,7 +343,7 @@ module alz_sdram
   assign head_apply   = head_checked && head_mark && mark_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_mover) begin
       head_valid   <= 1'b0;
       head_checked <= 1'b0;
     end else if (host_valid && host_ready) begin
@@ -351,7 +368,7 @@ module alz_sdram
   // The flush request is registered, so the take also checks that the
   // buffer still holds words.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_mover)
       gather_flush <= 1'b0;
     else
       gather_flush <= gather_any && !gather_take &&
@@ -359,7 +376,7 @@ module alz_sdram
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_mover) begin
       gather_any  <= 1'b0;
       gather_fill <= '0;
     end else if (gather_take) begin
@@ -382,7 +399,7 @@ module alz_sdram
   // The last beat of a write is still in the pin registers for a few
   // cycles after the burst leaves the controller.
   always_ff @(posedge clk) begin
-    if (rst || write_busy)
+    if (rst_mover || write_busy)
       write_settle <= 2'd3;
     else if (write_settle != '0)
       write_settle <= write_settle - 1'b1;
@@ -391,7 +408,7 @@ module alz_sdram
   // A mark waits in the head register, which stops new words, so the
   // registered readiness cannot be stale in the unsafe direction.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_mover)
       mark_ready <= 1'b0;
     else
       mark_ready <= !gather_any && !(req_valid && req_write) && !write_busy &&
@@ -420,7 +437,7 @@ module alz_sdram
       frame_open    <= 1'b0;
       frame_words   <= '0;
       commit_wait   <= '0;
-    end else if (rst) begin
+    end else if (rst_mover) begin
       if (frame_open)
         abort_flag <= 1'b1;
       frame_open  <= 1'b0;
@@ -495,7 +512,7 @@ module alz_sdram
   assign fetch_beat      = ret_valid && ret_tag.dest == DEST_FETCH;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_mover) begin
       req_valid    <= 1'b0;
       lane_turn    <= 1'b0;
       fetch_flight <= '0;
@@ -547,7 +564,7 @@ module alz_sdram
   // Fetch data
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_mover)
       fetch_valid <= 1'b0;
     else
       fetch_valid <= fetch_beat;

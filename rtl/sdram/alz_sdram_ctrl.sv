@@ -417,7 +417,11 @@ module alz_sdram_ctrl #(
 
   always_ff @(posedge clk) begin
     dq_out <= cur_data[32 * cur_beat +: 32];
-    ba     <= cur_bank;
+
+    // MODE REGISTER SET needs bank 0, and cur_bank is unset before the
+    // first request after power-on
+    ba <= issue_mrs ? 2'b00 : cur_bank;
+
     if (issue_mrs)
       a <= MODE;
     else if (issue_prea)

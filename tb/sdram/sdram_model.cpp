@@ -295,6 +295,8 @@ void SdramModel::command(const SdramPins& pins) {
         need(banks_[i].precharged, "tRP", banks_[i].pre_time, timing_.trp);
       }
       need(any_ref_, "tRFC", last_ref_, timing_.trfc);
+      if (pins.ba != 0)
+        fail("MODE REGISTER SET with bank address " + std::to_string(pins.ba) + ", the mode register needs 0");
       const unsigned bl = pins.a & 7;
       const unsigned cl = pins.a >> 4 & 7;
       if (bl > 3)
