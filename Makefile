@@ -16,7 +16,7 @@ YOSYS_SHARE := $(shell yosys-config --datdir)
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint pins synth pack pnr pnr-diag seeds release clean model-build model-test unit-tests \
+.PHONY: ci lint pins synth pack pnr seeds release clean model-build model-test unit-tests \
         tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo tb-top-short mutants model model-full \
         tb-gate tb-fourstate
 
@@ -148,35 +148,30 @@ pack: $(BUILD)/synth/alzette.json
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 
 # router2 stalled near 47,000 overused wires at 92 % fill, so router1 is used.
-# The sign-off run has no allow-fail option: nextpnr stops on a missed clock
-# before writing the configuration, and the route report still gives the
-# verdict from the log. pnr-diag keeps going on a miss, so that its picture,
-# bitstream and report show the routed state of a failing design.
+# The sign-off run has no allow-fail option, so nextpnr ends with an error on
+# a missed clock. It still writes the routed design first, and the route
+# report, the pad report, the picture and the bitstream are made either way.
 ROUTER ?= router1
 PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
 	  --placer static --router $(ROUTER) --threads 4 \
 	  --textcfg $(PNR_DIR)/alzette.config \
-	  --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
+	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
+
+# The read capture trails sdram_clk by 9 eighths of a VCO cycle (alz_clocks)
+CAPTURE_STEP := 9
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
 	nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
-	  status=$$?; cat $(PNR_DIR)/route_report.txt; \
-	  test $$placed -eq 0 -a $$status -eq 0
-	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
-	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
-
-pnr-diag: PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)_diag
-pnr-diag: $(BUILD)/synth/alzette.json
-	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(PNR_ARGS) --timing-allow-fail
-	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
-	ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit
-	python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
-	  status=$$?; cat $(PNR_DIR)/route_report.txt; exit $$status
+	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
+	  python3 flow/io_report.py $(SPEED) $(PNR_DIR)/routed.json $(PNR_DIR)/report.json $(CAPTURE_STEP) \
+	    > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
+	  python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; \
+	  ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit; packed=$$?; \
+	  test $$placed -eq 0 -a $$routed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \

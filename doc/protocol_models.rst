@@ -390,12 +390,104 @@ dispatcher BUG = 4      dispatcher    completions of any epoch accepted     comp
 dispatcher TABLE = 2    dispatcher    table one entry below the legal size  decision differs from the reference         263,295
 ======================  ============  ====================================  ==========================================  =========
 
-7 What was not run
-==================
+7 Directed tests
+================
+
+Every scenario of section 5 runs as a test that asserts its Expected list at
+the ports of the card or of one unit. The host-link scenarios run at top
+level through the pins (``tb/top/protocol_tests.cpp``) in five runs of the
+short set. The dispatcher scenarios drive ``alz_dispatch`` alone
+(``tb/dispatch/tb_scenarios.cpp``), where seeds, issues and reports can be
+placed to the cycle. retention_full drives ``alz_formatter`` alone
+(``tb/host/tb_scenarios.cpp``), because 4,096 results take seconds there.
+
+Each test was seen to fail on a copy of the RTL without the rule that it
+covers. ``tests/cases/protocol/remove_rule.py`` makes the copy, and the run
+record of the protocol tests gives the failure of each.
+
+The tests, where they run and the rule taken out of each copy are listed
+below.
+
+=============================  ==================  ==========================================
+Scenario                       Run                 Rule taken out of the copy
+=============================  ==================  ==========================================
+abort_results_in_flight        proto_abort         ABORT drops held results and clears the
+                                                   acknowledgement point
+ack_after_resume               proto_abort         RESULT_ACK checked against the highest
+                                                   index sent
+bridge_clock_stops_in_reset    proto_clock         one RESET_N pulse per loss
+chunk_restart_offset0          proto_busy          clear of the count by an offset-0 header
+chunk_write_scanned_buffer     proto_busy          BUSY for the buffer being scanned
+chunk_write_stale_offset       proto_lost_ack      OFFSET check
+host_dies_mid_frame            proto_busy          no effect of a frame with a bad check
+restart_stale_report           proto_clock         nonce echoed by STOP_REPORT
+resume_after_done              proto_lost_ack      RESUME in DONE answered ACK with a replay
+retention_full                 tb-scenarios        no result taken with the retention full
+sdram_reset_confirm_in_flight  proto_sdram         commit wait ended by an SDRAM-domain reset
+negative_diagonal_tag          dispatch-scenarios  empty tag apart from negative diagonals
+late_completion_newer_owner    dispatch-scenarios  no table write over a newer diagonal
+write_forward_stalled_seed     dispatch-scenarios  replay of undecided seeds after a write
+ext_reset_stale_completion     dispatch-scenarios  completions of an older epoch dropped
+diagonal_alias_boundary        dispatch-scenarios  at least W + 8,191 table entries
+early_drop_overtakes           dispatch-scenarios  early drop inside the published end
+=============================  ==================  ==========================================
+
+7.1 Differences from the scenario descriptions
+----------------------------------------------
+
+The RTL reaches some rules by other means than the models, and the tests
+follow the RTL's own specification where the two differ.
+
+The dispatcher does not forward a completion's table write. It holds the
+lane's decisions through the completion and replays every undecided seed of
+that lane, which meets rules D2 and D3, so the copy removes the replay.
+write_forward_stalled_seed offers its seed from 40 cycles before to 20
+cycles after the completion, holds it behind a seed that waits for a unit
+with all 16 busy at 40 lead times, and sends completions on d + 9,216 and d
+back to back, 105 variants in all.
+
+The dispatcher compares a stored tag with the seed's own and gives tag 0 no
+meaning of its own. A failure of rule D1 therefore shows as a cleared entry,
+whose coverage the clear leaves in place, read as the seed's own. The test
+leaves coverage on the entry of diagonal -61 in a first pass, and the copy
+makes the clear write tag 1, which is the tag of diagonals -8,191 to -1.
+
+A seed word starts at query coordinate 8,181 at the most, so
+diagonal_alias_boundary places its seeds on d at 8,100 and at 8,170 with a
+release 254 positions after the seed. The copy indexes an 8,192-entry table,
+which is below the legal W + 8,191, and the test adds a seed on d + 8,192,
+which that table shares with d.
+
+A stale completion is also refused while its unit waits to be sent again, so
+ext_reset_stale_completion presents it after the unit has been sent with the
+new epoch. It carries a score that no completion gives, so that taking it
+shows in the HSPs.
+
+Collision rule 5 of the interface specification answers RESUME in DONE with
+ACK even when nothing is held, where rule H5 answers NOT_FROZEN. The test
+follows the interface and checks NOT_FROZEN after ABORT. RESUME during the
+ext reset that ABORT starts is answered IN_RESET, so the test waits 20 us.
+
+The commit confirmation carries no epoch. It is a toggle whose crossing is
+shorter than any SDRAM-domain reset, and the parser stops waiting for it
+when the reset starts, which is the rule taken out of the copy. The
+committed count is the SDRAM unit's own, so an SDRAM_RESET answer can come
+with the frame counted when the controller confirmed its word before the
+reset. Section 9.3 of the specification counts what the controller
+confirmed, and the test accepts that case where the scenario expects a count
+of 0. A reset that overtakes the clear of an offset-0 frame leaves the SDRAM
+unit's old count, which the host unit masks to 0 (specification, section
+9.3).
+
+chunk_restart_offset0 and sdram_reset_confirm_in_flight reset the SDRAM
+domain by a loss of PLL B lock, because an SDRAM_RESET command waits behind
+the chunk-write frame in the parser. retention_full runs with all 4,096
+records and no acknowledgement, since the record count is not a parameter.
+
+7.2 What was not run
+--------------------
 
 The models were not run with all faults at once or with more than one fault
-of a kind, because such runs pass five minutes. The directed tests of section
-5 are kept as scenario descriptions. Rules H6 and H8 are checked in the host
-unit testbench, and the top-level testbench runs replay, reset, host-loss and
-abort scenarios, but the scenarios have not been matched one by one to those
-tests.
+of a kind, because such runs pass five minutes. The tests of this section run
+each scenario once, with the timing variants named above, and were not run
+on other seeds of the bridge clock's drift.

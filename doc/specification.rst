@@ -2,9 +2,9 @@
 ..  specification.rst    alzette-blastn datasheet and search rules
 ..  ===========================================================================
 
-=======================================
+=========================================
 alzette-blastn search card: specification
-=======================================
+=========================================
 
 1 Design
 ========
@@ -31,7 +31,7 @@ column gives the planned EBR count of this design, which is derived in
 section 8.
 
 ========================================  =====  ======  =========  =========
-Unit                                      Count  LUTs    EBR (est.) EBR (plan)
+Unit                                      Count  LUTs    EBR est.   EBR plan
 ========================================  =====  ======  =========  =========
 Word tables and tag compare               32     9,600   96         96
 Window counters and region tags           64     7,700   0          0
@@ -96,9 +96,11 @@ QUERY_HI    13      last store coordinate of that query
 A slot must satisfy QUERY_LO <= BASE and BASE + LENGTH - 1 <= QUERY_HI <= 8,191.
 A store write that overlaps the piece of a loaded slot marks that slot not
 loaded, so a table is never left built from bases that the store no longer
-holds. The extension units' copies of the store are written before the store
-write is acknowledged, and they are written again from the master store after
-every ext-domain reset.
+holds. Overlap is counted in whole store words of 16 bases, and SLOT_STATUS
+shows the loader's flag (interface specification, section 3, rule 11). The
+extension units' copies of the store are written before the store write is
+acknowledged, and they are written again from the master store after every
+ext-domain reset.
 Piece positions run from 0 to LENGTH - 1, and piece word positions from 0 to
 LENGTH - 11. Extensions stop at QUERY_LO and QUERY_HI, so they cross piece
 boundaries inside one query but never enter another query.
@@ -567,7 +569,8 @@ bridge       bridge clock lost,          bridge FIFOs and the parser's partial
                                          again after RESUME
 core, ext    PLL A unlock, SOFT_RESET    pass aborted, registers to reset values,
              command                     slots marked not loaded, query store
-                                         and SDRAM contents kept
+                                         and SDRAM contents kept, bridge FIFOs
+                                         kept by SOFT_RESET
 ext alone    EXT_RESET command           seeds in flight issued again, results
                                          unchanged
 sdram        PLL B unlock, SDRAM_RESET   controller initialised again within the
@@ -577,12 +580,23 @@ sdram        PLL B unlock, SDRAM_RESET   controller initialised again within the
 osc          power-on                    everything
 ===========  ==========================  ========================================
 
+SOFT_RESET keeps the receive and transmit FIFOs of the bridge and the
+transmit side of the host unit, so it loses no word in either direction. Every
+card frame queued before the core reset reaches the host, and every command
+queued behind SOFT_RESET is answered after it. The wait before the reset is
+bounded by HOST_TIMEOUT from the ACK (interface specification, section 3,
+rules 7, 8 and 10). A core reset after power-on or a PLL A unlock clears both
+FIFOs, because the core clock cannot be trusted then.
+
 After an SDRAM-domain reset the committed word count of each buffer stays at
 the last write the controller confirmed. The aborted frame is answered with an
 error, and every later chunk-write frame whose offset is not the committed count
 is rejected, so the host restarts from the count in the stop report. A frame at
 offset 0 first sets the buffer's count to 0, so a restart of a buffer that
-held an older chunk never leaves the old count standing. A pass running at the
+held an older chunk never leaves the old count standing. The count is 0 from
+the admission of that frame, also when an SDRAM-domain or core reset
+overtakes the clear on its way to the controller, and both resets keep it at 0
+until a later frame at offset 0. A pass running at the
 reset is frozen with reason SDRAM_RESET and continues after RESUME (section
 7.3). Refresh stops while PLL B is unlocked, so an unlock that lasts longer than
 the device's refresh interval (64 ms, less the 2.6 ms of slack the controller

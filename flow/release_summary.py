@@ -42,6 +42,9 @@ def judge_seeds(folder, pnr_root):
             continue
         misses = [line[len("route_report: "):] for line in report.splitlines()
                   if line.startswith("route_report: ")]
+        pads = read(os.path.join(pnr_root, "grade8_seed%d" % seed, "io_report.txt"))
+        if pads is None or "every margin positive" not in pads:
+            misses.append("pad report missing or failed")
         met[seed] = not misses
         notes.append("seed %d: %s" % (seed, "every clock met" if not misses else "; ".join(misses)))
     passed = met[1] and any(met[seed] for seed in SEEDS[1:])
@@ -120,6 +123,7 @@ def self_test():
     bad_route = good_route + "route_report: core_clk at 84.96 MHz against 100.00 MHz\n"
     cases = [
         ("every step met", {}, {}, good_route, 95.0, 0),
+        ("pad report failed", {}, {}, good_route, 95.0, 1),
         ("unlisted failing step", {"gate": "1"}, {}, good_route, 95.0, 1),
         ("listed failing step", {"gate": "1"}, {"gate": "reason"}, good_route, 95.0, 0),
         ("missing status", {"fourstate": None}, {}, good_route, 95.0, 1),
@@ -134,6 +138,9 @@ def self_test():
                 os.makedirs(os.path.join(pnr_root, "grade8_seed%d" % seed))
                 text = route if seed in (1, 3) else bad_route
                 open(os.path.join(pnr_root, "grade8_seed%d" % seed, "route_report.txt"), "w").write(text)
+                pads = ("io_report: read capture margin negative at 2.11 ns\n" if name == "pad report failed"
+                        else "io_report: every pad register in its I/O cell as expected, every margin positive\n")
+                open(os.path.join(pnr_root, "grade8_seed%d" % seed, "io_report.txt"), "w").write(pads)
             for step in STEPS:
                 status = statuses.get(step, "0")
                 if status is not None:
