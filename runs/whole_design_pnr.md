@@ -365,3 +365,47 @@ dispatcher's loop (O1), the arbiter's take loop over the window-unit heads
 block RAM read port (4.10 ns from the clock) into the host's parser (O4).
 ext_clk meets 75 MHz on every seed, with 2.4 % to spare on seed 3, where an
 X-drop unit's query and data streams limit it.
+
+## 11 Runs on the registered FIFO reads (P1 to P4)
+
+The tree of 9f4a1bb (commit 572e64e's registered block RAM reads and reset
+copies, with the SOFT_RESET rework) was synthesized and placed and routed
+with `make synth seeds` on four seeds side by side, with the sign-off target
+(no allow-fail option), while other runs shared the machine. It packs to
+59,195 logic cells by the synthesis count (45,741 LUT4, 2,596 CCU2C, 1,377
+DPR16X4, 38,795 FF, 199 EBR).
+
+| Run | Seed | Routing | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold |
+|---|---|---|---|---|---|---|---|---|
+| P1 | 1 | 4,289 s | 83.74 MHz | 89.25 MHz | 125.52 MHz | 160.98 MHz | core_clk to ext_clk 6.81 ns of 10 | none reported |
+| P2 | 2 | 3,922 s | 94.14 MHz | 100.76 MHz | 136.35 MHz | 164.99 MHz | core_clk to ext_clk 6.25 ns of 10 | none reported |
+| P3 | 3 | 2,252 s | 89.21 MHz | 75.68 MHz | 123.08 MHz | 161.32 MHz | core_clk to ext_clk 7.53 ns of 10 | none reported |
+| P4 | 4 | 2,144 s | 89.58 MHz | 106.38 MHz | 147.99 MHz | 157.60 MHz | core_clk to ext_clk 7.61 ns of 10 | none reported |
+
+No block RAM read limits any clock now. The receive FIFO and host write
+FIFO paths of runs O1 to O4 are gone from the reports. core_clk reached
+83.74 to 94.14 MHz (84.14 to 87.06 on O1 to O4). On three seeds the
+arbiter's take loop over the window-unit heads limits it, 8.1 to 9.4 ns of
+routing:
+
+    clk-to-q  0.40  0.40 Source core.front.g_units[0].g_slot[4].unit.pop_TRELLIS_FF_Q.Q
+       setup  0.00 11.94 Source core.front.g_arbiter[0].arbiter.b_slots_TRELLIS_FF_Q_31.DI
+    Info: 2.56 ns logic, 9.39 ns routing
+
+and on P3 the dispatcher's decide loop (8.48 ns of routing). Neither unit
+was changed in this tree. sdram_clk met 133.33 MHz on P2 and P4 and missed on
+P1 (the controller's timers, 6.13 ns of routing inside the controller) and
+P3, where the domain reset from the sequencer crosses the die into the
+controller's timer logic (7.01 ns of routing). The second one is fixed in
+1fded77 by a kept reset copy for the controller and one for the mover.
+ext_clk met on every seed but kept only 0.9 % on P3, where a query-stream
+load inside one X-drop unit runs to a LUT next to its block RAM and back
+(11.20 ns of routing on 2.02 ns of logic):
+
+    routing  4.15 10.18 Net ...g_unit[8].unit.query_stream.load_current_LUT4_Z_D[1] (96,25) -> (52,74)
+    routing  2.86 13.21 Net ...g_unit[8].unit.query_stream.load_current (52,74) -> (69,35)
+
+The routed design was written on every seed although each run ended with
+nextpnr's error on a missed clock, so the pictures and bitstreams were made.
+The runs had no detailed timing report, so the pad report was not run on
+them.
