@@ -319,7 +319,7 @@ module alz_dispatch
   logic [LANES-1:0]                 decide_drop;
   logic [LANES-1:0]                 decide_early;
   logic [LANES-1:0]                 decide_wait;
-  logic [LANES-1:0]                 decide_extend;
+  logic [LANES-1:0]                 decide_extend /* verilator public_flat_rd */;
   logic [LANES-1:0][UNIT_W-1:0]     decide_unit;
   logic [LANES-1:0]                 decide_ahead;
 
@@ -330,7 +330,7 @@ module alz_dispatch
   logic [LANES-1:0] fire;
   (* keep *) logic [LANES-1:0] wait_insert;
   logic [LANES-1:0] able;
-  logic [LANES-1:0] miss;
+  logic [LANES-1:0] miss /* verilator public_flat_rd */;
   logic [LANES-1:0] replay_request;
   logic [LANES-1:0] rewind;
   logic [LANES-1:0] wait_room;
@@ -347,7 +347,7 @@ module alz_dispatch
   logic [UNIT_W-1:0]            free_head;
   logic [UNIT_W-1:0]            free_tail;
   logic [UNIT_W:0]              free_count;
-  logic                         free_any;
+  logic                         free_any /* verilator public_flat_rd */;
   logic                         free_last;
   logic [UNIT_W-1:0]            free_unit;
   logic [UNIT_W-1:0]            free_following;
@@ -685,6 +685,29 @@ module alz_dispatch
     always_ff @(posedge clk)
       if (!flush && decide_valid[lane] && hold[lane] && !replay[lane])
         $error("lane %0d decision held outside the replay cycle", lane);
+
+    // Every fire commits the oldest uncommitted queue entry. The six-bit
+    // queue position of each seed is carried beside it for this check only.
+    logic [5:0] read_position;
+    logic [5:0] data_position;
+    logic [5:0] look_position;
+    logic [5:0] match_position;
+    logic [5:0] found_position;
+    logic [5:0] decide_position;
+
+    always_ff @(posedge clk) begin
+      read_position   <= feed.read_pointer;
+      data_position   <= read_position;
+      look_position   <= data_position;
+      match_position  <= look_position;
+      found_position  <= match_position;
+      decide_position <= found_position;
+    end
+
+    always_ff @(posedge clk)
+      if (!flush && fire[lane] && decide_position != feed.commit_pointer)
+        $error("lane %0d fired queue entry %0d with the commit pointer at %0d", lane, decide_position,
+               feed.commit_pointer);
 `endif
 
   end : g_lane
@@ -942,7 +965,7 @@ module alz_dispatch
   logic              pick_load;
   logic              read_out_valid;
   logic [UNIT_W-1:0] read_out_unit;
-  logic              issue_full;
+  logic              issue_full /* verilator public_flat_rd */;
   logic              issue_load;
 
   assign send_candidate = busy & to_send & ~exclude;

@@ -109,6 +109,19 @@ module alz_dispatch_wait
       room <= count < (POINTER_W + 1)'(DEPTH - 1);
     end
 
+`ifndef SYNTHESIS
+  // Room trails by a cycle, so the ring can reach DEPTH entries but no more
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (insert && (valid & tail_select) != '0)
+        $error("wait insert into valid slot %0d", tail[POINTER_W-1:0]);
+      if (count > (POINTER_W + 1)'(DEPTH))
+        $error("wait ring holds %0d entries", count);
+      if (tail_select != DEPTH'(1) << tail[POINTER_W-1:0])
+        $error("wait tail select out of step");
+    end
+`endif
+
   // Bound checks
   logic [DEPTH-1:0] on_unit;
   logic [DEPTH-1:0] start_inside;

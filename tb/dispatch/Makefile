@@ -66,6 +66,8 @@ $(BUILD)/scenarios/Valz_dispatch: $(DISPATCH_RTL) $(ROOT)/tb/dispatch/tb_scenari
 dispatch-index: $(BUILD)/index/Valz_diag_index
 	$< --chunks=8
 
+# The 250-cycle rate run fills each wait ring to all 32 slots, so it is
+# checked for its results and the ring assertions, not for its rate.
 dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --scenario=late_seed --passes=2
 	$< --scenario=newer_owner --passes=1
@@ -79,9 +81,27 @@ dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --seed=6 --seeds=1500 --near-zero --near-end
 	$< --seed=7 --seeds=1500 --aborts=3 --passes=4
 	$< --seed=8 --seeds=1500 --aborts=2 --passes=3 --ext-resets=3
+	$< --seed=9 --seeds=1500 --passes=2 --ext-resets=4 --reset-on-issue
 	$< --scenario=rate --seeds=10000 --passes=1
 	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90
 	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=60 --extension-steps=4
+	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=250 --extension-steps=4 \
+	  --min-rate=0
+
+# Densest load with the specification's fetch latency before the first right
+# step, 35 and 185 ext cycles, and the 150-cycle run without a fetch. Each
+# falls below 0.9 seeds a cycle, so the target fails as a listed miss and is
+# kept out of dispatch-test.
+RATE_DENSE = --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-steps=4
+
+.PHONY: dispatch-rate-fetch
+dispatch-rate-fetch: $(BUILD)/filter/Valz_dispatch
+	status=0; \
+	for load in "--extension-cycles=150" "--extension-cycles=86 --fetch-cycles=47" \
+	            "--extension-cycles=86 --fetch-cycles=247"; do \
+	  $< $(RATE_DENSE) $$load || status=1; \
+	done; \
+	exit $$status
 
 dispatch-formatter: $(BUILD)/formatter/Valz_formatter
 	$< --test=all

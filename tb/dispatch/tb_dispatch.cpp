@@ -15,6 +15,7 @@
 #include <vector>
 
 #include "Valz_dispatch.h"
+#include "Valz_dispatch___024root.h"
 #include "verilated.h"
 #include "tb_bits.hpp"
 
@@ -435,6 +436,8 @@ struct RateLoad {
     uint32_t words = 246;          // seeds of one homology
     uint32_t extension_cycles = 10;
     uint32_t extension_steps = 1;  // published ends before the completion
+    uint32_t fetch_cycles = 0;     // database fetch before the extension runs
+    bool left_seed = false;        // a late word left of the extending one
 };
 
 // Long homologies in both lanes: each starts one short extension that covers
@@ -452,9 +455,14 @@ Scenario rate_scenario(uint32_t homologies, const RateLoad& load) {
         auto& seeds = scenario.seeds[lane];
         for (uint32_t h = 0; h < homologies; h++) {
             uint32_t origin = 50000 + h * 3000 + lane;
-            for (uint32_t i = 0; i < load.words; i++)
+            uint32_t first = load.left_seed ? 1 : 0;
+            for (uint32_t i = first; i < load.words; i++)
                 seeds.push_back({origin + i, 0, origin + i, i});
-            scenario.chosen[{lane, origin, 0}] = {false, 0, 1023, 1024, load.extension_cycles, load.extension_steps};
+            // The left word waits for the completion, not for a published end
+            if (load.left_seed)
+                seeds.push_back({origin + 2, 0, origin, 0});
+            scenario.chosen[{lane, origin + first, first}] = {false, 0, 1023, 1024, load.extension_cycles,
+                                                              load.extension_steps};
         }
         order_seeds(seeds);
     }
@@ -478,11 +486,13 @@ struct Options {
     uint32_t ext_resets = 0;
     uint32_t aborts = 0;           // passes cut short by rst before they run again
     uint32_t passes = 2;
+    bool reset_on_issue = false;   // each ext reset waits for an issue offered
     bool near_zero = false;
     bool near_end = false;
     std::string scenario = "random";
     std::string inject;
     RateLoad rate;
+    double min_rate = 0.9;         // rate pass mark
     uint64_t max_cycles = 4000000;
 };
 
@@ -614,11 +624,14 @@ private:
         reports_.clear();
         completed_.clear();
         stale_report_ = false;
+        misses_ = {0, 0, 0};
+        issue_resets_ = 0;
 
         // Ext resets at random points of the pass
         resets_.clear();
+        uint32_t spread = options_.reset_on_issue ? 2000 : 4000 + 20 * options_.seeds_per_lane;
         for (uint32_t i = 0; i < options_.ext_resets; i++)
-            resets_.push_back(cycle_ + 200 + random_.below(4000 + 20 * options_.seeds_per_lane));
+            resets_.push_back(cycle_ + 200 + random_.below(spread));
         std::sort(resets_.begin(), resets_.end());
 
         uint64_t begin = cycle_;
@@ -627,11 +640,16 @@ private:
         while (cycle_ - begin < options_.max_cycles) {
             if (abort_at && cycle_ - begin >= abort_at) {
                 uint32_t length = random_.range(1, 8);
+                // The extension units reset with the core, so no report
+                // from before the abort reaches the next pass
                 dut_->rst = 1;
                 for (uint32_t i = 0; i < length; i++) {
                     drive();
                     for (Unit& unit : units_)
                         unit.active = false;
+                    reports_.clear();
+                    completed_.clear();
+                    stale_report_ = false;
                     tick();
                 }
                 dut_->rst = 0;
@@ -664,17 +682,24 @@ private:
                         (unsigned long long)(cycle_ - begin));
             failures++;
         }
+        if (options_.reset_on_issue && issue_resets_ != options_.ext_resets) {
+            std::printf("FAIL %s pass %u: %u of %u ext resets met an issue offered\n", scenario.name.c_str(), pass,
+                        issue_resets_, options_.ext_resets);
+            failures++;
+        }
         failures += compare(scenario, expected, pass);
         if (scenario.name == "rate") {
             uint64_t busy = last_feed_ - begin;
             double per_cycle = double(expected.expanded[0]) / double(busy ? busy : 1);
             std::printf("rate: %llu expanded seeds a lane in %llu cycles, %.3f a cycle\n",
                         (unsigned long long)expected.expanded[0], (unsigned long long)busy, per_cycle);
-            if (per_cycle < 0.9) {
-                std::printf("FAIL rate below 0.9 seeds a cycle\n");
+            if (per_cycle < options_.min_rate) {
+                std::printf("FAIL rate below %.2f seeds a cycle\n", options_.min_rate);
                 failures++;
             }
         }
+        std::printf("misses: %llu on a unit (%llu with units free), %llu on wait room\n",
+                    (unsigned long long)misses_[0], (unsigned long long)misses_[2], (unsigned long long)misses_[1]);
         std::printf("%s %s pass %u: seeds %zu/%zu expanded %llu/%llu extended %zu hsps %zu faults %llu "
                     "early %llu/%llu cycles %llu\n",
                     failures ? "FAIL" : "ok", scenario.name.c_str(), pass,
@@ -753,7 +778,11 @@ private:
     // Inputs for the next edge
     void drive() {
         bool in_reset = reset_until_ >= cycle_;
-        if (!resets_.empty() && cycle_ >= resets_.front()) {
+        bool reset_due = !resets_.empty() && cycle_ >= resets_.front();
+        if (reset_due && options_.reset_on_issue && (!dut_->issue_valid || in_reset)
+            && cycle_ < resets_.front() + 20000)
+            reset_due = false;
+        if (reset_due) {
             // The ext domain resets at once, the indication follows two cycles later
             resets_.erase(resets_.begin());
             uint32_t length = random_.range(1, 40);
@@ -824,6 +853,22 @@ private:
         }
         for (int lane = 0; lane < kLanes; lane++)
             seed_fire_[lane] = ((dut_->seed_valid >> lane) & 1) && ((dut_->seed_ready >> lane) & 1);
+
+        // Misses, split by what was missing. A unit miss with units left in
+        // the free list waited for the refill of its lane.
+        const auto* root = dut_->rootp;
+        for (int lane = 0; lane < kLanes; lane++)
+            if ((root->alz_dispatch__DOT__miss >> lane) & 1) {
+                bool extend = (root->alz_dispatch__DOT__decide_extend >> lane) & 1;
+                misses_[extend ? 0 : 1]++;
+                if (extend && root->alz_dispatch__DOT__free_any)
+                    misses_[2]++;
+            }
+
+        // An ext reset that meets an issue offered and not taken
+        if (dut_->ext_reset && cycle_ == reset_indication_ && dut_->issue_valid == 0
+            && root->alz_dispatch__DOT__issue_full)
+            issue_resets_++;
         issue_fire_ = dut_->issue_valid && dut_->issue_ready;
         report_fire_ = dut_->report_valid && dut_->report_ready;
         hsp_fire_ = dut_->hsp_valid && dut_->hsp_ready;
@@ -863,7 +908,7 @@ private:
                 errors_++;
             }
             model.result = extension_of(*scenario_, model.lane, model.position, model.query, query_lo, query_hi);
-            model.begin = cycle_ + 4;
+            model.begin = cycle_ + 4 + options_.rate.fetch_cycles;
         }
 
         if (report_fire_) {
@@ -947,6 +992,8 @@ private:
     uint64_t reset_begin_ = 0, reset_indication_ = 0, indication_until_ = 0, reset_until_ = 0;
     uint32_t epoch_ = 0;
     bool stale_report_ = false;
+    std::array<uint64_t, 3> misses_{};
+    uint32_t issue_resets_ = 0;
     bool offering_stale_ = false;
 
     std::array<bool, kLanes> seed_fire_{};
@@ -985,6 +1032,14 @@ int main(int argc, char** argv) {
             options.rate.extension_cycles = uint32_t(std::strtoul(v, nullptr, 0));
         else if (const char* v = value("--extension-steps="))
             options.rate.extension_steps = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--fetch-cycles="))
+            options.rate.fetch_cycles = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--min-rate="))
+            options.min_rate = std::strtod(v, nullptr);
+        else if (arg == "--left-seed")
+            options.rate.left_seed = true;
+        else if (arg == "--reset-on-issue")
+            options.reset_on_issue = true;
         else if (arg == "--near-zero")
             options.near_zero = true;
         else if (arg == "--near-end")

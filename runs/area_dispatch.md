@@ -361,3 +361,187 @@ extensions and HSPs matched.
   previous RTL. No fault was planted in the `issue_valid` or `hsp_valid` gate,
   and the abort runs only catch one of those if it is high when an abort
   falls.
+
+## 7 Findings on the restructured dispatcher
+
+### 7.1 Result
+
+Six possible faults of the restructure of section 6 were examined against
+the RTL. Three of them (the full wait ring, the miss replay and the ext reset
+with an issue pending) are not present in the RTL. A check was added for each
+one, and each check was seen to fail on a copy of the RTL with the fault
+planted. The other three are real. They limit the rate
+and do not lose or repeat any seed, and none of them is fixed here. The RTL
+logic is unchanged, because every addition to the RTL is a simulation-only
+assertion or a Verilator access comment.
+
+The table below lists the findings in order of severity.
+
+| Finding | In the RTL | Why | Check |
+|---|---|---|---|
+| Full wait ring reads as empty | no | head, tail and count have six bits, so a count of 32 holds room low | ring assertions, 250-cycle rate run fills the ring |
+| Missed seed lost at the rewind | no | the rewind moves the read pointer at the end of its cycle, and the seed popped in it is a younger one that the clear discards | fire against the commit pointer, every cycle |
+| Ext reset with an issue pending sends a unit twice | no | the ext reset clears the pick, read-out and issue stages | `--reset-on-issue` run |
+| Ring order holds slots behind a seed that waits for the completion | yes | the head passes invalid slots only | `--left-seed` rate runs, figures below |
+| Depth 32 against the fetch latency | yes | the seeds of the fetch time all wait | `--fetch-cycles` rate runs, target `dispatch-rate-fetch` |
+| Lane waits a cycle for its refill after a double allocation | yes | the free list refills one lane a cycle | miss count in every run |
+
+### 7.2 Full wait ring
+
+Room is registered from the pointers of the previous cycle and compares the
+count with 31, so three inserts in a row from a count of 29 leave 32 entries.
+The ring therefore does reach all 32 slots, one more than the 31 usable slots
+assumed in section 6.3, and the head pointer then equals the tail pointer
+modulo 32. The RTL keeps the pointers and the count at six bits, so a full
+ring reads as 32 and room stays low until the head moves. The description of the room flag in the
+design document is corrected to say so.
+
+Three assertions now run in every cycle in `alz_dispatch_wait`: an insert
+must land on an invalid slot, the count never exceeds the depth, and the
+one-hot tail select matches the tail pointer. The new run below fills the ring
+to 32 entries in both lanes and compares its results with the reference. A
+probe copy of the RTL counted 5,043 cycles with a full ring in that run.
+
+    Valz_dispatch --scenario=rate --seeds=10000 --passes=1 --homology-words=90 \
+      --extension-cycles=250 --extension-steps=4 --min-rate=0
+
+With five-bit head, tail and count planted in a copy, that run stops at once:
+
+    %Error: alz_dispatch_wait.sv:117: Assertion failed in TOP.alz_dispatch.g_wait[0].waiting: wait insert into valid slot 0
+
+### 7.3 Miss replay
+
+A seed popped in the cycle of the replay request comes from the read pointer
+of that cycle and is cleared by the lane flush. The queue is read again from
+the commit pointer in the next cycle, and `replay_request` is low in that
+cycle because the miss behind it was blocked. The missed seed is therefore
+the next seed to reach the decision. A simulation-only copy of each seed's
+queue position now runs beside the six stages, and every fire is checked
+against the commit pointer of its lane.
+
+With the rewind planted to act in its own cycle (the head read from the
+commit pointer and popped at once), the first filter run stops:
+
+    %Error: alz_dispatch.sv:709: Assertion failed in TOP.alz_dispatch.g_lane[0]: lane 0 fired queue entry 2 with the commit pointer at 1
+
+### 7.4 Ext reset with an issue pending
+
+The pick, read-out and issue stages are cleared by `flush || ext_reset`, and
+none of them loads while `ext_reset` is high, so nothing from before the reset
+leaves after it. The new run `--reset-on-issue` starts each ext reset in a
+cycle with `issue_valid` high, holds `issue_ready` low from then on, and fails
+unless every ext reset of the pass met an issue offered and not taken. The
+bench already fails an issue to a unit that is still running.
+
+    Valz_dispatch --seed=9 --seeds=1500 --passes=2 --ext-resets=4 --reset-on-issue
+
+With `ext_reset` removed from the clear of the three stages, the run fails:
+
+    FAIL cycle 18095: unit 3 issued while busy
+    FAIL cycle 19320: unit 0 issued while busy
+
+The three earlier runs with ext resets (seeds 3, 4 and 8) also fail on that
+copy, so the fault would have been caught before. The new run makes sure that
+every ext reset of it meets the case.
+
+The abort runs now also empty the model of the extension units and its report
+queue while `rst` is held, as the specification resets the core and the
+extension domain together.
+
+### 7.5 Ring order and depth
+
+The densest-load rate was measured with the options below added to
+`Valz_dispatch --scenario=rate --seeds=10000 --passes=1 --homology-words=90
+--extension-steps=4`. `--fetch-cycles` delays the start of each extension
+after its issue, and `--left-seed` adds to each homology one word left of the
+extending word that arrives after it. The left word is not dropped by a
+published end and waits for the completion. Depths other than 32 were built
+with `-GWAIT_DEPTH`. All runs were made on the working tree of this record on
+top of commit 62ed3fb, and each run's results matched the reference.
+
+| Extension | Fetch | Left word | Depth 32 | Depth 64 | Depth 128 | Depth 256 |
+|---:|---:|---|---:|---:|---:|---:|
+| 60 | 0 | no | 0.930 | | | |
+| 60 | 0 | yes | 0.930 | | | |
+| 150 | 0 | no | 0.859 | 0.930 | | |
+| 150 | 0 | yes | 0.766 | | | |
+| 250 | 0 | no | 0.788 | 0.931 | | |
+| 250 | 0 | yes | 0.502 | | | 0.931 |
+| 330 | 0 | no | 0.664 | | | |
+| 330 | 0 | yes | 0.410 | | | |
+| 86 | 47 | no | 0.658 | 0.859 | 0.930 | |
+| 86 | 147 | no | 0.387 | 0.450 | 0.770 | 0.931 |
+| 86 | 247 | no | 0.267 | 0.297 | 0.546 | 0.930 |
+| 86 | 247 | yes | 0.270 | | | 0.744 |
+
+Extension and fetch are in core cycles, and an empty cell was not run. The
+fetch of 47 to 247 core cycles is the specification's 35 to 185 ext cycles,
+and the 86 cycles after it are its 110 right bases at two a cycle and the left
+side. No run missed on a unit. Two lines from the depth-32 runs:
+
+    rate: 10080 expanded seeds a lane in 37728 cycles, 0.267 a cycle
+    misses: 0 on a unit (0 with units free), 6722 on wait room
+
+The depth needed is set by the fetch. Every seed of a homology that arrives
+between the first fire and the first published end waits, which is about 23
+cycles plus the fetch, so 70 to 270 seeds a lane at one seed a cycle. A depth
+of 256 holds 0.930 at the longest fetch. It does not fit this structure. The
+two 32-entry buffers are the largest part of the 4,950 cells added in section
+6.3, and the drop popcount, the oldest-survivor search and the per-slot
+compares all grow eightfold at 256 slots, on paths that are already near the
+133 MHz aim. The miss is listed (target `dispatch-rate-fetch`, which fails), and
+the 0.9 target at the densest load is met only without a fetch and with
+extensions up to about 60 core cycles.
+
+The ring order costs rate as soon as the completion takes longer than the 31
+inserts that follow the waiting left word. At 150 and 250 core cycles the left
+word lowers the rate from 0.859 to 0.766 and from 0.788 to 0.502. Allocation
+into any free slot with an insertion stamp for the oldest survivor would
+remove this loss, and was not made here. Its search over free slots is a
+second priority encoder in the insert path.
+
+### 7.6 Unit refill
+
+When both lanes allocate in one cycle, the free list refills one of them in
+the next cycle and the other a cycle later, so an extension decided by the
+second lane in that cycle misses and costs about 8 cycles. The bench now
+counts the misses of each pass by cause, and a unit miss counts as a refill
+miss when the free list still held a unit. The rate runs show none. The
+random runs miss mostly because all 16 units are busy, and the refill misses
+are 2 to 4 % of the unit misses:
+
+| Run | Unit misses | With units free | Wait-room misses |
+|---|---:|---:|---:|
+| `--seed=1 --seeds=600`, pass 0 | 1,329 | 27 | 141 |
+| `--seed=2 --seeds=600 --near-zero`, pass 0 | 1,595 | 40 | 530 |
+| `--seed=5 --seeds=3000 --passes=1` | 8,155 | 271 | 548 |
+| `--seed=6 --seeds=1500 --near-zero --near-end`, pass 0 | 4,370 | 127 | 480 |
+
+A second reserved unit per lane would remove them. It adds a second refill
+into the free-list pop and free-count adder, which is the path that limits
+seeds 2 and 3 today, so it was not made.
+
+### 7.7 Checks
+
+`make tb-dispatch BUILD=build/dispatch2` passes on the final tree, with the
+two new filter runs above. The three planted faults were built from copies of
+`rtl/dispatch` in the build folder with the filter testbench of this record,
+and each failed as shown in sections 7.2 to 7.4. Before the planted runs the
+same runs passed on the unmodified RTL.
+
+The RTL of this record synthesizes to the same netlist as that of section 6.
+After `read_slang`, `proc`, `flatten` and `opt`, yosys `stat` gives identical
+reports for both (4,675 cells), so the out-of-context figures of section 6.3
+stand, and no placement was run.
+
+### 7.8 Not run and open points
+
+- The densest-load rate with the specification's fetch latency is 0.267 to
+  0.658 seeds a cycle at depth 32, against a target of 0.9. It is a listed
+  miss.
+- The ring-order loss and the refill misses are not fixed.
+- The assertions use `$error`, which stops a Verilator run, so a run shows
+  only the first assertion that fails.
+- The ring-full run is checked for its results and assertions only
+  (`--min-rate=0`), because its rate is that of the depth miss.
+- The Murphi model of the dispatcher was not updated.
