@@ -6,24 +6,24 @@ module alz_arbiter
 #(
   parameter int LOG_LOG2   = 5,
   parameter int LOG_MARK   = 19,
-  parameter int QUEUE_MARK = 1008,
-  parameter int TAKE       = 4
+  parameter int QUEUE_MARK = 848,
+  parameter int TAKE       = 4,
+  parameter int CREDITS    = 5
 ) (
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     clear,
+  input  logic                     hold,
 
   // Release log input
   input  logic                     release_valid,
   input  logic [SLOTS-1:0]         release_slots,
   input  logic [POS_W-1:0]         release_position,
 
-  // Window unit heads
-  input  logic [SLOTS-1:0]         head_valid,
-  input  logic [SLOTS-1:0]         head_last,
-  input  logic [SLOTS-1:0][15:0]   head_data,
-  input  logic [SLOTS-1:0]         next_valid,
-  input  logic [SLOTS-1:0]         next_last,
+  // Window unit entries
+  input  logic [SLOTS-1:0]         send,
+  input  logic [SLOTS-1:0]         send_last,
+  input  logic [SLOTS-1:0][15:0]   send_data,
   output logic [SLOTS-1:0]         pop,
 
   // Seeds in queue order
@@ -153,6 +153,79 @@ module alz_arbiter
   assign pair_level = pair_write - pair_read;
 
   // --------------------------------------------------------------------------
+  // Entry buffers, one per unit
+  // --------------------------------------------------------------------------
+  // Every unit output is registered on arrival, so the take loop below runs
+  // on arbiter registers only. An entry sits in the buffer until it is taken,
+  // and the unit sends no more than CREDITS entries ahead of the pops it has
+  // seen. The ready and last flags of the buffered entries are kept as two
+  // shift vectors in flip-flops, oldest in bit 0, and a vector bit past the
+  // last entry is always zero.
+  localparam int BUFFER_LOG2 = $clog2(CREDITS);
+
+  logic [SLOTS-1:0]               arrive;
+  logic [SLOTS-1:0]               arrive_last;
+  logic [SLOTS-1:0][15:0]         arrive_data;
+  logic [SLOTS-1:0][CREDITS-1:0]  held;
+  logic [SLOTS-1:0][CREDITS-1:0]  held_last;
+  logic [SLOTS-1:0][15:0]         taken_data;
+  logic [SLOTS-1:0]               take;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      arrive <= '0;
+    else
+      arrive <= send;
+    arrive_last <= send_last;
+    arrive_data <= send_data;
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_buffer
+    logic [15:0]            buffer [2 ** BUFFER_LOG2];
+    logic [BUFFER_LOG2-1:0] buffer_write;
+    logic [BUFFER_LOG2-1:0] buffer_read;
+    logic [CREDITS-1:0]     kept;
+    logic [CREDITS-1:0]     kept_last;
+    logic [CREDITS-1:0]     shifted;
+    logic [CREDITS-1:0]     shifted_last;
+    logic [CREDITS-1:0]     place_kept;
+    logic [CREDITS-1:0]     place_shifted;
+    logic                   arrive_end;
+
+    // Next vectors without and with a take. A new entry goes after the last
+    // one held, or one place lower when the oldest leaves.
+    assign arrive_end    = arrive[s] && arrive_last[s];
+    assign place_kept    = {held[s][CREDITS-2:0], 1'b1} & ~held[s];
+    assign place_shifted = held[s] & ~{1'b0, held[s][CREDITS-1:1]};
+    assign kept          = arrive[s] ? {held[s][CREDITS-2:0], 1'b1} : held[s];
+    assign shifted       = arrive[s] ? held[s] : {1'b0, held[s][CREDITS-1:1]};
+    assign kept_last     = held_last[s] | (place_kept & {CREDITS{arrive_end}});
+    assign shifted_last  = {1'b0, held_last[s][CREDITS-1:1]} | (place_shifted & {CREDITS{arrive_end}});
+
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        held[s]      <= '0;
+        held_last[s] <= '0;
+        buffer_write <= '0;
+        buffer_read  <= '0;
+      end else begin
+        held[s]      <= take[s] ? shifted : kept;
+        held_last[s] <= take[s] ? shifted_last : kept_last;
+        if (arrive[s])
+          buffer_write <= buffer_write + 1'b1;
+        if (pop[s])
+          buffer_read <= buffer_read + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (arrive[s])
+        buffer[buffer_write] <= arrive_data[s];
+
+    assign taken_data[s] = buffer[buffer_read];
+  end
+
+  // --------------------------------------------------------------------------
   // Take
   // --------------------------------------------------------------------------
   // The window holds lower group A and upper group B of one record as slot
@@ -186,7 +259,6 @@ module alz_arbiter
   logic                   b_all;
   logic                   finish;
   logic                   advance;
-  logic [SLOTS-1:0]       take;
   logic [SLOTS-1:0]       finished;
   logic [SLOTS-1:0]       next_a;
   logic [SLOTS-1:0]       next_b;
@@ -194,8 +266,12 @@ module alz_arbiter
   logic                   second_pending;
   logic                   pair_done;
 
-  assign ready  = (pop & next_valid) | (~pop & head_valid);
-  assign last   = (pop & next_last) | (~pop & head_last);
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      ready[s] = held[s][0];
+      last[s]  = held_last[s][0];
+    end
+
   assign a_done = ~a_slots | last;
   assign b_done = ~b_slots | last;
   assign go     = window_valid && room;
@@ -295,11 +371,11 @@ module alz_arbiter
     end
 
   // --------------------------------------------------------------------------
-  // Gather the taken heads
+  // Gather the taken entries
   // --------------------------------------------------------------------------
-  // The taken entry sits in the unit's first head register one cycle after
-  // the take, whichever head it was taken from. A window holds at most one
-  // slot of each lane, so each lane gathers from its eight units, and its
+  // The buffer read pointer moves with the pop, so in the pop cycle it
+  // addresses the entry taken the cycle before. A window holds at most one
+  // slot of each lane, so each lane gathers from its eight buffers, and its
   // bank follows from its rank and the write pointer of the next cycle.
   logic [3:0][1:0]        rank_taken;
   logic [POS_W-1:0]       gather_position;
@@ -339,7 +415,7 @@ module alz_arbiter
       picked = '0;
       group  = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        picked = picked | (pop[4 * g + i] ? head_data[4 * g + i] : 16'd0);
+        picked = picked | (pop[4 * g + i] ? taken_data[4 * g + i] : 16'd0);
         group  = group | (pop[4 * g + i] ? 3'(g) : 3'd0);
       end
       write_data[i]  <= picked;
@@ -502,9 +578,15 @@ module alz_arbiter
   // issue, and room is judged from its registered value. Takes of the four
   // cycles before are not in it yet, so the margin is four takes, and the
   // side FIFO keeps room for four further release positions.
-  logic [11:0] reserved;
-  logic [11:0] reserved_next;
-  logic [4:0]  side_level;
+  logic [11:0]      reserved;
+  logic [11:0]      reserved_next;
+  logic [4:0]       side_level;
+  logic [SLOTS-1:0] held_any;
+  logic             hold_seen;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      held_any[s] = held[s][0];
 
   assign reserved_next = reserved + 12'(write_count) - 12'(issue);
   assign side_level    = side_write - side_read;
@@ -512,17 +594,20 @@ module alz_arbiter
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       reserved    <= '0;
+      hold_seen   <= 1'b0;
       room        <= 1'b0;
       log_above   <= 1'b0;
       queue_above <= 1'b0;
       idle        <= 1'b1;
     end else begin
       reserved    <= reserved_next;
+      hold_seen   <= hold;
       room        <= reserved <= 12'(QUEUE_DEPTH - 4 * TAKE)
-                     && side_level <= 5'(SIDE_DEPTH - 4);
+                     && side_level <= 5'(SIDE_DEPTH - 4) && !hold_seen;
       log_above   <= (log_write - log_read) >= (LA + 1)'(LOG_MARK);
       queue_above <= queue_level >= 12'(QUEUE_MARK) || side_level >= 5'(SIDE_DEPTH / 2);
       idle        <= log_empty && !record_valid && !pair_ready && !window_valid
+                     && arrive == '0 && held_any == '0
                      && !gather_any && write_count == '0 && write_pointer == read_pointer
                      && in_flight == '0 && out_count == '0;
     end
@@ -535,6 +620,37 @@ module alz_arbiter
   always_ff @(posedge clk)
     if (!rst && !clear && release_valid && (log_write - log_read) == (LA + 1)'(2 ** LA))
       $error("release log overflow");
+
+  // Each entry's last flag is kept beside its data, and the gather must read
+  // the entry whose flag the take used
+  logic [SLOTS-1:0] taken_last;
+
+  always_ff @(posedge clk)
+    taken_last <= last;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_check
+    logic buffer_end [2 ** BUFFER_LOG2];
+
+    always_ff @(posedge clk) begin
+      if (arrive[s])
+        buffer_end[g_buffer[s].buffer_write] <= arrive_last[s];
+      if (!rst && !clear && pop[s] && buffer_end[g_buffer[s].buffer_read] != taken_last[s])
+        $error("slot %0d: gathered entry does not carry the last flag of its take", s);
+      if (!rst && !clear && arrive[s] && held[s][CREDITS-1] && !take[s])
+        $error("slot %0d: entry buffer overflow", s);
+    end
+  end
+
+  // Everything that a lane holds when its queue crosses the mark must fit,
+  // so the room limit is never reached
+  always_ff @(posedge clk)
+    if (!rst && !clear && reserved > 12'(QUEUE_DEPTH - 4 * TAKE))
+      $error("queue room exhausted, %0d seeds reserved", reserved);
+
+  // No unit may send across the clear, or its credit would be lost
+  always_ff @(posedge clk)
+    if (!rst && clear && (send != '0 || arrive != '0))
+      $error("unit entry in flight at the arbiter clear");
 `endif
 
 endmodule

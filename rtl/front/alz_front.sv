@@ -57,14 +57,16 @@ module alz_front
   // --------------------------------------------------------------------------
   // FEED_TO_UNIT is the number of cycles from a base taken at the feed to its
   // hit at the window unit. The freeze reaches the feed three cycles after a
-  // buffer write crosses its mark (level, source flag, two OR stages).
+  // buffer write crosses its mark (level, source flag, its copy at the freeze
+  // logic, freeze).
   localparam int FEED_TO_UNIT = 8;
   localparam int FREEZE_DELAY = 3;
   localparam int PENDING_LOG2 = 5;
   localparam int PENDING_MARK = 2 ** PENDING_LOG2 - (FEED_TO_UNIT + FREEZE_DELAY);
   localparam int LOG_LOG2     = 5;
   localparam int LOG_MARK     = 2 ** LOG_LOG2 - (FEED_TO_UNIT + FREEZE_DELAY + 2);
-  localparam int QUEUE_MARK   = 2048 - SLOTS * 2 ** PENDING_LOG2 - 4 * TAKE;
+  localparam int CREDITS      = 5;
+  localparam int QUEUE_MARK   = 2048 - SLOTS * (2 ** PENDING_LOG2 + CREDITS) - 4 * TAKE;
   localparam int BRANCHES     = 8;
   localparam int LEAVES       = SLOTS / BRANCHES;
   localparam int DRAIN        = 32;
@@ -88,12 +90,15 @@ module alz_front
   // A start during a pass restarts it. The window units are cleared after
   // the last word of the old pass has passed them and the arbiters after its
   // last release record, both before the first hit of the new pass.
-  logic [11:0] clear_line;
-  logic        unit_clear;
-  logic        arbiter_clear;
+  localparam int UNIT_TAP    = 7;
+  localparam int ARBITER_TAP = 11;
 
-  assign unit_clear    = clear_line[7];
-  assign arbiter_clear = clear_line[11];
+  logic [ARBITER_TAP:0] clear_line;
+  logic                 unit_clear;
+  logic                 arbiter_clear;
+
+  assign unit_clear    = clear_line[UNIT_TAP];
+  assign arbiter_clear = clear_line[ARBITER_TAP];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +107,7 @@ module alz_front
       clear_line <= '0;
       drain      <= '0;
     end else begin
-      clear_line <= {clear_line[10:0], start};
+      clear_line <= {clear_line[ARBITER_TAP-1:0], start};
       if (start) begin
         busy           <= 1'b1;
         done           <= 1'b0;
@@ -255,11 +260,9 @@ module alz_front
   logic [1:0][SLOTS-1:0]       above;
   logic [1:0][SLOTS-1:0]       unit_busy;
   logic [1:0][SLOTS-1:0]       pop;
-  logic [1:0][SLOTS-1:0]       head_valid;
-  logic [1:0][SLOTS-1:0]       head_last;
-  logic [1:0][SLOTS-1:0][15:0] head_data;
-  logic [1:0][SLOTS-1:0]       next_valid;
-  logic [1:0][SLOTS-1:0]       next_last;
+  logic [1:0][SLOTS-1:0]       send;
+  logic [1:0][SLOTS-1:0]       send_last;
+  logic [1:0][SLOTS-1:0][15:0] send_data;
 
   for (genvar l = 0; l < 2; l++) begin : g_units
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -279,7 +282,8 @@ module alz_front
 
       alz_window_unit #(
         .DEPTH_LOG2 (PENDING_LOG2),
-        .MARK       (PENDING_MARK)
+        .MARK       (PENDING_MARK),
+        .CREDITS    (CREDITS)
       ) unit (
         .clk        (clk),
         .rst        (rst),
@@ -295,11 +299,9 @@ module alz_front
         .above      (above[l][s]),
         .busy       (unit_busy[l][s]),
         .pop        (pop[l][s]),
-        .head_valid (head_valid[l][s]),
-        .head_last  (head_last[l][s]),
-        .head_data  (head_data[l][s]),
-        .next_valid (next_valid[l][s]),
-        .next_last  (next_last[l][s])
+        .send       (send[l][s]),
+        .send_last  (send_last[l][s]),
+        .send_data  (send_data[l][s])
       );
     end
   end
@@ -310,9 +312,16 @@ module alz_front
   // Seeds of an abandoned pass are held back until the arbiters are cleared
   logic [1:0]            arbiter_seed_valid;
   logic                  clearing;
+  logic                  take_hold;
 
   assign clearing   = |clear_line;
   assign seed_valid = clearing ? 2'b00 : arbiter_seed_valid;
+
+  // The units are cleared before the arbiters, and a pop that reached a
+  // cleared unit would return a credit it never gave. The arbiters therefore
+  // take nothing from the third cycle after a start until they are cleared.
+  always_ff @(posedge clk)
+    take_hold <= !rst && (start || |clear_line[ARBITER_TAP-1:0]);
 
   logic [1:0][SLOTS-1:0] release_slots;
   logic [1:0]            log_above;
@@ -328,19 +337,19 @@ module alz_front
       .LOG_LOG2   (LOG_LOG2),
       .LOG_MARK   (LOG_MARK),
       .QUEUE_MARK (QUEUE_MARK),
-      .TAKE       (TAKE)
+      .TAKE       (TAKE),
+      .CREDITS    (CREDITS)
     ) arbiter (
       .clk              (clk),
       .rst              (rst),
       .clear            (arbiter_clear),
+      .hold             (take_hold),
       .release_valid    (|release_slots[l]),
       .release_slots    (release_slots[l]),
       .release_position (delay_position[FEED_TO_UNIT][l]),
-      .head_valid       (head_valid[l]),
-      .head_last        (head_last[l]),
-      .head_data        (head_data[l]),
-      .next_valid       (next_valid[l]),
-      .next_last        (next_last[l]),
+      .send             (send[l]),
+      .send_last        (send_last[l]),
+      .send_data        (send_data[l]),
       .pop              (pop[l]),
       .seed_valid       (arbiter_seed_valid[l]),
       .seed             (seed[l]),
@@ -356,20 +365,22 @@ module alz_front
   // --------------------------------------------------------------------------
   // Freeze sources
   // --------------------------------------------------------------------------
-  logic [15:0] pending_part;
-  logic [15:0] busy_part;
-  logic        pending_hold;
-  logic        log_hold;
-  logic        queue_hold;
-  logic [1:0]  log_part;
-  logic [1:0]  queue_part;
-  logic        units_busy;
+  logic [1:0][SLOTS-1:0] above_seen;
+  logic [1:0][SLOTS-1:0] busy_seen;
+  logic [1:0][SLOTS-1:0] run_seen;
+  logic                  pending_hold;
+  logic                  log_hold;
+  logic                  queue_hold;
+  logic [1:0]            log_part;
+  logic [1:0]            queue_part;
+  logic                  units_busy;
 
+  // The unit flags cross the die, so each is registered on arrival before
+  // any logic reads it
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 16; p++) begin
-      pending_part[p] <= |above[p / 8][4 * (p % 8) +: 4];
-      busy_part[p]    <= |unit_busy[p / 8][4 * (p % 8) +: 4];
-    end
+    above_seen <= above;
+    busy_seen  <= unit_busy;
+    run_seen   <= new_run;
     log_part   <= log_above;
     queue_part <= queue_above;
   end
@@ -383,11 +394,11 @@ module alz_front
       units_busy   <= 1'b0;
       all_idle     <= 1'b0;
     end else begin
-      pending_hold <= |pending_part;
+      pending_hold <= |above_seen;
       log_hold     <= |log_part;
       queue_hold   <= |queue_part;
-      freeze       <= |pending_part || |log_part || |queue_part;
-      units_busy   <= |busy_part;
+      freeze       <= |above_seen || |log_part || |queue_part;
+      units_busy   <= |busy_seen;
       all_idle     <= !units_busy && &arbiter_idle;
     end
   end
@@ -401,8 +412,8 @@ module alz_front
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int g = 0; g < 8; g++)
-        run_part[l][g] <= 3'(new_run[l][4 * g]) + 3'(new_run[l][4 * g + 1])
-                          + 3'(new_run[l][4 * g + 2]) + 3'(new_run[l][4 * g + 3]);
+        run_part[l][g] <= 3'(run_seen[l][4 * g]) + 3'(run_seen[l][4 * g + 1])
+                          + 3'(run_seen[l][4 * g + 2]) + 3'(run_seen[l][4 * g + 3]);
       run_count[l] <= 6'(run_part[l][0]) + 6'(run_part[l][1]) + 6'(run_part[l][2])
                       + 6'(run_part[l][3]) + 6'(run_part[l][4]) + 6'(run_part[l][5])
                       + 6'(run_part[l][6]) + 6'(run_part[l][7]);
@@ -438,5 +449,30 @@ module alz_front
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // A unit is cleared in start + UNIT_TAP + 3. The last hit of an abandoned
+  // pass must reach it before then, and the first hit of the new pass after.
+  logic unit_clear_window;
+
+  always_comb begin
+    unit_clear_window = 1'b0;
+    for (int k = FEED_TO_UNIT - 1; k <= UNIT_TAP + 2; k++)
+      unit_clear_window = unit_clear_window | clear_line[k];
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && unit_clear_window && hit != '0)
+      $error("a hit reached the window units around their clear");
+
+  // At the arbiter clear every unit must be empty, with no credit out
+  for (genvar l = 0; l < 2; l++) begin : g_clear_check
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      always_ff @(posedge clk)
+        if (!rst && arbiter_clear && g_units[l].g_slot[s].unit.outstanding != '0)
+          $error("lane %0d slot %0d: credit out at the arbiter clear", l, s);
+    end
+  end
+`endif
 
 endmodule

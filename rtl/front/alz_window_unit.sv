@@ -5,7 +5,8 @@ module alz_window_unit
   import alz_pkg::*;
 #(
   parameter int DEPTH_LOG2 = 5,
-  parameter int MARK       = 21
+  parameter int MARK       = 21,
+  parameter int CREDITS    = 5
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -25,11 +26,9 @@ module alz_window_unit
   output logic              busy,
 
   input  logic              pop,
-  output logic              head_valid,
-  output logic              head_last,
-  output logic [15:0]       head_data,   // position low byte, qpos
-  output logic              next_valid,
-  output logic              next_last
+  output logic              send,
+  output logic              send_last,
+  output logic [15:0]       send_data    // position low byte, qpos
 );
 
   localparam int A     = DEPTH_LOG2;
@@ -156,40 +155,37 @@ module alz_window_unit
       release_index <= 3'(tail);
 
   // --------------------------------------------------------------------------
-  // Drain into two head registers
+  // Drain to the arbiter on credits
   // --------------------------------------------------------------------------
-  // The pop arrives one cycle after the arbiter took the head, so the
-  // arbiter judges the second head in that cycle. With no released group
-  // waiting, the drain pointer follows rel, so a hit that leaves the last
-  // T - 1 unsent also leaves the ring level.
-  logic [A+2:0] group;
-  logic [A-1:0] fetch_address;
-  logic         fetch_last;
-  logic         can_fetch;
-  logic [15:0]  entry;
-  logic         head_kept;
-  logic         next_kept;
-  logic         fetch;
-  logic [15:0]  next_data;
+  // Each sent entry holds a credit until its pop comes back. The pop is
+  // registered here once more, so the arbiter's pop register and this one
+  // are the only cells on that wire. With no released group waiting, the
+  // drain pointer follows rel, so a hit that leaves the last T - 1 unsent
+  // also leaves the ring level.
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
+
+  logic [A+2:0]        group;
+  logic [A-1:0]        fetch_address;
+  logic                fetch_last;
+  logic                can_fetch;
+  logic                fetch;
+  logic                pop_back;
+  logic [CREDIT_W-1:0] outstanding;
 
   assign group         = groups[group_read[A-1:0]];
   assign fetch_address = in_group ? read : group[A-1:0];
   assign fetch_last    = 3'(fetch_address) == (in_group ? group_end : group[A+2:A]);
   assign can_fetch     = in_group || !groups_empty;
-  assign entry         = ring[fetch_address];
-  assign head_kept     = pop ? next_valid : head_valid;
-  assign next_kept     = next_valid && !pop;
-  assign fetch         = can_fetch && !next_kept;
+  assign fetch         = can_fetch && (outstanding != CREDIT_W'(CREDITS) || pop_back);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      group_read <= '0;
-      read       <= '0;
-      in_group   <= 1'b0;
-      head_valid <= 1'b0;
-      head_last  <= 1'b0;
-      next_valid <= 1'b0;
-      next_last  <= 1'b0;
+      group_read  <= '0;
+      read        <= '0;
+      in_group    <= 1'b0;
+      pop_back    <= 1'b0;
+      outstanding <= '0;
+      send        <= 1'b0;
     end else begin
       if (fetch) begin
         read     <= fetch_address + 1'b1;
@@ -200,20 +196,9 @@ module alz_window_unit
         read <= rel;
       end
 
-      head_valid <= head_kept || fetch;
-      next_valid <= next_kept || (fetch && head_kept);
-
-      if (pop && next_valid)
-        head_last <= next_last;
-      else if (fetch && !head_kept)
-        head_last <= fetch_last;
-      else if (pop)
-        head_last <= 1'b0;
-
-      if (fetch && head_kept)
-        next_last <= fetch_last;
-      else if (pop)
-        next_last <= 1'b0;
+      pop_back    <= pop;
+      outstanding <= outstanding + CREDIT_W'(fetch) - CREDIT_W'(pop_back);
+      send        <= fetch;
     end
   end
 
@@ -222,12 +207,8 @@ module alz_window_unit
       group_end <= group[A+2:A];
 
   always_ff @(posedge clk) begin
-    if (pop)
-      head_data <= next_data;
-    if (fetch && !head_kept)
-      head_data <= entry;
-    if (fetch && head_kept)
-      next_data <= entry;
+    send_last <= fetch_last;
+    send_data <= ring[fetch_address];
   end
 
   // --------------------------------------------------------------------------
@@ -248,7 +229,7 @@ module alz_window_unit
       busy  <= 1'b0;
     end else begin
       above <= full || level >= A'(MARK);
-      busy  <= in_group || !groups_empty || head_valid || next_valid;
+      busy  <= in_group || !groups_empty || outstanding != '0;
     end
   end
 

@@ -81,9 +81,13 @@ $(OOC)/dp16kd_bb.v:
 	awk '/^\(\* blackbox \*\)/{hold=$$0; next} hold!="" && /^module DP16KD\(/{p=1; print hold} \
 	  {hold=""} p{print} p&&/endmodule/{exit}' $(YOSYS_SHARE)/ecp5/cells_sim.v > $@
 
+# Synthesis follows flow/synth.ys, with adders and comparators of up to 12
+# bits mapped to LUTs between the two halves of synth_ecp5.
 $(OOC)/%.json: $(FRONT_RTL) $(OOC)/dp16kd_bb.v
 	yosys -l $(OOC)/$*_yosys.log -p "read_slang $(OOC)/dp16kd_bb.v $(FRONT_RTL) \
-	  --top $*; synth_ecp5 -top $* $(SYNTH_FLAGS) -json $@; \
+	  --top $*; synth_ecp5 -top $* $(SYNTH_FLAGS) -run begin:map_gates; \
+	  techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=12 %i; \
+	  synth_ecp5 -top $* $(SYNTH_FLAGS) -run map_gates:; write_json $@; \
 	  tee -o $(OOC)/$*_stat.txt stat" > /dev/null
 
 front-synth: $(OOC)/$(UNIT).json

@@ -20,7 +20,8 @@ namespace {
 constexpr int kSlots      = 32;
 constexpr int kRows       = 1024;
 constexpr int kQueueDepth = 2048;
-constexpr int kQueueMark  = 2048 - 32 * 32 - 16;
+constexpr int kCredits    = 5;
+constexpr int kQueueMark  = 2048 - 32 * (32 + kCredits) - 16;
 
 // ----------------------------------------------------------------------------
 // Reference: hash, sets and rows
@@ -186,6 +187,7 @@ struct Stalls {
     int  seed_gap     = 0;     // percent of cycles with seed ready low
     int  hold_until   = 0;     // seed ready low until this queue level
     int  hold_cycles  = 0;     // or for this many cycles
+    int  hold_from    = 0;     // cycle at which the hold begins
     int  restart_at   = 0;     // start again after this many cycles
     std::vector<int> lane_restarts;  // SDRAM resets, each followed by a lane restart
     int  restart_skew = 0;     // words added to the restart word, must fail
@@ -268,7 +270,8 @@ public:
         tick();
         dut->start = 0;
 
-        bool held = stalls.hold_until > 0 || stalls.hold_cycles > 0;
+        bool hold_wanted = stalls.hold_until > 0 || stalls.hold_cycles > 0;
+        bool held = hold_wanted && stalls.hold_from == 0;
         uint64_t limit = 200000 + 10 * chunk.size();
         bool restarted = stalls.restart_at == 0;
         size_t next_reset = 0;
@@ -289,11 +292,14 @@ public:
                 dut->start = 0;
                 continue;
             }
+            if (hold_wanted && stalls.hold_from > 0 && o.cycles == uint64_t(stalls.hold_from))
+                held = true;
             if (held) {
                 bool level_reached = stalls.hold_until > 0
                     && ((dut->queue_level & 0xFFF) >= uint32_t(stalls.hold_until)
                         || (dut->queue_level >> 12 & 0xFFF) >= uint32_t(stalls.hold_until));
-                bool time_up = stalls.hold_cycles > 0 && o.cycles > uint64_t(stalls.hold_cycles);
+                bool time_up = stalls.hold_cycles > 0
+                    && o.cycles > uint64_t(stalls.hold_from + stalls.hold_cycles);
                 if (level_reached || time_up || o.cycles > 200000)
                     held = false;
             }
@@ -418,6 +424,8 @@ struct Scenario {
     bool                  expect_queue_mark = false;
     bool                  expect_freeze = false;
     bool                  expect_no_pending = false;
+    bool                  expect_no_freeze = false;
+    bool                  expect_queue_room = false;
     bool                  expect_mid_word = false;
 };
 
@@ -474,6 +482,10 @@ void run_scenario(Bench& bench, const Scenario& sc, int skew_window)
         check(o.pending + o.log + o.queue > 0, "front end froze");
     if (sc.expect_no_pending)
         check(o.pending == 0, "no pending ring reached its mark");
+    if (sc.expect_no_freeze)
+        check(o.pending + o.log + o.queue == 0, "the front end never froze");
+    if (sc.expect_queue_room)
+        check(o.peak_queue <= kQueueDepth - 16, "everything released after the queue mark fit below the room limit");
     if (!sc.stalls.lane_restarts.empty()) {
         std::printf("  lane restarts %d, inside a word %d\n", o.lane_restarts, o.mid_word);
         check(o.lane_restarts == int(sc.stalls.lane_restarts.size()), "every lane restart issued");
@@ -635,6 +647,60 @@ Scenario sparse_hits(std::mt19937_64& rng, const std::string& name, size_t n, in
     return sc;
 }
 
+// One slot holds the all-A word and the chunk has a poly-A run in each lane
+// (3,000 and 2,000 bases), so one unit of each lane releases a seed on every
+// word of the run. Its seeds must leave at one per cycle. At 0.8 per cycle,
+// as with four credits, the ring gains one entry every five words and reaches
+// its mark after about 100 words, well inside either run.
+Scenario single_slot_run(std::mt19937_64& rng, int T, const std::string& name)
+{
+    Scenario sc;
+    sc.name  = name;
+    sc.chunk = random_chunk(rng, 8000);
+    for (size_t p = 500; p < 3500; p++)
+        sc.chunk[p] = 0;
+    for (size_t p = 5000; p < 7000; p++)
+        sc.chunk[p] = 0;
+    sc.lane0_end   = 4000;
+    sc.lane1_start = 3900;
+    sc.tables = std::vector<SlotTable>(kSlots);
+    for (int s = 0; s < kSlots; s++) {
+        std::map<uint32_t, bool> seen;
+        std::vector<std::pair<uint32_t, int>> words;
+        seen[0] = true;
+        if (s == 13)
+            words.push_back({0, 40});
+        while (words.size() < 120) {
+            uint32_t w = rng() & 0x3FFFFF;
+            if (!seen.count(w)) {
+                seen[w] = true;
+                words.push_back({w, int(words.size())});
+            }
+        }
+        build(sc.tables[s], words, rng, s % 8);
+    }
+    sc.T = T;
+    sc.W = T == 1 ? 1 : 2 * T;
+    sc.expect_no_freeze = true;
+    return sc;
+}
+
+// A pass that is started again while the units of both lanes hold entries,
+// in a chunk whose first words hit every slot. Started early, before any
+// freeze, the first hits of the new pass reach the units as early as the
+// lane fill allows.
+Scenario restart_into_hits(std::mt19937_64& rng, int restart_at)
+{
+    Scenario sc = poly_a(rng, 2, "restart into hits at " + std::to_string(restart_at));
+    for (size_t p = 0; p < 300; p++)
+        sc.chunk[p] = 0;
+    sc.lane1_start = 1700;
+    sc.W = 2;
+    sc.stalls.restart_at = restart_at;
+    sc.stalls.seed_gap = 20;
+    return sc;
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -764,12 +830,52 @@ int main(int argc, char** argv)
         run_scenario(bench, sc, skew_window);
     }
 
+    // One seed per cycle from a single unit of each lane
+    {
+        run_scenario(bench, single_slot_run(rng, 1, "single slot run T=1"), skew_window);
+        run_scenario(bench, single_slot_run(rng, 4, "single slot run T=4"), skew_window);
+    }
+
     // Queue filled to its freeze mark with the downstream held
     {
         Scenario sc = poly_a(rng, 1, "queue to mark");
         sc.stalls.hold_until = kQueueMark + 40;
         sc.stalls.hold_cycles = 60000;
         sc.expect_queue_mark = true;
+        run_scenario(bench, sc, skew_window);
+    }
+
+    // Groups of three in every unit, each followed at once by the next
+    // record's entry, with every entry buffer full
+    {
+        Scenario sc = poly_a(rng, 3, "poly-A T=3");
+        sc.expect_freeze = true;
+        run_scenario(bench, sc, skew_window);
+    }
+
+    // Restart with the first hits of the new pass as early as possible
+    run_scenario(bench, restart_into_hits(rng, 30), skew_window);
+    run_scenario(bench, restart_into_hits(rng, 400), skew_window);
+
+    // The downstream stops at several points of a pass in which all 32 units
+    // of a lane hold entries. What they hold when the queue crosses its mark
+    // must still fit.
+    for (int from : {1, 97, 230, 371, 512, 777}) {
+        Scenario sc = poly_a(rng, 1, "queue held from " + std::to_string(from));
+        sc.stalls.hold_from   = from;
+        sc.stalls.hold_cycles = 4000;
+        sc.expect_queue_room  = true;
+        run_scenario(bench, sc, skew_window);
+    }
+
+    // A fixed chunk and stop point found by a sweep, at which lane 1 passes
+    // the room limit with a mark of 944 (2,033 places reserved)
+    {
+        std::mt19937_64 fixed(1);
+        Scenario sc = poly_a(fixed, 1, "queue held from 135, fixed chunk");
+        sc.stalls.hold_from   = 135;
+        sc.stalls.hold_cycles = 4000;
+        sc.expect_queue_room  = true;
         run_scenario(bench, sc, skew_window);
     }
 

@@ -17,6 +17,7 @@ namespace {
 
 constexpr int kFeedToUnit = 8;     // feed take to hit at the unit
 constexpr int kFreezeDelay = 2;    // mark flag to the last feed take
+constexpr int kCredits = 5;        // entries sent ahead of the pops seen
 
 // ----------------------------------------------------------------------------
 // Reference: spec 4.3 window rule for one lane and slot
@@ -144,7 +145,10 @@ public:
         dut->hit = 0;
         dut->pop = 0;
         pop = false;
-        taking.clear();
+        buffer.clear();
+        received = 0;
+        taken_total = 0;
+        taken_before.assign(3, 0);
         step_clock();
         step_clock();
         dut->clear = 0;
@@ -205,15 +209,9 @@ public:
 
             dut->clk = 0;
             dut->eval();
-            check_heads();
-            bool ready = pop ? dut->next_valid : dut->head_valid;
-            bool last  = pop ? dut->next_last : dut->head_last;
-            bool take  = ready && int(rng() % 100) < ph.pop_percent;
-            if (take) {
-                if (taking.size() > 2)
-                    fail("more than two entries taken ahead of the pop");
-                taking.push_back(last);
-            }
+            receive();
+            bool take = !buffer.empty() && int(rng() % 100) < ph.pop_percent;
+            count_take(take);
             mark.push_front(dut->above);
             mark.pop_back();
             counts.above += dut->above;
@@ -237,55 +235,71 @@ public:
                 return;
         }
         // Drained and idle
-        for (int i = 0; i < 8; i++) {
+        for (int i = 0; i < 40; i++) {
             dut->pop = pop;
             dut->clk = 0;
             dut->eval();
-            check_heads();
-            pop = false;
+            receive();
+            bool take = !buffer.empty();
+            count_take(take);
             step_clock();
+            pop = take;
         }
         if (!model.expected.empty())
-            fail(std::to_string(model.expected.size()) + " released entries never reached the head");
-        if (dut->busy || dut->above || dut->head_valid || dut->next_valid)
+            fail(std::to_string(model.expected.size()) + " released entries never sent");
+        if (dut->busy || dut->above || dut->send || !buffer.empty())
             fail("unit not idle after the pass");
     }
 
-    // The taken entry is in the first head register in the cycle of the pop
-    void check_heads()
+    // An entry sent in this cycle is checked against the window rule, and
+    // the unit may be ahead of the pops it has seen by kCredits entries
+    void receive()
     {
-        if (!pop)
+        if (!dut->send)
             return;
-        if (taking.empty()) {
-            fail("pop without a take");
-            return;
-        }
-        bool last = taking.front();
-        taking.pop_front();
-        counts.taken++;
+        received++;
+        if (received > taken_before.front() + kCredits)
+            fail("entry sent without a credit");
         if (model.expected.empty()) {
-            fail("entry taken that was never released");
+            fail("entry sent that was never released");
             return;
         }
         Entry e = model.expected.front();
         model.expected.pop_front();
-        if (dut->head_data != e.data || last != e.last) {
+        buffer.push_back(e);
+        if (dut->send_data != e.data || bool(dut->send_last) != e.last) {
             char text[120];
-            std::snprintf(text, sizeof text, "head %04x last %d, expected %04x last %d",
-                          unsigned(dut->head_data), int(last), e.data, int(e.last));
+            std::snprintf(text, sizeof text, "sent %04x last %d, expected %04x last %d",
+                          unsigned(dut->send_data), int(dut->send_last), e.data, int(e.last));
             fail(text);
         }
     }
 
-    std::mt19937_64  rng;
-    int              skew;
-    Valz_window_unit* dut;
-    Reference        model;
-    Counts           counts;
-    std::deque<bool> taking;
-    bool             pop = false;
-    uint64_t         cycle = 0;
-    int              failures = 0;
+    // A take here becomes the pop input in the next cycle, and the unit
+    // registers it once more before the credit returns
+    void count_take(bool take)
+    {
+        if (take) {
+            buffer.pop_front();
+            counts.taken++;
+            taken_total++;
+        }
+        taken_before.pop_front();
+        taken_before.push_back(taken_total);
+    }
+
+    std::mt19937_64      rng;
+    int                  skew;
+    Valz_window_unit*    dut;
+    Reference            model;
+    Counts               counts;
+    std::deque<Entry>    buffer;
+    std::deque<uint64_t> taken_before;     // takes up to three cycles back
+    uint64_t             received = 0;
+    uint64_t             taken_total = 0;
+    bool                 pop = false;
+    uint64_t             cycle = 0;
+    int                  failures = 0;
 };
 
 }  // namespace

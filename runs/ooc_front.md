@@ -269,3 +269,236 @@ distributed RAMs of the ring, the group starts and the history.
 - The testbench checks cycle counts only through its time-out, so the
   throughput of the pair window against the old arbiter was compared on the
   testbench's stalled passes only.
+
+## 12 Credit stream between the window units and the arbiters
+
+### 12.1 Cause
+
+The front end was timed again on the RTL of be355d1, after the window-unit
+rework, with the synthesis of `flow/synth.ys` (adders and comparators of up
+to 12 bits as LUTs). It routed at 106.45 and 117.14 MHz on seeds 1 and 2,
+and both seeds were limited by the arbiter's take loop, as in run F3 and in
+the whole-design run O3. The path starts at the arbiter's pop register (named
+after the unit's port in the flattened netlist), runs through a unit's head
+logic to its `head_last`, across to the arbiter's slot terms and `advance`,
+and back through the head logic of a unit into `b_slots`, 8 LUT levels:
+
+    Source g_units[1].g_slot[0].unit.pop_TRELLIS_FF_Q.Q
+    Sink   g_arbiter[1].arbiter.b_slots_TRELLIS_FF_Q_23.DI
+    Info: 1.84 ns logic, 7.56 ns routing
+    ERROR: Max frequency for clock 'clk': 106.45 MHz (FAIL at 133.00 MHz)   seed 1
+
+The loop crossed between the units and the arbiter twice in one cycle, with
+logic at both ends of each crossing, so no placement of the 32 units of a
+lane beside their tables can close it.
+
+### 12.2 Fix
+
+The two head registers of each unit are replaced by a credit stream
+(design description, section 2.5). A unit sends each entry from its send
+register, the arbiter registers it on arrival into an eight-entry buffer of
+its own, and the take stage reads only the buffers' valid and last flags,
+which are arbiter registers. The pop runs from the arbiter's pop register to
+a second register in the unit, which returns a credit. Five credits cover
+the round trip from a take to the next entry that can be taken, so one unit
+still gives one seed per cycle. The mark, busy and new-run flags of the units
+are also registered on arrival before any logic reads them, with the freeze
+delay unchanged. The queue order and the results are unchanged, and the
+queue's freeze mark falls from 1,008 to 848 seeds to cover the entries sent
+ahead.
+
+The first netlist with this change (V2) routed at 114.50 MHz on seed 1,
+limited by the new start hold, which came from the central register across
+the die into the take logic (2.48 ns of routing). The hold is now registered
+again in each arbiter and acts through its room flag (V3).
+
+### 12.3 Results
+
+Every run used the commands that `make -f tb/front/Makefile front-synth` and
+`front-pnr PNR_SEED=n` now give. They synthesize as `flow/synth.ys` does and
+place with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
+--freq 133 --placer static --seed n`, two seeds side by side. The RTL of V3
+is that of this record.
+
+| Run | RTL | Seed | Fmax routed | Limiting path | Logic, routing |
+|---|---|---|---|---|---|
+| P1 | be355d1 | 1 | 106.45 MHz | take loop, unit pop to `b_slots` | 1.84, 7.56 ns |
+| P2 | be355d1 | 2 | 117.14 MHz | take loop, unit pop to `b_slots` | 1.84, 6.70 ns |
+| V2 | credit stream, hold into `go` | 1 | 114.50 MHz | start hold across the die into the take logic | 1.84, 6.90 ns |
+| V2 | credit stream, hold into `go` | 2 | 120.64 MHz | window test of one unit | 2.02, 6.27 ns |
+| V3 | credit stream, hold into `room` | 1 | 118.86 MHz | lane lockstep feed | 1.12, 7.30 ns |
+| V3 | credit stream, hold into `room` | 2 | 116.54 MHz | window test of one unit | 2.02, 6.57 ns |
+| V3 | credit stream, hold into `room` | 3 | 110.13 MHz | tag compare of one word table | 1.82, 7.26 ns |
+
+    ERROR: Max frequency for clock 'clk': 118.86 MHz (FAIL at 133.00 MHz)   V3 seed 1
+    ERROR: Max frequency for clock 'clk': 116.54 MHz (FAIL at 133.00 MHz)   V3 seed 2
+    ERROR: Max frequency for clock 'clk': 110.13 MHz (FAIL at 133.00 MHz)   V3 seed 3
+
+The take loop is no longer the critical path on any routed seed. The front
+end still misses 133 MHz, on three paths that the take loop had hidden.
+
+The lockstep feed (V3 seed 1) runs from lane 1's `needs` through the freeze
+and `advance` to lane 0's `take` and its `needs` enable. The two lanes must
+advance together, so every cycle's `advance` depends on both lanes'
+registers, and out of context the placer spreads them far apart (from
+(35,67) to (63,12) on this path):
+
+    Source g_lane[1].lane.needs_TRELLIS_FF_Q.Q
+    Net    g_lane[0].lane.take (44,51) -> (63,12)    3.00 ns
+    Sink   g_lane[0].lane.needs_TRELLIS_FF_Q.CE
+    Info: 1.12 ns logic, 7.30 ns routing
+
+The window test (V2 seed 2 and V3 seed 2) reads the history entry of the
+oldest followed hit, compares it with the reach and steers the group-list and
+release registers of the same unit, 9 LUT levels within about twelve rows:
+
+    Source g_units[0].g_slot[27].unit.oldest_TRELLIS_FF_Q_1_..._TRELLIS_FF_Q.Q
+    Sink   g_units[0].g_slot[27].unit.group_write_TRELLIS_FF_Q_2.CE
+    Info: 2.02 ns logic, 6.57 ns routing
+
+Alone the unit closes at 160.8 to 178.1 MHz (`area_window.md`), so this path
+loses its margin to the spread of a unit in the full placement. Keeping the
+oldest followed position in a register, read one history entry ahead, would
+take the history read and most of the compare off it.
+
+The tag compare (V3 seed 3) runs from a table's block RAM output register
+through the tag compare to the table's `hit` register, which the placer put
+about 60 columns from the block RAM, towards the window units that read it:
+
+    Source g_table[2].word_table.ram.g_ebr[1].ebr.DOA9
+    Net    ... (95,50) -> (35,56)    3.22 ns
+    Sink   g_table[2].word_table.hit_TRELLIS_FF_Q.DI
+    Info: 1.82 ns logic, 7.26 ns routing
+
+A register on the compare result next to the block RAM, before the hit leaves
+the table, would cut it, at the cost of one cycle in the feed-to-unit latency
+and in every mark that depends on it. None of the three paths was changed in
+this record.
+
+### 12.4 Utilization
+
+The device report of seed 1, before (P1) and after (V3):
+
+| Resource | Before | After | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 28,834 | 30,725 | 83,640 |
+| TRELLIS_RAMW | 1,006 | 1,262 | 10,455 |
+| TRELLIS_FF | 17,393 | 19,027 | 83,640 |
+| DP16KD | 104 | 104 | 208 |
+
+yosys `stat` gives 22,044 and 22,399 LUT4, 1,006 and 1,262 TRELLIS_DPR16X4
+and 324 CCU2C in both. The 256 new distributed RAMs are the 64 entry buffers
+(8 x 16 each). The flip-flops rise by 1,634, mainly the arrival registers
+(18 per unit), the flag vectors and pointers of each buffer and the 192 flag
+copies at the freeze logic, less the head registers that the units no longer
+have. The logic cells rise by 1,891, about 30 per unit and buffer.
+
+### 12.5 Checks
+
+`make tb-front` passed, with seeds 1 and 7 of the front-end testbench, both
+planted faults and the window-unit testbench. The window-unit testbench now
+acts as the arbiter. It checks every sent entry against the window rule and
+that a unit never sends more than five entries ahead of the pops that it has
+seen; with `CREDITS = 6` in the unit it fails that check (66,646 failures on
+seed 3). A new front-end case puts the all-A word in one slot and poly-A runs
+of 3,000 and 2,000 bases in the two lanes, at T = 1 and T = 4, so one unit of
+each lane releases a seed on every word. It must finish without a freeze. It
+passes with five credits and fails with four (728 cycles frozen by a pending
+ring), and it passes on the RTL of be355d1. The seed and region counts of all
+19 cases of seed 1 equal those of be355d1, and both match the reference.
+
+The top-level short set (`make -f tb/top/Makefile tb-top-short
+BUILD=build/front TBTOP_PAR=1 TBTOP_JOBS=1`) passed 28 of its 30 runs, and
+all 22 planted harness faults were caught. The two other runs do not depend
+on the front end. `power_random` fails with the same three port checks at
+power-on (chunk, pass command and fetch request FIFOs in the first 7 ns) when
+the front end of be355d1 is built into the same tree, and `proto_sdram`
+passes with either front end on a later state of the other units.
+
+The start hold is needed. With the arbiters' hold tied low, the front-end
+case that starts a pass again in mid-traffic hangs. Pops of the old pass
+reach units that are already cleared, their credit counts go wrong, and the
+front end stays frozen by a pending ring (564 of 3,808 seeds of lane 0 seen,
+223,940 cycles frozen).
+
+### 12.6 Not done
+
+- The front end misses 133 MHz on every routed seed of V3 (section 12.3).
+- The arbiter was not timed alone after the change, and the whole design was
+  not placed or routed with it, so the gain on core_clk is not known.
+- Hold time was not checked.
+
+## 13 Review of the credit stream, and a registered tag compare
+
+### 13.1 Review findings
+
+A review given only the requirements, the specification and the plan of the
+credit stream reported four faults in the plan's text. Each was checked
+against the RTL of section 12, and each now has a check in the front-end
+testbench. The checks are simulation assertions in the RTL (`ifndef
+SYNTHESIS`), which stop the Verilator run, or testbench cases. Every check was
+shown to fail on a copy of the RTL with the fault planted, built and run with
+`Valz_front --seed 1 --passes 0`.
+
+| ID | Failing case in the plan | In the RTL | Check | Planted fault and result |
+|---|---|---|---|---|
+| F-1 | the take reads stale flags in the cycle after a take, so a group end is seen one entry early and the next entry is filed under the wrong record | no, the take reads bit 0 of the flag vectors, which have already shifted in the cycle after the take | assertion that the gathered entry carries the last flag that its take used; buffer overflow assertion; case poly-A T=3 (groups of three, each followed by the next record's entry, with full buffers) | ready and last taken from bit 1 while the pop is in flight: assertion fires in the first case, slot 5 of lane 1 |
+| F-2 | the freeze mark with two entries outside each ring is 944, not the old 1,008 | the old mark was 64 seeds short, as the review table already records (W-3); 848 covers 32 rings, five sent entries per unit and 16 seeds in the pipeline | assertion that the reserved count never passes the room limit; seven cases that stop the downstream at different points of a poly-A pass at T = 1 | mark 944: the assertion fires in the last case, 2,033 places reserved in lane 1 |
+| F-3 | a new hit reaching a unit by start + 11 is sent before the arbiter clear, loses its credit and hangs the pass | no, the earliest new hit reaches a unit in start + 20 and its entry the arbiter in start + 23 | assertions that no unit holds a credit and no entry is in flight at the arbiter clear, and that no hit reaches the units from start + 8 to start + 10; cases that restart a poly-A pass at cycles 30 and 400 | arbiter cleared at start + 25: the credit assertion fires in the first case; a lane that forms a word from its first base: seed counts differ from the third case on, and the hit assertion fires at the start of the eighth |
+| F-4 | the case that must fail with four credits needs a long enough run | yes in the text, the runs are 3,000 and 2,000 bases; four credits reach the mark of 21 after about 100 words | the single-slot runs, now with the run lengths stated | `CREDITS = 4`: both single-slot cases fail, 728 cycles frozen by a pending ring |
+
+With the mark of 944 the six first F-2 cases stayed below the limit (peak
+queue level 2,006). The seventh was found by sweeping the stop point from
+cycle 100 to 695 in steps of 5 on that faulty copy, and the sweep stopped at
+cycle 135. With the mark of 848 the cases reach at most 1,094 seeds written
+after the crossing, against the 1,200 that the mark reserves. A pass in
+which every unit holds a full ring and five sent entries in the cycle of the
+crossing was not built.
+
+### 13.2 Tag compare registered beside the block RAM
+
+The tag compare of seed 3 in section 12.3 was cut by registering the compare
+result and the first piece position in the word table and registering the
+hit once more, which made the feed-to-unit latency 9 cycles, the ring mark 20
+and the log mark 18. The seed and region counts of every front-end case were
+unchanged. The netlist (T1) was synthesized and placed as in section 12.3.
+
+| Run | RTL | Seed | Fmax routed | Limiting path | Logic, routing |
+|---|---|---|---|---|---|
+| V3 | section 12 | 1 | 118.86 MHz | lane lockstep feed | 1.12, 7.30 ns |
+| V3 | section 12 | 2 | 116.54 MHz | window test of one unit | 2.02, 6.57 ns |
+| T1 | registered compare | 1 | 93.71 MHz | tag compare of one word table | 1.82, 8.85 ns |
+| T1 | registered compare | 2 | 118.36 MHz | tag compare of one word table | 1.82, 6.63 ns |
+
+    Source g_table[29].word_table.ram.g_ebr[2].ebr.DOA1
+    Net    ... (96,47) -> (21,48)    3.24 ns
+    Net    ... (21,48) -> (90,49)    3.17 ns
+    Sink   g_table[29].word_table.near_qpos_TRELLIS_FF_Q_7.DI
+    ERROR: Max frequency for clock 'clk': 93.71 MHz (FAIL at 133.00 MHz)   T1 seed 1
+
+The register did not keep the compare beside the block RAM. The compare
+reads all three block RAMs of the table, and the placer spread its LUTs
+across the die (columns 21 to 96 on seed 1, 40 to 90 on seed 2), so the path
+still crossed the die twice, now ending at the new register. The change was
+taken out and the RTL of this record has the 8-cycle latency of section 12.
+A compare split per block RAM, with the partial results registered beside
+each one, or the three block RAMs of a table placed together, would be the
+next attempt. Seed 3 of T1 was stopped before routing.
+
+### 13.3 Checks
+
+`make -f tb/front/Makefile front-test` passed on the RTL of this record, with
+seeds 1 and 7, both planted testbench faults and the window-unit testbench.
+The seed and region counts of the 19 earlier cases of each seed equal those
+of section 12. The new cases come after them so that their random draws are
+unchanged.
+
+`make lint` passed. The top-level short set (`make -f tb/top/Makefile
+tb-top-short BUILD=build/front2 TBTOP_PAR=1 TBTOP_JOBS=1`) passed all 30 of
+its runs (43 tests) on the working tree of this record, which also holds other units'
+uncommitted changes, and all 22 planted harness faults were caught.
+
+### 13.4 Not done
+
+- The three timing paths of section 12.3 are unchanged, so the front end
+  still misses 133 MHz on every seed.
