@@ -428,9 +428,11 @@ All three are in the text, and the RTL gave the right result in each case.
      - low
      - No seed is lost, because the arbiter takes nothing with fewer than 16
        places free; the text now says that up to 64 seeds can wait for the
-       dispatcher. The mark was not lowered.
-     - not run at front-end level; the per-unit figure of 34 was measured
-     - text fixed, open
+       dispatcher. The mark is now 848, which counts the sent entries of
+       every unit (section 9, F-2).
+     - queue room check in tb/front with the queue held from a set cycle
+       (section 9, F-2)
+     - fixed
 
 The review also confirmed by simulation that the ring can reach exactly 32
 entries after the mark (one more cycle of freeze delay trips the overflow
@@ -487,3 +489,127 @@ next-drop logic for every R, P and X and both match flags, and the diagonal
 tag, index and rebuilt position for every diagonal from -8,191 to 2^27 - 1. It
 found by reading, outside the changes, that the dispatcher pops and drops
 extension reports while ABORT holds it in reset (README known issues).
+
+
+9 Review of the dispatcher and arbiter reworks
+==============================================
+
+Two changes of structure were reviewed before they were built. The dispatcher
+moves every stage each cycle, replays a lane from its commit pointer on a
+miss, keeps one idle X-drop unit reserved per lane and holds waiting seeds in
+a 32-entry ring per lane. The window units send their head entries to the
+arbiter as a credit stream with 5 credits, and the arbiter takes from its own
+registered copies. A review given only the requirements, the specification,
+the interface description and the two plans found the faults below. Each
+row now names the check that covers it, which was seen to fail on a copy of
+the RTL with the fault planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - D-1
+     - Ring count 29, waits fire in three cycles in a row while the room
+       flag lags by one: the count reaches 32, which five-bit pointers read
+       as 0, and the next wait overwrites a valid entry.
+     - high if built from the text
+     - The RTL has six-bit pointers and count. The text now says that the
+       ring can reach 32 entries.
+     - assertion in alz_dispatch_wait, every cycle; 250-cycle extension run
+       (5,043 cycles with a full ring); five-bit copy stops with "wait
+       insert into valid slot 0"
+     - not in the RTL, text fixed
+   * - D-2
+     - Seeds left of the extending word wait until the extension completes,
+       so the ring, freed only at its head, fills behind them and later
+       waits miss.
+     - medium
+     - Free-slot allocation with an insertion stamp was not built.
+     - tb/dispatch ``--left-seed``: 0.859 to 0.766 seeds per cycle at
+       150-cycle extensions, 0.788 to 0.502 at 250
+     - open
+   * - D-3
+     - The ring was sized on a 60-cycle extension with no fetch. With the
+       specification's fetch latency about 60 or more seeds wait per
+       homology.
+     - medium
+     - Depth 256 would be needed; not built.
+     - ``dispatch-rate-fetch``: 0.658, 0.387 and 0.267 seeds per cycle after
+       47, 147 and 247-cycle fetches at depth 32 (0.930 at depth 256)
+     - open
+   * - D-4
+     - A miss replay whose rewound pop is cleared by the lane flush loses the
+       missed seed and fires the next one.
+     - high if built from the text
+     - The rewind moves the read pointer at the end of its cycle, so the seed
+       cleared is a younger one.
+     - simulation check of every fire against the commit pointer; a
+       same-cycle rewind stops with "fired queue entry 2 with the commit
+       pointer at 1"
+     - not in the RTL
+   * - D-5
+     - An ext reset with an issue offered and not taken: the stale issue goes
+       out after the reset and the unit runs twice.
+     - high
+     - The pick, read-out and issue stages are cleared by the ext reset.
+     - ``--reset-on-issue``; the copy without the clear fails it and the
+       three ext-reset runs ("unit 3 issued while busy")
+     - not in the RTL
+   * - D-6
+     - Both lanes extend in one cycle, the refill goes to one lane, and the
+       other lane's next extension misses for 8 cycles.
+     - medium
+     - A spare unit per lane would lengthen the refill path that limits the
+       unit's timing; not built.
+     - misses by cause in every pass: 2 to 3 % of unit misses (271 of 8,155
+       in a random run)
+     - open
+   * - F-1
+     - A take at t shifts the arbiter's flags at t + 1, so a rule that still
+       compensates for the pop reads the entry after the one gathered and
+       files the group end under the wrong record.
+     - high if built from the text
+     - The take reads bit 0 of the flag vectors with no pop term; the text
+       now says so.
+     - simulation check that the gathered entry's last flag equals the one
+       the take used; a copy reading bit 1 during a pop fails it in the first
+       case
+     - not in the RTL, text fixed
+   * - F-2
+     - The old mark of 1,008 left out the two head entries of each unit, so
+       a freeze could bring 64 seeds more than the queue had room for.
+     - medium
+     - The mark is 848 = 2,048 - 32 x (32 + 5) - 16 and counts the sent
+       entries.
+     - queue room check in tb/front with the queue held from a set cycle; a
+       copy with a mark of 944 fails the fixed-chunk case
+     - fixed
+   * - F-3
+     - Units cleared at start + 10 and the arbiter at start + 12: an entry
+       sent in between would be dropped while its unit keeps it
+       outstanding, and the pass would never end.
+     - high if a hit could arrive by then
+     - The first hit of a new pass reaches the arbiter at start + 23, after
+       both clears.
+     - simulation checks that no hit reaches the units between the clears
+       and that no unit holds a credit at the arbiter clear; a copy clearing
+       the arbiter at start + 25 fails the first case
+     - not in the RTL
+   * - F-4
+     - The test that four credits are too few needs a run of at least 160
+       hits from one slot to reach the ring's mark.
+     - low
+     - The single-slot cases run 3,000 and 2,000 bases.
+     - ``CREDITS = 4``: both single-slot cases freeze (728 cycles)
+     - fixed in the test
+
+The review also recomputed the credit loop (5 cycles: 0.999 entries per
+cycle with 5 credits, 0.799 with 4) and the dispatcher's densest-load figure
+of 0.93 seeds per cycle with 60-cycle extensions, and found both sound. W-3
+of section 7 is closed by the mark of F-2.
