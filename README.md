@@ -49,13 +49,15 @@ Targets outside CI:
 | Target | What it runs |
 |---|---|
 | `make synth` | synthesis of the whole design and its cell counts by unit |
-| `make pnr SEED=n SPEED=8` | place and route of the whole design on one seed, then the routed timing and crossing check (`flow/route_report.py`) |
+| `make pnr SEED=n SPEED=8` | sign-off place and route of the whole design on one seed, without an allow-fail option, then the routed timing, crossing and hold check (`flow/route_report.py`) and the pad delays against the I/O budgets (`flow/io_report.py`) |
 | `make seeds SPEED=8` | four seeds side by side |
+| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on any miss that `flow/release_known.txt` does not list |
 | `make model` | the Murphi models (rumur, C built with -O2 -mcx16) |
 | `make tb-gate` | the top-level smoke test on the synthesized netlist |
 | `make tb-fourstate` | the four-state power-on run on Icarus Verilog |
 | `make -f tb/top/Makefile tb-top-full` | longer top-level runs and the rate run |
-| `make -f tb/top/Makefile tb-top-coverage` | line coverage of the RTL under the top-level testbench |
+| `make -f tb/top/Makefile tb-top-rate` (also `-clustered`, `-clustered-slow`, `-heavy`, `-homology-2k`, `-homology-8k`) | one full-length pass each, judged for results, rate and stalls; `LONG_BASES` shortens them |
+| `make -f tb/top/Makefile tb-top-coverage` | line coverage of the RTL under the top-level testbench, failing below 90 % |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
 and is never committed. Flow stages rerun when the content of their inputs
@@ -74,24 +76,26 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on clean clones of 1d7c0cf and bb1b066; see each `tb/*/` |
-| Top-level testbench, short set | met | 20 of 20 runs, 28 of 28 tests, nothing listed; 22 of 22 planted harness faults caught | `.ci/run` on clean clones of 1d7c0cf and bb1b066 (63deac1's RTL); `runs/top_level_tests.md` |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
+| Top-level testbench, short set | met | 30 of 30 runs, 43 of 43 tests, nothing listed; 22 of 22 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on the tree of 1fded77; `runs/top_level_tests.md` |
+| Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
+| No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
 | Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
-| Planted bugs | met | 2 caught, 1 listed as equivalent; one row retired with the logic it named | `make mutants`, `.ci/run` on bb1b066 |
-| Line coverage under the top-level testbench | met | 98.0 % of 3,528 lines | `runs/coverage.md`, 86ad619 |
-| Smoke test on the synthesized netlist | met on one test | `basic` on the hull case equal to the model; a planted wrong pair caught | `make tb-gate` on the netlists of 981139b's flow on ad228cc, of 25cbecd and of 1d7c0cf; `runs/gate_and_fourstate.md` |
-| Four-state run after reset | met on idle and one command | 303,605 clock edges, no unknown control output; a forced unknown caught | `runs/gate_and_fourstate.md`, 86ad619 |
+| Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
+| Line coverage under the top-level testbench | met | 97.9 % of 3,641 lines (at least 90 % required, checked) | `runs/coverage.md` section 5, tree of a020d69 with the host and FIFO changes |
+| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md` section 3, netlist of the tree of a020d69 with the host and FIFO changes |
+| Four-state run after reset | missed, then fixed | idle, REG_WRITE, a CHUNK_WRITE and PASS_START: 340,610 clock edges, no unknown control output, but the bank address unknown on MODE REGISTER SET; fixed in 1fded77 and passed with a shortened power-on | `runs/gate_and_fourstate.md` section 3 |
 
 ### Timing, out of context, grade 8
 
 | Unit | Clock | Aim | Fmax (seeds) | Status | Record |
 |---|---|---|---|---|---|
-| Front end, whole | 100 MHz | 133 MHz | 115.1, 109.4, 114.7 (before the window-unit rework) | missed, three attempts | `runs/ooc_front.md` |
+| Front end, whole | 100 MHz | 133 MHz | 118.86, 116.54, 110.13 (credit stream, c4adc4c) | missed, five attempts | `runs/ooc_front.md` sections 12, 13 |
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
 | Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
-| Dispatcher | 100 MHz | 133 MHz | 119.8, 116.5, 118.8 | missed, four attempts | `runs/area_dispatch.md`, 827ff09 |
+| Dispatcher | 100 MHz | 133 MHz | 137.84, 131.20, 132.31 (98926ef) | met on one seed of three | `runs/ooc_dispatch.md` section 6 |
 | Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 121.6, 114.9 | met | `runs/area_ext.md`, 1d7c0cf |
@@ -110,7 +114,8 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
-| Place and route | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
+| Place and route, registered FIFO reads | routed, two clocks missed | 9f4a1bb's tree on four seeds: core_clk 83.74 to 94.14 MHz, sdram_clk 123.08 to 147.99 (met on two), ext_clk 75.68 to 106.38, bridge_clk 157.60 to 164.99; every crossing within its bound; no hold violation reported | `runs/whole_design_pnr.md` section 11, runs P1 to P4 |
+| Place and route, earlier | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
 The placement of run N1, one square per tile, coloured by the unit that holds
@@ -123,108 +128,93 @@ orange, SDRAM unit cyan, loader magenta, formatter olive):
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk and sdram_clk miss 100 and 133.33 MHz on the routed design.**
-   On 1d7c0cf (`runs/whole_design_pnr.md`, runs N1 and N2) core_clk reached
-   74.80 and 85.01 MHz and sdram_clk 122.62 and 122.79 MHz. The worst paths
-   were the pass-status flags crossing the die into the abort release and the
-   host, the arbiter's take loop over the window-unit heads, and the mover's
-   24-bit commit compare. 63deac1 registers the status flags and compares the
-   commit count a cycle ahead; on its four seeds (runs O1 to O4) core_clk
-   reaches 84.14 to 87.06 MHz, limited by the dispatcher's decide-to-send
-   loop (item 5), the arbiter's take loop (item 4) or the receive FIFO's
-   unregistered block RAM read port into the host's parser. sdram_clk meets
-   133.33 MHz on seeds 3 and 4 and misses it on seeds 1 and 2 (119.67 and
-   126.94 MHz), limited by the unregistered read port of the host write
-   FIFO's block RAM (4.26 ns from the clock) into the mover's frame state.
-   None of these was fixed. 100 MHz needs the arbiter and dispatcher loops
-   cut (items 4 and 5), which three attempts each have not done alone.
+1. **core_clk misses 100 MHz on the routed design, and sdram_clk misses
+   133.33 MHz on some seeds.** On the tree of 9f4a1bb (registered block RAM
+   reads, runs P1 to P4 of `runs/whole_design_pnr.md`) core_clk reached 83.74
+   to 94.14 MHz, limited by the arbiter's take loop over the window-unit heads
+   and by the dispatcher's decide loop, and sdram_clk 123.08 to 147.99 MHz
+   (met on two seeds), limited by the domain reset's fan-out into the
+   controller and by the controller's timers. The take loop and the decide
+   loop were then restructured (c4adc4c, 98926ef) and the SDRAM reset given
+   kept copies (1fded77). The release run of section "Release 1.0" gives the
+   routed figures of that RTL.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
-   run.** Four seeds of 63deac1 and two of 1d7c0cf routed on grade 8; nextpnr
-   reported no hold violation on any, but its ECP5 model takes the global
-   clock skew as zero. ext_clk has 2.4 % to spare on seed 3 (76.80 MHz).
-3. **Logic above the requirements' LUT estimates.** By `flow/unit_usage.py` on
-   the netlist of 1d7c0cf (LUT equivalents, a CCU2C as two and a DPR16X4 as
-   six): front end 29,092 against 22,300 (the 64 window units 16,756 against
-   7,700, after three reworks, `runs/area_window.md`), dispatcher and
-   formatter 7,368 against 3,000, host and bridge about 3,300 against 2,500.
-   The extension units (14,376 against 16,000) and the loader (1,067 against
-   1,500) are now below theirs. The word tables grew from 5,701 to 8,044 LUT
-   equivalents between the netlists of 25cbecd and 1d7c0cf without a change
-   to their RTL; the cause was not traced (the mapper's delay-driven choices
-   are suspected).
-4. **Front end out of context at 109 to 115 MHz against 133 MHz** after three
-   attempts (before the window-unit rework, which is faster alone). The
-   arbiter's take loop depends on the head flags of 32 window units spread
-   across the die (`runs/ooc_front.md`).
-5. **Dispatcher out of context at 116.5 to 119.8 MHz against 133 MHz** after
-   four attempts, 91 to 97 MHz on grade 7 before the last one
-   (`runs/area_dispatch.md`, `runs/ooc_dispatch.md`). About 580 of its
-   logic cells saved depend on `keep` on 2-bit compare slices, which stops the
-   mapper from duplicating them.
-6. **The dispatcher takes 0.82 to 0.875 seeds per cycle at the densest load**
-   (back-to-back 100-base homologies, which need 0.9 and must not stall,
-   specification section 10), measured in its unit test. A lane's hit queue
-   of 2,048 seeds absorbs the difference for about 25,000 cycles of such a
-   cluster, after which the lanes freeze. The 8-entry wait buffer filling
-   behind the first extension is the largest loss. Not run at top level. The
-   2 % average load is met (2.0000 bases per core cycle).
+   run.** nextpnr reported no hold violation on any routed seed, but its ECP5
+   model takes the global clock skew as zero and prints no hold slack.
+3. **Logic above the requirements' LUT estimates.** The dispatcher alone is
+   11,994 logic cells after its rework (7,046 before), against 3,000 for the
+   filter and formatter together, mostly its two 32-entry wait rings. The
+   credit stream adds about 1,900 cells to the front end, whose 64 window
+   units were already 16,756 LUT equivalents against 7,700. The whole design
+   packs to 65,360 logic cells (78 %) with the new dispatcher and the old
+   front end (`make pack` on 64295d3's tree).
+4. **Front end out of context at 118.86, 116.54 and 110.13 MHz against
+   133 MHz** (`runs/ooc_front.md` sections 12 and 13). The take loop no longer
+   limits it. The lanes' lockstep feed, a window test inside one unit and a
+   word table's tag compare behind its block RAM do. Registering the tag
+   compare made one seed slower (93.71 MHz), because the compare reads three
+   block RAMs spread across the die, and was taken out.
+5. **Dispatcher out of context at 137.84, 131.20 and 132.31 MHz against
+   133 MHz**, met on one seed of three (`runs/ooc_dispatch.md` section 6),
+   limited by the replay request, the allocation, the refill grant and the
+   free list's count.
+6. **The dispatcher misses 0.9 seeds per cycle at the densest load with the
+   specification's fetch latency.** The unit test gives 0.929 and 0.930 with
+   60-cycle extensions, but 0.658, 0.387 and 0.267 after 47, 147 and
+   247-cycle fetches, because 32 waiting seeds per lane are too few (review
+   finding D-3; depth 256 would be needed), and seeds left of the extending
+   word hold the ring (D-2, 0.766 at 150-cycle extensions). A lane can also
+   lack a unit for a cycle after the other lane's refill (D-6). On the
+   earlier dispatcher the full-length clustered run stalled: 1.8755 bases per
+   core cycle, 4,453,798 queue freeze cycles, all 161,032 pairs once
+   (`runs/top_level_tests.md` section 5). The 2 % average load is met.
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
-   takes one clock and the DQ output registers use sdram_clk. The routed
-   capture-to-sdram_clk delay is 1.61 ns against its 4.6 ns bound (run N1),
-   but the capture phase was not derived again from the routed pad-to-register
-   delays.
-8. **Tristate controls of the bridge and SDRAM buses are fabric registers**,
-   because the placer packs no register into a pad's tristate path, and
-   synthesis merges each bus's per-pin enables into one register and one LUT
-   (32 SDRAM DQ enables, 36 bridge enables). The budgets assumed pad
-   registers, and the routed enable delays were not checked against them.
-9. **Not run:** the 2,048- and 8K-base homology runs (DR-2) and the clustered
-   acknowledgement run at full length (DR-9, R2-6). The netlist smoke test
-   runs one short test; the four-state run covered idle and one command and
-   was not repeated on the RTL after ad228cc; line coverage was not measured
-   again after 86ad619.
+   takes one clock and the DQ output registers use sdram_clk
+   (`runs/io_timing.md`). The capture window is checked on each routed seed
+   by `flow/io_report.py` against the interface document, section 7.2, with
+   the fast corner assumed at 0.6 of the routed delay.
+8. **Tristate controls of the bridge and SDRAM buses are fabric registers.**
+   nextpnr packs an enable register into the I/O cell only behind an
+   instantiated BB, which the cell declarations read by lint and synthesis do
+   not include, and synthesis merges each bus's enables into one register.
+   The routed enable delays are checked by `flow/io_report.py`.
+9. **The four-state run's fix is not repeated at full length.** The run on
+   the tree of a020d69 found `sdram_ba_o` unknown on MODE REGISTER SET; the
+   fix (1fded77) passed a run with a shortened power-on. The release run
+   repeats the full run.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
-11. **SOFT_RESET can lose words already in the transmit FIFO**, because the
-    core reset empties both of its ends. A completed frame, or the ACK of
-    SOFT_RESET itself, is lost when the host is slow to read, which the
-    interface's rule that no RESULTS frame is cut off does not allow for. The
-    wait before SOFT_RESET and EXT_RESET is bounded per word by HOST_TIMEOUT,
-    so a host that reads one word per timeout can stretch it to the frame
-    length times HOST_TIMEOUT. The pass count's wrap at 2^16 is not tested, and
-    the formatter's replay guard is checked by simulation only.
-12. **The dispatcher pops and drops extension reports while ABORT holds it in
-    reset**, because its report ready does not depend on its reset. No wrong
-    result follows, since the ABORT discards those extensions, but it breaks
-    the rule that no port accepts a transfer while the logic behind it is in
-    reset. Found by reading in the design review (`doc/design_review.rst`
-    section 8), not simulated, not fixed.
+11. **The pass count's wrap is tested with a preset count**, forced in
+    simulation, not with 65,536 passes. A PLL A unlock during a SOFT_RESET's
+    core reset leaves the bridge FIFOs and the transmit side unreset.
+12. **Two ports take transfers while the logic behind them is held, by
+    design** (`doc/interface.rst` section 1.4): RESULTS words into alz_host
+    are taken and dropped while the bridge domain is down and replayed after
+    RESUME, and the loader's writes to the word tables, NEXT lists and slot
+    configurations are not gated by the ABORT holds. The first cycle after a
+    reset was offered a transfer only at the parser input and the receive
+    FIFO write.
 13. **The protocol models check one fault kind per run**, because the full
-    models ran past five minutes; faults of different runs are never combined
+    models ran past five minutes, and the dispatcher model still has the
+    stalls of the earlier structure, not the miss and rewind
     (`doc/protocol_models.rst`).
 14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
-      3 us after any ABORT, and the ABORT's ext reset makes the loader write
-      the query copies again, which delays the next pass's first extensions;
+      3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
+      IN_RESET, which the interface does not state;
     - the formatter testbench would miss an old frame started in the one
       cycle after an abort;
-    - the loader takes about 23,000 cycles to give up on a slot whose hash
-      selects all fail, and no top-level case builds such a slot;
     - a progress report of an X-drop unit that is overtaken before it is sent
       goes out only as the later end, so the dispatcher sees 20 to 30 % fewer
       of them;
     - the window unit relies on the reach stepping by one per word within a
-      pass (also across a freeze and a lane restart); a future restart that
-      skipped words would keep hits in the window;
-    - after a queue freeze up to 64 seeds per lane wait in the window units'
-      head registers for the dispatcher (review finding W-3; the queue mark
-      was not lowered);
+      pass (also across a freeze and a lane restart);
     - pass_start is still one host register that reaches the front end,
-      dispatcher, formatter and pass FIFO, and the formatter's held count is
-      a 32-bit difference that the host registers;
-    - SLOT_STATUS still reads a slot as loaded after a STORE_WRITE that
-      overlaps it, while the loader has cleared its own flag; the
-      specification does not say which is right;
-    - the extension testbench's exception count reads Verilator's internal
-      signal names, so a rename of the unit's generate block breaks its
-      build.
+      dispatcher, formatter and pass FIFO;
+    - the sweep of the SDRAM reset against a chunk restart steps by 40 ns,
+      and the failing step moved between trees, so the test can miss the
+      case it was written for;
+    - the dispatcher, extension and front-end testbenches read Verilator's
+      internal signal names, so a rename breaks their builds;
+    - the netlist smoke test checks the second pass only, because the reset
+      cuts the first after one result.
