@@ -77,45 +77,45 @@ The ports of ``alz_front`` are listed below. All are on core_clk. Pass setup
 inputs must be held from ``start`` until ``done``, and the table port must be
 idle while ``busy`` is high.
 
-====================  ==========  =====  ======================================
-Port                  Width       Dir    Function
-====================  ==========  =====  ======================================
-clk, rst              1, 1        in     core clock, synchronous reset
-threshold             4           in     T, 1 to 8
-window                8           in     W, T to 255
-lane0_end             28          in     end of lane 0, exclusive
-lane1_start           27          in     first base of lane 1
-chunk_len             28          in     N, the end of lane 1
-start                 1           in     pulse, loads the lanes and clears
-                                         the window units and queues
-lanes_restart         1           in     pulse, each lane drops its held word
-                                         and keeps its position
-busy                  1           out    a pass is running
-done                  1           out    both lanes are past their end and
-                                         every buffer and queue is empty
-word_valid/ready      2 x 1       in/out lane word streams, chunk words from
-word_data             2 x 32      in     start div 16 to (end - 1) div 16
-seed_valid/ready      2 x 1       out/in seed streams in queue order
-seed                  2 x 40      out    ``seed_t`` (position, slot, qpos)
-table_write           1           in     write one row
-table_slot            5           in     slot of the row or of the registers
-table_row             10          in     row address (set index)
-table_data            54          in     row in the format of the
-                                         specification, section 3.3
-table_config          1           in     write the slot registers
-table_select          3           in     hash select
-table_third           24          in     THIRD[0] in bits 7:0 to THIRD[2]
-lane_position         2 x 27      out    next base each lane would take
-freeze_cycles         32          out    cycles with the feed stalled
-pending_cycles        32          out    cycles frozen by a pending buffer
-log_cycles            32          out    cycles frozen by a release log
-queue_cycles          32          out    cycles frozen by a queue
-starve_cycles         32          out    cycles with a lane FIFO empty before
-                                         that lane's end
-seeds_released        2 x 32      out    seeds written to each queue
-regions               2 x 32      out    qualified regions of each lane
-queue_level           2 x 12      out    seeds held in each queue
-====================  ==========  =====  ======================================
+====================  ==========  ======  ======================================
+Port                  Width       Dir     Function
+====================  ==========  ======  ======================================
+clk, rst              1, 1        in      core clock, synchronous reset
+threshold             4           in      T, 1 to 8
+window                8           in      W, T to 255
+lane0_end             28          in      end of lane 0, exclusive
+lane1_start           27          in      first base of lane 1
+chunk_len             28          in      N, the end of lane 1
+start                 1           in      pulse, loads the lanes and clears
+                                          the window units and queues
+lanes_restart         1           in      pulse, each lane drops its held word
+                                          and keeps its position
+busy                  1           out     a pass is running
+done                  1           out     both lanes are past their end and
+                                          every buffer and queue is empty
+word_valid/ready      2 x 1       in/out  lane word streams, chunk words from
+word_data             2 x 32      in      start div 16 to (end - 1) div 16
+seed_valid/ready      2 x 1       out/in  seed streams in queue order
+seed                  2 x 40      out     ``seed_t`` (position, slot, qpos)
+table_write           1           in      write one row
+table_slot            5           in      slot of the row or of the registers
+table_row             10          in      row address (set index)
+table_data            54          in      row in the format of the
+                                          specification, section 3.3
+table_config          1           in      write the slot registers
+table_select          3           in      hash select
+table_third           24          in      THIRD[0] in bits 7:0 to THIRD[2]
+lane_position         2 x 27      out     next base each lane would take
+freeze_cycles         32          out     cycles with the feed stalled
+pending_cycles        32          out     cycles frozen by a pending buffer
+log_cycles            32          out     cycles frozen by a release log
+queue_cycles          32          out     cycles frozen by a queue
+starve_cycles         32          out     cycles with a lane FIFO empty before
+                                          that lane's end
+seeds_released        2 x 32      out     seeds written to each queue
+regions               2 x 32      out     qualified regions of each lane
+queue_level           2 x 12      out     seeds held in each queue
+====================  ==========  ======  ======================================
 
 A ``lanes_restart`` pulse makes each lane drop the chunk word that it holds,
 and the lanes take no base and no word in the pulse cycle, which is also the
@@ -157,20 +157,20 @@ sources, and ``freeze_cycles`` counts each stalled cycle once.
 A base taken by the feed in cycle a reaches the window units as a hit in cycle
 a + 8. The stages are listed below.
 
-=====  ===================================================================
-Cycle  Register
-=====  ===================================================================
-a + 1  lane shift register, 22-bit word
-a + 2  hash and word position
-a + 3  broadcast branch, 8 copies per lane of valid and hash
-a + 4  table leaf, one per table
-a + 5  set index, tag
-a + 6  block RAM address register
-a + 7  block RAM output register
-a + 8  hit and first piece position, evaluated by the window unit
-a + 9  release and new-run flags of the unit
-a + 10 release vector at the log write
-=====  ===================================================================
+======  ===================================================================
+Cycle   Register
+======  ===================================================================
+a + 1   lane shift register, 22-bit word
+a + 2   hash and word position
+a + 3   broadcast branch, 8 copies per lane of valid and hash
+a + 4   table leaf, one per table
+a + 5   set index, tag
+a + 6   block RAM address register
+a + 7   block RAM output register
+a + 8   hit and first piece position, evaluated by the window unit
+a + 9   release and new-run flags of the unit
+a + 10  release vector at the log write
+======  ===================================================================
 
 Every hit is written to its unit's pending ring in the cycle it arrives, so a
 ring takes at most one entry per cycle. The ring level counts entries from the
@@ -179,11 +179,13 @@ released group has left the ring, the level falls to the unsent candidates and
 the hit being written, at most T = 8.
 
 The freeze reaches the feed three cycles after a write raises a level to its
-mark (the level register, the unit's mark flag, one OR stage, the freeze
-register). When a write at the end of cycle c brings a ring to its mark, the
-feed takes its last base in cycle c + 3, and that base reaches the unit in
-cycle c + 11. At most 11 further entries can therefore arrive, and the mark of
-a ring of depth D is D - 11.
+mark (the level register, the unit's mark flag, its copy beside the freeze
+logic, the freeze register). Every flag that a unit sends to the central
+logic (mark, busy, new run, release) is registered on arrival, so no logic
+follows the route from a unit. When a write at the end of cycle c brings a
+ring to its mark, the feed takes its last base in cycle c + 3, and that base
+reaches the unit in cycle c + 11. At most 11 further entries can therefore
+arrive, and the mark of a ring of depth D is D - 11.
 
 The mark must also lie above 8, because unsent candidates leave only with
 later hits, and a mark at or below 8 could freeze the front end for good.
@@ -198,11 +200,15 @@ The arbiter takes nothing while fewer than 16 queue places are free, so the
 queue never overflows. Its reserved count follows the seeds from the queue
 write to the read issue and is judged from its registered value, so the takes
 of the four cycles before are not yet in it. The queue's freeze mark is
-2,048 - 1,024 - 16 = 1,008 seeds, room for 32 rings of 32 entries and 16 seeds
-in the arbiter pipeline. A unit can also hold two seeds in its head registers,
-so after a queue freeze up to 64 seeds of a lane can wait for the dispatcher to
-free places. No seed is lost, because the arbiter's 16-place rule still
-holds.
+2,048 - 32 x (32 + 5) - 16 = 848 seeds. It leaves room for 32 rings of 32
+entries, the five entries that each unit can have sent ahead to the arbiter
+(section 2.5) and 16 seeds in the arbiter pipeline, so after a queue freeze
+every released seed of a lane fits in the queue without the dispatcher. The
+sent entries must be counted beside the rings because the drain pointer
+moves when an entry is sent, so they are no longer in the ring level. A mark
+that left them out would not lose seeds, since the room limit above stops
+the arbiter, but the front end would then also wait on its rings. The
+testbench flags any cycle in which the reserved count passes the room limit.
 
 Each queue word is 36 bits. It holds the 21-bit seed (offset r - p, slot,
 qpos), the low 14 bits of the release position r and a flag set on the first
@@ -221,20 +227,21 @@ y - W + 1 (the reach). Both are formed once per lane and carried on the
 broadcast tree beside the hashes, and the unit reads bits 7:0 of each. The
 unit keeps the state listed below.
 
-==============  ===========  =================================================
-State           Size         Content
-==============  ===========  =================================================
-pending ring    32 x 16      position bits 7:0, qpos
-group list      32 x 8       first ring entry, low three bits of the last
-history         8 x 8        position bits 7:0 of the last eight hits
-pointers        3 x 5, 2 x 6 tail, rel, drain; group write and read
-oldest          3            oldest followed hit, as a history index
-last reach      8            reach bits 7:0 of the word before
-counts          3            unsent candidates
-last release    4            history index, still inside
-drain state     4            in a group, low bits of the group's last entry
-head entries    2 x 17       two head entries with a last-of-group flag each
-==============  ===========  =================================================
+==============  ============  =================================================
+State           Size          Content
+==============  ============  =================================================
+pending ring    32 x 16       position bits 7:0, qpos
+group list      32 x 8        first ring entry, low three bits of the last
+history         8 x 8         position bits 7:0 of the last eight hits
+pointers        3 x 5, 2 x 6  tail, rel, drain; group write and read
+oldest          3             oldest followed hit, as a history index
+last reach      8             reach bits 7:0 of the word before
+counts          3             unsent candidates
+last release    4             history index, still inside
+drain state     4             in a group, low bits of the group's last entry
+send register   18            entry, last-of-group flag, valid
+credits         3, 1          entries sent and not yet popped, pop register
+==============  ============  =================================================
 
 The ring, the group list and the history are distributed RAM. Within a pass
 the reach steps up by exactly one with every word, also across a freeze and a
@@ -282,22 +289,85 @@ groups share a lane (slot number mod 4) is loaded one group at a time, so the
 stage holds at most one slot per lane, at most four in all, and never mixes
 two release positions.
 
-In each cycle the stage takes every slot of the window whose head is ready and
-whose lower slots in the window all end their groups in that cycle, at most
-one seed from each unit. A slot is left only when its taken entry ends that
-slot's group, and B takes nothing until all of A ends. The next pair is loaded
-in the cycle in which the window empties, so a record takes one cycle per pair,
-or one per group for pairs whose groups share a lane, while the heads are
-ready.
-Each unit shows two head entries, because the pop reaches the unit one cycle
-after the take.
+In each cycle the stage takes every slot of the window whose oldest buffered
+entry is ready and whose lower slots in the window all end their groups in
+that cycle, at most one seed from each unit. A slot is left only when its
+taken entry ends that slot's group, and B takes nothing until all of A ends.
+The next pair is loaded in the cycle in which the window empties, so a record
+takes one cycle per pair, or one per group for pairs whose groups share a
+lane, while the entries are at hand.
+
+The units do not show their entries to the take stage. Each unit sends its
+released entries, in drain order, to an entry buffer of its own in the
+arbiter, and the take stage reads only the buffers' flags, which are arbiter
+registers. Every signal between a unit and its arbiter leaves a register and
+ends in a register, so the loop of the take stage stays inside the arbiter
+wherever the units are placed. The signals of each unit are listed below.
+
+=============  =====  ==========  =============================================
+Signal         Width  Direction   Function
+=============  =====  ==========  =============================================
+send           1      to arbiter  an entry leaves the ring
+send_last      1      to arbiter  the entry ends its group
+send_data      16     to arbiter  position bits 7:0, qpos
+pop            1      to unit     the entry taken in the cycle before leaves
+                                  its buffer, which returns one credit
+=============  =====  ==========  =============================================
+
+A unit sends at most five entries ahead of the pops that it has received. A
+take in cycle t is the arbiter's pop in t + 1 and the unit's registered pop in
+t + 2, in which the unit may send again. The entry is in the unit's send
+register in t + 3 and in the arbiter's arrival register in t + 4, and can be
+taken in t + 5. Five credits therefore keep one seed per cycle moving from a
+single unit, which a planted homology needs because its words hit the same
+slot one after another. With four credits the unit gives 0.8 seeds per
+cycle, and its ring gains one entry every five words, so a homology longer
+than about 100 words brings the ring to its mark of 21.
+
+Each buffer holds the entries' data in an 8 x 16 distributed RAM and their
+valid and last flags in two five-bit shift registers, oldest first, with
+zeros above the last entry held. The next value of each vector is formed
+with and without a take, and the take selects one, so the loop runs from
+these flags and the slot masks through the take logic and one multiplexer
+back to them. Because the vectors have already shifted in the cycle after a
+take, the take stage always judges the oldest entry still held, and neither
+flag needs a term for the pop in flight. The RAM is read at a pointer that
+moves with the pop, so the taken entry is read in the cycle after the take
+and reaches the queue banks two cycles after it, which is the latency that
+the room margin of section 2.3 assumes.
 
 The output rank of a taken seed follows from the masks alone. It is the
 seed's place among the slots of A, or the number of slots in A plus its place
 in B, and the take stage registers it for each lane. One cycle later each lane
-gathers its taken head entry from its eight units, and its queue bank is the
-rank plus the write pointer that the next cycle will use. The next cycle writes
-the banks.
+gathers its taken entry from the buffers of its eight units, and its queue
+bank is the rank plus the write pointer that the next cycle will use. The next
+cycle writes the banks.
+
+A start during a pass clears the window units two cycles before the arbiters
+(section 2.2). A pop that reached a cleared unit would return a credit that
+the unit never gave, so the arbiters take nothing from the third cycle after
+the start until they are cleared. The hold is registered again in each
+arbiter and acts through its room flag, so it adds no input to the take
+loop. The old pass's seeds are discarded then in any case.
+
+The clear timing with a start in cycle s is listed below.
+
+=======  ===============================================================
+Cycle    Event
+=======  ===============================================================
+s + 7    last hit of the old pass at the window units
+s + 9    last release record of the old pass written
+s + 10   window units cleared
+s + 12   arbiters cleared
+s + 20   earliest hit of the new pass at a window unit
+s + 23   earliest entry of the new pass at the arbiter
+=======  ===============================================================
+
+A lane loads its first word in s + 1 at the earliest and takes 11 bases
+before it forms a word, which sets the earliest new hit. No entry of either
+pass is therefore in flight at the arbiter clear, and no unit holds a
+credit then. The testbench checks both in every pass, together with the
+absence of any hit at the units from s + 8 to s + 10.
 
 3 Dispatcher, extension and results
 ===================================
@@ -333,12 +403,116 @@ a = (d + 18,432) >> 10 as floor(a x 233,017 / 2^21) in one MULT18X18D per
 lane, which equals floor(a / 9) for every a below 2^21 because
 9 x 233,017 = 2^21 + 1. The index is (a mod 9) x 1,024 plus the low ten bits.
 The position is rebuilt from the diagonal and the index where it is needed,
-and the HSP start is d + qs. The lookup buffer keeps a one-bit tag match in
+and the HSP start is d + qs. The look stage keeps a one-bit tag match in
 place of the tag, the table clear writes only the tag (tag 0 reads as empty),
 and each wait-buffer entry has two compares, with the published end, the new
 coverage and the successor query taking turns on one set of registers. The
 staging buffer reads the slot base after it, which is safe because SLOT_LOAD is
 refused during a pass.
+
+Each lane's filter is a pipeline of six stages behind the feed queue, and no
+stage waits for the decision. The queue keeps every expanded seed until its
+decision fires (the commit), and a rewind reads the queue again from the oldest
+seed that has not been committed. The stages are listed below, with the cycle
+in which a seed read from the queue in cycle c occupies each.
+
+==========  =======  ========================================================
+Stage       Cycle    Content
+==========  =======  ========================================================
+read        c + 1    table read issued at the seed's index
+data        c + 2    table entry, from the registered bank outputs
+look        c + 3    tag match and coverage, compared with the 16 units
+match       c + 4    matching unit, one-hot
+found       c + 5    captured coverage and published end of that unit
+decide      c + 6    drop, early drop, wait or extend, registered
+==========  =======  ========================================================
+
+A seed in the decide stage fires when it can act, which is always for a drop,
+when the lane's wait buffer has room for a wait, and when the lane holds a
+reserved unit for an extension. A seed that cannot act is a miss. The miss is
+registered, and in the next cycle nothing in the lane fires, every stage is
+cleared and the queue is rewound, so the missed seed reaches the decision
+again seven cycles after the miss. The rewind moves the read pointer at the
+end of that cycle, so the seed read in it is a younger one and is discarded
+by the clear, and the missed seed is the first one read after it. A completion rewinds its lane in its select
+cycle in the same way, and the first seed read again is compared with the
+units in the store cycle, after the unit has been released or reissued. A unit
+allocated by the deciding seed is joined into the look, match and found stages
+when their seeds lie on the same diagonal. The join is made whenever the
+deciding seed chose to extend, because a seed that chose to extend and does
+not fire is a miss or is held, and its lane is cleared before any joined seed
+can fire.
+
+The decision reads only the registered flags below, so the fire is two LUT
+levels from registers.
+
+================  ===========================================================
+Flag              Meaning
+================  ===========================================================
+wait room         the ring held fewer than 31 seeds in the previous cycle,
+                  and the inserts of that cycle and the current one can
+                  both land, so the ring can reach all 32 slots
+reserved          the lane holds an idle unit for its next extension
+replay request    a miss in the previous cycle, which blocks the fire and
+                  rewinds the lane
+hold              the lane's completion is between select and store
+================  ===========================================================
+
+Each lane's wait buffer holds 32 seeds in a ring in decision order. The fields
+of the tail slot are written in every cycle with room, and the fire only sets
+its valid bit and moves the tail. The head passes one empty slot a cycle. The
+head and tail pointers and the count have six bits, one more than the slot
+number, because the ring can be full, and a full ring must not read as
+empty. The
+oldest survivor of a completion is the first survivor at or after the head,
+or else the first one below it. The depth covers the seeds that choose to wait
+before the first published end of a homology's extension. At the densest load
+with 60-cycle extensions about 23 seeds wait, because the issue leaves about 5
+cycles after the fire, the unit publishes after a sixth of its run and the
+published end reaches the found stage about 4 cycles after the report. A
+published end drops its waiting seeds one cycle after the check, and a
+completion spends one cycle on the compares of the live cut before its merge,
+so the drop always lands before the select.
+
+The depth does not cover two loads. A unit fetches its database block before
+the first right step, which the specification puts at 35 to 185 ext cycles
+(47 to 247 core cycles), and every seed of the homology that arrives in that
+time waits. That is about 70 to 270 seeds a lane, and 32 slots hold 0.9 seeds a cycle
+only without the fetch and with extensions up to about 60 core cycles. The ring also frees its
+slots in order only, so a seed that waits for the completion (a word left of
+the extending one, or one that missed a broadcast) keeps the slots behind it
+occupied until the completion, even after their own seeds have been dropped.
+Both loads lower the densest-load rate below 0.9 seeds a cycle.
+
+The first occurrence of each seed waits in the staging buffer, whose head is
+held in flip-flops with its chain test, so the list address select of the
+NEXT walk is one LUT from registers. The buffer and its head take five
+seeds, which keeps one seed a cycle through the two-cycle list read. The
+NEXT lists keep each entry's end flag (entry 255) as a ninth bit, in five
+8K x 2 block RAMs instead of four 2K x 9, so the walk registers the block RAM
+output with no logic behind its slow clock-to-output.
+
+Each lane holds one idle unit ahead of need. The free list refills one lane a
+cycle from a registered head, alternating when both lanes need a unit, and
+takes back a unit that completes without a survivor. Each lane has its own
+write bus into the in-flight copies, and in every cycle it writes its reserved
+unit with the seed in its decide stage. The copies therefore hold the seed
+after the cycle in which it fires, and the fire drives no write enable. A
+reissue uses the bus of the completing lane, which is held at the time. The
+capture copy of each lane is written by that lane only, and the completion and
+issue copies have one bank per lane, read through the unit's lane, which is
+registered when the report is taken or the unit is picked. The send
+selection, the unit read and the range read are one stage each, and a stage
+loads only when the next one is empty, so an issue leaves at most every second
+cycle.
+
+No port of the dispatcher offers or takes a transfer while ``rst`` is
+asserted. ``seed_ready``, ``report_ready``, ``issue_valid`` and ``hsp_valid``
+are each gated with ``rst``, which is a register in ``alz_core``, and
+``issue_valid`` is also low while ``ext_reset`` is asserted. An ext reset
+also empties the pick, read-out and issue stages while it sets the send flag
+of every busy unit. An issue left in a stage would otherwise leave after the
+reset and be sent again by the next pick, and the unit would run twice.
 
 Each X-drop unit keeps only the drop (8 bits), the best ends and the score of
 its side. The running score is not kept: the score starts at S0 = 11R and adds
@@ -361,22 +535,36 @@ after a mismatch     X - 2P + 1
 One 13-bit adder forms the coordinates of both sides, and the task carries a
 flag that tells whether the left side starts in the right side's block.
 
+Each unit reads its query copy and its half of the shared block buffer through
+two base streams. A stream holds a window of two 16-base words and offers the
+next one or two bases. Every word read from block RAM is copied unchanged into
+a landing register, whose enable is a separate copy of the in-flight flag, so
+the block RAM output drives no logic and no enable returns from the unit to
+the block RAM side. The landing register then serves as the following word,
+because no read is issued while two words are held, and the current word
+always loads from it. A word can be used two cycles after its read. The flags
+of the next base index are registered for each possible take in advance, to
+keep the index compares out of the take and the window moves. A data read is
+decided in the cycle before the unit's buffer turn and issued from a register
+that drives the buffer read port directly. A read made in the cycle after the
+side ends is dropped when the stream restarts.
+
 4 Host side
 ===========
 
-=====================  ============  ============  ===============================
-Stream                 From          To            Payload
-=====================  ============  ============  ===============================
-receive words          alz_bridge    alz_host      32-bit word, async FIFO
-transmit words         alz_host      alz_bridge    32-bit word and end-of-frame
-chunk write            alz_host      alz_sdram     data word, or a commit or
-                                                   discard mark, async FIFO
-commit status          alz_sdram     alz_host      committed counts, abort flag
-store write            alz_host      alz_loader    store word address and word
-slot load              alz_host      alz_loader    slot and ``slot_cfg_t``
-result frames          alz_formatter alz_host      32-bit words of RESULTS frames
-acknowledgement        alz_host      alz_formatter index, resume, abort
-=====================  ============  ============  ===============================
+=====================  =============  =============  ===============================
+Stream                 From           To             Payload
+=====================  =============  =============  ===============================
+receive words          alz_bridge     alz_host       32-bit word, async FIFO
+transmit words         alz_host       alz_bridge     32-bit word and end-of-frame
+chunk write            alz_host       alz_sdram      data word, or a commit or
+                                                     discard mark, async FIFO
+commit status          alz_sdram      alz_host       committed counts, abort flag
+store write            alz_host       alz_loader     store word address and word
+slot load              alz_host       alz_loader     slot and ``slot_cfg_t``
+result frames          alz_formatter  alz_host       32-bit words of RESULTS frames
+acknowledgement        alz_host       alz_formatter  index, resume, abort
+=====================  =============  =============  ===============================
 
 4.1 Host and bridge ports
 -------------------------
@@ -455,6 +643,8 @@ slot_done             1      in    pulse, build finished
 slot_done_index       5      in    slot built
 slot_loaded, failed   2      in    build outcome
 slot_select           3      in    hash select used
+slots_loaded          32     in    loader's slot_loaded flags, SLOT_STATUS
+                                   bit 0
 search_regs           --     out   ``search_regs_t``, held for the pass
 pass_start            1      out   pulse, lane ranges valid
 pass_buffer           1      out   buffer of the pass
@@ -477,6 +667,9 @@ ext_in_reset          1      in    ext domain in reset
 sdram_in_reset        1      in    sdram domain in reset
 soft/ext/sdram/       1      out   pulse, reset request to alz_clocks
 bridge_reset_request
+link_reset            1      out   reset of the bridge FIFOs' core ends and of
+                                   the transmit arbitration, rst except in a
+                                   SOFT_RESET
 ====================  =====  ====  ================================================
 
 The other units must keep these rules.
@@ -517,7 +710,10 @@ SLOT_LOAD payloads are held in one 512-word block RAM until the check word has
 arrived, so a frame with a bad check has no effect. Only chunk-write payload
 streams on before the check, and a discard mark then cancels it. An admitted
 frame at offset 0 first sends a clear mark and waits for its answer, so that
-no data word of the frame reaches the SDRAM before the old count is gone. A
+no data word of the frame reaches the SDRAM before the old count is gone. An
+SDRAM-domain or core reset can drop the mark on its way, so the host also
+sets a flag for the buffer at the admission, which no reset clears, and reads
+the buffer's count as 0 until a clear of that buffer is answered. A
 command is refused in this order: IN_RESET, BUSY, BAD_ARG, OFFSET. BAD_CHECK
 comes before all of them, and FRAMING before BAD_CHECK. A word with a byte
 enable low ends the frame that it falls in, and between frames it is dropped
@@ -543,14 +739,26 @@ Command       Action taken                           stop_output held until
 ============  =====================================  =======================
 RESUME        when no RESULTS frame is open          the cycle after replay
 SOFT_RESET,   when no RESULTS frame is open, or      ext_in_reset is seen, at
-EXT_RESET     once HOST_TIMEOUT has expired          most 1,024 cycles
+EXT_RESET     at most HOST_TIMEOUT after the ACK     most 1,024 cycles
 SDRAM_RESET   at once                                not raised
 BRIDGE_RESET  after 1,000 x CYCLES_PER_US cycles     bridge_down is seen, at
               (1 ms)                                 most 1,024 cycles
 ============  =====================================  =======================
 
 A 17-bit counter times the 1 ms, which lets the bridge pass on the ACK and up
-to 511 words queued ahead of it while the host reads.
+to 511 words queued ahead of it while the host reads. A second counter, in
+microseconds, times HOST_TIMEOUT from the ACK, so a host that takes a word now
+and then cannot stretch the wait.
+
+From the SOFT_RESET frame until its core reset has ended the parser takes no
+word and the responder starts no frame. The request also sets link_keep, a
+register that no reset clears and that starts at 0 from the configuration.
+While it is set, link_reset stays low through the core reset, so the receive
+and transmit FIFOs keep their words and the transmit arbitration goes on. It
+completes a RESULTS frame cut by the reset with zero words and a failing
+check. link_keep falls two cycles after the core reset ends, or after 1,024
+cycles if no reset has come. A PLL A unlock outside a SOFT_RESET finds it
+clear and resets the FIFOs and the arbitration with the core.
 
 An acknowledgement may pass the cursor of a replay frame that is still being
 sent, because RESULT_ACK is checked against the highest index ever sent. The
@@ -592,6 +800,17 @@ for the front end, the dispatcher, the lane and pass FIFOs and the formatter's
 abort input also carry the ABORT hold, registered from its next value, so the
 hold keeps its timing. Each copy is a process of its own with ``keep``,
 because synthesis merges registers with equal inputs.
+
+ext_rst reaches the extension units through a second tree of this kind, in
+alz_ext_array. It drives seventeen registers there, one for the issue
+sequencer, the arbiters and the input registers and one for each X-drop unit.
+Each copy is set with ext_rst and released on the first ext_clk edge after it
+falls, so the whole array leaves reset one ext_clk cycle after ext_rst, all in
+the same cycle. The array shows issue, copy and fetch-data ready low from the
+rise of ext_rst until that release. The ext ends of the five FIFOs that serve
+the array take ext_rst itself and leave reset one cycle after the array. The
+core still watches ext_rst through its own synchronizer, so the ABORT and
+EXT_RESET sequences keep their timing.
 
 A host reset request leaves alz_host as a one-cycle pulse. alz_core holds it
 as a level until the reset it asks for is seen, because the sequencer samples
@@ -638,9 +857,20 @@ answers PASS_START with IN_RESET anyway.
 
 Every signal that crosses between clocks is listed below. A FIFO resets both
 of its ends when either domain resets, and its write side shows ready low
-while it is held. ABORT also holds the lane FIFOs and the pass command FIFO
-in reset from a core_clk register, which reaches the sdram_clk end through
-the FIFO's own two-flop reset synchronizer.
+while it is held. The two bridge FIFOs take link_reset on their core ends, so
+a SOFT_RESET leaves them running. ABORT also holds the lane FIFOs and the pass
+command FIFO in reset from a core_clk register, which reaches the sdram_clk end
+through the FIFO's own two-flop reset synchronizer.
+
+The receive, chunk-write and lane FIFOs are built with ``OUTPUT_REG`` set.
+Their block RAM read data passes through a second register in the fabric
+before the parser, the chunk mover or a lane sees it, because the block RAM
+output alone takes 4.1 to 4.3 ns from the clock. The read side stays
+show-ahead and keeps the order of the words, a word reaches it one read-clock
+cycle later than without the register, and the FIFO holds one word more. Both
+read registers are cleared with the read end, so no stale word survives a
+reset. The transmit FIFO's words go straight into the bridge's own buffer,
+and the other FIFOs are built in LUT RAM, so they read as before.
 
 =======================  ==============  ==============  =======================
 Crossing                 From            To              Cell

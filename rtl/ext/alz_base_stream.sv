@@ -1,9 +1,7 @@
 // ============================================================================
 // alz_base_stream.sv    Two-word base window over 16-base words
 // ============================================================================
-module alz_base_stream #(
-  parameter bit HELD_DATA = 1'b0       // read data stays until the next read
-) (
+module alz_base_stream (
   input  logic        clk,
   input  logic        rst,
 
@@ -26,16 +24,53 @@ module alz_base_stream #(
 );
 
   logic [31:0] current;
-  logic [31:0] following;
+  logic [31:0] landing;
   logic [1:0]  words;
   logic [3:0]  index;
   logic        direction_up;
   logic        in_flight;
+  logic        arriving;
+
+  // Landing register
+  // Block RAM data is copied unchanged into a register of its own, enabled
+  // by a separate copy of the in-flight flag, so the slow RAM output and the
+  // enable stay next to the RAM. The word then waits there as the following
+  // word, because no read is issued while two words are held.
+  (* keep *) logic capture;
+
+  always_ff @(posedge clk) begin
+    capture <= !rst && read_issue;
+    if (capture) landing <= read_data;
+  end
+
+  // Index flags
+  // The flags of the next index are registered, worked out for each take in
+  // advance, to keep the index compares out of the take and pop paths.
+  logic index_top;
+  logic end_one;
+  logic end_two;
+
+  function automatic logic [2:0] flags(input logic [3:0] at, input logic up);
+    return {at == 4'd15,
+            up ? at == 4'd15 : at == 4'd0,
+            up ? at[3:1] == 3'b111 : at == 4'd0};
+  endfunction
+
+  logic [3:0] index_one;
+  logic [3:0] index_two;
+
+  assign index_one = direction_up ? index + 4'd1 : index - 4'd1;
+  assign index_two = direction_up ? index + 4'd2 : index - 4'd1;
+
+  always_ff @(posedge clk)
+    if (rst || start)      {index_top, end_one, end_two} <= flags(start_index, upward);
+    else if (take == 2'd2) {index_top, end_one, end_two} <= flags(index_two, direction_up);
+    else if (take == 2'd1) {index_top, end_one, end_two} <= flags(index_one, direction_up);
 
   // Offer
   assign has_one   = words != 2'd0;
-  assign has_two   = words == 2'd2 || (words == 2'd1 && index != 4'd15);
-  assign want_read = (words == 2'd0) || (words == 2'd1 && !in_flight);
+  assign has_two   = words == 2'd2 || (words == 2'd1 && !index_top);
+  assign want_read = words == 2'd0 ? !(in_flight && arriving) : words == 2'd1 && !in_flight && !arriving;
 
   // Pick
   // Bases 2k, 2k + 1 and 2k + 2 are chosen by the upper index bits, and the
@@ -67,60 +102,37 @@ module alz_base_stream #(
   end
 
   assign base0 = index[0] ? odd_base  : even_base;
-  // The following word enters at the last level, to keep the read data of a
-  // held source off the multiplexer tree.
-  assign base1 = !index[0] ? odd_base : index[3:1] == 3'b111 ? following[1:0] : next_base;
+  assign base1 = !index[0] ? odd_base : index[3:1] == 3'b111 ? landing[1:0] : next_base;
 
   // Advance and refill
-  logic [3:0] index_sum;
-  logic       pop;
-  logic       landed;
-
-  assign index_sum = index + {2'b0, take};
-  assign pop       = direction_up ? (take == 2'd2 && index[3:1] == 3'b111) || (take == 2'd1 && index == 4'd15)
-                                 : take != 2'd0 && index == 4'd0;
-  assign landed    = in_flight && !start;
-
-  // Window moves
+  // Every word enters the window through the landing register, so the
+  // current word always loads from it.
+  logic pop;
+  logic landed;
   logic load_current;
-  logic shift_current;
-  logic load_following;
 
-  assign load_current   = !start && (pop || (landed && words == 2'd0));
-  assign shift_current  = pop && !(landed && words == 2'd1);
-  assign load_following = landed && (pop ? words == 2'd2 : words == 2'd1);
+  assign pop          = take[1] ? end_two : take[0] && end_one;
+  assign landed       = arriving && !start;
+  assign load_current = !start && (pop || (arriving && words == 2'd0));
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       words        <= 2'd0;
       in_flight    <= 1'b0;
+      arriving     <= 1'b0;
       index        <= start_index;
       direction_up <= upward;
     end else begin
       in_flight <= read_issue;
+      arriving  <= in_flight;
 
-      if (direction_up) index <= index_sum;
+      if (direction_up) index <= index + {2'b0, take};
       else if (take != 2'd0) index <= index - 4'd1;
 
       words <= words - {1'b0, pop} + {1'b0, landed};
     end
 
-    if (load_current) current <= shift_current ? following : read_data;
-  end
-
-  // A word waits in the read register of a held source, because no read is
-  // issued while two words are present. Its first base is still copied, to
-  // keep the slow block RAM output off the pick.
-  if (HELD_DATA) begin : g_held
-    logic [1:0] first_base;
-
-    always_ff @(posedge clk)
-      if (load_following) first_base <= read_data[1:0];
-
-    assign following = {read_data[31:2], first_base};
-  end else begin : g_following
-    always_ff @(posedge clk)
-      if (load_following) following <= read_data;
+    if (load_current) current <= landing;
   end
 
 endmodule

@@ -102,7 +102,7 @@ module alz_xdrop_unit
     .read_data     (query_data)
   );
 
-  alz_base_stream #(.HELD_DATA(1'b1)) query_stream (
+  alz_base_stream query_stream (
     .clk         (clk),
     .rst         (rst),
     .start       (stream_start),
@@ -154,10 +154,19 @@ module alz_xdrop_unit
 
   // Reads, with both rings compared so the side select follows the carry chains
   logic [1:0] block_ready;
+  logic       data_armed;
 
   assign block_ready[0] = data_block < arrived[0];
   assign block_ready[1] = data_block < arrived[1];
-  assign data_issue     = running && data_want && buffer_turn && block_ready[left_side];
+
+  // A data read is decided in the cycle before the unit's buffer turn and
+  // issued from a register, to keep the ring compares off the buffer read
+  // port. Nothing it tests can turn false in between except the side ending,
+  // and the stream drops a read made after the end when it restarts.
+  always_ff @(posedge clk)
+    data_armed <= !rst && running && data_want && !buffer_turn && block_ready[left_side];
+
+  assign data_issue     = data_armed;
   assign query_issue    = running && query_want;
   assign buffer_read    = data_issue;
   assign buffer_address = {left_side, data_block[3:0], data_beat};

@@ -136,3 +136,98 @@ placed, so the routing effect of the smaller array is not measured. The array
 Fmax varies by several MHz between netlists of nearly the same logic. Run v10
 reached only 98.14 MHz on seed 1, and only the two seeds of the final run
 were compared with the baseline.
+
+## 7 Stream paths across the die
+
+### 7.1 Cause
+
+On routed runs the ext_clk limit lay in the query and data streams of one
+X-drop unit, which took block RAM data straight into logic and formed their
+window enables deep behind the take decision. The placer put the enable
+LUTs beside the block RAM that the same logic also fed, so the path left the
+unit and came back in one cycle. The array alone showed the same shape on
+seed 2 of the baseline, from the side flag through the take and the data
+window's in-flight test to the enable of its following word:
+
+    Info:   clk-to-q  0.40  0.40 Source g_unit[11].unit.left_side_TRELLIS_FF_Q.Q
+    Info:    routing  2.26  3.51 Net g_unit[11].unit.wanted_LUT4_C_Z[2] (77,37) -> (42,33)
+    Info:    routing  1.67  7.31 Net g_unit[11].unit.data_stream.in_flight_LUT...[0] (42,29) -> (68,25)
+    Info:      setup  0.00  8.63 Source g_unit[11].unit.data_stream.following_TRELLIS_FF_Q_24.CE
+    Info: 1.65 ns logic, 6.98 ns routing
+
+### 7.2 Fix
+
+Every word read from block RAM now lands unchanged in a 32-bit register of
+its stream, enabled by a separate registered copy of the in-flight flag. The
+landing register is also the following word, so the data window loses its
+own following register and the query window its copied first base, and the
+current word always loads from the landing register without a select. A word
+can be used two cycles after its read instead of one. The flags of the next
+base index (last base, last pair, top index) are registered for each take in
+advance, so the offer is one LUT from registers and the pop one LUT behind
+the take.
+
+With only the streams changed (run `s1`), the worst array path moved to the
+data read issue. The ring compare and the issue LUT beside the shared buffer
+drove the word-count enable back in the unit (seed 1, 2.09 ns logic and
+7.28 ns routing). The data read is therefore decided in the cycle before the
+unit's buffer turn and issued from a register (run `s2`). A read in the cycle
+after the side ends is possible and harmless, because it lies in an arrived
+block and the stream drops it when it restarts.
+
+### 7.3 Results
+
+The array was synthesized and placed with the `ooc-array` recipe of section
+1 (grade 8, 100 MHz, static placer) on the extension RTL of commit 62ed3fb
+and on the changed RTL. Every netlist was placed on seeds 1 and 2. The
+figures are given below.
+
+| Array alone                  | Baseline | `s1`    | `s2`    |
+|------------------------------|---------:|--------:|--------:|
+| LUT4 (synthesis)             | 10,959   | 10,966  | 10,982  |
+| CCU2C (synthesis)            | 2,024    | 2,024   | 2,024   |
+| TRELLIS_FF                   | 10,912   | 11,552  | 11,568  |
+| TRELLIS_COMB                 | 16,649   | 16,656  | 16,672  |
+| Block RAM outputs into LUTs  | 544      | 0       | 0       |
+| Fmax, seed 1 (MHz)           | 108.78   | 106.78  | 117.79  |
+| Fmax, seed 2 (MHz)           | 115.85   | 119.01  | 118.74  |
+
+    Info: Max frequency for clock 'clk': 117.79 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock 'clk': 118.74 MHz (PASS at 100.00 MHz)
+
+The block RAM output count is the number of LUT inputs driven by DP16KD data
+outputs in the synthesized netlist. After the change the 24 block RAMs drive
+only the 1,024 landing flip-flops, whose clock enables all come from the
+separate copies of the in-flight flag. The 656 added flip-flops are about
+41 per unit, mostly the 32-bit landing register of the query window.
+
+No stream path is the worst one in `s2`. Seed 1 is limited by the drop
+through the improvement compare to the best end (2.21 ns logic, 6.28 ns
+routing), and seed 2 by the side flag through the left request compare to
+the request count (1.65 ns logic, 6.77 ns routing), the same two paths as
+in section 2.
+
+### 7.4 Behaviour and tests
+
+Results are unchanged and the units are no longer cycle-identical to the
+baseline. `make tb-ext` (lint, seeds 1 to 8, the corners, the directed cases
+and the self-test) and `directed-mutant` pass on the changed RTL. Seeds 1 to
+8 without resets and holds, 1,500 extensions each, took 846,862 cycles in
+all against 846,676 on the baseline (+0.02 %, from -0.35 % to +0.40 % per
+seed). The seven directed cases of 16 extensions each take 1 to 3 cycles more.
+
+Three faults planted in copies of the new logic each failed seeds 1 and 2:
+a read allowed while a word is landing (the run stopped at its time limit),
+the data read armed without the ring compare, and the last-pair flag
+computed as the last base.
+
+`make tb-top-short` passed on the working tree, which also held uncommitted
+changes to other units (30 runs, 43 tests, nothing listed, 22 of 22 planted
+harness faults caught), and the lint of the whole design passed.
+
+### 7.5 Not checked
+
+The whole design was not placed, so the ext_clk figure of a routed run with
+this change is not known. The unit alone and grade 7 were not run. Only two
+seeds were placed per netlist, and section 2 shows that the array Fmax moves
+by several MHz between nearly equal netlists.
