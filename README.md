@@ -98,7 +98,7 @@ a full device takes that back.
 | Dispatcher | 100 MHz | 133 MHz | 137.84, 131.20, 132.31 (98926ef) | met on one seed of three | `runs/ooc_dispatch.md` section 6 |
 | Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
-| X-drop array, 16 units | 75 MHz | 100 MHz | 121.6, 114.9 | met | `runs/area_ext.md`, 1d7c0cf |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
 | Query loader | 100 MHz | 133 MHz | 120.6 (seed 1, present synthesis flow); 146.5, 144.6 before it | missed on the present flow | `runs/core_paths.md`, `runs/ooc_loader.md` |
 | SDRAM controller and mover | 133.33 MHz | 178 MHz | 190.6, 189.4 | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 147.5 (seed 1, present flow); 138.9, 151.6 before it | met | `runs/core_paths.md`, `runs/ooc_host.md` |
@@ -166,7 +166,8 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    word hold the ring (D-2, 0.766 at 150-cycle extensions). A lane can also
    lack a unit for a cycle after the other lane's refill (D-6). On the
    earlier dispatcher the full-length clustered run stalled: 1.8755 bases per
-   core cycle, 4,453,798 queue freeze cycles, all 161,032 pairs once
+   core cycle, 4,453,798 queue freeze cycles, all 161,032 pairs once, and
+   the 8K-base homology run froze the queue for 4,095 cycles at 1 Mbase
    (`runs/top_level_tests.md` section 5). The 2 % average load is met.
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
