@@ -173,8 +173,9 @@ chunk-write payload already passed to the SDRAM stays uncommitted (section 3.3).
 
 When no word of a frame arrives for GAP_TIMEOUT, the parser abandons the frame,
 counts it and searches for the next header. This lets a restarted host recover
-from a frame that its predecessor left unfinished. After any bridge reset the
-parser also searches for a header. Words received outside a frame are
+from a frame that its predecessor left unfinished. A frame still open when the
+bridge domain enters reset is abandoned in the same way, and after any bridge
+reset the parser searches for a header. Words received outside a frame are
 discarded and counted.
 
 2.3 Commands
@@ -216,9 +217,10 @@ Opcode    Name             ARG                     Payload and response
 ========  ===============  ======================  ================================
 
 RESULT_ACK is not answered unless it is in error, so that acknowledgements do
-not double the result traffic. A frame abandoned by the gap timeout gets no
-response. When a command has several faults, the error reported is the first
-of FRAMING, BAD_CHECK, IN_RESET, BUSY, BAD_ARG and OFFSET.
+not double the result traffic. A frame abandoned by the gap timeout or a
+bridge reset gets no response. When a command has several faults, the error
+reported is the first of FRAMING, BAD_CHECK, IN_RESET, BUSY, BAD_ARG and
+OFFSET.
 
 2.4 Card frames
 ---------------
@@ -251,9 +253,9 @@ Code         Value  Cause
 BAD_CHECK    1      frame check failed
 BAD_ARG      2      argument or register value out of range
 BUSY         3      chunk write to the buffer being scanned, register write,
-                    store write or slot load while a pass runs, pass start while
-                    one runs, while results of the last pass are held or while
-                    an aborted pass is being cleared
+                    store write, slot load or slot mask while a pass runs, pass
+                    start while one runs, while results of the last pass are
+                    held or while an aborted pass is being cleared
 OFFSET       4      chunk write offset differs from the committed count
 ACK_RANGE    5      acknowledgement beyond the highest index sent in the pass
 NOT_FROZEN   6      RESUME in IDLE or ABORTED
@@ -262,10 +264,91 @@ IN_RESET     8      command received while the logic behind it is in reset
 FRAMING      9      word with a byte enable low inside a frame
 ===========  =====  ============================================================
 
+2.6 Command order
+-----------------
+
+Commands are executed one at a time, in the order in which their frames
+arrive. The parser receives the next frame while a response is being sent,
+but executes it only once the transmit FIFO has taken the last word of that
+response and the action that follows the response has been taken (section 3,
+rules 5 and 10). Every command takes effect before its response is formed,
+except RESUME and the four reset commands, whose action follows their ACK, and
+the clear of the chunk write aborted flag by a STOP_REPORT (section 5). A
+chunk-write frame is answered only once its commit mark has been answered or
+an SDRAM-domain reset has cut it, so every later command sees the resulting
+count.
+
+Chunk writes are the exception to this order. A chunk write is admitted as
+soon as its header is complete, and its payload goes to the SDRAM from then
+on. Its admission checks, and the clear of the count by a frame at offset 0
+(section 3, rule 3), can therefore fall while the response to the command
+ahead of it is still being sent.
+
+The words of REG_DATA, STOP_REPORT and PASS_REPORT are read one at a time as
+the frame is sent. They show the effect of every earlier command and of no
+later one, except that the stop report of a STATUS sent just ahead of a chunk
+write at offset 0 can show that buffer's count as 0. In a running pass, and in
+a frozen one whose extensions are still completing, the words of one report
+do not all come from the same cycle.
+
+2.7 Answers by state
+--------------------
+
+The table below gives the answer to each command in each pass state, while
+no domain that the command needs is in reset. An entry "executed" means that
+the state does not refuse the command, whose own checks (BAD_ARG, OFFSET)
+still apply.
+
+============  ===========  ===============  =============  =============
+Command       IDLE         RUNNING, FROZEN  DONE           ABORTED
+============  ===========  ===============  =============  =============
+REG_WRITE     executed     BUSY             executed       executed
+STORE_WRITE   executed     BUSY             executed       executed
+SLOT_LOAD     executed     BUSY             executed       executed
+SLOT_MASK     BAD_ARG      BUSY             BAD_ARG        BAD_ARG
+CHUNK_WRITE   executed     BUSY to the      executed       executed
+                           scanned buffer,
+                           executed to the
+                           other
+PASS_START    executed     BUSY             BUSY while     BUSY while
+                                            results are    the pass is
+                                            held           cleared
+RESULT_ACK    ACK_RANGE    rule 4           rule 4         ACK_RANGE
+              for n > 0                                    for n > 0
+RESUME        NOT_FROZEN   ACK and replay   ACK and        NOT_FROZEN
+                                            replay
+ABORT         ACK          ACK              ACK            ACK
+STATUS        STOP_REPORT  STOP_REPORT      STOP_REPORT    STOP_REPORT
+============  ===========  ===============  =============  =============
+
+REG_READ and the four reset commands are executed in every state. PASS_START
+in IDLE is also answered BUSY while an ABORT sent in IDLE is being cleared. An
+executed PASS_START leads to RUNNING and RESUME turns FROZEN into RUNNING.
+ABORT leaves IDLE as it is and turns every other state into ABORTED. RESULT_ACK
+with n = 0 is never an error.
+
+A command is answered IN_RESET, ahead of every answer above, while a domain
+that it needs is in reset. The domains that each command needs are listed
+below. Every command needs the core domain to be received at all, so a core
+reset delays commands rather than refusing them (section 3, rule 7).
+
+=====================  ================================================
+Command                Answered IN_RESET while
+=====================  ================================================
+STORE_WRITE            the ext domain is in reset
+SLOT_LOAD              the ext domain is in reset
+CHUNK_WRITE            the sdram domain is in reset at the admission
+PASS_START             the sdram domain is in reset, or the ext domain
+                       is in reset and no aborted pass is being cleared
+RESUME                 the ext or the sdram domain is in reset
+Every other command    never
+=====================  ================================================
+
 3 Collisions
 ============
 
-The outcome is fixed wherever requests can meet on one address or resource.
+The outcome is fixed wherever requests can meet on one address or resource,
+or the order is stated to be free.
 
 1. A chunk write to the buffer being scanned is rejected with BUSY. A chunk
    write to the other buffer proceeds during the pass.
@@ -298,26 +381,44 @@ The outcome is fixed wherever requests can meet on one address or resource.
    RESULTS frame that has started is completed, and no later frame carries a
    result of the aborted pass. Once the units are clear, words 1 to 5 and 9 to
    14 of the stop report read 0, except a freeze count held at 2^32 - 1,
-   which stays until the next PASS_START.
+   which stays until the next PASS_START. Because word 4 then reads 0,
+   RESULT_ACK with n above 0 is answered ACK_RANGE until the next pass sends
+   results, also for results of the aborted pass that arrive after the ABORT.
 7. A command in the first cycle after a reset of the domain that serves it is
    taken normally. After a SOFT_RESET frame the parser takes no further word
    until the core reset has ended, and the receive FIFO keeps its words
    through that reset and goes on taking words up to its 512. Every command
    sent after SOFT_RESET is therefore answered after the reset, in the order
-   sent. A core reset of any other cause (power-on, PLL A unlock) holds the
-   receive FIFO in reset as well. The bridge interface then takes at most the
-   8 words of its own receive buffer, further commands wait in the bridge
-   device, and all are answered once the reset ends, while a command whose
-   words were already in the receive FIFO can be lost. A command that needs
-   the ext or sdram domain while that domain is in reset is answered with
-   IN_RESET. Words that the bridge device had taken before a bridge-domain
-   reset are lost with it.
+   sent. These commands find every register at its reset value until they
+   write it again, so a PASS_START ahead of any REG_WRITE among them is
+   answered BAD_ARG. The ext domain leaves its reset a few cycles after the
+   core, so a STORE_WRITE, SLOT_LOAD or RESUME among the first of them can be
+   answered IN_RESET. A core reset of any other cause (power-on, PLL A
+   unlock) holds the receive FIFO in reset as well. The bridge interface then
+   takes at most the 8 words of its own receive buffer, further commands wait
+   in the bridge device, and all are answered once the reset ends, while a
+   command whose words were already in the receive FIFO can be lost. A
+   command that needs the ext or sdram domain while that domain is in reset
+   is answered with IN_RESET (section 2.7). Words that the bridge device had
+   taken before a bridge-domain reset are lost with it.
 8. The order between results and command responses on the transmit side is
    free, but each frame is whole. Before a core or ext reset starts, result
    output is stopped at a frame boundary, so no RESULTS frame is cut off
    unless the wait of rule 10 has run out. A RESULTS frame that is cut short
    at its source all the same is completed to its LEN with zero words and a
    check word that fails, so the host drops that frame alone.
+
+   The order is fixed in the cases below. The ACK of PASS_START comes ahead
+   of every result of the new pass. The ACK of RESUME comes ahead of every
+   result that the RESUME sends again, while a RESULTS frame that the
+   formatter started as the RESUME was executed can come on either side of
+   the ACK. The ACK of ABORT can be followed by one RESULTS frame of the
+   aborted pass, the one that the formatter started as the ABORT was
+   executed, and the ACK of the next accepted PASS_START comes after that
+   frame (rule 9). Results received after the ACK of ABORT and before the ACK
+   of the next accepted PASS_START therefore belong to the aborted pass. A
+   PASS_REPORT comes after every result of its pass that is sent for the
+   first time, and its order against responses is free.
 9. PASS_START is rejected with BUSY while the front end, the dispatcher or the
    extension units of an earlier pass are not idle, and with BAD_ARG when N is
    above 16 times the committed count of the chosen buffer. After ABORT this
@@ -362,6 +463,61 @@ The outcome is fixed wherever requests can meet on one address or resource.
     STORE_WRITE on, and the slot finds no hit until its next
     SLOT_LOAD (section 6). The STORE_WRITE is acknowledged after the
     extension units' copies are written.
+12. A command executed right after EXT_RESET, SDRAM_RESET or BRIDGE_RESET can
+    find the domain before, in or after its reset, because the reset starts
+    up to 0.2 us after the request (rule 10) while the next command can be
+    executed a few cycles after it. The order is free. The command is answered
+    as the state that it finds requires, and then meets the reset as any work
+    in progress does. A CHUNK_WRITE behind SDRAM_RESET, for example, can be
+    committed, answered IN_RESET, or answered SDRAM_RESET with the abort flag
+    set, and a PASS_START behind it can start a pass that is frozen at once
+    with stop reason SDRAM_RESET. A STORE_WRITE or SLOT_LOAD executed before
+    the ext reset starts is acknowledged, at the latest once the query copies
+    have been written again (rule 14). A command behind BRIDGE_RESET is
+    executed and its response is lost with the reset unless the host has read
+    it before (rule 13).
+13. A frame whose check word the parser has taken before the bridge domain
+    enters reset is executed, and its response is lost unless the host has
+    read it before the reset. A command other than RESUME and the reset
+    commands keeps its effect, because it takes effect before its response is
+    formed (section 2.6). RESUME and the reset commands act only once the
+    transmit FIFO has taken their ACK and the wait of rule 10 has ended. If
+    the bridge domain enters reset before that, the action is not taken, even
+    when the ACK has reached the host. A PASS_REPORT lost in the reset is not
+    sent again, and the host learns of the pass end from the stop report. The
+    words held in the receive FIFO are lost with the reset, and a frame still
+    open is abandoned (section 2.2).
+14. ABORT clears the units of the pass through the ext reset that EXT_RESET
+    uses, also in IDLE, and the clearing ends about 2.9 us after the ABORT
+    (design document, section 5.1). The commands that need the ext domain are
+    answered IN_RESET during that reset (section 2.7). A RESUME sent within
+    about 3 us of ABORT is therefore answered IN_RESET while the reset lasts,
+    and NOT_FROZEN before it has started and after it has ended. STORE_WRITE
+    and SLOT_LOAD are answered IN_RESET in the same window, while PASS_START
+    is answered BUSY (rule 9). After every ext-domain reset, whatever its
+    cause, the loader writes the extension units' query copies again from the
+    master store, which takes about 1,024 core cycles (10 us). A STORE_WRITE
+    or SLOT_LOAD executed in that time is held until the copies are written,
+    so its ACK can come up to about 10 us later than otherwise.
+15. Resets of one domain from several causes overlap, and the domain stays in
+    reset until the last of them ends. A core reset also resets the ext
+    domain. A reset command whose domain is already in reset is answered with
+    ACK and merges with that reset, which it need not lengthen. ABORT during
+    an ext reset uses that reset, and an ABORT sent while an earlier one is
+    being cleared starts the clearing again, so PASS_START stays BUSY until
+    about 3 us after the last ABORT. A bridge clock loss or PLL C unlock
+    during the 1 ms wait of BRIDGE_RESET takes its place (rule 13). The
+    watchdog then runs its loss sequence (specification, section 9.2), and a
+    pass frozen by it shows the stop reason BRIDGE_LOST.
+16. The extension units fetch only from the buffer of the pass, and only
+    while the pass is RUNNING or FROZEN, when chunk writes to that buffer are
+    refused (rule 1). A frozen pass keeps this buffer through an SDRAM-domain
+    reset. After ABORT a chunk write to the buffer of the aborted pass is
+    admitted at once, while the lanes and extension units of that pass can
+    still read the buffer until the clearing ends. Whatever they read is
+    dropped with the pass. Chunk writes to the other buffer share the SDRAM
+    with lane reads and fetches at the priorities of section 7.2, and never
+    meet them on one address.
 
 4 Result record
 ===============
@@ -417,8 +573,15 @@ domain was last reset, modulo 2^16. The ACK of PASS_START carries it as well
 (section 2.4), so a restarted host can tell whether its PASS_START was
 executed. The chunk write aborted flag is set when an SDRAM-domain reset
 aborts a chunk write, whether the SDRAM unit or the parser sees it. It is
-cleared after a STOP_REPORT showing it has been sent, while a REG_READ of
-COUNTERS, a PASS_REPORT or the ACK of PASS_START leaves it set.
+cleared once the transmit FIFO has taken the last word of a STOP_REPORT that
+shows it, unless the bridge domain entered reset first, while a REG_READ of
+COUNTERS, a PASS_REPORT or the ACK of PASS_START leaves it set. A STOP_REPORT
+lost after that point clears it all the same. The clear reaches the SDRAM unit
+through a handshake of a few cycles. An abort that falls between the reading
+of word 8 and the end of that handshake is cleared with it, so only the
+SDRAM_RESET answer of its frame reports it. A core reset that starts before
+the handshake has ended can cancel the clear, and the flag then shows once
+more.
 
 6 Registers
 ===========
