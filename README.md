@@ -195,11 +195,18 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     configurations are not gated by the ABORT holds. The first cycle after a
     reset was offered a transfer only at the parser input and the receive
     FIFO write.
-13. **The protocol models check one fault kind per run**, because the full
+13. **Three host-protocol faults found by reading, not yet simulated**
+    (`doc/interface.rst` rules 8 and 9, section 5): a PASS_START accepted
+    in DONE while a replayed RESULTS frame is open cuts that frame and joins
+    the next pass's results onto it; a PLL A unlock inside a chunk-write frame
+    leaves the SDRAM unit's frame count, so the next frame at a nonzero offset
+    fails its commit; a core reset clears the parser's half of the abort flag,
+    so an abort that no SDRAM word saw can be lost before any stop report.
+14. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes, and the dispatcher model still has the
     stalls of the earlier structure, not the miss and rewind
     (`doc/protocol_models.rst`).
-14. **Weaknesses seen and left:**
+15. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
       3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
       IN_RESET, which the interface does not state;
@@ -218,4 +225,14 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the dispatcher, extension and front-end testbenches read Verilator's
       internal signal names, so a rename breaks their builds;
     - the netlist smoke test checks the second pass only, because the reset
-      cuts the first after one result.
+      cuts the first after one result;
+    - the specification's memory table lists a counter snapshot block RAM
+      that the RTL does not have, and stop reports are read word by word as
+      the frame is sent;
+    - a bridge reset during the wait after an ACK cancels SOFT_RESET,
+      EXT_RESET or RESUME even when the host received the ACK, and a stop
+      report lost after the transmit FIFO took it still clears the abort
+      flag;
+    - the protocol models' rule H9 (replies and results leave in the order
+      formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
+      has no RESET_N pulse, which the RTL gives.
