@@ -664,9 +664,14 @@ void Generator::cluster()
     for (const alz::split::Chunk& chunk : plan.chunks) {
         int64_t lane_starts[2] = {chunk.start,
                                   chunk.start + std::max<int64_t>(0, chunk.midpoint - plan.guard)};
-        for (int64_t lane_start : lane_starts) {
-            int64_t position = lane_start + options.cluster_offset;
+        for (int lane = 0; lane < 2; ++lane) {
+            int64_t position = lane_starts[lane] + options.cluster_offset;
             int64_t end = std::min(position + options.cluster_length, chunk.start + chunk.length);
+
+            // Lane 0's cluster stops where lane 1's begins, so that no
+            // segment is planted over another and the truth stays exact
+            if (lane == 0 && lane_starts[1] > lane_starts[0])
+                end = std::min(end, lane_starts[1] + options.cluster_offset);
             while (position < end) {
                 int64_t query = rng.below(queries);
                 const alz::split::Query& q = plan.queries[query];

@@ -12,4 +12,4 @@ cd "$here"
 "$tools/alz_gen" --out dense_results --seed 51 --database 32768 --queries 8:500 --homology 40:60 \
     --divergence 0 --cluster 0:16384
 "$tools/alz_model" run dense_results.case -o dense_results.pairs
-rm -f dense_results.truth
+
