@@ -75,8 +75,11 @@ tb-top-short: model-build
 # ----------------------------------------------------------------------------
 # Netlist and four-state runs, outside CI
 # ----------------------------------------------------------------------------
+# One after the other, because both build the same netlist binary through
+# their own sub-make
 tb-gate:
-	$(MAKE) -f tb/gate/Makefile tb-gate tb-gate-negative BUILD=$(BUILD)
+	$(MAKE) -f tb/gate/Makefile tb-gate BUILD=$(BUILD)
+	$(MAKE) -f tb/gate/Makefile tb-gate-negative BUILD=$(BUILD)
 
 tb-fourstate:
 	$(MAKE) -f tb/fourstate/Makefile tb-fourstate tb-fourstate-negative BUILD=$(BUILD)
