@@ -255,7 +255,8 @@ BAD_ARG      2      argument or register value out of range
 BUSY         3      chunk write to the buffer being scanned, register write,
                     store write, slot load or slot mask while a pass runs, pass
                     start while one runs, while results of the last pass are
-                    held or while an aborted pass is being cleared
+                    held, while a RESULTS frame is open or while an aborted
+                    pass is being cleared
 OFFSET       4      chunk write offset differs from the committed count
 ACK_RANGE    5      acknowledgement beyond the highest index sent in the pass
 NOT_FROZEN   6      RESUME in IDLE or ABORTED
@@ -312,7 +313,9 @@ CHUNK_WRITE   executed     BUSY to the      executed       executed
                            other
 PASS_START    executed     BUSY             BUSY while     BUSY while
                                             results are    the pass is
-                                            held           cleared
+                                            held or a      cleared
+                                            RESULTS frame
+                                            is open
 RESULT_ACK    ACK_RANGE    rule 4           rule 4         ACK_RANGE
               for n > 0                                    for n > 0
 RESUME        NOT_FROZEN   ACK and replay   ACK and        NOT_FROZEN
@@ -398,6 +401,9 @@ or the order is stated to be free.
    takes at most the 8 words of its own receive buffer, further commands wait
    in the bridge device, and all are answered once the reset ends, while a
    command whose words were already in the receive FIFO can be lost. A
+   chunk-write frame cut by such a reset gets no response. Its words already
+   in the SDRAM stay uncommitted, the chunk write aborted flag is not set, and
+   the next frame at the committed count is committed normally. A
    command that needs the ext or sdram domain while that domain is in reset
    is answered with IN_RESET (section 2.7). Words that the bridge device had
    taken before a bridge-domain reset are lost with it.
@@ -420,11 +426,14 @@ or the order is stated to be free.
    PASS_REPORT comes after every result of its pass that is sent for the
    first time, and its order against responses is free.
 9. PASS_START is rejected with BUSY while the front end, the dispatcher or the
-   extension units of an earlier pass are not idle, and with BAD_ARG when N is
-   above 16 times the committed count of the chosen buffer. After ABORT this
-   lasts about 3 us, or until a RESULTS frame open at the ABORT has been
-   read, and it gives BUSY rather than IN_RESET during the ext reset that
-   ABORT uses.
+   extension units of an earlier pass are not idle, while results of that pass
+   are held or a RESULTS frame is open, and with BAD_ARG when N is above 16
+   times the committed count of the chosen buffer. A start clears the
+   formatter, so a frame that RESUME sends again in DONE ends whole before the
+   next pass can start, even when RESULT_ACK has acknowledged all of its
+   results while it was being sent. After ABORT the BUSY answer lasts about
+   3 us, or until a RESULTS frame open at the ABORT has been read, and it
+   gives BUSY rather than IN_RESET during the ext reset that ABORT uses.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
     EXT_RESET start after that once the RESULTS frame in progress has ended,
@@ -576,7 +585,8 @@ aborts a chunk write, whether the SDRAM unit or the parser sees it. It is
 cleared once the transmit FIFO has taken the last word of a STOP_REPORT that
 shows it, unless the bridge domain entered reset first, while a REG_READ of
 COUNTERS, a PASS_REPORT or the ACK of PASS_START leaves it set. A STOP_REPORT
-lost after that point clears it all the same. The clear reaches the SDRAM unit
+lost after that point clears it all the same. A SOFT_RESET or a PLL A unlock
+keeps the flag, whichever unit saw the abort. The clear reaches the SDRAM unit
 through a handshake of a few cycles. An abort that falls between the reading
 of word 8 and the end of that handshake is cleared with it, so only the
 SDRAM_RESET answer of its frame reports it. A core reset that starts before

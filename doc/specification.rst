@@ -586,7 +586,9 @@ card frame queued before the core reset reaches the host, and every command
 queued behind SOFT_RESET is answered after it. The wait before the reset is
 bounded by HOST_TIMEOUT from the ACK (interface specification, section 3,
 rules 7, 8 and 10). A core reset after power-on or a PLL A unlock clears both
-FIFOs, because the core clock cannot be trusted then.
+FIFOs, because the core clock cannot be trusted then. A chunk-write frame cut
+by a PLL A unlock is dropped without a response or the abort flag, and the
+next frame at the committed count is committed.
 
 After an SDRAM-domain reset the committed word count of each buffer stays at
 the last write the controller confirmed. The aborted frame is answered with an

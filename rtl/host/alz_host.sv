@@ -251,7 +251,10 @@ module alz_host
   /* verilator lint_off PROCASSINIT */
   logic [1:0]          restart_open = 2'b00;
   /* verilator lint_on PROCASSINIT */
-  logic                chunk_aborted;
+  /* verilator lint_off PROCASSINIT */
+  logic                chunk_aborted = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic                chunk_abort_set;
   logic                abort_shown;
   logic                abort_shown_sdram;
   logic                abort_clear_post;
@@ -476,7 +479,7 @@ module alz_host
     P_STORE_READ, P_STORE_WAIT, P_STORE_SEND,
     P_SLOT_READ, P_SLOT_WORD0, P_SLOT_WORD1, P_SLOT_WAIT, P_SLOT_CHECK,
     P_SLOT_SEND, P_SLOT_BUILD,
-    P_RESPOND
+    P_RESPOND, P_SETTLE
   } parse_t;
 
   typedef enum logic [1:0] {SRC_NONE, SRC_REGS, SRC_HEADER} source_t;
@@ -517,6 +520,7 @@ module alz_host
   logic        report_pending;
   logic        resume_post;
   logic        result_open;
+  logic        formatter_open;   // a RESULTS frame of the formatter has begun
   logic [1:0]  seen_wait;
   logic [$clog2(SEEN_CYCLES)-1:0] seen_count;
   logic [6:0]  host_tick;
@@ -790,10 +794,11 @@ module alz_host
     if (command.chunk_write)
       return chunk_cut ? E_SDRAM_RESET : chunk_verdict;
     // The ext reset that ABORT starts is part of its clearing, which answers
-    // BUSY throughout
+    // BUSY throughout. A start also clears the formatter, so it is refused
+    // while a RESULTS frame is open, which would otherwise be cut.
     if (command.pass_start)
       return core_in_reset || sdram_in_reset || (ext_in_reset && !abort_busy) ? E_IN_RESET
-           : pass_running || held || abort_busy ? E_BUSY : start_bad ? E_BAD_ARG : E_NONE;
+           : pass_running || held || formatter_open || abort_busy ? E_BUSY : start_bad ? E_BAD_ARG : E_NONE;
     if (command.result_ack)
       return core_in_reset ? E_IN_RESET : ack_beyond ? E_ACK_RANGE : E_NONE;
     if (command.resume)
@@ -806,7 +811,7 @@ module alz_host
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      p_state         <= P_HUNT;
+      p_state         <= P_SETTLE;
       header          <= '0;
       arg             <= '0;
       len             <= '0;
@@ -854,7 +859,6 @@ module alz_host
       framing_event   <= 1'b0;
       abandoned       <= '0;
       check_errors    <= '0;
-      chunk_aborted   <= 1'b0;
       sdram_count[0]  <= '0;
       sdram_count[1]  <= '0;
       slot_known      <= '0;
@@ -891,9 +895,6 @@ module alz_host
       framing_event <= byte_take;
       if (framing_event)
         framing_errors <= framing_errors + 1'b1;
-
-      if (abort_clear_post)
-        chunk_aborted <= 1'b0;
 
       if (commit_valid) begin
         sdram_count[0] <= committed_a;
@@ -1036,8 +1037,6 @@ module alz_host
               p_state <= P_MARK;
           end else if (verdict != E_NONE) begin
             error(verdict);
-            if (verdict == E_SDRAM_RESET)
-              chunk_aborted <= 1'b1;
           end else begin
             if (command.reg_write && !len_zero)
               p_state <= P_REGW_READ;
@@ -1068,10 +1067,8 @@ module alz_host
         // Commit or discard mark, then the SDRAM's answer
         P_MARK:
           if (sdram_in_reset) begin
-            if (mark_kind == MARK_COMMIT) begin
-              chunk_aborted <= 1'b1;
+            if (mark_kind == MARK_COMMIT)
               error(E_SDRAM_RESET);
-            end
             p_state <= mark_silent ? P_HUNT : P_RESPOND;
           end else if (chunk_ready) begin
             p_state <= P_MARK_WAIT;
@@ -1079,10 +1076,8 @@ module alz_host
 
         P_MARK_WAIT:
           if (commit_valid || sdram_in_reset) begin
-            if (mark_kind == MARK_COMMIT && !(commit_valid && commit_ok)) begin
-              chunk_aborted <= 1'b1;
+            if (mark_kind == MARK_COMMIT && !(commit_valid && commit_ok))
               error(E_SDRAM_RESET);
-            end
             p_state <= mark_silent ? P_HUNT : P_RESPOND;
           end
 
@@ -1202,6 +1197,20 @@ module alz_host
           if (t_state == T_IDLE || !req_send)
             p_state <= P_HUNT;
 
+        // A core reset can cut a chunk-write frame whose first words already
+        // reached the SDRAM unit, which still counts them. A silent discard
+        // mark closes that frame before any other word is taken. It waits
+        // for the commit status samples that follow the reset to pass, so
+        // that its own answer is the next one.
+        P_SETTLE: begin
+          step <= step + 1'b1;
+          if (step == 13'd31) begin
+            mark_kind   <= MARK_DISCARD;
+            mark_silent <= 1'b1;
+            p_state     <= P_MARK;
+          end
+        end
+
         default:
           p_state <= P_HUNT;
       endcase
@@ -1243,6 +1252,21 @@ module alz_host
         gap_timeout    <= 16'd1000;
       end
     end
+
+  // Parser half of the chunk write aborted flag
+  // No reset clears it, so a core reset cannot lose an abort that only the
+  // parser saw. A STOP_REPORT that showed it clears it.
+  assign chunk_abort_set =
+      (p_state == P_APPLY && verdict == E_SDRAM_RESET)
+   || (p_state == P_MARK && mark_kind == MARK_COMMIT && sdram_in_reset)
+   || (p_state == P_MARK_WAIT && mark_kind == MARK_COMMIT && (commit_valid || sdram_in_reset)
+       && !(commit_valid && commit_ok));
+
+  always_ff @(posedge clk)
+    if (chunk_abort_set)
+      chunk_aborted <= 1'b1;
+    else if (abort_clear_post)
+      chunk_aborted <= 1'b0;
 
   // Error response with the failing frame's first three words
   task automatic error(input logic [3:0] code);
@@ -1571,6 +1595,9 @@ module alz_host
   assign result_step = out_ready && (grant == OWN_FILL || (grant == OWN_RESULT && result_valid));
   assign result_end  = grant == OWN_FILL ? fill_last : result_last;
   assign result_open = owner == OWN_RESULT || owner == OWN_FILL || (result_valid && !core_down);
+
+  // A filler frame outlives the formatter's own, so it does not count here
+  assign formatter_open = owner == OWN_RESULT || result_valid;
 
   always_ff @(posedge clk or posedge link_reset)
     if (link_reset)

@@ -28,8 +28,9 @@ constexpr uint64_t LOSS_PS      = 2'000'000;
 constexpr uint64_t RESET_PS     = 3'000'000;
 constexpr uint64_t STABLE_PS    = 3'000'000;
 
-constexpr uint32_t P_EXEC   = 6;   // parser state numbers used for timing
-constexpr uint32_t P_ADMIT  = 7;
+constexpr uint32_t P_PAYLOAD = 4;   // parser state numbers used for timing
+constexpr uint32_t P_EXEC    = 6;
+constexpr uint32_t P_ADMIT   = 7;
 
 static int failures = 0;
 static int checks   = 0;
@@ -633,8 +634,13 @@ struct Sim {
   }
 
   // Send a frame and wait for the response with its SEQ
+  // A response still queued under the same SEQ belongs to an earlier command
+  // that nobody waited for, such as a reset whose ACK was only timed
   bool transact(const Words& words, CardFrame& response, uint64_t max_cycles = 60000) {
     uint8_t s = uint8_t(words[0]);
+    responses.erase(std::remove_if(responses.begin(), responses.end(),
+                                   [&](const CardFrame& frame) { return frame.seq == s; }),
+                    responses.end());
     model.send(words);
     return await(s, response, max_cycles);
   }
@@ -1312,7 +1318,7 @@ static void test_chunk_restart(Sim& sim) {
 // A byte enable low inside a frame ends it with FRAMING
 static void test_byte_error_in_frame(Sim& sim) {
   current_test = "byte error in frame";
-  constexpr uint32_t P_ARG = 1, P_PAYLOAD = 4;
+  constexpr uint32_t P_ARG = 1;
   constexpr uint32_t FRAMING = 9;
   uint32_t framing = status(sim)[15];
 
@@ -1910,6 +1916,45 @@ static void test_reset_ack_order(Sim& sim) {
   sim.stubs.result_interval = 50;
 }
 
+// Interface section 5 and section 3, rule 7: a core reset keeps an abort
+// that only the parser saw, and a chunk-write frame cut by a core reset
+// leaves the next frame to commit with the flag clear
+static void test_core_reset_chunks(Sim& sim) {
+  current_test = "core reset in chunk writes";
+  CardFrame r;
+
+  // Payload arrives in an SDRAM reset, so no word reaches the SDRAM unit
+  uint32_t committed = sim.stubs.committed[0];
+  uint8_t s1 = sim.next_seq();
+  Words frame = bridge::chunk_write(s1, 0, committed, pattern(61, 16));
+  sim.model.send(Words(frame.begin(), frame.begin() + 3));
+  sim.run_until([&] { return sim.parser_state() == P_PAYLOAD; }, 20000);
+  sim.stubs.sdram_reset_cycles = 40;
+  sim.run_cycles(2);
+  sim.model.send(Words(frame.begin() + 3, frame.end()));
+  CHECK(sim.await(s1, r) && r.opcode == bridge::CARD_ERROR && r.arg == bridge::SDRAM_RESET_ERROR,
+        "frame cut before its first word answered SDRAM_RESET");
+  CHECK(!sim.stubs.sdram_abort && sim.stubs.committed[0] == committed, "SDRAM unit saw no word of the cut frame");
+  expect_ack(sim, bridge::command(bridge::SOFT_RESET, sim.next_seq()), 0, "SOFT_RESET");
+  sim.run_cycles(400);
+  CHECK((read_reg(sim, 0x088) & 1) != 0, "abort flag in COUNTERS after SOFT_RESET");
+  CHECK((status(sim)[8] & 1) != 0, "abort flag in the first stop report after SOFT_RESET");
+  CHECK((status(sim)[8] & 1) == 0, "abort flag clear once reported");
+
+  // A core reset of another cause cuts a frame after 20 of its words
+  committed = sim.stubs.committed[0];
+  frame = bridge::chunk_write(sim.next_seq(), 0, committed, pattern(62, 64));
+  sim.model.send(Words(frame.begin(), frame.begin() + 23));
+  sim.run_until([&] { return sim.stubs.since_mark >= 10; }, 20000);
+  sim.stubs.host_reset_cycles = sim.stubs.core_reset_cycles = sim.stubs.ext_reset_cycles = 256;
+  sim.run_cycles(600);
+  expect_ack(sim, bridge::chunk_write(sim.next_seq(), 0, committed, pattern(63, 64)), committed,
+             "frame at the committed count after the core reset");
+  auto st = status(sim);
+  CHECK(st[6] == committed + 64 && (st[8] & 1) == 0, "count %u, flag %u after the core reset, expected %u and 0",
+        st[6], st[8] & 1, committed + 64);
+}
+
 // Section 3, rule 8: every card frame is whole
 static void test_frames_whole(Sim& sim) {
   current_test = "frames whole";
@@ -1960,6 +2005,7 @@ int main(int argc, char** argv) {
   test_soft_reset_slow_host(sim);
   test_pass_count_wrap(sim);
   test_slot_status_overlap(sim);
+  test_core_reset_chunks(sim);
   test_frames_whole(sim);
 
   std::printf("tb_host: %d checks, %d failures, %llu core cycles, %llu bridge cycles, %u bridge resets\n",

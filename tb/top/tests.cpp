@@ -34,6 +34,9 @@ uint64_t protocol_scenario(const std::string& scenario, const std::string& cases
 uint64_t reset_port_test(const std::string& test, const std::string& cases_dir, const std::string& name,
                          uint64_t seed);
 
+// Host unit rules across resets and open frames, in host_fault_tests.cpp
+uint64_t host_fault_test(const std::string& scenario, const std::string& cases_dir, uint64_t seed);
+
 namespace {
 
 // ----------------------------------------------------------------------------
@@ -1749,6 +1752,8 @@ const std::map<std::string, TestFunction>& registry() {
        [](const std::string& n) { total_ps += reset_port_test("slot_status", options.cases_dir, n, options.seed); }},
       {"ports.hash_fail",
        [](const std::string& n) { total_ps += reset_port_test("hash_fail", options.cases_dir, n, options.seed); }},
+      {"host_faults",
+       [](const std::string& n) { total_ps += host_fault_test(n, options.cases_dir, options.seed); }},
   };
   return tests;
 }

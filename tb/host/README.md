@@ -98,6 +98,7 @@ tests cover:
 | soft reset, slow host | SOFT_RESET with 500 words in the transmit FIFO and the bridge device full, followed by REG_READ and STATUS: the host, reading four words a microsecond, finds every frame sent before the reset, the ACK and both answers in order, with reset values |
 | pass count wrap    | pass count set to 2^16 - 2 through the simulator, then three passes: the ACK of PASS_START and stop report word 8 show 0xFFFF, 0 and 1 |
 | slot status after a store write | SLOT_STATUS bit 0 follows the loader's flag: a store word beside slot 7 leaves it, one that shares a word with slots 7 and 9 clears bit 0 and keeps failed, select and LENGTH, and a new build sets it |
+| core reset in chunk writes | an abort seen by the parser alone (payload sent in an SDRAM reset) shows in COUNTERS and the first stop report after a SOFT_RESET, then clears; a frame cut by a core reset without SOFT_RESET after 10 words reached the SDRAM stub, then a frame at the committed count commits with the flag clear |
 | frames whole       | collision rule 8: the frames that failed their check are the ones sent so, no bus protocol error |
 
 Collision rule 3 is covered by the chunk, bad check, bridge loss and domain
@@ -108,6 +109,10 @@ retention buffer to 4,096 behind a replay and acknowledges the 100 while the
 replay frame goes out, at 14 delays from the frame's start. Every record sent
 must carry its own index's HSP, so a new result may not overwrite a record
 that the frame has still to send.
+
+`tb_scenarios.cpp` runs `alz_formatter` through the retention_full scenario:
+4,096 results held unacknowledged, none taken until RESULT_ACK 1, and
+replays carrying each index's own HSP.
 
 ## Running
 

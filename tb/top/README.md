@@ -122,6 +122,10 @@ chunk buffer, with SOFT_RESET between them.
 | pll_b_loss | a pass on one buffer and a chunk write in 256-word frames to the other lose PLL B for 20 us 100 words into a frame, first with the outputs stopped, then slowed with the buffers swapped: the frame is answered SDRAM_RESET, frames at the committed count kept queued across the end of the reset are answered IN_RESET until exactly one is taken, then OFFSET, COUNTERS show FROZEN with reason SDRAM_RESET, both counts as expected, the abort flag, the pass count and registers unchanged, the frozen pass stands still for 50 us, then RESUME, the rest of the chunk, the pass report with the flag, a STATUS with the flag and one without it, the pass against the model with every result once, and a pass over the chunk written across the loss |
 | abort_flag_kept | SDRAM_RESET aborts a chunk write: COUNTERS show the flag and leave it, a STATUS shows it and the next one does not; a SOFT_RESET keeps the count; PLL B loss with the outputs stopped aborts a frame and a SOFT_RESET follows before any stop report: the flag shows after it; PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset: the flag shows; STATUS and SOFT_RESET back to back: the flag may show once more, then is clear; writes restart from the reported count each time, and a pass over the chunk matches the model |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
+| protocol | one scenario of tests/cases/protocol per case name, each on its own card with the basic case (protocol models document, section 7) |
+| ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test |
+| host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear |
+| long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
 
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
 to be taken. Behind a stalled host the card can place about 530 words (its
