@@ -2,9 +2,9 @@
 ..  pins.rst    Pin and bank plan
 ..  ===========================================================================
 
-=====================================
-alzette-blastn search card: pin plan
-=====================================
+======================================================
+alzette-blastn search card: pins, clocks and floorplan
+======================================================
 
 1 Banks
 =======
@@ -81,3 +81,36 @@ the placer does not constrain:
 Their routed delays are checked against the timing budgets of the interface
 document (section 7) on every routed image. usb_reset_n_o is driven from a
 fabric register in the oscillator domain and is not timed.
+
+3 Clocks and resets
+===================
+
+The clocks, their frequencies and the logic that each serves are given in
+the specification, section 9.1, and the reset of each domain with its
+release order in the design description, section 5.1. The table below ties
+each clock to its source on the device. Every clock runs on a primary
+(global) network.
+
+===========  ===========  ================================  =============================
+Clock        Frequency    Source                            Domain reset
+===========  ===========  ================================  =============================
+osc_clk      25 MHz       pin W25                           power-on counter only
+core_clk     100 MHz      PLL A CLKOP, VCO 600 MHz          core_rst: power-on, PLL A
+                                                            unlocked, SOFT_RESET
+ext_clk      75 MHz       PLL A CLKOS                       ext_rst: core_rst, EXT_RESET,
+                                                            ABORT
+sdram_clk    133.33 MHz   PLL B CLKOP, VCO 533.33 MHz;      sdram_rst: power-on, PLL B
+                          leaves at H24 through an output   unlocked, SDRAM_RESET
+                          DDR cell, inverted
+sdram_rclk   133.33 MHz   PLL B CLKOS, 101.25 degrees       none, capture registers only
+                          after sdram_clk
+bridge_clk   100 MHz      pin W2 through PLL C, feedback    bridge_rst: power-on, bridge
+                          through the global network        clock loss, BRIDGE_RESET,
+                                                            PLL C unlocked
+===========  ===========  ================================  =============================
+
+PLL A and PLL B both take the oscillator from W25, PLL B at its dedicated
+input, and PLL C takes the bridge clock from the dedicated PLL input W2. The
+reset sequencer and the bridge watchdog run on osc_clk and keep running while
+any PLL is unlocked.
+
