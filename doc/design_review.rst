@@ -51,8 +51,10 @@ documentation.
      - Published best right end with early drop, two bases per cycle to the
        right.
      - formal/murphi/dispatcher.m (early drop equals finish-at-once);
-       tb/dispatch; full-length 2,048 and 8K-base runs
-     - full-length runs not built
+       tb/dispatch; ``tb-top-homology-2k`` and ``tb-top-homology-8k`` at
+       2^27 bases in the release run of fc94ed1: 1.9999 and 1.9997 bases per
+       core cycle, no stall
+     - fixed
    * - DR-3
      - A host stop or bridge loss mid-command left the rest of a payload
        parsed as headers.
@@ -109,8 +111,9 @@ documentation.
      - The per-pass overhead was misquoted.
      - low
      - 8,457 cycles in 2^26, 0.013 %.
-     - full-length rate run reports the overhead
-     - not built
+     - 2^27-base rate run of the full set in the release run of fc94ed1:
+       overhead 767 cycles (0.0011 %) with G = 510
+     - fixed
 
 3 Second review of the first plan
 =================================
@@ -172,8 +175,12 @@ documentation.
      - medium
      - 4,096 held results; acknowledgement every 1.5 ms, arriving within
        0.5 ms (specification 7.2).
-     - tb/dispatch clustered burst with and without timely acknowledgements
-     - see report
+     - tb/dispatch clustered burst; ``tb-top-clustered`` (acknowledged
+       every 1.5 ms) and ``tb-top-clustered-slow`` (every 4.5 ms) at 2^27
+       bases in the release run of fc94ed1: at most 2,577 results
+       unacknowledged on time, retention full and stalls counted when slow
+     - met for retention; the lanes stall behind the dispatcher (README
+       known issues)
 
 4 Review of the changed plan
 ============================
@@ -258,8 +265,9 @@ pulse.
      - medium
      - Section 10 gives both loads; the SDRAM total at the densest load is
        164 to 228 MB/s against 265 MB/s all-miss.
-     - full-length clustered run
-     - fixed in the plan; run not built
+     - ``tb-top-clustered`` in the release run of fc94ed1: 1.9000 bases per
+       core cycle, 3,529,916 queue freeze cycles
+     - open, the densest load stalls (README known issues)
    * - R3-9
      - The command payload buffer's block RAM was missing from the totals.
      - medium

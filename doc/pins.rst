@@ -114,3 +114,79 @@ input, and PLL C takes the bridge clock from the dedicated PLL input W2. The
 reset sequencer and the bridge watchdog run on osc_clk and keep running while
 any PLL is unlocked.
 
+
+4 Floorplan
+===========
+
+No region is constrained. The placer's own placement of the committed image
+is shown below, one square per tile, coloured by the unit that holds most of
+its cells: front end red, extension units green, dispatcher blue, host purple,
+loader cyan, SDRAM unit magenta, formatter olive, pad logic brown and the
+smaller core blocks orange. The front end fills the block RAM rows of the
+upper half, where its 32 word tables sit. The dispatcher lies to its right,
+the extension units take the lower left, and the host, formatter and loader
+sit between them near the bridge pins on the left. The SDRAM unit stays
+beside its banks on the right.
+
+.. image:: ../runs/images/placement_grade8.png
+   :alt: Placement of fc94ed1, seed 4, grade 8
+
+The three paths that limit core_clk in the routed runs lie inside one unit
+each (the arbiter's record take, runs/whole_design_pnr.md section 12), so a
+region constraint was not tried. The dispatcher and the front end together
+hold 68,000 of the 113,000 placed cells, and a box around either would have
+to take a large part of the device.
+
+5 Crossings
+===========
+
+Every crossing is listed with its synchronizer in the design description,
+section 5.2. The table below gives the largest routed delay between each
+pair of clocks on the committed image (seed 4 of the release run) against
+its bound. An asynchronous FIFO or a two-flop synchronizer is bounded by the
+shorter of the two periods, so that a Gray-coded pointer or a held value is
+stable before it is sampled twice. The read capture is a fixed phase and is
+bounded by the part of the sdram_clk period that the phase leaves.
+
+==================  ==================  ========  ========
+From                To                  Routed    Bound
+==================  ==================  ========  ========
+core_clk            ext_clk             8.18 ns   10.00 ns
+core_clk            sdram_clk           2.44 ns   7.50 ns
+core_clk            bridge_clk          2.92 ns   10.00 ns
+core_clk            osc_clk             1.16 ns   10.00 ns
+ext_clk             core_clk            4.77 ns   10.00 ns
+ext_clk             sdram_clk           2.58 ns   7.50 ns
+sdram_clk           core_clk            2.04 ns   7.50 ns
+sdram_clk           ext_clk             2.52 ns   7.50 ns
+bridge_clk          core_clk            2.31 ns   10.00 ns
+sdram_rclk          sdram_clk           1.37 ns   4.60 ns
+==================  ==================  ========  ========
+
+6 Pad timing
+============
+
+The budgets of each external interface, with their assumed device and board
+figures marked, are in the interface description, section 7. The routed
+figures of the fabric pad registers on the committed image, read by
+``flow/io_report.py``, are given below.
+
+=====================================  =================  ==================
+Path                                   Routed             Result
+=====================================  =================  ==================
+DQ pad to read capture register        0.64 to 1.45 ns    setup 0.30 ns,
+                                                          hold 1.17 ns at
+                                                          101.25 degrees
+sdram_clk to DQ drive enable at T      1.74 to 4.40 ns    first write beat
+                                                          misses by 2.84 ns
+bridge_clk to DATA and BE enable at T  1.70 to 5.24 ns    reaches the pads
+                                                          7.78 ns after the
+                                                          edge, inside the
+                                                          two idle cycles
+=====================================  =================  ==================
+
+The first write beat misses because the DQ drive enable is one fabric
+register for 32 pads, placed away from them. An enable in each pad's I/O
+cell needs the I/O buffer instantiated (runs/io_timing.md). Raising the
+enable one cycle ahead of the first beat, where the read-to-write turnaround
+leaves the bus free, is the other way.

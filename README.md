@@ -40,9 +40,9 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit bb1b066 (the RTL of 63deac1) passed in
-12 min 27 s on the development machine (15 cores), the package step
-included, and on 1d7c0cf in 14 min 54 s.
+`.ci/run` on a clean clone of commit f03ddd9 passed in 16 min 48 s on the
+development machine (15 cores), the package step included, while the
+release run's simulations and place and route shared the machine.
 
 Targets outside CI:
 
@@ -79,6 +79,7 @@ a full device takes that back.
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
 | Top-level testbench, short set | met | 30 of 30 runs, 43 of 43 tests, nothing listed; 22 of 22 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on the tree of 1fded77; `runs/top_level_tests.md` |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
+| Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
@@ -114,30 +115,59 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
+| Place and route, release run of fc94ed1 | routed on one seed, core_clk missed | seed 4: core_clk 91.73 MHz, ext_clk 93.71, sdram_clk 148.19, bridge_clk 170.07; 67,321 logic cells (80 %); seeds 1 to 3 still routing after two hours | `runs/whole_design_pnr.md` section 12, run R4 |
 | Place and route, registered FIFO reads | routed, two clocks missed | 9f4a1bb's tree on four seeds: core_clk 83.74 to 94.14 MHz, sdram_clk 123.08 to 147.99 (met on two), ext_clk 75.68 to 106.38, bridge_clk 157.60 to 164.99; every crossing within its bound; no hold violation reported | `runs/whole_design_pnr.md` section 11, runs P1 to P4 |
 | Place and route, earlier | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
-The placement of run N1, one square per tile, coloured by the unit that holds
-most of its cells (front end red, extension units green, dispatcher blue, host
-orange, SDRAM unit cyan, loader magenta, formatter olive):
+## Release 1.0
 
-![Placement of 1d7c0cf on grade 8](runs/images/placement_grade8.png)
+Release 1.0 is the grade-8 image. `make release` ran once on a clean clone
+of fc94ed1 (`runs/release_1_0.md`), before the host fixes of 1d32148, so its
+figures are those of fc94ed1's RTL. It is not met: core_clk misses 100 MHz,
+the SDRAM DQ drive enable misses the first write beat's pad budget, and the
+lanes stall at the densest load.
+
+| Item | Status | Figure |
+|---|---|---|
+| Routed clocks, grade 8 | missed | seed 4: core_clk 91.73 MHz against 100, ext_clk 93.71, sdram_clk 148.19, bridge_clk 170.07; seeds 1 to 3 still routing after two hours at 80 % fill |
+| Hold | no violation reported | nextpnr's ECP5 model takes the global clock skew as zero |
+| Crossings | met | largest core_clk to ext_clk 8.18 ns of 10; read capture to sdram_clk 1.37 ns of 4.6 |
+| Pad timing | missed on one path | read capture 0.30 ns setup and 1.17 ns hold at 101.25 degrees; DQ drive enable 4.40 ns from the clock, first write beat 2.84 ns late; bridge enables inside their idle cycles |
+| Bitstream | packed | seed 4 |
+| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 767 cycles, no stall |
+| 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
+| Densest load, acknowledged every 1.5 ms | missed | 1.9000 bases per core cycle, 3,529,916 queue freeze cycles, every pair once |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,834,352 queue freeze cycles |
+| Line coverage | met | 98.0 % of 3,738 lines |
+| Netlist smoke test | met | `resets.soft` on the hull case, planted pair caught |
+| Four-state run | met | idle, a chunk write and a pass start, no unknown control output or address |
+| Pins | met | 104 port bits, LVCMOS33 |
+
+The pin and bank plan, the clock and reset plan, the floorplan, the routed
+crossings and the pad figures are in `doc/pins.rst`. The placement of seed 4,
+one square per tile, coloured by the unit that holds most of its cells (front
+end red, extension units green, dispatcher blue, host purple, loader cyan,
+SDRAM unit magenta, formatter olive, pad logic brown, smaller core blocks
+orange):
+
+![Placement of fc94ed1, seed 4, grade 8](runs/images/placement_grade8.png)
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on the routed design, and sdram_clk misses
-   133.33 MHz on some seeds.** On the tree of 9f4a1bb (registered block RAM
-   reads, runs P1 to P4 of `runs/whole_design_pnr.md`) core_clk reached 83.74
-   to 94.14 MHz, limited by the arbiter's take loop over the window-unit heads
-   and by the dispatcher's decide loop, and sdram_clk 123.08 to 147.99 MHz
-   (met on two seeds), limited by the domain reset's fan-out into the
-   controller and by the controller's timers. The take loop and the decide
-   loop were then restructured (c4adc4c, 98926ef) and the SDRAM reset given
-   kept copies (1fded77). The release run of section "Release 1.0" gives the
-   routed figures of that RTL.
+1. **core_clk misses 100 MHz on the routed design**, after three
+   whole-design attempts that each answered the limiting paths of the routed
+   reports (`runs/whole_design_pnr.md` sections 10 to 12): registered status
+   flags (84.14 to 87.06 MHz on O1 to O4), registered block RAM reads and
+   reset copies (83.74 to 94.14 MHz on P1 to P4), and the reworked
+   dispatcher, arbiter, X-drop streams and SDRAM reset (91.73 MHz on R4).
+   The best figure is 94.14 MHz (P2). On R4 the limit is the arbiter's
+   log-record take, nine LUT levels from the record register into the clock
+   enable of the record position with 8.35 ns of routing. The design fills
+   80 % of the device after the reworks, and router1 had not finished seeds
+   1 to 3 after two hours. sdram_clk met 133.33 MHz on R4.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
    run.** nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -146,8 +176,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    filter and formatter together, mostly its two 32-entry wait rings. The
    credit stream adds about 1,900 cells to the front end, whose 64 window
    units were already 16,756 LUT equivalents against 7,700. The whole design
-   packs to 65,360 logic cells (78 %) with the new dispatcher and the old
-   front end (`make pack` on 64295d3's tree).
+   packs to 67,321 logic cells (80 %) on fc94ed1.
 4. **Front end out of context at 118.86, 116.54 and 110.13 MHz against
    133 MHz** (`runs/ooc_front.md` sections 12 and 13). The take loop no longer
    limits it. The lanes' lockstep feed, a window test inside one unit and a
@@ -165,24 +194,28 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    finding D-3; depth 256 would be needed), and seeds left of the extending
    word hold the ring (D-2, 0.766 at 150-cycle extensions). A lane can also
    lack a unit for a cycle after the other lane's refill (D-6). On the
-   earlier dispatcher the full-length clustered run stalled: 1.8755 bases per
-   core cycle, 4,453,798 queue freeze cycles, all 161,032 pairs once, and
-   the 8K-base homology run froze the queue for 4,095 cycles at 1 Mbase
-   (`runs/top_level_tests.md` section 5). The 2 % average load is met.
+   reworked dispatcher the full-length clustered run still stalls: 1.9000
+   bases per core cycle, 3,529,916 queue freeze cycles, all 161,032 pairs
+   once (1.8755 and 4,453,798 before the rework). The 2 % and 5 % loads and
+   the 2K and 8K homologies run without a stall (release run).
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
-   (`runs/io_timing.md`). The capture window is checked on each routed seed
-   by `flow/io_report.py` against the interface document, section 7.2, with
-   the fast corner assumed at 0.6 of the routed delay.
-8. **Tristate controls of the bridge and SDRAM buses are fabric registers.**
+   (`runs/io_timing.md`). On R4 the capture window holds with 0.30 ns of
+   setup and 1.17 ns of hold at 101.25 degrees (`flow/io_report.py`), with
+   the fast corner assumed at 0.6 of the routed delay, which nextpnr does not
+   give.
+8. **The SDRAM DQ drive enable misses the first write beat by 2.84 ns**
+   (R4). It is one fabric register for 32 pads, routed 1.74 to 4.40 ns to
+   their T inputs, where the interface budget (section 7.2) allows 0.67 ns.
    nextpnr packs an enable register into the I/O cell only behind an
    instantiated BB, which the cell declarations read by lint and synthesis do
    not include, and synthesis merges each bus's enables into one register.
-   The routed enable delays are checked by `flow/io_report.py`.
-9. **The four-state run's fix is not repeated at full length.** The run on
-   the tree of a020d69 found `sdram_ba_o` unknown on MODE REGISTER SET; the
-   fix (1fded77) passed a run with a shortened power-on. The release run
-   repeats the full run.
+   The bridge's enables reach their pads 7.78 ns after the edge, inside the
+   two idle cycles of a bus turn.
+9. **The release run is not on the final RTL.** The host fixes of 1d32148
+   came after it; they were checked by the short set, the host testbench and
+   the host alone out of context (`runs/host_faults.md`), not by place and
+   route, the netlist smoke test or the long runs.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in
@@ -195,18 +228,11 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     configurations are not gated by the ABORT holds. The first cycle after a
     reset was offered a transfer only at the parser input and the receive
     FIFO write.
-13. **Three host-protocol faults found by reading, not yet simulated**
-    (`doc/interface.rst` rules 8 and 9, section 5): a PASS_START accepted
-    in DONE while a replayed RESULTS frame is open cuts that frame and joins
-    the next pass's results onto it; a PLL A unlock inside a chunk-write frame
-    leaves the SDRAM unit's frame count, so the next frame at a nonzero offset
-    fails its commit; a core reset clears the parser's half of the abort flag,
-    so an abort that no SDRAM word saw can be lost before any stop report.
-14. **The protocol models check one fault kind per run**, because the full
+13. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes, and the dispatcher model still has the
     stalls of the earlier structure, not the miss and rewind
     (`doc/protocol_models.rst`).
-15. **Weaknesses seen and left:**
+14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
       3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
       IN_RESET, which the interface does not state;
@@ -226,6 +252,9 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       internal signal names, so a rename breaks their builds;
     - the netlist smoke test checks the second pass only, because the reset
       cuts the first after one result;
+    - after any core reset the parser waits 32 cycles and sends a silent
+      discard mark before it takes a word, which relies on alz_core sampling
+      the commit status within a few cycles of the reset's end;
     - the specification's memory table lists a counter snapshot block RAM
       that the RTL does not have, and stop reports are read word by word as
       the frame is sent;

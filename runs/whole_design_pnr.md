@@ -409,3 +409,55 @@ The routed design was written on every seed although each run ended with
 nextpnr's error on a missed clock, so the pictures and bitstreams were made.
 The runs had no detailed timing report, so the pad report was not run on
 them.
+
+## 12 Release run of fc94ed1 (R1 to R4)
+
+The release run (`runs/release_1_0.md`) placed and routed fc94ed1 on four
+seeds side by side with the sign-off target, beside the long simulations.
+fc94ed1 carries the dispatcher's never-stalling pipeline, the arbiter's credit
+stream, the X-drop landing registers and the SDRAM reset copies. It packs to
+67,321 logic cells (80 %), 200 of 208 EBR and 98 IOLOGIC.
+
+| Run | Seed | Routing | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold | Pads |
+|---|---|---|---|---|---|---|---|---|---|
+| R4 | 4 | 4,236 s | 91.73 MHz | 93.71 MHz | 148.19 MHz | 170.07 MHz | core_clk to ext_clk 8.18 ns of 10 | none reported | first write beat -2.84 ns |
+| R1 | 1 | still routing at 05:03 after 7,200 s | | | | | | | |
+| R2 | 2 | still routing at 05:03 after 7,200 s | | | | | | | |
+| R3 | 3 | still routing at 05:03 after 7,200 s | | | | | | | |
+
+The three loops that limited core_clk on P1 to P4 are gone from the reports:
+neither the take loop over the window-unit heads nor the dispatcher's decide
+loop appears. On R4 core_clk is limited inside the arbiter itself, from the
+record register through nine LUT levels of the log-record take into the clock
+enable of the record position, 8.35 ns of routing:
+
+    clk-to-q  0.40  0.40 Source core.front.g_arbiter[0].arbiter.record_TRELLIS_FF_Q_13.Q
+    routing   1.53  9.16 Net core.front.g_arbiter[0].arbiter.log_take (57,12) -> (68,33)
+    routing   1.56 10.90 Net ...arbiter.record_position_TRELLIS_FF_Q_CE (68,33) -> (67,15)
+    Info: 2.56 ns logic, 8.35 ns routing
+
+sdram_clk met 133.33 MHz on R4 with 11 % to spare, limited inside the
+controller (cur_sel to its timers, 4.91 ns of routing). ext_clk kept 25 % on
+R4; its worst path no longer runs through the X-drop streams.
+
+The pad report (`flow/io_report.py`) passed the read capture: the pad-to-
+register routing of the 32 DQ inputs is 0.64 to 1.45 ns, and the 101.25 degree
+phase leaves 0.30 ns of setup and 1.17 ns of hold with the fast corner assumed
+at 0.6 of the routed delay. It failed the first write beat. The SDRAM DQ drive
+enable is one fabric register whose routed delay to the pads' T inputs is 1.74
+to 4.40 ns, while the budget of the interface document (section 7.2) allows
+0.67 ns, so the first beat of a write can reach the device's setup window
+2.84 ns late. The bridge's DATA and BE enables reach their pads 7.78 ns after
+the clock edge, inside the two idle cycles of a bus turn.
+
+Routing took 71 minutes on R4 and was still running on R1 to R3 after two
+hours, with 12,000 to 21,000 overused wires left, while the release's
+simulations shared the machine. The fill of 80 % is the cause: router1 needed
+36 to 72 minutes at 71 % on O1 to O4 and P1 to P4.
+
+This was the third whole-design attempt on core_clk that answered the
+limiting paths read from the routed reports (63deac1's registered status
+flags, the registered FIFO reads of P1 to P4, and the reworks of R1 to R4).
+core_clk reached 84.14 to 87.06, 83.74 to 94.14 and 91.73 MHz (R4) against
+100 MHz. The best figure, 94.14 MHz on P2, came from a placement where the
+take loop happened to stay short.

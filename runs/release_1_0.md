@@ -1,0 +1,69 @@
+# Release run of commit fc94ed1
+
+`make release` ran once on a clean clone of fc94ed1 (`git clone`, then
+`make release` in the clone with an empty build folder), from 02:48 on the
+development machine (15 cores), with every step side by side.
+The host-protocol fixes of 1d32148 came after this run, so the release
+figures below are those of fc94ed1's RTL. Every step but the four seeds
+had ended by 04:37. Seed 4 ended at 04:34. Seeds 1, 2 and 3 were still
+routing at 05:03, after 120 minutes of routing with 12,600 to 21,500
+overused wires left, and the summary had not yet been printed; their
+figures are added when they end.
+
+## 1 Steps
+
+The table below gives each step, its result and its figures.
+
+| Step | Result | Figures |
+|---|---|---|
+| lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
+| synthesis | passed | 49,505 LUT4, 3,245 CCU2C, 1,619 DPR16X4, 43,522 FF, 200 of 208 EBR, 2 MULT18X18D; 67,321 logic cells after packing (80 %) |
+| four seeds | missed, listed | seed 4: core_clk 91.73 MHz against 100, the first write beat's pad budget missed by 2.84 ns, every other clock and crossing met, no hold violation reported; seeds 1 to 3 still routing (section 2) |
+| netlist smoke test | passed | `resets.soft` on the hull case on the synthesized netlist: a pass with results, a SOFT_RESET and a second pass equal to the model (152,696 core cycles at 752 per second) |
+| its planted fault | caught on a second run | the release run built the netlist binary twice side by side and the second build broke (fixed in 125f182); run again on the same build, the planted wrong pair failed with "1 missing, 1 extra" |
+| four-state run | passed | idle, REG_WRITE, a 4-word CHUNK_WRITE and PASS_START after power-on: 340,610 clock edges and 14 SDRAM commands checked, 0 unknown control values, 0 unknown addresses; both planted unknowns caught |
+| coverage | passed | 98.0 % of 3,738 RTL lines over the short set (43 tests), against the 90 % minimum |
+| full set | passed | 15 of 15 tests; the 2^27-base rate run at 2 % coverage: 2.0000 bases per core cycle, overhead 767 cycles (0.0011 %), 29 freeze cycles (lane FIFO first fill), 10,753 pairs each once |
+| heavy (5 %) | passed | 2.0000 bases per core cycle, overhead 757 cycles, no queue, log or pending freeze, 26,887 pairs |
+| homology-2k | passed | 1.9999, overhead 2,479 cycles against G = 2,158, no stall |
+| homology-8k | passed | 1.9997, overhead 8,527 cycles against G = 8,302, no stall (the earlier dispatcher froze the queue for 4,095 cycles at 1 Mbase) |
+| clustered | missed, listed | acknowledged every 1.5 ms: 1.9000 bases per core cycle, 3,529,916 queue freeze cycles where the specification allows none, 161,032 pairs each once, at most 2,577 results unacknowledged |
+| clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7909, 7,834,352 queue freeze cycles, retention full (4,096 unacknowledged) |
+
+## 2 Place and route
+
+The four seeds are recorded with their paths in `runs/whole_design_pnr.md`
+section 12. On seed 4 the route report and the pad report gave:
+
+    core_clk          91.73     100.00 missed
+    ext_clk           93.71      75.00    met
+    sdram_clk        148.19     133.33    met
+    bridge_clk       170.07     100.00    met
+    core_clk           ext_clk                 8.18     10.00    met
+    sdram_capture_clk  sdram_clk               1.37      4.60    met
+    hold violations reported: 0
+    phase 101.25 deg (2.11 ns): setup 0.30 ns, hold 1.17 ns; capture to sdram_clk bound 5.09 ns
+    first write beat: data 3.21 ns, drive 6.95 ns at the pad; setup margin -2.84 ns
+    io_report: first write beat setup margin -2.84 ns
+
+The bitstream packed on seed 4 (`ecppack --compress`, 1.87 MB).
+
+## 3 What failed in the run and what followed
+
+The netlist smoke test and its planted fault were started as two goals of
+one make, each building the netlist binary through its own sub-make. Under
+`-j` the second build broke the first's precompiled header: the smoke test
+passed and the planted-fault build failed, so the step reported status 2.
+125f182 runs them one after the other, and the planted fault, run again on
+the same clone and netlist, was caught. The model's case test failed on the
+two new cases in CI (no truth files, and one cluster planted over another),
+which 6d2693c fixed; the release steps do not run it.
+
+## 4 Not run or not covered
+
+Grade 7, a hold analysis with clock skew and a board test were not run.
+nextpnr prints hold violations only when there are some, and its ECP5 model
+takes the global clock skew as zero. The netlist smoke test runs one test.
+The four-state run has no SDRAM model, so no read data, extension or result
+frame was simulated in four states. The host fixes of 1d32148 are not in
+this run; their figures are in `runs/host_faults.md`.
