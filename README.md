@@ -115,7 +115,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
-| Place and route, release run of fc94ed1 | routed on one seed, core_clk missed | seed 4: core_clk 91.73 MHz, ext_clk 93.71, sdram_clk 148.19, bridge_clk 170.07; 67,321 logic cells (80 %); seeds 1 to 3 still routing after two hours | `runs/whole_design_pnr.md` section 12, run R4 |
+| Place and route, release run of fc94ed1 | routed on three seeds, core_clk missed | core_clk 90.88, 98.28, 91.73 MHz on seeds 1, 2, 4; ext_clk 93.71 to 100.11, sdram_clk 135.70 to 148.19, bridge_clk 170.07 to 180.86; 67,321 logic cells (80 %); seed 3 still routing | `runs/whole_design_pnr.md` section 12, runs R1, R2, R4 |
 | Place and route, registered FIFO reads | routed, two clocks missed | 9f4a1bb's tree on four seeds: core_clk 83.74 to 94.14 MHz, sdram_clk 123.08 to 147.99 (met on two), ext_clk 75.68 to 106.38, bridge_clk 157.60 to 164.99; every crossing within its bound; no hold violation reported | `runs/whole_design_pnr.md` section 11, runs P1 to P4 |
 | Place and route, earlier | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
@@ -130,10 +130,10 @@ lanes stall at the densest load.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | missed | seed 4: core_clk 91.73 MHz against 100, ext_clk 93.71, sdram_clk 148.19, bridge_clk 170.07; seeds 1 to 3 still routing after two hours at 80 % fill |
+| Routed clocks, grade 8 | missed | core_clk 90.88, 98.28 and 91.73 MHz against 100 on seeds 1, 2 and 4; ext_clk, sdram_clk and bridge_clk met on all three; seed 3 still routing after 111 minutes at 80 % fill |
 | Hold | no violation reported | nextpnr's ECP5 model takes the global clock skew as zero |
 | Crossings | met | largest core_clk to ext_clk 8.18 ns of 10; read capture to sdram_clk 1.37 ns of 4.6 |
-| Pad timing | missed on one path | read capture 0.30 ns setup and 1.17 ns hold at 101.25 degrees; DQ drive enable 4.40 ns from the clock, first write beat 2.84 ns late; bridge enables inside their idle cycles |
+| Pad timing | missed | first write beat 2.84 to 3.78 ns late on every seed (DQ drive enable 4.40 to 5.34 ns from the clock); read capture met on seeds 2 and 4 and 1.42 ns short on seed 1; bridge enables inside their idle cycles |
 | Bitstream | packed | seed 4 |
 | Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 767 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
@@ -162,12 +162,14 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    reports (`runs/whole_design_pnr.md` sections 10 to 12): registered status
    flags (84.14 to 87.06 MHz on O1 to O4), registered block RAM reads and
    reset copies (83.74 to 94.14 MHz on P1 to P4), and the reworked
-   dispatcher, arbiter, X-drop streams and SDRAM reset (91.73 MHz on R4).
-   The best figure is 94.14 MHz (P2). On R4 the limit is the arbiter's
-   log-record take, nine LUT levels from the record register into the clock
-   enable of the record position with 8.35 ns of routing. The design fills
-   80 % of the device after the reworks, and router1 had not finished seeds
-   1 to 3 after two hours. sdram_clk met 133.33 MHz on R4.
+   dispatcher, arbiter, X-drop streams and SDRAM reset (90.88 to 98.28 MHz
+   on R1, R2 and R4). The best figure is 98.28 MHz (R2), limited by a lane's
+   loaded flag into the read enable of its lane FIFO's block RAM (8.26 ns of
+   routing). On R1 and R4 the limit is the arbiter's log-record take, nine
+   LUT levels from the record register into the clock enable of the record
+   position with 8.35 to 8.45 ns of routing. The design fills 80 % of the
+   device after the reworks, and router1 took 71 to 111 minutes and more.
+   ext_clk and sdram_clk met on R1, R2 and R4.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
    run.** nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -200,12 +202,14 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    the 2K and 8K homologies run without a stall (release run).
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
-   (`runs/io_timing.md`). On R4 the capture window holds with 0.30 ns of
-   setup and 1.17 ns of hold at 101.25 degrees (`flow/io_report.py`), with
-   the fast corner assumed at 0.6 of the routed delay, which nextpnr does not
-   give.
-8. **The SDRAM DQ drive enable misses the first write beat by 2.84 ns**
-   (R4). It is one fabric register for 32 pads, routed 1.74 to 4.40 ns to
+   (`runs/io_timing.md`). The capture window depends on the placement: at
+   101.25 degrees it holds on R2 and R4 (0.30 to 0.51 ns of setup) and misses
+   by 1.42 ns on R1, where one DQ input is routed 3.17 ns to its register
+   (`flow/io_report.py`, with the fast corner assumed at 0.6 of the routed
+   delay, which nextpnr does not give).
+8. **The SDRAM DQ drive enable misses the first write beat by 2.84 to
+   3.78 ns** (R1, R2, R4). It is one fabric register for 32 pads, routed up to
+   4.40 to 5.34 ns to
    their T inputs, where the interface budget (section 7.2) allows 0.67 ns.
    nextpnr packs an enable register into the I/O cell only behind an
    instantiated BB, which the cell declarations read by lint and synthesis do

@@ -5,10 +5,9 @@
 development machine (15 cores), with every step side by side.
 The host-protocol fixes of 1d32148 came after this run, so the release
 figures below are those of fc94ed1's RTL. Every step but the four seeds
-had ended by 04:37. Seed 4 ended at 04:34. Seeds 1, 2 and 3 were still
-routing at 05:03, after 120 minutes of routing with 12,600 to 21,500
-overused wires left, and the summary had not yet been printed; their
-figures are added when they end.
+had ended by 04:37. Seeds 4, 1 and 2 ended at 04:34, 05:10 and 05:10. Seed 3
+was still routing at 05:14 with 17,149 overused wires left, and this record
+was written then, before the summary was printed.
 
 ## 1 Steps
 
@@ -18,7 +17,7 @@ The table below gives each step, its result and its figures.
 |---|---|---|
 | lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
 | synthesis | passed | 49,505 LUT4, 3,245 CCU2C, 1,619 DPR16X4, 43,522 FF, 200 of 208 EBR, 2 MULT18X18D; 67,321 logic cells after packing (80 %) |
-| four seeds | missed, listed | seed 4: core_clk 91.73 MHz against 100, the first write beat's pad budget missed by 2.84 ns, every other clock and crossing met, no hold violation reported; seeds 1 to 3 still routing (section 2) |
+| four seeds | missed, listed | core_clk 90.88 (seed 1), 98.28 (seed 2) and 91.73 MHz (seed 4) against 100; ext_clk, sdram_clk and bridge_clk met on all three; every crossing within its bound; no hold violation reported; the first write beat's pad budget missed by 2.84 to 3.78 ns, and seed 1's read capture by 1.42 ns; seed 3 still routing (section 2) |
 | netlist smoke test | passed | `resets.soft` on the hull case on the synthesized netlist: a pass with results, a SOFT_RESET and a second pass equal to the model (152,696 core cycles at 752 per second) |
 | its planted fault | caught on a second run | the release run built the netlist binary twice side by side and the second build broke (fixed in 125f182); run again on the same build, the planted wrong pair failed with "1 missing, 1 extra" |
 | four-state run | passed | idle, REG_WRITE, a 4-word CHUNK_WRITE and PASS_START after power-on: 340,610 clock edges and 14 SDRAM commands checked, 0 unknown control values, 0 unknown addresses; both planted unknowns caught |
@@ -46,7 +45,11 @@ section 12. On seed 4 the route report and the pad report gave:
     first write beat: data 3.21 ns, drive 6.95 ns at the pad; setup margin -2.84 ns
     io_report: first write beat setup margin -2.84 ns
 
-The bitstream packed on seed 4 (`ecppack --compress`, 1.87 MB).
+Seeds 1 and 2 gave core_clk 90.88 and 98.28 MHz, ext_clk 93.73 and 100.11,
+sdram_clk 142.21 and 135.70, every crossing within its bound and no hold
+violation; their pad reports failed the first write beat by 3.78 and 3.58 ns,
+and seed 1's also the read capture by 1.42 ns. The bitstream packed on seeds
+1, 2 and 4 (`ecppack --compress`, 1.87 MB).
 
 ## 3 What failed in the run and what followed
 

@@ -421,9 +421,9 @@ stream, the X-drop landing registers and the SDRAM reset copies. It packs to
 | Run | Seed | Routing | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold | Pads |
 |---|---|---|---|---|---|---|---|---|---|
 | R4 | 4 | 4,236 s | 91.73 MHz | 93.71 MHz | 148.19 MHz | 170.07 MHz | core_clk to ext_clk 8.18 ns of 10 | none reported | first write beat -2.84 ns |
-| R1 | 1 | still routing at 05:03 after 7,200 s | | | | | | | |
-| R2 | 2 | still routing at 05:03 after 7,200 s | | | | | | | |
-| R3 | 3 | still routing at 05:03 after 7,200 s | | | | | | | |
+| R1 | 1 | 6,533 s | 90.88 MHz | 93.73 MHz | 142.21 MHz | 180.86 MHz | core_clk to ext_clk 7.78 ns of 10 | none reported | read capture -1.42 ns, first write beat -3.78 ns |
+| R2 | 2 | 6,475 s | 98.28 MHz | 100.11 MHz | 135.70 MHz | 174.64 MHz | core_clk to ext_clk 7.95 ns of 10 | none reported | first write beat -3.58 ns |
+| R3 | 3 | still routing at 05:14 with 17,149 overused wires | | | | | | | |
 
 The three loops that limited core_clk on P1 to P4 are gone from the reports:
 neither the take loop over the window-unit heads nor the dispatcher's decide
@@ -436,11 +436,18 @@ enable of the record position, 8.35 ns of routing:
     routing   1.56 10.90 Net ...arbiter.record_position_TRELLIS_FF_Q_CE (68,33) -> (67,15)
     Info: 2.56 ns logic, 8.35 ns routing
 
-sdram_clk met 133.33 MHz on R4 with 11 % to spare, limited inside the
+R1 is limited by the same take (90.88 MHz). R2 reaches 98.28 MHz, 1.7 %
+short, limited by a lane's loaded flag into the clock enable of its lane
+FIFO's block RAM read port (8.26 ns of routing), which the registered FIFO
+read of 572e64e added. sdram_clk met 133.33 MHz on R1, R2 and R4, on R4 with
+11 % to spare, limited inside the
 controller (cur_sel to its timers, 4.91 ns of routing). ext_clk kept 25 % on
 R4; its worst path no longer runs through the X-drop streams.
 
-The pad report (`flow/io_report.py`) passed the read capture: the pad-to-
+On R1 the pad report failed the read capture as well: one DQ input is
+routed 3.17 ns to its fabric capture register, which leaves -1.42 ns of
+setup at 101.25 degrees, so the capture window depends on the placement.
+On R4 the pad report (`flow/io_report.py`) passed the read capture: the pad-to-
 register routing of the 32 DQ inputs is 0.64 to 1.45 ns, and the 101.25 degree
 phase leaves 0.30 ns of setup and 1.17 ns of hold with the fast corner assumed
 at 0.6 of the routed delay. It failed the first write beat. The SDRAM DQ drive
@@ -450,14 +457,13 @@ to 4.40 ns, while the budget of the interface document (section 7.2) allows
 2.84 ns late. The bridge's DATA and BE enables reach their pads 7.78 ns after
 the clock edge, inside the two idle cycles of a bus turn.
 
-Routing took 71 minutes on R4 and was still running on R1 to R3 after two
-hours, with 12,000 to 21,000 overused wires left, while the release's
-simulations shared the machine. The fill of 80 % is the cause: router1 needed
+Routing took 71 minutes on R4 and 108 minutes on R1 and R2, and R3 was
+still routing after 111 minutes, while the release's simulations shared the
+machine for the first 90 minutes. The fill of 80 % is the cause: router1 needed
 36 to 72 minutes at 71 % on O1 to O4 and P1 to P4.
 
 This was the third whole-design attempt on core_clk that answered the
 limiting paths read from the routed reports (63deac1's registered status
 flags, the registered FIFO reads of P1 to P4, and the reworks of R1 to R4).
-core_clk reached 84.14 to 87.06, 83.74 to 94.14 and 91.73 MHz (R4) against
-100 MHz. The best figure, 94.14 MHz on P2, came from a placement where the
-take loop happened to stay short.
+core_clk reached 84.14 to 87.06, 83.74 to 94.14 and 90.88 to 98.28 MHz
+against 100 MHz. The best figure is 98.28 MHz on R2.
