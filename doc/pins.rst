@@ -185,12 +185,11 @@ bridge_clk to DATA and BE enable at T  1.70 to 5.24 ns    reaches the pads
                                                           two idle cycles
 =====================================  =================  ==================
 
-The figures move with the placement. On seed 1 of the same run one DQ input
-is routed 3.17 ns to its capture register, and the read capture misses its
-setup by 1.42 ns at 101.25 degrees; on seed 2 it holds with 0.51 ns. The
-first write beat misses on every seed (by 2.84 to 3.78 ns), because the DQ
-drive enable is one fabric
-register for 32 pads, placed away from them. An enable in each pad's I/O
-cell needs the I/O buffer instantiated (runs/io_timing.md). Raising the
-enable one cycle ahead of the first beat, where the read-to-write turnaround
-leaves the bus free, is the other way.
+The figures move with the placement. On seed 1 of the same run one DQ input is
+routed 3.17 ns to its capture register, and the read capture misses its setup
+by 1.42 ns at 101.25 degrees; on seed 2 it holds with 0.51 ns. The first write
+beat misses on every seed (by 2.84 to 3.78 ns), because the DQ drive enable is
+one fabric register for 32 pads, placed away from them. An enable in each
+pad's I/O cell needs the I/O buffer instantiated (runs/io_timing.md). Raising
+the enable one cycle ahead of the first beat, where the read-to-write
+turnaround leaves the bus free, is the other way.
