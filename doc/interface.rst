@@ -806,13 +806,14 @@ Time 0 in the output budget is the sdram_clk edge at the output registers.
 Command, address and write data reach the device pins at 1.02 + 1.82 + 0.5 =
 3.34 ns at the earliest and 1.02 + 2.19 + 1.0 = 4.21 ns at the latest on grade
 8, and the forwarded clock rises at 3.75 + 0.74 + 1.82 + 0.5 = 6.81 ns to
-3.75 + 0.74 + 2.19 + 1.0 = 7.69 ns. The DQ enable is a fabric register. Its
-path to the pin is the delay E from the sdram_clk edge to the pad's T input
+3.75 + 0.74 + 2.19 + 1.0 = 7.69 ns. The DQ enable is a fabric register, and
+the controller raises it one period ahead of the first write beat. Its path
+to the pin is the delay E from the sdram_clk edge to the pad's T input
 (register, the placer's inverter and routing) plus the 2.11 to 2.54 ns driver
 enable, so the first write beat is driven at A, the later of the data
-(3.21 ns) and E + 2.54 ns. The write data setup below holds while E is at most
-0.67 ns (0.76 ns on grade 7) and falls by the excess above it. The next output
-change comes one period later. The margins are listed below.
+(3.21 ns) and E + 2.54 - 7.5 ns. The write data setup below holds while E is
+at most 8.17 ns (8.26 ns on grade 7). The next output change comes one period
+later. The margins are listed below.
 
 ================================  ==============================  =======  =======
 Path                              Worst case (grade 8)            Grade 8  Grade 7
@@ -850,11 +851,12 @@ sdram_clk edge that could disturb them.
 
 The device drives the last beat of a read burst until tHZ after the forwarded
 clock edge ten cycles after READ, which is at most 7.69 + 75 + 5.4 + 1.0 =
-89.1 ns at the FPGA pin. The controller issues WRITE no earlier than CL + 9 =
-12 cycles after READ, so its DQ enable reaches the pin no earlier than 90 +
-0.33 + 0.15 + 2.11 + 0.5 = 93.1 ns, with no routing counted. A WRITE one cycle
-earlier would overlap the device's output, and the testbench's SDRAM model
-rejects it.
+89.1 ns at the FPGA pin. The controller raises the DQ enable no earlier than
+the edge CL + 9 = 12 cycles after READ, while a write is held, so the enable
+reaches the pin no earlier than 90 + 0.33 + 0.15 + 2.11 + 0.5 = 93.1 ns, with
+no routing counted. It issues the WRITE one cycle later, no earlier than
+CL + 10 = 13 cycles after READ. An enable one cycle earlier would overlap the
+device's output, and the testbench's SDRAM model rejects it.
 
 Lane reads need 12.5 Mwords/s, host writes 12.5 Mwords/s and extension fetches
 at most 2.5 Mwords/s, against 133 Mwords/s at the pins. The controller keeps a
@@ -874,8 +876,10 @@ FIFOs, host frames at 33 Mwords/s and random fetches delivered 12.49 Mwords/s
 to both lanes with no stall cycle, and 82.3 Mwords/s with the lanes drained at
 full speed (testbench of the SDRAM controller, seed 1).
 
-The read capture and the DQ enable run through fabric routing that the placer
-does not constrain, so their margins hold only for the routed image they were
-taken from. Every routed image is checked with its own routing delays R, r
+The read capture and the DQ enable run through fabric routing, so their
+margins hold only for the routed image they were taken from. To keep R small,
+the place-and-route flow holds each capture register within four columns and
+two rows of its own pad (``flow/preplace.py``), because the unconstrained
+placer left one 29 rows away, 3.17 ns from its pad. Every routed image is checked with its own routing delays R, r
 and E, and the capture phase is set again when P leaves the middle of its
 window.

@@ -178,10 +178,11 @@ def main():
     if dq_enable:
         clock_early = PERIOD / 2 + db["oddr"][0] + db["paddo"][0] + BOARD[0]
         data = db["oreg"] + db["paddo"][1]
-        enable = max(f[2] for f in dq_enable) + db["paddt"][1]
+        # The enable rises one period ahead of the first beat
+        enable = max(f[2] for f in dq_enable) + db["paddt"][1] - PERIOD
         margin = clock_early - max(data, enable) - BOARD[1] - DEVICE_SETUP - SKEW_IO
-        print("  first write beat: data %.2f ns, drive %.2f ns at the pad; setup margin %.2f ns"
-              % (data, enable, margin))
+        print("  first write beat: data %.2f ns, drive %.2f ns at the pad, enable one period ahead;"
+              " setup margin %.2f ns" % (data, enable, margin))
         if margin < 0:
             errors.append("first write beat setup margin %.2f ns" % margin)
     bus_enable = enables(BRIDGE_BUS, "bridge DATA and BE")

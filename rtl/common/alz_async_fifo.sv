@@ -4,7 +4,8 @@
 module alz_async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit SKID       = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -97,7 +98,58 @@ module alz_async_fifo #(
       rd_gray <= to_gray(rd_bin + 1'b1);
     end
 
-  if (OUTPUT_REG) begin : g_output_reg
+  if (OUTPUT_REG && SKID) begin : g_skid
+    // As the output register below, but the block RAM read enable follows
+    // from FIFO registers alone. A word read while the output is held waits
+    // in a skid register, so the reader's ready reaches only fabric
+    // registers and never the block RAM's clock enable across the die.
+    logic [WIDTH-1:0] ram_word;
+    logic             ram_valid;
+    logic [WIDTH-1:0] skid_word;
+    logic             skid_valid;
+    logic             output_free;
+    logic             from_skid;
+    logic             from_ram;
+    logic             to_skid;
+    logic             ram_left;
+
+    assign load        = !empty && !(ram_valid && skid_valid && rd_valid);
+    assign output_free = !rd_valid || rd_ready;
+    assign from_skid   = output_free && skid_valid;
+    assign from_ram    = output_free && !skid_valid && ram_valid;
+    assign to_skid     = ram_valid && !from_ram && (!skid_valid || from_skid);
+    assign ram_left    = from_ram || to_skid;
+
+    always_ff @(posedge rd_clk)
+      if (load)
+        ram_word <= mem[rd_bin[A-1:0]];
+
+    always_ff @(posedge rd_clk) begin
+      if (to_skid)
+        skid_word <= ram_word;
+      if (from_skid)
+        rd_data <= skid_word;
+      else if (from_ram)
+        rd_data <= ram_word;
+    end
+
+    always_ff @(posedge rd_clk or posedge rd_hold)
+      if (rd_hold) begin
+        ram_valid  <= 1'b0;
+        skid_valid <= 1'b0;
+        rd_valid   <= 1'b0;
+      end else begin
+        ram_valid  <= load || (ram_valid && !ram_left);
+        skid_valid <= to_skid || (skid_valid && !from_skid);
+        rd_valid   <= (rd_valid && !rd_ready) || from_skid || from_ram;
+      end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge rd_clk)
+      if (load && ram_valid && !ram_left)
+        $error("block RAM word overwritten before it left");
+`endif
+  end else if (OUTPUT_REG) begin : g_output_reg
     // Block RAM read data takes about 4.2 ns from the clock on its own, so it
     // is registered once more in the fabric before any logic sees it. The
     // extra stage keeps the show-ahead order and costs one cycle of latency.

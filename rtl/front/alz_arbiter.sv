@@ -50,6 +50,9 @@ module alz_arbiter
   logic [LA:0]            log_read;
   logic                   log_empty;
   logic                   log_take;
+  logic [LA:0]            log_level;
+  logic                   log_ready;
+  logic                   log_single;
 
   assign log_empty = log_write == log_read;
 
@@ -112,25 +115,60 @@ module alz_arbiter
     end
   end
 
-  assign emit     = record_valid && pair_room;
-  assign log_take = (!record_valid || (emit && !more)) && !log_empty;
+  // Groups left after the pair in hand, counted in registers
+  // The take enables about 60 registers spread over the arbiter, so it is
+  // decided from registered flags only. record_more is the registered copy of
+  // more, and log_ready and log_single stand for a log level above zero and
+  // equal to one.
+  logic [SLOTS-1:0] log_slots;
+  logic [SLOTS-1:0] record_rest;
+  logic             record_more;
+
+  function automatic logic beyond_two(input logic [SLOTS-1:0] slots);
+    logic [3:0] count;
+    count = '0;
+    for (int g = 0; g < GROUPS; g++)
+      count = count + 4'(|slots[4 * g +: 4]);
+    return count > 4'd2;
+  endfunction
+
+  assign log_slots   = log_ram[log_read[LA-1:0]][SLOTS-1:0];
+  assign record_rest = record & ~split_slots;
+  assign emit        = record_valid && pair_room;
+  assign log_take    = log_ready && (!record_valid || (pair_room && !record_more));
+  assign log_level   = log_write - log_read;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       log_write    <= '0;
       log_read     <= '0;
+      log_ready    <= 1'b0;
+      log_single   <= 1'b0;
       record_valid <= 1'b0;
+      record_more  <= 1'b0;
     end else begin
       if (release_valid)
         log_write <= log_write + 1'b1;
+
+      // Level after this cycle's write and take
+      if (release_valid && !log_take) begin
+        log_ready  <= 1'b1;
+        log_single <= !log_ready;
+      end else if (!release_valid && log_take) begin
+        log_ready  <= !log_single;
+        log_single <= log_level == (LA + 1)'(2);
+      end
+
       if (log_take) begin
         log_read        <= log_read + 1'b1;
         record_valid    <= 1'b1;
-        record          <= log_ram[log_read[LA-1:0]][SLOTS-1:0];
+        record_more     <= beyond_two(log_slots);
+        record          <= log_slots;
         record_position <= log_ram[log_read[LA-1:0]][SLOTS +: POS_W];
       end else if (emit) begin
-        record_valid <= more;
-        record       <= record & ~split_slots;
+        record_valid <= record_more;
+        record_more  <= beyond_two(record_rest);
+        record       <= record_rest;
       end
     end
   end
@@ -620,6 +658,15 @@ module alz_arbiter
   always_ff @(posedge clk)
     if (!rst && !clear && release_valid && (log_write - log_read) == (LA + 1)'(2 ** LA))
       $error("release log overflow");
+
+  // The registered take flags must follow the log level and the record
+  always_ff @(posedge clk)
+    if (!rst && !clear) begin
+      if (log_ready != !log_empty || log_single != (log_level == (LA + 1)'(1)))
+        $error("log flags %b%b do not match level %0d", log_ready, log_single, log_level);
+      if (record_valid && record_more != more)
+        $error("registered group count disagrees with the record");
+    end
 
   // Each entry's last flag is kept beside its data, and the gather must read
   // the entry whose flag the take used

@@ -77,14 +77,15 @@ module alz_sdram_ctrl #(
   localparam int RFSH_W  = $clog2(REFRESH_CYCLES);
 
   // Timers: ACT and PRE readiness and tRCD per bank, then ACT to ACT, READ
-  // spacing and WRITE spacing
-  localparam int TIMERS = 15;
+  // spacing, WRITE spacing and the DQ bus turn
+  localparam int TIMERS = 16;
   localparam int TM_ACT = 0;
   localparam int TM_PRE = 4;
   localparam int TM_RCD = 8;
   localparam int TM_RRD = 12;
   localparam int TM_RD  = 13;
   localparam int TM_WR  = 14;
+  localparam int TM_BUS = 15;
 
   localparam logic [TIMER_W-1:0] LOAD_RCD    = TIMER_W'(T_RCD - 1);
   localparam logic [TIMER_W-1:0] LOAD_RP     = TIMER_W'(T_RP - 1);
@@ -93,7 +94,8 @@ module alz_sdram_ctrl #(
   localparam logic [TIMER_W-1:0] LOAD_RC     = TIMER_W'(T_RC - 1);
   localparam logic [TIMER_W-1:0] LOAD_RRD    = TIMER_W'(T_RRD - 1);
   localparam logic [TIMER_W-1:0] LOAD_BURST  = TIMER_W'(7);
-  localparam logic [TIMER_W-1:0] LOAD_RD_WR  = TIMER_W'(CAS_LATENCY + 8);
+  localparam logic [TIMER_W-1:0] LOAD_BUS    = TIMER_W'(CAS_LATENCY + 8);
+  localparam logic [TIMER_W-1:0] LOAD_RD_WR  = TIMER_W'(CAS_LATENCY + 9);
   localparam logic [TIMER_W-1:0] LOAD_WR_PRE = TIMER_W'(6 + T_WR);
 
   function automatic logic [TIMER_W-1:0] longer(input logic [TIMER_W-1:0] value,
@@ -159,6 +161,7 @@ module alz_sdram_ctrl #(
   logic       issue_mrs;
   logic       take;
   logic       write_beat;
+  logic       write_drive;
   logic [3:0] bank_sel;
 
   assign bank_sel   = cur_sel;
@@ -190,6 +193,12 @@ module alz_sdram_ctrl #(
   assign ready      = state == S_RUN || state == S_RFSH_PRE || state == S_RFSH;
   assign write_busy = cur_valid && cur_write;
   assign write_beat = cur_valid && cur_write && (issue_col || cur_phase == P_DATA);
+
+  // The DQ drive enable reaches the pads through fabric, so it rises a cycle
+  // ahead of the first beat, as soon as a write is held and the last read
+  // burst has left the bus. The WRITE command waits one cycle longer than
+  // the bus turn for this.
+  assign write_drive = cur_valid && cur_write && timer_ok[TM_BUS];
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -303,6 +312,8 @@ module alz_sdram_ctrl #(
     timer_value[TM_RD]  = LOAD_BURST;
     timer_load[TM_WR]   = issue_col;
     timer_value[TM_WR]  = cur_write ? LOAD_BURST : LOAD_RD_WR;
+    timer_load[TM_BUS]  = issue_col && !cur_write;
+    timer_value[TM_BUS] = LOAD_BUS;
   end
 
   // Down counters with a registered done flag
@@ -411,7 +422,7 @@ module alz_sdram_ctrl #(
     end else begin
       {cs_n, ras_n, cas_n, we_n} <= command;
       dqm   <= write_beat ? {4{cur_mask[cur_beat]}} : 4'h0;
-      dq_oe <= write_beat;
+      dq_oe <= write_drive;
     end
   end
 

@@ -13,12 +13,14 @@ FIFO_RTL   := $(FIFO_ROOT)/rtl/common/alz_async_fifo.sv
 FIFO_TB    := $(FIFO_ROOT)/tb/common/tb_async_fifo.sv
 FIFO_VLT   := $(FIFO_ROOT)/tb/common/lint.vlt
 
-# Depth and output register of each build
-FIFO_CONFIGS := d4_r0 d4_r1 d9_r0 d9_r1
+# Depth, output register and skid register of each build
+FIFO_CONFIGS := d4_r0 d4_r1 d4_s1 d9_r0 d9_r1 d9_s1
 fifo_d4_r0   := -GDEPTH_LOG2=4 -GOUTPUT_REG=0
 fifo_d4_r1   := -GDEPTH_LOG2=4 -GOUTPUT_REG=1
+fifo_d4_s1   := -GDEPTH_LOG2=4 -GOUTPUT_REG=1 -GSKID=1
 fifo_d9_r0   := -GDEPTH_LOG2=9 -GOUTPUT_REG=0
 fifo_d9_r1   := -GDEPTH_LOG2=9 -GOUTPUT_REG=1
+fifo_d9_s1   := -GDEPTH_LOG2=9 -GOUTPUT_REG=1 -GSKID=1
 
 # $(1) folder, $(2) FIFO source, $(3) parameters
 FIFO_VERILATE = mkdir -p $(1) && verilator --binary --timing --timescale 1ps/1ps -Wall -O2 -j 2 \
@@ -35,6 +37,7 @@ fifo-test: fifo-lint fifo-sim fifo-faults
 fifo-lint:
 	verilator --lint-only -Wall $(FIFO_DEPS) $(FIFO_RTL) --top-module alz_async_fifo -GDEPTH_LOG2=9 -GOUTPUT_REG=0
 	verilator --lint-only -Wall $(FIFO_DEPS) $(FIFO_RTL) --top-module alz_async_fifo -GDEPTH_LOG2=9 -GOUTPUT_REG=1
+	verilator --lint-only -Wall $(FIFO_DEPS) $(FIFO_RTL) --top-module alz_async_fifo -GDEPTH_LOG2=9 -GOUTPUT_REG=1 -GSKID=1
 
 # ----------------------------------------------------------------------------
 # Every configuration on every seed
@@ -55,7 +58,7 @@ fifo-sim: $(foreach c,$(FIFO_CONFIGS),$(FIFO_BUILD)/$(c)/tb_async_fifo)
 # ----------------------------------------------------------------------------
 # Each fault replaces one line in a copy of the FIFO. The line must occur
 # exactly once, and the run must stop with the fault's own message.
-FIFO_FAULTS := hold direct rate reset
+FIFO_FAULTS := hold direct rate reset skid skid-rate
 
 fault_hold_config   := d4_r1
 fault_hold_line     := assign advance = ram_valid && (!rd_valid || rd_ready);
@@ -71,6 +74,16 @@ fault_rate_config   := d9_r1
 fault_rate_line     := assign load    = !empty && (!ram_valid || advance);
 fault_rate_plant    := assign load    = !empty && !ram_valid;
 fault_rate_message  := gaps in the read stream
+
+fault_skid_config   := d4_s1
+fault_skid_line     := assign from_skid   = output_free && skid_valid;
+fault_skid_plant    := assign from_skid   = skid_valid;
+fault_skid_message  := read data changed or vanished while held
+
+fault_skid-rate_config  := d9_s1
+fault_skid-rate_line    := assign load        = !empty && !(ram_valid && skid_valid && rd_valid);
+fault_skid-rate_plant   := assign load        = !empty && !ram_valid;
+fault_skid-rate_message := gaps in the read stream
 
 fault_reset_config  := d4_r1
 fault_reset_line    := assign wr_ready = !full && !wr_hold;

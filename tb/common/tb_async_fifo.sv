@@ -4,7 +4,8 @@
 
 module tb_async_fifo #(
   parameter int DEPTH_LOG2 = 4,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit SKID       = 1'b0
 );
 
   localparam int WIDTH = 32;
@@ -21,7 +22,7 @@ module tb_async_fifo #(
   logic [WIDTH-1:0] rd_data;
   logic             rd_ready = 1'b0;
 
-  alz_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_REG(OUTPUT_REG)) dut (
+  alz_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_REG(OUTPUT_REG), .SKID(SKID)) dut (
     .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_level,
     .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready
   );
@@ -79,8 +80,8 @@ module tb_async_fifo #(
   int unsigned rd_cycles = 0;
 
   task automatic fail(input string message);
-    $display("ERROR: %s (seed %0d, DEPTH_LOG2 %0d, OUTPUT_REG %0d, time %0t)",
-             message, seed, DEPTH_LOG2, OUTPUT_REG, $time);
+    $display("ERROR: %s (seed %0d, DEPTH_LOG2 %0d, OUTPUT_REG %0d, SKID %0d, time %0t)",
+             message, seed, DEPTH_LOG2, OUTPUT_REG, SKID, $time);
     $fatal(1);
   endtask
 
@@ -262,7 +263,7 @@ module tb_async_fifo #(
     // Full FIFO, then one word per read cycle
     phase = FILL;
     repeat (2 ** DEPTH_LOG2 * 3 + 20) @(posedge rd_clk);
-    if (wr_ready || expected.size() != 2 ** DEPTH_LOG2 + 1 + int'(OUTPUT_REG))
+    if (wr_ready || expected.size() != 2 ** DEPTH_LOG2 + 1 + int'(OUTPUT_REG) + int'(SKID))
       fail($sformatf("FIFO holds %0d words after the fill, ready %0d", expected.size(), wr_ready));
     phase = STREAM;
     stream_cycles = 2 ** DEPTH_LOG2;
@@ -285,8 +286,8 @@ module tb_async_fifo #(
       fail($sformatf("weak run: %0d full, %0d held, %0d empty, %0d first writes, %0d and %0d resets",
                      full_cycles, held_cycles, empty_reads, first_writes, wr_resets, rd_resets));
 
-    $display("tb_async_fifo: PASS seed %0d DEPTH_LOG2 %0d OUTPUT_REG %0d: %0d written, %0d read, %0d full, %0d held, %0d resets",
-             seed, DEPTH_LOG2, OUTPUT_REG, written, read, full_cycles, held_cycles, wr_resets + rd_resets);
+    $display("tb_async_fifo: PASS seed %0d DEPTH_LOG2 %0d OUTPUT_REG %0d SKID %0d: %0d written, %0d read, %0d full, %0d held, %0d resets",
+             seed, DEPTH_LOG2, OUTPUT_REG, SKID, written, read, full_cycles, held_cycles, wr_resets + rd_resets);
     $finish;
   end
 
