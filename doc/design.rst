@@ -289,6 +289,13 @@ groups share a lane (slot number mod 4) is loaded one group at a time, so the
 stage holds at most one slot per lane, at most four in all, and never mixes
 two release positions.
 
+The split register takes the next record when it is empty, or when the pair
+it emits is its last, and this decision enables about 60 registers across the
+arbiter. It is made from registered flags only: the log's level above zero and
+equal to one, and whether more than two non-empty groups are left in the
+record, which is computed as each record or remainder is loaded. Simulation
+assertions check each flag against the log pointers and the record.
+
 In each cycle the stage takes every slot of the window whose oldest buffered
 entry is ready and whose lower slots in the window all end their groups in
 that cycle, at most one seed from each unit. A slot is left only when its
@@ -869,7 +876,15 @@ output alone takes 4.1 to 4.3 ns from the clock. The read side stays
 show-ahead and keeps the order of the words, a word reaches it one read-clock
 cycle later than without the register, and the FIFO holds one word more. Both
 read registers are cleared with the read end, so no stale word survives a
-reset. The transmit FIFO's words go straight into the bridge's own buffer,
+reset.
+
+The lane FIFOs also set ``SKID``. Their block RAM is read whenever fewer than
+three words are held in the block RAM output, a skid register and the output
+register, so its read enable follows FIFO registers alone. A word read while
+the output is held waits in the skid register, and the lane's ready reaches
+only the two fabric registers. Without it the lane's loaded flag ran across
+the die into the block RAM's clock enable (8.26 ns of routing on one routed
+seed). The FIFO holds one word more again. The transmit FIFO's words go straight into the bridge's own buffer,
 and the other FIFOs are built in LUT RAM, so they read as before.
 
 =======================  ==============  ==============  =======================

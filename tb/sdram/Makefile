@@ -15,7 +15,7 @@ SDRAM_CPP := $(SDRAM_TB)/tb_sdram.cpp $(SDRAM_TB)/sdram_model.cpp
 
 SDRAM_VERILATOR = mkdir -p $(SDRAM_BUILD)/$(1) && verilator --cc --exe --build -j $(SDRAM_JOBS) -O2 --top-module tb_sdram \
                   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/$(SDRAM_TB)" \
-                  -Mdir $(SDRAM_BUILD)/$(1) -o tb_sdram $(2) $(SDRAM_SIM) $(SDRAM_CPP)
+                  -Mdir $(SDRAM_BUILD)/$(1) -o tb_sdram $(2) $(or $(3),$(SDRAM_SIM)) $(SDRAM_CPP)
 
 .PHONY: sdram-test sdram-lint sdram-sim sdram-negative sdram-ooc
 
@@ -44,13 +44,30 @@ $(SDRAM_BUILD)/slow_refresh/tb_sdram: $(SDRAM_SIM) $(SDRAM_CPP) $(SDRAM_TB)/sdra
 $(SDRAM_BUILD)/short_powerup/tb_sdram: $(SDRAM_SIM) $(SDRAM_CPP) $(SDRAM_TB)/sdram_model.h
 	$(call SDRAM_VERILATOR,short_powerup,-GPOWERUP_CYCLES=13334)
 
+# Planted controller faults, built from an edited copy of the controller
+SDRAM_CTRL := rtl/sdram/alz_sdram_ctrl.sv
+
+$(SDRAM_BUILD)/late_drive/alz_sdram_ctrl.sv: $(SDRAM_CTRL)
+	mkdir -p $(@D)
+	sed 's/dq_oe <= write_drive;/dq_oe <= write_beat;/' $< > $@
+	@grep -q 'dq_oe <= write_beat;' $@ || { rm -f $@; echo "late_drive: the drive enable was not replaced"; exit 1; }
+
+$(SDRAM_BUILD)/early_bus/alz_sdram_ctrl.sv: $(SDRAM_CTRL)
+	mkdir -p $(@D)
+	sed 's/\(LOAD_BUS *= TIMER_W.(CAS_LATENCY + \)8)/\17)/' $< > $@
+	@grep -q 'LOAD_BUS *= TIMER_W.(CAS_LATENCY + 7)' $@ || { rm -f $@; echo "early_bus: the bus turn was not shortened"; exit 1; }
+
+$(SDRAM_BUILD)/%/tb_sdram: $(SDRAM_BUILD)/%/alz_sdram_ctrl.sv $(SDRAM_SIM) $(SDRAM_CPP) $(SDRAM_TB)/sdram_model.h
+	$(call SDRAM_VERILATOR,$*,,$(SDRAM_SIM:$(SDRAM_CTRL)=$<))
+
 sdram-sim: $(SDRAM_BUILD)/good/tb_sdram
 	$< +seed=1 | tee $(SDRAM_BUILD)/sim.log
 	grep -q "tb_sdram: PASS" $(SDRAM_BUILD)/sim.log
 
 # Each bad input must fail with its own message
 sdram-negative: $(SDRAM_BUILD)/good/tb_sdram $(SDRAM_BUILD)/short_trcd/tb_sdram \
-                $(SDRAM_BUILD)/slow_refresh/tb_sdram $(SDRAM_BUILD)/short_powerup/tb_sdram
+                $(SDRAM_BUILD)/slow_refresh/tb_sdram $(SDRAM_BUILD)/short_powerup/tb_sdram \
+                $(SDRAM_BUILD)/late_drive/tb_sdram $(SDRAM_BUILD)/early_bus/tb_sdram
 	! $(SDRAM_BUILD)/short_trcd/tb_sdram > $(SDRAM_BUILD)/short_trcd.log 2>&1
 	grep "tRCD violated" $(SDRAM_BUILD)/short_trcd.log
 	! $(SDRAM_BUILD)/slow_refresh/tb_sdram > $(SDRAM_BUILD)/slow_refresh.log 2>&1
@@ -61,6 +78,10 @@ sdram-negative: $(SDRAM_BUILD)/good/tb_sdram $(SDRAM_BUILD)/short_trcd/tb_sdram 
 	grep "before the 200000.000 ns wait" $(SDRAM_BUILD)/short_powerup.log
 	! $(SDRAM_BUILD)/good/tb_sdram +corrupt > $(SDRAM_BUILD)/corrupt.log 2>&1
 	grep "data mismatch" $(SDRAM_BUILD)/corrupt.log
+	! $(SDRAM_BUILD)/late_drive/tb_sdram > $(SDRAM_BUILD)/late_drive.log 2>&1
+	grep "DQ drive late" $(SDRAM_BUILD)/late_drive.log
+	! $(SDRAM_BUILD)/early_bus/tb_sdram > $(SDRAM_BUILD)/early_bus.log 2>&1
+	grep "DQ contention" $(SDRAM_BUILD)/early_bus.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, grades 8 and 7, two seeds

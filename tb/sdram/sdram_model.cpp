@@ -130,12 +130,19 @@ void SdramModel::posedge(uint64_t time_ps, const SdramPins& pins) {
     ever_driven_ = true;
     last_drive_edge_ = edge_;
   }
+  last_dq_en_ = pins.dq_en;
 }
 
 void SdramModel::data_beat(const SdramPins& pins) {
   if (!burst_.active || !burst_.write)
     return;
   unsigned span = single_write_ ? 1 : burst_length_;
+
+  // The card's drive enable reaches the pads through fabric, about 5 ns
+  // after the clock, so it must already be on at the edge before the WRITE.
+  // This holds for every burst, masked or not.
+  if (burst_.beat == 0 && !last_dq_en_)
+    fail("DQ drive late: first write beat without the controller driving DQ at the edge before");
   if (!pins.dq_en && pins.dqm != 0xF)
     fail("write beat " + std::to_string(burst_.beat) + " with DQ not driven");
   uint32_t* word = cell(burst_.bank, burst_.row, burst_column(burst_, burst_.beat), true);

@@ -158,6 +158,7 @@ class SdramModel {
   uint32_t drive_data_ = 0;
   uint64_t last_drive_edge_ = 0;
   bool     ever_driven_ = false;
+  bool     last_dq_en_ = false;   // controller drive at the edge before
 
   std::vector<std::unique_ptr<uint32_t[]>> rows_;
 };

@@ -94,6 +94,7 @@ be changed through `SdramTiming`.
 | Bank state                | ACTIVE to an open bank, READ or WRITE to a closed one, AUTO REFRESH or MODE REGISTER SET with a bank open |
 | Burst cut                 | PRECHARGE or WRITE ending a read burst before its last beat |
 | DQ turnaround             | the controller may drive DQ only from the second edge after the device's last beat |
+| DQ drive lead             | the controller drives DQ at the edge before the first beat of every write burst, masked or not |
 | Refresh                   | every row within 64 ms, or within the scaled window        |
 
 The device refreshes rows in the order of its internal counter, so the
@@ -132,7 +133,8 @@ built for. The run covers:
 
 `make -f tb/sdram/Makefile sdram-test` from the repository root lints the
 RTL, builds and runs the testbench, and then runs the bad builds, each of
-which must fail with its own message.
+which must fail with its own message. The last two are built from a copy of
+`alz_sdram_ctrl.sv` edited in the build folder.
 
 | Target             | Bad input                           | Expected message               |
 |--------------------|-------------------------------------|--------------------------------|
@@ -140,6 +142,8 @@ which must fail with its own message.
 | slow_refresh       | refresh every 1,100 cycles          | `refresh gap`, and with `+nogap` `refreshed after` |
 | short_powerup      | power-up wait of 100 us             | `before the 200000.000 ns wait` |
 | good, `+corrupt`   | one bit flipped in the model        | `data mismatch`                |
+| late_drive         | `dq_oe <= write_beat;`, drive raised with the WRITE | `DQ drive late`  |
+| early_bus          | `LOAD_BUS` of CAS latency + 7, drive raised a cycle early | `DQ contention` |
 
 `make -f tb/sdram/Makefile sdram-ooc` synthesizes `alz_sdram` alone and runs
 nextpnr out of context on two seeds of grades 8 and 7 at 178 MHz.
