@@ -156,7 +156,7 @@ PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 # report, the pad report, the picture and the bitstream are made either way.
 ROUTER ?= router1
 PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router $(ROUTER) --threads 4 \
+	  --placer static --router $(ROUTER) --threads 4 --pre-place flow/preplace.py \
 	  --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)

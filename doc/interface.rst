@@ -574,6 +574,10 @@ Word    Contents
         byte enable low and headers with LEN above 4,096
 ======  ============================================================
 
+The words are read one at a time as the frame is sent, at least four core
+cycles apart and later while the transmit FIFO is full. The counters of a
+running pass can therefore advance between the words of one report.
+
 States are IDLE 0, RUNNING 1, FROZEN 2, DONE 3 and ABORTED 4. Stop reasons
 are NONE 0, BRIDGE_LOST 1, HOST_TIMEOUT 2, BRIDGE_RESET 3 and SDRAM_RESET 4.
 
@@ -878,8 +882,8 @@ full speed (testbench of the SDRAM controller, seed 1).
 
 The read capture and the DQ enable run through fabric routing, so their
 margins hold only for the routed image they were taken from. To keep R small,
-the place-and-route flow holds each capture register within four columns and
-two rows of its own pad (``flow/preplace.py``), because the unconstrained
-placer left one 29 rows away, 3.17 ns from its pad. Every routed image is checked with its own routing delays R, r
+the place-and-route flow fixes each capture register to a slice beside its
+own pad (``flow/preplace.py``), because the unconstrained placer left one 29
+rows away, 3.17 ns from its pad. Every routed image is checked with its own routing delays R, r
 and E, and the capture phase is set again when P leaves the middle of its
 window.

@@ -118,8 +118,16 @@ any PLL is unlocked.
 4 Floorplan
 ===========
 
-No region is constrained. The placer's own placement of the committed image
-is shown below, one square per tile, coloured by the unit that holds most of
+The only placement constraints in the fabric are those of the 32 SDRAM read
+capture registers. ``flow/preplace.py`` runs before placement and fixes each
+one to the nearest free slice beside its own DQ pad, two registers of one
+pad tile to a slice, so the spread of the pad-to-register routing, which sets
+the width of the capture window, no longer depends on where the placer puts
+the SDRAM controller. The script fails the run if it does not find one
+capture register for each DQ bit. A box of nine by five tiles around each pad
+was tried first, and the static placer's final legalisation then ran for more
+than 30 minutes without ending on all four seeds.
+The placer's own placement of the rest of the committed image is shown below, one square per tile, coloured by the unit that holds most of
 its cells: front end red, extension units green, dispatcher blue, host purple,
 loader cyan, SDRAM unit magenta, formatter olive, pad logic brown and the
 smaller core blocks orange. The front end fills the block RAM rows of the

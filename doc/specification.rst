@@ -499,9 +499,12 @@ Bridge receive and transmit FIFOs                  4
 Command payload buffer               512 x 32      1      parser
 Master query store                   8K x 2        1
 Loader select counts                 1K x 18       1      build scratch
-Counter snapshot                                   1
-Total                                              202    of 208
+Total                                              201    of 208
 ===================================  ============  =====  =====================
+
+The counters of the stop report are read into its frame word by word as
+the frame is sent, so no snapshot memory is used (interface description,
+section 5).
 
 The diagonal table and the retention buffer exceed the requirements' estimate
 for the filter and formatter, because the hull, the tag and the 2 ms

@@ -45,7 +45,7 @@ module alz_arbiter
   // --------------------------------------------------------------------------
   localparam int LA = LOG_LOG2;
 
-  logic [SLOTS+POS_W-1:0] log_ram [2 ** LA];
+  logic [SLOTS+POS_W+2:0] log_ram [2 ** LA];
   logic [LA:0]            log_write;
   logic [LA:0]            log_read;
   logic                   log_empty;
@@ -56,9 +56,18 @@ module alz_arbiter
 
   assign log_empty = log_write == log_read;
 
+  // Groups of a record beyond two, four and six, counted on the way in
+  function automatic logic [2:0] beyond(input logic [SLOTS-1:0] slots);
+    logic [3:0] count;
+    count = '0;
+    for (int g = 0; g < GROUPS; g++)
+      count = count + 4'(|slots[4 * g +: 4]);
+    return {count > 4'd6, count > 4'd4, count > 4'd2};
+  endfunction
+
   always_ff @(posedge clk)
     if (release_valid)
-      log_ram[log_write[LA-1:0]] <= {release_position, release_slots};
+      log_ram[log_write[LA-1:0]] <= {beyond(release_slots), release_position, release_slots};
 
   // --------------------------------------------------------------------------
   // Record split into pairs of groups
@@ -119,20 +128,15 @@ module alz_arbiter
   // The take enables about 60 registers spread over the arbiter, so it is
   // decided from registered flags only. record_more is the registered copy of
   // more, and log_ready and log_single stand for a log level above zero and
-  // equal to one.
+  // equal to one. The log holds each record's group count as three
+  // thresholds (above two, four and six), shifted down by every pair emitted.
   logic [SLOTS-1:0] log_slots;
   logic [SLOTS-1:0] record_rest;
+  logic [2:0]       record_left;
   logic             record_more;
 
-  function automatic logic beyond_two(input logic [SLOTS-1:0] slots);
-    logic [3:0] count;
-    count = '0;
-    for (int g = 0; g < GROUPS; g++)
-      count = count + 4'(|slots[4 * g +: 4]);
-    return count > 4'd2;
-  endfunction
-
   assign log_slots   = log_ram[log_read[LA-1:0]][SLOTS-1:0];
+  assign record_more = record_left[0];
   assign record_rest = record & ~split_slots;
   assign emit        = record_valid && pair_room;
   assign log_take    = log_ready && (!record_valid || (pair_room && !record_more));
@@ -145,7 +149,7 @@ module alz_arbiter
       log_ready    <= 1'b0;
       log_single   <= 1'b0;
       record_valid <= 1'b0;
-      record_more  <= 1'b0;
+      record_left  <= '0;
     end else begin
       if (release_valid)
         log_write <= log_write + 1'b1;
@@ -162,12 +166,12 @@ module alz_arbiter
       if (log_take) begin
         log_read        <= log_read + 1'b1;
         record_valid    <= 1'b1;
-        record_more     <= beyond_two(log_slots);
+        record_left     <= log_ram[log_read[LA-1:0]][SLOTS+POS_W +: 3];
         record          <= log_slots;
         record_position <= log_ram[log_read[LA-1:0]][SLOTS +: POS_W];
       end else if (emit) begin
         record_valid <= record_more;
-        record_more  <= beyond_two(record_rest);
+        record_left  <= record_left >> 1;
         record       <= record_rest;
       end
     end
@@ -277,6 +281,9 @@ module alz_arbiter
     $error("the take stage serves one slot of each of four lanes per cycle");
   end
 
+  // The two reductions and the advance are kept as nets. Otherwise synthesis
+  // builds the reductions as chains shared with the below terms, one or two
+  // LUT levels deeper.
   logic                   window_valid;
   logic [SLOTS-1:0]       a_slots;
   logic [SLOTS-1:0]       b_slots;
@@ -293,11 +300,12 @@ module alz_arbiter
   logic [3:0]             b_fold;
   logic [2:0]             a_count;
   logic                   go;
-  logic                   a_all;
-  logic                   b_all;
+  (* keep *) logic        a_all;
+  (* keep *) logic        b_all;
   logic                   finish;
-  logic                   advance;
-  logic [SLOTS-1:0]       finished;
+  (* keep *) logic        advance;
+  logic [SLOTS-1:0]       a_take;
+  logic [SLOTS-1:0]       b_take;
   logic [SLOTS-1:0]       next_a;
   logic [SLOTS-1:0]       next_b;
   logic                   split;
@@ -331,12 +339,13 @@ module alz_arbiter
     a_all   = &a_done;
     b_all   = &b_done;
 
-    for (int s = 0; s < SLOTS; s++)
-      take[s] = go && ready[s]
-                && ((a_slots[s] && a_below[s]) || (b_slots[s] && a_all && b_below[s]));
+    for (int s = 0; s < SLOTS; s++) begin
+      a_take[s] = go && ready[s] && a_slots[s] && a_below[s];
+      b_take[s] = go && ready[s] && b_slots[s] && a_all && b_below[s];
+    end
   end
 
-  assign finished = take & last;
+  assign take     = a_take | b_take;
   assign finish   = go && a_all && b_all;
   assign advance  = !window_valid || finish;
 
@@ -388,8 +397,8 @@ module alz_arbiter
       b_slots         <= next_b;
       window_position <= pair[PAIR_W-1 -: POS_W];
     end else begin
-      a_slots <= a_slots & ~finished;
-      b_slots <= b_slots & ~finished;
+      a_slots <= a_slots & ~(a_take & last);
+      b_slots <= b_slots & ~(b_take & last);
     end
 
   // Output rank of the seed in each lane, the slot number mod 4
