@@ -12,33 +12,37 @@ alzette-blastn search card: protocol models
 Two protocols of the card are model-checked with Murphi (rumur) before their
 RTL is trusted: the host link (frames, chunk commit, freeze, replay and
 acknowledgement across bridge loss and domain resets) and the dispatcher
-pipeline (diagonal table, extensions in flight, early drop and extension
-reset). Each model is written at the smallest size at which requests collide.
-A message that a state does not expect is an error, and idle fields are
-undefined so that equivalent states merge.
+pipeline (miss and replay, reserved units, wait ring, diagonal table,
+extensions in flight, early drop and extension reset). Each model is written
+at the smallest size at which requests collide. A message that a state does
+not expect is an error, and idle fields are undefined so that equivalent
+states merge.
 
 ``make -f formal/murphi/Makefile model`` generates C with rumur (two
 threads), compiles it with ``cc -O2 -mcx16 -pthread`` and runs every
 configuration below. ``formal/murphi/run_model.sh`` fails a run on any error,
-deadlock or liveness failure, on a time-out of 300 s, and on a log without a
-final state count. ``make -f formal/murphi/Makefile model-selftest`` builds
-copies with one bug switch set each (section 6) and passes only when every
-copy fails with its own error. Runs are made outside CI.
+deadlock or liveness failure, on a time-out (300 s, or 1,200 s for the
+dispatcher runs), and on a log without a final state count. ``make -f
+formal/murphi/Makefile model-selftest`` builds copies with one bug switch set
+each (section 6) and passes only when every copy fails with its own error.
+Runs are made outside CI.
 
 The runs are listed below with their state counts and wall times on two
-cores. The host link figures are from ``make -f formal/murphi/Makefile
-model``, and the dispatcher figure is from its own line of that target, run
-again after the model's last change.
+cores, all from one run of ``make -f formal/murphi/Makefile model`` after the
+dispatcher model's last change, made while a release run loaded the
+machine. Most of a dispatcher run's time goes to the liveness check after the
+states have been explored.
 
-==============  ===========================================  ==========  =======
-Run             Faults enabled                               States      Time
-==============  ===========================================  ==========  =======
-link_loss       bridge clock loss, host read stall           5,128,326   103 s
-link_restart    host death in mid-frame, false header        1,620,815   36 s
-chunk_sdram     SDRAM reset, false header                    4,756,212   97 s
-chunk_link      bridge clock loss, host death in mid-frame   6,355,377   111 s
-dispatcher      extension reset                              3,537,148   118 s
-==============  ===========================================  ==========  =======
+===============  ===========================================  ==========  =======
+Run              Faults enabled                               States      Time
+===============  ===========================================  ==========  =======
+link_loss        bridge clock loss, host read stall           5,128,326   61 s
+link_restart     host death in mid-frame, false header        1,620,815   20 s
+chunk_sdram      SDRAM reset, false header                    4,756,212   57 s
+chunk_link       bridge clock loss, host death in mid-frame   6,355,377   83 s
+dispatcher       extension reset                              10,423,102  355 s
+dispatcher_ring  none, four seeds behind one unit             6,489,056   183 s
+===============  ===========================================  ==========  =======
 
 2 Host link model
 =================
@@ -150,56 +154,111 @@ with a bridge loss) is therefore not checked.
 3.1 Contents
 ------------
 
-The model ``formal/murphi/dispatcher.m`` runs one lane's dispatcher one core
-cycle per rule, with the extension units as separate ext_clk rules.
+The model ``formal/murphi/dispatcher.m`` runs one lane of the dispatcher, one
+core cycle per rule. The extension units, the issue path to them and the
+report crossing are rules of their own, so they can act between any two core
+cycles.
 
-===================  ========================================================
-Stage or table       Behaviour in the model
-===================  ========================================================
-Expansion            queue head, one expanded seed per cycle in list order
-Read stage           block RAM read of entry d mod M, old row during a write
-Decide stage         row, in-flight table and waiting seeds, then drop, wait,
-                     issue or stall
-Diagonal table       M entries of tag and hull interval
-In-flight table      one entry per unit: seed, captured coverage, published
-                     right end, epoch, then coverage, read and write of the
-                     table entry
-Waiting seeds        shared list in arrival order, each tied to an entry
-Units                publish the best right end step by step, then complete
-Completion crossing  one completion with its epoch
-===================  ========================================================
+=================  ==========================================================
+Stage or table     Behaviour in the model
+=================  ==========================================================
+Expansion          queue head, one expanded seed per cycle in list order
+Feed queue         every expanded seed of the pass, with a read pointer and a
+                   commit pointer
+Read stage         table read of entry d mod M, popped from the queue every
+                   cycle
+Look stage         tag compare and in-flight lookup (captured coverage,
+                   published end), joined with the deciding seed when that
+                   seed extends on the same diagonal
+Decide stage       drop, wait or extend, registered, which fires when it can
+                   act and misses otherwise
+Replay             a miss clears the lane in the next cycle, in which nothing
+                   fires, and the queue is read again from the commit pointer
+Diagonal table     M entries of tag and hull interval
+In-flight table    one entry per unit: busy, sent, seed, captured coverage,
+                   published right end and superseded flag
+Reserved unit      one idle unit held for the lane's next extension, refilled
+                   in the cycle of its allocation
+Wait ring          slots in decision order, head and tail with one bit more
+                   than the slot number, room registered from the count,
+                   head passing one empty slot a cycle
+Completion         taken only between completions, then merge, select,
+                   pick, resolve and store
+Units              sent after an allocation, a reissue or an extension reset,
+                   publish their best right end, then complete
+Report channel     one progress or completion report with unit and epoch
+=================  ==========================================================
 
-The sizes are below.
+A seed fires when it can act, which is always for a drop, for a wait when the
+ring's room flag is set and for an extension when the lane holds a reserved
+unit. The room flag is set when the ring held fewer than depth - 1 seeds in
+the previous cycle. A published end that the core takes drops, one cycle
+later, every waiting seed of that unit whose word starts at or after the
+extending word and ends inside the published end.
 
-=====================  ===================================================
-Size                   Value
-=====================  ===================================================
-Database positions     4
-Window W               2
-Query coordinates      0 to 2, seed words of 2 coordinates starting at 0
-                       or 1, one query word repeated at both starts
-Diagonals              -1 to 3
-Table entries M        3 (the smallest legal size, W + 2 - 1)
-Units                  2
-Waiting seeds          2
-Expanded seeds         3 per pass
-Extension resets       1
-=====================  ===================================================
+The completion steps are listed below. Decisions continue during the merge,
+and the lane's decisions are held from the select to the end of the store.
+
+==========  ==================================================================
+Step        Action
+==========  ==================================================================
+merge       new coverage, the hull of the live part of the captured coverage
+            and the HSP
+select      table write unless the entry is superseded, superseded flags of
+            older diagonals on the same entry, lane replay
+pick        covered waiting seeds of the unit and the oldest survivor, the
+            first at or after the ring head or else the first below it
+resolve     covered seeds dropped, the oldest survivor issued on the same
+            unit with the new coverage captured, or the unit released
+store       word order of the remaining survivors against the new extension
+==========  ==================================================================
+
+The RTL has six filter stages and seven completion steps, where the model
+has three stages and five steps (the RTL's LIVE and MERGE are one step, and
+so are PICK and RECALL). The model keeps the timing that the replay relies
+on. The first seed read again after a select reads the table after the
+write, looks up the in-flight table after the release or reissue, and
+reaches the decision after the hold.
+
+The two runs use the sizes below. Three expanded seeds never hold more than
+two seeds in the ring, so the second run fills the ring with four seeds
+behind one unit.
+
+=====================  ================================  ====================
+Size                   dispatcher                        dispatcher_ring
+=====================  ================================  ====================
+Database positions     4                                 4
+Window W               2                                 2
+Query coordinates      0 to 2, seed words of 2           as dispatcher
+                       coordinates starting at 0 or 1,
+                       one query word repeated at both
+                       starts
+Diagonals              -1 to 3                           -1 to 3
+Table entries M        3 (the smallest legal size,       3
+                       W + 2 - 1)
+Units                  2                                 1
+Wait ring slots        2                                 2
+Expanded seeds         3 per pass                        4 per pass
+Extension resets       1                                 0
+=====================  ================================  ====================
 
 Non-deterministic choices are the release of each seed (window offset, query
 start and repeat), the cycles in which seeds arrive and the release position
 advances, the HSP of each extension (the seed word, or the word widened by
-one coordinate on one side), the cycles in which each unit publishes and
-completes, and the moment of the extension reset. After the stream ends and
-the pipeline drains, a new pass starts with a cleared table.
+one coordinate on one side), the cycle in which each unit is sent, steps,
+publishes and completes, and the moment of the extension reset. A step may
+leave its end unpublished, which stands for a progress report that a later
+one replaces. After the stream ends and the lane drains, a new pass starts
+with a cleared table, an empty ring and no reserved unit.
 
 3.2 Reference and properties
 ----------------------------
 
 The model keeps the reference of the specification's filter rule as ghost
-state: the hull coverage of every diagonal, updated when an extension is
-issued with the HSP that the extension will return, as if it had finished at
-once.
+state: the coverage of every diagonal, updated when an extension is issued
+with the live cut of rule 3 and the HSP that the extension will return, as
+if it had finished at once. With W = 2 and query starts 0 and 1, L is always
+0, so the cut never removes coverage at these sizes.
 
 ===========  ================================================================
 Class        Property
@@ -208,24 +267,72 @@ Data         every drop or extend decision equals the reference decision
              for that seed; table coverage lies inside the reference
              coverage of its diagonal
 Ownership    a table entry is never written with a tag older than the one
-             it holds; a completion is accepted only for a running entry
-Order        no seed is extended while an older seed of its diagonal is
-             undecided; no seed is decided twice; every seed of a finished
-             pass is decided
+             it holds; a completion is accepted only for the extension that
+             its unit runs; an extension is issued only on an idle unit and
+             sent only to a unit that is not running; no two units extend
+             on one diagonal; a wait never lands in a valid slot, and the
+             ring never holds more seeds than slots
+Order        every fire commits the oldest uncommitted seed; no queued seed
+             is lost before its decision (it is in a stage or at the read
+             pointer, or a replay is pending); no seed is extended while an
+             older seed of its diagonal is undecided; no seed is decided
+             twice; every seed of a finished pass is decided
 Progress     from every reachable state the pass can finish (rumur
              liveness); no state only stutters
 ===========  ================================================================
 
-3.3 Left out
+3.3 Bug switches
+----------------
+
+``model-selftest`` runs the copies below (section 6). State counts and trace
+lengths differ from run to run, because the two threads of the checker
+explore in their own order. The figures are from one run of ``make -f
+formal/murphi/Makefile model-selftest``, and the trace length counts the
+rules fired after the start state.
+
+The switches, the error each copy ends with and the figures of that run are
+listed below. BUG = 5 is not used, because bug 5 is the table size.
+
+=========  ===============  =====================================  ==================================  =========  =====
+Switch     Run              Change                                 Error found                         States     Trace
+=========  ===============  =====================================  ==================================  =========  =====
+BUG = 1    dispatcher       tag floor(d / M) + 1                   decision differs from the           857,449    21
+                                                                   reference
+BUG = 2    dispatcher       table write without the superseded     entry overwritten by an older       163,100    33
+                            flag                                   diagonal
+BUG = 3    dispatcher       completion without the lane replay     queued seed lost before its         49,650     16
+                                                                   decision
+BUG = 4    dispatcher       reports of any epoch accepted          extension sent to a unit that is    668,606    39
+                                                                   still running
+TABLE = 2  dispatcher       table one entry below the legal size   entry overwritten by an older       412,793    28
+                                                                   diagonal
+BUG = 6    dispatcher       rewind to the seed after the missed    queued seed lost before its         7,899      11
+                            one                                    decision
+BUG = 7    dispatcher       reservation kept after the             extension issued on a busy unit     1,238      14
+                            allocation
+BUG = 8    dispatcher_ring  room from count < depth                wait insert into a valid slot       232,086    12
+=========  ===============  =====================================  ==================================  =========  =====
+
+3.4 Left out
 ------------
 
-The model has one lane, because lanes share no dispatcher state. Slot order
-inside one release position is free, which covers the queue order rule. Each
-in-flight entry is tied to its unit, and the issue path to the units has no
-latency. The result formatter is left out: an extended seed stands for one
-offered HSP. Three expanded seeds per pass is the largest count that finishes
-within five minutes, so a chain of more than two waiting seeds behind one
-extension is not checked.
+The model has one lane, because lanes share no dispatcher state other than
+the free units, and the refill of two lanes (design review, D-6) is not
+modelled. Slot order inside one release position is free, which covers the
+queue order rule. The feed queue holds every seed of a pass, so its credits
+are not modelled. The issue path is one rule, so an ext reset with an issue
+held in a stage (design review, D-5) is outside the model. Seed word faults
+are not modelled, so every completion records coverage, and the result
+formatter is left out: an extended seed stands for one offered HSP, and the
+merge never waits for the formatter. The report channel holds one report.
+
+Three expanded seeds per pass keep the full run between six and nine
+minutes, so a chain of more than two waiting seeds is checked only in the
+ring run, which has one unit and no extension reset. Neither run reaches two survivors of one
+unit on both sides of the ring head, which needs three query starts, so the
+oldest-survivor rule across the ring's wrap is not checked. The slots that
+the ring frees only in order (design review, D-2) and its depth under the
+fetch latency (D-3) are rate questions and are not modelled.
 
 4 Decisions
 ===========
@@ -288,40 +395,51 @@ H13   A host read stall freezes the pass only when the transmit side    design c
 D1    The diagonal table tag is floor(d / M) + 2, which is the table    dispatcher bug 1
       indexed by d + M. With floor(d / M) + 1 every diagonal from
       -8,191 to -1 has tag 0, reads as empty and is extended again.
-D2    The completion's table update is a two-cycle read-modify-write,   dispatcher bug 3
-      and one completion enters it per cycle. Its write is forwarded
-      into the read of the next update, into the read stage's row in
-      the same cycle and into the row held by a stalled decide stage.
-D3    An in-flight entry stays visible to the decide stage until its    dispatcher bug 3
-      write lands. A seed whose entry is in the read-modify-write is
-      dropped if the entry's coverage covers it and is otherwise held
-      until the entry is freed.
-D4    Waiting seeds are resolved one per cycle, oldest first, in the    design choice
-      decide slot, which stalls the pipeline. An uncovered waiting
-      seed is issued on the same unit with the entry's coverage
-      captured, and the remaining waiting seeds wait for it.
-D5    A seed that arrives while its diagonal's entry is resolving is    design choice
-      dropped if the entry's coverage covers it, and is otherwise
-      added to the waiting seeds.
+D2    A completion writes its table entry in its select cycle and       dispatcher bug 3
+      rewinds its lane in the same cycle, so no write is forwarded.
+      The first seed read again reads the table after the write.
+D3    An in-flight entry stays visible to decisions until the           dispatcher bug 3
+      completion releases or reissues its unit. The lane's decisions
+      are held from the select to the end of the completion, and the
+      seed held in the select cycle is read again by the replay.
+D4    The waiting seeds of a completing unit are resolved together.     design choice
+      Covered seeds are dropped, and the oldest survivor, the first
+      at or after the ring head or else the first below it, is issued
+      on the same unit with the new coverage captured. The other
+      survivors wait for it with their word order taken again.
+D5    A seed decided between a completion's report and its select       design choice
+      sees the entry as running, is dropped if the captured coverage
+      or the published end covers it, and otherwise waits and is
+      resolved with the others.
 D6    An early drop may overtake older waiting seeds of its diagonal.   counterexample
       An extension never does.                                          C3
-D7    Early drop is tested when a seed arrives. Waiting seeds are not   design choice
-      tested again as the published end grows, which is also exact but
-      not needed.
-D8    The decide stage stalls when it needs a unit or a waiting slot    design choice
-      and none is free.
+D7    Early drop is tested when a seed is decided, and a waiting seed   design choice
+      whose word starts at or after the extending word is tested
+      again against every published end.
+D8    A seed that needs a unit or a wait slot and has none misses.      dispatcher bug 6
+      In the next cycle nothing fires, the lane is cleared and the
+      queue is read again from the oldest uncommitted seed. The read
+      pointer moves at the end of that cycle, so the seed popped in it
+      is a younger one, which the clear discards.
 D9    After an extension reset the in-flight entry keeps its published  dispatcher bug 4
       end and the re-issued unit starts again from the seed.
       Completions of an older epoch are dropped. Extension resets are
-      further apart than the completion crossing, so one epoch bit
+      further apart than the report crossing, so one epoch bit
       suffices.
-D10   A completion writes the table only when the entry holds its own   dispatcher bugs
-      tag, an older tag or nothing. M must be at least W plus the       2, 5
-      number of query coordinates minus one, so the specification's
-      9,216 entries hold.
-D11   The core side reads no completion while the extension domain      dispatcher bug 4
-      is in reset (ready held low), and seeds in flight are issued
-      again before a completion that arrives after the reset is taken.
+D10   A completion writes the table unless a newer diagonal has         dispatcher bugs
+      written the entry since the extension was issued, which each      2, 5
+      table write marks in the in-flight entries. M must be at least
+      W plus the number of query coordinates minus one, so the
+      specification's 9,216 entries hold.
+D11   The core side takes no report while the extension domain is in    dispatcher bug 4
+      reset, and takes one only for a unit that is busy and has been
+      sent again since the reset.
+D12   Each lane holds one idle unit for its next extension, and the     dispatcher bug 7
+      reservation ends in the cycle of the allocation. An extension
+      fires only with a reserved unit.
+D13   The wait ring's room flag trails its count by a cycle, so it is   dispatcher bug 8
+      set only while the ring held fewer than depth - 1 seeds. The
+      ring can then reach its depth and no more.
 ====  ================================================================  ================
 
 5 Counterexamples and directed tests
@@ -342,8 +460,13 @@ C3    A seed inside the published end was dropped while an older seed    early_d
       the model was narrowed to extensions.
 ====  =================================================================  ===========================
 
-Every bug switch of section 6 gives a counterexample as well, and each has its
-directed test.
+Every bug switch of section 6 and dispatcher bugs 1 to 5 (section 3.3) give
+a counterexample as well, and each has its directed test below. Dispatcher
+bugs 6 and 8 are the design review's findings D-4 and D-1, which checks of
+the dispatcher testbench cover (design review, section 9). Bug 7, a
+reservation kept after its allocation, is watched by the testbench's check
+that no unit is issued while busy, which was not run against a planted copy
+of that fault.
 
 =================================  ===========================================
 Test                               Scenario
@@ -371,23 +494,19 @@ diagonal_alias_boundary            dispatcher bug 5
 Each model has a constant BUG, and the dispatcher also takes its table size.
 ``model-selftest`` sets them on copies in the build folder through
 ``run_model.sh`` and requires each copy to end with the error named. The
-state counts are those at which ``make -f formal/murphi/Makefile
-model-selftest`` found the error.
+state counts are those at which one run of ``make -f formal/murphi/Makefile
+model-selftest`` found the error. The dispatcher's switches are listed with
+their figures from the same run in section 3.3.
 
 ======================  ============  ====================================  ==========================================  =========
 Switch                  Run           Change                                Error found                                 States
 ======================  ============  ====================================  ==========================================  =========
 host BUG = 1            link_restart  a result is produced with the         record overwritten before acknowledgement   113
                                       retention buffer full
-host BUG = 2            chunk_link    no BUSY check on chunk writes         chunk word lands in the scanned buffer      9,026
-host BUG = 3            chunk_sdram   confirmations of any epoch accepted   confirmation without a word in flight       259
-host BUG = 4            chunk_link    no OFFSET check                       chunk word lands on a committed word        59,808
+host BUG = 2            chunk_link    no BUSY check on chunk writes         chunk word lands in the scanned buffer      8,299
+host BUG = 3            chunk_sdram   confirmations of any epoch accepted   confirmation without a word in flight       194
+host BUG = 4            chunk_link    no OFFSET check                       chunk word lands on a committed word        65,100
 host BUG = 5            link_loss     a loss after the pulse pulses again   progress property violated                  2,942,122
-dispatcher BUG = 1      dispatcher    tag floor(d / M) + 1                  decision differs from the reference         83,760
-dispatcher BUG = 2      dispatcher    write without the tag compare         entry overwritten by an older diagonal      53,546
-dispatcher BUG = 3      dispatcher    no write forwarding                   decision differs from the reference         33,882
-dispatcher BUG = 4      dispatcher    completions of any epoch accepted     completion for an entry not running         34,620
-dispatcher TABLE = 2    dispatcher    table one entry below the legal size  decision differs from the reference         263,295
 ======================  ============  ====================================  ==========================================  =========
 
 7 Directed tests

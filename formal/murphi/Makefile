@@ -22,8 +22,17 @@ CHUNK_SDRAM  := $(FAULTS_OFF) WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 UP_DEPTH=
 CHUNK_LINK   := $(FAULTS_OFF) WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 UP_DEPTH=1 \
                 MAX_LOSS=1 MAX_RESTART=1
 
+# ----------------------------------------------------------------------------
+# Dispatcher configurations
+# ----------------------------------------------------------------------------
+# Three seeds never fill the lane's wait ring, so a second run fills it with
+# four seeds and one unit. The full run takes six to nine minutes, hence the
+# longer time-out.
+DISPATCH_RING := SEEDS=4 UNITS=1 MAX_RESETS=0
+DISPATCH_TIME ?= 1200
+
 HOST_LINK    := $(RUN_MODEL) $(MURPHI)/host_link.m $(MURPHI_BUILD)/host_link
-DISPATCHER   := $(RUN_MODEL) $(MURPHI)/dispatcher.m $(MURPHI_BUILD)/dispatcher
+DISPATCHER   := MODEL_TIME=$(DISPATCH_TIME) $(RUN_MODEL) $(MURPHI)/dispatcher.m $(MURPHI_BUILD)/dispatcher
 
 # ----------------------------------------------------------------------------
 # Full runs
@@ -33,7 +42,8 @@ model:
 	$(HOST_LINK) link_restart pass $(LINK_RESTART)
 	$(HOST_LINK) chunk_sdram  pass $(CHUNK_SDRAM)
 	$(HOST_LINK) chunk_link   pass $(CHUNK_LINK)
-	$(DISPATCHER) dispatcher  pass
+	$(DISPATCHER) dispatcher      pass
+	$(DISPATCHER) dispatcher_ring pass $(DISPATCH_RING)
 
 # ----------------------------------------------------------------------------
 # Bug switches, each run must end with its own error
@@ -46,6 +56,9 @@ model-selftest:
 	$(HOST_LINK) bug5_watchdog   "a pass can always be completed"           $(LINK_LOSS) BUG=5
 	$(DISPATCHER) bug1_tag       "differs from the reference"               BUG=1
 	$(DISPATCHER) bug2_owner     "overwritten by an older diagonal"         BUG=2
-	$(DISPATCHER) bug3_forward   "differs from the reference"               BUG=3
-	$(DISPATCHER) bug4_epoch     "not running"                              BUG=4
-	$(DISPATCHER) bug5_size      "differs from the reference"               TABLE=2
+	$(DISPATCHER) bug3_replay    "no queued seed is lost"                   BUG=3
+	$(DISPATCHER) bug4_epoch     "sent to a unit that is still running"     BUG=4
+	$(DISPATCHER) bug5_size      "overwritten by an older diagonal"         TABLE=2
+	$(DISPATCHER) bug6_rewind    "no queued seed is lost"                   BUG=6
+	$(DISPATCHER) bug7_reserved  "issued on a busy unit"                    BUG=7
+	$(DISPATCHER) bug8_room      "insert into a valid slot"                 $(DISPATCH_RING) BUG=8

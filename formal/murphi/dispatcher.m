@@ -1,5 +1,5 @@
 -- ============================================================================
--- dispatcher.m    Dispatcher, diagonal table and extensions in flight
+-- dispatcher.m    Dispatcher lane, diagonal table and extensions in flight
 -- ============================================================================
 
 -- bug switch and run sizes
@@ -21,7 +21,8 @@ type
   entry_t      : 0..TABLE-1;
   tag_t        : 0..3;
   unit_t       : 0..UNITS-1;
-  wait_t       : 0..WAIT_DEPTH-1;
+  slot_t       : 0..WAIT_DEPTH-1;
+  pointer_t    : 0..2*WAIT_DEPTH-1;
   seed_id_t    : 0..SEEDS-1;
   seed_count_t : 0..SEEDS;
   epoch_t      : 0..1;
@@ -36,7 +37,6 @@ type
   seed_t : record
     valid : boolean;
     id    : seed_id_t;
-    p     : position_t;
     q     : start_t;
     d     : diagonal_t;
   end;
@@ -46,58 +46,110 @@ type
     span  : span_t;
   end;
 
-  flight_state_t : enum { FREE, RUN, RESOLVE, READ, WRITE };
+  action_t : enum { DROP, WAIT, EXTEND };
+
+  -- read, look and decide stages, each with the fields it has reached
+  stage_t : record
+    valid  : boolean;
+    id     : seed_id_t;
+    row    : row_t;
+    action : action_t;
+    unit   : unit_t;
+    ahead  : boolean;
+    capture: span_t;
+  end;
 
   flight_t : record
-    state  : flight_state_t;
-    seed   : seed_t;
-    taken  : span_t;
-    reach  : coord_t;
-    span   : span_t;
-    epoch  : epoch_t;
-    issued : boolean;
-    hsp    : span_t;
-    row    : row_t;
+    busy       : boolean;
+    sent       : boolean;
+    seed       : seed_t;
+    capture    : span_t;
+    published  : boolean;
+    right_end  : coord_t;
+    superseded : boolean;
+    hsp        : span_t;
   end;
 
   waiting_t : record
-    seed   : seed_t;
-    flight : unit_t;
+    valid : boolean;
+    seed  : seed_t;
+    unit  : unit_t;
+    ahead : boolean;
   end;
+
+  ext_t : record
+    running : boolean;
+    id      : seed_id_t;
+    reach   : coord_t;
+    hsp     : span_t;
+    epoch   : epoch_t;
+  end;
+
+  report_t : record
+    valid : boolean;
+    done  : boolean;
+    unit  : unit_t;
+    epoch : epoch_t;
+    id    : seed_id_t;
+    q_end : coord_t;
+    hsp   : span_t;
+  end;
+
+  completion_t : enum { IDLE, MERGE, SELECT, PICK, RESOLVE, STORE };
 
 var
   -- seed stream
-  release      : position_t;
-  stream_done  : boolean;
-  emitted      : seed_count_t;
-  released     : seed_count_t;
-  expand       : seed_t;
-  expand_more  : boolean;
+  release        : position_t;
+  stream_done    : boolean;
+  emitted        : seed_count_t;
+  released       : seed_count_t;
+  expand         : seed_t;
+  expand_more    : boolean;
 
-  -- pipeline
-  read_stage   : seed_t;
-  decide_stage : seed_t;
-  decide_row   : row_t;
+  -- feed queue, one entry per expanded seed of the pass
+  queue          : array [seed_id_t] of seed_t;
+  read_pointer   : seed_count_t;
+  commit_pointer : seed_count_t;
+
+  -- filter pipeline
+  read_stage     : stage_t;
+  look_stage     : stage_t;
+  decide_stage   : stage_t;
+  replay_request : boolean;
 
   -- tables
-  diag_table   : array [entry_t] of row_t;
-  flight       : array [unit_t] of flight_t;
-  waiting      : array [wait_t] of waiting_t;
+  diag_table     : array [entry_t] of row_t;
+  flight         : array [unit_t] of flight_t;
+  reserved       : boolean;
+  reserved_unit  : unit_t;
 
-  -- extension units
-  unit_busy    : array [unit_t] of boolean;
-  unit_reach   : array [unit_t] of coord_t;
-  unit_epoch   : array [unit_t] of epoch_t;
-  done_valid   : boolean;
-  done_unit    : unit_t;
-  done_epoch   : epoch_t;
-  epoch        : epoch_t;
-  ext_reset    : boolean;
-  resets       : 0..MAX_RESETS;
+  -- wait ring
+  ring           : array [slot_t] of waiting_t;
+  head           : pointer_t;
+  tail           : pointer_t;
+  room           : boolean;
+  broadcast      : boolean;
+  broadcast_unit : unit_t;
+  broadcast_end  : coord_t;
+
+  -- completion
+  state          : completion_t;
+  done_unit      : unit_t;
+  done_hsp       : span_t;
+  merged         : span_t;
+  pick_drop      : array [slot_t] of boolean;
+  pick_oldest    : 0..WAIT_DEPTH;
+
+  -- extension side
+  ext            : array [unit_t] of ext_t;
+  report         : report_t;
+  epoch          : epoch_t;
+  ext_reset      : boolean;
+  resets         : 0..MAX_RESETS;
 
   -- reference of every extension finishing at once
-  ref_cover    : array [diagonal_t] of span_t;
-  pending_diag : array [seed_id_t] of diagonal_t;
+  ref_cover      : array [diagonal_t] of span_t;
+  pending_diag   : array [seed_id_t] of diagonal_t;
 
 -- ============================================================================
 -- Helpers
@@ -146,6 +198,21 @@ begin
   return c;
 end;
 
+-- live part at or above L = max(0, q - W + 1)
+function live_cover(c: span_t; q: start_t): span_t;
+var
+  low  : 0..2;
+  part : span_t;
+begin
+  if !c.valid then return c; end;
+  low := 0;
+  if q + 1 > WINDOW then low := q + 1 - WINDOW; end;
+  if c.hi < low then return empty_cover(); end;
+  part := c;
+  if part.lo < low then part.lo := low; end;
+  return part;
+end;
+
 -- the HSP that an extension from this seed returns, narrow or widened by one
 function hsp_of(q: start_t; wide: boolean): span_t;
 var c: span_t;
@@ -167,56 +234,6 @@ begin
   return empty_cover();
 end;
 
-function flight_on(d: diagonal_t): 0..UNITS;
-begin
-  for u: unit_t do
-    if flight[u].state != FREE then
-      if flight[u].seed.d = d then
-        return u;
-      end;
-    end;
-  end;
-  return UNITS;
-end;
-
-function free_flight(): 0..UNITS;
-begin
-  for u: unit_t do
-    if flight[u].state = FREE then
-      return u;
-    end;
-  end;
-  return UNITS;
-end;
-
-function free_wait(): 0..WAIT_DEPTH;
-begin
-  for i: wait_t do
-    if !waiting[i].seed.valid then
-      return i;
-    end;
-  end;
-  return WAIT_DEPTH;
-end;
-
-function oldest_waiting(u: unit_t): 0..WAIT_DEPTH;
-var best: 0..WAIT_DEPTH;
-begin
-  best := WAIT_DEPTH;
-  for i: wait_t do
-    if waiting[i].seed.valid then
-      if waiting[i].flight = u then
-        if best = WAIT_DEPTH then
-          best := i;
-        elsif waiting[i].seed.id < waiting[best].seed.id then
-          best := i;
-        end;
-      end;
-    end;
-  end;
-  return best;
-end;
-
 function no_seed(): seed_t;
 var s: seed_t;
 begin
@@ -225,12 +242,30 @@ begin
   return s;
 end;
 
+function no_stage(): stage_t;
+var s: stage_t;
+begin
+  undefine s;
+  s.valid := false;
+  return s;
+end;
+
+function slot_of(p: pointer_t): slot_t;
+begin
+  return p % WAIT_DEPTH;
+end;
+
+function ring_count(h: pointer_t; t: pointer_t): pointer_t;
+begin
+  return (t + 2 * WAIT_DEPTH - h) % (2 * WAIT_DEPTH);
+end;
+
 -- ============================================================================
 -- Reference check, once per seed
 -- ============================================================================
 
--- A drop may overtake older seeds of its diagonal, because coverage only
--- grows. An extension may not.
+-- A drop may overtake older seeds of its diagonal, because the coverage above
+-- a later seed's L only grows. An extension may not.
 procedure decide(s: seed_t; drop: boolean);
 begin
   assert !isundefined(pending_diag[s.id]) "seed decided twice";
@@ -243,39 +278,37 @@ begin
   undefine pending_diag[s.id];
 end;
 
-procedure issue(u: unit_t; s: seed_t; taken: span_t; wide: boolean);
+procedure issue(u: unit_t; s: seed_t; capture: span_t; superseded: boolean; wide: boolean);
 begin
   decide(s, false);
-  flight[u].state := RUN;
+  flight[u].busy := true;
+  flight[u].sent := false;
   flight[u].seed := s;
-  flight[u].taken := taken;
-  flight[u].reach := s.q + 1;
-  undefine flight[u].span;
-  flight[u].epoch := epoch;
+  flight[u].capture := capture;
+  flight[u].published := false;
+  undefine flight[u].right_end;
+  flight[u].superseded := superseded;
   flight[u].hsp := hsp_of(s.q, wide);
-  undefine flight[u].row;
-  flight[u].issued := false;
-  ref_cover[s.d] := hull(ref_cover[s.d], flight[u].hsp);
-  if !ext_reset then
-    flight[u].issued := true;
-    unit_busy[u] := true;
-    unit_reach[u] := s.q + 1;
-    unit_epoch[u] := epoch;
-  end;
+  ref_cover[s.d] := hull(live_cover(ref_cover[s.d], s.q), flight[u].hsp);
 end;
 
-procedure free_entry(u: unit_t);
+procedure free_unit(u: unit_t);
 begin
   undefine flight[u];
-  flight[u].state := FREE;
+  flight[u].busy := false;
 end;
 
-procedure wait_seed(s: seed_t; u: unit_t);
-var i: 0..WAIT_DEPTH;
+procedure leave_ring(i: slot_t);
 begin
-  i := free_wait();
-  waiting[i].seed := s;
-  waiting[i].flight := u;
+  undefine ring[i];
+  ring[i].valid := false;
+end;
+
+procedure commit(s: seed_t);
+begin
+  assert s.id = commit_pointer "fired seed is not the oldest uncommitted";
+  commit_pointer := commit_pointer + 1;
+  undefine queue[s.id];
 end;
 
 -- ============================================================================
@@ -290,27 +323,38 @@ begin
   released := 0;
   expand := no_seed();
   expand_more := false;
-  read_stage := no_seed();
-  decide_stage := no_seed();
-  undefine decide_row;
+  undefine queue;
+  read_pointer := 0;
+  commit_pointer := 0;
+  read_stage := no_stage();
+  look_stage := no_stage();
+  decide_stage := no_stage();
+  replay_request := false;
   for e: entry_t do
     undefine diag_table[e];
     diag_table[e].tag := 0;
     diag_table[e].span := empty_cover();
   end;
   for u: unit_t do
-    free_entry(u);
-    unit_busy[u] := false;
-    undefine unit_reach[u];
-    undefine unit_epoch[u];
+    free_unit(u);
   end;
-  for i: wait_t do
-    undefine waiting[i];
-    waiting[i].seed := no_seed();
+  reserved := false;
+  undefine reserved_unit;
+  for i: slot_t do
+    leave_ring(i);
   end;
-  done_valid := false;
+  head := 0;
+  tail := 0;
+  room := true;
+  broadcast := false;
+  undefine broadcast_unit;
+  undefine broadcast_end;
+  state := IDLE;
   undefine done_unit;
-  undefine done_epoch;
+  undefine done_hsp;
+  undefine merged;
+  undefine pick_drop;
+  undefine pick_oldest;
   for d: diagonal_t do
     ref_cover[d] := empty_cover();
   end;
@@ -322,6 +366,12 @@ begin
   epoch := 0;
   ext_reset := false;
   resets := 0;
+  for u: unit_t do
+    undefine ext[u];
+    ext[u].running := false;
+  end;
+  undefine report;
+  report.valid := false;
   pass_start();
 end;
 
@@ -334,180 +384,328 @@ ruleset wide: boolean do
     true
   ==>
   var
-    old_table   : array [entry_t] of row_t;
-    snapshot    : row_t;
-    written     : boolean;
-    write_entry : entry_t;
-    write_row   : row_t;
-    slot_used   : boolean;
-    consumed    : boolean;
-    resolving   : 0..UNITS;
-    moved       : boolean;
-    w           : 0..WAIT_DEPTH;
-    u           : 0..UNITS;
-    s           : seed_t;
+    old_flight    : array [unit_t] of flight_t;
+    old_table     : array [entry_t] of row_t;
+    old_decide    : stage_t;
+    deciding      : seed_t;
+    old_reserved  : boolean;
+    old_unit      : unit_t;
+    old_state     : completion_t;
+    old_head      : pointer_t;
+    old_tail      : pointer_t;
+    head_empty    : boolean;
+    hold          : boolean;
+    rewind        : boolean;
+    fire          : boolean;
+    miss          : boolean;
+    alloc         : boolean;
+    given         : boolean;
+    take_progress : boolean;
+    progress_unit : unit_t;
+    progress_end  : coord_t;
+    next_read     : stage_t;
+    next_look     : stage_t;
+    next_decide   : stage_t;
+    s             : seed_t;
+    r             : seed_t;
+    u             : unit_t;
+    hit           : 0..UNITS;
+    early         : boolean;
+    inside_table  : boolean;
+    survivor      : boolean;
+    oldest        : 0..WAIT_DEPTH;
   begin
-    -- block RAM read of the read stage returns the old row during a write
+    -- registers at the start of the cycle
+    old_flight := flight;
     old_table := diag_table;
-    undefine snapshot;
-    if read_stage.valid then
-      snapshot := old_table[entry_of(read_stage.d)];
+    old_decide := decide_stage;
+    undefine deciding;
+    if decide_stage.valid then
+      deciding := queue[decide_stage.id];
     end;
+    old_reserved := reserved;
+    undefine old_unit;
+    if reserved then old_unit := reserved_unit; end;
+    old_state := state;
+    old_head := head;
+    old_tail := tail;
+    head_empty := !ring[slot_of(head)].valid;
+    hold := state = SELECT | state = PICK | state = RESOLVE | state = STORE;
+    rewind := replay_request | (state = SELECT & BUG != 3);
 
-    -- resolution of waiting seeds takes the decide slot
-    slot_used := false;
-    resolving := UNITS;
-    for v: unit_t do
-      if resolving = UNITS & flight[v].state = RESOLVE & oldest_waiting(v) < WAIT_DEPTH then
-        resolving := v;
-      end;
-    end;
-    if resolving < UNITS then
-      slot_used := true;
-      w := oldest_waiting(resolving);
-      s := waiting[w].seed;
-      undefine waiting[w];
-      waiting[w].seed := no_seed();
-      if covers(flight[resolving].span, s.q) then
-        decide(s, true);
-      else
-        issue(resolving, s, flight[resolving].span, wide);
-      end;
-    end;
-
-    -- decide stage, against the entries in flight at the start of the cycle
-    consumed := false;
-    if !slot_used & decide_stage.valid then
-      s := decide_stage;
-      u := flight_on(s.d);
-      if u < UNITS then
-        if flight[u].state = RUN then
-          if s.q >= flight[u].seed.q & s.q + 1 <= flight[u].reach | covers(flight[u].taken, s.q) then
-            decide(s, true);
-            consumed := true;
-          elsif free_wait() < WAIT_DEPTH then
-            wait_seed(s, u);
-            consumed := true;
+    -- published end from the last cycle, on the seeds waiting ahead of it
+    if broadcast then
+      for i: slot_t do
+        if ring[i].valid then
+          if ring[i].unit = broadcast_unit & ring[i].ahead & ring[i].seed.q + 1 <= broadcast_end then
+            decide(ring[i].seed, true);
+            leave_ring(i);
           end;
-        elsif flight[u].state = RESOLVE then
-          if covers(flight[u].span, s.q) then
-            decide(s, true);
-            consumed := true;
-          elsif free_wait() < WAIT_DEPTH then
-            wait_seed(s, u);
-            consumed := true;
-          end;
-        elsif covers(flight[u].span, s.q) then
-          decide(s, true);
-          consumed := true;
         end;
-      elsif covers(row_cover(decide_row, s.d), s.q) then
+      end;
+    end;
+
+    -- decision, which fires or misses
+    fire := false;
+    miss := false;
+    alloc := false;
+    if old_decide.valid & !hold & !replay_request then
+      s := deciding;
+      if old_decide.action = DROP then
+        fire := true;
         decide(s, true);
-        consumed := true;
-      elsif free_flight() < UNITS then
-        issue(free_flight(), s, row_cover(decide_row, s.d), wide);
-        consumed := true;
-      end;
-    end;
-
-    -- write half of the read-modify-write, skipped when a newer diagonal owns the entry
-    written := false;
-    undefine write_entry;
-    undefine write_row;
-    for v: unit_t do
-      if flight[v].state = WRITE then
-        if flight[v].row.tag <= tag_of(flight[v].seed.d) | BUG = 2 then
-          write_entry := entry_of(flight[v].seed.d);
-          write_row.tag := tag_of(flight[v].seed.d);
-          write_row.span := flight[v].span;
-          assert diag_table[write_entry].tag <= write_row.tag "entry overwritten by an older diagonal";
-          diag_table[write_entry] := write_row;
-          written := true;
+      elsif old_decide.action = WAIT then
+        if room then
+          fire := true;
+          assert !ring[slot_of(tail)].valid "wait insert into a valid slot";
+          ring[slot_of(tail)].valid := true;
+          ring[slot_of(tail)].seed := s;
+          ring[slot_of(tail)].unit := old_decide.unit;
+          ring[slot_of(tail)].ahead := old_decide.ahead;
+          tail := (tail + 1) % (2 * WAIT_DEPTH);
         end;
-        free_entry(v);
+      elsif old_reserved then
+        fire := true;
+        alloc := true;
+        assert !flight[old_unit].busy "extension issued on a busy unit";
+        issue(old_unit, s, old_decide.capture, false, wide);
+      end;
+      miss := !fire;
+      if fire then
+        commit(s);
       end;
     end;
 
-    -- read half, with the write above forwarded
-    for v: unit_t do
-      if flight[v].state = READ then
-        flight[v].row := diag_table[entry_of(flight[v].seed.d)];
-        if BUG = 3 then
-          flight[v].row := old_table[entry_of(flight[v].seed.d)];
-        end;
-        flight[v].state := WRITE;
-      end;
-    end;
-
-    -- one entry a cycle enters the read-modify-write
-    moved := false;
-    for v: unit_t do
-      if !moved & flight[v].state = RESOLVE & oldest_waiting(v) = WAIT_DEPTH & v != resolving then
-        flight[v].state := READ;
-        moved := true;
-      end;
-    end;
-
-    -- entries left without a unit by an extension reset go out again
-    if !ext_reset then
+    -- reserved unit, refilled from units neither busy nor reserved
+    given := false;
+    if !old_reserved | alloc then
       for v: unit_t do
-        if flight[v].state = RUN & !flight[v].issued then
-          flight[v].issued := true;
-          flight[v].epoch := epoch;
-          unit_busy[v] := true;
-          unit_reach[v] := flight[v].seed.q + 1;
-          unit_epoch[v] := epoch;
+        if !given & !old_flight[v].busy & !(old_reserved & v = old_unit) then
+          given := true;
+          reserved := true;
+          reserved_unit := v;
         end;
+      end;
+      if !given & alloc & BUG != 7 then
+        reserved := false;
+        undefine reserved_unit;
       end;
     end;
 
-    -- completion from the extension side, not read while that side is in reset
-    if done_valid & !ext_reset then
-      if done_epoch = epoch | BUG = 4 then
-        assert flight[done_unit].state = RUN "completion for an entry that is not running";
-        flight[done_unit].state := RESOLVE;
-        flight[done_unit].span := hull(flight[done_unit].taken, flight[done_unit].hsp);
+    -- completion steps, a report is taken only between completions
+    take_progress := false;
+    undefine progress_unit;
+    undefine progress_end;
+    switch old_state
+    case IDLE:
+      if report.valid & !ext_reset then
+        u := report.unit;
+        if (report.epoch = epoch | BUG = 4) & flight[u].busy & flight[u].sent then
+          if report.done then
+            assert report.id = flight[u].seed.id "completion for an extension that is not running";
+            state := MERGE;
+            done_unit := u;
+            done_hsp := report.hsp;
+          else
+            flight[u].published := true;
+            flight[u].right_end := report.q_end;
+            take_progress := true;
+            progress_unit := u;
+            progress_end := report.q_end;
+          end;
+        end;
+        undefine report;
+        report.valid := false;
       end;
-      done_valid := false;
+
+    case MERGE:
+      merged := hull(live_cover(flight[done_unit].capture, flight[done_unit].seed.q), done_hsp);
+      state := SELECT;
+
+    case SELECT:
+      -- table write, skipped when a newer diagonal wrote the entry meanwhile
+      r := flight[done_unit].seed;
+      if merged.valid & (!flight[done_unit].superseded | BUG = 2) then
+        assert diag_table[entry_of(r.d)].tag <= tag_of(r.d) "entry overwritten by an older diagonal";
+        diag_table[entry_of(r.d)].tag := tag_of(r.d);
+        diag_table[entry_of(r.d)].span := merged;
+        for v: unit_t do
+          if v != done_unit & flight[v].busy then
+            if entry_of(flight[v].seed.d) = entry_of(r.d) & tag_of(flight[v].seed.d) < tag_of(r.d) then
+              flight[v].superseded := true;
+            end;
+          end;
+        end;
+      end;
+      state := PICK;
+
+    case PICK:
+      -- the oldest survivor is the first at or after the head, else the first below it
+      oldest := WAIT_DEPTH;
+      for i: slot_t do
+        pick_drop[i] := ring[i].valid & ring[i].unit = done_unit & covers(merged, ring[i].seed.q);
+        if ring[i].valid & ring[i].unit = done_unit & !pick_drop[i] & oldest = WAIT_DEPTH then
+          if i >= slot_of(head) then
+            oldest := i;
+          end;
+        end;
+      end;
+      if oldest = WAIT_DEPTH then
+        for i: slot_t do
+          if ring[i].valid & ring[i].unit = done_unit & !pick_drop[i] & oldest = WAIT_DEPTH then
+            oldest := i;
+          end;
+        end;
+      end;
+      pick_oldest := oldest;
+      state := RESOLVE;
+
+    case RESOLVE:
+      -- covered seeds leave, the oldest survivor is issued on the same unit
+      survivor := pick_oldest < WAIT_DEPTH;
+      undefine r;
+      if survivor then
+        r := ring[pick_oldest].seed;
+      end;
+      for i: slot_t do
+        if pick_drop[i] then
+          decide(ring[i].seed, true);
+          leave_ring(i);
+        elsif ring[i].valid & ring[i].unit = done_unit then
+          ring[i].ahead := false;
+        end;
+      end;
+      if survivor then
+        leave_ring(pick_oldest);
+        issue(done_unit, r, merged, flight[done_unit].superseded, wide);
+      else
+        free_unit(done_unit);
+      end;
+      undefine pick_drop;
+      undefine pick_oldest;
+      state := STORE;
+
+    case STORE:
+      -- word order against the successor
+      for i: slot_t do
+        if ring[i].valid & ring[i].unit = done_unit then
+          ring[i].ahead := ring[i].seed.q >= flight[done_unit].seed.q;
+        end;
+      end;
       undefine done_unit;
-      undefine done_epoch;
+      undefine done_hsp;
+      undefine merged;
+      state := IDLE;
     end;
 
-    -- a held decide row sees the write
-    if !consumed & decide_stage.valid & written & BUG != 3 then
-      if write_entry = entry_of(decide_stage.d) then
-        decide_row := write_row;
-      end;
+    broadcast := take_progress;
+    undefine broadcast_unit;
+    undefine broadcast_end;
+    if take_progress then
+      broadcast_unit := progress_unit;
+      broadcast_end := progress_end;
     end;
 
-    -- pipeline advance
-    if consumed | !decide_stage.valid then
-      decide_stage := read_stage;
-      decide_row := snapshot;
-      if read_stage.valid & written & BUG != 3 then
-        if write_entry = entry_of(read_stage.d) then
-          decide_row := write_row;
+    -- ring head passes one empty slot a cycle, room trails the count by a cycle
+    if old_head != old_tail & head_empty then
+      head := (head + 1) % (2 * WAIT_DEPTH);
+    end;
+    if BUG = 8 then
+      room := ring_count(old_head, old_tail) < WAIT_DEPTH;
+    else
+      room := ring_count(old_head, old_tail) < WAIT_DEPTH - 1;
+    end;
+    assert ring_count(head, tail) <= WAIT_DEPTH "wait ring holds more seeds than slots";
+
+    -- decide stage loads from the look stage, joined with an extending decision
+    next_decide := no_stage();
+    if look_stage.valid then
+      s := queue[look_stage.id];
+      next_decide.valid := true;
+      next_decide.id := look_stage.id;
+      inside_table := covers(row_cover(look_stage.row, s.d), s.q);
+      hit := UNITS;
+      for v: unit_t do
+        if old_flight[v].busy & old_flight[v].seed.d = s.d then
+          assert hit = UNITS "two units on one diagonal";
+          hit := v;
         end;
       end;
-      read_stage := no_seed();
-      if expand.valid then
-        read_stage := expand;
-        read_stage.id := emitted;
-        pending_diag[emitted] := expand.d;
-        emitted := emitted + 1;
-        if expand_more then
-          expand.q := 1;
-          expand.d := expand.d - 1;
-          expand_more := false;
+      if old_decide.valid & old_decide.action = EXTEND & deciding.d = s.d then
+        -- a seed that chose to extend and does not fire clears the lane
+        if inside_table then
+          next_decide.action := DROP;
         else
-          expand := no_seed();
+          next_decide.action := WAIT;
+          if old_reserved then
+            next_decide.unit := old_unit;
+          end;
+          next_decide.ahead := s.q >= deciding.q;
         end;
+      elsif hit < UNITS then
+        early := covers(old_flight[hit].capture, s.q)
+                 | (old_flight[hit].published & s.q >= old_flight[hit].seed.q
+                    & s.q + 1 <= old_flight[hit].right_end);
+        if early then
+          next_decide.action := DROP;
+        else
+          next_decide.action := WAIT;
+          next_decide.unit := hit;
+          next_decide.ahead := s.q >= old_flight[hit].seed.q;
+        end;
+      elsif inside_table then
+        next_decide.action := DROP;
+      else
+        next_decide.action := EXTEND;
+        next_decide.capture := row_cover(look_stage.row, s.d);
       end;
     end;
-    if !decide_stage.valid then
-      undefine decide_row;
+
+    -- look stage takes the table row read in the read stage
+    next_look := no_stage();
+    if read_stage.valid then
+      next_look.valid := true;
+      next_look.id := read_stage.id;
+      next_look.row := old_table[entry_of(queue[read_stage.id].d)];
     end;
 
+    -- read stage pops the queue every cycle
+    next_read := no_stage();
+    if read_pointer < emitted then
+      next_read.valid := true;
+      next_read.id := read_pointer;
+      read_pointer := read_pointer + 1;
+    end;
+
+    -- a miss or a completion clears the lane and reads again from the commit
+    if rewind then
+      next_decide := no_stage();
+      next_look := no_stage();
+      next_read := no_stage();
+      read_pointer := commit_pointer;
+      if BUG = 6 & commit_pointer < emitted then
+        read_pointer := commit_pointer + 1;
+      end;
+    end;
+    decide_stage := next_decide;
+    look_stage := next_look;
+    read_stage := next_read;
+    replay_request := miss;
+
+    -- expansion into the queue
+    if expand.valid then
+      queue[emitted] := expand;
+      queue[emitted].id := emitted;
+      pending_diag[emitted] := expand.d;
+      emitted := emitted + 1;
+      if expand_more then
+        expand.q := 1;
+        expand.d := expand.d - 1;
+        expand_more := false;
+      else
+        expand := no_seed();
+      end;
+    end;
   end;
 end;
 
@@ -526,9 +724,8 @@ ruleset offset: 0..WINDOW-1; kind: 0..2 do
     released := released + (kind = 1 ? 2 : 1);
     expand.valid := true;
     undefine expand.id;
-    expand.p := release - offset;
     expand.q := (kind = 2 ? 1 : 0);
-    expand.d := expand.p - expand.q;
+    expand.d := release - offset - expand.q;
     expand_more := kind = 1;
   end;
 end;
@@ -552,43 +749,66 @@ end;
 -- ============================================================================
 
 ruleset u: unit_t do
-  rule "unit_step"
-    unit_busy[u] & unit_reach[u] < flight[u].hsp.hi
+  -- the completing unit is not sent until its completion ends
+  rule "unit_send"
+    flight[u].busy & !flight[u].sent & !ext_reset & !(state != IDLE & done_unit = u)
   ==>
   begin
-    unit_reach[u] := unit_reach[u] + 1;
-    if unit_epoch[u] = epoch & flight[u].reach < unit_reach[u] then
-      flight[u].reach := unit_reach[u];
+    assert !ext[u].running "extension sent to a unit that is still running";
+    flight[u].sent := true;
+    ext[u].running := true;
+    ext[u].id := flight[u].seed.id;
+    ext[u].reach := flight[u].seed.q + 1;
+    ext[u].hsp := flight[u].hsp;
+    ext[u].epoch := epoch;
+  end;
+
+  ruleset publish: boolean do
+    rule "unit_step"
+      ext[u].running & ext[u].reach < ext[u].hsp.hi & (!publish | !report.valid)
+    ==>
+    begin
+      ext[u].reach := ext[u].reach + 1;
+      if publish then
+        report.valid := true;
+        report.done := false;
+        report.unit := u;
+        report.epoch := ext[u].epoch;
+        report.id := ext[u].id;
+        report.q_end := ext[u].reach;
+      end;
     end;
   end;
 
   rule "unit_finish"
-    unit_busy[u] & unit_reach[u] = flight[u].hsp.hi & !done_valid
+    ext[u].running & ext[u].reach = ext[u].hsp.hi & !report.valid
   ==>
   begin
-    done_valid := true;
-    done_unit := u;
-    done_epoch := unit_epoch[u];
-    unit_busy[u] := false;
-    undefine unit_reach[u];
-    undefine unit_epoch[u];
+    report.valid := true;
+    report.done := true;
+    report.unit := u;
+    report.epoch := ext[u].epoch;
+    report.id := ext[u].id;
+    report.q_end := ext[u].reach;
+    report.hsp := ext[u].hsp;
+    undefine ext[u];
+    ext[u].running := false;
   end;
 end;
 
--- the reset outlasts the completion crossing, so one epoch bit is enough
+-- the reset outlasts the report crossing, so one epoch bit is enough
 rule "ext_reset_start"
-  !ext_reset & resets < MAX_RESETS & !(done_valid & done_epoch != epoch)
+  !ext_reset & resets < MAX_RESETS & !(report.valid & report.epoch != epoch)
 ==>
 begin
   resets := resets + 1;
   ext_reset := true;
   epoch := 1 - epoch;
   for v: unit_t do
-    unit_busy[v] := false;
-    undefine unit_reach[v];
-    undefine unit_epoch[v];
-    if flight[v].state = RUN then
-      flight[v].issued := false;
+    undefine ext[v];
+    ext[v].running := false;
+    if flight[v].busy then
+      flight[v].sent := false;
     end;
   end;
 end;
@@ -600,9 +820,17 @@ begin
   ext_reset := false;
 end;
 
+function lane_idle(): boolean;
+begin
+  return stream_done & !expand.valid & commit_pointer = emitted
+         & !read_stage.valid & !look_stage.valid & !decide_stage.valid & !replay_request
+         & state = IDLE & !broadcast & !report.valid
+         & (forall v: unit_t do !flight[v].busy end)
+         & (forall i: slot_t do !ring[i].valid end);
+end;
+
 rule "next_pass"
-  stream_done & !expand.valid & !read_stage.valid & !decide_stage.valid
-  & forall v: unit_t do flight[v].state = FREE end
+  lane_idle()
 ==>
 begin
   pass_start();
@@ -613,9 +841,14 @@ end;
 -- ============================================================================
 
 invariant "every finished pass decided every seed"
-  (stream_done & !expand.valid & !read_stage.valid & !decide_stage.valid
-   & forall v: unit_t do flight[v].state = FREE end)
-  -> forall j: seed_id_t do isundefined(pending_diag[j]) end;
+  lane_idle() -> forall j: seed_id_t do isundefined(pending_diag[j]) end;
+
+invariant "no queued seed is lost before its decision"
+  commit_pointer < emitted
+  -> replay_request | state = SELECT | read_pointer = commit_pointer
+     | (read_stage.valid & read_stage.id = commit_pointer)
+     | (look_stage.valid & look_stage.id = commit_pointer)
+     | (decide_stage.valid & decide_stage.id = commit_pointer);
 
 invariant "table coverage lies inside the reference coverage"
   forall e: entry_t do
@@ -628,5 +861,4 @@ invariant "table coverage lies inside the reference coverage"
   end;
 
 liveness "every pass can finish"
-  stream_done & !expand.valid & !read_stage.valid & !decide_stage.valid
-  & forall v: unit_t do flight[v].state = FREE end;
+  lane_idle();
