@@ -137,11 +137,12 @@ sit between them near the bridge pins on the left. The SDRAM unit stays
 beside its banks on the right.
 
 .. image:: ../runs/images/placement_grade8.png
-   :alt: Placement of fc94ed1, seed 4, grade 8
+   :alt: Placement of 58f30a7, seed 1, grade 8
 
-The three paths that limit core_clk in the routed runs lie inside one unit
-each (the arbiter's record take, runs/whole_design_pnr.md section 12), so a
-region constraint was not tried. The dispatcher and the front end together
+The paths that limit core_clk on T1 to T4 are the query loader's way rank
+inside the loader and the dispatcher's fault flags into the host's read
+multiplexer (runs/whole_design_pnr.md section 14). Both are answered by
+registers, not by a region, so a region constraint was not tried. The dispatcher and the front end together
 hold 68,000 of the 113,000 placed cells, and a box around either would have
 to take a large part of the device.
 
@@ -150,7 +151,8 @@ to take a large part of the device.
 
 Every crossing is listed with its synchronizer in the design description,
 section 5.2. The table below gives the largest routed delay between each
-pair of clocks on the committed image (seed 4 of the release run) against
+pair of clocks on the committed image (seed 1 of the release run of 58f30a7,
+run T1) against
 its bound. An asynchronous FIFO or a two-flop synchronizer is bounded by the
 shorter of the two periods, so that a Gray-coded pointer or a held value is
 stable before it is sampled twice. The read capture is a fixed phase and is
@@ -159,16 +161,16 @@ bounded by the part of the sdram_clk period that the phase leaves.
 ==================  ==================  ========  ========
 From                To                  Routed    Bound
 ==================  ==================  ========  ========
-core_clk            ext_clk             8.18 ns   10.00 ns
-core_clk            sdram_clk           2.44 ns   7.50 ns
-core_clk            bridge_clk          2.92 ns   10.00 ns
+core_clk            ext_clk             9.80 ns   10.00 ns
+core_clk            sdram_clk           3.02 ns   7.50 ns
+core_clk            bridge_clk          4.12 ns   10.00 ns
 core_clk            osc_clk             1.16 ns   10.00 ns
-ext_clk             core_clk            4.77 ns   10.00 ns
-ext_clk             sdram_clk           2.58 ns   7.50 ns
-sdram_clk           core_clk            2.04 ns   7.50 ns
-sdram_clk           ext_clk             2.52 ns   7.50 ns
-bridge_clk          core_clk            2.31 ns   10.00 ns
-sdram_rclk          sdram_clk           1.37 ns   4.60 ns
+ext_clk             core_clk            3.86 ns   10.00 ns
+ext_clk             sdram_clk           3.09 ns   7.50 ns
+sdram_clk           core_clk            2.80 ns   7.50 ns
+sdram_clk           ext_clk             2.37 ns   7.50 ns
+bridge_clk          core_clk            2.38 ns   10.00 ns
+sdram_rclk          sdram_clk           1.26 ns   4.60 ns
 ==================  ==================  ========  ========
 
 6 Pad timing
@@ -182,22 +184,19 @@ figures of the fabric pad registers on the committed image, read by
 =====================================  =================  ==================
 Path                                   Routed             Result
 =====================================  =================  ==================
-DQ pad to read capture register        0.64 to 1.45 ns    setup 0.30 ns,
-                                                          hold 1.17 ns at
+DQ pad to read capture register        capture registers  setup 0.56 ns,
+                                       fixed beside pads  hold 1.03 ns at
                                                           101.25 degrees
-sdram_clk to DQ drive enable at T      1.74 to 4.40 ns    first write beat
-                                                          misses by 2.84 ns
-bridge_clk to DATA and BE enable at T  1.70 to 5.24 ns    reaches the pads
-                                                          7.78 ns after the
-                                                          edge, inside the
-                                                          two idle cycles
+sdram_clk to DQ drive enable at T      2.49 to 4.40 ns    enable one period
+                                                          ahead, first write
+                                                          beat 0.90 ns
+bridge_clk to DATA and BE enable at T  1.70 to 5.03 ns    reaches the pads
+                                                          7.58 ns after the
+                                                          edge, within one
+                                                          period
 =====================================  =================  ==================
 
-The figures move with the placement. On seed 1 of the same run one DQ input is
-routed 3.17 ns to its capture register, and the read capture misses its setup
-by 1.42 ns at 101.25 degrees; on seed 2 it holds with 0.51 ns. The first write
-beat misses on every seed (by 2.84 to 3.78 ns), because the DQ drive enable is
-one fabric register for 32 pads, placed away from them. An enable in each
-pad's I/O cell needs the I/O buffer instantiated (runs/io_timing.md). Raising
-the enable one cycle ahead of the first beat, where the read-to-write
-turnaround leaves the bus free, is the other way.
+On seeds 2 to 4 of the same run the read capture held with 0.67 to 0.68 ns
+of setup and the first write beat with 0.90 ns. The DQ drive enable rises
+one cycle ahead of the first beat, where the read-to-write turnaround
+leaves the bus free, so its fabric path has a whole period.

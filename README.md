@@ -83,7 +83,7 @@ a full device takes that back.
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
-| Protocol models | met | 5 runs, 1.6 to 6.4 million states, 36 to 118 s; 10 bug switches each fail | `make model`, b0189fc |
+| Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
 | Line coverage under the top-level testbench | met | 97.9 % of 3,641 lines (at least 90 % required, checked) | `runs/coverage.md` section 5, tree of a020d69 with the host and FIFO changes |
 | Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md` section 3, netlist of the tree of a020d69 with the host and FIFO changes |
@@ -115,6 +115,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
+| Place and route, release run of 58f30a7 | routed on four seeds, core_clk missed | core_clk 93.41, 95.07, 96.01, 89.21 MHz; sdram_clk 126.44 on seed 2 (met on 1, 3, 4 at 134.16 to 144.74); ext_clk 98.49 to 107.92; bridge_clk 140.57 to 179.66; every crossing within its bound; no hold violation reported; pad report passed on all four; 67,583 logic cells (80 %) | `runs/whole_design_pnr.md` section 14, runs T1 to T4 |
 | Place and route, release run of fc94ed1 | routed on three seeds, core_clk missed | core_clk 90.88, 98.28, 91.73 MHz on seeds 1, 2, 4; ext_clk 93.71 to 100.11, sdram_clk 135.70 to 148.19, bridge_clk 170.07 to 180.86; 67,321 logic cells (80 %); seed 3 still routing | `runs/whole_design_pnr.md` section 12, runs R1, R2, R4 |
 | Place and route, registered FIFO reads | routed, two clocks missed | 9f4a1bb's tree on four seeds: core_clk 83.74 to 94.14 MHz, sdram_clk 123.08 to 147.99 (met on two), ext_clk 75.68 to 106.38, bridge_clk 157.60 to 164.99; every crossing within its bound; no hold violation reported | `runs/whole_design_pnr.md` section 11, runs P1 to P4 |
 | Place and route, earlier | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
@@ -122,54 +123,57 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 
 ## Release 1.0
 
-Release 1.0 is the grade-8 image. `make release` ran once on a clean clone
-of fc94ed1 (`runs/release_1_0.md`), before the host fixes of 1d32148, so its
-figures are those of fc94ed1's RTL. It is not met: core_clk misses 100 MHz,
-the SDRAM DQ drive enable misses the first write beat's pad budget, and the
-lanes stall at the densest load.
+Release 1.0 is the grade-8 image. `make release` ran on a clean clone of
+58f30a7 (`runs/release_1_0.md`), whose RTL is that of main. Its summary
+passed with two listed misses. Release 1.0 is not met: core_clk misses
+100 MHz on every seed, sdram_clk misses on one seed, and the lanes stall at
+the densest load.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | missed | core_clk 90.88, 98.28 and 91.73 MHz against 100 on seeds 1, 2 and 4; ext_clk, sdram_clk and bridge_clk met on all three; seed 3 still routing after 111 minutes at 80 % fill |
+| Routed clocks, grade 8 | missed | core_clk 93.41, 95.07, 96.01 and 89.21 MHz against 100 on seeds 1 to 4; sdram_clk 126.44 MHz on seed 2 and met on the others; ext_clk and bridge_clk met on all four |
 | Hold | no violation reported | nextpnr's ECP5 model takes the global clock skew as zero |
-| Crossings | met | largest core_clk to ext_clk 8.18 ns of 10; read capture to sdram_clk 1.37 ns of 4.6 |
-| Pad timing | missed | first write beat 2.84 to 3.78 ns late on every seed (DQ drive enable 4.40 to 5.34 ns from the clock); read capture met on seeds 2 and 4 and 1.42 ns short on seed 1; bridge enables inside their idle cycles |
-| Bitstream | packed | seed 4 |
-| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 767 cycles, no stall |
+| Crossings | met | largest core_clk to ext_clk 9.80 ns of 10 (seed 1); read capture to sdram_clk 1.26 to 1.49 ns of 4.6 |
+| Pad timing | met | read capture setup 0.56 to 0.68 ns and hold 1.03 ns at 101.25 degrees, first write beat 0.90 ns, bridge enables inside one period, on all four seeds |
+| Bitstream | packed | all four seeds |
+| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 850 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
-| Densest load, acknowledged every 1.5 ms | missed | 1.9000 bases per core cycle, 3,529,916 queue freeze cycles, every pair once |
-| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,834,352 queue freeze cycles |
-| Line coverage | met | 98.0 % of 3,738 lines |
+| Densest load, acknowledged every 1.5 ms | missed | 1.9002 bases per core cycle, 3,524,663 queue freeze cycles |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,835,035 queue freeze cycles |
+| Line coverage | met | 98.1 % of 3,787 lines |
 | Netlist smoke test | met | `resets.soft` on the hull case, planted pair caught |
 | Four-state run | met | idle, a chunk write and a pass start, no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
-crossings and the pad figures are in `doc/pins.rst`. The placement of seed 4,
+crossings and the pad figures are in `doc/pins.rst`. The placement of seed 1 of 58f30a7,
 one square per tile, coloured by the unit that holds most of its cells (front
 end red, extension units green, dispatcher blue, host purple, loader cyan,
 SDRAM unit magenta, formatter olive, pad logic brown, smaller core blocks
 orange):
 
-![Placement of fc94ed1, seed 4, grade 8](runs/images/placement_grade8.png)
+![Placement of 58f30a7, seed 1, grade 8](runs/images/placement_grade8.png)
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on the routed design**, after three
+1. **core_clk misses 100 MHz on the routed design**, after five
    whole-design attempts that each answered the limiting paths of the routed
-   reports (`runs/whole_design_pnr.md` sections 10 to 12): registered status
-   flags (84.14 to 87.06 MHz on O1 to O4), registered block RAM reads and
-   reset copies (83.74 to 94.14 MHz on P1 to P4), and the reworked
-   dispatcher, arbiter, X-drop streams and SDRAM reset (90.88 to 98.28 MHz
-   on R1, R2 and R4). The best figure is 98.28 MHz (R2), limited by a lane's
-   loaded flag into the read enable of its lane FIFO's block RAM (8.26 ns of
-   routing). On R1 and R4 the limit is the arbiter's log-record take, nine
-   LUT levels from the record register into the clock enable of the record
-   position with 8.35 to 8.45 ns of routing. The design fills 80 % of the
-   device after the reworks, and router1 took 71 to 111 minutes and more.
-   ext_clk and sdram_clk met on R1, R2 and R4.
+   reports (`runs/whole_design_pnr.md` sections 10 to 14): registered status
+   flags (O1 to O4, 84.14 to 87.06 MHz), registered block RAM reads (P1 to
+   P4, 83.74 to 94.14), the dispatcher, arbiter and X-drop reworks (R1, R2,
+   R4, 90.88 to 98.28), the registered arbiter take and lane FIFO skid read
+   (S3, S4, 87.57 and 97.92) and the split take loop (T1 to T4, 89.21 to
+   96.01). The best figure is 98.28 MHz (R2). On the present RTL (T) the
+   limits are the query loader's way rank read by its sequencer in one cone
+   (T1, T3) and the dispatcher's fault flags into the host's read
+   multiplexer (T2, T4), each with about 8 ns of routing. A sixth attempt
+   (3db59fd) registered both and took the loader alone from 106 to 114 MHz
+   to 136 to 151 MHz, but it failed the top-level pll_a_loss test for a
+   cause not traced and was taken back (a6075f3) without a routed run.
+   sdram_clk missed on T2 (126.44 MHz, the frame compare reading the head
+   register across the die) and S3. The design fills 80 % of the device.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
    run.** nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -202,24 +206,17 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    the 2K and 8K homologies run without a stall (release run).
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
-   (`runs/io_timing.md`). The capture window depends on the placement: at
-   101.25 degrees it holds on R2 and R4 (0.30 to 0.51 ns of setup) and misses
-   by 1.42 ns on R1, where one DQ input is routed 3.17 ns to its register
-   (`flow/io_report.py`, with the fast corner assumed at 0.6 of the routed
-   delay, which nextpnr does not give).
-8. **The SDRAM DQ drive enable misses the first write beat by 2.84 to
-   3.78 ns** (R1, R2, R4). It is one fabric register for 32 pads, routed up to
-   4.40 to 5.34 ns to
-   their T inputs, where the interface budget (section 7.2) allows 0.67 ns.
-   nextpnr packs an enable register into the I/O cell only behind an
-   instantiated BB, which the cell declarations read by lint and synthesis do
-   not include, and synthesis merges each bus's enables into one register.
-   The bridge's enables reach their pads 7.78 ns after the edge, inside the
-   two idle cycles of a bus turn.
-9. **The release run is not on the final RTL.** The host fixes of 1d32148
-   came after it; they were checked by the short set, the host testbench and
-   the host alone out of context (`runs/host_faults.md`), not by place and
-   route, the netlist smoke test or the long runs.
+   (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
+   beside its pad, and the capture held on T1 to T4 with 0.56 to 0.68 ns of
+   setup (`flow/io_report.py`, with the fast corner assumed at 0.6 of the
+   routed delay, which nextpnr does not give).
+8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
+   rises one cycle ahead of the first write beat (WRITE at least CL + 10
+   cycles after READ), and the first beat passed with 0.90 ns on S3, S4 and
+   T1 to T4. The bridge's enables reach their pads 6.78 to 7.58 ns after the
+   edge (T1 to T4), inside one period.
+9. **The release run is on 58f30a7, whose RTL does not close core_clk.**
+   Attempt 3db59fd was taken back and was not measured by a release run.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in
@@ -233,9 +230,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     reset was offered a transfer only at the parser input and the receive
     FIFO write.
 13. **The protocol models check one fault kind per run**, because the full
-    models ran past five minutes, and the dispatcher model still has the
-    stalls of the earlier structure, not the miss and rewind
-    (`doc/protocol_models.rst`).
+    models ran past five minutes. The dispatcher model has one lane, so the
+    refill of two lanes (review finding D-6) is outside it, and so are an ext
+    reset with an issue held in a stage (D-5) and the oldest-survivor rule
+    across the wait ring's wrap (`doc/protocol_models.rst` section 3.4).
 14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
       3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
@@ -259,9 +257,11 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - after any core reset the parser waits 32 cycles and sends a silent
       discard mark before it takes a word, which relies on alz_core sampling
       the commit status within a few cycles of the reset's end;
-    - the specification's memory table lists a counter snapshot block RAM
-      that the RTL does not have, and stop reports are read word by word as
-      the frame is sent;
+    - stop reports are read word by word as the frame is sent, so counters
+      can advance between its words (interface section 5);
+    - the top-level pll_a_loss test failed once on 3db59fd's RTL ("host
+      discarded 4 card words outside frames") and passes on 58f30a7; the
+      cause was not traced and may lie in the present RTL;
     - a bridge reset during the wait after an ACK cancels SOFT_RESET,
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort

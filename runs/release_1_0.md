@@ -1,4 +1,42 @@
-# Release run of commit fc94ed1
+# Release run of commit 58f30a7
+
+`make release` ran once on a clean clone of 58f30a7 (`git clone`, then
+`make release` in the clone with an empty build folder) from 12:01 on the
+development machine (15 cores). Every step had ended by 13:15, and the
+summary passed: every miss is a listed known issue. The RTL of main is that
+of 58f30a7 (later commits change the protocol model, documents and records,
+and a6075f3 takes back an attempt). The earlier run of fc94ed1 follows in
+its own section.
+
+| Step | Result | Figures |
+|---|---|---|
+| lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
+| synthesis | passed | 67,583 logic cells after packing (80 %) |
+| four seeds | missed, listed | core_clk 93.41, 95.07, 96.01 and 89.21 MHz against 100; sdram_clk 126.44 MHz on seed 2 (met on 1, 3, 4); ext_clk and bridge_clk met on all four; every crossing within its bound; no hold violation reported; pad report passed on all four (`runs/whole_design_pnr.md` section 14) |
+| netlist smoke test | passed | `resets.soft` on the hull case, 152,696 core cycles; planted pair caught ("1 missing, 1 extra") |
+| four-state run | passed | 340,610 clock edges, 14 SDRAM commands, 0 unknown control values, 0 unknown addresses |
+| coverage | passed | 98.1 % of 3,787 RTL lines against the 90 % minimum |
+| full set | passed | 15 of 15; 2^27-base rate run at 2 %: 2.0000 bases per core cycle, overhead 850 cycles (0.0013 %), 29 freeze cycles (lane FIFO first fill) |
+| heavy (5 %) | passed | 2.0000, overhead 705 cycles, no queue, log or pending freeze |
+| homology-2k | passed | 1.9999, overhead 2,367 cycles against G = 2,158 |
+| homology-8k | passed | 1.9997, overhead 8,508 cycles against G = 8,302 |
+| clustered | missed, listed | acknowledged every 1.5 ms: 1.9002 bases per core cycle, 3,524,663 queue freeze cycles, at most 2,579 results unacknowledged |
+| clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7909, 7,835,035 queue freeze cycles |
+
+Summary as printed:
+
+    seeds            listed miss    seed 1: core_clk at 93.41 MHz against 100.00 MHz
+                                    seed 2: core_clk at 95.07 MHz against 100.00 MHz; sdram_clk at 126.44 MHz against 133.33 MHz
+                                    seed 3: core_clk at 96.01 MHz against 100.00 MHz
+                                    seed 4: core_clk at 89.21 MHz against 100.00 MHz
+    clustered        listed miss    status 2
+    release: every miss is a listed known issue
+
+The listed reason of the seeds step still named the DQ drive enable, which
+passed in this run; flow/release_known.txt now names core_clk and sdram_clk.
+Grade 7, a hold analysis with clock skew and a board test were not run.
+
+# Earlier release run of commit fc94ed1
 
 `make release` ran once on a clean clone of fc94ed1 (`git clone`, then
 `make release` in the clone with an empty build folder), from 02:48 on the
@@ -9,7 +47,7 @@ had ended by 04:37. Seeds 4, 1 and 2 ended at 04:34, 05:10 and 05:10. Seed 3
 was still routing at 05:14 with 17,149 overused wires left, and this record
 was written then, before the summary was printed.
 
-## 1 Steps
+## Steps of fc94ed1
 
 The table below gives each step, its result and its figures.
 
@@ -29,7 +67,7 @@ The table below gives each step, its result and its figures.
 | clustered | missed, listed | acknowledged every 1.5 ms: 1.9000 bases per core cycle, 3,529,916 queue freeze cycles where the specification allows none, 161,032 pairs each once, at most 2,577 results unacknowledged |
 | clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7909, 7,834,352 queue freeze cycles, retention full (4,096 unacknowledged) |
 
-## 2 Place and route
+## Place and route of fc94ed1
 
 The four seeds are recorded with their paths in `runs/whole_design_pnr.md`
 section 12. On seed 4 the route report and the pad report gave:
@@ -51,7 +89,7 @@ violation; their pad reports failed the first write beat by 3.78 and 3.58 ns,
 and seed 1's also the read capture by 1.42 ns. The bitstream packed on seeds
 1, 2 and 4 (`ecppack --compress`, 1.87 MB).
 
-## 3 What failed in the run and what followed
+## What failed in the fc94ed1 run and what followed
 
 The netlist smoke test and its planted fault were started as two goals of
 one make, each building the netlist binary through its own sub-make. Under
@@ -62,7 +100,7 @@ the same clone and netlist, was caught. The model's case test failed on the
 two new cases in CI (no truth files, and one cluster planted over another),
 which 6d2693c fixed; the release steps do not run it.
 
-## 4 Not run or not covered
+## Not run or not covered in the fc94ed1 run
 
 Grade 7, a hold analysis with clock skew and a board test were not run.
 nextpnr prints hold violations only when there are some, and its ECP5 model

@@ -467,3 +467,100 @@ limiting paths read from the routed reports (63deac1's registered status
 flags, the registered FIFO reads of P1 to P4, and the reworks of R1 to R4).
 core_clk reached 84.14 to 87.06, 83.74 to 94.14 and 90.88 to 98.28 MHz
 against 100 MHz. The best figure is 98.28 MHz on R2.
+
+## 13 Runs on 28da6c2 (S1 to S4)
+
+28da6c2 answered the paths of R1 to R4: the arbiter's log-record take reads
+only registered flags, the lane FIFOs read their block RAM through a skid
+register so that the lane's ready no longer reaches the read enable, and the
+SDRAM DQ drive enable rises one cycle ahead of the first write beat. It
+synthesizes to 49,718 LUT4, 3,245 CCU2C, 1,619 DPR16X4, 43,601 FF and 200 EBR
+(65,922 cells before packing). The seeds ran inside a release run of
+28da6c2 on a clean clone.
+
+The first start fixed the 32 read capture registers to regions beside their
+pads with a pre-place script. The static placer's strict legalisation of
+77,106 cells made no progress for over 30 minutes and the run was stopped.
+f6b4608 took the pre-place script out, and the seeds ran again without it.
+
+| Run | Seed | core_clk | ext_clk | sdram_clk | bridge_clk | Hold | Read capture | First write beat |
+|---|---|---|---|---|---|---|---|---|
+| S3 | 3 | 87.57 MHz | 92.85 MHz | 128.16 MHz (missed) | 168.92 MHz | none reported | setup 0.00 ns, hold 1.33 ns | +0.90 ns |
+| S4 | 4 | 97.92 MHz | 91.19 MHz | 139.10 MHz | not read | none reported | setup -0.47 ns (missed) | +0.90 ns |
+| S1 | 1 | still routing 170 minutes after the seeds started, 35,775 overused wires | | | | | | |
+| S2 | 2 | still routing 170 minutes after the seeds started, 14,109 overused wires | | | | | | |
+
+Every crossing of S3 was within its bound. The figures above were read from
+`route_report.txt` and `io_report.txt` while the run went on. The machine was
+replaced before the reports and logs were committed, so their path excerpts
+are not kept here, and S1 and S2 never finished.
+
+What S3 and S4 showed:
+
+- The early drive enable works. The first write beat passes with 0.90 ns on
+  both seeds, where R1, R2 and R4 missed it by 2.84 to 3.78 ns.
+- Without the pre-place script the read capture window again depends on
+  the placement. S4 missed it by 0.47 ns and S3 held it with no setup to
+  spare. 58f30a7 therefore fixes each capture register to a free slice next to
+  its own pad instead of a region (`flow/preplace.py`, two bits to a slice).
+  The script fails on a netlist without the 32 DQ capture registers.
+- core_clk reached 87.57 and 97.92 MHz, no better than R1, R2 and R4.
+
+A diagnostic run of router2 on fc94ed1's netlist, seed 3, with
+`--timing-allow-fail` (not a sign-off run) had 20,852 overused wires after 10
+iterations, about 14 minutes of routing. The count fell by about 1 % per
+iteration, so router2 would not finish sooner than router1, and the run was
+stopped.
+
+A four-seed run of 58f30a7, with the capture registers fixed beside their
+pads, was placing and routing when the machine was replaced. None of its
+results was read.
+
+## 14 Release run of 58f30a7 (T1 to T4)
+
+`make release` ran on a clean clone of 58f30a7 from 12:01 on the development
+machine (15 cores), every step side by side; the seeds ended between 12:51
+and 13:05 (router1 2,123 to 2,845 s) and the summary was printed after. The
+design packs to 67,583 TRELLIS_COMB of 83,640 (80 %). Synthesis: 22,100 LUT4
+in the front end, 12,788 in the extension units, 7,241 in the dispatcher.
+
+| Run | Seed | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing | Hold | Pads |
+|---|---|---|---|---|---|---|---|---|
+| T1 | 1 | 93.41 MHz | 99.29 MHz | 141.80 MHz | 173.55 MHz | core_clk to ext_clk 9.80 ns of 10 | none reported | passed: capture setup 0.56 ns, hold 1.03 ns; first write beat +0.90 ns |
+| T2 | 2 | 95.07 MHz | 103.75 MHz | 126.44 MHz (missed) | 179.66 MHz | core_clk to ext_clk 7.18 ns of 10 | none reported | passed: setup 0.68 ns, hold 1.03 ns; +0.90 ns |
+| T3 | 3 | 96.01 MHz | 98.49 MHz | 134.16 MHz | 140.57 MHz | core_clk to ext_clk 7.45 ns of 10 | none reported | passed: setup 0.67 ns, hold 1.03 ns; +0.90 ns |
+| T4 | 4 | 89.21 MHz | 107.92 MHz | 144.74 MHz | 166.83 MHz | core_clk to ext_clk 7.90 ns of 10 | none reported | passed: setup 0.67 ns, hold 1.03 ns; +0.90 ns |
+
+The pad report passed on every seed for the first time: the capture
+registers fixed beside their pads give 0.56 to 0.68 ns of setup and 1.03 ns
+of hold at 101.25 degrees, and the early DQ drive enable leaves the first
+write beat 0.90 ns. Every crossing was within its bound and the bitstream
+packed on all four seeds (1.87 MB).
+
+Limiting paths (route report excerpts):
+
+    T1 core_clk: core.loader.set[2] -> way_first -> resume -> extract_first CE
+       12 LUT levels, 2.56 ns logic, 8.15 ns routing
+    T3 core_clk: core.loader.set_entry -> tag0 / way_first / resume CE
+       2.38 ns logic, 8.04 ns routing
+    T2, T4 core_clk: core.dispatch.faults -> 12 LUT levels -> core.host.read_part[5]
+       T4: 2.99 ns routing from (67,62) to (48,87); 2.38 ns logic, 8.83 ns routing
+    T2 sdram_clk: core.sdram.head[19] (34,79) -> (111,78) 3.91 ns -> frame_complete
+       1.29 ns logic, 6.61 ns routing
+    T1 core_clk -> ext_clk: host penalty/window -> derived X-drop constants, 9.80 ns
+
+The arbiter's take and the lane FIFO read enable, which limited R1 to R4, no
+longer appear. The new limits are the query loader's way rank, which the
+sequencer's next state reads in one cone, and the dispatcher's fault flags
+read by the host's register multiplexer.
+
+3db59fd answered them (attempt U): the loader registers its rank and third
+index in a RANK state, the host registers the fault flags and their OR, the
+frame compare reads its own kept copy of the mark's count, and the ext domain
+takes the search registers as they are before deriving the constants. The
+loader alone, placed out of context, went from 113.61, 108.65 and 106.09 MHz
+to 135.74, 141.56 and 151.29 MHz on seeds 1 to 3. The loader, host, SDRAM
+and extension testbenches passed, but the top-level short set failed
+pll_a_loss (ext_dense: the host discarded 4 card words outside frames),
+which passes on 58f30a7. The cause was not traced, so a6075f3 takes the
+change back, and U was not placed and routed as a whole.
