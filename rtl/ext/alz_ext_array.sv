@@ -73,12 +73,23 @@ module alz_ext_array
   // ==========================================================================
   // Pass constants
   // ==========================================================================
+  // The search registers are held for the pass and reach this domain as
+  // still values. They are first taken as they are, so that the crossing is
+  // one routed wire per bit, and the constants are derived from the copies.
   xdrop_const_t          constants;
   logic signed [LEN_W:0] last_start;        // N - 11, the last word start
+  logic [3:0]            reward_seen;
+  logic [3:0]            penalty_seen;
+  logic [7:0]            xdrop_seen;
+  logic [LEN_W-1:0]      chunk_len_seen;
 
   always_ff @(posedge clk) begin
-    constants  <= derive_constants(reward, penalty, xdrop);
-    last_start <= $signed({1'b0, chunk_len}) - (LEN_W+1)'(11);
+    reward_seen    <= reward;
+    penalty_seen   <= penalty;
+    xdrop_seen     <= xdrop;
+    chunk_len_seen <= chunk_len;
+    constants      <= derive_constants(reward_seen, penalty_seen, xdrop_seen);
+    last_start     <= $signed({1'b0, chunk_len_seen}) - (LEN_W+1)'(11);
   end
 
   // ==========================================================================

@@ -347,6 +347,16 @@ module alz_host
   logic [31:0] read_data;
   logic [1:0]  abort_part;     // SDRAM and parser abort flags behind word 8
   logic [1:0]  abort_data;
+  logic [31:0] faults_seen;    // the dispatcher's fault flags, registered here
+  logic        fault_any;
+
+  // The fault flags come from the dispatcher across the die. They are
+  // registered before the read multiplexer, and their OR a cycle later, so a
+  // read shows a fault at most two cycles after it is raised.
+  always_ff @(posedge clk) begin
+    faults_seen <= faults;
+    fault_any   <= faults_seen != '0;
+  end
 
   always_ff @(posedge clk) begin
     // ID, STATE and the lane ranges
@@ -411,7 +421,7 @@ module alz_host
 
     if (read_address[7:3] == 5'h11)
       case (read_address[2:0])
-        3'h0:    read_part[5] <= {pass_count, 14'd0, faults != 0, chunk_abort || chunk_aborted};
+        3'h0:    read_part[5] <= {pass_count, 14'd0, fault_any, chunk_abort || chunk_aborted};
         3'h1:    read_part[5] <= freeze_word;
         3'h2:    read_part[5] <= seeds_lane0;
         3'h3:    read_part[5] <= seeds_lane1;
@@ -429,7 +439,7 @@ module alz_host
         3'h1:    read_part[6] <= stall_cycles[1];
         3'h2:    read_part[6] <= stall_cycles[2];
         3'h3:    read_part[6] <= stall_cycles[3];
-        3'h4:    read_part[6] <= faults;
+        3'h4:    read_part[6] <= faults_seen;
         3'h5:    read_part[6] <= abandoned;
         default: read_part[6] <= check_errors;
       endcase

@@ -53,7 +53,7 @@ module alz_loader
   localparam logic [53:0] EMPTY_ROW = {2'd3, 12'd0, EMPTY_POS, 12'd0, EMPTY_POS, 12'd0};
 
   typedef enum logic [4:0] {
-    IDLE, CLEAR, TRIAL, FEED, FEED_WAIT, HASH, LOOK, LATCH, ENTRY, COMPARE, MATCH, COMPARE_CHECK, NEW_WORD,
+    IDLE, CLEAR, TRIAL, FEED, FEED_WAIT, HASH, LOOK, LATCH, RANK, ENTRY, COMPARE, MATCH, COMPARE_CHECK, NEW_WORD,
     ADVANCE, TRIAL_FAIL, CLEAR_SETS, FILL_WAY0, FILL_WAY1, WRITE_ROW, FINISH, FAIL_NEXT, FAIL_END,
     EX_READ0, EX_READ1, EX_WAIT, EX_SHIFT, EX_HASH
   } state_t;
@@ -228,6 +228,8 @@ module alz_loader
   logic [1:0]        rank;
   logic [1:0]        third_index;
   logic              third_hit;
+  logic [1:0]        rank_q;                 // rank and third index, registered
+  logic [1:0]        third_index_q;
   logic [11:0]       tag0;
   logic              way_match;
   logic              matched;
@@ -284,6 +286,16 @@ module alz_loader
       rank = 2'd2;
     else
       rank = 2'd3;
+  end
+
+  // The rank compares the set's ways with the position, which limited the
+  // routed core_clk as one cone with the sequencer's next state. It is
+  // registered every cycle. Its inputs settle in LATCH and stay still from
+  // RANK until NEW_WORD or ADVANCE, so the sequencer reads the registered
+  // copy from ENTRY on, one cycle after RANK.
+  always_ff @(posedge clk) begin
+    rank_q        <= rank;
+    third_index_q <= third_index;
   end
 
   // ==========================================================================
@@ -431,14 +443,17 @@ module alz_loader
         // The set entry is registered before any decision uses it
         LATCH: begin
           set_entry <= set_read_data;
-          state     <= ENTRY;
+          state     <= RANK;
         end
+
+        RANK:
+          state <= ENTRY;
 
         ENTRY:
           if (!filling) begin
             way <= 2'd0;
             state <= entry_count == 2'd0 ? ADVANCE : COMPARE;
-          end else if (rank == 2'd3 || rank != entry_count - 2'd1) begin
+          end else if (rank_q == 2'd3 || rank_q != entry_count - 2'd1) begin
             state <= ADVANCE;
           end else begin
             state <= FILL_WAY0;
@@ -447,8 +462,8 @@ module alz_loader
         // Is the word already one of the set's ways
         COMPARE:
           if (way == 2'd2) begin
-            way_first <= third_first[third_index];
-            way_tag   <= third_tag[third_index];
+            way_first <= third_first[third_index_q];
+            way_tag   <= third_tag[third_index_q];
             state     <= MATCH;
           end else begin
             way_first     <= way == 2'd0 ? entry_first0 : entry_first1;
@@ -523,7 +538,7 @@ module alz_loader
 
         // Row of a set, written with its last word
         FILL_WAY0:
-          if (rank == 2'd0) begin
+          if (rank_q == 2'd0) begin
             tag0  <= tag;
             state <= WRITE_ROW;
           end else begin
@@ -534,7 +549,7 @@ module alz_loader
 
         FILL_WAY1: begin
           tag0 <= extract_tag;
-          if (rank == 2'd2) begin
+          if (rank_q == 2'd2) begin
             extract_first <= entry_first1;
             resume        <= WRITE_ROW;
             state         <= EX_READ0;
@@ -546,10 +561,10 @@ module alz_loader
         WRITE_ROW: begin
           table_write   <= 1'b1;
           table_address <= set;
-          case (rank)
+          case (rank_q)
             2'd0:    table_row <= {2'd3, 12'd0, EMPTY_POS, 12'd0, position, tag};
             2'd1:    table_row <= {2'd3, 12'd0, position, tag, entry_first0, tag0};
-            default: table_row <= {third_index, tag, entry_first1, extract_tag, entry_first0, tag0};
+            default: table_row <= {third_index_q, tag, entry_first1, extract_tag, entry_first0, tag0};
           endcase
           state <= ADVANCE;
         end

@@ -424,8 +424,20 @@ module alz_sdram
   // The word count is compared a cycle ahead. A mark is applied at the
   // earliest in the second cycle after it enters the head register, and no
   // word is taken while it waits there, so the registered compare is current.
+  //
+  // The compare reads its own copy of the mark's count. The head register
+  // sits by the host write FIFO, across the die from the frame counter, and
+  // the compare from it limited the routed sdram_clk. Synthesis merges
+  // registers with equal inputs, so the copy is a process of its own with
+  // keep.
+  logic [23:0] head_words;
+
+  (* keep *) always_ff @(posedge clk)
+    if (host_valid && host_ready)
+      head_words <= entry.data[23:0];
+
   always_ff @(posedge clk)
-    frame_complete <= frame_words == head.data[23:0];
+    frame_complete <= frame_words == head_words;
 
   always_ff @(posedge clk) begin
     if (por) begin

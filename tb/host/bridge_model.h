@@ -123,6 +123,8 @@ class Model {
   void flip_card_word(uint32_t mask) { flip_mask_ = mask; }
   void byte_error_next() { byte_error_next_ = true; }
   void glitch_txe() { glitch_txe_ = true; }
+  // A word that the host reads as if the card had sent it
+  void inject_card_word(uint32_t word) { host_in_.push_back(word); parse_card_words(); }
 
   // Observations
   uint64_t card_words() const { return card_words_; }

@@ -153,6 +153,8 @@ tbtop_neg_late_commands := --test pll_a_loss --case basic --plant late_commands
 tbtop_want_late_commands := no command waiting in the bridge device when the core reset ended
 tbtop_neg_core_report   := --test pll_a_loss --case basic --plant core_report
 tbtop_want_core_report  := pass count 0, expected 1
+tbtop_neg_stray_word    := --test pll_a_loss --case basic --plant stray_word
+tbtop_want_stray_word   := card words discarded with 0 dropped frames
 tbtop_neg_frame_answer  := --test pll_b_loss --case hull --plant frame_answer
 tbtop_want_frame_answer := answered with ERROR code 7, expected ERROR code 8
 tbtop_neg_burst_order   := --test pll_b_loss --case hull --plant burst_order
@@ -166,7 +168,7 @@ tbtop_want_flag_kept    := once shown: abort flag clear, expected set
 
 TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
                   freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
-                  expected_pair result_word duplicate drop_result bus_word error_code counter
+                  expected_pair result_word duplicate drop_result bus_word error_code counter stray_word
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

@@ -51,6 +51,7 @@ struct Planted {
   bool freeze_state  = false;   // the expected stop reason after a PLL B loss altered
   bool flag_lost     = false;   // the chunk write abort flag dropped from a stop report
   bool flag_kept     = false;   // the flag expected to stay set after it was shown
+  bool stray_word    = false;   // one card word outside any frame reaches the host in a core reset
 };
 
 Planted& planted();

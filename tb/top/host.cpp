@@ -663,8 +663,8 @@ bool Host::resume_at(uint32_t ack_point, const char* what) {
 void Host::end_checks(const char* what) {
   EXPECT(device_.bad_card_frames() == excused_bad_frames_, "%s: host dropped %llu card frames with a bad check",
          what, (unsigned long long)(device_.bad_card_frames() - excused_bad_frames_));
-  EXPECT(device_.discarded_card_words() == 0, "%s: host discarded %llu card words outside frames", what,
-         (unsigned long long)device_.discarded_card_words());
+  EXPECT(device_.discarded_card_words() == excused_discarded_, "%s: host discarded %llu card words outside frames",
+         what, (unsigned long long)(device_.discarded_card_words() - excused_discarded_));
   EXPECT(device_.protocol_errors() == power_on_errors_, "%s: %llu bridge bus protocol errors after power-on", what,
          (unsigned long long)(device_.protocol_errors() - power_on_errors_));
   for (const std::string& error : device_.errors()) std::printf("  bridge: %s\n", error.c_str());

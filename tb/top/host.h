@@ -204,6 +204,8 @@ class Host {
 
   // Card frames with a bad check that a test has accounted for itself
   void excuse_bad_frames(uint64_t count) { excused_bad_frames_ += count; }
+  // Card words that the host discarded while it dropped such a frame
+  void excuse_discarded_words(uint64_t count) { excused_discarded_ += count; }
 
   void end_checks(const char* what);
 
@@ -229,6 +231,7 @@ class Host {
   unsigned        missed_ = 0;   // answers timed out in a row
   uint64_t        power_on_errors_ = 0;   // bridge bus errors before the card was ready
   uint64_t        excused_bad_frames_ = 0;
+  uint64_t        excused_discarded_ = 0;
   std::vector<CardFrame>       stray_errors_;
   unsigned        unexpected_ = 0;
 

@@ -1256,6 +1256,7 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
   std::map<uint32_t, Record> lost_records = host.results().records();
   unsigned pulses = bench.reset_n_pulses();
   uint64_t bad_frames = host.device().bad_card_frames();
+  uint64_t discarded  = host.device().discarded_card_words();
 
   ResetWatch watch;
   watch.start(host, 'A');
@@ -1265,6 +1266,7 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
 
   // Let the hold of the receive FIFO settle before anything is sent
   host.wait(1 * kUs);
+  if (planted().stray_word) host.device().inject_card_word(0);
   if (planted().late_commands)
     host.wait_until([&] { return !bench.core_in_reset(); }, kLossTime + 10 * kUs, "the end of the core reset");
   uint64_t read_in_reset = bench.words_read_in_core_reset();
@@ -1332,7 +1334,17 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
   EXPECT(dropped <= 1, "%s: %llu card frames with a bad check, at most the RESULTS frame cut by the reset", what,
          (unsigned long long)dropped);
   host.excuse_bad_frames(dropped);
-  std::printf("%s: %llu card frames dropped with a bad check\n", what, (unsigned long long)dropped);
+  // The host drops a frame with a bad check one word at a time, so the words
+  // of the cut frame that reached it are discarded too: its header and at
+  // most the rest of the largest RESULTS frame (64 records of 4 words, with
+  // header, argument, LEN and check), and none when no frame was cut.
+  uint64_t cut_words = host.device().discarded_card_words() - discarded;
+  EXPECT(dropped == 1 ? cut_words >= 1 && cut_words <= 4 + 64 * 4 : cut_words == 0,
+         "%s: %llu card words discarded with %llu dropped frames", what, (unsigned long long)cut_words,
+         (unsigned long long)dropped);
+  host.excuse_discarded_words(cut_words);
+  std::printf("%s: %llu card frames dropped with a bad check, %llu card words discarded with them\n", what,
+              (unsigned long long)dropped, (unsigned long long)cut_words);
   check_reset_values(host, "after the PLL A loss");
 
   // A host must write again a chunk whose count the card no longer shows
@@ -1766,7 +1778,8 @@ int usage() {
   for (const auto& entry : registry()) std::printf(" %s", entry.first.c_str());
   std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
               "        stale_result late_start abort_state pass_count skip_wait early_answer no_lock_loss\n"
-              "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n");
+              "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n"
+              "        stray_word\n");
   return 2;
 }
 
@@ -1814,6 +1827,7 @@ int main(int argc, char** argv) {
         else if (fault == "no_lock_loss") p.no_lock_loss = true;
         else if (fault == "late_commands") p.late_commands = true;
         else if (fault == "core_report") p.core_report = true;
+        else if (fault == "stray_word") p.stray_word = true;
         else if (fault == "frame_answer") p.frame_answer = true;
         else if (fault == "burst_order") p.burst_order = true;
         else if (fault == "freeze_state") p.freeze_state = true;

@@ -170,8 +170,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    (T1, T3) and the dispatcher's fault flags into the host's read
    multiplexer (T2, T4), each with about 8 ns of routing. A sixth attempt
    (3db59fd) registered both and took the loader alone from 106 to 114 MHz
-   to 136 to 151 MHz, but it failed the top-level pll_a_loss test for a
-   cause not traced and was taken back (a6075f3) without a routed run.
+   to 136 to 151 MHz. Its top-level pll_a_loss failure was traced to the
+   testbench, which excused the frame cut by the PLL A unlock but not that
+   frame's words; with that fixed, the change is back on main and its routed
+   run is pending.
    sdram_clk missed on T2 (126.44 MHz, the frame compare reading the head
    register across the die) and S3. The design fills 80 % of the device.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
@@ -259,9 +261,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       the commit status within a few cycles of the reset's end;
     - stop reports are read word by word as the frame is sent, so counters
       can advance between its words (interface section 5);
-    - the top-level pll_a_loss test failed once on 3db59fd's RTL ("host
-      discarded 4 card words outside frames") and passes on 58f30a7; the
-      cause was not traced and may lie in the present RTL;
+    - the top-level pll_a_loss test took the cut frame's words, which the
+      host discards one at a time, for stray words, so it passed only while
+      the PLL A unlock fell between frames; it now excuses at most one
+      frame's words, and the planted `stray_word` fault shows the check;
     - a bridge reset during the wait after an ACK cancels SOFT_RESET,
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort

@@ -118,7 +118,7 @@ chunk buffer, with SOFT_RESET between them.
 | host_death | a host dies 1,000 words into a 4,096-word CHUNK_WRITE during a pass over a 16-fold tiled chunk, whose results then back up behind it, a restarted host reads STATUS after the scan time (FROZEN by HOST_TIMEOUT, 4,096 words committed, one abandoned frame), acknowledges what the old host saved and resumes |
 | resets.power_on | the first ID reads wait for the core and are answered with the ID, and the bridge bus sees no strobe before the card is ready; run with zero and with random register start values |
 | abort_restart | two passes aborted a quarter of the way through their results, with every result held, then a new pass, first on the other buffer over a rotated chunk and then on the same buffer: STATUS and PASS_START queued behind ABORT, ABORTED with no result held and the acknowledgement point at 0, PASS_START sent again after each BUSY until taken within the limit, then the new pass against the model with indices from 0, no result of the aborted pass and the pass count raised by one per accepted PASS_START |
-| pll_a_loss | a pass that loses PLL A a quarter of the way through its results, once with the outputs stopped and once slowed, for 20 us: a store write, 12 REG_READs and STATUS sent once the core is in reset wait in the bridge device, one is waiting as the reset ends and none is read before, the store write is answered IN_RESET until the ext domain is out, then ACK, STATUS shows the pass aborted with its counters at reset values, pass count 0 and both committed counts kept, registers and slots are at reset values, at most the one RESULTS frame cut by the reset is dropped, the SDRAM and bridge domains are not reset, then a pass over a rotated chunk on the other buffer matches the model with no result of the lost pass and pass count 1 |
+| pll_a_loss | a pass that loses PLL A a quarter of the way through its results, once with the outputs stopped and once slowed, for 20 us: a store write, 12 REG_READs and STATUS sent once the core is in reset wait in the bridge device, one is waiting as the reset ends and none is read before, the store write is answered IN_RESET until the ext domain is out, then ACK, STATUS shows the pass aborted with its counters at reset values, pass count 0 and both committed counts kept, registers and slots are at reset values, at most the one RESULTS frame cut by the reset is dropped, and the host discards no card word but that frame's, the SDRAM and bridge domains are not reset, then a pass over a rotated chunk on the other buffer matches the model with no result of the lost pass and pass count 1 |
 | pll_b_loss | a pass on one buffer and a chunk write in 256-word frames to the other lose PLL B for 20 us 100 words into a frame, first with the outputs stopped, then slowed with the buffers swapped: the frame is answered SDRAM_RESET, frames at the committed count kept queued across the end of the reset are answered IN_RESET until exactly one is taken, then OFFSET, COUNTERS show FROZEN with reason SDRAM_RESET, both counts as expected, the abort flag, the pass count and registers unchanged, the frozen pass stands still for 50 us, then RESUME, the rest of the chunk, the pass report with the flag, a STATUS with the flag and one without it, the pass against the model with every result once, and a pass over the chunk written across the loss |
 | abort_flag_kept | SDRAM_RESET aborts a chunk write: COUNTERS show the flag and leave it, a STATUS shows it and the next one does not; a SOFT_RESET keeps the count; PLL B loss with the outputs stopped aborts a frame and a SOFT_RESET follows before any stop report: the flag shows after it; PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset: the flag shows; STATUS and SOFT_RESET back to back: the flag may show once more, then is clear; writes restart from the reported count each time, and a pass over the chunk matches the model |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
@@ -180,6 +180,7 @@ The planted faults are harness options (`--plant`).
 | no_lock_loss | pll_a_loss | the core and ext resets are seen when PLL A loses lock |
 | late_commands | pll_a_loss | a command is waiting in the device as the core reset ends |
 | core_report | pll_a_loss | stop report after the PLL A loss |
+| stray_word | pll_a_loss | no card word outside a frame beyond those of the one frame cut by the reset |
 | frame_answer | pll_b_loss | answer to the chunk-write frame in progress at the PLL B loss |
 | burst_order | pll_b_loss | no IN_RESET answer after the first frame taken |
 | freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
@@ -191,7 +192,8 @@ the new one. The wrong answer of `early_answer` is an IN_RESET error injected
 for the STATUS sent right after the ACK of BRIDGE_RESET. With `no_lock_loss`
 the bench drops the request to the PLL, and with `late_commands` the commands
 of `pll_a_loss` are sent after the core reset has ended. `flag_lost` clears
-the flag in the stop report read after the SOFT_RESET, and the other faults
+the flag in the stop report read after the SOFT_RESET, `stray_word` hands the
+host one zero word as the core reset begins, and the other faults
 of the PLL and flag runs alter one expected value.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
