@@ -52,7 +52,7 @@ documentation.
        right.
      - formal/murphi/dispatcher.m (early drop equals finish-at-once);
        tb/dispatch; ``tb-top-homology-2k`` and ``tb-top-homology-8k`` at
-       2^27 bases in the release run of fc94ed1: 1.9999 and 1.9997 bases per
+       2^27 bases in the release run of e6e7738: 1.9999 and 1.9997 bases per
        core cycle, no stall
      - fixed
    * - DR-3
@@ -111,8 +111,8 @@ documentation.
      - The per-pass overhead was misquoted.
      - low
      - 8,457 cycles in 2^26, 0.013 %.
-     - 2^27-base rate run of the full set in the release run of fc94ed1:
-       overhead 767 cycles (0.0011 %) with G = 510
+     - 2^27-base rate run of the full set in the release run of e6e7738:
+       overhead 698 cycles (0.0010 %) with G = 510
      - fixed
 
 3 Second review of the first plan
@@ -177,7 +177,7 @@ documentation.
        0.5 ms (specification 7.2).
      - tb/dispatch clustered burst; ``tb-top-clustered`` (acknowledged
        every 1.5 ms) and ``tb-top-clustered-slow`` (every 4.5 ms) at 2^27
-       bases in the release run of fc94ed1: at most 2,577 results
+       bases in the release run of e6e7738: at most 2,579 results
        unacknowledged on time, retention full and stalls counted when slow
      - met for retention; the lanes stall behind the dispatcher (README
        known issues)
@@ -265,8 +265,8 @@ pulse.
      - medium
      - Section 10 gives both loads; the SDRAM total at the densest load is
        164 to 228 MB/s against 265 MB/s all-miss.
-     - ``tb-top-clustered`` in the release run of fc94ed1: 1.9000 bases per
-       core cycle, 3,529,916 queue freeze cycles
+     - ``tb-top-clustered`` in the release run of e6e7738: 1.9002 bases per
+       core cycle, 3,523,932 queue freeze cycles
      - open, the densest load stalls (README known issues)
    * - R3-9
      - The command payload buffer's block RAM was missing from the totals.

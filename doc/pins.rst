@@ -137,22 +137,25 @@ sit between them near the bridge pins on the left. The SDRAM unit stays
 beside its banks on the right.
 
 .. image:: ../runs/images/placement_grade8.png
-   :alt: Placement of 58f30a7, seed 1, grade 8
+   :alt: Placement of e6e7738, seed 1, grade 8
 
-The paths that limit core_clk on T1 to T4 are the query loader's way rank
-inside the loader and the dispatcher's fault flags into the host's read
-multiplexer (runs/whole_design_pnr.md section 14). Both are answered by
-registers, not by a region, so a region constraint was not tried. The dispatcher and the front end together
-hold 68,000 of the 113,000 placed cells, and a box around either would have
-to take a large part of the device.
+The paths that limit core_clk on U1 to U4 are the formatter's difference of
+its report and send points, inside the formatter, and on U1 a loader
+handshake through the host into the copy FIFO's write enable
+(runs/whole_design_pnr.md section 15). The first is a width that can be cut,
+not a distance, and the second crosses between three units that also serve
+the bridge and the front end. A region constraint was not tried. The
+dispatcher and the front end together hold 68,000 of the 113,000 placed
+cells, and a box around either would have to take a large part of the
+device.
 
 5 Crossings
 ===========
 
 Every crossing is listed with its synchronizer in the design description,
 section 5.2. The table below gives the largest routed delay between each
-pair of clocks on the committed image (seed 1 of the release run of 58f30a7,
-run T1) against
+pair of clocks on the committed image (seed 1 of the release run of e6e7738,
+run U1) against
 its bound. An asynchronous FIFO or a two-flop synchronizer is bounded by the
 shorter of the two periods, so that a Gray-coded pointer or a held value is
 stable before it is sampled twice. The read capture is a fixed phase and is
@@ -161,16 +164,16 @@ bounded by the part of the sdram_clk period that the phase leaves.
 ==================  ==================  ========  ========
 From                To                  Routed    Bound
 ==================  ==================  ========  ========
-core_clk            ext_clk             9.80 ns   10.00 ns
-core_clk            sdram_clk           3.02 ns   7.50 ns
-core_clk            bridge_clk          4.12 ns   10.00 ns
-core_clk            osc_clk             1.16 ns   10.00 ns
-ext_clk             core_clk            3.86 ns   10.00 ns
-ext_clk             sdram_clk           3.09 ns   7.50 ns
-sdram_clk           core_clk            2.80 ns   7.50 ns
-sdram_clk           ext_clk             2.37 ns   7.50 ns
-bridge_clk          core_clk            2.38 ns   10.00 ns
-sdram_rclk          sdram_clk           1.26 ns   4.60 ns
+core_clk            ext_clk             3.88 ns   10.00 ns
+core_clk            sdram_clk           3.07 ns   7.50 ns
+core_clk            bridge_clk          4.13 ns   10.00 ns
+core_clk            osc_clk             2.01 ns   10.00 ns
+ext_clk             core_clk            5.17 ns   10.00 ns
+ext_clk             sdram_clk           3.76 ns   7.50 ns
+sdram_clk           core_clk            4.22 ns   7.50 ns
+sdram_clk           ext_clk             3.20 ns   7.50 ns
+bridge_clk          core_clk            1.99 ns   10.00 ns
+sdram_rclk          sdram_clk           1.12 ns   4.60 ns
 ==================  ==================  ========  ========
 
 6 Pad timing
@@ -184,19 +187,22 @@ figures of the fabric pad registers on the committed image, read by
 =====================================  =================  ==================
 Path                                   Routed             Result
 =====================================  =================  ==================
-DQ pad to read capture register        capture registers  setup 0.56 ns,
+DQ pad to read capture register        capture registers  setup 0.42 ns,
                                        fixed beside pads  hold 1.03 ns at
                                                           101.25 degrees
-sdram_clk to DQ drive enable at T      2.49 to 4.40 ns    enable one period
+sdram_clk to DQ drive enable at T      2.11 to 4.54 ns    enable one period
                                                           ahead, first write
                                                           beat 0.90 ns
-bridge_clk to DATA and BE enable at T  1.70 to 5.03 ns    reaches the pads
-                                                          7.58 ns after the
+bridge_clk to DATA and BE enable at T  2.01 to 4.78 ns    reaches the pads
+                                                          7.32 ns after the
                                                           edge, within one
                                                           period
 =====================================  =================  ==================
 
-On seeds 2 to 4 of the same run the read capture held with 0.67 to 0.68 ns
-of setup and the first write beat with 0.90 ns. The DQ drive enable rises
+On seeds 2 and 3 of the same run the read capture held with 0.36 and
+0.66 ns of setup. On seed 4 one DQ input was routed 1.79 ns to its capture
+register, though the register sits beside its pad, and the capture missed by
+0.04 ns (README known issue 7). The first write beat held with 0.90 ns on
+all four seeds. The DQ drive enable rises
 one cycle ahead of the first beat, where the read-to-write turnaround
 leaves the bus free, so its fabric path has a whole period.

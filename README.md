@@ -40,9 +40,9 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit f03ddd9 passed in 16 min 48 s on the
-development machine (15 cores), the package step included, while the
-release run's simulations and place and route shared the machine.
+`.ci/run` on a clean clone of commit e6e7738 passed in 10 min 37 s on the
+development machine (15 cores), the package step included, with nothing
+else running.
 
 Targets outside CI:
 
@@ -77,17 +77,17 @@ a full device takes that back.
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | met | 30 of 30 runs, 43 of 43 tests, nothing listed; 22 of 22 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on the tree of 1fded77; `runs/top_level_tests.md` |
+| Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
-| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them; 8-Mbase rate run at 1.9996 bases per core cycle | `runs/top_level_tests.md`, 63deac1's RTL |
-| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 747 cycles (0.0011 %), 10,753 pairs each once | `runs/top_level_tests.md`, 63deac1's RTL (and 9e88b6d before the rework) |
+| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
 | Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
-| Line coverage under the top-level testbench | met | 97.9 % of 3,641 lines (at least 90 % required, checked) | `runs/coverage.md` section 5, tree of a020d69 with the host and FIFO changes |
-| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model; a planted wrong pair caught | `runs/gate_and_fourstate.md` section 3, netlist of the tree of a020d69 with the host and FIFO changes |
-| Four-state run after reset | missed, then fixed | idle, REG_WRITE, a CHUNK_WRITE and PASS_START: 340,610 clock edges, no unknown control output, but the bank address unknown on MODE REGISTER SET; fixed in 1fded77 and passed with a shortened power-on | `runs/gate_and_fourstate.md` section 3 |
+| Line coverage under the top-level testbench | met | 98.2 % of 3,802 lines (at least 90 % required, checked) | `runs/release_1_0.md`, release run of e6e7738 |
+| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model, 155,425 core cycles; a planted wrong pair caught | `runs/release_1_0.md`, release run of e6e7738 |
+| Four-state run after reset | met | idle, REG_WRITE, a CHUNK_WRITE and PASS_START: 340,610 clock edges, 14 SDRAM commands, no unknown control output or address (the bank address on MODE REGISTER SET was fixed in 1fded77) | `runs/release_1_0.md`, release run of e6e7738; `runs/gate_and_fourstate.md` |
 
 ### Timing, out of context, grade 8
 
@@ -115,6 +115,7 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
+| Place and route, release run of e6e7738 | routed on four seeds, core_clk missed | core_clk 94.49, 94.64, 94.39, 96.73 MHz; sdram_clk 126.63 and 120.70 on seeds 2 and 3 (met on 1 and 4 at 140.83 and 144.99); ext_clk 90.05 to 101.56; bridge_clk 168.18 to 184.74; every crossing within its bound; no hold violation reported; pad report passed on seeds 1 to 3, read capture 0.04 ns short on seed 4; 67,615 logic cells (80 %) | `runs/whole_design_pnr.md` section 15, runs U1 to U4 |
 | Place and route, release run of 58f30a7 | routed on four seeds, core_clk missed | core_clk 93.41, 95.07, 96.01, 89.21 MHz; sdram_clk 126.44 on seed 2 (met on 1, 3, 4 at 134.16 to 144.74); ext_clk 98.49 to 107.92; bridge_clk 140.57 to 179.66; every crossing within its bound; no hold violation reported; pad report passed on all four; 67,583 logic cells (80 %) | `runs/whole_design_pnr.md` section 14, runs T1 to T4 |
 | Place and route, release run of fc94ed1 | routed on three seeds, core_clk missed | core_clk 90.88, 98.28, 91.73 MHz on seeds 1, 2, 4; ext_clk 93.71 to 100.11, sdram_clk 135.70 to 148.19, bridge_clk 170.07 to 180.86; 67,321 logic cells (80 %); seed 3 still routing | `runs/whole_design_pnr.md` section 12, runs R1, R2, R4 |
 | Place and route, registered FIFO reads | routed, two clocks missed | 9f4a1bb's tree on four seeds: core_clk 83.74 to 94.14 MHz, sdram_clk 123.08 to 147.99 (met on two), ext_clk 75.68 to 106.38, bridge_clk 157.60 to 164.99; every crossing within its bound; no hold violation reported | `runs/whole_design_pnr.md` section 11, runs P1 to P4 |
@@ -124,58 +125,59 @@ in the version before its review fixes, 119 to 127 MHz (missed).
 ## Release 1.0
 
 Release 1.0 is the grade-8 image. `make release` ran on a clean clone of
-58f30a7 (`runs/release_1_0.md`), whose RTL is that of main. Its summary
+e6e7738 (`runs/release_1_0.md`), whose RTL is that of main. Its summary
 passed with two listed misses. Release 1.0 is not met: core_clk misses
-100 MHz on every seed, sdram_clk misses on one seed, and the lanes stall at
-the densest load.
+100 MHz on every seed, sdram_clk misses on two seeds, the read capture
+misses on one, and the lanes stall at the densest load. Every figure below
+comes from that run.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | missed | core_clk 93.41, 95.07, 96.01 and 89.21 MHz against 100 on seeds 1 to 4; sdram_clk 126.44 MHz on seed 2 and met on the others; ext_clk and bridge_clk met on all four |
+| Routed clocks, grade 8 | missed | core_clk 94.49, 94.64, 94.39 and 96.73 MHz against 100 on seeds 1 to 4; sdram_clk 126.63 and 120.70 MHz on seeds 2 and 3, met on 1 and 4; ext_clk and bridge_clk met on all four |
 | Hold | no violation reported | nextpnr's ECP5 model takes the global clock skew as zero |
-| Crossings | met | largest core_clk to ext_clk 9.80 ns of 10 (seed 1); read capture to sdram_clk 1.26 to 1.49 ns of 4.6 |
-| Pad timing | met | read capture setup 0.56 to 0.68 ns and hold 1.03 ns at 101.25 degrees, first write beat 0.90 ns, bridge enables inside one period, on all four seeds |
+| Crossings | met | largest against its bound sdram_clk to ext_clk 4.68 ns of 7.5 (seed 3); core_clk to ext_clk 3.78 to 4.79 ns of 10; read capture to sdram_clk 1.12 to 1.66 ns of 4.6 |
+| Pad timing | missed on one seed | read capture setup 0.36 to 0.66 ns and hold 1.03 ns at 101.25 degrees on seeds 1 to 3, -0.04 ns on seed 4 (one DQ input routed 1.79 ns); first write beat 0.90 ns and bridge enables inside one period on all four |
 | Bitstream | packed | all four seeds |
-| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 850 cycles, no stall |
+| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 698 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
-| Densest load, acknowledged every 1.5 ms | missed | 1.9002 bases per core cycle, 3,524,663 queue freeze cycles |
-| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,835,035 queue freeze cycles |
-| Line coverage | met | 98.1 % of 3,787 lines |
+| Densest load, acknowledged every 1.5 ms | missed | 1.9002 bases per core cycle, 3,523,932 queue freeze cycles |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,834,067 queue freeze cycles |
+| Line coverage | met | 98.2 % of 3,802 lines |
 | Netlist smoke test | met | `resets.soft` on the hull case, planted pair caught |
 | Four-state run | met | idle, a chunk write and a pass start, no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
-crossings and the pad figures are in `doc/pins.rst`. The placement of seed 1 of 58f30a7,
+crossings and the pad figures are in `doc/pins.rst`. The placement of seed 1 of e6e7738,
 one square per tile, coloured by the unit that holds most of its cells (front
 end red, extension units green, dispatcher blue, host purple, loader cyan,
 SDRAM unit magenta, formatter olive, pad logic brown, smaller core blocks
 orange):
 
-![Placement of 58f30a7, seed 1, grade 8](runs/images/placement_grade8.png)
+![Placement of e6e7738, seed 1, grade 8](runs/images/placement_grade8.png)
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on the routed design**, after five
+1. **core_clk misses 100 MHz on the routed design**, after six
    whole-design attempts that each answered the limiting paths of the routed
-   reports (`runs/whole_design_pnr.md` sections 10 to 14): registered status
+   reports (`runs/whole_design_pnr.md` sections 10 to 15): registered status
    flags (O1 to O4, 84.14 to 87.06 MHz), registered block RAM reads (P1 to
    P4, 83.74 to 94.14), the dispatcher, arbiter and X-drop reworks (R1, R2,
    R4, 90.88 to 98.28), the registered arbiter take and lane FIFO skid read
-   (S3, S4, 87.57 and 97.92) and the split take loop (T1 to T4, 89.21 to
-   96.01). The best figure is 98.28 MHz (R2). On the present RTL (T) the
-   limits are the query loader's way rank read by its sequencer in one cone
-   (T1, T3) and the dispatcher's fault flags into the host's read
-   multiplexer (T2, T4), each with about 8 ns of routing. A sixth attempt
-   (3db59fd) registered both and took the loader alone from 106 to 114 MHz
-   to 136 to 151 MHz. Its top-level pll_a_loss failure was traced to the
-   testbench, which excused the frame cut by the PLL A unlock but not that
-   frame's words; with that fixed, the change is back on main and its routed
-   run is pending.
-   sdram_clk missed on T2 (126.44 MHz, the frame compare reading the head
-   register across the die) and S3. The design fills 80 % of the device.
+   (S3, S4, 87.57 and 97.92), the split take loop (T1 to T4, 89.21 to 96.01)
+   and the registered loader rank, fault flags and search-register copies
+   (U1 to U4, 94.39 to 96.73). The best figure is 98.28 MHz (R2), and 96.73
+   MHz (U4) on the present RTL. Each attempt moved the limit to another path
+   of 8 to 9 ns of routing on 2 to 3 ns of logic at 80 % fill. On U2 to U4
+   it is the formatter's 32-bit difference of its report and send points,
+   compared with the largest frame (10 levels); its width could be cut to 14
+   bits, which was not done. On U1 it is a loader handshake through the host
+   into the copy FIFO's write enable, which crosses the die three times.
+   sdram_clk missed on U2 (126.63 MHz, the lane FIFO's Gray-to-binary write
+   level) and U3 (120.70 MHz, the controller's command timers), and met on
+   U1 and U4 by 6 to 9 %. The design fills 80 % of the device.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
    run.** nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -184,7 +186,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    filter and formatter together, mostly its two 32-entry wait rings. The
    credit stream adds about 1,900 cells to the front end, whose 64 window
    units were already 16,756 LUT equivalents against 7,700. The whole design
-   packs to 67,321 logic cells (80 %) on fc94ed1.
+   packs to 67,615 logic cells (80 %) on e6e7738.
 4. **Front end out of context at 118.86, 116.54 and 110.13 MHz against
    133 MHz** (`runs/ooc_front.md` sections 12 and 13). The take loop no longer
    limits it. The lanes' lockstep feed, a window test inside one unit and a
@@ -202,23 +204,28 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    finding D-3; depth 256 would be needed), and seeds left of the extending
    word hold the ring (D-2, 0.766 at 150-cycle extensions). A lane can also
    lack a unit for a cycle after the other lane's refill (D-6). On the
-   reworked dispatcher the full-length clustered run still stalls: 1.9000
-   bases per core cycle, 3,529,916 queue freeze cycles, all 161,032 pairs
+   reworked dispatcher the full-length clustered run still stalls: 1.9002
+   bases per core cycle, 3,523,932 queue freeze cycles (release run of
+   e6e7738), all 161,032 pairs
    once (1.8755 and 4,453,798 before the rework). The 2 % and 5 % loads and
    the 2K and 8K homologies run without a stall (release run).
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
    beside its pad, and the capture held on T1 to T4 with 0.56 to 0.68 ns of
-   setup (`flow/io_report.py`, with the fast corner assumed at 0.6 of the
-   routed delay, which nextpnr does not give).
+   setup and on U1 to U3 with 0.36 to 0.66 ns, but missed on U4 by 0.04 ns,
+   where one DQ input took a 1.79 ns route to its register
+   (`flow/io_report.py`, with the fast corner assumed at 0.6 of the routed
+   delay, which nextpnr does not give).
 8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
    rises one cycle ahead of the first write beat (WRITE at least CL + 10
-   cycles after READ), and the first beat passed with 0.90 ns on S3, S4 and
-   T1 to T4. The bridge's enables reach their pads 6.78 to 7.58 ns after the
-   edge (T1 to T4), inside one period.
-9. **The release run is on 58f30a7, whose RTL does not close core_clk.**
-   Attempt 3db59fd was taken back and was not measured by a release run.
+   cycles after READ), and the first beat passed with 0.90 ns on S3, S4, T1
+   to T4 and U1 to U4. The bridge's enables reach their pads 6.32 to 7.32 ns
+   after the edge (U1 to U4), inside one period.
+9. **The release run is on e6e7738, whose RTL does not close core_clk**
+   (known issue 1); its summary passed with the seeds and the clustered run
+   as listed misses. The summary accepts a listed step whatever its figures,
+   so a new kind of miss in a listed step is seen only in the record.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in

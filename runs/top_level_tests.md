@@ -281,3 +281,30 @@ on the RTL with the pending dispatcher, front-end and FIFO changes merged.
 The 8K finding comes from a 1-Mbase case with three homologies, two of them
 of 8,192 bases. How many of the 328 homologies of a full chunk stall, and for
 how long, only the full-length run can tell.
+
+## 6 The PLL A loss test and the loader's RANK state
+
+On the RTL of 3db59fd, whose loader spends one more cycle per word in a RANK
+state, the short set failed `pll_a_loss` on `ext_dense`:
+
+    outputs stopped: 1 card frames dropped with a bad check
+    FAIL [pll_a_loss/ext_dense] host.cpp:666: card: host discarded 4 card words outside frames
+
+Copies of main with one of 3db59fd's four RTL changes each were built and
+run on that case; only the loader's change failed. The extra cycle moved the
+PLL A unlock from between two RESULTS frames into one. The unlock empties the
+transmit FIFO (interface, rule 10), so the host drops the cut frame by its
+check, one word at a time, and its words count as discarded. The test
+excused the dropped frame but not its words. It now excuses the words that
+the host discarded across the loss, at least 1 and at most 260 (the largest
+RESULTS frame) when one frame was dropped and none otherwise. The planted
+fault `stray_word` hands the host one zero word as the core reset begins and
+is caught ("1 card words discarded with 0 dropped frames").
+
+`.ci/run` on a clean clone of e6e7738, which carries the fix and the RTL of
+3db59fd, passed in 637 s: 33 short runs with 47 of 47 tests, and 23 of 23
+planted harness faults caught. The `basic` case, which only the planted
+faults use, starts its PLL A loss too late in the pass ("PLL A loss not in
+mid-pass") on 58f30a7 as on e6e7738; the planted runs look only for their own
+message, so this does not hide a miss, but the case does not exercise a
+mid-pass loss.

@@ -7,6 +7,9 @@ The whole design first routed on grade 8 in run N1 (section 9), on commit
 1d7c0cf at 72 % logic fill: core_clk 74.80 MHz and sdram_clk 122.62 MHz
 against 100 and 133.33 MHz, the other clocks met. Sections 1 to 8 record the
 runs at 86 to 92 % fill that did not route and what they showed.
+Sections 10 to 15 record six attempts on core_clk (O, P, R, S, T and U),
+the last on e6e7738 at 94.39 to 96.73 MHz; the table at the end of section
+15 sets them side by side.
 
 ## 1 Runs
 
@@ -563,4 +566,82 @@ to 135.74, 141.56 and 151.29 MHz on seeds 1 to 3. The loader, host, SDRAM
 and extension testbenches passed, but the top-level short set failed
 pll_a_loss (ext_dense: the host discarded 4 card words outside frames),
 which passes on 58f30a7. The cause was not traced, so a6075f3 takes the
-change back, and U was not placed and routed as a whole.
+change back, and U was not placed and routed as a whole. The cause, found
+later in the test, and U's routed runs are in section 15.
+
+## 15 Release run of e6e7738 (U1 to U4)
+
+e6e7738 carries attempt U (section 14): the loader's way rank and third index
+registered in a RANK state, the dispatcher's fault flags and their OR
+registered in the host, the frame compare's own kept copy of the mark's
+count, and the ext domain's copies of the search registers ahead of the
+derived X-drop constants. The top-level failure that had taken U back lay in
+the pll_a_loss test, which excused a frame cut by the PLL A unlock but not
+that frame's words; the test was fixed in the same commit.
+
+`make release` ran on a clean clone of e6e7738 from 18:13 on the development
+machine (15 cores), every step side by side (`runs/release_1_0.md`). Seeds 2,
+4 and 3 ended at 19:19, 19:34 and 19:38, and seed 1 at 20:33, after 7,165 s
+of router1; the summary was printed then. The design packs to 67,615
+TRELLIS_COMB of 83,640 (80 %).
+
+| Run | Seed | Router1 | core_clk | ext_clk | sdram_clk | bridge_clk | Largest crossing against its bound | Hold | Pads |
+|---|---|---|---|---|---|---|---|---|---|
+| U1 | 1 | 7,165 s | 94.49 MHz | 93.25 MHz | 140.83 MHz | 168.18 MHz | sdram_clk to core_clk 4.22 ns of 7.50 | none reported | passed: capture setup 0.42 ns, hold 1.03 ns; first write beat +0.90 ns |
+| U2 | 2 | 2,795 s | 94.64 MHz | 101.56 MHz | 126.63 MHz (missed) | 181.92 MHz | sdram_clk to core_clk 4.61 ns of 7.50 | none reported | passed: setup 0.36 ns, hold 1.03 ns; +0.90 ns |
+| U3 | 3 | 3,956 s | 94.39 MHz | 99.61 MHz | 120.70 MHz (missed) | 184.74 MHz | sdram_clk to ext_clk 4.68 ns of 7.50 | none reported | passed: setup 0.66 ns, hold 1.03 ns; +0.90 ns |
+| U4 | 4 | 3,591 s | 96.73 MHz | 90.05 MHz | 144.99 MHz | 170.97 MHz | ext_clk to sdram_clk 4.49 ns of 7.50 | none reported | missed: read capture setup -0.04 ns (sdram_dq_io[20] routed 1.79 ns), hold 1.03 ns; +0.90 ns |
+
+Every crossing was within its bound and the bitstream packed on all four
+seeds. The core_clk to ext_clk crossing that reached 9.80 ns of 10 on T1 now
+takes 3.78 to 4.79 ns: the ext domain takes the search registers as they
+are. The paths that U answered are gone from the reports: neither the
+loader's way rank, the fault flags into the host's read multiplexer nor the
+frame compare appears.
+
+Limiting paths (route report excerpts):
+
+    U2, U3, U4 core_clk: core.formatter.reported -> reported - sent (32 bits)
+       -> compare with FRAME_MAX, 10 LUT and carry levels -> frame_records LSR
+       U2: 3.22 ns logic, 7.34 ns routing; U3: 2.84, 7.75; U4: 3.16, 7.17
+    U1 core_clk: core.loader.state (19,32) -> feed_valid -> replay_pending (36,51)
+       -> replay_primed (39,81) -> host byte_cut (35,47) -> copy_fifo.wr_bin CE
+       1.65 ns logic, 8.93 ns routing, three nets of 2.09 to 2.36 ns
+    U1, U2 sdram_clk: core.lane_fifo[0] Gray-to-binary write level,
+       8 LUT levels -> core.sdram.lane_fill
+       U2: 2.02 ns logic, 5.88 ns routing (126.63 MHz); U1: 2.02, 5.09
+    U3 sdram_clk: core.sdram.ctrl.cur_sel (114,80) -> bank_sel (124,87)
+       -> cur_valid -> command -> timer_ok -> timer, 2.02 ns logic, 6.27 ns routing
+    U4 ext_clk: g_unit[6] query_stream index -> equal0 (85,8) -> (32,42) 4.11 ns
+       -> equal1 (31,41) -> (83,28) 3.23 ns, 1.65 ns logic, 9.45 ns routing
+
+On three seeds core_clk now stops at one path inside the formatter, a
+32-bit difference of the report and send points and its compare with the
+largest frame, at 94.39 to 96.73 MHz. Its width can be cut to 14 bits,
+because a frame starts only with the send point at or past the
+acknowledgement point, and no more than RETAIN results are held; that change
+was not made. On U1 a loader handshake through the host into the copy
+FIFO's write enable crosses the die three times. sdram_clk missed on U2 and
+U3, once in the lane FIFO's write level and once in the controller's
+command timers; both met on U1 and U4 by 6 to 9 %. On U4 one DQ input took a
+1.79 ns route to its capture register, fixed beside its pad, and the capture
+window missed by 0.04 ns.
+
+### Before and after
+
+| Attempt | Commit | What changed | core_clk, seeds 1 to 4 (MHz) | sdram_clk missed on |
+|---|---|---|---|---|
+| O | 63deac1 | registered pass-status flags | 84.96, 84.14, 87.06, 84.65 | O1, O2 |
+| P | 9f4a1bb's tree | block RAM output registers on the FIFO reads, reset copies | 83.74, 94.14, 89.21, 89.58 | P1, P3 |
+| R | fc94ed1 | dispatcher pipeline, arbiter credit stream, X-drop landing registers | 90.88, 98.28, not finished, 91.73 | none |
+| S | 28da6c2 | registered arbiter take, lane FIFO skid read, early DQ enable | not finished, not finished, 87.57, 97.92 | S3 |
+| T | 58f30a7 | split take loop, capture registers fixed beside their pads | 93.41, 95.07, 96.01, 89.21 | T2 |
+| U | e6e7738 | registered loader rank, fault flags, frame-compare count and search copies | 94.49, 94.64, 94.39, 96.73 | U2, U3 |
+
+Each attempt answered the paths that limited the one before, and each moved
+the limit to another path of about the same length: 8 to 9 ns of routing on
+2 to 3 ns of logic, at 80 % fill after R. The spread across seeds narrowed
+from 84 to 98 MHz (R) to 94.4 to 96.7 MHz (U), but no seed has met 100 MHz.
+The best figure stays 98.28 MHz (R2); the best of the present RTL is 96.73
+MHz (U4). Six whole-design attempts have missed, so the target stays in the
+known issues with these figures.
