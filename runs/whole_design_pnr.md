@@ -592,6 +592,10 @@ TRELLIS_COMB of 83,640 (80 %).
 | U3 | 3 | 3,956 s | 94.39 MHz | 99.61 MHz | 120.70 MHz (missed) | 184.74 MHz | sdram_clk to ext_clk 4.68 ns of 7.50 | none reported | passed: setup 0.66 ns, hold 1.03 ns; +0.90 ns |
 | U4 | 4 | 3,591 s | 96.73 MHz | 90.05 MHz | 144.99 MHz | 170.97 MHz | ext_clk to sdram_clk 4.49 ns of 7.50 | none reported | missed: read capture setup -0.04 ns (sdram_dq_io[20] routed 1.79 ns), hold 1.03 ns; +0.90 ns |
 
+The route and pad reports of the four seeds, as `flow/route_report.py` and
+`flow/io_report.py` wrote them, and the release summary are kept in
+`runs/reports/release_e6e7738/`.
+
 Every crossing was within its bound and the bitstream packed on all four
 seeds. The core_clk to ext_clk crossing that reached 9.80 ns of 10 on T1 now
 takes 3.78 to 4.79 ns: the ext domain takes the search registers as they
