@@ -272,6 +272,11 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       host discards one at a time, for stray words, so it passed only while
       the PLL A unlock fell between frames; it now excuses at most one
       frame's words, and the planted `stray_word` fault shows the check;
+    - the `basic` case of pll_a_loss, which only the planted faults use,
+      loses PLL A too late in the pass ("not in mid-pass"), so those planted
+      runs do not exercise a loss in mid-pass;
+    - the formatter's difference of its report and send points is 32 bits
+      wide where 14 would do, and limits core_clk on three seeds of e6e7738;
     - a bridge reset during the wait after an ACK cancels SOFT_RESET,
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort
