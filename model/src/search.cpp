@@ -4,6 +4,7 @@
 #include "internal.hpp"
 
 #include <algorithm>
+#include <deque>
 #include <random>
 #include <stdexcept>
 #include <tuple>
@@ -79,6 +80,52 @@ void validate_case(const Case& search_case) {
         require_range((name + "query_hi").c_str(), slot.query_hi, slot.base + slot.length - 1,
                       kStoreBases - 1);
     }
+}
+
+// ============================================================================
+// Query-limit rule of SLOT_LOAD
+// ============================================================================
+namespace {
+
+bool shares_coordinates(const Slot& first, const Slot& second) {
+    return first.query_lo <= second.query_hi && second.query_lo <= first.query_hi;
+}
+
+bool same_limits(const Slot& first, const Slot& second) {
+    return first.query_lo == second.query_lo && first.query_hi == second.query_hi;
+}
+
+std::string limits_text(int slot, const Slot& piece) {
+    return "slot " + std::to_string(slot) + " (query " + std::to_string(piece.query_lo) + " to " +
+           std::to_string(piece.query_hi) + ")";
+}
+
+}  // namespace
+
+int slot_load_conflict(const Case& search_case, int slot, uint32_t loaded) {
+    require(slot >= 0 && slot < kSlots && search_case.slots[slot].used,
+            "slot load of slot " + std::to_string(slot) + ", which is not in use");
+    const Slot& piece = search_case.slots[slot];
+    for (int other = 0; other < kSlots; ++other) {
+        if (other == slot || !((loaded >> other) & 1) || !search_case.slots[other].used) continue;
+        const Slot& held = search_case.slots[other];
+        if (shares_coordinates(piece, held) && !same_limits(piece, held)) return other;
+    }
+    return -1;
+}
+
+uint32_t refused_slots(const Case& search_case) {
+    validate_case(search_case);
+    uint32_t loaded = 0;
+    uint32_t refused = 0;
+    for (int s = 0; s < kSlots; ++s) {
+        if (!search_case.slots[s].used) continue;
+        if (slot_load_conflict(search_case, s, loaded) >= 0)
+            refused |= 1u << s;
+        else if (build_slot(search_case, s).loaded)
+            loaded |= 1u << s;
+    }
+    return refused;
 }
 
 // ============================================================================
@@ -320,12 +367,37 @@ struct Context {
     uint32_t window;
 };
 
+// Expanded seeds that reach the filter, counted over sliding spans of release
+// positions. Release positions arrive in ascending order within a lane.
+class ArrivalCounter {
+public:
+    ArrivalCounter(ArrivalPeak& peak, uint32_t lane) : peak_(peak), lane_(lane) {}
+
+    void add(uint32_t release) {
+        recent_.push_back(release);
+        while (recent_.front() + peak_.span <= release) recent_.pop_front();
+        if (recent_.size() > peak_.count[lane_]) {
+            peak_.count[lane_] = recent_.size();
+            peak_.end[lane_] = release;
+        }
+    }
+
+private:
+    ArrivalPeak& peak_;
+    uint32_t lane_;
+    std::deque<uint32_t> recent_;
+};
+
 class LaneSearch {
 public:
     LaneSearch(const Context& context, uint32_t lane, Result& result)
-        : context_(context), lane_(lane), result_(result), diag_table_(kDiagEntries) {}
+        : context_(context), lane_(lane), result_(result), diag_table_(kDiagEntries) {
+        for (ArrivalPeak& peak : result.arrival_peaks) arrivals_.emplace_back(peak, lane);
+    }
 
     void scan(uint32_t begin, uint32_t end) {
+        begin_ = begin;
+        result_.stats.bases[lane_] = end - begin;
         const uint8_t* chunk = context_.search_case.chunk.data();
         uint32_t word = 0;
         for (uint32_t i = begin; i < end; ++i) {
@@ -391,13 +463,49 @@ private:
         for (uint32_t occurrence = qpos; occurrence != kEmptyPos; occurrence = table.next[occurrence]) {
             ALZ_CHECK(occurrence + kWordBases <= piece.length, "next list leaves the piece");
             ++result_.stats.expanded[lane_];
+            if (context_.options.suppress && inside_run(piece, position, occurrence)) {
+                ++result_.stats.suppressed[lane_];
+                ++result_.stats.dropped[lane_];
+                if (!covered(position, piece.base + occurrence)) ++result_.stats.suppressed_uncovered;
+                continue;
+            }
+            for (ArrivalCounter& counter : arrivals_) counter.add(release_position);
             filter(slot, position, piece.base + occurrence);
         }
     }
 
     // ------------------------------------------------------------------------
+    // Exact-run suppression
+    // ------------------------------------------------------------------------
+    // True when (p - 1, q - 1) is also an expanded seed of the slot in this lane
+    bool inside_run(const Slot& piece, uint32_t position, uint32_t occurrence) const {
+        if (occurrence == 0 || position == begin_ || detail::masked(piece, occurrence - 1)) return false;
+        return context_.search_case.chunk[position - 1] == context_.search_case.store[piece.base + occurrence - 1];
+    }
+
+    // ------------------------------------------------------------------------
     // Diagonal filter
     // ------------------------------------------------------------------------
+    const Interval* hull_of(int32_t diagonal) const {
+        auto found = hull_.find(diagonal);
+        return found == hull_.end() ? nullptr : &found->second;
+    }
+
+    bool inside_exact(int32_t diagonal, uint32_t query) const {
+        auto found = exact_.find(diagonal);
+        if (found == exact_.end()) return false;
+        for (const Interval& interval : found->second)
+            if (interval.contains(query, query + kWordBases - 1)) return true;
+        return false;
+    }
+
+    bool covered(uint32_t position, uint32_t query) const {
+        int32_t diagonal = static_cast<int32_t>(position) - static_cast<int32_t>(query);
+        if (context_.options.exact_intervals) return inside_exact(diagonal, query);
+        const Interval* hull = hull_of(diagonal);
+        return hull && hull->contains(query, query + kWordBases - 1);
+    }
+
     void filter(uint32_t slot, uint32_t position, uint32_t query) {
         int32_t diagonal = static_cast<int32_t>(position) - static_cast<int32_t>(query);
         uint32_t word_end = query + kWordBases - 1;
@@ -407,15 +515,10 @@ private:
         check_diag_table(diagonal, hull);
 
         bool inside_hull = hull && hull->contains(query, word_end);
-        bool inside_exact = false;
-        auto exact_found = exact_.find(diagonal);
-        if (exact_found != exact_.end()) {
-            for (const Interval& interval : exact_found->second)
-                if (interval.contains(query, word_end)) inside_exact = true;
-        }
+        bool exact = inside_exact(diagonal, query);
 
-        bool drop = context_.options.exact_intervals ? inside_exact : inside_hull;
-        if (!context_.options.exact_intervals && inside_hull && !inside_exact)
+        bool drop = context_.options.exact_intervals ? exact : inside_hull;
+        if (!context_.options.exact_intervals && inside_hull && !exact)
             ++result_.stats.hull_losses;
         if (drop) {
             ++result_.stats.dropped[lane_];
@@ -519,6 +622,8 @@ private:
     std::unordered_map<int32_t, Interval> hull_;
     std::unordered_map<int32_t, std::vector<Interval>> exact_;
     std::vector<DiagEntry> diag_table_;
+    std::vector<ArrivalCounter> arrivals_;
+    uint32_t begin_ = 0;
 };
 
 }  // namespace
@@ -530,9 +635,22 @@ Result run(const Case& search_case, const Options& options) {
     validate_case(search_case);
     Result result;
 
+    require(options.upset < kStoreBases, range_text("upset coordinate", static_cast<uint64_t>(options.upset), 0,
+                                                        kStoreBases - 1));
     std::array<SlotTable, kSlots> tables = build_tables(search_case);
     for (const SlotTable& table : tables)
         if (table.failed) ++result.stats.slots_failed;
+    for (int s = 0; s < kSlots && !options.mixed_limits; ++s) {
+        uint32_t others = 0;
+        for (int t = 0; t < s; ++t)
+            if (tables[t].loaded) others |= 1u << t;
+        int conflict = tables[s].loaded ? slot_load_conflict(search_case, s, others) : -1;
+        if (conflict >= 0)
+            throw std::runtime_error(limits_text(s, search_case.slots[s]) + " shares store coordinates with " +
+                                     limits_text(conflict, search_case.slots[conflict]) +
+                                     " under other query limits, so SLOT_LOAD refuses slot " + std::to_string(s) +
+                                     " with BAD_ARG");
+    }
     WordIndex index(search_case, tables);
     try {
         compare_piece_words(search_case, index, tables);
@@ -540,9 +658,23 @@ Result run(const Case& search_case, const Options& options) {
         detail::fail_check(__FILE__, __LINE__, error.what());
     }
 
+    // An upset changes the base in the extension units' copies only, so the
+    // tables and the suppression test still see the master store.
+    Scorer scorer = make_scorer(search_case);
+    std::vector<uint8_t> upset_copy;
+    if (options.upset >= 0) {
+        upset_copy = search_case.store;
+        upset_copy[options.upset] ^= 1;
+        scorer.store = upset_copy.data();
+    }
+    for (uint32_t span : options.arrival_spans) {
+        require(span > 0, "arrival span of 0 positions");
+        result.arrival_peaks.push_back(ArrivalPeak{span, {0, 0}, {0, 0}});
+    }
+
     const Registers& regs = search_case.regs;
-    Context context{search_case, options, tables, index, make_scorer(search_case),
-                    options.force_t1 ? 1u : regs.threshold, regs.window};
+    Context context{search_case, options, tables, index, scorer, options.force_t1 ? 1u : regs.threshold,
+                    regs.window};
 
     uint32_t length = regs.chunk_len;
     if (options.one_lane) {
@@ -562,6 +694,9 @@ Result run(const Case& search_case, const Options& options) {
                     before.score == after.score),
                   "pair at ds " + std::to_string(after.ds) + " reported twice");
     }
+    ALZ_CHECK(result.stats.suppressed_uncovered == 0 || options.upset >= 0 || options.mixed_limits,
+              std::to_string(result.stats.suppressed_uncovered) +
+                  " suppressed seeds lie outside the coverage of their diagonal");
     return result;
 }
 

@@ -351,6 +351,7 @@ struct Counts {
     uint64_t seeds[2] = {0, 0};
     uint64_t expanded[2] = {0, 0};
     uint64_t dropped[2] = {0, 0};
+    uint64_t suppressed[2] = {0, 0};
     uint64_t extended[2] = {0, 0};
     uint64_t regions[2] = {0, 0};
     uint64_t hull_losses = 0;
@@ -446,6 +447,7 @@ inline Outcome search(const alz::Case& search_case, const alz::Options& options 
         // expansion, filter and extension
         std::map<int64_t, Coverage> coverage;
         std::map<int64_t, std::vector<std::pair<int64_t, int64_t>>> extended;
+        std::set<std::tuple<uint32_t, int64_t, int64_t>> expanded;
         for (const SeedKey& seed : seeds) {
             uint32_t s = std::get<2>(seed);
             int64_t p = std::get<3>(seed);
@@ -454,6 +456,13 @@ inline Outcome search(const alz::Case& search_case, const alz::Options& options 
                 ++outcome.counts.expanded[lane];
                 int64_t q = int64_t(slot.base) + i;
                 int64_t d = p - q;
+                // suppressed when the filter has already taken (p - 1, q - 1) of this slot
+                expanded.insert({s, p, q});
+                if (options.suppress && expanded.count({s, p - 1, q - 1})) {
+                    ++outcome.counts.suppressed[lane];
+                    ++outcome.counts.dropped[lane];
+                    continue;
+                }
                 Coverage& c = coverage[d];
                 if (c.valid && c.lo <= q && q + 10 <= c.hi) {
                     ++outcome.counts.dropped[lane];

@@ -144,8 +144,10 @@ TEST(filter_drops_seed_inside_coverage)
     fixture::use_slot(c, 0, 0, 100, 0, 99);
     fixture::mismatch(c, 480, 0, 100, rng);
     fixture::plant(c, 500, 20, 60, rng);
-    alz::Result result = alz::run(c);
-    ref::Outcome expected = ref::search(c);
+    alz::Options filter_only;
+    filter_only.suppress = false;
+    alz::Result result = alz::run(c, filter_only);
+    ref::Outcome expected = ref::search(c, filter_only);
     CHECK_EQ(result.stats.extended[0], expected.counts.extended[0]);
     CHECK_EQ(result.stats.dropped[0], expected.counts.dropped[0]);
     CHECK(result.stats.dropped[0] >= 49);
@@ -154,6 +156,13 @@ TEST(filter_drops_seed_inside_coverage)
     for (const alz::Pair& pair : result.pairs)
         same_diagonal += pair.ds - pair.qs == 480;
     CHECK_EQ(same_diagonal, 1u);
+
+    // the same words are suppressed ahead of the filter instead
+    alz::Result suppressed = alz::run(c);
+    CHECK_EQ(suppressed.stats.suppressed[0], 49u);
+    CHECK_EQ(suppressed.stats.dropped[0], result.stats.dropped[0]);
+    CHECK_EQ(suppressed.stats.extended[0], result.stats.extended[0]);
+    CHECK_LIST(ref::pairs_of(suppressed), ref::pairs_of(result), pair_format);
 }
 
 TEST_MAIN()

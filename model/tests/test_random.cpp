@@ -142,6 +142,7 @@ TEST(random_search_matches_reference)
             CHECK_EQ(result.stats.seeds[lane], expected.counts.seeds[lane]);
             CHECK_EQ(result.stats.expanded[lane], expected.counts.expanded[lane]);
             CHECK_EQ(result.stats.dropped[lane], expected.counts.dropped[lane]);
+            CHECK_EQ(result.stats.suppressed[lane], expected.counts.suppressed[lane]);
             CHECK_EQ(result.stats.extended[lane], expected.counts.extended[lane]);
             differing_regions += result.stats.regions[lane] != expected.counts.regions[lane];
         }

@@ -18,7 +18,8 @@ namespace {
 
 const char* const kUsage =
     "usage: alz_model run CASE [--t1] [--one-lane] [--exact] [-o PAIRS] [--seeds FILE]\n"
-    "                          [--stats] [--check SAMPLES]\n"
+    "                          [--stats] [--check SAMPLES] [--no-suppress] [--check-suppression]\n"
+    "                          [--upset COORD] [--mixed-limits] [--as-loaded] [--peaks SPAN,...]\n"
     "       alz_model compare CASE\n"
     "       alz_model table CASE SLOT\n"
     "       alz_model diff A B\n";
@@ -68,14 +69,86 @@ void print_stats(const alz::Result& result, double seconds) {
     lanes("hits", stats.hits);
     lanes("seeds", stats.seeds);
     lanes("expanded", stats.expanded);
+    lanes("suppressed", stats.suppressed);
+    uint64_t filtered[2] = {stats.expanded[0] - stats.suppressed[0], stats.expanded[1] - stats.suppressed[1]};
+    lanes("filtered", filtered);
     lanes("dropped", stats.dropped);
     lanes("extended", stats.extended);
     lanes("regions", stats.regions);
+    lanes("bases", stats.bases);
+    std::fprintf(stderr, "%-14s %14.4f %14.4f\n", "filtered/base",
+                 stats.bases[0] ? double(filtered[0]) / double(stats.bases[0]) : 0.0,
+                 stats.bases[1] ? double(filtered[1]) / double(stats.bases[1]) : 0.0);
+    for (const alz::ArrivalPeak& peak : result.arrival_peaks)
+        std::fprintf(stderr, "peak %-9u %14llu %14llu   ending at %u, %u\n", peak.span,
+                     static_cast<unsigned long long>(peak.count[0]), static_cast<unsigned long long>(peak.count[1]),
+                     peak.end[0], peak.end[1]);
     single("faults", stats.faults);
     single("hull_losses", stats.hull_losses);
+    single("uncovered", stats.suppressed_uncovered);
     single("slots_failed", stats.slots_failed);
     single("pairs", result.pairs.size());
     std::fprintf(stderr, "%-14s %14.2f\n", "seconds", seconds);
+}
+
+std::vector<uint32_t> parse_spans(const std::string& text) {
+    std::vector<uint32_t> spans;
+    size_t start = 0;
+    while (start <= text.size()) {
+        size_t comma = text.find(',', start);
+        if (comma == std::string::npos) comma = text.size();
+        uint32_t span = parse_count(text.substr(start, comma - start), "span");
+        if (span == 0) throw UsageError("span of 0 positions");
+        spans.push_back(span);
+        start = comma + 1;
+    }
+    return spans;
+}
+
+// Slots that SLOT_LOAD refuses are dropped, as the card holds the case
+void drop_refused(alz::Case& search_case) {
+    uint32_t refused = alz::refused_slots(search_case);
+    for (int s = 0; s < alz::kSlots; ++s) {
+        if (!((refused >> s) & 1)) continue;
+        int conflict = alz::slot_load_conflict(search_case, s, ((1u << s) - 1) & ~refused);
+        std::fprintf(stderr, "alz_model: SLOT_LOAD of slot %d is refused with BAD_ARG (query limits differ from slot %d)\n",
+                     s, conflict);
+        search_case.slots[s].used = false;
+    }
+}
+
+// Suppressed and unsuppressed runs compared pair by pair
+int check_suppression(const alz::Result& with, const alz::Result& without) {
+    std::vector<alz::Pair> only_with;
+    std::vector<alz::Pair> only_without;
+    std::set_difference(with.pairs.begin(), with.pairs.end(), without.pairs.begin(), without.pairs.end(),
+                        std::back_inserter(only_with));
+    std::set_difference(without.pairs.begin(), without.pairs.end(), with.pairs.begin(), with.pairs.end(),
+                        std::back_inserter(only_without));
+    const size_t shown = 20;
+    for (size_t k = 0; k < std::min(shown, only_with.size()); ++k) {
+        const alz::Pair& pair = only_with[k];
+        std::fprintf(stderr, "only with    %u %u %u %u %u\n", pair.lane, pair.ds, pair.qs, pair.length, pair.score);
+    }
+    for (size_t k = 0; k < std::min(shown, only_without.size()); ++k) {
+        const alz::Pair& pair = only_without[k];
+        std::fprintf(stderr, "only without %u %u %u %u %u\n", pair.lane, pair.ds, pair.qs, pair.length, pair.score);
+    }
+    const alz::Stats& a = with.stats;
+    const alz::Stats& b = without.stats;
+    bool same_work = true;
+    for (int lane = 0; lane < 2; ++lane)
+        same_work = same_work && a.extended[lane] == b.extended[lane] && a.dropped[lane] == b.dropped[lane];
+    std::fprintf(stderr,
+                 "suppression check: %zu pairs with, %zu without, %zu only with, %zu only without, "
+                 "extended %llu and %llu, %llu suppressed seeds outside their coverage\n",
+                 with.pairs.size(), without.pairs.size(), only_with.size(), only_without.size(),
+                 static_cast<unsigned long long>(a.extended[0] + a.extended[1]),
+                 static_cast<unsigned long long>(b.extended[0] + b.extended[1]),
+                 static_cast<unsigned long long>(a.suppressed_uncovered));
+    bool same = only_with.empty() && only_without.empty() && same_work && a.suppressed_uncovered == 0;
+    std::fprintf(stderr, "suppression check %s\n", same ? "passed" : "FAILED");
+    return same ? 0 : 1;
 }
 
 void write_seeds(const std::vector<alz::Seed>& seeds, const std::string& path) {
@@ -96,6 +169,8 @@ int command_run(const std::vector<std::string>& args) {
     std::string seeds_path;
     bool stats = false;
     uint32_t check_samples = 0;
+    bool check = false;
+    bool as_loaded = false;
     alz::Options options;
     for (size_t k = 0; k < args.size(); ++k) {
         const std::string& arg = args[k];
@@ -110,14 +185,22 @@ int command_run(const std::vector<std::string>& args) {
         else if (arg == "-o") pairs_path = value();
         else if (arg == "--seeds") seeds_path = value();
         else if (arg == "--check") check_samples = parse_count(value(), "sample count");
+        else if (arg == "--no-suppress") options.suppress = false;
+        else if (arg == "--check-suppression") check = true;
+        else if (arg == "--upset") options.upset = static_cast<int32_t>(parse_count(value(), "upset coordinate"));
+        else if (arg == "--mixed-limits") options.mixed_limits = true;
+        else if (arg == "--as-loaded") as_loaded = true;
+        else if (arg == "--peaks") options.arrival_spans = parse_spans(value());
         else if (!arg.empty() && arg[0] == '-') throw UsageError("unknown option '" + arg + "'");
         else if (case_path.empty()) case_path = arg;
         else throw UsageError("second case file '" + arg + "'");
     }
     if (case_path.empty()) throw UsageError("run needs a case file");
+    if (check && !options.suppress) throw UsageError("--check-suppression runs both, without --no-suppress");
     options.keep_seeds = !seeds_path.empty();
 
     alz::Case search_case = alz::read_case(case_path);
+    if (as_loaded) drop_refused(search_case);
     warn_guard(search_case);
     if (check_samples > 0) {
         uint64_t compared = alz::check_lookups(search_case, check_samples);
@@ -138,7 +221,19 @@ int command_run(const std::vector<std::string>& args) {
     }
     if (!seeds_path.empty()) write_seeds(result.seeds, seeds_path);
     if (stats) print_stats(result, seconds);
-    return 0;
+    if (!check) return 0;
+
+    alz::Options unsuppressed = options;
+    unsuppressed.suppress = false;
+    unsuppressed.keep_seeds = false;
+    start = std::chrono::steady_clock::now();
+    alz::Result without = alz::run(search_case, unsuppressed);
+    seconds = seconds_since(start);
+    if (stats) {
+        std::fprintf(stderr, "without suppression:\n");
+        print_stats(without, seconds);
+    }
+    return check_suppression(result, without);
 }
 
 // ----------------------------------------------------------------------------

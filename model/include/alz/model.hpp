@@ -100,13 +100,20 @@ struct Options {
     bool one_lane = false;        // lane 0 over the whole chunk, owning every start
     bool exact_intervals = false; // exact interval set instead of the hull
     bool keep_seeds = false;      // fill Result::seeds in queue order
+    bool suppress = true;         // exact-run suppression ahead of the filter
+    bool mixed_limits = false;    // accept slots that SLOT_LOAD refuses for their query limits
+    int32_t upset = -1;           // store coordinate held wrong in the extension copies
+    std::vector<uint32_t> arrival_spans;  // spans for Result::arrival_peaks
 };
 
 struct Stats {
     uint64_t hits[2] = {0, 0};
     uint64_t seeds[2] = {0, 0};           // released seeds
     uint64_t expanded[2] = {0, 0};
-    uint64_t dropped[2] = {0, 0};         // dropped by the filter
+    uint64_t dropped[2] = {0, 0};         // dropped by the filter or by suppression
+    uint64_t suppressed[2] = {0, 0};      // the part of dropped taken ahead of the filter
+    uint64_t suppressed_uncovered = 0;    // suppressed seeds the filter would not have dropped
+    uint64_t bases[2] = {0, 0};           // bases scanned
     uint64_t extended[2] = {0, 0};
     uint64_t faults = 0;
     uint64_t hull_losses = 0;             // seeds the hull dropped that an exact set would extend
@@ -114,12 +121,23 @@ struct Stats {
     uint64_t slots_failed = 0;
 };
 
+// Most expanded seeds that reach the filter within span consecutive release
+// positions of one lane, and the last position of the first such span
+struct ArrivalPeak {
+    uint32_t span = 0;
+    uint64_t count[2] = {0, 0};
+    uint32_t end[2] = {0, 0};
+};
+
 struct Result {
     std::vector<Pair> pairs;   // sorted
     std::vector<Seed> seeds;   // queue order per lane, lane 0 first
+    std::vector<ArrivalPeak> arrival_peaks;  // one per Options::arrival_spans entry
     Stats stats;
 };
 
+// Throws std::runtime_error when two loaded slots break the query-limit rule,
+// unless options.mixed_limits is set
 Result run(const Case& search_case, const Options& options = {});
 
 // ----------------------------------------------------------------------------
@@ -135,6 +153,12 @@ struct Hsp {
 
 // Throws std::runtime_error naming the first register, slot or base out of range
 void validate_case(const Case& search_case);
+// Slot whose query range meets that of slot under other query limits, taken
+// from the slots in loaded (bit t for slot t), or -1 when SLOT_LOAD accepts slot
+int slot_load_conflict(const Case& search_case, int slot, uint32_t loaded);
+// Slots refused with BAD_ARG when every used slot is loaded in ascending
+// order (bit s for slot s). A failed build leaves its slot out of the later tests.
+uint32_t refused_slots(const Case& search_case);
 // Extends one seed within the chunk and the slot's query
 Hsp extend(const Case& search_case, int slot, uint32_t position, uint32_t query);
 // Compares the fast word index with lookup() on every piece word and on about

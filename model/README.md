@@ -12,8 +12,8 @@ The model is a C++17 library (`libalz.a`, CMake target `alz` or `alz::model`)
 that implements sections 2 to 7 of the specification bit for bit. From a
 case (registers, query store, slots and chunk) it builds each slot's word
 table, scans the lanes, qualifies hits in the window units, orders the seeds,
-expands them, filters them per diagonal, extends them and applies the
-reporting rules. The result is the exact set of pairs that the card must
+expands them, drops those inside exact runs, filters them per diagonal,
+extends them and applies the reporting rules. The result is the exact set of pairs that the card must
 report, with the seeds in queue order and the pass counters. The interface is
 `include/alz/model.hpp`. The Verilator testbench links the same library.
 
@@ -43,6 +43,13 @@ are present. Every `tests/test_*.cpp` file becomes one test executable, register
 with CTest and run in `model/tests`, unless `tests/CMakeLists.txt` exists, in
 which case that file is used instead.
 
+`test_cases` checks every case in `tests/cases` against its pairs file and the
+reference search in the tests. `test_suppress` runs every case there and in
+`tests/cases/refused` with and without suppression, in the normal search, at
+T = 1, on one lane and with exact intervals. The cases in `tests/cases/refused`
+name the slot that SLOT_LOAD refuses in a `# expect refused SLOT` line, and
+their pairs are those of the slots that remain.
+
 ## 3 Library
 
 The functions below are declared in `alz/model.hpp`. Errors in a case or a file
@@ -57,6 +64,8 @@ the value.
 | `hash_word(word)`, `set_index(hash, select)` | hash and set index of section 3 |
 | `extend(case, slot, p, q)` | one extension, or a fault when the seed word differs |
 | `validate_case(case)` | throws on the first register, slot or base out of range |
+| `slot_load_conflict(case, slot, loaded)` | the loaded slot whose query limits make SLOT_LOAD refuse `slot`, or -1 |
+| `refused_slots(case)` | the slots that SLOT_LOAD refuses when every used slot is loaded in ascending order |
 | `check_lookups(case, samples)` | lookups compared, throws on a disagreement |
 | `read_case`, `write_case`, `read_pairs`, `write_pairs` | text files of section 5 |
 | `read_chunk_binary`, `write_chunk_binary` | packed chunk files |
@@ -70,6 +79,16 @@ filters.
 | `one_lane` | lane 0 scans the whole chunk and owns every HSP start |
 | `exact_intervals` | a seed is dropped only when its word lies inside the union of the HSPs already extended on its diagonal |
 | `keep_seeds` | fills `Result::seeds` |
+| `suppress` | exact-run suppression of specification section 5.6, on by default |
+| `mixed_limits` | runs a case whose slots break the query-limit rule instead of refusing it |
+| `upset` | store coordinate whose base is changed in the extension units' copy only, -1 for none |
+| `arrival_spans` | spans of release positions for `Result::arrival_peaks` |
+
+`run()` throws when two loaded slots share store coordinates under different
+query limits, naming the slot that SLOT_LOAD refuses, unless `mixed_limits` is
+set. `arrival_peaks` gives, per span and lane, the most expanded seeds that
+reach the filter within that many consecutive release positions, which is core
+cycles when the lanes do not freeze.
 
 The counters are kept per lane where the table below says so.
 
@@ -78,16 +97,19 @@ The counters are kept per lane where the table below says so.
 | `hits` | word hits, one per position and slot (per lane) |
 | `seeds` | released seeds (per lane) |
 | `expanded` | seeds after expansion through NEXT (per lane) |
-| `dropped` | expanded seeds dropped by the filter (per lane) |
+| `dropped` | expanded seeds dropped by the filter or by exact-run suppression, which the stop report counts together (per lane) |
+| `suppressed` | the part of `dropped` taken ahead of the filter by exact-run suppression (per lane) |
 | `extended` | extensions issued, faults included (per lane) |
 | `regions` | qualified regions, a release with no release of the same unit in the W positions before it (per lane) |
 | `faults` | seed word mismatches |
 | `hull_losses` | seeds the hull dropped whose word is not inside the union of the HSPs extended on that diagonal, counted in hull runs only |
+| `suppressed_uncovered` | suppressed seeds whose word the filter's coverage did not hold when they were dropped |
+| `bases` | bases scanned (per lane) |
 | `slots_failed` | slots for which no hash select fits |
 
 ## 4 Internal checks
 
-Three checks run in every build type and abort with a message when they fail,
+Four checks run in every build type and abort with a message when they fail,
 because each one means that the model or the specification is wrong:
 
 - Every piece word is looked up in every slot through both the rows and the
@@ -99,6 +121,9 @@ because each one means that the model or the specification is wrong:
   that completes is the proof by simulation that two live diagonals never share
   an entry.
 - No pair is reported twice, lane ignored.
+- Every suppressed seed lies inside the coverage that the filter holds for its
+  diagonal at that point, so the filter would have dropped it. The check is
+  left out with `upset` or `mixed_limits`, whose runs break it by design.
 
 The table tag is floor(d / M) + 2 rather than + 1. With + 1 the negative
 diagonals (d = -8,191 to -1) get tag 0, which marks an empty entry, so the
@@ -150,6 +175,8 @@ of order is an error. A duplicate line is kept, so that `diff` can find it.
 | Command | Action |
 |---|---|
 | `run CASE [--t1] [--one-lane] [--exact] [-o PAIRS] [--seeds FILE] [--stats] [--check N]` | writes the pairs to PAIRS or standard output, the seeds as `lane release slot position qpos`, the counters and run time to standard error, and with `--check` compares the fast index with the tables on about 2N words first |
+| `run CASE ... [--no-suppress] [--upset COORD] [--mixed-limits] [--as-loaded] [--peaks SPAN,...]` | runs without suppression, with an upset base in the extension copy, with slots that SLOT_LOAD refuses, with those slots left out as the card holds the case, or with the arrival peaks over the given spans in the counters |
+| `run CASE ... --check-suppression` | runs the case with and without suppression, lists up to 20 pairs found by one run only, and exits with 1 when the pairs, the extensions or the drops differ or a suppressed seed lay outside its coverage |
 | `compare CASE` | runs the normal search, T = 1, one lane and exact intervals, and prints for each the pairs it finds that the normal run does not (`only_here`) and the reverse (`only_normal`), the extensions and the run time, keyed on (ds, qs, length, score) |
 | `table CASE SLOT` | prints the slot's status, select, third-way registers, all 1,024 rows in hex and the next list |
 | `diff A B` | compares two pairs files, lists up to 20 pairs found only in each, and exits with 1 on any difference |
