@@ -251,7 +251,9 @@ pass count that includes this pass.
 Code         Value  Cause
 ===========  =====  ============================================================
 BAD_CHECK    1      frame check failed
-BAD_ARG      2      argument or register value out of range
+BAD_ARG      2      argument or register value out of range, or SLOT_LOAD under
+                    query limits other than a loaded slot's over shared store
+                    coordinates (specification, section 5.6.1)
 BUSY         3      chunk write to the buffer being scanned, register write,
                     store write, slot load or slot mask while a pass runs, pass
                     start while one runs, while results of the last pass are

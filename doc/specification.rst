@@ -354,6 +354,110 @@ of each in-flight entry and issues it again when the units are back, with a new
 epoch, and completions of an older epoch are dropped. The results do not
 change.
 
+5.6 Exact-run suppression
+-------------------------
+
+Inside an exact run of a homology each base can give a seed on the same
+diagonal, and the filter drops every one of them after the first. The
+dispatcher therefore drops such seeds ahead of the filter. An expanded seed of
+lane L and slot s at database position p and query coordinate q is suppressed
+when all of the conditions below hold. Together they mean that (p - 1, q - 1)
+is also an expanded seed of slot s in lane L.
+
+1. q - 1 lies in slot s's piece, that is q - 1 >= BASE.
+2. p - 1 lies in lane L's range (section 4.1).
+3. Database base p - 1 equals store base q - 1.
+4. The word at piece position q - 1 - BASE is not masked in slot s.
+
+Condition 4 holds in release 1.0, which has no masks. With masks it is part of
+the test, because a masked word gives no seed. For example, with T = 1, store
+bases 0 to 10 A and base 11 G, and piece position 0 masked, the filter extends
+(101, 1). A test on the bases alone would drop it and then every later seed of
+the run, so nothing would be reported.
+
+The rule changes no result, provided that slots which share store coordinates
+carry the same query limits (section 5.6.1). The argument takes the seeds of
+one lane in queue order, with d = p - q.
+
+1. The hit at p - 1 is released no later than the hit at p. The conditions
+   make the word at p - 1 a hit of slot s, so the two are consecutive hits of
+   the lane and slot. If the first qualifying group of p
+   starts at p, the group shifted back by one hit starts at p - 1, ends before
+   p's release and spans less, so it qualifies first. Queue order (section
+   4.4) therefore takes the predecessor first, and its expansion reaches q - 1
+   through NEXT.
+2. After the predecessor, C(d) contains at least [q, q + 9]. Either the
+   predecessor was dropped because C(d) held its word [q - 1, q + 9], or it
+   was extended and its HSP was added. A seed taken in between is released no
+   later than the seed at p, so its position is below p + W, and its cut (rule
+   3 of section 5.2) starts C(d) at q at the highest and leaves its end.
+3. The end of C(d) is the end of some HSP on d. If it lies beyond q + 9, C(d)
+   already contains the seed word. If it is q + 9, the HSP's right side has
+   its best score at q + 9, from a step or from the seed word.
+   The next pair (p + 10, q + 10) belongs to the seed word of p, so it lies in
+   the chunk and matches. It also lies in the query, because the HSP's slot and
+   slot s share coordinate q + 9 and so carry the same QUERY_HI, which is at
+   least q + 10. The right side therefore takes the pair and its best end
+   moves to q + 10 or beyond, so C(d) contains [q, q + 10] and the filter
+   would drop the seed.
+
+A dropped seed leaves C(d) as it was, so by induction over the queue order the
+filter holds the same coverage with and without the rule, and the two give
+the same extensions and pairs. The argument holds equally for T = 1, for one
+lane over the whole chunk and for an exact interval set in place of the hull.
+The stop report counts suppressed seeds with the seeds that the filter drops,
+so its count is also the same with and without the rule.
+
+5.6.1 Query limits of slots that share coordinates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots s and t share store coordinates when their query ranges meet:
+
+    QUERY_LO(s) <= QUERY_HI(t)   and   QUERY_LO(t) <= QUERY_HI(s)
+
+Slots whose pieces share a coordinate, BASE(s) <= BASE(t) + LENGTH(t) - 1 and
+BASE(t) <= BASE(s) + LENGTH(s) - 1, always meet in this sense, because each
+piece lies inside its own query range. A test on the pieces alone is not
+enough. With slot 0 holding piece 0 to 15 of a query 0 to 89, slot 1 holding
+piece 50 to 90 of a query 0 to 200, and an exact copy of store bases 0 to 99
+in the database, slot 0's HSP ends C(d) at 89 inside slot 1's piece, and
+suppression would drop the seed at q = 80 that the filter extends to
+[0, 99].
+
+SLOT_LOAD of slot s is refused with BAD_ARG when s shares store coordinates
+with a loaded slot t (SLOT_STATUS bit 0 set, t not s) whose QUERY_LO or
+QUERY_HI differs from the command's. A refused SLOT_LOAD changes nothing, so
+the slot keeps its previous table and status. Without the refusal, step 3
+fails. With T = 1 and W = 1, slot 0 at BASE 0, LENGTH 20 under limits 0 and
+19, slot 1 at BASE 0, LENGTH 40 under limits 0 and 39, and store bases 0 to 39
+copied to database position 100, slot 0's HSP ends C(d) at 19. The filter then
+extends slot 1's seed (110, 10) to [0, 39], but suppression drops it because
+(109, 9) is a seed of slot 1, and one HSP is lost. A host that writes each
+query once at its own coordinates and loads every piece under that query's
+limits never meets the refusal.
+
+The card has no unload command. A slot leaves the loaded set when a STORE_WRITE
+overlaps its piece (section 2.3), when its own next SLOT_LOAD starts, when that
+build fails, and at every core reset. Only loaded slots are tested against.
+After a STORE_WRITE has unloaded slot t, a slot under other limits over t's
+query range can therefore be loaded, and a later SLOT_LOAD of t is refused in
+its turn. The rule never refuses a STORE_WRITE, and a store write changes no
+slot's limits.
+
+5.6.2 Faults
+~~~~~~~~~~~~
+
+The argument needs the predecessor to reach the filter and either be dropped
+or leave its coverage. Two faults break this. An upset in an extension unit's
+copy of the query store can make the predecessor's seed word check fail
+(section 6.1), so no coverage is recorded. A corrupt NEXT list can end before
+q - 1 - BASE, so the predecessor is never expanded. In both cases the filter
+without the rule would extend (p, q) or a later seed of the run, while the rule
+drops every later seed of the run, and the run's HSP is lost. The pairs of a
+pass with such a fault can therefore differ from those of the same pass
+without the rule. A word check failure is counted in FAULTS, but a list that
+ends early is not detected.
+
 6 Extension
 ===========
 
@@ -673,3 +777,8 @@ expected pairs for a chunk, a query store, the slots and the registers. It can
 also run with T = 1, with one lane over the whole chunk, and with an exact
 interval set in place of the hull, and it reports the pairs that each of these
 finds and the filtered search does not.
+
+The model applies exact-run suppression (section 5.6) by default and refuses a
+case whose loaded slots break the query-limit rule. It can run without the
+rule, compare the pairs and extensions of the two runs, and plant an upset in
+the extension units' copy of the store to show the loss of section 5.6.2.
