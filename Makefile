@@ -103,6 +103,11 @@ model-full: model-build
 	cd $(BUILD)/full && $(abspath $(BUILD))/model/alz_gen --out hard --seed 2027 --database 134217728 \
 	  --queries 4:1000 --queries 4:250 --coverage 2 --divergence 12 --homology 50:1000 --at-midpoint 4 --packed
 	cd $(BUILD)/full && $(abspath $(BUILD))/model/alz_model compare hard.case
+	cd $(BUILD)/full && $(abspath $(BUILD))/model/alz_model run full.case --check-suppression --stats -o full.pairs
+	cd $(BUILD)/full && $(abspath $(BUILD))/model/alz_model run hard.case --check-suppression --stats -o hard.pairs
+	bash tests/cases/long_runs.sh clustered 134217728 $(abspath $(BUILD))/full/clustered $(abspath $(BUILD))/model
+	cd $(BUILD)/full/clustered && $(abspath $(BUILD))/model/alz_model run clustered.case --check-suppression --stats \
+	  --peaks 47,147,247,1000000 -o clustered.pairs
 
 # ----------------------------------------------------------------------------
 # Vendor cell declarations for the SystemVerilog reader
