@@ -74,7 +74,7 @@ a full device takes that back.
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
+| Bit-exact model | met | 11 test programs pass, 2,339 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` and `make model-full` on ab3f1ef; `runs/model_suppression.md` |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
 | Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
@@ -284,3 +284,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.
+    - the model plants an upset query copy to show the pair that exact-run
+      suppression loses under a fault, but does not model a NEXT list that
+      ends early, which the card does not detect either (specification
+      section 5.6.2).
