@@ -781,4 +781,5 @@ finds and the filtered search does not.
 The model applies exact-run suppression (section 5.6) by default and refuses a
 case whose loaded slots break the query-limit rule. It can run without the
 rule, compare the pairs and extensions of the two runs, and plant an upset in
-the extension units' copy of the store to show the loss of section 5.6.2.
+the extension units' copy of the store or a false end mark in a NEXT list to
+show the loss of section 5.6.2.

@@ -460,7 +460,9 @@ private:
 
         const SlotTable& table = context_.tables[slot];
         const Slot& piece = context_.search_case.slots[slot];
-        for (uint32_t occurrence = qpos; occurrence != kEmptyPos; occurrence = table.next[occurrence]) {
+        bool cut = static_cast<int32_t>(slot) == context_.options.next_end_slot;
+        for (uint32_t occurrence = qpos; occurrence != kEmptyPos;
+             occurrence = cut && occurrence == context_.options.next_end_position ? kEmptyPos : table.next[occurrence]) {
             ALZ_CHECK(occurrence + kWordBases <= piece.length, "next list leaves the piece");
             ++result_.stats.expanded[lane_];
             if (context_.options.suppress && inside_run(piece, position, occurrence)) {
@@ -637,6 +639,8 @@ Result run(const Case& search_case, const Options& options) {
 
     require(options.upset < kStoreBases, range_text("upset coordinate", static_cast<uint64_t>(options.upset), 0,
                                                         kStoreBases - 1));
+    require(options.next_end_slot < kSlots && options.next_end_position < static_cast<uint32_t>(kPieceMax),
+            "false end mark outside the slots or the NEXT list");
     std::array<SlotTable, kSlots> tables = build_tables(search_case);
     for (const SlotTable& table : tables)
         if (table.failed) ++result.stats.slots_failed;
@@ -694,7 +698,8 @@ Result run(const Case& search_case, const Options& options) {
                     before.score == after.score),
                   "pair at ds " + std::to_string(after.ds) + " reported twice");
     }
-    ALZ_CHECK(result.stats.suppressed_uncovered == 0 || options.upset >= 0 || options.mixed_limits,
+    bool planted = options.upset >= 0 || options.next_end_slot >= 0 || options.mixed_limits;
+    ALZ_CHECK(result.stats.suppressed_uncovered == 0 || planted,
               std::to_string(result.stats.suppressed_uncovered) +
                   " suppressed seeds lie outside the coverage of their diagonal");
     return result;

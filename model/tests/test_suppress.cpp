@@ -276,6 +276,38 @@ TEST(upset_copy_loses_the_run)
     CHECK(!without.pairs.empty() && without.pairs[0].score == 60 - 1 - 3);
 }
 
+// ----------------------------------------------------------------------------
+// NEXT list that ends early
+// ----------------------------------------------------------------------------
+TEST(early_end_mark_loses_the_run)
+{
+    // the word at piece positions 10 and 50, with an exact copy of 50 to 89 in
+    // the chunk: a false end mark at NEXT[10] leaves (500, 50) unexpanded, the
+    // filter extends (501, 51), and suppression drops it
+    Rng rng(26);
+    alz::Case c = fixture::random_case(2000, rng);
+    c.regs.threshold = 1;
+    c.regs.window = 1;
+    fixture::use_slot(c, 0, 0, 100, 0, 99);
+    for (int k = 0; k < 11; ++k)
+        c.store[50 + k] = c.store[10 + k];
+    fixture::mismatch(c, 450, 0, 50, rng);
+    fixture::plant(c, 500, 50, 40, rng);
+    CHECK_EQ(int(alz::build_slot(c, 0).next[10]), 50);
+    check_same(c, {}, "repeated word, list intact");
+
+    alz::Options cut;
+    cut.next_end_slot = 0;
+    cut.next_end_position = 10;
+    alz::Result with = alz::run(c, cut);
+    cut.suppress = false;
+    alz::Result without = alz::run(c, cut);
+    CHECK(has_pair(without, 500, 50, 40));
+    CHECK(!has_pair(with, 500, 50, 40));
+    CHECK(with.stats.suppressed_uncovered > 0);
+    CHECK_EQ(with.stats.faults, 0u);
+}
+
 TEST(upset_outside_the_store_rejected)
 {
     Rng rng(25);

@@ -19,7 +19,8 @@ namespace {
 const char* const kUsage =
     "usage: alz_model run CASE [--t1] [--one-lane] [--exact] [-o PAIRS] [--seeds FILE]\n"
     "                          [--stats] [--check SAMPLES] [--no-suppress] [--check-suppression]\n"
-    "                          [--upset COORD] [--mixed-limits] [--as-loaded] [--peaks SPAN,...]\n"
+    "                          [--upset COORD] [--next-end SLOT:POSITION] [--mixed-limits]\n"
+    "                          [--as-loaded] [--peaks SPAN,...]\n"
     "       alz_model compare CASE\n"
     "       alz_model table CASE SLOT\n"
     "       alz_model diff A B\n";
@@ -188,6 +189,13 @@ int command_run(const std::vector<std::string>& args) {
         else if (arg == "--no-suppress") options.suppress = false;
         else if (arg == "--check-suppression") check = true;
         else if (arg == "--upset") options.upset = static_cast<int32_t>(parse_count(value(), "upset coordinate"));
+        else if (arg == "--next-end") {
+            const std::string& text = value();
+            size_t colon = text.find(':');
+            if (colon == std::string::npos) throw UsageError("--next-end needs SLOT:POSITION");
+            options.next_end_slot = static_cast<int32_t>(parse_count(text.substr(0, colon), "slot"));
+            options.next_end_position = parse_count(text.substr(colon + 1), "piece position");
+        }
         else if (arg == "--mixed-limits") options.mixed_limits = true;
         else if (arg == "--as-loaded") as_loaded = true;
         else if (arg == "--peaks") options.arrival_spans = parse_spans(value());

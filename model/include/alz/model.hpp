@@ -103,6 +103,8 @@ struct Options {
     bool suppress = true;         // exact-run suppression ahead of the filter
     bool mixed_limits = false;    // accept slots that SLOT_LOAD refuses for their query limits
     int32_t upset = -1;           // store coordinate held wrong in the extension copies
+    int32_t next_end_slot = -1;   // slot whose NEXT list ends early, -1 for none
+    uint32_t next_end_position = 0;  // piece position that holds the false end mark
     std::vector<uint32_t> arrival_spans;  // spans for Result::arrival_peaks
 };
 

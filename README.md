@@ -284,7 +284,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.
-    - the model plants an upset query copy to show the pair that exact-run
-      suppression loses under a fault, but does not model a NEXT list that
-      ends early, which the card does not detect either (specification
-      section 5.6.2).
+    - a NEXT list that ends early is not detected by the card, so under
+      exact-run suppression a pass can lose a run's HSP with FAULTS at 0
+      (specification section 5.6.2); the model shows the loss with a false
+      end mark and with an upset query copy.

@@ -82,6 +82,7 @@ filters.
 | `suppress` | exact-run suppression of specification section 5.6, on by default |
 | `mixed_limits` | runs a case whose slots break the query-limit rule instead of refusing it |
 | `upset` | store coordinate whose base is changed in the extension units' copy only, -1 for none |
+| `next_end_slot`, `next_end_position` | a false end mark in one slot's NEXT list at that piece position, slot -1 for none |
 | `arrival_spans` | spans of release positions for `Result::arrival_peaks` |
 
 `run()` throws when two loaded slots share store coordinates under different
@@ -123,7 +124,8 @@ because each one means that the model or the specification is wrong:
 - No pair is reported twice, lane ignored.
 - Every suppressed seed lies inside the coverage that the filter holds for its
   diagonal at that point, so the filter would have dropped it. The check is
-  left out with `upset` or `mixed_limits`, whose runs break it by design.
+  left out with `upset`, a false end mark or `mixed_limits`, whose runs break
+  it by design.
 
 The table tag is floor(d / M) + 2 rather than + 1. With + 1 the negative
 diagonals (d = -8,191 to -1) get tag 0, which marks an empty entry, so the
@@ -175,7 +177,7 @@ of order is an error. A duplicate line is kept, so that `diff` can find it.
 | Command | Action |
 |---|---|
 | `run CASE [--t1] [--one-lane] [--exact] [-o PAIRS] [--seeds FILE] [--stats] [--check N]` | writes the pairs to PAIRS or standard output, the seeds as `lane release slot position qpos`, the counters and run time to standard error, and with `--check` compares the fast index with the tables on about 2N words first |
-| `run CASE ... [--no-suppress] [--upset COORD] [--mixed-limits] [--as-loaded] [--peaks SPAN,...]` | runs without suppression, with an upset base in the extension copy, with slots that SLOT_LOAD refuses, with those slots left out as the card holds the case, or with the arrival peaks over the given spans in the counters |
+| `run CASE ... [--no-suppress] [--upset COORD] [--next-end SLOT:POSITION] [--mixed-limits] [--as-loaded] [--peaks SPAN,...]` | runs without suppression, with an upset base in the extension copy, with a false end mark in a NEXT list, with slots that SLOT_LOAD refuses, with those slots left out as the card holds the case, or with the arrival peaks over the given spans in the counters |
 | `run CASE ... --check-suppression` | runs the case with and without suppression, lists up to 20 pairs found by one run only, and exits with 1 when the pairs, the extensions or the drops differ or a suppressed seed lay outside its coverage |
 | `compare CASE` | runs the normal search, T = 1, one lane and exact intervals, and prints for each the pairs it finds that the normal run does not (`only_here`) and the reverse (`only_normal`), the extensions and the run time, keyed on (ds, qs, length, score) |
 | `table CASE SLOT` | prints the slot's status, select, third-way registers, all 1,024 rows in hex and the next list |

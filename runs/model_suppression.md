@@ -120,7 +120,8 @@ of the top-level short set (`basic_a`, `basic_b`, `basic_c`, `t1`, `dr8` on
 ## 5 Not run
 
 The RTL does not suppress yet, so no top-level run shows the rule on the
-card, and the rest of the short set was not run on this tree. A corrupt NEXT
-list is not modelled, only the upset copy. Word masks exist in the model
-alone, where the masked predecessor case of section 5.6 is a unit test. The
-dispatcher's ring occupancy was not modelled.
+card, and the rest of the short set was not run on this tree. Word masks
+exist in the model alone, where the masked predecessor case of section 5.6 is
+a unit test. The dispatcher's ring occupancy was not modelled. A false end
+mark in a NEXT list (`--next-end`, added after these runs) is shown by a unit
+test only.
