@@ -74,7 +74,7 @@ a full device takes that back.
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Bit-exact model | met | 11 test programs pass, 2,339 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` and `make model-full` on ab3f1ef; `runs/model_suppression.md` |
+| Bit-exact model | met | 11 test programs pass, 2,351 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` on 8e578c0, `make model-full` on ab3f1ef; `runs/model_suppression.md` |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
 | Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |

@@ -13,9 +13,10 @@ that implements sections 2 to 7 of the specification bit for bit. From a
 case (registers, query store, slots and chunk) it builds each slot's word
 table, scans the lanes, qualifies hits in the window units, orders the seeds,
 expands them, drops those inside exact runs, filters them per diagonal,
-extends them and applies the reporting rules. The result is the exact set of pairs that the card must
-report, with the seeds in queue order and the pass counters. The interface is
-`include/alz/model.hpp`. The Verilator testbench links the same library.
+extends them and applies the reporting rules. The result is the exact set of
+pairs that the card must report, with the seeds in queue order and the pass
+counters. The interface is `include/alz/model.hpp`. The Verilator testbench
+links the same library.
 
 Each lane is processed in one sweep. At every database position the hits are
 taken in ascending slot order, and each window unit releases its qualified hits
@@ -200,3 +201,5 @@ Where the specification leaves a value open, the model uses the readings below.
 | Qualified region | starts at a release event whose position is W or more after the unit's previous release event |
 | Exact interval set | union of covered query coordinates, adjacent intervals joined |
 | Extensions issued | include seeds whose word check faults |
+| Planted upset | one base changed in every extension unit's copy, the master store and the tables unchanged |
+| Suppression test | on the bases of the chunk and the master store, so a false end mark in NEXT does not stop it |

@@ -111,9 +111,12 @@ extension of that many cycles.
   --check-suppression`, fail with one pair only without the rule (100, 0,
   40 and 1000, 0, 100), which is the loss that the SLOT_LOAD refusal avoids.
 - `model/tests/flip_checks.sh build/model test_suppress test_filter` perturbed
-  each of the 71 check sites of the two programs once, and each failed.
+  each of the 71 check sites of the two programs once, and each failed. On
+  8e578c0, with the false end mark test, the 55 sites of `test_suppress` did
+  the same.
 
-`ctest --test-dir build/model` passed 11 programs with 2,339 checks. Six runs
+`ctest --test-dir build/model` passed 11 programs with 2,339 checks (2,351
+on 8e578c0). Six runs
 of the top-level short set (`basic_a`, `basic_b`, `basic_c`, `t1`, `dr8` on
 `polya_t1`, `stalls`) passed against the present RTL linked with this model.
 
