@@ -745,6 +745,11 @@ back-to-back 100-base homologies in both lanes at once, which gives
    2 seeds per cycle.
 6. Retention: at 2 x 10^6 results/s and at most 2 ms from sending to
    acknowledgement (section 7.2), 4,000 results are held against 4,096.
+7. Filter load: at the densest load 0.85 expanded seeds per lane and core
+   cycle reach the filter without exact-run suppression (section 5.6) and
+   0.040 with it. With the rule at most 10 reach one lane's filter in any 47
+   core cycles, 18 in 147 and 25 in 247. These figures come from the model on
+   the full-length clustered case (make model-full on commit ab3f1ef).
 
 11 Registers
 ============
