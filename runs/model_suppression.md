@@ -124,8 +124,8 @@ harness faults caught (`counter` among them, on the seeds released).
 ## 5 Not run
 
 The RTL does not suppress yet, so no top-level run shows the rule on the
-card. The top-level full set and the long runs were not run on this tree. Word masks
-exist in the model alone, where the masked predecessor case of section 5.6 is
-a unit test. The dispatcher's ring occupancy was not modelled. A false end
-mark in a NEXT list (`--next-end`, added after these runs) is shown by a unit
-test only.
+card. The top-level full set and the long runs were not run on this tree.
+Word masks exist in the model alone, where the masked predecessor case of
+section 5.6 is a unit test. The dispatcher's ring occupancy was not modelled.
+A false end mark in a NEXT list (`--next-end`, added after these runs) is
+shown by a unit test only.
