@@ -47,7 +47,9 @@ chunks of `runs/model_full_size.md` and the clustered case of
     suppression check: 161032 pairs with, 161032 without, 0 only with, 0 only without, extended 190140 and 190140, 0 suppressed seeds outside their coverage
 
 The pairs and their counts are those of the earlier records (7,096 and
-7,125 pairs at 4 % and 12 % divergence, 161,032 on the clustered case).
+7,125 pairs at 4 % and 12 % divergence, 161,032 on the clustered case). A
+second `make model-full` on bd5451e (42 s) gave the same three lines and the
+same peaks.
 
 The seeds that reach the filter per lane and core cycle are given below,
 without and with the rule. The cluster figures cover the lane's whole cluster
