@@ -24,6 +24,7 @@ TBTOP_CPP += $(TBTOP_DIR)/long_tests.cpp
 TBTOP_CPP += $(TBTOP_DIR)/protocol_tests.cpp
 TBTOP_CPP += $(TBTOP_DIR)/reset_port_tests.cpp
 TBTOP_CPP += $(TBTOP_DIR)/host_fault_tests.cpp
+TBTOP_CPP += $(TBTOP_DIR)/rewrite_abort_tests.cpp
 TBTOP_SIM += $(TBTOP_DIR)/reset_ports.sv
 TBTOP_HDR := $(wildcard $(TBTOP_DIR)/*.h) $(TBTOP_ROOT)/tb/host/bridge_model.h \
              $(TBTOP_ROOT)/tb/sdram/sdram_model.h $(TBTOP_ROOT)/model/include/alz/model.hpp
@@ -96,12 +97,16 @@ tbtop_ports_fail   := --test ports.hash_fail --case hash_fail
 tbtop_host_open_frame := --test host_faults --case pass_start_open_frame
 tbtop_host_abort_flag := --test host_faults --case abort_flag_soft_reset --case abort_flag_pll_a_loss
 tbtop_host_chunk_cut  := --test host_faults --case chunk_frame_pll_a_loss
+tbtop_newer_diagonal  := --test basic --case newer_diagonal
+tbtop_store_rewrite   := --test store_rewrite --case store_rewrite
+tbtop_abort_extension := --test abort_in_extension --case newer_diagonal
 
 TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6 basic_a basic_b basic_c stalls \
                errors t1 reset_ext reset_soft reset_bridge host_death abort_flag power_on power_random
 TBTOP_SHORT += proto_busy proto_abort proto_clock proto_lost_ack proto_sdram
 TBTOP_SHORT += ports_soft ports_wrap ports_replay ports_slots ports_fail
 TBTOP_SHORT += host_open_frame host_abort_flag host_chunk_cut
+TBTOP_SHORT += newer_diagonal store_rewrite abort_extension
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

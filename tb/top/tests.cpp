@@ -37,6 +37,10 @@ uint64_t reset_port_test(const std::string& test, const std::string& cases_dir, 
 // Host unit rules across resets and open frames, in host_fault_tests.cpp
 uint64_t host_fault_test(const std::string& scenario, const std::string& cases_dir, uint64_t seed);
 
+// Store rewrite between slot loads and ABORT in a long extension, in rewrite_abort_tests.cpp
+uint64_t rewrite_abort_test(const std::string& test, const std::string& cases_dir, const std::string& name,
+                            uint64_t seed);
+
 namespace {
 
 // ----------------------------------------------------------------------------
@@ -1766,6 +1770,14 @@ const std::map<std::string, TestFunction>& registry() {
        [](const std::string& n) { total_ps += reset_port_test("hash_fail", options.cases_dir, n, options.seed); }},
       {"host_faults",
        [](const std::string& n) { total_ps += host_fault_test(n, options.cases_dir, options.seed); }},
+      {"store_rewrite",
+       [](const std::string& n) {
+         total_ps += rewrite_abort_test("store_rewrite", options.cases_dir, n, options.seed);
+       }},
+      {"abort_in_extension",
+       [](const std::string& n) {
+         total_ps += rewrite_abort_test("abort_in_extension", options.cases_dir, n, options.seed);
+       }},
   };
   return tests;
 }
