@@ -164,24 +164,35 @@ void store_rewrite(const std::string& dir, const std::string& name, uint64_t see
 // The case has one homology whose first seed walks left across the whole
 // query, about 8,000 extension cycles. ABORT is sent once lane 0 has passed
 // that seed and before any result, so the extension is still running. The
-// pass on the other buffer scans the chunk moved by 512 bases, and no pair of
-// the aborted pass may appear in it.
+// pass on the other buffer scans the chunk moved 512 bases down, with 32
+// bases of the homology complemented so that its left walk stops at query
+// coordinate 3,032. Its seed reaches a unit about 25 us before the aborted
+// walk would have ended, so a completion left over from that walk would be
+// taken for it and give the old extent.
 constexpr uint32_t kShift = 512;
+constexpr uint32_t kCut = 3000;
 constexpr uint64_t kBusyLimit = 50 * kUs;
 
 void abort_in_extension(const std::string& dir, const std::string& name, uint64_t seed) {
   Work aborted = read_work(dir, name);
-  alz::Case moved_case = aborted.search;
-  std::rotate(moved_case.chunk.rbegin(), moved_case.chunk.rbegin() + kShift, moved_case.chunk.rend());
-  Work moved = model_work(name + " moved by 512", moved_case);
-
   uint32_t first_release = 0;
   for (const alz::Seed& s : aborted.model.seeds)
     if (s.lane == 0) {
       first_release = s.release;
       break;
     }
-  if (!EXPECT(first_release > 0 && !aborted.model.pairs.empty(), "%s: no seed in lane 0", name.c_str())) return;
+  const alz::Pair* walk = nullptr;
+  for (const alz::Pair& p : aborted.model.pairs)
+    if (p.lane == 0 && p.qs == 0 && p.ds >= kShift) walk = &p;
+  if (!EXPECT(first_release > 0 && walk, "%s: no long walk in lane 0", name.c_str())) return;
+
+  alz::Case moved_case = aborted.search;
+  std::rotate(moved_case.chunk.begin(), moved_case.chunk.begin() + kShift, moved_case.chunk.end());
+  for (uint32_t i = 0; i < 32; ++i) moved_case.chunk[walk->ds - kShift + kCut + i] ^= 3;
+  Work moved = model_work(name + " moved down by 512 and cut", moved_case);
+  bool cut = false;
+  for (const alz::Pair& p : moved.model.pairs) cut |= p.lane == 0 && p.ds == walk->ds - kShift + kCut + 32;
+  if (!EXPECT(cut, "%s: the moved homology does not start at query coordinate %u", name.c_str(), kCut + 32)) return;
 
   auto card = power_up(seed);
   Host& host = card->host;

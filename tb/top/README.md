@@ -126,7 +126,7 @@ chunk buffer, with SOFT_RESET between them.
 | ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test |
 | host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear |
 | store_rewrite | slot 0 built, the store word it shares with slot 1 written with complemented bases, slot 1 built: slot 0 reads not loaded, a pass with slot 1 alone, then slot 0 built again and a pass with both, each against the model with its extension count and no seed-word fault |
-| abort_in_extension | ABORT once lane 0 has passed the first seed of the `newer_diagonal` case and before any result, while that seed walks left across 7,936 bases, then PASS_START on the other buffer over the chunk moved by 512 bases: the new pass against the model and no pair of the aborted pass in it |
+| abort_in_extension | ABORT once lane 0 has passed the first seed of the `newer_diagonal` case and before any result, while that seed walks left across 7,936 bases, then PASS_START on the other buffer over the chunk moved 512 bases down with 32 bases of the homology complemented, so that its left walk stops at query coordinate 3,032: the new pass against the model and no pair of the aborted pass in it |
 | long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
 
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
