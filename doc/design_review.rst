@@ -621,3 +621,100 @@ The review also recomputed the credit loop (5 cycles: 0.999 entries per
 cycle with 5 credits, 0.799 with 4) and the dispatcher's densest-load figure
 of 0.93 seeds per cycle with 60-cycle extensions, and found both sound. W-3
 of section 7 is closed by the mark of F-2.
+
+10 Review of the grade-7 structure against the present design
+=============================================================
+
+The grade-7 structure of the plan (exact-run suppression, registered freeze
+and pad capture) was reviewed with the plan alone, and the review reported the
+faults below, each with its failing case. Each was then worked against the
+present specification and RTL. None of them is in the present design. Each
+row names the rule and the RTL that handle the case and the run that covers
+it. Where no test covered the case closely, a top-level run was added, and
+each added run was seen to fail on a copy of the RTL with the fault planted
+(``runs/structure_review_checks.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - S-1
+     - A left walk of up to 8,192 bases (about 10,900 core cycles) ends
+       after its diagonal d has left the live window and d + 9,216 has taken
+       the table entry. The completion writes its coverage there and a later
+       homology on d + 9,216 is dropped, or a seed of d + 9,216 is dropped
+       early against the extension of d.
+     - high
+     - Already handled. An entry carries the tag floor(d / 9,216) + 2, a
+       lookup with another tag reads empty, and a completion skips its write
+       when a newer diagonal has written the entry (specification 5.3 and
+       5.4). The in-flight table holds the index and the tag, so it compares
+       whole diagonals.
+     - tb/dispatch ``late_completion_newer_owner`` and the back-to-back
+       completions of ``write_forward_stalled_seed``; top-level
+       ``newer_diagonal``, which loses the pair on diagonal 10,216 on a copy
+       that compares d mod 9,216 only
+     - not in the RTL
+   * - S-2
+     - An SDRAM-domain reset clears both ends of each lane FIFO. Lanes that
+       run on until the freeze lands count bases they never had, the lane
+       FIFO's dry mark must cover that latency, and a lane below the mark at
+       its end with nothing left to move never unfreezes.
+     - high
+     - Already handled. A lane takes a base only from the word it holds, and
+       both feeds stall in the cycle in which either lane has none, so no
+       dry mark and no latency exist. RESUME drops the held word and the
+       mover restarts at the word of each lane's next base (specification
+       7.3, design 2.1 and 2.2). The mover sends a lane's last short burst at
+       any level, and a lane past its end stops stalling.
+     - top-level ``resets.sdram`` and ``pll_b_loss`` (pairs, counters and
+       lane positions after RESUME), which both hang on a copy that restarts
+       each lane one word late; the chunk_end cases and ``dr6`` end every
+       lane at its last base
+     - not in the RTL
+   * - S-3b
+     - Two slots share a store coordinate, and the store is written there
+       between their loads, so a table and the store disagree.
+     - high
+     - Already handled. A store write over a loaded slot's piece marks that
+       slot not loaded (specification 2.3), so only the slot built after the
+       write is loaded.
+     - top-level ``store_rewrite``; a copy without the overlap rule shows
+       slot 0 loaded, 28 extensions against the model's 1 with the fault
+       flag set, and a stale pair
+     - not in the RTL
+   * - S-4
+     - ABORT with extensions in flight, then PASS_START on the other buffer:
+       a completion of the aborted pass writes the new pass's table or is
+       reported in it.
+     - high
+     - Already handled. ABORT resets the extension units and both ends of
+       their FIFOs, and holds the dispatcher and formatter until that reset
+       has ended (specification 7.5). Two further guards stand behind it.
+       The hold restarts the dispatcher's epoch, and a unit drops a report
+       whose epoch differs from that of the last issue taken. The
+       dispatcher takes a report only for a busy unit whose issue has left.
+     - top-level ``abort_restart``; ``abort_extension``, ABORT during a
+       7,936-base left walk with both lanes' extensions issued and none
+       reported, which reports a stale pair on a copy without all three
+       guards (copies without the reset alone, or without the reset and the
+       epoch, still pass)
+     - not in the RTL
+   * - S-7
+     - Read data could be captured in the pad input register on the capture
+       clock.
+     - medium
+     - Not possible. An I/O cell has one clock input, which its input and
+       output registers take either true or inverted, and nextpnr-ecp5
+       refuses two clocks in one cell. The capture stays in fabric
+       (interface specification, section 7.2). A capture on the falling
+       edge of sdram_clk can share the cell with the DQ output register.
+     - ``runs/io_timing.md`` section 1; the Trellis I/O tile database and
+       the packing run of ``runs/structure_review_checks.md``
+     - confirmed
