@@ -8,6 +8,7 @@ module alz_host
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               lock_rst,     // power-on and PLL A unlock alone
 
   // Receive words, bit 32 flags a byte enable low
   input  logic               rx_valid,
@@ -269,9 +270,7 @@ module alz_host
   logic [31:0]         check_errors;
 
   logic                soft_apply;
-  /* verilator lint_off PROCASSINIT */
-  logic                link_keep = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic                link_keep;
   logic                pass_running;
   logic [31:0]         sent_high;        // highest index sent in the pass, plus one
 
@@ -1327,9 +1326,9 @@ module alz_host
   // Link keep
   // Set with the SOFT_RESET request and cleared two cycles after the core
   // reset, it keeps the bridge FIFOs and the transmit side out of that reset,
-  // so no queued word is lost. Power-on and a PLL A unlock find it clear and
-  // reset them with the core. No reset may clear it, so it starts from its
-  // configuration value, and it lapses after 1,024 cycles without a reset.
+  // so no queued word is lost. It lapses after 1,024 cycles without a reset.
+  // The core reset must not clear it, but lock_rst does, so a PLL A unlock
+  // inside the SOFT_RESET resets the FIFOs and the transmit side as well.
   logic reset_over;
   logic reset_over_last;
   logic keep_lapsed;
@@ -1345,8 +1344,10 @@ module alz_host
 
   assign keep_lapsed = seen_wait != SEEN_NONE && seen_count == '1;
 
-  always_ff @(posedge clk)
-    if (t_state == T_POST && !t_dropped && post_go && t_post == POST_SOFT)
+  always_ff @(posedge clk or posedge lock_rst)
+    if (lock_rst)
+      link_keep <= 1'b0;
+    else if (t_state == T_POST && !t_dropped && post_go && t_post == POST_SOFT)
       link_keep <= 1'b1;
     else if ((reset_over && !reset_over_last) || keep_lapsed)
       link_keep <= 1'b0;

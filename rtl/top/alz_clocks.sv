@@ -24,6 +24,7 @@ module alz_clocks #(
 
   // Domain resets, released in their own clocks
   output logic core_rst,
+  output logic core_lock_rst,    // power-on and PLL A unlock only
   output logic ext_rst,
   output logic sdram_rst,
   output logic sdram_por,
@@ -293,17 +294,20 @@ module alz_clocks #(
   // --------------------------------------------------------------------------
   // Domain resets
   // --------------------------------------------------------------------------
+  logic core_lock_arst;
   logic core_arst;
   logic ext_arst;
   logic sdram_arst;
   logic bridge_arst;
 
-  assign core_arst   = osc_rst || !pll_a_locked || request_hold[0];
+  assign core_lock_arst = osc_rst || !pll_a_locked;
+  assign core_arst      = core_lock_arst || request_hold[0];
   assign ext_arst    = core_arst || request_hold[1];
   assign sdram_arst  = osc_rst || !pll_b_locked || request_hold[2];
   assign bridge_arst = osc_rst || bridge_hold || !pll_c_locked;
 
   alz_reset_sync core_reset   (.clk(core_clk),   .arst(core_arst),   .rst(core_rst));
+  alz_reset_sync core_lock    (.clk(core_clk),   .arst(core_lock_arst), .rst(core_lock_rst));
   alz_reset_sync ext_reset    (.clk(ext_clk),    .arst(ext_arst),    .rst(ext_rst));
   alz_reset_sync sdram_reset  (.clk(sdram_clk),  .arst(sdram_arst),  .rst(sdram_rst));
   alz_reset_sync bridge_reset (.clk(bridge_clk), .arst(bridge_arst), .rst(bridge_rst));

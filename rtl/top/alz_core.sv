@@ -9,6 +9,7 @@ module alz_core
   input  logic        sdram_clk,
   input  logic        bridge_clk,
   input  logic        core_rst,
+  input  logic        core_lock_rst,
   input  logic        ext_rst,
   input  logic        sdram_rst,
   input  logic        sdram_por,
@@ -331,6 +332,7 @@ module alz_core
   alz_host host (
     .clk                  (core_clk),
     .rst                  (reset_host),
+    .lock_rst             (core_lock_rst),
     .link_reset           (link_reset),
     .rx_valid             (host_rx_valid),
     .rx_ready             (host_rx_ready),

@@ -36,6 +36,7 @@ module alzette_top (
   logic sdram_clk;
   logic sdram_capture_clk;
   logic core_rst;
+  logic core_lock_rst;
   logic ext_rst;
   logic sdram_rst;
   logic sdram_por;
@@ -60,6 +61,7 @@ module alzette_top (
     .sdram_reset_req       (sdram_reset_req),
     .bridge_reset_req      (bridge_reset_req),
     .core_rst              (core_rst),
+    .core_lock_rst         (core_lock_rst),
     .ext_rst               (ext_rst),
     .sdram_rst             (sdram_rst),
     .sdram_por             (sdram_por),
@@ -210,6 +212,7 @@ module alzette_top (
     .sdram_clk         (sdram_clk),
     .bridge_clk        (bridge_clk),
     .core_rst          (core_rst),
+    .core_lock_rst     (core_lock_rst),
     .ext_rst           (ext_rst),
     .sdram_rst         (sdram_rst),
     .sdram_por         (sdram_por),

@@ -8,6 +8,7 @@ module tb_host_top
   input  logic               bridge_rst,
   input  logic               core_clk,
   input  logic               core_rst,
+  input  logic               lock_rst,
 
   // Pins
   output logic [31:0]        pin_data_out,
@@ -145,7 +146,7 @@ module tb_host_top
   );
 
   alz_host #(.CYCLES_PER_US(100)) host (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .lock_rst,
     .rx_valid(host_rx_valid), .rx_ready(host_rx_ready), .rx_data(host_rx_data),
     .tx_valid(host_tx_valid), .tx_ready(host_tx_ready), .tx_data(host_tx_data),
     .tx_last(host_tx_last),
