@@ -166,6 +166,7 @@ module alz_host
   localparam logic [3:0] R_SDRAM_RESET  = 4'd4;
 
   localparam logic [23:0] BUFFER_WORDS = 24'h80_0000;
+  localparam logic [15:0] CLEAR_KEY    = 16'hA5C1;    // STATUS ARG that clears the abort flag
 
   // BRIDGE_RESET drain wait, 1 ms, and the bound on waiting for a requested
   // reset to be seen
@@ -256,9 +257,12 @@ module alz_host
   logic                chunk_aborted = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic                chunk_abort_set;
-  logic                abort_shown;
-  logic                abort_shown_sdram;
-  logic                abort_clear_post;
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]          abort_ticket = 8'd0;
+  logic                abort_sdram_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic                abort_ticket_step;
+  logic                abort_clear;
   logic [15:0]         pass_count;
   logic                freeze_at_max;
   logic                freeze_saturated;
@@ -344,8 +348,6 @@ module alz_host
   logic [7:0]  read_address;
   logic [31:0] read_part [7];
   logic [31:0] read_data;
-  logic [1:0]  abort_part;     // SDRAM and parser abort flags behind word 8
-  logic [1:0]  abort_data;
   logic [31:0] faults_seen;    // the dispatcher's fault flags, registered here
   logic        fault_any;
 
@@ -420,7 +422,8 @@ module alz_host
 
     if (read_address[7:3] == 5'h11)
       case (read_address[2:0])
-        3'h0:    read_part[5] <= {pass_count, 14'd0, fault_any, chunk_abort || chunk_aborted};
+        3'h0:    read_part[5] <= {pass_count, chunk_abort || chunk_aborted ? abort_ticket : 8'd0, 6'd0,
+                                  fault_any, chunk_abort || chunk_aborted};
         3'h1:    read_part[5] <= freeze_word;
         3'h2:    read_part[5] <= seeds_lane0;
         3'h3:    read_part[5] <= seeds_lane1;
@@ -447,9 +450,6 @@ module alz_host
 
     read_data <= read_part[0] | read_part[1] | read_part[2] | read_part[3]
                | read_part[4] | read_part[5] | read_part[6];
-
-    abort_part <= {chunk_abort, chunk_aborted};
-    abort_data <= abort_part;
   end
 
   // --------------------------------------------------------------------------
@@ -1264,7 +1264,7 @@ module alz_host
 
   // Parser half of the chunk write aborted flag
   // No reset clears it, so a core reset cannot lose an abort that only the
-  // parser saw. A STOP_REPORT that showed it clears it.
+  // parser saw. Only a STATUS that returns the ticket of word 8 clears it.
   assign chunk_abort_set =
       (p_state == P_APPLY && verdict == E_SDRAM_RESET)
    || (p_state == P_MARK && mark_kind == MARK_COMMIT && sdram_in_reset)
@@ -1274,8 +1274,24 @@ module alz_host
   always_ff @(posedge clk)
     if (chunk_abort_set)
       chunk_aborted <= 1'b1;
-    else if (abort_clear_post)
+    else if (abort_clear)
       chunk_aborted <= 1'b0;
+
+  // Abort ticket
+  // Every new abort, from the parser or the SDRAM unit, takes the next
+  // nonzero ticket, and a clear must name the current one. A host that
+  // returns a ticket has read a report that showed the flag, and an abort
+  // after that report keeps the flag set. Like the flag, the ticket has no
+  // reset.
+  assign abort_ticket_step = chunk_abort_set || (chunk_abort && !abort_sdram_last);
+  assign abort_clear = p_state == P_APPLY && verdict == E_NONE && command.status
+                    && arg == {CLEAR_KEY, 8'd0, abort_ticket} && abort_ticket != '0;
+
+  always_ff @(posedge clk) begin
+    abort_sdram_last <= chunk_abort;
+    if (abort_ticket_step)
+      abort_ticket <= abort_ticket == 8'hFF ? 8'd1 : abort_ticket + 1'b1;
+  end
 
   // Error response with the failing frame's first three words
   task automatic error(input logic [3:0] code);
@@ -1354,7 +1370,7 @@ module alz_host
 
   assign link_reset = rst && !link_keep;
 
-  // A SOFT_RESET whose ACK is lost with the bridge is not carried out
+  // A SOFT_RESET whose ACK never reached the transmit FIFO is not carried out
   always_ff @(posedge clk or posedge rst)
     if (rst)
       soft_pending <= 1'b0;
@@ -1385,9 +1401,6 @@ module alz_host
       t_dropped            <= 1'b0;
       t_drain              <= '0;
       t_quiet              <= 1'b0;
-      abort_shown          <= 1'b0;
-      abort_shown_sdram    <= 1'b0;
-      abort_clear_post     <= 1'b0;
       chunk_abort_clear    <= 1'b0;
       seen_wait            <= SEEN_NONE;
       seen_count           <= '0;
@@ -1407,15 +1420,17 @@ module alz_host
       ext_reset_request    <= 1'b0;
       sdram_reset_request  <= 1'b0;
       bridge_reset_request <= 1'b0;
-      abort_clear_post     <= 1'b0;
-      chunk_abort_clear    <= 1'b0;
+      chunk_abort_clear    <= abort_clear;
 
       // Each word joins the check the cycle after it is loaded. The check
       // word is loaded only once the word before it has left, which is later.
       t_loaded <= 1'b0;
       if (t_loaded)
         t_check <= t_check - resp_data;
-      if (bridge_down && t_state != T_IDLE)
+      // Once the transmit FIFO holds the last word the action is taken,
+      // since the host may have the ACK. A bridge reset in the wait for
+      // BRIDGE_RESET stands for the reset it asks for.
+      if (bridge_down && t_state != T_IDLE && t_state != T_POST)
         t_dropped <= 1'b1;
 
       // Results stay stopped until the requested reset is seen
@@ -1511,8 +1526,6 @@ module alz_host
           t_loaded   <= 1'b1;
           t_index    <= t_index + 1'b1;
           t_state    <= t_index + 1'b1 == t_len ? T_CHECK : T_FETCH;
-          if (t_opcode == CARD_STOP_REPORT && t_index == 13'd8)
-            {abort_shown_sdram, abort_shown} <= abort_data;
         end
 
         // The check word follows once the sum holds every word before it
@@ -1531,7 +1544,7 @@ module alz_host
         // Actions that follow the response
         T_POST: begin
           t_drain <= t_drain + 1'b1;
-          if (t_dropped) begin
+          if (t_dropped || (t_post == POST_BRIDGE && bridge_down)) begin
             t_state <= T_IDLE;
           end else if (post_go) begin
             case (t_post)
@@ -1546,8 +1559,6 @@ module alz_host
             seen_count         <= '0;
             seen_wait          <= t_post == POST_SOFT || t_post == POST_EXT ? SEEN_EXT
                                 : t_post == POST_BRIDGE ? SEEN_BRIDGE : SEEN_NONE;
-            abort_clear_post   <= t_opcode == CARD_STOP_REPORT && abort_shown;
-            chunk_abort_clear  <= t_opcode == CARD_STOP_REPORT && abort_shown_sdram;
             t_state            <= T_IDLE;
           end
         end

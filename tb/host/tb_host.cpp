@@ -156,6 +156,7 @@ struct Sim {
     top->core_clk = 0;
     top->bridge_rst = 1;
     top->core_rst = 1;
+    top->lock_rst = 1;
     top->dispatch_idle = 1;
     top->abort_busy = 0;
     top->results_drained = 1;
@@ -664,8 +665,10 @@ struct Sim {
   void power_on() {
     top->bridge_rst = 1;
     top->core_rst = 1;
+    top->lock_rst = 1;
     run_cycles(10);
     top->core_rst = 0;
+    top->lock_rst = 0;
     top->bridge_rst = 0;
     top->eval();
     run_cycles(10);
@@ -710,10 +713,18 @@ static uint32_t read_reg(Sim& sim, uint32_t address) {
   return v.empty() ? 0xFFFFFFFF : v[0];
 }
 
-static std::vector<uint32_t> status(Sim& sim) {
+// A STATUS returns the abort ticket of the last report that showed the
+// chunk write aborted flag, which clears the flag, as a host does
+constexpr uint32_t kAbortClearKey = 0xA5C10000;
+static uint32_t abort_ticket = 0;
+
+static std::vector<uint32_t> status(Sim& sim, bool return_ticket = true) {
   CardFrame r;
-  bool got = sim.transact(bridge::command(bridge::STATUS, sim.next_seq()), r);
+  uint32_t nonce = return_ticket && abort_ticket ? kAbortClearKey | abort_ticket : 0;
+  if (return_ticket) abort_ticket = 0;
+  bool got = sim.transact(bridge::command(bridge::STATUS, sim.next_seq(), nonce), r);
   CHECK(got && r.opcode == bridge::CARD_STOP_REPORT && r.payload.size() == 16, "STATUS failed");
+  if (got && r.payload.size() == 16 && (r.payload[8] & 1)) abort_ticket = r.payload[8] >> 8 & 0xFF;
   return got && r.payload.size() == 16 ? r.payload : std::vector<uint32_t>(16, 0xFFFFFFFF);
 }
 
@@ -1292,9 +1303,14 @@ static void test_chunk_restart(Sim& sim) {
         "restart cut by an SDRAM reset");
   auto st = status(sim);
   CHECK(st[7] == 0 && sim.stubs.committed[1] == 0, "failed restart leaves B empty (%u)", st[7]);
-  CHECK((st[8] & 1) != 0, "abort flag in the stop report");
+  CHECK((st[8] & 1) != 0 && (st[8] >> 8 & 0xFF) != 0, "abort flag and its ticket in the stop report");
   sim.run_cycles(20);
-  CHECK(sim.stubs.abort_clears == abort_clears + 1 && !sim.stubs.sdram_abort, "abort flag cleared after the report");
+  CHECK(sim.stubs.abort_clears == abort_clears && sim.stubs.sdram_abort, "abort flag cleared by the report alone");
+  st = status(sim);
+  CHECK((st[8] & 1) == 0, "abort flag in the report of the STATUS that returned its ticket");
+  sim.run_cycles(20);
+  CHECK(sim.stubs.abort_clears == abort_clears + 1 && !sim.stubs.sdram_abort,
+        "abort flag not cleared by the STATUS that returned its ticket");
 
   // A restart with a bad check leaves it empty as well
   fill_buffer(sim, 1, 3000);
@@ -1405,19 +1421,31 @@ static void test_stop_report(Sim& sim) {
   finish_pass(sim);
   sim.top->freeze_cycles = 0x300;
 
-  // The SDRAM abort flag is cleared only by a STOP_REPORT that showed it
+  // The SDRAM abort flag is cleared only by a STATUS that returns the ticket
+  // of a report that showed it
   sim.stubs.sdram_abort = true;
   sim.run_cycles(5);
   unsigned clears = sim.stubs.abort_clears;
-  CHECK((read_reg(sim, 0x088) & 1) != 0, "abort flag in COUNTERS");
+  uint32_t counted = read_reg(sim, 0x088);
+  CHECK((counted & 1) != 0 && (counted >> 8 & 0xFF) != 0, "abort flag and ticket in COUNTERS (0x%08X)", counted);
   sim.run_cycles(20);
   CHECK(sim.stubs.abort_clears == clears && sim.stubs.sdram_abort, "REG_READ does not clear the abort flag");
-  CHECK((status(sim)[8] & 1) != 0, "abort flag in the stop report");
+  auto shown = status(sim);
+  uint32_t ticket = shown[8] >> 8 & 0xFF;
+  CHECK((shown[8] & 1) != 0 && ticket == (counted >> 8 & 0xFF), "abort flag and ticket %u in the stop report",
+        ticket);
   sim.run_cycles(20);
-  CHECK(sim.stubs.abort_clears == clears + 1 && !sim.stubs.sdram_abort, "chunk_abort_clear after the report");
+  CHECK(sim.stubs.abort_clears == clears && sim.stubs.sdram_abort, "a stop report alone clears the abort flag");
+  CardFrame wrong;
+  CHECK(sim.transact(bridge::command(bridge::STATUS, sim.next_seq(), kAbortClearKey | ((ticket % 255) + 1)), wrong) &&
+            wrong.payload.size() == 16 && (wrong.payload[8] & 1),
+        "a STATUS with another ticket clears the abort flag");
+  CHECK((status(sim)[8] & 1) == 0, "abort flag in the report of the STATUS that returned its ticket");
+  sim.run_cycles(20);
+  CHECK(sim.stubs.abort_clears == clears + 1 && !sim.stubs.sdram_abort, "chunk_abort_clear after the ticket");
   CHECK((status(sim)[8] & 1) == 0, "abort flag clear");
   sim.run_cycles(20);
-  CHECK(sim.stubs.abort_clears == clears + 1, "no clear for a report that showed no abort");
+  CHECK(sim.stubs.abort_clears == clears + 1, "no clear without a ticket");
 }
 
 // RESUME replays in FROZEN, RUNNING and DONE; a frozen pass never ends alone

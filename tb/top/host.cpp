@@ -428,13 +428,18 @@ std::vector<uint32_t> Host::read_regs(uint32_t address, uint32_t count, const ch
 
 uint32_t Host::read_reg(uint32_t address, const char* what) { return read_regs(address, 1, what)[0]; }
 
+// A STATUS returns the abort ticket of the last stop report that showed the
+// chunk write aborted flag, which clears the flag (interface section 5)
 StopReport Host::status(const char* what) {
   StopReport report;
-  CardFrame reply = call(bridge::command(bridge::STATUS, next_seq()), what);
+  uint32_t nonce = abort_ticket_ ? kAbortClearKey | abort_ticket_ : 0;
+  abort_ticket_ = 0;
+  CardFrame reply = call(bridge::command(bridge::STATUS, next_seq(), nonce), what);
   report.valid = EXPECT(reply.opcode == bridge::CARD_STOP_REPORT && reply.payload.size() == 16,
                         "%s: STATUS answered with %s, %zu words", what, opcode_name(reply.opcode),
                         reply.payload.size());
   for (size_t i = 0; i < 16 && i < reply.payload.size(); ++i) report.words[i] = reply.payload[i];
+  if (report.valid && report.chunk_aborted()) abort_ticket_ = report.abort_ticket();
   return report;
 }
 

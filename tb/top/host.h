@@ -39,6 +39,7 @@ enum Register : uint32_t {
 };
 
 constexpr uint32_t kCardId = 0xA1B50100;
+constexpr uint32_t kAbortClearKey = 0xA5C10000;   // STATUS ARG with the ticket in bits 7:0
 
 enum State : uint32_t { IDLE = 0, RUNNING = 1, FROZEN = 2, DONE = 3, ABORTED = 4 };
 enum Reason : uint32_t { NONE = 0, BRIDGE_LOST = 1, HOST_TIMEOUT = 2, BRIDGE_RESET = 3, SDRAM_RESET_STOP = 4 };
@@ -61,6 +62,7 @@ struct StopReport {
   uint32_t committed(int buffer) const { return words[6 + buffer]; }
   bool     chunk_aborted() const { return words[8] & 1; }
   bool     fault_seen() const { return words[8] >> 1 & 1; }
+  uint32_t abort_ticket() const { return words[8] >> 8 & 0xFF; }
   uint32_t freeze_cycles() const { return words[9]; }
   uint32_t seeds(int lane) const { return words[10 + lane]; }
   uint32_t extensions() const { return words[12]; }
@@ -251,6 +253,8 @@ class Host {
   uint64_t        last_pump_frames_ = 0;
 
   ChunkStream     stream_;
+
+  uint32_t        abort_ticket_ = 0;   // returned by the next STATUS
 };
 
 // ----------------------------------------------------------------------------
