@@ -96,12 +96,19 @@ tbtop_ports_fail   := --test ports.hash_fail --case hash_fail
 tbtop_host_open_frame := --test host_faults --case pass_start_open_frame
 tbtop_host_abort_flag := --test host_faults --case abort_flag_soft_reset --case abort_flag_pll_a_loss
 tbtop_host_chunk_cut  := --test host_faults --case chunk_frame_pll_a_loss
+tbtop_host_soft_pll   := --test host_faults --case soft_reset_pll_a_loss
+tbtop_host_post_ext   := --test host_faults --case ext_reset_bridge_loss --case resume_bridge_loss
+tbtop_host_post_soft  := --test host_faults --case soft_reset_bridge_loss
+tbtop_host_lost_report := --test host_faults --case lost_stop_report
+tbtop_host_clearing   := --test host_faults --case abort_clearing
+tbtop_host_slot_abort := --test host_faults --case slot_builds_behind_abort
 
 TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6 basic_a basic_b basic_c stalls \
                errors t1 reset_ext reset_soft reset_bridge host_death abort_flag power_on power_random
 TBTOP_SHORT += proto_busy proto_abort proto_clock proto_lost_ack proto_sdram
 TBTOP_SHORT += ports_soft ports_wrap ports_replay ports_slots ports_fail
 TBTOP_SHORT += host_open_frame host_abort_flag host_chunk_cut
+TBTOP_SHORT += host_soft_pll host_post_ext host_post_soft host_lost_report host_clearing host_slot_abort
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
@@ -165,10 +172,15 @@ tbtop_neg_flag_lost     := --test abort_flag_kept --case hull --plant flag_lost
 tbtop_want_flag_lost    := with the flag unseen: abort flag clear
 tbtop_neg_flag_kept     := --test abort_flag_kept --case hull --plant flag_kept
 tbtop_want_flag_kept    := once shown: abort flag clear, expected set
+tbtop_neg_short_in_reset := --test host_faults --case abort_clearing --plant short_in_reset
+tbtop_want_short_in_reset := answered IN_RESET .* after the ACK of ABORT, limit
+tbtop_neg_short_busy    := --test host_faults --case abort_clearing --plant short_busy
+tbtop_want_short_busy   := answered BUSY .* after the ACK of ABORT, limit
 
 TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
                   freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
                   expected_pair result_word duplicate drop_result bus_word error_code counter stray_word
+TBTOP_NEGATIVE += short_in_reset short_busy
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

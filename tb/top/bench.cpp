@@ -104,6 +104,11 @@ void Bench::lose_pll_lock(char, uint64_t, bool) {
 bool Bench::pll_loss_active(char) const { return false; }
 
 bool Bench::pll_locked(char) const { return true; }
+
+bool Bench::replay_requested() const { return false; }
+bool Bench::abort_requested() const { return false; }
+bool Bench::abort_clearing() const { return false; }
+bool Bench::ext_reset_at_core() const { return false; }
 #else
 void Bench::lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs) {
   if (planted().no_lock_loss) return;
@@ -133,6 +138,15 @@ bool Bench::pll_locked(char pll) const {
   return pll == 'A' ? root->alzette_top__DOT__clocks__DOT__pll_a_locked
                     : root->alzette_top__DOT__clocks__DOT__pll_b_locked;
 }
+
+bool Bench::replay_requested() const { return top_->rootp->alzette_top__DOT__core__DOT__replay; }
+bool Bench::abort_requested() const { return top_->rootp->alzette_top__DOT__core__DOT__pass_abort; }
+
+bool Bench::abort_clearing() const {
+  return top_->rootp->alzette_top__DOT__core__DOT__abort_hold || top_->rootp->alzette_top__DOT__core__DOT__abort_release;
+}
+
+bool Bench::ext_reset_at_core() const { return top_->rootp->alzette_top__DOT__core__DOT__ext_rst_core; }
 #endif
 
 bool Bench::header_read_in_core_reset(uint32_t header) const {

@@ -95,6 +95,16 @@ class Bench {
   bool pll_loss_active(char pll) const;
   bool pll_locked(char pll) const;
 
+  // Replay pulse of the host unit to the formatter, one core cycle per RESUME
+  // carried out
+  bool replay_requested() const;
+
+  // ABORT pulse of the host unit, the clearing that answers PASS_START with
+  // BUSY, and the ext reset as the host unit sees it
+  bool abort_requested() const;
+  bool abort_clearing() const;
+  bool ext_reset_at_core() const;
+
   // SDRAM model findings, and bus findings of the harness itself
   const std::vector<std::string>& pin_errors() const { return pin_errors_; }
   void clear_pin_errors() { pin_errors_.clear(); }

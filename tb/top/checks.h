@@ -52,6 +52,8 @@ struct Planted {
   bool flag_lost     = false;   // the chunk write abort flag dropped from a stop report
   bool flag_kept     = false;   // the flag expected to stay set after it was shown
   bool stray_word    = false;   // one card word outside any frame reaches the host in a core reset
+  bool short_in_reset = false;  // the IN_RESET limit after ABORT halved
+  bool short_busy    = false;   // the BUSY limit after ABORT halved
 };
 
 Planted& planted();

@@ -15,3 +15,11 @@ public_flat_rw -module "EHXPLLL" -var "loss_stops"
 public_flat_rw -module "EHXPLLL" -var "loss_ps"
 public_flat_rd -module "alz_clocks" -var "pll_a_locked"
 public_flat_rd -module "alz_clocks" -var "pll_b_locked"
+
+// The replay pulse shows whether a RESUME was carried out, and the ABORT
+// pulse, its clearing and the ext reset seen by the core time the clearing
+public_flat_rd -module "alz_core" -var "replay"
+public_flat_rd -module "alz_core" -var "pass_abort"
+public_flat_rd -module "alz_core" -var "abort_hold"
+public_flat_rd -module "alz_core" -var "abort_release"
+public_flat_rd -module "alz_core" -var "ext_rst_core"

@@ -1828,6 +1828,8 @@ int main(int argc, char** argv) {
         else if (fault == "late_commands") p.late_commands = true;
         else if (fault == "core_report") p.core_report = true;
         else if (fault == "stray_word") p.stray_word = true;
+        else if (fault == "short_in_reset") p.short_in_reset = true;
+        else if (fault == "short_busy") p.short_busy = true;
         else if (fault == "frame_answer") p.frame_answer = true;
         else if (fault == "burst_order") p.burst_order = true;
         else if (fault == "freeze_state") p.freeze_state = true;

@@ -124,7 +124,7 @@ chunk buffer, with SOFT_RESET between them.
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 | protocol | one scenario of tests/cases/protocol per case name, each on its own card with the basic case (protocol models document, section 7) |
 | ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test |
-| host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear |
+| host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear; `soft_reset_pll_a_loss`: a 20 us PLL A unlock inside the core reset of SOFT_RESET, a store write, 12 REG_READs and STATUS sent 1 us into it: at most 8 bridge words read with the core in reset, every command answered after it; `ext_reset_bridge_loss`, `resume_bridge_loss`, `soft_reset_bridge_loss`: RESUME in DONE with 641 results held and EXT_RESET, RESUME or SOFT_RESET behind it, whose ACK comes ahead of the replay frame, the bridge clock stopped once the host has the ACK and before the action: the action is taken after the bridge reset (ext reset, replay pulse, or IDLE with pass count 0); `lost_stop_report`: the STOP_REPORT that shows the abort flag reaches the device and is dropped by a bridge clock loss: the flag still shows, and the STATUS that returns its ticket clears it; `abort_clearing`: 10 rounds of ABORT with 24 RESUME and 24 PASS_START probes queued behind it, a pass started in each: IN_RESET and BUSY end within the limits of interface section 2.7, in core cycles from the ABORT and at the pins from its ACK; `slot_builds_behind_abort`: three passes aborted with every slot rebuilt in a burst behind the ABORT: SLOT_STATUS and the next pass against the model |
 | long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
 
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
@@ -186,6 +186,8 @@ The planted faults are harness options (`--plant`).
 | freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
 | flag_lost | abort_flag_kept | abort flag shown after a SOFT_RESET with the flag unseen |
 | flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
+| short_in_reset | host_faults, abort_clearing | end of IN_RESET after ABORT against its limit |
+| short_busy | host_faults, abort_clearing | end of BUSY after ABORT against its limit |
 
 The stale result is the last record of the aborted pass, taken as the first of
 the new one. The wrong answer of `early_answer` is an IN_RESET error injected
@@ -193,8 +195,9 @@ for the STATUS sent right after the ACK of BRIDGE_RESET. With `no_lock_loss`
 the bench drops the request to the PLL, and with `late_commands` the commands
 of `pll_a_loss` are sent after the core reset has ended. `flag_lost` clears
 the flag in the stop report read after the SOFT_RESET, `stray_word` hands the
-host one zero word as the core reset begins, and the other faults
-of the PLL and flag runs alter one expected value.
+host one zero word as the core reset begins, `short_in_reset` and
+`short_busy` halve the limits of the clearing after ABORT, and the other
+faults of the PLL and flag runs alter one expected value.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
 slack per row. A PLL B loss of 20 us, with 2 us to lock again, stays inside
