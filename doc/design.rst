@@ -704,10 +704,12 @@ The other units must keep these rules.
    was reset while the pass ran or was frozen, and only once that domain is
    out of reset. alz_core then restarts the chunk mover at the word that holds
    each lane's next base.
-6. chunk_abort_clear is pulsed after a STOP_REPORT whose word 8 showed
-   chunk_abort has been sent, and alz_core carries it to alz_sdram's
-   abort_clear with a four-phase handshake (section 5.2). The two flags may
-   merge a second abort that comes in between.
+6. chunk_abort_clear is pulsed when a STATUS that returns the current abort
+   ticket is executed, and alz_core carries it to alz_sdram's abort_clear
+   with a four-phase handshake (section 5.2). The ticket advances on every
+   abort the parser sees and on every rise of chunk_abort, so the host can
+   only return the ticket of a report that showed the flag. A second abort in
+   alz_sdram while its flag is still set merges with the first.
 7. abort_busy rises in the cycle after pass_abort and falls only when the
    units of the aborted pass are clear (section 5.1). PASS_START is answered
    with BUSY while it is high, also while ext_in_reset is high with it.
@@ -736,7 +738,11 @@ takes and drops every word, so the formatter's frame ends and its results are
 sent again after RESUME.
 
 The actions that follow a response wait as listed below. Each wait starts when
-the transmit FIFO has taken the last word of the ACK. stop_output is raised
+the transmit FIFO has taken the last word of the ACK. From then on the action
+is taken even if the bridge domain enters reset during the wait, because the
+host may already hold the ACK, and a bridge reset during the wait of
+BRIDGE_RESET ends it as the reset asked for. A bridge reset before the
+transmit FIFO has taken the last word drops the action. stop_output is raised
 when the response is loaded, and a frame that the formatter started just
 before shows at the transmit side within five cycles, long before the ACK has
 left.
@@ -759,13 +765,16 @@ and then cannot stretch the wait.
 
 From the SOFT_RESET frame until its core reset has ended the parser takes no
 word and the responder starts no frame. The request also sets link_keep, a
-register that no reset clears and that starts at 0 from the configuration.
+register that the core reset does not clear. Only lock_rst clears it, a reset
+of power-on and PLL A unlock alone that alz_clocks gives the host unit beside
+core_rst.
 While it is set, link_reset stays low through the core reset, so the receive
 and transmit FIFOs keep their words and the transmit arbitration goes on. It
 completes a RESULTS frame cut by the reset with zero words and a failing
 check. link_keep falls two cycles after the core reset ends, or after 1,024
-cycles if no reset has come. A PLL A unlock outside a SOFT_RESET finds it
-clear and resets the FIFOs and the arbitration with the core.
+cycles if no reset has come. A PLL A unlock finds it clear, or clears it if
+it falls inside the core reset of a SOFT_RESET, and the FIFOs and the
+arbitration are then reset with the core.
 
 An acknowledgement may pass the cursor of a replay frame that is still being
 sent, because RESULT_ACK is checked against the highest index ever sent. The
@@ -786,16 +795,17 @@ three-stage synchronizer in its own clock (``alz_reset_sync``). The sequencer
 in ``alz_clocks`` runs on osc_clk from a power-on counter that the
 configuration clears.
 
-============  ===============================================  ================
-Reset         Asserted by                                      Released in
-============  ===============================================  ================
-core_rst      power-on, PLL A unlocked, SOFT_RESET             core_clk
-ext_rst       core_rst, EXT_RESET, ABORT                       ext_clk
-sdram_rst     power-on, PLL B unlocked, SDRAM_RESET            sdram_clk
-sdram_por     power-on only (committed chunk counts)           sdram_clk
-bridge_rst    power-on, watchdog loss or BRIDGE_RESET,         bridge_clk
-              PLL C unlocked
-============  ===============================================  ================
+=============  ===============================================  ================
+Reset          Asserted by                                      Released in
+=============  ===============================================  ================
+core_rst       power-on, PLL A unlocked, SOFT_RESET             core_clk
+core_lock_rst  power-on, PLL A unlocked (link_keep only)        core_clk
+ext_rst        core_rst, EXT_RESET, ABORT                       ext_clk
+sdram_rst      power-on, PLL B unlocked, SDRAM_RESET            sdram_clk
+sdram_por      power-on only (committed chunk counts)           sdram_clk
+bridge_rst     power-on, watchdog loss or BRIDGE_RESET,         bridge_clk
+               PLL C unlocked
+=============  ===============================================  ================
 
 core_rst drives only a tree of eight registers in alz_core, one for each
 region of the core. Each copy is set asynchronously and released on the first

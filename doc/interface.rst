@@ -92,11 +92,13 @@ Bridge bus, card writes    bridge                        no        as above
 SDRAM bus                  sdram                         no        commands from the reset state
                                                                    machine only
 Receive FIFO write         bridge, core                  no        FIFO hold, which SOFT_RESET
-                                                                   leaves off
+                                                                   leaves off unless PLL A
+                                                                   unlocks in its core reset
 Receive FIFO to parser     host (core)                   no        parser input hold, which lasts
                                                                    until link_keep falls
 Transmit FIFO write        core, bridge                  no        FIFO hold, which SOFT_RESET
-                                                                   leaves off
+                                                                   leaves off unless PLL A
+                                                                   unlocks in its core reset
 Transmit FIFO to bridge    bridge                        no        tx_ready low in reset
 RESULTS words to host      host (core)                   no        no grant while the core is down
 RESULTS words to host      bridge                        yes       taken and dropped, sent again
@@ -108,9 +110,9 @@ Store words to loader      loader (core)                 no        copies_open l
 Slot builds to loader      loader (core)                 no        copies_open low in reset
 Copy FIFO write            loader (core), ext            no        FIFO hold
 Copy FIFO to ext units     ext                           no        ports closed in reset
-Table and list writes      front end and dispatcher      yes       table, list and configuration
-                           holds (ABORT)                           RAMs are kept through every
-                                                                   reset but power-on
+Table and list writes      front end and dispatcher      yes       the order is free, see below;
+                           holds (ABORT)                           the RAMs are kept through
+                                                                   every reset but power-on
 Lane FIFO write            sdram, lane FIFO hold         no        FIFO hold; the mover does not
                                                                    look at ready, so such a word
                                                                    is dropped
@@ -135,10 +137,25 @@ Reset requests             osc (power-on)                no        sequencer hel
 =========================  ============================  ========  ===============================
 
 The two ports marked yes are kept by design. Results dropped while the bridge
-domain is down are sent again after RESUME (section 3, rule 5), and slot
-tables written during an ABORT hold are the tables of the next pass. The
-top-level testbench checks the ready/valid rows at every clock edge of every
-run.
+domain is down are sent again after RESUME (section 3, rule 5).
+
+The loader writes the word tables, NEXT lists and slot configurations while
+the ABORT holds can be asserted, because a SLOT_LOAD is executed as soon as
+the ABORT ahead of it has been answered. A build that starts before the ext
+reset of the clearing runs on through it, and one that starts later waits for
+the query copies (section 3, rule 14). The order of these writes against the
+holds is free, for three reasons. The held front end and dispatcher belong to
+the aborted pass, whose seeds and results are dropped whatever they read. The
+next pass can start only once the clearing has ended (section 2.7) and, since
+commands are executed one at a time, only after the SLOT_LOAD has been
+answered, which is after its last write. A STORE_WRITE that overlaps a slot
+marks it not loaded in the same order (section 3, rule 11). The top-level
+testbench issues a burst of SLOT_LOADs for every slot behind each of three
+ABORTs of a running pass and checks SLOT_STATUS and the next pass against the
+model.
+
+The top-level testbench checks the ready/valid rows at every clock edge of
+every run.
 
 2 Host protocol
 ===============
@@ -209,7 +226,8 @@ Opcode    Name             ARG                     Payload and response
 0x31      RESULT_ACK       index n                 acknowledges indices below n
 0x32      RESUME           0                       response ACK, then replay
 0x33      ABORT            0                       response ACK
-0x38      STATUS           nonce                   response STOP_REPORT
+0x38      STATUS           nonce, or the clear     response STOP_REPORT
+                           key and abort ticket    (section 5)
 0x3C      SOFT_RESET       0                       ACK, then core and ext reset
 0x3D      EXT_RESET        0                       ACK, then ext reset
 0x3E      SDRAM_RESET      0                       ACK, then sdram reset
@@ -273,11 +291,23 @@ arrive. The parser receives the next frame while a response is being sent,
 but executes it only once the transmit FIFO has taken the last word of that
 response and the action that follows the response has been taken (section 3,
 rules 5 and 10). Every command takes effect before its response is formed,
-except RESUME and the four reset commands, whose action follows their ACK, and
-the clear of the chunk write aborted flag by a STOP_REPORT (section 5). A
+except RESUME and the four reset commands, whose action follows their ACK. A
 chunk-write frame is answered only once its commit mark has been answered or
 an SDRAM-domain reset has cut it, so every later command sees the resulting
 count.
+
+The action of RESUME or of a reset command is taken once the transmit FIFO
+has taken the last word of its ACK and the wait of section 3, rule 10, has
+ended. A bridge-domain reset that starts after the transmit FIFO has taken
+that word does not cancel the action, and for BRIDGE_RESET it stands for the
+reset asked for. If the bridge domain enters reset before, the action is not
+taken. A host that has received the ACK therefore knows that the action is
+taken. A host that lost the ACK in a bridge reset cannot tell whether the
+transmit FIFO had taken it, and sends the command again once the bridge is
+back. This is safe for each of them, because a second RESUME only sends the
+unacknowledged results again and a second reset only resets the domain
+again. After SOFT_RESET the pass count and the registers read their reset
+values, which shows the host that the reset was taken.
 
 Chunk writes are the exception to this order. A chunk write is admitted as
 soon as its header is complete, and its payload goes to the SDRAM from then
@@ -347,6 +377,42 @@ RESUME                 the ext or the sdram domain is in reset
 Every other command    never
 =====================  ================================================
 
+2.8 Clearing after ABORT
+------------------------
+
+Every ABORT, also one in IDLE, clears the units of the pass through an ext
+reset of about 2.6 us (section 3, rule 14). While the host unit sees that
+reset, STORE_WRITE, SLOT_LOAD and RESUME are answered IN_RESET, and until the
+clearing has ended PASS_START is answered BUSY. The clearing is timed in core
+cycles from the ABORT pulse of the host unit, which follows the cycle in
+which the ACK of ABORT is formed. The figures below come from 20 ABORTs, in
+IDLE, RUNNING and ABORTED, each with 24 RESUME or 24 PASS_START probes queued
+behind it, in the top-level testbench (test host_faults, case abort_clearing,
+run record of the host-protocol faults, section 5). The test checks every ABORT against the
+limits.
+
+======================================  ================  =======
+Event after ABORT is executed           Measured          Limit
+======================================  ================  =======
+ACK header on the bridge bus            15 to 90 cyc      none
+ext reset seen by the host unit, end    274 to 276 cyc    280 cyc
+clearing, end of the BUSY answer        278 to 282 cyc    290 cyc
+last IN_RESET answer, from the ACK      1.91 to 2.51 us   3.0 us
+header on the bus
+last BUSY answer, from the ACK header   1.76 to 2.65 us   3.0 us
+on the bus
+======================================  ================  =======
+
+The ACK leaves late when the bridge bus is busy reading the host's words, so
+the pin figures spread more than those in core cycles. A host that sends
+PASS_START or RESUME 3 us after it received the ACK of ABORT is never
+answered BUSY or IN_RESET by the clearing, because the ACK reaches it at least
+15 cycles after the ABORT was executed. PASS_START is still answered BUSY
+while a RESULTS frame open at the ABORT is being read (section 3, rule 9). An
+ABORT sent during a clearing starts it again, so the figures then count from
+the last ABORT. The probes did not cover a PLL B unlock during the clearing,
+which holds the end of the clearing until sdram_clk runs again.
+
 3 Collisions
 ============
 
@@ -397,7 +463,8 @@ or the order is stated to be free.
    answered BAD_ARG. The ext domain leaves its reset a few cycles after the
    core, so a STORE_WRITE, SLOT_LOAD or RESUME among the first of them can be
    answered IN_RESET. A core reset of any other cause (power-on, PLL A
-   unlock) holds the receive FIFO in reset as well. The bridge interface then
+   unlock) holds the receive FIFO in reset as well, and so does a PLL A
+   unlock during the core reset of a SOFT_RESET. The bridge interface then
    takes at most the 8 words of its own receive buffer, further commands wait
    in the bridge device, and all are answered once the reset ends, while a
    command whose words were already in the receive FIFO can be lost. A
@@ -431,8 +498,8 @@ or the order is stated to be free.
    times the committed count of the chosen buffer. A start clears the
    formatter, so a frame that RESUME sends again in DONE ends whole before the
    next pass can start, even when RESULT_ACK has acknowledged all of its
-   results while it was being sent. After ABORT the BUSY answer lasts about
-   3 us, or until a RESULTS frame open at the ABORT has been read, and it
+   results while it was being sent. After ABORT the BUSY answer lasts at
+   most 290 core cycles (section 2.8), or until a RESULTS frame open at the ABORT has been read, and it
    gives BUSY rather than IN_RESET during the ext reset that ABORT uses.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
@@ -457,7 +524,8 @@ or the order is stated to be free.
     SOFT_RESET included, however slowly the host reads. A RESULTS frame still
     open at the core reset is completed as in rule 8, and its results are
     dropped with the pass. A core reset of any other cause (power-on, PLL A
-    unlock) empties the transmit FIFO, and the host then drops the frame cut
+    unlock, also one inside the core reset of a SOFT_RESET) empties the
+    transmit FIFO, and the host then drops the frame cut
     short by its check, as after a bridge reset.
 
     BRIDGE_RESET starts 1 ms after the transmit FIFO has taken its
@@ -491,14 +559,15 @@ or the order is stated to be free.
     commands keeps its effect, because it takes effect before its response is
     formed (section 2.6). RESUME and the reset commands act only once the
     transmit FIFO has taken their ACK and the wait of rule 10 has ended. If
-    the bridge domain enters reset before that, the action is not taken, even
-    when the ACK has reached the host. A PASS_REPORT lost in the reset is not
+    the bridge domain enters reset before the transmit FIFO has taken the
+    last word of the ACK, the action is not taken, and a reset that starts
+    later, in the wait of rule 10, does not cancel it (section 2.6). A PASS_REPORT lost in the reset is not
     sent again, and the host learns of the pass end from the stop report. The
     words held in the receive FIFO are lost with the reset, and a frame still
     open is abandoned (section 2.2).
 14. ABORT clears the units of the pass through the ext reset that EXT_RESET
-    uses, also in IDLE, and the clearing ends about 2.9 us after the ABORT
-    (design document, section 5.1). The commands that need the ext domain are
+    uses, also in IDLE, and the clearing ends at most 290 core cycles after
+    the ABORT (section 2.8, design document, section 5.1). The commands that need the ext domain are
     answered IN_RESET during that reset (section 2.7). A RESUME sent within
     about 3 us of ABORT is therefore answered IN_RESET while the reset lasts,
     and NOT_FROZEN before it has started and after it has ended. STORE_WRITE
@@ -562,8 +631,9 @@ Word    Contents
 5       acknowledgement point
 6       committed words of buffer A
 7       committed words of buffer B
-8       flags: chunk write aborted (bit 0), fault seen (bit 1), pass
-        count (bits 31:16)
+8       flags: chunk write aborted (bit 0), fault seen (bit 1), abort
+        ticket (bits 15:8, 0 while the flag is clear), pass count (bits
+        31:16)
 9       freeze cycles of the pass, held at 2^32 - 1 once it gets there
 10      seeds released, lane 0
 11      seeds released, lane 1
@@ -584,18 +654,26 @@ are NONE 0, BRIDGE_LOST 1, HOST_TIMEOUT 2, BRIDGE_RESET 3 and SDRAM_RESET 4.
 The pass count is the number of PASS_START commands accepted since the core
 domain was last reset, modulo 2^16. The ACK of PASS_START carries it as well
 (section 2.4), so a restarted host can tell whether its PASS_START was
-executed. The chunk write aborted flag is set when an SDRAM-domain reset
-aborts a chunk write, whether the SDRAM unit or the parser sees it. It is
-cleared once the transmit FIFO has taken the last word of a STOP_REPORT that
-shows it, unless the bridge domain entered reset first, while a REG_READ of
-COUNTERS, a PASS_REPORT or the ACK of PASS_START leaves it set. A STOP_REPORT
-lost after that point clears it all the same. A SOFT_RESET or a PLL A unlock
-keeps the flag, whichever unit saw the abort. The clear reaches the SDRAM unit
-through a handshake of a few cycles. An abort that falls between the reading
-of word 8 and the end of that handshake is cleared with it, so only the
-SDRAM_RESET answer of its frame reports it. A core reset that starts before
-the handshake has ended can cancel the clear, and the flag then shows once
-more.
+executed.
+
+The chunk write aborted flag is set when an SDRAM-domain reset aborts a chunk
+write, whether the SDRAM unit or the parser sees it. Every abort that sets it,
+or that the parser sees while it is set, advances the abort ticket by one, from
+1 to 255 and then 1 again. The flag is cleared only by a STATUS whose ARG is
+0xA5C1 << 16 plus the ticket that word 8 shows at the time, and the report of
+that STATUS already shows the flag clear. A host that returns the ticket has
+read a report that showed the flag, so a stop report lost in a bridge reset,
+before or after the transmit FIFO took it, leaves the flag set for the next
+STATUS. Any other ARG is a nonce and leaves the flag as it is, and so do a
+REG_READ of COUNTERS, a PASS_REPORT and the ACK of PASS_START, which show the
+ticket too. An abort that comes after the report that showed the ticket
+advances it, so the older ticket no longer clears the flag and the new abort
+is seen. The flag is kept through SOFT_RESET and a PLL A unlock, while the
+ticket can advance as such a reset ends, so a host returns the ticket of a
+report read after the reset. The SDRAM unit's half of the flag is cleared through a handshake of a
+few cycles after the STATUS is executed. A second abort seen by the SDRAM
+unit alone while its half is still set does not advance the ticket, and is
+cleared with the first.
 
 6 Registers
 ===========

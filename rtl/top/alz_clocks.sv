@@ -302,15 +302,15 @@ module alz_clocks #(
 
   assign core_lock_arst = osc_rst || !pll_a_locked;
   assign core_arst      = core_lock_arst || request_hold[0];
-  assign ext_arst    = core_arst || request_hold[1];
-  assign sdram_arst  = osc_rst || !pll_b_locked || request_hold[2];
-  assign bridge_arst = osc_rst || bridge_hold || !pll_c_locked;
+  assign ext_arst       = core_arst || request_hold[1];
+  assign sdram_arst     = osc_rst || !pll_b_locked || request_hold[2];
+  assign bridge_arst    = osc_rst || bridge_hold || !pll_c_locked;
 
-  alz_reset_sync core_reset   (.clk(core_clk),   .arst(core_arst),   .rst(core_rst));
+  alz_reset_sync core_reset   (.clk(core_clk),   .arst(core_arst),      .rst(core_rst));
   alz_reset_sync core_lock    (.clk(core_clk),   .arst(core_lock_arst), .rst(core_lock_rst));
-  alz_reset_sync ext_reset    (.clk(ext_clk),    .arst(ext_arst),    .rst(ext_rst));
-  alz_reset_sync sdram_reset  (.clk(sdram_clk),  .arst(sdram_arst),  .rst(sdram_rst));
-  alz_reset_sync bridge_reset (.clk(bridge_clk), .arst(bridge_arst), .rst(bridge_rst));
+  alz_reset_sync ext_reset    (.clk(ext_clk),    .arst(ext_arst),       .rst(ext_rst));
+  alz_reset_sync sdram_reset  (.clk(sdram_clk),  .arst(sdram_arst),     .rst(sdram_rst));
+  alz_reset_sync bridge_reset (.clk(bridge_clk), .arst(bridge_arst),    .rst(bridge_rst));
 
   // Committed chunk counts live in the SDRAM domain and are cleared only at
   // power-on, not by the domain's own reset

@@ -80,6 +80,7 @@ a full device takes that back.
 | Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
+| Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs | `runs/host_faults.md` section 5 |
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
@@ -229,13 +230,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in
-    simulation, not with 65,536 passes. A PLL A unlock during a SOFT_RESET's
-    core reset leaves the bridge FIFOs and the transmit side unreset.
+    simulation, not with 65,536 passes.
 12. **Two ports take transfers while the logic behind them is held, by
     design** (`doc/interface.rst` section 1.4): RESULTS words into alz_host
     are taken and dropped while the bridge domain is down and replayed after
     RESUME, and the loader's writes to the word tables, NEXT lists and slot
-    configurations are not gated by the ABORT holds. The first cycle after a
+    configurations are not gated by the ABORT holds, where the order is free
+    (section 1.4, `slot_builds_behind_abort`). The first cycle after a
     reset was offered a transfer only at the parser input and the receive
     FIFO write.
 13. **The protocol models check one fault kind per run**, because the full
@@ -244,9 +245,9 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     reset with an issue held in a stage (D-5) and the oldest-survivor rule
     across the wait ring's wrap (`doc/protocol_models.rst` section 3.4).
 14. **Weaknesses seen and left:**
-    - every ABORT runs the whole clearing, so PASS_START is BUSY for about
-      3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
-      IN_RESET, which the interface does not state;
+    - every ABORT runs the whole clearing, so PASS_START is BUSY for up to
+      290 core cycles after any ABORT and RESUME is answered IN_RESET for up
+      to 280 (interface section 2.8), timed without results in flight;
     - the formatter testbench would miss an old frame started in the one
       cycle after an abort;
     - a progress report of an X-drop unit that is overtaken before it is sent
@@ -277,10 +278,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       runs do not exercise a loss in mid-pass;
     - the formatter's difference of its report and send points is 32 bits
       wide where 14 would do, and limits core_clk on three seeds of e6e7738;
-    - a bridge reset during the wait after an ACK cancels SOFT_RESET,
-      EXT_RESET or RESUME even when the host received the ACK, and a stop
-      report lost after the transmit FIFO took it still clears the abort
-      flag;
+    - a RESUME whose action follows a bridge reset has no effect that the
+      pins show, because the pass freezes again and the replay is dropped,
+      so its test reads the host unit's replay pulse; a host that lost the
+      ACK of RESUME or a reset command sends it again;
+    - the Murphi host-link model still clears the abort flag on a sent
+      STOP_REPORT and drops the action of a reset command on a bridge reset
+      in its wait, as the RTL did before `runs/host_faults.md` section 5;
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.

@@ -130,3 +130,114 @@ relies on `alz_core` sampling the commit status within a few cycles of the
 end of the core reset, and would have to follow a change there. A frame cut
 by a core reset in the cycle in which its commit mark is applied in the SDRAM
 unit was not simulated.
+
+## 5 PLL A unlock in SOFT_RESET, actions after an ACK, the abort flag
+
+Three more faults of the host unit were each shown by a new top-level test
+in `tb/top/host_fault_tests.cpp` on the RTL of 92dd43a, then fixed. The
+clearing after ABORT and the loader's writes behind it were stated in the
+interface specification, sections 2.8 and 1.4, with a test each.
+
+**A PLL A unlock inside SOFT_RESET left the link unreset.** link_keep keeps
+both bridge FIFOs and the transmit arbitration out of the core reset of a
+SOFT_RESET, and only the end of a core reset cleared it, so a PLL A unlock in
+that reset let the receive FIFO take every word the host sent. alz_clocks now
+gives alz_host `core_lock_rst`, a reset of power-on and PLL A unlock alone,
+which clears link_keep asynchronously, so link_reset follows the core reset
+as after any other PLL A unlock.
+
+**A bridge reset in the wait after an ACK cancelled the action.** The
+responder set `t_dropped` on any bridge reset until the action was taken, so
+RESUME, SOFT_RESET and EXT_RESET whose ACK the host already held were not
+carried out when the bridge went down while a RESULTS frame kept the
+responder waiting. The action is now taken once the transmit FIFO holds the
+last word of the ACK. For BRIDGE_RESET a bridge reset in its 1 ms wait stands
+for the reset asked for, as before.
+
+**A lost stop report cleared the abort flag.** The flag was cleared once the
+transmit FIFO had taken the last word of a STOP_REPORT that showed it, so a
+report dropped by the bridge device at RESET_N cleared it unseen. Word 8 now
+carries an abort ticket (bits 15:8), which every new abort advances, and only
+a STATUS whose ARG is `0xA5C1 << 16` plus the current ticket clears the flag.
+The harness host and `tb_host` return the ticket with their next STATUS, so
+the existing flag tests keep their sequence.
+
+The tests were run with `tb_top --test host_faults --case NAME --cases
+tests/cases`, seed 1, from a build of the RTL of 92dd43a
+(`TBTOP_RTLDIR=build/orig/rtl`) and of the fixed tree of c719ac5.
+
+| Test | RTL of 92dd43a | Fixed RTL |
+|---|---|---|
+| `soft_reset_pll_a_loss` | fail, 100 bridge words read with the core in reset | pass, 8 words, every command answered after the reset |
+| `ext_reset_bridge_loss` | fail, ACK received, no ext reset after the bridge reset | pass, one ext reset after it |
+| `resume_bridge_loss` | fail, ACK received, no replay pulse | pass, one replay pulse |
+| `soft_reset_bridge_loss` | fail, DONE with pass count 1 and 641 held | pass, IDLE with pass count 0 |
+| `lost_stop_report` | fail, flag clear after the lost report | pass, flag set with ticket 1, clear after the ticket |
+
+Lines from the runs on the RTL of 92dd43a:
+
+    100 bridge words read with the core in reset after a PLL A loss inside SOFT_RESET, more than the 8 of the bridge's receive buffer
+    EXT_RESET whose ACK the host received was not carried out after the bridge reset (0 actions)
+    RESUME whose ACK the host received was not carried out after the bridge reset (0 actions)
+    SOFT_RESET whose ACK the host received was not carried out after the bridge reset (0 actions)
+    after the lost stop report: abort flag 0, committed count 16, expected set and 16
+
+In each of the three bridge tests RESUME in DONE with 641 results held starts
+a replay frame of 64 records, and the command queued behind RESUME is
+answered ahead of it, so its action waits for that frame. Every run, old and
+fixed, printed `ACK received, bridge clock stopped, bridge reset 0.11 to
+0.16 us later, action not yet taken`, and the test fails if the action is
+taken first, so the wait is shown to be reached. A RESUME leaves no trace at
+the pins once the bridge has reset, because a frozen pass freezes again at
+once and the replay is dropped with the bridge, so its test reads the host
+unit's replay pulse. The ext reset is read from the domain reset, as in the
+other reset tests.
+
+`abort_clearing` times 10 rounds, each an ABORT with 24 RESUME probes and an
+ABORT with 24 PASS_START probes queued behind it, one of which starts a pass
+of 16,384 bases without slots. Times are core cycles from the host unit's
+ABORT pulse, and pin times from the ACK header of ABORT on the bridge bus.
+
+    clearing over 10 rounds: IN_RESET ends 274 to 276 and BUSY 278 to 282 core cycles after ABORT; last IN_RESET answer 1.91 to 2.51 us, last BUSY answer 1.76 to 2.65 us after the ACK of ABORT on the bus; 10 passes started
+
+The limits of section 2.8 (280 and 290 cycles, 3.0 us at the pins) are
+checked on every round. The planted faults `short_in_reset` and `short_busy`
+halve them and are caught ("RESUME answered IN_RESET 2.51 us after the ACK of
+ABORT, limit 1.50 us", "PASS_START answered BUSY 2.42 us after the ACK of
+ABORT, limit 1.50 us"). `slot_builds_behind_abort` aborts three passes of
+`dense_results`, each with 24 SLOT_LOADs queued behind the ABORT, all taken
+without IN_RESET, and then matches SLOT_STATUS and a pass against the model.
+
+`make -f tb/top/Makefile tb-top-short BUILD=build TBTOP_PAR=3 TBTOP_JOBS=2`
+on the fixed tree of c719ac5, with other work on the machine, passed 54 of 54
+tests in 39 runs, none listed in `known_misses.txt`, and caught all 25
+planted harness faults, in 16 min 50 s of wall time with the binary built
+beforehand. The existing flag tests (`abort_flag`, `pll_b_loss`,
+`host_abort_flag`, `proto_sdram`) pass with the host returning the ticket.
+The new runs took, in that run:
+
+| Run | Wall time |
+|---|---|
+| `host_soft_pll` | 11.7 s |
+| `host_post_ext` (two cases) | 117.3 s |
+| `host_post_soft` | 59.3 s |
+| `host_lost_report` | 34.2 s |
+| `host_clearing` | 13.6 s |
+| `host_slot_abort` | 85.4 s |
+
+The longest run of the set is still `dr8` (450.7 s), so the new runs,
+about 320 s in all, lengthen the set by their share of the parallel slots.
+
+`make tb-host BUILD=build` passed (lint, synthesis, tb_bridge, tb_host with
+9,156 checks and 0 failures, tb_replay, tb_scenarios and the flipped bus bit
+caught by both testbenches). Its abort flag checks now return the ticket, and
+a STATUS with a wrong ticket must leave the flag set. `make -f
+tb/host/Makefile host-planted` caught all 5 planted faults.
+
+Not checked: the clearing with results in flight, since the timed passes
+have no slots, and so the BUSY that a RESULTS frame open at the ABORT adds;
+a PLL B unlock during the clearing; whether the first SLOT_LOAD behind an
+ABORT was taken by the loader before or after the ext reset started, which
+the pins do not show; the Murphi host-link model, which still clears the flag
+on a sent report and cancels an action on a bridge reset in the wait; `alz_host`
+out of context after these changes.

@@ -84,7 +84,10 @@ time and are taken as they come. Every result record passes these checks:
 4. No two indices carry the same pair (lane ignored).
 5. Unused bits are zero and the length lies in 11 to 8,192.
 
-REG_READ and STATUS are never answered IN_RESET, because a command that
+Each STATUS returns the abort ticket of the last stop report that showed the
+chunk write aborted flag, which clears the flag (interface section 5), as a
+host that acknowledges the flag would. REG_READ and STATUS are never answered
+IN_RESET, because a command that
 arrives while the core domain is in reset waits in the bridge device until the
 reset ends. The host acknowledges every 20 us or every 256 results. After
 RESUME it acknowledges only results received again, because the card counts
@@ -185,7 +188,7 @@ The planted faults are harness options (`--plant`).
 | burst_order | pll_b_loss | no IN_RESET answer after the first frame taken |
 | freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
 | flag_lost | abort_flag_kept | abort flag shown after a SOFT_RESET with the flag unseen |
-| flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
+| flag_kept | abort_flag_kept | abort flag cleared by the STATUS that returned its ticket |
 | short_in_reset | host_faults, abort_clearing | end of IN_RESET after ABORT against its limit |
 | short_busy | host_faults, abort_clearing | end of BUSY after ABORT against its limit |
 
