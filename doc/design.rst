@@ -859,8 +859,10 @@ shows ready and the formatter has drained. Result output is not stopped for
 this ext reset, as it is for EXT_RESET, because the formatter is not in the
 ext domain and completes its frame in any case.
 
-The clearing takes about 2.9 us: up to 160 ns until the sequencer has sampled
-the request and started the reset, 65 osc_clk cycles (2.6 us) of ext reset,
+The clearing takes about 2.8 us (278 to 282 core cycles from the ABORT pulse
+in the top-level testbench, interface section 2.8): up to 160 ns until the
+sequencer has sampled the request and started the reset, 65 osc_clk cycles
+(2.6 us) of ext reset,
 about 70 ns for the release to reach the core and about 60 ns for the
 acknowledgement to fall. An ext reset already under way when ABORT arrives is
 used as it is, so it only shortens the wait, while a second ABORT starts the

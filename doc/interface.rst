@@ -110,8 +110,8 @@ Store words to loader      loader (core)                 no        copies_open l
 Slot builds to loader      loader (core)                 no        copies_open low in reset
 Copy FIFO write            loader (core), ext            no        FIFO hold
 Copy FIFO to ext units     ext                           no        ports closed in reset
-Table and list writes      front end and dispatcher      yes       the order is free, see below;
-                           holds (ABORT)                           the RAMs are kept through
+Table and list writes      front end and dispatcher      yes       the order is free (see below),
+                           holds (ABORT)                           and the RAMs are kept through
                                                                    every reset but power-on
 Lane FIFO write            sdram, lane FIFO hold         no        FIFO hold; the mover does not
                                                                    look at ready, so such a word
@@ -146,7 +146,7 @@ reset of the clearing runs on through it, and one that starts later waits for
 the query copies (section 3, rule 14). The order of these writes against the
 holds is free, for three reasons. The held front end and dispatcher belong to
 the aborted pass, whose seeds and results are dropped whatever they read. The
-next pass can start only once the clearing has ended (section 2.7) and, since
+next pass can start only once the clearing has ended (section 2.8) and, since
 commands are executed one at a time, only after the SLOT_LOAD has been
 answered, which is after its last write. A STORE_WRITE that overlaps a slot
 marks it not loaded in the same order (section 3, rule 11). The top-level
@@ -385,11 +385,11 @@ reset of about 2.6 us (section 3, rule 14). While the host unit sees that
 reset, STORE_WRITE, SLOT_LOAD and RESUME are answered IN_RESET, and until the
 clearing has ended PASS_START is answered BUSY. The clearing is timed in core
 cycles from the ABORT pulse of the host unit, which follows the cycle in
-which the ACK of ABORT is formed. The figures below come from 20 ABORTs, in
-IDLE, RUNNING and ABORTED, each with 24 RESUME or 24 PASS_START probes queued
-behind it, in the top-level testbench (test host_faults, case abort_clearing,
-run record of the host-protocol faults, section 5). The test checks every ABORT against the
-limits.
+which the ACK of ABORT is formed. The figures below come from 10 ABORTs with
+24 RESUME probes queued behind each and 10 with 24 PASS_START probes, in
+IDLE, RUNNING and ABORTED, in the top-level testbench (test host_faults, case
+abort_clearing, run record of the host-protocol faults, section 5). The test
+checks every ABORT against the limits.
 
 ======================================  ================  =======
 Event after ABORT is executed           Measured          Limit
@@ -499,8 +499,9 @@ or the order is stated to be free.
    formatter, so a frame that RESUME sends again in DONE ends whole before the
    next pass can start, even when RESULT_ACK has acknowledged all of its
    results while it was being sent. After ABORT the BUSY answer lasts at
-   most 290 core cycles (section 2.8), or until a RESULTS frame open at the ABORT has been read, and it
-   gives BUSY rather than IN_RESET during the ext reset that ABORT uses.
+   most 290 core cycles (section 2.8), or until a RESULTS frame open at the
+   ABORT has been read, and it gives BUSY rather than IN_RESET during the ext
+   reset that ABORT uses.
 10. A reset command is answered with ACK. SDRAM_RESET starts when the
     transmit FIFO has taken the last word of the ACK. SOFT_RESET and
     EXT_RESET start after that once the RESULTS frame in progress has ended,
@@ -525,8 +526,8 @@ or the order is stated to be free.
     open at the core reset is completed as in rule 8, and its results are
     dropped with the pass. A core reset of any other cause (power-on, PLL A
     unlock, also one inside the core reset of a SOFT_RESET) empties the
-    transmit FIFO, and the host then drops the frame cut
-    short by its check, as after a bridge reset.
+    transmit FIFO, and the host then drops the frame cut short by its check,
+    as after a bridge reset.
 
     BRIDGE_RESET starts 1 ms after the transmit FIFO has taken its
     ACK, with result output stopped meanwhile, so the ACK reaches the host if
@@ -561,16 +562,17 @@ or the order is stated to be free.
     transmit FIFO has taken their ACK and the wait of rule 10 has ended. If
     the bridge domain enters reset before the transmit FIFO has taken the
     last word of the ACK, the action is not taken, and a reset that starts
-    later, in the wait of rule 10, does not cancel it (section 2.6). A PASS_REPORT lost in the reset is not
-    sent again, and the host learns of the pass end from the stop report. The
-    words held in the receive FIFO are lost with the reset, and a frame still
-    open is abandoned (section 2.2).
+    later, in the wait of rule 10, does not cancel it (section 2.6). A
+    PASS_REPORT lost in the reset is not sent again, and the host learns of
+    the pass end from the stop report. The words held in the receive FIFO are
+    lost with the reset, and a frame still open is abandoned (section 2.2).
 14. ABORT clears the units of the pass through the ext reset that EXT_RESET
     uses, also in IDLE, and the clearing ends at most 290 core cycles after
-    the ABORT (section 2.8, design document, section 5.1). The commands that need the ext domain are
-    answered IN_RESET during that reset (section 2.7). A RESUME sent within
-    about 3 us of ABORT is therefore answered IN_RESET while the reset lasts,
-    and NOT_FROZEN before it has started and after it has ended. STORE_WRITE
+    the ABORT (section 2.8, design document, section 5.1). The commands that
+    need the ext domain are answered IN_RESET during that reset (section 2.7).
+    A RESUME sent within about 3 us of ABORT is therefore answered IN_RESET
+    while the reset lasts, and NOT_FROZEN before it has started and after it
+    has ended. STORE_WRITE
     and SLOT_LOAD are answered IN_RESET in the same window, while PASS_START
     is answered BUSY (rule 9). After every ext-domain reset, whatever its
     cause, the loader writes the extension units' query copies again from the
@@ -670,10 +672,12 @@ ticket too. An abort that comes after the report that showed the ticket
 advances it, so the older ticket no longer clears the flag and the new abort
 is seen. The flag is kept through SOFT_RESET and a PLL A unlock, while the
 ticket can advance as such a reset ends, so a host returns the ticket of a
-report read after the reset. The SDRAM unit's half of the flag is cleared through a handshake of a
-few cycles after the STATUS is executed. A second abort seen by the SDRAM
-unit alone while its half is still set does not advance the ticket, and is
-cleared with the first.
+report read after the reset. The SDRAM unit's half of the flag is cleared
+through a handshake of a few cycles after the STATUS is executed, and a core
+reset that starts before the handshake has ended can cancel the clear, so
+the flag then shows once more. A second abort seen by the SDRAM unit alone
+while its half is still set does not advance the ticket, and is cleared with
+the first.
 
 6 Registers
 ===========
