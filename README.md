@@ -282,9 +282,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       pins show, because the pass freezes again and the replay is dropped,
       so its test reads the host unit's replay pulse; a host that lost the
       ACK of RESUME or a reset command sends it again;
-    - the Murphi host-link model still clears the abort flag on a sent
-      STOP_REPORT and drops the action of a reset command on a bridge reset
-      in its wait, as the RTL did before `runs/host_faults.md` section 5;
+    - the Murphi host-link model has no SOFT_RESET, EXT_RESET or clear of
+      the abort flag, and takes the action of RESUME before its reply, so the
+      rule for actions after an ACK and the abort ticket are checked by the
+      top-level tests alone;
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.

@@ -234,10 +234,24 @@ caught by both testbenches). Its abort flag checks now return the ticket, and
 a STATUS with a wrong ticket must leave the flag set. `make -f
 tb/host/Makefile host-planted` caught all 5 planted faults.
 
+`alz_host` was synthesized and routed out of context with `make -f
+tb/host/Makefile ooc` (plain `synth_ecp5`, `nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --freq 133`, seeds 1 and 2), once with
+`RTL=build/orig/rtl` and once on the fixed tree. The figures are the last
+`Max frequency` line of each log.
+
+| alz_host | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| RTL of 92dd43a | 3,212 | 449 | 1,887 | 158.23 MHz | 154.23 MHz |
+| Fixed RTL | 3,245 | 453 | 1,889 | 157.88 MHz | 153.87 MHz |
+
+The ticket compare and counter add 33 LUT4. The limiting path on seed 2 of
+the fixed RTL is the known read-part decode behind `read_address`.
+
 Not checked: the clearing with results in flight, since the timed passes
 have no slots, and so the BUSY that a RESULTS frame open at the ABORT adds;
 a PLL B unlock during the clearing; whether the first SLOT_LOAD behind an
 ABORT was taken by the loader before or after the ext reset started, which
-the pins do not show; the Murphi host-link model, which still clears the flag
-on a sent report and cancels an action on a bridge reset in the wait; `alz_host`
-out of context after these changes.
+the pins do not show. The Murphi host-link model has no SOFT_RESET,
+EXT_RESET or flag clear and takes the action of RESUME before its reply, so
+it checks neither rule, and it was not changed.
