@@ -227,6 +227,10 @@ The new runs took, in that run:
 
 The longest run of the set is still `dr8` (450.7 s), so the new runs,
 about 320 s in all, lengthen the set by their share of the parallel slots.
+The same command on the tree of 23a6cfa, after the documents and a
+whitespace change in `alz_clocks`, rebuilt the binary and again passed 54 of
+54 tests in 39 runs and caught all 25 planted faults, in 26 min 18 s on a
+more loaded machine (`dr8` 554.6 s).
 
 `make tb-host BUILD=build` passed (lint, synthesis, tb_bridge, tb_host with
 9,156 checks and 0 failures, tb_replay, tb_scenarios and the flipped bus bit
