@@ -84,7 +84,10 @@ time and are taken as they come. Every result record passes these checks:
 4. No two indices carry the same pair (lane ignored).
 5. Unused bits are zero and the length lies in 11 to 8,192.
 
-REG_READ and STATUS are never answered IN_RESET, because a command that
+Each STATUS returns the abort ticket of the last stop report that showed the
+chunk write aborted flag, which clears the flag (interface section 5), as a
+host that acknowledges the flag would. REG_READ and STATUS are never answered
+IN_RESET, because a command that
 arrives while the core domain is in reset waits in the bridge device until the
 reset ends. The host acknowledges every 20 us or every 256 results. After
 RESUME it acknowledges only results received again, because the card counts
@@ -124,7 +127,7 @@ chunk buffer, with SOFT_RESET between them.
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 | protocol | one scenario of tests/cases/protocol per case name, each on its own card with the basic case (protocol models document, section 7) |
 | ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test |
-| host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear |
+| host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear; `soft_reset_pll_a_loss`: a 20 us PLL A unlock inside the core reset of SOFT_RESET, a store write, 12 REG_READs and STATUS sent 1 us into it: at most 8 bridge words read with the core in reset, every command answered after it; `ext_reset_bridge_loss`, `resume_bridge_loss`, `soft_reset_bridge_loss`: RESUME in DONE with 641 results held and EXT_RESET, RESUME or SOFT_RESET behind it, whose ACK comes ahead of the replay frame, the bridge clock stopped once the host has the ACK and before the action: the action is taken after the bridge reset (ext reset, replay pulse, or IDLE with pass count 0); `lost_stop_report`: the STOP_REPORT that shows the abort flag reaches the device and is dropped by a bridge clock loss: the flag still shows, and the STATUS that returns its ticket clears it; `abort_clearing`: 10 rounds of ABORT with 24 RESUME and 24 PASS_START probes queued behind it, a pass started in each: IN_RESET and BUSY end within the limits of interface section 2.7, in core cycles from the ABORT and at the pins from its ACK; `slot_builds_behind_abort`: three passes aborted with every slot rebuilt in a burst behind the ABORT: SLOT_STATUS and the next pass against the model |
 | store_rewrite | slot 0 built, the store word it shares with slot 1 written with complemented bases, slot 1 built: slot 0 reads not loaded, a pass with slot 1 alone, then slot 0 built again and a pass with both, each against the model with its extension count and no seed-word fault |
 | abort_in_extension | ABORT once lane 0 has passed the first seed of the `newer_diagonal` case and before any result, while that seed walks left across 7,936 bases, then PASS_START on the other buffer over the chunk moved 512 bases down with 32 bases of the homology complemented, so that its left walk stops at query coordinate 3,032: the new pass against the model and no pair of the aborted pass in it |
 | long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
@@ -187,7 +190,9 @@ The planted faults are harness options (`--plant`).
 | burst_order | pll_b_loss | no IN_RESET answer after the first frame taken |
 | freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
 | flag_lost | abort_flag_kept | abort flag shown after a SOFT_RESET with the flag unseen |
-| flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
+| flag_kept | abort_flag_kept | abort flag cleared by the STATUS that returned its ticket |
+| short_in_reset | host_faults, abort_clearing | end of IN_RESET after ABORT against its limit |
+| short_busy | host_faults, abort_clearing | end of BUSY after ABORT against its limit |
 
 The stale result is the last record of the aborted pass, taken as the first of
 the new one. The wrong answer of `early_answer` is an IN_RESET error injected
@@ -195,8 +200,9 @@ for the STATUS sent right after the ACK of BRIDGE_RESET. With `no_lock_loss`
 the bench drops the request to the PLL, and with `late_commands` the commands
 of `pll_a_loss` are sent after the core reset has ended. `flag_lost` clears
 the flag in the stop report read after the SOFT_RESET, `stray_word` hands the
-host one zero word as the core reset begins, and the other faults
-of the PLL and flag runs alter one expected value.
+host one zero word as the core reset begins, `short_in_reset` and
+`short_busy` halve the limits of the clearing after ABORT, and the other
+faults of the PLL and flag runs alter one expected value.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
 slack per row. A PLL B loss of 20 us, with 2 us to lock again, stays inside
