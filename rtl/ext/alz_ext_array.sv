@@ -39,7 +39,10 @@ module alz_ext_array
   input  logic               copy_valid,
   input  logic [8:0]         copy_address,
   input  logic [31:0]        copy_data,
-  output logic               copy_ready
+  output logic               copy_ready,
+
+  // Drop-loop registers of every unit, for testbenches only
+  output ext_probe_t [UNITS-1:0] probe
 );
 
   // ==========================================================================
@@ -227,7 +230,8 @@ module alz_ext_array
       .buffer_data    (pair_data[u / 2]),
       .copy_write     (copy_write),
       .copy_address   (copy_address_q),
-      .copy_data      (copy_data_q)
+      .copy_data      (copy_data_q),
+      .probe          (probe[u])
     );
   end
 

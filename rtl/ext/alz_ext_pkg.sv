@@ -35,6 +35,20 @@ package alz_ext_pkg;
   } ext_task_t;
 
   // --------------------------------------------------------------------------
+  // Drop-loop registers of one unit, for testbenches only
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic               right;                 // state RIGHT
+    logic               side_done;
+    logic               pair_valid;
+    logic               pair_two;
+    logic               pair_verify;
+    logic               match0;
+    logic               match1;
+    logic [7:0]         drop;
+  } ext_probe_t;
+
+  // --------------------------------------------------------------------------
   // Pass constants derived once from the search registers
   // --------------------------------------------------------------------------
   // A gain is the change of the drop over one cycle before the clamp at zero.

@@ -44,7 +44,10 @@ module alz_xdrop_unit
   // Query copy write
   input  logic                copy_write,
   input  logic [8:0]          copy_address,
-  input  logic [31:0]         copy_data
+  input  logic [31:0]         copy_data,
+
+  // Drop-loop registers for testbenches, left open in the design
+  output ext_probe_t          probe
 );
 
   // ==========================================================================
@@ -421,6 +424,11 @@ module alz_xdrop_unit
     else if (improve_first) loss = less_reward;
     else                    loss = '0;
   end
+
+  // Probe
+  assign probe = '{right: state == RIGHT, side_done: side_done, pair_valid: pair_valid,
+                   pair_two: pair_two, pair_verify: pair_verify, match0: match0,
+                   match1: match1, drop: drop};
 
   // Coordinates
   // The right side steps two pairs a cycle except on its last step, so the

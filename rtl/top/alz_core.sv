@@ -759,7 +759,8 @@ module alz_core
     .copy_valid       (ext_copy_valid),
     .copy_address     (ext_copy[40:32]),
     .copy_data        (ext_copy[31:0]),
-    .copy_ready       (ext_copy_ready)
+    .copy_ready       (ext_copy_ready),
+    .probe            ()
   );
 
   alz_async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH_LOG2(4)) fetch_request_fifo (

@@ -19,8 +19,16 @@ RTL := $(ROOT)/rtl/alz_pkg.sv \
 
 SIM := $(BUILD)/sim/Valz_ext_array
 
-.PHONY: all lint sim run corners directed directed-mutant selftest ooc ooc-array clean
-all: lint run corners directed selftest
+.PHONY: all names lint sim run corners directed directed-mutant selftest ooc ooc-array clean
+all: names lint run corners directed selftest
+
+# The bench reads the array's ports and its probe port only, so that a rename
+# inside the array cannot break its build
+BENCH_SOURCES ?= $(ROOT)/tb/ext/tb_ext_array.cpp $(ROOT)/tb/ext/ext_reference.hpp
+
+names:
+	@if grep -n 'rootp\|__DOT__' $(BENCH_SOURCES); then \
+	  echo "names: the bench reads internal signal names"; exit 1; fi
 
 lint:
 	verilator --lint-only -Wall $(ROOT)/tb/ext/lint.vlt $(RTL) --top-module alz_ext_array

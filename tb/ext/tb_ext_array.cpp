@@ -238,27 +238,19 @@ struct Busy {
     uint32_t clamped_cycles = 0;
 };
 
-// Drop-loop registers of one unit
+// Drop-loop registers of one unit, from the array's probe port
 struct Probe {
-    const CData* state;
-    const CData* side_done;
-    const CData* pair_valid;
-    const CData* pair_two;
-    const CData* pair_verify;
-    const CData* match0;
-    const CData* match1;
-    const CData* drop;
+    bool right;
+    bool side_done;
+    bool pair_valid;
+    bool pair_two;
+    bool pair_verify;
+    bool match0;
+    bool match1;
+    uint32_t drop;
 };
 
-// The names are Verilator's flattened ones, so a change to the unit's
-// hierarchy stops the bench from building rather than counting nothing.
-#define UNIT_SIGNAL(n, name) &root->alz_ext_array__DOT__g_unit__BRA__##n##__KET____DOT__unit__DOT__##name
-#define UNIT_PROBE(n)                                                                                   \
-    Probe{UNIT_SIGNAL(n, state),    UNIT_SIGNAL(n, side_done), UNIT_SIGNAL(n, pair_valid),            \
-          UNIT_SIGNAL(n, pair_two), UNIT_SIGNAL(n, pair_verify), UNIT_SIGNAL(n, match0),             \
-          UNIT_SIGNAL(n, match1),   UNIT_SIGNAL(n, drop)}
-
-constexpr CData STATE_RIGHT = 2;
+constexpr int PROBE_BITS = 15;
 
 class Bench {
 public:
@@ -266,10 +258,6 @@ public:
         : options_(options), directed_(directed), rng_(options.seed) {
         context_ = std::make_unique<VerilatedContext>();
         top_ = std::make_unique<Valz_ext_array>(context_.get());
-        const auto* root = top_->rootp;
-        probes_ = {UNIT_PROBE(0),  UNIT_PROBE(1),  UNIT_PROBE(2),  UNIT_PROBE(3),  UNIT_PROBE(4),  UNIT_PROBE(5),
-                   UNIT_PROBE(6),  UNIT_PROBE(7),  UNIT_PROBE(8),  UNIT_PROBE(9),  UNIT_PROBE(10), UNIT_PROBE(11),
-                   UNIT_PROBE(12), UNIT_PROBE(13), UNIT_PROBE(14), UNIT_PROBE(15)};
         if (options_.trace_from >= 0) {
             context_->traceEverOn(true);
             trace_ = std::make_unique<VerilatedVcdC>();
@@ -522,14 +510,29 @@ private:
     // before the clock edge that uses them
     void count_clamped() {
         for (uint32_t u = 0; u < 16; ++u) {
-            const Probe& probe = probes_[u];
-            bool stepping = *probe.pair_valid && !*probe.side_done && !*probe.pair_verify &&
-                            *probe.state == STATE_RIGHT;
-            if (stepping && *probe.pair_two && *probe.match0 && !*probe.match1 && *probe.drop < case_.scores.reward) {
+            Probe probe = read_probe(u);
+            bool stepping = probe.pair_valid && !probe.side_done && !probe.pair_verify && probe.right;
+            if (stepping && probe.pair_two && probe.match0 && !probe.match1 && probe.drop < case_.scores.reward) {
                 ++units_[u].clamped_cycles;
                 ++clamped_units_;
             }
         }
+    }
+
+    uint32_t probe_bits(uint32_t low, uint32_t width) const {
+        uint32_t value = 0;
+        for (uint32_t i = 0; i < width; ++i) {
+            uint32_t bit = low + i;
+            value |= ((top_->probe[bit / 32] >> (bit % 32)) & 1u) << i;
+        }
+        return value;
+    }
+
+    Probe read_probe(uint32_t unit) const {
+        uint32_t low = unit * PROBE_BITS;
+        return Probe{bool(probe_bits(low + 14, 1)), bool(probe_bits(low + 13, 1)), bool(probe_bits(low + 12, 1)),
+                     bool(probe_bits(low + 11, 1)), bool(probe_bits(low + 10, 1)), bool(probe_bits(low + 9, 1)),
+                     bool(probe_bits(low + 8, 1)),  probe_bits(low, 8)};
     }
 
     void receive(uint64_t report) {
@@ -591,7 +594,6 @@ private:
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Valz_ext_array> top_;
     std::unique_ptr<VerilatedVcdC> trace_;
-    std::vector<Probe> probes_;
     Case case_;
     std::vector<ExtResult> expected_;
     std::vector<bool> done_;

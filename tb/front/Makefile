@@ -19,9 +19,20 @@ FRONT_WAIVERS = $(ROOT)/flow/lint_waivers.vlt
 FRONT_VFLAGS  = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x-initial unique \
                 -CFLAGS "-O2 -std=c++17" $(FRONT_WAIVERS)
 
-.PHONY: front-test front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr
+.PHONY: front-test front-names front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr
 
-front-test: front-lint front-run front-fail-check window-run window-fail-check
+front-test: front-names front-lint front-run front-fail-check window-run window-fail-check
+
+# ----------------------------------------------------------------------------
+# Ports only
+# ----------------------------------------------------------------------------
+# Both benches read top-level ports only, so that a rename inside a unit
+# cannot break their builds
+FRONT_BENCHES ?= $(ROOT)/tb/front/front_tb.cpp $(ROOT)/tb/front/window_tb.cpp
+
+front-names:
+	@if grep -n 'rootp\|__DOT__' $(FRONT_BENCHES); then \
+	  echo "front-names: a bench reads internal signal names"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Lint
