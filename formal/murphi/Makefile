@@ -14,13 +14,16 @@ RUN_MODEL    := sh $(MURPHI)/run_model.sh
 # Host link configurations
 # ----------------------------------------------------------------------------
 # Every fault source starts at zero and each configuration enables its own.
-FAULTS_OFF   := MAX_LOSS=0 MAX_SDRAM=0 MAX_RESTART=0 MAX_JUNK=0 MAX_PAUSE=0
-LINK_LOSS    := $(FAULTS_OFF) WRITES=0 MAX_LOSS=1 MAX_PAUSE=1
+# link_loss holds two results and one record, and the chunk runs send their
+# result straight to the transmit FIFO, to stay within five minutes.
+FAULTS_OFF   := MAX_LOSS=0 MAX_SDRAM=0 MAX_RESTART=0 MAX_JUNK=0 MAX_PAUSE=0 MAX_BRIDGE=0
+CHUNK_SIZES  := WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 OPEN_FRAME=0
+LINK_LOSS    := $(FAULTS_OFF) WRITES=0 RESULTS=2 RETAIN=1 MAX_LOSS=1 MAX_PAUSE=1
 LINK_RESTART := $(FAULTS_OFF) WRITES=0 MAX_RESTART=1 MAX_JUNK=1
-CHUNK_SDRAM  := $(FAULTS_OFF) WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 UP_DEPTH=1 CHUNK_WORDS=1 \
-                MAX_SDRAM=1 MAX_JUNK=1
-CHUNK_LINK   := $(FAULTS_OFF) WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 UP_DEPTH=1 \
-                MAX_LOSS=1 MAX_RESTART=1
+LINK_BRIDGE  := $(FAULTS_OFF) WRITES=0 MAX_BRIDGE=1
+CHUNK_SDRAM  := $(FAULTS_OFF) $(CHUNK_SIZES) CHUNK_WORDS=1 MAX_SDRAM=1 MAX_JUNK=1
+CHUNK_LINK   := $(FAULTS_OFF) $(CHUNK_SIZES) MAX_LOSS=1 MAX_RESTART=1
+CHUNK_BRIDGE := $(FAULTS_OFF) $(CHUNK_SIZES) MAX_BRIDGE=1
 
 # ----------------------------------------------------------------------------
 # Dispatcher configurations
@@ -40,8 +43,10 @@ DISPATCHER   := MODEL_TIME=$(DISPATCH_TIME) $(RUN_MODEL) $(MURPHI)/dispatcher.m 
 model:
 	$(HOST_LINK) link_loss    pass $(LINK_LOSS)
 	$(HOST_LINK) link_restart pass $(LINK_RESTART)
+	$(HOST_LINK) link_bridge  pass $(LINK_BRIDGE)
 	$(HOST_LINK) chunk_sdram  pass $(CHUNK_SDRAM)
 	$(HOST_LINK) chunk_link   pass $(CHUNK_LINK)
+	$(HOST_LINK) chunk_bridge pass $(CHUNK_BRIDGE)
 	$(DISPATCHER) dispatcher      pass
 	$(DISPATCHER) dispatcher_ring pass $(DISPATCH_RING)
 
@@ -54,6 +59,7 @@ model-selftest:
 	$(HOST_LINK) bug3_epoch      "confirmation without a word in flight"   $(CHUNK_SDRAM) BUG=3
 	$(HOST_LINK) bug4_offset     "lands on a committed word"                $(CHUNK_LINK) BUG=4
 	$(HOST_LINK) bug5_watchdog   "a pass can always be completed"           $(LINK_LOSS) BUG=5
+	$(HOST_LINK) bug6_reset_n    "reply the host does not expect"           $(CHUNK_BRIDGE) BUG=6
 	$(DISPATCHER) bug1_tag       "differs from the reference"               BUG=1
 	$(DISPATCHER) bug2_owner     "overwritten by an older diagonal"         BUG=2
 	$(DISPATCHER) bug3_replay    "no queued seed is lost"                   BUG=3

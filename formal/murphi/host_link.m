@@ -9,13 +9,15 @@ const
   RETAIN       : 2;
   RESULTS      : 3;
   DOWN_DEPTH   : 2;
-  UP_DEPTH     : 2;
+  UP_DEPTH     : 1;
   WRITES       : 1;
   MAX_LOSS     : 1;
   MAX_SDRAM    : 1;
   MAX_RESTART  : 1;
   MAX_JUNK     : 1;
   MAX_PAUSE    : 1;
+  MAX_BRIDGE   : 1;
+  OPEN_FRAME   : 1;                   -- 0 sends each result straight to the FIFO
 
 type
   buffer_t     : 0..1;
@@ -27,7 +29,7 @@ type
   frame_id_t   : 0..3;
   data_t       : 0..2;                -- 2 is a word the host never sent
 
-  opcode_t     : enum { CHUNK_WRITE, PASS_START, RESULT_ACK, RESUME, ABORT, STATUS };
+  opcode_t     : enum { CHUNK_WRITE, PASS_START, RESULT_ACK, RESUME, ABORT, STATUS, BRIDGE_RESET };
   word_kind_t  : enum { HEADER, CHECK };
   reply_kind_t : enum { R_ACK, R_STOP, R_ERROR, R_RESULT };
   error_t      : enum { BAD_CHECK, BAD_ARG, BUSY, OFFSET, ACK_RANGE, NOT_FROZEN,
@@ -36,6 +38,7 @@ type
   parse_t      : enum { SEARCH, FRAME, JUNK, HOLD, DRAIN };
   watchdog_t   : enum { WD_UP, WD_HOLD, WD_WAIT };
   host_mode_t  : enum { H_READY, H_SEND, H_WAIT, H_SYNC_SEND, H_SYNC_WAIT };
+  post_t       : enum { P_NONE, P_RESUME, P_BRIDGE };
 
   -- host frame, also the parser's header register
   command_t : record
@@ -78,6 +81,7 @@ var
   restarts     : 0..MAX_RESTART;
   junk_headers : 0..MAX_JUNK;
   pauses       : 0..MAX_PAUSE;
+  bridge_resets: 0..MAX_BRIDGE;
 
   -- host
   host_mode    : host_mode_t;
@@ -98,10 +102,20 @@ var
   device_boot  : boolean;
   quiet        : boolean;
   watchdog     : watchdog_t;
+  reset_n_low  : boolean;
+  bridge_request : boolean;
   down         : array [0..DOWN_DEPTH-1] of word_t;
   down_count   : 0..DOWN_DEPTH;
   up           : array [0..UP_DEPTH-1] of reply_t;
   up_count     : 0..UP_DEPTH;
+
+  -- transmit side, one response and one RESULTS frame waiting for it
+  resp_valid   : boolean;
+  resp         : reply_t;
+  resp_op      : opcode_t;
+  frame_valid  : boolean;
+  frame        : reply_t;
+  post         : post_t;
 
   -- parser
   parse_mode   : parse_t;
@@ -188,6 +202,67 @@ begin
   up_count := up_count + 1;
 end;
 
+procedure replay();
+begin
+  if pass_state = FROZEN then
+    pass_state := RUNNING;
+  end;
+  send_ptr := ack_point;
+end;
+
+-- RESUME replays once the RESULTS frame in progress has ended, at once
+-- when none is open
+procedure resp_post(op: opcode_t);
+begin
+  if op = RESUME then
+    if frame_valid then
+      post := P_RESUME;
+    else
+      replay();
+    end;
+  elsif op = BRIDGE_RESET then
+    post := P_BRIDGE;
+  end;
+end;
+
+-- a response goes straight into the transmit FIFO unless a RESULTS frame
+-- is open or the FIFO is full, and is dropped while the bridge domain is
+-- in reset
+procedure resp_load(r: reply_t; op: opcode_t; acting: boolean);
+begin
+  assert !resp_valid "response formed over one not yet sent";
+  if watchdog != WD_UP then
+    return;
+  end;
+  if clock_on & up_count < UP_DEPTH & !frame_valid then
+    up_push(r);
+    if acting then
+      resp_post(op);
+    end;
+    return;
+  end;
+  resp := r;
+  resp_valid := true;
+  if acting then
+    resp_op := op;
+  end;
+end;
+
+-- results wait behind the ACK of PASS_START, and from the ACK of RESUME or
+-- BRIDGE_RESET until its action
+function results_stopped(): boolean;
+begin
+  if post != P_NONE | bridge_request then
+    return true;
+  end;
+  if resp_valid & !isundefined(resp_op) then
+    if resp_op = PASS_START | resp_op = RESUME | resp_op = BRIDGE_RESET then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 procedure reply_ack(c: command_t);
 var r: reply_t;
 begin
@@ -196,7 +271,7 @@ begin
   r.seq := c.seq;
   r.id := c.id;
   r.tag := pass_tag;
-  up_push(r);
+  resp_load(r, c.op, true);
 end;
 
 procedure reply_error(c: command_t; code: error_t);
@@ -207,7 +282,7 @@ begin
   r.seq := c.seq;
   r.code := code;
   r.id := c.id;
-  up_push(r);
+  resp_load(r, c.op, false);
 end;
 
 procedure reply_stop(c: command_t);
@@ -223,7 +298,7 @@ begin
   r.held := produced > ack_point;
   r.count[0] := committed[0];
   r.count[1] := committed[1];
-  up_push(r);
+  resp_load(r, c.op, false);
 end;
 
 -- the check word of a frame that mixes words of several frames never passes
@@ -234,7 +309,7 @@ begin
   r.kind := R_ERROR;
   r.seq := seq;
   r.code := BAD_CHECK;
-  up_push(r);
+  resp_load(r, STATUS, false);
 end;
 
 procedure clear_retention();
@@ -274,6 +349,40 @@ begin
   write_passed := false;
   write_done := false;
   write_abort := false;
+end;
+
+-- the bridge domain enters reset with both ends of every bridge FIFO, and
+-- RESET_N drops what the device holds
+procedure bridge_down_start(reset_device: boolean);
+begin
+  watchdog := WD_HOLD;
+  if pass_state = RUNNING then
+    pass_state := FROZEN;
+  end;
+  if reset_device then
+    reset_n_low := true;
+    device_boot := true;
+    undefine down;
+    down_count := 0;
+    undefine up;
+    up_count := 0;
+  end;
+  if parse_mode = FRAME | parse_mode = JUNK then
+    undefine parse_cmd;
+    parse_good := false;
+    if write_active then
+      parse_mode := DRAIN;
+    else
+      parse_mode := SEARCH;
+    end;
+  end;
+  resp_valid := false;
+  undefine resp;
+  undefine resp_op;
+  frame_valid := false;
+  undefine frame;
+  post := P_NONE;
+  bridge_request := false;
 end;
 
 function write_settled(): boolean;
@@ -351,7 +460,7 @@ begin
     reply_stop(c);
 
   case PASS_START:
-    if pass_state = RUNNING | pass_state = FROZEN | produced > ack_point then
+    if pass_state = RUNNING | pass_state = FROZEN | produced > ack_point | frame_valid then
       reply_error(c, BUSY);
     elsif committed[c.buffer] < CHUNK_WORDS then
       reply_error(c, BAD_ARG);
@@ -383,16 +492,14 @@ begin
     end;
 
   case RESUME:
-    if pass_state = FROZEN then
-      pass_state := RUNNING;
-      send_ptr := ack_point;
-      reply_ack(c);
-    elsif (pass_state = RUNNING | pass_state = DONE) & produced > ack_point then
-      send_ptr := ack_point;
+    if pass_state = FROZEN | pass_state = RUNNING | pass_state = DONE then
       reply_ack(c);
     else
       reply_error(c, NOT_FROZEN);
     end;
+
+  case BRIDGE_RESET:
+    reply_ack(c);
 
   case ABORT:
     if pass_state != IDLE then
@@ -457,6 +564,11 @@ begin
       if !isundefined(up[i].id) then
         if up[i].id = id then return true; end;
       end;
+    end;
+  end;
+  if resp_valid then
+    if !isundefined(resp.id) then
+      if resp.id = id then return true; end;
     end;
   end;
   if !isundefined(parse_cmd.id) then
@@ -529,6 +641,13 @@ begin
       return true;
     end;
   end;
+  if resp_valid then
+    if !isundefined(resp.id) then
+      if resp.id = host_cmd.id then
+        return true;
+      end;
+    end;
+  end;
   for i := 0 to UP_DEPTH-1 do
     if i < up_count then
       if !isundefined(up[i].id) then
@@ -565,10 +684,11 @@ begin
   end;
 end;
 
--- results are taken only outside a resync, a pass start and an abort
+-- results are taken only outside a resync, a pass start and an abort, and
+-- results after the ACK of ABORT belong to the aborted pass
 procedure host_result(r: reply_t);
 begin
-  if host_mode = H_SYNC_SEND | host_mode = H_SYNC_WAIT then
+  if host_mode = H_SYNC_SEND | host_mode = H_SYNC_WAIT | host_state = ABORTED then
     return;
   end;
   if host_mode != H_READY then
@@ -627,6 +747,8 @@ begin
   case STATUS:
     if r.kind != R_STOP then error "status answered with an acknowledgement"; end;
     host_report(r);
+  case BRIDGE_RESET:
+    if r.kind != R_ACK then error "bridge reset answered with a report"; end;
   else
     error "reply to a command that has none";
   end;
@@ -645,6 +767,7 @@ begin
   restarts := 0;
   junk_headers := 0;
   pauses := 0;
+  bridge_resets := 0;
 
   undefine host_cmd;
   host_pos := 0;
@@ -664,10 +787,19 @@ begin
   device_boot := false;
   quiet := false;
   watchdog := WD_UP;
+  reset_n_low := false;
+  bridge_request := false;
   undefine down;
   down_count := 0;
   undefine up;
   up_count := 0;
+
+  resp_valid := false;
+  undefine resp;
+  undefine resp_op;
+  frame_valid := false;
+  undefine frame;
+  post := P_NONE;
 
   parse_mode := SEARCH;
   undefine parse_cmd;
@@ -740,7 +872,7 @@ end;
 
 rule "host_send_word"
   (host_mode = H_SEND | host_mode = H_SYNC_SEND) & !host_paused
-  & (down_count < DOWN_DEPTH | watchdog = WD_HOLD)
+  & (down_count < DOWN_DEPTH | reset_n_low)
 ==>
 var w: word_t;
 begin
@@ -751,7 +883,7 @@ begin
     w.kind := CHECK;
   end;
   w.cmd := host_cmd;
-  if watchdog != WD_HOLD then
+  if !reset_n_low then
     down[down_count] := w;
     down_count := down_count + 1;
   end;
@@ -780,8 +912,9 @@ begin
   host_reply(r);
 end;
 
+-- the bridge domain is held for longer than the host's reply time-out
 rule "host_timeout"
-  (host_mode = H_WAIT | host_mode = H_SYNC_WAIT) & !command_live()
+  (host_mode = H_WAIT | host_mode = H_SYNC_WAIT) & (!command_live() | watchdog = WD_HOLD)
 ==>
 begin
   host_resync();
@@ -789,7 +922,7 @@ end;
 
 -- a chunk write may also be sent again unchanged after a reply time-out
 rule "host_retry"
-  host_mode = H_WAIT & host_cmd.op = CHUNK_WRITE & !command_live()
+  host_mode = H_WAIT & host_cmd.op = CHUNK_WRITE & (!command_live() | watchdog = WD_HOLD)
 ==>
 begin
   host_issue(CHUNK_WRITE, host_cmd.buffer, host_cmd.value, host_cmd.data, false);
@@ -851,6 +984,14 @@ begin
   host_issue(RESUME, 0, 0, 0, false);
 end;
 
+rule "host_bridge_reset"
+  host_mode = H_READY & !host_paused & bridge_resets < MAX_BRIDGE
+==>
+begin
+  bridge_resets := bridge_resets + 1;
+  host_issue(BRIDGE_RESET, 0, 0, 0, false);
+end;
+
 rule "host_abort"
   host_mode = H_READY & !host_paused & (host_state = RUNNING | host_state = FROZEN)
 ==>
@@ -875,7 +1016,7 @@ end;
 
 -- the device restarts its clock only after the loss timer has run out
 rule "clock_start"
-  !clock_on & watchdog != WD_HOLD & (!device_boot | quiet)
+  !clock_on & !reset_n_low & (!device_boot | quiet)
 ==>
 begin
   clock_on := true;
@@ -889,25 +1030,16 @@ rule "loss_timer"
 begin
   quiet := true;
   if watchdog = WD_UP | BUG = 5 then
-    watchdog := WD_HOLD;
-    device_boot := true;
-    if pass_state = RUNNING then
-      pass_state := FROZEN;
-    end;
-    undefine down;
-    down_count := 0;
-    undefine up;
-    up_count := 0;
-    if parse_mode = FRAME | parse_mode = JUNK then
-      undefine parse_cmd;
-      parse_good := false;
-      if write_active then
-        parse_mode := DRAIN;
-      else
-        parse_mode := SEARCH;
-      end;
-    end;
+    bridge_down_start(true);
   end;
+end;
+
+-- BRIDGE_RESET runs the loss sequence from its RESET_N pulse on
+rule "bridge_reset_start"
+  bridge_request
+==>
+begin
+  bridge_down_start(BUG != 6);
 end;
 
 -- the device's restart time counts from the end of the pulse
@@ -916,11 +1048,14 @@ rule "reset_pulse_end"
 ==>
 begin
   watchdog := WD_WAIT;
+  reset_n_low := false;
   quiet := false;
 end;
 
+-- the hold outlasts any commit, so a frame held at the reset has been
+-- executed and its response dropped before the release
 rule "clock_stable"
-  watchdog = WD_WAIT & clock_on
+  watchdog = WD_WAIT & clock_on & parse_mode != HOLD
 ==>
 begin
   watchdog := WD_UP;
@@ -964,8 +1099,11 @@ ruleset choice: 0..3 do
   end;
 end;
 
+-- the next command waits until the response has left and its action is
+-- taken, and runs only when the transmit FIFO has room or is in reset
 rule "parse_finish"
-  parse_mode = HOLD & write_settled() & up_count < UP_DEPTH & bridge_up()
+  parse_mode = HOLD & write_settled() & !resp_valid & post = P_NONE
+  & (watchdog != WD_UP | clock_on & up_count < UP_DEPTH)
 ==>
 begin
   finish_frame();
@@ -1076,20 +1214,68 @@ end;
 
 rule "send_result"
   (pass_state = RUNNING | pass_state = DONE) & send_ptr < produced
-  & bridge_up() & up_count < UP_DEPTH
+  & bridge_up() & up_count < UP_DEPTH & !frame_valid & !results_stopped()
 ==>
-var r: reply_t;
 begin
-  undefine r;
-  r.kind := R_RESULT;
-  r.index := send_ptr;
-  r.record_id := retain[send_ptr % RETAIN].index;
-  r.tag := retain[send_ptr % RETAIN].tag;
-  up_push(r);
+  undefine frame;
+  frame.kind := R_RESULT;
+  frame.index := send_ptr;
+  frame.record_id := retain[send_ptr % RETAIN].index;
+  frame.tag := retain[send_ptr % RETAIN].tag;
+  if OPEN_FRAME = 0 then
+    up_push(frame);
+    undefine frame;
+  else
+    frame_valid := true;
+  end;
   send_ptr := send_ptr + 1;
   if sent_high < send_ptr then
     sent_high := send_ptr;
   end;
+end;
+
+-- ============================================================================
+-- Transmit side
+-- ============================================================================
+
+-- whole frames from either source in either order
+rule "transmit_response"
+  resp_valid & clock_on & up_count < UP_DEPTH
+==>
+begin
+  up_push(resp);
+  if !isundefined(resp_op) then
+    resp_post(resp_op);
+  end;
+  resp_valid := false;
+  undefine resp;
+  undefine resp_op;
+end;
+
+rule "transmit_results"
+  frame_valid & clock_on & up_count < UP_DEPTH
+==>
+begin
+  up_push(frame);
+  frame_valid := false;
+  undefine frame;
+end;
+
+rule "resume_replay"
+  post = P_RESUME & !frame_valid
+==>
+begin
+  replay();
+  post := P_NONE;
+end;
+
+-- the 1 ms wait of BRIDGE_RESET, after which the next command may run
+rule "bridge_reset_wait"
+  post = P_BRIDGE
+==>
+begin
+  post := P_NONE;
+  bridge_request := true;
 end;
 
 rule "pass_end"
