@@ -28,20 +28,23 @@ each (section 6) and passes only when every copy fails with its own error.
 Runs are made outside CI.
 
 The runs are listed below with their state counts and wall times on two
-cores, all from one run of ``make -f formal/murphi/Makefile model`` after the
-dispatcher model's last change, made while a release run loaded the
-machine. Most of a dispatcher run's time goes to the liveness check after the
-states have been explored.
+cores, all from one run of ``make -f formal/murphi/Makefile model`` on commit
+0e82c6a, made while other work loaded the machine. The dispatcher runs gave
+the state counts of the run before and took about twice as long. Most of a
+dispatcher run's time goes to the liveness check after the states have been
+explored.
 
 ===============  ===========================================  ==========  =======
 Run              Faults enabled                               States      Time
 ===============  ===========================================  ==========  =======
-link_loss        bridge clock loss, host read stall           5,128,326   61 s
-link_restart     host death in mid-frame, false header        1,620,815   20 s
-chunk_sdram      SDRAM reset, false header                    4,756,212   57 s
-chunk_link       bridge clock loss, host death in mid-frame   6,355,377   83 s
-dispatcher       extension reset                              10,423,102  355 s
-dispatcher_ring  none, four seeds behind one unit             6,489,056   183 s
+link_loss        bridge clock loss, host read stall           2,458,990   55 s
+link_restart     host death in mid-frame, false header        3,746,149   93 s
+link_bridge      BRIDGE_RESET                                 4,481,106   107 s
+chunk_sdram      SDRAM reset, false header                    4,755,624   114 s
+chunk_link       bridge clock loss, host death in mid-frame   8,928,012   210 s
+chunk_bridge     BRIDGE_RESET                                 4,827,192   118 s
+dispatcher       extension reset                              10,423,102  682 s
+dispatcher_ring  none, four seeds behind one unit             6,489,056   413 s
 ===============  ===========================================  ==========  =======
 
 2 Host link model
@@ -51,8 +54,9 @@ dispatcher_ring  none, four seeds behind one unit             6,489,056   183 s
 ------------
 
 The model ``formal/murphi/host_link.m`` holds the host, the bridge device with
-its clock and buffers, the watchdog, the command parser, the chunk-write path
-to SDRAM and the pass with its retention buffer.
+its clock and buffers, the watchdog, the command parser, the responder, the
+transmit side, the chunk-write path to SDRAM and the pass with its retention
+buffer.
 
 =================  ==========================================================
 Part               Behaviour in the model
@@ -60,16 +64,48 @@ Part               Behaviour in the model
 Host               one open command at a time, resync by STATUS with a nonce,
                    a chunk write sent again unchanged after a reply
                    time-out, result store and chunk progress kept across a
-                   restart
+                   restart, one BRIDGE_RESET in the runs that enable it
 Bridge device      host-to-card words and card-to-host frames in flight,
                    both dropped by a RESET_N pulse
-Watchdog           LOSS_TIME, one RESET_N pulse per loss, STABLE_TIME
+Watchdog           LOSS_TIME, one RESET_N pulse per loss or BRIDGE_RESET,
+                   STABLE_TIME
 Parser             header search, frame, false header, gap timeout, hold
                    until the SDRAM has settled the frame's words
+Responder          one response at a time, the next command executed once
+                   it has left and its action has been taken
+Transmit side      one waiting response and one open RESULTS frame, taken
+                   whole in either order
 Chunk-write path   write FIFO, controller, confirmation crossing with epoch
 Pass               IDLE, RUNNING, FROZEN, DONE, ABORTED, results with
                    indices, retention, acknowledgement and replay
 =================  ==========================================================
+
+The transmit side follows collision rule 8 of the interface specification.
+The responder and the formatter each hold at most one frame for the transmit
+FIFO, and the FIFO takes either of them whole when it has room, so results
+and responses leave in either order. A response goes straight into the FIFO
+when no RESULTS frame is open, because no later frame can overtake one that
+the FIFO already holds. The formatter starts no frame while the ACK of
+PASS_START waits, nor between the ACK of RESUME or BRIDGE_RESET and its
+action. A RESULTS frame that is open when RESUME or ABORT is executed can
+leave on either side of the ACK, and PASS_START is answered BUSY while it is
+open.
+
+BRIDGE_RESET is answered with ACK. Once the transmit FIFO has taken the ACK,
+result output stops for the 1 ms wait, whose end the model places freely, so
+the host may or may not read the ACK before the reset. The next command can
+be executed after the wait and before the bridge domain enters reset. The
+reset is the watchdog's loss sequence from its RESET_N pulse on. The pass is
+frozen, both ends of the bridge FIFOs and the device's words in both
+directions are dropped, a host frame still open in the parser is abandoned,
+and a RESUME replay still waiting behind its ACK is not taken. A bridge clock loss during the
+wait takes the place of the request.
+
+The bridge domain is held for RESET_TIME and STABLE_TIME (2 ms), which the
+model takes as longer than the host's reply time-out, so the host may time
+out at any point while RESET_N is low. A frame whose check word the parser had taken before the
+reset is executed during it and its response is dropped, so the domain is
+released only after that.
 
 The sizes were chosen so that every collision of section 3 of the interface
 specification can occur.
@@ -83,7 +119,9 @@ Payload per frame      1 word    a word in flight at an SDRAM reset
 Results per pass       3         reuse of a retention record
 Retention records      2         a full retention buffer
 Host-to-card words     2         a frame tail followed by a new header
-Card-to-host frames    2         results around a reply, a full transmit side
+Card-to-host frames    1         results around a reply, a full transmit
+                                 side, with one waiting response and one
+                                 open RESULTS frame
 SEQ                    1 bit     a restarted host repeating its predecessor's
 =====================  ========  ===========================================
 
@@ -117,7 +155,9 @@ Data         every committed word holds what the host sent for it; a commit
              current pass and carries its own record; every acknowledged
              index is held by the host
 Order        a commit never skips an offset; every index the host accepts
-             has been produced, so the host can order them
+             has been produced, so the host can order them; every response
+             that the host receives outside a resync carries the SEQ of its
+             open command
 Progress     from every reachable state a state can be reached in which the
              pass is DONE, every index is acknowledged and the host holds
              every result (rumur liveness); no state only stutters
@@ -130,23 +170,37 @@ DONE or ABORTED.
 ------------
 
 The model leaves out register access, query store and slot commands,
-SOFT_RESET and EXT_RESET (the second model covers the extension reset), and
-the BRIDGE_RESET command, which is the loss sequence without the RESET_N pulse
-and whose buffered tail is handled like a gap-timeout tail. The PASS_REPORT
-frame is left out because the host learns DONE from a stop report. Frames
-longer than one payload word, LEN above 4,096 and byte-enable errors are not
-modelled, nor are a host that pipelines commands and the lane reads of a
-scanned buffer. A card frame cut by a bridge reset is taken as lost, which
-requires the host to check card frames as the card checks host frames.
+SOFT_RESET, EXT_RESET (the second model covers the extension reset) and the
+SDRAM_RESET command, whose domain reset is a fault source of the chunk runs.
+The PASS_REPORT frame is left out because the host learns DONE from a stop
+report. Frames longer than one payload word, LEN above 4,096 and byte-enable
+errors are not modelled, nor are a host that pipelines commands and the lane
+reads of a scanned buffer. A card frame cut by a bridge reset is taken as
+lost, which requires the host to check card frames as the card checks host
+frames.
 
-The chunk runs use one host-to-card word, one card-to-host frame, one result
-and one retention record, and buffer 0 is committed at power-on and never
-written, because the full sizes ran past five minutes. chunk_sdram also uses
-one word per chunk, so its frames are all at offset 0, and the offset rules
-are checked by chunk_link only. The result runs keep
-the sizes of section 2.1 with both buffers committed at power-on. A
-combination of faults from different runs (for example an SDRAM reset together
-with a bridge loss) is therefore not checked.
+A command is executed only when the transmit FIFO has room for its response
+or the bridge domain is in reset, and the formatter starts a frame only when
+the FIFO has room, so a response waits only behind an open RESULTS frame.
+RESUME replays as soon as its ACK has left when no frame is open, so a bridge
+reset between the ACK and the replay is checked only behind an open frame.
+The host's reply time-out runs out during a bridge reset only while RESET_N
+is low. A time-out while the device holds words sent after the pulse is not
+modelled.
+
+The runs are cut down as below, because the full sizes ran past five minutes.
+link_restart and link_bridge keep the sizes of section 2.1 with both buffers
+committed at power-on. link_loss holds two results and one retention record,
+so a replay of more than one unacknowledged result is checked by the other two
+link runs only. At the full sizes it explored 12,844,522 states in 367 s on
+the model of commit 0e82c6a. The chunk runs use one host-to-card word, one
+result and one retention record, and buffer 0 is
+committed at power-on and never written. They send each result straight into
+the transmit FIFO (OPEN_FRAME = 0), so the order of results around responses
+is checked by the link runs only. chunk_sdram also uses one word per chunk, so
+its frames are all at offset 0, and the offset rules are checked by chunk_link
+and chunk_bridge only. A combination of faults from different runs (for
+example an SDRAM reset together with a bridge loss) is therefore not checked.
 
 3 Dispatcher model
 ==================
@@ -361,11 +415,10 @@ H3    An accepted chunk-write header at offset 0 clears the buffer's    design c
       the count to offset plus LEN.
 H4    PASS_START is answered BAD_ARG unless the buffer's committed      design choice
       count is the chunk length in words.
-H5    RESUME is accepted when the pass is frozen, and also when it is   reasoned
-      RUNNING or DONE with unacknowledged results, which it replays.
-      Only otherwise is it answered NOT_FROZEN. Results read by a host
-      that then died, or lost in a bridge reset after DONE, have no
-      other way back.
+H5    RESUME is answered ACK when the pass is FROZEN, RUNNING or DONE,  reasoned
+      and NOT_FROZEN otherwise. Its replay follows the ACK once no
+      RESULTS frame is open. Results read by a host that then died, or
+      lost in a bridge reset after DONE, have no other way back.
 H6    RESULT_ACK is checked against the highest index ever sent (stop   design choice
       report word 4), not against the replay point.
 H7    STATUS carries a nonce in ARG that the STOP_REPORT echoes. A      counterexample
@@ -377,21 +430,29 @@ H7    STATUS carries a nonce in ARG that the STOP_REPORT echoes. A      countere
 H8    The STOP_REPORT and the ACK of PASS_START carry the pass count,   design choice
       so a restarted host can tell whether its PASS_START was
       executed.
-H9    Replies and results leave through one FIFO in the order they are  counterexample
-      formed, so the ACK of PASS_START precedes the pass's first        C1
-      result and the ACK of RESUME precedes the replay. The host
-      discards results received while its PASS_START or ABORT is open.
+H9    Responses and results leave in either order, each frame whole.    counterexample
+      The formatter starts no frame while the ACK of PASS_START waits   C1
+      or between the ACK of RESUME or BRIDGE_RESET and its action, and
+      a frame open at RESUME or ABORT may leave on either side of the
+      ACK. The host discards results received while its PASS_START or
+      ABORT is open and from the ACK of ABORT to the ACK of the next
+      PASS_START.
 H10   A host that has not had the offset-0 frame of a chunk             design choice
       acknowledged writes the chunk again from offset 0, because the
       committed count does not say which chunk it counts.
 H11   SDRAM resets are further apart than the confirmation crossing,    host bug 3
       so one epoch bit suffices. A confirmation of an older epoch is
       dropped.
-H12   The watchdog pulses RESET_N once per loss. A missing clock while  host bug 5
-      it waits for a stable clock after its own pulse only restarts
-      the wait.
+H12   The watchdog pulses RESET_N once per loss or BRIDGE_RESET. A      host bug 5
+      missing clock while it waits for a stable clock after its own
+      pulse only restarts the wait.
 H13   A host read stall freezes the pass only when the transmit side    design choice
       is full.
+H14   BRIDGE_RESET runs the loss sequence from its RESET_N pulse on,    host bug 6
+      1 ms after the transmit FIFO has taken its ACK. The pulse drops
+      every word that the device holds, so a host whose reply time-out
+      runs out during the reset can send its command again without
+      meeting the response to the one it gave up.
 D1    The diagonal table tag is floor(d / M) + 2, which is the table    dispatcher bug 1
       indexed by d + M. With floor(d / M) + 1 every diagonal from
       -8,191 to -1 has tag 0, reads as empty and is extended again.
@@ -478,6 +539,7 @@ chunk_write_scanned_buffer         host bug 2
 sdram_reset_confirm_in_flight      host bug 3
 chunk_write_stale_offset           host bug 4
 bridge_clock_stops_in_reset        host bug 5
+bridge_reset_pulse                 host bug 6
 resume_after_done                  rule H5
 ack_after_resume                   rule H6
 chunk_restart_offset0              rules H3 and H4
@@ -494,19 +556,22 @@ diagonal_alias_boundary            dispatcher bug 5
 Each model has a constant BUG, and the dispatcher also takes its table size.
 ``model-selftest`` sets them on copies in the build folder through
 ``run_model.sh`` and requires each copy to end with the error named. The
-state counts are those at which one run of ``make -f formal/murphi/Makefile
-model-selftest`` found the error. The dispatcher's switches are listed with
-their figures from the same run in section 3.3.
+host switches' state counts are those at which one run of ``make -f
+formal/murphi/Makefile model-selftest`` on the model of commit 0e82c6a found
+the error. The dispatcher's switches are listed with their own figures in
+section 3.3.
 
 ======================  ============  ====================================  ==========================================  =========
 Switch                  Run           Change                                Error found                                 States
 ======================  ============  ====================================  ==========================================  =========
-host BUG = 1            link_restart  a result is produced with the         record overwritten before acknowledgement   113
+host BUG = 1            link_restart  a result is produced with the         record overwritten before acknowledgement   165
                                       retention buffer full
-host BUG = 2            chunk_link    no BUSY check on chunk writes         chunk word lands in the scanned buffer      8,299
-host BUG = 3            chunk_sdram   confirmations of any epoch accepted   confirmation without a word in flight       194
-host BUG = 4            chunk_link    no OFFSET check                       chunk word lands on a committed word        65,100
-host BUG = 5            link_loss     a loss after the pulse pulses again   progress property violated                  2,942,122
+host BUG = 2            chunk_link    no BUSY check on chunk writes         chunk word lands in the scanned buffer      9,025
+host BUG = 3            chunk_sdram   confirmations of any epoch accepted   confirmation without a word in flight       615
+host BUG = 4            chunk_link    no OFFSET check                       chunk word lands on a committed word        21,640
+host BUG = 5            link_loss     a loss after the pulse pulses again   progress property violated                  1,462,664
+host BUG = 6            chunk_bridge  BRIDGE_RESET without its RESET_N      response with the SEQ of a command that     3,311
+                                      pulse                                 the host gave up
 ======================  ============  ====================================  ==========================================  =========
 
 7 Directed tests
@@ -519,10 +584,13 @@ short set. The dispatcher scenarios drive ``alz_dispatch`` alone
 (``tb/dispatch/tb_scenarios.cpp``), where seeds, issues and reports can be
 placed to the cycle. retention_full drives ``alz_formatter`` alone
 (``tb/host/tb_scenarios.cpp``), because 4,096 results take seconds there.
+bridge_reset_pulse is the top-level test resets.bridge_cmd
+(``tb/top/tests.cpp``), run reset_cmd of the short set.
 
 Each test was seen to fail on a copy of the RTL without the rule that it
 covers. ``tests/cases/protocol/remove_rule.py`` makes the copy, and the run
-record of the protocol tests gives the failure of each.
+record of the protocol tests gives the failure of each (that of the host link
+model for bridge_reset_pulse).
 
 The tests, where they run and the rule taken out of each copy are listed
 below.
@@ -535,6 +603,7 @@ abort_results_in_flight        proto_abort         ABORT drops held results and 
 ack_after_resume               proto_abort         RESULT_ACK checked against the highest
                                                    index sent
 bridge_clock_stops_in_reset    proto_clock         one RESET_N pulse per loss
+bridge_reset_pulse             reset_cmd           RESET_N pulse of BRIDGE_RESET
 chunk_restart_offset0          proto_busy          clear of the count by an offset-0 header
 chunk_write_scanned_buffer     proto_busy          BUSY for the buffer being scanned
 chunk_write_stale_offset       proto_lost_ack      OFFSET check
@@ -582,10 +651,10 @@ ext_reset_stale_completion presents it after the unit has been sent with the
 new epoch. It carries a score that no completion gives, so that taking it
 shows in the HSPs.
 
-Collision rule 5 of the interface specification answers RESUME in DONE with
-ACK even when nothing is held, where rule H5 answers NOT_FROZEN. The test
-follows the interface and checks NOT_FROZEN after ABORT. RESUME during the
-ext reset that ABORT starts is answered IN_RESET, so the test waits 20 us.
+Collision rule 5 of the interface specification and rule H5 answer RESUME in
+DONE with ACK even when nothing is held, so the scenario's NOT_FROZEN case is
+checked after ABORT. RESUME during the ext reset that ABORT starts is answered
+IN_RESET, so the test waits 20 us.
 
 The commit confirmation carries no epoch. It is a toggle whose crossing is
 shorter than any SDRAM-domain reset, and the parser stops waiting for it

@@ -72,6 +72,11 @@ EDITS = {
         [("top/alz_clocks.sv",
           "            watch_state           <= WATCH_WAIT;\n            bridge_device_reset_n <= 1'b1;",
           "            watch_state           <= WATCH_RUN;\n            bridge_device_reset_n <= 1'b1;")]),
+    "bridge_reset_pulse": (
+        "BRIDGE_RESET pulses RESET_N before it holds the bridge domain",
+        [("top/alz_clocks.sv",
+          "            bridge_device_reset_n <= 1'b0;\n            bridge_hold           <= 1'b1;",
+          "            bridge_device_reset_n <= request_osc[3];\n            bridge_hold           <= 1'b1;")]),
     "chunk_restart_offset0": (
         "an accepted offset-0 header clears the committed count first",
         [("host/alz_host.sv",

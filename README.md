@@ -78,12 +78,12 @@ a full device takes that back.
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
 | Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
-| Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
+| Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
-| Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |
+| Protocol models | met | 8 runs, 2.5 to 10.4 million states; host link runs 55 to 210 s, dispatcher runs 413 and 682 s on a loaded machine; 14 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a; `runs/host_link_model.md`, `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
 | Line coverage under the top-level testbench | met | 98.2 % of 3,802 lines (at least 90 % required, checked) | `runs/release_1_0.md`, release run of e6e7738 |
 | Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model, 155,425 core cycles; a planted wrong pair caught | `runs/release_1_0.md`, release run of e6e7738 |
@@ -239,10 +239,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     reset was offered a transfer only at the parser input and the receive
     FIFO write.
 13. **The protocol models check one fault kind per run**, because the full
-    models ran past five minutes. The dispatcher model has one lane, so the
-    refill of two lanes (review finding D-6) is outside it, and so are an ext
-    reset with an issue held in a stage (D-5) and the oldest-survivor rule
-    across the wait ring's wrap (`doc/protocol_models.rst` section 3.4).
+    models ran past five minutes. The host link's link_loss run holds two
+    results and one retention record, and its chunk runs send each result
+    straight to the transmit FIFO (`doc/protocol_models.rst` section 2.3).
+    The dispatcher model has one lane, so the refill of two lanes (review
+    finding D-6) is outside it, and so are an ext reset with an issue held
+    in a stage (D-5) and the oldest-survivor rule across the wait ring's
+    wrap (`doc/protocol_models.rst` section 3.4).
 14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
       3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
@@ -259,8 +262,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the sweep of the SDRAM reset against a chunk restart steps by 40 ns,
       and the failing step moved between trees, so the test can miss the
       case it was written for;
-    - the dispatcher, extension and front-end testbenches read Verilator's
-      internal signal names, so a rename breaks their builds;
+    - the dispatcher testbench reads Verilator's internal signal names, so
+      a rename breaks its build (the extension bench reads a probe port, and
+      both extension and front-end benches fail a check if they read such
+      names, `runs/probe_ports.md`);
     - the netlist smoke test checks the second pass only, because the reset
       cuts the first after one result;
     - after any core reset the parser waits 32 cycles and sends a silent
@@ -281,6 +286,6 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort
       flag;
-    - the protocol models' rule H9 (replies and results leave in the order
-      formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
-      has no RESET_N pulse, which the RTL gives.
+    - the extension array's probe port, left open in alz_core, changes no
+      logic before mapping, but the mapped design has 172 more LUT4 and one
+      more CCU2C than without it (`runs/probe_ports.md`).
