@@ -97,12 +97,18 @@ testbench was built against it (`TBTOP_RTLDIR=`, `TBTOP_JOBS=1`) and run with
     FAIL [resets.bridge_cmd/basic] host.cpp:189 at 3560.773 us: timed out after 1200.0 us waiting for RESET_N low after BRIDGE_RESET
     card 1: 6.906 ms simulated, 690618 core cycles, ..., 0 RESET_N pulses, ...
 
-The test on the unmodified RTL was not run again here. It passed in the
-short set of `.ci/run` on a clean clone of e6e7738 (33 runs, 47 of 47 tests,
-`runs/top_level_tests.md`), and `rtl/top/alz_clocks.sv` has not changed
-since.
+On the tree of 6468147, whose RTL differs from that of e6e7738 only by the
+open probe port of the extension array, the same test passed:
+
+    RESET_N fell 999.8 us after the ACK of BRIDGE_RESET and stayed low for 1000.0 us
+    STATUS sent right after the ACK of BRIDGE_RESET: lost in the reset
+    1 passed, 0 failed
+
+The host-link scenarios of proto_clock, proto_lost_ack and proto_abort passed
+on the same build (6 of 6).
 
 ## 4 Not run
 
-The models were not run with faults of different runs together. The
-top-level short set was not rerun, because no RTL changed.
+The models were not run with faults of different runs together. Of the
+top-level short set only the runs named in section 3 were made, on their own
+and outside `make`; proto_busy and proto_sdram were not run.
