@@ -104,11 +104,11 @@ open probe port of the extension array, the same test passed:
     STATUS sent right after the ACK of BRIDGE_RESET: lost in the reset
     1 passed, 0 failed
 
-The host-link scenarios of proto_clock, proto_lost_ack and proto_abort passed
-on the same build (6 of 6).
+The ten host-link scenarios of proto_clock, proto_lost_ack, proto_abort,
+proto_busy and proto_sdram passed on the same build (10 of 10).
 
 ## 4 Not run
 
 The models were not run with faults of different runs together. Of the
 top-level short set only the runs named in section 3 were made, on their own
-and outside `make`; proto_busy and proto_sdram were not run.
+and outside `make`, and the rest of the set was not run.
