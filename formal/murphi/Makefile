@@ -25,14 +25,18 @@ CHUNK_LINK   := $(FAULTS_OFF) WRITES=1 RESULTS=1 RETAIN=1 DOWN_DEPTH=1 UP_DEPTH=
 # ----------------------------------------------------------------------------
 # Dispatcher configurations
 # ----------------------------------------------------------------------------
-# Three seeds never fill the lane's wait ring, so a second run fills it with
-# four seeds and one unit. The full run takes six to nine minutes, hence the
-# longer time-out.
-DISPATCH_RING := SEEDS=4 UNITS=1 MAX_RESETS=0
-DISPATCH_TIME ?= 1200
+# Exact-run suppression runs with one unit and no extension reset, which it
+# does not touch. The other runs keep it off and are cut to stay under five
+# minutes: two units with three release positions, an extension reset with two
+# seeds, and the ring with three release positions. Three seeds never fill the
+# lane's wait ring, so the ring run fills it with four seeds and one unit.
+DISPATCH_SUPPRESS := UNITS=1 MAX_RESETS=0
+DISPATCH_UNITS    := SUPPRESS=false POSITIONS=3 MAX_RESETS=0
+DISPATCH_RESET    := SUPPRESS=false SEEDS=2
+DISPATCH_RING     := SEEDS=4 UNITS=1 MAX_RESETS=0 SUPPRESS=false POSITIONS=3
 
 HOST_LINK    := $(RUN_MODEL) $(MURPHI)/host_link.m $(MURPHI_BUILD)/host_link
-DISPATCHER   := MODEL_TIME=$(DISPATCH_TIME) $(RUN_MODEL) $(MURPHI)/dispatcher.m $(MURPHI_BUILD)/dispatcher
+DISPATCHER   := $(RUN_MODEL) $(MURPHI)/dispatcher.m $(MURPHI_BUILD)/dispatcher
 
 # ----------------------------------------------------------------------------
 # Full runs
@@ -42,8 +46,10 @@ model:
 	$(HOST_LINK) link_restart pass $(LINK_RESTART)
 	$(HOST_LINK) chunk_sdram  pass $(CHUNK_SDRAM)
 	$(HOST_LINK) chunk_link   pass $(CHUNK_LINK)
-	$(DISPATCHER) dispatcher      pass
-	$(DISPATCHER) dispatcher_ring pass $(DISPATCH_RING)
+	$(DISPATCHER) dispatcher       pass $(DISPATCH_SUPPRESS)
+	$(DISPATCHER) dispatcher_units pass $(DISPATCH_UNITS)
+	$(DISPATCHER) dispatcher_reset pass $(DISPATCH_RESET)
+	$(DISPATCHER) dispatcher_ring  pass $(DISPATCH_RING)
 
 # ----------------------------------------------------------------------------
 # Bug switches, each run must end with its own error
@@ -62,3 +68,5 @@ model-selftest:
 	$(DISPATCHER) bug6_rewind    "no queued seed is lost"                   BUG=6
 	$(DISPATCHER) bug7_reserved  "issued on a busy unit"                    BUG=7
 	$(DISPATCHER) bug8_room      "insert into a valid slot"                 $(DISPATCH_RING) BUG=8
+	$(DISPATCHER) bug9_range     "suppressed seed not covered"              $(DISPATCH_SUPPRESS) BUG=9
+	$(DISPATCHER) bug10_limits   "suppressed seed not covered"              $(DISPATCH_SUPPRESS) BUG=10

@@ -12,6 +12,7 @@ const
   WAIT_DEPTH   : 2;
   SEEDS        : 3;
   MAX_RESETS   : 1;
+  SUPPRESS     : true;
 
 type
   position_t   : 0..POSITIONS-1;
@@ -97,6 +98,18 @@ type
 
   completion_t : enum { IDLE, MERGE, SELECT, PICK, RESOLVE, STORE };
 
+  -- whether coordinates 0 to 2 all match on a diagonal, fixed by its first seed
+  run_t : enum { OPEN, BROKEN, EXACT };
+
+  -- a suppressed seed, decided by the reference once every seed queued
+  -- ahead of it on its diagonal is decided
+  ghost_t : record
+    valid : boolean;
+    q     : start_t;
+    d     : diagonal_t;
+    ahead : seed_count_t;
+  end;
+
 var
   -- seed stream
   release        : position_t;
@@ -150,6 +163,12 @@ var
   -- reference of every extension finishing at once
   ref_cover      : array [diagonal_t] of span_t;
   pending_diag   : array [seed_id_t] of diagonal_t;
+
+  -- exact runs and the suppressed seeds, which the reference still decides
+  run            : array [diagonal_t] of run_t;
+  pred_seen      : array [diagonal_t] of boolean;
+  expand_drop    : boolean;
+  ghost          : array [seed_id_t] of ghost_t;
 
 -- ============================================================================
 -- Helpers
@@ -264,6 +283,31 @@ end;
 -- Reference check, once per seed
 -- ============================================================================
 
+-- A suppressed seed takes the reference decision in its queue place, so it
+-- must be a drop there. Extensions on its diagonal keep their order, so the
+-- reference coverage is the one of that place.
+procedure resolve_ghosts();
+var older: boolean;
+begin
+  for g: seed_id_t do
+    if ghost[g].valid then
+      older := false;
+      for j: seed_id_t do
+        if j < ghost[g].ahead & !isundefined(pending_diag[j]) then
+          if pending_diag[j] = ghost[g].d then
+            older := true;
+          end;
+        end;
+      end;
+      if !older then
+        assert covers(ref_cover[ghost[g].d], ghost[g].q) "suppressed seed not covered in its queue place";
+        undefine ghost[g];
+        ghost[g].valid := false;
+      end;
+    end;
+  end;
+end;
+
 -- A drop may overtake older seeds of its diagonal, because the coverage above
 -- a later seed's L only grows. An extension may not.
 procedure decide(s: seed_t; drop: boolean);
@@ -276,6 +320,9 @@ begin
   end;
   assert drop = covers(ref_cover[s.d], s.q) "drop decision differs from the reference";
   undefine pending_diag[s.id];
+  if drop then
+    resolve_ghosts();
+  end;
 end;
 
 procedure issue(u: unit_t; s: seed_t; capture: span_t; superseded: boolean; wide: boolean);
@@ -288,8 +335,11 @@ begin
   flight[u].published := false;
   undefine flight[u].right_end;
   flight[u].superseded := superseded;
-  flight[u].hsp := hsp_of(s.q, wide);
+  -- an exact run carries every HSP of its diagonal over the whole query,
+  -- because all slots that view it share QUERY_LO and QUERY_HI
+  flight[u].hsp := hsp_of(s.q, wide | (run[s.d] = EXACT & BUG != 10));
   ref_cover[s.d] := hull(live_cover(ref_cover[s.d], s.q), flight[u].hsp);
+  resolve_ghosts();
 end;
 
 procedure free_unit(u: unit_t);
@@ -357,8 +407,15 @@ begin
   undefine pick_oldest;
   for d: diagonal_t do
     ref_cover[d] := empty_cover();
+    run[d] := OPEN;
+    pred_seen[d] := false;
   end;
   undefine pending_diag;
+  expand_drop := false;
+  for g: seed_id_t do
+    undefine ghost[g];
+    ghost[g].valid := false;
+  end;
 end;
 
 startstate "pass_start"
@@ -692,12 +749,28 @@ ruleset wide: boolean do
     read_stage := next_read;
     replay_request := miss;
 
-    -- expansion into the queue
+    -- expansion into the queue, a suppressed seed is dropped ahead of it
     if expand.valid then
-      queue[emitted] := expand;
-      queue[emitted].id := emitted;
-      pending_diag[emitted] := expand.d;
-      emitted := emitted + 1;
+      if expand.q = 1 & expand_drop then
+        given := false;
+        for g: seed_id_t do
+          if !given & !ghost[g].valid then
+            given := true;
+            ghost[g].valid := true;
+            ghost[g].q := expand.q;
+            ghost[g].d := expand.d;
+            ghost[g].ahead := emitted;
+          end;
+        end;
+        assert given "more suppressed seeds than seeds";
+        expand_drop := false;
+        resolve_ghosts();
+      else
+        queue[emitted] := expand;
+        queue[emitted].id := emitted;
+        pending_diag[emitted] := expand.d;
+        emitted := emitted + 1;
+      end;
       if expand_more then
         expand.q := 1;
         expand.d := expand.d - 1;
@@ -713,13 +786,26 @@ end;
 -- Seed stream, in queue order
 -- ============================================================================
 
+-- The first seed on a diagonal fixes whether the coordinate that its word
+-- leaves out matches as well, so that the diagonal holds an exact run.
+procedure note_run(d: diagonal_t; exact: boolean);
+begin
+  if SUPPRESS & run[d] = OPEN then
+    run[d] := (exact ? EXACT : BROKEN);
+  end;
+end;
+
 -- kind 0 and 2 start at query coordinate 0 and 1, kind 1 is a word that also
--- occurs at coordinate 1
-ruleset offset: 0..WINDOW-1; kind: 0..2 do
+-- occurs at coordinate 1. A seed at coordinate 1 on an exact run is
+-- suppressed when the seed at coordinate 0 on its diagonal came first and
+-- belongs to the same slot (own).
+ruleset offset: 0..WINDOW-1; kind: 0..2; exact: boolean; own: boolean do
   rule "seed_arrive"
     !stream_done & !expand.valid & release >= offset
     & released + (kind = 1 ? 2 : 1) <= SEEDS
   ==>
+  var
+    e : diagonal_t;
   begin
     released := released + (kind = 1 ? 2 : 1);
     expand.valid := true;
@@ -727,6 +813,22 @@ ruleset offset: 0..WINDOW-1; kind: 0..2 do
     expand.q := (kind = 2 ? 1 : 0);
     expand.d := release - offset - expand.q;
     expand_more := kind = 1;
+    note_run(expand.d, exact);
+    if kind = 1 then
+      note_run(expand.d - 1, exact);
+    end;
+
+    -- the coordinate 1 occurrence and its predecessor test
+    if expand.q = 0 then
+      if SUPPRESS then
+        pred_seen[expand.d] := true;
+      end;
+    end;
+    e := (kind = 1 ? expand.d - 1 : expand.d);
+    expand_drop := false;
+    if kind != 0 & SUPPRESS & run[e] = EXACT & own then
+      expand_drop := pred_seen[e] | BUG = 9;
+    end;
   end;
 end;
 
@@ -841,7 +943,7 @@ end;
 -- ============================================================================
 
 invariant "every finished pass decided every seed"
-  lane_idle() -> forall j: seed_id_t do isundefined(pending_diag[j]) end;
+  lane_idle() -> forall j: seed_id_t do isundefined(pending_diag[j]) & !ghost[j].valid end;
 
 invariant "no queued seed is lost before its decision"
   commit_pointer < emitted
