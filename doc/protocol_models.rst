@@ -12,8 +12,8 @@ alzette-blastn search card: protocol models
 Two protocols of the card are model-checked with Murphi (rumur) before their
 RTL is trusted: the host link (frames, chunk commit, freeze, replay and
 acknowledgement across bridge loss and domain resets) and the dispatcher
-pipeline (miss and replay, reserved units, wait ring, diagonal table,
-extensions in flight, early drop and extension reset). Each model is written
+pipeline (exact-run suppression, miss and replay, reserved units, wait ring,
+diagonal table, extensions in flight, early drop and extension reset). Each model is written
 at the smallest size at which requests collide. A message that a state does
 not expect is an error, and idle fields are undefined so that equivalent
 states merge.
@@ -21,28 +21,36 @@ states merge.
 ``make -f formal/murphi/Makefile model`` generates C with rumur (two
 threads), compiles it with ``cc -O2 -mcx16 -pthread`` and runs every
 configuration below. ``formal/murphi/run_model.sh`` fails a run on any error,
-deadlock or liveness failure, on a time-out (300 s, or 1,200 s for the
-dispatcher runs), and on a log without a final state count. ``make -f
+deadlock or liveness failure, on a time-out (300 s), and on a log without a
+final state count. ``make -f
 formal/murphi/Makefile model-selftest`` builds copies with one bug switch set
 each (section 6) and passes only when every copy fails with its own error.
 Runs are made outside CI.
 
 The runs are listed below with their state counts and wall times on two
 cores, all from one run of ``make -f formal/murphi/Makefile model`` after the
-dispatcher model's last change, made while a release run loaded the
-machine. Most of a dispatcher run's time goes to the liveness check after the
-states have been explored.
+dispatcher model's last change (commit 0857359), made while other jobs
+loaded the machine. Most of a dispatcher run's time goes to the liveness
+check after the states have been explored.
 
-===============  ===========================================  ==========  =======
-Run              Faults enabled                               States      Time
-===============  ===========================================  ==========  =======
-link_loss        bridge clock loss, host read stall           5,128,326   61 s
-link_restart     host death in mid-frame, false header        1,620,815   20 s
-chunk_sdram      SDRAM reset, false header                    4,756,212   57 s
-chunk_link       bridge clock loss, host death in mid-frame   6,355,377   83 s
-dispatcher       extension reset                              10,423,102  355 s
-dispatcher_ring  none, four seeds behind one unit             6,489,056   183 s
-===============  ===========================================  ==========  =======
+================  ============================================  ==========  =======
+Run               Faults or features enabled                    States      Time
+================  ============================================  ==========  =======
+link_loss         bridge clock loss, host read stall            5,128,326   120 s
+link_restart      host death in mid-frame, false header         1,620,815   41 s
+chunk_sdram       SDRAM reset, false header                     4,756,212   93 s
+chunk_link        bridge clock loss, host death in mid-frame    6,355,377   119 s
+dispatcher        exact-run suppression, one unit               2,247,062   138 s
+dispatcher_units  two units, three release positions            944,618     58 s
+dispatcher_reset  extension reset, two seeds                    325,168     22 s
+dispatcher_ring   four seeds behind one unit                    2,541,186   155 s
+================  ============================================  ==========  =======
+
+The dispatcher runs before suppression was added had 10,423,102 states
+(355 s, one run with two units, three seeds and an extension reset) and
+6,489,056 (183 s, the ring run at four release positions). On the loaded
+machine the first was stopped unfinished after 416 s and the second timed
+out at 300 s, so they were cut to the runs above (section 3.4).
 
 2 Host link model
 =================
@@ -163,6 +171,9 @@ cycles.
 Stage or table     Behaviour in the model
 =================  ==========================================================
 Expansion          queue head, one expanded seed per cycle in list order
+Suppression        an expanded seed whose predecessor seed of its slot has
+                   been expanded is dropped at the expansion and never
+                   enters the feed queue
 Feed queue         every expanded seed of the pass, with a read pointer and a
                    commit pointer
 Read stage         table read of entry d mod M, popped from the queue every
@@ -220,31 +231,36 @@ on. The first seed read again after a select reads the table after the
 write, looks up the in-flight table after the release or reissue, and
 reaches the decision after the hold.
 
-The two runs use the sizes below. Three expanded seeds never hold more than
-two seeds in the ring, so the second run fills the ring with four seeds
-behind one unit.
+The three runs use the sizes below. Each one is cut to stay under five
+minutes on two cores. Suppression runs in the first only, because a
+suppressed seed never reaches a unit, the ring or an extension reset. Three
+expanded seeds never hold more than two seeds in the ring, so the ring run
+fills it with four seeds behind one unit.
 
-=====================  ================================  ====================
-Size                   dispatcher                        dispatcher_ring
-=====================  ================================  ====================
-Database positions     4                                 4
-Window W               2                                 2
-Query coordinates      0 to 2, seed words of 2           as dispatcher
-                       coordinates starting at 0 or 1,
-                       one query word repeated at both
-                       starts
-Diagonals              -1 to 3                           -1 to 3
-Table entries M        3 (the smallest legal size,       3
-                       W + 2 - 1)
-Units                  2                                 1
-Wait ring slots        2                                 2
-Expanded seeds         3 per pass                        4 per pass
-Extension resets       1                                 0
-=====================  ================================  ====================
+=====================  ==========================  ================  ================
+Size                   dispatcher                  dispatcher_reset  dispatcher_ring
+=====================  ==========================  ================  ================
+Database positions     4                           4                 3
+Window W               2                           2                 2
+Query coordinates      0 to 2, seed words of 2     as dispatcher     as dispatcher
+                       coordinates starting at 0
+                       or 1, one query word
+                       repeated at both starts
+Diagonals              -1 to 3                     -1 to 3           -1 to 2
+Table entries M        3 (the smallest legal       3                 3
+                       size, W + 2 - 1)
+Units                  1                           2                 1
+Wait ring slots        2                           2                 2
+Expanded seeds         3 per pass                  2 per pass        4 per pass
+Extension resets       0                           1                 0
+Suppression            on                          off               off
+=====================  ==========================  ================  ================
 
 Non-deterministic choices are the release of each seed (window offset, query
-start and repeat), the cycles in which seeds arrive and the release position
-advances, the HSP of each extension (the seed word, or the word widened by
+start and repeat), whether the first seed on a diagonal lies in an exact run
+over coordinates 0 to 2, whether a later seed at coordinate 1 belongs to the
+slot of the seed at coordinate 0 on its diagonal, the cycles in which seeds
+arrive and the release position advances, the HSP of each extension (the seed word, or the word widened by
 one coordinate on one side), the cycle in which each unit is sent, steps,
 publishes and completes, and the moment of the extension reset. A step may
 leave its end unpublished, which stands for a progress report that a later
@@ -259,6 +275,15 @@ state: the coverage of every diagonal, updated when an extension is issued
 with the live cut of rule 3 and the HSP that the extension will return, as
 if it had finished at once. With W = 2 and query starts 0 and 1, L is always
 0, so the cut never removes coverage at these sizes.
+
+A seed at coordinate 1 is suppressed when its diagonal holds an exact run and
+the seed at coordinate 0 on that diagonal, of the same slot, was expanded
+before it. Every HSP on an exact run covers coordinates 0 to 2, because each
+slot that views them carries the same query limits. The suppressed seed
+keeps its place in the reference: once every seed queued ahead of it on its
+diagonal is decided, the reference coverage must contain its word, which is
+a drop. Because extensions on a diagonal are issued in queue order, that
+coverage is exactly what the specification's filter would meet.
 
 ===========  ================================================================
 Class        Property
@@ -276,7 +301,8 @@ Order        every fire commits the oldest uncommitted seed; no queued seed
              is lost before its decision (it is in a stage or at the read
              pointer, or a replay is pending); no seed is extended while an
              older seed of its diagonal is undecided; no seed is decided
-             twice; every seed of a finished pass is decided
+             twice; every seed of a finished pass is decided; a suppressed
+             seed is covered in its queue place
 Progress     from every reachable state the pass can finish (rumur
              liveness); no state only stutters
 ===========  ================================================================
@@ -291,27 +317,40 @@ formal/murphi/Makefile model-selftest``, and the trace length counts the
 rules fired after the start state.
 
 The switches, the error each copy ends with and the figures of that run are
-listed below. BUG = 5 is not used, because bug 5 is the table size.
+listed below. BUG = 5 is not used, because bug 5 is the table size. The
+copies of switches 1 to 7 keep the model's full size (section 3.4), which
+includes suppression.
 
-=========  ===============  =====================================  ==================================  =========  =====
-Switch     Run              Change                                 Error found                         States     Trace
-=========  ===============  =====================================  ==================================  =========  =====
-BUG = 1    dispatcher       tag floor(d / M) + 1                   decision differs from the           857,449    21
-                                                                   reference
-BUG = 2    dispatcher       table write without the superseded     entry overwritten by an older       163,100    33
-                            flag                                   diagonal
-BUG = 3    dispatcher       completion without the lane replay     queued seed lost before its         49,650     16
-                                                                   decision
-BUG = 4    dispatcher       reports of any epoch accepted          extension sent to a unit that is    668,606    39
-                                                                   still running
-TABLE = 2  dispatcher       table one entry below the legal size   entry overwritten by an older       412,793    28
-                                                                   diagonal
-BUG = 6    dispatcher       rewind to the seed after the missed    queued seed lost before its         7,899      11
-                            one                                    decision
-BUG = 7    dispatcher       reservation kept after the             extension issued on a busy unit     1,238      14
-                            allocation
-BUG = 8    dispatcher_ring  room from count < depth                wait insert into a valid slot       232,086    12
-=========  ===============  =====================================  ==================================  =========  =====
+==========  ===============  =====================================  ==================================  =========  =====
+Switch      Run              Change                                 Error found                         States     Trace
+==========  ===============  =====================================  ==================================  =========  =====
+BUG = 1     full size        tag floor(d / M) + 1                   decision differs from the           5,843,753  16
+                                                                    reference
+BUG = 2     full size        table write without the superseded     entry overwritten by an older       3,349,781  23
+                             flag                                   diagonal
+BUG = 3     full size        completion without the lane replay     queued seed lost before its         81,759     16
+                                                                    decision
+BUG = 4     full size        reports of any epoch accepted          extension sent to a unit that is    2,152,765  39
+                                                                    still running
+TABLE = 2   full size        table one entry below the legal size   entry overwritten by an older       611,144    25
+                                                                    diagonal
+BUG = 6     full size        rewind to the seed after the missed    queued seed lost before its         289,373    14
+                             one                                    decision
+BUG = 7     full size        reservation kept after the             extension issued on a busy unit     59,237     11
+                             allocation
+BUG = 8     dispatcher_ring  room from count < depth                wait insert into a valid slot       63,383     14
+BUG = 9     dispatcher       suppression without the predecessor    suppressed seed not covered in its  43         2
+                             seed, as when the lane range test is   queue place
+                             left out
+BUG = 10    dispatcher       HSPs of an exact run cut short, as     suppressed seed not covered in its  17,610     8
+                             when slots on shared coordinates       queue place
+                             carry other query limits
+==========  ===============  =====================================  ==================================  =========  =====
+
+BUG = 10 stands for the case of design review G7-1 at the model's size. An
+HSP on an exact run may stop at coordinate 1, as the shorter query's HSP
+stops at its QUERY_HI in that case, and the suppressed successor is then
+left outside the coverage that the specification's filter would meet.
 
 3.4 Left out
 ------------
@@ -326,11 +365,27 @@ are not modelled, so every completion records coverage, and the result
 formatter is left out: an extended seed stands for one offered HSP, and the
 merge never waits for the formatter. The report channel holds one report.
 
-Three expanded seeds per pass keep the full run between six and nine
-minutes, so a chain of more than two waiting seeds is checked only in the
-ring run, which has one unit and no extension reset. Neither run reaches two survivors of one
+The model at its full size (two units, three seeds, four release positions,
+one extension reset and suppression) ran past five minutes, so no passing
+run has all of these at once. An extension reset is checked with two seeds,
+two units with three seeds only without a reset, and suppression only with
+one unit and no reset, which is enough because a suppressed seed never
+reaches a unit, the ring or the report channel. The bug switches of section
+3.3 other than 8 to 10 run at the full size and stop at their first error. A
+chain of more than two waiting seeds is checked only in the ring run, which
+has one unit and no extension reset. No run reaches two survivors of one
 unit on both sides of the ring head, which needs three query starts, so the
-oldest-survivor rule across the ring's wrap is not checked. The slots that
+oldest-survivor rule across the ring's wrap is not checked.
+
+The exact-run test itself is abstracted into two choices, whether a diagonal
+holds an exact run and whether a seed at coordinate 1 shares its slot with
+the seed at coordinate 0. The bases, the lane range, the piece bounds and
+the masks of release 2.0 are not modelled, so the model checks that the
+filter decides as the specification for every stream that suppression can
+leave, not that the RTL's test finds the predecessor. The unit testbenches
+check that test against the loader's query bases and the lanes' prior
+bases. Suppression under a seed word fault (design review, G7-5) is outside
+the model, because seed word faults are. The slots that
 the ring frees only in order (design review, D-2) and its depth under the
 fetch latency (D-3) are rate questions and are not modelled.
 
@@ -440,6 +495,11 @@ D12   Each lane holds one idle unit for its next extension, and the     dispatch
 D13   The wait ring's room flag trails its count by a cycle, so it is   dispatcher bug 8
       set only while the ring held fewer than depth - 1 seeds. The
       ring can then reach its depth and no more.
+D14   An expanded seed is suppressed at the expansion only when its     dispatcher bugs
+      predecessor is a seed of its own slot, which therefore lies       9, 10
+      ahead of it in the queue, and only while every slot that views
+      a store coordinate carries the same QUERY_LO and QUERY_HI. It
+      then enters no stage of the filter and changes no state.
 ====  ================================================================  ================
 
 5 Counterexamples and directed tests
