@@ -52,8 +52,12 @@ package alz_pkg;
   // --------------------------------------------------------------------------
   // Seeds and extensions
   // --------------------------------------------------------------------------
-  // Arbiter to dispatcher, one stream per lane in queue order
+  // Arbiter to dispatcher, one stream per lane in queue order. The prior
+  // base is the database base at position - 1, valid when that base lies
+  // in the lane's range.
   typedef struct packed {
+    logic              prior_valid;
+    logic [1:0]        prior_base;
     logic [POS_W-1:0]  position;
     logic [SLOT_W-1:0] slot;
     logic [QPOS_W-1:0] qpos;

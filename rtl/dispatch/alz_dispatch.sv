@@ -30,6 +30,9 @@ module alz_dispatch
   input  logic [SLOT_W-1:0]       next_slot,
   input  logic [QPOS_W-1:0]       next_position,
   input  logic [QPOS_W-1:0]       next_entry,
+  input  logic                    prior_write,
+  input  logic [QPOS_W-1:0]       prior_position,
+  input  logic [1:0]              prior_base,
 
   output logic                    issue_valid,
   input  logic                    issue_ready,
@@ -47,8 +50,15 @@ module alz_dispatch
   output logic [LANES-1:0][31:0]  expanded,
   output logic [LANES-1:0][31:0]  dropped,
   output logic [LANES-1:0][31:0]  early_drops,
+  output logic [LANES-1:0][31:0]  suppressed,
   output logic [31:0]             issued,
-  output logic [31:0]             faults
+  output logic [31:0]             faults,
+
+  // Probes for the unit testbench, left open in alz_core
+  output logic [LANES-1:0]        probe_miss,
+  output logic [LANES-1:0]        probe_extend,
+  output logic                    probe_free_any,
+  output logic                    probe_issue_full
 );
 
   localparam int DROP_W = $clog2(WAIT_DEPTH + 1);
@@ -250,6 +260,7 @@ module alz_dispatch
   logic [LANES-1:0]              next_enable;
   logic [LANES-1:0][12:0]        next_address;
   logic [LANES-1:0][QPOS_W:0]    next_data;
+  logic [LANES-1:0][1:0]         prior_data;
 
   // The loader writes between passes only, so lane 0 shares the write port.
   // Each entry carries its end flag in a ninth bit, and the list is kept in
@@ -267,6 +278,20 @@ module alz_dispatch
     .b_read_data(next_data[1])
   );
 
+  // Query base before each piece position, read with the list entry. The
+  // loader writes it at a time of its own, so it has a block RAM of its own.
+  alz_dispatch_ram #(.WIDTH(2), .DEPTH(SLOTS * 256)) prior_list (
+    .clk(clk),
+    .a_enable(prior_write || next_enable[0]),
+    .a_write(prior_write),
+    .a_address(prior_write ? {next_slot, prior_position} : next_address[0]),
+    .a_write_data(prior_base),
+    .a_read_data(prior_data[0]),
+    .b_enable(next_enable[1]),
+    .b_address(next_address[1]),
+    .b_read_data(prior_data[1])
+  );
+
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
@@ -276,6 +301,7 @@ module alz_dispatch
   logic [LANES-1:0]                 feed_empty;
   logic [LANES-1:0]                 seed_taken;
   logic [LANES-1:0]                 expanded_one;
+  logic [LANES-1:0]                 suppressed_one;
   logic [LANES-1:0]                 chain_fault;
 
   // Table read, table data, look stage
@@ -319,7 +345,7 @@ module alz_dispatch
   logic [LANES-1:0]                 decide_drop;
   logic [LANES-1:0]                 decide_early;
   logic [LANES-1:0]                 decide_wait;
-  logic [LANES-1:0]                 decide_extend /* verilator public_flat_rd */;
+  logic [LANES-1:0]                 decide_extend;
   logic [LANES-1:0][UNIT_W-1:0]     decide_unit;
   logic [LANES-1:0]                 decide_ahead;
 
@@ -330,7 +356,7 @@ module alz_dispatch
   logic [LANES-1:0] fire;
   (* keep *) logic [LANES-1:0] wait_insert;
   logic [LANES-1:0] able;
-  logic [LANES-1:0] miss /* verilator public_flat_rd */;
+  logic [LANES-1:0] miss;
   logic [LANES-1:0] replay_request;
   logic [LANES-1:0] rewind;
   logic [LANES-1:0] wait_room;
@@ -347,7 +373,7 @@ module alz_dispatch
   logic [UNIT_W-1:0]            free_head;
   logic [UNIT_W-1:0]            free_tail;
   logic [UNIT_W:0]              free_count;
-  logic                         free_any /* verilator public_flat_rd */;
+  logic                         free_any;
   logic                         free_last;
   logic [UNIT_W-1:0]            free_unit;
   logic [UNIT_W-1:0]            free_following;
@@ -468,10 +494,11 @@ module alz_dispatch
       .seed_valid(seed_valid[lane]), .seed_ready(feed_ready[lane]), .seed(seed[lane]),
       .base_write(slot_cfg_write), .base_slot(slot_cfg_slot), .base_data(slot_cfg_data.base),
       .next_enable(next_enable[lane]), .next_address(next_address[lane]),
-      .next_data(next_data[lane]),
+      .next_data({prior_data[lane], next_data[lane]}),
       .head_valid(head_valid[lane]), .head_pop(head_valid[lane]), .head(head[lane]),
       .commit(fire[lane]), .rewind(rewind[lane]),
       .seed_taken(seed_taken[lane]), .expanded_one(expanded_one[lane]),
+      .suppressed_one(suppressed_one[lane]),
       .chain_fault(chain_fault[lane]), .empty(feed_empty[lane])
     );
 
@@ -965,7 +992,7 @@ module alz_dispatch
   logic              pick_load;
   logic              read_out_valid;
   logic [UNIT_W-1:0] read_out_unit;
-  logic              issue_full /* verilator public_flat_rd */;
+  logic              issue_full;
   logic              issue_load;
 
   assign send_candidate = busy & to_send & ~exclude;
@@ -1116,6 +1143,7 @@ module alz_dispatch
   // Increments are registered first, so the counters trail by up to four cycles.
   logic [LANES-1:0]             seed_step;
   logic [LANES-1:0]             expand_step;
+  logic [LANES-1:0]             suppress_step;
   logic [LANES-1:0][DROP_W:0]   drop_step;
   logic [LANES-1:0][DROP_W:0]   early_step;
   logic [1:0]                   issue_step;
@@ -1123,11 +1151,13 @@ module alz_dispatch
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      seed_step[lane]   <= seed_taken[lane];
-      expand_step[lane] <= expanded_one[lane];
-      drop_step[lane]   <= (DROP_W + 1)'(fire[lane] && decide_drop[lane])
-                         + (DROP_W + 1)'(progress_drops[lane]) + (DROP_W + 1)'(resolve_drops[lane]);
-      early_step[lane]  <= (DROP_W + 1)'(fire[lane] && decide_early[lane]) + (DROP_W + 1)'(progress_drops[lane]);
+      seed_step[lane]     <= seed_taken[lane];
+      expand_step[lane]   <= expanded_one[lane];
+      suppress_step[lane] <= suppressed_one[lane];
+      drop_step[lane]     <= (DROP_W + 1)'(fire[lane] && decide_drop[lane])
+                           + (DROP_W + 1)'(progress_drops[lane]) + (DROP_W + 1)'(resolve_drops[lane])
+                           + (DROP_W + 1)'(suppressed_one[lane]);
+      early_step[lane]    <= (DROP_W + 1)'(fire[lane] && decide_early[lane]) + (DROP_W + 1)'(progress_drops[lane]);
     end
     issue_step <= 2'(lane_alloc[0]) + 2'(lane_alloc[1]) + 2'(reissue);
     fault_step <= 2'(state == RESOLVE && done_fault) + 2'(chain_fault[0]) + 2'(chain_fault[1]);
@@ -1139,6 +1169,7 @@ module alz_dispatch
       expanded    <= '0;
       dropped     <= '0;
       early_drops <= '0;
+      suppressed  <= '0;
       issued      <= '0;
       faults      <= '0;
     end else begin
@@ -1147,10 +1178,16 @@ module alz_dispatch
         expanded[lane]    <= expanded[lane] + 32'(expand_step[lane]);
         dropped[lane]     <= dropped[lane] + 32'(drop_step[lane]);
         early_drops[lane] <= early_drops[lane] + 32'(early_step[lane]);
+        suppressed[lane]  <= suppressed[lane] + 32'(suppress_step[lane]);
       end
       issued <= issued + 32'(issue_step);
       faults <= faults + 32'(fault_step);
     end
+
+  assign probe_miss       = miss;
+  assign probe_extend     = decide_extend;
+  assign probe_free_any   = free_any;
+  assign probe_issue_full = issue_full;
 
   // Seed ports
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ready

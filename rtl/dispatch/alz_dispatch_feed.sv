@@ -21,7 +21,7 @@ module alz_dispatch_feed
 
   output logic                    next_enable,
   output logic [12:0]             next_address,
-  input  logic [QPOS_W:0]         next_data,        // end flag and entry
+  input  logic [QPOS_W+2:0]       next_data,        // prior query base, end flag and entry
 
   // Queue to the filter: entries leave at commit, and a rewind replays
   // every entry taken since the last commit
@@ -33,6 +33,7 @@ module alz_dispatch_feed
 
   output logic                    seed_taken,
   output logic                    expanded_one,
+  output logic                    suppressed_one,
   output logic                    chain_fault,
   output logic                    empty
 );
@@ -42,6 +43,7 @@ module alz_dispatch_feed
 
   typedef struct packed {
     seed_t             seed;
+    logic [1:0]        prior;
     logic [QPOS_W-1:0] next;
   } staged_t;
 
@@ -84,9 +86,11 @@ module alz_dispatch_feed
   logic                  fetch_2;
   seed_t                 fetch_seed_2;
   logic [QPOS_W-1:0]     fetch_next_2;
+  logic [1:0]            fetch_prior_2;
   logic                  chain_valid;
   logic                  chain_continues;
   logic [QPOS_W-1:0]     chain_next;
+  logic [1:0]            chain_prior;
 
   assign fetch        = waiting_valid && stage_credit != '0 && !chain_read && enable;
   assign next_enable  = fetch || chain_read;
@@ -108,9 +112,12 @@ module alz_dispatch_feed
   always_ff @(posedge clk) begin
     fetch_seed_1 <= waiting;
     fetch_seed_2 <= fetch_seed_1;
-    fetch_next_2 <= next_data[QPOS_W-1:0];
-    if (chain_1)
-      chain_next <= next_data[QPOS_W-1:0];
+    fetch_next_2  <= next_data[QPOS_W-1:0];
+    fetch_prior_2 <= next_data[QPOS_W+2:QPOS_W+1];
+    if (chain_1) begin
+      chain_next  <= next_data[QPOS_W-1:0];
+      chain_prior <= next_data[QPOS_W+2:QPOS_W+1];
+    end
   end
 
   // Staging buffer, first occurrence and its list entry. Its head is held
@@ -126,7 +133,7 @@ module alz_dispatch_feed
   alz_dispatch_fifo #(.WIDTH($bits(staged_t)), .DEPTH_LOG2(STAGE_LOG2)) staging (
     .clk(clk), .rst(rst),
     .write_valid(fetch_2), .write_ready(),
-    .write_data({fetch_seed_2, fetch_next_2}),
+    .write_data({fetch_seed_2, fetch_prior_2, fetch_next_2}),
     .read_valid(stage_out_valid), .read_ready(stage_load), .read_data(stage_out),
     .level()
   );
@@ -162,6 +169,8 @@ module alz_dispatch_feed
   logic                 at_limit;
   logic [POS_W-1:0]     current_position;
   logic [SLOT_W-1:0]    current_slot;
+  logic                 current_prior_valid;
+  logic [1:0]           current_prior_base;
   logic [QUEUE_LOG2:0]  credit;
   logic                 credit_any;
   logic                 candidate_more;
@@ -170,6 +179,8 @@ module alz_dispatch_feed
   logic [QPOS_W-1:0]    candidate_offset;
   logic [QPOS_W-1:0]    candidate_next;
   logic                 emit;
+  logic                 suppress;
+  logic                 suppressed;
 
   assign candidate_valid  = chain_active ? chain_valid : staged_valid;
   assign candidate_offset = chain_active ? chain_offset : staged.seed.qpos;
@@ -180,6 +191,17 @@ module alz_dispatch_feed
   assign chain_read       = candidate_more && credit_any;
   assign chain_address    = {chain_active ? current_slot : staged.seed.slot, candidate_next};
   assign expanded_one     = emit;
+  assign suppressed_one   = suppressed;
+
+  // Exact-run suppression. An occurrence whose query base before it equals
+  // the database base before the seed word has its predecessor seed queued
+  // ahead of it, which covers it, so it is dropped here and returns its
+  // credit. Occurrence 0 has no query base before it in the piece.
+  always_comb
+    if (chain_active)
+      suppress = current_prior_valid && chain_offset != '0 && chain_prior == current_prior_base;
+    else
+      suppress = staged.seed.prior_valid && staged.seed.qpos != '0 && staged.prior == staged.seed.prior_base;
 
   // A valid list ends within 254 steps, so a walk that reaches step 255
   // without an end follows a corrupt list. It stops after that occurrence and
@@ -195,6 +217,7 @@ module alz_dispatch_feed
       chain_valid     <= 1'b0;
       chain_continues <= 1'b0;
       returned        <= 1'b0;
+      suppressed      <= 1'b0;
       credit          <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
       credit_any      <= 1'b1;
     end else begin
@@ -208,8 +231,10 @@ module alz_dispatch_feed
         chain_continues <= !next_data[QPOS_W];
       end
       returned   <= commit;
-      credit     <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned);
-      credit_any <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned) != '0;
+      suppressed <= emit && suppress;
+      credit     <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned) + (QUEUE_LOG2 + 1)'(suppressed);
+      credit_any <= credit - (QUEUE_LOG2 + 1)'(emit) + (QUEUE_LOG2 + 1)'(returned) + (QUEUE_LOG2 + 1)'(suppressed)
+                    != '0;
     end
 
   always_ff @(posedge clk) begin
@@ -219,8 +244,10 @@ module alz_dispatch_feed
       chain_limit  <= chain_active && chain_steps == QPOS_W'(254);
     end
     if (stage_pop) begin
-      current_position <= staged.seed.position;
-      current_slot     <= staged.seed.slot;
+      current_position    <= staged.seed.position;
+      current_slot        <= staged.seed.slot;
+      current_prior_valid <= staged.seed.prior_valid;
+      current_prior_base  <= staged.seed.prior_base;
     end
   end
 
@@ -234,7 +261,7 @@ module alz_dispatch_feed
   logic [QPOS_W-1:0]    offset_0;
 
   always_ff @(posedge clk) begin
-    valid_0 <= emit && !rst;
+    valid_0 <= emit && !suppress && !rst;
     if (chain_active) begin
       position_0 <= current_position;
       slot_0     <= current_slot;
@@ -339,7 +366,7 @@ module alz_dispatch_feed
   assign head       = memory[read_pointer[QUEUE_LOG2-1:0]];
 
   assign empty = !waiting_valid && !fetch_1 && !fetch_2 && !stage_out_valid && !staged_valid && !chain_active
-              && !valid_0 && !valid_1 && !valid_2 && valid_shift == '0
+              && !suppressed && !valid_0 && !valid_1 && !valid_2 && valid_shift == '0
               && commit_pointer == write_pointer;
 
 endmodule

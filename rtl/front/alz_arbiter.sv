@@ -23,7 +23,7 @@ module alz_arbiter
   // Window unit entries
   input  logic [SLOTS-1:0]         send,
   input  logic [SLOTS-1:0]         send_last,
-  input  logic [SLOTS-1:0][15:0]   send_data,
+  input  logic [SLOTS-1:0][18:0]   send_data,   // prior, position low byte, qpos
   output logic [SLOTS-1:0]         pop,
 
   // Seeds in queue order
@@ -207,10 +207,10 @@ module alz_arbiter
 
   logic [SLOTS-1:0]               arrive;
   logic [SLOTS-1:0]               arrive_last;
-  logic [SLOTS-1:0][15:0]         arrive_data;
+  logic [SLOTS-1:0][18:0]         arrive_data;
   logic [SLOTS-1:0][CREDITS-1:0]  held;
   logic [SLOTS-1:0][CREDITS-1:0]  held_last;
-  logic [SLOTS-1:0][15:0]         taken_data;
+  logic [SLOTS-1:0][18:0]         taken_data;
   logic [SLOTS-1:0]               take;
 
   always_ff @(posedge clk) begin
@@ -223,7 +223,7 @@ module alz_arbiter
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_buffer
-    logic [15:0]            buffer [2 ** BUFFER_LOG2];
+    logic [18:0]            buffer [2 ** BUFFER_LOG2];
     logic [BUFFER_LOG2-1:0] buffer_write;
     logic [BUFFER_LOG2-1:0] buffer_read;
     logic [CREDITS-1:0]     kept;
@@ -436,7 +436,7 @@ module alz_arbiter
   assign gather_any = |pop;
 
   logic [3:0]             write_valid;
-  logic [3:0][15:0]       write_data;
+  logic [3:0][18:0]       write_data;
   logic [3:0][2:0]        write_group;
   logic [3:0][1:0]        write_bank;
   logic [2:0]             write_count;
@@ -457,12 +457,12 @@ module alz_arbiter
             write_valid[i] <= 1'b1;
       end
     for (int i = 0; i < 4; i++) begin
-      logic [15:0] picked;
+      logic [18:0] picked;
       logic [2:0]  group;
       picked = '0;
       group  = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        picked = picked | (pop[4 * g + i] ? taken_data[4 * g + i] : 16'd0);
+        picked = picked | (pop[4 * g + i] ? taken_data[4 * g + i] : 19'd0);
         group  = group | (pop[4 * g + i] ? 3'(g) : 3'd0);
       end
       write_data[i]  <= picked;
@@ -475,10 +475,11 @@ module alz_arbiter
   // --------------------------------------------------------------------------
   // Queue banks
   // --------------------------------------------------------------------------
-  // Seed k of the queue goes to bank k mod 4. A seed word carries the low 14
+  // Seed k of the queue goes to bank k mod 4. A seed word carries the low 11
   // bits of its release position, and the high bits go to a side FIFO with a
   // flag on the first seed after they change.
-  localparam int HIGH_W = POS_W - 14;
+  localparam int LOW_W  = 11;
+  localparam int HIGH_W = POS_W - LOW_W;
   localparam int SIDE_DEPTH = 16;
   localparam int QUEUE_DEPTH = 2048;
 
@@ -488,7 +489,7 @@ module alz_arbiter
   logic              new_high;
 
   assign new_high = write_count != '0
-                    && (!high_known || write_position[POS_W-1:14] != last_high);
+                    && (!high_known || write_position[POS_W-1:LOW_W] != last_high);
 
   logic [HIGH_W-1:0] side_ram [SIDE_DEPTH];
   logic [4:0]        side_write;
@@ -497,7 +498,7 @@ module alz_arbiter
 
   always_ff @(posedge clk)
     if (new_high)
-      side_ram[side_write[3:0]] <= write_position[POS_W-1:14];
+      side_ram[side_write[3:0]] <= write_position[POS_W-1:LOW_W];
 
   logic [3:0]        bank_write;
   logic [3:0][8:0]   bank_row;
@@ -505,7 +506,7 @@ module alz_arbiter
 
   always_comb
     for (int b = 0; b < 4; b++) begin
-      logic [15:0]       picked;
+      logic [18:0]       picked;
       logic [SLOT_W-1:0] slot;
       picked        = '0;
       slot          = '0;
@@ -517,7 +518,7 @@ module alz_arbiter
           slot          = slot | {write_group[i], 2'(i)};
         end
       bank_row[b]  = write_pointer[10:2] + 9'(2'(b) < write_pointer[1:0]);
-      bank_data[b] = {2'(b) == write_pointer[1:0] && new_high, write_position[13:0],
+      bank_data[b] = {2'(b) == write_pointer[1:0] && new_high, write_position[LOW_W-1:0], picked[18:16],
                       write_position[7:0] - picked[15:8], slot, picked[7:0]};
     end
 
@@ -560,11 +561,13 @@ module alz_arbiter
   always_comb begin
     logic [HIGH_W-1:0] high;
     logic [POS_W-1:0]  release_at;
-    high              = decode_word[35] ? side_ram[side_read[3:0]] : current_high;
-    release_at        = {high, decode_word[34:21]};
-    decoded.position  = release_at - POS_W'(decode_word[20:13]);
-    decoded.slot      = decode_word[12:8];
-    decoded.qpos      = decode_word[7:0];
+    high                = decode_word[35] ? side_ram[side_read[3:0]] : current_high;
+    release_at          = {high, decode_word[34:24]};
+    decoded.prior_valid = decode_word[23];
+    decoded.prior_base  = decode_word[22:21];
+    decoded.position    = release_at - POS_W'(decode_word[20:13]);
+    decoded.slot        = decode_word[12:8];
+    decoded.qpos        = decode_word[7:0];
   end
 
   assign side_pop = decode_valid && decode_word[35];
@@ -587,7 +590,7 @@ module alz_arbiter
     end else begin
       write_pointer <= write_pointer + 12'(write_count);
       if (new_high) begin
-        last_high  <= write_position[POS_W-1:14];
+        last_high  <= write_position[POS_W-1:LOW_W];
         high_known <= 1'b1;
         side_write <= side_write + 1'b1;
       end

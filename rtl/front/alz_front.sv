@@ -70,6 +70,7 @@ module alz_front
   localparam int BRANCHES     = 8;
   localparam int LEAVES       = SLOTS / BRANCHES;
   localparam int DRAIN        = 32;
+  localparam int ENTRY_W      = 19;     // prior base and flag, position low byte, qpos
 
   // --------------------------------------------------------------------------
   // Pass control
@@ -131,6 +132,7 @@ module alz_front
   logic [1:0]              take_1;
   logic [1:0]              valid_1;
   logic [1:0][WORD_W-1:0]  word_1;
+  logic [1:0][2:0]         prior_1;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     alz_lane lane (
@@ -149,6 +151,8 @@ module alz_front
       .out_take       (take_1[l]),
       .out_word_valid (valid_1[l]),
       .out_word       (word_1[l]),
+      .out_prior_valid(prior_1[l][2]),
+      .out_prior_base (prior_1[l][1:0]),
       .position       (lane_position[l])
     );
   end
@@ -158,6 +162,7 @@ module alz_front
   logic [1:0][WORD_W-1:0]  hash_2;
   logic [1:0]              tick_2;
   logic [1:0][POS_W-1:0]   position_2;
+  logic [1:0][2:0]         prior_2;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -167,6 +172,7 @@ module alz_front
       hash_2[l]     <= word_hash(word_1[l]);
       tick_2[l]     <= take_1[l] && word_position[7:0] == 8'd0;
       position_2[l] <= word_position;
+      prior_2[l]    <= prior_1[l];
     end
   end
 
@@ -216,20 +222,24 @@ module alz_front
   // --------------------------------------------------------------------------
   // Word position to the window units
   // --------------------------------------------------------------------------
-  // The positions wait centrally and fan out through the same two register
-  // levels as the hashes, arriving with the table hits.
+  // The positions and prior bases wait centrally and fan out through the
+  // same two register levels as the hashes, arriving with the table hits.
   localparam int CENTRAL = FEED_TO_UNIT - 4;
 
   logic [CENTRAL:0][1:0]            delay_tick;
+  logic [CENTRAL:0][1:0][2:0]       delay_prior;
   logic [FEED_TO_UNIT:0][1:0][POS_W-1:0] delay_position;
   logic [1:0][9:0]                  reach;
 
   assign delay_tick[0]     = tick_2;
+  assign delay_prior[0]    = prior_2;
   assign delay_position[0] = position_2;
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= CENTRAL; i++)
-      delay_tick[i] <= delay_tick[i - 1];
+    for (int i = 1; i <= CENTRAL; i++) begin
+      delay_tick[i]  <= delay_tick[i - 1];
+      delay_prior[i] <= delay_prior[i - 1];
+    end
     for (int i = 1; i <= FEED_TO_UNIT; i++)
       delay_position[i] <= delay_position[i - 1];
     for (int l = 0; l < 2; l++)
@@ -238,6 +248,7 @@ module alz_front
 
   logic [BRANCHES-1:0][1:0]      unit_branch_tick;
   logic [BRANCHES-1:0][1:0][9:0] unit_branch_position;
+  logic [BRANCHES-1:0][1:0][2:0] unit_branch_prior;
   logic [BRANCHES-1:0][1:0][9:0] unit_branch_reach;
   logic [BRANCHES-1:0][3:0]      unit_branch_threshold;
   logic [BRANCHES-1:0]           unit_branch_clear;
@@ -245,6 +256,7 @@ module alz_front
   (* keep *) always_ff @(posedge clk)
     for (int b = 0; b < BRANCHES; b++) begin
       unit_branch_tick[b]      <= delay_tick[CENTRAL];
+      unit_branch_prior[b]     <= delay_prior[CENTRAL];
       for (int l = 0; l < 2; l++)
         unit_branch_position[b][l] <= delay_position[CENTRAL][l][9:0];
       unit_branch_reach[b]     <= reach;
@@ -262,12 +274,13 @@ module alz_front
   logic [1:0][SLOTS-1:0]       pop;
   logic [1:0][SLOTS-1:0]       send;
   logic [1:0][SLOTS-1:0]       send_last;
-  logic [1:0][SLOTS-1:0][15:0] send_data;
+  logic [1:0][SLOTS-1:0][ENTRY_W-1:0] send_data;
 
   for (genvar l = 0; l < 2; l++) begin : g_units
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic       leaf_tick;
       logic [9:0] leaf_position;
+      logic [2:0] leaf_prior;
       logic [9:0] leaf_reach;
       logic [3:0] leaf_threshold;
       logic       leaf_clear;
@@ -275,6 +288,7 @@ module alz_front
       (* keep *) always_ff @(posedge clk) begin
         leaf_tick      <= unit_branch_tick[s / LEAVES][l];
         leaf_position  <= unit_branch_position[s / LEAVES][l];
+        leaf_prior     <= unit_branch_prior[s / LEAVES][l];
         leaf_reach     <= unit_branch_reach[s / LEAVES][l];
         leaf_threshold <= unit_branch_threshold[s / LEAVES];
         leaf_clear     <= unit_branch_clear[s / LEAVES];
@@ -292,6 +306,7 @@ module alz_front
         .hit        (hit[s][l] && slot_enable_q[s]),
         .hit_qpos   (hit_qpos[s][l]),
         .position   (leaf_position),
+        .prior      (leaf_prior),
         .reach      (leaf_reach),
         .tick       (leaf_tick),
         .released   (released[l][s]),

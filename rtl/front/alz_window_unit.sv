@@ -17,6 +17,7 @@ module alz_window_unit
   input  logic              hit,
   input  logic [QPOS_W-1:0] hit_qpos,
   input  logic [9:0]        position,    // low bits of the word position
+  input  logic [2:0]        prior,       // valid flag and base before the word
   input  logic [9:0]        reach,       // low bits of position - (W - 1)
   input  logic              tick,        // the position is a multiple of 256
 
@@ -28,7 +29,7 @@ module alz_window_unit
   input  logic              pop,
   output logic              send,
   output logic              send_last,
-  output logic [15:0]       send_data    // position low byte, qpos
+  output logic [18:0]       send_data    // prior, position low byte, qpos
 );
 
   localparam int A     = DEPTH_LOG2;
@@ -90,7 +91,7 @@ module alz_window_unit
   // passed over by rel, and each released group is kept as its first entry
   // and the low bits of its last, so that the drain can jump over such
   // hits. A group holds at most T entries, so three bits mark its end.
-  logic [15:0]  ring   [DEPTH];
+  logic [18:0]  ring   [DEPTH];
   logic [A+2:0] groups [DEPTH];          // last entry mod 8, first entry
   logic [A-1:0] rel;
   logic [A:0]   group_write;
@@ -107,7 +108,7 @@ module alz_window_unit
   // keeps the window test off the write enable.
   always_ff @(posedge clk)
     if (hit) begin
-      ring[tail]                 <= {position[7:0], hit_qpos};
+      ring[tail]                 <= {prior, position[7:0], hit_qpos};
       recent[3'(tail)]           <= position[7:0];
       groups[group_write[A-1:0]] <= {3'(tail), rel};
     end

@@ -66,6 +66,7 @@ module alz_host
   input  logic               slot_failed,
   input  logic [2:0]         slot_select,
   input  logic [SLOTS-1:0]   slots_loaded,
+  input  logic               slot_shared,
 
   // Pass control
   output search_regs_t       search_regs,
@@ -487,7 +488,7 @@ module alz_host
     P_REGW_READ, P_REGW_WAIT, P_REGW_APPLY,
     P_REGR_WAIT, P_REGR_CHECK,
     P_STORE_READ, P_STORE_WAIT, P_STORE_SEND,
-    P_SLOT_READ, P_SLOT_WORD0, P_SLOT_WORD1, P_SLOT_WAIT, P_SLOT_CHECK,
+    P_SLOT_READ, P_SLOT_WORD0, P_SLOT_WORD1, P_SLOT_WAIT, P_SLOT_SHARE, P_SLOT_CHECK,
     P_SLOT_SEND, P_SLOT_BUILD,
     P_RESPOND, P_SETTLE
   } parse_t;
@@ -1175,11 +1176,15 @@ module alz_host
           p_state    <= P_SLOT_WAIT;
         end
 
+        // the loader's shared-limits check trails the fields by a cycle
         P_SLOT_WAIT:
+          p_state <= P_SLOT_SHARE;
+
+        P_SLOT_SHARE:
           p_state <= P_SLOT_CHECK;
 
         P_SLOT_CHECK:
-          if (!slot_good) begin
+          if (!slot_good || slot_shared) begin
             error(E_BAD_ARG);
             p_state <= P_RESPOND;
           end else begin

@@ -27,6 +27,7 @@ module alz_loader
   output logic                          load_ready,
   output logic                          load_done,
   output logic                          load_failed,
+  output logic                          load_shared,    // two cycles after load_config
 
   // Word table write
   output logic                          table_write,
@@ -42,6 +43,11 @@ module alz_loader
   output logic [SLOT_W-1:0]             next_slot,
   output logic [QPOS_W-1:0]             next_position,
   output logic [QPOS_W-1:0]             next_entry,
+
+  // Query base before each word position, beside the list
+  output logic                          prior_write,
+  output logic [QPOS_W-1:0]             prior_position,
+  output logic [1:0]                    prior_base,
 
   // Slot registers
   output logic [SLOTS-1:0]              slot_loaded,
@@ -206,7 +212,7 @@ module alz_loader
 
   // Walk over word positions
   logic [7:0]        position;
-  logic [WORD_W-1:0] word;
+  logic [WORD_W+1:0] word;                   // the word and the base before it
   logic [3:0]        primed;
   logic [QC_W-1:0]   feed_position;
   logic [31:0]       feed_word;
@@ -262,7 +268,7 @@ module alz_loader
   logic [WORD_W-1:0] word_hashed;
   logic [WORD_W-1:0] extract_hashed;
 
-  assign word_hashed        = word_hash(word);
+  assign word_hashed        = word_hash(word[WORD_W-1:0]);
   assign extract_hashed     = word_hash(word_of(extract_window[21:0]));
   assign extract_coordinate = piece_base + QC_W'(extract_first);
   assign way_match          = (way == 2'd2 ? way_tag : extract_tag) == tag;
@@ -358,12 +364,35 @@ module alz_loader
     end
 
   // ==========================================================================
+  // Query limits on shared coordinates
+  // ==========================================================================
+  // Exact-run suppression needs every slot that views a store coordinate to
+  // carry the same QUERY_LO and QUERY_HI, so the host refuses a slot that
+  // overlaps a loaded one under other limits. The check runs on the offered
+  // configuration whether or not it is valid, and the host reads it two
+  // cycles after the configuration settles.
+  logic [SLOTS-1:0] shares;
+  logic [13:0]      offered_end;
+
+  assign offered_end = 14'(load_config.base) + 14'(load_config.length);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      shares[s] <= slot_loaded[s] && load_slot != SLOT_W'(s)
+                && 14'(load_config.base) < 14'(slot_config[s].base) + 14'(slot_config[s].length)
+                && 14'(slot_config[s].base) < offered_end
+                && (load_config.query_lo != slot_config[s].query_lo || load_config.query_hi != slot_config[s].query_hi);
+    load_shared <= shares != '0;
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
   always_ff @(posedge clk) begin
     table_write  <= 1'b0;
     config_write <= 1'b0;
     next_write   <= 1'b0;
+    prior_write  <= 1'b0;
     load_done    <= 1'b0;
     load_started <= 1'b0;
 
@@ -418,7 +447,7 @@ module alz_loader
           if (!feed_valid || feed_address != feed_position[QC_W-1:4]) begin
             state <= FEED_WAIT;
           end else begin
-            word          <= {word[WORD_W-3:0], pick(feed_word, feed_position[3:0])};
+            word          <= {word[WORD_W-1:0], pick(feed_word, feed_position[3:0])};
             feed_position <= feed_position + QC_W'(1);
             if (primed == 4'd10) state <= HASH;
             else primed <= primed + 4'd1;
@@ -431,10 +460,15 @@ module alz_loader
           state        <= FEED;
         end
 
+        // The base before position 0 lies outside the piece, and the
+        // dispatcher never reads it
         HASH: begin
-          set   <= set_index(word_hashed, select);
-          tag   <= word_hashed[21:10];
-          state <= LOOK;
+          set            <= set_index(word_hashed, select);
+          tag            <= word_hashed[21:10];
+          prior_write    <= 1'b1;
+          prior_position <= position;
+          prior_base     <= word[WORD_W+1:WORD_W];
+          state          <= LOOK;
         end
 
         LOOK:

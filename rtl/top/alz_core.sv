@@ -305,6 +305,7 @@ module alz_core
   slot_cfg_t            slot_cfg;
   logic                 load_done;
   logic                 load_failed;
+  logic                 load_shared;
   logic [SLOT_W-1:0]    load_slot_latched;
   logic [SLOTS-1:0]     slot_loaded;
   logic [2:0]           config_select;
@@ -375,6 +376,7 @@ module alz_core
     .slot_failed          (load_failed),
     .slot_select          (config_select),
     .slots_loaded         (slot_loaded),
+    .slot_shared          (load_shared),
     .search_regs          (regs),
     .pass_start           (pass_start),
     .pass_buffer          (pass_buffer),
@@ -429,6 +431,9 @@ module alz_core
   logic [SLOT_W-1:0]    next_slot;
   logic [QPOS_W-1:0]    next_position;
   logic [QPOS_W-1:0]    next_entry;
+  logic                 prior_write;
+  logic [QPOS_W-1:0]    prior_position;
+  logic [1:0]           prior_base;
 
   // The host and the dispatcher each take their own copy of the slot being
   // built, so that neither net crosses the die. The loader's status bits
@@ -474,6 +479,7 @@ module alz_core
     .load_ready    (slot_ready),
     .load_done     (load_done),
     .load_failed   (load_failed),
+    .load_shared   (load_shared),
     .table_write   (table_write),
     .table_slot    (table_slot),
     .table_address (table_address),
@@ -485,6 +491,9 @@ module alz_core
     .next_slot     (next_slot),
     .next_position (next_position),
     .next_entry    (next_entry),
+    .prior_write   (prior_write),
+    .prior_position(prior_position),
+    .prior_base    (prior_base),
     .slot_loaded   (slot_loaded),
     .slot_failed   (),
     .slot_select   (),
@@ -603,6 +612,9 @@ module alz_core
     .next_slot     (next_slot),
     .next_position (next_position),
     .next_entry    (next_entry),
+    .prior_write   (prior_write),
+    .prior_position(prior_position),
+    .prior_base    (prior_base),
     .issue_valid   (issue_valid),
     .issue_ready   (issue_ready),
     .issue         (issue),
@@ -616,6 +628,11 @@ module alz_core
     .expanded      (expanded),
     .dropped       (seeds_dropped),
     .early_drops   (early_drops),
+    .suppressed    (),
+    .probe_miss    (),
+    .probe_extend  (),
+    .probe_free_any(),
+    .probe_issue_full(),
     .issued        (extensions_issued),
     .faults        (faults)
   );

@@ -25,10 +25,10 @@ VFLAGS    = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x
             -CFLAGS "-O2 -std=c++17 -I$(ROOT)/tb/dispatch" $(WAIVERS)
 
 .PHONY: dispatch-test dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check \
-        dispatch-scenarios
+        dispatch-scenarios dispatch-rate-suppressed
 
-dispatch-test: dispatch-lint dispatch-index dispatch-filter dispatch-formatter dispatch-fail-check \
-               dispatch-scenarios
+dispatch-test: dispatch-lint dispatch-index dispatch-filter dispatch-rate-suppressed dispatch-formatter \
+               dispatch-fail-check dispatch-scenarios
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -103,6 +103,19 @@ dispatch-rate-fetch: $(BUILD)/filter/Valz_dispatch
 	done; \
 	exit $$status
 
+# Densest load as exact-run suppression leaves it: back-to-back 100-base
+# homologies at 95 % identity in both lanes, one seed for each run of eleven
+# or more matching bases, with the specification's fetch latencies. Seeds
+# arrive one position a cycle and none may wait longer than 64 cycles. The
+# unpaced run offers the same seeds back to back.
+RATE_SUPPRESSED = --scenario=suppressed --seeds=400 --passes=1 --extension-cycles=86 --extension-steps=4
+
+dispatch-rate-suppressed: $(BUILD)/filter/Valz_dispatch
+	$< $(RATE_SUPPRESSED) --fetch-cycles=47
+	$< $(RATE_SUPPRESSED) --fetch-cycles=147
+	$< $(RATE_SUPPRESSED) --fetch-cycles=247
+	$< $(RATE_SUPPRESSED) --fetch-cycles=247 --unpaced --min-rate=0.2
+
 dispatch-formatter: $(BUILD)/formatter/Valz_formatter
 	$< --test=all
 
@@ -114,6 +127,7 @@ dispatch-scenarios: $(BUILD)/scenarios/Valz_dispatch
 dispatch-fail-check: $(BUILD)/filter/Valz_dispatch $(BUILD)/index/Valz_diag_index $(BUILD)/formatter/Valz_formatter
 	! $(BUILD)/filter/Valz_dispatch --seed=1 --seeds=300 --passes=1 --inject=reference
 	! $(BUILD)/filter/Valz_dispatch --scenario=chain_loop --passes=1 --inject=chain_limit
+	! $(BUILD)/filter/Valz_dispatch --seed=1 --seeds=300 --passes=1 --inject=suppress
 	! $(BUILD)/index/Valz_diag_index --chunks=1 --inject=reference
 	! $(BUILD)/formatter/Valz_formatter --test=random --inject=checksum
 

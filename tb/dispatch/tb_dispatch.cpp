@@ -15,7 +15,6 @@
 #include <vector>
 
 #include "Valz_dispatch.h"
-#include "Valz_dispatch___024root.h"
 #include "verilated.h"
 #include "tb_bits.hpp"
 
@@ -34,12 +33,14 @@ constexpr uint32_t kChainSteps = 255;   // longest walk along a NEXT list
 struct Slot {
     uint32_t base = 0, length = 11, query_lo = 0, query_hi = 10;
     std::array<uint8_t, 256> next{};
+    std::array<uint8_t, 256> prior{};   // query base before each position
     std::vector<uint32_t> first;   // first position of the word at each position
 };
 
 struct Seed {
     uint32_t release, slot, position, qpos;
     uint64_t not_before = 0;   // earliest feed cycle within the pass
+    uint32_t prior = 0;        // database base before the word in bits 1:0, valid in bit 2
 };
 
 struct Extension {
@@ -127,7 +128,7 @@ Interval new_coverage(const Interval* cover, uint32_t query, uint32_t window, ui
     return {std::min(start, q_start), std::max(cover->second, q_end)};
 }
 
-Expected reference(const Scenario& scenario, uint32_t chain_steps = kChainSteps) {
+Expected reference(const Scenario& scenario, uint32_t chain_steps = kChainSteps, bool suppress = true) {
     Expected expected;
     for (uint32_t lane = 0; lane < kLanes; lane++) {
         std::map<int64_t, Interval> cover;
@@ -144,6 +145,12 @@ Expected reference(const Scenario& scenario, uint32_t chain_steps = kChainSteps)
                 uint32_t query = slot.base + i;
                 int64_t diagonal = int64_t(seed.position) - int64_t(query);
                 expected.expanded[lane]++;
+
+                // Exact-run suppression, counted with the drops
+                if (suppress && i != 0 && (seed.prior & 4) && slot.prior[i] == (seed.prior & 3)) {
+                    expected.dropped[lane]++;
+                    continue;
+                }
                 auto entry = cover.find(diagonal);
                 bool known = entry != cover.end();
                 if (known && entry->second.first <= query && query + 10 <= entry->second.second) {
@@ -283,6 +290,17 @@ Scenario random_scenario(uint64_t seed_value, uint32_t seeds_per_lane, bool near
         }
         order_seeds(seeds);
     }
+
+    // Bases before the words, drawn apart from the stream above so that it
+    // stays as it was. Half the seeds carry one, and a quarter of those match.
+    for (uint32_t s = 0; s < kSlots; s++)
+        for (uint32_t i = 0; i < 256; i++)
+            scenario.slots[s].prior[i] = uint8_t(tb::mix(seed_value * 131 + s * 256 + i) & 3);
+    for (uint32_t lane = 0; lane < kLanes; lane++)
+        for (Seed& seed : scenario.seeds[lane]) {
+            uint64_t draw = tb::mix(seed_value ^ (uint64_t(seed.position) << 8 | seed.slot << 1 | lane));
+            seed.prior = (draw & 1) ? uint32_t(4 | (draw >> 1 & 3)) : 0;
+        }
     return scenario;
 }
 
@@ -438,6 +456,9 @@ struct RateLoad {
     uint32_t extension_steps = 1;  // published ends before the completion
     uint32_t fetch_cycles = 0;     // database fetch before the extension runs
     bool left_seed = false;        // a late word left of the extending one
+    uint32_t spacing = 100;        // positions between homologies, suppressed stream
+    double identity = 0.95;        // base identity of a homology, suppressed stream
+    bool paced = true;             // seeds arrive at their positions, one a cycle
 };
 
 // Long homologies in both lanes: each starts one short extension that covers
@@ -469,6 +490,46 @@ Scenario rate_scenario(uint32_t homologies, const RateLoad& load) {
     return scenario;
 }
 
+// Back-to-back homologies of 100 bases (90 words) in both lanes at T = 1, with
+// the seeds that exact-run suppression leaves: the first word of every run of
+// eleven or more matching bases. Each homology's first seed starts an
+// extension that covers it.
+Scenario suppressed_scenario(uint32_t homologies, const RateLoad& load) {
+    Scenario scenario;
+    scenario.name = "suppressed";
+    scenario.faults = false;
+    tb::Random random(11);
+    for (uint32_t s = 0; s < kSlots; s++) {
+        set_slot(scenario.slots[s], 256 * (s % 4), 256, 0, 1023);
+        build_words(scenario.slots[s], random, 0.0);
+    }
+    for (uint32_t lane = 0; lane < kLanes; lane++) {
+        auto& seeds = scenario.seeds[lane];
+        for (uint32_t h = 0; h < homologies; h++) {
+            uint32_t origin = 50000 + h * load.spacing + lane;
+            std::vector<bool> match(load.words + 10);
+            for (size_t b = 0; b < match.size(); b++)
+                match[b] = random.chance(load.identity);
+            bool first = true;
+            uint32_t run = 0;
+            for (uint32_t b = 0; b < match.size(); b++) {
+                run = match[b] ? run + 1 : 0;
+                if (run != 11)
+                    continue;
+                uint32_t i = b - 10;
+                seeds.push_back({origin + i, 0, origin + i, i});
+                seeds.back().not_before = load.paced ? origin + i + 10 - 50000 : 0;
+                if (first)
+                    scenario.chosen[{lane, origin + i, i}] = {false, 0, 1023, 1024, load.extension_cycles,
+                                                              load.extension_steps};
+                first = false;
+            }
+        }
+        order_seeds(seeds);
+    }
+    return scenario;
+}
+
 // ----------------------------------------------------------------------------
 // Bench
 // ----------------------------------------------------------------------------
@@ -493,6 +554,7 @@ struct Options {
     std::string inject;
     RateLoad rate;
     double min_rate = 0.9;         // rate pass mark
+    uint64_t max_lag = 64;         // longest wait of a paced seed
     uint64_t max_cycles = 4000000;
 };
 
@@ -533,6 +595,8 @@ private:
             return case_chain_loop();
         if (options_.scenario == "rate")
             return rate_scenario(options_.seeds_per_lane / options_.rate.words + 1, options_.rate);
+        if (options_.scenario == "suppressed")
+            return suppressed_scenario(options_.seeds_per_lane, options_.rate);
         return random_scenario(options_.seed * 1000 + pass, options_.seeds_per_lane, options_.near_zero,
                                options_.near_end);
     }
@@ -556,6 +620,7 @@ private:
         dut_->report_valid = 0;
         dut_->hsp_ready = 0;
         dut_->next_write = 0;
+        dut_->prior_write = 0;
         dut_->slot_cfg_write = 0;
         for (int i = 0; i < 4; i++)
             tick();
@@ -583,16 +648,21 @@ private:
                 dut_->next_slot = s;
                 dut_->next_position = i;
                 dut_->next_entry = scenario.slots[s].next[i];
+                dut_->prior_write = 1;
+                dut_->prior_position = i;
+                dut_->prior_base = scenario.slots[s].prior[i];
                 tick();
             }
         dut_->next_write = 0;
+        dut_->prior_write = 0;
     }
 
     // A nonzero abort_at asserts rst that many cycles into the pass, with
     // every input still offered, and ends the pass there.
     int run_pass(Scenario& scenario, uint32_t pass, uint64_t abort_at = 0) {
         scenario_ = &scenario;
-        Expected expected = reference(scenario, options_.inject == "chain_limit" ? kChainSteps - 1 : kChainSteps);
+        Expected expected = reference(scenario, options_.inject == "chain_limit" ? kChainSteps - 1 : kChainSteps,
+                                      options_.inject != "suppress");
         if (options_.inject == "reference" && !expected.hsps.empty()) {
             Hsp first = *expected.hsps.begin();
             expected.hsps.erase(expected.hsps.begin());
@@ -617,6 +687,7 @@ private:
         }
 
         fed_ = {0, 0};
+        longest_lag_ = 0;
         extended_.clear();
         hsps_.clear();
         for (Unit& unit : units_)
@@ -688,6 +759,24 @@ private:
             failures++;
         }
         failures += compare(scenario, expected, pass);
+        if (scenario.name == "suppressed") {
+            uint64_t arrival = scenario.seeds[0].empty() ? 0 : scenario.seeds[0].back().not_before;
+            uint64_t busy = last_feed_ - begin;
+            double offered = double(expected.seeds[0]) / double(options_.rate.paced ? arrival + 1 : busy ? busy : 1);
+            std::printf("suppressed: %llu seeds a lane, %s %.4f a cycle, last taken %llu cycles after the pass start "
+                        "(last arrival %llu), longest wait %llu cycles, misses %llu unit %llu wait\n",
+                        (unsigned long long)expected.seeds[0], options_.rate.paced ? "offered" : "taken", offered,
+                        (unsigned long long)busy, (unsigned long long)arrival, (unsigned long long)longest_lag_,
+                        (unsigned long long)misses_[0], (unsigned long long)misses_[1]);
+            if (!options_.rate.paced && offered < options_.min_rate) {
+                std::printf("FAIL rate below %.2f seeds a cycle\n", options_.min_rate);
+                failures++;
+            }
+            if (options_.rate.paced && longest_lag_ > options_.max_lag) {
+                std::printf("FAIL a seed waited more than %llu cycles\n", (unsigned long long)options_.max_lag);
+                failures++;
+            }
+        }
         if (scenario.name == "rate") {
             uint64_t busy = last_feed_ - begin;
             double per_cycle = double(expected.expanded[0]) / double(busy ? busy : 1);
@@ -802,12 +891,13 @@ private:
         uint8_t valid = 0;
         for (int lane = 0; lane < kLanes; lane++) {
             const auto& seeds = scenario_->seeds[lane];
-            bool full_rate = scenario_->name == "rate";
+            bool full_rate = scenario_->name == "rate" || scenario_->name == "suppressed";
             if (fed_[lane] < seeds.size() && (full_rate || random_.chance(lane_rate_[lane]))
                 && cycle_ >= pass_begin_ + seeds[fed_[lane]].not_before) {
                 const Seed& seed = seeds[fed_[lane]];
                 uint32_t* words = dut_->seed.data();
-                int low = 40 * lane;
+                int low = 43 * lane;
+                tb::set_bits(words, low + 40, 3, seed.prior);
                 tb::set_bits(words, low + 13, 27, seed.position);
                 tb::set_bits(words, low + 8, 5, seed.slot);
                 tb::set_bits(words, low + 0, 8, seed.qpos);
@@ -820,7 +910,7 @@ private:
             lane_rate_[1] = random_.chance(0.5) ? 1.0 : 0.3;
         }
 
-        bool full_rate = scenario_->name == "rate";
+        bool full_rate = scenario_->name == "rate" || scenario_->name == "suppressed";
         dut_->issue_ready = !in_reset && (full_rate || random_.chance(0.85));
         dut_->hsp_ready = full_rate || random_.chance(0.7);
 
@@ -856,18 +946,17 @@ private:
 
         // Misses, split by what was missing. A unit miss with units left in
         // the free list waited for the refill of its lane.
-        const auto* root = dut_->rootp;
         for (int lane = 0; lane < kLanes; lane++)
-            if ((root->alz_dispatch__DOT__miss >> lane) & 1) {
-                bool extend = (root->alz_dispatch__DOT__decide_extend >> lane) & 1;
+            if ((dut_->probe_miss >> lane) & 1) {
+                bool extend = (dut_->probe_extend >> lane) & 1;
                 misses_[extend ? 0 : 1]++;
-                if (extend && root->alz_dispatch__DOT__free_any)
+                if (extend && dut_->probe_free_any)
                     misses_[2]++;
             }
 
         // An ext reset that meets an issue offered and not taken
         if (dut_->ext_reset && cycle_ == reset_indication_ && dut_->issue_valid == 0
-            && root->alz_dispatch__DOT__issue_full)
+            && dut_->probe_issue_full)
             issue_resets_++;
         issue_fire_ = dut_->issue_valid && dut_->issue_ready;
         report_fire_ = dut_->report_valid && dut_->report_ready;
@@ -881,6 +970,8 @@ private:
     void update() {
         for (int lane = 0; lane < kLanes; lane++)
             if (seed_fire_[lane]) {
+                uint64_t due = pass_begin_ + scenario_->seeds[lane][fed_[lane]].not_before;
+                longest_lag_ = std::max(longest_lag_, cycle_ - std::min(cycle_, due));
                 fed_[lane]++;
                 last_feed_ = cycle_;
             }
@@ -978,6 +1069,7 @@ private:
     uint64_t cycle_ = 0;
     uint64_t pass_begin_ = 0;
     uint64_t last_feed_ = 0;
+    uint64_t longest_lag_ = 0;     // cycles from a seed's arrival to its take
     int errors_ = 0;
     uint64_t port_errors_ = 0;
 
@@ -1036,6 +1128,14 @@ int main(int argc, char** argv) {
             options.rate.fetch_cycles = uint32_t(std::strtoul(v, nullptr, 0));
         else if (const char* v = value("--min-rate="))
             options.min_rate = std::strtod(v, nullptr);
+        else if (const char* v = value("--spacing="))
+            options.rate.spacing = uint32_t(std::strtoul(v, nullptr, 0));
+        else if (const char* v = value("--identity="))
+            options.rate.identity = std::strtod(v, nullptr);
+        else if (const char* v = value("--max-lag="))
+            options.max_lag = std::strtoull(v, nullptr, 0);
+        else if (arg == "--unpaced")
+            options.rate.paced = false;
         else if (arg == "--left-seed")
             options.rate.left_seed = true;
         else if (arg == "--reset-on-issue")

@@ -178,6 +178,7 @@ class Bench {
         dut_->report_valid = 0;
         dut_->hsp_ready = 1;
         dut_->next_write = 0;
+        dut_->prior_write = 0;
         dut_->slot_cfg_write = 0;
         for (int i = 0; i < 4; i++) tick();
         dut_->rst = 0;
@@ -326,9 +327,10 @@ class Bench {
             if (feed_[lane].empty() || pass_cycle() < feed_[lane].front().not_before) continue;
             const Seed& seed = feed_[lane].front();
             uint32_t* words = dut_->seed.data();
-            tb::set_bits(words, 40 * lane + 13, 27, seed.position);
-            tb::set_bits(words, 40 * lane + 8, 5, seed.slot);
-            tb::set_bits(words, 40 * lane, 8, seed.query - setup_->slots[seed.slot].base);
+            tb::set_bits(words, 43 * lane + 40, 3, 0);
+            tb::set_bits(words, 43 * lane + 13, 27, seed.position);
+            tb::set_bits(words, 43 * lane + 8, 5, seed.slot);
+            tb::set_bits(words, 43 * lane, 8, seed.query - setup_->slots[seed.slot].base);
             valid |= uint8_t(1u << lane);
         }
         dut_->seed_valid = valid;

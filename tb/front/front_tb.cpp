@@ -126,6 +126,7 @@ bool build(SlotTable& t, const std::vector<std::pair<uint32_t, int>>& words, std
 // ----------------------------------------------------------------------------
 struct Seed {
     uint32_t r, slot, p, qpos;
+    uint32_t prior_valid = 0, prior_base = 0;   // database base at p - 1, inside the lane
     bool operator<(const Seed& o) const
     {
         return std::tie(r, slot, p) < std::tie(o.r, o.slot, o.p);
@@ -168,6 +169,8 @@ Expected reference(const std::vector<uint8_t>& chunk, uint32_t lane0_end, uint32
                         if (!h.sent) {
                             h.sent = true;
                             e.seeds[l].push_back({p, uint32_t(s), h.p, h.qpos});
+                            e.seeds[l].back().prior_valid = h.p > first[l];
+                            e.seeds[l].back().prior_base  = h.p > first[l] ? chunk[h.p - 1] : 0;
                         }
                 }
                 if (int(past.size()) == T)
@@ -370,10 +373,11 @@ public:
             }
             for (int l = 0; l < 2; l++) {
                 if (seed_fire >> l & 1) {
-                    // seed_t is 40 bits per lane: position 27, slot 5, qpos 8
+                    // seed_t is 43 bits per lane: prior valid 1, prior base 2,
+                    // position 27, slot 5, qpos 8
                     uint64_t bits = 0;
-                    for (int b = 0; b < 40; b++) {
-                        int at = 40 * l + b;
+                    for (int b = 0; b < 43; b++) {
+                        int at = 43 * l + b;
                         bits |= uint64_t(dut->seed[at / 32] >> (at % 32) & 1) << b;
                     }
                     Seed s;
@@ -381,6 +385,8 @@ public:
                     s.slot = (bits >> 8) & 0x1F;
                     s.p    = (bits >> 13) & 0x7FFFFFF;
                     s.r    = 0;
+                    s.prior_valid = (bits >> 42) & 1;
+                    s.prior_base  = (bits >> 40) & 3;
                     o.seeds[l].push_back(s);
                 }
                 int level = dut->queue_level >> (12 * l) & 0xFFF;
@@ -454,7 +460,9 @@ void run_scenario(Bench& bench, const Scenario& sc, int skew_window)
         const auto& got  = o.seeds[l];
         size_t same = 0;
         while (same < want.size() && same < got.size() && want[same].p == got[same].p
-               && want[same].slot == got[same].slot && want[same].qpos == got[same].qpos)
+               && want[same].slot == got[same].slot && want[same].qpos == got[same].qpos
+               && want[same].prior_valid == got[same].prior_valid
+               && (!want[same].prior_valid || want[same].prior_base == got[same].prior_base))
             same++;
         if (same != want.size() || same != got.size()) {
             char text[200];
@@ -462,10 +470,11 @@ void run_scenario(Bench& bench, const Scenario& sc, int skew_window)
                           l, want.size(), got.size(), same);
             check(false, text);
             if (same < want.size())
-                std::printf("    expected r=%u slot=%u p=%u qpos=%u\n", want[same].r, want[same].slot,
-                            want[same].p, want[same].qpos);
+                std::printf("    expected r=%u slot=%u p=%u qpos=%u prior %u/%u\n", want[same].r, want[same].slot,
+                            want[same].p, want[same].qpos, want[same].prior_valid, want[same].prior_base);
             if (same < got.size())
-                std::printf("    seen     slot=%u p=%u qpos=%u\n", got[same].slot, got[same].p, got[same].qpos);
+                std::printf("    seen     slot=%u p=%u qpos=%u prior %u/%u\n", got[same].slot, got[same].p,
+                            got[same].qpos, got[same].prior_valid, got[same].prior_base);
         }
         check(o.regions[l] == e.regions[l], "lane " + std::to_string(l) + " regions "
               + std::to_string(o.regions[l]) + " vs " + std::to_string(e.regions[l]));

@@ -22,8 +22,12 @@ constexpr int kCredits = 5;        // entries sent ahead of the pops seen
 // ----------------------------------------------------------------------------
 // Reference: spec 4.3 window rule for one lane and slot
 // ----------------------------------------------------------------------------
+// The prior field only travels with its entry, so any function of the
+// position serves
+uint32_t prior_of(uint64_t p) { return uint32_t(p * 5 + 3) & 7; }
+
 struct Entry {
-    uint32_t data;                 // position low byte, qpos
+    uint32_t data;                 // prior, position low byte, qpos
     bool     last;
 };
 
@@ -59,7 +63,8 @@ struct Reference {
             for (size_t i = 0; i < past.size(); i++)
                 if (!past[i].sent) {
                     past[i].sent = true;
-                    expected.push_back({uint32_t((past[i].p & 0xFF) << 8 | past[i].qpos), false});
+                    expected.push_back({prior_of(past[i].p) << 16 | uint32_t((past[i].p & 0xFF) << 8 | past[i].qpos),
+                                        false});
                 }
             expected.back().last = true;
         }
@@ -193,6 +198,7 @@ public:
             if (unit_in != -1)
                 position++;
             dut->position = uint32_t(position & 0x3FF);
+            dut->prior    = prior_of(position);
             dut->reach    = uint32_t((position - W + 1) & 0x3FF);
             dut->tick     = unit_in != -1 && position % 256 == 0;
             dut->hit      = unit_in >= 0;

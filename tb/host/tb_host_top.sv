@@ -156,7 +156,7 @@ module tb_host_top
     .commit_valid, .commit_ok, .committed_a, .committed_b, .chunk_abort, .chunk_abort_clear,
     .store_valid, .store_ready, .store_address, .store_data,
     .slot_valid, .slot_ready, .slot_index, .slot_cfg(slot_cfg_record),
-    .slot_done, .slot_done_index, .slot_loaded, .slot_failed, .slot_select, .slots_loaded,
+    .slot_done, .slot_done_index, .slot_loaded, .slot_failed, .slot_select, .slots_loaded, .slot_shared(1'b0),
     .search_regs(search_regs_record),
     .pass_start, .pass_buffer, .lane0_end, .lane1_start,
     .lane0_word_end, .lane1_word_first, .lane1_word_end,

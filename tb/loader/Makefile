@@ -57,6 +57,11 @@ selftest: $(SIM)
 	  fi; \
 	  echo "selftest: fault $$fault reported as required"; \
 	done
+	@$(SIM) +seed=5 +loads=20 +failing=0 +fault=shared > $(BUILD)/selftest_shared.log; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "ERROR.*shared-limits flag" $(BUILD)/selftest_shared.log; then \
+	    echo "selftest: fault shared gave status $$status without 'shared-limits flag'"; exit 1; \
+	  fi; \
+	  echo "selftest: fault shared reported as required"
 
 # The reference build against the model library's build_slot()
 model: $(SIM)

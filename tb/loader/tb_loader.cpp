@@ -86,10 +86,11 @@ public:
         wait_copies();
         check_copies();
         std::printf("seed %u: %u loads, %u failed builds, %u with select above 0, build cycles max %llu mean %llu, "
-                    "%u ext resets, %u rebroadcasts, %u invalidated slots, %u errors\n", options_.seed, loads_,
+                    "%u ext resets, %u rebroadcasts, %u invalidated slots, %u of %u offers sharing limits, "
+                    "%u errors\n", options_.seed, loads_,
                     failed_builds_, high_selects_, static_cast<unsigned long long>(max_cycles_),
                     static_cast<unsigned long long>(loads_ ? total_cycles_ / loads_ : 0), ext_resets_, replays_,
-                    invalidated_, errors_);
+                    invalidated_, shared_checks_[1], shared_checks_[0] + shared_checks_[1], errors_);
         return errors_ == 0 ? 0 : 1;
     }
 
@@ -348,6 +349,7 @@ private:
         check_stream();
         if (top_->table_write) rows_[top_->table_slot][top_->table_address] = top_->table_row;
         if (top_->next_write) next_[top_->next_slot][top_->next_position] = top_->next_entry;
+        if (top_->prior_write) prior_[top_->next_slot][top_->prior_position] = top_->prior_base;
         if (top_->config_write) {
             select_[top_->table_slot] = top_->config_select;
             for (int k = 0; k < 3; ++k) third_[top_->table_slot][k] = (top_->config_third >> (8 * k)) & 0xFF;
@@ -499,6 +501,9 @@ private:
         uint64_t config = uint64_t(base) << 35 | uint64_t(length) << 26 | uint64_t(query_lo) << 13 | query_hi;
         top_->load_slot = slot;
         top_->load_config = config;
+        clock();
+        clock();
+        check_shared(slot, base, length, query_lo, query_hi);
 
         if (reset_during) {
             start_load();
@@ -550,9 +555,50 @@ private:
         model_loaded_[slot] = !reference_build(store_, base, length).failed;
         model_failed_[slot] = !model_loaded_[slot];
         check_status();
+
+        // Offers to another slot over the same piece, not taken, with other
+        // and with the same query limits
+        uint32_t other = (slot + 1) % 32;
+        uint32_t other_lo = query_lo, other_hi = query_hi;
+        if (query_hi > base + length - 1)
+            other_hi = query_hi - 1;
+        else if (query_hi < 8191)
+            other_hi = query_hi + 1;
+        else
+            other_lo = query_lo < base ? query_lo + 1 : query_lo - 1;
+        const uint32_t limits[2][2] = {{other_lo, other_hi}, {query_lo, query_hi}};
+        for (const auto& limit : limits) {
+            uint64_t offer = uint64_t(base) << 35 | uint64_t(length) << 26 | uint64_t(limit[0]) << 13 | limit[1];
+            top_->load_slot = other;
+            top_->load_config = offer;
+            clock();
+            clock();
+            check_shared(other, base, length, limit[0], limit[1]);
+        }
+    }
+
+    // A loaded slot that shares a coordinate under other query limits
+    void check_shared(uint32_t slot, uint32_t base, uint32_t length, uint32_t query_lo, uint32_t query_hi) {
+        bool want = false;
+        for (uint32_t s = 0; s < 32; ++s) {
+            uint64_t other = bits(top_->slot_config, 48 * s, 48);
+            uint32_t other_base = (other >> 35) & 8191, other_length = (other >> 26) & 511;
+            uint32_t other_lo = (other >> 13) & 8191, other_hi = other & 8191;
+            want |= s != slot && model_loaded_[s] && base < other_base + other_length && other_base < base + length
+                    && (query_lo != other_lo || query_hi != other_hi);
+        }
+        if (options_.fault == "shared") want = !want;
+        top_->eval();
+        if (bool(top_->load_shared) != want) {
+            char text[100];
+            std::snprintf(text, sizeof text, "slot %u shared-limits flag %d, want %d", slot, top_->load_shared, want);
+            error(text);
+        }
+        ++shared_checks_[want];
     }
 
     void start_load() {
+        for (uint32_t& base : prior_[top_->load_slot]) base = 4;
         top_->load_valid = 1;
         top_->eval();
         for (uint64_t limit = cycle_ + 20000; !top_->load_ready && cycle_ < limit;) {
@@ -630,6 +676,14 @@ private:
             }
         if (bits(top_->slot_config, 48 * slot, 48) != config) error("slot configuration register differs");
 
+        // the query base before each word position after the first
+        for (uint32_t i = 1; !want.failed && i + 11 <= length; ++i)
+            if (prior_[slot][i] != store_[base + i - 1]) {
+                std::snprintf(text, sizeof text, "slot %u base before %u is %u, want %u", slot, i, prior_[slot][i],
+                              store_[base + i - 1]);
+                error(text);
+            }
+
         failed_builds_ += want.failed;
         high_selects_ += want.select > 0;
     }
@@ -641,10 +695,12 @@ private:
     std::vector<uint8_t> store_;
     uint64_t rows_[32][1024];
     uint32_t next_[32][256];
+    uint32_t prior_[32][256];
     uint32_t select_[32] = {};
     uint32_t third_[32][3] = {};
     uint64_t cycle_ = 0, max_cycles_ = 0, total_cycles_ = 0;
     uint32_t loads_ = 0, failed_builds_ = 0, high_selects_ = 0, resets_ = 0, errors_ = 0;
+    uint32_t shared_checks_[2] = {0, 0};
 
     // Copy stream record
     std::array<uint32_t, 512> master_{}, copies_{};

@@ -67,6 +67,7 @@ tbtop_basic_b      := --test basic --case chunk_end.c0.b0 --case chunk_end.c1.b0
 tbtop_basic_c      := --test basic --case variants3 --case dr5_variants
 tbtop_stalls       := --test stalls --case dr5_variants
 tbtop_errors       := --test errors --case basic
+tbtop_slot_limits  := --test slot_limits --case basic
 tbtop_t1           := --test t1 --case basic --case midpoint
 tbtop_dr6          := --test dr6 --case guard_max
 tbtop_dr8          := --test dr8 --case polya_t1
@@ -102,6 +103,7 @@ TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6
 TBTOP_SHORT += proto_busy proto_abort proto_clock proto_lost_ack proto_sdram
 TBTOP_SHORT += ports_soft ports_wrap ports_replay ports_slots ports_fail
 TBTOP_SHORT += host_open_frame host_abort_flag host_chunk_cut
+TBTOP_SHORT += slot_limits
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

@@ -1716,6 +1716,41 @@ void test_rate(const std::string& name) {
 }
 
 // ----------------------------------------------------------------------------
+// Query limits on shared store coordinates
+// ----------------------------------------------------------------------------
+// Slots that view one store coordinate must carry the same QUERY_LO and
+// QUERY_HI, or exact-run suppression loses an HSP (design review G7-1).
+void test_slot_limits(const std::string&) {
+  std::unique_ptr<Card> card = power_up(config_for(11));
+  Host& host = card->host;
+  host.write_regs(REG_WINDOW, {1, 1}, "WINDOW and THRESHOLD");
+  host.expect_ack(bridge::store_write(host.next_seq(), 0, Words{0x1B6C93E4, 0x8D27F05A, 0x36C9A1E7}), "STORE_WRITE");
+
+  struct Load { uint32_t slot, base, length, lo, hi; bool accepted; const char* what; };
+  const Load loads[] = {
+      {0, 0, 20, 0, 19, true, "slot 0 BASE 0 LENGTH 20, limits 0 and 19"},
+      {1, 0, 40, 0, 39, false, "slot 1 BASE 0 LENGTH 40, limits 0 and 39, over slot 0"},
+      {1, 20, 20, 0, 39, true, "slot 1 BASE 20 LENGTH 20, limits 0 and 39, beside slot 0"},
+      {2, 19, 20, 0, 39, false, "slot 2 BASE 19 LENGTH 20, limits 0 and 39, one coordinate of slot 0"},
+      {2, 0, 20, 0, 19, true, "slot 2 BASE 0 LENGTH 20, the limits of slot 0"},
+      {0, 0, 20, 0, 39, false, "slot 0 again with limits 0 and 39, over slot 2"},
+  };
+  for (const Load& l : loads) {
+    Words frame = bridge::slot_load(host.next_seq(), l.slot, l.base, l.length, l.lo, l.hi);
+    if (l.accepted)
+      host.expect_ack(frame, l.what);
+    else
+      host.expect_error(frame, bridge::BAD_ARG, l.what);
+  }
+
+  // A refused load leaves every slot as it was
+  std::vector<uint32_t> status = host.read_regs(REG_SLOT_STATUS, 3, "SLOT_STATUS");
+  for (int slot = 0; slot < 3; ++slot)
+    EXPECT((status[slot] & 1) == 1 && status[slot] >> 16 == 20,
+           "SLOT_STATUS[%d] reads %08X, expected loaded, length 20", slot, status[slot]);
+}
+
+// ----------------------------------------------------------------------------
 // Registry
 // ----------------------------------------------------------------------------
 using TestFunction = std::function<void(const std::string&)>;
@@ -1725,6 +1760,7 @@ const std::map<std::string, TestFunction>& registry() {
       {"basic", test_basic},
       {"stalls", test_stalls},
       {"errors", test_errors},
+      {"slot_limits", test_slot_limits},
       {"t1", test_t1},
       {"dr6", test_dr6},
       {"dr8", test_dr8},
