@@ -66,6 +66,8 @@ module alz_host
   input  logic               slot_failed,
   input  logic [2:0]         slot_select,
   input  logic [SLOTS-1:0]   slots_loaded,
+  output logic               slot_share_check,
+  input  logic               slot_share_done,
   input  logic               slot_shared,
 
   // Pass control
@@ -753,6 +755,9 @@ module alz_host
       gap_expired <= gap_us >= gap_timeout;
     end
 
+  // The loader's check of shared coordinates starts once the fields have settled
+  assign slot_share_check = p_state == P_SLOT_WAIT;
+
   // Slot status, the length is written when the load is sent
   logic [4:0]  slot_write_index;
   logic [13:0] slot_write_word;
@@ -1176,12 +1181,18 @@ module alz_host
           p_state    <= P_SLOT_WAIT;
         end
 
-        // the loader's shared-limits check trails the fields by a cycle
+        // The loader sweeps the slots for shared coordinates under other
+        // query limits, from the cycle in which the fields have settled
         P_SLOT_WAIT:
           p_state <= P_SLOT_SHARE;
 
         P_SLOT_SHARE:
-          p_state <= P_SLOT_CHECK;
+          if (core_in_reset) begin
+            error(E_IN_RESET);
+            p_state <= P_RESPOND;
+          end else if (slot_share_done) begin
+            p_state <= P_SLOT_CHECK;
+          end
 
         P_SLOT_CHECK:
           if (!slot_good || slot_shared) begin

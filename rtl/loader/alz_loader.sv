@@ -27,7 +27,9 @@ module alz_loader
   output logic                          load_ready,
   output logic                          load_done,
   output logic                          load_failed,
-  output logic                          load_shared,    // two cycles after load_config
+  input  logic                          share_check,    // pulse, load_config has settled
+  output logic                          share_done,
+  output logic                          load_shared,
 
   // Word table write
   output logic                          table_write,
@@ -368,22 +370,53 @@ module alz_loader
   // ==========================================================================
   // Exact-run suppression needs every slot that views a store coordinate to
   // carry the same QUERY_LO and QUERY_HI, so the host refuses a slot that
-  // overlaps a loaded one under other limits. The check runs on the offered
-  // configuration whether or not it is valid, and the host reads it two
-  // cycles after the configuration settles.
-  logic [SLOTS-1:0] shares;
+  // overlaps a loaded one under other limits. A check sweeps the slots one a
+  // cycle through a distributed copy of their configurations, which costs a
+  // few dozen cycles of a SLOT_LOAD and saves a comparator for every slot.
+  (* ram_style = "distributed" *) slot_cfg_t listed [SLOTS];
+  logic [SLOT_W:0]  sweep;
+  logic             sweeping;
+  logic             compared;
+  logic             compared_last;
+  logic             compared_loaded;
+  slot_cfg_t        compared_config;
   logic [13:0]      offered_end;
+
+  always_ff @(posedge clk)
+    if (state == IDLE && load_valid && load_ready)
+      listed[load_slot] <= load_config;
 
   assign offered_end = 14'(load_config.base) + 14'(load_config.length);
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++)
-      shares[s] <= slot_loaded[s] && load_slot != SLOT_W'(s)
-                && 14'(load_config.base) < 14'(slot_config[s].base) + 14'(slot_config[s].length)
-                && 14'(slot_config[s].base) < offered_end
-                && (load_config.query_lo != slot_config[s].query_lo || load_config.query_hi != slot_config[s].query_hi);
-    load_shared <= shares != '0;
+    if (rst || share_check) begin
+      sweep    <= '0;
+      sweeping <= !rst;
+      compared <= 1'b0;
+    end else begin
+      if (sweeping)
+        sweep <= sweep + 1'b1;
+      if (sweeping && sweep == (SLOT_W + 1)'(SLOTS - 1))
+        sweeping <= 1'b0;
+      compared <= sweeping;
+    end
+    compared_last   <= sweep == (SLOT_W + 1)'(SLOTS - 1);
+    compared_loaded <= slot_loaded[sweep[SLOT_W-1:0]] && load_slot != sweep[SLOT_W-1:0];
+    compared_config <= listed[sweep[SLOT_W-1:0]];
   end
+
+  always_ff @(posedge clk)
+    if (rst || share_check) begin
+      share_done  <= 1'b0;
+      load_shared <= 1'b0;
+    end else if (compared) begin
+      share_done  <= compared_last;
+      load_shared <= load_shared || (compared_loaded
+                  && 14'(load_config.base) < 14'(compared_config.base) + 14'(compared_config.length)
+                  && 14'(compared_config.base) < offered_end
+                  && (load_config.query_lo != compared_config.query_lo
+                      || load_config.query_hi != compared_config.query_hi));
+    end
 
   // ==========================================================================
   // Sequencer

@@ -306,6 +306,8 @@ module alz_core
   logic                 load_done;
   logic                 load_failed;
   logic                 load_shared;
+  logic                 share_check;
+  logic                 share_done;
   logic [SLOT_W-1:0]    load_slot_latched;
   logic [SLOTS-1:0]     slot_loaded;
   logic [2:0]           config_select;
@@ -376,6 +378,8 @@ module alz_core
     .slot_failed          (load_failed),
     .slot_select          (config_select),
     .slots_loaded         (slot_loaded),
+    .slot_share_check     (share_check),
+    .slot_share_done      (share_done),
     .slot_shared          (load_shared),
     .search_regs          (regs),
     .pass_start           (pass_start),
@@ -479,6 +483,8 @@ module alz_core
     .load_ready    (slot_ready),
     .load_done     (load_done),
     .load_failed   (load_failed),
+    .share_check   (share_check),
+    .share_done    (share_done),
     .load_shared   (load_shared),
     .table_write   (table_write),
     .table_slot    (table_slot),

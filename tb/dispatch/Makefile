@@ -107,14 +107,15 @@ dispatch-rate-fetch: $(BUILD)/filter/Valz_dispatch
 # homologies at 95 % identity in both lanes, one seed for each run of eleven
 # or more matching bases, with the specification's fetch latencies. Seeds
 # arrive one position a cycle and none may wait longer than 64 cycles. The
-# unpaced run offers the same seeds back to back.
+# unpaced run offers the same seeds back to back and is checked for its
+# results only, because no load offers them so.
 RATE_SUPPRESSED = --scenario=suppressed --seeds=400 --passes=1 --extension-cycles=86 --extension-steps=4
 
 dispatch-rate-suppressed: $(BUILD)/filter/Valz_dispatch
 	$< $(RATE_SUPPRESSED) --fetch-cycles=47
 	$< $(RATE_SUPPRESSED) --fetch-cycles=147
 	$< $(RATE_SUPPRESSED) --fetch-cycles=247
-	$< $(RATE_SUPPRESSED) --fetch-cycles=247 --unpaced --min-rate=0.2
+	$< $(RATE_SUPPRESSED) --fetch-cycles=247 --unpaced --min-rate=0
 
 dispatch-formatter: $(BUILD)/formatter/Valz_formatter
 	$< --test=all

@@ -501,8 +501,6 @@ private:
         uint64_t config = uint64_t(base) << 35 | uint64_t(length) << 26 | uint64_t(query_lo) << 13 | query_hi;
         top_->load_slot = slot;
         top_->load_config = config;
-        clock();
-        clock();
         check_shared(slot, base, length, query_lo, query_hi);
 
         if (reset_during) {
@@ -571,8 +569,6 @@ private:
             uint64_t offer = uint64_t(base) << 35 | uint64_t(length) << 26 | uint64_t(limit[0]) << 13 | limit[1];
             top_->load_slot = other;
             top_->load_config = offer;
-            clock();
-            clock();
             check_shared(other, base, length, limit[0], limit[1]);
         }
     }
@@ -588,7 +584,12 @@ private:
                     && (query_lo != other_lo || query_hi != other_hi);
         }
         if (options_.fault == "shared") want = !want;
+        top_->share_check = 1;
+        clock();
+        top_->share_check = 0;
+        for (int wait = 0; wait < 40 && !top_->share_done; ++wait) clock();
         top_->eval();
+        if (!top_->share_done) error("shared-limits check not done within 40 cycles");
         if (bool(top_->load_shared) != want) {
             char text[100];
             std::snprintf(text, sizeof text, "slot %u shared-limits flag %d, want %d", slot, top_->load_shared, want);
