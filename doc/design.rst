@@ -96,7 +96,8 @@ done                  1           out     both lanes are past their end and
 word_valid/ready      2 x 1       in/out  lane word streams, chunk words from
 word_data             2 x 32      in      start div 16 to (end - 1) div 16
 seed_valid/ready      2 x 1       out/in  seed streams in queue order
-seed                  2 x 40      out     ``seed_t`` (position, slot, qpos)
+seed                  2 x 43      out     ``seed_t`` (prior base and its flag,
+                                          position, slot, qpos)
 table_write           1           in      write one row
 table_slot            5           in      slot of the row or of the registers
 table_row             10          in      row address (set index)
@@ -211,13 +212,21 @@ the arbiter, but the front end would then also wait on its rings. The
 testbench flags any cycle in which the reserved count passes the room limit.
 
 Each queue word is 36 bits. It holds the 21-bit seed (offset r - p, slot,
-qpos), the low 14 bits of the release position r and a flag set on the first
-seed after r[26:14] changes. The high bits are kept for flagged seeds in a
-16-entry side FIFO, which freezes the feed at 8 entries and stops the arbiter
-above 12, leaving room for the four take cycles that can still be on their
-way. Because seeds leave in ascending r, the side FIFO holds more than one or
-two entries only when the dispatcher has stopped for a long time with seeds far
-apart.
+qpos), the seed's prior base and its flag (3 bits), the low 11 bits of the
+release position r and a flag set on the first seed after r[26:11] changes.
+The high bits are kept for flagged seeds in a 16-entry side FIFO, which
+freezes the feed at 8 entries and stops the arbiter above 12, leaving room
+for the four take cycles that can still be on their way. Because seeds leave
+in ascending r, the side FIFO holds more than one or two entries only when
+the dispatcher has stopped with queued seeds spread over more than 16K
+positions.
+
+The prior base is the database base at p - 1, and its flag is set when p - 1
+lies in the lane's range. The lane keeps it as the top two bits of a 24-bit
+shift register, and the flag is set from the twelfth base of the lane on. It
+travels with the position on the broadcast tree and with each entry through
+the pending ring (19 bits), the arbiter's entry buffers and the queue, and
+the dispatcher uses it for exact-run suppression (section 3).
 
 2.4 Window unit
 ---------------
@@ -230,7 +239,7 @@ unit keeps the state listed below.
 ==============  ============  =================================================
 State           Size          Content
 ==============  ============  =================================================
-pending ring    32 x 16       position bits 7:0, qpos
+pending ring    32 x 19       prior base and flag, position bits 7:0, qpos
 group list      32 x 8        first ring entry, low three bits of the last
 history         8 x 8         position bits 7:0 of the last eight hits
 pointers        3 x 5, 2 x 6  tail, rel, drain; group write and read
@@ -316,7 +325,7 @@ Signal         Width  Direction   Function
 =============  =====  ==========  =============================================
 send           1      to arbiter  an entry leaves the ring
 send_last      1      to arbiter  the entry ends its group
-send_data      16     to arbiter  position bits 7:0, qpos
+send_data      19     to arbiter  prior base and flag, position bits 7:0, qpos
 pop            1      to unit     the entry taken in the cycle before leaves
                                   its buffer, which returns one credit
 =============  =====  ==========  =============================================
@@ -331,7 +340,7 @@ slot one after another. With four credits the unit gives 0.8 seeds per
 cycle, and its ring gains one entry every five words, so a homology longer
 than about 100 words brings the ring to its mark of 21.
 
-Each buffer holds the entries' data in an 8 x 16 distributed RAM and their
+Each buffer holds the entries' data in an 8 x 19 distributed RAM and their
 valid and last flags in two five-bit shift registers, oldest first, with
 zeros above the last entry held. The next value of each vector is formed
 with and without a take, and the take selects one, so the loop runs from
@@ -489,7 +498,14 @@ only without the fetch and with extensions up to about 60 core cycles. The ring 
 slots in order only, so a seed that waits for the completion (a word left of
 the extending one, or one that missed a broadcast) keeps the slots behind it
 occupied until the completion, even after their own seeds have been dropped.
-Both loads lower the densest-load rate below 0.9 seeds a cycle.
+Both loads lower the densest-load rate below 0.9 seeds a cycle. Exact-run
+suppression removes that load, because a homology then gives one seed per
+run of eleven or more matching bases. Back-to-back 100-base homologies at
+95 % identity leave 0.075 seeds a cycle a lane, and at every fetch latency
+no seed waits more than 3 cycles for its take (``runs/area_dispatch.md``,
+section 8). The ring still holds the seeds that arrive during a
+homology's first fetch, about 20 at the 247-cycle fetch. At 16 slots it
+fills there, and at 8 the lane falls behind, so the depth stays 32.
 
 The first occurrence of each seed waits in the staging buffer, whose head is
 held in flip-flops with its chain test, so the list address select of the
@@ -498,6 +514,25 @@ seeds, which keeps one seed a cycle through the two-cycle list read. The
 NEXT lists keep each entry's end flag (entry 255) as a ninth bit, in five
 8K x 2 block RAMs instead of four 2K x 9, so the walk registers the block RAM
 output with no logic behind its slow clock-to-output.
+
+Exact-run suppression is made at the expansion, because it needs only the
+seed and its occurrence and no filter state. A sixth 8K x 2 block RAM beside
+the lists holds, at each piece position i, the query base at i - 1, which the
+loader writes when its walk reaches i (``prior_write``). The walk reads it at
+the list entry's address in the same cycle, so each occurrence arrives with
+its own base. An occurrence i is dropped when i is not 0, the seed's prior
+flag is set and its prior base equals the query base. The dropped occurrence
+enters neither the index stages nor the feed queue, and its credit returns
+one cycle after the drop. It counts as expanded and as dropped, and a
+counter of its own (``suppressed``, one per lane) counts it as well. The
+specification's section 5 gives the rule and the condition on the query
+limits that SLOT_LOAD enforces. When the host has the fields of a SLOT_LOAD
+it pulses ``share_check``, and the loader compares the offered slot with
+one slot a cycle, reading a distributed copy of the slot configurations. It
+raises ``share_done`` after the 32nd, with ``load_shared`` set when a loaded
+slot other than the offered one overlaps it under other query limits. The
+host answers such a SLOT_LOAD with BAD_ARG before anything is written, and
+the check adds about 34 cycles to every SLOT_LOAD.
 
 Each lane holds one idle unit ahead of need. The free list refills one lane a
 cycle from a registered head, alternating when both lanes need a unit, and

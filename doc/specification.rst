@@ -489,6 +489,7 @@ Memory                               Geometry      EBR    Note
 ===================================  ============  =====  =====================
 Word tables, 32 slots                1K x 54       96     3 per slot
 Next-occurrence lists, 32 slots      8K x 8        4      slot and position
+Query bases before list positions    8K x 2        1      exact-run test
 Hit queue banks, 2 lanes x 4         512 x 36      8      21-bit seeds
 Extension query copies, 16           8K x 2        16     one per unit
 Extension database blocks, 8 pairs   512 x 36      8      2 blocks per unit
@@ -499,7 +500,7 @@ Bridge receive and transmit FIFOs                  4
 Command payload buffer               512 x 32      1      parser
 Master query store                   8K x 2        1
 Loader select counts                 1K x 18       1      build scratch
-Total                                              201    of 208
+Total                                              202    of 208
 ===================================  ============  =====  =====================
 
 The counters of the stop report are read into its frame word by word as

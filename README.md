@@ -77,13 +77,13 @@ a full device takes that back.
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
+| Top-level testbench, short set | missed | 34 of 34 runs, 48 of 48 tests, nothing listed; 22 of 23 planted harness faults caught, `stray_word` missed (known issue 15) | `make -f tb/top/Makefile tb-top-short` on 6d3c84d; 33 of 33 runs and 23 of 23 faults on a clean clone of e6e7738 (`runs/top_level_tests.md`) |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
-| Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |
+| Protocol models | met | 8 runs, 0.3 to 6.4 million states, 22 to 155 s; 15 bug switches each fail with their own error; the dispatcher model has exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0857359; `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
 | Line coverage under the top-level testbench | met | 98.2 % of 3,802 lines (at least 90 % required, checked) | `runs/release_1_0.md`, release run of e6e7738 |
 | Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model, 155,425 core cycles; a planted wrong pair caught | `runs/release_1_0.md`, release run of e6e7738 |
@@ -96,7 +96,7 @@ a full device takes that back.
 | Front end, whole | 100 MHz | 133 MHz | 118.86, 116.54, 110.13 (credit stream, c4adc4c) | missed, five attempts | `runs/ooc_front.md` sections 12, 13 |
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
 | Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
-| Dispatcher | 100 MHz | 133 MHz | 137.84, 131.20, 132.31 (98926ef) | met on one seed of three | `runs/ooc_dispatch.md` section 6 |
+| Dispatcher | 100 MHz | 133 MHz | 139.33 (seed 1, exact-run suppression, 6d3c84d); 137.84, 131.20, 132.31 (98926ef) | met on seed 1, seeds 2 and 3 not run | `runs/ooc_dispatch.md` sections 6 and 7 |
 | Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
@@ -107,8 +107,9 @@ a full device takes that back.
 
 Grade 7, for release 2.0: the X-drop unit reaches 128.9 to 130.6 MHz (met)
 and the X-drop array 94.2 and 102.9 MHz (missed on one seed), the SDRAM unit
-162 to 163 MHz (missed against 178), the dispatcher 91 to 97 MHz and the host,
-in the version before its review fixes, 119 to 127 MHz (missed).
+162 to 163 MHz (missed against 178), the dispatcher 118.89 MHz on seed 1 with
+exact-run suppression (91 to 97 MHz on an earlier tree) and the host, in the
+version before its review fixes, 119 to 127 MHz (missed).
 
 ### Whole design, grade 8
 
@@ -196,19 +197,22 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 5. **Dispatcher out of context at 137.84, 131.20 and 132.31 MHz against
    133 MHz**, met on one seed of three (`runs/ooc_dispatch.md` section 6),
    limited by the replay request, the allocation, the refill grant and the
-   free list's count.
-6. **The dispatcher misses 0.9 seeds per cycle at the densest load with the
-   specification's fetch latency.** The unit test gives 0.929 and 0.930 with
-   60-cycle extensions, but 0.658, 0.387 and 0.267 after 47, 147 and
-   247-cycle fetches, because 32 waiting seeds per lane are too few (review
-   finding D-3; depth 256 would be needed), and seeds left of the extending
-   word hold the ring (D-2, 0.766 at 150-cycle extensions). A lane can also
-   lack a unit for a cycle after the other lane's refill (D-6). On the
-   reworked dispatcher the full-length clustered run still stalls: 1.9002
-   bases per core cycle, 3,523,932 queue freeze cycles (release run of
-   e6e7738), all 161,032 pairs
-   once (1.8755 and 4,453,798 before the rework). The 2 % and 5 % loads and
-   the 2K and 8K homologies run without a stall (release run).
+   free list's count. With exact-run suppression seed 1 gives 139.33 MHz on
+   grade 8 and 118.89 MHz on grade 7, the latter limited by the same refill
+   path (section 7); seeds 2 and 3 were not run.
+6. **The dispatcher keeps up with the densest load only with exact-run
+   suppression, and the full-length clustered run was not repeated with it.**
+   Without suppression the unit test gives 0.929 and 0.930 seeds per cycle
+   with 60-cycle extensions, but 0.658, 0.387 and 0.267 after 47, 147 and
+   247-cycle fetches against the 0.9 needed (review findings D-2, D-3, D-6),
+   and the release run of e6e7738 stalled the clustered load at 1.9002 bases
+   per core cycle (3,523,932 queue freeze cycles). Suppression leaves 0.075
+   seeds per cycle per lane of back-to-back 100-base homologies at 95 %
+   identity, and the dispatcher takes each of them within 3 cycles of its
+   arrival at all three fetch latencies (`runs/area_dispatch.md` section 8).
+   Offered back to back, the same seeds are taken at 0.151 per cycle. The
+   `dispatch-rate-fetch` target keeps the unsuppressed stream and still
+   fails as a listed miss.
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
@@ -242,7 +246,11 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     models ran past five minutes. The dispatcher model has one lane, so the
     refill of two lanes (review finding D-6) is outside it, and so are an ext
     reset with an issue held in a stage (D-5) and the oldest-survivor rule
-    across the wait ring's wrap (`doc/protocol_models.rst` section 3.4).
+    across the wait ring's wrap (`doc/protocol_models.rst` section 3.4). Its
+    passing runs were cut to stay under five minutes: suppression is checked
+    with one unit and no ext reset, the ext reset with two seeds, and two
+    units with three seeds only without a reset. The exact-run test on the
+    bases is abstracted in the model and checked by the unit testbenches.
 14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for about
       3 us after any ABORT, and RESUME within about 3 us of ABORT is answered
@@ -259,8 +267,16 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the sweep of the SDRAM reset against a chunk restart steps by 40 ns,
       and the failing step moved between trees, so the test can miss the
       case it was written for;
-    - the dispatcher, extension and front-end testbenches read Verilator's
-      internal signal names, so a rename breaks their builds;
+    - the extension and front-end testbenches read Verilator's internal
+      signal names, so a rename breaks their builds (the dispatcher's reads
+      probe ports, which alz_core leaves open);
+    - the top-level testbench counts suppressed seeds as dropped, so its
+      comparison with the model holds whether or not suppression fires, and
+      the dispatcher's per-lane suppression counters are not compared with
+      the model;
+    - the queue word keeps 11 bits of the release position, so the lanes
+      freeze once a lane's queued seeds spread over 16K positions (128K
+      before exact-run suppression);
     - the netlist smoke test checks the second pass only, because the reset
       cuts the first after one result;
     - after any core reset the parser waits 32 cycles and sends a silent
@@ -284,3 +300,12 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.
+15. **The planted `stray_word` run of the top-level short set is missed.**
+    Exact-run suppression's shared-limits check makes every SLOT_LOAD about
+    34 cycles longer, and in the `basic` case of pll_a_loss the PLL A loss
+    now cuts a RESULTS frame. The test excuses up to one frame's words with
+    a cut frame, so the planted stray word is taken as one of them and
+    "card words discarded with 0 dropped frames" is not reported
+    (6d3c84d). The test's check and its fault are unchanged, so
+    `tb-top-short` fails on its planted-fault summary. The same planted run
+    was caught on 76a6ec4, whose check took two cycles.

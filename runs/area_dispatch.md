@@ -545,3 +545,151 @@ stand, and no placement was run.
 - The ring-full run is checked for its results and assertions only
   (`--min-rate=0`), because its rate is that of the depth miss.
 - The Murphi model of the dispatcher was not updated.
+
+## 8 Exact-run suppression
+
+### 8.1 Cause and change
+
+The densest load reached the dispatcher as one seed per base of every
+homology, about 0.9 seeds a cycle a lane, and every seed that arrived during
+the first extension's fetch waited in the ring. At the specification's fetch
+latencies the dispatcher took 0.658, 0.387 and 0.267 seeds a cycle (section
+7.8). Exact-run suppression drops an expanded seed whose predecessor
+(p - 1, q - 1) is a seed of the same slot and lane, because the filter would
+drop it in any case.
+
+The test is placed at the expansion, where the seed and its occurrence meet
+and no filter state is read. Each seed carries the database base at p - 1
+and a flag for p - 1 inside the lane's range, taken from a 24-bit lane
+shifter and carried through the broadcast tree, the pending rings, the
+arbiter's buffers and the queue (3 bits, the queue word keeping 11 bits of
+the release position instead of 14). The loader writes the query base before
+each piece position into an 8K x 2 block RAM beside the NEXT lists, which the
+walk reads with the list entry. A suppressed occurrence enters neither the
+index stages nor the feed queue. SLOT_LOAD refuses a slot that shares a
+store coordinate with a loaded slot under other query limits, through a
+sweep of the loader over a distributed copy of the slot configurations.
+
+### 8.2 Rate at the densest load
+
+The dispatcher testbench's `suppressed` scenario builds back-to-back
+100-base homologies (90 words) in both lanes at 95 % base identity and keeps
+the seeds that suppression leaves, the first word of every run of eleven or
+more matching bases. The first seed of each homology starts an extension that
+covers it. Seeds are offered at their positions, one position a cycle, and
+the extension units take 86 cycles after the fetch. The runs are those of
+`make -f tb/dispatch/Makefile dispatch-rate-suppressed` on the tree of
+commit 76a6ec4, whose dispatcher and testbench 6d3c84d keeps
+(`--scenario=suppressed --seeds=400 --passes=1 --extension-cycles=86
+--extension-steps=4` with the fetch given), with the wait ring at 32.
+
+| Fetch (core cycles) | Seeds a lane | Offered a cycle | Longest wait (cycles) | Misses, unit / wait |
+|---:|---:|---:|---:|---|
+| 47 | 3,008 | 0.0749 | 3 | 0 / 0 |
+| 147 | 3,008 | 0.0749 | 3 | 0 / 0 |
+| 247 | 3,008 | 0.0749 | 3 | 0 / 0 |
+| 247, offered back to back | 3,008 | 0.151 taken | 19,943 | 342 / 3,584 |
+
+    suppressed: 3008 seeds a lane, offered 0.0749 a cycle, last taken 40150 cycles after the pass start
+      (last arrival 40144), longest wait 3 cycles, misses 0 unit 0 wait
+    suppressed: 3008 seeds a lane, taken 0.1508 a cycle, last taken 19943 cycles after the pass start
+      (last arrival 0), longest wait 19943 cycles, misses 342 unit 3584 wait
+
+The dispatcher keeps up at every fetch latency, and no seed waits more than
+3 cycles for its take. Offered back to back, the same seeds fill the ring
+while the first extension of each homology fetches, so the rate is 0.151 a
+cycle, twice the offered load. The unsuppressed stream of `dispatch-rate-fetch`
+is unchanged and still fails as a listed miss.
+
+### 8.3 Cells
+
+The whole design was synthesized with `make synth` from a copy of commit
+92dd43a (before) and from the tree of commit 6d3c84d (after). The figures are
+the unit rows of `flow/unit_usage.py`.
+
+| Unit | LUT eq. before | LUT eq. after | DPR16X4 before | DPR16X4 after | FF before | FF after | EBR before | EBR after |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| dispatch | 10,968 | 11,028 | 198 | 202 | 7,179 | 7,228 | 47 | 48 |
+| front | 30,442 | 31,795 | 1,266 | 1,460 | 18,567 | 19,269 | 104 | 104 |
+| loader | 1,979 | 2,529 | 32 | 56 | 1,218 | 1,364 | 2 | 2 |
+| host | 3,275 | 3,277 | 14 | 14 | 1,524 | 1,465 | 1 | 1 |
+| total | 66,003 | 67,864 | 1,623 | 1,845 | 43,685 | 44,541 | 200 | 201 |
+
+    dispatch             7260     1260      198     7179       47    10968      before
+    dispatch             7280     1268      202     7228       48    11028      after
+    front               22274      286     1266    18567      104    30442      before
+    front               22463      286     1460    19269      104    31795      after
+    total               49775     3245     1623    43685      200    66003      before
+    total               50232     3281     1845    44541      201    67864      after
+
+The dispatcher gains the block RAM of query bases and about 60 LUT
+equivalents. Most of the 1,861 added LUT equivalents are the front end's,
+whose 64 pending rings and entry buffers carry three more bits (194 more
+DPR16X4) and whose broadcast tree and queue carry the prior base. The
+formatter, which did not change, shows 139 fewer, which is the spread of
+the synthesis between two netlists.
+
+An earlier version of the refusal compared the offered slot with all 32
+slots in one cycle. It kept the 32 configurations in flip-flops, which the
+design had otherwise removed, and gave the loader 4,392 LUT equivalents and
+2,807 FF against 1,979 and 1,218 (`make synth` on the tree of commit
+76a6ec4). The sweep replaced it.
+
+The out-of-context synthesis of the dispatcher alone (section 2) gives the
+figures below, against run 13 of the timing record (section 6.3 here).
+
+| Figure | Before | After |
+|---|---:|---:|
+| LUT4 | 7,308 | 7,373 |
+| CCU2C | 1,356 | 1,396 |
+| TRELLIS_DPR16X4 | 198 | 202 |
+| TRELLIS_FF | 7,382 | 7,498 |
+| DP16KD | 47 | 48 |
+| MULT18X18D | 2 | 2 |
+| TRELLIS_COMB (nextpnr) | 11,994 | 12,179 |
+
+Alone the dispatcher keeps its suppression counters and probe ports, which
+alz_core leaves open, so about 64 of its flip-flops are removed in the whole
+design.
+
+### 8.4 Wait ring and in-flight logic
+
+The ring was built at 16 and 8 slots (`-GWAIT_DEPTH`, script in the build
+folder) and run on the suppressed load and the unsuppressed rate runs of
+`dispatch-filter`. The table gives the longest wait, the wait misses and the
+unsuppressed rates.
+
+| Depth | Fetch 47 | Fetch 147 | Fetch 247 | Rate, 90 words | Rate, 90 words, 60-cycle extensions |
+|---:|---|---|---|---:|---:|
+| 32 | 3 cycles, 0 misses | 3, 0 | 3, 0 | 0.929 | 0.930 |
+| 16 | 3, 0 | 3, 0 | 3, 2,119 | 0.928 | 0.859 |
+| 8 | 3, 0 | 3, 919 | 4,610, 10,157 | 0.857 | 0.798 |
+
+    depth 16 fetch 247: suppressed: 3008 seeds a lane, offered 0.0749 a cycle, ... longest wait 3 cycles,
+      misses 0 unit 2119 wait
+    depth 8 fetch 247: suppressed: 3008 seeds a lane, offered 0.0749 a cycle, ... longest wait 4610 cycles,
+      misses 0 unit 10157 wait
+
+At 16 slots the ring fills while the 247-cycle fetch of a homology's first
+extension runs, and the feed queue absorbs the misses, so the seeds are
+still taken within 3 cycles. At 8 slots the lane falls 4,610 cycles behind.
+About three homologies arrive during one 247-cycle fetch, and about 6.5
+seeds of each wait, so some 20 seeds wait at once, and 32 slots leave no
+miss. The depth stays
+at 32, and so do the 16 in-flight entries, which the extension units fix.
+The unsuppressed rate runs would fail at 16 slots, and they still run in
+`dispatch-filter` with their 0.9 mark.
+
+### 8.5 Not run and open points
+
+- The full-length clustered run (`tb-top-rate-clustered`) and the other
+  long runs were not repeated, so the top-level densest-load rate with
+  suppression is not measured.
+- The top-level testbench compares pairs, extensions and dropped seeds with
+  the model, which does not suppress. Suppressed seeds are counted as
+  dropped, so the counts stay equal whether or not suppression fires, and
+  the top-level runs do not show that it fires. The dispatcher's
+  `suppressed` counters are left open in alz_core and not compared.
+- With 11 bits of the release position in the queue word, the side FIFO
+  freezes the lanes once the queued seeds of a lane spread over 16K
+  positions, where 128K were needed before. No run showed such a freeze.

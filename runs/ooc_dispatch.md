@@ -402,3 +402,38 @@ of a reserved unit (replay request, allocation, refill grant, free-list pop,
 free count adder, 7.62 and 7.56 ns). The free count could be selected from precomputed
 neighbours to take the adder off that path, which was not tried. Grade 7 and
 hold timing were not checked.
+
+## 7 Exact-run suppression, grades 8 and 7
+
+The dispatcher with exact-run suppression (commit 6d3c84d) was synthesized
+and placed alone with the commands of the logic-area record, section 2,
+with `--threads 2` and `--speed 8` or `--speed 7`:
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json u.json \
+      --freq 133.33 --placer static --seed 1 --threads 2 --log pnr.log
+
+Only placer seed 1 was run on each grade. The earlier figures are run 13
+(grade 8) and the grade-7 figures of the README, which came from an earlier
+tree of the restructured dispatcher.
+
+| Run | RTL | Grade | COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|-----|------:|-----:|-------------:|-------------:|-------------:|
+| 13  | commit 98926ef | 8 | 11,994 | 137.84 | 131.20 | 132.31 |
+| 14  | commit 6d3c84d | 8 | 12,179 | 139.33 | not run | not run |
+| 15  | commit 6d3c84d | 7 | 12,179 | 118.89 | not run | not run |
+
+    Info: Max frequency for clock 'clk': 139.33 MHz (PASS at 133.33 MHz)     run 14
+    ERROR: Max frequency for clock 'clk': 118.89 MHz (FAIL at 133.33 MHz)    run 15
+
+Neither worst path passes through the suppression logic. Run 14 is limited
+by the lane's reserved flag through the hold and the fire into the feed
+queue's read pointer (7.18 ns, 1.48 ns of logic), and run 15 by the decide
+stage's valid flag through the hold, the allocation and the refill grant
+into the free count (8.41 ns, 2.35 ns of logic), the refill path that run 13
+already named on seeds 2 and 3:
+
+    reserved -> hold -> fire (commit) -> feed read pointer          7.18 ns    run 14
+    decide_valid -> hold -> lane_alloc -> give -> free count         8.41 ns    run 15
+
+Grade 7 misses the 133 MHz aim by 14.4 MHz and stays above the 100 MHz core
+clock. The refill path was not reworked, and hold timing was not checked.
