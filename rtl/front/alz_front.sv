@@ -151,7 +151,7 @@ module alz_front
       .out_take       (take_1[l]),
       .out_word_valid (valid_1[l]),
       .out_word       (word_1[l]),
-      .out_prior_valid(prior_1[l][2]),
+      .out_has_prior  (prior_1[l][2]),
       .out_prior_base (prior_1[l][1:0]),
       .position       (lane_position[l])
     );

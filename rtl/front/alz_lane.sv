@@ -23,7 +23,7 @@ module alz_lane
   output logic              out_take,
   output logic              out_word_valid,
   output logic [WORD_W-1:0] out_word,
-  output logic              out_prior_valid,
+  output logic              out_has_prior,
   output logic [1:0]        out_prior_base,
   output logic [LEN_W-1:0]  position     // next base to take, up to 2^27
 );
@@ -52,25 +52,25 @@ module alz_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      remaining       <= '0;
-      needs           <= 1'b0;
-      final_base      <= 1'b0;
-      loaded          <= 1'b0;
-      taken           <= '0;
-      position        <= '0;
-      out_take        <= 1'b0;
-      out_word_valid  <= 1'b0;
-      out_prior_valid <= 1'b0;
+      remaining      <= '0;
+      needs          <= 1'b0;
+      final_base     <= 1'b0;
+      loaded         <= 1'b0;
+      taken          <= '0;
+      position       <= '0;
+      out_take       <= 1'b0;
+      out_word_valid <= 1'b0;
+      out_has_prior  <= 1'b0;
     end else if (start) begin
-      remaining       <= (LEN_W'(first) < last) ? last - LEN_W'(first) : '0;
-      needs           <= LEN_W'(first) < last;
-      final_base      <= LEN_W'(first) + LEN_W'(1) == last;
-      loaded          <= 1'b0;
-      taken           <= '0;
-      position        <= LEN_W'(first);
-      out_take        <= 1'b0;
-      out_word_valid  <= 1'b0;
-      out_prior_valid <= 1'b0;
+      remaining      <= (LEN_W'(first) < last) ? last - LEN_W'(first) : '0;
+      needs          <= LEN_W'(first) < last;
+      final_base     <= LEN_W'(first) + LEN_W'(1) == last;
+      loaded         <= 1'b0;
+      taken          <= '0;
+      position       <= LEN_W'(first);
+      out_take       <= 1'b0;
+      out_word_valid <= 1'b0;
+      out_has_prior  <= 1'b0;
     end else begin
       if (take) begin
         remaining  <= remaining - 1'b1;
@@ -90,9 +90,9 @@ module alz_lane
       else if (take && word_done)
         loaded <= 1'b0;
 
-      out_take        <= take;
-      out_word_valid  <= take && taken >= 4'd10;
-      out_prior_valid <= take && taken == 4'd11;
+      out_take       <= take;
+      out_word_valid <= take && taken >= 4'd10;
+      out_has_prior  <= take && taken == 4'd11;
     end
   end
 

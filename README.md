@@ -273,7 +273,8 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the top-level testbench counts suppressed seeds as dropped, so its
       comparison with the model holds whether or not suppression fires, and
       the dispatcher's per-lane suppression counters are not compared with
-      the model;
+      the model (a probe copy showed 2,623 of 2,690 expanded seeds of lane 1
+      suppressed on `dr5_variants`, `runs/area_dispatch.md` section 8.5);
     - the queue word keeps 11 bits of the release position, so the lanes
       freeze once a lane's queued seeds spread over 16K positions (128K
       before exact-run suppression);

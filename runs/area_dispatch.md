@@ -687,9 +687,16 @@ The unsuppressed rate runs would fail at 16 slots, and they still run in
   suppression is not measured.
 - The top-level testbench compares pairs, extensions and dropped seeds with
   the model, which does not suppress. Suppressed seeds are counted as
-  dropped, so the counts stay equal whether or not suppression fires, and
-  the top-level runs do not show that it fires. The dispatcher's
-  `suppressed` counters are left open in alz_core and not compared.
+  dropped, so the counts stay equal whether or not suppression fires. A
+  copy of the RTL in the build folder printed the dispatcher's counters when
+  it went idle, and the pairs of every case below were equal to the model's.
+  The `suppressed` counters are left open in alz_core and not compared.
+
+| Case (`tb_top --test ...`) | Expanded, lane 0 / 1 | Dropped | Suppressed |
+|---|---|---|---|
+| `basic --case dr5_variants` | 2,156 / 2,690 | 2,149 / 2,684 | 2,101 / 2,623 |
+| `basic --case midpoint` | 745 / 685 | 740 / 680 | 713 / 655 |
+| `dr8 --case polya_t1` | 843,276 / 838,483 | 814,683 / 809,104 | 814,683 / 809,104 |
 - With 11 bits of the release position in the queue word, the side FIFO
   freezes the lanes once the queued seeds of a lane spread over 16K
   positions, where 128K were needed before. No run showed such a freeze.

@@ -412,7 +412,7 @@ with `--threads 2` and `--speed 8` or `--speed 7`:
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json u.json \
       --freq 133.33 --placer static --seed 1 --threads 2 --log pnr.log
 
-Only placer seed 1 was run on each grade. The earlier figures are run 13
+Placer seed 1 was run on both grades and seed 2 on grade 7. The earlier figures are run 13
 (grade 8) and the grade-7 figures of the README, which came from an earlier
 tree of the restructured dispatcher.
 
@@ -420,10 +420,11 @@ tree of the restructured dispatcher.
 |-----|-----|------:|-----:|-------------:|-------------:|-------------:|
 | 13  | commit 98926ef | 8 | 11,994 | 137.84 | 131.20 | 132.31 |
 | 14  | commit 6d3c84d | 8 | 12,179 | 139.33 | not run | not run |
-| 15  | commit 6d3c84d | 7 | 12,179 | 118.89 | not run | not run |
+| 15  | commit 6d3c84d | 7 | 12,179 | 118.89 | 126.94 | not run |
 
     Info: Max frequency for clock 'clk': 139.33 MHz (PASS at 133.33 MHz)     run 14
-    ERROR: Max frequency for clock 'clk': 118.89 MHz (FAIL at 133.33 MHz)    run 15
+    ERROR: Max frequency for clock 'clk': 118.89 MHz (FAIL at 133.33 MHz)    run 15, seed 1
+    ERROR: Max frequency for clock 'clk': 126.94 MHz (FAIL at 133.33 MHz)    run 15, seed 2
 
 Neither worst path passes through the suppression logic. Run 14 is limited
 by the lane's reserved flag through the hold and the fire into the feed
@@ -433,7 +434,12 @@ into the free count (8.41 ns, 2.35 ns of logic), the refill path that run 13
 already named on seeds 2 and 3:
 
     reserved -> hold -> fire (commit) -> feed read pointer          7.18 ns    run 14
-    decide_valid -> hold -> lane_alloc -> give -> free count         8.41 ns    run 15
+    decide_valid -> hold -> lane_alloc -> give -> free count         8.41 ns    run 15, seed 1
+    feed read pointer -> queue RAM -> diagonal table read reset      7.88 ns    run 15, seed 2
 
-Grade 7 misses the 133 MHz aim by 14.4 MHz and stays above the 100 MHz core
-clock. The refill path was not reworked, and hold timing was not checked.
+Seed 2 on grade 7 is limited by the feed queue's read address through the
+queue's distributed RAM into the diagonal table's read port (1.81 ns of
+logic, 6.07 ns of routing), which suppression does not touch.
+
+Grade 7 misses the 133 MHz aim by 14.4 and 6.4 MHz on the two seeds and
+stays above the 100 MHz core clock. The refill path was not reworked, and hold timing was not checked.
