@@ -231,30 +231,33 @@ on. The first seed read again after a select reads the table after the
 write, looks up the in-flight table after the release or reissue, and
 reaches the decision after the hold.
 
-The three runs use the sizes below. Each one is cut to stay under five
+The four runs use the sizes below. Each one is cut to stay under five
 minutes on two cores. Suppression runs in the first only, because a
 suppressed seed never reaches a unit, the ring or an extension reset. Three
 expanded seeds never hold more than two seeds in the ring, so the ring run
 fills it with four seeds behind one unit.
 
-=====================  ==========================  ================  ================
-Size                   dispatcher                  dispatcher_reset  dispatcher_ring
-=====================  ==========================  ================  ================
-Database positions     4                           4                 3
-Window W               2                           2                 2
-Query coordinates      0 to 2, seed words of 2     as dispatcher     as dispatcher
-                       coordinates starting at 0
-                       or 1, one query word
+=====================  =======================  ==========  ==========  ==========
+Size                   dispatcher               units       reset       ring
+=====================  =======================  ==========  ==========  ==========
+Database positions     4                        3           4           3
+Window W               2                        2           2           2
+Query coordinates      0 to 2, seed words of 2  as first    as first    as first
+                       coordinates starting at
+                       0 or 1, one query word
                        repeated at both starts
-Diagonals              -1 to 3                     -1 to 3           -1 to 2
-Table entries M        3 (the smallest legal       3                 3
+Diagonals              -1 to 3                  -1 to 2     -1 to 3     -1 to 2
+Table entries M        3 (the smallest legal    3           3           3
                        size, W + 2 - 1)
-Units                  1                           2                 1
-Wait ring slots        2                           2                 2
-Expanded seeds         3 per pass                  2 per pass        4 per pass
-Extension resets       0                           1                 0
-Suppression            on                          off               off
-=====================  ==========================  ================  ================
+Units                  1                        2           2           1
+Wait ring slots        2                        2           2           2
+Expanded seeds         3 per pass               3           2           4
+Extension resets       0                        0           1           0
+Suppression            on                       off         off         off
+=====================  =======================  ==========  ==========  ==========
+
+The columns units, reset and ring are the runs dispatcher_units,
+dispatcher_reset and dispatcher_ring.
 
 Non-deterministic choices are the release of each seed (window offset, query
 start and repeat), whether the first seed on a diagonal lies in an exact run
