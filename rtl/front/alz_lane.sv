@@ -23,6 +23,8 @@ module alz_lane
   output logic              out_take,
   output logic              out_word_valid,
   output logic [WORD_W-1:0] out_word,
+  output logic              out_has_prior,
+  output logic [1:0]        out_prior_base,
   output logic [LEN_W-1:0]  position     // next base to take, up to 2^27
 );
 
@@ -30,7 +32,7 @@ module alz_lane
   logic [31:0]      bases;
   logic             loaded;
   logic [3:0]       taken;
-  logic [WORD_W-1:0] shifter;
+  logic [WORD_W+1:0] shifter;            // the word and the base before it
 
   logic             final_base;          // remaining == 1
   logic             word_done;
@@ -58,6 +60,7 @@ module alz_lane
       position       <= '0;
       out_take       <= 1'b0;
       out_word_valid <= 1'b0;
+      out_has_prior  <= 1'b0;
     end else if (start) begin
       remaining      <= (LEN_W'(first) < last) ? last - LEN_W'(first) : '0;
       needs          <= LEN_W'(first) < last;
@@ -67,6 +70,7 @@ module alz_lane
       position       <= LEN_W'(first);
       out_take       <= 1'b0;
       out_word_valid <= 1'b0;
+      out_has_prior  <= 1'b0;
     end else begin
       if (take) begin
         remaining  <= remaining - 1'b1;
@@ -88,6 +92,7 @@ module alz_lane
 
       out_take       <= take;
       out_word_valid <= take && taken >= 4'd10;
+      out_has_prior  <= take && taken == 4'd11;
     end
   end
 
@@ -95,9 +100,10 @@ module alz_lane
     if (load)
       bases <= word_data;
     if (take)
-      shifter <= {shifter[WORD_W-3:0], base};
+      shifter <= {shifter[WORD_W-1:0], base};
   end
 
-  assign out_word = shifter;
+  assign out_word       = shifter[WORD_W-1:0];
+  assign out_prior_base = shifter[WORD_W+1:WORD_W];
 
 endmodule

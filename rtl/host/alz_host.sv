@@ -67,6 +67,9 @@ module alz_host
   input  logic               slot_failed,
   input  logic [2:0]         slot_select,
   input  logic [SLOTS-1:0]   slots_loaded,
+  output logic               slot_share_check,
+  input  logic               slot_share_done,
+  input  logic               slot_shared,
 
   // Pass control
   output search_regs_t       search_regs,
@@ -486,7 +489,7 @@ module alz_host
     P_REGW_READ, P_REGW_WAIT, P_REGW_APPLY,
     P_REGR_WAIT, P_REGR_CHECK,
     P_STORE_READ, P_STORE_WAIT, P_STORE_SEND,
-    P_SLOT_READ, P_SLOT_WORD0, P_SLOT_WORD1, P_SLOT_WAIT, P_SLOT_CHECK,
+    P_SLOT_READ, P_SLOT_WORD0, P_SLOT_WORD1, P_SLOT_WAIT, P_SLOT_SHARE, P_SLOT_CHECK,
     P_SLOT_SEND, P_SLOT_BUILD,
     P_RESPOND, P_SETTLE
   } parse_t;
@@ -750,6 +753,9 @@ module alz_host
         gap_us <= gap_us + 1'b1;
       gap_expired <= gap_us >= gap_timeout;
     end
+
+  // The loader's check of shared coordinates starts once the fields have settled
+  assign slot_share_check = p_state == P_SLOT_WAIT;
 
   // Slot status, the length is written when the load is sent
   logic [4:0]  slot_write_index;
@@ -1174,11 +1180,21 @@ module alz_host
           p_state    <= P_SLOT_WAIT;
         end
 
+        // The loader sweeps the slots for shared coordinates under other
+        // query limits, from the cycle in which the fields have settled
         P_SLOT_WAIT:
-          p_state <= P_SLOT_CHECK;
+          p_state <= P_SLOT_SHARE;
+
+        P_SLOT_SHARE:
+          if (core_in_reset) begin
+            error(E_IN_RESET);
+            p_state <= P_RESPOND;
+          end else if (slot_share_done) begin
+            p_state <= P_SLOT_CHECK;
+          end
 
         P_SLOT_CHECK:
-          if (!slot_good) begin
+          if (!slot_good || slot_shared) begin
             error(E_BAD_ARG);
             p_state <= P_RESPOND;
           end else begin

@@ -27,6 +27,9 @@ module alz_loader
   output logic                          load_ready,
   output logic                          load_done,
   output logic                          load_failed,
+  input  logic                          share_check,    // pulse, load_config has settled
+  output logic                          share_done,
+  output logic                          load_shared,
 
   // Word table write
   output logic                          table_write,
@@ -42,6 +45,11 @@ module alz_loader
   output logic [SLOT_W-1:0]             next_slot,
   output logic [QPOS_W-1:0]             next_position,
   output logic [QPOS_W-1:0]             next_entry,
+
+  // Query base before each word position, beside the list
+  output logic                          prior_write,
+  output logic [QPOS_W-1:0]             prior_position,
+  output logic [1:0]                    prior_base,
 
   // Slot registers
   output logic [SLOTS-1:0]              slot_loaded,
@@ -206,7 +214,7 @@ module alz_loader
 
   // Walk over word positions
   logic [7:0]        position;
-  logic [WORD_W-1:0] word;
+  logic [WORD_W+1:0] word;                   // the word and the base before it
   logic [3:0]        primed;
   logic [QC_W-1:0]   feed_position;
   logic [31:0]       feed_word;
@@ -262,7 +270,7 @@ module alz_loader
   logic [WORD_W-1:0] word_hashed;
   logic [WORD_W-1:0] extract_hashed;
 
-  assign word_hashed        = word_hash(word);
+  assign word_hashed        = word_hash(word[WORD_W-1:0]);
   assign extract_hashed     = word_hash(word_of(extract_window[21:0]));
   assign extract_coordinate = piece_base + QC_W'(extract_first);
   assign way_match          = (way == 2'd2 ? way_tag : extract_tag) == tag;
@@ -358,12 +366,66 @@ module alz_loader
     end
 
   // ==========================================================================
+  // Query limits on shared coordinates
+  // ==========================================================================
+  // Exact-run suppression needs every slot that views a store coordinate to
+  // carry the same QUERY_LO and QUERY_HI, so the host refuses a slot that
+  // overlaps a loaded one under other limits. A check sweeps the slots one a
+  // cycle through a distributed copy of their configurations, which costs a
+  // few dozen cycles of a SLOT_LOAD and saves a comparator for every slot.
+  (* ram_style = "distributed" *) slot_cfg_t listed [SLOTS];
+  logic [SLOT_W:0]  sweep;
+  logic             sweeping;
+  logic             compared;
+  logic             compared_last;
+  logic             compared_loaded;
+  slot_cfg_t        compared_config;
+  logic [13:0]      offered_end;
+
+  always_ff @(posedge clk)
+    if (state == IDLE && load_valid && load_ready)
+      listed[load_slot] <= load_config;
+
+  assign offered_end = 14'(load_config.base) + 14'(load_config.length);
+
+  always_ff @(posedge clk) begin
+    if (rst || share_check) begin
+      sweep    <= '0;
+      sweeping <= !rst;
+      compared <= 1'b0;
+    end else begin
+      if (sweeping)
+        sweep <= sweep + 1'b1;
+      if (sweeping && sweep == (SLOT_W + 1)'(SLOTS - 1))
+        sweeping <= 1'b0;
+      compared <= sweeping;
+    end
+    compared_last   <= sweep == (SLOT_W + 1)'(SLOTS - 1);
+    compared_loaded <= slot_loaded[sweep[SLOT_W-1:0]] && load_slot != sweep[SLOT_W-1:0];
+    compared_config <= listed[sweep[SLOT_W-1:0]];
+  end
+
+  always_ff @(posedge clk)
+    if (rst || share_check) begin
+      share_done  <= 1'b0;
+      load_shared <= 1'b0;
+    end else if (compared) begin
+      share_done  <= compared_last;
+      load_shared <= load_shared || (compared_loaded
+                  && 14'(load_config.base) < 14'(compared_config.base) + 14'(compared_config.length)
+                  && 14'(compared_config.base) < offered_end
+                  && (load_config.query_lo != compared_config.query_lo
+                      || load_config.query_hi != compared_config.query_hi));
+    end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
   always_ff @(posedge clk) begin
     table_write  <= 1'b0;
     config_write <= 1'b0;
     next_write   <= 1'b0;
+    prior_write  <= 1'b0;
     load_done    <= 1'b0;
     load_started <= 1'b0;
 
@@ -418,7 +480,7 @@ module alz_loader
           if (!feed_valid || feed_address != feed_position[QC_W-1:4]) begin
             state <= FEED_WAIT;
           end else begin
-            word          <= {word[WORD_W-3:0], pick(feed_word, feed_position[3:0])};
+            word          <= {word[WORD_W-1:0], pick(feed_word, feed_position[3:0])};
             feed_position <= feed_position + QC_W'(1);
             if (primed == 4'd10) state <= HASH;
             else primed <= primed + 4'd1;
@@ -431,10 +493,15 @@ module alz_loader
           state        <= FEED;
         end
 
+        // The base before position 0 lies outside the piece, and the
+        // dispatcher never reads it
         HASH: begin
-          set   <= set_index(word_hashed, select);
-          tag   <= word_hashed[21:10];
-          state <= LOOK;
+          set            <= set_index(word_hashed, select);
+          tag            <= word_hashed[21:10];
+          prior_write    <= 1'b1;
+          prior_position <= position;
+          prior_base     <= word[WORD_W+1:WORD_W];
+          state          <= LOOK;
         end
 
         LOOK:
