@@ -528,9 +528,10 @@ counter of its own (``suppressed``, one per lane) counts it as well. The
 specification's section 5 gives the rule and the condition on the query
 limits that SLOT_LOAD enforces. When the host has the fields of a SLOT_LOAD
 it pulses ``share_check``, and the loader compares the offered slot with
-one slot a cycle, reading a distributed copy of the slot configurations. It
-raises ``share_done`` after the 32nd, with ``load_shared`` set when a loaded
-slot other than the offered one overlaps it under other query limits. The
+one slot a cycle, reading a distributed copy of the slots' query limits. It
+raises ``share_done`` after the 32nd, with ``load_shared`` set when the query
+range of a loaded slot other than the offered one meets the offered range
+under other limits. The
 host answers such a SLOT_LOAD with BAD_ARG before anything is written, and
 the check adds about 34 cycles to every SLOT_LOAD.
 

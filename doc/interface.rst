@@ -215,10 +215,10 @@ Opcode    Name             ARG                     Payload and response
 0x11      SLOT_LOAD        slot                    2 words: BASE | LENGTH << 16,
                                                    QUERY_LO | QUERY_HI << 16;
                                                    response ACK after the build,
-                                                   BAD_ARG when the piece shares
-                                                   a store coordinate with
-                                                   another loaded slot under
-                                                   other QUERY_LO or QUERY_HI
+                                                   BAD_ARG when the query range
+                                                   meets that of another loaded
+                                                   slot under other QUERY_LO
+                                                   or QUERY_HI
 0x12      SLOT_MASK        slot                    8 words of mask (release 2.0,
                                                    BAD_ARG in release 1.0)
 0x20      CHUNK_WRITE      buffer << 31 | offset   packed bases; offset in words

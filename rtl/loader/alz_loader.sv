@@ -369,24 +369,24 @@ module alz_loader
   // Query limits on shared coordinates
   // ==========================================================================
   // Exact-run suppression needs every slot that views a store coordinate to
-  // carry the same QUERY_LO and QUERY_HI, so the host refuses a slot that
-  // overlaps a loaded one under other limits. A check sweeps the slots one a
+  // carry the same QUERY_LO and QUERY_HI, so the host refuses a slot whose
+  // query range meets a loaded one's under other limits. Pieces that do not
+  // overlap can still share coordinates through their extensions, so the
+  // query ranges are compared, not the pieces. A check sweeps the slots one a
   // cycle through a distributed copy of their configurations, which costs a
   // few dozen cycles of a SLOT_LOAD and saves a comparator for every slot.
-  (* ram_style = "distributed" *) slot_cfg_t listed [SLOTS];
+  (* ram_style = "distributed" *) logic [2*QC_W-1:0] listed [SLOTS];
   logic [SLOT_W:0]  sweep;
   logic             sweeping;
   logic             compared;
   logic             compared_last;
   logic             compared_loaded;
-  slot_cfg_t        compared_config;
-  logic [13:0]      offered_end;
+  logic [QC_W-1:0]  compared_lo;
+  logic [QC_W-1:0]  compared_hi;
 
   always_ff @(posedge clk)
     if (state == IDLE && load_valid && load_ready)
-      listed[load_slot] <= load_config;
-
-  assign offered_end = 14'(load_config.base) + 14'(load_config.length);
+      listed[load_slot] <= {load_config.query_lo, load_config.query_hi};
 
   always_ff @(posedge clk) begin
     if (rst || share_check) begin
@@ -402,7 +402,7 @@ module alz_loader
     end
     compared_last   <= sweep == (SLOT_W + 1)'(SLOTS - 1);
     compared_loaded <= slot_loaded[sweep[SLOT_W-1:0]] && load_slot != sweep[SLOT_W-1:0];
-    compared_config <= listed[sweep[SLOT_W-1:0]];
+    {compared_lo, compared_hi} <= listed[sweep[SLOT_W-1:0]];
   end
 
   always_ff @(posedge clk)
@@ -412,10 +412,9 @@ module alz_loader
     end else if (compared) begin
       share_done  <= compared_last;
       load_shared <= load_shared || (compared_loaded
-                  && 14'(load_config.base) < 14'(compared_config.base) + 14'(compared_config.length)
-                  && 14'(compared_config.base) < offered_end
-                  && (load_config.query_lo != compared_config.query_lo
-                      || load_config.query_hi != compared_config.query_hi));
+                  && load_config.query_lo <= compared_hi
+                  && compared_lo <= load_config.query_hi
+                  && (load_config.query_lo != compared_lo || load_config.query_hi != compared_hi));
     end
 
   // ==========================================================================

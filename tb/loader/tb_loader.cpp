@@ -573,14 +573,13 @@ private:
         }
     }
 
-    // A loaded slot that shares a coordinate under other query limits
+    // A loaded slot whose query range meets the offer's under other limits
     void check_shared(uint32_t slot, uint32_t base, uint32_t length, uint32_t query_lo, uint32_t query_hi) {
         bool want = false;
         for (uint32_t s = 0; s < 32; ++s) {
             uint64_t other = bits(top_->slot_config, 48 * s, 48);
-            uint32_t other_base = (other >> 35) & 8191, other_length = (other >> 26) & 511;
             uint32_t other_lo = (other >> 13) & 8191, other_hi = other & 8191;
-            want |= s != slot && model_loaded_[s] && base < other_base + other_length && other_base < base + length
+            want |= s != slot && model_loaded_[s] && query_lo <= other_hi && other_lo <= query_hi
                     && (query_lo != other_lo || query_hi != other_hi);
         }
         if (options_.fault == "shared") want = !want;

@@ -1734,7 +1734,8 @@ void test_slot_limits(const std::string&) {
   const Load loads[] = {
       {0, 0, 20, 0, 19, true, "slot 0 BASE 0 LENGTH 20, limits 0 and 19"},
       {1, 0, 40, 0, 39, false, "slot 1 BASE 0 LENGTH 40, limits 0 and 39, over slot 0"},
-      {1, 20, 20, 0, 39, true, "slot 1 BASE 20 LENGTH 20, limits 0 and 39, beside slot 0"},
+      {1, 20, 20, 0, 39, false, "slot 1 BASE 20 LENGTH 20, limits 0 and 39, beside slot 0 in a query range over it"},
+      {1, 20, 20, 20, 39, true, "slot 1 BASE 20 LENGTH 20, limits 20 and 39, beside slot 0's query range"},
       {2, 19, 20, 0, 39, false, "slot 2 BASE 19 LENGTH 20, limits 0 and 39, one coordinate of slot 0"},
       {2, 0, 20, 0, 19, true, "slot 2 BASE 0 LENGTH 20, the limits of slot 0"},
       {0, 0, 20, 0, 39, false, "slot 0 again with limits 0 and 39, over slot 2"},

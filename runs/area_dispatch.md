@@ -566,9 +566,12 @@ arbiter's buffers and the queue (3 bits, the queue word keeping 11 bits of
 the release position instead of 14). The loader writes the query base before
 each piece position into an 8K x 2 block RAM beside the NEXT lists, which the
 walk reads with the list entry. A suppressed occurrence enters neither the
-index stages nor the feed queue. SLOT_LOAD refuses a slot that shares a
-store coordinate with a loaded slot under other query limits, through a
-sweep of the loader over a distributed copy of the slot configurations.
+index stages nor the feed queue. SLOT_LOAD refuses a slot whose query range
+meets a loaded slot's under other query limits, through a sweep of the
+loader over a distributed copy of the slots' limits. The first RTL compared
+the pieces, which the model's query_overlap case shows to be too weak
+(specification section 5.6.1); the comparison of query ranges replaced it
+before any whole-design run.
 
 ### 8.2 Rate at the densest load
 
