@@ -7,11 +7,12 @@
 // the divider parameters. A unity-ratio PLL, used to deskew a clock from a
 // pin, passes CLKI through instead and drops LOCK when CLKI stops.
 //
-// A deriving PLL loses lock for loss_ps when a testbench raises lose_lock.
+// A PLL loses lock for loss_ps when a testbench raises lose_lock.
 // LOCK falls at once, and the outputs either stop low, as behind a PLL reset
 // or a standby, or run at SLOW_RATIO of their rate, as when the loop pumps the
-// VCO down for want of reference edges. After loss_ps the outputs return to
-// their rate and phase grid, LOCK rises LOCK_NS later and lose_lock falls.
+// VCO down for want of reference edges. A unity-ratio PLL that is not
+// stopped passes CLKI on. After loss_ps the outputs return to their rate and
+// phase grid, LOCK rises LOCK_NS later and lose_lock falls.
 module EHXPLLL #(
   parameter string PLLRST_ENA      = "DISABLED",
   parameter string INTFB_WAKE      = "DISABLED",
@@ -63,13 +64,15 @@ module EHXPLLL #(
 
   if (FOLLOW) begin : follow
     int unsigned edges = 0;
+    bit          stopped = 1'b0;
 
     initial begin
       CLKOS = 1'b0;
       LOCK = 1'b0;
     end
 
-    always @(CLKI) CLKOP = CLKI;
+    // A stop takes effect at the next reference edge, so it leaves no runt
+    always @(CLKI) CLKOP = CLKI && !stopped;
 
     always @(posedge CLKI) edges++;
 
@@ -78,10 +81,19 @@ module EHXPLLL #(
       int unsigned seen;
       seen = edges;
       #100000;
-      if (edges == seen)
+      if (edges == seen || lose_lock)
         LOCK = 1'b0;
       else if (edges > 64)
         LOCK = 1'b1;
+    end
+
+    always @(posedge lose_lock) begin
+      LOCK = 1'b0;
+      if (loss_stops) stopped = 1'b1;
+      #(loss_ps);
+      stopped = 1'b0;
+      #(LOCK_NS * 1000);
+      lose_lock = 1'b0;
     end
   end else begin : derive
     localparam real SLOW_RATIO = 0.8;

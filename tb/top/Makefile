@@ -81,6 +81,7 @@ tbtop_power_random := --test resets.power_on --case hull --random-init
 tbtop_abort_restart := --test abort_restart --case ext_dense
 tbtop_pll_a_loss   := --test pll_a_loss --case ext_dense
 tbtop_pll_b_loss   := --test pll_b_loss --case basic
+tbtop_pll_c_loss   := --test pll_c_loss --case basic
 tbtop_abort_flag   := --test abort_flag_kept --case basic
 tbtop_proto_clock  := --test protocol --case bridge_clock_stops_in_reset --case restart_stale_report
 tbtop_proto_lost_ack := --test protocol --case chunk_write_stale_offset --case resume_after_done
@@ -102,6 +103,7 @@ TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6
 TBTOP_SHORT += proto_busy proto_abort proto_clock proto_lost_ack proto_sdram
 TBTOP_SHORT += ports_soft ports_wrap ports_replay ports_slots ports_fail
 TBTOP_SHORT += host_open_frame host_abort_flag host_chunk_cut
+TBTOP_SHORT += pll_c_loss
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
@@ -166,9 +168,19 @@ tbtop_want_flag_lost    := with the flag unseen: abort flag clear
 tbtop_neg_flag_kept     := --test abort_flag_kept --case hull --plant flag_kept
 tbtop_want_flag_kept    := once shown: abort flag clear, expected set
 
+tbtop_neg_offer_missing := --test resets.soft --case basic --plant offer_missing
+tbtop_want_offer_missing := was not offered a transfer in the first cycle after SOFT_RESET
+tbtop_neg_first_cycle_taken := --test resets.soft --case basic --plant first_cycle_taken
+tbtop_want_first_cycle_taken := took a transfer in the first cycle after SOFT_RESET
+tbtop_neg_late_loss     := --test pll_a_loss --case basic --plant late_loss
+tbtop_want_late_loss    := PLL A loss not in mid-pass
+tbtop_neg_sweep_miss    := --test protocol --case sdram_reset_confirm_in_flight --plant sweep_miss
+tbtop_want_sweep_miss   := no loss met the restart in phase
+
 TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
                   freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
                   expected_pair result_word duplicate drop_result bus_word error_code counter stray_word
+TBTOP_NEGATIVE += offer_missing first_cycle_taken late_loss sweep_miss
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

@@ -116,6 +116,10 @@ void Bench::lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs) {
     root->alzette_top__DOT__clocks__DOT__pll_b__DOT__loss_ps = duration_ps;
     root->alzette_top__DOT__clocks__DOT__pll_b__DOT__loss_stops = stop_outputs;
     root->alzette_top__DOT__clocks__DOT__pll_b__DOT__lose_lock = 1;
+  } else if (pll == 'C') {
+    root->alzette_top__DOT__clocks__DOT__pll_c__DOT__loss_ps = duration_ps;
+    root->alzette_top__DOT__clocks__DOT__pll_c__DOT__loss_stops = stop_outputs;
+    root->alzette_top__DOT__clocks__DOT__pll_c__DOT__lose_lock = 1;
   } else {
     throw std::runtime_error(std::string("no PLL ") + pll + " to unlock");
   }
@@ -124,14 +128,16 @@ void Bench::lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs) {
 
 bool Bench::pll_loss_active(char pll) const {
   const Valzette_top___024root* root = top_->rootp;
-  return pll == 'A' ? root->alzette_top__DOT__clocks__DOT__pll_a__DOT__lose_lock
-                    : root->alzette_top__DOT__clocks__DOT__pll_b__DOT__lose_lock;
+  return pll == 'A'   ? root->alzette_top__DOT__clocks__DOT__pll_a__DOT__lose_lock
+         : pll == 'B' ? root->alzette_top__DOT__clocks__DOT__pll_b__DOT__lose_lock
+                      : root->alzette_top__DOT__clocks__DOT__pll_c__DOT__lose_lock;
 }
 
 bool Bench::pll_locked(char pll) const {
   const Valzette_top___024root* root = top_->rootp;
-  return pll == 'A' ? root->alzette_top__DOT__clocks__DOT__pll_a_locked
-                    : root->alzette_top__DOT__clocks__DOT__pll_b_locked;
+  return pll == 'A'   ? root->alzette_top__DOT__clocks__DOT__pll_a_locked
+         : pll == 'B' ? root->alzette_top__DOT__clocks__DOT__pll_b_locked
+                      : root->alzette_top__DOT__clocks__DOT__pll_c_locked;
 }
 #endif
 

@@ -88,9 +88,10 @@ class Bench {
   bool sdram_in_reset() const;
   bool bridge_in_reset() const;
 
-  // PLL A (core and ext clocks) or B (SDRAM clocks) loses lock for a set time
-  // with its outputs stopped or slowed. LOCK rises again about 2 us after the
-  // outputs return.
+  // PLL A (core and ext clocks), B (SDRAM clocks) or C (bridge clock) loses
+  // lock for a set time with its outputs stopped or slowed. LOCK rises again
+  // about 2 us after the outputs return. PLL C passes its pin clock on, so it
+  // has no slowed mode.
   void lose_pll_lock(char pll, uint64_t duration_ps, bool stop_outputs);
   bool pll_loss_active(char pll) const;
   bool pll_locked(char pll) const;

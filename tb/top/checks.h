@@ -52,6 +52,10 @@ struct Planted {
   bool flag_lost     = false;   // the chunk write abort flag dropped from a stop report
   bool flag_kept     = false;   // the flag expected to stay set after it was shown
   bool stray_word    = false;   // one card word outside any frame reaches the host in a core reset
+  bool offer_missing = false;   // no transfer is seen offered in the first cycle after a reset
+  bool first_cycle_taken = false;  // a transfer offered in the first cycle after a reset is seen taken
+  bool late_loss     = false;   // PLL A is made to lose lock after the pass has ended
+  bool sweep_miss    = false;   // the SDRAM reset sweep steps by 40 ns again
 };
 
 Planted& planted();

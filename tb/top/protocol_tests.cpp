@@ -733,20 +733,88 @@ void restart_stale_report(const Work&, uint64_t seed) {
 // ----------------------------------------------------------------------------
 // SDRAM reset with a chunk word and its confirmation in flight
 // ----------------------------------------------------------------------------
-// PLL B loses lock at steps of 40 ns after a one-word frame's header is read,
-// so that some losses meet the word or its confirmation on the way.
+// The parser's state when it first sees an SDRAM-domain reset, and where the
+// frame's last mark stood as the reset began, from reset_ports.sv
+struct SdramResetSeen {
+  bool        seen = false;
+  std::string state;
+  int         place = 0;
+};
+
+SdramResetSeen sdram_reset_seen;
+
+}  // namespace
+}  // namespace tbtop
+
+extern "C" void alz_sdram_reset_seen(const char* parser_state, int mark_place) {
+  tbtop::sdram_reset_seen.seen = true;
+  tbtop::sdram_reset_seen.state = parser_state ? parser_state : "";
+  tbtop::sdram_reset_seen.place = mark_place;
+}
+
+namespace tbtop {
+namespace {
+
+// Phases of an offset-0 restart, named from the parser states of alz_host
+// and the place of the clear or commit mark. Every one must be met.
+const std::vector<std::string> kRestartPhases = {
+    "before admission",
+    "P_CLEAR, clear mark offered",
+    "P_CLEAR_WAIT, mark in the host write FIFO",
+    "P_CLEAR_WAIT, mark in the head register",
+    "P_CLEAR_WAIT, answer crossing to the core",
+    "P_PAYLOAD, word offered",
+    "P_CHECK to P_APPLY",
+    "P_MARK, commit mark offered",
+    "P_MARK_WAIT, mark in the host write FIFO",
+    "P_MARK_WAIT, mark in the head register",
+    "P_MARK_WAIT, answer crossing to the core",
+    "after the answer",
+};
+
+std::string restart_phase(const SdramResetSeen& seen, bool answered_in_reset) {
+  const std::string& state = seen.state;
+  if (!seen.seen) return "reset not seen by the parser";
+  if (state == "P_HUNT") return answered_in_reset ? "before admission" : "after the answer";
+  if (state == "P_ARG" || state == "P_LEN" || state == "P_DECIDE" || state == "P_ADMIT") return "before admission";
+  if (state == "P_CLEAR") return "P_CLEAR, clear mark offered";
+  if (state == "P_PAYLOAD") return "P_PAYLOAD, word offered";
+  if (state == "P_CHECK" || state == "P_EXEC" || state == "P_APPLY") return "P_CHECK to P_APPLY";
+  if (state == "P_MARK") return "P_MARK, commit mark offered";
+  if (state == "P_CLEAR_WAIT" || state == "P_MARK_WAIT") {
+    const char* place = seen.place & 4   ? "answer crossing to the core"
+                        : seen.place & 2 ? "mark in the head register"
+                        : seen.place & 1 ? "mark in the host write FIFO"
+                                         : "mark applied, no answer";
+    return state + ", " + place;
+  }
+  if (state == "P_RESPOND" || state == "P_SETTLE") return "after the answer";
+  return state;
+}
+
+// PLL B loses lock at every sdram_clk period, 7.5 ns, from 0 to 900 ns after
+// a one-word frame's header is read, which spans the offset-0 restart from
+// the header to its ACK. Each step is named by the phase that the parser met.
+constexpr uint64_t kSweepStepPs = 7500;
+constexpr uint64_t kSweepEndPs  = 900000;
+
 void sdram_reset_confirm_in_flight(const Work&, uint64_t seed) {
   auto card = power_up(seed);
   Host& host = card->host;
   Bench& bench = card->bench;
   std::map<std::string, unsigned> outcomes;
+  std::map<std::string, std::map<std::string, unsigned>> phases;
+  std::map<std::string, uint64_t> first_delay;
   uint32_t count = 0;
-  for (uint32_t step = 0; step <= 50; ++step) {
+  uint64_t step_ps = planted().sweep_miss ? 40000 : kSweepStepPs;
+  uint32_t step = 0;
+  for (uint64_t delay = 0; delay <= kSweepEndPs; delay += step_ps, ++step) {
     uint32_t word = 0x5A000000 | step;
     uint64_t read = bench.words_read();
     uint8_t seq = host.send(bridge::chunk_write(host.next_seq(), 0, 0, {word}));
     host.wait_until([&] { return bench.words_read() > read; }, 100 * kUs, "the header read");
-    host.wait(40 * step * kUs / 1000);
+    host.wait(delay);
+    sdram_reset_seen = SdramResetSeen();
     bench.lose_pll_lock('B', 5 * kUs, true);
     CardFrame reply = host.answer(seq, 3 * kMs, "one-word CHUNK_WRITE at an SDRAM reset");
     pll_b_back(host, "the end of the PLL B loss");
@@ -772,6 +840,9 @@ void sdram_reset_confirm_in_flight(const Work&, uint64_t seed) {
              reply.arg);
     }
     ++outcomes[outcome];
+    std::string phase = restart_phase(sdram_reset_seen, outcome == "IN_RESET");
+    if (!phases.count(phase)) first_delay[phase] = delay;
+    ++phases[phase][outcome];
 
     // The same frame again commits on its own word
     if (reply.opcode != bridge::CARD_ACK) {
@@ -784,6 +855,22 @@ void sdram_reset_confirm_in_flight(const Work&, uint64_t seed) {
     count = 1;
   }
   for (const auto& entry : outcomes) std::printf("SDRAM reset sweep: %u x %s\n", entry.second, entry.first.c_str());
+  for (const auto& entry : phases) {
+    std::string answers;
+    for (const auto& outcome : entry.second)
+      answers += (answers.empty() ? "" : ", ") + std::to_string(outcome.second) + " " + outcome.first;
+    std::printf("SDRAM reset sweep phase: %-44s first at %5.1f ns, %s\n", entry.first.c_str(),
+                double(first_delay[entry.first]) / 1e3, answers.c_str());
+  }
+  std::printf("SDRAM reset sweep: %u steps of %.1f ns\n", step, double(step_ps) / 1e3);
+  for (const std::string& phase : kRestartPhases)
+    EXPECT(phases.count(phase), "SDRAM reset sweep: no loss met the restart in phase %s", phase.c_str());
+  for (const auto& entry : phases) {
+    unsigned losses = 0;
+    for (const auto& outcome : entry.second) losses += outcome.second;
+    EXPECT(std::find(kRestartPhases.begin(), kRestartPhases.end(), entry.first) != kRestartPhases.end(),
+           "SDRAM reset sweep: %u losses met the restart in an unnamed phase %s", losses, entry.first.c_str());
+  }
 
   // A header that arrives in the SDRAM reset is refused
   bench.lose_pll_lock('B', 20 * kUs, true);

@@ -24,43 +24,81 @@ namespace {
 // ----------------------------------------------------------------------------
 // Port events from reset_ports.sv
 // ----------------------------------------------------------------------------
-enum PortEvent { ACCEPTED_IN_RESET, OFFERED_IN_RESET, OFFERED_AFTER, ACCEPTED_AFTER, EVENT_KINDS };
+enum PortEvent { ACCEPTED_IN_RESET, OFFERED_IN_RESET, OFFERED_AFTER, ACCEPTED_AFTER, RESET_ENDED, EVENT_KINDS };
+
+// Why a port cannot be offered a transfer in the first cycle after a reset
+// without forcing the design
+enum Blocked {
+  EMPTIED,        // the FIFO behind the port is emptied by the same reset
+  WRITER_HELD,    // the unit that offers is held by the same reset
+  SKID_EMPTIED,   // the bridge's receive buffer is emptied by the same reset
+  HOST_SILENT,    // the host sends nothing until it sees the bridge domain up
+  PARSER_GATE,    // the parser admits no chunk frame until it sees the SDRAM reset end
+  FETCH_HOLD,     // the extension array holds fetch requests until it sees the SDRAM reset end
+  COPY_HOLD,      // the loader holds copy words until it sees the ext reset end
+  ISSUE_FLUSH,    // the dispatcher empties its issue stage in the ext reset
+  FETCH_DONE,     // a fetch in flight ends long before the ext reset does
+  RESTART_LATE,   // the lane restart follows the host's view of the reset end
+  MASTER,         // the card starts every transfer here and has nothing queued
+};
+
+const char* blocked_reason(Blocked b) {
+  switch (b) {
+    case EMPTIED: return "its FIFO is emptied by the same reset";
+    case WRITER_HELD: return "the unit that offers is held by the same reset";
+    case SKID_EMPTIED: return "the bridge's receive buffer is emptied by the same reset";
+    case HOST_SILENT: return "the host sends nothing until it sees the bridge domain up";
+    case PARSER_GATE: return "the parser admits no chunk frame until it sees the reset end";
+    case FETCH_HOLD: return "the extension array holds fetch requests until it sees the reset end";
+    case COPY_HOLD: return "the loader holds copy words until it sees the ext reset end";
+    case ISSUE_FLUSH: return "the dispatcher empties its issue stage in the ext reset";
+    case FETCH_DONE: return "every fetch in flight ends long before the ext reset";
+    case RESTART_LATE: return "the lane restart waits for the host to see the reset end";
+    case MASTER: return "the card's transmit side is emptied by the same reset";
+  }
+  return "";
+}
 
 struct PortInfo {
   const char* name;
   const char* behind;
+  bool        first_cycle_take;   // interface section 1.4: may be taken in the first cycle after its reset
+  Blocked     core;               // reason a port is only watched, after a core reset or power-on
+  Blocked     other;              // and after a reset of its other domain
 };
 
 // Same order as the probes
-const std::array<PortInfo, 28> kPorts = {{
-    {"receive FIFO write", "bridge or link reset"},
-    {"receive FIFO to parser", "host reset"},
-    {"transmit FIFO write", "link or bridge reset"},
-    {"transmit FIFO to bridge", "bridge reset"},
-    {"RESULTS words to host", "host reset"},
-    {"chunk FIFO write", "host or sdram reset"},
-    {"chunk FIFO to SDRAM unit", "sdram reset"},
-    {"store words to loader", "loader reset"},
-    {"slot builds to loader", "loader reset"},
-    {"copy FIFO write", "loader or ext reset"},
-    {"copy FIFO to extension array", "ext reset"},
-    {"lane 0 FIFO write", "sdram reset or FIFO hold"},
-    {"lane 1 FIFO write", "sdram reset or FIFO hold"},
-    {"lane 0 words to front end", "front-end hold"},
-    {"lane 1 words to front end", "front-end hold"},
-    {"lane 0 seeds to dispatcher", "dispatcher hold"},
-    {"lane 1 seeds to dispatcher", "dispatcher hold"},
-    {"issue FIFO write", "core or ext reset"},
-    {"issue FIFO to extension array", "ext reset"},
-    {"report FIFO write", "ext or core reset"},
-    {"report FIFO to dispatcher", "dispatcher hold"},
-    {"HSPs to formatter", "formatter reset or abort hold"},
-    {"fetch request FIFO write", "ext or sdram reset"},
-    {"fetch request FIFO to SDRAM unit", "sdram reset"},
-    {"fetch data FIFO write", "sdram or ext reset"},
-    {"fetch data FIFO to extension array", "ext reset"},
-    {"pass command FIFO write", "FIFO hold or sdram reset"},
-    {"pass command FIFO to mover", "sdram reset"},
+const std::array<PortInfo, 30> kPorts = {{
+    {"receive FIFO write", "bridge or link reset", false, SKID_EMPTIED, SKID_EMPTIED},
+    {"receive FIFO to parser", "host reset", false, EMPTIED, EMPTIED},
+    {"transmit FIFO write", "link or bridge reset", false, HOST_SILENT, HOST_SILENT},
+    {"transmit FIFO to bridge", "bridge reset", false, EMPTIED, EMPTIED},
+    {"RESULTS words to host", "host reset", false, WRITER_HELD, WRITER_HELD},
+    {"chunk FIFO write", "host or sdram reset", false, WRITER_HELD, PARSER_GATE},
+    {"chunk FIFO to SDRAM unit", "sdram reset", false, EMPTIED, EMPTIED},
+    {"store words to loader", "loader reset", false, WRITER_HELD, WRITER_HELD},
+    {"slot builds to loader", "loader reset", false, WRITER_HELD, WRITER_HELD},
+    {"copy FIFO write", "loader or ext reset", false, WRITER_HELD, COPY_HOLD},
+    {"copy FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
+    {"lane 0 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD, WRITER_HELD},
+    {"lane 1 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD, WRITER_HELD},
+    {"lane 0 words to front end", "front-end hold", false, EMPTIED, EMPTIED},
+    {"lane 1 words to front end", "front-end hold", false, EMPTIED, EMPTIED},
+    {"lane 0 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD, WRITER_HELD},
+    {"lane 1 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD, WRITER_HELD},
+    {"issue FIFO write", "core or ext reset", false, WRITER_HELD, ISSUE_FLUSH},
+    {"issue FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
+    {"report FIFO write", "ext or core reset", false, WRITER_HELD, WRITER_HELD},
+    {"report FIFO to dispatcher", "dispatcher hold", true, EMPTIED, EMPTIED},
+    {"HSPs to formatter", "formatter reset or abort hold", false, WRITER_HELD, WRITER_HELD},
+    {"fetch request FIFO write", "ext or sdram reset", false, WRITER_HELD, FETCH_HOLD},
+    {"fetch request FIFO to SDRAM unit", "sdram reset", false, EMPTIED, EMPTIED},
+    {"fetch data FIFO write", "sdram or ext reset", false, FETCH_DONE, FETCH_DONE},
+    {"fetch data FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
+    {"pass command FIFO write", "FIFO hold or sdram reset", false, WRITER_HELD, RESTART_LATE},
+    {"pass command FIFO to mover", "sdram reset", false, EMPTIED, EMPTIED},
+    {"bridge bus, card reads", "bridge reset", false, SKID_EMPTIED, SKID_EMPTIED},
+    {"bridge bus, card writes", "bridge reset", false, MASTER, MASTER},
 }};
 
 using PortCounts = std::array<std::array<uint64_t, EVENT_KINDS>, kPorts.size()>;
@@ -79,12 +117,13 @@ struct PortWatch {
     uint64_t offered = 0;
     for (const auto& port : counts) offered += port[OFFERED_IN_RESET] + port[OFFERED_AFTER];
     if (!offered) return;
-    std::printf("ports: %-36s %9s %9s %9s %9s\n", "port", "accepted", "offered", "offered", "accepted");
-    std::printf("ports: %-36s %9s %9s %9s %9s\n", "", "in reset", "in reset", "after", "after");
+    std::printf("ports: %-36s %9s %9s %9s %9s %9s\n", "port", "accepted", "offered", "reset", "offered", "accepted");
+    std::printf("ports: %-36s %9s %9s %9s %9s %9s\n", "", "in reset", "in reset", "ends", "after", "after");
     for (size_t i = 0; i < kPorts.size(); ++i)
-      std::printf("ports: %-36s %9llu %9llu %9llu %9llu\n", kPorts[i].name,
+      std::printf("ports: %-36s %9llu %9llu %9llu %9llu %9llu\n", kPorts[i].name,
                   (unsigned long long)counts[i][ACCEPTED_IN_RESET], (unsigned long long)counts[i][OFFERED_IN_RESET],
-                  (unsigned long long)counts[i][OFFERED_AFTER], (unsigned long long)counts[i][ACCEPTED_AFTER]);
+                  (unsigned long long)counts[i][RESET_ENDED], (unsigned long long)counts[i][OFFERED_AFTER],
+                  (unsigned long long)counts[i][ACCEPTED_AFTER]);
   }
 };
 
@@ -104,10 +143,16 @@ extern "C" void alz_port_event(int port, int kind) {
     EXPECT(false, "port event %d of kind %d is unknown", port, kind);
     return;
   }
+  // Planted faults: the first cycle is never offered, or is taken
+  if (kind == OFFERED_AFTER && planted().offer_missing) return;
+  if (kind == ACCEPTED_AFTER && planted().offer_missing) return;
   uint64_t& count = watch().counts[port][kind];
   if (kind == ACCEPTED_IN_RESET && count == 0)
     EXPECT(false, "port %s took a transfer while its %s was asserted", kPorts[port].name, kPorts[port].behind);
   ++count;
+  if (kind == OFFERED_AFTER && planted().first_cycle_taken && !kPorts[port].first_cycle_take &&
+      !watch().counts[port][ACCEPTED_AFTER])
+    ++watch().counts[port][ACCEPTED_AFTER];
 }
 
 extern "C" void alz_frame_queued(int core_in_reset) {
@@ -129,6 +174,90 @@ extern "C" int alz_pass_count_preset() {
 extern "C" void alz_guard_event() { ++tbtop::watch().guard_cycles; }
 
 namespace tbtop {
+
+// ----------------------------------------------------------------------------
+// First cycle after each reset
+// ----------------------------------------------------------------------------
+// Ports that must be offered a transfer in the first cycle after their reset
+// ends, by reset. Every other port whose reset ends is watched, and no port
+// may take a transfer in that cycle unless section 1.4 of the interface
+// specification allows it.
+namespace {
+
+struct FirstCycle {
+  const char*      reset;
+  bool             core;       // a core reset or power-on
+  std::vector<int> offered;
+};
+
+const std::vector<FirstCycle> kFirstCycle = {
+    {"power-on", true, {28}},
+    {"SOFT_RESET", true, {1}},
+    {"EXT_RESET", false, {}},
+    {"SDRAM_RESET", false, {}},
+    {"bridge clock loss", false, {28}},
+    {"BRIDGE_RESET", false, {28}},
+    {"PLL A loss", true, {0}},
+    {"PLL B loss", false, {}},
+    {"PLL C loss", false, {28}},
+};
+
+struct Episode {
+  bool        open = false;
+  std::string reset;
+  PortCounts  start{};
+};
+
+Episode episode;
+
+}  // namespace
+
+void first_cycle_begin(const std::string& reset) {
+  EXPECT(!episode.open, "first-cycle record of %s opened inside that of %s", reset.c_str(), episode.reset.c_str());
+  episode.open = true;
+  episode.reset = reset;
+  episode.start = watch().counts;
+}
+
+bool first_cycle_end() {
+  if (!EXPECT(episode.open, "first-cycle record closed without a reset")) return false;
+  episode.open = false;
+  const FirstCycle* plan = nullptr;
+  for (const FirstCycle& entry : kFirstCycle)
+    if (episode.reset == entry.reset) plan = &entry;
+  if (!EXPECT(plan, "no first-cycle plan for reset %s", episode.reset.c_str())) return false;
+
+  bool ok = true;
+  unsigned offered_ports = 0, watched_ports = 0;
+  for (size_t i = 0; i < kPorts.size(); ++i) {
+    const auto& now = watch().counts[i];
+    const auto& then = episode.start[i];
+    uint64_t ends = now[RESET_ENDED] - then[RESET_ENDED];
+    uint64_t offered = now[OFFERED_AFTER] - then[OFFERED_AFTER];
+    uint64_t taken = now[ACCEPTED_AFTER] - then[ACCEPTED_AFTER];
+    bool required = std::find(plan->offered.begin(), plan->offered.end(), int(i)) != plan->offered.end();
+    if (!ends && !required) continue;
+    std::printf("first cycle after %s: %-36s %3llu reset ends, %3llu offered, %3llu taken; %s\n",
+                episode.reset.c_str(), kPorts[i].name, (unsigned long long)ends, (unsigned long long)offered,
+                (unsigned long long)taken,
+                required ? "offered as planned" : blocked_reason(plan->core ? kPorts[i].core : kPorts[i].other));
+    if (required) {
+      ++offered_ports;
+      ok &= EXPECT(ends > 0 && offered > 0,
+                   "port %s was not offered a transfer in the first cycle after %s (%llu reset ends)",
+                   kPorts[i].name, episode.reset.c_str(), (unsigned long long)ends);
+    } else {
+      ++watched_ports;
+    }
+    if (!kPorts[i].first_cycle_take)
+      ok &= EXPECT(taken == 0, "port %s took a transfer in the first cycle after %s, which its hold must refuse",
+                   kPorts[i].name, episode.reset.c_str());
+  }
+  std::printf("first cycle after %s: %u ports offered, %u watched\n", episode.reset.c_str(), offered_ports,
+              watched_ports);
+  return ok;
+}
+
 namespace {
 
 // ----------------------------------------------------------------------------

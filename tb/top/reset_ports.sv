@@ -18,6 +18,7 @@ module alz_port_probe #(
   localparam int OFFERED_IN_RESET  = 1;
   localparam int OFFERED_AFTER     = 2;
   localparam int ACCEPTED_AFTER    = 3;
+  localparam int RESET_ENDED       = 4;
 
   logic was_in_reset = 1'b0;
   logic clocked      = 1'b0;
@@ -32,6 +33,8 @@ module alz_port_probe #(
         alz_port_event(PORT, ACCEPTED_IN_RESET);
       if (in_reset && valid)
         alz_port_event(PORT, OFFERED_IN_RESET);
+      if (was_in_reset && !in_reset)
+        alz_port_event(PORT, RESET_ENDED);
       if (was_in_reset && !in_reset && valid) begin
         alz_port_event(PORT, OFFERED_AFTER);
         if (ready)
@@ -120,7 +123,18 @@ module alz_reset_ports (
   input logic        restart_send,
   input logic        pass_cmd_space,
   input logic        pass_cmd_valid,
-  input logic        pass_cmd_ready
+  input logic        pass_cmd_ready,
+
+  input logic        bridge_rxf_n,
+  input logic        bridge_rd_n,
+  input logic        bridge_txe_n,
+  input logic        bridge_wr_n,
+
+  input logic        sdram_rst_core,
+  input logic        commit_toggle,
+  input logic        commit_toggle_seen,
+  input logic        commit_sample,
+  input logic        commit_valid
 );
 
   import "DPI-C" function int alz_pass_count_preset();
@@ -199,6 +213,13 @@ module alz_reset_ports (
   alz_port_probe #(.PORT(27)) pass_read (
     .clk(sdram_clk), .valid(pass_cmd_valid), .ready(pass_cmd_ready), .in_reset(sdram_rst));
 
+  // Bridge bus, seen at the bridge module: a word waiting in the device
+  // against a read strobe, and a card write against the device's room
+  alz_port_probe #(.PORT(28)) bus_reads (
+    .clk(bridge_clk), .valid(!bridge_rxf_n), .ready(!bridge_rd_n), .in_reset(bridge_rst));
+  alz_port_probe #(.PORT(29)) bus_writes (
+    .clk(bridge_clk), .valid(!bridge_wr_n), .ready(!bridge_txe_n), .in_reset(bridge_rst));
+
   // Card frames and words through the transmit FIFO
   always @(posedge core_clk) begin
     if (host_tx_valid && host_tx_ready && host_tx_last)
@@ -210,6 +231,40 @@ module alz_reset_ports (
   always @(posedge bridge_clk)
     if (bridge_tx_valid && bridge_tx_ready)
       alz_transmit_word(1);
+
+  // --------------------------------------------------------------------------
+  // Chunk-write phase at an SDRAM-domain reset
+  // --------------------------------------------------------------------------
+  // The place of the frame's last mark is taken at the last core edge before
+  // the reset, because the reset empties the host write FIFO at once. A mark
+  // written at that edge counts as in the FIFO. The
+  // parser's state is taken in the first cycle in which the parser sees the
+  // reset, which is the state that decides the answer.
+  import "DPI-C" function void alz_sdram_reset_seen(input string parser_state, input int mark_place);
+
+  localparam int MARK_IN_FIFO  = 1;
+  localparam int MARK_IN_HEAD  = 2;
+  localparam int MARK_ANSWERED = 4;
+
+  logic sdram_rst_before  = 1'b0;
+  logic sdram_seen_before = 1'b0;
+  int   place_before      = 0;
+  int   mark_place        = 0;
+
+  always @(posedge core_clk) begin
+    if (sdram_rst && !sdram_rst_before)
+      mark_place <= place_before;
+    if (sdram_rst_core && !sdram_seen_before)
+      alz_sdram_reset_seen(alzette_top.core.host.p_state.name(), mark_place);
+    place_before <= ((chunk_valid && chunk_ready ||
+                      alzette_top.core.host_write_fifo.wr_gray != alzette_top.core.host_write_fifo.rd_gray ||
+                      alzette_top.core.host_write_fifo.g_output_reg.ram_valid ||
+                      alzette_top.core.host_entry_valid) ? MARK_IN_FIFO : 0) |
+                    ((alzette_top.core.sdram.head_valid && alzette_top.core.sdram.head_mark) ? MARK_IN_HEAD : 0) |
+                    ((commit_toggle != commit_toggle_seen || commit_sample || commit_valid) ? MARK_ANSWERED : 0);
+    sdram_rst_before  <= sdram_rst;
+    sdram_seen_before <= sdram_rst_core;
+  end
 
   // --------------------------------------------------------------------------
   // Pass count preset

@@ -37,6 +37,10 @@ uint64_t reset_port_test(const std::string& test, const std::string& cases_dir, 
 // Host unit rules across resets and open frames, in host_fault_tests.cpp
 uint64_t host_fault_test(const std::string& scenario, const std::string& cases_dir, uint64_t seed);
 
+// Transfers offered in the first cycle after a reset, in reset_port_tests.cpp
+void first_cycle_begin(const std::string& reset);
+bool first_cycle_end();
+
 namespace {
 
 // ----------------------------------------------------------------------------
@@ -676,10 +680,12 @@ Burst command_burst(Host& host, const std::function<Words(uint8_t)>& build, unsi
 void reset_ext(const Expected& e, Host& host) {
   host.start_pass(0);
   host.wait_until([&] { return host.results().received() >= 1; }, pass_time_ps(e), "a first result");
+  first_cycle_begin("EXT_RESET");
   host.expect_ack(bridge::command(bridge::EXT_RESET, host.next_seq()), "EXT_RESET");
   command_burst(host, [](uint8_t seq) { return bridge::command(bridge::STATUS, seq); }, 6, bridge::CARD_STOP_REPORT,
                 "STATUS across EXT_RESET");
   host.wait_pass_report(pass_time_ps(e));
+  first_cycle_end();
   PassChecks checks;
   checks.reissued = true;
   check_pass(host, e, checks);
@@ -717,6 +723,7 @@ void reset_sdram(const Expected& e, Host& host) {
                   "CHUNK_WRITE of 1,024 words");
   uint8_t before_seq = host.send(
       bridge::chunk_write(host.next_seq(), 1, 1024, Words(words.begin() + 1024, words.begin() + 2048)));
+  first_cycle_begin("SDRAM_RESET");
   uint8_t reset_seq = host.send(bridge::command(bridge::SDRAM_RESET, host.next_seq()));
   uint8_t frame_seq = host.send(
       bridge::chunk_write(host.next_seq(), 1, 2048, Words(words.begin() + 2048, words.begin() + 6144)));
@@ -737,6 +744,7 @@ void reset_sdram(const Expected& e, Host& host) {
 
   // Restart from the committed count in the report
   uint32_t next = chunk_write_after_reset(host, 1, words, report.committed(1), "CHUNK_WRITE after SDRAM_RESET");
+  first_cycle_end();
 
   // The pass either runs on or stops with the SDRAM_RESET reason until RESUME
   if (report.state() == FROZEN) {
@@ -766,6 +774,7 @@ void reset_soft(const Expected& e, Host& host) {
   // A result still in the bridge at the reset would otherwise be acknowledged
   // after it, which the card rightly answers with ACK_RANGE
   host.auto_ack = false;
+  first_cycle_begin("SOFT_RESET");
   host.expect_ack(bridge::command(bridge::SOFT_RESET, host.next_seq()), "SOFT_RESET");
 
   // Reads sent across the reset wait for the core and are answered normally
@@ -789,6 +798,7 @@ void reset_soft(const Expected& e, Host& host) {
   std::printf("REG_READ across SOFT_RESET: %u of %zu answered normally, %llu bridge words read with the core in "
               "reset\n", normal, reads.size(), (unsigned long long)host.bench().words_read_in_core_reset());
   EXPECT(waited, "no REG_READ was waiting while the core was in reset");
+  first_cycle_end();
   StopReport report = host.status("after SOFT_RESET");
   std::printf("after SOFT_RESET: %s\n", report.describe().c_str());
   EXPECT(report.state() == ABORTED || report.state() == IDLE, "state %u after SOFT_RESET in a pass", report.state());
@@ -806,8 +816,12 @@ void reset_soft(const Expected& e, Host& host) {
 }
 
 // A BRIDGE_RESET takes effect 1 ms after its ACK, so the pass of the command
-// run is long enough to be frozen by it rather than done.
-void reset_bridge(const Expected& e, Host& host, bool by_command) {
+// run is long enough to be frozen by it rather than done. A PLL C loss keeps
+// the bridge clock on the pin running and stops the PLL's output.
+enum BridgeLoss { CLOCK_STOP, COMMAND, PLL_C_UNLOCK };
+
+void reset_bridge(const Expected& e, Host& host, BridgeLoss how) {
+  bool by_command = how == COMMAND;
   Expected big = tiled_case(e, 8);
   Expected scanned = by_command ? tiled_case(e, 24) : e;
   if (by_command) {
@@ -827,6 +841,7 @@ void reset_bridge(const Expected& e, Host& host, bool by_command) {
   uint64_t stop = host.bench().now();
   uint8_t early = 0;
   const uint32_t early_nonce = 0xEA51;
+  first_cycle_begin(how == COMMAND ? "BRIDGE_RESET" : how == PLL_C_UNLOCK ? "PLL C loss" : "bridge clock loss");
   if (by_command) {
     // A command sent between the ACK and the end of the reset may be lost with
     // the device's words, and is checked if it is answered all the same.
@@ -843,11 +858,19 @@ void reset_bridge(const Expected& e, Host& host, bool by_command) {
                   double(fall - acked) / 1e6, double(host.bench().now() - fall) / 1e6);
     }
   } else {
-    host.device().stop_clock(stop, 40 * kUs);
+    if (how == PLL_C_UNLOCK)
+      host.bench().lose_pll_lock('C', 5 * kUs, true);
+    else
+      host.device().stop_clock(stop, 40 * kUs);
     host.wait_until([&] { return !host.bench().reset_n(); }, 100 * kUs, "RESET_N low");
     uint64_t fall = host.bench().now() - stop;
-    EXPECT(fall <= 11 * kUs, "RESET_N fell %.1f us after the clock stopped, LOSS_TIME is 10 us", double(fall) / 1e6);
-    std::printf("RESET_N fell %.2f us after the bridge clock stopped\n", double(fall) / 1e6);
+    if (how == PLL_C_UNLOCK)
+      EXPECT(fall <= 1 * kUs, "RESET_N fell %.2f us after PLL C lost lock", double(fall) / 1e6);
+    else
+      EXPECT(fall <= 11 * kUs, "RESET_N fell %.1f us after the clock stopped, LOSS_TIME is 10 us",
+             double(fall) / 1e6);
+    std::printf("RESET_N fell %.2f us after the bridge %s\n", double(fall) / 1e6,
+                how == PLL_C_UNLOCK ? "PLL lost lock" : "clock stopped");
     host.wait_until([&] { return host.bench().reset_n(); }, 3 * kMs, "RESET_N high");
     uint64_t low = host.bench().now() - stop - fall;
     EXPECT(low >= 1 * kMs && low <= 1100 * kUs, "RESET_N low for %.1f us", double(low) / 1e6);
@@ -867,6 +890,7 @@ void reset_bridge(const Expected& e, Host& host, bool by_command) {
   if (!by_command)
     EXPECT(host.bench().now() - rise >= 1 * kMs, "STATUS answered %.1f us after RESET_N rose, before STABLE_TIME",
            double(host.bench().now() - rise) / 1e6);
+  first_cycle_end();
   uint32_t reason = by_command ? BRIDGE_RESET : BRIDGE_LOST;
   EXPECT(report.state() == FROZEN && report.reason() == reason, "state %u reason %u after the bridge reset",
          report.state(), report.reason());
@@ -923,15 +947,18 @@ void test_resets(const std::string& scenario, const std::string& name) {
   if (scenario == "ext") reset_ext(e, host);
   if (scenario == "sdram") reset_sdram(e, host);
   if (scenario == "soft") reset_soft(e, host);
-  if (scenario == "bridge") reset_bridge(e, host, false);
-  if (scenario == "bridge_cmd") reset_bridge(e, host, true);
+  if (scenario == "bridge") reset_bridge(e, host, CLOCK_STOP);
+  if (scenario == "bridge_cmd") reset_bridge(e, host, COMMAND);
+  if (scenario == "pll_c") reset_bridge(e, host, PLL_C_UNLOCK);
 }
 
 // Power-on: the first commands wait for the core or are answered IN_RESET, and
 // the bridge bus sees no strobe before the card is ready
 void test_power_on(const std::string& name) {
   Expected e = expect_case(name);
+  first_cycle_begin("power-on");
   std::unique_ptr<Card> card = power_up(config_for(10), true);
+  first_cycle_end();
   std::printf("RESET_N pulses at power-on: %u; bridge words read with the core in reset: %llu\n",
               card->bench.reset_n_pulses(), (unsigned long long)card->bench.words_read_in_core_reset());
   load_search(card->host, e);
@@ -1233,7 +1260,8 @@ unsigned stale_results(const std::map<uint32_t, Record>& old_records, const Expe
   return stale;
 }
 
-// A pass on one buffer loses PLL A a quarter of the way through its results.
+// A pass on one buffer loses PLL A a quarter of the way through its results,
+// and the loss must fall while both lanes are still scanning.
 // Commands sent once the core is in reset wait in the bridge device, so the
 // first of them is read as the reset ends. A store write among them needs the
 // ext domain as well and may be answered IN_RESET until that domain is out.
@@ -1242,17 +1270,23 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
   const Expected& next = *chunks[to];
   Bench& bench = host.bench();
   host.auto_ack = false;
+  uint64_t started = bench.now();
   host.start_pass(from);
+  // A case whose results come late loses PLL A at 7/8 of the scan instead
   uint32_t quarter = std::max<uint32_t>(1, uint32_t(lost.pairs.size() / 4));
-  host.wait_until([&] { return host.results().received() >= quarter || host.pass_report().valid; },
-                  pass_time_ps(lost), "a quarter of the results");
+  host.wait_until(
+      [&] {
+        return host.results().received() >= quarter || bench.now() - started >= scan_time_ps(lost) * 7 / 8 ||
+               host.pass_report().valid;
+      },
+      pass_time_ps(lost), "a quarter of the results or 7/8 of the scan");
+  if (planted().late_loss) host.wait_pass_report(pass_time_ps(lost));
+
+  // A lane moves at most one base per core cycle, so its position at the loss
+  // is at most the reported one plus the cycles since STATUS was sent.
+  uint64_t asked = bench.now();
   StopReport before = host.status("before the PLL A loss");
   std::printf("%s, before the PLL A loss: %s\n", what, before.describe().c_str());
-  const alz::Registers& regs = lost.search.regs;
-  uint32_t lane0_end = std::min(regs.chunk_len, regs.midpoint + regs.guard);
-  EXPECT(before.state() == RUNNING && before.lane_position(0) < lane0_end &&
-             before.lane_position(1) < regs.chunk_len,
-         "%s: PLL A loss not in mid-pass: %s", what, before.describe().c_str());
   std::map<uint32_t, Record> lost_records = host.results().records();
   unsigned pulses = bench.reset_n_pulses();
   uint64_t bad_frames = host.device().bad_card_frames();
@@ -1261,7 +1295,19 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
   ResetWatch watch;
   watch.start(host, 'A');
   uint64_t lost_at = bench.now();
+  first_cycle_begin("PLL A loss");
   bench.lose_pll_lock('A', kLossTime, stop);
+
+  const alz::Registers& regs = lost.search.regs;
+  uint32_t lane0_end = std::min(regs.chunk_len, regs.midpoint + regs.guard);
+  uint64_t reach = (lost_at - asked) / 10000 + 1;
+  std::printf("%s: PLL A lost %.2f us after STATUS was sent, lanes at most at %llu and %llu of %u and %u\n", what,
+              double(lost_at - asked) / 1e6, (unsigned long long)(before.lane_position(0) + reach),
+              (unsigned long long)(before.lane_position(1) + reach), lane0_end, regs.chunk_len);
+  EXPECT(before.state() == RUNNING && before.lane_position(0) + reach < lane0_end &&
+             before.lane_position(1) + reach < regs.chunk_len,
+         "%s: PLL A loss not in mid-pass, %.2f us after %s", what, double(lost_at - asked) / 1e6,
+         before.describe().c_str());
   host.wait_until([&] { return watch.core; }, 1 * kUs, "the core reset after the PLL A loss");
 
   // Let the hold of the receive FIFO settle before anything is sent
@@ -1301,6 +1347,7 @@ void lose_pll_a(Host& host, const Expected* chunks[2], uint32_t from, uint32_t t
              "%s: STATUS sent in the core reset answered with %s code %u", what, opcode_name(reply.opcode), reply.arg))
     std::copy(reply.payload.begin(), reply.payload.end(), after.words.begin());
   watch.stop();
+  first_cycle_end();
 
   std::printf("%s: LOCK low for %.2f us, core reset ended %.2f us after the loss began with %s; %u of %zu REG_READ "
               "answered with the ID, STORE_WRITE taken after %u IN_RESET answers\n",
@@ -1425,6 +1472,7 @@ ChunkFrame lose_pll_b_in_frame(Host& host, ResetWatch& watch, bool stop, const c
          stream.in_flight.size(), frame.length);
   watch.start(host, 'B');
   frame.lost_at = bench.now();
+  first_cycle_begin("PLL B loss");
   bench.lose_pll_lock('B', kLossTime, stop);
 
   // The stream stops here, so that the test takes the answer itself
@@ -1509,6 +1557,7 @@ void lose_pll_b(Host& host, const Expected& scanned, uint32_t pass_buffer, const
   host.wait_until([&] { return !bench.pll_loss_active('B') && bench.pll_locked('B') && !bench.sdram_in_reset(); },
                   1 * kMs, "the end of the PLL B loss");
   watch.stop();
+  first_cycle_end();
   std::printf("%s: LOCK low for %.2f us, SDRAM reset ended %.2f us after the loss began\n", what,
               double(watch.unlocked_ps) / 1e6, double(watch.sdram_end_ps - frame.lost_at) / 1e6);
   EXPECT(watch.sdram && watch.unlocked_ps > 0, "%s: SDRAM reset not seen (LOCK low for %.2f us)", what,
@@ -1603,6 +1652,7 @@ void test_abort_flag_kept(const std::string& name) {
 
   // SDRAM_RESET aborts a frame. COUNTERS leave the flag, STATUS clears it.
   host.expect_ack(bridge::chunk_write(host.next_seq(), 1, 0, part(0, eighth)), "first CHUNK_WRITE");
+  first_cycle_begin("SDRAM_RESET");
   uint8_t reset_seq = host.send(bridge::command(bridge::SDRAM_RESET, host.next_seq()));
   uint8_t frame_seq = host.send(bridge::chunk_write(host.next_seq(), 1, eighth, part(eighth, 5 * eighth)));
   CardFrame reply = host.answer(reset_seq, 3 * kMs, "SDRAM_RESET");
@@ -1738,6 +1788,7 @@ const std::map<std::string, TestFunction>& registry() {
       {"abort_restart", test_abort_restart},
       {"pll_a_loss", test_pll_a_loss},
       {"pll_b_loss", test_pll_b_loss},
+      {"pll_c_loss", [](const std::string& n) { test_resets("pll_c", n); }},
       {"abort_flag_kept", test_abort_flag_kept},
       {"rate", test_rate},
       {"long.rate",
@@ -1779,7 +1830,7 @@ int usage() {
   std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
               "        stale_result late_start abort_state pass_count skip_wait early_answer no_lock_loss\n"
               "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n"
-              "        stray_word\n");
+              "        stray_word offer_missing first_cycle_taken late_loss sweep_miss\n");
   return 2;
 }
 
@@ -1833,6 +1884,10 @@ int main(int argc, char** argv) {
         else if (fault == "freeze_state") p.freeze_state = true;
         else if (fault == "flag_lost") p.flag_lost = true;
         else if (fault == "flag_kept") p.flag_kept = true;
+        else if (fault == "offer_missing") p.offer_missing = true;
+        else if (fault == "first_cycle_taken") p.first_cycle_taken = true;
+        else if (fault == "late_loss") p.late_loss = true;
+        else if (fault == "sweep_miss") p.sweep_miss = true;
         else return usage();
       } else if (arg.rfind("+", 0) == 0) {
         continue;

@@ -118,12 +118,13 @@ chunk buffer, with SOFT_RESET between them.
 | host_death | a host dies 1,000 words into a 4,096-word CHUNK_WRITE during a pass over a 16-fold tiled chunk, whose results then back up behind it, a restarted host reads STATUS after the scan time (FROZEN by HOST_TIMEOUT, 4,096 words committed, one abandoned frame), acknowledges what the old host saved and resumes |
 | resets.power_on | the first ID reads wait for the core and are answered with the ID, and the bridge bus sees no strobe before the card is ready; run with zero and with random register start values |
 | abort_restart | two passes aborted a quarter of the way through their results, with every result held, then a new pass, first on the other buffer over a rotated chunk and then on the same buffer: STATUS and PASS_START queued behind ABORT, ABORTED with no result held and the acknowledgement point at 0, PASS_START sent again after each BUSY until taken within the limit, then the new pass against the model with indices from 0, no result of the aborted pass and the pass count raised by one per accepted PASS_START |
-| pll_a_loss | a pass that loses PLL A a quarter of the way through its results, once with the outputs stopped and once slowed, for 20 us: a store write, 12 REG_READs and STATUS sent once the core is in reset wait in the bridge device, one is waiting as the reset ends and none is read before, the store write is answered IN_RESET until the ext domain is out, then ACK, STATUS shows the pass aborted with its counters at reset values, pass count 0 and both committed counts kept, registers and slots are at reset values, at most the one RESULTS frame cut by the reset is dropped, and the host discards no card word but that frame's, the SDRAM and bridge domains are not reset, then a pass over a rotated chunk on the other buffer matches the model with no result of the lost pass and pass count 1 |
+| pll_a_loss | a pass that loses PLL A a quarter of the way through its results (at 7/8 of the scan if they come later), which must fall while both lanes scan by the lane positions of a STATUS read just before it plus one base per cycle since, once with the outputs stopped and once slowed, for 20 us: a store write, 12 REG_READs and STATUS sent once the core is in reset wait in the bridge device, one is waiting as the reset ends and none is read before, the store write is answered IN_RESET until the ext domain is out, then ACK, STATUS shows the pass aborted with its counters at reset values, pass count 0 and both committed counts kept, registers and slots are at reset values, at most the one RESULTS frame cut by the reset is dropped, and the host discards no card word but that frame's, the SDRAM and bridge domains are not reset, then a pass over a rotated chunk on the other buffer matches the model with no result of the lost pass and pass count 1 |
 | pll_b_loss | a pass on one buffer and a chunk write in 256-word frames to the other lose PLL B for 20 us 100 words into a frame, first with the outputs stopped, then slowed with the buffers swapped: the frame is answered SDRAM_RESET, frames at the committed count kept queued across the end of the reset are answered IN_RESET until exactly one is taken, then OFFSET, COUNTERS show FROZEN with reason SDRAM_RESET, both counts as expected, the abort flag, the pass count and registers unchanged, the frozen pass stands still for 50 us, then RESUME, the rest of the chunk, the pass report with the flag, a STATUS with the flag and one without it, the pass against the model with every result once, and a pass over the chunk written across the loss |
+| pll_c_loss | PLL C loses lock for 5 us with its output stopped while the bridge clock runs on, inside a RESULTS frame during a chunk write: RESET_N falls within 1 us, then as resets.bridge |
 | abort_flag_kept | SDRAM_RESET aborts a chunk write: COUNTERS show the flag and leave it, a STATUS shows it and the next one does not; a SOFT_RESET keeps the count; PLL B loss with the outputs stopped aborts a frame and a SOFT_RESET follows before any stop report: the flag shows after it; PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset: the flag shows; STATUS and SOFT_RESET back to back: the flag may show once more, then is clear; writes restart from the reported count each time, and a pass over the chunk matches the model |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 | protocol | one scenario of tests/cases/protocol per case name, each on its own card with the basic case (protocol models document, section 7) |
-| ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test |
+| ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test, and the reset tests above also judge the first cycle after each reset (interface specification, section 1.4) |
 | host_faults | `pass_start_open_frame`: RESUME, RESULT_ACK of every result and PASS_START in one burst in DONE: BUSY while the replay frame is open, every frame whole, then the next pass against the model; `abort_flag_soft_reset`, `abort_flag_pll_a_loss`: a chunk write whose payload arrives in an SDRAM reset, then a core reset: the flag shows in COUNTERS and the next STATUS, then clears; `chunk_frame_pll_a_loss`: a frame cut by a PLL A unlock after 16 words reached the SDRAM: the next two frames commit with the flag clear |
 | long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
 
@@ -186,6 +187,10 @@ The planted faults are harness options (`--plant`).
 | freeze_state | pll_b_loss | pass frozen with reason SDRAM_RESET |
 | flag_lost | abort_flag_kept | abort flag shown after a SOFT_RESET with the flag unseen |
 | flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
+| offer_missing | resets.soft | a port offered a transfer in the first cycle after the reset |
+| first_cycle_taken | resets.soft | no transfer taken in that cycle where the port's hold refuses it |
+| late_loss | pll_a_loss | the PLL A loss falls in mid-pass |
+| sweep_miss | protocol `sdram_reset_confirm_in_flight` | every phase of the offset-0 restart met by a loss |
 
 The stale result is the last record of the aborted pass, taken as the first of
 the new one. The wrong answer of `early_answer` is an IN_RESET error injected
@@ -194,7 +199,10 @@ the bench drops the request to the PLL, and with `late_commands` the commands
 of `pll_a_loss` are sent after the core reset has ended. `flag_lost` clears
 the flag in the stop report read after the SOFT_RESET, `stray_word` hands the
 host one zero word as the core reset begins, and the other faults
-of the PLL and flag runs alter one expected value.
+of the PLL and flag runs alter one expected value. `offer_missing` drops
+every offer seen in the first cycle after a reset, `first_cycle_taken` counts
+each such offer as taken, `late_loss` waits for the pass report before PLL A
+loses lock, and `sweep_miss` steps the SDRAM reset sweep by 40 ns.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
 slack per row. A PLL B loss of 20 us, with 2 us to lock again, stays inside
