@@ -52,7 +52,7 @@ const char* blocked_reason(Blocked b) {
     case FETCH_HOLD: return "the extension array holds fetch requests until it sees the reset end";
     case COPY_HOLD: return "the loader holds copy words until it sees the ext reset end";
     case ISSUE_FLUSH: return "the dispatcher empties its issue stage in the ext reset";
-    case FETCH_DONE: return "every fetch in flight ends long before the ext reset";
+    case FETCH_DONE: return "every fetch in flight ends long before the ext reset does";
     case RESTART_LATE: return "the lane restart waits for the host to see the reset end";
     case MASTER: return "the card's transmit side is emptied by the same reset";
   }
@@ -63,43 +63,61 @@ struct PortInfo {
   const char* name;
   const char* behind;
   bool        first_cycle_take;   // interface section 1.4: may be taken in the first cycle after its reset
-  Blocked     core;               // reason a port is only watched, after a core reset or power-on
-  Blocked     other;              // and after a reset of its other domain
+  Blocked     blocked;            // reason the port is only watched, unless a reset below says otherwise
 };
 
 // Same order as the probes
 const std::array<PortInfo, 30> kPorts = {{
-    {"receive FIFO write", "bridge or link reset", false, SKID_EMPTIED, SKID_EMPTIED},
-    {"receive FIFO to parser", "host reset", false, EMPTIED, EMPTIED},
-    {"transmit FIFO write", "link or bridge reset", false, HOST_SILENT, HOST_SILENT},
-    {"transmit FIFO to bridge", "bridge reset", false, EMPTIED, EMPTIED},
-    {"RESULTS words to host", "host reset", false, WRITER_HELD, WRITER_HELD},
-    {"chunk FIFO write", "host or sdram reset", false, WRITER_HELD, PARSER_GATE},
-    {"chunk FIFO to SDRAM unit", "sdram reset", false, EMPTIED, EMPTIED},
-    {"store words to loader", "loader reset", false, WRITER_HELD, WRITER_HELD},
-    {"slot builds to loader", "loader reset", false, WRITER_HELD, WRITER_HELD},
-    {"copy FIFO write", "loader or ext reset", false, WRITER_HELD, COPY_HOLD},
-    {"copy FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
-    {"lane 0 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD, WRITER_HELD},
-    {"lane 1 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD, WRITER_HELD},
-    {"lane 0 words to front end", "front-end hold", false, EMPTIED, EMPTIED},
-    {"lane 1 words to front end", "front-end hold", false, EMPTIED, EMPTIED},
-    {"lane 0 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD, WRITER_HELD},
-    {"lane 1 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD, WRITER_HELD},
-    {"issue FIFO write", "core or ext reset", false, WRITER_HELD, ISSUE_FLUSH},
-    {"issue FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
-    {"report FIFO write", "ext or core reset", false, WRITER_HELD, WRITER_HELD},
-    {"report FIFO to dispatcher", "dispatcher hold", true, EMPTIED, EMPTIED},
-    {"HSPs to formatter", "formatter reset or abort hold", false, WRITER_HELD, WRITER_HELD},
-    {"fetch request FIFO write", "ext or sdram reset", false, WRITER_HELD, FETCH_HOLD},
-    {"fetch request FIFO to SDRAM unit", "sdram reset", false, EMPTIED, EMPTIED},
-    {"fetch data FIFO write", "sdram or ext reset", false, FETCH_DONE, FETCH_DONE},
-    {"fetch data FIFO to extension array", "ext reset", false, EMPTIED, EMPTIED},
-    {"pass command FIFO write", "FIFO hold or sdram reset", false, WRITER_HELD, RESTART_LATE},
-    {"pass command FIFO to mover", "sdram reset", false, EMPTIED, EMPTIED},
-    {"bridge bus, card reads", "bridge reset", false, SKID_EMPTIED, SKID_EMPTIED},
-    {"bridge bus, card writes", "bridge reset", false, MASTER, MASTER},
+    {"receive FIFO write", "bridge or link reset", false, SKID_EMPTIED},
+    {"receive FIFO to parser", "host reset", false, EMPTIED},
+    {"transmit FIFO write", "link or bridge reset", false, WRITER_HELD},
+    {"transmit FIFO to bridge", "bridge reset", false, EMPTIED},
+    {"RESULTS words to host", "host reset", false, WRITER_HELD},
+    {"chunk FIFO write", "host or sdram reset", false, WRITER_HELD},
+    {"chunk FIFO to SDRAM unit", "sdram reset", false, EMPTIED},
+    {"store words to loader", "loader reset", false, WRITER_HELD},
+    {"slot builds to loader", "loader reset", false, WRITER_HELD},
+    {"copy FIFO write", "loader or ext reset", false, WRITER_HELD},
+    {"copy FIFO to extension array", "ext reset", false, EMPTIED},
+    {"lane 0 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD},
+    {"lane 1 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD},
+    {"lane 0 words to front end", "front-end hold", false, EMPTIED},
+    {"lane 1 words to front end", "front-end hold", false, EMPTIED},
+    {"lane 0 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD},
+    {"lane 1 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD},
+    {"issue FIFO write", "core or ext reset", false, WRITER_HELD},
+    {"issue FIFO to extension array", "ext reset", false, EMPTIED},
+    {"report FIFO write", "ext or core reset", false, WRITER_HELD},
+    {"report FIFO to dispatcher", "dispatcher hold", true, EMPTIED},
+    {"HSPs to formatter", "formatter reset or abort hold", false, WRITER_HELD},
+    {"fetch request FIFO write", "ext or sdram reset", false, WRITER_HELD},
+    {"fetch request FIFO to SDRAM unit", "sdram reset", false, EMPTIED},
+    {"fetch data FIFO write", "sdram or ext reset", false, FETCH_DONE},
+    {"fetch data FIFO to extension array", "ext reset", false, EMPTIED},
+    {"pass command FIFO write", "FIFO hold or sdram reset", false, WRITER_HELD},
+    {"pass command FIFO to mover", "sdram reset", false, EMPTIED},
+    {"bridge bus, card reads", "bridge reset", false, SKID_EMPTIED},
+    {"bridge bus, card writes", "bridge reset", false, MASTER},
 }};
+
+// Reasons that differ by the kind of reset: power-on (p), a core reset (c),
+// an ext (e), SDRAM (s) or bridge (b) reset
+struct Override {
+  char    kind;
+  int     port;
+  Blocked reason;
+};
+
+const std::vector<Override> kOverrides = {
+    {'p', 2, HOST_SILENT}, {'b', 2, HOST_SILENT}, {'s', 5, PARSER_GATE}, {'e', 9, COPY_HOLD},
+    {'e', 17, ISSUE_FLUSH}, {'s', 22, FETCH_HOLD}, {'s', 24, WRITER_HELD}, {'s', 26, RESTART_LATE},
+};
+
+Blocked blocked_after(char kind, int port) {
+  for (const Override& entry : kOverrides)
+    if (entry.kind == kind && entry.port == port) return entry.reason;
+  return kPorts[port].blocked;
+}
 
 using PortCounts = std::array<std::array<uint64_t, EVENT_KINDS>, kPorts.size()>;
 
@@ -186,20 +204,20 @@ namespace {
 
 struct FirstCycle {
   const char*      reset;
-  bool             core;       // a core reset or power-on
+  char             kind;
   std::vector<int> offered;
 };
 
 const std::vector<FirstCycle> kFirstCycle = {
-    {"power-on", true, {28}},
-    {"SOFT_RESET", true, {1}},
-    {"EXT_RESET", false, {}},
-    {"SDRAM_RESET", false, {}},
-    {"bridge clock loss", false, {28}},
-    {"BRIDGE_RESET", false, {28}},
-    {"PLL A loss", true, {0}},
-    {"PLL B loss", false, {}},
-    {"PLL C loss", false, {28}},
+    {"power-on", 'p', {28}},
+    {"SOFT_RESET", 'c', {1}},
+    {"EXT_RESET", 'e', {}},
+    {"SDRAM_RESET", 's', {}},
+    {"bridge clock loss", 'b', {28}},
+    {"BRIDGE_RESET", 'b', {28}},
+    {"PLL A loss", 'c', {0}},
+    {"PLL B loss", 's', {}},
+    {"PLL C loss", 'b', {28}},
 };
 
 struct Episode {
@@ -240,7 +258,7 @@ bool first_cycle_end() {
     std::printf("first cycle after %s: %-36s %3llu reset ends, %3llu offered, %3llu taken; %s\n",
                 episode.reset.c_str(), kPorts[i].name, (unsigned long long)ends, (unsigned long long)offered,
                 (unsigned long long)taken,
-                required ? "offered as planned" : blocked_reason(plan->core ? kPorts[i].core : kPorts[i].other));
+                required ? "offered as planned" : blocked_reason(blocked_after(plan->kind, int(i))));
     if (required) {
       ++offered_ports;
       ok &= EXPECT(ends > 0 && offered > 0,
