@@ -237,6 +237,12 @@ void first_cycle_begin(const std::string& reset) {
   episode.start = watch().counts;
 }
 
+// A record left open would leave its reset unjudged
+void first_cycle_closed() {
+  EXPECT(!episode.open, "first-cycle record of %s never closed", episode.reset.c_str());
+  episode.open = false;
+}
+
 bool first_cycle_end() {
   if (!EXPECT(episode.open, "first-cycle record closed without a reset")) return false;
   episode.open = false;
@@ -273,6 +279,8 @@ bool first_cycle_end() {
   }
   std::printf("first cycle after %s: %u ports offered, %u watched\n", episode.reset.c_str(), offered_ports,
               watched_ports);
+  ok &= EXPECT(offered_ports + watched_ports > 0, "no port's reset ended in the first-cycle record of %s",
+               episode.reset.c_str());
   return ok;
 }
 

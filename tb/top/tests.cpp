@@ -40,6 +40,7 @@ uint64_t host_fault_test(const std::string& scenario, const std::string& cases_d
 // Transfers offered in the first cycle after a reset, in reset_port_tests.cpp
 void first_cycle_begin(const std::string& reset);
 bool first_cycle_end();
+void first_cycle_closed();
 
 namespace {
 
@@ -1670,6 +1671,7 @@ void test_abort_flag_kept(const std::string& name) {
 
   // Write on to three eighths, then a SOFT_RESET with the flag clear
   uint32_t next = chunk_write_after_reset(host, 1, words, eighth, "CHUNK_WRITE after SDRAM_RESET");
+  first_cycle_end();
   host.expect_ack(bridge::chunk_write(host.next_seq(), 1, next, part(next, 3 * eighth)), "CHUNK_WRITE to 3/8");
   soft_reset(host);
   StopReport report = host.status("after SOFT_RESET with the flag clear");
@@ -1686,6 +1688,8 @@ void test_abort_flag_kept(const std::string& name) {
   expect_frame_aborted(host, frame, "first PLL B loss");
   end_pll_b_loss(host, "the end of the first PLL B loss");
   watch.stop();
+  host.wait(2 * kUs);
+  first_cycle_end();
   EXPECT(watch.sdram, "first PLL B loss: SDRAM reset not seen");
   soft_reset(host);
   report = host.status("after SOFT_RESET with the flag unseen");
@@ -1707,6 +1711,7 @@ void test_abort_flag_kept(const std::string& name) {
   EXPECT(inside, "second PLL B loss: SOFT_RESET not sent inside the SDRAM reset");
   end_pll_b_loss(host, "the end of the second PLL B loss");
   watch.stop();
+  first_cycle_end();
 
   // STATUS and SOFT_RESET back to back: a clear cut off by the core reset
   // leaves the flag set, so it may show once more, but never is it lost
@@ -1919,6 +1924,7 @@ int main(int argc, char** argv) {
         EXPECT(false, "exception: %s", error.what());
         session.card.reset();
       }
+      first_cycle_closed();
       if (c.failures == before) {
         ++passed;
         std::printf("PASS %s\n", c.test.c_str());
