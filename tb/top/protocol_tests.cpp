@@ -858,7 +858,7 @@ void sdram_reset_confirm_in_flight(const Work&, uint64_t seed) {
   for (const auto& entry : phases) {
     std::string answers;
     for (const auto& outcome : entry.second)
-      answers += (answers.empty() ? "" : ", ") + std::to_string(outcome.second) + " " + outcome.first;
+      answers += (answers.empty() ? "" : "; ") + std::to_string(outcome.second) + " " + outcome.first;
     std::printf("SDRAM reset sweep phase: %-44s first at %5.1f ns, %s\n", entry.first.c_str(),
                 double(first_delay[entry.first]) / 1e3, answers.c_str());
   }
