@@ -140,6 +140,89 @@ tables written during an ABORT hold are the tables of the next pass. The
 top-level testbench checks the ready/valid rows at every clock edge of every
 run.
 
+No ready/valid port takes a transfer in the first cycle after the reset behind
+it ends, except the seed and report ports of the dispatcher, whose ready
+follows the dispatcher hold itself. A FIFO still holds both of its ends for
+two cycles, and a unit that offers across a crossing sees the other domain's
+reset end through a two-flop synchronizer, so it offers two cycles late at
+the earliest. The bridge unit also passes through IDLE and arms OE_N before
+its first read strobe. The table below lists, for each reset, the ports that the top-level
+testbench offers a transfer in that first cycle, and the outcome.
+
+==================  ========================  =============================  ========  ===============
+Reset               Port offered              Offer                          Taken     Run
+==================  ========================  =============================  ========  ===============
+power-on            Bridge bus, card reads    commands waiting in the        no        resets.power_on
+                                              device, RXF_N low
+SOFT_RESET          Receive FIFO to parser    words queued behind the        no        resets.soft
+                                              SOFT_RESET frame
+EXT_RESET           none                                                               resets.ext
+SDRAM_RESET         none                                                               resets.sdram
+bridge clock loss   Bridge bus, card reads    a STATUS waiting in the        no        resets.bridge
+                                              device
+BRIDGE_RESET        Bridge bus, card reads    as above                       no        resets.bridge_cmd
+PLL A unlock        Receive FIFO write        commands in the bridge         no        pll_a_loss
+                                              unit's receive buffer
+PLL B unlock        none                                                               pll_b_loss
+PLL C unlock        Bridge bus, card reads    a STATUS waiting in the        no        pll_c_loss
+                                              device
+==================  ========================  =============================  ========  ===============
+
+Every other port whose reset ends in these runs is watched in its first cycle,
+and it must not take a transfer there either. None of them can be offered a
+transfer in that cycle without forcing the design. The table below gives the
+reason, which for most ports is the same after every reset that reaches them.
+
+==================================  ==================================================
+Port                                Reason no transfer is offered in the first cycle
+==================================  ==================================================
+Receive FIFO write                  the bridge unit's receive buffer is emptied by the
+                                    same reset (power-on, bridge resets)
+Receive FIFO to parser              FIFO emptied (power-on, PLL A unlock)
+Transmit FIFO write                 host in the same reset (PLL A unlock), or the host
+                                    sends nothing while it sees the bridge domain down
+                                    (power-on, bridge resets)
+Transmit FIFO to bridge             FIFO emptied
+RESULTS words to host               formatter in the same reset
+Chunk FIFO write                    parser in the same reset (core resets), or the
+                                    parser admits no frame until it sees the SDRAM
+                                    reset end (SDRAM resets)
+Chunk FIFO to SDRAM unit            FIFO emptied
+Store words, slot builds            host in the same reset
+Copy FIFO write                     loader in the same reset (core resets), or the
+                                    loader holds its copies until it sees the ext
+                                    reset end (EXT_RESET)
+Copy FIFO to ext units              FIFO emptied
+Lane FIFO write                     mover in the same reset or stopped by the core
+                                    reset
+Lane FIFO to front end              FIFO emptied
+Seeds to dispatcher                 front end in the same hold
+Issue FIFO write                    dispatcher in the same reset (core resets), or
+                                    its issue stage emptied in the ext reset and
+                                    refilled later (EXT_RESET)
+Issue FIFO to ext units             FIFO emptied
+Report FIFO write                   ext units in the same reset
+Report FIFO to dispatcher           FIFO emptied
+HSPs to formatter                   dispatcher in the same reset
+Fetch request FIFO write            ext units in the same reset (core resets,
+                                    EXT_RESET), or the extension array holds its
+                                    requests until it sees the SDRAM reset end
+Fetch request FIFO read             FIFO emptied
+Fetch data FIFO write               SDRAM unit in the same reset (SDRAM resets), or
+                                    every fetch in flight ends long before the ext
+                                    reset does (core resets, EXT_RESET)
+Fetch data FIFO read                FIFO emptied
+Pass command FIFO write             host in the same reset (core resets), or the lane
+                                    restart waits for the host to see the SDRAM reset
+                                    end (SDRAM resets)
+Pass command FIFO read              FIFO emptied
+Bridge bus, card writes             the transmit side is emptied by the same reset
+==================================  ==================================================
+
+The SDRAM bus, the commit status, the table and list writes, the
+acknowledgement and resume path and the reset requests are not ready/valid
+ports, and no first-cycle offer is defined for them.
+
 2 Host protocol
 ===============
 
