@@ -77,10 +77,10 @@ a full device takes that back.
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | met | 33 of 33 runs, 47 of 47 tests, nothing listed; 23 of 23 planted harness faults caught | `.ci/run` on a clean clone of e6e7738; `runs/top_level_tests.md` |
+| Top-level testbench, short set | met | 34 of 34 runs, 48 of 48 tests, nothing listed; 27 of 27 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on 30cfb78 (`runs/reset_port_tests.md` section 8); 33 runs on a clean clone of e6e7738 in `.ci/run` (`runs/top_level_tests.md`) |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
-| No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
+| No transfer while in reset | met | 30 ports watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle and refused, and the rest of the ports are watched with their reason; 5 planted RTL faults and 2 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 30cfb78 |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
 | Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |
@@ -235,9 +235,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     design** (`doc/interface.rst` section 1.4): RESULTS words into alz_host
     are taken and dropped while the bridge domain is down and replayed after
     RESUME, and the loader's writes to the word tables, NEXT lists and slot
-    configurations are not gated by the ABORT holds. The first cycle after a
-    reset was offered a transfer only at the parser input and the receive
-    FIFO write.
+    configurations are not gated by the ABORT holds.
 13. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes. The dispatcher model has one lane, so the
     refill of two lanes (review finding D-6) is outside it, and so are an ext
@@ -256,9 +254,6 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       pass (also across a freeze and a lane restart);
     - pass_start is still one host register that reaches the front end,
       dispatcher, formatter and pass FIFO;
-    - the sweep of the SDRAM reset against a chunk restart steps by 40 ns,
-      and the failing step moved between trees, so the test can miss the
-      case it was written for;
     - the dispatcher, extension and front-end testbenches read Verilator's
       internal signal names, so a rename breaks their builds;
     - the netlist smoke test checks the second pass only, because the reset
@@ -271,16 +266,24 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the top-level pll_a_loss test took the cut frame's words, which the
       host discards one at a time, for stray words, so it passed only while
       the PLL A unlock fell between frames; it now excuses at most one
-      frame's words, and the planted `stray_word` fault shows the check;
-    - the `basic` case of pll_a_loss, which only the planted faults use,
-      loses PLL A too late in the pass ("not in mid-pass"), so those planted
-      runs do not exercise a loss in mid-pass;
+      frame's words, and the planted `stray_word` fault shows the check,
+      but a stray word in a run that cuts a frame is excused with that
+      frame's words;
     - the formatter's difference of its report and send points is 32 bits
       wide where 14 would do, and limits core_clk on three seeds of e6e7738;
     - a bridge reset during the wait after an ACK cancels SOFT_RESET,
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort
       flag;
+    - after EXT_RESET, SDRAM_RESET and a PLL B unlock no port can be offered
+      a transfer in the first cycle after its reset without forcing the
+      design, so those ports are only watched there, and the first cycle
+      after a FIFO's own hold (two cycles later) and after an ABORT hold is
+      not judged (`doc/interface.rst` section 1.4, `runs/reset_port_tests.md`
+      section 9);
+    - the phases P_CLEAR and P_MARK of the SDRAM reset sweep are one core
+      cycle wide and were each met by 3 of 121 losses, so a change of the
+      tree can move them out of the sweep, which the test then reports;
     - the protocol models' rule H9 (replies and results leave in the order
       formed) is stricter than the interface's rule 8, and their BRIDGE_RESET
       has no RESET_N pulse, which the RTL gives.

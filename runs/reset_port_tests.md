@@ -98,3 +98,178 @@ The hash-fail check has no planted fault. The RESULTS port of the host takes
 and drops words while the bridge domain is down, by design, and is not
 checked against the bridge reset. The whole short set, the full set and the
 gate-level build were not run with these changes.
+
+## 5 First cycle after each reset
+
+The probe of `tb/top/reset_ports.sv` now also reports each end of the reset
+behind a port, and it watches the bridge bus at the bridge unit (RXF_N
+against RD_N, WR_N against TXE_N) as ports 28 and 29. Each reset test opens a
+record before its reset and closes it once the domain is back. The ports
+planned for that reset must be offered a transfer in the first cycle after
+their reset ends, and no port whose hold refuses that cycle (interface
+specification, section 1.4) may take one. Every other port whose reset ends
+is watched and named with the reason it cannot be offered without forcing
+the design. A record left open, or one in which no port's reset ended,
+fails the test. The new run `pll_c_loss` unlocks PLL C for 5 us with its
+output stopped while the bridge clock runs on at the pin, which needed a
+lock-loss control in the unity-ratio PLL stand-in.
+
+The table below gives the first cycle of every port after every reset, from
+the short set on commit 30cfb78 (`make -f tb/top/Makefile tb-top-short
+BUILD=build TBTOP_PAR=3 TBTOP_JOBS=2`). O marks a port offered as planned, w
+a watched port, and the figures are the offers and the transfers taken in
+that cycle. A dash marks a port that the reset does not reach. The runs are
+`power_on` (PO), `reset_soft` (SR), `reset_ext` (ER), `reset_sdram` (DR),
+`reset_bridge` (BL), `reset_cmd` (BR), `pll_a_loss` (PA, two losses),
+`pll_b_loss` (PB, two losses) and `pll_c_loss` (PC).
+
+| Port | PO | SR | ER | DR | BL | BR | PA | PB | PC |
+|---|---|---|---|---|---|---|---|---|---|
+| receive FIFO write | w 0/0 | - | - | - | w 0/0 | w 0/0 | O 2/0 | - | w 0/0 |
+| receive FIFO to parser | w 0/0 | O 1/0 | - | - | - | - | w 0/0 | - | - |
+| transmit FIFO write | w 0/0 | - | - | - | w 0/0 | w 0/0 | w 0/0 | - | w 0/0 |
+| transmit FIFO to bridge | w 0/0 | - | - | - | w 0/0 | w 0/0 | - | - | w 0/0 |
+| RESULTS words to host | w 0/0 | w 0/0 | - | - | - | - | w 0/0 | - | - |
+| chunk FIFO write | w 0/0 | w 0/0 | - | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+| chunk FIFO to SDRAM unit | w 0/0 | - | - | w 0/0 | - | - | - | w 0/0 | - |
+| store words, slot builds | w 0/0 | w 0/0 | - | - | - | - | w 0/0 | - | - |
+| copy FIFO write, copy FIFO read | w 0/0 | w 0/0 | w 0/0 | - | - | - | w 0/0 | - | - |
+| lane FIFO writes (2) | w 0/0 | w 0/0 | - | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+| lane FIFO reads, seeds (2 each) | w 0/0 | w 0/0 | - | - | - | - | w 0/0 | - | - |
+| issue FIFO write and read, report FIFO write | w 0/0 | w 0/0 | w 0/0 | - | - | - | w 0/0 | - | - |
+| report FIFO to dispatcher, HSPs to formatter | w 0/0 | w 0/0 | - | - | - | - | w 0/0 | - | - |
+| fetch request FIFO write, fetch data FIFO write | w 0/0 | w 0/0 | w 0/0 | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+| fetch request FIFO read, pass command FIFO read | w 0/0 | - | - | w 0/0 | - | - | - | w 0/0 | - |
+| fetch data FIFO read | w 0/0 | w 0/0 | w 0/0 | - | - | - | w 0/0 | - | - |
+| pass command FIFO write | w 0/0 | w 0/0 | - | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+| bridge bus, card reads | O 1/0 | - | - | - | O 1/0 | O 1/0 | - | - | O 1/0 |
+| bridge bus, card writes | w 0/0 | - | - | - | w 0/0 | w 0/0 | - | - | w 0/0 |
+
+Every offer was refused in its first cycle and taken later, as section 1.4
+states, and no watched port took a transfer there. EXT_RESET, SDRAM_RESET
+and the PLL B unlock reach no port that can be offered in that cycle, for the
+reasons listed in the interface specification, section 1.4. No RTL change
+was needed. Lines from the runs:
+
+    first cycle after SOFT_RESET: receive FIFO to parser                 1 reset ends,   1 offered,   0 taken; offered as planned
+    first cycle after PLL A loss: receive FIFO write                     1 reset ends,   1 offered,   0 taken; offered as planned
+    first cycle after PLL C loss: bridge bus, card reads                 1 reset ends,   1 offered,   0 taken; offered as planned
+    first cycle after PLL C loss: bridge bus, card writes                1 reset ends,   0 offered,   0 taken; the card's transmit side is emptied by the same reset
+    RESET_N fell 0.09 us after the bridge PLL lost lock
+
+`abort_flag_kept` also opens records at its SDRAM_RESET and its two PLL B
+losses, one of them with a SOFT_RESET inside. Its first short-set run left
+them open, so the next record failed as nested. They are now closed, and the
+test passes with 9, 9 and 16 watched ports.
+
+Two planted harness faults show the checks. `offer_missing` drops every
+offer seen in the first cycle, and `first_cycle_taken` counts each offer
+there as taken. Both run on `resets.soft` in the negative set:
+
+| Fault | First failure |
+|---|---|
+| offer_missing | port receive FIFO to parser was not offered a transfer in the first cycle after SOFT_RESET (1 reset ends) |
+| first_cycle_taken | port receive FIFO to parser took a transfer in the first cycle after SOFT_RESET, which its hold must refuse |
+
+The planted `late_commands` fault of `pll_a_loss`, which sends the commands
+after the core reset, now also fails the first-cycle offer of the receive
+FIFO write.
+
+## 6 PLL A loss in mid-pass
+
+The planted faults of `pll_a_loss` run on the `basic` case, whose results
+arrive only after both lanes have reached their ends. The test waited for a
+quarter of the results, so the loss fell after the scan, and the mid-pass
+check failed in each planted run beside the fault's own message. The test
+now loses PLL A at 7/8 of the scan time when the results come later. A lane
+moves at most one base per core cycle, so its position at the loss is bounded
+by the position in a STATUS read just before the loss plus the cycles since
+that STATUS was sent. The test fails unless the pass is RUNNING and both
+bounds lie below the lanes' ends. The `ext_dense` run of the short set still
+loses PLL A at a quarter of its results, at the same lane positions as before.
+
+| Case | Lanes at the loss, before | After (bound at the loss) | Lane ends |
+|---|---|---|---|
+| basic, outputs stopped | 9002/16384, RUNNING | 7856/15243 (7999/15386) | 9002/16384 |
+| basic, outputs slowed | 9002/16384, RUNNING | 7857/15244 (7993/15380) | 9002/16384 |
+| ext_dense, outputs stopped | 13478/29457 | 13478/29457 (13622/29601) | 16794/32768 |
+
+The planted fault `late_loss` waits for the pass report before the loss:
+
+    FAIL [pll_a_loss/basic] tests.cpp:1308 at 1780.270 us: outputs stopped: PLL A loss not in mid-pass, 1.32 us after state 3 reason 0 lanes 9002/16384 ...
+
+## 7 SDRAM reset sweep of an offset-0 restart
+
+`sdram_reset_confirm_in_flight` lost PLL B at 51 times in steps of 40 ns,
+and the failing steps moved between trees. It now loses PLL B at every
+sdram_clk period (7.5 ns) from 0 to 900 ns after the header of a one-word
+CHUNK_WRITE at offset 0 is read, 121 losses. The probe gives the parser
+state of alz_host in the first cycle in which the parser sees the reset, and
+the place of the frame's last mark at the last core edge before it, because
+the reset empties the host write FIFO at once. The test names a phase from
+both and fails unless each of the 12 phases below was met, or if a loss met
+an unnamed one. The parser had left its commit wait 472 ns after the header,
+so the last 58 losses give ACK.
+
+| Phase | First at | Losses and answers |
+|---|---|---|
+| before admission (P_HUNT to P_ADMIT) | 0.0 ns | 12 IN_RESET |
+| P_CLEAR, clear mark offered | 90.0 ns | 3 SDRAM_RESET |
+| P_CLEAR_WAIT, mark in the host write FIFO | 112.5 ns | 6 SDRAM_RESET |
+| P_CLEAR_WAIT, mark in the head register | 157.5 ns | 2 SDRAM_RESET |
+| P_CLEAR_WAIT, answer crossing to the core | 172.5 ns | 3 SDRAM_RESET |
+| P_PAYLOAD, word offered | 187.5 ns | 4 SDRAM_RESET |
+| P_CHECK to P_APPLY | 225.0 ns | 2 SDRAM_RESET |
+| P_MARK, commit mark offered | 240.0 ns | 3 SDRAM_RESET |
+| P_MARK_WAIT, mark in the host write FIFO | 262.5 ns | 5 SDRAM_RESET |
+| P_MARK_WAIT, mark in the head register | 292.5 ns | 18 SDRAM_RESET, 2 SDRAM_RESET with the word committed |
+| P_MARK_WAIT, answer crossing to the core | 427.5 ns | 2 SDRAM_RESET with the word committed, 1 ACK |
+| after the answer | 472.5 ns | 58 ACK |
+
+The case that `runs/protocol_tests.md` calls "word committed" (its section
+1), and that its run of section 5 did not meet, was met 4 times. Two of them show the
+mark in the head register at the last core edge, because the SDRAM unit ran
+up to one more sdram_clk edge before its clock stopped. Every loss passed the
+count and word checks. The sweep takes 260,423 core cycles against 168,324
+before.
+
+| Sweep | Steps | Outcomes | Phases met |
+|---|---|---|---|
+| 40 ns, 0 to 2,000 ns (before, 92dd43a) | 51 | 40 ACK, 3 IN_RESET, 8 SDRAM_RESET | not named |
+| 40 ns, 0 to 900 ns (planted `sweep_miss`) | 23 | 12 ACK, 3 IN_RESET, 8 SDRAM_RESET | 9 of 12 |
+| 7.5 ns, 0 to 900 ns (30cfb78) | 121 | 59 ACK, 12 IN_RESET, 50 SDRAM_RESET | 12 of 12 |
+
+The planted run missed P_CLEAR, the clear's answer crossing and P_CHECK to
+P_APPLY:
+
+    FAIL [protocol/sdram_reset_confirm_in_flight] protocol_tests.cpp:867 at 1314.747 us: SDRAM reset sweep: no loss met the restart in phase P_CLEAR, clear mark offered
+
+## 8 Short set and its time
+
+The whole short set with its planted faults passed on commit 30cfb78: 34 runs,
+48 of 48 tests, nothing listed, and 27 of 27 planted harness faults caught.
+
+| Short set | 92dd43a | 30cfb78 |
+|---|---|---|
+| runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 |
+| simulated core cycles, runs | 15,990,586 | 16,544,384 |
+| simulated core cycles, planted faults | 7,412,418 | 7,841,298 |
+| wall time, TBTOP_PAR=3 | 598 s | 856 s |
+| load average during the run | 8 to 15 | 19 to 21 |
+
+The simulated work grew by 4.2 %, mostly `pll_c_loss` (461,885 cycles) and
+the finer sweep (92,099 more). The machine was shared, and the second run
+saw a load above its 15 cores, so the wall times do not compare. At equal
+load the increase is expected near the 4.2 % of the work, about 25 s.
+
+## 9 Not run or not covered
+
+The first cycle after a FIFO's own hold, two cycles after the port's reset,
+and the first cycle after an ABORT hold are not judged. After EXT_RESET,
+SDRAM_RESET and the PLL B unlock every port is only watched. The SDRAM bus,
+the commit status, the table and list writes, the acknowledgement path and
+the reset requests have no first-cycle offer. The bridge bus probe sees the
+bridge unit's strobes, one pad register ahead of the pins. P_CLEAR and
+P_MARK are one core cycle wide and were met by 3 losses each, on one seed of
+the bridge clock drift. `.ci/run`, the full set, the coverage build and the
+netlist build were not run with these changes.
