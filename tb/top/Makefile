@@ -172,6 +172,8 @@ tbtop_neg_offer_missing := --test resets.soft --case basic --plant offer_missing
 tbtop_want_offer_missing := was not offered a transfer in the first cycle after SOFT_RESET
 tbtop_neg_first_cycle_taken := --test resets.soft --case basic --plant first_cycle_taken
 tbtop_want_first_cycle_taken := took a transfer in the first cycle after SOFT_RESET
+tbtop_neg_hold_refused  := --test pll_a_loss --case basic --plant hold_refused
+tbtop_want_hold_refused := port receive FIFO write, after its hold refused 1 of 1 transfers offered in the first cycle
 tbtop_neg_late_loss     := --test pll_a_loss --case basic --plant late_loss
 tbtop_want_late_loss    := PLL A loss not in mid-pass
 tbtop_neg_sweep_miss    := --test protocol --case sdram_reset_confirm_in_flight --plant sweep_miss
@@ -180,7 +182,7 @@ tbtop_want_sweep_miss   := no loss met the restart in phase
 TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
                   freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
                   expected_pair result_word duplicate drop_result bus_word error_code counter stray_word
-TBTOP_NEGATIVE += offer_missing first_cycle_taken late_loss sweep_miss
+TBTOP_NEGATIVE += offer_missing first_cycle_taken hold_refused late_loss sweep_miss
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

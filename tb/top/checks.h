@@ -54,6 +54,7 @@ struct Planted {
   bool stray_word    = false;   // one card word outside any frame reaches the host in a core reset
   bool offer_missing = false;   // no transfer is seen offered in the first cycle after a reset
   bool first_cycle_taken = false;  // a transfer offered in the first cycle after a reset is seen taken
+  bool hold_refused  = false;   // a FIFO end is seen refusing a transfer in the first cycle after its hold
   bool late_loss     = false;   // PLL A is made to lose lock after the pass has ended
   bool sweep_miss    = false;   // the SDRAM reset sweep steps by 40 ns again
 };

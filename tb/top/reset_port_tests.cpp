@@ -59,45 +59,60 @@ const char* blocked_reason(Blocked b) {
   return "";
 }
 
+// A FIFO write end after its own hold must take what it is offered, so the
+// probes of those ends take the third outcome
+enum FirstTake { REFUSED, FREE, TAKEN };
+
 struct PortInfo {
   const char* name;
   const char* behind;
-  bool        first_cycle_take;   // interface section 1.4: may be taken in the first cycle after its reset
+  FirstTake   first_cycle;        // interface section 1.4: outcome in the first cycle after its reset
   Blocked     blocked;            // reason the port is only watched, unless a reset below says otherwise
 };
 
 // Same order as the probes
-const std::array<PortInfo, 30> kPorts = {{
-    {"receive FIFO write", "bridge or link reset", false, SKID_EMPTIED},
-    {"receive FIFO to parser", "host reset", false, EMPTIED},
-    {"transmit FIFO write", "link or bridge reset", false, WRITER_HELD},
-    {"transmit FIFO to bridge", "bridge reset", false, EMPTIED},
-    {"RESULTS words to host", "host reset", false, WRITER_HELD},
-    {"chunk FIFO write", "host or sdram reset", false, WRITER_HELD},
-    {"chunk FIFO to SDRAM unit", "sdram reset", false, EMPTIED},
-    {"store words to loader", "loader reset", false, WRITER_HELD},
-    {"slot builds to loader", "loader reset", false, WRITER_HELD},
-    {"copy FIFO write", "loader or ext reset", false, WRITER_HELD},
-    {"copy FIFO to extension array", "ext reset", false, EMPTIED},
-    {"lane 0 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD},
-    {"lane 1 FIFO write", "sdram reset or FIFO hold", false, WRITER_HELD},
-    {"lane 0 words to front end", "front-end hold", false, EMPTIED},
-    {"lane 1 words to front end", "front-end hold", false, EMPTIED},
-    {"lane 0 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD},
-    {"lane 1 seeds to dispatcher", "dispatcher hold", true, WRITER_HELD},
-    {"issue FIFO write", "core or ext reset", false, WRITER_HELD},
-    {"issue FIFO to extension array", "ext reset", false, EMPTIED},
-    {"report FIFO write", "ext or core reset", false, WRITER_HELD},
-    {"report FIFO to dispatcher", "dispatcher hold", true, EMPTIED},
-    {"HSPs to formatter", "formatter reset or abort hold", false, WRITER_HELD},
-    {"fetch request FIFO write", "ext or sdram reset", false, WRITER_HELD},
-    {"fetch request FIFO to SDRAM unit", "sdram reset", false, EMPTIED},
-    {"fetch data FIFO write", "sdram or ext reset", false, FETCH_DONE},
-    {"fetch data FIFO to extension array", "ext reset", false, EMPTIED},
-    {"pass command FIFO write", "FIFO hold or sdram reset", false, WRITER_HELD},
-    {"pass command FIFO to mover", "sdram reset", false, EMPTIED},
-    {"bridge bus, card reads", "bridge reset", false, SKID_EMPTIED},
-    {"bridge bus, card writes", "bridge reset", false, MASTER},
+const std::array<PortInfo, 41> kPorts = {{
+    {"receive FIFO write", "bridge or link reset", REFUSED, SKID_EMPTIED},
+    {"receive FIFO to parser", "host reset", REFUSED, EMPTIED},
+    {"transmit FIFO write", "link or bridge reset", REFUSED, WRITER_HELD},
+    {"transmit FIFO to bridge", "bridge reset", REFUSED, EMPTIED},
+    {"RESULTS words to host", "host reset", REFUSED, WRITER_HELD},
+    {"chunk FIFO write", "host or sdram reset", REFUSED, WRITER_HELD},
+    {"chunk FIFO to SDRAM unit", "sdram reset", REFUSED, EMPTIED},
+    {"store words to loader", "loader reset", REFUSED, WRITER_HELD},
+    {"slot builds to loader", "loader reset", REFUSED, WRITER_HELD},
+    {"copy FIFO write", "loader or ext reset", REFUSED, WRITER_HELD},
+    {"copy FIFO to extension array", "ext reset", REFUSED, EMPTIED},
+    {"lane 0 FIFO write", "sdram reset or FIFO hold", REFUSED, WRITER_HELD},
+    {"lane 1 FIFO write", "sdram reset or FIFO hold", REFUSED, WRITER_HELD},
+    {"lane 0 words to front end", "front-end hold", REFUSED, EMPTIED},
+    {"lane 1 words to front end", "front-end hold", REFUSED, EMPTIED},
+    {"lane 0 seeds to dispatcher", "dispatcher hold", FREE, WRITER_HELD},
+    {"lane 1 seeds to dispatcher", "dispatcher hold", FREE, WRITER_HELD},
+    {"issue FIFO write", "core or ext reset", REFUSED, WRITER_HELD},
+    {"issue FIFO to extension array", "ext reset", REFUSED, EMPTIED},
+    {"report FIFO write", "ext or core reset", REFUSED, WRITER_HELD},
+    {"report FIFO to dispatcher", "dispatcher hold", FREE, EMPTIED},
+    {"HSPs to formatter", "formatter reset or abort hold", REFUSED, WRITER_HELD},
+    {"fetch request FIFO write", "ext or sdram reset", REFUSED, WRITER_HELD},
+    {"fetch request FIFO to SDRAM unit", "sdram reset", REFUSED, EMPTIED},
+    {"fetch data FIFO write", "sdram or ext reset", REFUSED, FETCH_DONE},
+    {"fetch data FIFO to extension array", "ext reset", REFUSED, EMPTIED},
+    {"pass command FIFO write", "FIFO hold or sdram reset", REFUSED, WRITER_HELD},
+    {"pass command FIFO to mover", "sdram reset", REFUSED, EMPTIED},
+    {"bridge bus, card reads", "bridge reset", REFUSED, SKID_EMPTIED},
+    {"bridge bus, card writes", "bridge reset", REFUSED, MASTER},
+    {"receive FIFO write, after its hold", "receive FIFO hold", TAKEN, SKID_EMPTIED},
+    {"transmit FIFO write, after its hold", "transmit FIFO hold", TAKEN, WRITER_HELD},
+    {"chunk FIFO write, after its hold", "chunk FIFO hold", TAKEN, WRITER_HELD},
+    {"copy FIFO write, after its hold", "copy FIFO hold", TAKEN, WRITER_HELD},
+    {"issue FIFO write, after its hold", "issue FIFO hold", TAKEN, WRITER_HELD},
+    {"report FIFO write, after its hold", "report FIFO hold", TAKEN, WRITER_HELD},
+    {"fetch request FIFO write, after its hold", "fetch request FIFO hold", TAKEN, WRITER_HELD},
+    {"fetch data FIFO write, after its hold", "fetch data FIFO hold", TAKEN, FETCH_DONE},
+    {"pass command FIFO write, after its hold", "pass command FIFO hold", TAKEN, WRITER_HELD},
+    {"lane 0 FIFO write, after its hold", "lane FIFO hold", TAKEN, WRITER_HELD},
+    {"lane 1 FIFO write, after its hold", "lane FIFO hold", TAKEN, WRITER_HELD},
 }};
 
 // Reasons that differ by the kind of reset: power-on (p), a core reset (c),
@@ -111,6 +126,8 @@ struct Override {
 const std::vector<Override> kOverrides = {
     {'p', 2, HOST_SILENT}, {'b', 2, HOST_SILENT}, {'s', 5, PARSER_GATE}, {'e', 9, COPY_HOLD},
     {'e', 17, ISSUE_FLUSH}, {'s', 22, FETCH_HOLD}, {'s', 24, WRITER_HELD}, {'s', 26, RESTART_LATE},
+    {'p', 31, HOST_SILENT}, {'b', 31, HOST_SILENT}, {'s', 32, PARSER_GATE}, {'e', 33, COPY_HOLD},
+    {'e', 34, ISSUE_FLUSH}, {'s', 36, FETCH_HOLD}, {'s', 37, WRITER_HELD}, {'s', 38, RESTART_LATE},
 };
 
 Blocked blocked_after(char kind, int port) {
@@ -161,14 +178,16 @@ extern "C" void alz_port_event(int port, int kind) {
     EXPECT(false, "port event %d of kind %d is unknown", port, kind);
     return;
   }
-  // Planted faults: the first cycle is never offered, or is taken
+  // Planted faults: the first cycle is never offered, or is taken, or a FIFO
+  // end after its hold refuses it
   if (kind == OFFERED_AFTER && planted().offer_missing) return;
   if (kind == ACCEPTED_AFTER && planted().offer_missing) return;
+  if (kind == ACCEPTED_AFTER && planted().hold_refused && kPorts[port].first_cycle == TAKEN) return;
   uint64_t& count = watch().counts[port][kind];
   if (kind == ACCEPTED_IN_RESET && count == 0)
     EXPECT(false, "port %s took a transfer while its %s was asserted", kPorts[port].name, kPorts[port].behind);
   ++count;
-  if (kind == OFFERED_AFTER && planted().first_cycle_taken && !kPorts[port].first_cycle_take &&
+  if (kind == OFFERED_AFTER && planted().first_cycle_taken && kPorts[port].first_cycle == REFUSED &&
       !watch().counts[port][ACCEPTED_AFTER])
     ++watch().counts[port][ACCEPTED_AFTER];
 }
@@ -215,7 +234,7 @@ const std::vector<FirstCycle> kFirstCycle = {
     {"SDRAM_RESET", 's', {}},
     {"bridge clock loss", 'b', {28}},
     {"BRIDGE_RESET", 'b', {28}},
-    {"PLL A loss", 'c', {0}},
+    {"PLL A loss", 'c', {0, 30}},
     {"PLL B loss", 's', {}},
     {"PLL C loss", 'b', {28}},
 };
@@ -273,9 +292,13 @@ bool first_cycle_end() {
     } else {
       ++watched_ports;
     }
-    if (!kPorts[i].first_cycle_take)
+    if (kPorts[i].first_cycle == REFUSED)
       ok &= EXPECT(taken == 0, "port %s took a transfer in the first cycle after %s, which its hold must refuse",
                    kPorts[i].name, episode.reset.c_str());
+    if (kPorts[i].first_cycle == TAKEN)
+      ok &= EXPECT(taken == offered, "port %s refused %llu of %llu transfers offered in the first cycle after %s",
+                   kPorts[i].name, (unsigned long long)(offered - taken), (unsigned long long)offered,
+                   episode.reset.c_str());
   }
   std::printf("first cycle after %s: %u ports offered, %u watched\n", episode.reset.c_str(), offered_ports,
               watched_ports);

@@ -220,6 +220,41 @@ module alz_reset_ports (
   alz_port_probe #(.PORT(29)) bus_writes (
     .clk(bridge_clk), .valid(!bridge_wr_n), .ready(!bridge_txe_n), .in_reset(bridge_rst));
 
+  // FIFO write ends again, against the FIFO's own hold, which ends two
+  // cycles after the later of its resets
+  alz_port_probe #(.PORT(30)) receive_write_hold (
+    .clk(bridge_clk), .valid(bridge_rx_valid), .ready(bridge_rx_ready),
+    .in_reset(alzette_top.core.receive_fifo.wr_hold));
+  alz_port_probe #(.PORT(31)) transmit_write_hold (
+    .clk(core_clk), .valid(host_tx_valid), .ready(host_tx_ready),
+    .in_reset(alzette_top.core.transmit_fifo.wr_hold));
+  alz_port_probe #(.PORT(32)) chunk_write_hold (
+    .clk(core_clk), .valid(chunk_valid), .ready(chunk_ready),
+    .in_reset(alzette_top.core.host_write_fifo.wr_hold));
+  alz_port_probe #(.PORT(33)) copy_write_hold (
+    .clk(core_clk), .valid(copy_valid), .ready(copy_ready),
+    .in_reset(alzette_top.core.copy_fifo.wr_hold));
+  alz_port_probe #(.PORT(34)) issue_write_hold (
+    .clk(core_clk), .valid(issue_valid && !copies_busy), .ready(issue_fifo_ready),
+    .in_reset(alzette_top.core.issue_fifo.wr_hold));
+  alz_port_probe #(.PORT(35)) report_write_hold (
+    .clk(ext_clk), .valid(ext_report_valid), .ready(ext_report_ready),
+    .in_reset(alzette_top.core.report_fifo.wr_hold));
+  alz_port_probe #(.PORT(36)) fetch_request_write_hold (
+    .clk(ext_clk), .valid(fetch_req_valid), .ready(fetch_req_ready),
+    .in_reset(alzette_top.core.fetch_request_fifo.wr_hold));
+  alz_port_probe #(.PORT(37)) fetch_data_write_hold (
+    .clk(sdram_clk), .valid(sdram_fetch_valid), .ready(sdram_fetch_space),
+    .in_reset(alzette_top.core.fetch_data_fifo.wr_hold));
+  alz_port_probe #(.PORT(38)) pass_write_hold (
+    .clk(core_clk), .valid(pass_start || restart_send), .ready(pass_cmd_space),
+    .in_reset(alzette_top.core.pass_fifo.wr_hold));
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_hold
+    alz_port_probe #(.PORT(39 + lane)) lane_write_hold (
+      .clk(sdram_clk), .valid(lane_fill_valid[lane]), .ready(lane_fill_ready[lane]),
+      .in_reset(lane == 0 ? alzette_top.core.lane_fifo[0].words.wr_hold : alzette_top.core.lane_fifo[1].words.wr_hold));
+  end
+
   // Card frames and words through the transmit FIFO
   always @(posedge core_clk) begin
     if (host_tx_valid && host_tx_ready && host_tx_last)

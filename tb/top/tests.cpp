@@ -1835,7 +1835,7 @@ int usage() {
   std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
               "        stale_result late_start abort_state pass_count skip_wait early_answer no_lock_loss\n"
               "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n"
-              "        stray_word offer_missing first_cycle_taken late_loss sweep_miss\n");
+              "        stray_word offer_missing first_cycle_taken hold_refused late_loss sweep_miss\n");
   return 2;
 }
 
@@ -1891,6 +1891,7 @@ int main(int argc, char** argv) {
         else if (fault == "flag_kept") p.flag_kept = true;
         else if (fault == "offer_missing") p.offer_missing = true;
         else if (fault == "first_cycle_taken") p.first_cycle_taken = true;
+        else if (fault == "hold_refused") p.hold_refused = true;
         else if (fault == "late_loss") p.late_loss = true;
         else if (fault == "sweep_miss") p.sweep_miss = true;
         else return usage();
