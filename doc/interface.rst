@@ -146,8 +146,10 @@ follows the dispatcher hold itself. A FIFO still holds both of its ends for
 two cycles, and a unit that offers across a crossing sees the other domain's
 reset end through a two-flop synchronizer, so it offers two cycles late at
 the earliest. The bridge unit also passes through IDLE and arms OE_N before
-its first read strobe. The table below lists, for each reset, the ports that the top-level
-testbench offers a transfer in that first cycle, and the outcome.
+its first read strobe. A FIFO write end takes a transfer offered in the first
+cycle after its own hold ends. The table below lists, for each reset, the
+ports that the top-level testbench offers a transfer in that first cycle, and
+the outcome.
 
 ==================  ========================  =============================  ========  ===============
 Reset               Port offered              Offer                          Taken     Run
@@ -163,15 +165,19 @@ bridge clock loss   Bridge bus, card reads    a STATUS waiting in the        no 
 BRIDGE_RESET        Bridge bus, card reads    as above                       no        resets.bridge_cmd
 PLL A unlock        Receive FIFO write        commands in the bridge         no        pll_a_loss
                                               unit's receive buffer
+PLL A unlock        Receive FIFO write,       the same words, two bridge     yes       pll_a_loss
+                    after its hold            cycles later
 PLL B unlock        none                                                               pll_b_loss
 PLL C unlock        Bridge bus, card reads    a STATUS waiting in the        no        pll_c_loss
                                               device
 ==================  ========================  =============================  ========  ===============
 
 Every other port whose reset ends in these runs is watched in its first cycle,
-and it must not take a transfer there either. None of them can be offered a
-transfer in that cycle without forcing the design. The table below gives the
-reason, which for most ports is the same after every reset that reaches them.
+and it must not take a transfer there either. Every FIFO write end is also
+watched in the first cycle after its own hold. None of these ports can be
+offered a transfer in that cycle without forcing the design. The table below
+gives the reason, which for most ports is the same after every reset that
+reaches them and holds for the FIFO's own hold as well.
 
 ==================================  ==================================================
 Port                                Reason no transfer is offered in the first cycle

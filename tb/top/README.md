@@ -189,6 +189,7 @@ The planted faults are harness options (`--plant`).
 | flag_kept | abort_flag_kept | abort flag cleared once a STOP_REPORT showed it |
 | offer_missing | resets.soft | a port offered a transfer in the first cycle after the reset |
 | first_cycle_taken | resets.soft | no transfer taken in that cycle where the port's hold refuses it |
+| hold_refused | pll_a_loss | a FIFO write end takes the transfer offered in the first cycle after its own hold |
 | late_loss | pll_a_loss | the PLL A loss falls in mid-pass |
 | sweep_miss | protocol `sdram_reset_confirm_in_flight` | every phase of the offset-0 restart met by a loss |
 
@@ -201,7 +202,8 @@ the flag in the stop report read after the SOFT_RESET, `stray_word` hands the
 host one zero word as the core reset begins, and the other faults
 of the PLL and flag runs alter one expected value. `offer_missing` drops
 every offer seen in the first cycle after a reset, `first_cycle_taken` counts
-each such offer as taken, `late_loss` waits for the pass report before PLL A
+each such offer as taken, `hold_refused` counts each offer to a FIFO write end
+after its hold as refused, `late_loss` waits for the pass report before PLL A
 loses lock, and `sweep_miss` steps the SDRAM reset sweep by 40 ns.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
