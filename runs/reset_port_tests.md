@@ -110,12 +110,15 @@ their reset ends, and no port whose hold refuses that cycle (interface
 specification, section 1.4) may take one. Every other port whose reset ends
 is watched and named with the reason it cannot be offered without forcing
 the design. A record left open, or one in which no port's reset ended,
-fails the test. The new run `pll_c_loss` unlocks PLL C for 5 us with its
+fails the test. Eleven more probes (ports 30 to 40) watch every crossing
+FIFO's write end against the FIFO's own hold, which ends two cycles after the
+later of its resets, and an offer in the first cycle after that hold must be
+taken. The new run `pll_c_loss` unlocks PLL C for 5 us with its
 output stopped while the bridge clock runs on at the pin, which needed a
 lock-loss control in the unity-ratio PLL stand-in.
 
 The table below gives the first cycle of every port after every reset, from
-the short set on commit 30cfb78 (`make -f tb/top/Makefile tb-top-short
+the short set on commit 6a4e6b1 (`make -f tb/top/Makefile tb-top-short
 BUILD=build TBTOP_PAR=3 TBTOP_JOBS=2`). O marks a port offered as planned, w
 a watched port, and the figures are the offers and the transfers taken in
 that cycle. A dash marks a port that the reset does not reach. The runs are
@@ -145,14 +148,26 @@ that cycle. A dash marks a port that the reset does not reach. The runs are
 | bridge bus, card reads | O 1/0 | - | - | - | O 1/0 | O 1/0 | - | - | O 1/0 |
 | bridge bus, card writes | w 0/0 | - | - | - | w 0/0 | w 0/0 | - | - | w 0/0 |
 
-Every offer was refused in its first cycle and taken later, as section 1.4
-states, and no watched port took a transfer there. EXT_RESET, SDRAM_RESET
+The FIFO write ends after their own hold, from the same runs:
+
+| FIFO write end after its hold | PO | SR | ER | DR | BL | BR | PA | PB | PC |
+|---|---|---|---|---|---|---|---|---|---|
+| receive FIFO | w 0/0 | - | - | - | w 0/0 | w 0/0 | O 2/2 | - | w 0/0 |
+| transmit FIFO | w 0/0 | - | - | - | w 0/0 | w 0/0 | w 0/0 | - | w 0/0 |
+| chunk FIFO, pass command FIFO, lane FIFOs (2) | w 0/0 | w 0/0 | - | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+| copy FIFO, issue FIFO, report FIFO | w 0/0 | w 0/0 | w 0/0 | - | - | - | w 0/0 | - | - |
+| fetch request FIFO, fetch data FIFO | w 0/0 | w 0/0 | w 0/0 | w 0/0 | - | - | w 0/0 | w 0/0 | - |
+
+Every offer at a port's reset end was refused in its first cycle and taken
+later, as section 1.4 states, and the receive FIFO took its word in the first
+cycle after its own hold, and no watched port took a transfer there. EXT_RESET, SDRAM_RESET
 and the PLL B unlock reach no port that can be offered in that cycle, for the
 reasons listed in the interface specification, section 1.4. No RTL change
 was needed. Lines from the runs:
 
     first cycle after SOFT_RESET: receive FIFO to parser                 1 reset ends,   1 offered,   0 taken; offered as planned
     first cycle after PLL A loss: receive FIFO write                     1 reset ends,   1 offered,   0 taken; offered as planned
+    first cycle after PLL A loss: receive FIFO write, after its hold     1 reset ends,   1 offered,   1 taken; offered as planned
     first cycle after PLL C loss: bridge bus, card reads                 1 reset ends,   1 offered,   0 taken; offered as planned
     first cycle after PLL C loss: bridge bus, card writes                1 reset ends,   0 offered,   0 taken; the card's transmit side is emptied by the same reset
     RESET_N fell 0.09 us after the bridge PLL lost lock
@@ -162,14 +177,17 @@ losses, one of them with a SOFT_RESET inside. Its first short-set run left
 them open, so the next record failed as nested. They are now closed, and the
 test passes with 9, 9 and 16 watched ports.
 
-Two planted harness faults show the checks. `offer_missing` drops every
+Three planted harness faults show the checks. `offer_missing` drops every
 offer seen in the first cycle, and `first_cycle_taken` counts each offer
-there as taken. Both run on `resets.soft` in the negative set:
+there as taken, both on `resets.soft`. `hold_refused` counts each offer to a
+FIFO write end after its hold as refused, on `pll_a_loss` with the `basic`
+case:
 
 | Fault | First failure |
 |---|---|
 | offer_missing | port receive FIFO to parser was not offered a transfer in the first cycle after SOFT_RESET (1 reset ends) |
 | first_cycle_taken | port receive FIFO to parser took a transfer in the first cycle after SOFT_RESET, which its hold must refuse |
+| hold_refused | port receive FIFO write, after its hold refused 1 of 1 transfers offered in the first cycle after PLL A loss |
 
 The planted `late_commands` fault of `pll_a_loss`, which sends the commands
 after the core reset, now also fails the first-cycle offer of the receive
@@ -237,7 +255,7 @@ before.
 |---|---|---|---|
 | 40 ns, 0 to 2,000 ns (before, 92dd43a) | 51 | 40 ACK, 3 IN_RESET, 8 SDRAM_RESET | not named |
 | 40 ns, 0 to 900 ns (planted `sweep_miss`) | 23 | 12 ACK, 3 IN_RESET, 8 SDRAM_RESET | 9 of 12 |
-| 7.5 ns, 0 to 900 ns (30cfb78) | 121 | 59 ACK, 12 IN_RESET, 50 SDRAM_RESET | 12 of 12 |
+| 7.5 ns, 0 to 900 ns (6a4e6b1) | 121 | 59 ACK, 12 IN_RESET, 50 SDRAM_RESET | 12 of 12 |
 
 The planted run missed P_CLEAR, the clear's answer crossing and P_CHECK to
 P_APPLY:
@@ -246,27 +264,32 @@ P_APPLY:
 
 ## 8 Short set and its time
 
-The whole short set with its planted faults passed on commit 30cfb78: 34 runs,
-48 of 48 tests, nothing listed, and 27 of 27 planted harness faults caught.
+The whole short set with its planted faults passed on commit 6a4e6b1: 34 runs,
+48 of 48 tests, nothing listed, and 28 of 28 planted harness faults caught.
+It had passed on 30cfb78 as well, before the FIFO hold probes and
+`hold_refused`, with 27 planted faults.
 
-| Short set | 92dd43a | 30cfb78 |
-|---|---|---|
-| runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 |
-| simulated core cycles, runs | 15,990,586 | 16,544,384 |
-| simulated core cycles, planted faults | 7,412,418 | 7,841,298 |
-| wall time, TBTOP_PAR=3 | 598 s | 856 s |
-| load average during the run | 8 to 15 | 19 to 21 |
+| Short set | 92dd43a | 30cfb78 | 6a4e6b1 |
+|---|---|---|---|
+| runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 | 34, 48, 28 |
+| simulated core cycles, runs | 15,990,586 | 16,544,384 | 16,544,384 |
+| simulated core cycles, planted faults | 7,412,418 | 7,841,298 | 8,163,171 |
+| wall time, TBTOP_PAR=3 | 598 s | 856 s | 1,146 s |
+| load average during the run | 8 to 15 | 19 to 21 | 23 to 27 |
 
-The simulated work grew by 4.2 %, mostly `pll_c_loss` (461,885 cycles) and
-the finer sweep (92,099 more). The machine was shared, and the second run
-saw a load above its 15 cores, so the wall times do not compare. At equal
-load the increase is expected near the 4.2 % of the work, about 25 s.
+The simulated work grew by 5.6 %, mostly `pll_c_loss` (461,885 cycles), the
+finer sweep (92,099 more) and the five new planted runs. The machine was
+shared, and the later runs saw a load well above its 15 cores, so the wall
+times do not compare. At equal load the increase is expected near the 5.6 %
+of the work, about 35 s.
 
 ## 9 Not run or not covered
 
-The first cycle after a FIFO's own hold, two cycles after the port's reset,
-and the first cycle after an ABORT hold are not judged. After EXT_RESET,
-SDRAM_RESET and the PLL B unlock every port is only watched. The SDRAM bus,
+The first cycle after an ABORT hold is not judged. After EXT_RESET,
+SDRAM_RESET and the PLL B unlock every port is only watched, and the receive
+FIFO after a PLL A unlock is the only FIFO write end offered a transfer in
+the first cycle after its own hold. The FIFO read ends are not watched after
+their hold, because every reset empties them. The SDRAM bus,
 the commit status, the table and list writes, the acknowledgement path and
 the reset requests have no first-cycle offer. The bridge bus probe sees the
 bridge unit's strobes, one pad register ahead of the pins. P_CLEAR and
