@@ -249,6 +249,17 @@ Episode episode;
 
 }  // namespace
 
+// The netlist build has no port probes, so its records are announced and
+// left unjudged
+#ifdef ALZ_NETLIST
+void first_cycle_begin(const std::string& reset) {
+  std::printf("first cycle after %s: not judged, the netlist build has no port probes\n", reset.c_str());
+}
+
+bool first_cycle_end() { return true; }
+
+void first_cycle_closed() {}
+#else
 void first_cycle_begin(const std::string& reset) {
   EXPECT(!episode.open, "first-cycle record of %s opened inside that of %s", reset.c_str(), episode.reset.c_str());
   episode.open = true;
@@ -306,6 +317,7 @@ bool first_cycle_end() {
                episode.reset.c_str());
   return ok;
 }
+#endif
 
 namespace {
 

@@ -14,7 +14,8 @@ RTL. The harness, the bridge and SDRAM models and the comparison with the
 search model are the same sources, built against the netlist by this folder's
 Makefile, which takes the list of harness sources from `tb/top/Makefile`. The
 Verilog probes of the top-level build are left out, because they bind to RTL
-modules that the netlist no longer has.
+modules that the netlist no longer has. The first-cycle records of the reset
+tests are therefore printed as not judged on the netlist.
 
 One short test is run, `resets.soft` on the `hull` case by default. A pass is
 started and, once its first result has arrived, SOFT_RESET resets the core and
