@@ -94,6 +94,7 @@ the RTL without the faults (section 2).
 The exact first cycle after a reset was not reached at internal ports other
 than the parser input and the receive FIFO write, and EXT_RESET, the bridge
 resets and power-on offered no internal transfer during the reset at all.
+Section 5 judges that first cycle at every port since.
 The hash-fail check has no planted fault. The RESULTS port of the host takes
 and drops words while the bridge domain is down, by design, and is not
 checked against the bridge reset. The whole short set, the full set and the
@@ -264,24 +265,26 @@ P_APPLY:
 
 ## 8 Short set and its time
 
-The whole short set with its planted faults passed on commit 6a4e6b1: 34 runs,
+The whole short set with its planted faults passed on commit 7194d05: 34 runs,
 48 of 48 tests, nothing listed, and 28 of 28 planted harness faults caught.
-It had passed on 30cfb78 as well, before the FIFO hold probes and
-`hold_refused`, with 27 planted faults.
+It had passed on 30cfb78, before the FIFO hold probes and `hold_refused`,
+and on 6a4e6b1, before the netlist build's records were left unjudged, with
+the same first-cycle figures.
 
-| Short set | 92dd43a | 30cfb78 | 6a4e6b1 |
-|---|---|---|---|
-| runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 | 34, 48, 28 |
-| simulated core cycles, runs | 15,990,586 | 16,544,384 | 16,544,384 |
-| simulated core cycles, planted faults | 7,412,418 | 7,841,298 | 8,163,171 |
-| wall time, TBTOP_PAR=3 | 598 s | 856 s | 1,146 s |
-| load average during the run | 8 to 15 | 19 to 21 | 23 to 27 |
+| Short set | 92dd43a | 30cfb78 | 6a4e6b1 | 7194d05 |
+|---|---|---|---|---|
+| runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 | 34, 48, 28 | 34, 48, 28 |
+| simulated core cycles, runs | 15,990,586 | 16,544,384 | 16,544,384 | 16,544,384 |
+| simulated core cycles, planted faults | 7,412,418 | 7,841,298 | 8,163,171 | 8,163,171 |
+| wall time, TBTOP_PAR=3 | 598 s | 856 s | 1,146 s | 721 s |
+| load average during the run | 8 to 15 | 19 to 21 | 23 to 27 | 12 to 18 |
 
 The simulated work grew by 5.6 %, mostly `pll_c_loss` (461,885 cycles), the
 finer sweep (92,099 more) and the five new planted runs. The machine was
-shared, and the later runs saw a load well above its 15 cores, so the wall
-times do not compare. At equal load the increase is expected near the 5.6 %
-of the work, about 35 s.
+shared by other work, so the wall times follow its load more than the set.
+The run of 7194d05, at a load nearest that of 92dd43a, took 123 s more,
+while 5.6 % of the work alone would be about 35 s. The longest run, `dr8`
+(3,735,688 cycles, 326 s), is unchanged and bounds the set.
 
 ## 9 Not run or not covered
 
