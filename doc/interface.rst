@@ -227,7 +227,9 @@ Bridge bus, card writes             the transmit side is emptied by the same res
 
 The SDRAM bus, the commit status, the table and list writes, the
 acknowledgement and resume path and the reset requests are not ready/valid
-ports, and no first-cycle offer is defined for them.
+ports. They are not probed, and no first-cycle offer is defined for them.
+RESULTS words into the host are taken by design while the bridge domain is
+down, so their probe judges them against the host reset only.
 
 2 Host protocol
 ===============

@@ -292,10 +292,14 @@ The first cycle after an ABORT hold is not judged. After EXT_RESET,
 SDRAM_RESET and the PLL B unlock every port is only watched, and the receive
 FIFO after a PLL A unlock is the only FIFO write end offered a transfer in
 the first cycle after its own hold. The FIFO read ends are not watched after
-their hold, because every reset empties them. The SDRAM bus,
-the commit status, the table and list writes, the acknowledgement path and
-the reset requests have no first-cycle offer. The bridge bus probe sees the
-bridge unit's strobes, one pad register ahead of the pins. P_CLEAR and
-P_MARK are one core cycle wide and were met by 3 losses each, on one seed of
-the bridge clock drift. `.ci/run`, the full set, the coverage build and the
-netlist build were not run with these changes.
+their hold, because every reset empties them. The SDRAM bus, the commit
+status, the table and list writes, the acknowledgement path and the reset
+requests are not probed and have no first-cycle offer, and the RESULTS words
+are judged against the host reset only. The bridge bus probe sees the bridge
+unit's strobes, one pad register ahead of the pins. P_CLEAR and P_MARK are
+one core cycle wide and were met by 3 losses each, on one seed of the bridge
+clock drift. The netlist build has no probes, so its records print as not
+judged. `.ci/run`, the full set, the coverage build and the netlist build
+were not run with these changes. The unity-ratio PLL stand-in's lock loss
+was also checked alone on Icarus Verilog, which the four-state run uses, but
+the four-state run itself was not run.
