@@ -77,10 +77,10 @@ a full device takes that back.
 | Bit-exact model | met | 10 test programs pass, 1,600 checks | `make model-test`, commit f0f59d7 |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | met | 34 of 34 runs, 48 of 48 tests, nothing listed; 28 of 28 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on 7194d05 (`runs/reset_port_tests.md` section 8); 33 runs on a clean clone of e6e7738 in `.ci/run` (`runs/top_level_tests.md`) |
+| Top-level testbench, short set | met | 34 of 34 runs, 48 of 48 tests, nothing listed; 28 of 28 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on 9e9a579 (`runs/reset_port_tests.md` section 8); 33 runs on a clean clone of e6e7738 in `.ci/run` (`runs/top_level_tests.md`) |
 | Protocol counterexamples as tests | met | 17 of 17 scenarios executed (10 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
-| No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle and refused, the receive FIFO took its word in the first cycle after its own hold, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 6a4e6b1 |
+| No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle and refused, the receive FIFO took its word in the first cycle after its own hold, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
 | Protocol models | met | 6 runs, 1.6 to 10.4 million states, 20 to 355 s; 13 bug switches each fail with their own error; the dispatcher model has the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0f2b602; `doc/protocol_models.rst` |

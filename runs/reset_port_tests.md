@@ -119,7 +119,7 @@ output stopped while the bridge clock runs on at the pin, which needed a
 lock-loss control in the unity-ratio PLL stand-in.
 
 The table below gives the first cycle of every port after every reset, from
-the short set on commit 6a4e6b1 (`make -f tb/top/Makefile tb-top-short
+the short set on commit 716af49 (`make -f tb/top/Makefile tb-top-short
 BUILD=build TBTOP_PAR=3 TBTOP_JOBS=2`). O marks a port offered as planned, w
 a watched port, and the figures are the offers and the transfers taken in
 that cycle. A dash marks a port that the reset does not reach. The runs are
@@ -256,7 +256,7 @@ before.
 |---|---|---|---|
 | 40 ns, 0 to 2,000 ns (before, 92dd43a) | 51 | 40 ACK, 3 IN_RESET, 8 SDRAM_RESET | not named |
 | 40 ns, 0 to 900 ns (planted `sweep_miss`) | 23 | 12 ACK, 3 IN_RESET, 8 SDRAM_RESET | 9 of 12 |
-| 7.5 ns, 0 to 900 ns (6a4e6b1) | 121 | 59 ACK, 12 IN_RESET, 50 SDRAM_RESET | 12 of 12 |
+| 7.5 ns, 0 to 900 ns (716af49) | 121 | 59 ACK, 12 IN_RESET, 50 SDRAM_RESET | 12 of 12 |
 
 The planted run missed P_CLEAR, the clear's answer crossing and P_CHECK to
 P_APPLY:
@@ -265,13 +265,13 @@ P_APPLY:
 
 ## 8 Short set and its time
 
-The whole short set with its planted faults passed on commit 7194d05: 34 runs,
+The whole short set with its planted faults passed on commit 9e9a579: 34 runs,
 48 of 48 tests, nothing listed, and 28 of 28 planted harness faults caught.
 It had passed on 30cfb78, before the FIFO hold probes and `hold_refused`,
-and on 6a4e6b1, before the netlist build's records were left unjudged, with
+and on 716af49, before the netlist build's records were left unjudged, with
 the same first-cycle figures.
 
-| Short set | 92dd43a | 30cfb78 | 6a4e6b1 | 7194d05 |
+| Short set | 92dd43a | 30cfb78 | 716af49 | 9e9a579 |
 |---|---|---|---|---|
 | runs, tests, planted faults | 33, 47, 23 | 34, 48, 27 | 34, 48, 28 | 34, 48, 28 |
 | simulated core cycles, runs | 15,990,586 | 16,544,384 | 16,544,384 | 16,544,384 |
@@ -282,7 +282,7 @@ the same first-cycle figures.
 The simulated work grew by 5.6 %, mostly `pll_c_loss` (461,885 cycles), the
 finer sweep (92,099 more) and the five new planted runs. The machine was
 shared by other work, so the wall times follow its load more than the set.
-The run of 7194d05, at a load nearest that of 92dd43a, took 123 s more,
+The run of 9e9a579, at a load nearest that of 92dd43a, took 123 s more,
 while 5.6 % of the work alone would be about 35 s. The longest run, `dr8`
 (3,735,688 cycles, 326 s), is unchanged and bounds the set.
 
