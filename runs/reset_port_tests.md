@@ -299,7 +299,12 @@ are judged against the host reset only. The bridge bus probe sees the bridge
 unit's strobes, one pad register ahead of the pins. P_CLEAR and P_MARK are
 one core cycle wide and were met by 3 losses each, on one seed of the bridge
 clock drift. The netlist build has no probes, so its records print as not
-judged. `.ci/run`, the full set, the coverage build and the netlist build
-were not run with these changes. The unity-ratio PLL stand-in's lock loss
+judged. `make -f tb/gate/Makefile tb-gate BUILD=build GATE_JOBS=2` on
+9e9a579 synthesized the design, built the netlist harness and passed its
+smoke test in 52 min in all (`resets.soft` on `hull`, 155,425 core cycles in
+295.2 s), printing `first cycle after SOFT_RESET: not judged, the netlist
+build has no port probes`. Its planted wrong pair (`tb-gate-negative`) was
+caught in 278.7 s. `.ci/run`, the full set and the coverage build were not
+run with these changes. The unity-ratio PLL stand-in's lock loss
 was also checked alone on Icarus Verilog, which the four-state run uses, but
 the four-state run itself was not run.
