@@ -77,11 +77,11 @@ a full device takes that back.
 | Bit-exact model | met | 11 test programs pass, 2,351 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` on 8e578c0, `make model-full` on ab3f1ef; `runs/model_suppression.md` |
 | Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | missed | 34 of 34 runs, 48 of 48 tests, nothing listed; 22 of 23 planted harness faults caught, `stray_word` missed (known issue 15) | `make -f tb/top/Makefile tb-top-short` on 6d3c84d and 271beab; 33 of 33 runs and 23 of 23 faults on a clean clone of e6e7738 (`runs/top_level_tests.md`) |
+| Top-level testbench, short set | met | 34 of 34 runs, 48 of 48 tests, nothing listed; 28 of 28 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on 9e9a579 (`runs/reset_port_tests.md` section 8); 33 runs on a clean clone of e6e7738 in `.ci/run` (`runs/top_level_tests.md`) |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs | `runs/host_faults.md` section 5 |
-| No transfer while in reset | met | 28 ports watched in every top-level run, none took a transfer in reset; 5 planted faults caught | `runs/reset_port_tests.md` |
+| No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle and refused, the receive FIFO took its word in the first cycle after its own hold, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
 | Protocol models | met | 10 runs, 0.3 to 8.9 million states, 22 to 210 s on a loaded machine; 16 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a (host link) and 0857359 (dispatcher); `runs/host_link_model.md`, `doc/protocol_models.rst` |
@@ -240,9 +240,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     are taken and dropped while the bridge domain is down and replayed after
     RESUME, and the loader's writes to the word tables, NEXT lists and slot
     configurations are not gated by the ABORT holds, where the order is free
-    (section 1.4, `slot_builds_behind_abort`). The first cycle after a
-    reset was offered a transfer only at the parser input and the receive
-    FIFO write.
+    (section 1.4, `slot_builds_behind_abort`).
 13. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes. The host link's link_loss run holds two
     results and one retention record, and its chunk runs send each result
@@ -268,9 +266,6 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       pass (also across a freeze and a lane restart);
     - pass_start is still one host register that reaches the front end,
       dispatcher, formatter and pass FIFO;
-    - the sweep of the SDRAM reset against a chunk restart steps by 40 ns,
-      and the failing step moved between trees, so the test can miss the
-      case it was written for;
     - the top-level testbench counts suppressed seeds as dropped, so its
       comparison with the model holds whether or not suppression fires, and
       the dispatcher's per-lane suppression counters are not compared with
@@ -289,10 +284,9 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the top-level pll_a_loss test took the cut frame's words, which the
       host discards one at a time, for stray words, so it passed only while
       the PLL A unlock fell between frames; it now excuses at most one
-      frame's words, and the planted `stray_word` fault shows the check;
-    - the `basic` case of pll_a_loss, which only the planted faults use,
-      loses PLL A too late in the pass ("not in mid-pass"), so those planted
-      runs do not exercise a loss in mid-pass;
+      frame's words, and the planted `stray_word` fault shows the check,
+      but a stray word in a run that cuts a frame is excused with that
+      frame's words;
     - the formatter's difference of its report and send points is 32 bits
       wide where 14 would do, and limits core_clk on three seeds of e6e7738;
     - a RESUME whose action follows a bridge reset has no effect that the
@@ -309,7 +303,17 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       end mark and with an upset query copy;
     - the extension array's probe port, left open in alz_core, changes no
       logic before mapping, but the mapped design has 172 more LUT4 and one
-      more CCU2C than without it (`runs/probe_ports.md`).
+      more CCU2C than without it (`runs/probe_ports.md`);
+    - after EXT_RESET, SDRAM_RESET and a PLL B unlock no port can be offered
+      a transfer in the first cycle after its reset without forcing the
+      design, so those ports are only watched there, the only FIFO write end
+      offered a transfer in the first cycle after its own hold is the
+      receive FIFO's after a PLL A unlock, and the first cycle after an
+      ABORT hold is not judged (`doc/interface.rst` section 1.4,
+      `runs/reset_port_tests.md` section 9);
+    - the phases P_CLEAR and P_MARK of the SDRAM reset sweep are one core
+      cycle wide and were each met by 3 of 121 losses, so a change of the
+      tree can move them out of the sweep, which the test then reports.
 15. **The planted `stray_word` run of the top-level short set is missed.**
     Exact-run suppression's shared-limits check makes every SLOT_LOAD about
     34 cycles longer, and in the `basic` case of pll_a_loss the PLL A loss
