@@ -775,6 +775,16 @@ buffer can never change a replayed record. If the core units enter
 reset inside a RESULTS frame, the transmit side completes the frame itself
 with zero words up to its LEN and a check word that fails.
 
+The formatter's indices are 32 bits wide, but it forms their differences from
+the low bits alone. A frame starts only with the send point at or past the
+acknowledgement point, and at most 4,096 results are held, so the count of
+waiting results lies in 0 to 4,096 and takes 13 bits. Because RESULT_ACK
+is checked against the highest index sent, the acknowledgement point can pass
+the send point by no more than 4,096 either, and the compare of the two is
+the sign of a 14-bit difference. The count is registered when the frame
+starts and clipped to 64 records in the header cycle, one cycle before the
+LEN word uses it.
+
 5 Clocks, resets and crossings
 ==============================
 

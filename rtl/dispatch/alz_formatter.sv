@@ -40,6 +40,8 @@ module alz_formatter
   localparam logic [7:0]  RESULTS     = 8'h90;
   localparam int          FRAME_MAX   = 64;
   localparam int          RETAIN_LOG2 = $clog2(RETAIN);
+  localparam int          WAITING_W   = RETAIN_LOG2 + 1;
+  localparam int          SPAN_W      = RETAIN_LOG2 + 2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -151,20 +153,25 @@ module alz_formatter
   // Frames
   // --------------------------------------------------------------------------
   frame_state_t state;
-  logic [6:0]   frame_records;
-  logic [6:0]   records_left;
-  logic [1:0]   word;
-  logic [31:0]  frame_first;
-  logic [31:0]  sum;
-  logic         replay;
-  logic [31:0]  waiting_results;
-  logic         frame_start;
-  logic         load;
-  logic [31:0]  next_word;
+  logic [6:0]           frame_records;
+  logic [6:0]           records_left;
+  logic [1:0]           word;
+  logic [31:0]          frame_first;
+  logic [31:0]          sum;
+  logic                 replay;
+  logic [WAITING_W-1:0] waiting_results;
+  logic [WAITING_W-1:0] frame_waiting;
+  logic                 ack_passed;
+  logic                 frame_start;
+  logic                 load;
+  logic [31:0]          next_word;
 
-  assign waiting_results = reported - sent;
+  // A frame starts only with the send point at or past the acknowledgement
+  // point, and at most RETAIN results are held, so reported - sent lies in
+  // 0 to RETAIN there and its low RETAIN_LOG2 + 1 bits are exact.
+  assign waiting_results = WAITING_W'(reported) - WAITING_W'(sent);
   assign frame_start     = state == IDLE && reported != sent && !stop_output && !replay && !resume
-                        && sent >= ack_point && !abort_pending;
+                        && !ack_passed && !abort_pending;
   assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
   assign load            = !tx_valid || tx_ready;
 
@@ -174,21 +181,22 @@ module alz_formatter
   // one of them, which covers the delay of the registered guard. The send
   // point stands for the cursor between frames, which also covers a frame
   // that is starting. Both differences stay within RETAIN of that point, so
-  // 14 bits hold them, and they are formed from both points at once to keep
-  // one carry chain ahead of the register.
-  logic [13:0] ack_ahead;
-  logic [13:0] frame_span;
-  logic        frame_guard;
+  // SPAN_W bits hold them with their sign, and they are formed from both
+  // points at once to keep one carry chain ahead of the register. The sign
+  // also stands for the 32-bit compare of the send and acknowledgement points.
+  logic [SPAN_W-1:0] ack_ahead;
+  logic [SPAN_W-1:0] frame_span;
+  logic              frame_guard;
 
-  assign ack_ahead  = state == IDLE ? ack_point[13:0] - sent[13:0] : ack_point[13:0] - cursor[13:0];
-  assign frame_span = state == IDLE ? reported[13:0] - sent[13:0] : reported[13:0] - cursor[13:0];
+  assign ack_ahead  = state == IDLE ? SPAN_W'(ack_point) - SPAN_W'(sent) : SPAN_W'(ack_point) - SPAN_W'(cursor);
+  assign frame_span = state == IDLE ? SPAN_W'(reported) - SPAN_W'(sent) : SPAN_W'(reported) - SPAN_W'(cursor);
+  assign ack_passed = !abort_pending && ack_ahead != '0 && !ack_ahead[SPAN_W-1];
 
   always_ff @(posedge clk)
     if (clear)
       frame_guard <= 1'b0;
     else
-      frame_guard <= !abort_pending && ((ack_ahead != '0 && !ack_ahead[13]) || ack_moves)
-                  && frame_span >= 14'(RETAIN - 2);
+      frame_guard <= (ack_passed || (!abort_pending && ack_moves)) && frame_span >= SPAN_W'(RETAIN - 2);
 
   assign full = retain_full || frame_guard;
 
@@ -237,7 +245,7 @@ module alz_formatter
         IDLE: begin
           // Replay starts at the acknowledgement point, and a result
           // acknowledged past the send point is not sent again.
-          if (replay || sent < ack_point) begin
+          if (replay || ack_passed) begin
             sent   <= ack_point;
             cursor <= ack_point;
             fetch  <= ack_point;
@@ -246,15 +254,19 @@ module alz_formatter
             frame_first   <= sent;
             cursor        <= sent;
             fetch         <= sent;
-            frame_records <= waiting_results > 32'(FRAME_MAX) ? 7'(FRAME_MAX) : 7'(waiting_results);
+            frame_waiting <= waiting_results;
             state         <= HEADER;
           end
         end
-        HEADER:
+        HEADER: begin
+          // The record count is clipped a cycle after the difference is
+          // registered, and is first read in LENGTH.
+          frame_records <= frame_waiting >= WAITING_W'(FRAME_MAX) ? 7'(FRAME_MAX) : 7'(frame_waiting);
           if (load) begin
             sum   <= next_word;
             state <= ARGUMENT;
           end
+        end
         ARGUMENT:
           if (load) begin
             sum   <= sum + next_word;
