@@ -897,6 +897,21 @@ the die into the block RAM's clock enable (8.26 ns of routing on one routed
 seed). The FIFO holds one word more again. The transmit FIFO's words go straight into the bridge's own buffer,
 and the other FIFOs are built in LUT RAM, so they read as before.
 
+The lane FIFOs also register their write level (``LEVEL_REG``). The read
+pointer is converted from Gray code in one register and the level is formed
+in the next, so the conversion no longer reaches the chunk mover. The mover
+asks for a burst of 8 words while the level plus its words in flight is at
+most the depth less 20 (interface specification, section 7.2). The level
+passes the FIFO's register and the mover's input register, and the mover
+registers each beat before the write, so the sum misses the beats of the
+last three cycles. A room flag can also miss the burst taken two cycles
+before it. The worst case is therefore 492 + 8 + 8 + 3 = 511 words in a
+512-word FIFO, which leaves one word. The read pointer's own lag only
+overstates the level. The controller testbench stops on a beat that meets a
+full lane FIFO outside a reset. A build with a margin of 12 words fails
+there, but margins of 16 and 18 words pass, so the count above, not the
+run, shows the margin.
+
 =======================  ==============  ==============  =======================
 Crossing                 From            To              Cell
 =======================  ==============  ==============  =======================

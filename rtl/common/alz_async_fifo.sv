@@ -5,7 +5,8 @@ module alz_async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
   parameter bit OUTPUT_REG = 1'b0,
-  parameter bit SKID       = 1'b0
+  parameter bit SKID       = 1'b0,
+  parameter bit LEVEL_REG  = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -67,11 +68,37 @@ module alz_async_fifo #(
 
   assign full     = wr_gray == {~rd_gray_at_wr[A:A-1], rd_gray_at_wr[A-2:0]};
   assign wr_ready = !full && !wr_hold;
-  assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
+
+  if (LEVEL_REG) begin : g_level_reg
+    // The read pointer is converted to binary in one register and the level
+    // formed in the next. The level then shows writes one cycle late and
+    // reads two cycles later than the synchronizer, which the writer's room
+    // margin must cover.
+    logic [A:0] rd_bin_at_wr;
+
+    always_ff @(posedge wr_clk or posedge wr_hold)
+      if (wr_hold) begin
+        rd_bin_at_wr <= '0;
+        wr_level     <= '0;
+      end else begin
+        rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+        wr_level     <= wr_bin - rd_bin_at_wr;
+      end
+  end else begin : g_level
+    assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
+  end
 
   always_ff @(posedge wr_clk)
     if (wr_valid && wr_ready)
       mem[wr_bin[A-1:0]] <= wr_data;
+
+`ifndef SYNTHESIS
+  // A writer that paces itself by the level ignores wr_ready. The pointers
+  // are cleared while held, so a full FIFO is never one in reset.
+  always_ff @(posedge wr_clk)
+    if (LEVEL_REG && wr_valid && full)
+      $error("write into a full FIFO");
+`endif
 
   always_ff @(posedge wr_clk or posedge wr_hold)
     if (wr_hold) begin

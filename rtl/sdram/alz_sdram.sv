@@ -111,7 +111,9 @@ module alz_sdram
   localparam int FETCH_LW  = FETCH_DEPTH_LOG2 + 1;
 
   // The room flags are registered, so they leave space for two bursts of 8
-  // and for 4 words in the level input's register and the FIFO's own lag.
+  // and for 4 words of level lag. The lane FIFOs register their level, which
+  // with the input register below hides up to 3 beats, so one word is spare.
+  // The fetch FIFO's level is not registered and hides up to 2.
   localparam logic [LANE_LW:0]  LANE_LIMIT  = (LANE_LW + 1)'(2 ** LANE_DEPTH_LOG2 - 20);
   localparam logic [FETCH_LW:0] FETCH_LIMIT = (FETCH_LW + 1)'(2 ** FETCH_DEPTH_LOG2 - 20);
 

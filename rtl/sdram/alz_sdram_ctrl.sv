@@ -87,16 +87,20 @@ module alz_sdram_ctrl #(
   localparam int TM_WR  = 14;
   localparam int TM_BUS = 15;
 
-  localparam logic [TIMER_W-1:0] LOAD_RCD    = TIMER_W'(T_RCD - 1);
-  localparam logic [TIMER_W-1:0] LOAD_RP     = TIMER_W'(T_RP - 1);
-  localparam logic [TIMER_W-1:0] LOAD_RFC    = TIMER_W'(T_RFC - 1);
-  localparam logic [TIMER_W-1:0] LOAD_RAS    = TIMER_W'(T_RAS - 1);
-  localparam logic [TIMER_W-1:0] LOAD_RC     = TIMER_W'(T_RC - 1);
-  localparam logic [TIMER_W-1:0] LOAD_RRD    = TIMER_W'(T_RRD - 1);
-  localparam logic [TIMER_W-1:0] LOAD_BURST  = TIMER_W'(7);
+  // A command is decided in one cycle and issued in the next, and its timers
+  // load in the issue cycle. A timer that gates a decision is therefore
+  // loaded with its spacing less two. The bus-turn timer gates the DQ drive,
+  // which moves with the pins, so it keeps the value it had before.
+  localparam logic [TIMER_W-1:0] LOAD_RCD    = TIMER_W'(T_RCD - 2);
+  localparam logic [TIMER_W-1:0] LOAD_RP     = TIMER_W'(T_RP - 2);
+  localparam logic [TIMER_W-1:0] LOAD_RFC    = TIMER_W'(T_RFC - 2);
+  localparam logic [TIMER_W-1:0] LOAD_RAS    = TIMER_W'(T_RAS - 2);
+  localparam logic [TIMER_W-1:0] LOAD_RC     = TIMER_W'(T_RC - 2);
+  localparam logic [TIMER_W-1:0] LOAD_RRD    = TIMER_W'(T_RRD - 2);
+  localparam logic [TIMER_W-1:0] LOAD_BURST  = TIMER_W'(6);
   localparam logic [TIMER_W-1:0] LOAD_BUS    = TIMER_W'(CAS_LATENCY + 8);
-  localparam logic [TIMER_W-1:0] LOAD_RD_WR  = TIMER_W'(CAS_LATENCY + 9);
-  localparam logic [TIMER_W-1:0] LOAD_WR_PRE = TIMER_W'(6 + T_WR);
+  localparam logic [TIMER_W-1:0] LOAD_RD_WR  = TIMER_W'(CAS_LATENCY + 8);
+  localparam logic [TIMER_W-1:0] LOAD_WR_PRE = TIMER_W'(5 + T_WR);
 
   function automatic logic [TIMER_W-1:0] longer(input logic [TIMER_W-1:0] value,
                                                 input logic [TIMER_W-1:0] timer_now);
@@ -153,6 +157,13 @@ module alz_sdram_ctrl #(
   // --------------------------------------------------------------------------
   logic       all_pre_ok;
   logic       all_act_ok;
+  logic       decide_pre;
+  logic       decide_act;
+  logic       decide_col;
+  logic       decide_prea;
+  logic       decide_ref;
+  logic       decide_mrs;
+  logic       issuing;
   logic       issue_pre;
   logic       issue_act;
   logic       issue_col;
@@ -177,16 +188,27 @@ module alz_sdram_ctrl #(
     all_act_ok <= act_ok == '1;
   end
 
-  // A current request implies the run state
-  assign issue_pre  = cur_valid && cur_phase == P_PRE && |(cur_sel & pre_ok);
-  assign issue_act  = cur_valid && cur_phase == P_ACT && |(cur_sel & act_ok) &&
-                      timer_ok[TM_RRD] && wait_done;
-  assign issue_col  = cur_valid && cur_phase == P_COL && |(cur_sel & timer_ok[TM_RCD +: 4]) &&
-                      (cur_write ? timer_ok[TM_WR] : timer_ok[TM_RD]);
-  assign issue_prea = wait_done && (state == S_INIT_PRE ||
-                                    state == S_RFSH_PRE && all_pre_ok);
-  assign issue_ref  = wait_done && (state == S_INIT_REF || state == S_RFSH && all_act_ok);
-  assign issue_mrs  = wait_done && state == S_INIT_MRS;
+  // A current request implies the run state. Nothing is decided in an
+  // issue cycle, because the state and timers still show the cycle before.
+  assign issuing     = issue_pre || issue_act || issue_col || issue_prea || issue_ref || issue_mrs;
+
+  assign decide_pre  = !issuing && cur_valid && cur_phase == P_PRE && |(cur_sel & pre_ok);
+  assign decide_act  = !issuing && cur_valid && cur_phase == P_ACT && |(cur_sel & act_ok) &&
+                       timer_ok[TM_RRD] && wait_done;
+  assign decide_col  = !issuing && cur_valid && cur_phase == P_COL && |(cur_sel & timer_ok[TM_RCD +: 4]) &&
+                       (cur_write ? timer_ok[TM_WR] : timer_ok[TM_RD]);
+  assign decide_prea = !issuing && wait_done && (state == S_INIT_PRE ||
+                                                 state == S_RFSH_PRE && all_pre_ok);
+  assign decide_ref  = !issuing && wait_done && (state == S_INIT_REF || state == S_RFSH && all_act_ok);
+  assign decide_mrs  = !issuing && wait_done && state == S_INIT_MRS;
+
+  // Issue flags
+  always_ff @(posedge clk)
+    if (rst)
+      {issue_pre, issue_act, issue_col, issue_prea, issue_ref, issue_mrs} <= '0;
+    else
+      {issue_pre, issue_act, issue_col, issue_prea, issue_ref, issue_mrs} <=
+        {decide_pre, decide_act, decide_col, decide_prea, decide_ref, decide_mrs};
 
   assign req_ready  = state == S_RUN && !cur_valid && refresh_owed == '0;
   assign take       = req_valid && req_ready;
@@ -208,13 +230,13 @@ module alz_sdram_ctrl #(
   // PRECHARGE ALL that starts initialization again.
   always_comb begin
     wait_load  = 1'b1;
-    wait_value = WAIT_W'(T_RP - 1);
+    wait_value = WAIT_W'(T_RP - 2);
     if (rst)
       wait_value = WAIT_W'(device_ready ? WARM_CYCLES : POWERUP_CYCLES);
     else if (issue_ref)
-      wait_value = WAIT_W'(T_RFC - 1);
+      wait_value = WAIT_W'(T_RFC - 2);
     else if (issue_mrs)
-      wait_value = WAIT_W'(T_MRD - 1);
+      wait_value = WAIT_W'(T_MRD - 2);
     else if (!issue_prea)
       wait_load = 1'b0;
   end

@@ -507,8 +507,10 @@ module alz_core
 
   for (genvar lane = 0; lane < 2; lane++) begin : lane_fifo
     // The mover writes only while the level shows room, so the write side's
-    // ready is not needed.
-    alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2), .OUTPUT_REG(1'b1), .SKID(1'b1)) words (
+    // ready is not needed. The level is registered, and the mover's margin
+    // covers its lag (design description, section 5.2).
+    alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2), .OUTPUT_REG(1'b1), .SKID(1'b1),
+                     .LEVEL_REG(1'b1)) words (
       .wr_clk(sdram_clk), .wr_rst(sdram_rst),
       .wr_valid(lane_fill_valid[lane]), .wr_data(lane_fill_data[lane]),
       .wr_ready(), .wr_level(lane_fill_level[lane]),

@@ -60,6 +60,17 @@ $(SDRAM_BUILD)/early_bus/alz_sdram_ctrl.sv: $(SDRAM_CTRL)
 $(SDRAM_BUILD)/%/tb_sdram: $(SDRAM_BUILD)/%/alz_sdram_ctrl.sv $(SDRAM_SIM) $(SDRAM_CPP) $(SDRAM_TB)/sdram_model.h
 	$(call SDRAM_VERILATOR,$*,,$(SDRAM_SIM:$(SDRAM_CTRL)=$<))
 
+# Planted mover fault: the lane room margin cut from 20 words to 12
+SDRAM_MOVER := rtl/sdram/alz_sdram.sv
+
+$(SDRAM_BUILD)/thin_margin/alz_sdram.sv: $(SDRAM_MOVER)
+	mkdir -p $(@D)
+	sed 's/(2 \*\* LANE_DEPTH_LOG2 - 20)/(2 ** LANE_DEPTH_LOG2 - 12)/' $< > $@
+	@grep -q 'LANE_DEPTH_LOG2 - 12)' $@ || { rm -f $@; echo "thin_margin: the lane margin was not replaced"; exit 1; }
+
+$(SDRAM_BUILD)/thin_margin/tb_sdram: $(SDRAM_BUILD)/thin_margin/alz_sdram.sv $(SDRAM_SIM) $(SDRAM_CPP) $(SDRAM_TB)/sdram_model.h
+	$(call SDRAM_VERILATOR,thin_margin,,$(SDRAM_SIM:$(SDRAM_MOVER)=$<))
+
 sdram-sim: $(SDRAM_BUILD)/good/tb_sdram
 	$< +seed=1 | tee $(SDRAM_BUILD)/sim.log
 	grep -q "tb_sdram: PASS" $(SDRAM_BUILD)/sim.log
@@ -67,7 +78,8 @@ sdram-sim: $(SDRAM_BUILD)/good/tb_sdram
 # Each bad input must fail with its own message
 sdram-negative: $(SDRAM_BUILD)/good/tb_sdram $(SDRAM_BUILD)/short_trcd/tb_sdram \
                 $(SDRAM_BUILD)/slow_refresh/tb_sdram $(SDRAM_BUILD)/short_powerup/tb_sdram \
-                $(SDRAM_BUILD)/late_drive/tb_sdram $(SDRAM_BUILD)/early_bus/tb_sdram
+                $(SDRAM_BUILD)/late_drive/tb_sdram $(SDRAM_BUILD)/early_bus/tb_sdram \
+                $(SDRAM_BUILD)/thin_margin/tb_sdram
 	! $(SDRAM_BUILD)/short_trcd/tb_sdram > $(SDRAM_BUILD)/short_trcd.log 2>&1
 	grep "tRCD violated" $(SDRAM_BUILD)/short_trcd.log
 	! $(SDRAM_BUILD)/slow_refresh/tb_sdram > $(SDRAM_BUILD)/slow_refresh.log 2>&1
@@ -82,6 +94,8 @@ sdram-negative: $(SDRAM_BUILD)/good/tb_sdram $(SDRAM_BUILD)/short_trcd/tb_sdram 
 	grep "DQ drive late" $(SDRAM_BUILD)/late_drive.log
 	! $(SDRAM_BUILD)/early_bus/tb_sdram > $(SDRAM_BUILD)/early_bus.log 2>&1
 	grep "DQ contention" $(SDRAM_BUILD)/early_bus.log
+	! $(SDRAM_BUILD)/thin_margin/tb_sdram > $(SDRAM_BUILD)/thin_margin.log 2>&1
+	grep "met a full FIFO" $(SDRAM_BUILD)/thin_margin.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, grades 8 and 7, two seeds

@@ -102,7 +102,8 @@ module tb_sdram
   );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2)) lane_fifo (
+    alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2), .OUTPUT_REG(1'b1), .SKID(1'b1),
+                     .LEVEL_REG(1'b1)) lane_fifo (
       .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_valid(lane_in_valid[l]), .wr_data(lane_in[l]),
       .wr_ready(lane_in_ready[l]), .wr_level(lane_level[l]),
       .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(lane_valid[l]), .rd_data(lane_data[l]),

@@ -106,7 +106,7 @@ average refresh rate in a run far shorter than 64 ms (16 rows give a
 ## 4 Controller testbench
 
 `tb_sdram.sv` wraps `alz_sdram` with the clock-crossing FIFOs that `alz_core`
-places around it, and `tb_sdram.cpp` drives it on a 133.33 MHz sdram_clk and
+places around it (the lane FIFOs with the output, skid and level registers), and `tb_sdram.cpp` drives it on a 133.33 MHz sdram_clk and
 a 100 MHz core_clk. Read data reaches `dq_in` three sdram_clk cycles after
 the model drives it, which together with the output register stage of
 `alzette_top` gives the read latency of six cycles that the controller is
@@ -133,8 +133,11 @@ built for. The run covers:
 
 `make -f tb/sdram/Makefile sdram-test` from the repository root lints the
 RTL, builds and runs the testbench, and then runs the bad builds, each of
-which must fail with its own message. The last two are built from a copy of
-`alz_sdram_ctrl.sv` edited in the build folder.
+which must fail with its own message. late_drive and early_bus are built
+from a copy of `alz_sdram_ctrl.sv` edited in the build folder, and
+thin_margin from a copy of `alz_sdram.sv`. A margin of 16 or 18 words passes
+the run, so the testbench does not reach the worst case that the margin is
+sized for (design description, section 5.2).
 
 | Target             | Bad input                           | Expected message               |
 |--------------------|-------------------------------------|--------------------------------|
@@ -144,6 +147,7 @@ which must fail with its own message. The last two are built from a copy of
 | good, `+corrupt`   | one bit flipped in the model        | `data mismatch`                |
 | late_drive         | `dq_oe <= write_beat;`, drive raised with the WRITE | `DQ drive late`  |
 | early_bus          | `LOAD_BUS` of CAS latency + 7, drive raised a cycle early | `DQ contention` |
+| thin_margin        | lane room margin of 12 words instead of 20 | `met a full FIFO` |
 
 `make -f tb/sdram/Makefile sdram-ooc` synthesizes `alz_sdram` alone and runs
 nextpnr out of context on two seeds of grades 8 and 7 at 178 MHz.
