@@ -719,7 +719,28 @@ module alz_host
   end
 
   // Store and slot streams
-  assign store_valid = p_state == P_STORE_SEND;
+  // store_valid is a register that follows P_STORE_SEND exactly, so the
+  // loader sees no state decode. No override of p_state reaches the store
+  // states, because none of them is inside a frame.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      store_valid <= 1'b0;
+    else
+      store_valid <= (p_state == P_STORE_WAIT && buffer_wait == 0) || (p_state == P_STORE_SEND && !store_ready);
+
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the registers start unknown
+  logic store_checked;
+
+  initial store_checked = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      store_checked <= 1'b1;
+    else if (store_checked && store_valid != (p_state == P_STORE_SEND))
+      $error("store_valid differs from P_STORE_SEND");
+`endif
+
   assign store_data  = buffer_data;
 
   // step holds from P_STORE_READ on, so the address is ready at P_STORE_SEND

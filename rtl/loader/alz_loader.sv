@@ -69,14 +69,28 @@ module alz_loader
   logic [31:0] store_word;
   logic        copies_open;
 
-  assign store_ready = copies_open && copy_ready;
-  assign store_write = store_valid && store_ready;
+  // Store port register
+  // A host word is taken into a register of its own and written from there,
+  // and the port's ready is a register, so the handshake crosses between the
+  // host and the loader only from register to register. Only the two reset
+  // levels, themselves registers, gate the ready on its way out.
+  logic        store_open;
+  logic        store_take;
+  logic        held_valid;
+  logic [8:0]  held_address;
+  logic [31:0] held_data;
+  logic        load_take;
+
+  assign store_ready = store_open && !rst && !ext_reset;
+  assign store_take  = store_valid && store_ready;
+  assign store_write = held_valid && copies_open && copy_ready;
+  assign load_take   = load_valid && load_ready;
 
   alz_loader_ram #(.WIDTH(32), .DEPTH(512)) store (
     .clk           (clk),
     .write_enable  (store_write),
-    .write_address (store_address),
-    .write_data    (store_data),
+    .write_address (held_address),
+    .write_data    (held_data),
     .read_address  (store_read_address),
     .read_data     (store_word)
   );
@@ -85,9 +99,10 @@ module alz_loader
   // Copy stream and rebroadcast
   // ==========================================================================
   // Store writes are refused from the start of an ext-domain reset until the
-  // last rebroadcast word has been taken, and each store write enters the
-  // master store and the copy stream in the same transfer. A write therefore
-  // always follows the rebroadcast of its address on the copy stream.
+  // last rebroadcast word has been taken, and a held word waits for the end
+  // of the rebroadcast. Each store write enters the master store and the copy
+  // stream in the same transfer, so it always follows the rebroadcast of its
+  // address on the copy stream.
   logic       replay_pending;
   logic       replay_active;
   logic       replay_primed;
@@ -98,9 +113,9 @@ module alz_loader
   assign copies_busy  = rst || ext_reset || replay_pending;
   assign replay_take  = replay_active && replay_primed && !ext_reset && copy_ready;
 
-  assign copy_valid   = replay_active ? !rst && !ext_reset && replay_primed : copies_open && store_valid;
-  assign copy_address = replay_active ? replay_address : store_address;
-  assign copy_data    = replay_active ? store_word : store_data;
+  assign copy_valid   = replay_active ? !rst && !ext_reset && replay_primed : copies_open && held_valid;
+  assign copy_address = replay_active ? replay_address : held_address;
+  assign copy_data    = replay_active ? store_word : held_data;
 
   // A word is offered from the second cycle at its address, once the store's
   // registered read data belongs to it. That gives one word in two cycles,
@@ -125,6 +140,23 @@ module alz_loader
       end
     end
 
+  // Ready and held word
+  always_ff @(posedge clk)
+    if (rst) begin
+      store_open <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      store_open <= !ext_reset && !replay_pending && state == IDLE && !load_take && !store_take
+                 && (!held_valid || store_write);
+      held_valid <= store_take || (held_valid && !store_write);
+    end
+
+  always_ff @(posedge clk)
+    if (store_take) begin
+      held_address <= store_address;
+      held_data    <= store_data;
+    end
+
   // ==========================================================================
   // Slots overlapped by a store write
   // ==========================================================================
@@ -136,7 +168,7 @@ module alz_loader
 
   always_ff @(posedge clk) begin
     overlap_check <= store_write;
-    overlap_word  <= store_address;
+    overlap_word  <= held_address;
   end
 
   // Each bound is the carry out of an add with a stored offset, which maps
@@ -633,7 +665,8 @@ module alz_loader
     end
   end
 
-  assign load_ready = copies_open;
+  // A build waits for a held store word, which it may read
+  assign load_ready = copies_open && !held_valid;
 
   // The word tables and the dispatcher's lists each take their own copy of
   // the slot number, so that neither fan-out shares the build state's net.

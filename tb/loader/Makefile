@@ -43,7 +43,8 @@ directed: $(SIM)
 SELFTESTS := copies:copy:copies.differ.from.the.store.while.copies_busy.is.low \
              copies:copy:copy.words.differ.from.the.store \
              copies:order:rebroadcast.address \
-             overlap:overlap:loaded.1.failed.0,.want.0.0
+             overlap:overlap:loaded.1.failed.0,.want.0.0 \
+             overlap:held:copy.word.outside.a.store.write
 
 selftest: $(SIM)
 	@if $(SIM) +seed=5 +loads=20 +failing=0 +corrupt; then \

@@ -25,7 +25,7 @@ struct Options {
     int kind = -1;             // one piece kind only
     bool model = false;        // also compare the reference with the model library
     std::string test;          // directed test: copies or overlap
-    std::string fault;         // planted fault in the bench's record: copy, order or overlap
+    std::string fault;         // planted fault in the bench's record: copy, order, overlap or held
 };
 
 Options parse(int argc, char** argv) {
@@ -235,6 +235,7 @@ private:
         top_->copy_ready = copy_ready_ && !ext && copy_hold_ == 0;
         if (!ext && copy_hold_ > 0) --copy_hold_;
         if (top_->rst) {
+            held_ = false;
             lose_copies();
             model_loaded_.fill(false);
             model_failed_.fill(false);
@@ -254,18 +255,20 @@ private:
         if (busy_seen_ && !busy) ++replays_;
         busy_seen_ = busy;
 
+        // A taken store word is held in the loader and enters the store and
+        // the copy stream together, outside a rebroadcast
         store_taken_ = top_->store_valid && top_->store_ready;
         bool copy_taken = top_->copy_valid && top_->copy_ready;
         uint32_t a = top_->copy_address, value = top_->copy_data;
-        if (store_taken_) {
-            if (!copy_taken || a != top_->store_address || value != top_->store_data)
-                error("store write taken without its copy");
+        if (copy_taken && !busy) {
+            if (!held_ || a != held_address_ || value != held_data_)
+                error("copy word outside a store write or rebroadcast");
             stale_ -= stale_at(a);
             master_[a] = value;
             master_known_[a] = true;
+            held_ = false;
         } else if (copy_taken) {
             uint32_t expect = replay_next_ + (options_.fault == "order" ? 1 : 0);
-            if (!busy) error("copy word outside a store write or rebroadcast");
             if (a != (expect & 511)) {
                 error("rebroadcast address " + std::to_string(a) + ", want " + std::to_string(expect));
                 replay_next_ = a;
@@ -276,15 +279,22 @@ private:
                 master_[a] = value;   // contents before the first store write
                 master_known_[a] = true;
             }
-            if (options_.fault == "copy" && a == fault_address_ && master_writes_ >= 512 && !fault_planted_) {
+            // Every later rebroadcast of the word is changed, so that one cut
+            // and repeated cannot repair it
+            if (options_.fault == "copy" && a == fault_address_ && master_writes_ >= 512) {
                 value ^= 1;
-                fault_planted_ = true;
             }
         }
         if (copy_taken) {
             copies_[a] = value;
             copy_known_[a] = true;
             stale_ += stale_at(a);
+        }
+        if (store_taken_) {
+            if (held_) error("store word taken while another is held");
+            held_ = true;
+            held_address_ = top_->store_address;
+            held_data_ = top_->store_data ^ (options_.fault == "held" ? 1u : 0u);
         }
     }
 
@@ -369,11 +379,17 @@ private:
     // start ext resets after a given number of taken words and, once in the
     // rebroadcast that follows, at a given rebroadcast address.
     void write_store(uint32_t first, uint32_t count, uint32_t reset_after = ~0u, uint32_t replay_reset_at = ~0u) {
+        // Random ext resets can cut rebroadcast after rebroadcast, so only
+        // cycles with the copies open count against the progress limit
         bool reset_done = false, replay_armed = false;
-        uint64_t progress = cycle_;
+        uint64_t progress = 0, busy_cycles = 0;
         for (uint32_t word = first, taken = 0; word < first + count;) {
-            if (cycle_ > progress + 20000) {
-                error("store write not taken for 20,000 cycles");
+            if (progress > 20000) {
+                error("store write not taken for 20,000 cycles with the copies open");
+                break;
+            }
+            if (busy_cycles > 1000000) {
+                error("store write not taken in 1,000,000 cycles of busy copies");
                 break;
             }
             top_->store_valid = uniform(0, 3) != 0;
@@ -389,9 +405,12 @@ private:
                 ext_reset_left_ = uniform(1, 40);
                 replay_armed = false;
             }
+            bool busy = top_->copies_busy;
             clock();
+            if (busy) ++busy_cycles;
+            else ++progress;
             if (store_taken_) {
-                progress = cycle_;
+                progress = busy_cycles = 0;
                 model_store_write(word & 511);
                 ++word;
                 ++taken;
@@ -399,6 +418,8 @@ private:
         }
         top_->store_valid = 0;
         copy_ready_ = true;
+        for (uint64_t limit = cycle_ + 20000; held_ && cycle_ < limit;) clock();
+        if (held_) error("held store word not written for 20,000 cycles");
         clock();   // slots are cleared one cycle after the write
         check_status();
     }
@@ -652,7 +673,9 @@ private:
     uint32_t stale_ = 512, replay_next_ = 0, master_writes_ = 0, fault_address_ = 0;
     uint32_t ext_reset_left_ = 0, copy_hold_ = 0;
     uint32_t ext_resets_ = 0, replays_cut_ = 0, builds_cut_ = 0, replays_ = 0, invalidated_ = 0;
-    bool stale_reported_ = false, building_ = false, copy_ready_ = true, store_taken_ = false, busy_seen_ = true, fault_planted_ = false, random_ext_resets_ = false;
+    bool held_ = false;
+    uint32_t held_address_ = 0, held_data_ = 0;
+    bool stale_reported_ = false, building_ = false, copy_ready_ = true, store_taken_ = false, busy_seen_ = true, random_ext_resets_ = false;
 
     // Slot status record
     std::array<bool, 32> model_loaded_{}, model_failed_{};
