@@ -781,9 +781,15 @@ acknowledgement point, and at most 4,096 results are held, so the count of
 waiting results lies in 0 to 4,096 and takes 13 bits. Because RESULT_ACK
 is checked against the highest index sent, the acknowledgement point can pass
 the send point by no more than 4,096 either, and the compare of the two is
-the sign of a 14-bit difference. The count is registered when the frame
-starts and clipped to 64 records in the header cycle, one cycle before the
-LEN word uses it.
+the sign of a 14-bit difference. Between frames the cursor equals the send
+point, so both differences are taken from the cursor. They are registered
+before the frame decisions use them. A cycle after a clear or an
+acknowledgement starts no frame, because its registered values may be stale,
+and a jump of the send point to the acknowledgement point loads the values
+that follow it. The count is clipped to 64 records in the header cycle, one
+cycle before the LEN word uses it. The check sum adds each word a cycle after
+it is loaded, so the check word follows the last record word one cycle later
+when the host takes every word at once.
 
 5 Clocks, resets and crossings
 ==============================

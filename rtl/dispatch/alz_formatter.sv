@@ -162,34 +162,64 @@ module alz_formatter
   logic [WAITING_W-1:0] waiting_results;
   logic [WAITING_W-1:0] frame_waiting;
   logic                 ack_passed;
+  logic                 ack_passed_kept;
+  logic [WAITING_W-1:0] waiting_kept;
+  logic                 settle;
+  logic                 idle_jump;
   logic                 frame_start;
   logic                 load;
+  logic                 summing;
+  logic                 send;
   logic [31:0]          next_word;
 
-  // A frame starts only with the send point at or past the acknowledgement
-  // point, and at most RETAIN results are held, so reported - sent lies in
-  // 0 to RETAIN there and its low RETAIN_LOG2 + 1 bits are exact.
-  assign waiting_results = WAITING_W'(reported) - WAITING_W'(sent);
-  assign frame_start     = state == IDLE && reported != sent && !stop_output && !replay && !resume
-                        && !ack_passed && !abort_pending;
-  assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
-  assign load            = !tx_valid || tx_ready;
+  // The cursor equals the send point between frames, so it stands for it
+  // there. A frame starts only with the send point at or past the
+  // acknowledgement point, and at most RETAIN results are held, so
+  // reported - sent lies in 0 to RETAIN there and its low RETAIN_LOG2 + 1
+  // bits are exact.
+  assign waiting_results = WAITING_W'(reported) - WAITING_W'(cursor);
+
+  // The frame decisions take both differences from registers. A jump of
+  // the send point to the acknowledgement point loads the values that follow
+  // it, the held count and no pass. A cycle after a clear or an
+  // acknowledgement is skipped, because the registers may be stale then. A
+  // result taken in the cycle before only leaves the kept count one short.
+  always_ff @(posedge clk) begin
+    if (idle_jump) begin
+      ack_passed_kept <= 1'b0;
+      waiting_kept    <= span_kept;
+    end else begin
+      ack_passed_kept <= ack_passed;
+      waiting_kept    <= waiting_results;
+    end
+    settle <= clear || frame_clear || ack_moves;
+  end
+
+  assign idle_jump   = state == IDLE && (replay || (ack_passed_kept && !settle));
+  assign frame_start = state == IDLE && !settle && waiting_kept != '0 && !stop_output && !replay && !resume
+                    && !ack_passed_kept && !abort_pending;
+  assign frame_clear = rst || start || (abort_pending && state == IDLE && !tx_valid);
+  assign load        = !tx_valid || tx_ready;
+
+  // The check sum takes each word from tx_data a cycle after it is loaded,
+  // so no frame word passes its adder. The check word therefore waits one
+  // cycle when the last record word has just been loaded.
+  assign send = load && !(state == CHECK && summing);
 
   // During a replay an acknowledgement can pass the cursor of the frame in
   // progress and free records that the frame has still to send. While it is
   // ahead, or moving, no result is taken within two records of overwriting
-  // one of them, which covers the delay of the registered guard. The send
-  // point stands for the cursor between frames, which also covers a frame
-  // that is starting. Both differences stay within RETAIN of that point, so
-  // SPAN_W bits hold them with their sign, and they are formed from both
-  // points at once to keep one carry chain ahead of the register. The sign
-  // also stands for the 32-bit compare of the send and acknowledgement points.
+  // one of them, which covers the delay of the registered guard. Between
+  // frames the cursor is the send point, which also covers a frame that is
+  // starting. Both differences stay within RETAIN of the cursor, so SPAN_W
+  // bits hold them with their sign, which also stands for the 32-bit compare
+  // of the send and acknowledgement points between frames.
   logic [SPAN_W-1:0] ack_ahead;
   logic [SPAN_W-1:0] frame_span;
   logic              frame_guard;
 
-  assign ack_ahead  = state == IDLE ? SPAN_W'(ack_point) - SPAN_W'(sent) : SPAN_W'(ack_point) - SPAN_W'(cursor);
-  assign frame_span = state == IDLE ? SPAN_W'(reported) - SPAN_W'(sent) : SPAN_W'(reported) - SPAN_W'(cursor);
+  assign ack_ahead  = SPAN_W'(ack_point) - SPAN_W'(cursor);
+  assign frame_span = SPAN_W'(reported) - SPAN_W'(cursor);
   assign ack_passed = !abort_pending && ack_ahead != '0 && !ack_ahead[SPAN_W-1];
 
   always_ff @(posedge clk)
@@ -231,21 +261,28 @@ module alz_formatter
       replay   <= 1'b0;
       tx_valid <= 1'b0;
       tx_last  <= 1'b0;
+      summing  <= 1'b0;
     end else begin
       if (resume)
         replay <= 1'b1;
 
-      if (load) begin
+      if (send) begin
         tx_valid <= state != IDLE;
         tx_last  <= state == CHECK;
         tx_data  <= next_word;
+      end else if (load) begin
+        tx_valid <= 1'b0;
       end
+
+      summing <= send && state != IDLE && state != CHECK;
+      if (summing)
+        sum <= sum + tx_data;
 
       case (state)
         IDLE: begin
           // Replay starts at the acknowledgement point, and a result
           // acknowledged past the send point is not sent again.
-          if (replay || ack_passed) begin
+          if (idle_jump) begin
             sent   <= ack_point;
             cursor <= ack_point;
             fetch  <= ack_point;
@@ -254,7 +291,8 @@ module alz_formatter
             frame_first   <= sent;
             cursor        <= sent;
             fetch         <= sent;
-            frame_waiting <= waiting_results;
+            frame_waiting <= waiting_kept;
+            sum           <= '0;
             state         <= HEADER;
           end
         end
@@ -262,19 +300,14 @@ module alz_formatter
           // The record count is clipped a cycle after the difference is
           // registered, and is first read in LENGTH.
           frame_records <= frame_waiting >= WAITING_W'(FRAME_MAX) ? 7'(FRAME_MAX) : 7'(frame_waiting);
-          if (load) begin
-            sum   <= next_word;
+          if (send)
             state <= ARGUMENT;
-          end
         end
         ARGUMENT:
-          if (load) begin
-            sum   <= sum + next_word;
+          if (send)
             state <= LENGTH;
-          end
         LENGTH:
-          if (load) begin
-            sum          <= sum + next_word;
+          if (send) begin
             records_left <= frame_records;
             word         <= '0;
             current      <= stored;
@@ -282,8 +315,7 @@ module alz_formatter
             state        <= RECORD;
           end
         RECORD:
-          if (load) begin
-            sum  <= sum + next_word;
+          if (send) begin
             word <= word + 1'b1;
             if (word == 2'd3) begin
               cursor       <= cursor + 1'b1;
@@ -295,7 +327,7 @@ module alz_formatter
             end
           end
         CHECK:
-          if (load) begin
+          if (send) begin
             sent  <= cursor;
             state <= IDLE;
           end
@@ -304,5 +336,19 @@ module alz_formatter
     end
 
   assign drained = state == IDLE && sent == reported && !tx_valid && !replay && !abort_wait;
+
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the registers start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && state == IDLE && cursor != sent)
+      $error("cursor differs from the send point between frames");
+  end
+`endif
 
 endmodule

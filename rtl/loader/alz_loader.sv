@@ -230,6 +230,7 @@ module alz_loader
   // Build state
   // ==========================================================================
   logic [SLOT_W-1:0] slot;
+  slot_cfg_t         load_latched;
   logic [QC_W-1:0]   piece_base;
   logic [7:0]        last_word;              // LENGTH - 11
   logic [10:0]       count;
@@ -413,9 +414,6 @@ module alz_loader
             slot              <= load_slot;
             piece_base        <= load_config.base;
             last_word         <= 8'(load_config.length - 9'd11);
-            slot_config[load_slot]       <= load_config;
-            slot_first_offset[load_slot] <= 10'd512 - 10'(load_config.base[QC_W-1:4]);
-            slot_last_offset[load_slot]  <= 10'd511 - 10'(9'((load_config.base + QC_W'(load_config.length) - QC_W'(1)) >> 4));
             select            <= 3'd0;
             count             <= '0;
             state             <= CLEAR;
@@ -423,6 +421,13 @@ module alz_loader
 
         // Empty rows, empty sets and an empty list
         CLEAR: begin
+          // The slot's registers are written from the latched request in the
+          // first cycle here, which keeps the load handshake off their enables
+          if (count == '0) begin
+            slot_config[slot]       <= load_latched;
+            slot_first_offset[slot] <= 10'd512 - 10'(load_latched.base[QC_W-1:4]);
+            slot_last_offset[slot]  <= 10'd511 - 10'(9'((load_latched.base + QC_W'(load_latched.length) - QC_W'(1)) >> 4));
+          end
           table_write   <= 1'b1;
           table_address <= count[9:0];
           table_row     <= EMPTY_ROW;
@@ -667,6 +672,12 @@ module alz_loader
 
   // A build waits for a held store word, which it may read
   assign load_ready = copies_open && !held_valid;
+
+  // The request is latched in a process of its own, so that synthesis does
+  // not merge its base with piece_base, whose loads sit by the store.
+  (* keep *) always_ff @(posedge clk)
+    if (load_valid && load_ready)
+      load_latched <= load_config;
 
   // The word tables and the dispatcher's lists each take their own copy of
   // the slot number, so that neither fan-out shares the build state's net.

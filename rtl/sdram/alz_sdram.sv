@@ -111,9 +111,11 @@ module alz_sdram
   localparam int FETCH_LW  = FETCH_DEPTH_LOG2 + 1;
 
   // The room flags are registered, so they leave space for two bursts of 8
-  // and for 4 words of level lag. The lane FIFOs register their level, which
-  // with the input register below hides up to 3 beats, so one word is spare.
-  // The fetch FIFO's level is not registered and hides up to 2.
+  // and for 4 words of level lag. A burst enters its in-flight count a cycle
+  // after its take, so a room flag can miss one burst besides its own. The
+  // lane FIFOs register their level, which with the input register below
+  // hides up to 3 beats, so one word is spare. The fetch FIFO's level is not
+  // registered and hides up to 2.
   localparam logic [LANE_LW:0]  LANE_LIMIT  = (LANE_LW + 1)'(2 ** LANE_DEPTH_LOG2 - 20);
   localparam logic [FETCH_LW:0] FETCH_LIMIT = (FETCH_LW + 1)'(2 ** FETCH_DEPTH_LOG2 - 20);
 
@@ -213,6 +215,8 @@ module alz_sdram
   logic [1:0][2:0]         lane_last;
   logic [1:0][3:0]         lane_words;
   logic [1:0]              lane_take;
+  logic [1:0]              lane_taken;
+  logic [1:0][3:0]         lane_taken_words;
   logic [1:0]              lane_beat;
   logic                    pass_take;
 
@@ -239,7 +243,8 @@ module alz_sdram
     if (rst_mover)
       pass_idle <= 1'b0;
     else
-      pass_idle <= !core_hold && lane_flight[0] == '0 && lane_flight[1] == '0 && lane_take == '0;
+      pass_idle <= !core_hold && lane_flight[0] == '0 && lane_flight[1] == '0 && lane_take == '0
+                && lane_taken == '0;
   end
 
   assign pass_ready = pass_idle;
@@ -271,12 +276,21 @@ module alz_sdram
     else if (pass_take)
       scan_buffer <= pass.buffer;
 
+  // The in-flight counts add a burst a cycle after its take, which keeps the
+  // arbiter off their carry chains. The arbiter takes at most one request in
+  // two cycles, so a room flag misses at most one burst.
+  always_ff @(posedge clk)
+    lane_taken_words <= lane_words;
+
   always_ff @(posedge clk) begin
     if (rst_mover) begin
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
+      lane_taken  <= '0;
     end else begin
+      lane_taken <= lane_take;
+
       if (pass_take) begin
         lane_live   <= {2{!pass.stop}};
         lane_next   <= {pass.first1, pass.first0};
@@ -291,7 +305,7 @@ module alz_sdram
           lane_next[l] <= lane_next[l] + 23'(lane_words[l]);
           lane_left[l] <= lane_left[l] - 24'(lane_words[l]);
         end
-        lane_flight[l] <= lane_flight[l] + (lane_take[l] ? LANE_LW'(lane_words[l]) : '0)
+        lane_flight[l] <= lane_flight[l] + (lane_taken[l] ? LANE_LW'(lane_taken_words[l]) : '0)
                                          - (lane_beat[l] ? LANE_LW'(1) : '0);
       end
     end
@@ -489,6 +503,7 @@ module alz_sdram
   // --------------------------------------------------------------------------
   // Lanes are served first and alternate, then host writes, then fetches.
   logic fetch_want;
+  logic fetch_taken;
   logic lane_turn;
   logic load;
   logic lane_sel;
@@ -530,14 +545,16 @@ module alz_sdram
       req_valid    <= 1'b0;
       lane_turn    <= 1'b0;
       fetch_flight <= '0;
+      fetch_taken  <= 1'b0;
     end else begin
+      fetch_taken <= fetch_req_ready;
       if (load)
         req_valid <= |lane_take || gather_take || fetch_req_ready;
       else if (req_ready)
         req_valid <= 1'b0;
       if (|lane_take)
         lane_turn <= lane_take[0];
-      fetch_flight <= fetch_flight + (fetch_req_ready ? FETCH_LW'(8) : '0)
+      fetch_flight <= fetch_flight + (fetch_taken ? FETCH_LW'(8) : '0)
                                    - (fetch_beat ? FETCH_LW'(1) : '0);
     end
   end
