@@ -97,18 +97,22 @@ a full device takes that back.
 | Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
 | Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
 | Dispatcher | 100 MHz | 133 MHz | 137.84, 131.20, 132.31 (98926ef) | met on one seed of three | `runs/ooc_dispatch.md` section 6 |
-| Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
+| Formatter | 100 MHz | 133 MHz | 171.67, 168.98 (d2d2f32); 141.40, 144.11 on 92dd43a | met | `runs/core_paths.md` section 9 |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
-| Query loader | 100 MHz | 133 MHz | 120.6 (seed 1, present synthesis flow); 146.5, 144.6 before it | missed on the present flow | `runs/core_paths.md`, `runs/ooc_loader.md` |
-| SDRAM controller and mover | 133.33 MHz | 178 MHz | 190.6, 189.4 | met | `runs/ooc_sdram.md` |
-| Host parser and registers | 100 MHz | 133 MHz | 147.5 (seed 1, present flow); 138.9, 151.6 before it | met | `runs/core_paths.md`, `runs/ooc_host.md` |
+| Query loader | 100 MHz | 133 MHz | 145.94, 148.77 (d2d2f32); 130.09, 139.68 on 92dd43a | met | `runs/ooc_loader.md` section 5 |
+| SDRAM controller and mover | 133.33 MHz | 178 MHz | 193.31, 194.67 (d2d2f32); 181.72, 183.99 on 92dd43a | met | `runs/ooc_sdram.md` |
+| Host parser and registers | 100 MHz | 133 MHz | 150.94, 149.45 (40c110b); 158.23, 154.23 on 92dd43a | met | `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
 
-Grade 7, for release 2.0: the X-drop unit reaches 128.9 to 130.6 MHz (met)
-and the X-drop array 94.2 and 102.9 MHz (missed on one seed), the SDRAM unit
-162 to 163 MHz (missed against 178), the dispatcher 91 to 97 MHz and the host,
-in the version before its review fixes, 119 to 127 MHz (missed).
+The four rows of d2d2f32 and 40c110b were synthesized with plain
+`synth_ecp5` and routed on seeds 1 and 2 with `--threads 1`, as their records
+give. Grade 7, for release 2.0, on the same seeds: the formatter reaches
+147.49 and 151.40 MHz (met), the loader 122.85 and 133.19 and the host 129.50
+and 134.79 (each met on one seed), the SDRAM unit 173.01 and 169.69 (missed
+against 178) and the X-drop array 101.55 and 103.59 (met, RTL of 92dd43a).
+The X-drop unit's 128.9 to 130.6 MHz (met) and the dispatcher's 91 to 97 MHz
+are from earlier runs.
 
 ### Whole design, grade 8
 
@@ -172,12 +176,16 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    MHz (U4) on the present RTL. Each attempt moved the limit to another path
    of 8 to 9 ns of routing on 2 to 3 ns of logic at 80 % fill. On U2 to U4
    it is the formatter's 32-bit difference of its report and send points,
-   compared with the largest frame (10 levels); its width could be cut to 14
-   bits, which was not done. On U1 it is a loader handshake through the host
-   into the copy FIFO's write enable, which crosses the die three times.
-   sdram_clk missed on U2 (126.63 MHz, the lane FIFO's Gray-to-binary write
-   level) and U3 (120.70 MHz, the controller's command timers), and met on
-   U1 and U4 by 6 to 9 %. The design fills 80 % of the device.
+   compared with the largest frame (10 levels). On U1 it is a loader
+   handshake through the host into the copy FIFO's write enable, which
+   crosses the die three times. sdram_clk missed on U2 (126.63 MHz, the lane
+   FIFO's Gray-to-binary write level) and U3 (120.70 MHz, the controller's
+   command timers), and met on U1 and U4 by 6 to 9 %. The design fills 80 %
+   of the device. All four paths are answered in b6a0703 to d2d2f32 (the
+   formatter's differences cut to 13 and 14 bits with its frame decisions
+   registered, the loader's store port registered at both ends, the lane
+   level registered, the SDRAM commands decided a cycle ahead), timed out of
+   context only; no whole-design run has been made on them.
 2. **Grade 7, a hold analysis with clock skew and a board test were not
    run.** nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -275,8 +283,12 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     - the `basic` case of pll_a_loss, which only the planted faults use,
       loses PLL A too late in the pass ("not in mid-pass"), so those planted
       runs do not exercise a loss in mid-pass;
-    - the formatter's difference of its report and send points is 32 bits
-      wide where 14 would do, and limits core_clk on three seeds of e6e7738;
+    - the SDRAM controller testbench fails with a lane room margin of 12
+      words but passes with 16 and 18, so it does not reach the worst case
+      that the margin of 20 is sized for, and the FIFO testbench does not set
+      `LEVEL_REG`;
+    - the loader testbench's random ext resets can starve a rebroadcast, so
+      its progress limit counts only cycles with the copies open;
     - a bridge reset during the wait after an ACK cancels SOFT_RESET,
       EXT_RESET or RESUME even when the host received the ACK, and a stop
       report lost after the transmit FIFO took it still clears the abort

@@ -426,3 +426,99 @@ must stop the run with its own message.
   `alz_xdrop_unit` and `alz_base_stream`, which were not part of this change.
 - The four-state, gate-level and coverage runs were not repeated.
 
+
+## 9 Formatter report-to-send difference, grades 7 and 8
+
+### 9.1 Cause
+
+On runs U2, U3 and U4 of the whole design (`runs/whole_design_pnr.md`
+section 15) core_clk stopped at the formatter's difference of its report and
+send points, 32 bits wide, and its compare with the largest frame, 10 LUT
+and carry levels into `frame_records`. Timed alone, the formatter of 92dd43a
+is limited instead by the check sum, which adds the frame word multiplexer's
+output in the cycle the word is loaded, and misses 133 MHz on grade 7 by
+11 %.
+
+    92dd43a, grade 7, seed 1: word -> next_word -> sum carry chain -> sum
+      2.75 ns logic, 5.72 ns routing, 23 logic steps, 118.06 MHz
+
+### 9.2 Changes
+
+The specification's limits bound every difference that the formatter forms.
+At most 4,096 results are held (specification, section 7.2), a frame starts
+only with the send point at or past the acknowledgement point, and
+RESULT_ACK is refused beyond the highest index sent, so the count of waiting
+results lies in 0 to 4,096 (13 bits) and the acknowledgement point lies
+within 4,096 of the send point either way (a 14-bit signed difference). The
+width is derived in the design description, section 4.1. The steps below were
+each timed before the next was made.
+
+1. The waiting count is 13 bits, registered at the frame start and clipped
+   to 64 records in the header cycle. The 32-bit compares of the send and
+   acknowledgement points became the sign of the 14-bit difference that the
+   replay guard already formed (b6a0703).
+2. The check sum adds each word from `tx_data` a cycle after it is loaded,
+   and the check word waits a cycle when the last record word was loaded in
+   the cycle before.
+3. The cursor stands for the send point between frames, where the two are
+   equal (a simulation check watches this), so both differences lose their
+   multiplexer.
+4. The frame decisions take the difference's sign and the waiting count from
+   registers. A cycle after a clear or an acknowledgement starts no frame,
+   because those are the only changes that could leave the registered values
+   stale in the wrong direction. A jump of the send point to the
+   acknowledgement point loads the values that follow it (the held count, and
+   no pass). A result taken in the cycle before leaves the count one short,
+   which only shortens the frame.
+
+### 9.3 Results
+
+Each netlist was made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/dispatch/alz_formatter.sv --top alz_formatter; \
+      synth_ecp5 -nowidelut -top alz_formatter -json alz_formatter.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 133 --threads 1 \
+      --json alz_formatter.json --seed S --report report.json
+
+Steps 2 and 3 were routed from copies of the file in the build folder and
+never committed. The table gives the last `Max frequency` line of each log.
+
+| Formatter RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|---|
+| 92dd43a, 32-bit difference | 141.40 | 144.11 | 118.06 | 117.04 |
+| step 1 (b6a0703) | 139.55 | not run | 123.24 | not run |
+| steps 1 and 2 | not run | 133.48 | 132.64 | 124.61 |
+| steps 1 to 3 | 130.58 | 143.62 | 125.02 | 126.55 |
+| steps 1 to 4, first form | 166.17 | 153.59 | 146.22 | 144.99 |
+| steps 1 to 4 (d2d2f32) | 171.67 | 168.98 | 147.49 | 151.40 |
+
+The first form of step 4 also skipped the cycle after a jump of the send
+point. That delayed the replay frame after RESUME by one cycle, so an
+acknowledgement sent right behind RESUME arrived first and no replay frame was
+open, and the top-level test `host_open_frame` failed (PASS_START answered
+with ACK where BUSY was expected). The final form gives the replay frame its
+former cycle, and the test passes.
+
+The final RTL meets 133 MHz on both grades and both seeds, by 11 % on grade 7.
+It takes 514 LUT4, 200 CCU2C and 395 TRELLIS_FF (523, 256 and 366 before)
+and 988 TRELLIS_COMB after placement on grade 7, seed 1. The limiting paths
+are the frame state into the enables of the record register and the
+retention block RAM's output into the same register (5.25 ns of which is the
+block RAM's own delay).
+
+    final, grade 7, seed 1: state -> word CE -> current CE
+      1.50 ns logic, 5.28 ns routing, 5 logic steps, 147.49 MHz
+
+### 9.4 Tests and what was not run
+
+The formatter testbench (`make tb-dispatch`) passes on every step, and its
+planted check-sum fault still fails. Step 1 gave the frames, cycles and
+stalls of 92dd43a on all five tests and eight random seeds. Steps 2 to 4 move
+some frames by a cycle, so the random test sends 6,950 frames instead of
+6,958 on seed 1, with every record and check word correct. Built from a copy
+without the cursor update of the replay jump, the random test stops on the
+check that the cursor equals the send point between frames. The top-level
+short set passed on d2d2f32 (`make -f tb/top/Makefile tb-top-short
+TBTOP_PAR=2`: 33 runs, 47 tests, 23 planted harness faults caught). The whole
+design was not placed with these changes, so their effect on core_clk is
+expected from the unit, not measured. Seed 3 was not run.

@@ -211,3 +211,41 @@ base streams take 102 LUT4 each. These reductions were found but not made:
 Paths into alz_core (the issue, report, fetch and copy ports) and the
 whole-design placement were not timed here, and the top-level testbench was not
 run.
+
+## 9 Array alone on grade 7, present RTL
+
+The array of 92dd43a, which carries the landing registers of
+`runs/area_ext.md` section 7, was synthesized and routed again on grade 7
+with the steps of the `ooc-array` target, without change to its RTL:
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/ext/alz_ext_pkg.sv rtl/ext/alz_ext_ram.sv \
+      rtl/ext/alz_base_stream.sv rtl/ext/alz_xdrop_unit.sv rtl/ext/alz_ext_array.sv --top alz_ext_array; \
+      synth_ecp5 -nowidelut -top alz_ext_array -json array.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --threads 1 \
+      --json array.json --seed S --placer static --report report.json
+
+Each seed took about 6 minutes. The figures compare as follows with those of
+section 5 (run `r3`, on earlier RTL).
+
+| Grade 7 | Seed 1 | Seed 2 |
+|---|---|---|
+| run `r3` (section 5) | 94.21 MHz | 102.93 MHz |
+| 92dd43a | 101.55 MHz | 103.59 MHz |
+
+Both seeds now meet 100 MHz, by 1.6 and 3.6 %. The limiting path on both is
+the drop loop inside one unit: the drop register, the compare of the next
+drop, the pair's last-step flag and the best-end move into `best_end`. It is
+the loop that the requirements name as tight on grade 7, and most of it is
+routing, with one net of 1.8 ns across about 20 columns.
+
+    seed 1: g_unit[0].unit.drop (59,18) -> drop_next compare -> pair_last (59,17)
+       -> pending (54,33) 1.82 ns -> best_end (56,31)
+       2.68 ns logic, 7.16 ns routing, 14 logic steps
+    seed 2: g_unit[13].unit.drop (58,54) -> drop_next (57,54) -> (36,52) 1.84 ns
+       -> best_end (35,53), 2.62 ns logic, 7.03 ns routing, 12 logic steps
+
+The netlist takes 11,019 LUT4, 2,024 CCU2C, 11,612 TRELLIS_FF and 24 DP16KD,
+and 16,709 TRELLIS_COMB after placement on seed 1. The margin is small, and
+the whole design adds routing that the array alone does not see, so the
+grade-7 image is not shown to close ext_clk by these runs. Seed 3 and the
+whole design on grade 7 were not run.

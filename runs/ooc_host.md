@@ -260,3 +260,43 @@ their runner are not committed.
 
 Seed 3, grade 7 and full-device timing were not run. With the bridge the
 unit now takes 4,286 TRELLIS_COMB, about 70 % above the 2,500-LUT estimate.
+
+## Registered store valid, grades 7 and 8
+
+The loader handshake that limited run U1 of the whole design
+(`runs/whole_design_pnr.md` section 15) reached the copy FIFO through the
+host's send state. alz_host now drives `store_valid` from a register that
+follows P_STORE_SEND exactly, and the loader's ready is a register (40c110b,
+`runs/ooc_loader.md` section 5). No override of `p_state` reaches the store
+states, because none of them lies inside a frame, and a simulation check
+compares the register with the state from the first reset on. The netlist
+gains 9 LUT4 and one flip-flop (3,221 LUT4, 449 CCU2C, 1,888 TRELLIS_FF).
+
+Both netlists were made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/host/alz_host.sv --top alz_host; \
+      synth_ecp5 -top alz_host -json alz_host.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 133 --threads 1 \
+      --json alz_host.json --seed S --report report.json
+
+| alz_host RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|---|
+| 92dd43a | 158.23 | 154.23 | 136.48 | 137.42 |
+| registered store valid (40c110b) | 150.94 | 149.45 | 129.50 | 134.79 |
+
+Grade 8 meets 133 MHz on both seeds, and grade 7 on seed 2 only. Neither
+limiting path touches the store port: the read-part decode behind
+`read_address`, and the SLOT_LOAD field checks into `slot_good`. The 4 to 5 %
+loss comes with a netlist that differs by one register and nine LUTs, so it
+is placement, and no change to the host was made for it.
+
+    40c110b, grade 7, seed 1: read_address -> read_part LSR
+      2.08 ns logic, 5.64 ns routing, 6 logic steps
+    92dd43a, grade 7, seed 2: slot_cfg -> slot_good, 3.20 ns logic, 4.07 ns routing
+
+The host testbench (`make tb-host`) passes with its planted bus faults. Built
+from a copy of alz_host with the register's hold term removed, tb_host stops
+on the check ("store_valid differs from P_STORE_SEND"). The
+first grade-7 runs of the host, before its review fixes, gave 119 to
+127 MHz. The store port's paths into the loader and the copy FIFO are timed
+only in the whole design, which was not run, and seed 3 was not run.

@@ -129,3 +129,69 @@ Not met or not checked:
 - The loader was timed alone. The paths from `copy_ready` to `store_ready` and
   from the copy FIFO into the store write enable cross the unit boundary and
   are timed only in the full design.
+
+## 5 Registered store handshake, grades 7 and 8
+
+Run U1 of the whole design (`runs/whole_design_pnr.md` section 15) stopped
+at a loader handshake that crossed the die three times in one cycle: the
+loader's build state and rebroadcast flags formed the store port's ready,
+the host's send state met it, and the result enabled the copy FIFO's write
+pointer.
+
+    U1 core_clk: core.loader.state (19,32) -> feed_valid -> replay_pending (36,51)
+       -> replay_primed (39,81) -> host byte_cut (35,47) -> copy_fifo.wr_bin CE
+       1.65 ns logic, 8.93 ns routing
+
+The loader now takes each store word into a held register and writes the
+master store and the copy stream from there, in one transfer as before. Its
+ready is a register, gated only by the two reset levels, and the host drives
+`store_valid` from a register of its own. A word can wait in the register
+through an ext-domain reset and its rebroadcast, so a slot load waits for the
+held word. The copy FIFO's write enable now follows the held register and the
+loader's own state. Timed alone, the loader was limited on every netlist by
+the load handshake into the enables of the slot's configuration and offset
+registers, 32 slots wide. Those registers are now written in the first
+CLEAR cycle from a latched copy of the request, which is kept apart from
+`piece_base` by a process of its own, because the merged register moved
+`piece_base` away from the store's read address.
+
+Each netlist was made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/loader/alz_loader_ram.sv rtl/loader/alz_loader.sv \
+      --top alz_loader; synth_ecp5 -top alz_loader -json alz_loader.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 133 --threads 1 \
+      --json alz_loader.json --seed S --report report.json
+
+The intermediate step was routed from a copy in the build folder.
+
+| Loader RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|---|
+| 92dd43a | 130.09 | 139.68 | 116.25 | 126.55 |
+| held store word (40c110b) | not run | not run | 110.56 | not run |
+| slot registers written in CLEAR, request merged with `piece_base` | 129.27 | 144.70 | 116.50 | 124.89 |
+| request latched apart (d2d2f32) | 145.94 | 148.77 | 122.85 | 133.19 |
+
+Grade 8 now meets 133 MHz on both seeds, and grade 7 on seed 2 only. The
+limiting paths of the final RTL are build paths that were there before.
+
+    final, grade 7, seed 1: state -> select LSR, 2.48 ns logic, 5.66 ns routing
+    final, grade 8, seed 1: state -> slot_config CE, 1.30 ns logic, 5.56 ns routing
+    92dd43a, grade 7, seed 1: state -> slot_config CE, 1.71 ns logic, 6.89 ns routing
+
+The final netlist takes 1,247 LUT4, 370 CCU2C, 2,961 TRELLIS_FF and two
+DP16KD (1,273, 370, 2,870 and two before), and 2,473 TRELLIS_COMB after
+placement on grade 8, seed 1. The `slot_config` registers have no load in
+`alz_core`, so the whole design removes them and the path that the grade-8
+seed 1 run reports.
+
+The loader testbench (`make tb-loader`) passes with its planted faults, and
+the top-level short set passed on d2d2f32 (47 tests, 23 planted harness faults
+caught). The testbench follows the held word, and a planted fault in its
+record of the held word is caught. Its random ext resets, drawn every 500
+cycles on average, could cut rebroadcast after rebroadcast past the bench's
+limit of 20,000 cycles without a taken word (seed 5 failed so on 92dd43a), so
+the limit now counts only cycles with the copies open. The planted copy fault
+is made on every rebroadcast of its word after the store is full, because a
+cut and repeated rebroadcast repaired a fault made once. Grade 7 on seed 1
+still misses by 8 %, the paths between the loader, the host and the copy FIFO
+are timed only in the whole design, which was not run, and seed 3 was not run.

@@ -92,3 +92,86 @@ capture clock crossing from sdram_rclk to sdram_clk (4.6 ns of routing
 allowed), is derived by hand in the interface specification, section 7.2,
 and the routed delay of those 32 paths can only be read from a whole-design
 run. nextpnr reports no hold figure for these runs.
+
+## Command decisions, in-flight counts and the lane level, grades 7 and 8
+
+Two sdram_clk paths limited the release run of e6e7738
+(`runs/whole_design_pnr.md` section 15): the controller's command timers on
+U3 (120.70 MHz) and the lane FIFO's Gray-to-binary write level on U2
+(126.63 MHz).
+
+    U3 sdram_clk: ctrl.cur_sel (114,80) -> bank_sel (124,87) -> cur_valid -> command
+       -> timer_ok -> timer, 2.02 ns logic, 6.27 ns routing
+    U2 sdram_clk: lane_fifo[0] Gray-to-binary write level, 8 LUT levels -> sdram.lane_fill
+       2.02 ns logic, 5.88 ns routing
+
+The changes, in the order they were timed:
+
+1. The controller decides each command in one cycle and issues it in the
+   next, from a register per command. The command, the pin registers, the
+   timers, the bank state and the request phase all follow the issue flags,
+   and nothing is decided in an issue cycle, when state and timers still show
+   the cycle before. Each timer that gates a decision is loaded with its
+   spacing less two instead of less one, so every shortest spacing at the
+   pins is that of before. The bus-turn timer gates the DQ drive, which moves
+   with the pins, and keeps its value. The lane FIFOs register their write
+   level in two stages (`LEVEL_REG`), whose lag the room margin covers with
+   one word to spare (design description, section 5.2). That change is in
+   `alz_core` and `alz_async_fifo`, outside this unit (c3b68a4).
+2. The lanes' in-flight counts add a burst a cycle after its take.
+3. The fetch in-flight count does the same. The arbiter takes at most one
+   request in two cycles, so a room flag misses at most one burst, which the
+   margin of two bursts covers.
+
+Each netlist was made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/common/alz_reset_sync.sv rtl/common/alz_sync.sv \
+      rtl/common/alz_async_fifo.sv rtl/sdram/alz_sdram_ctrl.sv rtl/sdram/alz_sdram.sv --top alz_sdram; \
+      synth_ecp5 -top alz_sdram -json alz_sdram.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 178 --threads 1 \
+      --json alz_sdram.json --seed S --report report.json
+
+Step 2 was routed from a copy in the build folder.
+
+| alz_sdram RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|---|
+| 92dd43a | 181.72 | 183.99 | 166.42 | 159.11 |
+| registered command decisions (c3b68a4) | 191.42 | 193.69 | 162.44 | 172.27 |
+| lane in-flight count a cycle late | 205.89 | 193.87 | 174.67 | 178.00, reported as a fail |
+| fetch in-flight count a cycle late (d2d2f32) | 193.31 | 194.67 | 173.01 | 169.69 |
+
+The command timers no longer appear in any report. Grade 8 meets 178 MHz on
+both seeds, by 8 to 9 %. Grade 7 still misses, by 3 to 5 %, on the return
+beat's lane compare into the in-flight count and on the request's row
+compare into its phase.
+
+    final, grade 7, seed 1: ctrl.ret_beat -> lane_beat -> lane_flight carry chain
+       2.31 ns logic, 3.47 ns routing, 13 logic steps
+    final, grade 7, seed 2: ctrl.cur_bank -> bank_row[cur_bank] != cur_row -> cur_phase
+       1.68 ns logic, 4.21 ns routing
+    92dd43a, grade 7, seed 2: ctrl.cur_sel -> timer[0], 1.52 ns logic, 4.77 ns routing
+
+Registering the beat flags ahead of the count, and sorting the request
+against its bank's row in the cycle of the take from a registered row, are the
+next steps. Neither was made. The final netlist takes 1,064 LUT4, 187 CCU2C
+and 1,417 TRELLIS_FF (1,121, 187 and 1,400 before), and 1,588 TRELLIS_COMB on
+grade 8, seed 1.
+
+The controller testbench passes on every step with each device timing rule
+checked at every edge, and on d2d2f32 (`make tb-sdram`) its six bad builds
+fail with their own messages. A seventh, the lane room margin cut from 20
+words to 12, fails on a beat that meets a full lane FIFO, and the FIFO's own
+simulation check reports the write into a full FIFO in the same run. A margin
+of 16 or 18 words passes, so the testbench does not reach the worst case of
+the margin, which is shown by the count in the design description. With the
+lanes unthrottled the testbench delivers 80.95 Mwords/s to both lanes, against
+81.65 on 92dd43a (`tb_sdram +seed=1`), with every command issued a cycle
+later.
+
+The lane FIFO alone (`alz_async_fifo` with `-G DEPTH_LOG2=9 -G OUTPUT_REG=1
+-G SKID=1`, routed at 178 MHz on seed 1) reaches on its write clock 163.88
+and 185.70 MHz on grade 7 without and with `LEVEL_REG`, and 202.68 and
+224.06 on grade 8. Out of context an unregistered level ends at a port and is
+not timed, so these runs show only that the level register costs the write
+side nothing. The level's path into the mover is timed in the whole design
+only, which was not run, and seed 3 was not run.
