@@ -167,7 +167,7 @@ The intermediate step was routed from a copy in the build folder.
 | Loader RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
 |---|---|---|---|---|
 | 92dd43a | 130.09 | 139.68 | 116.25 | 126.55 |
-| held store word (40c110b) | not run | not run | 110.56 | not run |
+| held store word (40c110b) | 122.13 | 141.24 | 110.56 | 118.40 |
 | slot registers written in CLEAR, request merged with `piece_base` | 129.27 | 144.70 | 116.50 | 124.89 |
 | request latched apart (d2d2f32) | 145.94 | 148.77 | 122.85 | 133.19 |
 
