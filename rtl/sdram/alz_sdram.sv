@@ -260,12 +260,20 @@ module alz_sdram
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_want[l]  = lane_ready_to_read[l];
-      lane_beat[l]  = ret_valid && ret_tag.dest == dest_e'(l) &&
-                      ret_beat >= ret_tag.first && ret_beat <= ret_tag.last;
-    end
+  assign lane_want = lane_ready_to_read;
+
+  // A returned beat is sorted to its lane in a register of its own, so the
+  // compares stay off the in-flight counts. The data follows a cycle later.
+  logic [31:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_mover)
+      lane_beat <= '0;
+    else
+      for (int l = 0; l < 2; l++)
+        lane_beat[l] <= ret_valid && ret_tag.dest == dest_e'(l) &&
+                        ret_beat >= ret_tag.first && ret_beat <= ret_tag.last;
+    beat_data <= ret_data;
   end
 
   // The scanned buffer survives a domain reset, because the frozen pass keeps
@@ -321,7 +329,7 @@ module alz_sdram
   end
 
   always_ff @(posedge clk)
-    lane_data <= {2{ret_data}};
+    lane_data <= {2{beat_data}};
 
   // --------------------------------------------------------------------------
   // Host writes

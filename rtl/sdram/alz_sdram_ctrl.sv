@@ -147,6 +147,8 @@ module alz_sdram_ctrl #(
   logic [TAG_W-1:0]    cur_tag;
   phase_e              cur_phase;
   logic [2:0]          cur_beat;
+  logic                cur_open;
+  logic                cur_hit;
 
   logic [TAG_W:0]      return_line [RD_LATENCY];
   logic                ret_active;
@@ -383,10 +385,13 @@ module alz_sdram_ctrl #(
     end
   end
 
-  // A request is sorted against its bank's open row in the cycle after it
-  // is taken, from registered values only.
+  // A request is compared with its bank's open row as it is taken, because
+  // no command issues in that cycle, and sorted in the cycle after from the
+  // registered result.
   always_ff @(posedge clk) begin
     if (take) begin
+      cur_open  <= bank_open[req_bank];
+      cur_hit   <= bank_row[req_bank] == req_row;
       cur_write <= req_write;
       cur_bank  <= req_bank;
       cur_sel   <= 4'b0001 << req_bank;
@@ -400,9 +405,9 @@ module alz_sdram_ctrl #(
     end else begin
       unique case (cur_phase)
         P_SORT:
-          if (!(|(bank_open & cur_sel)))
+          if (!cur_open)
             cur_phase <= P_ACT;
-          else if (bank_row[cur_bank] != cur_row)
+          else if (!cur_hit)
             cur_phase <= P_PRE;
           else
             cur_phase <= P_COL;
