@@ -101,16 +101,16 @@ a full device takes that back.
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
 | Query loader | 100 MHz | 133 MHz | 145.94, 148.77 (d2d2f32); 130.09, 139.68 on 92dd43a | met | `runs/ooc_loader.md` section 5 |
-| SDRAM controller and mover | 133.33 MHz | 178 MHz | 193.31, 194.67 (d2d2f32); 181.72, 183.99 on 92dd43a | met | `runs/ooc_sdram.md` |
+| SDRAM controller and mover | 133.33 MHz | 178 MHz | 211.60, 190.08 (77a32e3); 181.72, 183.99 on 92dd43a | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 150.94, 149.45 (40c110b); 158.23, 154.23 on 92dd43a | met | `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
 
-The four rows of d2d2f32 and 40c110b were synthesized with plain
+The four rows of 77a32e3, d2d2f32 and 40c110b were synthesized with plain
 `synth_ecp5` and routed on seeds 1 and 2 with `--threads 1`, as their records
 give. Grade 7, for release 2.0, on the same seeds: the formatter reaches
 147.49 and 151.40 MHz (met), the loader 122.85 and 133.19 and the host 129.50
-and 134.79 (each met on one seed), the SDRAM unit 173.01 and 169.69 (missed
-against 178) and the X-drop array 101.55 and 103.59 (met, RTL of 92dd43a).
+and 134.79 (each met on one seed), the SDRAM unit 184.81 and 181.06 (met,
+77a32e3) and the X-drop array 101.55 and 103.59 (met, RTL of 92dd43a).
 The X-drop unit's 128.9 to 130.6 MHz (met) and the dispatcher's 91 to 97 MHz
 are from earlier runs.
 
@@ -181,7 +181,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    crosses the die three times. sdram_clk missed on U2 (126.63 MHz, the lane
    FIFO's Gray-to-binary write level) and U3 (120.70 MHz, the controller's
    command timers), and met on U1 and U4 by 6 to 9 %. The design fills 80 %
-   of the device. All four paths are answered in b6a0703 to d2d2f32 (the
+   of the device. All four paths are answered in b6a0703 to 77a32e3 (the
    formatter's differences cut to 13 and 14 bits with its frame decisions
    registered, the loader's store port registered at both ends, the lane
    level registered, the SDRAM commands decided a cycle ahead), timed out of

@@ -520,5 +520,7 @@ without the cursor update of the replay jump, the random test stops on the
 check that the cursor equals the send point between frames. The top-level
 short set passed on d2d2f32 (`make -f tb/top/Makefile tb-top-short
 TBTOP_PAR=2`: 33 runs, 47 tests, 23 planted harness faults caught). The whole
-design was not placed with these changes, so their effect on core_clk is
-expected from the unit, not measured. Seed 3 was not run.
+design was synthesized and packed on c64ad1e (`make pack`: 67,475
+TRELLIS_COMB of 83,640, 80 %, and 200 DP16KD) but not placed, so the effect
+of these changes on core_clk is expected from the unit, not measured. Seed 3
+was not run.

@@ -122,6 +122,12 @@ The changes, in the order they were timed:
 3. The fetch in-flight count does the same. The arbiter takes at most one
    request in two cycles, so a room flag misses at most one burst, which the
    margin of two bursts covers.
+4. A returned beat is sorted to its lane in a register of its own, ahead of
+   the in-flight count and the lane's write, and its data follows a cycle
+   later. The level lag stays at three beats.
+5. The controller compares a request with its bank's open row in the cycle
+   it is taken, when no command issues, and sorts it in the next cycle from
+   the registered result.
 
 Each netlist was made and routed with
 
@@ -131,7 +137,7 @@ Each netlist was made and routed with
     nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 178 --threads 1 \
       --json alz_sdram.json --seed S --report report.json
 
-Step 2 was routed from a copy in the build folder.
+Steps 2 and 4 were routed from copies in the build folder.
 
 | alz_sdram RTL | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 |
 |---|---|---|---|---|
@@ -139,26 +145,28 @@ Step 2 was routed from a copy in the build folder.
 | registered command decisions (c3b68a4) | 191.42 | 193.69 | 162.44 | 172.27 |
 | lane in-flight count a cycle late | 205.89 | 193.87 | 174.67 | 178.00, reported as a fail |
 | fetch in-flight count a cycle late (d2d2f32) | 193.31 | 194.67 | 173.01 | 169.69 |
+| beats sorted in a register | 181.29 | 205.17 | 170.53 | 186.01 |
+| row compare at the take (77a32e3) | 211.60 | 190.08 | 184.81 | 181.06 |
 
-The command timers no longer appear in any report. Grade 8 meets 178 MHz on
-both seeds, by 8 to 9 %. Grade 7 still misses, by 3 to 5 %, on the return
-beat's lane compare into the in-flight count and on the request's row
-compare into its phase.
+The command timers no longer appear in any report. d2d2f32 still missed on
+grade 7, by 3 to 5 %, on the return beat's lane compare into the in-flight
+count and on the request's row compare into its phase, which steps 4 and 5
+answer. The final RTL meets 178 MHz on both grades and both seeds, by 2 to
+4 % on grade 7. Its limiting path on three of the four runs is the host
+write gather buffer's fill count into the enables of the gather data.
 
-    final, grade 7, seed 1: ctrl.ret_beat -> lane_beat -> lane_flight carry chain
+    d2d2f32, grade 7, seed 1: ctrl.ret_beat -> lane_beat -> lane_flight carry chain
        2.31 ns logic, 3.47 ns routing, 13 logic steps
-    final, grade 7, seed 2: ctrl.cur_bank -> bank_row[cur_bank] != cur_row -> cur_phase
+    d2d2f32, grade 7, seed 2: ctrl.cur_bank -> bank_row[cur_bank] != cur_row -> cur_phase
        1.68 ns logic, 4.21 ns routing
+    final, grade 7, seed 1: gather_fill -> gather_data CE, 1.31 ns logic, 4.10 ns routing
     92dd43a, grade 7, seed 2: ctrl.cur_sel -> timer[0], 1.52 ns logic, 4.77 ns routing
 
-Registering the beat flags ahead of the count, and sorting the request
-against its bank's row in the cycle of the take from a registered row, are the
-next steps. Neither was made. The final netlist takes 1,064 LUT4, 187 CCU2C
-and 1,417 TRELLIS_FF (1,121, 187 and 1,400 before), and 1,588 TRELLIS_COMB on
-grade 8, seed 1.
+The final netlist takes 1,047 LUT4, 187 CCU2C and 1,453 TRELLIS_FF (1,121,
+187 and 1,400 before), and 1,571 TRELLIS_COMB on grade 8, seed 1.
 
 The controller testbench passes on every step with each device timing rule
-checked at every edge, and on d2d2f32 (`make tb-sdram`) its six bad builds
+checked at every edge, and on the final RTL (`make tb-sdram`) its six bad builds
 fail with their own messages. A seventh, the lane room margin cut from 20
 words to 12, fails on a beat that meets a full lane FIFO, and the FIFO's own
 simulation check reports the write into a full FIFO in the same run. A margin
@@ -166,7 +174,9 @@ of 16 or 18 words passes, so the testbench does not reach the worst case of
 the margin, which is shown by the count in the design description. With the
 lanes unthrottled the testbench delivers 80.95 Mwords/s to both lanes, against
 81.65 on 92dd43a (`tb_sdram +seed=1`), with every command issued a cycle
-later.
+later. The top-level short set passed on 77a32e3 (`make -f tb/top/Makefile
+tb-top-short TBTOP_PAR=3`: 33 runs, 47 tests, 23 planted harness faults
+caught).
 
 The lane FIFO alone (`alz_async_fifo` with `-G DEPTH_LOG2=9 -G OUTPUT_REG=1
 -G SKID=1`, routed at 178 MHz on seed 1) reaches on its write clock 163.88
