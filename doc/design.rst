@@ -820,6 +820,22 @@ buffer can never change a replayed record. If the core units enter
 reset inside a RESULTS frame, the transmit side completes the frame itself
 with zero words up to its LEN and a check word that fails.
 
+The formatter's indices are 32 bits wide, but it forms their differences from
+the low bits alone. A frame starts only with the send point at or past the
+acknowledgement point, and at most 4,096 results are held, so the count of
+waiting results lies in 0 to 4,096 and takes 13 bits. Because RESULT_ACK
+is checked against the highest index sent, the acknowledgement point can pass
+the send point by no more than 4,096 either, and the compare of the two is
+the sign of a 14-bit difference. Between frames the cursor equals the send
+point, so both differences are taken from the cursor. They are registered
+before the frame decisions use them. A cycle after a clear or an
+acknowledgement starts no frame, because its registered values may be stale,
+and a jump of the send point to the acknowledgement point loads the values
+that follow it. The count is clipped to 64 records in the header cycle, one
+cycle before the LEN word uses it. The check sum adds each word a cycle after
+it is loaded, so the check word follows the last record word one cycle later
+when the host takes every word at once.
+
 5 Clocks, resets and crossings
 ==============================
 
@@ -934,6 +950,21 @@ only the two fabric registers. Without it the lane's loaded flag ran across
 the die into the block RAM's clock enable (8.26 ns of routing on one routed
 seed). The FIFO holds one word more again. The transmit FIFO's words go straight into the bridge's own buffer,
 and the other FIFOs are built in LUT RAM, so they read as before.
+
+The lane FIFOs also register their write level (``LEVEL_REG``). The read
+pointer is converted from Gray code in one register and the level is formed
+in the next, so the conversion no longer reaches the chunk mover. The mover
+asks for a burst of 8 words while the level plus its words in flight is at
+most the depth less 20 (interface specification, section 7.2). The level
+passes the FIFO's register and the mover's input register, and the mover
+registers each beat before the write, so the sum misses the beats of the
+last three cycles. A room flag can also miss the burst taken two cycles
+before it. The worst case is therefore 492 + 8 + 8 + 3 = 511 words in a
+512-word FIFO, which leaves one word. The read pointer's own lag only
+overstates the level. The controller testbench stops on a beat that meets a
+full lane FIFO outside a reset. A build with a margin of 12 words fails
+there, but margins of 16 and 18 words pass, so the count above, not the
+run, shows the margin.
 
 =======================  ==============  ==============  =======================
 Crossing                 From            To              Cell

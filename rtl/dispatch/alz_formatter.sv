@@ -40,6 +40,8 @@ module alz_formatter
   localparam logic [7:0]  RESULTS     = 8'h90;
   localparam int          FRAME_MAX   = 64;
   localparam int          RETAIN_LOG2 = $clog2(RETAIN);
+  localparam int          WAITING_W   = RETAIN_LOG2 + 1;
+  localparam int          SPAN_W      = RETAIN_LOG2 + 2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -151,44 +153,80 @@ module alz_formatter
   // Frames
   // --------------------------------------------------------------------------
   frame_state_t state;
-  logic [6:0]   frame_records;
-  logic [6:0]   records_left;
-  logic [1:0]   word;
-  logic [31:0]  frame_first;
-  logic [31:0]  sum;
-  logic         replay;
-  logic [31:0]  waiting_results;
-  logic         frame_start;
-  logic         load;
-  logic [31:0]  next_word;
+  logic [6:0]           frame_records;
+  logic [6:0]           records_left;
+  logic [1:0]           word;
+  logic [31:0]          frame_first;
+  logic [31:0]          sum;
+  logic                 replay;
+  logic [WAITING_W-1:0] waiting_results;
+  logic [WAITING_W-1:0] frame_waiting;
+  logic                 ack_passed;
+  logic                 ack_passed_kept;
+  logic [WAITING_W-1:0] waiting_kept;
+  logic                 settle;
+  logic                 idle_jump;
+  logic                 frame_start;
+  logic                 load;
+  logic                 summing;
+  logic                 send;
+  logic [31:0]          next_word;
 
-  assign waiting_results = reported - sent;
-  assign frame_start     = state == IDLE && reported != sent && !stop_output && !replay && !resume
-                        && sent >= ack_point && !abort_pending;
-  assign frame_clear     = rst || start || (abort_pending && state == IDLE && !tx_valid);
-  assign load            = !tx_valid || tx_ready;
+  // The cursor equals the send point between frames, so it stands for it
+  // there. A frame starts only with the send point at or past the
+  // acknowledgement point, and at most RETAIN results are held, so
+  // reported - sent lies in 0 to RETAIN there and its low RETAIN_LOG2 + 1
+  // bits are exact.
+  assign waiting_results = WAITING_W'(reported) - WAITING_W'(cursor);
+
+  // The frame decisions take both differences from registers. A jump of
+  // the send point to the acknowledgement point loads the values that follow
+  // it, the held count and no pass. A cycle after a clear or an
+  // acknowledgement is skipped, because the registers may be stale then. A
+  // result taken in the cycle before only leaves the kept count one short.
+  always_ff @(posedge clk) begin
+    if (idle_jump) begin
+      ack_passed_kept <= 1'b0;
+      waiting_kept    <= span_kept;
+    end else begin
+      ack_passed_kept <= ack_passed;
+      waiting_kept    <= waiting_results;
+    end
+    settle <= clear || frame_clear || ack_moves;
+  end
+
+  assign idle_jump   = state == IDLE && (replay || (ack_passed_kept && !settle));
+  assign frame_start = state == IDLE && !settle && waiting_kept != '0 && !stop_output && !replay && !resume
+                    && !ack_passed_kept && !abort_pending;
+  assign frame_clear = rst || start || (abort_pending && state == IDLE && !tx_valid);
+  assign load        = !tx_valid || tx_ready;
+
+  // The check sum takes each word from tx_data a cycle after it is loaded,
+  // so no frame word passes its adder. The check word therefore waits one
+  // cycle when the last record word has just been loaded.
+  assign send = load && !(state == CHECK && summing);
 
   // During a replay an acknowledgement can pass the cursor of the frame in
   // progress and free records that the frame has still to send. While it is
   // ahead, or moving, no result is taken within two records of overwriting
-  // one of them, which covers the delay of the registered guard. The send
-  // point stands for the cursor between frames, which also covers a frame
-  // that is starting. Both differences stay within RETAIN of that point, so
-  // 14 bits hold them, and they are formed from both points at once to keep
-  // one carry chain ahead of the register.
-  logic [13:0] ack_ahead;
-  logic [13:0] frame_span;
-  logic        frame_guard;
+  // one of them, which covers the delay of the registered guard. Between
+  // frames the cursor is the send point, which also covers a frame that is
+  // starting. Both differences stay within RETAIN of the cursor, so SPAN_W
+  // bits hold them with their sign, which also stands for the 32-bit compare
+  // of the send and acknowledgement points between frames.
+  logic [SPAN_W-1:0] ack_ahead;
+  logic [SPAN_W-1:0] frame_span;
+  logic              frame_guard;
 
-  assign ack_ahead  = state == IDLE ? ack_point[13:0] - sent[13:0] : ack_point[13:0] - cursor[13:0];
-  assign frame_span = state == IDLE ? reported[13:0] - sent[13:0] : reported[13:0] - cursor[13:0];
+  assign ack_ahead  = SPAN_W'(ack_point) - SPAN_W'(cursor);
+  assign frame_span = SPAN_W'(reported) - SPAN_W'(cursor);
+  assign ack_passed = !abort_pending && ack_ahead != '0 && !ack_ahead[SPAN_W-1];
 
   always_ff @(posedge clk)
     if (clear)
       frame_guard <= 1'b0;
     else
-      frame_guard <= !abort_pending && ((ack_ahead != '0 && !ack_ahead[13]) || ack_moves)
-                  && frame_span >= 14'(RETAIN - 2);
+      frame_guard <= (ack_passed || (!abort_pending && ack_moves)) && frame_span >= SPAN_W'(RETAIN - 2);
 
   assign full = retain_full || frame_guard;
 
@@ -223,21 +261,28 @@ module alz_formatter
       replay   <= 1'b0;
       tx_valid <= 1'b0;
       tx_last  <= 1'b0;
+      summing  <= 1'b0;
     end else begin
       if (resume)
         replay <= 1'b1;
 
-      if (load) begin
+      if (send) begin
         tx_valid <= state != IDLE;
         tx_last  <= state == CHECK;
         tx_data  <= next_word;
+      end else if (load) begin
+        tx_valid <= 1'b0;
       end
+
+      summing <= send && state != IDLE && state != CHECK;
+      if (summing)
+        sum <= sum + tx_data;
 
       case (state)
         IDLE: begin
           // Replay starts at the acknowledgement point, and a result
           // acknowledged past the send point is not sent again.
-          if (replay || sent < ack_point) begin
+          if (idle_jump) begin
             sent   <= ack_point;
             cursor <= ack_point;
             fetch  <= ack_point;
@@ -246,23 +291,23 @@ module alz_formatter
             frame_first   <= sent;
             cursor        <= sent;
             fetch         <= sent;
-            frame_records <= waiting_results > 32'(FRAME_MAX) ? 7'(FRAME_MAX) : 7'(waiting_results);
+            frame_waiting <= waiting_kept;
+            sum           <= '0;
             state         <= HEADER;
           end
         end
-        HEADER:
-          if (load) begin
-            sum   <= next_word;
+        HEADER: begin
+          // The record count is clipped a cycle after the difference is
+          // registered, and is first read in LENGTH.
+          frame_records <= frame_waiting >= WAITING_W'(FRAME_MAX) ? 7'(FRAME_MAX) : 7'(frame_waiting);
+          if (send)
             state <= ARGUMENT;
-          end
+        end
         ARGUMENT:
-          if (load) begin
-            sum   <= sum + next_word;
+          if (send)
             state <= LENGTH;
-          end
         LENGTH:
-          if (load) begin
-            sum          <= sum + next_word;
+          if (send) begin
             records_left <= frame_records;
             word         <= '0;
             current      <= stored;
@@ -270,8 +315,7 @@ module alz_formatter
             state        <= RECORD;
           end
         RECORD:
-          if (load) begin
-            sum  <= sum + next_word;
+          if (send) begin
             word <= word + 1'b1;
             if (word == 2'd3) begin
               cursor       <= cursor + 1'b1;
@@ -283,7 +327,7 @@ module alz_formatter
             end
           end
         CHECK:
-          if (load) begin
+          if (send) begin
             sent  <= cursor;
             state <= IDLE;
           end
@@ -292,5 +336,19 @@ module alz_formatter
     end
 
   assign drained = state == IDLE && sent == reported && !tx_valid && !replay && !abort_wait;
+
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the registers start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && state == IDLE && cursor != sent)
+      $error("cursor differs from the send point between frames");
+  end
+`endif
 
 endmodule

@@ -111,7 +111,11 @@ module alz_sdram
   localparam int FETCH_LW  = FETCH_DEPTH_LOG2 + 1;
 
   // The room flags are registered, so they leave space for two bursts of 8
-  // and for 4 words in the level input's register and the FIFO's own lag.
+  // and for 4 words of level lag. A burst enters its in-flight count a cycle
+  // after its take, so a room flag can miss one burst besides its own. The
+  // lane FIFOs register their level, which with the input register below
+  // hides up to 3 beats, so one word is spare. The fetch FIFO's level is not
+  // registered and hides up to 2.
   localparam logic [LANE_LW:0]  LANE_LIMIT  = (LANE_LW + 1)'(2 ** LANE_DEPTH_LOG2 - 20);
   localparam logic [FETCH_LW:0] FETCH_LIMIT = (FETCH_LW + 1)'(2 ** FETCH_DEPTH_LOG2 - 20);
 
@@ -211,6 +215,8 @@ module alz_sdram
   logic [1:0][2:0]         lane_last;
   logic [1:0][3:0]         lane_words;
   logic [1:0]              lane_take;
+  logic [1:0]              lane_taken;
+  logic [1:0][3:0]         lane_taken_words;
   logic [1:0]              lane_beat;
   logic                    pass_take;
 
@@ -237,7 +243,8 @@ module alz_sdram
     if (rst_mover)
       pass_idle <= 1'b0;
     else
-      pass_idle <= !core_hold && lane_flight[0] == '0 && lane_flight[1] == '0 && lane_take == '0;
+      pass_idle <= !core_hold && lane_flight[0] == '0 && lane_flight[1] == '0 && lane_take == '0
+                && lane_taken == '0;
   end
 
   assign pass_ready = pass_idle;
@@ -253,12 +260,20 @@ module alz_sdram
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_want[l]  = lane_ready_to_read[l];
-      lane_beat[l]  = ret_valid && ret_tag.dest == dest_e'(l) &&
-                      ret_beat >= ret_tag.first && ret_beat <= ret_tag.last;
-    end
+  assign lane_want = lane_ready_to_read;
+
+  // A returned beat is sorted to its lane in a register of its own, so the
+  // compares stay off the in-flight counts. The data follows a cycle later.
+  logic [31:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_mover)
+      lane_beat <= '0;
+    else
+      for (int l = 0; l < 2; l++)
+        lane_beat[l] <= ret_valid && ret_tag.dest == dest_e'(l) &&
+                        ret_beat >= ret_tag.first && ret_beat <= ret_tag.last;
+    beat_data <= ret_data;
   end
 
   // The scanned buffer survives a domain reset, because the frozen pass keeps
@@ -269,12 +284,21 @@ module alz_sdram
     else if (pass_take)
       scan_buffer <= pass.buffer;
 
+  // The in-flight counts add a burst a cycle after its take, which keeps the
+  // arbiter off their carry chains. The arbiter takes at most one request in
+  // two cycles, so a room flag misses at most one burst.
+  always_ff @(posedge clk)
+    lane_taken_words <= lane_words;
+
   always_ff @(posedge clk) begin
     if (rst_mover) begin
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
+      lane_taken  <= '0;
     end else begin
+      lane_taken <= lane_take;
+
       if (pass_take) begin
         lane_live   <= {2{!pass.stop}};
         lane_next   <= {pass.first1, pass.first0};
@@ -289,7 +313,7 @@ module alz_sdram
           lane_next[l] <= lane_next[l] + 23'(lane_words[l]);
           lane_left[l] <= lane_left[l] - 24'(lane_words[l]);
         end
-        lane_flight[l] <= lane_flight[l] + (lane_take[l] ? LANE_LW'(lane_words[l]) : '0)
+        lane_flight[l] <= lane_flight[l] + (lane_taken[l] ? LANE_LW'(lane_taken_words[l]) : '0)
                                          - (lane_beat[l] ? LANE_LW'(1) : '0);
       end
     end
@@ -305,7 +329,7 @@ module alz_sdram
   end
 
   always_ff @(posedge clk)
-    lane_data <= {2{ret_data}};
+    lane_data <= {2{beat_data}};
 
   // --------------------------------------------------------------------------
   // Host writes
@@ -487,6 +511,7 @@ module alz_sdram
   // --------------------------------------------------------------------------
   // Lanes are served first and alternate, then host writes, then fetches.
   logic fetch_want;
+  logic fetch_taken;
   logic lane_turn;
   logic load;
   logic lane_sel;
@@ -528,14 +553,16 @@ module alz_sdram
       req_valid    <= 1'b0;
       lane_turn    <= 1'b0;
       fetch_flight <= '0;
+      fetch_taken  <= 1'b0;
     end else begin
+      fetch_taken <= fetch_req_ready;
       if (load)
         req_valid <= |lane_take || gather_take || fetch_req_ready;
       else if (req_ready)
         req_valid <= 1'b0;
       if (|lane_take)
         lane_turn <= lane_take[0];
-      fetch_flight <= fetch_flight + (fetch_req_ready ? FETCH_LW'(8) : '0)
+      fetch_flight <= fetch_flight + (fetch_taken ? FETCH_LW'(8) : '0)
                                    - (fetch_beat ? FETCH_LW'(1) : '0);
     end
   end
