@@ -71,7 +71,9 @@ documentation.
        ready low in reset, epochs on requests.
      - tb/sdram reset in mid-traffic; top-level reset of each domain with an
        access in the first cycle after it
-     - tb/sdram passes; top-level resets.ext passes, resets.sdram fails (R3-3)
+     - tb/sdram passes; top-level resets.ext, resets.sdram and pll_b_loss
+       pass, and the first cycle after each reset is judged at the ports of
+       its domain (``runs/reset_port_tests.md`` section 5)
    * - DR-5
      - Two variants at store offsets 768 and 1,792 share every entry of a
        1,024-entry diagonal table.
@@ -144,7 +146,7 @@ documentation.
      - Gap timeout abandons the frame, then header search; offsets must equal
        the committed count.
      - tb/host host death; top-level host death
-     - tb/host passes; top-level host_death fails on its freeze expectation (README)
+     - tb/host passes; top-level host_death passes
    * - R2-3
      - Recovery pulses RESET_N, the bridge device stops its clock in reset, the
        watchdog sees a new loss and repeats forever.
@@ -547,10 +549,16 @@ the RTL with the fault planted.
        specification's fetch latency about 60 or more seeds wait per
        homology.
      - medium
-     - Depth 256 would be needed; not built.
+     - Depth 256 would be needed; not built. Exact-run suppression
+       (section 10) leaves about one seed per exact run, so the ring stays
+       at 32.
      - ``dispatch-rate-fetch``: 0.658, 0.387 and 0.267 seeds per cycle after
-       47, 147 and 247-cycle fetches at depth 32 (0.930 at depth 256)
-     - open
+       47, 147 and 247-cycle fetches at depth 32 (0.930 at depth 256);
+       ``dispatch-rate-suppressed``: 0.0749 seeds per cycle per lane at the
+       densest load, none waiting more than 3 cycles at each fetch latency
+       (``runs/area_dispatch.md`` section 8)
+     - answered by suppression; the full-length clustered run is in
+       the README
    * - D-4
      - A miss replay whose rewound pop is cleared by the lane flush loses the
        missed seed and fires the next one.
@@ -622,16 +630,19 @@ cycle with 5 credits, 0.799 with 4) and the dispatcher's densest-load figure
 of 0.93 seeds per cycle with 60-cycle extensions, and found both sound. W-3
 of section 7 is closed by the mark of F-2.
 
-10 Review of the grade-7 structure against the present design
-=============================================================
+10 Review of the structure for grade 7
+======================================
 
-The grade-7 structure of the plan (exact-run suppression, registered freeze
-and pad capture) was reviewed with the plan alone, and the review reported the
-faults below, each with its failing case. Each was then worked against the
-present specification and RTL. None of them is in the present design. Each
-row names the rule and the RTL that handle the case and the run that covers
-it. Where no test covered the case closely, a top-level run was added, and
-each added run was seen to fail on a copy of the RTL with the fault planted
+The structure for grade 7 drops exact-run seeds ahead of the diagonal filter,
+registers every unit boundary, sends pass start, abort, core reset and freeze
+through register trees of fixed latency, places each slot's table block RAMs
+together behind a registered tag compare, and keeps the SDRAM read capture in
+fabric registers with a bounded route. Two reviews read the requirements and
+this plan only. The first reported G7-1 to G7-5, the second S-1 to S-9. Rows
+S-1, S-2, S-3b, S-4 and S-7 were then worked against the present
+specification and RTL, and none of these faults is in the present design.
+Where no test covered such a case closely, a top-level run was added and seen
+to fail on a copy of the RTL with the fault planted
 (``runs/structure_review_checks.md``).
 
 .. list-table::
@@ -644,6 +655,61 @@ each added run was seen to fail on a copy of the RTL with the fault planted
      - Fix
      - Test or run
      - Status
+   * - G7-1
+     - T = 1, W = 1. Slot 0 at BASE 0, LENGTH 20 under limits 0 and 19,
+       slot 1 at BASE 0, LENGTH 40 under limits 0 and 39, store bases 0 to
+       39 copied to database position 100. Slot 0's HSP ends the coverage at
+       19, the filter extends slot 1's seed (110, 10) to [0, 39], and
+       suppression drops it because (109, 9) is a seed of slot 1.
+     - high
+     - SLOT_LOAD refuses a slot whose query range meets a loaded slot's
+       under other QUERY_LO or QUERY_HI, and the model refuses the same
+       (specification 5.6.1).
+     - ``tests/cases/refused/shared_limits``, refused by the model;
+       top-level ``slot_limits``, which fails with "answered with ACK" on
+       a copy without the refusal; the model's with-and-without comparison
+       on every case (``runs/model_suppression.md``)
+     - fixed
+   * - G7-2
+     - T = 1, store bases 0 to 10 A and 11 G, piece position 0 masked. The
+       filter extends (101, 1). A test on the bases alone drops it and every
+       later seed of the run, so nothing is reported.
+     - high (release 2.0)
+     - The mask bit of piece position q - 1 - BASE is part of the test
+       (specification 5.6).
+     - model test with masks (``test_suppress``); the RTL has no masks yet
+     - open until masks are built
+   * - G7-3
+     - 32 A-rich slots, T = 1, a 60-base poly-A run. With k freeze stages and
+       n front-end stages added, a ring frozen at mark 21 takes 11 + k + n
+       entries, so k + n = 3 overflows a 32-entry ring and a 13-place log.
+     - high
+     - Every mark sized from the freeze latency is lowered by the added
+       stages, with k + n at most 12, and each buffer has an overflow
+       assertion.
+     - not built: the register trees and lowered marks are not in the RTL,
+       which keeps the single-cycle freeze
+     - open
+   * - G7-4
+     - On grade 7 the first beat is valid at the pad from 30.50 + D to
+       33.67 + D ns, and an sdram_clk edge at 37.5 ns would need an input
+       delay of about 4.0 ns against the element's 3.2 ns.
+     - medium
+     - Capture stays in pre-placed fabric registers on the capture clock,
+       with a route bound enforced by the flow and a phase derived from the
+       routes of both grades.
+     - the pad report with its route bound on every sign-off seed of both
+       grades (``flow/io_report.py``, ``runs/io_timing.md``)
+     - see the README
+   * - G7-5
+     - An upset query copy fails the predecessor's seed word check, so no
+       coverage is recorded and the filter extends (p, q), which suppression
+       has dropped.
+     - low
+     - Stated in the specification (5.6.2); the model reports it.
+     - model ``--upset`` and ``--next-end`` in ``test_suppress``: a pair
+       found only without the rule
+     - fixed (stated)
    * - S-1
      - A left walk of up to 8,192 bases (about 10,900 core cycles) ends
        after its diagonal d has left the live window and d + 9,216 has taken
@@ -718,3 +784,58 @@ each added run was seen to fail on a copy of the RTL with the fault planted
      - ``runs/io_timing.md`` section 1; the Trellis I/O tile database and
        the packing run of ``runs/structure_review_checks.md``
      - confirmed
+   * - S-3
+     - Slot 0 holds piece 0 to 255 of a query with limits 0 and 299, slot 1
+       piece 256 to 355 of another query with limits 256 and 355. The pieces
+       share no coordinate, so a test on the pieces accepts slot 1, yet slot
+       0's HSP ends the coverage at 299 inside slot 1's range and suppression
+       loses slot 1's HSP.
+     - medium
+     - The refusal compares query ranges, not pieces (specification
+       5.6.1). The first RTL compared pieces and was changed before any
+       whole-design run.
+     - ``tests/cases/refused/query_overlap`` refused by the model;
+       top-level ``slot_limits`` refuses a piece beside slot 0 inside a
+       query range over it, which the piece compare accepted; tb/loader
+       predicts the flag from the ranges
+     - fixed
+   * - S-5
+     - T = 8, W = 255, a homology in the overlap of two slots. Both units
+       release 8 hits on one base, and the second unit's ring reaches 10 or
+       11 entries while the arbiter takes the first unit's. A ring mark
+       lowered to 9 freezes the front end inside the no-stall load, and the
+       queue's mark must drop by four times the added stages.
+     - medium
+     - Each buffer gets two bounds, its mark above the in-promise peak and
+       its mark plus the travel at its own write rate within its depth.
+     - not built with the register trees (G7-3)
+     - open
+   * - S-6
+     - The predecessor test needs database base p - 1 and query base q - 1,
+       and the 21-bit seed carries neither.
+     - medium
+     - Each seed carries the database base at p - 1 and its lane-range flag,
+       and the loader writes the query base before each piece position into
+       an 8K x 2 block RAM beside the NEXT lists (design section 3).
+     - tb/dispatch random passes with prior bases; tb/front and tb/loader
+       check the new fields; top-level pairs equal to the model's
+     - fixed
+   * - S-8
+     - A core reset released at its source at t reaches its loads at t + 3,
+       and a port whose ready comes from the source takes a transfer at
+       t + 1 while its logic is still in reset.
+     - low
+     - Each port's ready comes from a leaf of the same tree at the depth of
+       the logic behind it.
+     - the first-cycle checks after every reset
+       (``runs/reset_port_tests.md`` section 5); the trees are not built
+     - open with G7-3
+   * - S-9
+     - The 70 % fill aim has no budget. At 80 % the grade-8 image holds
+       about 66,900 LUT4, and 70 % is 58,550.
+     - low
+     - Per-unit counts before and after each structural change are recorded
+       against the aim.
+     - ``make synth`` cell counts by unit in ``runs/area_dispatch.md`` and
+       the whole-design records
+     - open
