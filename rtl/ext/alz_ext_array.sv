@@ -144,23 +144,25 @@ module alz_ext_array
       prepare_step <= 2'd0;
     end else begin
       case (prepare_step)
-        2'd0:
-          if (issue_valid && issue_ready) begin
-            prepare_unit          <= issue.unit;
-            seed_position         <= issue.position;
-            prepared.epoch        <= issue.epoch;
-            prepared.right_block  <= issue.position[POS_W-1:7];
-            prepared.right_offset <= issue.position[6:0];
-            prepared.left_same    <= issue.position[6:0] != 7'd0;
-            prepared.left_offset  <= issue.position[6:0] - 7'd1;
-            prepared.query        <= issue.query;
-            prepared.query_before <= issue.query - QC_W'(1);
-            prepared.query_end    <= issue.query + QC_W'(10);
-            chunk_room            <= last_start - $signed({2'b0, issue.position});
-            query_room            <= $signed({2'b0, issue.query_hi}) - $signed({2'b0, issue.query}) - (QC_W+2)'(10);
-            query_back            <= $signed({2'b0, issue.query}) - $signed({2'b0, issue.query_lo});
-            prepare_step          <= 2'd1;
-          end
+        // The first step loads on every idle cycle and only the step count
+        // waits for the issue, to keep the unit ready select off the enables
+        // of the wide task register.
+        2'd0: begin
+          prepare_unit          <= issue.unit;
+          seed_position         <= issue.position;
+          prepared.epoch        <= issue.epoch;
+          prepared.right_block  <= issue.position[POS_W-1:7];
+          prepared.right_offset <= issue.position[6:0];
+          prepared.left_same    <= issue.position[6:0] != 7'd0;
+          prepared.left_offset  <= issue.position[6:0] - 7'd1;
+          prepared.query        <= issue.query;
+          prepared.query_before <= issue.query - QC_W'(1);
+          prepared.query_end    <= issue.query + QC_W'(10);
+          chunk_room            <= last_start - $signed({2'b0, issue.position});
+          query_room            <= $signed({2'b0, issue.query_hi}) - $signed({2'b0, issue.query}) - (QC_W+2)'(10);
+          query_back            <= $signed({2'b0, issue.query}) - $signed({2'b0, issue.query_lo});
+          if (issue_valid && issue_ready) prepare_step <= 2'd1;
+        end
         2'd1: begin
           prepared.bad       <= chunk_room < 0 || query_room < 0 || query_back < 0;
           prepared.right_run <= chunk_room < (LEN_W+1)'(query_room) ? RUN_W'(chunk_room) : RUN_W'(query_room);
