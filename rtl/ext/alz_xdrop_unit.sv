@@ -163,13 +163,24 @@ module alz_xdrop_unit
   // issued from a register, to keep the ring compares off the buffer read
   // port. Nothing it tests can turn false in between except the side ending,
   // and the stream drops a read made after the end when it restarts.
-  always_ff @(posedge clk)
-    data_armed <= !rst && running && data_want && !buffer_turn && block_ready[left_side];
+  // The address is registered with it. The side and the word count cannot
+  // change in a cycle that decides a read, because no read is issued then
+  // and the side is still running, so the register holds the address of
+  // the issue cycle and keeps the side flag away from the block RAM.
+  always_ff @(posedge clk) begin
+    data_armed     <= !rst && running && data_want && !buffer_turn && block_ready[left_side];
+    buffer_address <= {left_side, data_block[3:0], data_beat};
+  end
 
-  assign data_issue     = data_armed;
-  assign query_issue    = running && query_want;
-  assign buffer_read    = data_issue;
-  assign buffer_address = {left_side, data_block[3:0], data_beat};
+  assign data_issue  = data_armed;
+  assign query_issue = running && query_want;
+  assign buffer_read = data_issue;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (data_issue && buffer_address != {left_side, data_block[3:0], data_beat})
+      $error("buffer address changed between the read decision and its issue");
+`endif
 
   // Requests
   logic              extending;
@@ -433,15 +444,33 @@ module alz_xdrop_unit
   assign coordinate_step = coordinate + (left_side ? {QC_W{1'b1}} : QC_W'(2));
   assign moved           = stepping && state == RIGHT && (improve_first || improve_second);
 
-  // Best end: q + 10 during the seed check, then the coordinate after one or
-  // two steps. One step from an odd coordinate crosses into the step sum.
-  logic end_load;
-  logic end_from_step;
-  logic end_flip;
+  // Best ends
+  // A move is registered and the best end or start is loaded one cycle
+  // later, to keep the drop compares off the 13-bit result loads. By then
+  // the coordinate holds the step sum and its old value waits in a copy.
+  // The best end is q + 10 during the seed check, then the coordinate after
+  // one or two steps, and one step from an odd coordinate crosses into the
+  // step sum.
+  logic            published;
+  logic            moved_second;
+  logic            start_moved;
+  logic [QC_W-1:0] coordinate_before;
+  logic            end_from_step;
+  logic [QC_W-1:0] end_moved;
+  logic [QC_W-1:0] end_next;
 
-  assign end_load      = moved || (state == RIGHT && verify_left != 4'd0);
-  assign end_from_step = moved && (improve_second || coordinate[0]);
-  assign end_flip      = moved && !improve_second;
+  always_ff @(posedge clk) begin
+    published         <= moved && !rst;
+    moved_second      <= improve_second;
+    start_moved       <= stepping && state == LEFT && improve_first && !rst;
+    coordinate_before <= coordinate;
+  end
+
+  assign end_from_step = moved_second || coordinate_before[0];
+  assign end_moved     = {end_from_step ? coordinate[QC_W-1:1] : coordinate_before[QC_W-1:1],
+                          coordinate_before[0] ^ !moved_second};
+  assign end_next      = published ? end_moved
+                       : state == RIGHT && verify_left != 4'd0 ? coordinate : best_end;
 
   // A fault leaves zero in the result registers, which the report copies.
   // The score takes each cycle's loss one cycle later.
@@ -462,13 +491,14 @@ module alz_xdrop_unit
 
     step_loss <= stepping ? loss : '0;
 
-    if (end_load)
-      best_end <= {end_from_step ? coordinate_step[QC_W-1:1] : coordinate[QC_W-1:1], coordinate[0] ^ end_flip};
+    best_end <= end_next;
+
+    if (start_moved)
+      best_start <= coordinate;
 
     if (stepping) begin
       drop       <= drop_next;
       coordinate <= coordinate_step;
-      if (state == LEFT && improve_first) best_start <= coordinate_step;
       if (step_stop || pair_last) side_done <= 1'b1;
     end
 
@@ -536,16 +566,12 @@ module alz_xdrop_unit
   // ==========================================================================
   // Report register
   // ==========================================================================
-  // A progress report is sent the cycle after the best end moves, from the
-  // registered best end, to keep the drop compares off the report enables.
-  // FINISH is at least two cycles after the last right step, so a completion
-  // is never overtaken. The best start still holds q while the right side
-  // runs, and the result registers are already zero after a fault.
-  logic published;
-
-  always_ff @(posedge clk)
-    published <= moved && !rst;
-
+  // A progress report is sent the cycle after the best end moves, with the
+  // end that the best end register loads in that cycle, to keep the drop
+  // compares off the report enables. FINISH is at least two cycles after the
+  // last right step, so a completion is never overtaken and always finds the
+  // best end loaded. The best start still holds q while the right side runs,
+  // and the result registers are already zero after a fault.
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
@@ -554,7 +580,7 @@ module alz_xdrop_unit
       report.done    <= state == FINISH;
       report.fault   <= fault;
       report.q_start <= best_start;
-      report.q_end   <= best_end;
+      report.q_end   <= end_next;
       report.score   <= state == FINISH ? score : '0;
     end else if (report_take) begin
       report_valid <= 1'b0;
