@@ -148,6 +148,8 @@ module alz_xdrop_unit
   logic [9:0]             data_word;         // words read on this side, from the first block
   logic [BOFF_W-1:0]      data_block;
   logic [2:0]             data_beat;
+  logic [BOFF_W-1:0]      ahead_right;       // data block + AHEAD_RIGHT
+  logic [BOFF_W-1:0]      ahead_left;        // data block + AHEAD_LEFT
 
   assign data_block = data_word[9:3];
   assign data_beat  = left_side ? ~data_word[2:0] : data_word[2:0];
@@ -180,6 +182,11 @@ module alz_xdrop_unit
   always_ff @(posedge clk)
     if (data_issue && buffer_address != {left_side, data_block[3:0], data_beat})
       $error("buffer address changed between the read decision and its issue");
+
+  always_ff @(posedge clk)
+    if ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
+        || (state == LEFT && ahead_left != data_block + BOFF_W'(AHEAD_LEFT)))
+      $error("request limit out of step with the data block");
 `endif
 
   // Requests
@@ -190,9 +197,8 @@ module alz_xdrop_unit
   logic              fetch_ring;
 
   assign extending     = state == RIGHT || state == RIGHT_END || state == LEFT;
-  assign left_limit    = left_side ? data_block + BOFF_W'(AHEAD_LEFT) : BOFF_W'(LEFT_EARLY - 1);
-  assign request_right = state == RIGHT && requested[0] < work.right_blocks
-                         && requested[0] <= data_block + BOFF_W'(AHEAD_RIGHT);
+  assign left_limit    = left_side ? ahead_left : BOFF_W'(LEFT_EARLY - 1);
+  assign request_right = state == RIGHT && requested[0] < work.right_blocks && requested[0] <= ahead_right;
   assign request_left  = extending && requested[1] < work.left_blocks && requested[1] <= left_limit;
 
   // Both rings count from the block of p. The left ring starts one block
@@ -315,7 +321,9 @@ module alz_xdrop_unit
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      query_word <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
+      query_word  <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
+      ahead_right <= BOFF_W'(AHEAD_RIGHT);
+      ahead_left  <= BOFF_W'(AHEAD_LEFT);
       if (stream_up) begin
         data_word   <= {7'b0, work.right_offset[6:4]};
         verify_left <= 4'd11;
@@ -332,6 +340,10 @@ module alz_xdrop_unit
     end else begin
       if (query_issue) query_word <= left_side ? query_word - 9'd1 : query_word + 9'd1;
       if (data_issue)  data_word  <= data_word + 10'd1;
+      if (data_issue && data_word[2:0] == 3'd7) begin
+        ahead_right <= ahead_right + 1'b1;
+        ahead_left  <= ahead_left + 1'b1;
+      end
 
       if (take != 2'd0) begin
         if (verify_left != 4'd0) verify_left <= verify_left - {2'b0, take};
@@ -398,12 +410,19 @@ module alz_xdrop_unit
   logic               below_reward2;
   logic               below_mixed;
   logic signed [5:0]  less_reward;         // drop - R, valid below R
+  logic               past_match;
+  logic               past_mismatch;
 
   assign drop_sum      = $signed({2'b0, drop}) + 10'(gain);
   assign below_reward  = drop < {4'b0, scoring.reward};
   assign below_reward2 = drop < {3'b0, scoring.reward2};
   assign below_mixed   = drop < {4'b0, scoring.mixed_limit};
   assign less_reward   = {2'b11, drop[3:0] - scoring.reward};
+
+  // Both second-step thresholds are compared, so the match flag selects
+  // after the carry chains.
+  assign past_match    = {1'b0, drop} >= scoring.stop_after_match;
+  assign past_mismatch = {1'b0, drop} >= scoring.stop_after_mismatch;
 
   logic              stop_first;
   logic              stop_second;
@@ -415,7 +434,7 @@ module alz_xdrop_unit
 
   always_comb begin
     stop_first     = !match0 && {1'b0, drop} >= scoring.stop_first;
-    stop_second    = !match1 && {1'b0, drop} >= (match0 ? scoring.stop_after_match : scoring.stop_after_mismatch);
+    stop_second    = !match1 && (match0 ? past_match : past_mismatch);
     step_stop      = stop_first || (pair_two && stop_second);
     improve_first  = match0 && below_reward;
     improve_second = pair_two && match1 && !stop_first && (match0 ? below_reward2 : below_mixed);
