@@ -149,7 +149,7 @@ module alz_xdrop_unit
   logic [BOFF_W-1:0]      data_block;
   logic [2:0]             data_beat;
   logic [BOFF_W-1:0]      ahead_right;       // data block + AHEAD_RIGHT
-  logic [BOFF_W-1:0]      ahead_left;        // data block + AHEAD_LEFT
+  logic [BOFF_W-1:0]      left_limit;        // LEFT_EARLY - 1, then data block + AHEAD_LEFT
 
   assign data_block = data_word[9:3];
   assign data_beat  = left_side ? ~data_word[2:0] : data_word[2:0];
@@ -185,19 +185,21 @@ module alz_xdrop_unit
 
   always_ff @(posedge clk)
     if ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
-        || (state == LEFT && ahead_left != data_block + BOFF_W'(AHEAD_LEFT)))
+        || (state == LEFT && left_limit != data_block + BOFF_W'(AHEAD_LEFT))
+        || ((state == RIGHT || state == RIGHT_END) && left_limit != BOFF_W'(LEFT_EARLY - 1)))
       $error("request limit out of step with the data block");
 `endif
 
   // Requests
+  // The look-ahead limits are counted beside the word count, so each request
+  // compare takes two registers. The left limit holds LEFT_EARLY - 1 until
+  // the left side starts.
   logic              extending;
   logic              request_right;
   logic              request_left;
-  logic [BOFF_W-1:0] left_limit;
   logic              fetch_ring;
 
   assign extending     = state == RIGHT || state == RIGHT_END || state == LEFT;
-  assign left_limit    = left_side ? ahead_left : BOFF_W'(LEFT_EARLY - 1);
   assign request_right = state == RIGHT && requested[0] < work.right_blocks && requested[0] <= ahead_right;
   assign request_left  = extending && requested[1] < work.left_blocks && requested[1] <= left_limit;
 
@@ -323,7 +325,7 @@ module alz_xdrop_unit
     if (stream_start) begin
       query_word  <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
       ahead_right <= BOFF_W'(AHEAD_RIGHT);
-      ahead_left  <= BOFF_W'(AHEAD_LEFT);
+      left_limit  <= stream_up ? BOFF_W'(LEFT_EARLY - 1) : BOFF_W'(AHEAD_LEFT);
       if (stream_up) begin
         data_word   <= {7'b0, work.right_offset[6:4]};
         verify_left <= 4'd11;
@@ -342,7 +344,7 @@ module alz_xdrop_unit
       if (data_issue)  data_word  <= data_word + 10'd1;
       if (data_issue && data_word[2:0] == 3'd7) begin
         ahead_right <= ahead_right + 1'b1;
-        ahead_left  <= ahead_left + 1'b1;
+        if (left_side) left_limit <= left_limit + 1'b1;
       end
 
       if (take != 2'd0) begin
