@@ -179,14 +179,23 @@ module alz_xdrop_unit
   assign buffer_read = data_issue;
 
 `ifndef SYNTHESIS
+  // The checks start with the first seed, because the top-level testbench
+  // gives every register a random power-on value until the reset arrives.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk)
+    if (state == START) checking <= 1'b1;
+
   always_ff @(posedge clk)
-    if (data_issue && buffer_address != {left_side, data_block[3:0], data_beat})
+    if (checking && data_issue && buffer_address != {left_side, data_block[3:0], data_beat})
       $error("buffer address changed between the read decision and its issue");
 
   always_ff @(posedge clk)
-    if ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
-        || (state == LEFT && left_limit != data_block + BOFF_W'(AHEAD_LEFT))
-        || ((state == RIGHT || state == RIGHT_END) && left_limit != BOFF_W'(LEFT_EARLY - 1)))
+    if (checking && ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
+                     || (state == LEFT && left_limit != data_block + BOFF_W'(AHEAD_LEFT))
+                     || ((state == RIGHT || state == RIGHT_END) && left_limit != BOFF_W'(LEFT_EARLY - 1))))
       $error("request limit out of step with the data block");
 `endif
 

@@ -19,7 +19,7 @@ RTL := $(ROOT)/rtl/alz_pkg.sv \
 
 SIM := $(BUILD)/sim/Valz_ext_array
 
-.PHONY: all lint sim run corners directed directed-mutant selftest ooc ooc-array clean
+.PHONY: all lint sim run corners directed directed-mutant check-mutants selftest ooc ooc-array clean
 all: lint run corners directed selftest
 
 lint:
@@ -62,6 +62,29 @@ directed-mutant:
 	@if $(MUTANT_SIM) +seed=17 +directed; then \
 	  echo "directed-mutant: the unit without the exception passed"; exit 1; \
 	else echo "directed-mutant: the unit without the exception failed as required"; fi
+
+# Each simulation check of the unit must stop a run whose RTL breaks it
+CHECKS        := $(BUILD)/checks
+CHECK_ADDRESS := s/data_block\[3:0\], data_beat};/data_block[3:0], ~data_beat};/
+CHECK_LIMIT   := s/ahead_right <= BOFF_W'(AHEAD_RIGHT);/ahead_right <= left_limit;/
+
+define check_mutant
+	mkdir -p $(CHECKS)/$(1)/sim
+	sed -e "$(2)" $(ROOT)/rtl/ext/alz_xdrop_unit.sv > $(CHECKS)/$(1)/alz_xdrop_unit.sv
+	@if cmp -s $(ROOT)/rtl/ext/alz_xdrop_unit.sv $(CHECKS)/$(1)/alz_xdrop_unit.sv; then \
+	  echo "check-mutants: the $(1) edit changed nothing"; exit 1; fi
+	verilator --cc --exe --build -j 1 -O2 --trace --top-module alz_ext_array -Mdir $(CHECKS)/$(1)/sim \
+	  -CFLAGS "-O2 -I$(ROOT)/tb/ext" $(subst $(ROOT)/rtl/ext/alz_xdrop_unit.sv,$(CHECKS)/$(1)/alz_xdrop_unit.sv,$(RTL)) \
+	  $(ROOT)/tb/ext/tb_ext_array.cpp > $(CHECKS)/$(1)/build.log
+	@if $(CHECKS)/$(1)/sim/Valz_ext_array +seed=1 +extensions=$(COUNT) > $(CHECKS)/$(1)/run.log 2>&1; then \
+	  echo "check-mutants: the $(1) check missed its broken RTL"; exit 1; fi
+	@grep -m1 "Assertion failed" $(CHECKS)/$(1)/run.log || { echo "check-mutants: the $(1) run failed without its check"; exit 1; }
+endef
+
+check-mutants:
+	$(call check_mutant,address,$(CHECK_ADDRESS))
+	$(call check_mutant,limit,$(CHECK_LIMIT))
+	@echo "check-mutants: both checks stopped their broken RTL"
 
 # Fetched bases are changed part way, so the comparison must fail
 selftest: $(SIM)
