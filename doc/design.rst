@@ -554,7 +554,32 @@ of the next base index are registered for each possible take in advance, to
 keep the index compares out of the take and the window moves. A data read is
 decided in the cycle before the unit's buffer turn and issued from a register
 that drives the buffer read port directly. A read made in the cycle after the
-side ends is dropped when the stream restarts.
+side ends is dropped when the stream restarts. The buffer address is
+registered with the decision. Neither the side nor the word count can change
+between the decision and the issue, so the address is that of the issue
+cycle, and a simulation check in the unit stops the testbench otherwise.
+
+The look-ahead limits of the two block rings are held in registers. The
+right limit is the data block plus 4. The left limit is 1 while the right
+side runs, so that two left blocks are fetched early, and the data block
+plus 2 on the left side. Both restart with the stream and step when the
+word count leaves a block, so each request compare takes two registers and
+the side flag only enables the left limit. A simulation check stops the
+testbench if a limit differs from these values.
+
+The best end and the best start are loaded one cycle after the step that
+moves them, from a registered move flag, the coordinate (which then holds
+the step sum) and a copy of the coordinate before the step. A progress
+report is still sent in the cycle after the move and carries the value that
+the best end loads in that cycle, so reports leave the unit in the same
+cycles and with the same ends as before. A completion comes at least two
+cycles after the last step of either side and always finds both registers
+loaded.
+
+The seed preparation stage of the array loads its first step on every idle
+cycle, and only its step count waits for an accepted issue. The units
+receive the same tasks in the same cycles. None of these changes alters a
+latency seen at the ports of ``alz_ext_array``.
 
 4 Host side
 ===========

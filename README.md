@@ -99,16 +99,17 @@ a full device takes that back.
 | Dispatcher | 100 MHz | 133 MHz | 137.84, 131.20, 132.31 (98926ef) | met on one seed of three | `runs/ooc_dispatch.md` section 6 |
 | Formatter | 100 MHz | 133 MHz | 148.6, 137.1, 149.5 | met | `runs/core_paths.md`, 51852ab |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
-| X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4); 111.26, 120.37, 104.94 before | met | `runs/ooc_ext.md` section 9 |
 | Query loader | 100 MHz | 133 MHz | 120.6 (seed 1, present synthesis flow); 146.5, 144.6 before it | missed on the present flow | `runs/core_paths.md`, `runs/ooc_loader.md` |
 | SDRAM controller and mover | 133.33 MHz | 178 MHz | 190.6, 189.4 | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 147.5 (seed 1, present flow); 138.9, 151.6 before it | met | `runs/core_paths.md`, `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
 
 Grade 7, for release 2.0: the X-drop unit reaches 128.9 to 130.6 MHz (met)
-and the X-drop array 94.2 and 102.9 MHz (missed on one seed), the SDRAM unit
-162 to 163 MHz (missed against 178), the dispatcher 91 to 97 MHz and the host,
-in the version before its review fixes, 119 to 127 MHz (missed).
+and the X-drop array 115.59, 113.42 and 113.97 MHz (met, run r4 of
+`runs/ooc_ext.md` section 9), the SDRAM unit 162 to 163 MHz (missed against
+178), the dispatcher 91 to 97 MHz and the host, in the version before its
+review fixes, 119 to 127 MHz (missed).
 
 ### Whole design, grade 8
 

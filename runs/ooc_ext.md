@@ -211,3 +211,178 @@ base streams take 102 LUT4 each. These reductions were found but not made:
 Paths into alz_core (the issue, report, fetch and copy ports) and the
 whole-design placement were not timed here, and the top-level testbench was not
 run.
+
+## 9 Array on grade 7
+
+### 9.1 Runs
+
+The array was synthesized with the commands of the `ooc-array` target and
+placed with the same nextpnr command plus `--threads 1`, on seeds 1, 2 and 3
+of both grades. Runs are named by their netlist:
+
+| Run    | Extension RTL                                                   |
+|--------|-----------------------------------------------------------------|
+| `base` | commit 92dd43a, which holds the extension RTL of e6e7738        |
+| `r1`   | best end loaded a cycle after the move                          |
+| `r2`   | `r1`, registered buffer address, seed preparation enables       |
+| `r3`   | `r2`, request limits as registers, parallel stop compares       |
+| `r4`   | `r3`, left request limit as a register of its own               |
+
+The grade-7 figures of section 5 (94.21 and 102.93 MHz) belong to run `r3`
+of that section, two changes back. On `base` grade 7 already passed on all
+three seeds, with little margin:
+
+    Info: Max frequency for clock 'clk': 101.55 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock 'clk': 103.59 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock 'clk': 102.10 MHz (PASS at 100.00 MHz)
+
+### 9.2 Limiting paths before
+
+All three grade-7 seeds of `base` ended at the best-end register, and the
+grade-8 seeds showed two more paths. The paths are listed below.
+
+| Grade | Seed | Path                                                            | Logic   | Routing |
+|-------|------|-----------------------------------------------------------------|--------:|--------:|
+| 7     | 1    | drop, stop compare, best-end move, best end data                | 2.68 ns | 7.16 ns |
+| 7     | 2    | drop, stop compare, best-end move, best end data                | 2.62 ns | 7.03 ns |
+| 7     | 3    | drop, stop compare, best-end move, best end data                | 2.62 ns | 7.17 ns |
+| 8     | 1    | side flag, left request limit and compare, fetch ring           | 1.65 ns | 7.33 ns |
+| 8     | 2    | drop, stop compare, best-end move, best end data                | 2.16 ns | 6.15 ns |
+| 8     | 3    | unit reset copy, ready select, enable of the seed task register | 1.65 ns | 7.87 ns |
+
+    clk-to-q  0.46  0.46 Source g_unit[0].unit.drop_TRELLIS_FF_Q.Q
+     routing  1.50  1.96 Net g_unit[0].unit.drop[1] (59,18) -> (60,13)
+     ...
+     routing  1.82  7.63 Net g_unit[0].unit.drop_next_..._S0[3] (59,17) -> (54,33)
+     ...
+       setup  0.00  9.85 Source g_unit[0].unit.best_end_TRELLIS_FF_Q_3.DI
+    2.68 ns logic, 7.16 ns routing
+
+The drop path is a logic-level cause. The best end took its enable and its
+select from the move decision, which sits behind a 9-bit compare carry chain
+and three LUTs, and the 13-bit best-end register was placed 18 rows from the
+compare. The side-flag path is a placement cause. The side flag also drove
+the block buffer address at the shared block RAM, and it was placed 55
+columns from the request logic (3.3 ns of routing). The reset path is a
+fan-out cause. The accepted issue enabled 166 flip-flops of the seed task
+register through the 16-way select of the units' ready flags.
+
+### 9.3 Changes
+
+- The best end and the best start load one cycle after the step, from a
+  registered move flag, the coordinate (which then holds the step sum) and
+  a copy of the coordinate before the step. The progress report takes the
+  same value in the same cycle as before. Run `r1`.
+- The buffer address is registered with the read decision, so the side
+  flag and the word count no longer drive the block RAM address. The seed
+  preparation loads its first step on every idle cycle, and only its step
+  count waits for the accepted issue. Run `r2`.
+- In `r2` the remaining grade-7 paths ran from a match flag through the
+  second-step threshold select into the stop compare, and from the word
+  count through the look-ahead adder and the request compare (2.89 ns
+  logic, the longest of any run). Both stop compares are now made and the
+  match flag selects after them, and the right and left look-ahead limits
+  are registers that restart with the stream and step with the block.
+  Run `r3`.
+- In `r3` the side flag still reached the left request compare through the
+  limit select, on five of its six seeds, with 2.4 to 3.8 ns of routing
+  from the side flag alone. The left limit register now holds LEFT_EARLY - 1
+  until the left side starts, so the side flag only enables it. Run `r4`.
+
+Two simulation checks were added to the unit (outside synthesis). One stops
+the testbench if a registered buffer address differs from the address of
+the issue cycle, the other if a limit register differs from the data block
+plus its offset. The `check-mutants` target of `tb/ext/Makefile` breaks each
+in a copy of the unit and requires the run to stop on that check.
+
+### 9.4 Results
+
+The Fmax of every run placed is given below (MHz, 100 MHz requested).
+
+| Grade | Seed | `base` | `r1`   | `r2`   | `r3`   | `r4`   |
+|-------|------|-------:|-------:|-------:|-------:|-------:|
+| 7     | 1    | 101.55 | 107.01 | 112.07 | 107.12 | 115.59 |
+| 7     | 2    | 103.59 | 101.93 | 104.60 | 113.13 | 113.42 |
+| 7     | 3    | 102.10 | not run | 106.60 | 106.32 | 113.97 |
+| 8     | 1    | 111.26 | not run | not run | 120.90 | 130.31 |
+| 8     | 2    | 120.37 | not run | not run | 132.50 | 136.48 |
+| 8     | 3    | 104.94 | not run | not run | 118.96 | 134.26 |
+
+    Info: Max frequency for clock 'clk': 115.59 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock 'clk': 113.42 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock 'clk': 113.97 MHz (PASS at 100.00 MHz)
+
+The worst grade-7 seed rose from 101.55 to 113.42 MHz, and the worst
+grade-8 seed from 104.94 to 130.31 MHz. Utilization before and after is
+given below (the placed figures are those of grade 7, seed 1).
+
+| Resource          | `base` | `r4`   |
+|-------------------|-------:|-------:|
+| LUT4 (synthesis)  | 11,019 | 11,495 |
+| CCU2C (synthesis) | 2,024  | 2,120  |
+| TRELLIS_COMB      | 16,709 | 17,441 |
+| TRELLIS_FF        | 11,612 | 12,204 |
+| DP16KD            | 24     | 24     |
+
+The array grew by 732 logic cells (4.4 %), about 46 per unit. Of the 476
+added LUT4, 469 came with the best-end change (run `r1`). The 592 added
+flip-flops are 37 per unit: the coordinate copy and two move flags (15), the
+buffer address (8) and the two limit registers (14).
+
+The worst paths of `r4` are listed below.
+
+| Grade | Seed | Path                                                          | Logic   | Routing |
+|-------|------|---------------------------------------------------------------|--------:|--------:|
+| 7     | 1    | fetch count, fill accept, pair write enable, arrival order    | 1.71 ns | 6.94 ns |
+| 7     | 2    | request count, block limit compare, fetch ring enable         | 2.29 ns | 6.53 ns |
+| 7     | 3    | match flag, improvement test, drop                            | 2.17 ns | 6.61 ns |
+| 8     | 1    | fetch count, drained test, enable of the working task         | 0.94 ns | 6.74 ns |
+| 8     | 2    | query base index, base pick, match flag                       | 1.48 ns | 5.85 ns |
+| 8     | 3    | unit state, side running, take, query index enable            | 1.29 ns | 6.15 ns |
+
+None of these was changed. The take decision (grade 8, seed 3) enables the
+window registers of both base streams. The drained test enables the 119
+flip-flops of the working task and the 82 of the pass constants when a unit
+takes its next seed. The fill accept is formed without a register from the
+unit's fetch count and the array's fill register, drives the write enable
+and address select of the pair's block buffer and returns to the unit's
+arrival count in the same cycle. The request path is five LUT levels behind
+the block-count compare. The match flags are placed beside the base
+streams, 3.5 ns of routing from the drop loop. Registering the bases ahead
+of the compare would separate the two, at one more cycle for every side.
+
+### 9.5 Behaviour and tests
+
+Results are unchanged and the units are cycle-identical to `base`. The
+testbench built on `base` and on the RTL of `r2`, `r3` and `r4` printed the
+same lines (extensions, faults, progress records, resets, holds, cycles,
+stops and errors) on seeds 1 to 8 and on seeds 1 to 4 with `+noresets
++noholds`, 1,500 extensions each. `make -C tb/ext all` (lint, seeds 1 to 8,
+the corners, the directed cases and the self-test) passed on every run's
+RTL. `make -C tb/ext check-mutants` passed, and each broken copy of the
+unit stopped on its own check:
+
+    %Error: alz_xdrop_unit.sv:193: Assertion failed in TOP.alz_ext_array.g_unit[0].unit: buffer address changed between the read decision and its issue
+    %Error: alz_xdrop_unit.sv:199: Assertion failed in TOP.alz_ext_array.g_unit[0].unit: request limit out of step with the data block
+
+The top-level short set (`make -f tb/top/Makefile tb-top-short BUILD=build
+TBTOP_PAR=2 TBTOP_JOBS=2`) first failed on `r4` in one run, power_random
+(`resets.power_on` with random initial values). The limit check fired while
+a unit sat in a random side state before its reset had arrived:
+
+    [6667] %Error: alz_xdrop_unit.sv:190: Assertion failed in TOP.alzette_top.core.extension.g_unit[4].unit: request limit out of step with the data block
+
+Both checks now start with the first seed, and the same command then passed
+on the RTL of commit b59b6a7 (33 runs, 47 tests passed and none failed,
+nothing listed as a known miss, 23 of 23 planted harness faults caught).
+
+### 9.6 Not run or not checked
+
+Run `r1` was placed on grade 7 seeds 1 and 2 only, and `r2` on grade 7
+only. The whole design was not placed, so the ext_clk figure of a routed
+device with these changes is not known. The unit alone (`ooc` target) was
+not run. The `ooc-array` target itself was not run, and the runs above
+used its commands with `--threads 1`, `--report` and a third seed added.
+Fmax moves by several MHz between nearly equal netlists (run `r1` seed 2
+fell below `base`), so the table gives the spread of three seeds and not a
+bound. The `directed-mutant` target was not run.
