@@ -359,8 +359,9 @@ same lines (extensions, faults, progress records, resets, holds, cycles,
 stops and errors) on seeds 1 to 8 and on seeds 1 to 4 with `+noresets
 +noholds`, 1,500 extensions each. `make -C tb/ext all` (lint, seeds 1 to 8,
 the corners, the directed cases and the self-test) passed on every run's
-RTL. `make -C tb/ext check-mutants` passed, and each broken copy of the
-unit stopped on its own check:
+RTL, and `make -C tb/ext directed-mutant` passed on `r4`. `make -C tb/ext
+check-mutants` passed, and each broken copy of the unit stopped on its own
+check:
 
     %Error: alz_xdrop_unit.sv:193: Assertion failed in TOP.alz_ext_array.g_unit[0].unit: buffer address changed between the read decision and its issue
     %Error: alz_xdrop_unit.sv:199: Assertion failed in TOP.alz_ext_array.g_unit[0].unit: request limit out of step with the data block
@@ -385,4 +386,4 @@ not run. The `ooc-array` target itself was not run, and the runs above
 used its commands with `--threads 1`, `--report` and a third seed added.
 Fmax moves by several MHz between nearly equal netlists (run `r1` seed 2
 fell below `base`), so the table gives the spread of three seeds and not a
-bound. The `directed-mutant` target was not run.
+bound.
