@@ -151,6 +151,8 @@ module alz_xdrop_unit
   logic [9:0]             data_word;         // words read on this side, from the first block
   logic [BOFF_W-1:0]      data_block;
   logic [2:0]             data_beat;
+  logic [BOFF_W-1:0]      ahead_right;       // data block + AHEAD_RIGHT
+  logic [BOFF_W-1:0]      left_limit;        // LEFT_EARLY - 1, then data block + AHEAD_LEFT
 
   assign data_block = data_word[9:3];
   assign data_beat  = left_side ? ~data_word[2:0] : data_word[2:0];
@@ -166,25 +168,51 @@ module alz_xdrop_unit
   // issued from a register, to keep the ring compares off the buffer read
   // port. Nothing it tests can turn false in between except the side ending,
   // and the stream drops a read made after the end when it restarts.
-  always_ff @(posedge clk)
-    data_armed <= !rst && running && data_want && !buffer_turn && block_ready[left_side];
+  // The address is registered with it. The side and the word count cannot
+  // change in a cycle that decides a read, because no read is issued then
+  // and the side is still running, so the register holds the address of
+  // the issue cycle and keeps the side flag away from the block RAM.
+  always_ff @(posedge clk) begin
+    data_armed     <= !rst && running && data_want && !buffer_turn && block_ready[left_side];
+    buffer_address <= {left_side, data_block[3:0], data_beat};
+  end
 
-  assign data_issue     = data_armed;
-  assign query_issue    = running && query_want;
-  assign buffer_read    = data_issue;
-  assign buffer_address = {left_side, data_block[3:0], data_beat};
+  assign data_issue  = data_armed;
+  assign query_issue = running && query_want;
+  assign buffer_read = data_issue;
+
+`ifndef SYNTHESIS
+  // The checks start with the first seed, because the top-level testbench
+  // gives every register a random power-on value until the reset arrives.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk)
+    if (state == START) checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && data_issue && buffer_address != {left_side, data_block[3:0], data_beat})
+      $error("buffer address changed between the read decision and its issue");
+
+  always_ff @(posedge clk)
+    if (checking && ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
+                     || (state == LEFT && left_limit != data_block + BOFF_W'(AHEAD_LEFT))
+                     || ((state == RIGHT || state == RIGHT_END) && left_limit != BOFF_W'(LEFT_EARLY - 1))))
+      $error("request limit out of step with the data block");
+`endif
 
   // Requests
+  // The look-ahead limits are counted beside the word count, so each request
+  // compare takes two registers. The left limit holds LEFT_EARLY - 1 until
+  // the left side starts.
   logic              extending;
   logic              request_right;
   logic              request_left;
-  logic [BOFF_W-1:0] left_limit;
   logic              fetch_ring;
 
   assign extending     = state == RIGHT || state == RIGHT_END || state == LEFT;
-  assign left_limit    = left_side ? data_block + BOFF_W'(AHEAD_LEFT) : BOFF_W'(LEFT_EARLY - 1);
-  assign request_right = state == RIGHT && requested[0] < work.right_blocks
-                         && requested[0] <= data_block + BOFF_W'(AHEAD_RIGHT);
+  assign request_right = state == RIGHT && requested[0] < work.right_blocks && requested[0] <= ahead_right;
   assign request_left  = extending && requested[1] < work.left_blocks && requested[1] <= left_limit;
 
   // Both rings count from the block of p. The left ring starts one block
@@ -307,7 +335,9 @@ module alz_xdrop_unit
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      query_word <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
+      query_word  <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
+      ahead_right <= BOFF_W'(AHEAD_RIGHT);
+      left_limit  <= stream_up ? BOFF_W'(LEFT_EARLY - 1) : BOFF_W'(AHEAD_LEFT);
       if (stream_up) begin
         data_word   <= {7'b0, work.right_offset[6:4]};
         verify_left <= 4'd11;
@@ -324,6 +354,10 @@ module alz_xdrop_unit
     end else begin
       if (query_issue) query_word <= left_side ? query_word - 9'd1 : query_word + 9'd1;
       if (data_issue)  data_word  <= data_word + 10'd1;
+      if (data_issue && data_word[2:0] == 3'd7) begin
+        ahead_right <= ahead_right + 1'b1;
+        if (left_side) left_limit <= left_limit + 1'b1;
+      end
 
       if (take != 2'd0) begin
         if (verify_left != 4'd0) verify_left <= verify_left - {2'b0, take};
@@ -390,12 +424,19 @@ module alz_xdrop_unit
   logic               below_reward2;
   logic               below_mixed;
   logic signed [5:0]  less_reward;         // drop - R, valid below R
+  logic               past_match;
+  logic               past_mismatch;
 
   assign drop_sum      = $signed({2'b0, drop}) + 10'(gain);
   assign below_reward  = drop < {4'b0, scoring.reward};
   assign below_reward2 = drop < {3'b0, scoring.reward2};
   assign below_mixed   = drop < {4'b0, scoring.mixed_limit};
   assign less_reward   = {2'b11, drop[3:0] - scoring.reward};
+
+  // Both second-step thresholds are compared, so the match flag selects
+  // after the carry chains.
+  assign past_match    = {1'b0, drop} >= scoring.stop_after_match;
+  assign past_mismatch = {1'b0, drop} >= scoring.stop_after_mismatch;
 
   logic              stop_first;
   logic              stop_second;
@@ -407,7 +448,7 @@ module alz_xdrop_unit
 
   always_comb begin
     stop_first     = !match0 && {1'b0, drop} >= scoring.stop_first;
-    stop_second    = !match1 && {1'b0, drop} >= (match0 ? scoring.stop_after_match : scoring.stop_after_mismatch);
+    stop_second    = !match1 && (match0 ? past_match : past_mismatch);
     step_stop      = stop_first || (pair_two && stop_second);
     improve_first  = match0 && below_reward;
     improve_second = pair_two && match1 && !stop_first && (match0 ? below_reward2 : below_mixed);
@@ -441,15 +482,33 @@ module alz_xdrop_unit
   assign coordinate_step = coordinate + (left_side ? {QC_W{1'b1}} : QC_W'(2));
   assign moved           = stepping && state == RIGHT && (improve_first || improve_second);
 
-  // Best end: q + 10 during the seed check, then the coordinate after one or
-  // two steps. One step from an odd coordinate crosses into the step sum.
-  logic end_load;
-  logic end_from_step;
-  logic end_flip;
+  // Best ends
+  // A move is registered and the best end or start is loaded one cycle
+  // later, to keep the drop compares off the 13-bit result loads. By then
+  // the coordinate holds the step sum and its old value waits in a copy.
+  // The best end is q + 10 during the seed check, then the coordinate after
+  // one or two steps, and one step from an odd coordinate crosses into the
+  // step sum.
+  logic            published;
+  logic            moved_second;
+  logic            start_moved;
+  logic [QC_W-1:0] coordinate_before;
+  logic            end_from_step;
+  logic [QC_W-1:0] end_moved;
+  logic [QC_W-1:0] end_next;
 
-  assign end_load      = moved || (state == RIGHT && verify_left != 4'd0);
-  assign end_from_step = moved && (improve_second || coordinate[0]);
-  assign end_flip      = moved && !improve_second;
+  always_ff @(posedge clk) begin
+    published         <= moved && !rst;
+    moved_second      <= improve_second;
+    start_moved       <= stepping && state == LEFT && improve_first && !rst;
+    coordinate_before <= coordinate;
+  end
+
+  assign end_from_step = moved_second || coordinate_before[0];
+  assign end_moved     = {end_from_step ? coordinate[QC_W-1:1] : coordinate_before[QC_W-1:1],
+                          coordinate_before[0] ^ !moved_second};
+  assign end_next      = published ? end_moved
+                       : state == RIGHT && verify_left != 4'd0 ? coordinate : best_end;
 
   // A fault leaves zero in the result registers, which the report copies.
   // The score takes each cycle's loss one cycle later.
@@ -470,13 +529,14 @@ module alz_xdrop_unit
 
     step_loss <= stepping ? loss : '0;
 
-    if (end_load)
-      best_end <= {end_from_step ? coordinate_step[QC_W-1:1] : coordinate[QC_W-1:1], coordinate[0] ^ end_flip};
+    best_end <= end_next;
+
+    if (start_moved)
+      best_start <= coordinate;
 
     if (stepping) begin
       drop       <= drop_next;
       coordinate <= coordinate_step;
-      if (state == LEFT && improve_first) best_start <= coordinate_step;
       if (step_stop || pair_last) side_done <= 1'b1;
     end
 
@@ -544,16 +604,12 @@ module alz_xdrop_unit
   // ==========================================================================
   // Report register
   // ==========================================================================
-  // A progress report is sent the cycle after the best end moves, from the
-  // registered best end, to keep the drop compares off the report enables.
-  // FINISH is at least two cycles after the last right step, so a completion
-  // is never overtaken. The best start still holds q while the right side
-  // runs, and the result registers are already zero after a fault.
-  logic published;
-
-  always_ff @(posedge clk)
-    published <= moved && !rst;
-
+  // A progress report is sent the cycle after the best end moves, with the
+  // end that the best end register loads in that cycle, to keep the drop
+  // compares off the report enables. FINISH is at least two cycles after the
+  // last right step, so a completion is never overtaken and always finds the
+  // best end loaded. The best start still holds q while the right side runs,
+  // and the result registers are already zero after a fault.
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
@@ -562,7 +618,7 @@ module alz_xdrop_unit
       report.done    <= state == FINISH;
       report.fault   <= fault;
       report.q_start <= best_start;
-      report.q_end   <= best_end;
+      report.q_end   <= end_next;
       report.score   <= state == FINISH ? score : '0;
     end else if (report_take) begin
       report_valid <= 1'b0;

@@ -100,7 +100,7 @@ a full device takes that back.
 | Dispatcher | 100 MHz | 133 MHz | 139.33 (seed 1, exact-run suppression, 6d3c84d); 137.84, 131.20, 132.31 (98926ef) | met on seed 1, seeds 2 and 3 not run | `runs/ooc_dispatch.md` sections 6 and 7 |
 | Formatter | 100 MHz | 133 MHz | 171.67, 168.98 (d2d2f32); 141.40, 144.11 on 92dd43a | met | `runs/core_paths.md` section 9 |
 | X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
-| X-drop array, 16 units | 75 MHz | 100 MHz | 117.79, 118.74 (landing registers, 29debec); 108.78, 115.85 before | met | `runs/area_ext.md` section 7 |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4); 111.26, 120.37, 104.94 before | met | `runs/ooc_ext.md` section 9 |
 | Query loader | 100 MHz | 133 MHz | 145.94, 148.77 (d2d2f32); 130.09, 139.68 on 92dd43a | met | `runs/ooc_loader.md` section 5 |
 | SDRAM controller and mover | 133.33 MHz | 178 MHz | 211.60, 190.08 (77a32e3); 181.72, 183.99 on 92dd43a | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 150.94, 149.45 (40c110b); 158.23, 154.23 on 92dd43a | met | `runs/ooc_host.md` |
@@ -111,7 +111,8 @@ The four rows of 77a32e3, d2d2f32 and 40c110b were synthesized with plain
 give. Grade 7, for release 2.0, on the same seeds: the formatter reaches
 147.49 and 151.40 MHz (met), the loader 122.85 and 133.19 and the host 129.50
 and 134.79 (each met on one seed), the SDRAM unit 184.81 and 181.06 (met,
-77a32e3) and the X-drop array 101.55 and 103.59 (met, RTL of 92dd43a). The
+77a32e3) and the X-drop array 115.59, 113.42 and 113.97 on seeds 1 to 3
+(met, run r4 of `runs/ooc_ext.md` section 9). The
 dispatcher reaches 118.89 MHz on seed 1 with exact-run suppression (missed).
 The X-drop unit's 128.9 to 130.6 MHz (met) is from an earlier run.
 
