@@ -26,6 +26,7 @@ export TMPDIR := /tmp
 ci:
 	$(MAKE) lint pins
 	python3 flow/route_report.py --self-test
+	python3 flow/io_report.py --self-test
 	python3 flow/release_summary.py --self-test
 	$(MAKE) -j$(JOBS) --output-sync=target ci-parallel
 	python3 flow/check_pack.py $(BUILD)/pack/nextpnr.log
@@ -148,7 +149,12 @@ pack: $(BUILD)/synth/alzette.json
 # ----------------------------------------------------------------------------
 # Place and route, one seed or four side by side
 # ----------------------------------------------------------------------------
+# Both grades place and route the one netlist of $(BUILD)/synth, each grade in
+# its own folders.
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
+
+# router1 is single-threaded, so the thread count only speeds up placement.
+PNR_THREADS ?= 2
 
 # router2 stalled near 47,000 overused wires at 92 % fill, so router1 is used.
 # The sign-off run has no allow-fail option, so nextpnr ends with an error on
@@ -156,30 +162,34 @@ PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 # report, the pad report, the picture and the bitstream are made either way.
 ROUTER ?= router1
 PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router $(ROUTER) --threads 4 --pre-place flow/preplace.py \
+	  --placer static --router $(ROUTER) --threads $(PNR_THREADS) \
+	  --pre-place flow/preplace.py --pre-route flow/capture_route.py \
 	  --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 
-# The read capture trails sdram_clk by 9 eighths of a VCO cycle (alz_clocks)
-CAPTURE_STEP := 9
+# The read capture trails sdram_clk by CAPTURE_STEP eighths of a VCO cycle
+# (alz_clocks), and no DQ pad may take more than CAPTURE_ROUTE ns of routing
+# to its capture register. Both grades use the same phase and bound.
+CAPTURE_STEP  := 9
+CAPTURE_ROUTE := 1.20
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
-	nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
+	CAPTURE_ROUTE=$(CAPTURE_ROUTE) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
 	  python3 flow/io_report.py $(SPEED) $(PNR_DIR)/routed.json $(PNR_DIR)/report.json $(CAPTURE_STEP) \
-	    > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
+	    $(CAPTURE_ROUTE) > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
 	  python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; \
 	  ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit; packed=$$?; \
 	  test $$placed -eq 0 -a $$routed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \
-	  for seed in 1 2 3 4; do echo "seed $$seed:"; \
-	    grep "route_report:\|hold violations" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/route_report.txt; done; \
+	  for seed in 1 2 3 4; do echo "grade $(SPEED), seed $$seed:"; \
+	    grep "route_report:\|hold violations\|io_report:" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/*_report.txt; done; \
 	  exit $$status
 
 pnr-seed-%:

@@ -2,15 +2,18 @@
 # ============================================================================
 # io_report.py    Routed pad delays against the interface budgets
 # ============================================================================
-"""Usage: io_report.py GRADE ROUTED_JSON REPORT_JSON [PHASE_STEPS]
+"""Usage: io_report.py GRADE ROUTED_JSON REPORT_JSON PHASE_STEPS ROUTE_BOUND
+       io_report.py --self-test
 
 Reads a routed netlist (nextpnr --write) and its timing report (nextpnr
 --report --detailed-timing-report) and prints, for every bridge and SDRAM
 pin, where its registers sit and the routed fabric delay of each pad path.
-Then checks the SDRAM read capture, the first write beat and the bridge
-drive enables against the budgets of doc/interface.rst section 7. Exits 1
-when a file or pin is missing, a pad register is not in its I/O cell, a
-line is not understood or a margin is negative."""
+Then checks the SDRAM read capture at PHASE_STEPS eighths of a VCO cycle,
+the routing from each DQ pad to its capture register against ROUTE_BOUND
+ns, the first write beat and the bridge drive enables against the budgets
+of doc/interface.rst section 7. Exits 1 when a file or pin is missing, a pad
+register is not in its I/O cell, a line is not understood, a route exceeds
+its bound or a margin is negative."""
 import json
 import re
 import sys
@@ -47,28 +50,22 @@ BRIDGE_IN = ["usb_txe_n_i", "usb_rxf_n_i"]
 BRIDGE_OUT = ["usb_wr_n_o", "usb_rd_n_o", "usb_oe_n_o"]
 
 
-def fail(message):
-    print("io_report: " + message)
-    sys.exit(1)
+class Failure(Exception):
+    pass
 
 
-def main():
-    if len(sys.argv) not in (4, 5):
-        print(__doc__)
-        return 2
-    grade = int(sys.argv[1])
+def judge(grade, routed, report, phase_steps, route_bound, print=print):
+    """Prints the report; returns 0 when every check passes."""
     if grade not in DATABASE:
-        fail("no figures for grade %d" % grade)
+        raise Failure("no figures for grade %d" % grade)
     db = DATABASE[grade]
-    routed = json.load(open(sys.argv[2]))
-    report = json.load(open(sys.argv[3]))
     if "detailed_net_timings" not in report:
-        fail("report has no detailed net timings")
+        raise Failure("report has no detailed net timings")
 
     # Pad cells and their I/O logic
     top = [m for m in routed["modules"].values() if m.get("attributes", {}).get("top")]
     if len(top) != 1:
-        fail("no single top module in the routed netlist")
+        raise Failure("no single top module in the routed netlist")
     cells = top[0]["cells"]
     modes = {}
     for name, cell in cells.items():
@@ -126,9 +123,11 @@ def main():
         if "sdram_capture_clk" not in event:
             errors.append("%s read data reaches %s on %s" % (pin, sink, event))
         capture.append((pin, low, high))
-    print("\nread data, pad to capture register (routing, ns):")
+    print("\nread data, pad to capture register (routing, ns, bound %.2f):" % route_bound)
     for pin, low, high in capture:
-        print("  %-16s %5.2f" % (pin, high))
+        print("  %-16s %5.2f%s" % (pin, high, "  above the bound" if high > route_bound else ""))
+        if high > route_bound:
+            errors.append("capture route %.2f ns on %s above the bound of %.2f ns" % (high, pin, route_bound))
     if capture:
         route_max = max(high for _, _, high in capture)
         route_min = min(low for _, low, _ in capture) * FAST_ROUTING
@@ -149,7 +148,7 @@ def main():
                 print("  %6.2f  %5.2f  %6.2f  %6.2f" % (shift / PERIOD * 360, shift, setup, hold))
             if best is None or min(setup, hold) > min(best[1], best[2]):
                 best = (shift, setup, hold)
-        wanted = float(sys.argv[4]) * PHASE_STEP if len(sys.argv) == 5 else best[0]
+        wanted = phase_steps * PHASE_STEP
         edge = 4 * PERIOD + wanted
         setup = edge - SKEW_CAPTURE - db["ff_setup"] - valid_from
         hold = valid_to - edge - SKEW_CAPTURE - db["ff_hold"]
@@ -199,6 +198,72 @@ def main():
         return 1
     print("\nio_report: every pad register in its I/O cell as expected, every margin positive")
     return 0
+
+
+# ----------------------------------------------------------------------------
+# Self-test on a made-up routed design
+# ----------------------------------------------------------------------------
+def made_up(capture_route=0.70, enable=2.30, missing=None):
+    cells = {}
+    nets = []
+    for pin in SDRAM_OUT + SDRAM_DDR + SDRAM_DQ + BRIDGE_BUS + BRIDGE_IN + BRIDGE_OUT:
+        if pin != missing:
+            mode = "IDDRX1_ODDRX1" if pin in SDRAM_DDR else "IREG_OREG"
+            cells[pin + "$tr_io$IOL"] = {"type": "IOLOGIC", "parameters": {"MODE": mode}}
+    for bit, pin in enumerate(SDRAM_DQ):
+        route = capture_route if bit == 20 else 0.40 + 0.01 * bit
+        nets.append({"driver": pin + "$tr_io", "port": "O", "event": "<async>",
+                     "endpoints": [{"cell": "capture[%d]" % bit, "port": "M", "delay": [route, route],
+                                    "event": "posedge $glbnet$sdram_capture_clk"}]})
+    nets.append({"driver": "dq_drive", "port": "Q", "event": "posedge $glbnet$sdram_clk",
+                 "endpoints": [{"cell": pin + "$tr_io", "port": "T", "delay": [enable - 0.5, enable]}
+                               for pin in SDRAM_DQ]})
+    nets.append({"driver": "bridge_drive", "port": "Q", "event": "posedge $glbnet$bridge_clk",
+                 "endpoints": [{"cell": pin + "$tr_io", "port": "T", "delay": [1.5, 3.8]}
+                               for pin in BRIDGE_BUS]})
+    routed = {"modules": {"alzette_top": {"attributes": {"top": 1}, "cells": cells}}}
+    return routed, {"detailed_net_timings": nets}
+
+
+def self_test():
+    cases = [
+        ("routes and margins within budget", {}, 7, 0, "every margin positive"),
+        ("one route above the bound", dict(capture_route=1.79), 8, 1,
+         "capture route 1.79 ns on sdram_dq_io[20] above the bound of 1.20 ns"),
+        ("route inside the bound, grade 7", dict(capture_route=1.19), 7, 0, "every margin positive"),
+        ("late DQ enable", dict(enable=10.0), 8, 1, "first write beat setup margin"),
+        ("pad without I/O logic", dict(missing="sdram_a_o[4]"), 8, 1, "sdram_a_o[4] has no I/O logic"),
+    ]
+    errors = 0
+    for name, settings, grade, want, want_text in cases:
+        lines = []
+        routed, report = made_up(**settings)
+        status = judge(grade, routed, report, 11, 1.20, print=lambda *text: lines.append(" ".join(text)))
+        joined = "\n".join(lines)
+        good = status == want and want_text in joined
+        print("%-34s status %d  %s" % (name, status, "as expected" if good else "WRONG"))
+        for line in lines:
+            if line.startswith("io_report:") and want:
+                print("    " + line)
+        errors += not good
+    print("io_report self-test: %s" % ("passed" if not errors else "%d wrong verdicts" % errors))
+    return 1 if errors else 0
+
+
+def main():
+    if len(sys.argv) == 2 and sys.argv[1] == "--self-test":
+        return self_test()
+    if len(sys.argv) != 6:
+        print(__doc__)
+        return 2
+    try:
+        grade, step, bound = int(sys.argv[1]), int(sys.argv[4]), float(sys.argv[5])
+        routed = json.load(open(sys.argv[2]))
+        report = json.load(open(sys.argv[3]))
+        return judge(grade, routed, report, step, bound)
+    except (OSError, ValueError, KeyError, Failure) as error:
+        print("io_report: %s" % error)
+        return 1
 
 
 if __name__ == "__main__":
