@@ -198,40 +198,56 @@ pnr-seed-%:
 # ----------------------------------------------------------------------------
 # Release: every full-size run on one checkout, then one verdict
 # ----------------------------------------------------------------------------
-# Steps run side by side and each leaves STEP.log and STEP.rc. The summary
-# fails on any miss that flow/release_known.txt does not list.
+# Steps run side by side and each leaves STEP.log and STEP.rc, and each grade's
+# route and pad reports are copied to its own folder. The summary fails on a
+# miss that flow/release_known.txt does not list with its figures.
 RELEASE := $(BUILD)/release
 LONG    := clustered clustered-slow heavy homology-2k homology-8k
+GRADES  := 8 7
+
+# Eight place-and-route runs on one thread each and seven one-process
+# simulation steps fill the 15 cores.
+RELEASE_JOBS := 9
 
 release_lint      := $(MAKE) lint
 release_pins      := $(MAKE) pins
 release_synth     := $(MAKE) synth
-release_seeds     := $(MAKE) seeds
 release_gate      := $(MAKE) tb-gate
 release_fourstate := $(MAKE) tb-fourstate
-release_coverage  := $(MAKE) -f tb/top/Makefile tb-top-coverage BUILD=$(BUILD)
-release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD)
+release_coverage  := $(MAKE) -f tb/top/Makefile tb-top-coverage BUILD=$(BUILD) TBTOP_PAR=1
+release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD) TBTOP_PAR=1
 release_tbtop     := $(MAKE) -f tb/top/Makefile tb-top-build BUILD=$(BUILD)
-$(foreach run,$(LONG),$(eval release_$(run) := $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD)))
+$(foreach grade,$(GRADES),$(eval release_seeds-grade$(grade) := \
+  $(MAKE) seeds SPEED=$(grade) PNR_THREADS=1; status=$$$$?; mkdir -p $(RELEASE)/grade$(grade); \
+  for seed in 1 2 3 4; do for report in route_report io_report; do \
+    cp $(BUILD)/pnr/grade$(grade)_seed$$$$seed/$$$$report.txt $(RELEASE)/grade$(grade)/seed$$$${seed}_$$$$report.txt; \
+  done; done; exit $$$$status))
 
-RELEASE_STEPS := lint pins synth seeds gate fourstate tbtop coverage full $(LONG)
+# A long run's make output shows five failing checks at most, so the whole
+# list is taken from its own log.
+LONG_LOGS := $(BUILD)/tbtop/long/134217728
+$(foreach run,$(LONG),$(eval release_$(run) := \
+  $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD); status=$$$$?; \
+  grep -h "^FAIL " $(LONG_LOGS)/$(run)/long_$(run).log; exit $$$$status))
+
+RELEASE_STEPS := lint pins synth $(GRADES:%=seeds-grade%) gate fourstate tbtop coverage full $(LONG)
 
 # One build of each shared binary or file before the steps that use it
 $(RELEASE)/synth.rc: $(RELEASE)/lint.rc
-$(RELEASE)/seeds.rc $(RELEASE)/gate.rc: $(RELEASE)/synth.rc
+$(addprefix $(RELEASE)/,$(GRADES:%=seeds-grade%.rc) gate.rc): $(RELEASE)/synth.rc
 $(addprefix $(RELEASE)/,$(addsuffix .rc,coverage full $(LONG))): $(RELEASE)/tbtop.rc
 
 $(RELEASE)/%.rc:
 	@mkdir -p $(RELEASE)
 	@echo "release: $* started $$(date +%T)"
-	-$(release_$*) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
+	-($(release_$*)) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
 	@echo "release: $* ended $$(date +%T) with status $$(cat $@)"
 
 release:
 	rm -rf $(RELEASE) $(BUILD)/pnr
-	-$(MAKE) -k -j16 $(RELEASE_STEPS:%=$(RELEASE)/%.rc)
-	python3 flow/release_summary.py $(RELEASE) flow/release_known.txt $(BUILD)/pnr > $(RELEASE)/summary.txt; \
-	  status=$$?; cat $(RELEASE)/summary.txt; exit $$status
+	-$(MAKE) -k -j$(RELEASE_JOBS) $(RELEASE_STEPS:%=$(RELEASE)/%.rc)
+	python3 flow/release_summary.py $(RELEASE) flow/release_known.txt runs/whole_design_pnr.md \
+	  > $(RELEASE)/summary.txt; status=$$?; cat $(RELEASE)/summary.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
