@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci lint pins synth pack pnr seeds release clean model-build model-test unit-tests \
         tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo tb-top-short mutants model model-full \
-        tb-gate tb-fourstate
+        tb-gate tb-fourstate capture-test
 
 # ----------------------------------------------------------------------------
 # Continuous integration: checks and tests side by side with synthesis
@@ -194,6 +194,32 @@ seeds: $(BUILD)/synth/alzette.json
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# ----------------------------------------------------------------------------
+# Capture routes on a test design of the 32 DQ pads, outside CI
+# ----------------------------------------------------------------------------
+# Both grades must route every capture net within the bound, and a bound of
+# 0.50 ns, which most DQ pads cannot meet, must stop the run.
+CAPTURE_TEST := $(BUILD)/capture_test
+CAPTURE_PNR   = nextpnr-ecp5 $(DEVICE) --lpf $(CAPTURE_TEST)/dq_capture.lpf --json $(CAPTURE_TEST)/dq_capture.json \
+	  --placer static --threads 1 --pre-place flow/preplace.py --pre-route flow/capture_route.py
+
+capture-test:
+	mkdir -p $(CAPTURE_TEST)
+	grep "sdram_dq_io" $(LPF) > $(CAPTURE_TEST)/dq_capture.lpf
+	printf '%s\n' 'LOCATE COMP "clk_i" SITE "W25";' 'FREQUENCY PORT "clk_i" 133.33 MHZ;' \
+	  'LOCATE COMP "drive_i" SITE "C1";' 'LOCATE COMP "parity_o" SITE "B1";' >> $(CAPTURE_TEST)/dq_capture.lpf
+	yosys -q -l $(CAPTURE_TEST)/yosys.log -p "read_slang tests/cases/capture_route/dq_capture.sv --top dq_capture; \
+	  synth_ecp5 -top dq_capture -nowidelut; write_json $(CAPTURE_TEST)/dq_capture.json"
+	for grade in 8 7; do \
+	  CAPTURE_ROUTE=$(CAPTURE_ROUTE) $(CAPTURE_PNR) --speed $$grade --log $(CAPTURE_TEST)/grade$$grade.log \
+	    > $(CAPTURE_TEST)/grade$$grade.out 2>&1 || { echo "capture-test: grade $$grade failed"; exit 1; }; \
+	  grep -h "capture_route: DQ bit" $(CAPTURE_TEST)/grade$$grade.out | sort -k7 -n | tail -1 | sed "s/^/grade $$grade, longest: /"; \
+	done
+	if CAPTURE_ROUTE=0.50 $(CAPTURE_PNR) --speed 8 --log $(CAPTURE_TEST)/planted.log > $(CAPTURE_TEST)/planted.out 2>&1; then \
+	  echo "capture-test: a 0.50 ns bound was not refused"; exit 1; fi
+	grep -h "^RuntimeError: capture_route: .*no free route" $(CAPTURE_TEST)/planted.out
+	@echo "capture-test: every capture route within $(CAPTURE_ROUTE) ns on both grades; the planted 0.50 ns bound stopped the run"
 
 # ----------------------------------------------------------------------------
 # Release: every full-size run on one checkout, then one verdict
