@@ -177,6 +177,7 @@ CAPTURE_ROUTE := 1.20
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
+	sha256sum $< > $(PNR_DIR)/netlist.txt
 	CAPTURE_ROUTE=$(CAPTURE_ROUTE) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
@@ -245,7 +246,7 @@ release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD) TBTOP
 release_tbtop     := $(MAKE) -f tb/top/Makefile tb-top-build BUILD=$(BUILD)
 $(foreach grade,$(GRADES),$(eval release_seeds-grade$(grade) := \
   $(MAKE) seeds SPEED=$(grade) PNR_THREADS=1; status=$$$$?; mkdir -p $(RELEASE)/grade$(grade); \
-  for seed in 1 2 3 4; do for report in route_report io_report; do \
+  for seed in 1 2 3 4; do for report in route_report io_report netlist; do \
     cp $(BUILD)/pnr/grade$(grade)_seed$$$$seed/$$$$report.txt $(RELEASE)/grade$(grade)/seed$$$${seed}_$$$$report.txt; \
   done; done; exit $$$$status))
 

@@ -6,11 +6,12 @@
        release_summary.py --self-test
 
 Reads the status files that `make release` leaves in RELEASE_DIR (STEP.rc
-and STEP.log for each step, and gradeG/seedN_route_report.txt and
-gradeG/seedN_io_report.txt for the place-and-route steps) and judges each
-step. Place and route of a grade passes when the committed seed (1) and at
-least one of seeds 2 to 4 meet every clock, crossing bound, hold and pad
-budget. Line coverage passes at 90 % and above. Every other step passes on
+and STEP.log for each step, and gradeG/seedN_route_report.txt,
+gradeG/seedN_io_report.txt and gradeG/seedN_netlist.txt for the place-and-
+route steps) and judges each step. Place and route of a grade passes when
+every seed of both grades placed the same netlist and the committed seed
+(1) and at least one of seeds 2 to 4 meet every clock, crossing bound, hold
+and pad budget. Line coverage passes at 90 % and above. Every other step passes on
 a zero status.
 
 A step that missed passes only as a listed miss. KNOWN_MISSES then lists
@@ -213,6 +214,12 @@ def seed_misses(route, pads):
     return misses
 
 
+def netlist_digest(folder, grade, seed):
+    text = read(os.path.join(folder, "grade%d" % grade, "seed%d_netlist.txt" % seed)) or ""
+    match = re.match(r"^([0-9a-f]{64})\s", text)
+    return match.group(1) if match else None
+
+
 def judge_seeds(folder, grade):
     met = {}
     misses = []
@@ -220,6 +227,11 @@ def judge_seeds(folder, grade):
     for seed in SEEDS:
         base = os.path.join(folder, "grade%d" % grade, "seed%d_" % seed)
         found = seed_misses(read(base + "route_report.txt"), read(base + "io_report.txt"))
+
+        # Every seed of both grades places the one netlist
+        digest = netlist_digest(folder, grade, seed)
+        if digest is None or digest != netlist_digest(folder, GRADES[0], 1):
+            found.append((("check", "netlist missing or not that of grade %d seed 1" % GRADES[0]), None))
         met[seed] = not found
         misses += found
         notes.append("seed %d: %s" % (seed, "every clock and pad budget met" if not found else
@@ -405,7 +417,7 @@ RECORD = "| O | a |\n| P | b |\n| R | c |\n| S | d |\n| T | e |\n| U | f |\n"
 
 
 def make_release(folder, core=96.0, capture=0.42, rate=1.9002, freeze=3523932, extra="", hold=0,
-                 statuses=None, coverage=95.0):
+                 statuses=None, coverage=95.0, other_netlist=False):
     for grade in GRADES:
         os.makedirs(os.path.join(folder, "grade%d" % grade))
         for seed in SEEDS:
@@ -414,6 +426,8 @@ def make_release(folder, core=96.0, capture=0.42, rate=1.9002, freeze=3523932, e
                                 hold=hold if seed == 1 else 0)
             base = os.path.join(folder, "grade%d" % grade, "seed%d_" % seed)
             open(base + "route_report.txt", "w").write(text)
+            digest = "%064x" % (1 + (grade == 7 and seed == 3 and other_netlist))
+            open(base + "netlist.txt", "w").write(digest + "  build/synth/alzette.json\n")
             pads = PADS_SHORT % capture if (grade == 8 and seed == 4) else PADS_GOOD
             open(base + "io_report.txt", "w").write(pads)
     statuses = statuses or {}
@@ -441,6 +455,8 @@ def self_test():
         ("unlisted failing step", dict(statuses={"gate": "1"}), 1, "not listed"),
         ("missing status", dict(statuses={"fourstate": None}), 1, "did not run or left no status"),
         ("coverage below aim", dict(coverage=89.9), 1, "not listed"),
+        ("grade 7 seed 3 on another netlist", dict(other_netlist=True), 1,
+         "not listed: netlist missing or not that of grade 8 seed 1"),
         ("timing miss on two attempts", dict(known=KNOWN.replace("attempts O P R", "attempts O P")), 1,
          "fmax core_clk stands on 2 attempts (O P), 3 are needed"),
         ("attempt not in the record", dict(known=KNOWN.replace("attempts O P R", "attempts O P Q")), 1,
