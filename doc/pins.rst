@@ -102,7 +102,7 @@ ext_clk      75 MHz       PLL A CLKOS                       ext_rst: core_rst, E
 sdram_clk    133.33 MHz   PLL B CLKOP, VCO 533.33 MHz;      sdram_rst: power-on, PLL B
                           leaves at H24 through an output   unlocked, SDRAM_RESET
                           DDR cell, inverted
-sdram_rclk   133.33 MHz   PLL B CLKOS, 101.25 degrees       none, capture registers only
+sdram_rclk   133.33 MHz   PLL B CLKOS, 123.75 degrees       none, capture registers only
                           after sdram_clk
 bridge_clk   100 MHz      pin W2 through PLL C, feedback    bridge_rst: power-on, bridge
                           through the global network        clock loss, BRIDGE_RESET,

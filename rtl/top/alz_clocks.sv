@@ -80,10 +80,10 @@ module alz_clocks #(
   // PLL B: VCO 533.33 MHz, SDRAM 133.33 MHz and its capture phase
   // --------------------------------------------------------------------------
   // The capture clock trails by CAPTURE_CPHASE - 2 VCO cycles plus
-  // CAPTURE_FPHASE eighths, 1.125 cycles or 101.25 degrees, as the SDRAM
-  // timing budget chose.
+  // CAPTURE_FPHASE eighths, 1.375 cycles or 123.75 degrees, which the SDRAM
+  // timing budget chose to hold on grades 8 and 7 alike.
   localparam int CAPTURE_CPHASE = 3;
-  localparam int CAPTURE_FPHASE = 1;
+  localparam int CAPTURE_FPHASE = 3;
 
   logic pll_b_feedback;
 
