@@ -252,7 +252,7 @@ $(foreach grade,$(GRADES),$(eval release_seeds-grade$(grade) := \
 
 # A long run's make output shows five failing checks at most, so the whole
 # list is taken from its own log.
-LONG_LOGS := $(BUILD)/tbtop/long/134217728
+LONG_LOGS := $(BUILD)/tbtop/long/$(or $(LONG_BASES),134217728)
 $(foreach run,$(LONG),$(eval release_$(run) := \
   $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD); status=$$$$?; \
   grep -h "^FAIL " $(LONG_LOGS)/$(run)/long_$(run).log; exit $$$$status))
