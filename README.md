@@ -49,9 +49,10 @@ Targets outside CI:
 | Target | What it runs |
 |---|---|
 | `make synth` | synthesis of the whole design and its cell counts by unit |
-| `make pnr SEED=n SPEED=8` | sign-off place and route of the whole design on one seed, without an allow-fail option, then the routed timing, crossing and hold check (`flow/route_report.py`) and the pad delays against the I/O budgets (`flow/io_report.py`) |
-| `make seeds SPEED=8` | four seeds side by side |
-| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on any miss that `flow/release_known.txt` does not list |
+| `make pnr SEED=n SPEED=8` (or `SPEED=7`) | sign-off place and route of the whole design on one seed and grade, without an allow-fail option, with the read capture nets routed first and bounded (`flow/capture_route.py`), then the routed timing, crossing and hold check (`flow/route_report.py`) and the pad delays against the I/O budgets and the capture route bound (`flow/io_report.py`) |
+| `make seeds SPEED=8` (or `SPEED=7`) | four seeds side by side; both grades place and route the one netlist of `build/synth`, each in its own `build/pnr/gradeG_seedN` folders |
+| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds on each grade, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on a miss that `flow/release_known.txt` does not list, a figure worse than the one it records, or a listed timing miss that names fewer than three attempts |
+| `make capture-test` | the capture route bound on a test design of the 32 DQ pads, on both grades, with a planted bound that must stop the run |
 | `make model` | the Murphi models (rumur, C built with -O2 -mcx16) |
 | `make tb-gate` | the top-level smoke test on the synthesized netlist |
 | `make tb-fourstate` | the four-state power-on run on Icarus Verilog |

@@ -1,7 +1,7 @@
 <!-- ======================================================================== -->
-<!-- io_timing.md    Pad registers and routed I/O delays, grade 8          -->
+<!-- io_timing.md    Pad registers and routed I/O delays, grades 8 and 7   -->
 <!-- ======================================================================== -->
-# Pad registers and routed I/O delays, grade 8
+# Pad registers and routed I/O delays, grades 8 and 7
 
 ## 1 Pad registers the packer takes
 
@@ -144,3 +144,41 @@ cycle earlier.
 - The top-level short set passed on be355d1 with this change: 28 of 28 tests,
   22 of 22 planted harness faults caught (`make -f tb/top/Makefile
   tb-top-short`, one simulation at a time).
+
+## 7 Capture route bound
+
+On U4 (`runs/whole_design_pnr.md` section 15) the capture register of
+sdram_dq_io[20] sat beside its pad, as `flow/preplace.py` places it, but the
+router took 1.79 ns to reach it and the capture missed by 0.04 ns at 101.25
+degrees. The router sees no timing on these inputs, which come from pads
+with no input delay, so nothing kept the route short once the wires beside
+the pads were busy. The other three seeds routed R at 1.09 to 1.40 ns.
+
+Two parts of the flow now bound R:
+
+- `flow/capture_route.py` runs before the router. It routes each of the 32
+  capture nets from its pad to its register on the path of least delay
+  through free wires, within four tiles of both, binds it locked, so that
+  router1 neither rips it up nor moves it, and stops the run if no path
+  stays within CAPTURE_ROUTE (1.20 ns, set in the Makefile). The delay is
+  checked again with nextpnr's own net delay after binding, because the
+  search adds pip delays only.
+- `flow/io_report.py` takes the bound as its fifth argument and fails any
+  routed image with a DQ route above it
+  (`capture route 1.79 ns on sdram_dq_io[20] above the bound of 1.20 ns`).
+
+`make capture-test` places and routes a test design of the 32 DQ pads with
+one fabric register each (`tests/cases/capture_route/dq_capture.sv`) through
+the same pre-place and pre-route scripts on both grades. On 264a545:
+
+    grade 8, longest: capture_route: DQ bit 2 routed in 0.784 ns over 7 pips
+    grade 7, longest: capture_route: DQ bit 2 routed in 0.898 ns over 7 pips
+    RuntimeError: capture_route: DQ bit 0 has no free route of 0.50 ns or less
+      from X126/Y47/JPADDIB_PIO to X124/Y47/M0_SLICE
+
+The last line is the planted bound of 0.50 ns, which must stop the run. The
+routes repeat with the pad's place in its tile: 0.40, 0.61, 0.70 and 0.78 ns
+on grade 8 and 0.46, 0.69, 0.79 and 0.90 ns on grade 7. The pad report's
+self-test (`python3 flow/io_report.py --self-test`, run by `make ci`) fails a
+made-up image with a 1.79 ns capture route, a late DQ enable and a pad
+without I/O logic, and passes one with routes of 1.19 ns on grade 7.

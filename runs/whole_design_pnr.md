@@ -9,7 +9,9 @@ against 100 and 133.33 MHz, the other clocks met. Sections 1 to 8 record the
 runs at 86 to 92 % fill that did not route and what they showed.
 Sections 10 to 15 record six attempts on core_clk (O, P, R, S, T and U),
 the last on e6e7738 at 94.39 to 96.73 MHz; the table at the end of section
-15 sets them side by side.
+15 sets them side by side. Section 16 records the release summary's check of
+listed misses against their figures and attempts, section 17 the first
+grade-7 run (V1) and section 18 the pre-routed capture nets on grade 8 (W4).
 
 ## 1 Runs
 
@@ -649,3 +651,80 @@ from 84 to 98 MHz (R) to 94.4 to 96.7 MHz (U), but no seed has met 100 MHz.
 The best figure stays 98.28 MHz (R2); the best of the present RTL is 96.73
 MHz (U4). Six whole-design attempts have missed, so the target stays in the
 known issues with these figures.
+
+## 16 Release summary against recorded figures
+
+Before 8ce15db the release summary accepted a listed step whatever its
+figures, so a new kind of miss or a worse figure inside a listed step
+passed (README known issue 9). `flow/release_known.txt` now lists, for each
+listed step, every kind of miss with the worst figure accepted, and each
+timing miss names the whole-design attempts behind it (the attempt letters
+of the tables in this record). `flow/release_summary.py` fails on a new kind
+of miss, a worse figure, a failing step without its figures, or a listed
+timing miss that names fewer than three attempts.
+
+`python3 flow/release_summary.py --self-test` on 2768192 (run by `make ci`),
+excerpt:
+
+    recorded misses              status 0  as expected
+    lower core_clk               status 1  as expected
+        worse figure: fmax core_clk 94.1 against 94.39 accepted
+    worse read capture           status 1  as expected
+        worse figure: pads read_capture -0.1 against -0.04 accepted
+    lower rate                   status 1  as expected
+        worse figure: rate 1.899 against 1.9002 accepted
+    more freeze cycles           status 1  as expected
+        worse figure: freeze 3600000 against 3523932 accepted
+    new check in a long run      status 1  as expected
+        new kind of miss: # pairs missing against the model
+    timing miss on two attempts  status 1  as expected
+        fmax core_clk stands on 2 attempts (O P), 3 are needed
+    release_summary self-test: passed
+
+The summary was also run on the four grade-8 route and pad reports of
+e6e7738 (`runs/reports/release_e6e7738/`), copied into a release folder
+with every other step at status 0 and no grade-7 reports:
+
+    seeds-grade8     MISSED         seed 1: fmax core_clk 94.49
+                                    seed 2: fmax core_clk 94.64; fmax sdram_clk 126.63
+                                    seed 3: fmax core_clk 94.39; fmax sdram_clk 120.7
+                                    seed 4: fmax core_clk 96.73; pads read_capture -0.04
+                                    fmax sdram_clk stands on 2 attempts (P R), 3 are needed
+                                    pads read_capture stands on 2 attempts (S T), 3 are needed
+    seeds-grade7     MISSED         seed 1: no route report; netlist missing or not that of grade 8 seed 1
+
+core_clk stands on the six attempts O to U. The sdram_clk miss names only
+P (the host write FIFO read that limited O) and R (the reset copies that
+answered P3), because no other attempt changed an sdram_clk path, and the
+read capture miss names S (region constraints, which the placer could not
+legalise) and T (registers fixed beside their pads). Neither has the three
+attempts that a missed target needs, so the release summary of e6e7738's
+figures now fails on grade 8 as well as on the missing grade-7 reports.
+
+## 17 First grade-7 run of the present structure (V1)
+
+V1 is the grade-7 baseline of the grade-8 structure: main's RTL at 92dd43a
+(that of e6e7738), placed and routed on grade 7 with `make pnr SPEED=7
+SEED=1 PNR_FLAGS=` and two placement threads, from 05:40 on the
+development machine while other runs shared it. Synthesis took 13 minutes
+and placement 25 minutes (SA refinement 998 s), and router1 started at
+about 06:18. The flow of 92dd43a has no capture pre-route, so the capture
+nets were routed freely. The packed design is that of U1 to U4: 67,615
+TRELLIS_COMB (80 %), 43,560 TRELLIS_FF, 200 of 208 DP16KD. The placer
+estimated core_clk at 69.09 MHz, ext_clk 66.42, sdram_clk 108.05 and
+bridge_clk 154.66 MHz.
+
+At 07:59, after 6,043 s of router1, 43,533 arcs were still to be routed.
+
+## 18 Pre-routed capture nets on grade 8, seed 4 (W4)
+
+W4 places and routes the netlist of V1 on grade 8 with seed 4, the seed on
+which U4 missed the read capture, with the capture nets routed first and
+locked (`flow/capture_route.py`, the flow of 25c9aa1: `make pnr SPEED=8 SEED=4
+PNR_THREADS=1`, started at 05:53 beside V1). The static placer with one
+thread does not reproduce U4's placement, which ran on four. The pre-route
+placed all 32 capture nets in 0.404 to 0.784 ns, the pattern of the test
+design (`runs/io_timing.md` section 7). The placer estimated core_clk at
+79.11 MHz, ext_clk 69.61, sdram_clk 111.84 and bridge_clk 164.93 MHz.
+
+At 07:59, after 5,776 s of router1, 37,142 arcs were still to be routed.
