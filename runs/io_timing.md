@@ -182,3 +182,35 @@ on grade 8 and 0.46, 0.69, 0.79 and 0.90 ns on grade 7. The pad report's
 self-test (`python3 flow/io_report.py --self-test`, run by `make ci`) fails a
 made-up image with a 1.79 ns capture route, a late DQ enable and a pad
 without I/O logic, and passes one with routes of 1.19 ns on grade 7.
+
+## 8 One capture phase for grades 8 and 7
+
+One set of sources builds both images, so the phase must hold on both
+grades. With R bounded at 1.20 ns the grade-7 setup limit (R + 0.80 ns)
+is 2.00 ns at most, and the grade-8 hold limit (0.6 r + 2.90 ns) is
+3.14 ns with the shortest DQ route seen, 0.40 ns. 7b5beea sets the phase to
+step 11, 2.58 ns or 123.75 degrees (`CAPTURE_FPHASE = 3` in `alz_clocks`,
+`CAPTURE_STEP := 11`), near the middle of that window. The derivation and
+its margins at the limits are in the interface document, section 7.2:
+
+| Check at 2.58 ns | Limit | Grade 8 | Grade 7 |
+|---|---|---|---|
+| read setup | R = 1.20 ns | 1.02 ns | 0.58 ns |
+| read hold | r = 0.40 ns | 0.56 ns | 0.76 ns |
+| read hold | r = 0 | 0.32 ns | 0.52 ns |
+
+The routed delays of the grade-8 seeds of e6e7738, read again at both phases
+from their pad reports (`runs/reports/release_e6e7738/`), and those of the
+runs of sections 17 and 18 of `runs/whole_design_pnr.md`:
+
+| Run | Grade | Capture nets | R | r | Setup, hold at 101.25 degrees | Setup, hold at 123.75 degrees | Bound |
+|---|---|---|---|---|---|---|---|
+| U1 | 8 | routed freely | 1.33 ns | 0.40 ns | 0.42, 1.03 ns | 0.89, 0.56 ns | missed |
+| U2 | 8 | routed freely | 1.40 ns | 0.40 ns | 0.36, 1.03 ns | 0.83, 0.56 ns | missed |
+| U3 | 8 | routed freely | 1.09 ns | 0.40 ns | 0.66, 1.03 ns | 1.13, 0.56 ns | met |
+| U4 | 8 | routed freely | 1.79 ns | 0.40 ns | -0.04, 1.03 ns | 0.43, 0.56 ns | missed |
+
+Every seed of e6e7738 holds the capture at 123.75 degrees, U4 with 0.43 ns
+of setup, but U1, U2 and U4 routed a DQ input above the bound, which the
+pad report now fails. The 0.56 ns of hold is the same on all four, because
+r is the 0.40 ns route of the pads nearest their registers.
