@@ -213,11 +213,16 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
-   beside its pad, and the capture held on T1 to T4 with 0.56 to 0.68 ns of
-   setup and on U1 to U3 with 0.36 to 0.66 ns, but missed on U4 by 0.04 ns,
-   where one DQ input took a 1.79 ns route to its register
-   (`flow/io_report.py`, with the fast corner assumed at 0.6 of the routed
-   delay, which nextpnr does not give).
+   beside its pad. Before 25c9aa1 the router chose the pad-to-register
+   routes, and on U4 one DQ input took 1.79 ns and the capture missed by
+   0.04 ns. `flow/capture_route.py` now routes the 32 capture nets first on
+   their least-delay paths, locked against the router, within 1.20 ns, and
+   `flow/io_report.py` fails any routed image above that bound. The phase
+   moved to 123.75 degrees (7b5beea) so that one phase holds on both grades
+   (interface section 7.2). The bound has been routed on the whole design
+   only in W4 (grade 8, `runs/whole_design_pnr.md` section 18), and the
+   fast corner is assumed at 0.6 of the routed delay, which nextpnr does not
+   give.
 8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
    rises one cycle ahead of the first write beat (WRITE at least CL + 10
    cycles after READ), and the first beat passed with 0.90 ns on S3, S4, T1
@@ -225,8 +230,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    after the edge (U1 to U4), inside one period.
 9. **The release run is on e6e7738, whose RTL does not close core_clk**
    (known issue 1); its summary passed with the seeds and the clustered run
-   as listed misses. The summary accepts a listed step whatever its figures,
-   so a new kind of miss in a listed step is seen only in the record.
+   as listed misses. `make release` now runs four seeds on each grade, and
+   its summary checks each listed miss against the figures and attempts
+   that `flow/release_known.txt` records. Read on e6e7738's grade-8 reports
+   it fails, because the sdram_clk and read capture misses each name two
+   whole-design attempts, not three, and no grade-7 seed is listed
+   (`runs/whole_design_pnr.md` section 16). The two-grade release has not
+   run.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in
