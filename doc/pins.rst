@@ -202,7 +202,11 @@ bridge_clk to DATA and BE enable at T  2.01 to 4.78 ns    reaches the pads
 On seeds 2 and 3 of the same run the read capture held with 0.36 and
 0.66 ns of setup. On seed 4 one DQ input was routed 1.79 ns to its capture
 register, though the register sits beside its pad, and the capture missed by
-0.04 ns (README known issue 7). The first write beat held with 0.90 ns on
-all four seeds. The DQ drive enable rises
+0.04 ns (README known issue 7). The flow now routes each capture net first
+on its path of least delay and bounds it at 1.20 ns, and the capture phase is
+123.75 degrees on both grades. Read at that phase, the routes of U1 give
+0.89 ns of setup and 0.56 ns of hold, and those of U4 0.43 and 0.56 ns,
+though U4's 1.79 ns route is above the bound. The first write beat held with
+0.90 ns on all four seeds. The DQ drive enable rises
 one cycle ahead of the first beat, where the read-to-write turnaround
 leaves the bus free, so its fabric path has a whole period.
