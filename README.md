@@ -219,10 +219,11 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    their least-delay paths, locked against the router, within 1.20 ns, and
    `flow/io_report.py` fails any routed image above that bound. The phase
    moved to 123.75 degrees (7b5beea) so that one phase holds on both grades
-   (interface section 7.2). The bound has been routed on the whole design
-   only in W4 (grade 8, `runs/whole_design_pnr.md` section 18), and the
-   fast corner is assumed at 0.6 of the routed delay, which nextpnr does not
-   give.
+   (interface section 7.2). On W4 (grade 8, seed 4,
+   `runs/whole_design_pnr.md` section 18) the 32 routes were 0.40 to 0.78 ns
+   and the capture held with 1.44 ns of setup and 0.56 ns of hold. No
+   grade-7 image with the bound has been routed, and the fast corner is
+   assumed at 0.6 of the routed delay, which nextpnr does not give.
 8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
    rises one cycle ahead of the first write beat (WRITE at least CL + 10
    cycles after READ), and the first beat passed with 0.90 ns on S3, S4, T1
@@ -233,10 +234,10 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    as listed misses. `make release` now runs four seeds on each grade, and
    its summary checks each listed miss against the figures and attempts
    that `flow/release_known.txt` records. Read on e6e7738's grade-8 reports
-   it fails, because the sdram_clk and read capture misses each name two
-   whole-design attempts, not three, and no grade-7 seed is listed
-   (`runs/whole_design_pnr.md` section 16). The two-grade release has not
-   run.
+   it fails, because the sdram_clk miss names two whole-design attempts, not
+   three, and no grade-7 seed is listed (`runs/whole_design_pnr.md` section
+   16); the read capture miss now names S, T and W. The two-grade release
+   has not run, and the first grade-7 run (V1) had not finished routing.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in

@@ -209,8 +209,20 @@ runs of sections 17 and 18 of `runs/whole_design_pnr.md`:
 | U2 | 8 | routed freely | 1.40 ns | 0.40 ns | 0.36, 1.03 ns | 0.83, 0.56 ns | missed |
 | U3 | 8 | routed freely | 1.09 ns | 0.40 ns | 0.66, 1.03 ns | 1.13, 0.56 ns | met |
 | U4 | 8 | routed freely | 1.79 ns | 0.40 ns | -0.04, 1.03 ns | 0.43, 0.56 ns | missed |
+| W4 | 8 | pre-routed, locked | 0.78 ns | 0.40 ns | 0.97, 1.03 ns | 1.44, 0.56 ns | met |
+| V1 | 7 | routed freely | not routed in time | | | | |
 
 Every seed of e6e7738 holds the capture at 123.75 degrees, U4 with 0.43 ns
 of setup, but U1, U2 and U4 routed a DQ input above the bound, which the
 pad report now fails. The 0.56 ns of hold is the same on all four, because
 r is the 0.40 ns route of the pads nearest their registers.
+
+## 9 Not run
+
+- V1 (grade 7) was still routing when this record was written, so no
+  grade-7 routed pad delay exists. The grade-7 column of the table in
+  section 8 rests on the budget and the capture-route test design
+  (0.46 to 0.90 ns on grade 7).
+- Only one whole-design run (W4, grade 8, seed 4) has the pre-routed
+  capture nets. The release has not run with them on either grade.
+- The fast corner is still assumed at 0.6 of the routed delay.

@@ -700,6 +700,8 @@ read capture miss names S (region constraints, which the placer could not
 legalise) and T (registers fixed beside their pads). Neither has the three
 attempts that a missed target needs, so the release summary of e6e7738's
 figures now fails on grade 8 as well as on the missing grade-7 reports.
+After W4 (section 18) the read capture miss names S, T and W, and the
+sdram_clk miss alone stands on too few attempts.
 
 ## 17 First grade-7 run of the present structure (V1)
 
@@ -714,7 +716,10 @@ TRELLIS_COMB (80 %), 43,560 TRELLIS_FF, 200 of 208 DP16KD. The placer
 estimated core_clk at 69.09 MHz, ext_clk 66.42, sdram_clk 108.05 and
 bridge_clk 154.66 MHz.
 
-At 07:59, after 6,043 s of router1, 43,533 arcs were still to be routed.
+At 08:49, after 9,032 s of router1, 21,478 arcs were still to be routed,
+and the count had fallen by about 1,000 in the last 40 minutes. The run had
+not finished when this record was written, so no routed grade-7 figure
+exists, and `flow/release_known.txt` lists no grade-7 miss.
 
 ## 18 Pre-routed capture nets on grade 8, seed 4 (W4)
 
@@ -727,4 +732,29 @@ placed all 32 capture nets in 0.404 to 0.784 ns, the pattern of the test
 design (`runs/io_timing.md` section 7). The placer estimated core_clk at
 79.11 MHz, ext_clk 69.61, sdram_clk 111.84 and bridge_clk 164.93 MHz.
 
-At 07:59, after 5,776 s of router1, 37,142 arcs were still to be routed.
+W4 routed after 8,718 s of router1 and ended at 08:48 with nextpnr's error
+on the missed core_clk; the route report, the pad report and the bitstream
+were made. From the route report and the pad report (`io_report.py 8 ...
+11 1.20`, the committed phase and bound):
+
+    core_clk          97.55     100.00 missed
+    ext_clk           91.43      75.00    met
+    sdram_clk        141.96     133.33    met
+    bridge_clk       174.73     100.00    met
+    sdram_capture_clk  sdram_clk               1.33      4.60    met
+    hold violations reported: 0
+    routing 0.40 to 0.78 ns (fast 0.24); data valid at the registers 30.84 to 33.67 ns
+    phase 123.75 deg (2.58 ns): setup 1.44 ns, hold 0.56 ns; capture to sdram_clk bound 4.62 ns
+    first write beat: ... setup margin 0.90 ns
+    io_report: every pad register in its I/O cell as expected, every margin positive
+
+Every crossing was within its bound. The capture routes after the router are
+those of the pre-route, 0.40 to 0.78 ns, so the router kept the locked nets,
+and R fell from U4's 1.79 ns to 0.78 ns. At the old phase the same routes
+give 0.97 ns of setup and 1.03 ns of hold. core_clk stops at the
+formatter's difference of its report and send points into frame_records,
+the path of U2 to U4 (0.40 ns clock to output, 10.25 ns to the LSR input).
+
+| Attempt | Commit | What changed | Read capture, seed 4 |
+|---|---|---|---|
+| W | 25c9aa1 | capture nets pre-routed on their least-delay paths and locked, bound 1.20 ns | R 0.78 ns; setup 1.44 ns, hold 0.56 ns at 123.75 degrees |
