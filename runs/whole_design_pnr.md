@@ -716,10 +716,12 @@ TRELLIS_COMB (80 %), 43,560 TRELLIS_FF, 200 of 208 DP16KD. The placer
 estimated core_clk at 69.09 MHz, ext_clk 66.42, sdram_clk 108.05 and
 bridge_clk 154.66 MHz.
 
-At 08:49, after 9,032 s of router1, 21,478 arcs were still to be routed,
-and the count had fallen by about 1,000 in the last 40 minutes. The run had
-not finished when this record was written, so no routed grade-7 figure
-exists, and `flow/release_known.txt` lists no grade-7 miss.
+After 9,512 s of router1, 17,983 arcs were still to be routed, and the
+count had fallen by about 4,000 in the last 50 minutes. The run was stopped
+at 08:58 to free the machine, so no routed grade-7 figure exists, and
+`flow/release_known.txt` lists no grade-7 miss. The grade-7 routing of the
+present structure at 80 % fill took more than 2.6 hours of router1 on one
+seed, against 0.8 to 2.0 hours for U1 to U4 on grade 8.
 
 ## 18 Pre-routed capture nets on grade 8, seed 4 (W4)
 
