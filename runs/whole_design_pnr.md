@@ -717,7 +717,7 @@ estimated core_clk at 69.09 MHz, ext_clk 66.42, sdram_clk 108.05 and
 bridge_clk 154.66 MHz.
 
 After 9,512 s of router1, 17,983 arcs were still to be routed, and the
-count had fallen by about 4,000 in the last 50 minutes. The run was stopped
+count had fallen by about 4,700 in the last 30 minutes. The run was stopped
 at 08:58 to free the machine, so no routed grade-7 figure exists, and
 `flow/release_known.txt` lists no grade-7 miss. The grade-7 routing of the
 present structure at 80 % fill took more than 2.6 hours of router1 on one
