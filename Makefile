@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci lint pins synth pack pnr seeds release clean model-build model-test unit-tests \
         tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo tb-top-short mutants model model-full \
-        tb-gate tb-fourstate
+        tb-gate tb-fourstate capture-test
 
 # ----------------------------------------------------------------------------
 # Continuous integration: checks and tests side by side with synthesis
@@ -26,6 +26,7 @@ export TMPDIR := /tmp
 ci:
 	$(MAKE) lint pins
 	python3 flow/route_report.py --self-test
+	python3 flow/io_report.py --self-test
 	python3 flow/release_summary.py --self-test
 	$(MAKE) -j$(JOBS) --output-sync=target ci-parallel
 	python3 flow/check_pack.py $(BUILD)/pack/nextpnr.log
@@ -153,7 +154,12 @@ pack: $(BUILD)/synth/alzette.json
 # ----------------------------------------------------------------------------
 # Place and route, one seed or four side by side
 # ----------------------------------------------------------------------------
+# Both grades place and route the one netlist of $(BUILD)/synth, each grade in
+# its own folders.
 PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
+
+# router1 is single-threaded, so the thread count only speeds up placement.
+PNR_THREADS ?= 2
 
 # router2 stalled near 47,000 overused wires at 92 % fill, so router1 is used.
 # The sign-off run has no allow-fail option, so nextpnr ends with an error on
@@ -161,72 +167,119 @@ PNR_DIR = $(BUILD)/pnr/grade$(SPEED)_seed$(SEED)
 # report, the pad report, the picture and the bitstream are made either way.
 ROUTER ?= router1
 PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
-	  --placer static --router $(ROUTER) --threads 4 --pre-place flow/preplace.py \
+	  --placer static --router $(ROUTER) --threads $(PNR_THREADS) \
+	  --pre-place flow/preplace.py --pre-route flow/capture_route.py \
 	  --textcfg $(PNR_DIR)/alzette.config \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 
-# The read capture trails sdram_clk by 9 eighths of a VCO cycle (alz_clocks)
-CAPTURE_STEP := 9
+# The read capture trails sdram_clk by CAPTURE_STEP eighths of a VCO cycle
+# (alz_clocks), and no DQ pad may take more than CAPTURE_ROUTE ns of routing
+# to its capture register. Both grades use the same phase and bound.
+CAPTURE_STEP  := 11
+CAPTURE_ROUTE := 1.20
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
-	nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
+	sha256sum $< > $(PNR_DIR)/netlist.txt
+	CAPTURE_ROUTE=$(CAPTURE_ROUTE) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
 	  python3 flow/io_report.py $(SPEED) $(PNR_DIR)/routed.json $(PNR_DIR)/report.json $(CAPTURE_STEP) \
-	    > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
+	    $(CAPTURE_ROUTE) > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
 	  python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; \
 	  ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit; packed=$$?; \
 	  test $$placed -eq 0 -a $$routed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \
-	  for seed in 1 2 3 4; do echo "seed $$seed:"; \
-	    grep "route_report:\|hold violations" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/route_report.txt; done; \
+	  for seed in 1 2 3 4; do echo "grade $(SPEED), seed $$seed:"; \
+	    grep "route_report:\|hold violations\|io_report:" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/*_report.txt; done; \
 	  exit $$status
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
 # ----------------------------------------------------------------------------
+# Capture routes on a test design of the 32 DQ pads, outside CI
+# ----------------------------------------------------------------------------
+# Both grades must route every capture net within the bound, and a bound of
+# 0.50 ns, which most DQ pads cannot meet, must stop the run.
+CAPTURE_TEST := $(BUILD)/capture_test
+CAPTURE_PNR   = nextpnr-ecp5 $(DEVICE) --lpf $(CAPTURE_TEST)/dq_capture.lpf --json $(CAPTURE_TEST)/dq_capture.json \
+	  --placer static --threads 1 --pre-place flow/preplace.py --pre-route flow/capture_route.py
+
+capture-test:
+	mkdir -p $(CAPTURE_TEST)
+	grep "sdram_dq_io" $(LPF) > $(CAPTURE_TEST)/dq_capture.lpf
+	printf '%s\n' 'LOCATE COMP "clk_i" SITE "W25";' 'FREQUENCY PORT "clk_i" 133.33 MHZ;' \
+	  'LOCATE COMP "drive_i" SITE "C1";' 'LOCATE COMP "parity_o" SITE "B1";' >> $(CAPTURE_TEST)/dq_capture.lpf
+	yosys -q -l $(CAPTURE_TEST)/yosys.log -p "read_slang tests/cases/capture_route/dq_capture.sv --top dq_capture; \
+	  synth_ecp5 -top dq_capture -nowidelut; write_json $(CAPTURE_TEST)/dq_capture.json"
+	for grade in 8 7; do \
+	  CAPTURE_ROUTE=$(CAPTURE_ROUTE) $(CAPTURE_PNR) --speed $$grade --log $(CAPTURE_TEST)/grade$$grade.log \
+	    > $(CAPTURE_TEST)/grade$$grade.out 2>&1 || { echo "capture-test: grade $$grade failed"; exit 1; }; \
+	  grep -h "capture_route: DQ bit" $(CAPTURE_TEST)/grade$$grade.out | sort -k7 -n | tail -1 | sed "s/^/grade $$grade, longest: /"; \
+	done
+	if CAPTURE_ROUTE=0.50 $(CAPTURE_PNR) --speed 8 --log $(CAPTURE_TEST)/planted.log > $(CAPTURE_TEST)/planted.out 2>&1; then \
+	  echo "capture-test: a 0.50 ns bound was not refused"; exit 1; fi
+	grep -h "^RuntimeError: capture_route: .*no free route" $(CAPTURE_TEST)/planted.out
+	@echo "capture-test: every capture route within $(CAPTURE_ROUTE) ns on both grades; the planted 0.50 ns bound stopped the run"
+
+# ----------------------------------------------------------------------------
 # Release: every full-size run on one checkout, then one verdict
 # ----------------------------------------------------------------------------
-# Steps run side by side and each leaves STEP.log and STEP.rc. The summary
-# fails on any miss that flow/release_known.txt does not list.
+# Steps run side by side and each leaves STEP.log and STEP.rc, and each grade's
+# route and pad reports are copied to its own folder. The summary fails on a
+# miss that flow/release_known.txt does not list with its figures.
 RELEASE := $(BUILD)/release
 LONG    := clustered clustered-slow heavy homology-2k homology-8k
+GRADES  := 8 7
+
+# Eight place-and-route runs on one thread each and seven one-process
+# simulation steps fill the 15 cores.
+RELEASE_JOBS := 9
 
 release_lint      := $(MAKE) lint
 release_pins      := $(MAKE) pins
 release_synth     := $(MAKE) synth
-release_seeds     := $(MAKE) seeds
 release_gate      := $(MAKE) tb-gate
 release_fourstate := $(MAKE) tb-fourstate
-release_coverage  := $(MAKE) -f tb/top/Makefile tb-top-coverage BUILD=$(BUILD)
-release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD)
+release_coverage  := $(MAKE) -f tb/top/Makefile tb-top-coverage BUILD=$(BUILD) TBTOP_PAR=1
+release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD) TBTOP_PAR=1
 release_tbtop     := $(MAKE) -f tb/top/Makefile tb-top-build BUILD=$(BUILD)
-$(foreach run,$(LONG),$(eval release_$(run) := $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD)))
+$(foreach grade,$(GRADES),$(eval release_seeds-grade$(grade) := \
+  $(MAKE) seeds SPEED=$(grade) PNR_THREADS=1; status=$$$$?; mkdir -p $(RELEASE)/grade$(grade); \
+  for seed in 1 2 3 4; do for report in route_report io_report netlist; do \
+    cp $(BUILD)/pnr/grade$(grade)_seed$$$$seed/$$$$report.txt $(RELEASE)/grade$(grade)/seed$$$${seed}_$$$$report.txt; \
+  done; done; exit $$$$status))
 
-RELEASE_STEPS := lint pins synth seeds gate fourstate tbtop coverage full $(LONG)
+# A long run's make output shows five failing checks at most, so the whole
+# list is taken from its own log.
+LONG_LOGS := $(BUILD)/tbtop/long/$(or $(LONG_BASES),134217728)
+$(foreach run,$(LONG),$(eval release_$(run) := \
+  $(MAKE) -f tb/top/Makefile tb-top-$(run) BUILD=$(BUILD); status=$$$$?; \
+  grep -h "^FAIL " $(LONG_LOGS)/$(run)/long_$(run).log; exit $$$$status))
+
+RELEASE_STEPS := lint pins synth $(GRADES:%=seeds-grade%) gate fourstate tbtop coverage full $(LONG)
 
 # One build of each shared binary or file before the steps that use it
 $(RELEASE)/synth.rc: $(RELEASE)/lint.rc
-$(RELEASE)/seeds.rc $(RELEASE)/gate.rc: $(RELEASE)/synth.rc
+$(addprefix $(RELEASE)/,$(GRADES:%=seeds-grade%.rc) gate.rc): $(RELEASE)/synth.rc
 $(addprefix $(RELEASE)/,$(addsuffix .rc,coverage full $(LONG))): $(RELEASE)/tbtop.rc
 
 $(RELEASE)/%.rc:
 	@mkdir -p $(RELEASE)
 	@echo "release: $* started $$(date +%T)"
-	-$(release_$*) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
+	-($(release_$*)) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
 	@echo "release: $* ended $$(date +%T) with status $$(cat $@)"
 
 release:
 	rm -rf $(RELEASE) $(BUILD)/pnr
-	-$(MAKE) -k -j16 $(RELEASE_STEPS:%=$(RELEASE)/%.rc)
-	python3 flow/release_summary.py $(RELEASE) flow/release_known.txt $(BUILD)/pnr > $(RELEASE)/summary.txt; \
-	  status=$$?; cat $(RELEASE)/summary.txt; exit $$status
+	-$(MAKE) -k -j$(RELEASE_JOBS) $(RELEASE_STEPS:%=$(RELEASE)/%.rc)
+	python3 flow/release_summary.py $(RELEASE) flow/release_known.txt runs/whole_design_pnr.md \
+	  > $(RELEASE)/summary.txt; status=$$?; cat $(RELEASE)/summary.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -49,9 +49,10 @@ Targets outside CI:
 | Target | What it runs |
 |---|---|
 | `make synth` | synthesis of the whole design and its cell counts by unit |
-| `make pnr SEED=n SPEED=8` | sign-off place and route of the whole design on one seed, without an allow-fail option, then the routed timing, crossing and hold check (`flow/route_report.py`) and the pad delays against the I/O budgets (`flow/io_report.py`) |
-| `make seeds SPEED=8` | four seeds side by side |
-| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on any miss that `flow/release_known.txt` does not list |
+| `make pnr SEED=n SPEED=8` (or `SPEED=7`) | sign-off place and route of the whole design on one seed and grade, without an allow-fail option, with the read capture nets routed first and bounded (`flow/capture_route.py`), then the routed timing, crossing and hold check (`flow/route_report.py`) and the pad delays against the I/O budgets and the capture route bound (`flow/io_report.py`) |
+| `make seeds SPEED=8` (or `SPEED=7`) | four seeds side by side; both grades place and route the one netlist of `build/synth`, each in its own `build/pnr/gradeG_seedN` folders |
+| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds on each grade, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on a miss that `flow/release_known.txt` does not list, a figure worse than the one it records, or a listed timing miss that names fewer than three attempts |
+| `make capture-test` | the capture route bound on a test design of the 32 DQ pads, on both grades, with a planted bound that must stop the run |
 | `make model` | the Murphi models (rumur, C built with -O2 -mcx16) |
 | `make tb-gate` | the top-level smoke test on the synthesized netlist |
 | `make tb-fourstate` | the four-state power-on run on Icarus Verilog |
@@ -225,11 +226,17 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 7. **SDRAM read data is captured in fabric registers**, because an I/O cell
    takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
-   beside its pad, and the capture held on T1 to T4 with 0.56 to 0.68 ns of
-   setup and on U1 to U3 with 0.36 to 0.66 ns, but missed on U4 by 0.04 ns,
-   where one DQ input took a 1.79 ns route to its register
-   (`flow/io_report.py`, with the fast corner assumed at 0.6 of the routed
-   delay, which nextpnr does not give).
+   beside its pad. Before 25c9aa1 the router chose the pad-to-register
+   routes, and on U4 one DQ input took 1.79 ns and the capture missed by
+   0.04 ns. `flow/capture_route.py` now routes the 32 capture nets first on
+   their least-delay paths, locked against the router, within 1.20 ns, and
+   `flow/io_report.py` fails any routed image above that bound. The phase
+   moved to 123.75 degrees (7b5beea) so that one phase holds on both grades
+   (interface section 7.2). On W4 (grade 8, seed 4,
+   `runs/whole_design_pnr.md` section 18) the 32 routes were 0.40 to 0.78 ns
+   and the capture held with 1.44 ns of setup and 0.56 ns of hold. No
+   grade-7 image with the bound has been routed, and the fast corner is
+   assumed at 0.6 of the routed delay, which nextpnr does not give.
 8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
    rises one cycle ahead of the first write beat (WRITE at least CL + 10
    cycles after READ), and the first beat passed with 0.90 ns on S3, S4, T1
@@ -237,8 +244,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    after the edge (U1 to U4), inside one period.
 9. **The release run is on e6e7738, whose RTL does not close core_clk**
    (known issue 1); its summary passed with the seeds and the clustered run
-   as listed misses. The summary accepts a listed step whatever its figures,
-   so a new kind of miss in a listed step is seen only in the record.
+   as listed misses. `make release` now runs four seeds on each grade, and
+   its summary checks each listed miss against the figures and attempts
+   that `flow/release_known.txt` records. Read on e6e7738's grade-8 reports
+   it fails, because the sdram_clk miss names two whole-design attempts, not
+   three, and no grade-7 seed is listed (`runs/whole_design_pnr.md` section
+   16); the read capture miss now names S, T and W. The two-grade release
+   has not run, and the first grade-7 run (V1) had not finished routing.
 10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
     closure. SLOT_MASK answers BAD_ARG.
 11. **The pass count's wrap is tested with a preset count**, forced in
