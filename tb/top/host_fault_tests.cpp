@@ -597,7 +597,12 @@ void slot_builds_behind_abort(const Work& w, uint64_t seed) {
   unsigned at_once = 0;
   for (unsigned round = 0; round < 3; ++round) {
     host.start_pass(0);
+    host.auto_ack = true;
     host.wait_until([&] { return host.results().received() >= 1; }, pass_limit_ps(w), "a first result");
+
+    // An acknowledgement of the aborted pass sent after the ABORT would be
+    // answered ACK_RANGE, so the host stops acknowledging until the next pass
+    host.auto_ack = false;
     uint8_t abort_seq = host.send(bridge::command(bridge::ABORT, host.next_seq()));
     std::vector<std::pair<uint8_t, int>> loads;
     for (int slot : used) {
@@ -635,6 +640,7 @@ void slot_builds_behind_abort(const Work& w, uint64_t seed) {
     host.wait(10 * kUs);
   }
   host.watcher = nullptr;
+  host.auto_ack = true;
   EXPECT(at_once == 3, "the first SLOT_LOAD behind ABORT was taken in %u of 3 rounds", at_once);
 
   std::vector<uint32_t> status = host.read_regs(REG_SLOT_STATUS, alz::kSlots, "SLOT_STATUS");
