@@ -760,3 +760,60 @@ the path of U2 to U4 (0.40 ns clock to output, 10.25 ns to the LSR input).
 | Attempt | Commit | What changed | Read capture, seed 4 |
 |---|---|---|---|
 | W | 25c9aa1 | capture nets pre-routed on their least-delay paths and locked, bound 1.20 ns | R 0.78 ns; setup 1.44 ns, hold 0.56 ns at 123.75 degrees |
+
+## 19 First whole-design attempt on the grade-7 structure (X)
+
+Attempt X places the RTL of main at 92dd43a with the first registered paths
+of the structure for grade 7 (the 14-bit formatter compare, the registered
+lane FIFO level, the SDRAM command decisions registered a cycle ahead, the
+loader store port registered at both ends, up to 40c110b) and the host and
+reset fixes (up to c719ac5). The tree was merged at 0ad7009 in an
+integration folder, synthesized once and placed on both grades with seed 1,
+`make pnr SPEED=7 SEED=1` and `make pnr SPEED=8 SEED=1` side by side, the
+flow of 92dd43a with four placement threads, from 07:20 while other work
+loaded the machine. Grade 7 routed in about 85 minutes and grade 8 in about
+1 hour 50 minutes. Both packed to 67,622 TRELLIS_COMB (80 %) and 200 of 208
+DP16KD. The flow had neither the capture pre-route nor the new phase.
+
+From the two route reports:
+
+    clock          grade 7    grade 8     target
+    core_clk         77.76      91.97     100.00  missed on both
+    sdram_clk       122.29     143.02     133.33  missed on grade 7
+    ext_clk          87.56      96.60      75.00  met
+    bridge_clk      142.33     167.53     100.00  met
+    largest crossing against its bound: core_clk to ext_clk 7.84 ns of 10
+    (grade 7), osc_clk to sdram_clk 6.43 ns of 7.50 (grade 8)
+    hold violations reported: 0 on both
+
+core_clk stops on both grades at the formatter's frame decision: the sent
+count (grade 8) or the acknowledgement point (grade 7) through the 14-bit
+compare, the load decision, the abort and frame guards and a cursor enable,
+10.87 ns on grade 8 (22 cells, 7 of them carry) and 12.86 ns on grade 7. The
+compare is now short, but the decisions behind it were still one cycle of
+logic. sdram_clk on grade 7 stops at the controller's open-row compare
+(`bank_row` into `cur_phase`, 8.18 ns in eight LUT levels). ext_clk on
+grade 7 stops at the X-drop unit's drop loop into `best_end` (11.42 ns,
+met).
+
+The read capture was routed freely at the old phase. On grade 7 it fails
+the pad report: the routes span 0.46 to 1.74 ns and the setup margin at
+101.25 degrees is -0.44 ns, the case of design review finding G7-4. Read
+again with the flow of 25c9aa1 at 123.75 degrees and the 1.20 ns route
+bound (`python3 flow/io_report.py 7 ... 11 1.20`), the setup margin is
+0.03 ns and six capture routes lie above the bound, so the run would fail
+there too. On grade 8 the routes span 0.40 to 1.38 ns, with 0.37 ns of
+setup at 101.25 degrees, 0.84 ns at 123.75 degrees and three routes above
+the bound.
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| X | 0ad7009 | 14-bit formatter compare, registered lane FIFO level, SDRAM decisions a cycle ahead, loader store port registered | 77.76 / 91.97 MHz | 122.29 / 143.02 MHz |
+
+Each limiting path has a change in the next attempt (Y, section 20): the
+formatter's frame decisions read registered values and the cursor serves
+as the send point between frames (d2d2f32), the SDRAM controller sorts its
+return beats in a register and compares the request row at its take
+(77a32e3), the X-drop unit loads its best ends a cycle after the move
+(6fb4cbd), and the capture nets are pre-routed and bounded at the new
+phase (25c9aa1, 7b5beea). Seeds 2 to 4 of X were not run.
