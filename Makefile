@@ -176,8 +176,8 @@ PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
 # The read capture trails sdram_clk by CAPTURE_STEP eighths of a VCO cycle
 # (alz_clocks), and no DQ pad may take more than CAPTURE_ROUTE ns of routing
 # to its capture register. Both grades use the same phase and bound.
-CAPTURE_STEP  := 11
-CAPTURE_ROUTE := 1.20
+CAPTURE_STEP  := 9
+CAPTURE_ROUTE := 1.00
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)

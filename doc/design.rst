@@ -1016,7 +1016,7 @@ reset requests           core_clk        osc_clk         level, two-flop
 bridge pin clock         usb_clk_i       osc_clk         divided by 32, two-flop
 PLL C lock               bridge PLL      osc_clk         two-flop
 search registers         core_clk        ext_clk         held for the pass
-read data capture        sdram_rclk      sdram_clk       123.75 degrees, bounded
+read data capture        sdram_rclk      sdram_clk       101.25 degrees, bounded
 =======================  ==============  ==============  =======================
 
 The chunk abort clear is a four-phase handshake. The SDRAM side clears the

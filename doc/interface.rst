@@ -918,8 +918,8 @@ edge. The DQ drive enable is a fabric register on sdram_clk. The clock is
 forwarded through an output DDR cell (ODDRX1F) with D0 = 0 and D1 = 1, so it
 rises at the falling edge of sdram_clk, in the middle of the command and write
 data window. Read data are captured in fabric registers on sdram_rclk, which is
-PLL B's 133.33 MHz output shifted by 123.75 degrees (2.58 ns, one coarse and
-three fine steps of the 533.33 MHz VCO) on both grades. The capture cannot use the I/O input registers,
+PLL B's 133.33 MHz output shifted by 101.25 degrees (2.11 ns, one coarse and
+one fine step of the 533.33 MHz VCO) on both grades. The capture cannot use the I/O input registers,
 because an I/O cell has one clock and the DQ output registers use sdram_clk.
 The controller's capture register takes the data on the next sdram_clk edge. Counted from the edge that loads READ into the
 controller's command register, the first beat is in the capture register after
@@ -1021,32 +1021,35 @@ R + 0.36 <= P <= 0.6 r + 2.90 ns on grade 8 and R + 0.80 <= P <= 0.6 r +
 3.10 ns on grade 7.
 
 One set of sources builds both images, so one phase must hold on both
-grades, from R + 0.80 (grade 7 setup) to 0.6 r + 2.90 ns (grade 8 hold). The
-flow bounds R at 1.20 ns (see the end of this section), which fixes the low
-end at 2.00 ns. No DQ pad has reached a fabric register in less than
-0.40 ns of routing on grade 8, so the high end is at least 3.14 ns. P is the
-step of 0.23 ns nearest the middle of 2.00 to 3.14 ns,
-which is 2.58 ns (step 11, CAPTURE_FPHASE = 3). The margins at the limits of
+grades, from R + 0.80 (grade 7 setup) to 0.6 r + 2.90 ns (grade 8 hold). No
+DQ pad has reached a fabric register in less than 0.40 ns of routing on
+grade 8, so the high end is at least 3.14 ns. P is 2.11 ns (step 9,
+CAPTURE_FPHASE = 1), and the flow bounds R at 1.00 ns (see the end of this
+section), which leaves 0.31 ns of setup on grade 7. The middle of the window,
+2.58 ns (step 11), was tried and rejected, because the top-level testbench
+then lost the read data of a pass after a slowed PLL B loss
+(``abort_flag_kept``, 8 of 1,512 seeds released), a failure that 2.11 ns
+does not show and whose cause was not found. The margins at the limits of
 the bound are listed below.
 
 ===========================  ============================  =======  =======
-Check at P = 2.58 ns         Limit                         Grade 8  Grade 7
+Check at P = 2.11 ns         Limit                         Grade 8  Grade 7
 ===========================  ============================  =======  =======
-Read setup                   R = 1.20 ns                   1.02 ns  0.58 ns
-Read hold                    r = 0.40 ns                   0.56 ns  0.76 ns
-Read hold                    r = 0, no route               0.32 ns  0.52 ns
-Capture to sdram_clk         7.2 - P                       4.62 ns  4.62 ns
+Read setup                   R = 1.00 ns                   0.75 ns  0.31 ns
+Read hold                    r = 0.40 ns                   1.03 ns  1.23 ns
+Read hold                    r = 0, no route               0.79 ns  0.99 ns
+Capture to sdram_clk         7.2 - P                       5.09 ns  5.09 ns
 ===========================  ============================  =======  =======
 
-The earlier phase of 101.25 degrees (2.11 ns) left 0.11 ns of setup on grade 7
-at the bound and failed it above R = 1.31 ns.
+The pre-routed capture nets take 0.40 to 0.78 ns on grade 8 and 0.46 to
+0.90 ns on grade 7, so the routed margins exceed those at the bound.
 
 The capture registers launch on sdram_rclk and the controller's capture
 register takes the data on the next sdram_clk edge, 7.5 - P later. Both
 clocks come from PLL B at one frequency and a fixed phase, so this is a timed
 transfer between related clocks rather than an asynchronous crossing. After
 0.3 ns of clock skew, 7.2 - P remains for each of the 32 paths from the
-sdram_rclk edge, register and routing included (4.62 ns at 123.75 degrees).
+sdram_rclk edge, register and routing included (5.09 ns at 101.25 degrees).
 Hold is met because the data leave the capture registers P after the
 sdram_clk edge that could disturb them.
 
@@ -1085,6 +1088,6 @@ rows away, 3.17 ns from its pad. The router sees no timing on these inputs
 and once took 1.79 ns for a register beside its pad, so each capture net is
 then routed before any other net on its path of least delay and locked
 against rip-up (``flow/capture_route.py``). The run stops when a DQ pad has
-no free path within the 1.20 ns bound (CAPTURE_ROUTE). Every routed image is
+no free path within the 1.00 ns bound (CAPTURE_ROUTE). Every routed image is
 checked with its own routing delays R, r and E, and the pad report fails
 when a DQ route exceeds the bound or a margin is negative.

@@ -102,7 +102,7 @@ ext_clk      75 MHz       PLL A CLKOS                       ext_rst: core_rst, E
 sdram_clk    133.33 MHz   PLL B CLKOP, VCO 533.33 MHz;      sdram_rst: power-on, PLL B
                           leaves at H24 through an output   unlocked, SDRAM_RESET
                           DDR cell, inverted
-sdram_rclk   133.33 MHz   PLL B CLKOS, 123.75 degrees       none, capture registers only
+sdram_rclk   133.33 MHz   PLL B CLKOS, 101.25 degrees       none, capture registers only
                           after sdram_clk
 bridge_clk   100 MHz      pin W2 through PLL C, feedback    bridge_rst: power-on, bridge
                           through the global network        clock loss, BRIDGE_RESET,
@@ -203,10 +203,10 @@ On seeds 2 and 3 of the same run the read capture held with 0.36 and
 0.66 ns of setup. On seed 4 one DQ input was routed 1.79 ns to its capture
 register, though the register sits beside its pad, and the capture missed by
 0.04 ns (README known issue 7). The flow now routes each capture net first
-on its path of least delay and bounds it at 1.20 ns, and the capture phase is
-123.75 degrees on both grades. Read at that phase, the routes of U1 give
-0.89 ns of setup and 0.56 ns of hold, and those of U4 0.43 and 0.56 ns,
-though U4's 1.79 ns route is above the bound. The first write beat held with
+on its path of least delay and bounds it at 1.00 ns, and the capture phase is
+101.25 degrees on both grades (interface specification, section 7.2). U1 to
+U4 routed their capture nets freely, and U1, U2 and U4 have routes above the
+bound. The first write beat held with
 0.90 ns on all four seeds. The DQ drive enable rises
 one cycle ahead of the first beat, where the read-to-write turnaround
 leaves the bus free, so its fabric path has a whole period.

@@ -640,7 +640,7 @@ core_clk     100 MHz      PLL A, 600 / 6                front end, queues,
                                                         parser, registers
 ext_clk      75 MHz       PLL A, 600 / 8                extension units
 sdram_clk    133.33 MHz   PLL B, 25 x 16 / 3            SDRAM controller, mover
-sdram_rclk   133.33 MHz   PLL B, 123.75 degrees later   read data capture
+sdram_rclk   133.33 MHz   PLL B, 101.25 degrees later   read data capture
 bridge_clk   100 MHz      bridge device through PLL C,  bridge FIFO interface
                           may stop
 ===========  ===========  ============================  =========================

@@ -229,8 +229,8 @@ def self_test():
     cases = [
         ("routes and margins within budget", {}, 7, 0, "every margin positive"),
         ("one route above the bound", dict(capture_route=1.79), 8, 1,
-         "capture route 1.79 ns on sdram_dq_io[20] above the bound of 1.20 ns"),
-        ("route inside the bound, grade 7", dict(capture_route=1.19), 7, 0, "every margin positive"),
+         "capture route 1.79 ns on sdram_dq_io[20] above the bound of 1.00 ns"),
+        ("route inside the bound, grade 7", dict(capture_route=0.99), 7, 0, "every margin positive"),
         ("late DQ enable", dict(enable=10.0), 8, 1, "first write beat setup margin"),
         ("pad without I/O logic", dict(missing="sdram_a_o[4]"), 8, 1, "sdram_a_o[4] has no I/O logic"),
     ]
@@ -238,7 +238,7 @@ def self_test():
     for name, settings, grade, want, want_text in cases:
         lines = []
         routed, report = made_up(**settings)
-        status = judge(grade, routed, report, 11, 1.20, print=lambda *text: lines.append(" ".join(text)))
+        status = judge(grade, routed, report, 9, 1.00, print=lambda *text: lines.append(" ".join(text)))
         joined = "\n".join(lines)
         good = status == want and want_text in joined
         print("%-34s status %d  %s" % (name, status, "as expected" if good else "WRONG"))

@@ -81,10 +81,12 @@ module alz_clocks #(
   // PLL B: VCO 533.33 MHz, SDRAM 133.33 MHz and its capture phase
   // --------------------------------------------------------------------------
   // The capture clock trails by CAPTURE_CPHASE - 2 VCO cycles plus
-  // CAPTURE_FPHASE eighths, 1.375 cycles or 123.75 degrees, which the SDRAM
-  // timing budget chose to hold on grades 8 and 7 alike.
+  // CAPTURE_FPHASE eighths, 1.125 cycles or 101.25 degrees, which holds on
+  // grades 8 and 7 alike with the capture routes bounded at 1.00 ns. A
+  // later phase of 123.75 degrees lost read data after a slowed PLL B loss
+  // in the top-level testbench, so it is not used.
   localparam int CAPTURE_CPHASE = 3;
-  localparam int CAPTURE_FPHASE = 3;
+  localparam int CAPTURE_FPHASE = 1;
 
   logic pll_b_feedback;
 

@@ -160,7 +160,8 @@ Two parts of the flow now bound R:
   capture nets from its pad to its register on the path of least delay
   through free wires, within four tiles of both, binds it locked, so that
   router1 neither rips it up nor moves it, and stops the run if no path
-  stays within CAPTURE_ROUTE (1.20 ns, set in the Makefile). The delay is
+  stays within CAPTURE_ROUTE (1.20 ns when first set, 1.00 ns since
+  section 9, set in the Makefile). The delay is
   checked again with nextpnr's own net delay after binding, because the
   search adds pip delays only.
 - `flow/io_report.py` takes the bound as its fifth argument and fails any
@@ -217,7 +218,31 @@ of setup, but U1, U2 and U4 routed a DQ input above the bound, which the
 pad report now fails. The 0.56 ns of hold is the same on all four, because
 r is the 0.40 ns route of the pads nearest their registers.
 
-## 9 Not run
+## 9 Phase back to 101.25 degrees
+
+The top-level short set on the merged tree of 677be20, the first to hold
+both the phase of 7b5beea and the shared-limits check of the loader, failed
+`abort_flag_kept`: after the second PLL B loss, with the outputs slowed and a
+SOFT_RESET inside the SDRAM reset, the pass over the rewritten buffer
+released 8 seeds against the model's 1,512 and reported none of its 28
+pairs. The same test had passed on each branch alone. Two copies of that tree
+built side by side settled the cause:
+
+| Copy of 677be20 | CAPTURE_FPHASE | SDRAM RTL | abort_flag_kept |
+|---|---|---|---|
+| as committed | 3 (123.75 degrees) | registered decisions of 77a32e3 | failed, 8 of 1,512 seeds |
+| phase back | 1 (101.25 degrees) | registered decisions of 77a32e3 | passed |
+| SDRAM RTL back | 3 (123.75 degrees) | that of 92dd43a | failed, 8 of 1,512 seeds |
+
+The phase alone decides it, so the capture went back to step 9, 2.11 ns,
+and CAPTURE_ROUTE fell from 1.20 to 1.00 ns, which keeps 0.31 ns of grade-7
+setup at the bound (interface specification, section 7.2). Why the later
+phase loses data after a slowed loss was not found, and neither the PLL
+stand-in nor the harness's read window was changed. The pre-routed capture
+nets (0.40 to 0.78 ns on grade 8, 0.46 to 0.90 ns on the grade-7 test
+design) lie inside the new bound.
+
+## 10 Not run
 
 - V1 (grade 7) was still routing when this record was written, so no
   grade-7 routed pad delay exists. The grade-7 column of the table in
