@@ -308,3 +308,31 @@ faults use, starts its PLL A loss too late in the pass ("PLL A loss not in
 mid-pass") on 58f30a7 as on e6e7738; the planted runs look only for their own
 message, so this does not hide a miss, but the case does not exercise a
 mid-pass loss.
+
+## 7 The merged tree of the grade-7 structure
+
+The host and reset fixes, the first-cycle checks, exact-run suppression with
+the shared-limits refusal, the registered formatter, loader and SDRAM paths,
+the X-drop changes and the flow for both grades were merged on main from
+0ac95e1 to 677be20. Two short sets on the merged trees each failed one run
+that had passed on its own branch, and each failure was followed to its
+cause.
+
+| Tree | Command | Runs failed | Cause | Fix |
+|---|---|---|---|---|
+| 0ac95e1 | `make -f tb/top/Makefile tb-top-short TBTOP_PAR=6`, 8 min 34 s | `host_slot_abort`: "RESULT_ACK seq 106 answered with ERROR code 5" | the harness kept acknowledging after its ABORT, and with the longer SLOT_LOAD an acknowledgement of the aborted pass reached the card after the ABORT, which answers ACK_RANGE as the interface requires | 677be20: the test holds its acknowledgements from the ABORT to the next pass, as the other ABORT tests do |
+| 677be20 | `.ci/run` on a clean clone, 22 min 9 s beside the release run | `abort_flag`: "seeds released 8/8, model 1512/1512", 0 of 28 pairs after the second PLL B loss | the capture phase of 123.75 degrees (`runs/io_timing.md` section 9) | 54aa249: the phase back at 101.25 degrees |
+
+The planted `stray_word` fault, which a 34-cycle longer SLOT_LOAD had hidden
+on the suppression branch, is caught again on the merged tree ("1 card
+words discarded with 0 dropped frames"), because the `basic` case of
+pll_a_loss now loses PLL A in mid-pass. The short set of 0ac95e1 held 45
+runs and 59 tests, and its 30 planted harness faults were all caught.
+
+`.ci/run` on a clean clone of 54aa249, with the phase back, passed in
+27 min 56 s while the release run of 677be20 and eight place-and-route runs
+shared the machine (load 17 to 22 on 15 cores): 45 short runs with 59 of 59
+tests and nothing listed, 30 of 30 planted harness faults caught, the unit
+testbenches and their planted faults, the model tests, the planted bugs of
+`tests/mutants.tsv` (4 caught, 1 listed as equivalent) and the packed
+design. Alone on the machine the same set took 10 min 37 s on e6e7738.
