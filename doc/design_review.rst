@@ -268,7 +268,8 @@ pulse.
      - Section 10 gives both loads; the SDRAM total at the densest load is
        164 to 228 MB/s against 265 MB/s all-miss.
      - ``tb-top-clustered`` in the release run of e6e7738: 1.9002 bases per
-       core cycle, 3,523,932 queue freeze cycles
+       core cycle, 3,523,932 queue freeze cycles; with exact-run suppression
+       in the release run of 677be20: 1.9751, 846,364
      - open, the densest load stalls (README known issues)
    * - R3-9
      - The command payload buffer's block RAM was missing from the totals.
@@ -557,8 +558,9 @@ the RTL with the fault planted.
        ``dispatch-rate-suppressed``: 0.0749 seeds per cycle per lane at the
        densest load, none waiting more than 3 cycles at each fetch latency
        (``runs/area_dispatch.md`` section 8)
-     - answered by suppression; the full-length clustered run is in
-       the README
+     - answered in the unit; the full-length clustered run still
+       freezes the queue (1.9751 bases per core cycle, release run of
+       677be20)
    * - D-4
      - A miss replay whose rewound pop is cleared by the lane flush loses the
        missed seed and fires the next one.

@@ -40,9 +40,10 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit e6e7738 passed in 10 min 37 s on the
-development machine (15 cores), the package step included, with nothing
-else running.
+`.ci/run` on a clean clone of commit 54aa249 passed in 27 min 56 s on the
+development machine (15 cores) while a release run and eight place-and-route
+runs shared it (load 17 to 22), the package step included. Alone on the
+machine it took 10 min 37 s on e6e7738 (`runs/top_level_tests.md` section 7).
 
 Targets outside CI:
 
@@ -76,22 +77,24 @@ a full device takes that back.
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Bit-exact model | met | 11 test programs pass, 2,351 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` on 8e578c0, `make model-full` on ab3f1ef; `runs/model_suppression.md` |
-| Full-size model run | met | 7,096 pairs on 128 Mbases in 1.07 s; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input, the dual-clock FIFO's among them | `make ci` on the trees of 64295d3 and 1fded77; see each `tb/*/` |
-| Top-level testbench, short set | met | 34 of 34 runs, 48 of 48 tests, nothing listed; 28 of 28 planted harness faults caught | `make -f tb/top/Makefile tb-top-short` on 9e9a579 (`runs/reset_port_tests.md` section 8); 33 runs on a clean clone of e6e7738 in `.ci/run` (`runs/top_level_tests.md`) |
+| Full-size model run | met | 7,096 pairs (4 % divergence) and 7,125 (12 %) on 128 Mbases, and 161,032 on the clustered chunk, each the same with and without suppression; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9; `runs/model_suppression.md` |
+| Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` section 8 |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 54aa249 |
+| Top-level testbench, short set | met | 45 of 45 runs, 59 of 59 tests, nothing listed; 30 of 30 planted harness faults caught | `.ci/run` on a clean clone of 54aa249; `runs/top_level_tests.md` section 7 |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
-| Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs | `runs/host_faults.md` section 5 |
-| No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle and refused, the receive FIFO took its word in the first cycle after its own hold, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
-| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | `runs/release_1_0.md`, release run of e6e7738 |
-| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 698 cycles (0.0010 %), 10,753 pairs each once | `runs/release_1_0.md`, release run of e6e7738 |
+| Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
+| No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
+| Review cases of the grade-7 structure | met | `newer_diagonal`, `store_rewrite` and `abort_extension` pass, and each fails on a copy of the RTL with its fault planted | `runs/structure_review_checks.md`; `doc/design_review.rst` section 10 |
+| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of 677be20 (`runs/release_1_0.md`) |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 721 cycles (0.0011 %) | release run of 677be20 |
 | Protocol models | met | 10 runs, 0.3 to 8.9 million states, 22 to 210 s on a loaded machine; 16 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a (host link) and 0857359 (dispatcher); `runs/host_link_model.md`, `doc/protocol_models.rst` |
-| Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent; one row retired with the logic it named | `make mutants` on the tree of 64295d3 |
-| Line coverage under the top-level testbench | met | 98.2 % of 3,802 lines (at least 90 % required, checked) | `runs/release_1_0.md`, release run of e6e7738 |
-| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case (a pass with results, a SOFT_RESET, a second pass) equal to the model, 155,425 core cycles; a planted wrong pair caught | `runs/release_1_0.md`, release run of e6e7738 |
-| Four-state run after reset | met | idle, REG_WRITE, a CHUNK_WRITE and PASS_START: 340,610 clock edges, 14 SDRAM commands, no unknown control output or address (the bank address on MODE REGISTER SET was fixed in 1fded77) | `runs/release_1_0.md`, release run of e6e7738; `runs/gate_and_fourstate.md` |
+| Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent | `.ci/run` on a clean clone of 54aa249 |
+| Line coverage under the top-level testbench | met | 98.1 % of 3,938 lines (at least 90 % required, checked) | release run of 677be20, whose short set failed `abort_flag` at the capture phase of 123.75 degrees |
+| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model, 155,425 core cycles; a planted wrong pair caught | release run of 677be20 |
+| Four-state run after reset | met | 340,614 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of 677be20 |
 
-### Timing, out of context, grade 8
+### Timing, out of context
 
 | Unit | Clock | Aim | Fmax (seeds) | Status | Record |
 |---|---|---|---|---|---|
@@ -117,11 +120,13 @@ and 134.79 (each met on one seed), the SDRAM unit 184.81 and 181.06 (met,
 dispatcher reaches 118.89 MHz on seed 1 with exact-run suppression (missed).
 The X-drop unit's 128.9 to 130.6 MHz (met) is from an earlier run.
 
-### Whole design, grade 8
+### Whole design
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 45,632 LUT4, 2,580 CCU2C, 1,377 DPR16X4, 38,575 FF, 199 of 208 EBR, 2 MULT18X18D; 60,246 logic cells, 72 % of the device | `.ci/run` on a clean clone of 1d7c0cf; `runs/whole_design_pnr.md` section 9 |
+| Synthesis and packing | met | 51,012 LUT4, 3,213 CCU2C, 1,835 DPR16X4, 45,304 FF, 201 of 208 EBR; 70,060 logic cells after packing, 83 % of the device | release run of 677be20 (`runs/release_1_0.md`) |
+| Place and route, attempt Y, both grades | placed on four seeds per grade, not routed | router1 stopped after 1.3 to 2.1 hours on every seed with 22,845 to 144,305 overused wires; placer estimates core_clk 66.26 to 77.92 MHz (grade 8) and 61.80 to 65.24 (grade 7); capture nets pre-routed within the bound on all eight; 70,060 logic cells (83 %) | `runs/whole_design_pnr.md` section 20 |
+| Place and route, attempt X, both grades | routed on seed 1, core_clk missed | grade 7: core_clk 77.76, sdram_clk 122.29, ext_clk 87.56, bridge_clk 142.33 MHz, read capture -0.44 ns (routed freely); grade 8: core_clk 91.97, sdram_clk 143.02, ext_clk 96.60, bridge_clk 167.53 MHz; every crossing within its bound; no hold violation reported; 67,622 logic cells (80 %) | `runs/whole_design_pnr.md` section 19 |
 | Place and route, release run of e6e7738 | routed on four seeds, core_clk missed | core_clk 94.49, 94.64, 94.39, 96.73 MHz; sdram_clk 126.63 and 120.70 on seeds 2 and 3 (met on 1 and 4 at 140.83 and 144.99); ext_clk 90.05 to 101.56; bridge_clk 168.18 to 184.74; every crossing within its bound; no hold violation reported; pad report passed on seeds 1 to 3, read capture 0.04 ns short on seed 4; 67,615 logic cells (80 %) | `runs/whole_design_pnr.md` section 15, runs U1 to U4 |
 | Place and route, release run of 58f30a7 | routed on four seeds, core_clk missed | core_clk 93.41, 95.07, 96.01, 89.21 MHz; sdram_clk 126.44 on seed 2 (met on 1, 3, 4 at 134.16 to 144.74); ext_clk 98.49 to 107.92; bridge_clk 140.57 to 179.66; every crossing within its bound; no hold violation reported; pad report passed on all four; 67,583 logic cells (80 %) | `runs/whole_design_pnr.md` section 14, runs T1 to T4 |
 | Place and route, release run of fc94ed1 | routed on three seeds, core_clk missed | core_clk 90.88, 98.28, 91.73 MHz on seeds 1, 2, 4; ext_clk 93.71 to 100.11, sdram_clk 135.70 to 148.19, bridge_clk 170.07 to 180.86; 67,321 logic cells (80 %); seed 3 still routing | `runs/whole_design_pnr.md` section 12, runs R1, R2, R4 |
@@ -129,130 +134,118 @@ The X-drop unit's 128.9 to 130.6 MHz (met) is from an earlier run.
 | Place and route, earlier | routed, two clocks missed | 1d7c0cf seed 1 routed in 37 min (55 min in all): core_clk 74.80 MHz against 100, sdram_clk 122.62 against 133.33, ext_clk 87.20 against 75, bridge_clk 177.71 against 100; seed 2: core_clk 85.01, sdram_clk 122.79, ext_clk 86.38; 63deac1 on four seeds: core_clk 84.14 to 87.06, sdram_clk 119.67 to 150.69 (met on seeds 3 and 4), ext_clk 76.80 to 94.11, bridge_clk 144.30 to 183.49; every crossing within its bound; no hold violation reported; bitstreams written | `runs/whole_design_pnr.md` runs N1, N2 and O1 to O4 |
 | Pins and I/O standards | met | 104 port bits on their pins, LVCMOS33 | `make pins` |
 
-## Release 1.0
+## Release 1.0 and the grade-7 image
 
-Release 1.0 is the grade-8 image. `make release` ran on a clean clone of
-e6e7738 (`runs/release_1_0.md`), whose RTL is that of main. Its summary
-passed with two listed misses. Release 1.0 is not met: core_clk misses
-100 MHz on every seed, sdram_clk misses on two seeds, the read capture
-misses on one, and the lanes stall at the densest load. Every figure below
-comes from that run.
+Release 1.0 is the grade-8 image, and release 2.0 the grade-7 image of the
+same sources. `make release` ran on a clean clone of 677be20 from 09:00
+(`runs/release_1_0.md`). Its RTL differs from main's only in the read
+capture phase, which 54aa249 set back from 123.75 to 101.25 degrees after the
+run's own short set failed at 123.75. The release's grade-7 seeds were
+stopped at their start and run on a clean clone of 54aa249 instead. Neither
+release is met. Every figure below comes from those two clones.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | missed | core_clk 94.49, 94.64, 94.39 and 96.73 MHz against 100 on seeds 1 to 4; sdram_clk 126.63 and 120.70 MHz on seeds 2 and 3, met on 1 and 4; ext_clk and bridge_clk met on all four |
-| Hold | no violation reported | nextpnr's ECP5 model takes the global clock skew as zero |
-| Crossings | met | largest against its bound sdram_clk to ext_clk 4.68 ns of 7.5 (seed 3); core_clk to ext_clk 3.78 to 4.79 ns of 10; read capture to sdram_clk 1.12 to 1.66 ns of 4.6 |
-| Pad timing | missed on one seed | read capture setup 0.36 to 0.66 ns and hold 1.03 ns at 101.25 degrees on seeds 1 to 3, -0.04 ns on seed 4 (one DQ input routed 1.79 ns); first write beat 0.90 ns and bridge enables inside one period on all four |
-| Bitstream | packed | all four seeds |
-| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 698 cycles, no stall |
+| Routed clocks, grade 8 | missed, not routed | four seeds placed and stopped unrouted after 2.0 to 2.1 hours of router1 (attempt Y); on attempt X, seed 1: core_clk 91.97 MHz, sdram_clk 143.02, ext_clk 96.60, bridge_clk 167.53, every crossing within its bound, no hold violation reported |
+| Routed clocks, grade 7 | missed, not routed | four seeds of 54aa249 placed and stopped unrouted after 1.3 to 1.4 hours (attempt Y); on attempt X, seed 1: core_clk 77.76 MHz, sdram_clk 122.29, ext_clk 87.56, bridge_clk 142.33, read capture -0.44 ns with the capture routed freely |
+| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 721 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
-| Densest load, acknowledged every 1.5 ms | missed | 1.9002 bases per core cycle, 3,523,932 queue freeze cycles |
-| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7909, 7,834,067 queue freeze cycles |
-| Line coverage | met | 98.2 % of 3,802 lines |
+| Densest load, acknowledged every 1.5 ms | missed | 1.9751 bases per core cycle, 846,364 queue freeze cycles (1.9002 and 3,523,932 without suppression on e6e7738) |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7932 bases per core cycle, 7,737,791 queue freeze cycles |
+| Line coverage | met | 98.1 % of 3,938 lines |
 | Netlist smoke test | met | `resets.soft` on the hull case, planted pair caught |
-| Four-state run | met | idle, a chunk write and a pass start, no unknown control output or address |
+| Four-state run | met | no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
-crossings and the pad figures are in `doc/pins.rst`. The placement of seed 1 of e6e7738,
-one square per tile, coloured by the unit that holds most of its cells (front
-end red, extension units green, dispatcher blue, host purple, loader cyan,
-SDRAM unit magenta, formatter olive, pad logic brown, smaller core blocks
-orange):
+crossings and the pad figures are in `doc/pins.rst`. No seed of attempt Y routed, so the
+placement picture is that of attempt X on grade 7, seed 1, one square per
+tile, coloured by the unit that holds most of its cells (front end red,
+extension units green, dispatcher blue, host purple, loader cyan, SDRAM unit
+magenta, formatter olive, pad logic brown, smaller core blocks orange):
 
-![Placement of e6e7738, seed 1, grade 8](runs/images/placement_grade8.png)
+![Placement of attempt X, grade 7, seed 1](runs/images/placement_grade7.png)
+
+The grade-8 picture of e6e7738, seed 1, is `runs/images/placement_grade8.png`.
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on the routed design**, after six
-   whole-design attempts that each answered the limiting paths of the routed
-   reports (`runs/whole_design_pnr.md` sections 10 to 15): registered status
-   flags (O1 to O4, 84.14 to 87.06 MHz), registered block RAM reads (P1 to
-   P4, 83.74 to 94.14), the dispatcher, arbiter and X-drop reworks (R1, R2,
-   R4, 90.88 to 98.28), the registered arbiter take and lane FIFO skid read
-   (S3, S4, 87.57 and 97.92), the split take loop (T1 to T4, 89.21 to 96.01)
-   and the registered loader rank, fault flags and search-register copies
-   (U1 to U4, 94.39 to 96.73). The best figure is 98.28 MHz (R2), and 96.73
-   MHz (U4) on the present RTL. Each attempt moved the limit to another path
-   of 8 to 9 ns of routing on 2 to 3 ns of logic at 80 % fill. On U2 to U4
-   it is the formatter's 32-bit difference of its report and send points,
-   compared with the largest frame (10 levels). On U1 it is a loader
-   handshake through the host into the copy FIFO's write enable, which
-   crosses the die three times. sdram_clk missed on U2 (126.63 MHz, the lane
-   FIFO's Gray-to-binary write level) and U3 (120.70 MHz, the controller's
-   command timers), and met on U1 and U4 by 6 to 9 %. The design fills 80 %
-   of the device. All four paths are answered in b6a0703 to 77a32e3 (the
-   formatter's differences cut to 13 and 14 bits with its frame decisions
-   registered, the loader's store port registered at both ends, the lane
-   level registered, the SDRAM commands decided a cycle ahead), timed out of
-   context only; no whole-design run has been made on them.
-2. **Grade 7, a hold analysis with clock skew and a board test were not
-   run.** nextpnr reported no hold violation on any routed seed, but its ECP5
+1. **core_clk misses 100 MHz on both grades.** On the grade-8 structure six
+   whole-design attempts (O to U, `runs/whole_design_pnr.md` sections 10 to
+   15) each answered the limiting paths of the routed reports and moved the
+   limit to another path of 8 to 9 ns of routing on 2 to 3 ns of logic at
+   80 % fill. The best figure was 98.28 MHz (R2), and 96.73 MHz on e6e7738
+   (U4). On the structure for grade 7 two attempts have run. X (section 19)
+   reached 77.76 MHz on grade 7 and 91.97 MHz on grade 8, both limited by
+   the formatter's frame decision behind its now 14-bit compare, which d2d2f32
+   registers. Y (section 20) answered those paths but packed to 83 % of the
+   device and routed on no seed of either grade, so it gives no figure.
+2. **sdram_clk misses 133.33 MHz on grade 7.** X reached 122.29 MHz on
+   grade 7, limited by the controller's open-row compare (answered in
+   77a32e3), and 143.02 MHz on grade 8 (met). Y did not route.
+3. **The release summary fails, and no image of the present RTL is
+   routed.** `make release` on a clean clone of 677be20
+   (`runs/release_1_0.md`) placed four grade-8 seeds, and four grade-7 seeds
+   ran on 54aa249, whose RTL differs only in the capture phase. At 83 %
+   fill none of the eight routed in 1.3 to 2.1 hours, so there is no
+   routed clock, crossing, pad report or bitstream of the present RTL, and
+   the summary fails on the unrouted seeds. The misses of the new structure
+   stand on two whole-design attempts (X and Y), not the three that a
+   missed target needs, and `flow/release_known.txt` still lists the misses
+   of e6e7738.
+4. **Release 2.0 is not built beyond exact-run suppression.** The word
+   masks are in the model only (SLOT_MASK answers BAD_ARG, and the mask bit
+   of review finding G7-2 is not in the RTL). The register trees of fixed
+   latency for pass start, abort, core reset and freeze, with their lowered
+   marks and overflow assertions (G7-3, S-5, S-8), the slot-local table
+   block RAMs with a registered tag compare, and the fill of 70 % (S-9) are
+   not built. The packed design holds 70,060 logic cells (83 %), up from
+   67,622 (80 %) on X, and the fill is what stopped attempt Y.
+5. **A hold analysis with clock skew and a board test were not run.**
+   nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
-3. **Logic above the requirements' LUT estimates.** The dispatcher alone is
-   11,994 logic cells after its rework (7,046 before), against 3,000 for the
-   filter and formatter together, mostly its two 32-entry wait rings. The
-   credit stream adds about 1,900 cells to the front end, whose 64 window
-   units were already 16,756 LUT equivalents against 7,700. The whole design
-   packs to 67,615 logic cells (80 %) on e6e7738.
-4. **Front end out of context at 118.86, 116.54 and 110.13 MHz against
-   133 MHz** (`runs/ooc_front.md` sections 12 and 13). The take loop no longer
-   limits it. The lanes' lockstep feed, a window test inside one unit and a
-   word table's tag compare behind its block RAM do. Registering the tag
-   compare made one seed slower (93.71 MHz), because the compare reads three
-   block RAMs spread across the die, and was taken out.
-5. **Dispatcher out of context at 137.84, 131.20 and 132.31 MHz against
-   133 MHz**, met on one seed of three (`runs/ooc_dispatch.md` section 6),
-   limited by the replay request, the allocation, the refill grant and the
-   free list's count. With exact-run suppression seed 1 gives 139.33 MHz on
-   grade 8 and 118.89 MHz on grade 7, the latter limited by the same refill
-   path (section 7); seeds 2 and 3 were not run.
-6. **The dispatcher keeps up with the densest load only with exact-run
-   suppression, and the full-length clustered run was not repeated with it.**
-   Without suppression the unit test gives 0.929 and 0.930 seeds per cycle
-   with 60-cycle extensions, but 0.658, 0.387 and 0.267 after 47, 147 and
-   247-cycle fetches against the 0.9 needed (review findings D-2, D-3, D-6),
-   and the release run of e6e7738 stalled the clustered load at 1.9002 bases
-   per core cycle (3,523,932 queue freeze cycles). Suppression leaves 0.075
-   seeds per cycle per lane of back-to-back 100-base homologies at 95 %
-   identity, and the dispatcher takes each of them within 3 cycles of its
-   arrival at all three fetch latencies (`runs/area_dispatch.md` section 8).
-   Offered back to back, the same seeds are taken at 0.151 per cycle. The
-   `dispatch-rate-fetch` target keeps the unsuppressed stream and still
-   fails as a listed miss.
-7. **SDRAM read data is captured in fabric registers**, because an I/O cell
-   takes one clock and the DQ output registers use sdram_clk
-   (`runs/io_timing.md`). `flow/preplace.py` fixes each capture register
-   beside its pad. Before 25c9aa1 the router chose the pad-to-register
-   routes, and on U4 one DQ input took 1.79 ns and the capture missed by
-   0.04 ns. `flow/capture_route.py` now routes the 32 capture nets first on
-   their least-delay paths, locked against the router, within 1.20 ns, and
-   `flow/io_report.py` fails any routed image above that bound. The phase
-   moved to 123.75 degrees (7b5beea) so that one phase holds on both grades
-   (interface section 7.2). On W4 (grade 8, seed 4,
-   `runs/whole_design_pnr.md` section 18) the 32 routes were 0.40 to 0.78 ns
-   and the capture held with 1.44 ns of setup and 0.56 ns of hold. No
-   grade-7 image with the bound has been routed, and the fast corner is
-   assumed at 0.6 of the routed delay, which nextpnr does not give.
-8. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
-   rises one cycle ahead of the first write beat (WRITE at least CL + 10
-   cycles after READ), and the first beat passed with 0.90 ns on S3, S4, T1
-   to T4 and U1 to U4. The bridge's enables reach their pads 6.32 to 7.32 ns
-   after the edge (U1 to U4), inside one period.
-9. **The release run is on e6e7738, whose RTL does not close core_clk**
-   (known issue 1); its summary passed with the seeds and the clustered run
-   as listed misses. `make release` now runs four seeds on each grade, and
-   its summary checks each listed miss against the figures and attempts
-   that `flow/release_known.txt` records. Read on e6e7738's grade-8 reports
-   it fails, because the sdram_clk miss names two whole-design attempts, not
-   three, and no grade-7 seed is listed (`runs/whole_design_pnr.md` section
-   16); the read capture miss now names S, T and W. The two-grade release
-   has not run, and the first grade-7 run (V1) had not finished routing.
-10. **Release 2.0 is not started:** no word masks in the loader and no grade-7
-    closure. SLOT_MASK answers BAD_ARG.
+6. **Logic above the requirements' LUT estimates.** After exact-run
+   suppression the dispatcher is 11,028 LUT equivalents against 3,000 for
+   the filter and formatter together, the front end 31,795 against 17,300
+   for the word tables and window units, and the loader 2,529 against 1,500
+   (`runs/area_dispatch.md`). The X-drop array grew to 17,441 logic cells
+   with its registered best ends (`runs/ooc_ext.md` section 9). The wait
+   ring stays at 32 entries, because 16 gave 2,119 wait misses at the
+   247-cycle fetch.
+7. **Units alone below their aim.** The front end reaches 118.86, 116.54
+   and 110.13 MHz on grade 8 against 133 MHz (`runs/ooc_front.md` sections
+   12 and 13), limited by the lanes' lockstep feed, a window test and a word
+   table's tag compare behind its block RAM, and was not timed on grade 7.
+   The dispatcher reaches 139.33 MHz on grade 8 (seed 1 only) and 118.89 and
+   126.94 MHz on grade 7, limited by the reserved-unit refill and the feed
+   queue's read address. The loader (122.85 and 133.19 MHz) and the host
+   (129.50 and 134.79 MHz) meet 133 MHz on grade 7 on one seed of two.
+8. **The clustered densest load still stalls.** With exact-run suppression
+   the release run gave 1.9751 bases per core cycle and 846,364 queue freeze
+   cycles where the specification allows none (1.9002 and 3,523,932 on
+   e6e7738), with every pair equal to the model. Suppression leaves about
+   0.04 seeds per lane per cycle for the filter, and the dispatcher unit test
+   keeps up with such a stream at every fetch latency, so the remaining
+   freeze comes from how the front end and the queue feed the dispatcher in
+   the clusters, which was not traced. Past 2 % coverage (acknowledged every
+   4.5 ms) the stalls are counted: 1.7932 bases per core cycle.
+9. **SDRAM read data are captured in fabric registers**, because an I/O
+   cell takes one clock and the DQ output registers use sdram_clk
+   (`runs/io_timing.md`, confirmed in the Trellis tile database by
+   `runs/structure_review_checks.md`). `flow/capture_route.py` routes the 32
+   capture nets first on their least-delay paths, locked, within 1.00 ns,
+   and `flow/io_report.py` fails any image above that bound. The phase is
+   101.25 degrees on both grades. A phase of 123.75 degrees, the middle of
+   the two grades' window, lost the read data of a pass after a slowed PLL B
+   loss in the top-level testbench (`abort_flag_kept`), and the cause was
+   not found (`runs/io_timing.md` section 9). The fast corner is assumed at
+   0.6 of the routed delay, which nextpnr does not give.
+10. **The SDRAM DQ drive enable is one fabric register for 32 pads.** It
+    rises one cycle ahead of the first write beat (WRITE at least CL + 10
+    cycles after READ), and the first beat held with 0.77 to 0.90 ns on
+    every routed seed since S3.
 11. **The pass count's wrap is tested with a preset count**, forced in
     simulation, not with 65,536 passes.
 12. **Two ports take transfers while the logic behind them is held, by
@@ -260,7 +253,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     are taken and dropped while the bridge domain is down and replayed after
     RESUME, and the loader's writes to the word tables, NEXT lists and slot
     configurations are not gated by the ABORT holds, where the order is free
-    (section 1.4, `slot_builds_behind_abort`).
+    (`slot_builds_behind_abort`).
 13. **The protocol models check one fault kind per run**, because the full
     models ran past five minutes. The host link's link_loss run holds two
     results and one retention record, and its chunk runs send each result
@@ -268,11 +261,12 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     The dispatcher model has one lane, so the refill of two lanes (review
     finding D-6) is outside it, and so are an ext reset with an issue held
     in a stage (D-5) and the oldest-survivor rule across the wait ring's
-    wrap (`doc/protocol_models.rst` section 3.4). Its
-    passing runs were cut to stay under five minutes: suppression is checked
-    with one unit and no ext reset, the ext reset with two seeds, and two
-    units with three seeds only without a reset. The exact-run test on the
-    bases is abstracted in the model and checked by the unit testbenches.
+    wrap. Suppression is checked with one unit and no ext reset, the ext
+    reset with two seeds, and two units with three seeds only without a
+    reset. The exact-run test on the bases is abstracted in the model and
+    checked by the unit testbenches. The host-link model has no SOFT_RESET,
+    EXT_RESET or clear of the abort flag, so the rule for actions after an
+    ACK and the abort ticket are checked by the top-level tests alone.
 14. **Weaknesses seen and left:**
     - every ABORT runs the whole clearing, so PASS_START is BUSY for up to
       290 core cycles after any ABORT and RESUME is answered IN_RESET for up
@@ -301,20 +295,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       the commit status within a few cycles of the reset's end;
     - stop reports are read word by word as the frame is sent, so counters
       can advance between its words (interface section 5);
-    - the top-level pll_a_loss test took the cut frame's words, which the
-      host discards one at a time, for stray words, so it passed only while
-      the PLL A unlock fell between frames; it now excuses at most one
-      frame's words, and the planted `stray_word` fault shows the check,
-      but a stray word in a run that cuts a frame is excused with that
-      frame's words;
+    - a stray card word in a pll_a_loss run whose PLL A unlock cuts a RESULTS
+      frame is excused with that frame's words (the planted `stray_word`
+      fault is caught on the mid-pass loss of the `basic` case);
     - a RESUME whose action follows a bridge reset has no effect that the
       pins show, because the pass freezes again and the replay is dropped,
       so its test reads the host unit's replay pulse; a host that lost the
       ACK of RESUME or a reset command sends it again;
-    - the Murphi host-link model has no SOFT_RESET, EXT_RESET or clear of
-      the abort flag, and takes the action of RESUME before its reply, so the
-      rule for actions after an ACK and the abort ticket are checked by the
-      top-level tests alone;
     - a NEXT list that ends early is not detected by the card, so under
       exact-run suppression a pass can lose a run's HSP with FAULTS at 0
       (specification section 5.6.2); the model shows the loss with a false
@@ -337,13 +324,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       that the margin of 20 is sized for, and the FIFO testbench does not set
       `LEVEL_REG`;
     - the loader testbench's random ext resets can starve a rebroadcast, so
-      its progress limit counts only cycles with the copies open.
-15. **The planted `stray_word` run of the top-level short set is missed.**
-    Exact-run suppression's shared-limits check makes every SLOT_LOAD about
-    34 cycles longer, and in the `basic` case of pll_a_loss the PLL A loss
-    now cuts a RESULTS frame. The test excuses up to one frame's words with
-    a cut frame, so the planted stray word is taken as one of them and
-    "card words discarded with 0 dropped frames" is not reported
-    (6d3c84d). The test's check and its fault are unchanged, so
-    `tb-top-short` fails on its planted-fault summary. The same planted run
-    was caught on 76a6ec4, whose check took two cycles.
+      its progress limit counts only cycles with the copies open;
+    - the top-level testbench's probes still read hierarchical names
+      (`tb/top/bench.cpp` through `rootp`, and `tb/top/reset_ports.sv` by
+      bind and force), while the unit testbenches read ports only.

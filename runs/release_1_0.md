@@ -1,3 +1,50 @@
+# Release run of commit 677be20, both grades
+
+`make release` ran once on a clean clone of 677be20 (`git clone`, then
+`make release` in the clone with an empty build folder) from 09:00 on the
+development machine (15 cores), with four seeds on each grade for the first
+time. Its own short set, run by the coverage step, failed `abort_flag` at
+the capture phase of 123.75 degrees, and main then set the phase back to
+101.25 degrees (54aa249, `runs/io_timing.md` section 9). The release's
+grade-7 seeds were therefore stopped as they started, and the four grade-7
+seeds ran on a clean clone of 54aa249 with `make seeds SPEED=7
+PNR_THREADS=1` instead. The simulations had ended by 11:22. No seed of
+either grade had routed by 11:49, when all eight were stopped
+(`runs/whole_design_pnr.md` section 20), and the summary then failed.
+
+| Step | Result | Figures |
+|---|---|---|
+| lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
+| synthesis | passed | 51,012 LUT4, 3,213 CCU2C, 1,835 DPR16X4, 45,304 FF, 201 of 208 EBR; 70,060 logic cells after packing (83 %) |
+| four seeds, grade 8 | missed | placed; router1 stopped after 2.0 to 2.1 hours with 22,845 to 125,213 overused wires |
+| four seeds, grade 7 (54aa249) | missed | placed; router1 stopped after 1.3 to 1.4 hours with 63,853 to 144,305 overused wires |
+| netlist smoke test | passed | `resets.soft` on the hull case, 155,425 core cycles; planted pair caught ("1 missing, 1 extra") |
+| four-state run | passed | 340,614 clock edges, 14 SDRAM commands, 0 unknown control values, 0 unknown addresses |
+| coverage | passed | 98.1 % of 3,938 RTL lines against the 90 % minimum; its short set failed `abort_flag` ("seeds released 8/8, model 1512/1512") |
+| full set | passed | 15 of 15; 2^27-base rate run at 2 %: 2.0000 bases per core cycle, overhead 721 cycles (0.0011 %), 31 freeze cycles (lane FIFO first fill) |
+| heavy (5 %) | passed | 2.0000, overhead 746 cycles, no queue, log or pending freeze |
+| homology-2k | passed | 1.9999, overhead 2,394 cycles against G = 2,158 |
+| homology-8k | passed | 1.9997, overhead 8,520 cycles against G = 8,302 |
+| clustered | missed, listed | acknowledged every 1.5 ms: 1.9751 bases per core cycle, 846,364 queue freeze cycles, at most 3,491 results unacknowledged, every pair equal to the model |
+| clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7932, 7,737,791 queue freeze cycles |
+
+Exact-run suppression cut the clustered run's queue freeze to a quarter of
+that of e6e7738 (3,523,932 cycles) but did not remove it. Summary as printed,
+in part:
+
+    seeds-grade8     MISSED         seed 1: route report: the run did not finish routing; ...
+                                    new kind of miss: route report: the run did not finish routing
+                                    fmax sdram_clk stands on 2 attempts (P R), 3 are needed
+    seeds-grade7     MISSED         seed 1: no route report
+    clustered        listed miss    status 2
+                                    1.9751 bases per core cycle, 846395 freeze cycles in all
+    release: 2 of 15 steps missed other than listed
+
+The simulations ran on the RTL of 677be20, whose only difference from main
+is the capture phase; none of them other than the short set's
+`abort_flag_kept` loses PLL B with its outputs slowed. A hold analysis with
+clock skew and a board test were not run.
+
 # Release run of commit e6e7738
 
 `make release` ran once on a clean clone of e6e7738 (`git clone`, then

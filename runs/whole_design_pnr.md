@@ -817,3 +817,59 @@ return beats in a register and compares the request row at its take
 (77a32e3), the X-drop unit loads its best ends a cycle after the move
 (6fb4cbd), and the capture nets are pre-routed and bounded at the new
 phase (25c9aa1, 7b5beea). Seeds 2 to 4 of X were not run.
+
+## 20 Second attempt on the grade-7 structure (Y)
+
+Attempt Y places the merged tree: exact-run suppression in the RTL with the
+shared-limits refusal, the registered formatter frame decisions (d2d2f32),
+the SDRAM controller's sorted return beats and row compare at the take
+(77a32e3), the X-drop unit's registered best ends and parallel stop compares
+(5360198 to da47b11), the probe ports, the first-cycle and host fixes, and
+the flow of 25c9aa1 to e41c02a with the capture nets pre-routed and locked.
+The four grade-8 seeds ran as the seeds step of the release run of 677be20
+(read capture at 123.75 degrees, bound 1.20 ns), and the four grade-7 seeds
+on a clean clone of 54aa249 (101.25 degrees, bound 1.00 ns), one placement
+thread each, while the release's simulations shared the machine. The two
+netlists differ only in PLL B's phase. Synthesis gave 51,012 LUT4, 3,213
+CCU2C, 1,835 DPR16X4, 45,304 FF and 201 of 208 DP16KD, and packing 70,060
+TRELLIS_COMB, 83 % of the device, against 67,622 (80 %) for X.
+
+Every seed placed, and the pre-route placed all 32 capture nets within its
+bound on each, since the script stops the run otherwise. The placer's
+estimates were far below those of X:
+
+| Seed | core_clk, grade 8 | core_clk, grade 7 | sdram_clk, grade 8 | sdram_clk, grade 7 |
+|---|---|---|---|---|
+| 1 | 77.92 | 65.24 | 97.33 | 76.02 |
+| 2 | 66.26 | 64.85 | 137.76 | 123.24 |
+| 3 | 68.37 | 61.80 | 100.99 | 91.29 |
+| 4 | 72.69 | 62.84 | 101.25 | 87.33 |
+
+No seed routed. router1 ran for 1.3 to 2.1 hours on each, and its count of
+overused wires had nearly stopped falling, as these last lines of the logs show
+(iterations, arcs, overused wires, seconds of routing):
+
+    grade8_seed1  913000 |   313426     596416 |     45933|       6.02    7575.56
+    grade8_seed2  415000 |   103429     310013 |    125213|     440.35    7238.91
+    grade8_seed3  790000 |   270444     516397 |     50793|       7.38    7233.46
+    grade8_seed4  939000 |   332245     603589 |     22845|      38.30    7388.51
+    grade7_seed1  653000 |   198744     451906 |     86972|       8.24    5195.14
+    grade7_seed2  403000 |   106189     295760 |    144305|     497.53    4827.30
+    grade7_seed3  709000 |   229024     476826 |     63853|       8.80    5095.58
+    grade7_seed4  711000 |   230500     477506 |     69611|      22.08    5190.40
+
+The seeds were stopped then, so attempt Y gives no routed figure, no route
+or pad report and no bitstream, and the release summary has nothing to
+judge for it. At 83 % fill router1 does not converge in the time that X took
+at 80 %, and seed 2 on both grades slowed to several minutes per thousand
+arcs. The limit of Y is therefore the fill, which S-9 of the design review
+had left without a budget: about 2,400 logic cells were added between X and
+Y (suppression in the front end, queue, loader and dispatcher, the X-drop
+unit's registers, the probe port's mapping, the registered paths). The
+next attempt must take cells out before it answers any timing path: the
+wait ring and in-flight logic sized to the suppressed load, the probe
+port kept out of the mapped design, and the 70 % fill of the plan.
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| Y | 677be20, 54aa249 | registered formatter frame decisions, SDRAM beat sort and row compare, X-drop best ends a cycle late, capture pre-route, exact-run suppression | not routed (83 % fill) | not routed |
