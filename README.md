@@ -40,10 +40,9 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit 54aa249 passed in 27 min 56 s on the
-development machine (15 cores) while a release run and eight place-and-route
-runs shared it (load 17 to 22), the package step included. Alone on the
-machine it took 10 min 37 s on e6e7738 (`runs/top_level_tests.md` section 7).
+`.ci/run` on a clean clone of commit 36f79ec passed in 16 min 21 s on the
+development machine (15 cores), the package step included, with nothing else
+running (10 min 37 s on e6e7738, before the 12 short runs added since).
 
 Targets outside CI:
 

@@ -336,3 +336,6 @@ tests and nothing listed, 30 of 30 planted harness faults caught, the unit
 testbenches and their planted faults, the model tests, the planted bugs of
 `tests/mutants.tsv` (4 caught, 1 listed as equivalent) and the packed
 design. Alone on the machine the same set took 10 min 37 s on e6e7738.
+
+`.ci/run` on a clean clone of 36f79ec, whose code is that of 54aa249, passed
+in 16 min 21 s with nothing else running.
