@@ -186,11 +186,13 @@ pnr: $(BUILD)/synth/alzette.json
 	CAPTURE_ROUTE=$(CAPTURE_ROUTE) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
+	  python3 flow/path_survey.py $(PNR_DIR)/report.json > $(PNR_DIR)/path_survey.txt; \
+	  surveyed=$$?; tail -1 $(PNR_DIR)/path_survey.txt; \
 	  python3 flow/io_report.py $(SPEED) $(PNR_DIR)/routed.json $(PNR_DIR)/report.json $(CAPTURE_STEP) \
 	    $(CAPTURE_ROUTE) > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
 	  python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; \
 	  ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit; packed=$$?; \
-	  test $$placed -eq 0 -a $$routed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
+	  test $$placed -eq 0 -a $$routed -eq 0 -a $$surveyed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \
