@@ -5,7 +5,7 @@ module alz_dispatch
   import alz_pkg::*;
   import alz_dispatch_pkg::*;
 #(
-  parameter int WAIT_DEPTH = 32
+  parameter int WAIT_DEPTH = 16
 ) (
   input  logic                    clk,
   input  logic                    rst,

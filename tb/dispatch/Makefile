@@ -66,8 +66,11 @@ $(BUILD)/scenarios/Valz_dispatch: $(DISPATCH_RTL) $(ROOT)/tb/dispatch/tb_scenari
 dispatch-index: $(BUILD)/index/Valz_diag_index
 	$< --chunks=8
 
-# The 250-cycle rate run fills each wait ring to all 32 slots, so it is
-# checked for its results and the ring assertions, not for its rate.
+# The rate runs offer one seed per base of every homology, a load that
+# exact-run suppression keeps from the filter. They stay for their results
+# and assertions. With 16 wait slots the 60-cycle run takes 0.859 seeds a
+# cycle, so it is checked against 0.85 to catch a further loss, and the
+# 250-cycle run fills each ring and is checked for its results only.
 dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --scenario=late_seed --passes=2
 	$< --scenario=newer_owner --passes=1
@@ -84,7 +87,8 @@ dispatch-filter: $(BUILD)/filter/Valz_dispatch
 	$< --seed=9 --seeds=1500 --passes=2 --ext-resets=4 --reset-on-issue
 	$< --scenario=rate --seeds=10000 --passes=1
 	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90
-	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=60 --extension-steps=4
+	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=60 --extension-steps=4 \
+	  --min-rate=0.85
 	$< --scenario=rate --seeds=10000 --passes=1 --homology-words=90 --extension-cycles=250 --extension-steps=4 \
 	  --min-rate=0
 
