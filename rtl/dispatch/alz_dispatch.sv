@@ -713,14 +713,14 @@ module alz_dispatch
       if (!flush && decide_valid[lane] && hold[lane] && !replay[lane])
         $error("lane %0d decision held outside the replay cycle", lane);
 
-    // Every fire commits the oldest uncommitted queue entry. The six-bit
+    // Every fire commits the oldest uncommitted queue entry. The five-bit
     // queue position of each seed is carried beside it for this check only.
-    logic [5:0] read_position;
-    logic [5:0] data_position;
-    logic [5:0] look_position;
-    logic [5:0] match_position;
-    logic [5:0] found_position;
-    logic [5:0] decide_position;
+    logic [4:0] read_position;
+    logic [4:0] data_position;
+    logic [4:0] look_position;
+    logic [4:0] match_position;
+    logic [4:0] found_position;
+    logic [4:0] decide_position;
 
     always_ff @(posedge clk) begin
       read_position   <= feed.read_pointer;

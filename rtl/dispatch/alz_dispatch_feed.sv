@@ -5,7 +5,7 @@ module alz_dispatch_feed
   import alz_pkg::*;
   import alz_dispatch_pkg::*;
 #(
-  parameter int QUEUE_LOG2 = 5
+  parameter int QUEUE_LOG2 = 4
 ) (
   input  logic                    clk,
   input  logic                    rst,
