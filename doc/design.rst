@@ -429,7 +429,10 @@ refused during a pass.
 Each lane's filter is a pipeline of six stages behind the feed queue, and no
 stage waits for the decision. The queue keeps every expanded seed until its
 decision fires (the commit), and a rewind reads the queue again from the oldest
-seed that has not been committed. The stages are listed below, with the cycle
+seed that has not been committed. It holds 16 seeds a lane in one bank of
+distributed RAM, and its credits cover the seeds between the expansion and
+the commit. A suppressed occurrence holds a credit for one cycle only, so the
+expansion keeps its rate of one occurrence a cycle. The stages are listed below, with the cycle
 in which a seed read from the queue in cycle c occupies each.
 
 ==========  =======  ========================================================
@@ -465,47 +468,49 @@ levels from registers.
 ================  ===========================================================
 Flag              Meaning
 ================  ===========================================================
-wait room         the ring held fewer than 31 seeds in the previous cycle,
+wait room         the ring held fewer than 15 seeds in the previous cycle,
                   and the inserts of that cycle and the current one can
-                  both land, so the ring can reach all 32 slots
+                  both land, so the ring can reach all 16 slots
 reserved          the lane holds an idle unit for its next extension
 replay request    a miss in the previous cycle, which blocks the fire and
                   rewinds the lane
 hold              the lane's completion is between select and store
 ================  ===========================================================
 
-Each lane's wait buffer holds 32 seeds in a ring in decision order. The fields
+Each lane's wait buffer holds 16 seeds in a ring in decision order. The fields
 of the tail slot are written in every cycle with room, and the fire only sets
 its valid bit and moves the tail. The head passes one empty slot a cycle. The
-head and tail pointers and the count have six bits, one more than the slot
-number, because the ring can be full, and a full ring must not read as
-empty. The
-oldest survivor of a completion is the first survivor at or after the head,
-or else the first one below it. The depth covers the seeds that choose to wait
-before the first published end of a homology's extension. At the densest load
-with 60-cycle extensions about 23 seeds wait, because the issue leaves about 5
-cycles after the fire, the unit publishes after a sixth of its run and the
-published end reaches the found stage about 4 cycles after the report. A
-published end drops its waiting seeds one cycle after the check, and a
-completion spends one cycle on the compares of the live cut before its merge,
-so the drop always lands before the select.
+head and tail pointers and the count have five bits, one more than the slot
+number, because the ring can be full, and a full ring must not read as empty.
+The depth must be a power of two, because the pointers wrap. The oldest
+survivor of a completion is the first survivor at or after the head, or else
+the first one below it. A published end drops its waiting seeds one cycle
+after the check, and a completion spends one cycle on the compares of the
+live cut before its merge, so the drop always lands before the select.
 
-The depth does not cover two loads. A unit fetches its database block before
+The depth is set by the load that exact-run suppression leaves, in which a
+homology gives one seed per run of eleven or more matching bases.
+Back-to-back 100-base homologies at 95 % identity give 7.5 seeds each, 0.075
+seeds a cycle a lane. Every seed of a homology that arrives between the
+first fire and the first published end waits. That time is the fetch before
 the first right step, which the specification puts at 35 to 185 ext cycles
-(47 to 247 core cycles), and every seed of the homology that arrives in that
-time waits. That is about 70 to 270 seeds a lane, and 32 slots hold 0.9 seeds a cycle
-only without the fetch and with extensions up to about 60 core cycles. The ring also frees its
-slots in order only, so a seed that waits for the completion (a word left of
-the extending one, or one that missed a broadcast) keeps the slots behind it
-occupied until the completion, even after their own seeds have been dropped.
-Both loads lower the densest-load rate below 0.9 seeds a cycle. Exact-run
-suppression removes that load, because a homology then gives one seed per
-run of eleven or more matching bases. Back-to-back 100-base homologies at
-95 % identity leave 0.075 seeds a cycle a lane, and at every fetch latency
-no seed waits more than 3 cycles for its take (``runs/area_dispatch.md``,
-section 8). The ring still holds the seeds that arrive during a
-homology's first fetch, about 20 at the 247-cycle fetch. At 16 slots it
-fills there, and at 8 the lane falls behind, so the depth stays 32.
+(47 to 247 core cycles), and about 23 cycles for the issue, the first steps
+and the report. At the 247-cycle fetch about three homologies arrive in that
+time and some 20 seeds wait at once. A 16-slot ring then fills, the seeds
+that find no room miss and are replayed from the feed queue, and every seed
+is still taken within 3 cycles of its arrival. Offered back to back, the
+same seeds are taken at 0.096 a cycle, 1.3 times the load. An 8-slot ring
+falls 4,610 cycles behind at that fetch, so 16 is the smallest depth that
+keeps up (``runs/area_dispatch.md``, sections 8.4 and 9).
+
+The unfiltered stream, one seed per base of a homology (0.9 seeds a cycle),
+no longer reaches the filter. A 16-slot ring takes it at 0.93 seeds a cycle
+without a fetch and with 10-cycle extensions, and at 0.86 with 60-cycle
+extensions, because about 23 seeds wait before the first published end.
+The ring also frees its slots in order only, so a seed that waits for the
+completion (a word left of the extending one, or one that missed a
+broadcast) keeps the slots behind it occupied until the completion, even
+after their own seeds have been dropped.
 
 The first occurrence of each seed waits in the staging buffer, whose head is
 held in flip-flops with its chain test, so the list address select of the

@@ -444,7 +444,9 @@ check that test against the loader's query bases and the lanes' prior
 bases. Suppression under a seed word fault (design review, G7-5) is outside
 the model, because seed word faults are. The slots that
 the ring frees only in order (design review, D-2) and its depth under the
-fetch latency (D-3) are rate questions and are not modelled.
+fetch latency (D-3) are rate questions and are not modelled. The RTL's ring
+of 16 slots and feed queue of 16 seeds a lane change no rule of the model,
+which keeps a ring of two slots and an unbounded queue.
 
 4 Decisions
 ===========

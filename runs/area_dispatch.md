@@ -703,3 +703,166 @@ The unsuppressed rate runs would fail at 16 slots, and they still run in
 - With 11 bits of the release position in the queue word, the side FIFO
   freezes the lanes once the queued seeds of a lane spread over 16K
   positions, where 128K were needed before. No run showed such a freeze.
+
+## 9 Wait ring and feed queue sized to the suppressed load
+
+### 9.1 Cause and change
+
+The whole design packed to 70,060 logic cells (83 %) and did not route. In
+the netlist of `make synth` on commit 8b5d688 the dispatcher was 11,032 LUT
+equivalents, of which the two wait rings held 4,188 (850 CCU2C). The rings
+had 32 slots, sized for one seed per base of a homology, and exact-run
+suppression leaves 0.075 seeds a cycle a lane at the densest load (section
+8.2). The breakdown below comes from `tb/dispatch/cell_breakdown.py`, which
+counts the cells of `core.dispatch` by instance, with lanes and units folded
+into one row:
+
+    instance                                        LUT eq.       FF
+    g_wait[*].waiting                                  4188     2930
+    (own)                                              3505     2365
+    g_lane[*].feed                                      683      888
+    g_lane[*].g_compare[*]                              448        0
+    g_completion[*].completion_copy.memory.0            305        0
+    g_lane[*].feed.memory.0                             288        2
+
+Two structures were sized for the old load and are cut here.
+
+1. The wait ring has 16 slots a lane (`WAIT_DEPTH`). Each slot carries two
+   13-bit compares, the unit compare, its share of the survivor select and
+   the drop counts, and 44 flip-flops, so the rings halve.
+2. The feed queue has 16 seeds a lane (`QUEUE_LOG2` of 4), one bank of
+   distributed RAM instead of two and no read multiplexer. Its credits
+   cover the seeds from the expansion to the commit, and a suppressed
+   occurrence returns its credit a cycle after it is taken, so the queue
+   no longer sets the rate at the suppressed load.
+
+Neither change alters a rule of the filter. The stalls, replays and queue
+order are those of section 6, only the ring fills sooner and the credits
+run out sooner, so the Murphi model, whose ring has two slots and whose
+queue is unbounded, was not changed. The ring depth must stay a power of
+two, because its pointers wrap, and 8 slots fall behind (section 8.4).
+
+Other candidates were judged and left. The 13-bit end compare of a slot
+could share the start compare if the two ran in turn, but the select would
+then need a cycle more, which moves the lane replay and the unit release
+against each other. The second banks of the completion and issue copies
+serve two allocations in one cycle, and sharing them would put the fire
+back into a write enable. The staging buffer and the input buffer of the
+feed take every seed before suppression, up to one a cycle, and a staging
+buffer of fewer than 16 entries saves no distributed RAM. The statistics
+counters are host registers of 32 bits.
+
+### 9.2 Rate
+
+The runs are those of `make -f tb/dispatch/Makefile dispatch-test` on
+commit 7ad46b6 (both changes). The suppressed load is that of section 8.2.
+Its check fails a run when any seed waits more than 64 cycles between its
+arrival and its take, and the offered load is taken when the last seed is
+taken within a few cycles of its arrival.
+
+| Fetch (core cycles) | Offered a cycle | Last taken / last arrival | Longest wait | Misses, unit / wait |
+|---:|---:|---|---:|---|
+| 47 | 0.0749 | 40,150 / 40,144 | 3 | 0 / 0 |
+| 147 | 0.0749 | 40,150 / 40,144 | 3 | 0 / 0 |
+| 247 | 0.0749 | 40,150 / 40,144 | 3 | 0 / 2,119 |
+| 247, back to back | 0.0964 taken | 31,211 / 0 | 31,211 | 11 / 6,896 |
+
+    suppressed: 3008 seeds a lane, offered 0.0749 a cycle, last taken 40150 cycles after the pass start
+      (last arrival 40144), longest wait 3 cycles, misses 0 unit 2119 wait
+
+Every seed is taken within 3 cycles at every fetch, and the results equal
+the reference. At the 247-cycle fetch the ring fills behind the first
+extension of each homology, and the 2,119 missed seeds are replayed from
+the feed queue. Offered back to back, the dispatcher takes the same seeds
+at 0.096 a cycle against 0.151 with 32 slots (section 8.2), 1.3 times the
+offered load. A copy built with `-GWAIT_DEPTH=8` fails the check:
+
+    suppressed: 3008 seeds a lane, offered 0.0749 a cycle, last taken 44773 cycles after the pass start
+      (last arrival 40144), longest wait 4857 cycles, misses 0 unit 10157 wait
+    FAIL a seed waited more than 64 cycles
+
+The unsuppressed rate runs of `dispatch-filter` model a load that no longer
+reaches the filter and keep running for their results and assertions. Their
+rates are below. The 60-cycle run fell under its 0.9 mark at 16 slots, so
+it is now checked against 0.85, which catches a further loss (the 8-slot
+copy gives 0.797 and fails it). The 250-cycle run stays at `--min-rate=0`.
+
+| `--scenario=rate --seeds=10000 --passes=1` and | 32 slots, 32 queue | 16 slots, 32 queue | 16 slots, 16 queue |
+|---|---:|---:|---:|
+| no option | 0.974 | 0.972 | 0.971 |
+| `--homology-words=90` | 0.929 | 0.928 | 0.927 |
+| `--homology-words=90 --extension-cycles=60 --extension-steps=4` | 0.930 | 0.859 | 0.857 |
+| `--homology-words=90 --extension-cycles=250 --extension-steps=4` | 0.788 | 0.698 | 0.698 |
+
+The 32-slot column is that of sections 6.3 and 7.5.
+
+### 9.3 Cells
+
+The whole design was synthesized with `make synth BUILD=build/base` on
+commit 8b5d688 (before) and `make synth BUILD=build/after` on commit 7ad46b6
+(after). The table gives the rows of `flow/unit_usage.py` and the packed
+size from `make pack`.
+
+| Figure | Before | After |
+|---|---:|---:|
+| dispatch LUT4 | 7,284 | 5,524 |
+| dispatch CCU2C | 1,268 | 838 |
+| dispatch DPR16X4 | 202 | 178 |
+| dispatch FF | 7,233 | 5,773 |
+| dispatch LUT eq. | 11,032 | 8,268 |
+| total LUT eq. | 68,448 | 65,742 |
+| total FF | 45,304 | 43,844 |
+| logic cells after packing | 70,060 (83 %) | 67,082 (80 %) |
+
+    dispatch             7284     1268      202     7233       48    11032      before
+    dispatch             5524      838      178     5773       48     8268      after
+    total               51012     3213     1835    45304      201    68448      before
+    total               49310     2783     1811    43844      201    65742      after
+
+The dispatcher loses 2,764 LUT equivalents (25 %) and 1,460 flip-flops. By
+instance, the rings fall from 4,188 to 2,099, the feed from 683 to 554, its
+queue RAM from 288 to 144, and the dispatcher's own logic from 3,505 to
+3,117, a part that was not broken down further. The formatter, host and
+loader rows, none of which changed, moved by -80, -127 and +129, which is
+the spread between two netlists. `make pack BUILD=build/after` packs the design to 67,082 logic
+cells (80 %), against 70,060 (83 %) for the netlist of 8b5d688, whose
+synthesis figures equal those of the release record. The 70 % aim (58,548
+cells) is not reached by this change alone.
+
+    Info:         TRELLIS_COMB:   67082/  83640    80%
+
+The dispatcher alone, with the synthesis command of section 2, gave 8,832
+LUT equivalents with the 16-slot ring and the 32-seed queue, and 8,577 with
+both at 16. The feed queue thus saves 255 of them, 144 in distributed RAM.
+
+### 9.4 Checks
+
+`make -f tb/dispatch/Makefile dispatch-test BUILD=$PWD/build/test_final` on
+commit 7ad46b6 passed, with lint clean, the index test, every filter run,
+the four suppressed runs, the formatter, the five runs of
+`dispatch-fail-check` that must fail and the six protocol scenarios.
+
+`make tb-top-short BUILD=build/top` on commit 7ad46b6 passed: 59 runs, none
+failing and none listed as a known miss, and the 30 planted harness faults
+were all caught.
+
+    59 passed, 0 failed
+    runs: 0 failed as listed in known_misses.txt, 0 not as listed
+    30 passed, 0 failed
+
+`tb/dispatch/cell_breakdown.py` ends with status 1 and
+`cell_breakdown: no cells below core.nonexistent` on a prefix that names no
+instance.
+
+### 9.5 Not run and open points
+
+- The full-length runs (`tb-top-rate-clustered` and the other long runs)
+  were not repeated, so the top-level densest-load rate with the smaller
+  ring and queue is not measured.
+- The suppressed load is one stream, 95 % identity with 100-base
+  homologies. A stream that leaves more seeds per homology during a
+  247-cycle fetch has 1.3 times its load in hand at 16 slots, where 32 had 2.
+- The Murphi models were not run again, because no rule changed.
+- Grade 8 was not placed with this RTL. Grade 7 (out-of-context timing
+  record, section 8) still misses 133 MHz on the reserved-unit, fire and
+  feed-queue rewind path.

@@ -443,3 +443,36 @@ logic, 6.07 ns of routing), which suppression does not touch.
 
 Grade 7 misses the 133 MHz aim by 14.4 and 6.4 MHz on the two seeds and
 stays above the 100 MHz core clock. The refill path was not reworked, and hold timing was not checked.
+
+## 8 Wait ring and feed queue at 16, grade 7
+
+The dispatcher with a 16-slot wait ring and a 16-seed feed queue per lane
+(logic-area record, section 9) was placed alone on grade 7 with the target of
+the dispatcher testbench, on two placer seeds in separate build folders:
+
+    make -f tb/dispatch/Makefile dispatch-ooc OOC_SPEED=7 OOC_SEED=1 BUILD=$PWD/build/ooc7s1
+    make -f tb/dispatch/Makefile dispatch-ooc OOC_SPEED=7 OOC_SEED=2 BUILD=$PWD/build/ooc7s2
+
+The target runs nextpnr with `--freq 133` and its default placer, where run
+15 used `--freq 133.33`, `--placer static` and `--threads 2`, so the two rows
+differ in their commands as well as in their RTL.
+
+| Run | RTL | Grade | COMB | Seed 1 (MHz) | Seed 2 (MHz) |
+|-----|-----|------:|-----:|-------------:|-------------:|
+| 15  | commit 6d3c84d | 7 | 12,179 | 118.89 | 126.94 |
+| 16  | commit 7ad46b6 | 7 | 9,236 | 124.27 | 122.73 |
+
+    ERROR: Max frequency for clock 'clk': 124.27 MHz (FAIL at 133.00 MHz)    run 16, seed 1
+    ERROR: Max frequency for clock 'clk': 122.73 MHz (FAIL at 133.00 MHz)    run 16, seed 2
+
+Both seeds are limited by one path, which run 14 named on grade 8. The
+lane's reserved flag passes through the hold and the fire into the feed
+queue's commit, and the rewind adds the commit to the commit pointer on a
+carry chain before the read pointer (8.05 and 8.15 ns, 2.29 ns of logic):
+
+    reserved -> hold -> fire (commit) -> commit_pointer + commit -> read_pointer   8.05 ns    seed 1
+
+A copy of the commit pointer plus one, kept in a register, would take the
+carry chain off this path. It was not made here. Grade 7 still misses the
+133 MHz aim by 8.7 and 10.3 MHz and stays above the 100 MHz core clock. Hold
+timing was not checked, and grade 8 was not run on this RTL.
