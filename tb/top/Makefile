@@ -26,6 +26,7 @@ TBTOP_CPP += $(TBTOP_DIR)/reset_port_tests.cpp
 TBTOP_CPP += $(TBTOP_DIR)/host_fault_tests.cpp
 TBTOP_CPP += $(TBTOP_DIR)/rewrite_abort_tests.cpp
 TBTOP_SIM += $(TBTOP_DIR)/reset_ports.sv
+TBTOP_SIM += $(TBTOP_DIR)/stall_probe.sv
 TBTOP_HDR := $(wildcard $(TBTOP_DIR)/*.h) $(TBTOP_ROOT)/tb/host/bridge_model.h \
              $(TBTOP_ROOT)/tb/sdram/sdram_model.h $(TBTOP_ROOT)/model/include/alz/model.hpp
 TBTOP_MODEL := $(TBTOP_BUILD)/model/libalz.a

@@ -177,6 +177,14 @@ void judge(const Kind& kind, const alz::Case& search, const alz::Result& model, 
 }  // namespace
 
 // ----------------------------------------------------------------------------
+// Stall profile window of the probe, 0 for none
+// ----------------------------------------------------------------------------
+uint32_t& stall_window() {
+  static uint32_t cycles = 0;
+  return cycles;
+}
+
+// ----------------------------------------------------------------------------
 // One long pass
 // ----------------------------------------------------------------------------
 uint64_t long_pass(const std::string& kind_name, const std::string& path, uint64_t seed) {
@@ -269,3 +277,5 @@ uint64_t long_pass(const std::string& kind_name, const std::string& path, uint64
 }
 
 }  // namespace tbtop
+
+extern "C" int alz_stall_window() { return int(tbtop::stall_window()); }

@@ -26,6 +26,7 @@ namespace tbtop {
 
 // Full-length runs, in long_tests.cpp; each gives the time it simulated
 uint64_t long_pass(const std::string& kind, const std::string& path, uint64_t seed);
+uint32_t& stall_window();
 
 // Protocol scenarios, in protocol_tests.cpp; each gives the time it simulated
 uint64_t protocol_scenario(const std::string& scenario, const std::string& cases_dir, uint64_t seed);
@@ -1878,6 +1879,7 @@ const std::map<std::string, TestFunction>& registry() {
 int usage() {
   std::printf("usage: tb_top --test NAME --case CASE [--case CASE ...] [--cases DIR] [--seed N]\n"
               "              [--chunk-frame WORDS] [--plant FAULT] [--random-init] [--pass-limit-ms MS] [--trace FILE]\n"
+              "              [--stall-profile CYCLES]\n"
               "              [--coverage PREFIX]\n"
               "tests:");
   for (const auto& entry : registry()) std::printf(" %s", entry.first.c_str());
@@ -1912,6 +1914,7 @@ int main(int argc, char** argv) {
       else if (arg == "--random-init") options.random_init = true;
       else if (arg == "--sdram-zero-delay") options.sdram_zero_delay = true;
       else if (arg == "--pass-limit-ms") options.pass_limit_ps = std::stoull(value()) * kMs;
+      else if (arg == "--stall-profile") stall_window() = uint32_t(std::stoul(value()));
       else if (arg == "--plant") {
         std::string fault = value();
         Planted& p = planted();

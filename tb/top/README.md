@@ -133,6 +133,18 @@ chunk buffer, with SOFT_RESET between them.
 | abort_in_extension | ABORT once lane 0 has passed the first seed of the `newer_diagonal` case and before any result, while that seed walks left across 7,936 bases, then PASS_START on the other buffer over the chunk moved 512 bases down with 32 bases of the homology complemented, so that its left walk stops at query coordinate 3,032: the new pass against the model and no pair of the aborted pass in it |
 | long.rate, long.clustered, long.clustered_slow, long.heavy, long.homology | one full-length pass each, outside CI, judged for pairs, rate, overhead and stalls by source |
 
+With `--stall-profile CYCLES` the probe of `stall_probe.sv` prints, for every
+window of that many cycles of a running pass, one `stall-profile` line per
+lane on core_clk and one `ext-profile` line on ext_clk. A lane line holds the
+cycles that each freeze source was above its mark (pending rings, release log,
+queue level at its mark, side FIFO at 8), the queue's highest level, the seeds
+written and taken, the dispatcher's expansions, suppressions, fires and misses
+by cause (no reserved unit, no wait room), the cycles without feed credit,
+the wait ring's highest count, the busy units and the blocked issue and HSP
+ports. An ext line holds the unit cycles in each unit state, the extensions
+started, the blocks fetched and their mean latency in ext cycles. The probe
+only reads, so a run with it gives the same pairs and cycles.
+
 A host timeout freezes the pass only when a card word has waited HOST_TIMEOUT
 to be taken. Behind a stalled host the card can place about 530 words (its
 512-word transmit FIFO, the bridge unit's 4 and the device's 12), and results
