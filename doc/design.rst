@@ -595,13 +595,24 @@ registered with the decision. Neither the side nor the word count can change
 between the decision and the issue, so the address is that of the issue
 cycle, and a simulation check in the unit stops the testbench otherwise.
 
-The look-ahead limits of the two block rings are held in registers. The
-right limit is the data block plus 4. The left limit is 1 while the right
-side runs, so that two left blocks are fetched early, and the data block
-plus 2 on the left side. Both restart with the stream and step when the
-word count leaves a block, so each request compare takes two registers and
-the side flag only enables the left limit. A simulation check stops the
-testbench if a limit differs from these values.
+The look-ahead limits of the two block rings are held in registers. A side
+requests only the block that it reads in its first two blocks, and its
+look-ahead then grows by one block with every block read, up to 4 blocks on
+the right and 2 on the left. The left limit is 0 while the right side runs,
+so that one left block is fetched early. Both limits restart with the
+stream and step when the word count leaves a block, by two while the
+look-ahead grows, so each request compare takes two registers and the side
+flag only enables the left limit. A simulation check stops the testbench if
+a limit differs from these values.
+
+The look-ahead ramps because most extensions end within two blocks. With
+the full look-ahead from the first block, an extension at the densest load
+fetched 4.8 blocks, the fetch port took more than the SDRAM gives on row
+misses, and a block took 190 ext cycles to arrive. The units then stayed
+busy for about 620 ext cycles per extension and the lanes froze
+(``runs/clustered_stall.md``). With the ramp an extension fetches 3.4 blocks
+in about 41 ext cycles each. A long extension waits for a block twice, on
+entering its second and third blocks, and then streams.
 
 The best end and the best start are loaded one cycle after the step that
 moves them, from a registered move flag, the coordinate (which then holds

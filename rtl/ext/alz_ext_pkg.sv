@@ -8,9 +8,9 @@ package alz_ext_pkg;
   // --------------------------------------------------------------------------
   // Block buffer geometry
   // --------------------------------------------------------------------------
-  localparam int AHEAD_RIGHT  = 4;     // blocks requested beyond the read block
+  localparam int AHEAD_RIGHT  = 4;     // most blocks requested beyond the read block
   localparam int AHEAD_LEFT   = 2;
-  localparam int LEFT_EARLY   = 2;     // left blocks fetched while the right side runs
+  localparam int LEFT_EARLY   = 1;     // left blocks fetched while the right side runs
   localparam int OUTSTANDING  = 8;     // fetches in flight per unit
   localparam int BOFF_W       = 7;     // block offset from the seed, up to 66
   localparam int RUN_W        = 14;    // pairs per side, up to 8,181

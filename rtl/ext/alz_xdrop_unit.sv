@@ -151,8 +151,15 @@ module alz_xdrop_unit
   logic [9:0]             data_word;         // words read on this side, from the first block
   logic [BOFF_W-1:0]      data_block;
   logic [2:0]             data_beat;
-  logic [BOFF_W-1:0]      ahead_right;       // data block + AHEAD_RIGHT
-  logic [BOFF_W-1:0]      left_limit;        // LEFT_EARLY - 1, then data block + AHEAD_LEFT
+  logic [BOFF_W-1:0]      ahead_right;       // data block + its ramp, up to AHEAD_RIGHT
+  logic [BOFF_W-1:0]      left_limit;        // LEFT_EARLY - 1, then data block + its ramp
+
+  // The look-ahead of a side is 0 in its first two blocks and then grows by
+  // one a block up to its limit. Most extensions end within two blocks, and
+  // a full look-ahead from the start fetched blocks that they never read.
+  function automatic logic [BOFF_W-1:0] ramp(input logic [BOFF_W-1:0] block, input logic [BOFF_W-1:0] limit);
+    return block == '0 ? '0 : block - 1'b1 < limit ? block - 1'b1 : limit;
+  endfunction
 
   assign data_block = data_word[9:3];
   assign data_beat  = left_side ? ~data_word[2:0] : data_word[2:0];
@@ -196,8 +203,8 @@ module alz_xdrop_unit
       $error("buffer address changed between the read decision and its issue");
 
   always_ff @(posedge clk)
-    if (checking && ((state == RIGHT && ahead_right != data_block + BOFF_W'(AHEAD_RIGHT))
-                     || (state == LEFT && left_limit != data_block + BOFF_W'(AHEAD_LEFT))
+    if (checking && ((state == RIGHT && ahead_right != data_block + ramp(data_block, BOFF_W'(AHEAD_RIGHT)))
+                     || (state == LEFT && left_limit != data_block + ramp(data_block, BOFF_W'(AHEAD_LEFT)))
                      || ((state == RIGHT || state == RIGHT_END) && left_limit != BOFF_W'(LEFT_EARLY - 1))))
       $error("request limit out of step with the data block");
 `endif
@@ -336,8 +343,8 @@ module alz_xdrop_unit
   always_ff @(posedge clk) begin
     if (stream_start) begin
       query_word  <= stream_up ? work.query[QC_W-1:4] : work.query_before[QC_W-1:4];
-      ahead_right <= BOFF_W'(AHEAD_RIGHT);
-      left_limit  <= stream_up ? BOFF_W'(LEFT_EARLY - 1) : BOFF_W'(AHEAD_LEFT);
+      ahead_right <= '0;
+      left_limit  <= stream_up ? BOFF_W'(LEFT_EARLY - 1) : '0;
       if (stream_up) begin
         data_word   <= {7'b0, work.right_offset[6:4]};
         verify_left <= 4'd11;
@@ -355,8 +362,9 @@ module alz_xdrop_unit
       if (query_issue) query_word <= left_side ? query_word - 9'd1 : query_word + 9'd1;
       if (data_issue)  data_word  <= data_word + 10'd1;
       if (data_issue && data_word[2:0] == 3'd7) begin
-        ahead_right <= ahead_right + 1'b1;
-        if (left_side) left_limit <= left_limit + 1'b1;
+        ahead_right <= ahead_right + 1'b1 + BOFF_W'(data_block != '0 && data_block <= BOFF_W'(AHEAD_RIGHT));
+        if (left_side)
+          left_limit <= left_limit + 1'b1 + BOFF_W'(data_block != '0 && data_block <= BOFF_W'(AHEAD_LEFT));
       end
 
       if (take != 2'd0) begin

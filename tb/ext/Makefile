@@ -74,7 +74,7 @@ directed-mutant:
 # Each simulation check of the unit must stop a run whose RTL breaks it
 CHECKS        := $(BUILD)/checks
 CHECK_ADDRESS := s/data_block\[3:0\], data_beat};/data_block[3:0], ~data_beat};/
-CHECK_LIMIT   := s/ahead_right <= BOFF_W'(AHEAD_RIGHT);/ahead_right <= left_limit;/
+CHECK_LIMIT   := s/ahead_right <= '0;/ahead_right <= BOFF_W'(AHEAD_RIGHT);/
 
 define check_mutant
 	mkdir -p $(CHECKS)/$(1)/sim
