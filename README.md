@@ -223,22 +223,23 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    (129.50 and 134.79 MHz) meet 133 MHz on grade 7 on one seed of two.
 8. **The clustered densest load stalled on extension fetches.** The release
    run gave 1.9751 bases per core cycle and 846,364 queue freeze cycles where
-   the specification allows none (1.9002 and 3,523,932 on e6e7738), with
-   every pair equal to the model. The cause was traced with the testbench's
-   stall profile (`runs/clustered_stall.md`). The X-drop units fetched 4.77
-   blocks per extension, which saturated the SDRAM fetch port, so a block
-   took 190 ext cycles, all 16 units stayed busy and the dispatcher's misses
-   for want of a unit starved its feed until the hit queue reached its mark.
-   The units now ramp their block look-ahead (9478032), and the shortened
-   clustered run (1 Mbase) gives 1.9973 bases per core cycle with no queue
-   freeze, also with a wait ring of 16. The full-length run of the fix was
-   not finished when this was written. An extension still fetches 3.35
-   blocks against the specification's one or two, so the densest load puts
-   about 230 MB/s on the SDRAM, 87 % of its row-miss capacity, without the
-   next chunk's writes, which the testbench does not make. Past 2 % coverage
-   (acknowledged every 4.5 ms) the stalls are counted: 1.7932 bases per core
-   cycle in the release run, 1.6303 in the shortened run of the fix, which
-   now fills the retention buffer.
+   the specification allows none (1.9002 and 3,523,932 on e6e7738), with every
+   pair equal to the model. The cause was traced with the testbench's stall
+   profile (`runs/clustered_stall.md`). The X-drop units fetched 4.77 blocks
+   per extension, which saturated the SDRAM fetch port, so a block took 190
+   ext cycles, all 16 units stayed busy and the dispatcher's misses for want
+   of a unit starved its feed until the hit queue reached its mark. The units
+   now ramp their block look-ahead (9478032), and the shortened clustered run
+   (1 Mbase) gives 1.9973 bases per core cycle with no queue freeze, also with
+   a wait ring of 16, and a 2^24-base run gives 1.9998 with no freeze. The
+   full-length run of the fix has not been finished, so the densest-load row
+   above keeps the release figures. An extension still fetches 3.35 blocks
+   against the specification's one or two, so the densest load puts about 230
+   MB/s on the SDRAM, 87 % of its row-miss capacity, without the next chunk's
+   writes, which the testbench does not make. Past 2 % coverage (acknowledged
+   every 4.5 ms) the stalls are counted: 1.7932 bases per core cycle in the
+   release run, and 1.6303 in the shortened run of the fix, whose retention
+   buffer fills.
 9. **SDRAM read data are captured in fabric registers**, because an I/O
    cell takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`, confirmed in the Trellis tile database by

@@ -144,6 +144,9 @@ load.
 
 ### 3.2 Other shortened runs with the fix
 
+The other long runs that the fix could slow were shortened to 1 Mbase and
+run on both trees (clustered-slow only on the fix), with the results below.
+
 | Run (1 Mbase)                     | Before (8b5d688)                  | After the fix                      |
 |-----------------------------------|-----------------------------------|------------------------------------|
 | homology-2k                       | pass, 1.9904, no stall            | pass, 1.9905, no stall             |
@@ -153,9 +156,9 @@ load.
 The 8K case at 1 Mbase froze for the same 4,066 cycles before and after the
 fix, as it did in the first long runs (`runs/top_level_tests.md`, section
 5.1), and passed at full length in the release run of 677be20. Its cause was
-not traced here. The slow host now fills the retention buffer, which the
-dispatcher's stall had kept from filling before, so the stalls that the run
-requires come from the results path, as the specification intends.
+not traced here. With the slow host the fix held 4,096 results, the whole
+retention buffer, so the stalls that this run requires come from the
+results path, as the specification intends.
 
 ### 3.3 Short set and unit tests
 
@@ -175,11 +178,29 @@ the data block". `make lint` passed. The unit alone out of context
 181.55 MHz on grade 8, against 151.42 and 148.04, 173.64 and 167.59 MHz for
 the unit of 8b5d688 built the same way, with 676 LUT4 against 675.
 
-### 3.4 Full length
+### 3.4 Longer runs
+
+A run at 2^24 bases, whose cluster holds 838,860 bases per lane, passed on
+the tree of 9478032 in 13 min 16 s:
+
+    make -f tb/top/Makefile tb-top-clustered LONG_BASES=16777216
+    host: acknowledged every 1.50 ms what it held 0.45 ms before, at most 3900 results unacknowledged
+    rate: 16777216 bases in 8389346 core cycles, 1.9998 bases per core cycle, overhead 738 cycles
+    (0.0088 %), guard 510, freeze cycles 34
+    stalls: pending buffer 0, release log 0, queue 0, lane FIFO 34; overhead allowed 2781 plus the freeze cycles
+    PASS long.clustered/clustered
+
+All 20,131 of the model's pairs arrived once. The host held at most 3,900
+results against the 4,096 of the retention buffer, which is the
+specification's figure for this load (section 10, item 6) and leaves little
+room.
 
 The full-length clustered run (`make -f tb/top/Makefile tb-top-clustered`,
-6.7 Mbases of cluster per lane) was started on the tree of 9478032 at the
-same time as the short set.
+6.7 Mbases of cluster per lane) was started on the same tree beside the
+short set. With the machine shared, it had not finished its chunk load
+after 36 minutes, and it was not finished for this record. Its chunk load
+and pass come to about 97 million core cycles, or about two hours at the
+14,000 cycles per second of the 2^24-base run.
 
 ## 4 What is left
 
