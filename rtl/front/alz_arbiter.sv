@@ -5,7 +5,7 @@ module alz_arbiter
   import alz_pkg::*;
 #(
   parameter int LOG_LOG2   = 5,
-  parameter int LOG_MARK   = 19,
+  parameter int LOG_MARK   = 16,
   parameter int QUEUE_MARK = 848,
   parameter int TAKE       = 4,
   parameter int CREDITS    = 5
@@ -699,6 +699,10 @@ module alz_arbiter
         $error("slot %0d: entry buffer overflow", s);
     end
   end
+
+  always_ff @(posedge clk)
+    if (!rst && !clear && new_high && !side_pop && side_level == 5'(SIDE_DEPTH))
+      $error("side FIFO overflow");
 
   // Everything that a lane holds when its queue crosses the mark must fit,
   // so the room limit is never reached

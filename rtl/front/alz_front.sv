@@ -56,11 +56,11 @@ module alz_front
   // Pipeline sizes
   // --------------------------------------------------------------------------
   // FEED_TO_UNIT is the number of cycles from a base taken at the feed to its
-  // hit at the window unit. The freeze reaches the feed three cycles after a
-  // buffer write crosses its mark (level, source flag, its copy at the freeze
-  // logic, freeze).
-  localparam int FEED_TO_UNIT = 8;
-  localparam int FREEZE_DELAY = 3;
+  // hit at the window unit. The freeze reaches the feed five cycles after a
+  // buffer write crosses its mark (level, source flag, arrival, group, root,
+  // lane copy).
+  localparam int FEED_TO_UNIT = 9;
+  localparam int FREEZE_DELAY = 5;
   localparam int PENDING_LOG2 = 5;
   localparam int PENDING_MARK = 2 ** PENDING_LOG2 - (FEED_TO_UNIT + FREEZE_DELAY);
   localparam int LOG_LOG2     = 5;
@@ -80,19 +80,37 @@ module alz_front
   logic [1:0]       needs;
   logic [1:0]       starving;
   logic             freeze;
-  logic             advance;
+  logic [1:0]       freeze_lane;
+  logic [1:0]       advance;
   logic             lanes_done;
   logic [5:0]       drain;
   logic             all_idle;
 
   assign lanes_done = needs == 2'b00;
-  assign advance    = busy && !freeze && !(|starving) && !lanes_done && !lanes_restart;
+
+  for (genvar l = 0; l < 2; l++) begin : g_advance
+    assign advance[l] = busy && !freeze_lane[l] && !(|starving) && !lanes_done && !lanes_restart;
+  end
+
+  // Start tree. The port is the root, registered in alz_core, and each group
+  // of loads takes its own copy, so every load sees the start one cycle after
+  // the port.
+  logic       start_control;
+  logic [1:0] start_lane;
+
+  (* keep *) always_ff @(posedge clk)
+    start_control <= !rst && start;
+
+  for (genvar l = 0; l < 2; l++) begin : g_start
+    (* keep *) always_ff @(posedge clk)
+      start_lane[l] <= !rst && start;
+  end
 
   // A start during a pass restarts it. The window units are cleared after
   // the last word of the old pass has passed them and the arbiters after its
   // last release record, both before the first hit of the new pass.
-  localparam int UNIT_TAP    = 7;
-  localparam int ARBITER_TAP = 11;
+  localparam int UNIT_TAP    = FEED_TO_UNIT - 1;
+  localparam int ARBITER_TAP = FEED_TO_UNIT + 3;
 
   logic [ARBITER_TAP:0] clear_line;
   logic                 unit_clear;
@@ -108,8 +126,8 @@ module alz_front
       clear_line <= '0;
       drain      <= '0;
     end else begin
-      clear_line <= {clear_line[ARBITER_TAP-1:0], start};
-      if (start) begin
+      clear_line <= {clear_line[ARBITER_TAP-1:0], start_control};
+      if (start_control) begin
         busy           <= 1'b1;
         done           <= 1'b0;
         drain          <= 6'(DRAIN);
@@ -138,7 +156,7 @@ module alz_front
     alz_lane lane (
       .clk            (clk),
       .rst            (rst),
-      .start          (start),
+      .start          (start_lane[l]),
       .restart        (lanes_restart),
       .first          (l == 0 ? '0 : lane1_start),
       .last           (l == 0 ? lane0_end : chunk_len),
@@ -147,7 +165,7 @@ module alz_front
       .word_ready     (word_ready[l]),
       .needs          (needs[l]),
       .starving       (starving[l]),
-      .advance        (advance),
+      .advance        (advance[l]),
       .out_take       (take_1[l]),
       .out_word_valid (valid_1[l]),
       .out_word       (word_1[l]),
@@ -336,7 +354,7 @@ module alz_front
   // cleared unit would return a credit it never gave. The arbiters therefore
   // take nothing from the third cycle after a start until they are cleared.
   always_ff @(posedge clk)
-    take_hold <= !rst && (start || |clear_line[ARBITER_TAP-1:0]);
+    take_hold <= !rst && (start_control || |clear_line[ARBITER_TAP-1:0]);
 
   logic [1:0][SLOTS-1:0] release_slots;
   logic [1:0]            log_above;
@@ -378,17 +396,22 @@ module alz_front
   end
 
   // --------------------------------------------------------------------------
-  // Freeze sources
+  // Freeze tree
   // --------------------------------------------------------------------------
-  logic [1:0][SLOTS-1:0] above_seen;
-  logic [1:0][SLOTS-1:0] busy_seen;
-  logic [1:0][SLOTS-1:0] run_seen;
-  logic                  pending_hold;
-  logic                  log_hold;
-  logic                  queue_hold;
-  logic [1:0]            log_part;
-  logic [1:0]            queue_part;
-  logic                  units_busy;
+  // Every source passes the same four registers to the feed: arrival, group,
+  // root and lane copy. The marks in Pipeline sizes assume exactly this.
+  logic [1:0][SLOTS-1:0]    above_seen;
+  logic [1:0][SLOTS-1:0]    busy_seen;
+  logic [1:0][SLOTS-1:0]    run_seen;
+  logic [1:0][BRANCHES-1:0] above_group;
+  logic                     pending_hold;
+  logic                     log_hold;
+  logic                     queue_hold;
+  logic [1:0]               log_part;
+  logic [1:0]               queue_part;
+  logic [1:0]               log_group;
+  logic [1:0]               queue_group;
+  logic                     units_busy;
 
   // The unit flags cross the die, so each is registered on arrival before
   // any logic reads it
@@ -400,6 +423,21 @@ module alz_front
     queue_part <= queue_above;
   end
 
+  // Groups of four units, one per lane and branch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      above_group <= '0;
+      log_group   <= '0;
+      queue_group <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++)
+        for (int b = 0; b < BRANCHES; b++)
+          above_group[l][b] <= |above_seen[l][b * LEAVES +: LEAVES];
+      log_group   <= log_part;
+      queue_group <= queue_part;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_hold <= 1'b0;
@@ -409,13 +447,19 @@ module alz_front
       units_busy   <= 1'b0;
       all_idle     <= 1'b0;
     end else begin
-      pending_hold <= |above_seen;
-      log_hold     <= |log_part;
-      queue_hold   <= |queue_part;
-      freeze       <= |above_seen || |log_part || |queue_part;
+      pending_hold <= |above_group;
+      log_hold     <= |log_group;
+      queue_hold   <= |queue_group;
+      freeze       <= |above_group || |log_group || |queue_group;
       units_busy   <= |busy_seen;
       all_idle     <= !units_busy && &arbiter_idle;
     end
+  end
+
+  // One root copy per lane feed
+  for (genvar l = 0; l < 2; l++) begin : g_freeze
+    (* keep *) always_ff @(posedge clk)
+      freeze_lane[l] <= !rst && freeze;
   end
 
   // --------------------------------------------------------------------------
@@ -436,14 +480,14 @@ module alz_front
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || start_control) begin
       freeze_cycles  <= '0;
       pending_cycles <= '0;
       log_cycles     <= '0;
       queue_cycles   <= '0;
       starve_cycles  <= '0;
     end else if (busy && !lanes_done) begin
-      freeze_cycles  <= freeze_cycles + 32'(!advance);
+      freeze_cycles  <= freeze_cycles + 32'(!advance[0]);
       pending_cycles <= pending_cycles + 32'(pending_hold);
       log_cycles     <= log_cycles + 32'(log_hold);
       queue_cycles   <= queue_cycles + 32'(queue_hold);
@@ -466,8 +510,9 @@ module alz_front
   end
 
 `ifndef SYNTHESIS
-  // A unit is cleared in start + UNIT_TAP + 3. The last hit of an abandoned
-  // pass must reach it before then, and the first hit of the new pass after.
+  // A unit is cleared UNIT_TAP + 3 cycles after the start reaches its loads.
+  // The last hit of an abandoned pass must reach it before then, and the
+  // first hit of the new pass after.
   logic unit_clear_window;
 
   always_comb begin

@@ -5,7 +5,7 @@ module alz_window_unit
   import alz_pkg::*;
 #(
   parameter int DEPTH_LOG2 = 5,
-  parameter int MARK       = 21,
+  parameter int MARK       = 18,
   parameter int CREDITS    = 5
 ) (
   input  logic              clk,

@@ -98,15 +98,24 @@ module alz_word_table
     .b_q       (row[1])
   );
 
-  logic [1:0]       valid_2, valid_3;
-  logic [1:0][11:0] tag_2, tag_3;
+  logic [1:0]       valid_2, valid_3, valid_4;
+  logic [1:0][11:0] tag_2, tag_3, tag_4;
 
   (* keep *) always_ff @(posedge clk) begin
     valid_2 <= rst ? '0 : valid_1;
     tag_2   <= tag_1;
     valid_3 <= rst ? '0 : valid_2;
     tag_3   <= tag_2;
+    valid_4 <= rst ? '0 : valid_3;
+    tag_4   <= tag_3;
   end
+
+  // Rows in fabric. The block RAM output routes to these registers alone, so
+  // the compare starts from a register beside it.
+  logic [1:0][53:0] row_4;
+
+  (* keep *) always_ff @(posedge clk)
+    row_4 <= row;
 
   // Tag compare
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -115,19 +124,19 @@ module alz_word_table
     logic [1:0]        pointer;
     logic              match0, match1, match2;
 
-    assign tag0    = row[l][11:0];
-    assign pos0    = row[l][19:12];
-    assign tag1    = row[l][31:20];
-    assign pos1    = row[l][39:32];
-    assign tag2    = row[l][51:40];
-    assign pointer = row[l][53:52];
+    assign tag0    = row_4[l][11:0];
+    assign pos0    = row_4[l][19:12];
+    assign tag1    = row_4[l][31:20];
+    assign pos1    = row_4[l][39:32];
+    assign tag2    = row_4[l][51:40];
+    assign pointer = row_4[l][53:52];
 
-    assign match0 = tag0 == tag_3[l] && pos0 != EMPTY_POS;
-    assign match1 = tag1 == tag_3[l] && pos1 != EMPTY_POS;
-    assign match2 = tag2 == tag_3[l] && pointer != 2'd3;
+    assign match0 = tag0 == tag_4[l] && pos0 != EMPTY_POS;
+    assign match1 = tag1 == tag_4[l] && pos1 != EMPTY_POS;
+    assign match2 = tag2 == tag_4[l] && pointer != 2'd3;
 
     always_ff @(posedge clk) begin
-      hit[l] <= !rst && valid_3[l] && (match0 || match1 || match2);
+      hit[l] <= !rst && valid_4[l] && (match0 || match1 || match2);
       if (match0)
         hit_qpos[l] <= pos0;
       else if (match1)

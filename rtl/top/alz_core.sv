@@ -420,6 +420,28 @@ module alz_core
   );
 
   // --------------------------------------------------------------------------
+  // Pass start tree
+  // --------------------------------------------------------------------------
+  // The root feeds one copy per unit, and alz_front makes its own copies from
+  // the root, so every load of the start acts two cycles after pass_start.
+  logic start_root;
+  logic start_dispatch;
+  logic start_formatter;
+  logic start_mover;
+
+  (* keep *) always_ff @(posedge core_clk)
+    start_root <= !reset_core && pass_start;
+
+  (* keep *) always_ff @(posedge core_clk)
+    start_dispatch <= !reset_core && start_root;
+
+  (* keep *) always_ff @(posedge core_clk)
+    start_formatter <= !reset_core && start_root;
+
+  (* keep *) always_ff @(posedge core_clk)
+    start_mover <= !reset_core && start_root;
+
+  // --------------------------------------------------------------------------
   // Query loader
   // --------------------------------------------------------------------------
   logic                 copy_valid;
@@ -558,7 +580,7 @@ module alz_core
     .lane0_end      (lane0_end),
     .lane1_start    (lane1_start),
     .chunk_len      (regs.chunk_len),
-    .start          (pass_start),
+    .start          (start_root),
     .lanes_restart  (lanes_restart),
     .busy           (front_busy),
     .done           (front_done_unit),
@@ -607,7 +629,7 @@ module alz_core
   alz_dispatch dispatch (
     .clk           (core_clk),
     .rst           (hold_dispatch),
-    .start         (pass_start),
+    .start         (start_dispatch),
     .window        (regs.window),
     .ext_reset     (ext_rst_core),
     .clearing      (dispatch_clearing),
@@ -655,7 +677,7 @@ module alz_core
   alz_formatter formatter (
     .clk         (core_clk),
     .rst         (reset_formatter),
-    .start       (pass_start),
+    .start       (start_formatter),
     .midpoint    (regs.midpoint),
     .report_lo   (regs.report_lo),
     .report_hi   (regs.report_hi),
@@ -846,17 +868,17 @@ module alz_core
   // A restart waits for room in the command FIFO. The lane positions stay
   // still meanwhile, because the lanes hold no word and their FIFOs are
   // empty. A new SDRAM reset cancels it, since RESUME then restarts again.
-  assign restart_send = (lanes_restart || restart_wait) && pass_cmd_space && !pass_start;
+  assign restart_send = (lanes_restart || restart_wait) && pass_cmd_space && !start_mover;
 
   always_ff @(posedge core_clk)
-    if (reset_core || pass_start || sdram_rst_core || abort_hold)
+    if (reset_core || start_mover || sdram_rst_core || abort_hold)
       restart_wait <= 1'b0;
     else
       restart_wait <= (lanes_restart || restart_wait) && !restart_send;
 
   alz_async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) pass_fifo (
     .wr_clk(core_clk), .wr_rst(hold_fifos),
-    .wr_valid(pass_start || restart_send), .wr_data(pass_cmd_core), .wr_ready(pass_cmd_space), .wr_level(),
+    .wr_valid(start_mover || restart_send), .wr_data(pass_cmd_core), .wr_ready(pass_cmd_space), .wr_level(),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst),
     .rd_valid(pass_cmd_valid), .rd_data(pass_cmd), .rd_ready(pass_cmd_ready)
   );

@@ -19,9 +19,11 @@ FRONT_WAIVERS = $(ROOT)/flow/lint_waivers.vlt
 FRONT_VFLAGS  = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x-initial unique \
                 -CFLAGS "-O2 -std=c++17" $(FRONT_WAIVERS)
 
-.PHONY: front-test front-names front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr
+.PHONY: front-test front-names front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr \
+        front-mark-check window-mark-check
 
-front-test: front-names front-lint front-run front-fail-check window-run window-fail-check
+front-test: front-names front-lint front-run front-fail-check window-run window-fail-check front-mark-check \
+            window-mark-check
 
 # ----------------------------------------------------------------------------
 # Ports only
@@ -59,6 +61,33 @@ front-fail-check: $(FRONT_BUILD)/tb/Valz_front
 	! $< --seed 3 --passes 0 --restart-skew 1
 
 # ----------------------------------------------------------------------------
+# Marks one step too high
+# ----------------------------------------------------------------------------
+# A copy of alz_front with one mark raised must stop the testbench on the
+# overflow check of its buffer. The queue mark is raised to 944, where a
+# fixed scenario of the bench passes the room limit.
+MARK_PLANTS := ring log queue
+mark_edit_ring  := s/\.MARK       (PENDING_MARK)/.MARK       (PENDING_MARK + 1)/
+mark_want_ring  := pending ring overflow
+mark_edit_log   := s/\.LOG_MARK   (LOG_MARK)/.LOG_MARK   (LOG_MARK + 1)/
+mark_want_log   := release log overflow
+mark_edit_queue := s/\.QUEUE_MARK (QUEUE_MARK)/.QUEUE_MARK (944)/
+mark_want_queue := queue room exhausted
+
+$(FRONT_BUILD)/mark_%/Valz_front: $(FRONT_RTL) $(ROOT)/tb/front/front_tb.cpp
+	mkdir -p $(dir $@)
+	sed '$(mark_edit_$*)' $(ROOT)/rtl/front/alz_front.sv > $(dir $@)alz_front.sv
+	! cmp -s $(ROOT)/rtl/front/alz_front.sv $(dir $@)alz_front.sv
+	$(VERILATOR) $(FRONT_VFLAGS) -Mdir $(dir $@) $(filter-out %/alz_front.sv,$(FRONT_RTL)) \
+	  $(dir $@)alz_front.sv $(ROOT)/tb/front/front_tb.cpp --top-module alz_front > $(dir $@)build.log
+
+$(MARK_PLANTS:%=mark-%): mark-%: $(FRONT_BUILD)/mark_%/Valz_front
+	! $< --seed 1 --passes 6 > $(FRONT_BUILD)/mark_$*/run.log 2>&1
+	grep -m1 "$(mark_want_$*)" $(FRONT_BUILD)/mark_$*/run.log
+
+front-mark-check: $(MARK_PLANTS:%=mark-%)
+
+# ----------------------------------------------------------------------------
 # Window unit testbench
 # ----------------------------------------------------------------------------
 WINDOW_RTL = $(ROOT)/rtl/alz_pkg.sv $(ROOT)/rtl/front/alz_window_unit.sv
@@ -75,6 +104,16 @@ window-run: $(FRONT_BUILD)/window/Valz_window_unit
 # The reference's window is one wider than the unit's, which must fail
 window-fail-check: $(FRONT_BUILD)/window/Valz_window_unit
 	! $< --seed 3 --passes 20 --skew-window 1
+
+# The unit's default mark one step too high must overflow its ring
+$(FRONT_BUILD)/window_mark/Valz_window_unit: $(WINDOW_RTL) $(ROOT)/tb/front/window_tb.cpp
+	mkdir -p $(dir $@)
+	$(VERILATOR) $(FRONT_VFLAGS) -GMARK=19 -Mdir $(dir $@) $(WINDOW_RTL) \
+	  $(ROOT)/tb/front/window_tb.cpp --top-module alz_window_unit > $(dir $@)build.log
+
+window-mark-check: $(FRONT_BUILD)/window_mark/Valz_window_unit
+	! $< --seed 1 > $(FRONT_BUILD)/window_mark/run.log 2>&1
+	grep -m1 "pending ring overflow" $(FRONT_BUILD)/window_mark/run.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and place and route

@@ -269,9 +269,11 @@ public:
         dut->lane0_end   = lane0_end;
         dut->lane1_start = lane1_start;
         dut->chunk_len   = chunk.size();
+        dut->word_valid  = 0;
         dut->start       = 1;
         tick();
         dut->start = 0;
+        tick();
 
         bool hold_wanted = stalls.hold_until > 0 || stalls.hold_cycles > 0;
         bool held = hold_wanted && stalls.hold_from == 0;
@@ -293,6 +295,9 @@ public:
                 dut->start = 1;
                 tick();
                 dut->start = 0;
+                // The lanes take the start one cycle after the port and would
+                // take a word offered in between as one of the old pass
+                tick();
                 continue;
             }
             if (hold_wanted && stalls.hold_from > 0 && o.cycles == uint64_t(stalls.hold_from))

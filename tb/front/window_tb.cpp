@@ -15,8 +15,8 @@
 
 namespace {
 
-constexpr int kFeedToUnit = 8;     // feed take to hit at the unit
-constexpr int kFreezeDelay = 2;    // mark flag to the last feed take
+constexpr int kFeedToUnit = 9;     // feed take to hit at the unit
+constexpr int kFreezeDelay = 4;    // mark flag to the last feed take
 constexpr int kCredits = 5;        // entries sent ahead of the pops seen
 
 // ----------------------------------------------------------------------------
