@@ -63,23 +63,30 @@ front-fail-check: $(FRONT_BUILD)/tb/Valz_front
 # ----------------------------------------------------------------------------
 # Marks one step too high
 # ----------------------------------------------------------------------------
-# A copy of alz_front with one mark raised must stop the testbench on the
-# overflow check of its buffer. The queue mark is raised to 944, where a
-# fixed scenario of the bench passes the room limit.
-MARK_PLANTS := ring log queue
+# A copy of the front end with one mark raised must stop the testbench on
+# the overflow check of its buffer. The queue mark is raised to 944, where a
+# fixed scenario of the bench passes the room limit, and the side FIFO loses
+# both its freeze mark and its arbiter stop.
+MARK_PLANTS := ring log queue side
+mark_file_ring  := alz_front.sv
 mark_edit_ring  := s/\.MARK       (PENDING_MARK)/.MARK       (PENDING_MARK + 1)/
 mark_want_ring  := pending ring overflow
+mark_file_log   := alz_front.sv
 mark_edit_log   := s/\.LOG_MARK   (LOG_MARK)/.LOG_MARK   (LOG_MARK + 1)/
 mark_want_log   := release log overflow
+mark_file_queue := alz_front.sv
 mark_edit_queue := s/\.QUEUE_MARK (QUEUE_MARK)/.QUEUE_MARK (944)/
 mark_want_queue := queue room exhausted
+mark_file_side  := alz_arbiter.sv
+mark_edit_side  := s/side_level <= 5'(SIDE_DEPTH - 4)/1'b1/; s/ || side_level >= 5'(SIDE_DEPTH \/ 2)//
+mark_want_side  := side FIFO overflow
 
 $(FRONT_BUILD)/mark_%/Valz_front: $(FRONT_RTL) $(ROOT)/tb/front/front_tb.cpp
 	mkdir -p $(dir $@)
-	sed '$(mark_edit_$*)' $(ROOT)/rtl/front/alz_front.sv > $(dir $@)alz_front.sv
-	! cmp -s $(ROOT)/rtl/front/alz_front.sv $(dir $@)alz_front.sv
-	$(VERILATOR) $(FRONT_VFLAGS) -Mdir $(dir $@) $(filter-out %/alz_front.sv,$(FRONT_RTL)) \
-	  $(dir $@)alz_front.sv $(ROOT)/tb/front/front_tb.cpp --top-module alz_front > $(dir $@)build.log
+	sed "$(mark_edit_$*)" $(ROOT)/rtl/front/$(mark_file_$*) > $(dir $@)$(mark_file_$*)
+	! cmp -s $(ROOT)/rtl/front/$(mark_file_$*) $(dir $@)$(mark_file_$*)
+	$(VERILATOR) $(FRONT_VFLAGS) -Mdir $(dir $@) $(filter-out %/$(mark_file_$*),$(FRONT_RTL)) \
+	  $(dir $@)$(mark_file_$*) $(ROOT)/tb/front/front_tb.cpp --top-module alz_front > $(dir $@)build.log
 
 $(MARK_PLANTS:%=mark-%): mark-%: $(FRONT_BUILD)/mark_%/Valz_front
 	! $< --seed 1 --passes 6 > $(FRONT_BUILD)/mark_$*/run.log 2>&1
@@ -123,6 +130,7 @@ window-mark-check: $(FRONT_BUILD)/window_mark/Valz_window_unit
 YOSYS_SHARE ?= $(shell yosys-config --datdir)
 SYNTH_FLAGS ?= -nowidelut
 PNR_SEED    ?= 1
+PNR_SPEED   ?= 8
 UNIT        ?= alz_front
 OOC         = $(FRONT_BUILD)/ooc
 
@@ -143,6 +151,6 @@ $(OOC)/%.json: $(FRONT_RTL) $(OOC)/dp16kd_bb.v
 front-synth: $(OOC)/$(UNIT).json
 
 front-pnr: $(OOC)/$(UNIT).json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< --freq 133 \
-	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_seed$(PNR_SEED).json \
-	  --log $(OOC)/$(UNIT)_nextpnr_seed$(PNR_SEED).log
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --out-of-context --json $< --freq 133 \
+	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_grade$(PNR_SPEED)_seed$(PNR_SEED).json \
+	  --log $(OOC)/$(UNIT)_nextpnr_grade$(PNR_SPEED)_seed$(PNR_SEED).log

@@ -438,6 +438,7 @@ struct Scenario {
     bool                  expect_no_freeze = false;
     bool                  expect_queue_room = false;
     bool                  expect_mid_word = false;
+    bool                  expect_side_freeze = false;
 };
 
 int failures = 0;
@@ -500,6 +501,8 @@ void run_scenario(Bench& bench, const Scenario& sc, int skew_window)
         check(o.pending + o.log + o.queue == 0, "the front end never froze");
     if (sc.expect_queue_room)
         check(o.peak_queue <= kQueueDepth - 16, "everything released after the queue mark fit below the room limit");
+    if (sc.expect_side_freeze)
+        check(o.queue > 0 && o.pending == 0 && o.log == 0, "only the side FIFO froze the feed");
     if (!sc.stalls.lane_restarts.empty()) {
         std::printf("  lane restarts %d, inside a word %d\n", o.lane_restarts, o.mid_word);
         check(o.lane_restarts == int(sc.stalls.lane_restarts.size()), "every lane restart issued");
@@ -890,6 +893,15 @@ int main(int argc, char** argv)
         sc.stalls.hold_from   = 135;
         sc.stalls.hold_cycles = 4000;
         sc.expect_queue_room  = true;
+        run_scenario(bench, sc, skew_window);
+    }
+
+    // One release every 1,500 bases with the downstream held, so every seed
+    // has new release position bits 26:11 and the side FIFO fills to its mark
+    {
+        Scenario sc = sparse_hits(rng, "side FIFO held", 110000, 1, 1, {{7, 0, 1500, 1, 0}});
+        sc.stalls.hold_cycles = 100000;
+        sc.expect_side_freeze = true;
         run_scenario(bench, sc, skew_window);
     }
 

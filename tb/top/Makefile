@@ -72,6 +72,7 @@ tbtop_slot_limits  := --test slot_limits --case basic
 tbtop_t1           := --test t1 --case basic --case midpoint
 tbtop_dr6          := --test dr6 --case guard_max
 tbtop_dr8          := --test dr8 --case polya_t1
+tbtop_freeze_marks := --test freeze_marks --case polya_short
 tbtop_reset_ext    := --test resets.ext --case dr5_variants
 tbtop_reset_sdram  := --test resets.sdram --case basic
 tbtop_reset_soft   := --test resets.soft --case basic
@@ -118,6 +119,7 @@ TBTOP_SHORT += newer_diagonal store_rewrite abort_extension
 TBTOP_SHORT += host_soft_pll host_post_ext host_post_soft host_lost_report host_clearing host_slot_abort
 TBTOP_SHORT += slot_limits
 TBTOP_SHORT += pll_c_loss
+TBTOP_SHORT += freeze_marks
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

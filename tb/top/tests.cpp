@@ -651,6 +651,23 @@ void test_dr8(const std::string& name) {
   EXPECT(stalls[2] > 0, "the queues never reached the freeze mark");
 }
 
+// Short poly-A runs bring the pending rings and the release logs to their
+// marks. The overflow assertions in the RTL stop the run if either is short.
+void test_freeze_marks(const std::string& name) {
+  Expected e = expect_case(name);
+  std::unique_ptr<Card> card = power_up(config_for(60));
+  Host& host = card->host;
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  host.ack_batch = 1024;
+  run_pass(host, e, 0);
+  std::vector<uint32_t> stalls = host.read_regs(REG_STALLS, 4, "STALLS");
+  std::printf("freeze cycles %u; by source: pending %u, log %u, queue %u, lane FIFO %u\n",
+              host.pass_report().freeze_cycles(), stalls[0], stalls[1], stalls[2], stalls[3]);
+  EXPECT(stalls[0] > 0, "no pending ring reached its mark");
+  EXPECT(stalls[1] > 0, "no release log reached its mark");
+}
+
 // ----------------------------------------------------------------------------
 // 7 resets of one domain in mid-traffic
 // ----------------------------------------------------------------------------
@@ -1824,6 +1841,7 @@ const std::map<std::string, TestFunction>& registry() {
       {"t1", test_t1},
       {"dr6", test_dr6},
       {"dr8", test_dr8},
+      {"freeze_marks", test_freeze_marks},
       {"resets.ext", [](const std::string& n) { test_resets("ext", n); }},
       {"resets.sdram", [](const std::string& n) { test_resets("sdram", n); }},
       {"resets.soft", [](const std::string& n) { test_resets("soft", n); }},
