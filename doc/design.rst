@@ -87,7 +87,8 @@ lane0_end             28          in      end of lane 0, exclusive
 lane1_start           27          in      first base of lane 1
 chunk_len             28          in      N, the end of lane 1
 start                 1           in      pulse, loads the lanes and clears
-                                          the window units and queues
+                                          the window units and queues, acting
+                                          one cycle later (section 5.3)
 lanes_restart         1           in      pulse, each lane drops its held word
                                           and keeps its position
 busy                  1           out     a pass is running
@@ -142,10 +143,12 @@ because no lane holds a word and the FIFOs are empty. A further SDRAM reset
 cancels a restart that has not been sent, since the pass freezes again and
 the next RESUME restarts the lanes once more.
 
-A ``start`` during a pass abandons it. The seed streams stay invalid for 12
+A ``start`` during a pass abandons it. The seed streams stay invalid for 13
 cycles, the window units are cleared once the old pass's last word has passed
 them and the arbiters once its last release record is written, both before the
-first hit of the new pass. The lane FIFOs must be emptied by their writer.
+first hit of the new pass. The lane FIFOs must be emptied by their writer, and
+no word may be offered in the cycle after ``start``, because the lanes still
+belong to the old pass then.
 
 The counters are cleared by ``start``, and ``seeds_released`` and ``regions``
 when the arbiters are cleared. The four source counters count every
@@ -156,7 +159,7 @@ sources, and ``freeze_cycles`` counts each stalled cycle once.
 ---------------------------------------
 
 A base taken by the feed in cycle a reaches the window units as a hit in cycle
-a + 8. The stages are listed below.
+a + 9. The stages are listed below.
 
 ======  ===================================================================
 Cycle   Register
@@ -168,10 +171,16 @@ a + 4   table leaf, one per table
 a + 5   set index, tag
 a + 6   block RAM address register
 a + 7   block RAM output register
-a + 8   hit and first piece position, evaluated by the window unit
-a + 9   release and new-run flags of the unit
-a + 10  release vector at the log write
+a + 8   both 54-bit rows in fabric registers, tag
+a + 9   hit and first piece position, evaluated by the window unit
+a + 10  release and new-run flags of the unit
+a + 11  release vector at the log write
 ======  ===================================================================
+
+The block RAM output reaches only the row registers of a + 8, so the tag
+compare starts from fabric registers. The compare still reads the rows of
+all three block RAMs of the table, and it stays short only where the three
+are placed together.
 
 Every hit is written to its unit's pending ring in the cycle it arrives, so a
 ring takes at most one entry per cycle. The ring level counts entries from the
@@ -179,23 +188,43 @@ drain pointer to the tail. Section 2.4 shows that, one cycle after the last
 released group has left the ring, the level falls to the unsent candidates and
 the hit being written, at most T = 8.
 
-The freeze reaches the feed three cycles after a write raises a level to its
-mark (the level register, the unit's mark flag, its copy beside the freeze
-logic, the freeze register). Every flag that a unit sends to the central
-logic (mark, busy, new run, release) is registered on arrival, so no logic
-follows the route from a unit. When a write at the end of cycle c brings a
-ring to its mark, the feed takes its last base in cycle c + 3, and that base
-reaches the unit in cycle c + 11. At most 11 further entries can therefore
-arrive, and the mark of a ring of depth D is D - 11.
+The freeze reaches the feed through the freeze tree of section 5.3. Every
+flag that a unit sends to the central logic (mark, busy, new run, release)
+is registered on arrival, so no logic follows the route from a unit. When a
+write at the end of cycle c brings a ring to its mark, the unit's mark flag
+is set in c + 1, the arrival copy in c + 2, the group register in c + 3, the
+root in c + 4 and the lane copies in c + 5. The feed takes its last base in
+cycle c + 5, and that base reaches the unit in cycle c + 14. At most 14
+further entries can therefore arrive, and the mark of a ring of depth D is
+D - 14.
 
 The mark must also lie above 8, because unsent candidates leave only with
 later hits, and a mark at or below 8 could freeze the front end for good.
-Depth 16 would give a mark of 5, so each ring holds 32 entries of 16 bits
-(position low byte, qpos) with a mark of 21.
+Depth 16 would give a mark of 2, so each ring holds 32 entries of 19 bits
+(prior base and flag, position low byte, qpos) with a mark of 18.
 
 The release log takes at most one record per cycle, two cycles after the unit
-evaluates the hit, so 13 records can follow a crossing. The log holds 32
-records of 59 bits (release position and slot vector) with a mark of 19.
+evaluates the hit. Its mark flag takes the same path as a ring's, so 16
+records can follow a crossing. The log holds 32 records of 59 bits (release
+position and slot vector) with a mark of 16.
+
+The table below gives the marks before and after the freeze tree and the
+registered tag compare, which added two freeze stages and one front-end
+stage.
+
+=================  =====  =================  ==================  ===========
+Buffer             Depth  Entries after a    Mark                Mark before
+                          crossing
+=================  =====  =================  ==================  ===========
+pending ring       32     9 + 5 = 14         32 - 14 = 18        21
+release log        32     9 + 5 + 2 = 16     32 - 16 = 16        19
+hit queue          2,048  see below          848                 848
+side FIFO          16     see below          freeze 8, stop 12   8, 12
+=================  =====  =================  ==================  ===========
+
+A front-end testbench build with any of the first three marks one step
+higher (19, 17 and 944) stops on that buffer's overflow check, and so does a
+build whose side FIFO has neither its freeze mark nor its stop.
 
 The arbiter takes nothing while fewer than 16 queue places are free, so the
 queue never overflows. Its reserved count follows the seeds from the queue
@@ -204,7 +233,14 @@ of the four cycles before are not yet in it. The queue's freeze mark is
 2,048 - 32 x (32 + 5) - 16 = 848 seeds. It leaves room for 32 rings of 32
 entries, the five entries that each unit can have sent ahead to the arbiter
 (section 2.5) and 16 seeds in the arbiter pipeline, so after a queue freeze
-every released seed of a lane fits in the queue without the dispatcher. The
+every released seed of a lane fits in the queue without the dispatcher.
+This mark does not move with the freeze latency. The queue's mark flag takes
+the same path to the feed as a ring's, so a unit whose ring holds L entries
+at the crossing receives at most 14 more. A ring below its mark holds at most
+17, and one at or above it is already being frozen and receives at most
+32 - L, so no ring passes on more than 32 entries after a queue crossing.
+Should the queue's flag ever take a longer path than the rings' flags, this
+mark would have to drop by four seeds for every added cycle. The
 sent entries must be counted beside the rings because the drain pointer
 moves when an entry is sent, so they are no longer in the ring level. A mark
 that left them out would not lose seeds, since the room limit above stops
@@ -219,7 +255,10 @@ freezes the feed at 8 entries and stops the arbiter above 12, leaving room
 for the four take cycles that can still be on their way. Because seeds leave
 in ascending r, the side FIFO holds more than one or two entries only when
 the dispatcher has stopped with queued seeds spread over more than 16K
-positions.
+positions. Neither mark depends on the freeze latency. The stop alone keeps
+the FIFO from overflowing, because each take cycle adds at most one entry,
+and the freeze at 8 only keeps the lanes from running on while the arbiter
+waits.
 
 The prior base is the database base at p - 1, and its flag is set when p - 1
 lies in the lane's range. The lane keeps it as the top two bits of a 24-bit
@@ -338,7 +377,7 @@ taken in t + 5. Five credits therefore keep one seed per cycle moving from a
 single unit, which a planted homology needs because its words hit the same
 slot one after another. With four credits the unit gives 0.8 seeds per
 cycle, and its ring gains one entry every five words, so a homology longer
-than about 100 words brings the ring to its mark of 21.
+than about 90 words brings the ring to its mark of 18.
 
 Each buffer holds the entries' data in an 8 x 19 distributed RAM and their
 valid and last flags in two five-bit shift registers, oldest first, with
@@ -366,24 +405,26 @@ the start until they are cleared. The hold is registered again in each
 arbiter and acts through its room flag, so it adds no input to the take
 loop. The old pass's seeds are discarded then in any case.
 
-The clear timing with a start in cycle s is listed below.
+The clear timing is listed below for a start whose copies reach the lanes
+and the pass control in cycle s, one cycle after the ``start`` port and two
+after the host's pulse (section 5.3).
 
 =======  ===============================================================
 Cycle    Event
 =======  ===============================================================
-s + 7    last hit of the old pass at the window units
-s + 9    last release record of the old pass written
-s + 10   window units cleared
-s + 12   arbiters cleared
-s + 20   earliest hit of the new pass at a window unit
-s + 23   earliest entry of the new pass at the arbiter
+s + 8    last hit of the old pass at the window units
+s + 10   last release record of the old pass written
+s + 11   window units cleared
+s + 13   arbiters cleared
+s + 21   earliest hit of the new pass at a window unit
+s + 24   earliest entry of the new pass at the arbiter
 =======  ===============================================================
 
 A lane loads its first word in s + 1 at the earliest and takes 11 bases
 before it forms a word, which sets the earliest new hit. No entry of either
 pass is therefore in flight at the arbiter clear, and no unit holds a
 credit then. The testbench checks both in every pass, together with the
-absence of any hit at the units from s + 8 to s + 10.
+absence of any hit at the units from s + 9 to s + 11.
 
 3 Dispatcher, extension and results
 ===================================
@@ -1045,3 +1086,39 @@ The read data capture is not a synchronizer. The capture clock and sdram_clk
 come from one PLL with a fixed phase, so the path from the capture registers
 to their first sdram_clk register must be bounded in the routed design at
 4.6 ns (interface specification, section 7.2).
+
+5.3 Control trees
+-----------------
+
+Pass start, ABORT, the core reset and the lane freeze each reach their loads
+through a tree of registers, and every load of a tree sees its signal after
+the same number of core_clk cycles. Each copy is a process of its own with
+``keep``, because synthesis merges registers with equal inputs. The trees
+are listed below.
+
+============  ===========================  ==================================  =======
+Tree          Root                         Copies                              Cycles
+============  ===========================  ==================================  =======
+pass start    ``start_root`` in alz_core,  dispatcher, formatter, pass         2
+              from the host's              command FIFO and restart logic in
+              ``pass_start``               alz_core; both lanes and the pass
+                                           control in alz_front
+core reset    core_rst (asynchronous)      4 reset copies and 4 hold copies,   0 / 1
+                                           one per region (section 5.1)
+ABORT         ``pass_abort`` through       the 4 hold copies (alz_front,       1
+              ``abort_hold_next``          alz_dispatch, lane and pass FIFOs,
+                                           formatter)
+lane freeze   source flags, registered on  16 group registers (4 window        5
+              arrival                      units each), then ``freeze``, then
+                                           one copy per lane feed
+============  ===========================  ==================================  =======
+
+The start count runs from the host's pulse to the cycle in which the loads
+act. The core reset is asserted at once, asynchronously, and released one
+cycle after core_rst falls. The ABORT count runs from the host's pulse to the
+hold copies. The freeze count runs from a buffer write that reaches its mark
+to the last base taken by the feed, and section 2.3 sizes the marks from it.
+
+The reset and hold copies drive every register of their region directly. A
+second level of copies within the front end, which the 64 window units would
+use, is not built.

@@ -689,9 +689,12 @@ to fail on a copy of the RTL with the fault planted
      - Every mark sized from the freeze latency is lowered by the added
        stages, with k + n at most 12, and each buffer has an overflow
        assertion.
-     - not built: the register trees and lowered marks are not in the RTL,
-       which keeps the single-cycle freeze
-     - open
+     - freeze tree of 5 cycles and tag compare at a + 9, so k + n = 3 and
+       the ring and log marks are 18 and 16 (design section 2.3); overflow
+       checks on every ring, log, queue and side FIFO, each seen to fail
+       with its mark one step higher (``tb/front`` ``front-mark-check``);
+       top-level ``freeze_marks`` on ``polya_short`` (``runs/register_trees.md``)
+     - fixed
    * - G7-4
      - On grade 7 the first beat is valid at the pad from 30.50 + D to
        33.67 + D ns, and an sdram_clk edge at 37.5 ns would need an input

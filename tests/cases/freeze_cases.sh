@@ -19,11 +19,13 @@ cd "$here"
 # ----------------------------------------------------------------------------
 # Short poly-A runs into 32 A-rich slots
 # ----------------------------------------------------------------------------
-# Every slot holds the all-A word and T = 1, so each 60-base run gives 50
-# words that hit all 32 units of a lane at once. The rings and the release
-# log cross their marks within about 20 words, and the words still in
-# flight then bring both to their depth.
-"$gen" --out polya_short --seed 13 --database 8192 --queries 32:256 --query-repeat A:40:1 \
+# Every slot holds the all-A word once and T = 1, so each 60-base run gives
+# 50 words that hit all 32 units of a lane at once. The rings and the release
+# log cross their marks within about 20 words, and the words still in flight
+# then bring both to their depth. The all-A word has one query position, so
+# each run adds only 1,600 seeds to a lane's queue, which stays below its
+# mark, and the runs are far enough apart for the dispatcher to catch up.
+"$gen" --out polya_short --seed 13 --database 16384 --queries 32:256 --query-repeat A:11:1 \
     --db-repeat A:60:6 --threshold 1 --coverage 1
 
 for name in polya_short; do
