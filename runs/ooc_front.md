@@ -502,3 +502,23 @@ uncommitted changes, and all 22 planted harness faults were caught.
 
 - The three timing paths of section 12.3 are unchanged, so the front end
   still misses 133 MHz on every seed.
+
+## 14 Freeze and start trees, rows registered in fabric
+
+The freeze now reaches each lane feed through a tree of registers (arrival,
+group, root, lane copy), the start reaches its loads through a root and one
+copy per unit, and each word table registers both block RAM rows in fabric
+before the tag compare (`runs/register_trees.md`). The front end of 85cfbb7
+was synthesized and routed as in section 12.3, on seed 1 of each grade.
+
+| Run | RTL | Grade | Seed | Fmax routed | Limiting path | Logic, routing |
+|---|---|---|---|---|---|---|
+| V3 | section 12 | 8 | 1 | 118.86 MHz | lane lockstep feed | 1.12, 7.30 ns |
+| R8 | 85cfbb7 | 8 | 1 | 126.81 MHz | clear line through `clearing` into the arbiter's output count | 1.65, 6.23 ns |
+| R7 | 85cfbb7 | 7 | 1 | 106.13 MHz | window test of one unit | 2.12, 7.30 ns |
+
+    ERROR: Max frequency for clock 'clk': 126.81 MHz (FAIL at 133.00 MHz)   R8
+    ERROR: Max frequency for clock 'clk': 106.13 MHz (FAIL at 133.00 MHz)   R7
+
+The lane feed and the tag compare no longer limit either run. The front end
+still misses 133 MHz on both grades. Seeds 2 and 3 were not run.

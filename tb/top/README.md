@@ -113,6 +113,7 @@ chunk buffer, with SOFT_RESET between them.
 | t1 | a case run at T = 1 against the model |
 | dr6 | the largest guard (8,457) |
 | dr8 | dense poly-A at T = 1, the queue stall counter must be non-zero |
+| freeze_marks | six 60-base poly-A runs into 32 slots that hold the all-A word once, T = 1 (`polya_short`): the pending and log stall counters must be non-zero, and the overflow checks of the rings, logs, queues and side FIFOs run throughout |
 | resets.ext | EXT_RESET after the first result, STATUS burst across it, results unchanged |
 | resets.sdram | a 1,024-word CHUNK_WRITE, SDRAM_RESET and a 4,096-word CHUNK_WRITE back to back during a pass: the second frame is answered SDRAM_RESET and flagged, the count stays at the last commit, a frame at the old end is refused with OFFSET, the write restarts from the reported count, and the pass (resumed if it stopped with the SDRAM_RESET reason) and a pass over the rewritten buffer match the model |
 | resets.soft | SOFT_RESET in a pass, a burst of 12 REG_READs across it, at least one of them waiting while the core is in reset and every one answered with the ID, registers at reset values, slots unloaded, store and chunk kept |
