@@ -515,10 +515,12 @@ was synthesized and routed as in section 12.3, on seed 1 of each grade.
 |---|---|---|---|---|---|---|
 | V3 | section 12 | 8 | 1 | 118.86 MHz | lane lockstep feed | 1.12, 7.30 ns |
 | R8 | 85cfbb7 | 8 | 1 | 126.81 MHz | clear line through `clearing` into the arbiter's output count | 1.65, 6.23 ns |
+| M7 | main, 8b5d688 | 7 | 1 | 98.90 MHz | tag compare of one word table (`g_table[8]`) | 1.88, 8.23 ns |
 | R7 | 85cfbb7 | 7 | 1 | 106.13 MHz | window test of one unit | 2.12, 7.30 ns |
 
     ERROR: Max frequency for clock 'clk': 126.81 MHz (FAIL at 133.00 MHz)   R8
     ERROR: Max frequency for clock 'clk': 106.13 MHz (FAIL at 133.00 MHz)   R7
+    ERROR: Max frequency for clock 'clk': 98.90 MHz (FAIL at 133.00 MHz)    M7
 
 The lane feed and the tag compare no longer limit either run. The front end
 still misses 133 MHz on both grades. Seeds 2 and 3 were not run.

@@ -102,10 +102,12 @@ The RTL is that of 85cfbb7.
 |---|---|---|---|---|---|---|
 | V3 (`ooc_front.md` 12.3) | c4adc4c | 8 | 1 | 118.86 MHz | lane lockstep feed | 1.12, 7.30 ns |
 | R8 | 85cfbb7 | 8 | 1 | 126.81 MHz | clear line through `clearing` into the arbiter's output count | 1.65, 6.23 ns |
+| M7 | main, 8b5d688 | 7 | 1 | 98.90 MHz | tag compare of one word table (`g_table[8]`) | 1.88, 8.23 ns |
 | R7 | 85cfbb7 | 7 | 1 | 106.13 MHz | window test of one unit (`g_units[1].g_slot[5]`) | 2.12, 7.30 ns |
 
     ERROR: Max frequency for clock 'clk': 126.81 MHz (FAIL at 133.00 MHz)   R8
     ERROR: Max frequency for clock 'clk': 106.13 MHz (FAIL at 133.00 MHz)   R7
+    ERROR: Max frequency for clock 'clk': 98.90 MHz (FAIL at 133.00 MHz)    M7
 
 Neither run is limited by the lane feed or the tag compare any more. On
 grade 8 the worst path is the 13-bit OR of the clear line, which holds the
@@ -116,7 +118,9 @@ the window test of one unit, 2.12 ns of logic and 7.30 ns of routing inside
 one unit, sets the figure. Both figures miss the aim of 133 MHz. The
 synthesized netlist holds 22,869 LUT4, 24,145 FF and 104 DP16KD (32,277
 LUT4 after packing), against 22,899 LUT4 and 19,769 FF for main's front end
-at 8b5d688. Of the 4,376 added FF, 3,456 are the 108 row registers of each
+at 8b5d688. Run M7 is main's RTL of 8b5d688, extracted with `git archive`
+and built with this branch's `tb/front/Makefile` in its own folder, on
+grade 7 (98.90 MHz, limited by a tag compare). Of the 4,376 added FF, 3,456 are the 108 row registers of each
 table.
 
 ## 6 Not done
@@ -125,8 +129,7 @@ table.
   which drives its whole region. A second level inside the front end, for
   the 64 window units, is not built (design section 5.3). Review rows S-5
   and S-8 still name the trees and were left as they stand.
-- Only seed 1 of each grade was routed. Main's RTL was not routed on grade
-  7, so R7 has no grade-7 figure of the old structure beside it.
+- Only seed 1 of each grade was routed, and main's RTL only on grade 7.
 - The three block RAMs of a table are not placed together in these runs,
   because the pre-place script is not part of the out-of-context flow.
 - `polya_short` gives only 2 pairs. It is a freeze case, and the pair
