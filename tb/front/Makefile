@@ -19,9 +19,11 @@ FRONT_WAIVERS = $(ROOT)/flow/lint_waivers.vlt
 FRONT_VFLAGS  = --cc --exe --build -j $(JOBS) -Wall -Wno-fatal --x-assign unique --x-initial unique \
                 -CFLAGS "-O2 -std=c++17" $(FRONT_WAIVERS)
 
-.PHONY: front-test front-names front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr
+.PHONY: front-test front-names front-lint front-run front-fail-check window-run window-fail-check front-synth front-pnr \
+        front-mark-check window-mark-check
 
-front-test: front-names front-lint front-run front-fail-check window-run window-fail-check
+front-test: front-names front-lint front-run front-fail-check window-run window-fail-check front-mark-check \
+            window-mark-check
 
 # ----------------------------------------------------------------------------
 # Ports only
@@ -59,6 +61,40 @@ front-fail-check: $(FRONT_BUILD)/tb/Valz_front
 	! $< --seed 3 --passes 0 --restart-skew 1
 
 # ----------------------------------------------------------------------------
+# Marks one step too high
+# ----------------------------------------------------------------------------
+# A copy of the front end with one mark raised must stop the testbench on
+# the overflow check of its buffer. The queue mark is raised to 944, where a
+# fixed scenario of the bench passes the room limit, and the side FIFO loses
+# both its freeze mark and its arbiter stop.
+MARK_PLANTS := ring log queue side
+mark_file_ring  := alz_front.sv
+mark_edit_ring  := s/\.MARK       (PENDING_MARK)/.MARK       (PENDING_MARK + 1)/
+mark_want_ring  := pending ring overflow
+mark_file_log   := alz_front.sv
+mark_edit_log   := s/\.LOG_MARK   (LOG_MARK)/.LOG_MARK   (LOG_MARK + 1)/
+mark_want_log   := release log overflow
+mark_file_queue := alz_front.sv
+mark_edit_queue := s/\.QUEUE_MARK (QUEUE_MARK)/.QUEUE_MARK (944)/
+mark_want_queue := queue room exhausted
+mark_file_side  := alz_arbiter.sv
+mark_edit_side  := s/side_level <= 5'(SIDE_DEPTH - 4)/1'b1/; s/ || side_level >= 5'(SIDE_DEPTH \/ 2)//
+mark_want_side  := side FIFO overflow
+
+$(FRONT_BUILD)/mark_%/Valz_front: $(FRONT_RTL) $(ROOT)/tb/front/front_tb.cpp
+	mkdir -p $(dir $@)
+	sed "$(mark_edit_$*)" $(ROOT)/rtl/front/$(mark_file_$*) > $(dir $@)$(mark_file_$*)
+	! cmp -s $(ROOT)/rtl/front/$(mark_file_$*) $(dir $@)$(mark_file_$*)
+	$(VERILATOR) $(FRONT_VFLAGS) -Mdir $(dir $@) $(filter-out %/$(mark_file_$*),$(FRONT_RTL)) \
+	  $(dir $@)$(mark_file_$*) $(ROOT)/tb/front/front_tb.cpp --top-module alz_front > $(dir $@)build.log
+
+$(MARK_PLANTS:%=mark-%): mark-%: $(FRONT_BUILD)/mark_%/Valz_front
+	! $< --seed 1 --passes 6 > $(FRONT_BUILD)/mark_$*/run.log 2>&1
+	grep -m1 "$(mark_want_$*)" $(FRONT_BUILD)/mark_$*/run.log
+
+front-mark-check: $(MARK_PLANTS:%=mark-%)
+
+# ----------------------------------------------------------------------------
 # Window unit testbench
 # ----------------------------------------------------------------------------
 WINDOW_RTL = $(ROOT)/rtl/alz_pkg.sv $(ROOT)/rtl/front/alz_window_unit.sv
@@ -76,6 +112,16 @@ window-run: $(FRONT_BUILD)/window/Valz_window_unit
 window-fail-check: $(FRONT_BUILD)/window/Valz_window_unit
 	! $< --seed 3 --passes 20 --skew-window 1
 
+# The unit's default mark one step too high must overflow its ring
+$(FRONT_BUILD)/window_mark/Valz_window_unit: $(WINDOW_RTL) $(ROOT)/tb/front/window_tb.cpp
+	mkdir -p $(dir $@)
+	$(VERILATOR) $(FRONT_VFLAGS) -GMARK=19 -Mdir $(dir $@) $(WINDOW_RTL) \
+	  $(ROOT)/tb/front/window_tb.cpp --top-module alz_window_unit > $(dir $@)build.log
+
+window-mark-check: $(FRONT_BUILD)/window_mark/Valz_window_unit
+	! $< --seed 1 > $(FRONT_BUILD)/window_mark/run.log 2>&1
+	grep -m1 "pending ring overflow" $(FRONT_BUILD)/window_mark/run.log
+
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis and place and route
 # ----------------------------------------------------------------------------
@@ -84,6 +130,7 @@ window-fail-check: $(FRONT_BUILD)/window/Valz_window_unit
 YOSYS_SHARE ?= $(shell yosys-config --datdir)
 SYNTH_FLAGS ?= -nowidelut
 PNR_SEED    ?= 1
+PNR_SPEED   ?= 8
 UNIT        ?= alz_front
 OOC         = $(FRONT_BUILD)/ooc
 
@@ -104,6 +151,6 @@ $(OOC)/%.json: $(FRONT_RTL) $(OOC)/dp16kd_bb.v
 front-synth: $(OOC)/$(UNIT).json
 
 front-pnr: $(OOC)/$(UNIT).json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< --freq 133 \
-	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_seed$(PNR_SEED).json \
-	  --log $(OOC)/$(UNIT)_nextpnr_seed$(PNR_SEED).log
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --out-of-context --json $< --freq 133 \
+	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_grade$(PNR_SPEED)_seed$(PNR_SEED).json \
+	  --log $(OOC)/$(UNIT)_nextpnr_grade$(PNR_SPEED)_seed$(PNR_SEED).log
