@@ -245,6 +245,7 @@ history         8 x 8         position bits 7:0 of the last eight hits
 pointers        3 x 5, 2 x 6  tail, rel, drain; group write and read
 oldest          3             oldest followed hit, as a history index
 last reach      8             reach bits 7:0 of the word before
+oldest compare  3             two compares with the reach, oldest advanced
 counts          3             unsent candidates
 last release    4             history index, still inside
 drain state     4             in a group, low bits of the group's last entry
@@ -266,6 +267,15 @@ same cycle. A release is
 always the newest followed hit, so the region test only watches the release's
 history index until that hit leaves, and a release starts a new qualified
 region when the last one has left.
+
+The compare of the oldest followed hit with the last reach is made one cycle
+ahead, so the window test reads no history entry. In each cycle the unit
+compares the present reach with the entry at the oldest index and with the
+entry after it, either of which can be the hit being written in that cycle,
+and registers both results beside the advance of the oldest. In the next
+cycle the registered advance selects one. The two results must stay in
+separate registers, because synthesis otherwise shares one history read at a
+selected address and puts the window test back in front of the read.
 
 A release only moves pointers. It covers the ring from rel, the oldest unsent
 candidate, to the arriving hit, and the group is kept in the group list as its
@@ -304,6 +314,14 @@ arbiter. It is made from registered flags only: the log's level above zero and
 equal to one, and whether more than two non-empty groups are left in the
 record, which is computed as each record or remainder is loaded. Simulation
 assertions check each flag against the log pointers and the record.
+
+The pair that the split register emits is split off in the cycle in which the
+record or its remainder is loaded, so the pair FIFO is written from
+registers. The log keeps the occupied groups of each record beside its slots
+for this purpose. The FIFO has a registered head, which holds the pair's two
+groups already expanded to slot masks. The head is loaded from the FIFO RAM,
+or directly from the split register when the RAM is empty, so a pair reaches
+the take stage in the cycle after it is emitted.
 
 In each cycle the stage takes every slot of the window whose oldest buffered
 entry is ready and whose lower slots in the window all end their groups in
@@ -349,15 +367,38 @@ back to them. Because the vectors have already shifted in the cycle after a
 take, the take stage always judges the oldest entry still held, and neither
 flag needs a term for the pop in flight. The RAM is read at a pointer that
 moves with the pop, so the taken entry is read in the cycle after the take
-and reaches the queue banks two cycles after it, which is the latency that
-the room margin of section 2.3 assumes.
+and is counted by the queue's write pointer two cycles after it, which is
+the latency that the room margin of section 2.3 assumes.
 
 The output rank of a taken seed follows from the masks alone. It is the
 seed's place among the slots of A, or the number of slots in A plus its place
 in B, and the take stage registers it for each lane. One cycle later each lane
 gathers its taken entry from the buffers of its eight units, and its queue
 bank is the rank plus the write pointer that the next cycle will use. The next
-cycle writes the banks.
+cycle counts the seeds in the write pointer and forms the bank words, which
+are written to the banks one cycle later from registers.
+
+A queue word can be read from the cycle after it is written, so a read is
+issued only below the write pointer of the cycle before. The block RAM
+output is registered in the fabric before the bank multiplexer, because the
+block RAM's clock-to-out without its output register is about 5 ns on grade 7.
+The reads in flight and the seeds in the 8-entry output FIFO are counted
+together, and a read is issued while that count is below 8, which keeps one
+seed per cycle moving. The timing of a seed that meets no wait is listed
+below, with its take in cycle t.
+
+=======  ===============================================================
+Cycle    Event
+=======  ===============================================================
+t + 1    pop to its unit, entry read from the buffer
+t + 2    counted in the write pointer, queue level and ``queued``
+t + 3    written to its bank
+t + 4    read issued
+t + 5    bank word at the block RAM output
+t + 6    bank word in the fabric register, selected into the decode register
+t + 7    decoded and written to the output FIFO
+t + 8    offered on the seed stream
+=======  ===============================================================
 
 A start during a pass clears the window units two cycles before the arbiters
 (section 2.2). A pop that reached a cleared unit would return a credit that

@@ -45,16 +45,35 @@ module alz_arbiter
   // --------------------------------------------------------------------------
   localparam int LA = LOG_LOG2;
 
-  logic [SLOTS+POS_W+2:0] log_ram [2 ** LA];
-  logic [LA:0]            log_write;
-  logic [LA:0]            log_read;
-  logic                   log_empty;
-  logic                   log_take;
-  logic [LA:0]            log_level;
-  logic                   log_ready;
-  logic                   log_single;
+  localparam int PLACES_W = 3 * GROUPS;
+
+  logic [PLACES_W+GROUPS+SLOTS+POS_W+2:0] log_ram [2 ** LA];
+  logic [LA:0]                            log_write;
+  logic [LA:0]                            log_read;
+  logic                                   log_empty;
+  logic                                   log_take;
+  logic [LA:0]                            log_level;
+  logic                                   log_ready;
+  logic                                   log_single;
 
   assign log_empty = log_write == log_read;
+
+  // Occupied groups of four slots
+  function automatic logic [GROUPS-1:0] occupied_groups(input logic [SLOTS-1:0] slots);
+    for (int g = 0; g < GROUPS; g++)
+      occupied_groups[g] = |slots[4 * g +: 4];
+  endfunction
+
+  // Place of each group among the occupied groups of its record
+  function automatic logic [PLACES_W-1:0] places_of(input logic [GROUPS-1:0] groups);
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [2:0] below;
+      below = '0;
+      for (int k = 0; k < g; k++)
+        below = below + 3'(groups[k]);
+      places_of[3 * g +: 3] = below;
+    end
+  endfunction
 
   // Groups of a record beyond two, four and six, counted on the way in
   function automatic logic [2:0] beyond(input logic [SLOTS-1:0] slots);
@@ -67,62 +86,53 @@ module alz_arbiter
 
   always_ff @(posedge clk)
     if (release_valid)
-      log_ram[log_write[LA-1:0]] <= {beyond(release_slots), release_position, release_slots};
+      log_ram[log_write[LA-1:0]] <= {places_of(occupied_groups(release_slots)),
+                                     occupied_groups(release_slots), beyond(release_slots),
+                                     release_position, release_slots};
 
   // --------------------------------------------------------------------------
   // Record split into pairs of groups
   // --------------------------------------------------------------------------
   // Each pair holds the next two non-empty groups of four slots of one
-  // record, so a cycle never takes seeds of two release positions.
+  // record, so a cycle never takes seeds of two release positions. Pair k of
+  // a record holds the occupied groups in places 2k and 2k + 1.
   localparam int PAIR_LOG2 = 4;
   localparam int PAIR_W    = POS_W + 14;
 
-  logic                   record_valid;
-  logic [SLOTS-1:0]       record;
-  logic [POS_W-1:0]       record_position;
-  logic [GROUPS-1:0]      occupied;
-  logic [GROUPS-1:0]      first_group;
-  logic [GROUPS-1:0]      second_group;
-  logic                   more;
-  logic [2:0]             first_index;
-  logic [2:0]             second_index;
-  logic [3:0]             first_slots;
-  logic [3:0]             second_slots;
-  logic [SLOTS-1:0]       split_slots;
-  logic                   pair_room;
-  logic                   emit;
-
-  always_comb begin
-    logic [1:0] seen;
-    for (int g = 0; g < GROUPS; g++)
-      occupied[g] = |record[4 * g +: 4];
-    seen = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      first_group[g]  = occupied[g] && seen == 2'd0;
-      second_group[g] = occupied[g] && seen == 2'd1;
-      if (occupied[g] && seen != 2'd3)
-        seen = seen + 1'b1;
-    end
-    more = 1'b0;
-    for (int g = 2; g < GROUPS; g++)
-      more = more | (occupied[g] && !first_group[g] && !second_group[g]);
-
+  function automatic logic [13:0] pair_of(input logic [SLOTS-1:0]    slots,
+                                          input logic [GROUPS-1:0]   groups,
+                                          input logic [PLACES_W-1:0] places,
+                                          input logic [1:0]          pair);
+    logic [2:0] first_index;
+    logic [2:0] second_index;
+    logic [3:0] first_slots;
+    logic [3:0] second_slots;
     first_index  = '0;
     second_index = '0;
     first_slots  = '0;
     second_slots = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (first_group[g]) begin
-        first_index = 3'(g);
-        first_slots = record[4 * g +: 4];
+      if (groups[g] && places[3 * g +: 3] == {pair, 1'b0}) begin
+        first_index = first_index | 3'(g);
+        first_slots = first_slots | slots[4 * g +: 4];
       end
-      if (second_group[g]) begin
-        second_index = 3'(g);
-        second_slots = record[4 * g +: 4];
+      if (groups[g] && places[3 * g +: 3] == {pair, 1'b1}) begin
+        second_index = second_index | 3'(g);
+        second_slots = second_slots | slots[4 * g +: 4];
       end
-      split_slots[4 * g +: 4] = {4{first_group[g] | second_group[g]}};
     end
-  end
+    return {second_index, second_slots, first_index, first_slots};
+  endfunction
+
+  logic                   record_valid;
+  logic [SLOTS-1:0]       record;
+  logic [GROUPS-1:0]      record_groups;
+  logic [PLACES_W-1:0]    record_places;
+  logic [POS_W-1:0]       record_position;
+  logic [1:0]             record_pair;
+  logic [13:0]            pair_fields;
+  logic                   pair_room;
+  logic                   emit;
 
   // Groups left after the pair in hand, counted in registers
   // The take enables about 60 registers spread over the arbiter, so it is
@@ -130,14 +140,19 @@ module alz_arbiter
   // more, and log_ready and log_single stand for a log level above zero and
   // equal to one. The log holds each record's group count as three
   // thresholds (above two, four and six), shifted down by every pair emitted.
-  logic [SLOTS-1:0] log_slots;
-  logic [SLOTS-1:0] record_rest;
-  logic [2:0]       record_left;
-  logic             record_more;
+  // The next pair is split off as the record is loaded or a pair is emitted,
+  // from the group places that the log holds, so the pair FIFO is written
+  // from registers.
+  logic [SLOTS-1:0]    log_slots;
+  logic [GROUPS-1:0]   log_groups;
+  logic [PLACES_W-1:0] log_places;
+  logic [2:0]          record_left;
+  logic                record_more;
 
   assign log_slots   = log_ram[log_read[LA-1:0]][SLOTS-1:0];
+  assign log_groups  = log_ram[log_read[LA-1:0]][SLOTS+POS_W+3 +: GROUPS];
+  assign log_places  = log_ram[log_read[LA-1:0]][SLOTS+POS_W+3+GROUPS +: PLACES_W];
   assign record_more = record_left[0];
-  assign record_rest = record & ~split_slots;
   assign emit        = record_valid && pair_room;
   assign log_take    = log_ready && (!record_valid || (pair_room && !record_more));
   assign log_level   = log_write - log_read;
@@ -164,35 +179,58 @@ module alz_arbiter
       end
 
       if (log_take) begin
-        log_read        <= log_read + 1'b1;
-        record_valid    <= 1'b1;
-        record_left     <= log_ram[log_read[LA-1:0]][SLOTS+POS_W +: 3];
-        record          <= log_slots;
-        record_position <= log_ram[log_read[LA-1:0]][SLOTS +: POS_W];
+        log_read     <= log_read + 1'b1;
+        record_valid <= 1'b1;
+        record_left  <= log_ram[log_read[LA-1:0]][SLOTS+POS_W +: 3];
       end else if (emit) begin
         record_valid <= record_more;
         record_left  <= record_left >> 1;
-        record       <= record_rest;
       end
     end
   end
 
-  // Pair FIFO
-  logic [PAIR_W-1:0]  pair_ram [2 ** PAIR_LOG2];
-  logic [PAIR_LOG2:0] pair_write;
-  logic [PAIR_LOG2:0] pair_read;
-  logic [PAIR_LOG2:0] pair_level;
-  logic               pair_ready;
-  logic [PAIR_W-1:0]  pair;
+  always_ff @(posedge clk)
+    if (log_take) begin
+      record          <= log_slots;
+      record_groups   <= log_groups;
+      record_places   <= log_places;
+      record_position <= log_ram[log_read[LA-1:0]][SLOTS +: POS_W];
+      record_pair     <= '0;
+      pair_fields     <= pair_of(log_slots, log_groups, log_places, 2'd0);
+    end else if (emit) begin
+      record_pair     <= record_pair + 1'b1;
+      pair_fields     <= pair_of(record, record_groups, record_places, record_pair + 1'b1);
+    end
+
+  // Pair FIFO with two registered head places
+  // A head place is loaded from the RAM, or straight from the split register
+  // when the RAM is empty, so a pair reaches the window in the cycle after it
+  // is emitted. A place is loaded only when its registered valid flag is
+  // clear, so the load does not wait for the take stage's advance, and with
+  // two places one pair per cycle still reaches the window. The slot masks
+  // are expanded on the way in.
+  logic [PAIR_W-1:0]       pair_ram [2 ** PAIR_LOG2];
+  logic [PAIR_LOG2:0]      pair_write;
+  logic [PAIR_LOG2:0]      pair_read;
+  logic [PAIR_LOG2:0]      pair_level;
+  logic                    pair_stored;
+  logic [PAIR_W-1:0]       pair_in;
+  logic [PAIR_W-1:0]       pair_source;
+  logic [1:0]              head_valid;
+  logic                    head_load;
+  logic                    head_fill;
+  logic                    head_next;
+  logic [1:0]              head_split;
+  logic [1:0][SLOTS-1:0]   head_first;
+  logic [1:0][SLOTS-1:0]   head_second;
+  logic [1:0][POS_W-1:0]   head_position;
+
+  assign pair_in     = {record_position, pair_fields};
+  assign pair_source = pair_stored ? pair_ram[pair_read[PAIR_LOG2-1:0]] : pair_in;
 
   always_ff @(posedge clk)
     if (emit)
-      pair_ram[pair_write[PAIR_LOG2-1:0]] <= {record_position, second_index, second_slots,
-                                              first_index, first_slots};
-
-  assign pair       = pair_ram[pair_read[PAIR_LOG2-1:0]];
-  assign pair_ready = pair_write != pair_read;
-  assign pair_level = pair_write - pair_read;
+      pair_ram[pair_write[PAIR_LOG2-1:0]] <= pair_in;
 
   // --------------------------------------------------------------------------
   // Entry buffers, one per unit
@@ -349,53 +387,73 @@ module alz_arbiter
   assign finish   = go && a_all && b_all;
   assign advance  = !window_valid || finish;
 
-  // The pair at the FIFO head, expanded to slot masks. A pair whose groups
-  // share a lane gives its first group now and its second on the next load.
-  always_comb begin
-    logic [3:0] first_slots_q;
-    logic [3:0] second_slots_q;
-    first_slots_q  = pair[3:0];
-    second_slots_q = pair[10:7];
-    split          = |(first_slots_q & second_slots_q);
-    pair_done = second_pending || !split;
-    for (int s = 0; s < SLOTS; s++) begin
-      next_a[s] = second_pending ? second_slots_q[s % 4] && pair[13:11] == 3'(s / 4)
-                                 : first_slots_q[s % 4] && pair[6:4] == 3'(s / 4);
-      next_b[s] = !second_pending && !split
-                  && second_slots_q[s % 4] && pair[13:11] == 3'(s / 4);
-    end
-  end
+  // The pair at the FIFO head as slot masks. A pair whose groups share a
+  // lane gives its first group now and its second on the next load.
+  logic               consume;
+  logic [PAIR_LOG2:0] level_up;
+
+  assign split     = head_split[head_next];
+  assign pair_done = second_pending || !split;
+  assign next_a    = second_pending ? head_second[head_next] : head_first[head_next];
+  assign next_b    = !second_pending && !split ? head_second[head_next] : '0;
+  assign consume   = advance && head_valid[head_next] && pair_done;
+  assign head_load = !head_valid[head_fill] && (pair_stored || emit);
+  assign level_up  = pair_level + (PAIR_LOG2 + 1)'(emit);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       pair_write     <= '0;
       pair_read      <= '0;
+      pair_level     <= '0;
+      pair_stored    <= 1'b0;
       pair_room      <= 1'b0;
+      head_valid     <= '0;
+      head_fill      <= 1'b0;
+      head_next      <= 1'b0;
       second_pending <= 1'b0;
       window_valid   <= 1'b0;
       pop            <= '0;
     end else begin
       if (emit)
         pair_write <= pair_write + 1'b1;
-      pair_room <= pair_level < (PAIR_LOG2 + 1)'(2 ** PAIR_LOG2 - 2);
+      if (head_load) begin
+        pair_read                <= pair_read + 1'b1;
+        head_valid[head_fill]    <= 1'b1;
+        head_fill                <= !head_fill;
+      end
+      pair_level  <= head_load ? level_up - 1'b1 : level_up;
+      pair_stored <= head_load ? level_up > (PAIR_LOG2 + 1)'(1) : level_up != '0;
+      pair_room   <= pair_level < (PAIR_LOG2 + 1)'(2 ** PAIR_LOG2 - 2);
+
+      if (consume) begin
+        head_valid[head_next] <= 1'b0;
+        head_next             <= !head_next;
+      end
 
       if (advance) begin
-        window_valid <= pair_ready;
-        if (pair_ready) begin
+        window_valid <= head_valid[head_next];
+        if (head_valid[head_next])
           second_pending <= !pair_done;
-          if (pair_done)
-            pair_read <= pair_read + 1'b1;
-        end
       end
       pop <= take;
     end
   end
 
   always_ff @(posedge clk)
+    if (head_load) begin
+      head_split[head_fill]    <= |(pair_source[3:0] & pair_source[10:7]);
+      head_position[head_fill] <= pair_source[PAIR_W-1 -: POS_W];
+      for (int s = 0; s < SLOTS; s++) begin
+        head_first[head_fill][s]  <= pair_source[s % 4] && pair_source[6:4] == 3'(s / 4);
+        head_second[head_fill][s] <= pair_source[7 + s % 4] && pair_source[13:11] == 3'(s / 4);
+      end
+    end
+
+  always_ff @(posedge clk)
     if (advance) begin
       a_slots         <= next_a;
       b_slots         <= next_b;
-      window_position <= pair[PAIR_W-1 -: POS_W];
+      window_position <= head_position[head_next];
     end else begin
       a_slots <= a_slots & ~(a_take & last);
       b_slots <= b_slots & ~(b_take & last);
@@ -427,6 +485,7 @@ module alz_arbiter
   logic [3:0][1:0]        rank_taken;
   logic [POS_W-1:0]       gather_position;
   logic                   gather_any;
+  logic [3:0]             lane_pop;
 
   always_ff @(posedge clk) begin
     rank_taken      <= lane_rank;
@@ -434,6 +493,13 @@ module alz_arbiter
   end
 
   assign gather_any = |pop;
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      lane_pop[i] = 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        lane_pop[i] = lane_pop[i] | pop[4 * g + i];
+    end
 
   logic [3:0]             write_valid;
   logic [3:0][18:0]       write_data;
@@ -443,19 +509,14 @@ module alz_arbiter
   logic [POS_W-1:0]       write_position;
   logic [11:0]            write_pointer;
 
-  assign write_count = 3'(write_valid[0]) + 3'(write_valid[1]) + 3'(write_valid[2])
-                       + 3'(write_valid[3]);
-
   always_ff @(posedge clk) begin
-    if (rst || clear)
+    if (rst || clear) begin
       write_valid <= '0;
-    else
-      for (int i = 0; i < 4; i++) begin
-        write_valid[i] <= 1'b0;
-        for (int g = 0; g < GROUPS; g++)
-          if (pop[4 * g + i])
-            write_valid[i] <= 1'b1;
-      end
+      write_count <= '0;
+    end else begin
+      write_valid <= lane_pop;
+      write_count <= 3'(lane_pop[0]) + 3'(lane_pop[1]) + 3'(lane_pop[2]) + 3'(lane_pop[3]);
+    end
     for (int i = 0; i < 4; i++) begin
       logic [18:0] picked;
       logic [2:0]  group;
@@ -477,7 +538,9 @@ module alz_arbiter
   // --------------------------------------------------------------------------
   // Seed k of the queue goes to bank k mod 4. A seed word carries the low 11
   // bits of its release position, and the high bits go to a side FIFO with a
-  // flag on the first seed after they change.
+  // flag on the first seed after they change. The words are formed in the
+  // cycle in which the write pointer counts them and written one cycle
+  // later from registers.
   localparam int LOW_W  = 11;
   localparam int HIGH_W = POS_W - LOW_W;
   localparam int SIDE_DEPTH = 16;
@@ -504,59 +567,71 @@ module alz_arbiter
   logic [3:0][8:0]   bank_row;
   logic [3:0][35:0]  bank_data;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int b = 0; b < 4; b++) begin
       logic [18:0]       picked;
       logic [SLOT_W-1:0] slot;
-      picked        = '0;
-      slot          = '0;
-      bank_write[b] = 1'b0;
+      logic              hit;
+      picked = '0;
+      slot   = '0;
+      hit    = 1'b0;
       for (int i = 0; i < 4; i++)
         if (write_valid[i] && write_bank[i] == 2'(b)) begin
-          bank_write[b] = 1'b1;
-          picked        = picked | write_data[i];
-          slot          = slot | {write_group[i], 2'(i)};
+          hit    = 1'b1;
+          picked = picked | write_data[i];
+          slot   = slot | {write_group[i], 2'(i)};
         end
-      bank_row[b]  = write_pointer[10:2] + 9'(2'(b) < write_pointer[1:0]);
-      bank_data[b] = {2'(b) == write_pointer[1:0] && new_high, write_position[LOW_W-1:0], picked[18:16],
-                      write_position[7:0] - picked[15:8], slot, picked[7:0]};
+      bank_write[b] <= hit && !rst && !clear;
+      bank_row[b]   <= write_pointer[10:2] + 9'(2'(b) < write_pointer[1:0]);
+      bank_data[b]  <= {2'(b) == write_pointer[1:0] && new_high, write_position[LOW_W-1:0],
+                        picked[18:16], write_position[7:0] - picked[15:8], slot, picked[7:0]};
     end
 
   logic [3:0][35:0] bank_q;
   logic [8:0]       read_row;
 
+  // The block RAM output is registered in the fabric before the bank
+  // multiplexer, because its clock-to-out without the output register takes
+  // half the cycle on grade 7.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [35:0] bank_ram [512];
+    logic [35:0] bank_read;
+
     always_ff @(posedge clk) begin
       if (bank_write[b])
         bank_ram[bank_row[b]] <= bank_data[b];
-      bank_q[b] <= bank_ram[read_row];
+      bank_read <= bank_ram[read_row];
+      bank_q[b] <= bank_read;
     end
   end
 
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  localparam int OUT_DEPTH = 4;
+  // A seed can be read from the cycle after its word is written, so a read
+  // is issued only below the write pointer of the cycle before (stored).
+  // The pipe count holds the reads in flight and the seeds in the output
+  // FIFO, and the FIFO is deep enough for one read per cycle.
+  localparam int OUT_DEPTH = 8;
 
   logic              issue;
-  logic              fetched_valid;
-  logic [1:0]        fetched_bank;
+  logic              stored;
+  logic [1:0]        fetched_valid;
+  logic [1:0][1:0]   fetched_bank;
   logic              decode_valid;
   logic [35:0]       decode_word;
   logic [HIGH_W-1:0] current_high;
-  logic [2:0]        in_flight;
-  logic [2:0]        out_count;
+  logic [3:0]        pipe_count;
+  logic [3:0]        out_count;
   seed_t             out_fifo [OUT_DEPTH];
-  logic [1:0]        out_write;
-  logic [1:0]        out_read;
+  logic [2:0]        out_write;
+  logic [2:0]        out_read;
   logic              out_push;
   logic              out_pop;
   seed_t             decoded;
 
   assign read_row = read_pointer[10:2];
-  assign issue    = write_pointer != read_pointer
-                    && 3'(in_flight) + out_count < 3'(OUT_DEPTH);
+  assign issue    = stored && !pipe_count[3];
 
   always_comb begin
     logic [HIGH_W-1:0] high;
@@ -578,12 +653,13 @@ module alz_arbiter
     if (rst || clear) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      stored        <= 1'b0;
       high_known    <= 1'b0;
       side_write    <= '0;
       side_read     <= '0;
-      fetched_valid <= 1'b0;
+      fetched_valid <= '0;
       decode_valid  <= 1'b0;
-      in_flight     <= '0;
+      pipe_count    <= '0;
       out_count     <= '0;
       out_write     <= '0;
       out_read      <= '0;
@@ -597,18 +673,19 @@ module alz_arbiter
 
       if (issue)
         read_pointer <= read_pointer + 1'b1;
-      fetched_valid <= issue;
-      fetched_bank  <= read_pointer[1:0];
-      decode_valid  <= fetched_valid;
-      decode_word   <= bank_q[fetched_bank];
+      stored        <= write_pointer != (issue ? read_pointer + 1'b1 : read_pointer);
+      fetched_valid <= {fetched_valid[0], issue};
+      fetched_bank  <= {fetched_bank[0], read_pointer[1:0]};
+      decode_valid  <= fetched_valid[1];
+      decode_word   <= bank_q[fetched_bank[1]];
 
       if (side_pop) begin
         side_read    <= side_read + 1'b1;
         current_high <= side_ram[side_read[3:0]];
       end
 
-      in_flight <= in_flight + 3'(issue) - 3'(out_push);
-      out_count <= out_count + 3'(out_push) - 3'(out_pop);
+      pipe_count <= pipe_count + 4'(issue) - 4'(out_pop);
+      out_count  <= out_count + 4'(out_push) - 4'(out_pop);
       if (out_push) begin
         out_fifo[out_write] <= decoded;
         out_write           <= out_write + 1'b1;
@@ -624,12 +701,12 @@ module alz_arbiter
   // --------------------------------------------------------------------------
   // Room, marks and idle
   // --------------------------------------------------------------------------
-  // The reserved count follows the seeds from the write stage to the read
-  // issue, and room is judged from its registered value. Takes of the four
-  // cycles before are not in it yet, so the margin is four takes, and the
-  // side FIFO keeps room for four further release positions.
+  // The reserved count follows the seeds from the write pointer to the read
+  // issue, so it always equals the queue level, and room is judged from its
+  // registered value. Takes of the four cycles before are not in it yet, so
+  // the margin is four takes, and the side FIFO keeps room for four further
+  // release positions.
   logic [11:0]      reserved;
-  logic [11:0]      reserved_next;
   logic [4:0]       side_level;
   logic [SLOTS-1:0] held_any;
   logic             hold_seen;
@@ -638,8 +715,7 @@ module alz_arbiter
     for (int s = 0; s < SLOTS; s++)
       held_any[s] = held[s][0];
 
-  assign reserved_next = reserved + 12'(write_count) - 12'(issue);
-  assign side_level    = side_write - side_read;
+  assign side_level = side_write - side_read;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -650,20 +726,19 @@ module alz_arbiter
       queue_above <= 1'b0;
       idle        <= 1'b1;
     end else begin
-      reserved    <= reserved_next;
+      reserved    <= reserved + 12'(write_count) - 12'(issue);
       hold_seen   <= hold;
       room        <= reserved <= 12'(QUEUE_DEPTH - 4 * TAKE)
                      && side_level <= 5'(SIDE_DEPTH - 4) && !hold_seen;
       log_above   <= (log_write - log_read) >= (LA + 1)'(LOG_MARK);
-      queue_above <= queue_level >= 12'(QUEUE_MARK) || side_level >= 5'(SIDE_DEPTH / 2);
-      idle        <= log_empty && !record_valid && !pair_ready && !window_valid
-                     && arrive == '0 && held_any == '0
-                     && !gather_any && write_count == '0 && write_pointer == read_pointer
-                     && in_flight == '0 && out_count == '0;
+      queue_above <= reserved >= 12'(QUEUE_MARK) || side_level >= 5'(SIDE_DEPTH / 2);
+      idle        <= !log_ready && !record_valid && !pair_stored && head_valid == '0 && !window_valid
+                     && arrive == '0 && held_any == '0 && !gather_any && write_count == '0
+                     && reserved == '0 && pipe_count == '0;
     end
   end
 
-  assign queue_level = write_pointer - read_pointer;
+  assign queue_level = reserved;
   assign queued      = write_count;
 
 `ifndef SYNTHESIS
@@ -672,12 +747,28 @@ module alz_arbiter
       $error("release log overflow");
 
   // The registered take flags must follow the log level and the record
+  logic more_groups;
+
+  always_comb begin
+    more_groups = 1'b0;
+    for (int g = 0; g < GROUPS; g++)
+      more_groups = more_groups || (record_groups[g] && record_places[3 * g + 1 +: 2] > record_pair);
+  end
+
   always_ff @(posedge clk)
     if (!rst && !clear) begin
       if (log_ready != !log_empty || log_single != (log_level == (LA + 1)'(1)))
         $error("log flags %b%b do not match level %0d", log_ready, log_single, log_level);
-      if (record_valid && record_more != more)
+      if (record_valid && record_more != more_groups)
         $error("registered group count disagrees with the record");
+      if (record_valid && (record_groups != occupied_groups(record)
+                           || record_places != places_of(record_groups)
+                           || pair_fields != pair_of(record, record_groups, record_places, record_pair)))
+        $error("split register disagrees with the record");
+      if (pair_level != pair_write - pair_read || pair_stored != (pair_level != '0))
+        $error("pair FIFO flags disagree with its pointers");
+      if (reserved != write_pointer - read_pointer)
+        $error("reserved count %0d differs from the queue level", reserved);
     end
 
   // Each entry's last flag is kept beside its data, and the gather must read

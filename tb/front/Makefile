@@ -84,6 +84,7 @@ window-fail-check: $(FRONT_BUILD)/window/Valz_window_unit
 YOSYS_SHARE ?= $(shell yosys-config --datdir)
 SYNTH_FLAGS ?= -nowidelut
 PNR_SEED    ?= 1
+PNR_SPEED   ?= 8
 UNIT        ?= alz_front
 OOC         = $(FRONT_BUILD)/ooc
 
@@ -104,6 +105,6 @@ $(OOC)/%.json: $(FRONT_RTL) $(OOC)/dp16kd_bb.v
 front-synth: $(OOC)/$(UNIT).json
 
 front-pnr: $(OOC)/$(UNIT).json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< --freq 133 \
-	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_seed$(PNR_SEED).json \
-	  --log $(OOC)/$(UNIT)_nextpnr_seed$(PNR_SEED).log
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --out-of-context --json $< --freq 133 \
+	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_g$(PNR_SPEED)_seed$(PNR_SEED).json \
+	  --detailed-timing-report --log $(OOC)/$(UNIT)_nextpnr_g$(PNR_SPEED)_seed$(PNR_SEED).log
