@@ -130,6 +130,7 @@ module alz_arbiter
   logic [PLACES_W-1:0]    record_places;
   logic [POS_W-1:0]       record_position;
   logic [1:0]             record_pair;
+  logic [1:0]             following_pair;
   logic [13:0]            pair_fields;
   logic                   pair_room;
   logic                   emit;
@@ -196,10 +197,12 @@ module alz_arbiter
       record_places   <= log_places;
       record_position <= log_ram[log_read[LA-1:0]][SLOTS +: POS_W];
       record_pair     <= '0;
+      following_pair  <= 2'd1;
       pair_fields     <= pair_of(log_slots, log_groups, log_places, 2'd0);
     end else if (emit) begin
-      record_pair     <= record_pair + 1'b1;
-      pair_fields     <= pair_of(record, record_groups, record_places, record_pair + 1'b1);
+      record_pair     <= following_pair;
+      following_pair  <= following_pair + 1'b1;
+      pair_fields     <= pair_of(record, record_groups, record_places, following_pair);
     end
 
   // Pair FIFO with two registered head places
