@@ -502,3 +502,152 @@ uncommitted changes, and all 22 planted harness faults were caught.
 
 - The three timing paths of section 12.3 are unchanged, so the front end
   still misses 133 MHz on every seed.
+
+## 14 Arbiter and window unit on grade 7
+
+### 14.1 Cause
+
+The first whole-design run of the grade-7 structure (attempt X, routed at
+80 % fill) missed core_clk at 77.76 MHz on grade 7 and 91.97 MHz on grade 8.
+`flow/path_survey.py` named these groups of the arbiter and the window unit.
+
+| Grade | Endpoint group | Slack | RTL signal and cause |
+|---|---|---|---|
+| 8 | `pair_read_..._TRELLIS_FF_DI` | -0.38, -0.29 ns | the pair RAM read register that synthesis folded into the RAM, addressed by the next `pair_read`, so the whole take loop and `advance` came before the read |
+| 8 | `pair_read.CE` | -0.15 ns | `pair_ready`, a pointer compare, into `advance` |
+| 7 | `write_pointer.DI` | -1.03 ns | `write_count`, a population count of `write_valid`, shared with `reserved_next` and added to the pointer |
+| 7 | `g_bank[*].bank_ram` DIB | -0.48 ns | bank multiplexer and the offset subtraction `r - p` straight into the block RAM data input |
+| 7 | `pair_ram` WD | -0.43 ns | group priority of the split register straight into the distributed RAM |
+| 7 | `decode_word.DI` | -0.14 ns | block RAM output without its register through the bank multiplexer |
+| 7 | `a_slots.DI`, `idle.DI` | -0.09, -0.04 ns | pair RAM read and decode into the window masks, and a wide idle term with two pointer compares |
+| 7 | unit `group_write.CE`, `rel` | -0.35, -0.09 ns | history read of the oldest followed hit and its compare with the reach, ahead of `qualify` |
+| 7 | `out_count.DI` | -0.17 ns | `seed_ready` from the dispatcher, see section 14.5 |
+
+### 14.2 Fix
+
+Every decision above now reads registered values, and every RAM write comes
+from registers (design description, sections 2.4 and 2.5).
+
+- The log keeps each record's occupied groups and their places. The split
+  register forms the next pair as a record is loaded or a pair is emitted,
+  and the pair FIFO is written from it. The FIFO has two registered head
+  places with the slot masks expanded. A place loads only when its
+  registered valid flag is clear, or straight from the split register when
+  the RAM is empty, so a pair still reaches the window in the cycle after it
+  is emitted and one pair per cycle still gets through.
+- `write_count` is registered beside `write_valid`. The bank words, rows and
+  enables are formed in the write-pointer cycle and written one cycle later
+  from registers. A read is issued only below the write pointer of the cycle
+  before, from a registered flag. The block RAM output is registered in the
+  fabric before the bank multiplexer, and the output FIFO is 8 deep.
+- The queue level is the reserved count itself (they were always equal), and
+  `idle` reads it and the pipe count instead of two pointer compares.
+- The window unit compares the reach with the history entries at the oldest
+  index and the one after it, a cycle ahead, and keeps both results in
+  registers. The registered advance of the oldest selects one.
+
+The write pointer, `queue_level`, `queued`, the pop, the credits, the log
+and queue flags and the clear timing keep their cycles, so `QUEUE_MARK` and
+`LOG_MARK` keep their meaning and the room margin of four takes is
+unchanged. The queue never overflows for the same reason as before: a bank
+place is reused only when the write pointer has gone 2,048 past it, and the
+reserved count, which covers the added write register, never passes 2,048.
+A seed now reaches the seed stream 8 cycles after its take instead of 6,
+so the end of a pass (`done`) comes two cycles later when the dispatcher
+takes every seed at once. No mark or rule depends on this latency.
+
+### 14.3 Results
+
+Each unit was synthesized and placed alone with
+`make -f tb/front/Makefile front-synth front-pnr UNIT=u PNR_SPEED=g PNR_SEED=n`,
+which runs `nextpnr-ecp5 --85k --package CABGA554 --speed g --out-of-context
+--freq 133 --placer static --seed n --detailed-timing-report`, seeds 1 and 2
+side by side. Before is 44b1027, after is 8b999e3. The whole front end was
+not placed (section 14.5).
+
+| Unit | Grade | Seed | Before | After |
+|---|---|---|---|---|
+| alz_arbiter | 7 | 1 | 117.86 MHz | 125.64 MHz |
+| alz_arbiter | 7 | 2 | 122.38 MHz | 123.58 MHz |
+| alz_arbiter | 8 | 1 | 139.61 MHz | 135.21 MHz |
+| alz_arbiter | 8 | 2 | 138.27 MHz | 136.15 MHz |
+| alz_window_unit | 7 | 1 | 156.54 MHz | 166.94 MHz |
+| alz_window_unit | 7 | 2 | 161.84 MHz | 153.63 MHz |
+| alz_window_unit | 8 | 1 | 178.19 MHz | 193.35 MHz |
+| alz_window_unit | 8 | 2 | 188.11 MHz | 186.74 MHz |
+
+The worst slack at 133 MHz (7.52 ns) of each group named in section 14.1,
+from the detailed reports of the arbiter alone, grade 7, seeds 1 and 2, is
+listed below.
+
+| Endpoint group | Before | After |
+|---|---|---|
+| `write_pointer` | -0.05, -0.29 ns | 2.43, 1.69 ns |
+| `pair_ram` | -0.69, -0.63 ns | 5.18, 5.02 ns |
+| `g_bank[*].bank_ram` | -0.22, -0.16 ns | 3.34, 2.86 ns |
+| `decode_word` | -0.97, -0.65 ns | 4.04, 3.97 ns |
+| `pair_read` | -0.26, -0.49 ns | 3.32, 3.70 ns |
+| `idle` | 0.86, 0.35 ns | 2.15, 2.01 ns |
+| `a_slots` | -0.40, 0.08 ns | -0.27, 0.06 ns |
+| `held` | -0.08, -0.43 ns | -0.11, 0.00 ns |
+| `pair_fields` (new) | | -0.35, -0.57 ns |
+| `bank_data` (new) | | 0.48, 0.26 ns |
+
+In the window unit alone on grade 7 the slack of `group_write.CE` rose from
+1.38 and 1.46 ns to 2.16 and 2.50 ns, and that of `rel.CE` from 1.13 and
+1.55 ns to 2.62 and 2.60 ns.
+
+On grade 8 the arbiter alone has no failing group on either seed. On grade 7
+it still misses 133 MHz, now on the take loop, which was there before, and
+on the split register:
+
+    Source held_last_TRELLIS_FF_Q_24.Q ... a_all ... take[26]
+    Sink   held_TRELLIS_FF_Q_55.CE
+    Info: 2.12 ns logic, 6.55 ns routing
+    ERROR: Max frequency for clock 'clk': 115.33 MHz (FAIL at 133.00 MHz)   seed 1, before the last change
+    ERROR: Max frequency for clock 'clk': 125.64 MHz (FAIL at 133.00 MHz)   seed 1, 8b999e3
+
+The `pair_fields` path runs from the log RAM read through the place compare
+and the slot select. Its slack on grade 7 is -0.35 and -0.57 ns at 133 MHz,
+so it holds at 100 MHz with more than 2 ns to spare, but not the unit
+target of 133 MHz.
+
+yosys `stat` of the arbiter alone rises from 2,781 to 3,118 LUT4, 2,070 to
+2,611 flip-flops and 218 to 230 TRELLIS_DPR16X4, and of one window unit from
+148 to 173 LUT4 and 16 to 18 TRELLIS_DPR16X4 (86 flip-flops, was 90). The
+block RAMs are unchanged.
+
+### 14.4 Checks
+
+`make -f tb/front/Makefile front-test` passed on 8b999e3: seeds 1 and 7 of the
+front-end testbench, both planted testbench faults, and the window-unit
+testbench with its planted fault. The seed and region counts of all 56
+passes equal those of 44b1027, and every seed matches the reference model.
+The new simulation assertions check the split register against its record,
+the pair FIFO flags against its pointers, the reserved count against the
+queue pointers, and the unit's registered compare against the history. Each
+was seen to fail on a copy of the RTL with a fault planted:
+
+| Planted fault | Run | Result |
+|---|---|---|
+| unit: no bypass of the hit being written for the next oldest entry | `Valz_window_unit --seed 1` | stale-compare assertion fires |
+| arbiter: next pair formed with the present pair number | `Valz_front --seed 1 --passes 0` | split-register assertion fires |
+| arbiter: read issued from the write pointer of the same cycle | `Valz_front --seed 1 --passes 0` | 64 checks fail, seeds differ from the first |
+
+The top-level short set (`make tb-top-short TBTOP_PAR=3 TBTOP_JOBS=3`)
+passed 30 of 30 runs on the RTL of 8b999e3, and all 30 planted harness faults
+were caught.
+
+### 14.5 Not done
+
+- The whole front end and the whole design were not placed with these
+  changes, so the gain on core_clk in the full placement is not measured.
+  The other front-end changes of this round (register trees, lower marks, a
+  later table stage) were not in this tree.
+- The arbiter alone still misses 133 MHz on grade 7 (123.58 and
+  125.64 MHz), on the take loop and the split register.
+- `out_count.DI` was not changed. Its path starts at `seed_ready`, which the
+  dispatcher forms combinationally from its feed FIFO, so the cure is a
+  registered ready in the dispatcher.
+- The arbiter's grade-8 figures alone fell by 2 to 4 MHz, with no failing
+  group. Hold time was not checked.
