@@ -153,4 +153,4 @@ front-synth: $(OOC)/$(UNIT).json
 front-pnr: $(OOC)/$(UNIT).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(PNR_SPEED) --out-of-context --json $< --freq 133 \
 	  --placer static --seed $(PNR_SEED) --report $(OOC)/$(UNIT)_report_grade$(PNR_SPEED)_seed$(PNR_SEED).json \
-	  --log $(OOC)/$(UNIT)_nextpnr_grade$(PNR_SPEED)_seed$(PNR_SEED).log
+	  --detailed-timing-report --log $(OOC)/$(UNIT)_nextpnr_grade$(PNR_SPEED)_seed$(PNR_SEED).log
