@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci lint pins synth pack pnr seeds release clean model-build model-test unit-tests \
         tb-front tb-dispatch tb-ext tb-loader tb-sdram tb-host tb-fifo tb-top-short mutants model model-full \
-        tb-gate tb-fourstate capture-test
+        tb-gate tb-fourstate capture-test table-place-test
 
 # ----------------------------------------------------------------------------
 # Continuous integration: checks and tests side by side with synthesis
@@ -207,7 +207,7 @@ pnr-seed-%:
 # Both grades must route every capture net within the bound, and a bound of
 # 0.50 ns, which most DQ pads cannot meet, must stop the run.
 CAPTURE_TEST := $(BUILD)/capture_test
-CAPTURE_PNR   = nextpnr-ecp5 $(DEVICE) --lpf $(CAPTURE_TEST)/dq_capture.lpf --json $(CAPTURE_TEST)/dq_capture.json \
+CAPTURE_PNR   = PREPLACE_TABLES=0 nextpnr-ecp5 $(DEVICE) --lpf $(CAPTURE_TEST)/dq_capture.lpf --json $(CAPTURE_TEST)/dq_capture.json \
 	  --placer static --threads 1 --pre-place flow/preplace.py --pre-route flow/capture_route.py
 
 capture-test:
@@ -226,6 +226,16 @@ capture-test:
 	  echo "capture-test: a 0.50 ns bound was not refused"; exit 1; fi
 	grep -h "^RuntimeError: capture_route: .*no free route" $(CAPTURE_TEST)/planted.out
 	@echo "capture-test: every capture route within $(CAPTURE_ROUTE) ns on both grades; the planted 0.50 ns bound stopped the run"
+
+# ----------------------------------------------------------------------------
+# Word table pre-place on a test design of 32 tables, outside CI
+# ----------------------------------------------------------------------------
+# The tables must land on three neighbouring sites each, eight slots to an
+# EBR row, and a renamed or missing table block RAM or a row without free
+# sites must stop the run.
+table-place-test: $(CELLS)
+	mkdir -p $(BUILD)/table_place_test
+	python3 flow/table_place_test.py $(BUILD)/table_place_test $(CELLS)
 
 # ----------------------------------------------------------------------------
 # Release: every full-size run on one checkout, then one verdict
