@@ -1045,3 +1045,55 @@ The read data capture is not a synchronizer. The capture clock and sdram_clk
 come from one PLL with a fixed phase, so the path from the capture registers
 to their first sdram_clk register must be bounded in the routed design at
 4.6 ns (interface specification, section 7.2).
+
+6 Placement
+===========
+
+nextpnr places every cell except two groups, which ``flow/preplace.py`` fixes
+to single sites before placement: the word table block RAMs and the SDRAM read
+capture registers. Both are fixed by site rather than by region, because region
+constraints stalled the static placer's legalisation of the whole design.
+
+6.1 Word table block RAMs
+-------------------------
+
+The LFE5U-85F has its 208 EBR sites in four rows of 52, with the centre clock
+spine between columns 64 and 69. Each word table takes three neighbouring
+sites of one row, ebr 0 (row bits 0 to 17) on the left, so the tag compare
+gathers its 54-bit row from one place. The four tables of one broadcast branch
+(slots 4b to 4b + 3) take twelve sites on one side of the spine, as close to
+it as the free sites allow, and each EBR row holds two branches. Every branch
+register therefore feeds tables of a single row, and both lanes' words reach
+all 32 tables from the middle of the device.
+
+With every site free the slots are placed as follows.
+
+=======  ===========================  ===========================
+EBR row  Slots left of spine (X)      Slots right of spine (X)
+=======  ===========================  ===========================
+Y22      0 to 3 (40 to 64)            4 to 7 (69 to 93)
+Y46      8 to 11 (40 to 64)           12 to 15 (69 to 93)
+Y70      16 to 19 (40 to 64)          20 to 23 (69 to 93)
+Y82      24 to 27 (40 to 64)          28 to 31 (69 to 93)
+=======  ===========================  ===========================
+
+The other 105 block RAMs (dispatcher, extension, formatter, loader, host and
+FIFOs) are left to the placer on the outer 112 sites. The script stops the run
+when the netlist does not hold exactly the 96 table block RAMs
+``core.front.g_table[s].word_table.ram.g_ebr[e].ebr``, or when one side of a
+row lacks four runs of three free neighbouring sites. Test designs without
+word tables set PREPLACE_TABLES=0. ``make table-place-test`` checks the layout
+and both stops on a test design of 32 tables.
+
+In the placements of the run record "Word table block RAMs fixed by
+pre-place" (section 4) no word table path remains over 10 ns on grade 8. On
+that netlist the placer's core_clk estimate still fell, from 77.92 to
+72.13 MHz on grade 8 and from 65.24 to 56.38 MHz on grade 7, because the
+lane freeze and the formatter's retention writes then limit it.
+
+6.2 Read capture registers
+--------------------------
+
+Each of the 32 DQ capture registers is fixed to a free slice beside its own
+pad, two bits of one pad tile to a slice, and its route is bounded as given in
+the interface specification, section 7.2.
