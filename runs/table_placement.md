@@ -80,6 +80,11 @@ Fmax estimates after placement but lists critical paths only after routing.
 the placed design, which holds the cell delays and nextpnr's own estimate of
 each connection. Its worst core_clk path equals nextpnr's estimate to the
 hundredth of a MHz in all five runs below.
+It stops with an error on a clock that has no global buffer in the SDF
+(`placed_paths: clock core_clk matches global buffers [] of
+['$gbuf$clk_i$TRELLIS_IO_IN']` on the SDF of the table test design) and on a
+cut SDF that holds no complete register path (`no register path`), exit 1
+in both cases.
 
 The placer's estimates are listed below (MHz, from the `Max frequency` lines).
 
