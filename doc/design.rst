@@ -284,7 +284,6 @@ history         8 x 8         position bits 7:0 of the last eight hits
 pointers        3 x 5, 2 x 6  tail, rel, drain; group write and read
 oldest          3             oldest followed hit, as a history index
 last reach      8             reach bits 7:0 of the word before
-oldest compare  3             two compares with the reach, oldest advanced
 counts          3             unsent candidates
 last release    4             history index, still inside
 drain state     4             in a group, low bits of the group's last entry
@@ -306,15 +305,6 @@ same cycle. A release is
 always the newest followed hit, so the region test only watches the release's
 history index until that hit leaves, and a release starts a new qualified
 region when the last one has left.
-
-The compare of the oldest followed hit with the last reach is made one cycle
-ahead, so the window test reads no history entry. In each cycle the unit
-compares the present reach with the entry at the oldest index and with the
-entry after it, either of which can be the hit being written in that cycle,
-and registers both results beside the advance of the oldest. In the next
-cycle the registered advance selects one. The two results must stay in
-separate registers, because synthesis otherwise shares one history read at a
-selected address and puts the window test back in front of the read.
 
 A release only moves pointers. It covers the ring from rel, the oldest unsent
 candidate, to the arriving hit, and the group is kept in the group list as its

@@ -56,7 +56,6 @@ module alz_window_unit
   logic [2:0] span;                      // T - 1, at least 1
   logic       single;
   logic       qualify;
-  logic       advance_oldest;
 
   always_ff @(posedge clk) begin
     single     <= threshold == 4'd1;
@@ -64,40 +63,11 @@ module alz_window_unit
     last_reach <= reach[7:0];
   end
 
-  // Oldest followed hit against the reach, compared a cycle ahead
-  // The history entry that will be the oldest in the next cycle is either
-  // the present oldest or the one after it, and either can be the hit being
-  // written now. Both are compared with this cycle's reach, which is the
-  // next cycle's last reach, and the registered advance of the oldest picks
-  // one. The two results are kept in separate registers, because a select
-  // ahead of them lets synthesis share one history read at a selected
-  // address, which puts the whole window test in front of the read.
-  logic [2:0] oldest_next;
-  logic [7:0] same_entry;
-  logic [7:0] next_entry;
-  logic       same_match;
-  logic       next_match;
-  logic       advanced;
-  logic       oldest_match;
-
-  assign oldest_next = oldest + 1'b1;
-  assign same_entry  = hit && 3'(tail) == oldest ? position[7:0] : recent[oldest];
-  assign next_entry  = hit && 3'(tail) == oldest_next ? position[7:0] : recent[oldest_next];
-
-  always_ff @(posedge clk) begin
-    same_match <= same_entry == reach[7:0];
-    next_match <= next_entry == reach[7:0];
-    advanced   <= advance_oldest;
-  end
-
-  assign oldest_match = advanced ? next_match : same_match;
-
-  assign followed       = 3'(tail) - oldest;
-  assign stepped        = reach[0] != last_reach[0];
-  assign oldest_leaves  = stepped && followed != '0 && oldest_match;
-  assign enough         = followed == span;
-  assign qualify        = single || (enough && !oldest_leaves);
-  assign advance_oldest = oldest_leaves || (hit && enough);
+  assign followed      = 3'(tail) - oldest;
+  assign stepped       = reach[0] != last_reach[0];
+  assign oldest_leaves = stepped && followed != '0 && recent[oldest] == last_reach;
+  assign enough        = followed == span;
+  assign qualify       = single || (enough && !oldest_leaves);
 
   // A release is the newest followed hit, and only the next release can
   // push it out before it leaves as the oldest
@@ -155,8 +125,8 @@ module alz_window_unit
       new_run        <= 1'b0;
     end else begin
       // A hit beyond the last T - 1 also moves the oldest on
-      if (advance_oldest)
-        oldest <= oldest_next;
+      if (oldest_leaves || (hit && enough))
+        oldest <= oldest + 1'b1;
 
       released <= hit && qualify;
       new_run  <= hit && qualify && fresh_run;
@@ -268,10 +238,6 @@ module alz_window_unit
   always_ff @(posedge clk)
     if (!rst && !clear && hit && full)
       $error("pending ring overflow");
-
-  always_ff @(posedge clk)
-    if (!rst && !clear && followed != '0 && oldest_match != (recent[oldest] == last_reach))
-      $error("registered compare of the oldest followed hit is stale");
 `endif
 
 endmodule

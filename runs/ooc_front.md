@@ -673,3 +673,13 @@ were caught.
   registered ready in the dispatcher.
 - The arbiter's grade-8 figures alone fell by 2 to 4 MHz, with no failing
   group. Hold time was not checked.
+
+### 15.6 Window unit change withdrawn
+
+The window unit's compare made a cycle ahead was taken out again when the
+branches were merged. In the whole-design synthesis of the merged tree
+(`make synth`) it cost 25 LUT4 and two DPR16X4 in each of the 64 units,
+about 2,400 LUT equivalents, for a grade-7 path that missed by 0.35 ns in
+attempt X, while the fill is what stops the whole design from routing. The
+unit is back at the version with the trees' mark of 18, and its timing alone
+is that of the "before" rows above. The arbiter changes stay.
