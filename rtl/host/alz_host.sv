@@ -348,11 +348,18 @@ module alz_host
   // --------------------------------------------------------------------------
   // The read is an AND-OR multiplexer. Each part holds zero unless the
   // address falls in its range, so the second stage is an OR of seven words.
+  // The ranges are decoded a cycle ahead of the parts, in the cycle that the
+  // responder leaves between the address and its word.
   logic [7:0]  read_address;
+  logic [3:0]  read_index;       // address bits 5 and 2 to 0
+  logic [6:0]  read_enable;
+  logic [13:1] read_slot_info;
+  logic        read_slot_loaded;
   logic [31:0] read_part [7];
   logic [31:0] read_data;
   logic [31:0] faults_seen;    // the dispatcher's fault flags, registered here
   logic        fault_any;
+  logic        abort_shown;
 
   // The fault flags come from the dispatcher across the die. They are
   // registered before the read multiplexer, and their OR a cycle later, so a
@@ -360,12 +367,27 @@ module alz_host
   always_ff @(posedge clk) begin
     faults_seen <= faults;
     fault_any   <= faults_seen != '0;
+    abort_shown <= chunk_abort || chunk_aborted;
+  end
+
+  // Range decode
+  always_ff @(posedge clk) begin
+    read_index       <= {read_address[5], read_address[2:0]};
+    read_enable[0]   <= read_address[7:1] == 7'h00 || read_address[7:1] == 7'h10;
+    read_enable[1]   <= read_address[7:3] == 5'h02;
+    read_enable[2]   <= read_address[7:3] == 5'h03 && read_address[2:0] <= 3'h4;
+    read_enable[3]   <= read_address[7:5] == 3'b010 && slot_known[read_address[4:0]];
+    read_enable[4]   <= read_address[7:3] == 5'h10;
+    read_enable[5]   <= read_address[7:3] == 5'h11;
+    read_enable[6]   <= read_address[7:3] == 5'h12 && read_address[2:0] <= 3'h6;
+    read_slot_info   <= slot_info[read_address[4:0]][13:1];
+    read_slot_loaded <= slots_loaded[read_address[4:0]];
   end
 
   always_ff @(posedge clk) begin
     // ID, STATE and the lane ranges
-    if (read_address[7:1] == 7'h00 || read_address[7:1] == 7'h10)
-      case ({read_address[5], read_address[0]})
+    if (read_enable[0])
+      case ({read_index[3], read_index[0]})
         2'b00:   read_part[0] <= DESIGN_ID;
         2'b01:   read_part[0] <= {20'd0, stop_reason, 4'd0, pass_state};
         2'b10:   read_part[0] <= 32'(lane0_end);
@@ -375,8 +397,8 @@ module alz_host
       read_part[0] <= '0;
 
     // Search registers
-    if (read_address[7:3] == 5'h02)
-      case (read_address[2:0])
+    if (read_enable[1])
+      case (read_index[2:0])
         3'h0:    read_part[1] <= {24'd0, window};
         3'h1:    read_part[1] <= {28'd0, threshold};
         3'h2:    read_part[1] <= {28'd0, reward};
@@ -389,8 +411,8 @@ module alz_host
     else
       read_part[1] <= '0;
 
-    if (read_address[7:3] == 5'h03 && read_address[2:0] <= 3'h4)
-      case (read_address[2:0])
+    if (read_enable[2])
+      case (read_index[2:0])
         3'h0:    read_part[2] <= 32'(midpoint);
         3'h1:    read_part[2] <= 32'(report_lo);
         3'h2:    read_part[2] <= 32'(report_hi);
@@ -401,16 +423,15 @@ module alz_host
       read_part[2] <= '0;
 
     // Slot status, the loaded bit is the loader's own
-    if (read_address[7:5] == 3'b010 && slot_known[read_address[4:0]])
-      read_part[3] <= {7'd0, slot_info[read_address[4:0]][13:5], 9'd0,
-                       slot_info[read_address[4:0]][4:2], 2'd0, slot_info[read_address[4:0]][1],
-                       slots_loaded[read_address[4:0]]};
+    if (read_enable[3])
+      read_part[3] <= {7'd0, read_slot_info[13:5], 9'd0, read_slot_info[4:2], 2'd0, read_slot_info[1],
+                       read_slot_loaded};
     else
       read_part[3] <= '0;
 
     // Counters
-    if (read_address[7:3] == 5'h10)
-      case (read_address[2:0])
+    if (read_enable[4])
+      case (read_index[2:0])
         3'h0:    read_part[4] <= {20'd0, stop_reason, 4'd0, pass_state};
         3'h1:    read_part[4] <= 32'(lane0_position);
         3'h2:    read_part[4] <= 32'(lane1_position);
@@ -423,10 +444,9 @@ module alz_host
     else
       read_part[4] <= '0;
 
-    if (read_address[7:3] == 5'h11)
-      case (read_address[2:0])
-        3'h0:    read_part[5] <= {pass_count, chunk_abort || chunk_aborted ? abort_ticket : 8'd0, 6'd0,
-                                  fault_any, chunk_abort || chunk_aborted};
+    if (read_enable[5])
+      case (read_index[2:0])
+        3'h0:    read_part[5] <= {pass_count, abort_shown ? abort_ticket : 8'd0, 6'd0, fault_any, abort_shown};
         3'h1:    read_part[5] <= freeze_word;
         3'h2:    read_part[5] <= seeds_lane0;
         3'h3:    read_part[5] <= seeds_lane1;
@@ -438,8 +458,8 @@ module alz_host
     else
       read_part[5] <= '0;
 
-    if (read_address[7:3] == 5'h12 && read_address[2:0] <= 3'h6)
-      case (read_address[2:0])
+    if (read_enable[6])
+      case (read_index[2:0])
         3'h0:    read_part[6] <= stall_cycles[0];
         3'h1:    read_part[6] <= stall_cycles[1];
         3'h2:    read_part[6] <= stall_cycles[2];
@@ -456,12 +476,43 @@ module alz_host
   end
 
   // --------------------------------------------------------------------------
-  // Receive input with a two-word replay
+  // Receive stage with a two-word replay
   // --------------------------------------------------------------------------
-  // A header whose LEN is too large is dropped, and its ARG and LEN words are
-  // searched again as possible headers before the next received word.
-  logic [31:0] replay_word [2];
+  // Words from the receive FIFO pass a two-entry stage whose ready is a
+  // register, and the header and LEN checks are formed as a word enters it,
+  // so that the parser decides from registers alone. A header whose LEN is
+  // too large is dropped, and its ARG and LEN words are searched again as
+  // possible headers before the next received word.
+  typedef struct packed {
+    logic        byte_low;
+    logic [31:0] word;
+    logic        header;           // sync and a known opcode
+    command_t    command;
+    logic        len_bad;
+    logic        len_zero;
+    logic        len_above_one;
+  } received_t;
+
+  function automatic received_t receive(input logic [32:0] data);
+    received_t r;
+    r.byte_low      = data[32];
+    r.word          = data[31:0];
+    r.command       = decode_command(data[15:8]);
+    r.header        = data[31:16] == HOST_SYNC && r.command != '0;
+    r.len_bad       = data[31:13] != '0 || (data[12] && data[11:0] != '0);
+    r.len_zero      = data[12:0] == '0;
+    r.len_above_one = data[12:1] != '0;
+    return r;
+  endfunction
+
+  received_t   stage_head;
+  received_t   stage_spare;
+  logic        head_valid;
+  logic        spare_valid;
+  logic        stage_pop;
+  received_t   replay_word [2];
   logic [1:0]  replay_count;
+  received_t   incoming;
   logic        in_valid;
   logic [31:0] in_word;
   logic        in_take;
@@ -474,11 +525,37 @@ module alz_host
   logic input_hold;
   logic soft_pending;
 
+  // The stage holds words of the receive FIFO, so it is cleared with that
+  // FIFO's read side, by link_reset and by a bridge reset
+  assign rx_ready  = !spare_valid;
+  assign stage_pop = byte_take || (replay_count == 0 && in_take);
+
+  always_ff @(posedge clk or posedge link_reset)
+    if (link_reset) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (bridge_down) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!head_valid || stage_pop) begin
+      head_valid  <= spare_valid || rx_valid;
+      spare_valid <= 1'b0;
+    end else if (rx_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || stage_pop)
+      stage_head <= spare_valid ? stage_spare : receive(rx_data);
+    if (!spare_valid)
+      stage_spare <= receive(rx_data);
+  end
+
   assign input_hold = rst || soft_pending || link_keep;
-  assign byte_word  = replay_count == 0 && rx_valid && rx_data[32] && !input_hold;
-  assign in_valid  = replay_count != 0 || (rx_valid && !rx_data[32]);
-  assign in_word   = replay_count != 0 ? replay_word[0] : rx_data[31:0];
-  assign rx_ready  = byte_take || (replay_count == 0 && in_take);
+  assign byte_word  = replay_count == 0 && head_valid && stage_head.byte_low && !input_hold;
+  assign in_valid   = replay_count != 0 || (head_valid && !stage_head.byte_low);
+  assign incoming   = replay_count != 0 ? replay_word[0] : stage_head;
+  assign in_word    = incoming.word;
 
   // --------------------------------------------------------------------------
   // Parser
@@ -542,6 +619,7 @@ module alz_host
   parse_t      p_state;
   logic [31:0] header;
   logic [31:0] arg;
+  received_t   arg_received;     // ARG with its checks, for a replay
   logic [12:0] len;
   logic [12:0] count;
   logic [12:0] remaining;
@@ -645,13 +723,26 @@ module alz_host
   end
 
   // Command checks, settled before the frame's check word is taken
+  // The formatter's acknowledgement point and held count come from across the
+  // die, so they are registered here first. The held test is split into
+  // eight registered parts, which keeps its latency at one cycle.
+  logic [31:0] ack_point_seen;
+  logic [7:0]  held_part;
+
+  always_ff @(posedge clk) begin
+    ack_point_seen <= ack_point;
+    for (int i = 0; i < 8; i++)
+      held_part[i] <= results_held[4 * i +: 4] != '0;
+  end
+
+  assign held = held_part != '0;
+
   always_ff @(posedge clk) begin
     ack_beyond <= arg > sent_high;
-    ack_new    <= arg > ack_point;
+    ack_new    <= arg > ack_point_seen;
     store_bad  <= arg[3:0] != '0 || arg[31:13] != '0 || 13'(arg[12:4]) + len > 13'(BUF_WORDS);
     slot_bad   <= arg[31:5] != '0 || len != 13'd2;
     start_bad  <= arg[31:1] != '0 || !args_ok || !length_fits[arg[0]];
-    held       <= results_held != '0;
   end
 
   assign in_frame = p_state == P_ARG || p_state == P_LEN || p_state == P_PAYLOAD
@@ -779,18 +870,28 @@ module alz_host
   assign slot_share_check = p_state == P_SLOT_WAIT;
 
   // Slot status, the length is written when the load is sent
+  // The write is registered, so that the loader's index and the load
+  // handshake end at registers and the RAM's write port sees registers alone.
   logic [4:0]  slot_write_index;
   logic [13:0] slot_write_word;
   logic        slot_write;
+  logic        slot_sent;
 
-  always_comb begin
-    slot_write       = slot_done;
-    slot_write_index = slot_done_index;
-    slot_write_word  = {slot_info[slot_done_index][13:5], slot_select, slot_failed, slot_loaded};
-    if (p_state == P_SLOT_SEND && slot_ready && !core_in_reset) begin
-      slot_write       = 1'b1;
-      slot_write_index = arg[4:0];
-      slot_write_word  = {slot_word0[24:16], 5'd0};
+  assign slot_sent = p_state == P_SLOT_SEND && slot_ready && !core_in_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      slot_write <= 1'b0;
+    else
+      slot_write <= slot_done || slot_sent;
+
+  always_ff @(posedge clk) begin
+    if (slot_sent) begin
+      slot_write_index <= arg[4:0];
+      slot_write_word  <= {slot_word0[24:16], 5'd0};
+    end else begin
+      slot_write_index <= slot_done_index;
+      slot_write_word  <= {slot_info[slot_done_index][13:5], slot_select, slot_failed, slot_loaded};
     end
   end
 
@@ -799,14 +900,20 @@ module alz_host
       slot_info[slot_write_index] <= slot_write_word;
 
   // Slot field checks
-  always_comb begin
-    logic [13:0] piece_end;
-    piece_end = 14'(slot_word0[12:0]) + 14'(slot_word0[24:16]);
-    slot_fields_ok = slot_word0[31:25] == '0 && slot_word0[15:13] == '0
-                  && buffer_data[31:29] == '0 && buffer_data[15:13] == '0
-                  && slot_word0[24:16] >= 9'd11 && slot_word0[24:16] <= 9'd256
-                  && buffer_data[12:0] <= slot_word0[12:0]
-                  && piece_end - 14'd1 <= 14'(buffer_data[28:16]);
+  // Each registered step is one compare deep, and P_SLOT_SHARE waits for the
+  // last. Both words hold still from P_SLOT_WAIT on.
+  logic [13:0] piece_last;
+  logic [4:0]  slot_field_part;
+
+  always_ff @(posedge clk) begin
+    piece_last         <= 14'(slot_word0[12:0]) + 14'(slot_word0[24:16]) - 14'd1;
+    slot_field_part[0] <= slot_word0[31:25] == '0 && slot_word0[15:13] == '0
+                       && buffer_data[31:29] == '0 && buffer_data[15:13] == '0;
+    slot_field_part[1] <= slot_word0[24:16] >= 9'd11 && slot_word0[24:16] <= 9'd256;
+    slot_field_part[2] <= buffer_data[12:0] <= slot_word0[12:0];
+    slot_field_part[3] <= piece_last <= 14'(buffer_data[28:16]);
+    slot_field_part[4] <= slot_field_part[2:0] == 3'b111;
+    slot_fields_ok     <= slot_field_part[4] && slot_field_part[3];
   end
 
   // Outcome of a checked frame, in the order of precedence
@@ -879,6 +986,7 @@ module alz_host
       replay_count    <= '0;
       replay_word[0]  <= '0;
       replay_word[1]  <= '0;
+      arg_received    <= '0;
       buffer_read     <= '0;
       buffer_wait     <= '0;
       step            <= '0;
@@ -949,9 +1057,9 @@ module alz_host
           mark_silent     <= 1'b0;
           count           <= '0;
           if (in_take) begin
-            if (in_word[31:16] == HOST_SYNC && decode_command(in_word[15:8]) != '0) begin
+            if (incoming.header) begin
               header  <= in_word;
-              command <= decode_command(in_word[15:8]);
+              command <= incoming.command;
               p_state <= P_ARG;
             end else begin
               framing_event <= 1'b1;
@@ -961,30 +1069,31 @@ module alz_host
 
         P_ARG:
           if (in_take) begin
-            arg      <= in_word;
-            arg_seen <= 1'b1;
+            arg          <= in_word;
+            arg_received <= incoming;
+            arg_seen     <= 1'b1;
             p_state  <= P_LEN;
           end
 
         P_LEN:
           if (in_take) begin
-            if (in_word[31:13] != '0 || (in_word[12] && in_word[11:0] != '0)) begin
+            if (incoming.len_bad) begin
               framing_event  <= 1'b1;
-              replay_word[0] <= arg;
-              replay_word[1] <= in_word;
+              replay_word[0] <= arg_received;
+              replay_word[1] <= incoming;
               replay_count   <= 2'd2;
               p_state        <= P_HUNT;
             end else begin
               len           <= in_word[12:0];
               len_seen      <= 1'b1;
-              len_zero      <= in_word[12:0] == '0;
-              len_above_one <= in_word[12:1] != '0;
+              len_zero      <= incoming.len_zero;
+              len_above_one <= incoming.len_above_one;
               remaining     <= in_word[12:0];
               chunk_offset  <= {1'b0, arg[22:0]};
               chunk_cursor  <= {1'b0, arg[22:0]};
               chunk_restart <= arg[22:0] == '0;
               p_state       <= command.chunk_write ? P_DECIDE
-                             : in_word == 0 ? P_CHECK : P_PAYLOAD;
+                             : incoming.len_zero ? P_CHECK : P_PAYLOAD;
             end
           end
 
@@ -1203,13 +1312,18 @@ module alz_host
 
         // The loader sweeps the slots for shared coordinates under other
         // query limits, from the cycle in which the fields have settled
-        P_SLOT_WAIT:
-          p_state <= P_SLOT_SHARE;
+        P_SLOT_WAIT: begin
+          buffer_wait <= 2'd2;
+          p_state     <= P_SLOT_SHARE;
+        end
 
+        // The field checks take until two cycles after P_SLOT_WAIT
         P_SLOT_SHARE:
           if (core_in_reset) begin
             error(E_IN_RESET);
             p_state <= P_RESPOND;
+          end else if (buffer_wait != 0) begin
+            buffer_wait <= buffer_wait - 1'b1;
           end else if (slot_share_done) begin
             p_state <= P_SLOT_CHECK;
           end
@@ -1543,7 +1657,7 @@ module alz_host
               t_state <= t_len == 0 ? T_CHECK : T_FETCH;
           end
 
-        // Register reads take three cycles from the index
+        // Register reads take four cycles from the index
         T_FETCH:
           if (!resp_valid || resp_ready) begin
             resp_valid <= 1'b0;
@@ -1824,7 +1938,13 @@ module alz_host
   // against the highest point it has reached in the pass. The formatter
   // clears its count two cycles after a start, and the guard keeps the count
   // of the pass before from being taken.
-  logic [1:0] sent_guard;
+  // The count is registered on arrival, and the guard is one cycle longer
+  // to cover that register.
+  logic [2:0]  sent_guard;
+  logic [31:0] sent_seen;
+
+  always_ff @(posedge clk)
+    sent_seen <= results_sent;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1832,11 +1952,11 @@ module alz_host
       sent_guard <= '0;
     end else if (cmd_start || cmd_abort || soft_apply) begin
       sent_high  <= '0;
-      sent_guard <= '1;
+      sent_guard <= 3'd4;
     end else if (sent_guard != 0) begin
       sent_guard <= sent_guard - 1'b1;
-    end else if (pass_live && results_sent > sent_high) begin
-      sent_high <= results_sent;
+    end else if (pass_live && sent_seen > sent_high) begin
+      sent_high <= sent_seen;
     end
 
   // Output stays stopped through the replay pulse so that the formatter sees

@@ -63,7 +63,7 @@ module alz_loader
   typedef enum logic [4:0] {
     IDLE, CLEAR, TRIAL, FEED, FEED_WAIT, HASH, LOOK, LATCH, RANK, ENTRY, COMPARE, MATCH, COMPARE_CHECK, NEW_WORD,
     ADVANCE, TRIAL_FAIL, CLEAR_SETS, FILL_WAY0, FILL_WAY1, WRITE_ROW, FINISH, FAIL_NEXT, FAIL_END,
-    EX_READ0, EX_READ1, EX_WAIT, EX_SHIFT, EX_HASH
+    EX_READ0, EX_READ1, EX_WAIT, EX_LOAD, EX_SHIFT, EX_HASH
   } state_t;
 
   state_t state;
@@ -75,6 +75,7 @@ module alz_loader
   logic        store_write;
   logic [8:0]  store_read_address;
   logic [31:0] store_word;
+  logic [31:0] store_held;       // store output, registered for the extraction
   logic        copies_open;
 
   // Store port register
@@ -173,10 +174,12 @@ module alz_loader
   logic                  overlap_check;
   logic [8:0]            overlap_word;
   logic [SLOTS-1:0]      overlapped;
+  logic [SLOTS-1:0]      overlap_clear;
 
   always_ff @(posedge clk) begin
     overlap_check <= store_write;
     overlap_word  <= held_address;
+    overlap_clear <= overlap_check ? overlapped : '0;
   end
 
   // Each bound is the carry out of an add with a stored offset, which maps
@@ -226,6 +229,7 @@ module alz_loader
   logic [7:0] last_data_late;
 
   always_ff @(posedge clk) begin
+    store_held        <= store_word;
     last_write_late   <= last_write;
     last_address_late <= last_address;
     last_data_late    <= last_data;
@@ -276,8 +280,8 @@ module alz_loader
   logic              matched;
 
   // Word extraction at a first position
-  logic [7:0]        extract_first;
   logic [QC_W-1:0]   extract_coordinate;
+  logic [8:0]        extract_next;           // store word after the first
   logic [63:0]       extract_window;
   logic [3:0]        extract_shift;
   logic [11:0]       extract_tag;
@@ -305,25 +309,39 @@ module alz_loader
 
   assign word_hashed        = word_hash(word[WORD_W-1:0]);
   assign extract_hashed     = word_hash(word_of(extract_window[21:0]));
-  assign extract_coordinate = piece_base + QC_W'(extract_first);
   assign way_match          = (way == 2'd2 ? way_tag : extract_tag) == tag;
 
   logic [9:0] unused_extract_set;
   assign unused_extract_set = extract_hashed[9:0];
 
+  // The third-way compares are registered a cycle ahead of the rank. The set
+  // is written in HASH, two cycles before RANK, and the ways and the
+  // position change only in NEW_WORD, ADVANCE and TRIAL, well before it.
+  logic [2:0] third_set_hit;
+  logic [2:0] third_first_hit;
+  logic       third_first_match;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++) begin
+      third_set_hit[k]   <= 2'(k) < full && third_set[k] == set;
+      third_first_hit[k] <= third_first[k] == position;
+    end
+
   always_comb begin
-    third_hit   = 1'b0;
-    third_index = 2'd3;
+    third_hit         = 1'b0;
+    third_index       = 2'd3;
+    third_first_match = 1'b0;
     for (int k = 2; k >= 0; k--)
-      if (2'(k) < full && third_set[k] == set) begin
-        third_hit   = 1'b1;
-        third_index = 2'(k);
+      if (third_set_hit[k]) begin
+        third_hit         = 1'b1;
+        third_index       = 2'(k);
+        third_first_match = third_first_hit[k];
       end
     if (position == entry_first0)
       rank = 2'd0;
     else if (entry_count >= 2'd2 && position == entry_first1)
       rank = 2'd1;
-    else if (entry_count == 2'd3 && third_hit && third_first[third_index] == position)
+    else if (entry_count == 2'd3 && third_hit && third_first_match)
       rank = 2'd2;
     else
       rank = 2'd3;
@@ -339,6 +357,14 @@ module alz_loader
     third_index_q <= third_index;
   end
 
+  // Last word and shift end, registered for the sequencer. The position
+  // changes at least five cycles ahead of ADVANCE.
+  logic at_last_word;
+  logic shift_done;
+
+  always_ff @(posedge clk)
+    at_last_word <= position == last_word;
+
   // ==========================================================================
   // Memory ports
   // ==========================================================================
@@ -346,7 +372,7 @@ module alz_loader
     store_read_address = feed_position[QC_W-1:4];
     if (state == IDLE)     store_read_address = replay_address;
     if (state == EX_READ0) store_read_address = extract_coordinate[QC_W-1:4];
-    if (state == EX_READ1) store_read_address = extract_coordinate[QC_W-1:4] + 9'd1;
+    if (state == EX_READ1) store_read_address = extract_next;
 
     set_read_address  = set;
     set_write         = 1'b0;
@@ -390,7 +416,7 @@ module alz_loader
       slot_failed <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++)
-        if ((load_started && slot == SLOT_W'(s)) || (overlap_check && overlapped[s])) begin
+        if ((load_started && slot == SLOT_W'(s)) || overlap_clear[s]) begin
           slot_loaded[s] <= 1'b0;
           slot_failed[s] <= 1'b0;
         end
@@ -570,7 +596,7 @@ module alz_loader
             state     <= MATCH;
           end else begin
             way_first     <= way == 2'd0 ? entry_first0 : entry_first1;
-            extract_first <= way == 2'd0 ? entry_first0 : entry_first1;
+            extract_coordinate <= piece_base + QC_W'(way == 2'd0 ? entry_first0 : entry_first1);
             resume        <= MATCH;
             state         <= EX_READ0;
           end
@@ -608,7 +634,7 @@ module alz_loader
           end
 
         ADVANCE:
-          if (position == last_word) begin
+          if (at_last_word) begin
             if (filling) begin
               state <= FINISH;
             end else begin
@@ -645,16 +671,16 @@ module alz_loader
             tag0  <= tag;
             state <= WRITE_ROW;
           end else begin
-            extract_first <= entry_first0;
-            resume        <= FILL_WAY1;
+            extract_coordinate <= piece_base + QC_W'(entry_first0);
+            resume             <= FILL_WAY1;
             state         <= EX_READ0;
           end
 
         FILL_WAY1: begin
           tag0 <= extract_tag;
           if (rank_q == 2'd2) begin
-            extract_first <= entry_first1;
-            resume        <= WRITE_ROW;
+            extract_coordinate <= piece_base + QC_W'(entry_first1);
+            resume             <= WRITE_ROW;
             state         <= EX_READ0;
           end else begin
             state <= WRITE_ROW;
@@ -702,27 +728,36 @@ module alz_loader
           state             <= IDLE;
         end
 
-        // Word at a first position: two store words, then shift to it
-        EX_READ0:
-          state <= EX_READ1;
-
-        EX_READ1: begin
-          extract_window[31:0] <= store_word;
-          extract_shift        <= extract_coordinate[3:0];
-          state                <= EX_WAIT;
+        // Word at a first position: two store words, then shift to it. The
+        // store's output is registered before the window takes it, so each
+        // word is taken two cycles after its address.
+        EX_READ0: begin
+          extract_next <= extract_coordinate[QC_W-1:4] + 9'd1;
+          state        <= EX_READ1;
         end
 
+        EX_READ1:
+          state <= EX_WAIT;
+
         EX_WAIT: begin
-          extract_window[63:32] <= store_word;
+          extract_window[31:0] <= store_held;
+          extract_shift        <= extract_coordinate[3:0];
+          shift_done           <= extract_coordinate[3:0] == 4'd0;
+          state                <= EX_LOAD;
+        end
+
+        EX_LOAD: begin
+          extract_window[63:32] <= store_held;
           state                 <= EX_SHIFT;
         end
 
         EX_SHIFT:
-          if (extract_shift == 4'd0) begin
+          if (shift_done) begin
             state <= EX_HASH;
           end else begin
             extract_window <= extract_window >> 2;
             extract_shift  <= extract_shift - 4'd1;
+            shift_done     <= extract_shift == 4'd1;
           end
 
         EX_HASH: begin

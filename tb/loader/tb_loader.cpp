@@ -422,7 +422,8 @@ private:
         copy_ready_ = true;
         for (uint64_t limit = cycle_ + 20000; held_ && cycle_ < limit;) clock();
         if (held_) error("held store word not written for 20,000 cycles");
-        clock();   // slots are cleared one cycle after the write
+        clock();   // slots are cleared two cycles after the write
+        clock();
         check_status();
     }
 
