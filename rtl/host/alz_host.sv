@@ -772,6 +772,46 @@ module alz_host
   assign committed[0] = restart_open[0] ? '0 : sdram_count[0];
   assign committed[1] = restart_open[1] ? '0 : sdram_count[1];
 
+  // Payload stage
+  // Payload words pass a two-entry stage whose room is a register, so that
+  // the host write FIFO's ready reaches the stage and the mark states, not
+  // every parser register through in_take. A mark goes out once the stage is
+  // empty. The stage is emptied in an SDRAM-domain reset, which empties the
+  // FIFO behind it too.
+  logic        payload_offer;
+  logic        payload_room;
+  logic        payload_pop;
+  logic        payload_head_valid;
+  logic        payload_spare_valid;
+  logic [56:0] payload_head;     // buffer, address and word
+  logic [56:0] payload_spare;
+
+  assign payload_offer = p_state == P_PAYLOAD && chunk_take && !chunk_cut && !sdram_in_reset
+                      && in_valid && !bridge_down && !gap_expired;
+  assign payload_room  = !payload_spare_valid;
+  assign payload_pop   = payload_head_valid && chunk_ready && !sdram_in_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      payload_head_valid  <= 1'b0;
+      payload_spare_valid <= 1'b0;
+    end else if (sdram_in_reset) begin
+      payload_head_valid  <= 1'b0;
+      payload_spare_valid <= 1'b0;
+    end else if (!payload_head_valid || payload_pop) begin
+      payload_head_valid  <= payload_spare_valid || (payload_offer && payload_room);
+      payload_spare_valid <= 1'b0;
+    end else if (payload_offer && payload_room) begin
+      payload_spare_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!payload_head_valid || payload_pop)
+      payload_head <= payload_spare_valid ? payload_spare : {arg[31], chunk_cursor, in_word};
+    if (!payload_spare_valid)
+      payload_spare <= {arg[31], chunk_cursor, in_word};
+  end
+
   always_comb begin
     in_take = 1'b0;
     case (p_state)
@@ -779,7 +819,7 @@ module alz_host
         in_take = in_valid && !bridge_down && !gap_expired;
       P_PAYLOAD:
         if (chunk_take && !chunk_cut && !sdram_in_reset)
-          in_take = in_valid && chunk_ready && !bridge_down && !gap_expired;
+          in_take = in_valid && payload_room && !bridge_down && !gap_expired;
         else
           in_take = in_valid && !bridge_down && !gap_expired;
       default:
@@ -794,10 +834,11 @@ module alz_host
     chunk_valid   = 1'b0;
     chunk_kind    = MARK_DATA;
     chunk_buffer  = arg[31];
-    chunk_address = chunk_cursor;
-    chunk_data    = in_word;
-    if (p_state == P_PAYLOAD && chunk_take && !chunk_cut && !sdram_in_reset) begin
-      chunk_valid = in_valid && !bridge_down && !gap_expired;
+    chunk_address = '0;
+    chunk_data    = '0;
+    if (payload_head_valid) begin
+      chunk_valid = !sdram_in_reset;
+      {chunk_buffer, chunk_address, chunk_data} = payload_head;
     end else if (p_state == P_MARK) begin
       chunk_valid   = !sdram_in_reset;
       chunk_kind    = mark_kind;
@@ -806,8 +847,6 @@ module alz_host
     end else if (p_state == P_CLEAR) begin
       chunk_valid   = !sdram_in_reset;
       chunk_kind    = MARK_CLEAR;
-      chunk_address = '0;
-      chunk_data    = '0;
     end
   end
 
@@ -1127,7 +1166,7 @@ module alz_host
           if (sdram_in_reset) begin
             chunk_cut <= 1'b1;
             p_state   <= len_zero ? P_CHECK : P_PAYLOAD;
-          end else if (chunk_ready) begin
+          end else if (chunk_ready && !payload_head_valid) begin
             p_state <= P_CLEAR_WAIT;
           end
 
@@ -1215,7 +1254,7 @@ module alz_host
             if (mark_kind == MARK_COMMIT)
               error(E_SDRAM_RESET);
             p_state <= mark_silent ? P_HUNT : P_RESPOND;
-          end else if (chunk_ready) begin
+          end else if (chunk_ready && !payload_head_valid) begin
             p_state <= P_MARK_WAIT;
           end
 
