@@ -485,18 +485,19 @@ cycles from the ABORT pulse of the host unit, which follows the cycle in
 which the ACK of ABORT is formed. The figures below come from 10 ABORTs with
 24 RESUME probes queued behind each and 10 with 24 PASS_START probes, in
 IDLE, RUNNING and ABORTED, in the top-level testbench (test host_faults, case
-abort_clearing, run record of the host-protocol faults, section 5). The test
+abort_clearing, run record of the out-of-context timing of alz_host, section
+on the grade-7 paths of the first whole-design run). The test
 checks every ABORT against the limits.
 
 ======================================  ================  =======
 Event after ABORT is executed           Measured          Limit
 ======================================  ================  =======
-ACK header on the bridge bus            15 to 90 cyc      none
-ext reset seen by the host unit, end    274 to 276 cyc    280 cyc
+ACK header on the bridge bus            9 to 85 cyc       none
+ext reset seen by the host unit, end    273 to 277 cyc    280 cyc
 clearing, end of the BUSY answer        278 to 282 cyc    290 cyc
-last IN_RESET answer, from the ACK      1.91 to 2.51 us   3.0 us
+last IN_RESET answer, from the ACK      2.02 to 2.57 us   3.0 us
 header on the bus
-last BUSY answer, from the ACK header   1.76 to 2.65 us   3.0 us
+last BUSY answer, from the ACK header   1.81 to 2.69 us   3.0 us
 on the bus
 ======================================  ================  =======
 
@@ -504,7 +505,7 @@ The ACK leaves late when the bridge bus is busy reading the host's words, so
 the pin figures spread more than those in core cycles. A host that sends
 PASS_START or RESUME 3 us after it received the ACK of ABORT is never
 answered BUSY or IN_RESET by the clearing, because the ACK reaches it at least
-15 cycles after the ABORT was executed. PASS_START is still answered BUSY
+9 cycles after the ABORT was executed. PASS_START is still answered BUSY
 while a RESULTS frame open at the ABORT is being read (section 3, rule 9). An
 ABORT sent during a clearing starts it again, so the figures then count from
 the last ABORT. The probes did not cover a PLL B unlock during the clearing,

@@ -509,6 +509,7 @@ module alz_host
   received_t   stage_spare;
   logic        head_valid;
   logic        spare_valid;
+  logic        stage_push;
   logic        stage_pop;
   received_t   replay_word [2];
   logic [1:0]  replay_count;
@@ -526,9 +527,11 @@ module alz_host
   logic soft_pending;
 
   // The stage holds words of the receive FIFO, so it is cleared with that
-  // FIFO's read side, by link_reset and by a bridge reset
-  assign rx_ready  = !spare_valid;
-  assign stage_pop = byte_take || (replay_count == 0 && in_take);
+  // FIFO's read side, by link_reset and by a bridge reset. It takes no word
+  // while the parser is held, as the parser did before it.
+  assign rx_ready   = !spare_valid && !input_hold;
+  assign stage_push = rx_valid && rx_ready;
+  assign stage_pop  = byte_take || (replay_count == 0 && in_take);
 
   always_ff @(posedge clk or posedge link_reset)
     if (link_reset) begin
@@ -538,9 +541,9 @@ module alz_host
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!head_valid || stage_pop) begin
-      head_valid  <= spare_valid || rx_valid;
+      head_valid  <= spare_valid || stage_push;
       spare_valid <= 1'b0;
-    end else if (rx_valid && !spare_valid) begin
+    end else if (stage_push) begin
       spare_valid <= 1'b1;
     end
 

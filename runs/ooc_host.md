@@ -300,3 +300,98 @@ on the check ("store_valid differs from P_STORE_SEND"). The
 first grade-7 runs of the host, before its review fixes, gave 119 to
 127 MHz. The store port's paths into the loader and the copy FIFO are timed
 only in the whole design, which was not run, and seed 3 was not run.
+
+## Grade-7 paths of the first whole-design run
+
+The first whole-design run of the grade-7 structure (attempt X, RTL of
+92dd43a, routed at 80 % fill, core_clk 77.76 MHz on grade 7) listed 202
+failing host endpoints. Read back in the routed netlist, nearly all of them
+come from four sources: the read multiplexer behind `read_address` and the
+slot status RAM, the receive FIFO's output register feeding the header and
+LEN checks and `in_take`, the host write FIFO's full flag feeding `in_take`,
+and counts of the formatter that crossed the die into 32-bit compares.
+
+    X, grade 7: core.host.read_part[*].DI    -1.84 ns, 80 ends
+                core.host.held.DI            -1.29 ns
+                parser and chunk FIFO enables from the receive FIFO, -1.50 to -0.02 ns
+                sent_high enables (named pass_start_...CCU2C) from results_sent, -0.62 to -0.10 ns
+                core.host.slot_info.*.WAD3   -0.44 ns
+
+Timed alone on grade 7 the host of main (44b1027) met 133 MHz on seed 1
+only, limited on both seeds by the read decode behind `read_address`.
+
+The changes, and the survey paths that each answers, are listed below. The
+first five are in e250e8f, the sixth in ecf44e0, and the fix below in the
+commit that adds this section.
+
+| Change | Survey paths answered |
+|---|---|
+| The read ranges are decoded into a registered one-hot enable and index, and the slot status RAM and `slots_loaded` are read into registers, in the spare cycle the responder leaves between the address and its word. The latency from index to word is unchanged. | read_part DI, 80 ends |
+| A two-entry receive stage with a registered ready holds each word with its header match, decoded opcode and LEN checks, formed as it enters. The parser and `in_take` read only these registers. ARG keeps its own checks for a replay. | p_state DI, len_zero CE, arg CE, length_fits CE, slot_bad CE, the parser enables named after chunk_data and chunk_address |
+| `ack_point` and `results_sent` are registered on arrival, and `held` is the OR of eight registered parts of `results_held`, which keeps its one-cycle latency. The guard after a start grew from three to four cycles to cover the added register. | held DI, ack_new DI, ack_beyond DI, the sent_high enables |
+| The slot status write (index, word and enable) is registered, so the loader's index and the load handshake reach only registers. | slot_info WAD and WRE |
+| The SLOT_LOAD field checks take registered steps of one compare each, and P_SLOT_SHARE waits two cycles for the last one. | slot_bad and arg_room field checks into read_part and slot_good |
+| Payload words of a chunk write pass a two-entry stage with a registered room, so the host write FIFO's ready reaches the stage and the mark states only. Marks still leave from the parser, once the stage is empty, so the places of a mark at an SDRAM reset are those of the protocol tests. | chunk_data and chunk_address CE, p_state DI through chunk_ready |
+
+The receive stage adds one cycle to every word from the bridge, which the
+interface specification does not count. The abort clearing of its section
+2.8 is timed from the ABORT pulse, but the commands now meet the bridge bus
+in another phase, so the measured figures of that section moved within their
+limits. They were updated from the short set below (test host_faults, case
+abort_clearing, 10 rounds).
+
+    clearing over 10 rounds: IN_RESET ends 273 to 277 and BUSY 278 to 282 core cycles
+    after ABORT; last IN_RESET answer 2.02 to 2.57 us, last BUSY answer 1.81 to 2.69 us
+    after the ACK of ABORT on the bus
+    ACK on the bus 9 to 85 core cycles after ABORT was executed (15 to 90 before)
+
+The first short top-level run of ecf44e0 failed six tests on one check, a
+receive FIFO transfer while the host reset was asserted, because the stage
+took words while the parser was held. The stage now takes no word while
+`input_hold` is set, as the parser did before it.
+
+Each netlist was made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/host/alz_host.sv --top alz_host; \
+      synth_ecp5 -top alz_host -json alz_host.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 133 --threads 1 \
+      --json alz_host.json --seed S --report report.json
+
+The figures are the last `Max frequency` line of each log, in MHz.
+
+| alz_host RTL | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 | Grade 8, seed 2 |
+|---|---|---|---|---|
+| main, 44b1027 | 133.12 | 132.17 | 153.66 | 149.43 |
+| read decode, receive stage, registered counts and slot write, not committed | 137.61 | 140.63 | not run | not run |
+| and the field checks in steps, without the P_SLOT_SHARE wait | 137.91 | 142.51 | not run | not run |
+| and the payload stage (ecf44e0) | 147.62 | 135.21 | 168.07 | 168.27 |
+| and the receive stage held with the parser | 134.43 | 146.48 | 162.02 | 169.29 |
+
+The earlier grade-7 figures of 40c110b (129.50 and 134.79 MHz) were made
+before the shared-limits check and the abort ticket, so main was routed again
+as the reference. The final netlist takes 3,346 LUT4, 453 CCU2C and 2,308
+TRELLIS_FF (3,292, 453 and 1,891 before), and 4,532 TRELLIS_COMB after
+placement on grade 7, seed 1. On seed 1 the limiting path starts and ends in
+registers of the responder process and runs through a carry chain and four
+LUTs. The names do not say which compare it is, and the word count compare
+of T_WORD (`t_index + 1 == t_len`) is the likely one. On seed 2 it is the
+payload block RAM's unregistered output into the register behind it, one
+logic level after a 5.05 ns clock-to-output.
+
+    final, grade 7, seed 1: responder register -> responder register, 2.22 ns logic, 5.22 ns routing
+    final, grade 7, seed 2: buffer_mem DOB -> buffer register, 5.25 ns logic, 1.57 ns routing
+
+Seed 1 meets 133 MHz with 1.1 % margin. The word count compare could be
+registered, since `t_index` and `t_len` hold for at least four cycles before
+T_WORD reads it. It was not tried.
+
+The host testbench (`make tb-host`) passes on the final RTL with its planted
+bus faults (tb_host 9,135 checks and 0 failures over 1,404,689 core cycles).
+The short top-level set (`make tb-top-short`) passes too, 44 tests with 59
+cases passed and none failed, and its 30 planted harness faults are caught.
+The whole design was not routed again, so the survey's paths are answered by
+these changes but not yet measured in place. The added registers (about 420
+flip-flops, mostly the two stages and the registered counts) bring the host
+to 2,308 flip-flops, which the fill target of the whole design must absorb.
+Seed 3 and the planted copies of `make -f tb/host/Makefile host-planted` were
+not run.

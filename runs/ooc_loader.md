@@ -195,3 +195,67 @@ is made on every rebroadcast of its word after the store is full, because a
 cut and repeated rebroadcast repaired a fault made once. Grade 7 on seed 1
 still misses by 8 %, the paths between the loader, the host and the copy FIFO
 are timed only in the whole design, which was not run, and seed 3 was not run.
+
+## 6 Grade-7 paths of the first whole-design run
+
+The first whole-design run of the grade-7 structure (attempt X, RTL of
+92dd43a, core_clk 77.76 MHz on grade 7) listed eight failing loader
+endpoints. Five were the enables of `state` (-0.82 ns), whose cone held the
+word extraction, and two were `slot_loaded` (-0.27 ns), behind the overlap
+test of a store write. Timed alone on grade 7 the loader of main (44b1027)
+missed 133 MHz on both seeds. Its limiting paths ran from the third-way
+registers through the rank compare into `rank_q`, and from `position`
+through the state decode into the reset of `primed`.
+
+The following decisions now read registers a few logic levels from their
+sources.
+
+1. The third-way compares (`third_set == set`, `third_first == position`)
+   are registered a cycle ahead of the rank. The set is written in HASH, two
+   cycles before RANK, so the registered compares are in time.
+2. ADVANCE reads a registered `at_last_word`, and EX_SHIFT a registered
+   `shift_done` in place of the four-bit compare of `extract_shift`.
+3. The word extraction takes its coordinate from a register loaded where the
+   first position is chosen, and its second store address from a register.
+   The store's read data passes a fabric register before the window takes
+   it, because the block RAM output is 5.05 ns from the clock on grade 7.
+   This adds one cycle to every extraction (EX_LOAD), so the longest build of
+   the loader testbench grew from 23,168 to 23,895 cycles on seed 1.
+4. The slots overlapped by a store write are cleared one cycle later, from a
+   registered copy of the overlap test. Slots are now cleared two cycles
+   after the write. The testbench waits the extra cycle, and the rule of the
+   interface specification (section 3, rule 11) still holds, because the
+   ACK of the STORE_WRITE leaves many cycles later.
+
+Each netlist was made and routed with
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/loader/alz_loader_ram.sv rtl/loader/alz_loader.sv \
+      --top alz_loader; synth_ecp5 -top alz_loader -json alz_loader.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 133 --threads 1 \
+      --json alz_loader.json --seed S --report report.json
+
+The figures are the last `Max frequency` line of each log, in MHz.
+
+| Loader RTL | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 | Grade 8, seed 2 |
+|---|---|---|---|---|
+| main, 44b1027 | 124.60 | 131.08 | 154.54 | 148.92 |
+| steps 1, 2 and 4, not committed | 131.65 | 128.01 | not run | not run |
+| steps 1 to 4 (e250e8f, unchanged in ecf44e0) | 136.39 | 134.86 | 160.21 | 161.52 |
+
+The loader now meets 133 MHz on grade 7 on both seeds, with 1.4 % margin on
+seed 2. The netlist takes 1,422 LUT4, 399 CCU2C and 3,098 TRELLIS_FF (1,401,
+385 and 3,012 before). Both limiting paths are now the writes of the slot
+registers in the first CLEAR cycle, five logic levels and 80 % routing to
+the 32 slots.
+
+    ecf44e0, grade 7, seed 1: state -> slot_first_offset CE, 1.50 ns logic, 5.83 ns routing
+    ecf44e0, grade 7, seed 2: state -> slot_config CE, 1.50 ns logic, 5.91 ns routing
+
+A one-hot write enable registered at the load request would take these off
+the state decode. It was not tried. The `slot_config` registers have no load
+in `alz_core`, so the whole design removes them.
+
+The loader testbench (`make tb-loader`) passes on ecf44e0 with its planted
+faults, on seeds 1 to 4. No whole-design run was made, so the survey's
+loader paths are answered by these changes but not yet measured in place,
+and seed 3 was not run.
