@@ -179,11 +179,16 @@ PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
 CAPTURE_STEP  := 9
 CAPTURE_ROUTE := 1.00
 
+# The word tables' block RAMs are left to the placer. Fixed next to each other
+# (PREPLACE_TABLES=1, flow/preplace.py) they lowered the placer's core_clk
+# estimate on both grades, and attempt Z routed best with them free.
+PREPLACE_TABLES ?= 0
+
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
 	sha256sum $< > $(PNR_DIR)/netlist.txt
-	CAPTURE_ROUTE=$(CAPTURE_ROUTE) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
+	CAPTURE_ROUTE=$(CAPTURE_ROUTE) PREPLACE_TABLES=$(PREPLACE_TABLES) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
 	  routed=$$?; cat $(PNR_DIR)/route_report.txt; \
 	  python3 flow/path_survey.py $(PNR_DIR)/report.json > $(PNR_DIR)/path_survey.txt; \

@@ -11,9 +11,11 @@ endpoints. This script lists the endpoint groups (a register's name without
 its bit index) whose latest arrival from their own clock is later than the
 clock period, so that one routed run names every group to answer.
 
-The latest arrival of each clock must equal nextpnr's own figure to within
-0.01 ns, and the script fails otherwise, on a missing section, or on an
-endpoint clock without a constraint. Paths between clocks are left to
+The latest arrival of each clock that misses its period must equal
+nextpnr's own figure to within 0.01 ns, and the script fails otherwise, on a
+missing section, or on an endpoint clock without a constraint. A clock that
+meets its period can differ, because nextpnr also counts paths to pads that
+the net list of the report leaves out. Paths between clocks are left to
 route_report.py."""
 import collections
 import json
@@ -78,7 +80,7 @@ def main():
         agree = abs(latest[clock] - achieved) <= TOLERANCE
         print("%-42s %9.3f %9.3f %9.3f%s" % (clock, target, latest[clock], achieved,
                                              "" if agree else "  differs"))
-        if not agree:
+        if not agree and achieved > target:
             status = 1
 
     print()
