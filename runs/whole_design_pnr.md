@@ -873,3 +873,65 @@ port kept out of the mapped design, and the 70 % fill of the plan.
 | Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
 |---|---|---|---|---|
 | Y | 677be20, 54aa249 | registered formatter frame decisions, SDRAM beat sort and row compare, X-drop best ends a cycle late, capture pre-route, exact-run suppression | not routed (83 % fill) | not routed |
+
+## 21 Third attempt on the grade-7 structure (Z)
+
+Attempt Z answers the fill that stopped Y. Its RTL is that of ceef910, whose
+only change against 8b5d688 is the dispatcher's wait ring at 16 seeds a lane
+instead of 32, which
+the suppressed load allows (`runs/area_dispatch.md` section 9). Synthesis gave
+65,953 LUT equivalents (68,448 for Y) and packing 67,293 TRELLIS_COMB, 80 % of
+the device (70,060 and 83 % for Y), with 201 DP16KD. Both grades placed the one
+netlist on seeds 1 and 2 with `make pnr SPEED=G SEED=S PNR_THREADS=2`, the
+word-table block RAMs left to the placer, from 13:07 while up to 60 other
+jobs loaded the machine.
+
+| Seed | Grade | Placer estimate, core_clk | Routed | core_clk | sdram_clk | ext_clk | bridge_clk |
+|---|---|---|---|---|---|---|---|
+| 2 | 8 | 77.21 | 1 h 51 min | 99.55 | 163.13 | 95.19 | 181.09 |
+| 2 | 7 | 63.69 | 1 h 47 min | 86.93 | 130.58 | 84.70 | 156.57 |
+| 1 | 8 | 75.73 | stopped | | | | |
+| 1 | 7 | 60.99 | stopped | | | | |
+
+Seeds 1 were stopped after 1 h 53 min (grade 8) and 1 h 56 min (grade 7) of
+routing with 61,687 and 84,083 overused wires, falling by about a thousand every ten
+thousand arcs, to free the machine for the next attempt. On both seeds 2 every
+crossing lies within its bound, no hold violation is reported, and the pad
+report passes: the capture routes span 0.46 to 0.90 ns against the 1.00 ns
+bound, with 0.41 ns of setup and 1.27 ns of hold on grade 7 and 0.97 ns and
+1.03 ns on grade 8 at 101.25 degrees.
+
+The routed reports were read with `flow/path_survey.py`, new in this attempt,
+which lists every register group that misses its own clock from the report's
+detailed net timings and checks the latest arrival of each missed clock
+against nextpnr's own figure. Read back on attempt X it names 112 groups and
+564 endpoints on grade 7 (host 202, formatter 186, dispatcher 85, front end
+41, SDRAM unit 25, loader 8) and 7 groups on grade 8. On Z:
+
+    grade 8, seed 2: 1 failing group, 1 endpoint
+    core_clk   1  -0.05  core.host.read_part[*].DI            from core.host.fault_any
+    grade 7, seed 2: 25 failing groups, 184 endpoints
+    core_clk   1  -1.50  core.host.held.DI
+    core_clk  16  -1.40  core.host.read_part[*].DI            from core.host.length_fits
+    core_clk   3  -1.05  core.front.g_arbiter[*].arbiter.out_count.DI
+    core_clk  34  -0.93  core.lane_fifo[*].words.rd_data.DI   from core.front.g_lane[1].lane.loaded
+    core_clk   1  -0.79  core.loader.rank_q.DI
+    core_clk  32  -0.74  core.formatter.current.CE            from core.formatter.state
+    core_clk   9  -0.70  core.receive_fifo.rd_bin.CE          from core.receive_fifo.load
+    core_clk  14  -0.30  core.lane_fifo[*].words.g_skid.skid_word.CE
+    core_clk   2  -0.27  core.front.g_table[*].word_table.hit_qpos.DI
+    sdram_clk  1  -0.16  core.lane_fifo[*].words.wr_level.DI
+    failing endpoints by unit: lane FIFOs 77, formatter 39, front end 22,
+    host 21, receive FIFO 20, loader 5
+
+Grade 8 misses on one register group by 0.05 ns, the host's register-read
+decode, and the formatter, arbiter and SDRAM paths of X no longer appear.
+On grade 7 the failing endpoints fell from 564 to 184, and sdram_clk misses
+only on the lane FIFO's write level. The next attempt answers the host and
+loader groups (registered read decode, receive stage, registered formatter
+counts), the table compare (row registered before the compare), the
+arbiter's pair and queue paths and the lane freeze (register trees).
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| Z | ceef910 | fill 83 % to 80 % | 86.93 / 99.55 MHz (seed 2) | 130.58 / 163.13 MHz |
