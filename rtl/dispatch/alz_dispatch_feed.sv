@@ -334,6 +334,7 @@ module alz_dispatch_feed
   logic [QUEUE_LOG2:0]   write_pointer;
   logic [QUEUE_LOG2:0]   read_pointer;
   logic [QUEUE_LOG2:0]   commit_pointer;
+  logic [QUEUE_LOG2:0]   commit_following;
   logic                  push;
 
   assign push            = valid_shift[INDEX_LATENCY-1];
@@ -346,18 +347,23 @@ module alz_dispatch_feed
     if (push)
       memory[write_pointer[QUEUE_LOG2-1:0]] <= queued;
 
+  // The commit pointer plus one is kept in a register, so that the fire
+  // selects the rewind target without an adder behind it.
   always_ff @(posedge clk)
     if (rst) begin
-      write_pointer  <= '0;
-      read_pointer   <= '0;
-      commit_pointer <= '0;
+      write_pointer    <= '0;
+      read_pointer     <= '0;
+      commit_pointer   <= '0;
+      commit_following <= (QUEUE_LOG2 + 1)'(1);
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
-      if (commit)
-        commit_pointer <= commit_pointer + 1'b1;
+      if (commit) begin
+        commit_pointer   <= commit_following;
+        commit_following <= commit_following + 1'b1;
+      end
       if (rewind)
-        read_pointer <= commit_pointer + (QUEUE_LOG2 + 1)'(commit);
+        read_pointer <= commit ? commit_following : commit_pointer;
       else if (head_pop)
         read_pointer <= read_pointer + 1'b1;
     end
