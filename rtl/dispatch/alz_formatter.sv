@@ -142,9 +142,26 @@ module alz_formatter
   logic [31:0]             cursor;
   logic [31:0]             fetch;
 
+  // The record, its index and the take are registered before the write, so
+  // that the window compares reach only flip-flops and no carry chain drives
+  // the block RAM write enable. A frame reads a record no earlier than two
+  // cycles after the registered count has given it out, so the late write
+  // is never seen.
+  logic                   write_pending;
+  logic [RETAIN_LOG2-1:0] write_index;
+  record_t                write_record;
+
+  always_ff @(posedge clk) begin
+    write_pending <= take;
+    if (hsp_valid && hsp_ready) begin
+      write_index  <= reported[RETAIN_LOG2-1:0];
+      write_record <= record_t'(hsp);
+    end
+  end
+
   always_ff @(posedge clk)
-    if (take)
-      retention[reported[RETAIN_LOG2-1:0]] <= record_t'(hsp);
+    if (write_pending)
+      retention[write_index] <= write_record;
 
   always_ff @(posedge clk)
     stored <= retention[fetch[RETAIN_LOG2-1:0]];
