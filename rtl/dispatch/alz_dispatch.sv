@@ -226,6 +226,9 @@ module alz_dispatch
 
   logic [LANES-1:0]   hold;
   logic [LANES-1:0]   replay;
+  logic [LANES-1:0]   merge_lane;
+  logic [LANES-1:0]   completing_lane;
+  logic               merge_advance;
   logic [LANES-1:0]   reissue_lane;
   logic               reissue;
   completion_state_t  state_next;
@@ -238,16 +241,23 @@ module alz_dispatch
   // after the write and reaches the in-flight lookup in the store cycle,
   // after the release, because the table read and the look stage take three
   // cycles. A shorter path would need a later replay.
+  // The lane decodes of the merge and of the later completion states are
+  // registered a cycle ahead, so the HSP handshake is the only late input of
+  // the hold, the replay and the table write.
   always_ff @(posedge clk)
     if (flush) begin
-      hold         <= '0;
-      replay       <= '0;
-      reissue_lane <= '0;
+      hold            <= '0;
+      replay          <= '0;
+      reissue_lane    <= '0;
+      merge_lane      <= '0;
+      completing_lane <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hold[lane]         <= state_next inside {SELECT, PICK, RECALL, RESOLVE, STORE} && done_lane == 1'(lane);
-        replay[lane]       <= state_next == SELECT && done_lane == 1'(lane);
-        reissue_lane[lane] <= state == RECALL && survivor[done_lane] && done_lane == 1'(lane);
+        hold[lane]            <= (merge_lane[lane] && merge_advance) || completing_lane[lane];
+        replay[lane]          <= merge_lane[lane] && merge_advance;
+        reissue_lane[lane]    <= state == RECALL && survivor[done_lane] && done_lane == 1'(lane);
+        merge_lane[lane]      <= state_next == MERGE && done_lane == 1'(lane);
+        completing_lane[lane] <= state_next inside {SELECT, PICK, RECALL, RESOLVE} && done_lane == 1'(lane);
       end
     end
 
@@ -875,13 +885,14 @@ module alz_dispatch
 
   assign hsp_valid = hsp_full && !rst;
   assign hsp_load  = state == MERGE && !done_fault && (!hsp_full || hsp_ready);
+  assign merge_advance = done_fault || !hsp_full || hsp_ready;
 
   always_comb begin
     state_next = state;
     case (state)
       IDLE:    if (completion_start) state_next = LIVE;
       LIVE:    state_next = MERGE;
-      MERGE:   if (done_fault || !hsp_full || hsp_ready) state_next = SELECT;
+      MERGE:   if (merge_advance) state_next = SELECT;
       SELECT:  state_next = PICK;
       PICK:    state_next = RECALL;
       RECALL:  state_next = RESOLVE;
@@ -953,10 +964,14 @@ module alz_dispatch
   // tag differs from the seed's own is never used.
   assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
+  logic [LANES-1:0] write_lane;
+
   always_ff @(posedge clk)
-    for (int lane = 0; lane < LANES; lane++)
-      table_write[lane] <= !flush && state_next == SELECT && done_lane == 1'(lane) && merge_next_valid
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_lane[lane]  <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
                         && !done_superseded;
+      table_write[lane] <= !flush && write_lane[lane] && merge_advance;
+    end
 
   // HSP
   always_ff @(posedge clk)
@@ -967,8 +982,10 @@ module alz_dispatch
     else if (hsp_ready)
       hsp_full <= 1'b0;
 
+  // The fields load whenever the register is free, so the state decode stays
+  // off their enables. Nothing reads them while hsp_valid is low.
   always_ff @(posedge clk)
-    if (hsp_load) begin
+    if (!hsp_full || hsp_ready) begin
       hsp.lane     <= done_lane;
       hsp.db_start <= {done_upper, done_index[9:0]} + POS_W'(done_q_start);
       hsp.q_start  <= done_q_start;
@@ -1126,7 +1143,7 @@ module alz_dispatch
       read_out_unit <= pick_unit;
       read_out      <= sending[pick_lane];
     end
-    if (issue_load) begin
+    if (!issue_full || issue_ready) begin
       issue.unit     <= read_out_unit;
       issue.epoch    <= epoch;
       issue.lane     <= read_out.lane;
@@ -1148,16 +1165,23 @@ module alz_dispatch
   logic [LANES-1:0][DROP_W:0]   early_step;
   logic [1:0]                   issue_step;
   logic [1:0]                   fault_step;
+  logic [LANES-1:0]             drop_fire;
+
+  // A drop can always act, so its fire needs neither the wait room nor the
+  // reserved unit
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      drop_fire[lane] = decide_valid[lane] && decide_drop[lane] && !hold[lane] && !replay_request[lane];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       seed_step[lane]     <= seed_taken[lane];
       expand_step[lane]   <= expanded_one[lane];
       suppress_step[lane] <= suppressed_one[lane];
-      drop_step[lane]     <= (DROP_W + 1)'(fire[lane] && decide_drop[lane])
+      drop_step[lane]     <= (DROP_W + 1)'(drop_fire[lane])
                            + (DROP_W + 1)'(progress_drops[lane]) + (DROP_W + 1)'(resolve_drops[lane])
                            + (DROP_W + 1)'(suppressed_one[lane]);
-      early_step[lane]    <= (DROP_W + 1)'(fire[lane] && decide_early[lane]) + (DROP_W + 1)'(progress_drops[lane]);
+      early_step[lane]    <= (DROP_W + 1)'(drop_fire[lane] && decide_early[lane]) + (DROP_W + 1)'(progress_drops[lane]);
     end
     issue_step <= 2'(lane_alloc[0]) + 2'(lane_alloc[1]) + 2'(reissue);
     fault_step <= 2'(state == RESOLVE && done_fault) + 2'(chain_fault[0]) + 2'(chain_fault[1]);
