@@ -524,3 +524,27 @@ design was synthesized and packed on c64ad1e (`make pack`: 67,475
 TRELLIS_COMB of 83,640, 80 %, and 200 DP16KD) but not placed, so the effect
 of these changes on core_clk is expected from the unit, not measured. Seed 3
 was not run.
+
+## 10 Dispatcher groups of the first grade-7 survey
+
+The first placement of the whole grade-7 structure left seven dispatcher
+groups and the formatter's retention write enable short of core_clk. The
+changes and their out-of-context figures are recorded in the out-of-context
+timing record of the dispatcher and formatter, section 9. The table below
+maps each surveyed group to its change.
+
+| Group | Slack (ns) | Change |
+|---|---:|---|
+| `table_write` D | -1.57 | lane and table-write condition registered in the cycle before MERGE |
+| `hsp` enables, 44 ends | -1.37 | fields load whenever the HSP register is free |
+| `drop_step` D | -1.17 | drop fire formed without the wait room and reserved unit |
+| `hold` D | -1.04 | lane decodes of MERGE and SELECT to RESOLVE registered |
+| `issue` enables, 29 ends | -0.96 | fields load whenever the issue register is free |
+| `replay` D | -0.94 | as `hold` |
+| `read_out_valid` enable | -0.30 | unchanged, it still follows `issue_ready` |
+| formatter retention write enable | trace | take, index and record registered before the write |
+
+The formatter groups of the same survey (cursor, fetch, frame_first and
+state enables) were answered by the registered frame decisions of section 9.
+The whole design was not placed again here, so whether any of these groups
+remains on core_clk is not known.

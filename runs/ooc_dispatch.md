@@ -476,3 +476,113 @@ A copy of the commit pointer plus one, kept in a register, would take the
 carry chain off this path. It was not made here. Grade 7 still misses the
 133 MHz aim by 8.7 and 10.3 MHz and stays above the 100 MHz core clock. Hold
 timing was not checked, and grade 8 was not run on this RTL.
+
+## 9 Commit pointer, HSP handshake and retention write, grade 7
+
+### 9.1 Cause
+
+The first placement of the whole grade-7 structure, surveyed by
+`flow/path_survey.py`, left these dispatcher groups short of the 100 MHz core
+clock: `table_write` (-1.57 ns), `hsp` enables (-1.37 ns, 44 ends),
+`drop_step` (-1.17 ns), `hold` (-1.04 ns), `issue` enables (-0.96 ns, 29
+ends), `replay` (-0.94 ns) and `read_out_valid` (-0.30 ns). Every one of them
+is reached by a late input (the formatter's `hsp_ready`, the issue FIFO's
+`issue_ready`) or by the fire, through decodes of registers that could have
+been made a cycle earlier. Alone, both seeds of run 16 end at the commit
+pointer's carry chain of section 8. A placement trace of the whole design
+also named the formatter's retention write enable, which followed the HSP
+register of the dispatcher through the report-window compare with
+`report_hi` and the take.
+
+### 9.2 Changes
+
+Each change leaves every port of both units in its former cycle.
+
+1. The feed queue keeps the commit pointer plus one in a register. A commit
+   moves it into the commit pointer, and a rewind selects one of the two, so
+   the fire reaches the read pointer through a multiplexer only.
+2. The dispatcher registers, a cycle ahead, the lane of a completion in
+   MERGE (with the table-write condition) and in SELECT to RESOLVE. The
+   hold, the replay and the table write are then at most two LUT levels from
+   these registers and the HSP handshake. The HSP and issue fields load whenever their register
+   is free. Nothing reads them while the valid flag is low.
+3. The drop count takes the fire of a drop without the wait room and the
+   reserved unit, because a drop can always act.
+4. The formatter registers the take, the index and the record, and writes
+   the retention buffer a cycle later. The index count, the full flag and
+   the stall count still move with the take, so the port handshake is
+   unchanged. A frame reads a record no earlier than two cycles after the
+   count has given it out, one cycle after the write.
+
+The stall, replay and order rules of the filter pipeline (design
+description, section 3) are untouched. A further change, the free count of
+the unit refill kept as a thermometer, removed the refill path that run 15
+named, but it placed slower on both seeds (run 18 below) and was not kept.
+
+### 9.3 Results
+
+Runs 17 and 18, and run 16 again as the base, were made on grade 7 with
+
+    make -f tb/dispatch/Makefile dispatch-ooc OOC_SPEED=7 OOC_SEED=1 BUILD=$PWD/build/new_s1
+    make -f tb/dispatch/Makefile dispatch-ooc OOC_SPEED=7 OOC_SEED=2 BUILD=$PWD/build/new_s2
+
+in separate build folders. Run 16 was repeated from commit a3472d3, whose
+dispatcher files are those of section 8, and gave the same figures. The table gives the last `Max frequency` line of each
+log and nextpnr's cell counts.
+
+| Run | RTL | Dispatcher COMB | FF | Seed 1 (MHz) | Seed 2 (MHz) | Formatter seed 1 | Formatter seed 2 |
+|-----|-----|-----:|-----:|-------:|-------:|-------:|-------:|
+| 16  | commit a3472d3 | 9,236 | 6,036 | 124.27 | 122.73 | 147.49 | 151.40 |
+| 17  | commit fe52dba | 9,223 | 6,052 | 132.84 | 129.35 | 150.88 | 147.25 |
+| 18  | as 17, thermometer free count | 9,219 | 6,063 | 122.04 | 116.23 | 150.88 | 147.25 |
+
+The formatter takes 977 logic cells and 480 flip-flops after the change,
+against 988 and 395.
+
+    ERROR: Max frequency for clock 'clk': 132.84 MHz (FAIL at 133.00 MHz)    run 17, seed 1
+    ERROR: Max frequency for clock 'clk': 129.35 MHz (FAIL at 133.00 MHz)    run 17, seed 2
+
+Run 17 misses 133 MHz by 0.16 and 3.65 MHz. Seed 1 ends at the send
+selection, whose lowest-unit pick is a 16-bit carry chain into the reset of
+`pick_unit` (7.53 ns, 2.75 ns of logic), and seed 2 at the refill grant into
+the free count (7.73 ns, 2.35 ns of logic). Neither path touches the changed
+logic.
+
+    busy -> send candidate -> lowest (carry chain) -> send_first -> pick_unit LSR    7.53 ns   run 17, seed 1
+    decide_valid -> hold -> lane_alloc -> give -> free_pop -> free count            7.73 ns   run 17, seed 2
+
+nextpnr was run again on the seed-1 netlists of runs 16 and 17 with
+`--report report.json --detailed-timing-report`, and `flow/path_survey.py`
+read both reports. Run 16 has 13 failing endpoints at 133 MHz in 9 groups,
+led by the read pointer (-0.53 ns). On run 17 the survey finds no failing
+endpoint, but its latest arrival (7.435 ns) differs from nextpnr's 7.528 ns,
+so the survey fails there. It misses the reset input of `pick_unit` on which
+nextpnr's path ends.
+
+### 9.4 Tests and what was not checked
+
+`make -f tb/dispatch/Makefile dispatch-test` passes on commit fe52dba and on
+the run 18 RTL. Every filter, rate, suppression, formatter and scenario run
+prints the same line as on a3472d3, cycle counts and stall counts included
+(the base was built from the a3472d3 files in the build folder with the same
+targets). The planted faults of `dispatch-fail-check` still fail.
+
+The formatter testbench cannot see the late retention write itself, so the
+write was moved later still in copies of the formatter in the build folder.
+With two further register stages before the write the testbench still
+passes, and with three or more its random test fails on every record
+(`record 0 differs from the HSP given that index`). The committed write thus
+lands two cycles ahead of the first cycle in which a late write is caught.
+
+The top-level short set passed on commit fe52dba (`make tb-top-short`: 45
+runs, 60 tests passed, 30 planted harness faults caught). It was not run on
+the run 18 RTL.
+
+Not checked here: the whole design (so the survey groups of the dispatcher
+and the formatter groups answered by d2d2f32 were not surveyed again), grade
+8, seed 3 and hold timing. The HSP handshake still enters the hold, the
+replay, the table write and the completion state through one gate. Removing
+it would need a second HSP register, which lets a completion pass MERGE while
+the formatter is full, and was not made. The HSP still reaches the
+formatter's index count, full flag and stall count through the window
+compares, which end at flip-flops.
