@@ -31,6 +31,8 @@ module alz_lane
   logic [LEN_W-1:0] remaining;
   logic [31:0]      bases;
   logic             loaded;
+  logic [31:0]      next_bases;
+  logic             next_loaded;
   logic [3:0]       taken;
   logic [WORD_W+1:0] shifter;            // the word and the base before it
 
@@ -45,10 +47,15 @@ module alz_lane
   assign take       = advance && needs;
   assign base       = bases[2 * position[3:0] +: 2];
 
-  // A new chunk word is taken while the last base of the current one goes
-  // out, so the feed runs without bubbles while the FIFO keeps up.
-  assign word_ready = needs && !restart && (!loaded || (take && position[3:0] == 4'd15 && !final_base));
+  // The lane holds the word in use and the next one. The FIFO read depends
+  // only on registers, because the take and the word end behind it limited
+  // core_clk. The next word moves in while the last base of the current one
+  // goes out, so the feed runs without bubbles while the FIFO keeps up.
+  logic refill;
+
+  assign word_ready = needs && !restart && !next_loaded;
   assign load       = word_valid && word_ready;
+  assign refill     = next_loaded && (!loaded || (take && word_done && !final_base));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,6 +63,7 @@ module alz_lane
       needs          <= 1'b0;
       final_base     <= 1'b0;
       loaded         <= 1'b0;
+      next_loaded    <= 1'b0;
       taken          <= '0;
       position       <= '0;
       out_take       <= 1'b0;
@@ -66,6 +74,7 @@ module alz_lane
       needs          <= LEN_W'(first) < last;
       final_base     <= LEN_W'(first) + LEN_W'(1) == last;
       loaded         <= 1'b0;
+      next_loaded    <= 1'b0;
       taken          <= '0;
       position       <= LEN_W'(first);
       out_take       <= 1'b0;
@@ -85,10 +94,17 @@ module alz_lane
       // the base select skips its leading bases as at a pass start.
       if (restart)
         loaded <= 1'b0;
-      else if (load)
+      else if (refill)
         loaded <= 1'b1;
       else if (take && word_done)
         loaded <= 1'b0;
+
+      if (restart)
+        next_loaded <= 1'b0;
+      else if (load)
+        next_loaded <= 1'b1;
+      else if (refill)
+        next_loaded <= 1'b0;
 
       out_take       <= take;
       out_word_valid <= take && taken >= 4'd10;
@@ -98,7 +114,9 @@ module alz_lane
 
   always_ff @(posedge clk) begin
     if (load)
-      bases <= word_data;
+      next_bases <= word_data;
+    if (refill)
+      bases <= next_bases;
     if (take)
       shifter <= {shifter[WORD_W-1:0], base};
   end
