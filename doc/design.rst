@@ -89,7 +89,7 @@ chunk_len             28          in      N, the end of lane 1
 start                 1           in      pulse, loads the lanes and clears
                                           the window units and queues, acting
                                           one cycle later (section 5.3)
-lanes_restart         1           in      pulse, each lane drops its held word
+lanes_restart         1           in      pulse, each lane drops its held words
                                           and keeps its position
 busy                  1           out     a pass is running
 done                  1           out     both lanes are past their end and
@@ -119,7 +119,7 @@ regions               2 x 32      out     qualified regions of each lane
 queue_level           2 x 12      out     seeds held in each queue
 ====================  ==========  ======  ======================================
 
-A ``lanes_restart`` pulse makes each lane drop the chunk word that it holds,
+A ``lanes_restart`` pulse makes each lane drop the chunk words that it holds,
 and the lanes take no base and no word in the pulse cycle, which is also the
 cycle in which the host ends the freeze. The positions, the
 word shift registers and every later stage are kept. The next word that a lane
@@ -447,12 +447,15 @@ s + 8    last hit of the old pass at the window units
 s + 10   last release record of the old pass written
 s + 11   window units cleared
 s + 13   arbiters cleared
-s + 21   earliest hit of the new pass at a window unit
-s + 24   earliest entry of the new pass at the arbiter
+s + 22   earliest hit of the new pass at a window unit
+s + 25   earliest entry of the new pass at the arbiter
 =======  ===============================================================
 
-A lane loads its first word in s + 1 at the earliest and takes 11 bases
-before it forms a word, which sets the earliest new hit. No entry of either
+A lane reads its first word from the FIFO in s + 1 at the earliest and
+moves it from its next-word register to the word in use in s + 2. It reads
+each following word as soon as the next-word register is free, so the FIFO
+read depends only on lane registers. It then takes 11 bases before it forms
+a word, which sets the earliest new hit. No entry of either
 pass is therefore in flight at the arbiter clear, and no unit holds a
 credit then. The testbench checks both in every pass, together with the
 absence of any hit at the units from s + 9 to s + 11.
