@@ -813,8 +813,11 @@ to fail on a copy of the RTL with the fault planted
      - medium
      - Each buffer gets two bounds, its mark above the in-promise peak and
        its mark plus the travel at its own write rate within its depth.
-     - not built with the register trees (G7-3)
-     - open
+     - with the trees built the ring mark is 18, above the in-promise peak
+       of 11, and 18 plus the 14 entries that can follow a crossing fills
+       the 32-entry ring exactly (design section 2.3); no run of this case
+       was made
+     - argued, not run
    * - S-6
      - The predecessor test needs database base p - 1 and query base q - 1,
        and the 21-bit seed carries neither.
@@ -833,8 +836,10 @@ to fail on a copy of the RTL with the fault planted
      - Each port's ready comes from a leaf of the same tree at the depth of
        the logic behind it.
      - the first-cycle checks after every reset
-       (``runs/reset_port_tests.md`` section 5); the trees are not built
-     - open with G7-3
+       (``runs/reset_port_tests.md`` section 5); the start and freeze trees
+       are built, and the core reset keeps its one level of copies per
+       region (design section 5.3)
+     - open
    * - S-9
      - The 70 % fill aim has no budget. At 80 % the grade-8 image holds
        about 66,900 LUT4, and 70 % is 58,550.
@@ -842,5 +847,8 @@ to fail on a copy of the RTL with the fault planted
      - Per-unit counts before and after each structural change are recorded
        against the aim.
      - ``make synth`` cell counts by unit in ``runs/area_dispatch.md`` and
-       the whole-design records
-     - open
+       the whole-design records; the dispatcher sized to the suppressed load
+       brought the packed design from 83 % to 80 %, and the registered paths
+       of attempt Z2 to 81 % (``runs/whole_design_pnr.md`` sections 21
+       and 22)
+     - open (81 %)

@@ -77,7 +77,7 @@ a full device takes that back.
 |---|---|---|---|
 | Bit-exact model | met | 11 test programs pass, 2,351 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` on 8e578c0, `make model-full` on ab3f1ef; `runs/model_suppression.md` |
 | Full-size model run | met | 7,096 pairs (4 % divergence) and 7,125 (12 %) on 128 Mbases, and 161,032 on the clustered chunk, each the same with and without suppression; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9; `runs/model_suppression.md` |
-| Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` section 8 |
+| Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher, its wait ring and feed queue now at 16 seeds a lane, takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches, and 0.0964 offered back to back; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` sections 8 and 9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 54aa249 |
 | Top-level testbench, short set | met | 45 of 45 runs, 59 of 59 tests, nothing listed; 30 of 30 planted harness faults caught | `.ci/run` on a clean clone of 54aa249; `runs/top_level_tests.md` section 7 |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
@@ -95,29 +95,23 @@ a full device takes that back.
 
 ### Timing, out of context
 
-| Unit | Clock | Aim | Fmax (seeds) | Status | Record |
-|---|---|---|---|---|---|
-| Front end, whole | 100 MHz | 133 MHz | 118.86, 116.54, 110.13 (credit stream, c4adc4c) | missed, five attempts | `runs/ooc_front.md` sections 12, 13 |
-| Arbiter alone | 100 MHz | 133 MHz | 142.8, 141.0, 134.3 | met | `runs/ooc_front.md` |
-| Window unit | 100 MHz | 133 MHz | 178.1, 160.8, 170.8 | met | `runs/area_window.md`, 2a337ec |
-| Dispatcher | 100 MHz | 133 MHz | 139.33 (seed 1, exact-run suppression, 6d3c84d); 137.84, 131.20, 132.31 (98926ef) | met on seed 1, seeds 2 and 3 not run | `runs/ooc_dispatch.md` sections 6 and 7 |
-| Formatter | 100 MHz | 133 MHz | 171.67, 168.98 (d2d2f32); 141.40, 144.11 on 92dd43a | met | `runs/core_paths.md` section 9 |
-| X-drop unit | 75 MHz | 100 MHz | 154.0 | met | `runs/area_ext.md`, 1d7c0cf |
-| X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4); 111.26, 120.37, 104.94 before | met | `runs/ooc_ext.md` section 9 |
-| Query loader | 100 MHz | 133 MHz | 145.94, 148.77 (d2d2f32); 130.09, 139.68 on 92dd43a | met | `runs/ooc_loader.md` section 5 |
-| SDRAM controller and mover | 133.33 MHz | 178 MHz | 211.60, 190.08 (77a32e3); 181.72, 183.99 on 92dd43a | met | `runs/ooc_sdram.md` |
-| Host parser and registers | 100 MHz | 133 MHz | 150.94, 149.45 (40c110b); 158.23, 154.23 on 92dd43a | met | `runs/ooc_host.md` |
-| Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | met | `runs/ooc_host.md` |
+Each unit is placed and routed alone with `nextpnr-ecp5 --85k --package
+CABGA554 --out-of-context` on seeds 1 and 2 side by side, aimed at a third
+above its clock. The commit of each figure is given in its record.
 
-The four rows of 77a32e3, d2d2f32 and 40c110b were synthesized with plain
-`synth_ecp5` and routed on seeds 1 and 2 with `--threads 1`, as their records
-give. Grade 7, for release 2.0, on the same seeds: the formatter reaches
-147.49 and 151.40 MHz (met), the loader 122.85 and 133.19 and the host 129.50
-and 134.79 (each met on one seed), the SDRAM unit 184.81 and 181.06 (met,
-77a32e3) and the X-drop array 115.59, 113.42 and 113.97 on seeds 1 to 3
-(met, run r4 of `runs/ooc_ext.md` section 9). The
-dispatcher reaches 118.89 MHz on seed 1 with exact-run suppression (missed).
-The X-drop unit's 128.9 to 130.6 MHz (met) is from an earlier run.
+| Unit | Clock | Aim | Grade 8 (MHz) | Grade 7 (MHz) | Status | Record |
+|---|---|---|---|---|---|---|
+| Front end, whole | 100 MHz | 133 MHz | 126.81 (seed 1, register trees, 85cfbb7) | 106.13 (seed 1, 85cfbb7); 98.90 on 8b5d688 | missed on both grades | `runs/ooc_front.md` section 14 |
+| Arbiter alone | 100 MHz | 133 MHz | 135.21, 136.15 (8b999e3) | 125.64, 123.58 (8b999e3); 117.86, 122.38 before | missed on grade 7 | `runs/ooc_front.md` section 15 |
+| Window unit | 100 MHz | 133 MHz | 178.19, 188.11 | 156.54, 161.84 | met | `runs/ooc_front.md` section 15 |
+| Dispatcher | 100 MHz | 133 MHz | 139.33 (seed 1, 6d3c84d) | 132.84, 129.35 (fe52dba); 124.27, 122.73 before | missed on grade 7 by 0.1 and 2.8 % | `runs/ooc_dispatch.md` sections 8 and 9 |
+| Formatter | 100 MHz | 133 MHz | 171.67, 168.98 (d2d2f32) | 150.88, 147.25 (d760a7c) | met | `runs/core_paths.md` sections 9 and 10 |
+| X-drop unit | 75 MHz | 100 MHz | 180.54, 181.55 (9478032) | 152.02, 155.40 (9478032) | met | `runs/clustered_stall.md` |
+| X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4) | 115.59, 113.42, 113.97 (run r4) | met | `runs/ooc_ext.md` section 9 |
+| Query loader | 100 MHz | 133 MHz | 160.21, 161.52 (a74e9f9) | 136.39, 134.86 (a74e9f9) | met | `runs/ooc_loader.md` section 6 |
+| SDRAM controller and mover | 133.33 MHz | 178 MHz | 211.60, 190.08 (77a32e3) | 184.81, 181.06 (77a32e3) | met | `runs/ooc_sdram.md` |
+| Host parser and registers | 100 MHz | 133 MHz | 162.02, 169.29 (a74e9f9) | 134.43, 146.48 (a74e9f9) | met | `runs/ooc_host.md` |
+| Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | not run | met on grade 8 | `runs/ooc_host.md` |
 
 ### Whole design
 
