@@ -40,9 +40,11 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit 36f79ec passed in 16 min 21 s on the
-development machine (15 cores), the package step included, with nothing else
-running (10 min 37 s on e6e7738, before the 12 short runs added since).
+`.ci/run` on a clean clone of commit 7faf4ea passed in 25 min 23 s on the
+development machine (15 cores), the package step included, while eight
+place-and-route runs and a full-length simulation shared the machine. On
+36f79ec it took 16 min 21 s with nothing else running. The front-end mark
+checks and the poly-A freeze run were added since, and were not timed alone.
 
 Targets outside CI:
 
@@ -78,8 +80,8 @@ a full device takes that back.
 | Bit-exact model | met | 11 test programs pass, 2,351 checks; exact-run suppression on by default, identical pairs without it on every case and on the three 128-Mbase runs | `make model-test` on 8e578c0, `make model-full` on ab3f1ef; `runs/model_suppression.md` |
 | Full-size model run | met | 7,096 pairs (4 % divergence) and 7,125 (12 %) on 128 Mbases, and 161,032 on the clustered chunk, each the same with and without suppression; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9; `runs/model_suppression.md` |
 | Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher, its wait ring and feed queue now at 16 seeds a lane, takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches, and 0.0964 offered back to back; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` sections 8 and 9 |
-| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input | `.ci/run` on a clean clone of 54aa249 |
-| Top-level testbench, short set | met | 45 of 45 runs, 59 of 59 tests, nothing listed; 30 of 30 planted harness faults caught | `.ci/run` on a clean clone of 54aa249; `runs/top_level_tests.md` section 7 |
+| Unit testbenches | met | every unit's testbench passes and fails on its planted bad input; the front end's ring, log, queue and side FIFO marks each fail one step higher | `.ci/run` on a clean clone of 7faf4ea |
+| Top-level testbench, short set | met | 45 of 45 runs, 60 of 60 tests (the poly-A freeze run `freeze_marks` among them), nothing listed; 30 of 30 planted harness faults caught | `.ci/run` on a clean clone of 7faf4ea; `runs/register_trees.md` |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
@@ -88,7 +90,7 @@ a full device takes that back.
 | Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of 677be20 (`runs/release_1_0.md`) |
 | Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 721 cycles (0.0011 %) | release run of 677be20 |
 | Protocol models | met | 10 runs, 0.3 to 8.9 million states, 22 to 210 s on a loaded machine; 16 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a (host link) and 0857359 (dispatcher); `runs/host_link_model.md`, `doc/protocol_models.rst` |
-| Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent | `.ci/run` on a clean clone of 54aa249 |
+| Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent | `.ci/run` on a clean clone of 7faf4ea |
 | Line coverage under the top-level testbench | met | 98.1 % of 3,938 lines (at least 90 % required, checked) | release run of 677be20, whose short set failed `abort_flag` at the capture phase of 123.75 degrees |
 | Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model, 155,425 core cycles; a planted wrong pair caught | release run of 677be20 |
 | Four-state run after reset | met | 340,614 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of 677be20 |
@@ -199,22 +201,26 @@ Missed targets, failing tests and parts not yet built stand in this one list.
 5. **A hold analysis with clock skew and a board test were not run.**
    nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
-6. **Logic above the requirements' LUT estimates.** After exact-run
-   suppression the dispatcher is 11,028 LUT equivalents against 3,000 for
-   the filter and formatter together, the front end 31,795 against 17,300
-   for the word tables and window units, and the loader 2,529 against 1,500
-   (`runs/area_dispatch.md`). The X-drop array grew to 17,441 logic cells
-   with its registered best ends (`runs/ooc_ext.md` section 9). The wait
-   ring stays at 32 entries, because 16 gave 2,119 wait misses at the
-   247-cycle fetch.
-7. **Units alone below their aim.** The front end reaches 118.86, 116.54
-   and 110.13 MHz on grade 8 against 133 MHz (`runs/ooc_front.md` sections
-   12 and 13), limited by the lanes' lockstep feed, a window test and a word
-   table's tag compare behind its block RAM, and was not timed on grade 7.
-   The dispatcher reaches 139.33 MHz on grade 8 (seed 1 only) and 118.89 and
-   126.94 MHz on grade 7, limited by the reserved-unit refill and the feed
-   queue's read address. The loader (122.85 and 133.19 MHz) and the host
-   (129.50 and 134.79 MHz) meet 133 MHz on grade 7 on one seed of two.
+6. **Logic above the requirements' LUT estimates.** In the synthesis of
+   attempt Z2 (9972e48) the dispatcher takes 8,270 LUT equivalents against
+   3,000 for the filter and formatter together (11,032 before its rings were
+   sized to the suppressed load), the front end 32,685 against 17,300 for the
+   word tables and window units, the loader 2,628 against 1,500 and the host
+   3,375 against 2,500. The packed design holds 68,172 logic cells, 81 % of
+   the device, against the plan's 70 %. The window unit's early compare was
+   withdrawn because it cost about 2,400 LUT equivalents
+   (`runs/ooc_front.md` section 15.6).
+7. **Units alone below their aim on grade 7.** The front end reaches 106.13
+   MHz on grade 7 and 126.81 MHz on grade 8 (seed 1 only, against 133 MHz,
+   `runs/ooc_front.md` section 14), limited by a window test and the start
+   clear line. The arbiter alone reaches 125.64 and 123.58 MHz on grade 7,
+   limited by its take loop and the pair fields read from the log RAM
+   (section 15). The dispatcher reaches 132.84 and 129.35 MHz on grade 7,
+   limited by the lowest-unit pick and the unit refill count
+   (`runs/ooc_dispatch.md` section 9). The path survey reads that run's
+   report as agreeing on no failing group, but its latest arrival (7.435 ns)
+   differs from nextpnr's (7.528 ns) because the report leaves out the
+   `pick_unit` reset endpoint, so the survey fails there as it must.
 8. **The clustered densest load stalled on extension fetches.** The release
    run gave 1.9751 bases per core cycle and 846,364 queue freeze cycles where
    the specification allows none (1.9002 and 3,523,932 on e6e7738), with every
@@ -333,4 +339,25 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       its progress limit counts only cycles with the copies open;
     - the top-level testbench's probes still read hierarchical names
       (`tb/top/bench.cpp` through `rootp`, and `tb/top/reset_ports.sv` by
-      bind and force), while the unit testbenches read ports only.
+      bind and force), while the unit testbenches read ports only;
+    - the wait ring of 16 rests on one load (100-base homologies at 95 %
+      identity); at the 247-cycle fetch it fills and the lane runs on
+      replays, with 1.3 times the load as margin offered back to back;
+    - the path survey reads only the endpoints that nextpnr's report lists,
+      which can leave out a reset endpoint, so it checks its latest arrival
+      against nextpnr's on every missed clock and fails on a difference;
+    - synthesis merges the word tables' write-data register into one copy
+      that drives all 96 table block RAMs;
+    - the formatter writes its retention buffer a cycle after the take, and
+      a copy with two more stages still passes its testbench while three
+      fail, so the margin is two cycles;
+    - the formatter's `hsp_ready` still reaches the dispatcher's state,
+      hold, replay and table write through one gate, and `read_out_valid`
+      follows `issue_ready`;
+    - the arbiter registers each queue bank's block RAM output in fabric
+      (144 flip-flops an arbiter) rather than in the block RAM's own output
+      register, and a seed reaches the seed stream 8 cycles after its take
+      instead of 6;
+    - the lane now reads its next chunk word as soon as its next-word
+      register is free, which relies on the mover sending exactly the
+      lane's words of the pass.
