@@ -127,17 +127,19 @@ the SDRAM controller. The script fails the run if it does not find one
 capture register for each DQ bit. A box of nine by five tiles around each pad
 was tried first, and the static placer's final legalisation then ran for more
 than 30 minutes without ending on all four seeds.
-The placer's own placement of the rest of the committed image is shown below, one square per tile, coloured by the unit that holds most of
-its cells: front end red, extension units green, dispatcher blue, host purple,
-loader cyan, SDRAM unit magenta, formatter olive, pad logic brown and the
-smaller core blocks orange. The front end fills the block RAM rows of the
-upper half, where its 32 word tables sit. The dispatcher lies to its right,
-the extension units take the lower left, and the host, formatter and loader
-sit between them near the bridge pins on the left. The SDRAM unit stays
-beside its banks on the right.
+The placer's own placement of the grade-8 image that meets every clock
+(attempt Z2, seed 4, runs/whole_design_pnr.md section 22) is shown below, one
+square per tile, coloured by the unit that holds most of its cells: front end
+red, extension units green, dispatcher blue, loader cyan, SDRAM unit magenta,
+smaller core blocks orange and the rest, the host among them, purple. The
+front end takes the left half of the device with its 32 word tables, the
+extension units the upper right and the dispatcher the right of the lower
+half. The loader sits between the front end and the extension units, and the
+host, the SDRAM unit and the smaller blocks lie along the lower edge near
+their pins.
 
 .. image:: ../runs/images/placement_grade8.png
-   :alt: Placement of e6e7738, seed 1, grade 8
+   :alt: Placement of attempt Z2, seed 4, grade 8
 
 The paths that limit core_clk on U1 to U4 are the formatter's difference of
 its report and send points, inside the formatter, and on U1 a loader

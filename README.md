@@ -119,7 +119,9 @@ above its clock. The commit of each figure is given in its record.
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 51,012 LUT4, 3,213 CCU2C, 1,835 DPR16X4, 45,304 FF, 201 of 208 EBR; 70,060 logic cells after packing, 83 % of the device | release run of 677be20 (`runs/release_1_0.md`) |
+| Synthesis and packing | met | 50,220 LUT4, 2,797 CCU2C, 1,835 DPR16X4, 49,807 FF, 201 of 208 EBR; 68,172 logic cells after packing, 81 % of the device (70 % aimed) | attempt Z2, 9972e48 (`runs/whole_design_pnr.md` section 22) |
+| Place and route, attempt Z2, both grades | three seeds routed when this was written; grade 8 seed 4 meets every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, no failing endpoint, bitstream written; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all three; path survey: 0, 37 and 40 failing endpoints | `runs/whole_design_pnr.md` section 22 |
+| Place and route, attempt Z, both grades | routed on seed 2, core_clk missed | grade 7: core_clk 86.93, sdram_clk 130.58, ext_clk 84.70, bridge_clk 156.57 MHz; grade 8: core_clk 99.55, sdram_clk 163.13, ext_clk 95.19, bridge_clk 181.09 MHz; every crossing within its bound, no hold violation reported, pad report passed on both; 67,293 logic cells (80 %); seeds 1 stopped unrouted | `runs/whole_design_pnr.md` section 21 |
 | Place and route, attempt Y, both grades | placed on four seeds per grade, not routed | router1 stopped after 1.3 to 2.1 hours on every seed with 22,845 to 144,305 overused wires; placer estimates core_clk 66.26 to 77.92 MHz (grade 8) and 61.80 to 65.24 (grade 7); capture nets pre-routed within the bound on all eight; 70,060 logic cells (83 %) | `runs/whole_design_pnr.md` section 20 |
 | Place and route, attempt X, both grades | routed on seed 1, core_clk missed | grade 7: core_clk 77.76, sdram_clk 122.29, ext_clk 87.56, bridge_clk 142.33 MHz, read capture -0.44 ns (routed freely); grade 8: core_clk 91.97, sdram_clk 143.02, ext_clk 96.60, bridge_clk 167.53 MHz; every crossing within its bound; no hold violation reported; 67,622 logic cells (80 %) | `runs/whole_design_pnr.md` section 19 |
 | Place and route, release run of e6e7738 | routed on four seeds, core_clk missed | core_clk 94.49, 94.64, 94.39, 96.73 MHz; sdram_clk 126.63 and 120.70 on seeds 2 and 3 (met on 1 and 4 at 140.83 and 144.99); ext_clk 90.05 to 101.56; bridge_clk 168.18 to 184.74; every crossing within its bound; no hold violation reported; pad report passed on seeds 1 to 3, read capture 0.04 ns short on seed 4; 67,615 logic cells (80 %) | `runs/whole_design_pnr.md` section 15, runs U1 to U4 |
@@ -132,72 +134,80 @@ above its clock. The commit of each figure is given in its record.
 ## Release 1.0 and the grade-7 image
 
 Release 1.0 is the grade-8 image, and release 2.0 the grade-7 image of the
-same sources. `make release` ran on a clean clone of 677be20 from 09:00
-(`runs/release_1_0.md`). Its RTL differs from main's only in the read
-capture phase, which 54aa249 set back from 123.75 to 101.25 degrees after the
-run's own short set failed at 123.75. The release's grade-7 seeds were
-stopped at their start and run on a clean clone of 54aa249 instead. Neither
-release is met. Every figure below comes from those two clones.
+same sources. Neither is met, and `make release` was not run on the present
+RTL. The last release run was on a clean clone of 677be20
+(`runs/release_1_0.md`). The figures below name their runs. The place and
+route figures come from attempt Z2 (9972e48), whose seeds were still routing
+when this was written, and from attempt Z. The densest-load figure comes
+from a full-length run on 9972e48, and the other simulation figures from the
+release run of 677be20, before the trees, the look-ahead ramp and the
+registered paths.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | missed, not routed | four seeds placed and stopped unrouted after 2.0 to 2.1 hours of router1 (attempt Y); on attempt X, seed 1: core_clk 91.97 MHz, sdram_clk 143.02, ext_clk 96.60, bridge_clk 167.53, every crossing within its bound, no hold violation reported |
-| Routed clocks, grade 7 | missed, not routed | four seeds of 54aa249 placed and stopped unrouted after 1.3 to 1.4 hours (attempt Y); on attempt X, seed 1: core_clk 77.76 MHz, sdram_clk 122.29, ext_clk 87.56, bridge_clk 142.33, read capture -0.44 ns with the capture routed freely |
-| Rate at 2 % coverage, 2^27 bases | met | 2.0000 bases per core cycle, overhead 721 cycles, no stall |
-| 5 % coverage, 2K and 8K homologies | met | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
-| Densest load, acknowledged every 1.5 ms | missed | 1.9751 bases per core cycle, 846,364 queue freeze cycles (1.9002 and 3,523,932 without suppression on e6e7738) |
-| Past 2 % (acknowledged every 4.5 ms) | stalls counted | 1.7932 bases per core cycle, 7,737,791 queue freeze cycles |
-| Line coverage | met | 98.1 % of 3,938 lines |
-| Netlist smoke test | met | `resets.soft` on the hull case, planted pair caught |
-| Four-state run | met | no unknown control output or address |
+| Routed clocks, grade 8 | met on one seed, sign-off needs a second | Z2, seed 4: every clock met (core_clk 106.07 MHz, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62), bitstream written; Z2, seed 3: core_clk 86.45 MHz, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79; Z, seed 2: core_clk 99.55 MHz (one endpoint 0.05 ns short), sdram_clk 163.13; every crossing within its bound, no hold violation reported, pad report passed; other seeds of Z2 unfinished |
+| Routed clocks, grade 7 | missed | Z2, seed 4: core_clk 90.87 MHz, sdram_clk 133.17 (0.12 % short), ext_clk 87.18, bridge_clk 144.59; every crossing within its bound, no hold violation reported, pad report passed with 0.41 ns of capture setup; other seeds of Z2 unfinished |
+| Rate at 2 % coverage, 2^27 bases | met (677be20) | 2.0000 bases per core cycle, overhead 721 cycles, no stall |
+| 5 % coverage, 2K and 8K homologies | met (677be20) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
+| Densest load, acknowledged every 1.5 ms | met (9972e48) | 2.0000 bases per core cycle on 2^27 bases, overhead 753 cycles, no queue freeze (31 lane FIFO cycles at the first fill), all 161,032 pairs (`make -f tb/top/Makefile tb-top-clustered`); 1.9751 and 846,364 queue freeze cycles on 677be20 |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted (677be20) | 1.7932 bases per core cycle, 7,737,791 queue freeze cycles |
+| Line coverage | met (677be20) | 98.1 % of 3,938 lines |
+| Netlist smoke test | met (677be20) | `resets.soft` on the hull case, planted pair caught |
+| Four-state run | met (677be20) | no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
-crossings and the pad figures are in `doc/pins.rst`. No seed of attempt Y routed, so the
-placement picture is that of attempt X on grade 7, seed 1, one square per
-tile, coloured by the unit that holds most of its cells (front end red,
-extension units green, dispatcher blue, host purple, loader cyan, SDRAM unit
-magenta, formatter olive, pad logic brown, smaller core blocks orange):
+crossings and the pad figures are in `doc/pins.rst`. The placement picture
+is that of attempt Z2 on grade 7, seed 4, one square per tile, coloured by
+the unit that holds most of its cells (front end red, extension units green,
+dispatcher blue, host purple, loader cyan, SDRAM unit magenta, formatter
+olive, pad logic brown, smaller core blocks orange):
 
-![Placement of attempt X, grade 7, seed 1](runs/images/placement_grade7.png)
+![Placement of attempt Z2, grade 7, seed 4](runs/images/placement_grade7.png)
 
-The grade-8 picture of e6e7738, seed 1, is `runs/images/placement_grade8.png`.
+The grade-8 picture, `runs/images/placement_grade8.png`, is that of attempt Z2, seed 4, the image that meets every clock.
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on both grades.** On the grade-8 structure six
+1. **core_clk misses 100 MHz on grade 7, and meets it on grade 8 on one
+   seed only.** On the grade-8 structure six
    whole-design attempts (O to U, `runs/whole_design_pnr.md` sections 10 to
-   15) each answered the limiting paths of the routed reports and moved the
-   limit to another path of 8 to 9 ns of routing on 2 to 3 ns of logic at
-   80 % fill. The best figure was 98.28 MHz (R2), and 96.73 MHz on e6e7738
-   (U4). On the structure for grade 7 two attempts have run. X (section 19)
-   reached 77.76 MHz on grade 7 and 91.97 MHz on grade 8, both limited by
-   the formatter's frame decision behind its now 14-bit compare, which d2d2f32
-   registers. Y (section 20) answered those paths but packed to 83 % of the
-   device and routed on no seed of either grade, so it gives no figure.
-2. **sdram_clk misses 133.33 MHz on grade 7.** X reached 122.29 MHz on
-   grade 7, limited by the controller's open-row compare (answered in
-   77a32e3), and 143.02 MHz on grade 8 (met). Y did not route.
-3. **The release summary fails, and no image of the present RTL is
-   routed.** `make release` on a clean clone of 677be20
-   (`runs/release_1_0.md`) placed four grade-8 seeds, and four grade-7 seeds
-   ran on 54aa249, whose RTL differs only in the capture phase. At 83 %
-   fill none of the eight routed in 1.3 to 2.1 hours, so there is no
-   routed clock, crossing, pad report or bitstream of the present RTL, and
-   the summary fails on the unrouted seeds. The misses of the new structure
-   stand on two whole-design attempts (X and Y), not the three that a
-   missed target needs, and `flow/release_known.txt` still lists the misses
-   of e6e7738.
+   15) reached at best 98.28 MHz. On the structure for grade 7 four
+   attempts have run, each answering the limiting paths of the one before
+   (sections 19 to 22): X 77.76 / 91.97 MHz (grade 7 / 8), Y unrouted at
+   83 % fill, Z 86.93 / 99.55 MHz, Z2 90.87 MHz on grade 7 and 106.07 and 86.45
+   MHz on grade 8 on the seeds that had routed when this was written. Z2's
+   grade-8 seed 4 meets every clock, which is the first such image, but the
+   sign-off needs the committed seed and one of three others, and no second
+   grade-8 seed had met. The best grade-7 figure is 90.87 MHz (Z2, seed 4). From Z on, `flow/path_survey.py` lists every
+   failing group, and Z2 leaves 37 and 40 failing endpoints: the loader's
+   slot-register clear and word counter, the host's acknowledgement
+   compare, the arbiter's bank word and take registers, the front end's
+   pass-end compare and the formatter's settle (section 22). The target
+   stays listed under the three-attempt rule with those figures, and the
+   groups are the next attempt's work.
+2. **sdram_clk misses 133.33 MHz on grade 7 by 0.12 %.** Z2 reached 133.17
+   MHz on grade 7 (seed 4) and Z 130.58 MHz, limited by the lane FIFO's
+   write level; grade 8 meets it (162.10 and 163.13 MHz).
+3. **No release run of the present RTL.** `make release` last ran on
+   677be20 (`runs/release_1_0.md`) and its summary failed on unrouted seeds.
+   Attempt Z2's seeds were still routing when this was written, and the
+   RTL of main has moved on since its netlist (57e65e8 to 7faf4ea: the
+   dispatcher's commit pointer, the formatter's retention write and the
+   lane's next-word register). `flow/release_known.txt` still lists the
+   misses of e6e7738 and the clustered run's old freeze.
 4. **Release 2.0 is not built beyond exact-run suppression.** The word
    masks are in the model only (SLOT_MASK answers BAD_ARG, and the mask bit
-   of review finding G7-2 is not in the RTL). The register trees of fixed
-   latency for pass start, abort, core reset and freeze, with their lowered
-   marks and overflow assertions (G7-3, S-5, S-8), the slot-local table
-   block RAMs with a registered tag compare, and the fill of 70 % (S-9) are
-   not built. The packed design holds 70,060 logic cells (83 %), up from
-   67,622 (80 %) on X, and the fill is what stopped attempt Y.
+   of review finding G7-2 is not in the RTL). The pass start and freeze
+   trees are built (design section 5.3), but the core reset and ABORT keep
+   one level of copies per region (review rows S-5 argued, S-8 open). The
+   word-table block RAMs can be fixed next to each other by the pre-place
+   script, which is tested, but the flow leaves them to the placer because
+   they lowered the placer's estimate on both grades
+   (`runs/table_placement.md`) and no routed run with them finished. The
+   fill is 81 % against the plan's 70 %.
 5. **A hold analysis with clock skew and a board test were not run.**
    nextpnr reported no hold violation on any routed seed, but its ECP5
    model takes the global clock skew as zero and prints no hold slack.
@@ -221,25 +231,20 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    report as agreeing on no failing group, but its latest arrival (7.435 ns)
    differs from nextpnr's (7.528 ns) because the report leaves out the
    `pick_unit` reset endpoint, so the survey fails there as it must.
-8. **The clustered densest load stalled on extension fetches.** The release
-   run gave 1.9751 bases per core cycle and 846,364 queue freeze cycles where
-   the specification allows none (1.9002 and 3,523,932 on e6e7738), with every
-   pair equal to the model. The cause was traced with the testbench's stall
-   profile (`runs/clustered_stall.md`). The X-drop units fetched 4.77 blocks
-   per extension, which saturated the SDRAM fetch port, so a block took 190
-   ext cycles, all 16 units stayed busy and the dispatcher's misses for want
-   of a unit starved its feed until the hit queue reached its mark. The units
-   now ramp their block look-ahead (9478032), and the shortened clustered run
-   (1 Mbase) gives 1.9973 bases per core cycle with no queue freeze, also with
-   a wait ring of 16, and a 2^24-base run gives 1.9998 with no freeze. The
-   full-length run of the fix has not been finished, so the densest-load row
-   above keeps the release figures. An extension still fetches 3.35 blocks
-   against the specification's one or two, so the densest load puts about 230
-   MB/s on the SDRAM, 87 % of its row-miss capacity, without the next chunk's
-   writes, which the testbench does not make. Past 2 % coverage (acknowledged
-   every 4.5 ms) the stalls are counted: 1.7932 bases per core cycle in the
-   release run, and 1.6303 in the shortened run of the fix, whose retention
-   buffer fills.
+8. **Extensions fetch 3.35 blocks each at the densest load.** The clustered
+   densest load stalled on extension fetches until the X-drop units ramped
+   their block look-ahead (9478032, `runs/clustered_stall.md`). The
+   full-length clustered run on 9972e48 now gives 2.0000 bases per core
+   cycle with no queue freeze and every pair equal to the model. An
+   extension still fetches 3.35 blocks against the specification's one or
+   two, so the densest load puts about 230 MB/s on the SDRAM, 87 % of its
+   row-miss capacity, without the next chunk's writes, which the testbench
+   does not make. Past 2 % coverage (acknowledged every 4.5 ms) the stalls
+   are counted: 1.7932 bases per core cycle in the release run of 677be20,
+   and 1.6303 in the shortened run of the fix, whose retention buffer
+   fills. The 1-Mbase homology-8k run of the fix froze the queue for 4,066
+   cycles, as it did before the fix, and the cause was not traced; the
+   full-length 8K run was not repeated on the present RTL.
 9. **SDRAM read data are captured in fabric registers**, because an I/O
    cell takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`, confirmed in the Trellis tile database by

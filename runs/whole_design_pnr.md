@@ -935,3 +935,79 @@ arbiter's pair and queue paths and the lane freeze (register trees).
 | Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
 |---|---|---|---|---|
 | Z | ceef910 | fill 83 % to 80 % | 86.93 / 99.55 MHz (seed 2) | 130.58 / 163.13 MHz |
+
+## 22 Fourth attempt on the grade-7 structure (Z2)
+
+Attempt Z2 answers the groups that the path survey named on Z. Its RTL is
+that of 9972e48: the dispatcher's wait ring and feed queue at 16, the X-drop
+look-ahead ramp, the freeze and start trees with the table rows registered
+before the tag compare (hit at a + 9, marks 18 and 16), the arbiter's pair,
+queue-word and bank paths from registers, and the host's receive stage,
+registered read decode, field checks and formatter counts with the loader's
+registered compares. Synthesis gave 50,220 LUT4, 2,797 CCU2C, 1,835 DPR16X4,
+49,807 FF and 201 DP16KD, and packing 68,172 TRELLIS_COMB (81 %). The four
+seeds of each grade ran side by side from 15:30 with `make pnr SPEED=G
+SEED=S PNR_THREADS=1`, the word-table block RAMs left to the placer. Two
+runs with the tables fixed (`PREPLACE_TABLES=1`, seed 2 on each grade) were
+stopped during placement to free the machine, so the pre-place gives no
+routed figure.
+
+| Seed | Grade | Placer estimate, core_clk | Routing | core_clk | sdram_clk | ext_clk | bridge_clk |
+|---|---|---|---|---|---|---|---|
+| 3 | 8 | 67.24 | 1 h 17 min | 86.45 | 162.10 | 95.47 | 161.79 |
+| 4 | 7 | 62.84 | 1 h 41 min | 90.87 | 133.17 | 87.18 | 144.59 |
+| 4 | 8 | 83.62 | 1 h 46 min | 106.07 | 161.94 | 96.67 | 160.62 |
+| 1 | 8 | 75.13 | see below | | | | |
+| 1, 2, 3 | 7 | 71.84, 62.66, 63.98 | see below | | | | |
+| 2 | 8 | 62.29 | see below | | | | |
+
+Grade 8, seed 4 meets every clock: core_clk 106.07 MHz, sdram_clk 161.94,
+ext_clk 96.67 and bridge_clk 160.62, and `make pnr SPEED=8 SEED=4` ended
+without error, with the path survey finding no failing endpoint and the
+bitstream written. It is the first whole-design image of either structure
+that meets every clock. On the three routed seeds every crossing lies within
+its bound, no hold violation is reported, and the pad report passes (capture
+routes 0.40 to 0.90 ns, setup 0.97 ns on grade 8 and 0.41 ns on grade 7 at
+101.25 degrees).
+
+    grade 8, seed 3: 6 failing groups, 40 endpoints
+    core_clk   3  -1.57  core.loader.select.CE
+    core_clk  11  -0.57  core.loader.count.LSR              from core.loader.at_last_word
+    core_clk   5  -0.40  core.loader.state.CE               from core.loader.next_write
+    core_clk  14  -0.33  core.formatter.current.CE          from core.formatter.settle
+    core_clk   6  -0.11  core.loader.count.CE
+    core_clk   1  -0.05  core.front.g_units[*].g_slot[*].unit.rel.CE
+    grade 7, seed 4: 19 failing groups, 37 endpoints
+    core_clk   2  -1.01  core.host.ack_beyond ...
+    core_clk   6  -0.70  core.front.g_arbiter[*].arbiter.bank_data.DI
+    core_clk  10  -0.46  core.front.busy ... (the pass-end position compare)
+    core_clk   6  -0.30  core.front.g_arbiter[*].arbiter.b_slots.DI
+    core_clk   1  -0.26  core.dispatch.found_inside_table.DI
+    core_clk   2  -0.08  core.dispatch.table_write.DI
+    core_clk   4  -0.06  core.loader.load_latched.CE        from core.host.slot_sent
+    sdram_clk  missed by 0.16 MHz on an endpoint that the report's net list
+               leaves out, so the survey fails on that clock as it must
+
+The grade-7 seed is the best of the structure so far, 90.87 MHz against
+86.93 on Z and 77.76 on X, and its failing endpoints fell from 184 to 37.
+sdram_clk on grade 7 is 0.12 % short. On grade 8 seed 4 meets every clock
+and seed 3 misses core_clk at 86.45 MHz, limited by the loader's slot-register clear
+(the first CLEAR cycle writes the registers of all 32 slots, the weakness
+the loader record names) and its word counter. The ext_clk and bridge_clk
+margins stay wide. The failing groups are now few and local: the loader's
+clear and counter, the host's acknowledgement compare, the arbiter's bank
+word and take registers, the front end's pass-end compare and the
+formatter's settle. The formatter's retention write and the lane FIFO read
+named on Z no longer fail.
+
+The RTL of main has moved on since 9972e48 (the dispatcher's commit pointer
+plus one, merge and resolve decoded a cycle ahead, the formatter's retention
+written from registers, and the lane's next-word register, 57e65e8 to
+7faf4ea), which no routed run contains.
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| X | 0ad7009 | 14-bit formatter compare, registered lane FIFO level, SDRAM decisions a cycle ahead, loader store port registered | 77.76 / 91.97 MHz | 122.29 / 143.02 MHz |
+| Y | 677be20, 54aa249 | registered formatter frame decisions, SDRAM beat sort and row compare, X-drop best ends, capture pre-route, exact-run suppression | not routed (83 % fill) | not routed |
+| Z | ceef910 | wait ring at 16, fill 83 % to 80 % | 86.93 / 99.55 MHz | 130.58 / 163.13 MHz |
+| Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz (grade 8 seed 4 met, seed 3 86.45) | 133.17 / 161.94 MHz |
