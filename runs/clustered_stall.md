@@ -222,3 +222,19 @@ The dispatcher takes no seed while it clears its diagonal table at a pass
 start, about 9,200 cycles, so a cluster at the start of a lane would reach
 the queue mark then. The clustered case starts its cluster a quarter into
 each lane and does not test it.
+
+## 5 Full-length run
+
+The full-length clustered run was made on the merged tree of 9972e48, which
+adds the register trees, the arbiter's registered paths and the host and
+loader stages to the fix, with `make -f tb/top/Makefile tb-top-clustered`
+in about 2 hours 20 minutes on a loaded machine. It passes:
+
+    rate: 134217728 bases in 67109617 core cycles, 2.0000 bases per core cycle,
+      overhead 753 cycles (0.0011 %), guard 510, freeze cycles 31
+    stalls: pending buffer 0, release log 0, queue 0, lane FIFO 31
+    PASS long.clustered/clustered
+
+All 161,032 pairs were reported once and equal the model's. The 31 freeze
+cycles are the lane FIFOs' first fill. The full-length run of the branch
+that made the fix alone was stopped unfinished and gives no figure.
