@@ -228,7 +228,7 @@ each lane and does not test it.
 The full-length clustered run was made on the merged tree of 9972e48, which
 adds the register trees, the arbiter's registered paths and the host and
 loader stages to the fix, with `make -f tb/top/Makefile tb-top-clustered`
-in about 2 hours 20 minutes on a loaded machine. It passes:
+in about 2 hours (15:31 to 17:29, case generation included) on a loaded machine. It passes:
 
     rate: 134217728 bases in 67109617 core cycles, 2.0000 bases per core cycle,
       overhead 753 cycles (0.0011 %), guard 510, freeze cycles 31
