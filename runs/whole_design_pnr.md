@@ -957,15 +957,16 @@ routed figure.
 | 3 | 8 | 67.24 | 1 h 17 min | 86.45 | 162.10 | 95.47 | 161.79 |
 | 4 | 7 | 62.84 | 1 h 41 min | 90.87 | 133.17 | 87.18 | 144.59 |
 | 4 | 8 | 83.62 | 1 h 46 min | 106.07 | 161.94 | 96.67 | 160.62 |
-| 1 | 8 | 75.13 | see below | | | | |
-| 1, 2, 3 | 7 | 71.84, 62.66, 63.98 | see below | | | | |
-| 2 | 8 | 62.29 | see below | | | | |
+| 1 | 8 | 75.13 | still routing at 18:17 (489 overused wires) | | | | |
+| 3 | 7 | 63.98 | 1 h 58 min | 84.34 | 129.57 | 91.89 | 139.18 |
+| 1, 2 | 7 | 71.84, 62.66 | still routing at 18:17 (41,652 and 23,139 overused wires) | | | | |
+| 2 | 8 | 62.29 | still routing at 18:17 (99,203 overused wires) | | | | |
 
 Grade 8, seed 4 meets every clock: core_clk 106.07 MHz, sdram_clk 161.94,
 ext_clk 96.67 and bridge_clk 160.62, and `make pnr SPEED=8 SEED=4` ended
 without error, with the path survey finding no failing endpoint and the
 bitstream written. It is the first whole-design image of either structure
-that meets every clock. On the three routed seeds every crossing lies within
+that meets every clock. On the four routed seeds every crossing lies within
 its bound, no hold violation is reported, and the pad report passes (capture
 routes 0.40 to 0.90 ns, setup 0.97 ns on grade 8 and 0.41 ns on grade 7 at
 101.25 degrees).
@@ -988,8 +989,11 @@ routes 0.40 to 0.90 ns, setup 0.97 ns on grade 8 and 0.41 ns on grade 7 at
     sdram_clk  missed by 0.16 MHz on an endpoint that the report's net list
                leaves out, so the survey fails on that clock as it must
 
-The grade-7 seed is the best of the structure so far, 90.87 MHz against
+Grade 7 seed 4 is the best of the structure so far, 90.87 MHz against
 86.93 on Z and 77.76 on X, and its failing endpoints fell from 184 to 37.
+Grade 7 seed 3 reached 84.34 MHz with 282 failing endpoints in 24 groups
+(its survey is in `runs/reports/attempt_z2`). The seeds still routing were
+ended with the session and give no figure.
 sdram_clk on grade 7 is 0.12 % short. On grade 8 seed 4 meets every clock
 and seed 3 misses core_clk at 86.45 MHz, limited by the loader's slot-register clear
 (the first CLEAR cycle writes the registers of all 32 slots, the weakness
