@@ -120,7 +120,7 @@ above its clock. The commit of each figure is given in its record.
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 50,220 LUT4, 2,797 CCU2C, 1,835 DPR16X4, 49,807 FF, 201 of 208 EBR; 68,172 logic cells after packing, 81 % of the device (70 % aimed) | attempt Z2, 9972e48 (`runs/whole_design_pnr.md` section 22) |
-| Place and route, attempt Z2, both grades | three seeds routed when this was written; grade 8 seed 4 meets every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, no failing endpoint, bitstream written; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all three; path survey: 0, 37 and 40 failing endpoints | `runs/whole_design_pnr.md` section 22 |
+| Place and route, attempt Z2, both grades | five seeds routed; grade 8 seeds 4 and 1 meet every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, and seed 1: core_clk 100.72, sdram_clk 156.67, ext_clk 100.68, bridge_clk 162.63 MHz, no failing endpoint, bitstreams written; grade 7, seed 3: core_clk 84.34, sdram_clk 129.57; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all five; grade-7 seeds 1 and 2 and grade-8 seed 2 still routing when the session ended | `runs/whole_design_pnr.md` section 22 |
 | Place and route, attempt Z, both grades | routed on seed 2, core_clk missed | grade 7: core_clk 86.93, sdram_clk 130.58, ext_clk 84.70, bridge_clk 156.57 MHz; grade 8: core_clk 99.55, sdram_clk 163.13, ext_clk 95.19, bridge_clk 181.09 MHz; every crossing within its bound, no hold violation reported, pad report passed on both; 67,293 logic cells (80 %); seeds 1 stopped unrouted | `runs/whole_design_pnr.md` section 21 |
 | Place and route, attempt Y, both grades | placed on four seeds per grade, not routed | router1 stopped after 1.3 to 2.1 hours on every seed with 22,845 to 144,305 overused wires; placer estimates core_clk 66.26 to 77.92 MHz (grade 8) and 61.80 to 65.24 (grade 7); capture nets pre-routed within the bound on all eight; 70,060 logic cells (83 %) | `runs/whole_design_pnr.md` section 20 |
 | Place and route, attempt X, both grades | routed on seed 1, core_clk missed | grade 7: core_clk 77.76, sdram_clk 122.29, ext_clk 87.56, bridge_clk 142.33 MHz, read capture -0.44 ns (routed freely); grade 8: core_clk 91.97, sdram_clk 143.02, ext_clk 96.60, bridge_clk 167.53 MHz; every crossing within its bound; no hold violation reported; 67,622 logic cells (80 %) | `runs/whole_design_pnr.md` section 19 |
@@ -145,7 +145,7 @@ registered paths.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | met on one seed, sign-off needs a second | Z2, seed 4: every clock met (core_clk 106.07 MHz, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62), bitstream written; Z2, seed 3: core_clk 86.45 MHz, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79; Z, seed 2: core_clk 99.55 MHz (one endpoint 0.05 ns short), sdram_clk 163.13; every crossing within its bound, no hold violation reported, pad report passed; other seeds of Z2 unfinished |
+| Routed clocks, grade 8 | met on two of four seeds (Z2, 9972e48) | seed 4: every clock met (core_clk 106.07 MHz, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62); seed 1: every clock met (core_clk 100.72 MHz, sdram_clk 156.67); bitstreams written; seed 2 unrouted when the session ended; Z2, seed 3: core_clk 86.45 MHz, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79; Z, seed 2: core_clk 99.55 MHz (one endpoint 0.05 ns short), sdram_clk 163.13; every crossing within its bound, no hold violation reported, pad report passed; other seeds of Z2 unfinished |
 | Routed clocks, grade 7 | missed | Z2, seed 4: core_clk 90.87 MHz, sdram_clk 133.17 (0.12 % short), ext_clk 87.18, bridge_clk 144.59; every crossing within its bound, no hold violation reported, pad report passed with 0.41 ns of capture setup; other seeds of Z2 unfinished |
 | Rate at 2 % coverage, 2^27 bases | met (677be20) | 2.0000 bases per core cycle, overhead 721 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met (677be20) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
@@ -171,17 +171,18 @@ The grade-8 picture, `runs/images/placement_grade8.png`, is that of attempt Z2, 
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on grade 7, and meets it on grade 8 on one
-   seed only.** On the grade-8 structure six
+1. **core_clk misses 100 MHz on grade 7.** Grade 8 meets every clock on
+   two seeds of attempt Z2. On the grade-8 structure six
    whole-design attempts (O to U, `runs/whole_design_pnr.md` sections 10 to
    15) reached at best 98.28 MHz. On the structure for grade 7 four
    attempts have run, each answering the limiting paths of the one before
    (sections 19 to 22): X 77.76 / 91.97 MHz (grade 7 / 8), Y unrouted at
    83 % fill, Z 86.93 / 99.55 MHz, Z2 90.87 MHz on grade 7 and 106.07 and 86.45
    MHz on grade 8 on the seeds that had routed when this was written. Z2's
-   grade-8 seed 4 meets every clock, which is the first such image, but the
-   sign-off needs the committed seed and one of three others, and no second
-   grade-8 seed had met. The best grade-7 figure is 90.87 MHz (Z2, seed 4). From Z on, `flow/path_survey.py` lists every
+   grade-8 seeds 4 and 1 meet every clock (106.07 and 100.72 MHz), seed 3
+   misses (86.45 MHz) and seed 2 had not routed when the session ended, so
+   the grade-8 closure rests on 9972e48, not on the present RTL, and no
+   release run confirmed it. The best grade-7 figure is 90.87 MHz (Z2, seed 4). From Z on, `flow/path_survey.py` lists every
    failing group, and Z2 leaves 37 and 40 failing endpoints: the loader's
    slot-register clear and word counter, the host's acknowledgement
    compare, the arbiter's bank word and take registers, the front end's

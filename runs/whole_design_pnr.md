@@ -957,7 +957,7 @@ routed figure.
 | 3 | 8 | 67.24 | 1 h 17 min | 86.45 | 162.10 | 95.47 | 161.79 |
 | 4 | 7 | 62.84 | 1 h 41 min | 90.87 | 133.17 | 87.18 | 144.59 |
 | 4 | 8 | 83.62 | 1 h 46 min | 106.07 | 161.94 | 96.67 | 160.62 |
-| 1 | 8 | 75.13 | still routing at 18:17 (489 overused wires) | | | | |
+| 1 | 8 | 75.13 | 2 h 10 min | 100.72 | 156.67 | 100.68 | 162.63 |
 | 3 | 7 | 63.98 | 1 h 58 min | 84.34 | 129.57 | 91.89 | 139.18 |
 | 1, 2 | 7 | 71.84, 62.66 | still routing at 18:17 (41,652 and 23,139 overused wires) | | | | |
 | 2 | 8 | 62.29 | still routing at 18:17 (99,203 overused wires) | | | | |
@@ -966,7 +966,10 @@ Grade 8, seed 4 meets every clock: core_clk 106.07 MHz, sdram_clk 161.94,
 ext_clk 96.67 and bridge_clk 160.62, and `make pnr SPEED=8 SEED=4` ended
 without error, with the path survey finding no failing endpoint and the
 bitstream written. It is the first whole-design image of either structure
-that meets every clock. On the four routed seeds every crossing lies within
+that meets every clock. Seed 1 then met every clock too (core_clk 100.72 MHz,
+sdram_clk 156.67, ext_clk 100.68, bridge_clk 162.63, no failing endpoint),
+so grade 8 meets on two of four seeds; seed 3 missed and seed 2 was still
+routing when the session ended. On the five routed seeds every crossing lies within
 its bound, no hold violation is reported, and the pad report passes (capture
 routes 0.40 to 0.90 ns, setup 0.97 ns on grade 8 and 0.41 ns on grade 7 at
 101.25 degrees).
@@ -1014,4 +1017,4 @@ written from registers, and the lane's next-word register, 57e65e8 to
 | X | 0ad7009 | 14-bit formatter compare, registered lane FIFO level, SDRAM decisions a cycle ahead, loader store port registered | 77.76 / 91.97 MHz | 122.29 / 143.02 MHz |
 | Y | 677be20, 54aa249 | registered formatter frame decisions, SDRAM beat sort and row compare, X-drop best ends, capture pre-route, exact-run suppression | not routed (83 % fill) | not routed |
 | Z | ceef910 | wait ring at 16, fill 83 % to 80 % | 86.93 / 99.55 MHz | 130.58 / 163.13 MHz |
-| Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz (grade 8 seed 4 met, seed 3 86.45) | 133.17 / 161.94 MHz |
+| Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz (grade 8 seeds 4 and 1 met, seed 3 86.45) | 133.17 / 161.94 MHz |
