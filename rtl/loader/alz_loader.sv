@@ -68,6 +68,7 @@ module alz_loader
 
   state_t state;
   state_t resume;                            // state after a word extraction
+  logic   idle;                              // state == IDLE, registered
 
   // ==========================================================================
   // Master query store
@@ -89,11 +90,11 @@ module alz_loader
   logic [8:0]  held_address;
   logic [31:0] held_data;
   logic        load_take;
+  logic        load_open;
 
   assign store_ready = store_open && !rst && !ext_reset;
   assign store_take  = store_valid && store_ready;
   assign store_write = held_valid && copies_open && copy_ready;
-  assign load_take   = load_valid && load_ready;
 
   alz_loader_ram #(.WIDTH(32), .DEPTH(512)) store (
     .clk           (clk),
@@ -118,7 +119,7 @@ module alz_loader
   logic [8:0] replay_address;
   logic       replay_take;
 
-  assign copies_open  = !rst && state == IDLE && !ext_reset && !replay_pending;
+  assign copies_open  = !rst && idle && !ext_reset && !replay_pending;
   assign copies_busy  = rst || ext_reset || replay_pending;
   assign replay_take  = replay_active && replay_primed && !ext_reset && copy_ready;
 
@@ -136,7 +137,7 @@ module alz_loader
       replay_primed  <= 1'b0;
       replay_address <= '0;
     end else if (!replay_active) begin
-      replay_active <= replay_pending && state == IDLE;
+      replay_active <= replay_pending && idle;
       replay_primed <= 1'b0;
     end else begin
       replay_primed <= !replay_take;
@@ -155,7 +156,7 @@ module alz_loader
       store_open <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      store_open <= !ext_reset && !replay_pending && state == IDLE && !load_take && !store_take
+      store_open <= !ext_reset && !replay_pending && idle && !load_take && !store_take
                  && (!held_valid || store_write);
       held_valid <= store_take || (held_valid && !store_write);
     end
@@ -164,6 +165,28 @@ module alz_loader
     if (store_take) begin
       held_address <= store_address;
       held_data    <= store_data;
+    end
+
+  // Load ready and idle flag
+  // The load port's ready is a register as well, set from the next values of
+  // the idle flag, the rebroadcast and the held word. The host's take of a
+  // load then starts at registers on both sides and does not pass through
+  // the loader's state decode and back within one cycle.
+  logic idle_next;
+  logic pending_next;
+  logic held_next;
+
+  assign idle_next    = (idle && !load_take) || state == FINISH || state == FAIL_END;
+  assign pending_next = replay_pending && !(replay_take && replay_address == 9'd511);
+  assign held_next    = store_take || (held_valid && !store_write);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      idle      <= 1'b1;
+      load_open <= 1'b0;
+    end else begin
+      idle      <= idle_next;
+      load_open <= !ext_reset && idle_next && !pending_next && !held_next;
     end
 
   // ==========================================================================
@@ -370,7 +393,7 @@ module alz_loader
   // ==========================================================================
   always_comb begin
     store_read_address = feed_position[QC_W-1:4];
-    if (state == IDLE)     store_read_address = replay_address;
+    if (idle)              store_read_address = replay_address;
     if (state == EX_READ0) store_read_address = extract_coordinate[QC_W-1:4];
     if (state == EX_READ1) store_read_address = extract_next;
 
@@ -444,7 +467,7 @@ module alz_loader
   logic [QC_W-1:0]  compared_hi;
 
   always_ff @(posedge clk)
-    if (state == IDLE && load_valid && load_ready)
+    if (idle && load_take)
       listed[load_slot] <= {load_config.query_lo, load_config.query_hi};
 
   always_ff @(posedge clk) begin
@@ -477,6 +500,67 @@ module alz_loader
     end
 
   // ==========================================================================
+  // Slot registers
+  // ==========================================================================
+  // The slot's registers are written in the second CLEAR cycle through a
+  // one-hot enable registered in the first, so that every enable is a single
+  // register and neither the load handshake nor the state decode reaches it.
+  logic [SLOTS-1:0] slot_enable;
+  logic [9:0]       request_first_offset;
+  logic [9:0]       request_last_offset;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      slot_enable[s] <= !rst && load_started && slot == SLOT_W'(s);
+    request_first_offset <= 10'd512 - 10'(load_latched.base[QC_W-1:4]);
+    request_last_offset  <= 10'd511 - 10'(9'((load_latched.base + QC_W'(load_latched.length) - QC_W'(1)) >> 4));
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      slot_config       <= '0;
+      slot_first_offset <= '0;
+      slot_last_offset  <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_enable[s]) begin
+          slot_config[s]       <= load_latched;
+          slot_first_offset[s] <= request_first_offset;
+          slot_last_offset[s]  <= request_last_offset;
+        end
+    end
+
+  // ==========================================================================
+  // Build counters
+  // ==========================================================================
+  // The request is copied in every idle cycle, so only the state and
+  // load_started wait for the take. The count runs in the three clearing
+  // states and is zero elsewhere, and its end is registered a cycle ahead.
+  logic counting;
+  logic trial_failed;                        // state == TRIAL_FAIL
+  logic count_full;                          // count == 1023
+  logic count_list;                          // count == 255
+
+  always_ff @(posedge clk)
+    if (idle) begin
+      slot       <= load_slot;
+      piece_base <= load_config.base;
+      last_word  <= 8'(load_config.length - 9'd11);
+    end
+
+  always_ff @(posedge clk)
+    if (idle)
+      select <= '0;
+    else if (trial_failed)
+      select <= select + 3'd1;
+
+  always_ff @(posedge clk) begin
+    count      <= counting ? count + 11'd1 : '0;
+    count_full <= counting && count == 11'd1022;
+    count_list <= counting && count == 11'd254;
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
   always_ff @(posedge clk) begin
@@ -486,35 +570,23 @@ module alz_loader
     prior_write  <= 1'b0;
     load_done    <= 1'b0;
     load_started <= 1'b0;
+    trial_failed <= 1'b0;
 
     if (rst) begin
-      state             <= IDLE;
-      slot_select       <= '0;
-      slot_config       <= '0;
-      slot_first_offset <= '0;
-      slot_last_offset  <= '0;
+      state       <= IDLE;
+      counting    <= 1'b0;
+      slot_select <= '0;
     end else begin
       case (state)
         IDLE:
-          if (load_valid && load_ready) begin
-            load_started      <= 1'b1;
-            slot              <= load_slot;
-            piece_base        <= load_config.base;
-            last_word         <= 8'(load_config.length - 9'd11);
-            select            <= 3'd0;
-            count             <= '0;
-            state             <= CLEAR;
+          if (load_take) begin
+            load_started <= 1'b1;
+            counting     <= 1'b1;
+            state        <= CLEAR;
           end
 
         // Empty rows, empty sets and an empty list
         CLEAR: begin
-          // The slot's registers are written from the latched request in the
-          // first cycle here, which keeps the load handshake off their enables
-          if (count == '0) begin
-            slot_config[slot]       <= load_latched;
-            slot_first_offset[slot] <= 10'd512 - 10'(load_latched.base[QC_W-1:4]);
-            slot_last_offset[slot]  <= 10'd511 - 10'(9'((load_latched.base + QC_W'(load_latched.length) - QC_W'(1)) >> 4));
-          end
           table_write   <= 1'b1;
           table_address <= count[9:0];
           table_row     <= EMPTY_ROW;
@@ -523,8 +595,10 @@ module alz_loader
             next_position <= count[7:0];
             next_entry    <= EMPTY_POS;
           end
-          count <= count + 11'd1;
-          if (count == 11'd1023) state <= TRIAL;
+          if (count_full) begin
+            counting <= 1'b0;
+            state    <= TRIAL;
+          end
         end
 
         TRIAL: begin
@@ -622,7 +696,8 @@ module alz_loader
 
         NEW_WORD:
           if (entry_count == 2'd3 || (entry_count == 2'd2 && full == 2'd3)) begin
-            state <= TRIAL_FAIL;
+            trial_failed <= 1'b1;
+            state        <= TRIAL_FAIL;
           end else begin
             if (entry_count == 2'd2) begin
               third_set[full]   <= set;
@@ -650,20 +725,18 @@ module alz_loader
             state    <= FEED;
           end
 
-        TRIAL_FAIL:
-          if (select == 3'd7) begin
-            count <= '0;
-            state <= FAIL_NEXT;
-          end else begin
-            select <= select + 3'd1;
-            count  <= '0;
-            state  <= CLEAR_SETS;
-          end
-
-        CLEAR_SETS: begin
-          count <= count + 11'd1;
-          if (count == 11'd1023) state <= TRIAL;
+        // The select steps on in this state, from 7 to an unused 0 on the
+        // way to FAIL_NEXT
+        TRIAL_FAIL: begin
+          counting <= 1'b1;
+          state    <= select == 3'd7 ? FAIL_NEXT : CLEAR_SETS;
         end
+
+        CLEAR_SETS:
+          if (count_full) begin
+            counting <= 1'b0;
+            state    <= TRIAL;
+          end
 
         // Row of a set, written with its last word
         FILL_WAY0:
@@ -714,8 +787,10 @@ module alz_loader
           next_write    <= 1'b1;
           next_position <= count[7:0];
           next_entry    <= EMPTY_POS;
-          count         <= count + 11'd1;
-          if (count == 11'd255) state <= FAIL_END;
+          if (count_list) begin
+            counting <= 1'b0;
+            state    <= FAIL_END;
+          end
         end
 
         FAIL_END: begin
@@ -772,12 +847,23 @@ module alz_loader
   end
 
   // A build waits for a held store word, which it may read
-  assign load_ready = copies_open && !held_valid;
+  assign load_ready = load_open && !rst && !ext_reset;
+  assign load_take  = load_valid && load_ready;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (idle != (state == IDLE))
+        $error("idle differs from the IDLE state");
+      if (load_ready != (copies_open && !held_valid))
+        $error("load_ready differs from its decode");
+    end
+`endif
 
   // The request is latched in a process of its own, so that synthesis does
   // not merge its base with piece_base, whose loads sit by the store.
   (* keep *) always_ff @(posedge clk)
-    if (load_valid && load_ready)
+    if (idle)
       load_latched <= load_config;
 
   // The word tables and the dispatcher's lists each take their own copy of
@@ -785,11 +871,11 @@ module alz_loader
   // Synthesis merges registers with equal inputs, so each copy is a process
   // of its own with keep.
   (* keep *) always_ff @(posedge clk)
-    if (load_valid && load_ready)
+    if (idle)
       table_slot <= load_slot;
 
   (* keep *) always_ff @(posedge clk)
-    if (load_valid && load_ready)
+    if (idle)
       next_slot <= load_slot;
 
 endmodule
