@@ -740,13 +740,34 @@ module alz_host
 
   assign held = held_part != '0;
 
+  // The 32-bit compares and the argument checks are registered in parts and
+  // joined by one LUT, which keeps their latency at one cycle as well.
+  logic [2:0] beyond_part;
+  logic [2:0] new_part;
+  logic [1:0] store_part;
+  logic [1:0] slot_part;
+  logic [1:0] start_part;
+
   always_ff @(posedge clk) begin
-    ack_beyond <= arg > sent_high;
-    ack_new    <= arg > ack_point_seen;
-    store_bad  <= arg[3:0] != '0 || arg[31:13] != '0 || 13'(arg[12:4]) + len > 13'(BUF_WORDS);
-    slot_bad   <= arg[31:5] != '0 || len != 13'd2;
-    start_bad  <= arg[31:1] != '0 || !args_ok || !length_fits[arg[0]];
+    beyond_part[0] <= arg[15:0] > sent_high[15:0];
+    beyond_part[1] <= arg[31:16] == sent_high[31:16];
+    beyond_part[2] <= arg[31:16] > sent_high[31:16];
+    new_part[0]    <= arg[15:0] > ack_point_seen[15:0];
+    new_part[1]    <= arg[31:16] == ack_point_seen[31:16];
+    new_part[2]    <= arg[31:16] > ack_point_seen[31:16];
+    store_part[0]  <= arg[3:0] != '0 || arg[31:13] != '0;
+    store_part[1]  <= 13'(arg[12:4]) + len > 13'(BUF_WORDS);
+    slot_part[0]   <= arg[31:5] != '0;
+    slot_part[1]   <= len != 13'd2;
+    start_part[0]  <= arg[31:1] != '0;
+    start_part[1]  <= !args_ok || !length_fits[arg[0]];
   end
+
+  assign ack_beyond = beyond_part[2] || (beyond_part[1] && beyond_part[0]);
+  assign ack_new    = new_part[2] || (new_part[1] && new_part[0]);
+  assign store_bad  = store_part != '0;
+  assign slot_bad   = slot_part != '0;
+  assign start_bad  = start_part != '0;
 
   assign in_frame = p_state == P_ARG || p_state == P_LEN || p_state == P_PAYLOAD
                  || p_state == P_CHECK;
