@@ -395,3 +395,54 @@ flip-flops, mostly the two stages and the registered counts) bring the host
 to 2,308 flip-flops, which the fill target of the whole design must absorb.
 Seed 3 and the planted copies of `make -f tb/host/Makefile host-planted` were
 not run.
+
+## Grade-7 seed-4 paths of attempt Z2
+
+Attempt Z2 of the whole design (RTL of 9972e48) failed core_clk on grade 7,
+seed 4 in two groups that the survey names after `ack_beyond` (-1.01 ns, two
+endpoints, and -0.89 ns, one endpoint). The names come from a net of the
+cone, not from the registers. The source attribute of the routed endpoints
+points to the host timeout counters (`host_tick`, `host_us`,
+`host_expired`), and the source register is the second stage of the
+transmit FIFO's read-pointer synchronizer at (7,83). The path converts the
+Gray pointer into the FIFO's write ready, which clears the counters at
+(74,93) through `tx_ready` (2.12 ns logic, 8.88 ns routing).
+
+    grade 7, seed 4: transmit_fifo.rd_gray_sync (7,83) -> four LUTs -> (39,88)
+      -> (74,93) -> (87,93) -> host timeout counter DI (74,93)
+
+The range and novelty compares of RESULT_ACK (`arg > sent_high`,
+`arg > ack_point_seen`) and the argument checks beside them were split all
+the same, since each was a 32-bit cone into one register. Each compare is
+now registered in three parts (the low halves greater, the high halves
+equal, the high halves greater), and each argument check in two. One LUT
+joins the parts, so every decision keeps its latency of one cycle and its
+frame step.
+
+Each netlist was made and routed with the commands of the section before.
+The figures are the last `Max frequency` line of each log, in MHz.
+
+| alz_host RTL | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 |
+|---|---|---|---|
+| main, c7a3dd2 | 134.43 | 146.48 | not run |
+| compares in parts (e3684ce) | 141.00 | 138.35 | 163.00 |
+
+The netlist takes 3,438 LUT4, 453 CCU2C and 2,315 TRELLIS_FF (3,346, 453
+and 2,308 before). The grade-8 figure of main's host RTL is 162.02 MHz in
+the section before. The limiting paths are the receive take (`in_take`)
+into a register enable and the read-part registers, both outside the change.
+
+    e3684ce, grade 7, seed 1: register -> rx_valid -> in_take -> CE, 1.50 ns logic, 5.59 ns routing
+    e3684ce, grade 7, seed 2: read_index -> read_part, 1.74 ns logic, 5.49 ns routing
+
+The host testbench (`make tb-host`) passes on e3684ce with its planted bus
+faults (tb_host 9,135 checks and 0 failures over 1,404,689 core cycles), and
+the short top-level set passes as listed in the loader's record of the same
+attempt.
+
+The host timeout path itself is not changed. Its clear follows the FIFO's
+write ready in the same cycle, and a registered copy would move the start
+and the end of each timed wait by one cycle. The cure is either a write
+ready that the transmit FIFO computes from registers alone, or that
+one-cycle shift, stated in the design description. Neither was tried, so the
+grade-7 seed-4 groups remain open until the whole design is routed again.

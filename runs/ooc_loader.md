@@ -259,3 +259,72 @@ The loader testbench (`make tb-loader`) passes on ecf44e0 with its planted
 faults, on seeds 1 to 4. No whole-design run was made, so the survey's
 loader paths are answered by these changes but not yet measured in place,
 and seed 3 was not run.
+
+## 7 Grade-8 seed-3 paths of attempt Z2
+
+The whole-design attempt Z2 (RTL of 9972e48) failed core_clk on grade 8,
+seed 3 in four loader groups, all enables or resets of build registers.
+
+| Endpoint group        | Slack (ns) | Endpoints |
+|-----------------------|-----------:|----------:|
+| `select` CE           | -1.57      | 3         |
+| `count` LSR           | -0.57      | 11        |
+| `state` CE            | -0.40      | 5         |
+| `count` CE            | -0.11      | 6         |
+
+The worst path left the loader's state register, formed the load port's
+ready, crossed to the host's send decode at (60,53) and came back to the
+loader as the take of the load, which enabled `select` (2.19 ns logic,
+9.37 ns routing). The take of a slot load and the state decode met in every
+one of these cones.
+
+    grade 8, seed 3: loader.state (9,53) -> load_started LSR (49,54) -> store_write
+      -> host.slot_sent (60,53) -> loader.held_valid (22,53) -> select CE (15,52)
+
+The following changes take the host and the state decode off these
+endpoints. Every cycle count at the loader's ports is unchanged.
+
+1. The load port's ready is a register, set from the next values of the idle
+   flag, the rebroadcast and the held store word, and gated only by the two
+   reset levels on its way out. A simulation check compares it with the
+   former decode in every cycle and stops on a difference.
+2. A registered `idle` flag follows the IDLE state. The request latch, the
+   slot number copies, `piece_base` and `last_word` load in every idle cycle,
+   and `select` is cleared there, so none of them waits for the take. Only
+   `state`, `load_started` and `counting` see it.
+3. `count` runs while a registered `counting` flag is set (CLEAR, CLEAR_SETS
+   and FAIL_NEXT) and is zero otherwise, so its reset is one register and it
+   has no enable. The two ends (1,023 and 255) are registered a cycle ahead.
+4. `select` steps on a registered copy of the TRIAL_FAIL state. From 7 it
+   wraps to an unused 0 on the way to FAIL_NEXT.
+5. The slot registers (`slot_config`, `slot_first_offset`,
+   `slot_last_offset`) are written in the second CLEAR cycle through a
+   one-hot enable registered in the first from `load_started` and the slot
+   number. Their offsets are registered once from the request before the
+   write. Store writes are refused during a build, so the later write is not
+   seen by the overlap test.
+
+Each netlist was made and routed with the commands of section 6. The figures
+are the last `Max frequency` line of each log, in MHz.
+
+| Loader RTL | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 |
+|---|---|---|---|
+| main, c7a3dd2 | 136.39 | 134.86 | 160.21 |
+| steps 1 to 5 (51eadd6) | 143.45 | 154.51 | 166.61 |
+
+The netlist takes 1,413 LUT4, 399 CCU2C and 3,137 TRELLIS_FF (1,422, 399 and
+3,098 before). The limiting path of every run is now the store block RAM's
+output into `feed_word`, which the build takes without a fabric register.
+
+    51eadd6, grade 7, seed 1: store DOB -> feed_word, 5.05 ns logic, 1.92 ns routing
+    51eadd6, grade 8, seed 1: store DOB -> feed_word, 4.26 ns clock to output
+
+The loader testbench (`make tb-loader`) passes on 51eadd6 with its planted
+faults, on seeds 1 to 4, and its longest build is 23,895 cycles on seed 1 as
+before. Built from a copy of the loader whose ready ignores the held word,
+the testbench stops on the new check ("load_ready differs from its decode").
+The short top-level set (`make tb-top-short`) passes on e3684ce, 45 tests
+with 60 cases passed and none failed, and its 30 planted harness faults are
+caught. The whole design was not routed again, so the four groups are
+answered here but not measured in place, and grade 8 seed 2 and seed 3 were
+not run alone.
