@@ -187,6 +187,7 @@ module alz_formatter
   logic                 load;
   logic                 summing;
   logic                 send;
+  logic                 advance;
   logic [31:0]          next_word;
 
   // The cursor equals the send point between frames, so it stands for it
@@ -263,6 +264,18 @@ module alz_formatter
       default:  next_word = '0;
     endcase
 
+  // The next record is taken into current a cycle after the send that
+  // moves past the last word, because its enable would otherwise follow the
+  // port handshake and the frame state. Word 0 of every record is the
+  // cursor, so current is first read a cycle after it loads. The fetch
+  // address moves with the send, and stored keeps the old record for the
+  // extra cycle.
+  always_ff @(posedge clk) begin
+    advance <= send && (state == LENGTH || (state == RECORD && word == 2'd3));
+    if (advance)
+      current <= stored;
+  end
+
   always_ff @(posedge clk)
     if (frame_clear)
       abort_wait <= 1'b0;
@@ -327,8 +340,7 @@ module alz_formatter
           if (send) begin
             records_left <= frame_records;
             word         <= '0;
-            current      <= stored;
-            fetch        <= fetch + 1'b1;
+                        fetch        <= fetch + 1'b1;
             state        <= RECORD;
           end
         RECORD:
@@ -336,8 +348,7 @@ module alz_formatter
             word <= word + 1'b1;
             if (word == 2'd3) begin
               cursor       <= cursor + 1'b1;
-              current      <= stored;
-              fetch        <= fetch + 1'b1;
+                            fetch        <= fetch + 1'b1;
               records_left <= records_left - 1'b1;
               if (records_left == 7'd1)
                 state <= CHECK;
