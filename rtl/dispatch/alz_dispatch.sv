@@ -329,6 +329,8 @@ module alz_dispatch
   expanded_t [LANES-1:0]            match_seed;
   lookup_t [LANES-1:0]              match_entry;
   logic [LANES-1:0][UNITS-1:0]      match;
+  logic [LANES-1:0]                 match_start_inside;
+  logic [LANES-1:0]                 match_end_inside;
 
   // In-flight lookup, second stage: the matching entry
   logic [LANES-1:0]                 found_valid;
@@ -602,6 +604,9 @@ module alz_dispatch
       match_seed[lane]  <= look_seed[lane];
       match_entry[lane] <= look_entry[lane];
       match[lane]       <= look_match | (join_look ? reserved_onehot[lane] : '0);
+
+      match_start_inside[lane] <= look_entry[lane].cover_start <= look_seed[lane].query;
+      match_end_inside[lane]   <= look_seed[lane].query + QC_W'(10) <= look_entry[lane].cover_end;
     end
 
     // Matching entry
@@ -634,9 +639,7 @@ module alz_dispatch
       found_own[lane]          <= match_entry[lane].own;
       found_cover_start[lane]  <= match_entry[lane].cover_start;
       found_cover_end[lane]    <= match_entry[lane].cover_end;
-      found_inside_table[lane] <= match_entry[lane].own
-                               && match_entry[lane].cover_start <= match_seed[lane].query
-                               && match_seed[lane].query + QC_W'(10) <= match_entry[lane].cover_end;
+      found_inside_table[lane] <= match_entry[lane].own && match_start_inside[lane] && match_end_inside[lane];
       if (join_match) begin
         found_hit[lane]                 <= 1'b1;
         found_unit[lane]                <= reserved_unit[lane];
@@ -964,23 +967,38 @@ module alz_dispatch
   // tag differs from the seed's own is never used.
   assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
+  // A write that need not wait for the HSP register is known a cycle
+  // ahead, so the formatter's hsp_ready is the only late input of the table
+  // write, one gate from its flip-flop.
   logic [LANES-1:0] write_lane;
+  logic [LANES-1:0] write_free;
+  logic             hsp_full_next;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      write_lane[lane]  <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
-                        && !done_superseded;
-      table_write[lane] <= !flush && write_lane[lane] && merge_advance;
+      write_lane[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
+                       && !done_superseded;
+      write_free[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
+                       && !done_superseded && (done_fault || !hsp_full_next);
+      if (flush)
+        table_write[lane] <= 1'b0;
+      else
+        table_write[lane] <= write_free[lane] || (write_lane[lane] && hsp_ready);
     end
 
   // HSP
-  always_ff @(posedge clk)
+  always_comb
     if (flush)
-      hsp_full <= 1'b0;
+      hsp_full_next = 1'b0;
     else if (hsp_load)
-      hsp_full <= 1'b1;
+      hsp_full_next = 1'b1;
     else if (hsp_ready)
-      hsp_full <= 1'b0;
+      hsp_full_next = 1'b0;
+    else
+      hsp_full_next = hsp_full;
+
+  always_ff @(posedge clk)
+    hsp_full <= hsp_full_next;
 
   // The fields load whenever the register is free, so the state decode stays
   // off their enables. Nothing reads them while hsp_valid is low.
