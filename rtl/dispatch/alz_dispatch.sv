@@ -407,6 +407,14 @@ module alz_dispatch
     give[1] = free_any && need[1] && !give[0];
   end
 
+  // Both neighbours of the free count are formed from the register, so the
+  // pop only selects one and enters no carry chain.
+  logic [UNIT_W:0] free_count_up;
+  logic [UNIT_W:0] free_count_down;
+
+  assign free_count_up   = free_count + 1'b1;
+  assign free_count_down = free_count - 1'b1;
+
   assign free_pop       = give[0] || give[1];
   assign free_following = free_list[free_head + 1'b1];
 
@@ -431,7 +439,10 @@ module alz_dispatch
       end
       if (free_pop)
         free_head <= free_head + 1'b1;
-      free_count <= free_count - (UNIT_W + 1)'(free_pop) + (UNIT_W + 1)'(release_unit);
+      if (free_pop && !release_unit)
+        free_count <= free_count_down;
+      else if (release_unit && !free_pop)
+        free_count <= free_count_up;
       if (free_pop) begin
         free_any  <= !free_last || release_unit;
         free_last <= release_unit ? free_last : free_count == (UNIT_W + 1)'(2);
@@ -1020,6 +1031,10 @@ module alz_dispatch
   logic [UNITS-1:0]  send_candidate;
   logic [UNITS-1:0]  send_first;
   logic [UNITS-1:0]  exclude;
+  logic [UNITS-1:0]  sendable;
+  logic [UNITS-1:0]  busy_next;
+  logic [UNITS-1:0]  to_send_next;
+  logic [UNITS-1:0]  exclude_next;
   logic              send_pick;
   logic              pick_valid;
   logic [UNIT_W-1:0] pick_unit;
@@ -1030,7 +1045,7 @@ module alz_dispatch
   logic              issue_full;
   logic              issue_load;
 
-  assign send_candidate = busy & to_send & ~exclude;
+  assign send_candidate = sendable;
   assign send_first     = lowest(send_candidate);
   assign issue_load     = read_out_valid && (!issue_full || issue_ready) && !ext_reset;
   assign pick_load      = pick_valid && !read_out_valid && !ext_reset;
@@ -1038,35 +1053,48 @@ module alz_dispatch
   assign issue_valid    = issue_full && !rst && !ext_reset;
 
   // The completing unit is not sent until its completion ends
-  always_ff @(posedge clk)
+  always_comb begin
+    exclude_next = exclude;
     if (flush)
-      exclude <= '0;
+      exclude_next = '0;
     else if (completion_start)
-      exclude <= UNITS'(1) << pending_report.unit;
+      exclude_next = UNITS'(1) << pending_report.unit;
     else if (state == STORE)
-      exclude <= '0;
+      exclude_next = '0;
+  end
 
-  always_ff @(posedge clk)
-    if (flush) begin
-      busy    <= '0;
-      to_send <= '0;
-    end else begin
-      for (int u = 0; u < UNITS; u++) begin
-        if (send_pick && send_first[u])
-          to_send[u] <= 1'b0;
-        if (state == RESOLVE && done_unit == UNIT_W'(u)) begin
-          busy[u]    <= 1'b0;
-          to_send[u] <= 1'b0;
-        end
-        if ((lane_alloc[0] && reserved_onehot[0][u]) || (lane_alloc[1] && reserved_onehot[1][u])
-            || (reissue && done_onehot[u])) begin
-          busy[u]    <= 1'b1;
-          to_send[u] <= 1'b1;
-        end
-        if (ext_reset && busy[u])
-          to_send[u] <= 1'b1;
+  always_comb begin
+    busy_next    = busy;
+    to_send_next = to_send;
+    for (int u = 0; u < UNITS; u++) begin
+      if (send_pick && send_first[u])
+        to_send_next[u] = 1'b0;
+      if (state == RESOLVE && done_unit == UNIT_W'(u)) begin
+        busy_next[u]    = 1'b0;
+        to_send_next[u] = 1'b0;
       end
+      if ((lane_alloc[0] && reserved_onehot[0][u]) || (lane_alloc[1] && reserved_onehot[1][u])
+          || (reissue && done_onehot[u])) begin
+        busy_next[u]    = 1'b1;
+        to_send_next[u] = 1'b1;
+      end
+      if (ext_reset && busy[u])
+        to_send_next[u] = 1'b1;
     end
+    if (flush) begin
+      busy_next    = '0;
+      to_send_next = '0;
+    end
+  end
+
+  // The send mask is registered beside busy, to_send and exclude, so the
+  // lowest-unit pick starts from flip-flops.
+  always_ff @(posedge clk) begin
+    busy     <= busy_next;
+    to_send  <= to_send_next;
+    exclude  <= exclude_next;
+    sendable <= busy_next & to_send_next & ~exclude_next;
+  end
 
   // Superseded flags, index compare kept in slices as in the lookup
   logic [UNITS-1:0] supersede;
