@@ -116,8 +116,22 @@ module alz_dispatch
       slice_equal[k] = a[2*k +: 2] == b[2*k +: 2];
   endfunction
 
+  // The lowest set bit is found without x & -x, whose carry chain would lie
+  // between the send mask and the pick registers.
   function automatic logic [UNITS-1:0] lowest(input logic [UNITS-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic below;
+    below = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      lowest[u] = bits[u] && !below;
+      below     = below || bits[u];
+    end
+  endfunction
+
+  function automatic logic [UNIT_W-1:0] lowest_number(input logic [UNITS-1:0] bits);
+    lowest_number = '0;
+    for (int u = UNITS - 1; u >= 0; u--)
+      if (bits[u])
+        lowest_number = UNIT_W'(u);
   endfunction
 
   // L = max(0, q - W + 1), the lowest live coordinate after a completion
@@ -1182,7 +1196,7 @@ module alz_dispatch
 
   always_ff @(posedge clk) begin
     if (send_pick) begin
-      pick_unit <= encode(send_first);
+      pick_unit <= lowest_number(send_candidate);
       pick_lane <= |(send_first & entry_lane);
     end
     if (pick_load) begin
