@@ -586,3 +586,115 @@ it would need a second HSP register, which lets a completion pass MERGE while
 the formatter is full, and was not made. The HSP still reaches the
 formatter's index count, full flag and stall count through the window
 compares, which end at flip-flops.
+
+## 10 Send pick, unit refill and the last whole-design groups
+
+### 10.1 Cause
+
+The routed reports of the whole design at commit 9972e48
+(`python3 flow/path_survey.py report.json`) left three groups of these two
+units short of the 100 MHz core clock:
+
+    grade 8 seed 3  core_clk  14  -0.33  core.formatter.current.CE            core.formatter.settle_LUT4_B_Z_LUT4_C_Z_LUT4_D_Z_LUT4_Z_D_LUT4_A_Z
+    grade 7 seed 4  core_clk   1  -0.26  core.dispatch.found_inside_table.DI  core.dispatch.found_inside_table_TRELLIS_FF_Q_1_DI
+    grade 7 seed 4  core_clk   2  -0.08  core.dispatch.table_write.DI         core.dispatch.table_write_TRELLIS_FF_Q_1_DI
+
+The enable of the formatter's record register followed the TX handshake,
+the frame state and the clear decode that it shares with `settle`. The
+found flag of the dispatcher passed two 13-bit compares and an adder behind
+the match registers, and the table write passed the HSP handshake, the fault
+flag, the full flag and the flush in one expression. Alone on grade 7 the
+dispatcher of commit c7a3dd2 repeats the figures of run 17 (132.84 and
+129.35 MHz), with the send pick and the refill count on top.
+
+### 10.2 Changes
+
+No port of either unit moves by a cycle.
+
+1. The formatter loads its record register a cycle after the send that
+   passes the last word (or the length word), from one registered enable.
+   The first word of every record is the cursor, so the record is in place
+   before word 1 is formed.
+2. The dispatcher registers the two bound compares of the table entry in
+   the match stage, from the look-stage registers, and the found flag is
+   their AND with the own flag.
+3. A table write that does not wait for the HSP register is registered in
+   MERGE from the next value of the full flag. The table write is then
+   that flag, or the waiting write and `hsp_ready`, with the flush on the
+   reset input.
+4. The send mask (busy, unsent and not excluded) is a register formed from
+   the next values of the three registers, so the lowest-unit pick starts
+   from flip-flops.
+5. The free count takes its value plus or minus one, both formed from the
+   register, so the refill pop selects and enters no carry chain.
+6. The lowest set bit of the send mask and its unit number are found by a
+   priority tree instead of x & -x, which took a 16-bit carry chain.
+
+### 10.3 Results
+
+Each run was made alone with the `dispatch-ooc` target and nextpnr on one
+thread, in separate build folders:
+
+    make -f tb/dispatch/Makefile dispatch-ooc OOC_SPEED=7 OOC_SEED=1 BUILD=$PWD/build/new_s1 \
+      NEXTPNR_OOC="nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 133 --seed 1 --threads 1"
+
+The base run on commit c7a3dd2 gives the same figures as run 17, which was
+made without `--threads 1`. The table gives the last `Max frequency` line of
+each log and nextpnr's count of logic cells.
+
+| Run | RTL | Grade | Dispatcher COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Formatter seed 1 | Formatter seed 2 |
+|-----|-----|------:|-----:|-------:|-------:|-------:|-------:|-------:|
+| 17  | commit c7a3dd2 | 7 | 9,223 | 132.84 | 129.35 | not run | 150.88 | 147.25 |
+| 19  | commit cc16d51, changes 1 to 3 | 7 | 9,239 | 124.29 | 116.90 | not run | 152.98 | 150.24 |
+| 20  | commit 183ddab, changes 1 to 5 | 7 | 9,308 | 135.57 | 123.93 | 126.97 | 152.98 | 150.24 |
+| 20  | commit 183ddab, changes 1 to 5 | 8 | 9,308 | 151.42 | not run | not run | 168.83 | not run |
+| 21  | commit 9f64665, changes 1 to 6 | 7 | 9,273 | 123.69 | 129.99 | 127.18 | 152.98 | 150.24 |
+
+Run 19 changes no path that limits the dispatcher alone, and both of its
+seeds end on the send pick and the refill count of run 17, so its lower
+figures are placement. Run 20 removes the refill count from the top, and
+seed 1 ends at a block RAM output of the diagonal table (5.05 ns
+clock-to-output on grade 7) into its holding register. Seed 2 still ends at
+the pick, now from the send mask through the carry chain:
+
+    diagonal table DOB (5.05 ns) -> low_held                                    7.38 ns   run 20, seed 1
+    sendable -> lowest (carry chain) -> pick_unit LSR                            8.07 ns   run 20, seed 2
+    sendable -> lowest (carry chain) -> pick_unit LSR                            7.88 ns   run 20, seed 3
+    feed read pointer -> queue RAM -> diagonal table bank RSTB                   8.09 ns   run 21, seed 1
+    feed read pointer -> queue RAM -> diagonal table bank RSTB                   7.69 ns   run 21, seed 2
+    high_bound -> wait-buffer bound compare -> progress_drop                     7.86 ns   run 21, seed 3
+
+Run 21 takes the pick off the top on all three seeds. Seeds 1 and 2 then
+end at the path that run 15 named on seed 2, the feed queue's read pointer
+through its distributed RAM and the bank decode into the read reset of a
+diagonal table bank (1.60 ns of logic, 6.09 to 6.48 ns of routing). Seed 3
+ends in the wait buffer, at the bound compare of a published end into the
+progress drop (1.92 ns of logic). The changes of this section touch neither
+path, since the bank decode belongs to the diagonal table, the pointer to
+the feed and the compare to the wait buffer.
+
+The three seeds of run 21 average 126.95 MHz against 128.82 MHz for run
+20, and the spread of one netlist over seeds (123.93 to 135.57 MHz for run
+20) is several times that difference. Change 6 is kept because it removes
+the carry chain from a path that ended run 17 and run 20 on three of five
+placements. The dispatcher thus still misses 133 MHz on grade 7, by 3.0 to
+9.3 MHz, and stays above the 100 MHz core clock on every seed.
+
+### 10.4 Tests and what was not checked
+
+`make tb-dispatch` passes on commits cc16d51, 183ddab and 9f64665 (the
+first with the formatter change of commit bfc66ef), and every line it prints,
+cycle counts and rates included, is equal to the output of commit c7a3dd2
+built in a separate folder. The formatter testbench catches a record
+register loaded two cycles after the send: with a second enable stage in a
+copy of the formatter, `Valz_formatter --test=all` fails on every record
+(`record 0 differs from the HSP given that index`). The committed load is
+therefore the latest that the frame order allows, and the testbench sees
+the first one beyond it. `make tb-top-short` passed on commit 183ddab
+(60 tests passed, 30 planted harness faults caught) and again on
+commit 9f64665 with the same counts. `make lint` passes on commit 9f64665.
+
+Not checked here: the whole design, so the three groups of section 10.1 were
+not surveyed again, hold timing, grade 8 on more than one seed and grade 8
+on commit 9f64665. The
+read-pointer path into the table's bank resets was not reworked.
