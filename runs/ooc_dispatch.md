@@ -650,6 +650,9 @@ each log and nextpnr's count of logic cells.
 | 20  | commit 183ddab, changes 1 to 5 | 8 | 9,308 | 151.42 | not run | not run | 168.83 | not run |
 | 21  | commit 9f64665, changes 1 to 6 | 7 | 9,273 | 123.69 | 129.99 | 127.18 | 152.98 | 150.24 |
 
+The formatter takes 991 logic cells and 481 flip-flops after change 1,
+against 977 and 480.
+
 Run 19 changes no path that limits the dispatcher alone, and both of its
 seeds end on the send pick and the refill count of run 17, so its lower
 figures are placement. Run 20 removes the refill count from the top, and
