@@ -116,8 +116,22 @@ module alz_dispatch
       slice_equal[k] = a[2*k +: 2] == b[2*k +: 2];
   endfunction
 
+  // The lowest set bit is found without x & -x, whose carry chain would lie
+  // between the send mask and the pick registers.
   function automatic logic [UNITS-1:0] lowest(input logic [UNITS-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic below;
+    below = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      lowest[u] = bits[u] && !below;
+      below     = below || bits[u];
+    end
+  endfunction
+
+  function automatic logic [UNIT_W-1:0] lowest_number(input logic [UNITS-1:0] bits);
+    lowest_number = '0;
+    for (int u = UNITS - 1; u >= 0; u--)
+      if (bits[u])
+        lowest_number = UNIT_W'(u);
   endfunction
 
   // L = max(0, q - W + 1), the lowest live coordinate after a completion
@@ -329,6 +343,8 @@ module alz_dispatch
   expanded_t [LANES-1:0]            match_seed;
   lookup_t [LANES-1:0]              match_entry;
   logic [LANES-1:0][UNITS-1:0]      match;
+  logic [LANES-1:0]                 match_start_inside;
+  logic [LANES-1:0]                 match_end_inside;
 
   // In-flight lookup, second stage: the matching entry
   logic [LANES-1:0]                 found_valid;
@@ -405,6 +421,14 @@ module alz_dispatch
     give[1] = free_any && need[1] && !give[0];
   end
 
+  // Both neighbours of the free count are formed from the register, so the
+  // pop only selects one and enters no carry chain.
+  logic [UNIT_W:0] free_count_up;
+  logic [UNIT_W:0] free_count_down;
+
+  assign free_count_up   = free_count + 1'b1;
+  assign free_count_down = free_count - 1'b1;
+
   assign free_pop       = give[0] || give[1];
   assign free_following = free_list[free_head + 1'b1];
 
@@ -429,7 +453,10 @@ module alz_dispatch
       end
       if (free_pop)
         free_head <= free_head + 1'b1;
-      free_count <= free_count - (UNIT_W + 1)'(free_pop) + (UNIT_W + 1)'(release_unit);
+      if (free_pop && !release_unit)
+        free_count <= free_count_down;
+      else if (release_unit && !free_pop)
+        free_count <= free_count_up;
       if (free_pop) begin
         free_any  <= !free_last || release_unit;
         free_last <= release_unit ? free_last : free_count == (UNIT_W + 1)'(2);
@@ -602,6 +629,9 @@ module alz_dispatch
       match_seed[lane]  <= look_seed[lane];
       match_entry[lane] <= look_entry[lane];
       match[lane]       <= look_match | (join_look ? reserved_onehot[lane] : '0);
+
+      match_start_inside[lane] <= look_entry[lane].cover_start <= look_seed[lane].query;
+      match_end_inside[lane]   <= look_seed[lane].query + QC_W'(10) <= look_entry[lane].cover_end;
     end
 
     // Matching entry
@@ -634,9 +664,7 @@ module alz_dispatch
       found_own[lane]          <= match_entry[lane].own;
       found_cover_start[lane]  <= match_entry[lane].cover_start;
       found_cover_end[lane]    <= match_entry[lane].cover_end;
-      found_inside_table[lane] <= match_entry[lane].own
-                               && match_entry[lane].cover_start <= match_seed[lane].query
-                               && match_seed[lane].query + QC_W'(10) <= match_entry[lane].cover_end;
+      found_inside_table[lane] <= match_entry[lane].own && match_start_inside[lane] && match_end_inside[lane];
       if (join_match) begin
         found_hit[lane]                 <= 1'b1;
         found_unit[lane]                <= reserved_unit[lane];
@@ -964,23 +992,38 @@ module alz_dispatch
   // tag differs from the seed's own is never used.
   assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
+  // A write that need not wait for the HSP register is known a cycle
+  // ahead, so the formatter's hsp_ready is the only late input of the table
+  // write, one gate from its flip-flop.
   logic [LANES-1:0] write_lane;
+  logic [LANES-1:0] write_free;
+  logic             hsp_full_next;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      write_lane[lane]  <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
-                        && !done_superseded;
-      table_write[lane] <= !flush && write_lane[lane] && merge_advance;
+      write_lane[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
+                       && !done_superseded;
+      write_free[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
+                       && !done_superseded && (done_fault || !hsp_full_next);
+      if (flush)
+        table_write[lane] <= 1'b0;
+      else
+        table_write[lane] <= write_free[lane] || (write_lane[lane] && hsp_ready);
     end
 
   // HSP
-  always_ff @(posedge clk)
+  always_comb
     if (flush)
-      hsp_full <= 1'b0;
+      hsp_full_next = 1'b0;
     else if (hsp_load)
-      hsp_full <= 1'b1;
+      hsp_full_next = 1'b1;
     else if (hsp_ready)
-      hsp_full <= 1'b0;
+      hsp_full_next = 1'b0;
+    else
+      hsp_full_next = hsp_full;
+
+  always_ff @(posedge clk)
+    hsp_full <= hsp_full_next;
 
   // The fields load whenever the register is free, so the state decode stays
   // off their enables. Nothing reads them while hsp_valid is low.
@@ -1002,6 +1045,10 @@ module alz_dispatch
   logic [UNITS-1:0]  send_candidate;
   logic [UNITS-1:0]  send_first;
   logic [UNITS-1:0]  exclude;
+  logic [UNITS-1:0]  sendable;
+  logic [UNITS-1:0]  busy_next;
+  logic [UNITS-1:0]  to_send_next;
+  logic [UNITS-1:0]  exclude_next;
   logic              send_pick;
   logic              pick_valid;
   logic [UNIT_W-1:0] pick_unit;
@@ -1012,7 +1059,7 @@ module alz_dispatch
   logic              issue_full;
   logic              issue_load;
 
-  assign send_candidate = busy & to_send & ~exclude;
+  assign send_candidate = sendable;
   assign send_first     = lowest(send_candidate);
   assign issue_load     = read_out_valid && (!issue_full || issue_ready) && !ext_reset;
   assign pick_load      = pick_valid && !read_out_valid && !ext_reset;
@@ -1020,35 +1067,48 @@ module alz_dispatch
   assign issue_valid    = issue_full && !rst && !ext_reset;
 
   // The completing unit is not sent until its completion ends
-  always_ff @(posedge clk)
+  always_comb begin
+    exclude_next = exclude;
     if (flush)
-      exclude <= '0;
+      exclude_next = '0;
     else if (completion_start)
-      exclude <= UNITS'(1) << pending_report.unit;
+      exclude_next = UNITS'(1) << pending_report.unit;
     else if (state == STORE)
-      exclude <= '0;
+      exclude_next = '0;
+  end
 
-  always_ff @(posedge clk)
-    if (flush) begin
-      busy    <= '0;
-      to_send <= '0;
-    end else begin
-      for (int u = 0; u < UNITS; u++) begin
-        if (send_pick && send_first[u])
-          to_send[u] <= 1'b0;
-        if (state == RESOLVE && done_unit == UNIT_W'(u)) begin
-          busy[u]    <= 1'b0;
-          to_send[u] <= 1'b0;
-        end
-        if ((lane_alloc[0] && reserved_onehot[0][u]) || (lane_alloc[1] && reserved_onehot[1][u])
-            || (reissue && done_onehot[u])) begin
-          busy[u]    <= 1'b1;
-          to_send[u] <= 1'b1;
-        end
-        if (ext_reset && busy[u])
-          to_send[u] <= 1'b1;
+  always_comb begin
+    busy_next    = busy;
+    to_send_next = to_send;
+    for (int u = 0; u < UNITS; u++) begin
+      if (send_pick && send_first[u])
+        to_send_next[u] = 1'b0;
+      if (state == RESOLVE && done_unit == UNIT_W'(u)) begin
+        busy_next[u]    = 1'b0;
+        to_send_next[u] = 1'b0;
       end
+      if ((lane_alloc[0] && reserved_onehot[0][u]) || (lane_alloc[1] && reserved_onehot[1][u])
+          || (reissue && done_onehot[u])) begin
+        busy_next[u]    = 1'b1;
+        to_send_next[u] = 1'b1;
+      end
+      if (ext_reset && busy[u])
+        to_send_next[u] = 1'b1;
     end
+    if (flush) begin
+      busy_next    = '0;
+      to_send_next = '0;
+    end
+  end
+
+  // The send mask is registered beside busy, to_send and exclude, so the
+  // lowest-unit pick starts from flip-flops.
+  always_ff @(posedge clk) begin
+    busy     <= busy_next;
+    to_send  <= to_send_next;
+    exclude  <= exclude_next;
+    sendable <= busy_next & to_send_next & ~exclude_next;
+  end
 
   // Superseded flags, index compare kept in slices as in the lookup
   logic [UNITS-1:0] supersede;
@@ -1136,7 +1196,7 @@ module alz_dispatch
 
   always_ff @(posedge clk) begin
     if (send_pick) begin
-      pick_unit <= encode(send_first);
+      pick_unit <= lowest_number(send_candidate);
       pick_lane <= |(send_first & entry_lane);
     end
     if (pick_load) begin
