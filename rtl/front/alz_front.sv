@@ -479,6 +479,18 @@ module alz_front
     end
   end
 
+  // The pass counters add each cycle's step one cycle late, so their enable
+  // and increments are registers. A step taken in the start cycle is dropped,
+  // as the counters clear then. They settle one cycle after the lanes finish,
+  // long before done.
+  logic       count_step;
+  logic [4:0] count_add;
+
+  always_ff @(posedge clk) begin
+    count_step <= !rst && !start_control && busy && !lanes_done;
+    count_add  <= {!advance[0], pending_hold, log_hold, queue_hold, |starving};
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start_control) begin
       freeze_cycles  <= '0;
@@ -486,12 +498,12 @@ module alz_front
       log_cycles     <= '0;
       queue_cycles   <= '0;
       starve_cycles  <= '0;
-    end else if (busy && !lanes_done) begin
-      freeze_cycles  <= freeze_cycles + 32'(!advance[0]);
-      pending_cycles <= pending_cycles + 32'(pending_hold);
-      log_cycles     <= log_cycles + 32'(log_hold);
-      queue_cycles   <= queue_cycles + 32'(queue_hold);
-      starve_cycles  <= starve_cycles + 32'(|starving);
+    end else if (count_step) begin
+      freeze_cycles  <= freeze_cycles + 32'(count_add[4]);
+      pending_cycles <= pending_cycles + 32'(count_add[3]);
+      log_cycles     <= log_cycles + 32'(count_add[2]);
+      queue_cycles   <= queue_cycles + 32'(count_add[1]);
+      starve_cycles  <= starve_cycles + 32'(count_add[0]);
     end
   end
 
