@@ -504,22 +504,26 @@ module alz_arbiter
         lane_pop[i] = lane_pop[i] | pop[4 * g + i];
     end
 
-  logic [3:0]             write_valid;
+  // The bank of each lane is kept one-hot, so the bank stage below only
+  // selects
+  logic [3:0][3:0]        write_select;       // lane, bank
   logic [3:0][18:0]       write_data;
   logic [3:0][2:0]        write_group;
-  logic [3:0][1:0]        write_bank;
   logic [2:0]             write_count;
   logic [POS_W-1:0]       write_position;
   logic [11:0]            write_pointer;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      write_valid <= '0;
-      write_count <= '0;
-    end else begin
-      write_valid <= lane_pop;
-      write_count <= 3'(lane_pop[0]) + 3'(lane_pop[1]) + 3'(lane_pop[2]) + 3'(lane_pop[3]);
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] bank;
+      bank = rank_taken[i] + write_pointer[1:0] + 2'(write_count);
+      for (int b = 0; b < 4; b++)
+        write_select[i][b] <= !rst && !clear && lane_pop[i] && bank == 2'(b);
     end
+    if (rst || clear)
+      write_count <= '0;
+    else
+      write_count <= 3'(lane_pop[0]) + 3'(lane_pop[1]) + 3'(lane_pop[2]) + 3'(lane_pop[3]);
     for (int i = 0; i < 4; i++) begin
       logic [18:0] picked;
       logic [2:0]  group;
@@ -531,7 +535,6 @@ module alz_arbiter
       end
       write_data[i]  <= picked;
       write_group[i] <= group;
-      write_bank[i]  <= rank_taken[i] + write_pointer[1:0] + 2'(write_count);
     end
     write_position <= gather_position;
   end
@@ -570,24 +573,33 @@ module alz_arbiter
   logic [3:0][8:0]   bank_row;
   logic [3:0][35:0]  bank_data;
 
+  // Each lane's distance to the release position is formed before the
+  // bank select, so that no carry chain follows the select
+  logic [3:0][7:0] write_distance;
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      write_distance[i] = write_position[7:0] - write_data[i][15:8];
+
   always_ff @(posedge clk)
     for (int b = 0; b < 4; b++) begin
       logic [18:0]       picked;
+      logic [7:0]        distance;
       logic [SLOT_W-1:0] slot;
-      logic              hit;
-      picked = '0;
-      slot   = '0;
-      hit    = 1'b0;
+      picked   = '0;
+      distance = '0;
+      slot     = '0;
       for (int i = 0; i < 4; i++)
-        if (write_valid[i] && write_bank[i] == 2'(b)) begin
-          hit    = 1'b1;
-          picked = picked | write_data[i];
-          slot   = slot | {write_group[i], 2'(i)};
+        if (write_select[i][b]) begin
+          picked   = picked | write_data[i];
+          distance = distance | write_distance[i];
+          slot     = slot | {write_group[i], 2'(i)};
         end
-      bank_write[b] <= hit && !rst && !clear;
+      bank_write[b] <= !rst && !clear && (write_select[0][b] || write_select[1][b]
+                                         || write_select[2][b] || write_select[3][b]);
       bank_row[b]   <= write_pointer[10:2] + 9'(2'(b) < write_pointer[1:0]);
       bank_data[b]  <= {2'(b) == write_pointer[1:0] && new_high, write_position[LOW_W-1:0],
-                        picked[18:16], write_position[7:0] - picked[15:8], slot, picked[7:0]};
+                        picked[18:16], distance, slot, picked[7:0]};
     end
 
   logic [3:0][35:0] bank_q;
