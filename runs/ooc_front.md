@@ -683,3 +683,112 @@ about 2,400 LUT equivalents, for a grade-7 path that missed by 0.35 ns in
 attempt X, while the fill is what stops the whole design from routing. The
 unit is back at the version with the trees' mark of 18, and its timing alone
 is that of the "before" rows above. The arbiter changes stay.
+
+## 16 Bank words and pass counters on grade 7
+
+### 16.1 Cause
+
+The whole-design run of 9972e48 on grade 7, seed 4, missed core_clk at
+90.87 MHz. `flow/path_survey.py` named these front-end groups, among others.
+
+| Endpoint group | Ends | Slack | RTL signal and cause |
+|---|---|---|---|
+| arbiter `bank_data.DI` | 6 | -0.70 ns | bank compare of `write_bank`, the select of four lanes and then the 8-bit subtraction of the distance to the release position |
+| arbiter `b_slots.DI` | 6 | -0.30 ns | take loop, `a_all` and the slot terms |
+| arbiter `held.CE` | 4 | -0.20 ns | take loop, `take` as the clock enable of the ready vector |
+| front counters, CE and DI | 10 | -0.46 to -0.08 ns | `busy && !lanes_done` and the increments from `advance`, the holds and `starving`, all into 160 counter bits |
+
+    core_clk   6  -0.70  core.front.g_arbiter[*].arbiter.bank_data.DI   ...bank_data_TRELLIS_FF_Q_89_DI[7]
+    core_clk   1  -0.46  core.front.busy_LUT4_C_Z_..._CCU2C_S0_B1.CE      core.host.ack_beyond_..._LUT4_D_Z[2]
+    core_clk   6  -0.30  core.front.g_arbiter[*].arbiter.b_slots.DI     ...arbiter.take_LUT4_Z_24_D_LUT4_C_Z_LUT4_D_Z[5]
+    core_clk   4  -0.20  core.front.g_arbiter[*].arbiter.held.CE        ...arbiter.held_TRELLIS_FF_Q_78_CE
+
+The counter bits carry synthesis names taken from `busy`, and their enable
+is a single LUT net (named after a host signal it shares logic with) with
+16 loads spread over the counters.
+
+### 16.2 Fix
+
+- The gather stage keeps each lane's queue bank as a one-hot select
+  (`write_select`, lane by bank) in place of `write_valid` and the 2-bit
+  `write_bank`. The distance to the release position is formed for each lane
+  from `write_position` and `write_data`, so the bank words are a select of
+  registered and added values, with no compare before the select and no
+  carry chain after it.
+- The pass counters add a registered step. `count_step` holds
+  `busy && !lanes_done` of the cycle before, masked in the start cycle, and
+  `count_add` the five increments. The counters therefore count exactly the
+  cycles they counted before and reach their final values one cycle after
+  the lanes finish, 33 or more cycles before `done`. The clear at the start
+  is unchanged, so the host's freeze guard of 16 cycles still covers it.
+
+The queue, the seeds, their cycles and the counts at the end of a pass are
+unchanged (section 16.4).
+
+### 16.3 Results
+
+Each unit was synthesized with `make -f tb/front/Makefile front-synth
+UNIT=u` and placed with the `front-pnr` command of section 15.3 plus
+`--threads 1`, before on c7a3dd2 and after on 7913545.
+
+| Unit | Grade | Seed | Before | After |
+|---|---|---|---|---|
+| alz_arbiter | 7 | 1 | 126.95 MHz | 137.19 MHz |
+| alz_arbiter | 7 | 2 | 121.71 MHz | 135.98 MHz |
+| alz_arbiter | 8 | 1 | 142.69 MHz | 149.90 MHz |
+
+The worst slack of the named groups at 133 MHz, before and after, from the
+same runs, is given below.
+
+| Endpoint group | Grade 7 seed 1 | Grade 7 seed 2 | Grade 8 seed 1 |
+|---|---|---|---|
+| `bank_data.DI` | 0.03 to 1.16 ns | 0.72 to 1.04 ns | 1.31 to 1.79 ns |
+| `b_slots.DI` | 0.12 to 0.64 ns | -0.19 to 0.98 ns | 0.94 to 1.58 ns |
+| `held.CE` | -0.36 to 0.33 ns | -0.54 to 0.55 ns | 0.77 to 1.47 ns |
+
+Only `bank_data` was changed. The take loop (`b_slots`, `held`) has the same
+RTL, and its gain comes from a placement that no longer spends the region
+around the buffers on the bank compare, so it is not a fix of that loop and
+may not hold in the whole design. yosys `stat` of the arbiter alone falls
+from 3,138 to 3,129 LUT4 and rises from 2,611 to 2,615 flip-flops.
+
+The whole front end alone, with these two changes and the withdrawn flag of
+section 16.5, routed at 118.26 MHz on grade 7 seed 1, limited by the
+arbiter's split register and take loop. Every counter group meets 133 MHz
+there with 4.16 ns or more to spare (DI) and 5.46 ns or more (CE).
+
+### 16.4 Checks
+
+`make tb-front` passed: seeds 1 and 7 of the front-end testbench, both
+planted testbench faults, the four raised marks and the window-unit
+testbench. The 122 result lines of seeds 1 and 7, with the seeds, regions,
+cycles and all five counters of every pass, are identical to those of
+c7a3dd2. `make lint` passed.
+
+The top-level short set (`make tb-top-short TBTOP_PAR=3 TBTOP_JOBS=3`)
+passed 60 of 60 runs on 7913545, with no failure outside the known misses,
+and all 30 planted harness faults were caught.
+
+### 16.5 Tried and withdrawn
+
+Two further changes were built, checked and timed, and then left out.
+
+| Change | Cost | Timing alone, grade 7 | Reason |
+|---|---|---|---|
+| window unit: `waiting == span` kept as a flag a cycle ahead, for the `rel` enable | 5 LUT4 and one flip-flop in each of the 64 units | `rel.CE` slack 1.92 to 1.11 ns (seed 1), 1.12 to 1.32 ns (seed 2), and 1.86 to 2.01 ns on grade 8 | no gain beyond placement noise, and the whole front end alone still failed `rel.CE` by 0.44 ns, now from the flag's own logic |
+| arbiter: ready vector set and cleared in place of a select, so `held` has no clock enable | 159 LUT4 | 130.89 and 124.39 MHz against 137.19 and 135.98 MHz with the enable | slower on both seeds |
+
+Both passed the front-end testbench with results identical to c7a3dd2, and
+the flag's assertion was seen to fire on a copy that counted a step too many.
+The `rel` enable still carries `qualify`, so it cannot come from one
+register without moving the release by a cycle.
+
+### 16.6 Not done
+
+- The whole design was not placed, so the gain on core_clk in the full
+  placement is not measured.
+- The take loop (`b_slots`, `held`) was not changed. It meets 133 MHz in
+  the arbiter alone on grade 7 after this change, but it fails by up to
+  0.85 ns in the whole front end alone, beside the split register, so the
+  whole-design groups of section 16.1 on it may remain.
+- Hold time was not checked, and only the seeds in the tables were run.
