@@ -719,7 +719,7 @@ is a single LUT net (named after a host signal it shares logic with) with
   `busy && !lanes_done` of the cycle before, masked in the start cycle, and
   `count_add` the five increments. The counters therefore count exactly the
   cycles they counted before and reach their final values one cycle after
-  the lanes finish, 33 or more cycles before `done`. The clear at the start
+  the lanes finish, at least 32 cycles before `done`. The clear at the start
   is unchanged, so the host's freeze guard of 16 cycles still covers it.
 
 The queue, the seeds, their cycles and the counts at the end of a pass are
@@ -752,10 +752,21 @@ around the buffers on the bank compare, so it is not a fix of that loop and
 may not hold in the whole design. yosys `stat` of the arbiter alone falls
 from 3,138 to 3,129 LUT4 and rises from 2,611 to 2,615 flip-flops.
 
-The whole front end alone, with these two changes and the withdrawn flag of
-section 16.5, routed at 118.26 MHz on grade 7 seed 1, limited by the
-arbiter's split register and take loop. Every counter group meets 133 MHz
-there with 4.16 ns or more to spare (DI) and 5.46 ns or more (CE).
+The whole front end alone was placed once on grade 7 seed 1 with the same
+commands (`UNIT=alz_front`), after with these two changes and the withdrawn
+flag of section 16.5. The table below gives the worst slack at 133 MHz.
+
+| Endpoint group | Before (c7a3dd2) | After |
+|---|---|---|
+| Fmax routed | 99.23 MHz | 118.26 MHz |
+| counters, CE | 2.99 ns | 5.46 ns |
+| counters, DI | 0.93 ns | 4.16 ns |
+| `bank_data.DI` | -1.01 ns | 0.80 ns |
+
+Before, the front end was limited by the arbiter's `out_count`, which
+starts at the testbench-side `seed_ready` port, and after by the split
+register and the take loop. The two placements differ widely, so only the
+counter and bank groups are compared here.
 
 ### 16.4 Checks
 
