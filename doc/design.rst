@@ -1049,6 +1049,16 @@ a SOFT_RESET leaves them running. ABORT also holds the lane FIFOs and the pass
 command FIFO in reset from a core_clk register, which reaches the sdram_clk end
 through the FIFO's own two-flop reset synchronizer.
 
+Every FIFO registers its empty and full flags. Each side keeps its pointer and
+the next pointer in Gray code, compares both with the synchronized pointer of
+the other side, and registers the result that its own read or write selects.
+The block RAM's read and write enables then see only the flag register and the
+handshake of their own side, never the pointer compare. A word becomes
+readable one read-clock cycle after its pointer leaves the synchronizer, and
+freed room shows one write-clock cycle after. Neither flag ever shows a word
+or room that is not there, and a side that reads or writes every cycle still
+moves one word per cycle.
+
 The receive, chunk-write and lane FIFOs are built with ``OUTPUT_REG`` set.
 Their block RAM read data passes through a second register in the fabric
 before the parser, the chunk mover or a lane sees it, because the block RAM
@@ -1068,19 +1078,20 @@ seed). The FIFO holds one word more again. The transmit FIFO's words go straight
 and the other FIFOs are built in LUT RAM, so they read as before.
 
 The lane FIFOs also register their write level (``LEVEL_REG``). The read
-pointer is converted from Gray code in one register and the level is formed
-in the next, so the conversion no longer reaches the chunk mover. The mover
-asks for a burst of 8 words while the level plus its words in flight is at
-most the depth less 20 (interface specification, section 7.2). The level
-passes the FIFO's register and the mover's input register, and the mover
-registers each beat before the write, so the sum misses the beats of the
-last three cycles. A room flag can also miss the burst taken two cycles
-before it. The worst case is therefore 492 + 8 + 8 + 3 = 511 words in a
-512-word FIFO, which leaves one word. The read pointer's own lag only
-overstates the level. The controller testbench stops on a beat that meets a
-full lane FIFO outside a reset. A build with a margin of 12 words fails
-there, but margins of 16 and 18 words pass, so the count above, not the
-run, shows the margin.
+pointer is converted from Gray code in one register and the level is formed in
+the next, so the conversion no longer reaches the chunk mover. The mover asks
+for a burst of 8 words while the level plus its words in flight is at most the
+depth less 20 (interface specification, section 7.2). The level passes the
+FIFO's register and the mover's input register, and the mover registers each
+beat before the write, so the sum misses the beats of the last three cycles. A
+room flag can also miss the burst taken two cycles before it. The worst case
+is therefore 492 + 8 + 8 + 3 = 511 words in a 512-word FIFO, which leaves one
+word. The read pointer's own lag only overstates the level, and the full flag
+compares with a read pointer no older than the level's, so a mover inside its
+margin never meets it. The controller testbench stops on a beat that meets a
+full lane FIFO outside a reset. A build with a margin of 12 words fails there,
+but margins of 16 and 18 words pass, so the count above, not the run, shows
+the margin.
 
 =======================  ==============  ==============  =======================
 Crossing                 From            To              Cell

@@ -52,10 +52,14 @@ module alz_async_fifo #(
 
   logic [A:0] wr_bin;
   logic [A:0] wr_gray;
+  logic [A:0] wr_gray_next;
   logic [A:0] rd_gray_at_wr;
+  logic [A:0] full_gray;
   logic       full;
+  logic       write;
   logic [A:0] rd_bin;
   logic [A:0] rd_gray;
+  logic [A:0] rd_gray_next;
   logic [A:0] wr_gray_at_rd;
   logic       empty;
   logic       load;
@@ -66,8 +70,22 @@ module alz_async_fifo #(
     .clk(wr_clk), .rst(wr_hold), .async_in(rd_gray), .sync_out(rd_gray_at_wr)
   );
 
-  assign full     = wr_gray == {~rd_gray_at_wr[A:A-1], rd_gray_at_wr[A-2:0]};
+  // Full flag
+  // The flag is registered for the present and the next write pointer, so
+  // the write enable gates the writer's valid with registers alone. A read
+  // reaches the flag one cycle after the synchronizer, which only delays room.
+  assign full_gray = {~rd_gray_at_wr[A:A-1], rd_gray_at_wr[A-2:0]};
+
   assign wr_ready = !full && !wr_hold;
+  assign write    = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk or posedge wr_hold)
+    if (wr_hold)
+      full <= 1'b0;
+    else if (write)
+      full <= wr_gray_next == full_gray;
+    else
+      full <= wr_gray == full_gray;
 
   if (LEVEL_REG) begin : g_level_reg
     // The read pointer is converted to binary in one register and the level
@@ -89,7 +107,7 @@ module alz_async_fifo #(
   end
 
   always_ff @(posedge wr_clk)
-    if (wr_valid && wr_ready)
+    if (write)
       mem[wr_bin[A-1:0]] <= wr_data;
 
 `ifndef SYNTHESIS
@@ -102,11 +120,13 @@ module alz_async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_hold)
     if (wr_hold) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_valid && wr_ready) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_gray_next <= to_gray((A + 1)'(1));
+    end else if (write) begin
+      wr_bin       <= wr_bin + 1'b1;
+      wr_gray      <= wr_gray_next;
+      wr_gray_next <= to_gray(wr_bin + (A + 1)'(2));
     end
 
   // Read side
@@ -114,15 +134,27 @@ module alz_async_fifo #(
     .clk(rd_clk), .rst(rd_hold), .async_in(wr_gray), .sync_out(wr_gray_at_rd)
   );
 
-  assign empty = rd_gray == wr_gray_at_rd;
+  // Empty flag
+  // Registered as the full flag, so the block RAM read enable no longer
+  // waits for the pointer compare. A write becomes readable one cycle after
+  // the synchronizer.
+  always_ff @(posedge rd_clk or posedge rd_hold)
+    if (rd_hold)
+      empty <= 1'b1;
+    else if (load)
+      empty <= rd_gray_next == wr_gray_at_rd;
+    else
+      empty <= rd_gray == wr_gray_at_rd;
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
+      rd_bin       <= '0;
+      rd_gray      <= '0;
+      rd_gray_next <= to_gray((A + 1)'(1));
     end else if (load) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+      rd_bin       <= rd_bin + 1'b1;
+      rd_gray      <= rd_gray_next;
+      rd_gray_next <= to_gray(rd_bin + (A + 1)'(2));
     end
 
   if (OUTPUT_REG && SKID) begin : g_skid

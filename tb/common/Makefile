@@ -58,7 +58,7 @@ fifo-sim: $(foreach c,$(FIFO_CONFIGS),$(FIFO_BUILD)/$(c)/tb_async_fifo)
 # ----------------------------------------------------------------------------
 # Each fault replaces one line in a copy of the FIFO. The line must occur
 # exactly once, and the run must stop with the fault's own message.
-FIFO_FAULTS := hold direct rate reset skid skid-rate
+FIFO_FAULTS := hold direct rate reset skid skid-rate empty-flag full-flag
 
 fault_hold_config   := d4_r1
 fault_hold_line     := assign advance = ram_valid && (!rd_valid || rd_ready);
@@ -89,6 +89,16 @@ fault_reset_config  := d4_r1
 fault_reset_line    := assign wr_ready = !full && !wr_hold;
 fault_reset_plant   := assign wr_ready = !full;
 fault_reset_message := write side ready while its domain is in reset
+
+fault_empty-flag_config  := d4_r1
+fault_empty-flag_line    := empty <= rd_gray_next == wr_gray_at_rd;
+fault_empty-flag_plant   := empty <= rd_gray == wr_gray_at_rd;
+fault_empty-flag_message := read word 00000000 that was never written
+
+fault_full-flag_config  := d4_r1
+fault_full-flag_line    := full <= wr_gray_next == full_gray;
+fault_full-flag_plant   := full <= wr_gray == full_gray;
+fault_full-flag_message := write level 17 above the depth
 
 PLANT := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
          count = text.count(sys.argv[2]); \
