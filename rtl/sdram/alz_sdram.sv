@@ -361,7 +361,6 @@ module alz_sdram
   // Write data stays in the gather buffer until the controller takes it
   assign req_data     = gather_data;
   assign host_ready   = ready && !head_valid;
-  assign gather_full  = gather_fill == 8'hFF;
   assign head_accept  = head_checked && !head_mark && !gather_full && (!gather_any || head_match) &&
                         !(req_valid && req_write);
   assign head_apply   = head_checked && head_mark && mark_ready;
@@ -403,12 +402,15 @@ module alz_sdram
     if (rst_mover) begin
       gather_any  <= 1'b0;
       gather_fill <= '0;
+      gather_full <= 1'b0;
     end else if (gather_take) begin
       gather_any  <= 1'b0;
       gather_fill <= '0;
+      gather_full <= 1'b0;
     end else if (head_accept) begin
       gather_any                     <= 1'b1;
       gather_fill[head.address[2:0]] <= 1'b1;
+      gather_full                    <= (gather_fill | (8'(1) << head.address[2:0])) == 8'hFF;
     end
   end
 

@@ -214,7 +214,6 @@ module alz_sdram_ctrl #(
 
   assign req_ready  = state == S_RUN && !cur_valid && refresh_owed == '0;
   assign take       = req_valid && req_ready;
-  assign ready      = state == S_RUN || state == S_RFSH_PRE || state == S_RFSH;
   assign write_busy = cur_valid && cur_write;
   assign write_beat = cur_valid && cur_write && (issue_col || cur_phase == P_DATA);
 
@@ -282,6 +281,15 @@ module alz_sdram_ctrl #(
       endcase
     end
   end
+
+  // Run, refresh precharge and refresh are left only by a reset, so ready is
+  // a register set with the move to the run state. It reaches the chunk-write
+  // FIFO's block RAM read enable across the die.
+  always_ff @(posedge clk)
+    if (rst)
+      ready <= 1'b0;
+    else if (state == S_INIT_MRS && issue_mrs)
+      ready <= 1'b1;
 
   // The device keeps its mode and contents across a domain reset, so only the
   // power-on reset sends the controller back through the full power-up wait.
