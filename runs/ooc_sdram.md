@@ -185,3 +185,111 @@ and 185.70 MHz on grade 7 without and with `LEVEL_REG`, and 202.68 and
 not timed, so these runs show only that the level register costs the write
 side nothing. The level's path into the mover is timed in the whole design
 only, which was not run, and seed 3 was not run.
+
+## Registered FIFO flags, ready and the gather full flag, grade 7
+
+Attempt Z2 (9972e48) missed sdram_clk on grade 7 by 0.12 % (133.17 MHz on
+seed 4). The path ran from the chunk-write FIFO's read Gray pointer through
+the empty compare and the output register's load into the block RAM's read
+enable across the die. On seed 3 a lane FIFO's write Gray pointer ran through
+the full compare into the block RAM's write address in the same way.
+
+    Z2 grade 7 seed 4: host_write_fifo.rd_gray -> 5 LUTs -> load -> host_write_fifo.mem CEB
+       1.80 ns logic, 5.71 ns routing (2.88 ns on the last net)
+    Z2 grade 7 seed 3: lane_fifo[1].words.wr_gray -> 4 LUTs -> lane_fifo[1].words.mem ADA3
+       1.73 ns logic, 5.99 ns routing
+
+Three changes followed.
+
+1. `alz_async_fifo` registers its empty and full flags (design description,
+   section 5.2). Each side keeps its next Gray pointer in a register, and the
+   flag is registered for the present or the next pointer as its own read or
+   write selects. A word becomes readable, and freed room shows, one cycle
+   later. The rate stays one word per cycle (b8bc11a).
+2. The controller's `ready` is a register, set with the move to the run
+   state. The run, refresh precharge and refresh states are left only by a
+   reset, so it equals the former state decode in every cycle. It reaches
+   the chunk-write FIFO's read enable through the host ready.
+3. The gather buffer's full flag is registered with the fill bit that the
+   accept adds. This takes the eight-bit compare out of the accept that
+   enables the gather data, which limited the unit on grade 7 once the
+   netlist changed (172.56 and 175.62 MHz on seeds 1 and 2 with step 2
+   alone). Steps 2 and 3 are in 487f6c2.
+
+The FIFO alone was synthesized in the two settings that carry sdram_clk
+block RAM paths, the chunk-write FIFO (`-G WIDTH=58 -G DEPTH_LOG2=9 -G
+OUTPUT_REG=1`, read on sdram_clk) and the lane FIFO (`-G WIDTH=32 -G
+DEPTH_LOG2=9 -G OUTPUT_REG=1 -G SKID=1 -G LEVEL_REG=1`, written on
+sdram_clk), and routed with
+
+    yosys -p "read_slang rtl/common/alz_reset_sync.sv rtl/common/alz_sync.sv \
+      rtl/common/alz_async_fifo.sv --top alz_async_fifo PARAMETERS; \
+      synth_ecp5 -top alz_async_fifo -json fifo.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --freq 178 --threads 1 \
+      --json fifo.json --seed S --detailed-timing-report --report report.json
+
+The table gives both clocks' Fmax and the latest arrival at the block RAM's
+read enable (CEB) and write address (ADA), read from the detailed report.
+
+| FIFO, grade, seed | RTL     | wr_clk     | rd_clk     | CEB arrival | ADA arrival |
+|-------------------|---------|------------|------------|-------------|-------------|
+| chunk-write, 7, 1 | c7a3dd2 | 166.94 MHz | 163.48 MHz | 5.26 ns     | 5.76 ns     |
+| chunk-write, 7, 1 | b8bc11a | 268.96 MHz | 166.83 MHz | 3.18 ns     | 2.69 ns     |
+| chunk-write, 7, 2 | c7a3dd2 | 176.96 MHz | 166.83 MHz | 5.28 ns     | 5.43 ns     |
+| chunk-write, 7, 2 | b8bc11a | 264.34 MHz | 167.67 MHz | 2.80 ns     | 2.88 ns     |
+| chunk-write, 8, 1 | c7a3dd2 | 212.81 MHz | 196.23 MHz | 4.48 ns     | 4.50 ns     |
+| chunk-write, 8, 1 | b8bc11a | 313.77 MHz | 197.01 MHz | 2.53 ns     | 2.98 ns     |
+| lane, 7, 1        | c7a3dd2 | 185.70 MHz | 136.97 MHz | 4.61 ns     | 5.16 ns     |
+| lane, 7, 1        | b8bc11a | 251.38 MHz | 136.41 MHz | 3.08 ns     | 3.32 ns     |
+| lane, 8, 1        | c7a3dd2 | 224.06 MHz | 158.60 MHz | 4.20 ns     | 4.26 ns     |
+| lane, 8, 1        | b8bc11a | 304.88 MHz | 160.05 MHz | 2.44 ns     | 2.74 ns     |
+
+The read clock stays below 178 MHz in every run. Its path is the block RAM's
+own output (5.05 ns from the clock on grade 7) into the output register,
+which neither RTL changes. The chunk-write FIFO reads on sdram_clk (7.50 ns),
+which that path meets by about 1.4 ns out of context, and the lane FIFO reads on core_clk. Out of
+context the reader's ready is a port, so the host ready's LUT ahead of the
+read enable is timed only in the whole design.
+
+    c7a3dd2, chunk-write, grade 7, seed 1: mem DOB7 -> g_output_reg.ram_word -> rd_data
+       5.05 ns logic, 0.95 ns routing
+
+The SDRAM unit was routed with the commands of the section above on grade 7,
+seeds 1 and 2, and on grade 8, seed 1. A grade 7 run of c7a3dd2 gave
+exactly the 77a32e3 figures of the section above, so its grade 8 figure is
+taken from there and was not routed again.
+
+| alz_sdram RTL | Grade 8, seed 1 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|
+| c7a3dd2 | 211.60 | 184.81 | 181.06 |
+| ready registered (step 2 only, not committed) | not run | 172.56 | 175.62 |
+| 487f6c2 | 188.96 | 197.12 | 193.61 |
+
+All three runs of 487f6c2 meet 178 MHz, grade 7 by 9 to 11 %. Grade 8
+seed 1 fell from 211.60 to 188.96 MHz on a gather take into the fill
+register's reset, a placement that grade 8 seed 2 was not run to compare.
+
+    487f6c2, grade 7, seed 1: ctrl.issue_prea -> ctrl.timer[0], 1.44 ns logic, 3.63 ns routing
+    487f6c2, grade 8, seed 1: gather_any -> gather_fill LSR, 1.40 ns logic, 3.89 ns routing
+
+The unit takes 1,060 LUT4, 187 CCU2C and 1,455 TRELLIS_FF (yosys `stat`),
+against 1,047, 187 and 1,453 before.
+
+`make tb-fifo` passes every configuration on seeds 1 to 3, and each of its
+eight planted faults fails with its own message. Two of them are new: a flag
+registered for the present pointer where the next one is due reads a word
+that was never written, or writes a seventeenth word into a 16-word FIFO.
+`make tb-sdram` passes on 487f6c2, its bad builds and the corrupted run fail
+with their own messages as before, and the unthrottled run still delivers
+80.95 Mwords/s to both lanes. A copy of the unit that checks in every cycle
+that `ready` equals the state decode and the full flag equals the fill
+compare ran `tb_sdram +seed=1` without a mismatch. Planted wrong set
+conditions for either register stop that copy at the first mismatch, but the
+plain testbench passes with a full flag stuck low, because the flag then only
+delays a flush. `make tb-host` passed on b8bc11a, and `make lint` on 487f6c2.
+
+The whole design was not routed, so the gain on the paths of attempt Z2 is
+expected, not measured. The chunk-write FIFO's read enable still takes the
+host ready (`ready` and the head register) through a LUT, which only a
+whole-design run times. Grade 8 seed 2 was not routed for the unit or the
+FIFO.
