@@ -1049,15 +1049,17 @@ a SOFT_RESET leaves them running. ABORT also holds the lane FIFOs and the pass
 command FIFO in reset from a core_clk register, which reaches the sdram_clk end
 through the FIFO's own two-flop reset synchronizer.
 
-Every FIFO registers its empty and full flags. Each side keeps its pointer and
-the next pointer in Gray code, compares both with the synchronized pointer of
-the other side, and registers the result that its own read or write selects.
-The block RAM's read and write enables then see only the flag register and the
-handshake of their own side, never the pointer compare. A word becomes
-readable one read-clock cycle after its pointer leaves the synchronizer, and
-freed room shows one write-clock cycle after. Neither flag ever shows a word
-or room that is not there, and a side that reads or writes every cycle still
-moves one word per cycle.
+The block RAM FIFOs (receive, transmit, lane and chunk-write) register their
+empty and full flags. Each side keeps its pointer and the next pointer in Gray
+code, compares both with the synchronized pointer of the other side, and
+registers the result that its own read or write selects. The block RAM's read
+and write enables then see only the flag register and the handshake of their
+own side, never the pointer compare. A word becomes readable one read-clock
+cycle after its pointer leaves the synchronizer, and freed room shows one
+write-clock cycle after. Neither flag ever shows a word or room that is not
+there, and a side that reads or writes every cycle still moves one word per
+cycle. The LUT RAM FIFOs compare the pointers directly, because the
+extension's fetch and report round trips through them set its rate.
 
 The receive, chunk-write and lane FIFOs are built with ``OUTPUT_REG`` set.
 Their block RAM read data passes through a second register in the fabric

@@ -6,7 +6,8 @@ module alz_async_fifo #(
   parameter int DEPTH_LOG2 = 4,
   parameter bit OUTPUT_REG = 1'b0,
   parameter bit SKID       = 1'b0,
-  parameter bit LEVEL_REG  = 1'b0
+  parameter bit LEVEL_REG  = 1'b0,
+  parameter bit FLAG_REG   = DEPTH_LOG2 >= 9
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -71,21 +72,28 @@ module alz_async_fifo #(
   );
 
   // Full flag
-  // The flag is registered for the present and the next write pointer, so
-  // the write enable gates the writer's valid with registers alone. A read
-  // reaches the flag one cycle after the synchronizer, which only delays room.
+  // A block RAM FIFO registers the flag for the present and the next write
+  // pointer, so the write enable that crosses to the block RAM gates the
+  // writer's valid with registers alone. A read then reaches the flag one
+  // cycle after the synchronizer, which only delays room. The small LUT RAM
+  // FIFOs keep the direct compare, because the extension's fetch and report
+  // round trips through them set its rate.
   assign full_gray = {~rd_gray_at_wr[A:A-1], rd_gray_at_wr[A-2:0]};
 
   assign wr_ready = !full && !wr_hold;
   assign write    = wr_valid && wr_ready;
 
-  always_ff @(posedge wr_clk or posedge wr_hold)
-    if (wr_hold)
-      full <= 1'b0;
-    else if (write)
-      full <= wr_gray_next == full_gray;
-    else
-      full <= wr_gray == full_gray;
+  if (FLAG_REG) begin : g_full_reg
+    always_ff @(posedge wr_clk or posedge wr_hold)
+      if (wr_hold)
+        full <= 1'b0;
+      else if (write)
+        full <= wr_gray_next == full_gray;
+      else
+        full <= wr_gray == full_gray;
+  end else begin : g_full
+    assign full = wr_gray == full_gray;
+  end
 
   if (LEVEL_REG) begin : g_level_reg
     // The read pointer is converted to binary in one register and the level
@@ -136,15 +144,19 @@ module alz_async_fifo #(
 
   // Empty flag
   // Registered as the full flag, so the block RAM read enable no longer
-  // waits for the pointer compare. A write becomes readable one cycle after
-  // the synchronizer.
-  always_ff @(posedge rd_clk or posedge rd_hold)
-    if (rd_hold)
-      empty <= 1'b1;
-    else if (load)
-      empty <= rd_gray_next == wr_gray_at_rd;
-    else
-      empty <= rd_gray == wr_gray_at_rd;
+  // waits for the pointer compare. A write then becomes readable one cycle
+  // after the synchronizer.
+  if (FLAG_REG) begin : g_empty_reg
+    always_ff @(posedge rd_clk or posedge rd_hold)
+      if (rd_hold)
+        empty <= 1'b1;
+      else if (load)
+        empty <= rd_gray_next == wr_gray_at_rd;
+      else
+        empty <= rd_gray == wr_gray_at_rd;
+  end else begin : g_empty
+    assign empty = rd_gray == wr_gray_at_rd;
+  end
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin

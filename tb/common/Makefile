@@ -90,15 +90,15 @@ fault_reset_line    := assign wr_ready = !full && !wr_hold;
 fault_reset_plant   := assign wr_ready = !full;
 fault_reset_message := write side ready while its domain is in reset
 
-fault_empty-flag_config  := d4_r1
+fault_empty-flag_config  := d9_r1
 fault_empty-flag_line    := empty <= rd_gray_next == wr_gray_at_rd;
 fault_empty-flag_plant   := empty <= rd_gray == wr_gray_at_rd;
 fault_empty-flag_message := read word 00000000 that was never written
 
-fault_full-flag_config  := d4_r1
+fault_full-flag_config  := d9_r1
 fault_full-flag_line    := full <= wr_gray_next == full_gray;
 fault_full-flag_plant   := full <= wr_gray == full_gray;
-fault_full-flag_message := write level 17 above the depth
+fault_full-flag_message := write level 513 above the depth
 
 PLANT := python3 -c 'import sys; text = open(sys.argv[1]).read(); \
          count = text.count(sys.argv[2]); \
