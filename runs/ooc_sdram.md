@@ -278,7 +278,7 @@ against 1,047, 187 and 1,453 before.
 `make tb-fifo` passes every configuration on seeds 1 to 3, and each of its
 eight planted faults fails with its own message. Two of them are new: a flag
 registered for the present pointer where the next one is due reads a word
-that was never written, or writes a seventeenth word into a 16-word FIFO.
+that was never written, or writes a 513th word into a 512-word FIFO.
 `make tb-sdram` passes on 487f6c2, its bad builds and the corrupted run fail
 with their own messages as before, and the unthrottled run still delivers
 80.95 Mwords/s to both lanes. A copy of the unit that checks in every cycle
@@ -287,6 +287,22 @@ compare ran `tb_sdram +seed=1` without a mismatch. Planted wrong set
 conditions for either register stop that copy at the first mismatch, but the
 plain testbench passes with a full flag stuck low, because the flag then only
 delays a flush. `make tb-host` passed on b8bc11a, and `make lint` on 487f6c2.
+
+The short top-level set passed on 487f6c2 (45 runs, 60 tests, 30 planted
+harness faults caught), but its freeze_marks run (polya_short) took 302,479
+core cycles for the pass, against 297,889 in the same test on sibling
+branches that leave the FIFO as it was (c7a3dd2 itself was not run), with
+270,265 freeze cycles against 265,707, nearly all at the hit queue. The
+likely cause is the extra cycle in the small FIFOs that carry the extension's
+issues, fetches and reports, because those round trips set the extension's
+rate. The flags are therefore registered only in the block RAM FIFOs
+(`FLAG_REG`, on for a depth of 512), whose enables were the paths above
+(8d3b84c). On 8d3b84c the short top-level set passes again (45 runs, 60
+tests, 30 planted harness faults caught), the pass takes 297,103 core cycles
+with 264,949 freeze cycles, `make tb-sdram` again delivers 80.95 Mwords/s to
+both lanes, and `make tb-fifo`, `make tb-host` and `make lint` pass. The two
+new planted faults now use the 512-word build. The out-of-context figures
+above hold for the depth-512 settings, whose logic is unchanged.
 
 The whole design was not routed, so the gain on the paths of attempt Z2 is
 expected, not measured. The chunk-write FIFO's read enable still takes the
