@@ -254,9 +254,10 @@ RELEASE := $(BUILD)/release
 LONG    := clustered clustered-slow heavy homology-2k homology-8k
 GRADES  := 8 7
 
-# Eight place-and-route runs on one thread each and seven one-process
-# simulation steps fill the 15 cores.
-RELEASE_JOBS := 9
+# Every step has a job slot of its own, so that the simulations, which
+# start before synthesis ends, never hold back a grade's four seeds. At
+# their peak eight place-and-route runs and nine simulations share 15 cores.
+RELEASE_JOBS := 11
 
 release_lint      := $(MAKE) lint
 release_pins      := $(MAKE) pins
