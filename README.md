@@ -103,16 +103,16 @@ above its clock. The commit of each figure is given in its record.
 
 | Unit | Clock | Aim | Grade 8 (MHz) | Grade 7 (MHz) | Status | Record |
 |---|---|---|---|---|---|---|
-| Front end, whole | 100 MHz | 133 MHz | 126.81 (seed 1, register trees, 85cfbb7) | 106.13 (seed 1, 85cfbb7); 98.90 on 8b5d688 | missed on both grades | `runs/ooc_front.md` section 14 |
-| Arbiter alone | 100 MHz | 133 MHz | 135.21, 136.15 (8b999e3) | 125.64, 123.58 (8b999e3); 117.86, 122.38 before | missed on grade 7 | `runs/ooc_front.md` section 15 |
+| Front end, whole | 100 MHz | 133 MHz | 126.81 (seed 1, register trees, 85cfbb7) | 118.26 (seed 1, 7913545); 99.23 on c7a3dd2 | missed on both grades | `runs/ooc_front.md` sections 14 and 16 |
+| Arbiter alone | 100 MHz | 133 MHz | 149.90 (seed 1, 7913545) | 137.19, 135.98 (7913545); 126.95, 121.71 before | met | `runs/ooc_front.md` section 16 |
 | Window unit | 100 MHz | 133 MHz | 178.19, 188.11 | 156.54, 161.84 | met | `runs/ooc_front.md` section 15 |
-| Dispatcher | 100 MHz | 133 MHz | 139.33 (seed 1, 6d3c84d) | 132.84, 129.35 (fe52dba); 124.27, 122.73 before | missed on grade 7 by 0.1 and 2.8 % | `runs/ooc_dispatch.md` sections 8 and 9 |
-| Formatter | 100 MHz | 133 MHz | 171.67, 168.98 (d2d2f32) | 150.88, 147.25 (d760a7c) | met | `runs/core_paths.md` sections 9 and 10 |
+| Dispatcher | 100 MHz | 133 MHz | 151.42 (seed 1, 183ddab) | 123.69, 129.99, 127.18 (seeds 1 to 3, 9f64665); 132.84, 129.35 on fe52dba | missed on grade 7 | `runs/ooc_dispatch.md` section 10 |
+| Formatter | 100 MHz | 133 MHz | 168.83 (seed 1, bfc66ef) | 152.98, 150.24 (bfc66ef) | met | `runs/ooc_dispatch.md` section 10 |
 | X-drop unit | 75 MHz | 100 MHz | 180.54, 181.55 (9478032) | 152.02, 155.40 (9478032) | met | `runs/clustered_stall.md` |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4) | 115.59, 113.42, 113.97 (run r4) | met | `runs/ooc_ext.md` section 9 |
-| Query loader | 100 MHz | 133 MHz | 160.21, 161.52 (a74e9f9) | 136.39, 134.86 (a74e9f9) | met | `runs/ooc_loader.md` section 6 |
-| SDRAM controller and mover | 133.33 MHz | 178 MHz | 211.60, 190.08 (77a32e3) | 184.81, 181.06 (77a32e3) | met | `runs/ooc_sdram.md` |
-| Host parser and registers | 100 MHz | 133 MHz | 162.02, 169.29 (a74e9f9) | 134.43, 146.48 (a74e9f9) | met | `runs/ooc_host.md` |
+| Query loader | 100 MHz | 133 MHz | 166.61 (seed 1, 51eadd6) | 143.45, 154.51 (51eadd6); 136.39, 134.86 before | met | `runs/ooc_loader.md` section 7 |
+| SDRAM controller and mover | 133.33 MHz | 178 MHz | 188.96 (seed 1, 487f6c2); 211.60, 190.08 before | 197.12, 193.61 (487f6c2); 184.81, 181.06 before | met | `runs/ooc_sdram.md` |
+| Host parser and registers | 100 MHz | 133 MHz | 163.00 (seed 1, e3684ce) | 141.00, 138.35 (e3684ce); 134.43, 146.48 before | met | `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | not run | met on grade 8 | `runs/ooc_host.md` |
 
 ### Whole design
@@ -221,17 +221,18 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    the device, against the plan's 70 %. The window unit's early compare was
    withdrawn because it cost about 2,400 LUT equivalents
    (`runs/ooc_front.md` section 15.6).
-7. **Units alone below their aim on grade 7.** The front end reaches 106.13
-   MHz on grade 7 and 126.81 MHz on grade 8 (seed 1 only, against 133 MHz,
-   `runs/ooc_front.md` section 14), limited by a window test and the start
-   clear line. The arbiter alone reaches 125.64 and 123.58 MHz on grade 7,
-   limited by its take loop and the pair fields read from the log RAM
-   (section 15). The dispatcher reaches 132.84 and 129.35 MHz on grade 7,
-   limited by the lowest-unit pick and the unit refill count
-   (`runs/ooc_dispatch.md` section 9). The path survey reads that run's
-   report as agreeing on no failing group, but its latest arrival (7.435 ns)
-   differs from nextpnr's (7.528 ns) because the report leaves out the
-   `pick_unit` reset endpoint, so the survey fails there as it must.
+7. **Units alone below their aim on grade 7.** The front end reaches 118.26
+   MHz on grade 7 (seed 1 of 7913545, 99.23 on c7a3dd2) and 126.81 MHz on
+   grade 8 (85cfbb7) against 133 MHz, limited by the arbiter's take loop
+   (`held` enable and the pair fields, `runs/ooc_front.md` section 16),
+   which is unchanged, and the window unit's release enable, which cannot
+   come from one register without moving the release by a cycle. The
+   arbiter alone now meets 133 MHz (137.19 and 135.98 MHz). The dispatcher
+   reaches 123.69 to 129.99 MHz on grade 7 over three seeds of 9f64665,
+   within the 12 MHz spread that one netlist shows over placements, limited
+   by the feed read pointer through the queue RAM into the diagonal table's
+   bank read reset and, on one seed, by the wait buffer's bound compare
+   (`runs/ooc_dispatch.md` section 10).
 8. **Extensions fetch 3.35 blocks each at the densest load.** The clustered
    densest load stalled on extension fetches until the X-drop units ramped
    their block look-ahead (9478032, `runs/clustered_stall.md`). The
