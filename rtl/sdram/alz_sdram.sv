@@ -132,11 +132,15 @@ module alz_sdram
   // --------------------------------------------------------------------------
   // Reset copies
   // --------------------------------------------------------------------------
-  // The domain reset comes from the sequencer across the die. Each half takes
-  // its own kept copy, set with rst and released one cycle after it, still
-  // ahead of the FIFO ends, which release two cycles after rst.
+  // The domain and power-on resets come from the sequencer across the die.
+  // Each half takes its own kept copy of both, set with the reset and
+  // released one cycle after it, still ahead of the FIFO ends, which release
+  // three cycles after rst. Synthesis merges registers with equal inputs, so
+  // every copy is a process of its own with keep.
   logic rst_ctrl;
   logic rst_mover;
+  logic por_ctrl;
+  logic por_mover;
 
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) rst_ctrl <= 1'b1;
@@ -145,6 +149,14 @@ module alz_sdram
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) rst_mover <= 1'b1;
     else     rst_mover <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk or posedge por)
+    if (por) por_ctrl <= 1'b1;
+    else     por_ctrl <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk or posedge por)
+    if (por) por_mover <= 1'b1;
+    else     por_mover <= 1'b0;
 
   // --------------------------------------------------------------------------
   // Controller
@@ -178,7 +190,7 @@ module alz_sdram
     .POWERUP_CYCLES (POWERUP_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES)
   ) ctrl (
-    .clk, .por, .rst(rst_ctrl),
+    .clk, .por(por_ctrl), .rst(rst_ctrl),
     .req_valid, .req_ready, .req_write, .req_bank, .req_row, .req_group,
     .req_mask, .req_data, .req_tag,
     .ret_valid, .ret_beat, .ret_data, .ret_tag,
@@ -279,7 +291,7 @@ module alz_sdram
   // The scanned buffer survives a domain reset, because the frozen pass keeps
   // its extensions running and their fetches must still read that buffer.
   always_ff @(posedge clk)
-    if (por)
+    if (por_mover)
       scan_buffer <= 1'b0;
     else if (pass_take)
       scan_buffer <= pass.buffer;
@@ -466,7 +478,7 @@ module alz_sdram
     frame_complete <= frame_words == head_words;
 
   always_ff @(posedge clk) begin
-    if (por) begin
+    if (por_mover) begin
       committed_a   <= '0;
       committed_b   <= '0;
       commit_toggle <= 1'b0;

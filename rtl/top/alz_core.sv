@@ -89,6 +89,28 @@ module alz_core
   assign {hold_formatter, hold_fifos, hold_dispatch, hold_front}  = hold_copy;
 
   // --------------------------------------------------------------------------
+  // SDRAM reset copies
+  // --------------------------------------------------------------------------
+  // The SDRAM domain's resets leave the sequencer across the die from the
+  // FIFO ends and the abort clear that they reset. Each group takes its own
+  // kept copy, set with the reset and released one cycle after it.
+  logic sdram_rst_fifos;
+  logic sdram_rst_fetch;
+  logic sdram_por_abort;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) sdram_rst_fifos <= 1'b1;
+    else           sdram_rst_fifos <= 1'b0;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) sdram_rst_fetch <= 1'b1;
+    else           sdram_rst_fetch <= 1'b0;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_por)
+    if (sdram_por) sdram_por_abort <= 1'b1;
+    else           sdram_por_abort <= 1'b0;
+
+  // --------------------------------------------------------------------------
   // Domain status seen from the core
   // --------------------------------------------------------------------------
   logic bridge_down_core;
@@ -550,7 +572,7 @@ module alz_core
     // covers its lag (design description, section 5.2).
     alz_async_fifo #(.WIDTH(32), .DEPTH_LOG2(LANE_DEPTH_LOG2), .OUTPUT_REG(1'b1), .SKID(1'b1),
                      .LEVEL_REG(1'b1)) words (
-      .wr_clk(sdram_clk), .wr_rst(sdram_rst),
+      .wr_clk(sdram_clk), .wr_rst(sdram_rst_fifos),
       .wr_valid(lane_fill_valid[lane]), .wr_data(lane_fill_data[lane]),
       .wr_ready(), .wr_level(lane_fill_level[lane]),
       .rd_clk(core_clk), .rd_rst(hold_fifos),
@@ -815,12 +837,12 @@ module alz_core
   alz_async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH_LOG2(4)) fetch_request_fifo (
     .wr_clk(ext_clk), .wr_rst(ext_rst),
     .wr_valid(fetch_req_valid), .wr_data(fetch_req), .wr_ready(fetch_req_ready), .wr_level(),
-    .rd_clk(sdram_clk), .rd_rst(sdram_rst),
+    .rd_clk(sdram_clk), .rd_rst(sdram_rst_fetch),
     .rd_valid(sdram_fetch_req_valid), .rd_data(sdram_fetch_req), .rd_ready(sdram_fetch_req_ready)
   );
 
   alz_async_fifo #(.WIDTH($bits(fetch_data_t)), .DEPTH_LOG2(FETCH_DEPTH_LOG2)) fetch_data_fifo (
-    .wr_clk(sdram_clk), .wr_rst(sdram_rst),
+    .wr_clk(sdram_clk), .wr_rst(sdram_rst_fetch),
     .wr_valid(sdram_fetch_valid), .wr_data(sdram_fetch_data), .wr_ready(),
     .wr_level(sdram_fetch_level),
     .rd_clk(ext_clk), .rd_rst(ext_rst),
@@ -879,7 +901,7 @@ module alz_core
   alz_async_fifo #(.WIDTH(96), .DEPTH_LOG2(2)) pass_fifo (
     .wr_clk(core_clk), .wr_rst(hold_fifos),
     .wr_valid(start_mover || restart_send), .wr_data(pass_cmd_core), .wr_ready(pass_cmd_space), .wr_level(),
-    .rd_clk(sdram_clk), .rd_rst(sdram_rst),
+    .rd_clk(sdram_clk), .rd_rst(sdram_rst_fifos),
     .rd_valid(pass_cmd_valid), .rd_data(pass_cmd), .rd_ready(pass_cmd_ready)
   );
 
@@ -887,7 +909,7 @@ module alz_core
     .wr_clk(core_clk), .wr_rst(reset_host),
     .wr_valid(chunk_valid), .wr_data({chunk_kind, chunk_buffer, chunk_address[22:0], chunk_data}),
     .wr_ready(chunk_ready), .wr_level(),
-    .rd_clk(sdram_clk), .rd_rst(sdram_rst),
+    .rd_clk(sdram_clk), .rd_rst(sdram_rst_fifos),
     .rd_valid(host_entry_valid), .rd_data(host_entry), .rd_ready(host_entry_ready)
   );
 
@@ -959,11 +981,11 @@ module alz_core
     end
 
   alz_sync abort_clear_sync (
-    .clk(sdram_clk), .rst(sdram_por), .async_in(abort_clear_request), .sync_out(abort_clear_sdram)
+    .clk(sdram_clk), .rst(sdram_por_abort), .async_in(abort_clear_request), .sync_out(abort_clear_sdram)
   );
 
   always_ff @(posedge sdram_clk)
-    if (sdram_por)
+    if (sdram_por_abort)
       abort_clear_ack <= 1'b0;
     else
       abort_clear_ack <= abort_clear_sdram;
