@@ -994,15 +994,26 @@ module alz_dispatch
 
   // A write that need not wait for the HSP register is known a cycle
   // ahead, so the formatter's hsp_ready is the only late input of the table
-  // write, one gate from its flip-flop.
+  // write, one gate from its flip-flop. write_lane, a merge cycle whose
+  // write waits for the HSP register, is set from a flag formed at the
+  // completion start and held while the register stays full, so neither the
+  // state decode nor the report fields reach its input. A fault is left out
+  // of it because write_free covers that write.
+  logic [LANES-1:0] write_live;
   logic [LANES-1:0] write_lane;
   logic [LANES-1:0] write_free;
   logic             hsp_full_next;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      write_lane[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
-                       && !done_superseded;
+      if (flush) begin
+        write_live[lane] <= 1'b0;
+        write_lane[lane] <= 1'b0;
+      end else begin
+        write_live[lane] <= completion_start && pending_lane == 1'(lane) && !pending_report.fault
+                         && !entry_superseded[pending_report.unit];
+        write_lane[lane] <= write_live[lane] || (write_lane[lane] && hsp_full && !hsp_ready);
+      end
       write_free[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
                        && !done_superseded && (done_fault || !hsp_full_next);
       if (flush)
