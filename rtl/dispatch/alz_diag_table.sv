@@ -15,10 +15,13 @@ module alz_diag_table
 );
 
   // Bits 35:0 sit in nine banks of 1K x 36 and bits 39:36 in three banks of
-  // 4K x 4, 21 block RAMs in all. The banks read every cycle, and a bank that
-  // is not addressed clears its output register, so the banks are simply
-  // ORed. Each bank output is registered in the fabric before the OR, because
-  // the block RAM clock-to-output delay leaves no time for logic.
+  // 4K x 4, 21 block RAMs in all. The banks read every cycle, and the fabric
+  // register behind a bank that was not addressed is cleared, so the banks
+  // are simply ORed. Each bank output is registered in the fabric before the
+  // OR, because the block RAM clock-to-output delay leaves no time for logic.
+  // The bank select is registered with the address and clears that register
+  // through its reset input. Decoded into the block RAM's own output reset,
+  // it put the queue read and the decode ahead of a net across the die.
   localparam int LOW_BANKS  = 9;
   localparam int HIGH_BANKS = 3;
 
@@ -29,11 +32,8 @@ module alz_diag_table
   logic [HIGH_BANKS-1:0][3:0] high_data;
   logic [LOW_BANKS-1:0][35:0] low_held;
   logic [HIGH_BANKS-1:0][3:0] high_held;
-
-  always_ff @(posedge clk) begin
-    low_held  <= low_data;
-    high_held <= high_data;
-  end
+  logic [LOW_BANKS-1:0]       low_skip;
+  logic [HIGH_BANKS-1:0]      high_skip;
 
   for (genvar bank = 0; bank < LOW_BANKS; bank++) begin : g_low
     (* no_rw_check *) logic [35:0] memory [1024];
@@ -42,8 +42,14 @@ module alz_diag_table
       if (write && write_index[13:10] == 4'(bank))
         memory[write_index[9:0]] <= write_bits[35:0];
 
+    always_ff @(posedge clk) begin
+      low_data[bank] <= memory[read_index[9:0]];
+      low_skip[bank] <= read_index[13:10] != 4'(bank);
+    end
+
     always_ff @(posedge clk)
-      low_data[bank] <= read_index[13:10] == 4'(bank) ? memory[read_index[9:0]] : '0;
+      if (low_skip[bank]) low_held[bank] <= '0;
+      else                low_held[bank] <= low_data[bank];
   end
 
   for (genvar bank = 0; bank < HIGH_BANKS; bank++) begin : g_high
@@ -53,8 +59,14 @@ module alz_diag_table
       if (write && write_index[13:12] == 2'(bank))
         memory[write_index[11:0]] <= write_bits[39:36];
 
+    always_ff @(posedge clk) begin
+      high_data[bank] <= memory[read_index[11:0]];
+      high_skip[bank] <= read_index[13:12] != 2'(bank);
+    end
+
     always_ff @(posedge clk)
-      high_data[bank] <= read_index[13:12] == 2'(bank) ? memory[read_index[11:0]] : '0;
+      if (high_skip[bank]) high_held[bank] <= '0;
+      else                 high_held[bank] <= high_data[bank];
   end
 
   always_comb begin
