@@ -93,7 +93,10 @@ module alz_core
   // --------------------------------------------------------------------------
   // The SDRAM domain's resets leave the sequencer across the die from the
   // FIFO ends and the abort clear that they reset. Each group takes its own
-  // kept copy, set with the reset and released one cycle after it.
+  // kept copy, set with the reset and released one cycle after it. The core
+  // and the ext domain watch the copy of the FIFO ends they write, so that
+  // sdram_in_reset falls no earlier than the chunk FIFO's core end leaves
+  // reset.
   logic sdram_rst_fifos;
   logic sdram_rst_fetch;
   logic sdram_por_abort;
@@ -121,7 +124,7 @@ module alz_core
 
   alz_sync #(.WIDTH(3), .INIT(3'b111)) core_status_sync (
     .clk(core_clk), .rst(1'b0),
-    .async_in({bridge_rst | bridge_lost, ext_rst, sdram_rst}),
+    .async_in({bridge_rst | bridge_lost, ext_rst, sdram_rst_fifos}),
     .sync_out({bridge_down_core, ext_rst_core, sdram_rst_core})
   );
 
@@ -130,7 +133,7 @@ module alz_core
   );
 
   alz_sync #(.INIT(1'b1)) sdram_at_ext (
-    .clk(ext_clk), .rst(1'b0), .async_in(sdram_rst), .sync_out(sdram_rst_ext)
+    .clk(ext_clk), .rst(1'b0), .async_in(sdram_rst_fetch), .sync_out(sdram_rst_ext)
   );
 
   // --------------------------------------------------------------------------
