@@ -997,6 +997,21 @@ the array take ext_rst itself and leave reset one cycle after the array. The
 core still watches ext_rst through its own synchronizer, so the ABORT and
 EXT_RESET sequences keep their timing.
 
+sdram_rst and sdram_por reach their loads through kept copies of the same
+kind, because the sequencer sits across the die from the SDRAM unit. The unit
+takes one copy of each reset for the controller and one of each for the chunk
+mover. alz_core takes one copy of sdram_rst for the SDRAM ends of the lane,
+pass command and chunk FIFOs, one for the SDRAM ends of the two fetch FIFOs
+and one copy of sdram_por for the abort clear handshake. Each copy is set with
+its reset and released on the first sdram_clk edge after it falls, so the
+SDRAM unit and the abort clear leave reset one sdram_clk cycle after
+sdram_rst or sdram_por, and the SDRAM ends of those FIFOs three cycles after
+it, through their own synchronizers. The core's sdram_in_reset and the ext
+domain's fetch hold are synchronized from the copy of the FIFO ends that each
+side writes, so neither sees the SDRAM domain up before those FIFO ends are.
+The power-up wait of the controller counts from its own copy, so the
+initialization keeps its length.
+
 A host reset request leaves alz_host as a one-cycle pulse. alz_core holds it
 as a level until the reset it asks for is seen, because the sequencer samples
 it at 25 MHz, and the sequencer holds the domain for 64 osc_clk cycles.

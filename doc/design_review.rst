@@ -838,7 +838,10 @@ to fail on a copy of the RTL with the fault planted
      - the first-cycle checks after every reset
        (``runs/reset_port_tests.md`` section 5); the start and freeze trees
        are built, and the core reset keeps its one level of copies per
-       region (design section 5.3)
+       region (design section 5.3). The SDRAM domain's resets reach the
+       unit, the FIFO ends and the abort clear through kept copies one cycle
+       deep, and sdram_in_reset follows the copy of the chunk FIFO's end
+       (design section 5.1)
      - open
    * - S-9
      - The 70 % fill aim has no budget. At 80 % the grade-8 image holds

@@ -701,3 +701,87 @@ Not checked here: the whole design, so the three groups of section 10.1 were
 not surveyed again, hold timing, grade 8 on more than one seed and grade 8
 on commit 9f64665. The
 read-pointer path into the table's bank resets was not reworked.
+
+## 11 Table write wait flag and the table's bank select, grade 7
+
+### 11.1 Cause
+
+Attempt Z3 (c7a3dd2) left one dispatcher group short on grade 7 seed 1
+(`python3 flow/path_survey.py report.json`):
+
+    core_clk   2  -0.26  core.dispatch.write_lane.DI   core.dispatch.write_lane_TRELLIS_FF_Q_1_DI
+
+The flag that marks a table write waiting for the HSP register was
+registered from the next state, which takes the state decode, the HSP
+handshake, the fault, coverage, superseded and lane fields and the flush,
+six LUT levels in the netlist of commit 5ce2e77. Change 3 of section 10
+took the handshake off the table write itself but left this flag's input as
+it was. Alone on grade 7, main's dispatcher
+(5ce2e77) repeats run 21 on seeds 1 and 2 and ends on the feed read pointer
+through the queue RAM into a table bank's read reset, with the flag's input
+at 7.58 and 6.25 ns.
+
+### 11.2 Changes
+
+No port of the dispatcher moves by a cycle, and the table keeps its
+two-cycle read.
+
+1. A flag per lane is registered at the completion start from the report
+   fields (lane, fault, superseded), so it is set exactly in the live cycle
+   of a completion whose merge writes the table and loads the HSP. The wait
+   flag is set from it and held while the HSP register stays full and
+   hsp_ready is low, which is the only way the merge state is kept. A fault
+   is left out of the wait flag, since the free write already covers it.
+   The flag's input is then two registers, hsp_full and hsp_ready.
+2. The diagonal table registers each bank's select beside the read address
+   and clears the bank's fabric hold register through its reset input. The
+   block RAMs read without an output reset, so the bank decode of the queue
+   head no longer drives a net across the die. Unselected banks still give
+   zero to the OR, a cycle later as before.
+
+### 11.3 Results
+
+Each netlist was synthesized with the command of the `dispatch-ooc` target
+and routed alone, without the formatter:
+
+    yosys -p "read_slang DISPATCH_RTL --top alz_dispatch; \
+      synth_ecp5 -top alz_dispatch -nowidelut -json alz_dispatch.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 133 --seed S \
+      --threads 1 --json alz_dispatch.json --detailed-timing-report --report report.json
+
+The table gives the last `Max frequency` line of each log and the latest
+arrival at each named input, read from the detailed report.
+
+| Run | RTL | LUT4 | Seed 1 (MHz) | Seed 2 (MHz) | write_lane DI, s1 / s2 | Bank read reset, s1 / s2 |
+|-----|-----|-----:|-------:|-------:|------------:|------------:|
+| 22  | commit 5ce2e77 | 5,437 | 123.69 | 129.99 | 7.58 / 6.25 ns | 7.57 / 7.18 ns |
+| 23  | change 1 (fab8b33) | 5,480 | 124.05 | not run | 3.78 ns | 7.32 ns |
+| 24  | changes 1 and 2 (5675c87) | 5,473 | 124.61 | 128.19 | 2.98 / 2.64 ns | none |
+
+The wait flag now arrives 3.5 to 4.6 ns earlier, and the new live flag's
+input (the superseded flag selected by the unit number, four LUT levels)
+arrives at 5.56 to 5.77 ns. Change 2 takes the bank read reset out of the
+netlist. The bank select registers arrive at 5.74 to 6.07 ns and their nets
+to the hold registers' reset at 3.36 ns at most. The dispatcher's figure
+stays within the spread of one netlist over seeds, because the next paths
+are as long:
+
+    run 23, seed 1 and run 24, seed 2: done_index -> write bank decode, 3 LUTs -> table WEA/ADA
+       1.52 ns logic, 6.28 to 6.54 ns routing
+    run 24, seed 1: table block RAM DOB (5.05 ns) -> high_held, 2.98 ns routing
+
+The table's write side takes the completion's index and the scrubber's
+index through one multiplexer and decode shared by both lanes' tables, so it
+spans the die on some placements. The hold register behind a block RAM is
+placed up to 34 columns away on seed 1. Neither was changed here, and the
+dispatcher still misses 133 MHz on grade 7, by 4.8 to 8.4 MHz, above the
+100 MHz core clock on both seeds.
+
+### 11.4 Tests and what was not checked
+
+`make tb-dispatch` passes on 5675c87, and every line it prints, cycle counts
+and rates included, is equal to the output of commit 5ce2e77 built in a
+separate folder. No fault was planted in a copy for these changes. The
+whole design was not routed, so the Z3 group was not surveyed again, and in
+the whole design hsp_ready arrives from the formatter, which out of context
+is a port. Seed 2 of run 23 and hold timing were not run.

@@ -309,3 +309,52 @@ expected, not measured. The chunk-write FIFO's read enable still takes the
 host ready (`ready` and the head register) through a LUT, which only a
 whole-design run times. Grade 8 seed 2 was not routed for the unit or the
 FIFO.
+
+## Local reset copies, grade 7
+
+Attempt Z3 (c7a3dd2) missed sdram_clk on grade 7 seed 1 at 128.45 MHz. The
+path started at the power-on reset's synchronizer in the sequencer and
+crossed the die into the mover's commit logic, two LUTs ahead of the frame
+counter's reset input.
+
+    Z3 grade 7 seed 1: clocks.sdram_por (18,92) -> 5.52 ns -> commit_wait LSR logic (119,81)
+       -> 2 LUTs -> frame_words LSR, 1.23 ns logic, 6.55 ns routing
+
+The domain reset already reached the unit through two kept copies, but
+sdram_por drove 56 loads directly, the farthest at 5.99 ns (the scanned
+buffer flag), and the FIFO ends and the abort clear in `alz_core` took
+sdram_rst and sdram_por through a gate into their synchronizers, up to
+5.92 ns after the source.
+
+The unit now takes a kept copy of sdram_por for the controller and one for
+the mover, each set with the reset and released one cycle after it, like the
+copies of sdram_rst. `alz_core` takes one copy of sdram_rst for the lane,
+pass command and chunk FIFO ends, one for the fetch FIFO ends and one copy
+of sdram_por for the abort clear. The core's view of the SDRAM reset and the
+ext side's fetch hold follow the FIFO copies, so the parser never sees the
+domain up before the chunk FIFO's core end (design description, section
+5.1). The unit leaves reset one sdram_clk cycle later than before, and the
+SDRAM ends of those FIFOs one cycle later too. The initialization wait counts
+from the unit's own copy and keeps its length.
+
+The unit was synthesized and routed with the commands of the second section
+above (`--freq 178 --threads 1`).
+
+| alz_sdram RTL | Grade 8, seed 1 | Grade 7, seed 1 | Grade 7, seed 2 |
+|---|---|---|---|
+| 487f6c2 | 188.96 | 197.12 | 193.61 |
+| local power-on copies (54a99c5) | 215.70 | 193.72 | 196.77 |
+
+Out of context the resets are ports and their nets are not timed, so these
+runs show only that the copies cost the unit nothing. Its limiting paths are
+the lane in-flight count into the room flag (grade 7 seed 1, 2.46 ns logic)
+and the lane's remaining count into its read flag (seed 2, 1.31 ns logic).
+The unit takes 1,048 LUT4, 187 CCU2C and 1,457 TRELLIS_FF (yosys `stat`),
+against 1,060, 187 and 1,455 before.
+
+`make tb-sdram` passes with every device timing rule checked. The reset test
+takes the pass restart 4 core cycles after the reset input fell, the
+unthrottled run still delivers 80.95 Mwords/s to both lanes, and the bad
+builds and the corrupted run fail with their own messages. The whole design
+was not routed, so the gain on the path of attempt Z3 is expected, not
+measured. Grade 8 seed 2 was not routed.
