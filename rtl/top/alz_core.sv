@@ -987,7 +987,7 @@ module alz_core
     .clk(sdram_clk), .rst(sdram_por_abort), .async_in(abort_clear_request), .sync_out(abort_clear_sdram)
   );
 
-  always_ff @(posedge sdram_clk)
+  always_ff @(posedge sdram_clk or posedge sdram_por_abort)
     if (sdram_por_abort)
       abort_clear_ack <= 1'b0;
     else
