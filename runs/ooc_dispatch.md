@@ -758,6 +758,11 @@ arrival at each named input, read from the detailed report.
 | 23  | change 1 (fab8b33) | 5,480 | 124.05 | not run | 3.78 ns | 7.32 ns |
 | 24  | changes 1 and 2 (5675c87) | 5,473 | 124.61 | 128.19 | 2.98 / 2.64 ns | none |
 
+On grade 8, seed 1, run 24 reaches 140.21 MHz and meets 133 MHz, limited
+by the table's write index into its address (1.32 ns logic, 5.82 ns
+routing), with the wait flag's input at 3.27 ns. Main was not routed on
+grade 8 for comparison.
+
 The wait flag now arrives 3.5 to 4.6 ns earlier, and the new live flag's
 input (the superseded flag selected by the unit number, four LUT levels)
 arrives at 5.56 to 5.77 ns. Change 2 takes the bank read reset out of the
@@ -781,7 +786,9 @@ dispatcher still misses 133 MHz on grade 7, by 4.8 to 8.4 MHz, above the
 
 `make tb-dispatch` passes on 5675c87, and every line it prints, cycle counts
 and rates included, is equal to the output of commit 5ce2e77 built in a
-separate folder. No fault was planted in a copy for these changes. The
-whole design was not routed, so the Z3 group was not surveyed again, and in
+separate folder. The short top-level set passed on 7a93960, which holds
+both changes (`make tb-top-short TBTOP_PAR=2`: 45 runs, 60 tests, 30 planted
+harness faults caught), and `make lint` passes. No fault was planted in a
+copy for these changes. The whole design was not routed, so the Z3 group was not surveyed again, and in
 the whole design hsp_ready arrives from the formatter, which out of context
-is a port. Seed 2 of run 23 and hold timing were not run.
+is a port. Seed 2 of run 23, grade 8 seed 2 and hold timing were not run.

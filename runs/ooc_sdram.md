@@ -355,6 +355,17 @@ against 1,060, 187 and 1,455 before.
 `make tb-sdram` passes with every device timing rule checked. The reset test
 takes the pass restart 4 core cycles after the reset input fell, the
 unthrottled run still delivers 80.95 Mwords/s to both lanes, and the bad
-builds and the corrupted run fail with their own messages. The whole design
-was not routed, so the gain on the path of attempt Z3 is expected, not
-measured. Grade 8 seed 2 was not routed.
+builds and the corrupted run fail with their own messages. The short
+top-level set passed on 7a93960 (`make tb-top-short TBTOP_PAR=2`: 45 runs,
+60 tests, 30 planted harness faults caught), with every port's first-cycle
+check after an SDRAM reset, power-on and a PLL B loss, and the freeze_marks
+pass again took 297,103 core cycles. Verilator then flagged the abort clear's
+power-on copy as both a synchronous and an asynchronous reset, so its
+acknowledge register is now cleared asynchronously like its synchronizer
+(393b513), after which `make lint` passes. On 393b513 the runs of the short
+set that reset the SDRAM domain or its power-on copy were repeated
+(power_on, power_random, reset_sdram, pll_b_loss, abort_flag,
+host_abort_flag and proto_sdram from `tb/top/Makefile`) and passed, and the
+rest of the set was not run again. The whole design was not routed,
+so the gain on the path of attempt Z3 is expected, not measured. Grade 8
+seed 2 was not routed.
