@@ -803,3 +803,158 @@ register without moving the release by a cycle.
   0.85 ns in the whole front end alone, beside the split register, so the
   whole-design groups of section 16.1 on it may remain.
 - Hold time was not checked, and only the seeds in the tables were run.
+
+## 17 Take loop and split register on grade 7, withdrawn
+
+The change below made the whole front end slower alone on grade 7 and was
+not merged, so the arbiter stays that of section 16. "After" names the
+changed arbiter, which is not in the repository.
+
+### 17.1 Cause
+
+The whole-design run of c7a3dd2 (attempt Z3, grade 7, seed 1) reached core_clk
+97.44 MHz with six failing endpoints, four of them in the arbiters.
+
+    core_clk   1  -0.17  core.front.g_arbiter[*].arbiter.pair_fields.DI   ...record_groups_LUT4_C_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_B_Z_LUT4_D_Z[1]
+    core_clk   2  -0.10  core.front.g_arbiter[*].arbiter.bank_data.DI     ...bank_data_TRELLIS_FF_Q_17_DI[6]
+    core_clk   1  -0.01  core.front.g_arbiter[*].arbiter.b_slots.DI       ...take_LUT4_Z_20_D_LUT4_D_Z_LUT4_D_Z[29]
+
+`bank_data` was answered in section 16. The split register formed each pair
+from the record's slots, groups and places after the log read, and the take
+reduced the done flags of all 32 slots (`a_all`, `b_all`) before each take,
+each advance and each mask update. In the synthesized arbiter the enable of
+`held` and the data of `b_slots` lay six LUT levels behind registers, and the
+data of `pair_fields` six to seven (a distributed-RAM read counted as one).
+
+### 17.2 Fix
+
+- Each record is split into its four pairs as it is written to the log, and
+  the log holds the pairs (56 bits) in place of the slots, groups and places.
+  The split register loads pair 0 and keeps pairs 1 to 3 in `record_following`,
+  which moves down by one pair for each pair emitted.
+- For every slot the take stage keeps `a_open` and `b_open` (in the window and
+  all lower slots of its group end their groups), and the two reductions
+  `a_all` and `b_all`, all registered from the next masks and the next head
+  flags. `go` is the registered product of the window's valid flag and room.
+  A take is then `go`, the slot's ready flag, its open flags and `a_all`.
+- The B masks of the pair FIFO head are stored with the split applied
+  (`head_paired`), so the next B mask needs no split term.
+- The next head flags are formed without the reset and the clear. `go` is low
+  in the cycle after either, so the flags are not read while they are stale.
+
+Every take, pop, seed and count keeps its cycle, and no latency changes. The
+seed and region counts, cycles and all five counters of the 122 result lines
+of seeds 1 and 7 of the front-end testbench are identical to those of
+5ce2e77.
+
+### 17.3 Results
+
+Each unit was synthesized with `make -f tb/front/Makefile front-synth
+UNIT=u` and placed with the `front-pnr` command of section 15.3 plus
+`--threads 1`, before on 5ce2e77 and after on the changed arbiter.
+
+| Unit | Grade | Seed | Before | After |
+|---|---|---|---|---|
+| alz_arbiter | 7 | 1 | 137.19 MHz | 136.18 MHz |
+| alz_arbiter | 7 | 2 | 135.98 MHz | 128.87 MHz |
+| alz_arbiter | 8 | 1 | 149.90 MHz | 155.52 MHz |
+
+The worst slack of the named groups at 133 MHz, before and after, from the
+detailed reports of the same runs, is given below.
+
+| Endpoint group | Grade 7 seed 1 | Grade 7 seed 2 | Grade 8 seed 1 |
+|---|---|---|---|
+| `pair_fields.DI` | 0.23 to 3.12 ns | 0.16 to 3.20 ns | 0.85 to 3.39 ns |
+| `held.CE` | 0.33 to 2.89 ns | 0.55 to 2.77 ns | 1.47 to 3.45 ns |
+| `held_last.DI` | 0.46 to 3.22 ns | 0.87 to 3.13 ns | 1.58 to 3.75 ns |
+| `b_slots.DI` | 0.64 to 3.91 ns | 0.98 to 4.11 ns | 1.58 to 4.49 ns |
+| `a_slots.DI` | 0.55 to 4.13 ns | 0.74 to 4.07 ns | 1.36 to 4.37 ns |
+| `a_all.DI` (new) | 0.18 ns | -0.24 ns | 1.15 ns |
+| `b_all.DI` (new) | 0.43 ns | 0.23 ns | 1.09 ns |
+| `a_open.DI`, `b_open.DI` (new) | 1.20 ns | 0.56 ns | 1.75 ns |
+
+The arbiter alone is now limited by the two registered reductions, which
+gather the next flags of all 32 entry buffers through seven LUT levels into one
+flip-flop each:
+
+    Sink a_all_TRELLIS_FF_Q.DI
+    Info: 1.92 ns logic, 5.84 ns routing
+    ERROR: Max frequency for clock 'clk': 128.87 MHz (FAIL at 133.00 MHz)   grade 7, seed 2, the changed arbiter
+
+The LUT levels in front of each named endpoint, counted in the synthesized
+arbiter by walking LUT4 and distributed-RAM cells back to flip-flops, are
+listed below.
+
+| Endpoint | Before | After |
+|---|---|---|
+| `held` enable | 6 | 3 |
+| `b_slots` data | 6 | 2 |
+| `a_slots` data | 6 | 2 |
+| `pair_fields` data | 6 to 7 | 3 (log read and two LUTs) |
+| `a_all`, `b_all` data | | 7 |
+| `a_open`, `b_open` data | | 2 to 6 |
+
+The take itself is two levels. The enable of `held` is the take combined
+with the arrival flag, which synthesis keeps as a third LUT because the take
+has other loads. yosys `stat` of the arbiter alone rises from 3,129 to 3,182
+LUT4 and from 2,615 to 2,711 flip-flops, with 230 TRELLIS_DPR16X4 and four
+DP16KD as before.
+
+The whole front end alone was placed once on grade 7 seed 1 with the same
+commands (`UNIT=alz_front`), before on 5ce2e77 and after on the changed arbiter. It became
+slower, because the pair split moved to the log's write side.
+
+| Endpoint group | Before | After |
+|---|---|---|
+| Fmax routed | 117.36 MHz | 98.81 MHz |
+| failing groups, endpoints | 25, 337 | 101, 1,048 |
+| `held.CE` | -0.28 ns | 1.99 ns |
+| `held_last.DI` | -0.33 ns | 2.18 ns |
+| `b_slots.DI` | -0.14 ns | 3.58 ns |
+| `a_slots.DI` | -0.05 ns | 3.65 ns |
+| `pair_fields.DI` | -0.19 ns | 2.48 ns |
+| `a_all.DI`, `b_all.DI` (new) | | -0.69, -0.70 ns |
+| `log_ram` write data | 0.28 ns | -2.46 ns |
+| `out_count.DI` | 1.98 ns | -2.60 ns |
+
+The log's write data now carries the group count, the places and the pair
+search of every record, from `release_slots`, which the front end registers
+far from the arbiter, straight into the distributed RAM. `out_count` and
+`pipe_count` start at the testbench-side `seed_ready` port (section 15.5), and
+their slack follows the placement. The window units' groups also fell, by up
+to 0.5 ns, in the changed placement.
+
+### 17.4 Checks
+
+`make tb-front` passed on the changed arbiter: seeds 1 and 7 of the front-end testbench,
+both planted testbench faults, the four raised marks (ring, log, queue, side
+FIFO) and the window-unit testbench. The new assertions check the open flags,
+the reductions and `go` against the masks and the entry buffers, and the
+split register against a simulation copy of each record's slots. Each fired
+on a copy of the arbiter with a fault planted, run with `Valz_front --seed 1
+--passes 6`:
+
+| Planted fault | Result |
+|---|---|
+| `a_open` formed without the lower slots | take-flag assertion fires |
+| B mask stored without the split | 175 checks fail, passes do not finish |
+| `record_following` not shifted | group-count assertion fires |
+| `go` without room | go-flag assertion fires |
+
+`make lint` passed. The top-level short set (`make tb-top-short
+TBTOP_PAR=2`) passed 60 of 60 runs on the log change alone and on the whole
+change, and all 30 planted harness faults were caught in both.
+
+### 17.5 Not done
+
+- The log change costs more in the whole front end than it gains, so the
+  change was withdrawn. A second try needs a register stage of its own on the
+  log's write side, which must keep the take of a record written in the cycle
+  before. The take-loop part without the log change reached 114.57 MHz in the
+  whole front end alone (grade 7, seed 1, against 117.36 before) and was not
+  tested.
+- `a_all` and `b_all` gather seven LUT levels from all 32 entry buffers into
+  one flip-flop each and now limit the arbiter alone on grade 7 (-0.24 ns on
+  seed 2, -0.70 ns in the whole front end).
+- The whole design was not placed. Hold time was not checked, and only the
+  seeds in the tables were run.
