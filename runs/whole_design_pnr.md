@@ -1018,3 +1018,58 @@ written from registers, and the lane's next-word register, 57e65e8 to
 | Y | 677be20, 54aa249 | registered formatter frame decisions, SDRAM beat sort and row compare, X-drop best ends, capture pre-route, exact-run suppression | not routed (83 % fill) | not routed |
 | Z | ceef910 | wait ring at 16, fill 83 % to 80 % | 86.93 / 99.55 MHz | 130.58 / 163.13 MHz |
 | Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz (grade 8 seeds 4 and 1 met, seed 3 86.45) | 133.17 / 161.94 MHz |
+
+## 23 Fifth attempt on the grade-7 structure (Z3)
+
+Attempt Z3 routes the RTL of c7a3dd2, which adds to Z2 the dispatcher's
+commit pointer plus one, merge and resolve decoded a cycle ahead, the
+formatter's retention write from registers and the lane's next-word register.
+Synthesis gave 50,527 LUT4 and 201 DP16KD, and packing 68,483 TRELLIS_COMB
+(81 %). Seeds 1 and 2 of each grade ran from 19:05 with `make pnr SPEED=G
+SEED=S PNR_THREADS=1` on a machine shared with four unit-timing tasks and,
+from 20:14, the release run of section 24. Seeds 2 were stopped at 20:00,
+while routing, to free the machine for that release run, and give no figure.
+
+| Seed | Grade | Placer estimate, core_clk | Routing | core_clk | sdram_clk | ext_clk | bridge_clk |
+|---|---|---|---|---|---|---|---|
+| 1 | 7 | 77.30 | 1 h 8 min | 97.44 | 128.45 | 88.64 | 145.96 |
+| 1 | 8 | 85.39 | 2 h 26 min | 108.45 | 139.06 | 96.34 | 158.60 |
+| 2 | 7 | 67.58 | stopped while routing | | | | |
+| 2 | 8 | 79.30 | stopped while routing | | | | |
+
+Grade 8 seed 1 meets every clock with no failing endpoint, the highest
+core_clk of any whole-design run so far. Every crossing lies within its
+bound on both seeds, no hold violation is reported, and the pad report
+passes (capture setup 0.41 ns on grade 7 and 0.97 ns on grade 8 at 101.25
+degrees). Grade 7 seed 1 reaches 97.44 MHz, the best grade-7 figure so far,
+with six failing endpoints:
+
+    grade 7, seed 1: 4 failing groups, 6 endpoints
+    core_clk   2  -0.26  core.dispatch.write_lane.DI
+    core_clk   1  -0.17  core.front.g_arbiter[*].arbiter.pair_fields.DI
+    core_clk   2  -0.10  core.front.g_arbiter[*].arbiter.bank_data.DI
+    core_clk   1  -0.01  core.front.g_arbiter[*].arbiter.b_slots.DI
+
+The worst core_clk path is the HSP handshake. The formatter's abort and
+clear decode reaches its retention-full flag, which crosses to the
+dispatcher's `hsp_full` term and its state, merge-lane and write-lane logic
+(2.54 ns of logic, 7.72 ns of routing). On both grades sdram_clk is limited
+by the power-on reset of the SDRAM domain, one synchronizer output in the
+clock block at the left edge that drives the SDRAM unit's reset logic at
+the right edge:
+
+    Source clocks.sdram_por_TRELLIS_FF_Q.Q
+    routing  5.52  5.98 Net sdram_por (18,92) -> (119,81)
+    Sink core.sdram.frame_words_TRELLIS_FF_Q_21.LSR
+    1.23 ns logic, 6.55 ns routing          grade 7, seed 1, 128.45 MHz
+
+The release run of section 24 routes 83993d8, which already answers the
+arbiter's bank word and the FIFO flags but not the reset. The SDRAM
+domain's local reset copies and the dispatcher's write-lane flag came after
+it (ec67ac6, `runs/ooc_sdram.md` and `runs/ooc_dispatch.md`) and no routed
+run contains them. The reports are in `runs/reports/attempt_z3`.
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz | 133.17 / 161.94 MHz |
+| Z3 | c7a3dd2 | commit pointer plus one, merge and resolve a cycle ahead, retention write from registers, lane next-word register | 97.44 / 108.45 MHz (seed 1 of each) | 128.45 / 139.06 MHz |
