@@ -1,3 +1,74 @@
+# Release run of commit 64e8acb, both grades
+
+`make release` ran once on a clean clone of 64e8acb (`git clone`, then `make
+release` in the clone with an empty build folder) from 20:14 on the
+development machine (15 cores), shared with attempt Z3 and with unit timing.
+Its RTL is that of 83993d8: attempt Z3's RTL with the path fixes of Z2's
+groups (the loader's registered ready and counter, the host's compares in
+parts, the arbiter's one-hot bank select, the pass counters, the formatter's
+record load, the dispatcher's table bound compares and write decided ahead,
+the registered flags of the block RAM FIFOs and the SDRAM unit's registered
+ready). The simulations had ended by 23:05. At 00:20, when the session had to
+land, grade 8 seed 2 and grade 7 seeds 2 and 4 had routed, and the other five
+seeds were still routing, so the summary was not reached and is not given.
+
+| Step | Result | Figures |
+|---|---|---|
+| lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
+| synthesis | passed | 201 of 208 DP16KD; 68,424 logic cells after packing (81 %) |
+| seeds, grade 8 | missed | seed 2: core_clk 86.61 MHz, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50, 8 failing endpoints, all in the dispatcher's HSP handshake; seeds 1, 3 and 4 still routing at 00:20 |
+| seeds, grade 7 | missed | seed 2: core_clk 76.07, sdram_clk 132.15; seed 4: core_clk 73.68, sdram_clk 110.36; seeds 1 and 3 still routing at 00:20 |
+| netlist smoke test | passed | planted pair caught ("1 missing, 1 extra") |
+| four-state run | passed | 340,680 clock edges, 14 SDRAM commands, 0 unknown control values, 0 unknown addresses |
+| coverage | passed | 98.3 % of 4,221 RTL lines against the 90 % minimum |
+| full set | passed | 15 of 15; 2^27-base rate run at 2 %: 2.0000 bases per core cycle, overhead 783 cycles, 33 freeze cycles (lane FIFO first fill) |
+| heavy (5 %) | passed | 2.0000, overhead 804 cycles, no queue, log or pending freeze |
+| homology-2k | passed | 1.9999, overhead 2,468 cycles against G = 2,158 |
+| homology-8k | passed | 1.9997, overhead 8,505 cycles against G = 8,302 |
+| clustered | passed | acknowledged every 1.5 ms: 2.0000 bases per core cycle, overhead 796 cycles, no queue freeze (33 lane FIFO cycles at the first fill), at most 3,903 results unacknowledged, every pair equal to the model |
+| clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7937, 7,719,399 queue freeze cycles |
+
+On every routed seed every crossing lies within its bound, no hold
+violation is reported and the pad report passes (capture setup 0.41 ns on
+grade 7 and 0.97 ns on grade 8 at 101.25 degrees).
+
+The routed seeds are worse than attempt Z3 (section 23 of
+`runs/whole_design_pnr.md`), whose grade-8 seed 1 met every clock. The cause
+is one change of this RTL. The dispatcher's table write was decided a cycle
+ahead of the HSP handshake (`write_free`, from the next value of the HSP
+register's full flag), which put the formatter's abort, clear and frame
+guard decode, two crossings of the die and the dispatcher's state,
+completion-lane, merge-lane and write-lane decode in one cycle:
+
+    grade 7, seed 2: 2.54 ns logic, 10.61 ns routing, core_clk 76.07 MHz
+    Source core.abort_hold_next ... formatter.abort_pass -> formatter.clear
+      -> formatter.frame_guard (40,79) -> (76,57) dispatch.hsp_full term
+      -> (92,23) dispatch.state -> completing_lane -> merge_lane
+      -> write_lane -> write_free.DI
+    grade 8, seed 2: write_free.DI -1.55 ns, write_lane.DI -1.01,
+      completing_lane.DI -0.49, merge_lane.DI -0.45, nothing else failing
+
+The fix registers the handshake on both sides (the formatter's ready is a
+register formed a cycle ahead, and the completion-lane and free flags are set
+from flags of the cycle before), and it was not in this run. sdram_clk on
+grade 7 seed 4 is limited by the lane FIFO's read pointer synchronizer
+(-1.56 ns) and the fetch FIFO's write enable from the SDRAM unit (-0.80 ns),
+and on seed 2 by the lane room compare (-0.07 ns).
+
+Compared with the release run of e6e7738 (runs U1 to U4, grade 8 only, the
+structure before the grade-7 plan), the routed seeds give:
+
+| Seed | e6e7738 core_clk / sdram_clk (MHz) | 83993d8, grade 8 | 83993d8, grade 7 |
+|---|---|---|---|
+| 1 | 94.49 / 140.83 | still routing | still routing |
+| 2 | 94.64 / 126.63 | 86.61 / 144.80 | 76.07 / 132.15 |
+| 3 | 94.39 / 120.70 | still routing | still routing |
+| 4 | 96.73 / 144.99 | still routing | 73.68 / 110.36 |
+
+The clustered densest load runs without a queue freeze where e6e7738 froze
+the queue for 3,523,932 cycles. The route, pad and survey reports of the
+routed seeds are in `runs/reports/release_64e8acb`.
+
 # Release run of commit 677be20, both grades
 
 `make release` ran once on a clean clone of 677be20 (`git clone`, then
