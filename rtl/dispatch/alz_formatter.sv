@@ -75,8 +75,7 @@ module alz_formatter
   assign owned     = hsp.lane ? hsp.db_start >= midpoint : hsp.db_start < midpoint;
   assign in_window = hsp.db_start >= report_lo && LEN_W'(hsp.db_start) < report_hi;
   assign keep      = owned && in_window && hsp.score >= report_min;
-  assign hsp_ready = !full && !clear;
-  assign take      = hsp_valid && hsp_ready && keep;
+  assign take      = hsp_valid && hsp_ready && !clear && keep;
 
   // --------------------------------------------------------------------------
   // Indices
@@ -113,13 +112,18 @@ module alz_formatter
   assign span_kept  = held[RETAIN_LOG2:0];
   assign span_acked = reported[RETAIN_LOG2:0] - ack_index[RETAIN_LOG2:0];
 
-  always_ff @(posedge clk)
+  logic retain_full_next;
+
+  always_comb
     if (clear)
-      retain_full <= 1'b0;
+      retain_full_next = 1'b0;
     else if (ack_moves)
-      retain_full <= span_acked[RETAIN_LOG2] ^ (take && &span_acked[RETAIN_LOG2-1:0]);
+      retain_full_next = span_acked[RETAIN_LOG2] ^ (take && &span_acked[RETAIN_LOG2-1:0]);
     else
-      retain_full <= span_kept[RETAIN_LOG2] ^ (take && &span_kept[RETAIN_LOG2-1:0]);
+      retain_full_next = span_kept[RETAIN_LOG2] ^ (take && &span_kept[RETAIN_LOG2-1:0]);
+
+  always_ff @(posedge clk)
+    retain_full <= retain_full_next;
 
   // --------------------------------------------------------------------------
   // Retention buffer
@@ -240,13 +244,23 @@ module alz_formatter
   assign frame_span = SPAN_W'(reported) - SPAN_W'(cursor);
   assign ack_passed = !abort_pending && ack_ahead != '0 && !ack_ahead[SPAN_W-1];
 
+  logic frame_guard_next;
+
+  assign frame_guard_next = !clear && (ack_passed || (!abort_pending && ack_moves))
+                         && frame_span >= SPAN_W'(RETAIN - 2);
+
   always_ff @(posedge clk)
-    if (clear)
-      frame_guard <= 1'b0;
-    else
-      frame_guard <= (ack_passed || (!abort_pending && ack_moves)) && frame_span >= SPAN_W'(RETAIN - 2);
+    frame_guard <= frame_guard_next;
 
   assign full = retain_full || frame_guard;
+
+  // hsp_ready is its own register, the inverse of full a cycle ahead, so no
+  // decode of the clear or of the retention count reaches the dispatcher. It
+  // stays high through a clear, and an HSP handed over then is dropped by
+  // take. The dispatcher is flushed in the same abort or start, which drops
+  // such an HSP anyway.
+  always_ff @(posedge clk)
+    hsp_ready <= !(retain_full_next || frame_guard_next);
 
   always_comb
     case (state)
