@@ -242,6 +242,12 @@ module alz_dispatch
   logic [LANES-1:0]   replay;
   logic [LANES-1:0]   merge_lane;
   logic [LANES-1:0]   completing_lane;
+  logic [LANES-1:0]   live_lane;
+  logic [LANES-1:0]   live_clean;
+  logic [LANES-1:0]   merge_wait;
+  logic [LANES-1:0]   merge_stall;
+  logic               hsp_full;
+  logic               resolve_next;
   logic               merge_advance;
   logic [LANES-1:0]   reissue_lane;
   logic               reissue;
@@ -255,24 +261,38 @@ module alz_dispatch
   // after the write and reaches the in-flight lookup in the store cycle,
   // after the release, because the table read and the look stage take three
   // cycles. A shorter path would need a later replay.
-  // The lane decodes of the merge and of the later completion states are
-  // registered a cycle ahead, so the HSP handshake is the only late input of
-  // the hold, the replay and the table write.
+  // Every completion state is followed by lane flags of its own, set from
+  // the flag before it, so the state decode stays off these inputs and the
+  // HSP handshake enters them through merge_stall alone. live_lane is the
+  // live cycle, merge_lane the merge cycles, merge_wait those that wait for
+  // the HSP register (no fault) and completing_lane select to resolve.
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      merge_stall[lane] = merge_wait[lane] && hsp_full && !hsp_ready;
+
   always_ff @(posedge clk)
     if (flush) begin
       hold            <= '0;
       replay          <= '0;
       reissue_lane    <= '0;
+      live_lane       <= '0;
+      live_clean      <= '0;
       merge_lane      <= '0;
+      merge_wait      <= '0;
       completing_lane <= '0;
+      resolve_next    <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hold[lane]            <= (merge_lane[lane] && merge_advance) || completing_lane[lane];
-        replay[lane]          <= merge_lane[lane] && merge_advance;
+        hold[lane]            <= (merge_lane[lane] && !merge_stall[lane]) || completing_lane[lane];
+        replay[lane]          <= merge_lane[lane] && !merge_stall[lane];
         reissue_lane[lane]    <= state == RECALL && survivor[done_lane] && done_lane == 1'(lane);
-        merge_lane[lane]      <= state_next == MERGE && done_lane == 1'(lane);
-        completing_lane[lane] <= state_next inside {SELECT, PICK, RECALL, RESOLVE} && done_lane == 1'(lane);
+        live_lane[lane]       <= completion_start && pending_lane == 1'(lane);
+        live_clean[lane]      <= completion_start && pending_lane == 1'(lane) && !pending_report.fault;
+        merge_lane[lane]      <= live_lane[lane] || merge_stall[lane];
+        merge_wait[lane]      <= live_clean[lane] || merge_stall[lane];
+        completing_lane[lane] <= (merge_lane[lane] && !merge_stall[lane]) || (completing_lane[lane] && !resolve_next);
       end
+      resolve_next <= state == RECALL;
     end
 
   // A reissue takes the unit that has just completed
@@ -909,10 +929,8 @@ module alz_dispatch
     end
   end
 
-  logic hsp_full;
-
   assign hsp_valid = hsp_full && !rst;
-  assign hsp_load  = state == MERGE && !done_fault && (!hsp_full || hsp_ready);
+  assign hsp_load  = |merge_wait && (!hsp_full || hsp_ready);
   assign merge_advance = done_fault || !hsp_full || hsp_ready;
 
   always_comb begin
@@ -992,14 +1010,16 @@ module alz_dispatch
   // tag differs from the seed's own is never used.
   assign write_entry = '{tag: clearing ? '0 : done_tag, cover_start: merged_start, cover_end: merged_end};
 
-  // A write that need not wait for the HSP register is known a cycle
-  // ahead, so the formatter's hsp_ready is the only late input of the table
-  // write, one gate from its flip-flop. write_lane, a merge cycle whose
-  // write waits for the HSP register, is set from a flag formed at the
-  // completion start and held while the register stays full, so neither the
-  // state decode nor the report fields reach its input. A fault is left out
-  // of it because write_free covers that write.
+  // Both write flags are set from flags formed at the completion start, so
+  // neither the state decode nor the report fields reach their inputs and
+  // hsp_ready, a register in the formatter, is their only outside input.
+  // write_free is a write in the live cycle that need not wait for the HSP
+  // register (write_fault for a fault, write_live otherwise). write_lane, a
+  // merge cycle whose write waits for the HSP register, is held while the
+  // register stays full. A fault is left out of it because write_free covers
+  // that write.
   logic [LANES-1:0] write_live;
+  logic [LANES-1:0] write_fault;
   logic [LANES-1:0] write_lane;
   logic [LANES-1:0] write_free;
   logic             hsp_full_next;
@@ -1007,15 +1027,17 @@ module alz_dispatch
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
       if (flush) begin
-        write_live[lane] <= 1'b0;
-        write_lane[lane] <= 1'b0;
+        write_live[lane]  <= 1'b0;
+        write_fault[lane] <= 1'b0;
+        write_lane[lane]  <= 1'b0;
       end else begin
-        write_live[lane] <= completion_start && pending_lane == 1'(lane) && !pending_report.fault
-                         && !entry_superseded[pending_report.unit];
-        write_lane[lane] <= write_live[lane] || (write_lane[lane] && hsp_full && !hsp_ready);
+        write_live[lane]  <= completion_start && pending_lane == 1'(lane) && !pending_report.fault
+                          && !entry_superseded[pending_report.unit];
+        write_fault[lane] <= completion_start && pending_lane == 1'(lane) && pending_report.fault
+                          && completing.capture.cover_valid && !entry_superseded[pending_report.unit];
+        write_lane[lane]  <= write_live[lane] || (write_lane[lane] && hsp_full && !hsp_ready);
       end
-      write_free[lane] <= !flush && state_next == MERGE && done_lane == 1'(lane) && merge_next_valid
-                       && !done_superseded && (done_fault || !hsp_full_next);
+      write_free[lane] <= !flush && (write_fault[lane] || (write_live[lane] && (!hsp_full || hsp_ready)));
       if (flush)
         table_write[lane] <= 1'b0;
       else
