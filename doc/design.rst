@@ -642,13 +642,17 @@ reaches the other in the same cycle. ``hsp_valid`` is the dispatcher's HSP
 register gated with ``rst``, and ``hsp_ready`` is a register of the
 formatter that is low exactly while the retention buffer is full or the
 frame guard is set, formed a cycle ahead from the same inputs. It is not
-lowered by the formatter's clear. An HSP handed over in a clear cycle is
-dropped, which is what the dispatcher would do itself, because its reset or
-pass start comes in the same cycle or, after ABORT, one cycle later. No cycle
-is added to the hand-off. The dispatcher's completion follows the states with
-one lane flag per state group (live, merge, merge waiting for the HSP
-register, select to resolve), each set from the flag before it, so the HSP
-handshake enters the table write, the hold and the replay through one gate.
+lowered by the formatter's clear. alz_core withdraws ``hsp_valid`` in the
+pass_abort cycle, which comes a cycle before the dispatcher's hold, so no HSP
+is taken during an ABORT or a reset. The dispatcher sees ``hsp_ready`` and
+drops the HSP, as its hold would a cycle later. An HSP handed over at a pass
+start is dropped by the formatter's take, because the dispatcher is started
+in the same cycle. No cycle is added to the hand-off.
+
+The dispatcher's completion keeps one lane flag per state group (live,
+merge, merge waiting for the HSP register, select to resolve), each set from
+the flag before it, so the HSP handshake enters the table write, the hold
+and the replay through one gate.
 
 Each X-drop unit keeps only the drop (8 bits), the best ends and the score of
 its side. The running score is not kept: the score starts at S0 = 11R and adds
@@ -1038,9 +1042,8 @@ has acknowledged its stop.
 Unit                     Held by ABORT
 =======================  ==================================================
 alz_front, alz_dispatch  in reset, through their copies of the core reset
-alz_formatter            abort_pass held high, so every HSP it is handed is
-                         dropped, and the RESULTS frame in progress is
-                         completed
+alz_formatter            abort_pass held high, so it takes no HSP, and the
+                         RESULTS frame in progress is completed
 chunk mover              lanes stopped as in a core reset, through a level
                          synchronized into sdram_clk
 lane FIFOs, pass FIFO    both ends in reset, so stale lane words and stale

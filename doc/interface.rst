@@ -122,8 +122,9 @@ Issue FIFO write           core, ext                     no        FIFO hold
 Issue FIFO to ext units    ext                           no        ports closed in reset
 Report FIFO write          ext, core                     no        FIFO hold
 Report FIFO to dispatcher  dispatcher hold               no        report_ready gated by rst
-HSPs to formatter          formatter reset, abort hold   yes       taken and dropped, since it
-                                                                   is of the pass being reset
+HSPs to formatter          formatter reset, abort hold   no        hsp_valid gated by the
+                                                                   dispatcher's rst and by
+                                                                   pass_abort
 Acknowledgement, resume    formatter reset, abort hold   no        clear takes priority
 Fetch request FIFO write   ext, sdram                    no        FIFO hold
 Fetch request FIFO read    sdram                         no        FIFO hold

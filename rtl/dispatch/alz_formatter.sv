@@ -257,8 +257,7 @@ module alz_formatter
   // hsp_ready is its own register, the inverse of full a cycle ahead, so no
   // decode of the clear or of the retention count reaches the dispatcher. It
   // stays high through a clear, and an HSP handed over then is dropped by
-  // take. The dispatcher is flushed in the same abort or start, which drops
-  // such an HSP anyway.
+  // take, because it belongs to the pass being started or reset.
   always_ff @(posedge clk)
     hsp_ready <= !(retain_full_next || frame_guard_next);
 

@@ -643,6 +643,7 @@ module alz_core
   logic            report_valid;
   logic            report_ready;
   ext_report_t     report;
+  logic            hsp_offer;
   logic            hsp_valid;
   logic            hsp_ready;
   hsp_t            hsp;
@@ -678,7 +679,7 @@ module alz_core
     .report_valid  (report_valid),
     .report_ready  (report_ready),
     .report        (report),
-    .hsp_valid     (hsp_valid),
+    .hsp_valid     (hsp_offer),
     .hsp_ready     (hsp_ready),
     .hsp           (hsp),
     .seeds_in      (seeds_in),
@@ -698,6 +699,11 @@ module alz_core
   // Result formatter
   // --------------------------------------------------------------------------
   logic [31:0] full_stalls;
+
+  // hsp_ready stays high through the formatter's clear, so the HSP is
+  // withdrawn in the pass_abort cycle, the one cycle of the abort before the
+  // dispatcher's hold. The dispatcher drops it, as its hold would.
+  assign hsp_valid = hsp_offer && !pass_abort;
 
   alz_formatter formatter (
     .clk         (core_clk),
