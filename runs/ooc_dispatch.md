@@ -792,3 +792,137 @@ harness faults caught), and `make lint` passes. No fault was planted in a
 copy for these changes. The whole design was not routed, so the Z3 group was not surveyed again, and in
 the whole design hsp_ready arrives from the formatter, which out of context
 is a port. Seed 2 of run 23, grade 8 seed 2 and hold timing were not run.
+
+## 12 Registered HSP handshake, grade 7
+
+### 12.1 Cause
+
+The whole design of commit 83993d8, routed on grade 7 with placer seed 2,
+reached only 76.07 MHz on core_clk. Its critical path starts at the core's
+abort hold, passes the formatter's clear into `hsp_ready`, crosses the die
+into the dispatcher's HSP register logic and then runs through the state
+decode and the lane flags of the completion into `write_free`:
+
+    Info:   clk-to-q  0.46  0.46 Source core.abort_hold_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Info:      logic  0.21  1.87 Source core.formatter.clear_LUT4_Z.F
+    Info:    routing  3.10  6.16 Net core.formatter.frame_guard_LUT4_C_Z[1] (40,79) -> (76,57)
+    Info:    routing  3.14  9.51 Net core.dispatch.hsp_full_LUT4_C_Z[2] (76,57) -> (92,23)
+    Info:      logic  0.21  9.72 Source core.dispatch.state_TRELLIS_FF_Q_1_DI_LUT4_Z_1_D_LUT4_Z.F
+    Info:      logic  0.21 13.02 Source core.dispatch.write_free_TRELLIS_FF_Q_DI_LUT4_Z.F
+    Info: 2.54 ns logic, 10.61 ns routing
+
+The same handshake ended the grade-7 run of commit c7a3dd2 at 97.44 MHz,
+through `retain_full`, with `write_free`, `write_lane`, `merge_lane`,
+`completing_lane`, `state` and `hold` among the failing dispatcher groups.
+`hsp_ready` was `!full && !clear`, so every clear (reset, pass start, abort)
+reached the dispatcher in its own cycle, and the dispatcher formed the
+next-state of its completion from `hsp_ready` before the lane flags.
+
+### 12.2 Changes
+
+No port moves by a cycle in normal operation.
+
+1. The formatter's `hsp_ready` is a register, loaded with the inverse of
+   the next values of the retention full flag and the frame guard, so it
+   equals `!full` in every cycle. The clear no longer lowers it. The take
+   is gated with the clear instead, so an HSP handed over in a clear cycle
+   is dropped. With change 3 this happens only at a pass start, where the
+   dispatcher is started in the same cycle and its own flush dropped such
+   an HSP before. No holding register is needed, because the full flags
+   were already registers and the clear was the only late term.
+2. The dispatcher follows its completion with lane flags that are set from
+   the flag before them: `live_lane` (LIVE), `merge_lane` and `merge_wait`
+   (MERGE, the second without a fault), `completing_lane` (SELECT to
+   RESOLVE, ended by a registered RESOLVE flag). The HSP handshake enters
+   them only through `merge_stall`, which is `merge_wait`, `hsp_full` and
+   `hsp_ready`. `write_free` is set from two flags formed at the completion
+   start (`write_live`, and `write_fault` for a fault with coverage), and
+   the HSP load takes `merge_wait` instead of the state decode. The state
+   register still decodes the handshake for its MERGE exit.
+3. alz_core withdraws `hsp_valid` from the formatter in the pass_abort
+   cycle, the one cycle of an ABORT in which the formatter clears and the
+   dispatcher is not yet held. The port then takes no HSP in any reset, as
+   the per-port reset table of the interface specification demands. The
+   dispatcher sees `hsp_ready` in that cycle and drops its HSP, which its
+   hold would have done a cycle later. pass_abort already reached the
+   formatter's take through the clear.
+
+### 12.3 Results
+
+The dispatcher was synthesized with the command of the `dispatch-ooc`
+target and routed alone with the command of section 11.3, on grade 7 with
+placer seeds 1 and 2 and on grade 8 with seed 1. Main (commit d8e06b9,
+whose dispatcher files equal those of run 24) was routed again on grade 7
+with the same commands and gave the figures of run 24 exactly. The
+formatter was synthesized and routed the same way with its own sources.
+The table gives the last `Max frequency` line of each log.
+
+| Run | RTL | Grade | Dispatcher LUT4 | Seed 1 (MHz) | Seed 2 (MHz) | Formatter seed 1 | Formatter seed 2 |
+|-----|-----|------:|-----:|-------:|-------:|-------:|-------:|
+| 24  | commit d8e06b9 (main) | 7 | 5,473 | 124.61 | 128.19 | 152.98 | 150.24 |
+| 25  | changes 1 and 2 | 7 | 5,453 | 135.54 | 123.67 | 139.96 | 139.88 |
+| 25  | changes 1 and 2 | 8 | 5,453 | 149.88 | not run | 152.77 | not run |
+
+On grade 8, seed 1, run 24 reached 140.21 MHz for the dispatcher (section
+11.3) and 168.83 MHz for the formatter.
+
+The latest arrival at each named input, read from the detailed reports
+with the grouping of `flow/path_survey.py`, is given below for seeds 1 / 2.
+Out of context `hsp_ready` is a port, so these figures show the
+dispatcher's own depth behind the handshake and not the route from the
+formatter.
+
+| Endpoint | Run 24 (ns) | Run 25 (ns) |
+|----------|------------:|------------:|
+| write_free DI | 5.91 / 5.89 | 2.88 / 4.12 |
+| merge_lane DI | 5.62 / 5.74 | 2.72 / 4.18 |
+| completing_lane DI | 5.44 / 5.10 | 3.87 / 5.17 |
+| write_lane DI | 2.98 / 2.64 | 3.14 / 3.88 |
+| state DI | 3.92 / 3.52 | 4.35 / 4.71 |
+| hold DI | 3.57 / 2.81 | 3.90 / 5.17 |
+| sendable DI | 7.07 / 6.55 | 6.78 / 8.07 |
+| exclude DI | 5.38 / 5.72 | 5.62 / 6.23 |
+| read_out_valid CE | 5.69 / 4.74 | 4.31 / 5.73 |
+| issue_full CE | 5.55 / 5.01 | 4.36 / 5.50 |
+
+The three flags behind the handshake arrive 1.5 to 3.0 ns earlier on
+both seeds, except `completing_lane` on seed 2. On seed 2 `hold`, `replay`
+and `state` arrive later than in run 24, and the spread between the two
+seeds of one netlist is as large as the change of these inputs.
+
+Seed 1 of run 25 meets 133 MHz, limited by a block RAM output of the
+diagonal table into its hold register (5.05 ns clock-to-output). Seed 2
+ends at the fire path, which the change does not touch:
+
+    decide_valid -> hold -> lane_alloc -> write_onehot -> to_send_next -> to_send    8.09 ns   run 25, seed 2
+    1.71 ns logic, 6.38 ns routing
+
+The cones of `sendable`, `exclude`, `read_out_valid` and `issue_full` were
+read in the RTL and hold no term of the HSP handshake. They follow the
+completion start, the RESOLVE and STORE decodes, the fire and the issue
+FIFO's `issue_ready`. The formatter alone loses 13 to 10 MHz on grade 7,
+because the next value of the frame guard (a 14-bit difference and a
+compare) now reaches the `hsp_ready` register through one more LUT. It
+still meets 133 MHz on both seeds.
+
+### 12.4 Tests and what was not checked
+
+`make tb-dispatch` passes on commits d74b3fc and d806f9f, and every line
+it prints, cycle counts and rates included, is equal to the output of the
+dispatcher of main. The five formatter lines are equal to those of main's formatter
+testbench built from commit d8e06b9 in a separate folder. With `write_fault`
+set without the coverage flag in a copy of the dispatcher, the random pass
+of `dispatch-filter` fails (`HSPs: 2 missing`). `make tb-top-short
+TBTOP_PAR=2` passed on commit d74b3fc, before change 3 (45 runs, 30 planted
+harness faults caught), and again on commit d806f9f with
+`TBTOP_PAR=3` and the same counts. Apart from the simulation speed, every
+line the two runs print is equal, cycle counts included. `make lint`
+passes on commit d806f9f.
+
+Not checked: the whole design, so the cross-unit route from the `hsp_ready`
+register to the dispatcher was not measured, hold timing, grade 8 on more
+than one seed, and the short top-level set of main for comparison of its
+printed cycle counts. No test offers an HSP in the pass_abort cycle, so the
+gate of change 3 is covered only by the port probe of the top-level set.
+The formatter's frame-guard cone now ends at `hsp_ready`, one LUT deeper
+than before, and the fire path that ends seed 2 was left as it is.
