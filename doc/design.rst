@@ -637,6 +637,23 @@ also empties the pick, read-out and issue stages while it sets the send flag
 of every busy unit. An issue left in a stage would otherwise leave after the
 reset and be sent again by the next pick, and the unit would run twice.
 
+The HSP handshake is registered on both sides, so no decode of one unit
+reaches the other in the same cycle. ``hsp_valid`` is the dispatcher's HSP
+register gated with ``rst``, and ``hsp_ready`` is a register of the
+formatter that is low exactly while the retention buffer is full or the
+frame guard is set, formed a cycle ahead from the same inputs. It is not
+lowered by the formatter's clear. alz_core withdraws ``hsp_valid`` in the
+pass_abort cycle, which comes a cycle before the dispatcher's hold, so no HSP
+is taken during an ABORT or a reset. The dispatcher sees ``hsp_ready`` and
+drops the HSP, as its hold would a cycle later. An HSP handed over at a pass
+start is dropped by the formatter's take, because the dispatcher is started
+in the same cycle. No cycle is added to the hand-off.
+
+The dispatcher's completion keeps one lane flag per state group (live,
+merge, merge waiting for the HSP register, select to resolve), each set from
+the flag before it, so the HSP handshake enters the table write, the hold
+and the replay through one gate.
+
 Each X-drop unit keeps only the drop (8 bits), the best ends and the score of
 its side. The running score is not kept: the score starts at S0 = 11R and adds
 each cycle's rise of the best score one cycle later. A cycle's one or two
