@@ -221,6 +221,7 @@ module alz_sdram
   logic [1:0][22:0]        lane_next;
   logic [1:0][23:0]        lane_left;
   logic [1:0][LANE_LW-1:0] lane_flight;
+  logic [1:0][LANE_LW+1:0] lane_space;
   logic [1:0]              lane_want;
   logic [1:0]              lane_room;
   logic [1:0]              lane_ready_to_read;
@@ -242,9 +243,11 @@ module alz_sdram
                                !lane_take[l] && !pass_take;
   end
 
+  // A lane has room while its level stays within the limit less its
+  // in-flight count, which is kept as its own signed count.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++)
-      lane_room[l] <= (LANE_LW + 1)'(lane_fill[l]) + (LANE_LW + 1)'(lane_flight[l]) <= LANE_LIMIT;
+      lane_room[l] <= $signed((LANE_LW + 2)'(lane_fill[l])) <= $signed(lane_space[l]);
     fetch_room <= (FETCH_LW + 1)'(fetch_fill) + (FETCH_LW + 1)'(fetch_flight) <= FETCH_LIMIT;
   end
 
@@ -307,6 +310,7 @@ module alz_sdram
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
+      lane_space  <= {2{(LANE_LW + 2)'(LANE_LIMIT)}};
       lane_taken  <= '0;
     end else begin
       lane_taken <= lane_take;
@@ -327,6 +331,8 @@ module alz_sdram
         end
         lane_flight[l] <= lane_flight[l] + (lane_taken[l] ? LANE_LW'(lane_taken_words[l]) : '0)
                                          - (lane_beat[l] ? LANE_LW'(1) : '0);
+        lane_space[l]  <= lane_space[l] - (lane_taken[l] ? (LANE_LW + 2)'(lane_taken_words[l]) : '0)
+                                        + (lane_beat[l] ? (LANE_LW + 2)'(1) : '0);
       end
     end
   end
