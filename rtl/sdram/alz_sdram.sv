@@ -244,10 +244,15 @@ module alz_sdram
   end
 
   // A lane has room while its level stays within the limit less its
-  // in-flight count, which is kept as its own signed count.
+  // in-flight count, which is kept as its own signed count. The difference is
+  // one bit wider than needed because synthesis maps arithmetic of 12 bits or
+  // less to LUTs, and this compare must stay a carry chain.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++)
-      lane_room[l] <= $signed((LANE_LW + 2)'(lane_fill[l])) <= $signed(lane_space[l]);
+    for (int l = 0; l < 2; l++) begin
+      logic [LANE_LW+2:0] gap;
+      gap          = (LANE_LW + 3)'(signed'(lane_space[l])) - (LANE_LW + 3)'(lane_fill[l]);
+      lane_room[l] <= !gap[LANE_LW+2];
+    end
     fetch_room <= (FETCH_LW + 1)'(fetch_fill) + (FETCH_LW + 1)'(fetch_flight) <= FETCH_LIMIT;
   end
 
