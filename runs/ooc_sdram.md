@@ -369,3 +369,87 @@ host_abort_flag and proto_sdram from `tb/top/Makefile`) and passed, and the
 rest of the set was not run again. The whole design was not routed,
 so the gain on the path of attempt Z3 is expected, not measured. Grade 8
 seed 2 was not routed.
+
+## Lane room flag from a space count, grade 7
+
+A whole-design run of 83993d8 missed sdram_clk on grade 7 seed 2 at
+132.15 MHz by 0.07 ns. The path ran from a lane's in-flight count through
+eight LUTs into its room flag.
+
+    83993d8 grade 7 seed 2: sdram.lane_flight -> 8 LUTs -> sdram.lane_room DI
+       2.12 ns logic, 5.44 ns routing
+
+The flag added the registered lane level to the in-flight count and compared
+the sum with the limit in one cycle. The whole-design synthesis maps adders
+and comparators of 12 bits or less to LUTs, so both became one LUT ripple.
+
+Each lane now keeps a space count, the limit less its in-flight words, as a
+12-bit signed register. It is reset to the limit and steps with the same
+terms as the in-flight count. The room flag is the sign of the space count
+less the registered level. A level within the limit less the in-flight count
+is the former condition rearranged, so the flag takes the same value in
+every cycle and no latency moves. The difference is 13 bits wide, one more
+than its range needs, so that it stays a carry chain in the whole-design
+synthesis. From registers to the flag there is one LUT and a 7-cell carry
+chain, against five LUT levels before in the unit synthesized alone with the
+whole-design steps (eight in the whole design). The in-flight count keeps its
+own adder for the pass idle test.
+
+The unit was synthesized and routed with the commands of the second section
+above (the unit script in the table below), with `--detailed-timing-report`.
+A second netlist was made with the steps of
+the whole-design synthesis and routed with the same nextpnr command.
+
+    yosys -p "read_slang rtl/alz_pkg.sv rtl/common/alz_reset_sync.sv rtl/common/alz_sync.sv \
+      rtl/common/alz_async_fifo.sv rtl/sdram/alz_sdram_ctrl.sv rtl/sdram/alz_sdram.sv --top alz_sdram; \
+      hierarchy -check -top alz_sdram; synth_ecp5 -top alz_sdram -nowidelut -run begin:map_gates; \
+      techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=12 %i; \
+      synth_ecp5 -top alz_sdram -nowidelut -run map_gates:; write_json alz_sdram.json"
+
+The table gives Fmax on grade 7 and the latest arrival at the room flags,
+read from the detailed report. A rerun of 54a99c5 gave exactly the figures
+of the section above.
+
+| alz_sdram RTL, synthesis | Seed 1     | Seed 2     | lane_room arrival, seeds 1 / 2 |
+|--------------------------|------------|------------|--------------------------------|
+| 54a99c5, unit script     | 193.72 MHz | 196.77 MHz | 5.16 / 4.97 ns                 |
+| sum register, unit script (not committed) | 155.69 MHz | 157.21 MHz | 3.74 / 3.53 ns, sum 6.42 / 6.36 ns |
+| 8ba5777, unit script     | 179.34 MHz | 186.08 MHz | 4.45 / 4.33 ns                 |
+| bf4671b, unit script     | 183.65 MHz | 183.32 MHz | 3.72 / 3.78 ns                 |
+| 54a99c5, whole-design steps | 177.53 MHz | 179.02 MHz | 4.72 / 5.33 ns              |
+| bf4671b, whole-design steps | 181.09 MHz | 186.32 MHz | 3.48 / 3.84 ns              |
+
+The first attempt kept the sum of level and next in-flight count in a
+register and compared that with the limit. Its flag was shallow, but the sum
+put two adders in a row behind the level port, which limited both seeds.
+8ba5777 compares the level with the space count directly, which the
+whole-design steps still map to five LUT levels, so bf4671b writes the
+compare as the wide difference.
+
+All runs of bf4671b meet 178 MHz. The room flags no longer limit the unit.
+Its paths are the controller's open-row compare with the unit script and the
+lane's remaining count into the reset of its last-word register with the
+whole-design steps, the latter also on 54a99c5 seed 2. The lower Fmax of
+bf4671b with the unit script, against 54a99c5, comes from that row compare,
+which this change does not touch.
+
+    bf4671b, unit script, seed 1: ctrl.cur_hit row compare, 5.45 ns, 7 logic steps
+    bf4671b, whole-design steps, seed 1: lane_left -> 5 LUTs -> lane_last LSR, 5.52 ns
+
+On grade 8 seed 1 bf4671b reaches 198.65 MHz with the unit script (215.70
+on 54a99c5), limited by the controller's refresh issue flag at 5.03 ns, and
+its room flags arrive at 3.16 ns. Grade 8 seed 2 was not run.
+
+The unit takes 1,089 LUT4, 193 CCU2C and 1,481 TRELLIS_FF with the unit
+script (1,048, 187 and 1,457 before), and 1,136 LUT4, 131 CCU2C and 1,481
+TRELLIS_FF with the whole-design steps (1,149, 105 and 1,457 before).
+
+`make tb-sdram` passes on bf4671b, still delivers 80.95 Mwords/s to both
+lanes unthrottled (12.49 throttled), and its bad builds fail with their own
+messages. A copy of the unit that recomputes the former flag and stops on the
+first cycle where the two differ ran `tb_sdram` on seeds 1, 2 and 3 without a
+difference, over 409,201, 408,075 and 407,581 compared cycles that include
+642,233, 642,143 and 640,847 lane cycles without room. The same copy with the
+difference taken one lower stops when a lane first reaches the limit.
+`make lint` passes. The whole design was not routed, so the gain on the path
+of 83993d8 is expected, not measured.
