@@ -221,6 +221,7 @@ module alz_sdram
   logic [1:0][22:0]        lane_next;
   logic [1:0][23:0]        lane_left;
   logic [1:0][LANE_LW-1:0] lane_flight;
+  logic [1:0][LANE_LW+1:0] lane_space;
   logic [1:0]              lane_want;
   logic [1:0]              lane_room;
   logic [1:0]              lane_ready_to_read;
@@ -242,9 +243,16 @@ module alz_sdram
                                !lane_take[l] && !pass_take;
   end
 
+  // A lane has room while its level stays within the limit less its
+  // in-flight count, which is kept as its own signed count. The difference is
+  // one bit wider than needed because synthesis maps arithmetic of 12 bits or
+  // less to LUTs, and this compare must stay a carry chain.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++)
-      lane_room[l] <= (LANE_LW + 1)'(lane_fill[l]) + (LANE_LW + 1)'(lane_flight[l]) <= LANE_LIMIT;
+    for (int l = 0; l < 2; l++) begin
+      logic [LANE_LW+2:0] gap;
+      gap          = (LANE_LW + 3)'(signed'(lane_space[l])) - (LANE_LW + 3)'(lane_fill[l]);
+      lane_room[l] <= !gap[LANE_LW+2];
+    end
     fetch_room <= (FETCH_LW + 1)'(fetch_fill) + (FETCH_LW + 1)'(fetch_flight) <= FETCH_LIMIT;
   end
 
@@ -307,6 +315,7 @@ module alz_sdram
       lane_live   <= '0;
       lane_left   <= '0;
       lane_flight <= '0;
+      lane_space  <= {2{(LANE_LW + 2)'(LANE_LIMIT)}};
       lane_taken  <= '0;
     end else begin
       lane_taken <= lane_take;
@@ -327,6 +336,8 @@ module alz_sdram
         end
         lane_flight[l] <= lane_flight[l] + (lane_taken[l] ? LANE_LW'(lane_taken_words[l]) : '0)
                                          - (lane_beat[l] ? LANE_LW'(1) : '0);
+        lane_space[l]  <= lane_space[l] - (lane_taken[l] ? (LANE_LW + 2)'(lane_taken_words[l]) : '0)
+                                        + (lane_beat[l] ? (LANE_LW + 2)'(1) : '0);
       end
     end
   end
