@@ -40,11 +40,12 @@ check, then side by side the model tests, every unit testbench, the top-level
 testbench on short frames, the planted-bug check, and synthesis of the whole
 design packed for the device.
 
-`.ci/run` on a clean clone of commit 7faf4ea passed in 25 min 23 s on the
-development machine (15 cores), the package step included, while eight
-place-and-route runs and a full-length simulation shared the machine. On
-36f79ec it took 16 min 21 s with nothing else running. The front-end mark
-checks and the poly-A freeze run were added since, and were not timed alone.
+`make ci` on a clean clone of 4481d81 with an empty HOME passed in 32 min 31 s
+on the development machine (15 cores) while eight place-and-route runs and
+six full-length simulations shared it, and on 83993d8 in 22 min 13 s beside
+the same release run's synthesis and simulations. On 36f79ec `.ci/run` took
+16 min 21 s with nothing else running. The CI stop of c7a3dd2 passed in
+22 min 53 s.
 
 Targets outside CI:
 
@@ -119,7 +120,9 @@ above its clock. The commit of each figure is given in its record.
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 50,220 LUT4, 2,797 CCU2C, 1,835 DPR16X4, 49,807 FF, 201 of 208 EBR; 68,172 logic cells after packing, 81 % of the device (70 % aimed) | attempt Z2, 9972e48 (`runs/whole_design_pnr.md` section 22) |
+| Synthesis and packing | met | 68,424 logic cells after packing, 81 % of the device (70 % aimed), 201 of 208 EBR | release run of 64e8acb (83993d8); 68,483 on Z3 (c7a3dd2) |
+| Place and route, release run of 64e8acb (83993d8) | three seeds routed, core_clk missed on both grades | grade 8, seed 2: core_clk 86.61, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50 MHz; grade 7, seed 2: core_clk 76.07, sdram_clk 132.15, ext_clk 90.55, bridge_clk 148.72; grade 7, seed 4: core_clk 73.68, sdram_clk 110.36, ext_clk 90.11, bridge_clk 153.09; every crossing within its bound, no hold violation reported, pad report passed; five seeds still routing when this was written | `runs/release_1_0.md` |
+| Place and route, attempt Z3 (c7a3dd2), seed 1 of each grade | grade 8 meets every clock | grade 8: core_clk 108.45, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60 MHz, no failing endpoint; grade 7: core_clk 97.44, sdram_clk 128.45, ext_clk 88.64, bridge_clk 145.96; every crossing within its bound, no hold violation reported, pad report passed; seeds 2 stopped while routing | `runs/whole_design_pnr.md` section 23 |
 | Place and route, attempt Z2, both grades | five seeds routed; grade 8 seeds 4 and 1 meet every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, and seed 1: core_clk 100.72, sdram_clk 156.67, ext_clk 100.68, bridge_clk 162.63 MHz, no failing endpoint, bitstreams written; grade 7, seed 3: core_clk 84.34, sdram_clk 129.57; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all five; grade-7 seeds 1 and 2 and grade-8 seed 2 still routing when the session ended | `runs/whole_design_pnr.md` section 22 |
 | Place and route, attempt Z, both grades | routed on seed 2, core_clk missed | grade 7: core_clk 86.93, sdram_clk 130.58, ext_clk 84.70, bridge_clk 156.57 MHz; grade 8: core_clk 99.55, sdram_clk 163.13, ext_clk 95.19, bridge_clk 181.09 MHz; every crossing within its bound, no hold violation reported, pad report passed on both; 67,293 logic cells (80 %); seeds 1 stopped unrouted | `runs/whole_design_pnr.md` section 21 |
 | Place and route, attempt Y, both grades | placed on four seeds per grade, not routed | router1 stopped after 1.3 to 2.1 hours on every seed with 22,845 to 144,305 overused wires; placer estimates core_clk 66.26 to 77.92 MHz (grade 8) and 61.80 to 65.24 (grade 7); capture nets pre-routed within the bound on all eight; 70,060 logic cells (83 %) | `runs/whole_design_pnr.md` section 20 |
@@ -134,26 +137,29 @@ above its clock. The commit of each figure is given in its record.
 ## Release 1.0 and the grade-7 image
 
 Release 1.0 is the grade-8 image, and release 2.0 the grade-7 image of the
-same sources. Neither is met, and `make release` was not run on the present
-RTL. The last release run was on a clean clone of 677be20
-(`runs/release_1_0.md`). The figures below name their runs. The place and
-route figures come from attempt Z2 (9972e48), whose seeds were still routing
-when this was written, and from attempt Z. The densest-load figure comes
-from a full-length run on 9972e48, and the other simulation figures from the
-release run of 677be20, before the trees, the look-ahead ramp and the
-registered paths.
+same sources. Neither is met. `make release` last ran on a clean clone of
+64e8acb, whose RTL is that of 83993d8 (`runs/release_1_0.md`). Every
+simulation step of that run passed, and the clustered densest load ran
+without a queue freeze. Its routed seeds miss core_clk on the dispatcher's
+HSP handshake, and five of its eight seeds were still routing when this was
+written, so its summary was not reached. The best routed figures come from
+attempt Z3 (c7a3dd2) and Z2 (9972e48). The RTL of main has moved on since
+83993d8 (the SDRAM domain's local reset copies and the dispatcher's
+write-lane flag, ec67ac6, and the changes listed in known issue 3), and no
+routed run contains it.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | met on two of four seeds (Z2, 9972e48) | seed 4: every clock met (core_clk 106.07 MHz, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62); seed 1: every clock met (core_clk 100.72 MHz, sdram_clk 156.67); bitstreams written; seed 2 unrouted when the session ended; Z2, seed 3: core_clk 86.45 MHz, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79; Z, seed 2: core_clk 99.55 MHz (one endpoint 0.05 ns short), sdram_clk 163.13; every crossing within its bound, no hold violation reported, pad report passed; other seeds of Z2 unfinished |
-| Routed clocks, grade 7 | missed | Z2, seed 4: core_clk 90.87 MHz, sdram_clk 133.17 (0.12 % short), ext_clk 87.18, bridge_clk 144.59; every crossing within its bound, no hold violation reported, pad report passed with 0.41 ns of capture setup; other seeds of Z2 unfinished |
-| Rate at 2 % coverage, 2^27 bases | met (677be20) | 2.0000 bases per core cycle, overhead 721 cycles, no stall |
-| 5 % coverage, 2K and 8K homologies | met (677be20) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
-| Densest load, acknowledged every 1.5 ms | met (9972e48) | 2.0000 bases per core cycle on 2^27 bases, overhead 753 cycles, no queue freeze (31 lane FIFO cycles at the first fill), all 161,032 pairs (`make -f tb/top/Makefile tb-top-clustered`); 1.9751 and 846,364 queue freeze cycles on 677be20 |
-| Past 2 % (acknowledged every 4.5 ms) | stalls counted (677be20) | 1.7932 bases per core cycle, 7,737,791 queue freeze cycles |
-| Line coverage | met (677be20) | 98.1 % of 3,938 lines |
-| Netlist smoke test | met (677be20) | `resets.soft` on the hull case, planted pair caught |
-| Four-state run | met (677be20) | no unknown control output or address |
+| Routed clocks, grade 8 | met on Z3 seed 1 and Z2 seeds 4 and 1; missed in the release run | Z3 (c7a3dd2), seed 1: every clock met (core_clk 108.45 MHz, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60); Z2 (9972e48), seeds 4 and 1: every clock met (core_clk 106.07 and 100.72 MHz); release run of 64e8acb, seed 2: core_clk 86.61 MHz (8 failing endpoints, all in the HSP handshake), sdram_clk 144.80; seeds 1, 3, 4 still routing |
+| Routed clocks, grade 7 | missed | Z3, seed 1: core_clk 97.44 MHz (6 failing endpoints), sdram_clk 128.45 (SDRAM power-on reset across the die); Z2, seed 4: core_clk 90.87, sdram_clk 133.17; release run, seeds 2 and 4: core_clk 76.07 and 73.68, sdram_clk 132.15 and 110.36; seeds 1, 3 still routing |
+| Crossings, hold, pads | met on every routed seed | every crossing within its bound, no hold violation reported, pad report passed (capture setup 0.41 ns on grade 7, 0.97 ns on grade 8) |
+| Rate at 2 % coverage, 2^27 bases | met (release run of 64e8acb) | 2.0000 bases per core cycle, overhead 783 cycles, no stall |
+| 5 % coverage, 2K and 8K homologies | met (release run) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
+| Densest load, acknowledged every 1.5 ms | met (release run) | 2.0000 bases per core cycle, overhead 796 cycles, no queue freeze (33 lane FIFO cycles at the first fill), every pair equal to the model |
+| Past 2 % (acknowledged every 4.5 ms) | stalls counted (release run) | 1.7937 bases per core cycle, 7,719,399 queue freeze cycles |
+| Line coverage | met (release run) | 98.3 % of 4,221 lines |
+| Netlist smoke test | met (release run) | planted pair caught |
+| Four-state run | met (release run) | 340,680 clock edges, no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
@@ -171,34 +177,46 @@ The grade-8 picture, `runs/images/placement_grade8.png`, is that of attempt Z2, 
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on grade 7.** Grade 8 meets every clock on
-   two seeds of attempt Z2. On the grade-8 structure six
-   whole-design attempts (O to U, `runs/whole_design_pnr.md` sections 10 to
-   15) reached at best 98.28 MHz. On the structure for grade 7 four
-   attempts have run, each answering the limiting paths of the one before
-   (sections 19 to 22): X 77.76 / 91.97 MHz (grade 7 / 8), Y unrouted at
-   83 % fill, Z 86.93 / 99.55 MHz, Z2 90.87 MHz on grade 7 and 106.07 and 86.45
-   MHz on grade 8 on the seeds that had routed when this was written. Z2's
-   grade-8 seeds 4 and 1 meet every clock (106.07 and 100.72 MHz), seed 3
-   misses (86.45 MHz) and seed 2 had not routed when the session ended, so
-   the grade-8 closure rests on 9972e48, not on the present RTL, and no
-   release run confirmed it. The best grade-7 figure is 90.87 MHz (Z2, seed 4). From Z on, `flow/path_survey.py` lists every
-   failing group, and Z2 leaves 37 and 40 failing endpoints: the loader's
-   slot-register clear and word counter, the host's acknowledgement
-   compare, the arbiter's bank word and take registers, the front end's
-   pass-end compare and the formatter's settle (section 22). The target
-   stays listed under the three-attempt rule with those figures, and the
-   groups are the next attempt's work.
-2. **sdram_clk misses 133.33 MHz on grade 7 by 0.12 %.** Z2 reached 133.17
-   MHz on grade 7 (seed 4) and Z 130.58 MHz, limited by the lane FIFO's
-   write level; grade 8 meets it (162.10 and 163.13 MHz).
-3. **No release run of the present RTL.** `make release` last ran on
-   677be20 (`runs/release_1_0.md`) and its summary failed on unrouted seeds.
-   Attempt Z2's seeds were still routing when this was written, and the
-   RTL of main has moved on since its netlist (57e65e8 to 7faf4ea: the
-   dispatcher's commit pointer, the formatter's retention write and the
-   lane's next-word register). `flow/release_known.txt` still lists the
-   misses of e6e7738 and the clustered run's old freeze.
+1. **core_clk misses 100 MHz on grade 7, and the release run misses it on
+   grade 8.** On the structure for grade 7 six attempts have run, each
+   answering the limiting paths of a routed report before it
+   (`runs/whole_design_pnr.md` sections 19 to 23 and `runs/release_1_0.md`):
+   X 77.76 / 91.97 MHz (grade 7 / 8), Y unrouted at 83 % fill, Z 86.93 /
+   99.55, Z2 90.87 / 106.07, Z3 97.44 / 108.45, and the release run of
+   83993d8 76.07 / 86.61 on the seeds that had routed. Grade 8 meets every
+   clock on Z3 seed 1 and Z2 seeds 4 and 1, but not on one release netlist
+   with the committed seed and a second seed. The best grade-7 figure is
+   97.44 MHz (Z3, seed 1), with six failing endpoints in the dispatcher's
+   write-lane flag and the arbiter's pair, bank and take registers. The
+   release run's netlist is slower because its table write, decided a cycle
+   ahead, put the formatter's clear decode and the dispatcher's state decode
+   into one cycle across the die. The handshake is registered on both sides
+   on main (known issue 3), and no routed run contains it. The target stays
+   listed under the three-attempt rule with these figures.
+2. **sdram_clk misses 133.33 MHz on grade 7.** The best figure is 133.17 MHz
+   (Z2, seed 4). Z3 (128.45 MHz) and grade 8 seed 1 of Z3 (139.06 MHz) were
+   limited by the SDRAM domain's power-on reset, one register at the clock
+   block driving reset logic across the die, and the release run by the lane
+   FIFO's pointer synchronizer and the fetch FIFO's write enable (110.36 MHz,
+   seed 4) and the lane room compare (132.15 MHz, seed 2). Main gives the
+   SDRAM domain local reset copies and the room flag a registered space
+   count (known issue 3). Grade 8 meets it on every routed seed.
+3. **Main's RTL is ahead of every routed run.** After 83993d8 main adds the
+   SDRAM domain's local reset copies, the dispatcher's write-lane flag from
+   registers with the diagonal table's bank select registered (ec67ac6),
+   the registered HSP handshake (the formatter's ready a register formed a
+   cycle ahead, the completion-lane and free flags set from flags of the
+   cycle before, 3a004cf; the dispatcher alone 135.54 and 123.67 MHz on
+   grade 7, the formatter alone 139.96 and 139.88 MHz, down from 152.98 and
+   150.24 because its frame guard now feeds the ready register),
+   and the SDRAM unit's lane room flag from a registered space count
+   (eb779ba; the unit alone 183.65 and 183.32 MHz on grade 7, against 178
+   aimed).
+   Each passed its unit testbench and the short top-level set and was timed
+   alone (`runs/ooc_sdram.md`, `runs/ooc_dispatch.md`), but no whole-design
+   run routes them. `flow/release_known.txt` lists the worst seeds of Z2;
+   the release run's grade-7 core_clk of 73.68 MHz is below its 84.34, so
+   the summary of that run would fail.
 4. **Release 2.0 is not built beyond exact-run suppression.** The word
    masks are in the model only (SLOT_MASK answers BAD_ARG, and the mask bit
    of review finding G7-2 is not in the RTL). The pass start and freeze
