@@ -88,13 +88,13 @@ a full device takes that back.
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
 | No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
 | Review cases of the grade-7 structure | met | `newer_diagonal`, `store_rewrite` and `abort_extension` pass, and each fails on a copy of the RTL with its fault planted | `runs/structure_review_checks.md`; `doc/design_review.rst` section 10 |
-| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of 677be20 (`runs/release_1_0.md`) |
-| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 721 cycles (0.0011 %) | release run of 677be20 |
+| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of 64e8acb (RTL of 83993d8, `runs/release_1_0.md`) |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 783 cycles (0.0012 %) | release run of 64e8acb |
 | Protocol models | met | 10 runs, 0.3 to 8.9 million states, 22 to 210 s on a loaded machine; 16 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a (host link) and 0857359 (dispatcher); `runs/host_link_model.md`, `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent | `.ci/run` on a clean clone of 7faf4ea |
-| Line coverage under the top-level testbench | met | 98.1 % of 3,938 lines (at least 90 % required, checked) | release run of 677be20, whose short set failed `abort_flag` at the capture phase of 123.75 degrees |
-| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model, 155,425 core cycles; a planted wrong pair caught | release run of 677be20 |
-| Four-state run after reset | met | 340,614 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of 677be20 |
+| Line coverage under the top-level testbench | met | 98.3 % of 4,221 lines (at least 90 % required, checked) | release run of 64e8acb |
+| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model; a planted wrong pair caught | release run of 64e8acb |
+| Four-state run after reset | met | 340,680 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of 64e8acb |
 
 ### Timing, out of context
 
@@ -107,12 +107,12 @@ above its clock. The commit of each figure is given in its record.
 | Front end, whole | 100 MHz | 133 MHz | 126.81 (seed 1, register trees, 85cfbb7) | 118.26 (seed 1, 7913545); 99.23 on c7a3dd2 | missed on both grades | `runs/ooc_front.md` sections 14 and 16 |
 | Arbiter alone | 100 MHz | 133 MHz | 149.90 (seed 1, 7913545) | 137.19, 135.98 (7913545); 126.95, 121.71 before | met | `runs/ooc_front.md` section 16 |
 | Window unit | 100 MHz | 133 MHz | 178.19, 188.11 | 156.54, 161.84 | met | `runs/ooc_front.md` section 15 |
-| Dispatcher | 100 MHz | 133 MHz | 151.42 (seed 1, 183ddab) | 123.69, 129.99, 127.18 (seeds 1 to 3, 9f64665); 132.84, 129.35 on fe52dba | missed on grade 7 | `runs/ooc_dispatch.md` section 10 |
-| Formatter | 100 MHz | 133 MHz | 168.83 (seed 1, bfc66ef) | 152.98, 150.24 (bfc66ef) | met | `runs/ooc_dispatch.md` section 10 |
+| Dispatcher | 100 MHz | 133 MHz | 149.88 (seed 1, registered HSP handshake, 3a004cf) | 135.54, 123.67 (3a004cf); 124.61, 128.19 before | missed on grade 7 seed 2 | `runs/ooc_dispatch.md` sections 10 to 12 |
+| Formatter | 100 MHz | 133 MHz | 152.77 (seed 1, 3a004cf) | 139.96, 139.88 (3a004cf); 152.98, 150.24 before | met | `runs/ooc_dispatch.md` section 12 |
 | X-drop unit | 75 MHz | 100 MHz | 180.54, 181.55 (9478032) | 152.02, 155.40 (9478032) | met | `runs/clustered_stall.md` |
 | X-drop array, 16 units | 75 MHz | 100 MHz | 130.31, 136.48, 134.26 (run r4) | 115.59, 113.42, 113.97 (run r4) | met | `runs/ooc_ext.md` section 9 |
 | Query loader | 100 MHz | 133 MHz | 166.61 (seed 1, 51eadd6) | 143.45, 154.51 (51eadd6); 136.39, 134.86 before | met | `runs/ooc_loader.md` section 7 |
-| SDRAM controller and mover | 133.33 MHz | 178 MHz | 188.96 (seed 1, 487f6c2); 211.60, 190.08 before | 197.12, 193.61 (487f6c2); 184.81, 181.06 before | met | `runs/ooc_sdram.md` |
+| SDRAM controller and mover | 133.33 MHz | 178 MHz | 198.65 (seed 1, bf4671b) | 183.65, 183.32 (bf4671b); 193.72, 196.77 before the room flag, which then limited the whole-design steps' netlist at 177.53 | met | `runs/ooc_sdram.md` |
 | Host parser and registers | 100 MHz | 133 MHz | 163.00 (seed 1, e3684ce) | 141.00, 138.35 (e3684ce); 134.43, 146.48 before | met | `runs/ooc_host.md` |
 | Bridge interface | 100 MHz | 133 MHz | 278.5, 298.5 | not run | met on grade 8 | `runs/ooc_host.md` |
 
@@ -235,7 +235,7 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    3,000 for the filter and formatter together (11,032 before its rings were
    sized to the suppressed load), the front end 32,685 against 17,300 for the
    word tables and window units, the loader 2,628 against 1,500 and the host
-   3,375 against 2,500. The packed design holds 68,172 logic cells, 81 % of
+   3,375 against 2,500. The packed design holds 68,424 logic cells (release run of 64e8acb), 81 % of
    the device, against the plan's 70 %. The window unit's early compare was
    withdrawn because it cost about 2,400 LUT equivalents
    (`runs/ooc_front.md` section 15.6).
@@ -260,11 +260,12 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    two, so the densest load puts about 230 MB/s on the SDRAM, 87 % of its
    row-miss capacity, without the next chunk's writes, which the testbench
    does not make. Past 2 % coverage (acknowledged every 4.5 ms) the stalls
-   are counted: 1.7932 bases per core cycle in the release run of 677be20,
+   are counted: 1.7937 bases per core cycle in the release run of 64e8acb,
    and 1.6303 in the shortened run of the fix, whose retention buffer
    fills. The 1-Mbase homology-8k run of the fix froze the queue for 4,066
-   cycles, as it did before the fix, and the cause was not traced; the
-   full-length 8K run was not repeated on the present RTL.
+   cycles, as it did before the fix, and the cause was not traced. The
+   full-length 8K run of the release run of 64e8acb freezes the lane FIFO
+   only at its first fill (34 cycles), with no queue freeze.
 9. **SDRAM read data are captured in fabric registers**, because an I/O
    cell takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`, confirmed in the Trellis tile database by
