@@ -303,6 +303,16 @@ Missed targets, failing tests and parts not yet built stand in this one list.
     EXT_RESET or clear of the abort flag, so the rule for actions after an
     ACK and the abort ticket are checked by the top-level tests alone.
 14. **Weaknesses seen and left:**
+    - no test offers an HSP in the abort cycle, in which the core now
+      withdraws the dispatcher's offer, so that gate is covered only by the
+      top-level port probe, and in that cycle the dispatcher may write its
+      table entry a cycle before its hold (cleared at the next pass start);
+    - the formatter's frame-guard compare now feeds its registered HSP ready
+      through one more LUT;
+    - the arbiter's take loop and the reductions of its 32 entry buffers
+      still take up to seven LUT levels; a restructure was withdrawn
+      because the whole front end alone fell from 117.36 to 98.81 MHz
+      (`runs/ooc_front.md` section 17);
     - every ABORT runs the whole clearing, so PASS_START is BUSY for up to
       290 core cycles after any ABORT and RESUME is answered IN_RESET for up
       to 280 (interface section 2.8), timed without results in flight;
