@@ -141,8 +141,8 @@ same sources. Neither is met. `make release` last ran on a clean clone of
 64e8acb, whose RTL is that of 83993d8 (`runs/release_1_0.md`). Every
 simulation step of that run passed, and the clustered densest load ran
 without a queue freeze. Its routed seeds miss core_clk on the dispatcher's
-HSP handshake, and five of its eight seeds were still routing when this was
-written, so its summary was not reached. The best routed figures come from
+HSP handshake, and its two committed seeds (seed 1 of each grade) were still
+routing when this was written, so its summary was not reached. The best routed figures come from
 attempt Z3 (c7a3dd2) and Z2 (9972e48). The RTL of main has moved on since
 83993d8 (the SDRAM domain's local reset copies and the dispatcher's
 write-lane flag, ec67ac6, and the changes listed in known issue 3), and no
@@ -150,8 +150,8 @@ routed run contains it.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | met on Z3 seed 1 and Z2 seeds 4 and 1; missed in the release run | Z3 (c7a3dd2), seed 1: every clock met (core_clk 108.45 MHz, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60); Z2 (9972e48), seeds 4 and 1: every clock met (core_clk 106.07 and 100.72 MHz); release run of 64e8acb, seed 2: core_clk 86.61 MHz (8 failing endpoints, all in the HSP handshake), sdram_clk 144.80; seeds 1, 3, 4 still routing |
-| Routed clocks, grade 7 | missed | Z3, seed 1: core_clk 97.44 MHz (6 failing endpoints), sdram_clk 128.45 (SDRAM power-on reset across the die); Z2, seed 4: core_clk 90.87, sdram_clk 133.17; release run, seeds 2 and 4: core_clk 76.07 and 73.68, sdram_clk 132.15 and 110.36; seeds 1, 3 still routing |
+| Routed clocks, grade 8 | met on Z3 seed 1 and Z2 seeds 4 and 1; missed in the release run | Z3 (c7a3dd2), seed 1: every clock met (core_clk 108.45 MHz, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60); Z2 (9972e48), seeds 4 and 1: every clock met (core_clk 106.07 and 100.72 MHz); release run of 64e8acb: seed 2 core_clk 86.61 MHz (8 failing endpoints, all in the HSP handshake), seed 3 99.97 MHz (0.03 % short), seed 4 81.03 MHz and sdram_clk 132.94; seed 1 still routing |
+| Routed clocks, grade 7 | missed | Z3, seed 1: core_clk 97.44 MHz (6 failing endpoints), sdram_clk 128.45 (SDRAM power-on reset across the die); Z2, seed 4: core_clk 90.87, sdram_clk 133.17; release run, seeds 2, 3 and 4: core_clk 76.07, 90.23 and 73.68, sdram_clk 132.15, 141.44 and 110.36; seed 1 still routing |
 | Crossings, hold, pads | met on every routed seed | every crossing within its bound, no hold violation reported, pad report passed (capture setup 0.41 ns on grade 7, 0.97 ns on grade 8) |
 | Rate at 2 % coverage, 2^27 bases | met (release run of 64e8acb) | 2.0000 bases per core cycle, overhead 783 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met (release run) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |

@@ -8,16 +8,17 @@ groups (the loader's registered ready and counter, the host's compares in
 parts, the arbiter's one-hot bank select, the pass counters, the formatter's
 record load, the dispatcher's table bound compares and write decided ahead,
 the registered flags of the block RAM FIFOs and the SDRAM unit's registered
-ready). The simulations had ended by 23:05. At 00:20, when the session had to
-land, grade 8 seed 2 and grade 7 seeds 2 and 4 had routed, and the other five
-seeds were still routing, so the summary was not reached and is not given.
+ready). The simulations had ended by 23:05. At 01:25, when the session had to
+land, six seeds had routed and grade 7 seed 1 and grade 8 seed 1 (the
+committed seeds) were still routing, so the summary was not reached and is
+not given.
 
 | Step | Result | Figures |
 |---|---|---|
 | lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
 | synthesis | passed | 201 of 208 DP16KD; 68,424 logic cells after packing (81 %) |
-| seeds, grade 8 | missed | seed 2: core_clk 86.61 MHz, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50, 8 failing endpoints, all in the dispatcher's HSP handshake; seeds 1, 3 and 4 still routing at 00:20 |
-| seeds, grade 7 | missed | seed 2: core_clk 76.07, sdram_clk 132.15; seed 4: core_clk 73.68, sdram_clk 110.36; seeds 1 and 3 still routing at 00:20 |
+| seeds, grade 8 | missed | seed 2: core_clk 86.61 MHz, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50, 8 failing endpoints, all in the dispatcher's HSP handshake; seed 3: core_clk 99.97 MHz (0.03 % short), sdram_clk 155.18; seed 4: core_clk 81.03, sdram_clk 132.94, 12 failing endpoints led by the HSP handshake; seed 1 still routing at 01:25 |
+| seeds, grade 7 | missed | seed 2: core_clk 76.07, sdram_clk 132.15; seed 3: core_clk 90.23, sdram_clk 141.44 (27 failing endpoints, led by the HSP handshake's write_free at -1.08 ns); seed 4: core_clk 73.68, sdram_clk 110.36; seed 1 still routing at 01:25 |
 | netlist smoke test | passed | planted pair caught ("1 missing, 1 extra") |
 | four-state run | passed | 340,680 clock edges, 14 SDRAM commands, 0 unknown control values, 0 unknown addresses |
 | coverage | passed | 98.3 % of 4,221 RTL lines against the 90 % minimum |
@@ -62,8 +63,8 @@ structure before the grade-7 plan), the routed seeds give:
 |---|---|---|---|
 | 1 | 94.49 / 140.83 | still routing | still routing |
 | 2 | 94.64 / 126.63 | 86.61 / 144.80 | 76.07 / 132.15 |
-| 3 | 94.39 / 120.70 | still routing | still routing |
-| 4 | 96.73 / 144.99 | still routing | 73.68 / 110.36 |
+| 3 | 94.39 / 120.70 | 99.97 / 155.18 | 90.23 / 141.44 |
+| 4 | 96.73 / 144.99 | 81.03 / 132.94 | 73.68 / 110.36 |
 
 The clustered densest load runs without a queue freeze where e6e7738 froze
 the queue for 3,523,932 cycles. The route, pad and survey reports of the
