@@ -121,7 +121,7 @@ above its clock. The commit of each figure is given in its record.
 | Item | Status | Figure | Run |
 |---|---|---|---|
 | Synthesis and packing | met | 68,424 logic cells after packing, 81 % of the device (70 % aimed), 201 of 208 EBR | release run of 64e8acb (83993d8); 68,483 on Z3 (c7a3dd2) |
-| Place and route, release run of 64e8acb (83993d8) | three seeds routed, core_clk missed on both grades | grade 8, seed 2: core_clk 86.61, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50 MHz; grade 7, seed 2: core_clk 76.07, sdram_clk 132.15, ext_clk 90.55, bridge_clk 148.72; grade 7, seed 4: core_clk 73.68, sdram_clk 110.36, ext_clk 90.11, bridge_clk 153.09; every crossing within its bound, no hold violation reported, pad report passed; five seeds still routing when this was written | `runs/release_1_0.md` |
+| Place and route, release run of 64e8acb (83993d8) | six seeds routed, core_clk missed on both grades | grade 8, seed 2: core_clk 86.61, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50 MHz; grade 7, seed 2: core_clk 76.07, sdram_clk 132.15, ext_clk 90.55, bridge_clk 148.72; grade 7, seed 4: core_clk 73.68, sdram_clk 110.36, ext_clk 90.11, bridge_clk 153.09; grade 8 seeds 3 and 4: core_clk 99.97 and 81.03; grade 7 seed 3: core_clk 90.23; every crossing within its bound, no hold violation reported, pad report passed; seeds 1 still routing when this was written | `runs/release_1_0.md` |
 | Place and route, attempt Z3 (c7a3dd2), seed 1 of each grade | grade 8 meets every clock | grade 8: core_clk 108.45, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60 MHz, no failing endpoint; grade 7: core_clk 97.44, sdram_clk 128.45, ext_clk 88.64, bridge_clk 145.96; every crossing within its bound, no hold violation reported, pad report passed; seeds 2 stopped while routing | `runs/whole_design_pnr.md` section 23 |
 | Place and route, attempt Z2, both grades | five seeds routed; grade 8 seeds 4 and 1 meet every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, and seed 1: core_clk 100.72, sdram_clk 156.67, ext_clk 100.68, bridge_clk 162.63 MHz, no failing endpoint, bitstreams written; grade 7, seed 3: core_clk 84.34, sdram_clk 129.57; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all five; grade-7 seeds 1 and 2 and grade-8 seed 2 still routing when the session ended | `runs/whole_design_pnr.md` section 22 |
 | Place and route, attempt Z, both grades | routed on seed 2, core_clk missed | grade 7: core_clk 86.93, sdram_clk 130.58, ext_clk 84.70, bridge_clk 156.57 MHz; grade 8: core_clk 99.55, sdram_clk 163.13, ext_clk 95.19, bridge_clk 181.09 MHz; every crossing within its bound, no hold violation reported, pad report passed on both; 67,293 logic cells (80 %); seeds 1 stopped unrouted | `runs/whole_design_pnr.md` section 21 |

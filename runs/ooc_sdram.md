@@ -453,3 +453,7 @@ difference, over 409,201, 408,075 and 407,581 compared cycles that include
 difference taken one lower stops when a lane first reaches the limit.
 `make lint` passes. The whole design was not routed, so the gain on the path
 of 83993d8 is expected, not measured.
+
+The short top-level set passed on bf4671b (`make tb-top-short TBTOP_PAR=2`:
+45 runs, 60 tests, 30 planted harness faults caught), and the freeze_marks
+pass took 297,103 core cycles.
