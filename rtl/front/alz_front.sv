@@ -17,6 +17,7 @@ module alz_front
   input  logic [LEN_W-1:0]        chunk_len,
   input  logic                    start,
   input  logic                    lanes_restart,
+  input  logic                    frozen,
   output logic                    busy,
   output logic                    done,
 
@@ -456,10 +457,11 @@ module alz_front
     end
   end
 
-  // One root copy per lane feed
+  // One root copy per lane feed. A frozen pass holds the lanes as well,
+  // because each lane would otherwise run on through the two words it holds.
   for (genvar l = 0; l < 2; l++) begin : g_freeze
     (* keep *) always_ff @(posedge clk)
-      freeze_lane[l] <= !rst && freeze;
+      freeze_lane[l] <= !rst && (freeze || frozen);
   end
 
   // --------------------------------------------------------------------------

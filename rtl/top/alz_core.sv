@@ -583,9 +583,15 @@ module alz_core
     );
   end
 
-  // A frozen pass holds both lane feeds as if their FIFOs were empty
+  // A frozen pass holds both lane feeds as if their FIFOs were empty, and
+  // the lanes themselves through a registered copy of the state
+  logic pass_hold;
+
   assign front_word_valid = lane_word_valid & {2{!pass_freeze}};
   assign lane_word_ready  = front_word_ready & {2{!pass_freeze}};
+
+  always_ff @(posedge core_clk)
+    pass_hold <= pass_freeze;
 
   // --------------------------------------------------------------------------
   // Front end
@@ -607,6 +613,7 @@ module alz_core
     .chunk_len      (regs.chunk_len),
     .start          (start_root),
     .lanes_restart  (lanes_restart),
+    .frozen         (pass_hold),
     .busy           (front_busy),
     .done           (front_done_unit),
     .word_valid     (front_word_valid),

@@ -348,6 +348,7 @@ public:
             dut->word_valid    = valid;
             dut->word_data     = data;
             dut->lanes_restart = restart_now;
+            dut->frozen        = 0;
             uint8_t ready = 0;
             for (int l = 0; l < 2; l++)
                 if (!held && int(rng() % 100) >= stalls.seed_gap)
