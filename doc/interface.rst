@@ -331,6 +331,8 @@ Opcode    Name             ARG                     Payload and response
 0x3F      BRIDGE_RESET     0                       ACK, then bridge reset
 ========  ===============  ======================  ================================
 
+Payload words that a command does not take are ignored, except that SLOT_LOAD
+with LEN other than 2 and REG_READ with LEN above 1 are answered BAD_ARG.
 RESULT_ACK is not answered unless it is in error, so that acknowledgements do
 not double the result traffic. A frame abandoned by the gap timeout or a
 bridge reset gets no response. When a command has several faults, the error
@@ -352,7 +354,8 @@ Opcode    Name             Payload
 0x92      PASS_REPORT      pass report, the stop report at pass end, with
                            SEQ 0 and ARG 0
 0xE0      ERROR            ARG: error code, payload: words 0 to 2 of the
-                           failing frame
+                           failing frame, with 0 in place of ARG or LEN
+                           when a byte enable low cut the frame before it
 ========  ===============  ================================================
 
 The ACK of PASS_START has LEN 1. Its payload word is word 8 of the stop report
@@ -726,8 +729,10 @@ The stop report and the pass report are 16 words.
 Word    Contents
 ======  ============================================================
 0       state (bits 3:0) and stop reason (bits 11:8)
-1       lane 0 position, the next base it would take (28 bits)
-2       lane 1 position (28 bits)
+1       lane 0 position, the next base it would take, or LANE0_END once
+        the lane has passed its last base (28 bits)
+2       lane 1 position, the next base it would take, or N once the lane
+        has passed its last base (28 bits)
 3       results held
 4       highest index sent in the pass plus one
 5       acknowledgement point
@@ -736,14 +741,18 @@ Word    Contents
 8       flags: chunk write aborted (bit 0), fault seen (bit 1), abort
         ticket (bits 15:8, 0 while the flag is clear), pass count (bits
         31:16)
-9       freeze cycles of the pass, held at 2^32 - 1 once it gets there
+9       freeze cycles, the cycles of the pass before both lanes have
+        passed their last base in which the lanes do not advance, for any
+        cause (a FROZEN pass and the first fill of the lane FIFOs
+        included), held at 2^32 - 1 once it gets there
 10      seeds released, lane 0
 11      seeds released, lane 1
-12      extensions issued
+12      extensions issued, each seed once, also when it is issued again
+        after an ext-domain reset
 13      seeds dropped by the filter
 14      results reported
-15      framing errors: words discarded outside a frame, words with a
-        byte enable low and headers with LEN above 4,096
+15      framing errors, one per word: words discarded outside a frame,
+        words with a byte enable low and headers with LEN above 4,096
 ======  ============================================================
 
 The words are read one at a time as the frame is sent, at least four core
@@ -826,7 +835,9 @@ rule 11). After such a STORE_WRITE a slot that was loaded therefore reads
 LENGTH, its select and bits 1:0 = 00.
 
 Each register value is checked when written. A value out of range is rejected
-with BAD_ARG, and a REG_WRITE of several words stops at the first bad one.
+with BAD_ARG, and a REG_WRITE of several words stops at the first bad one. A
+REG_READ or REG_WRITE that reaches an address that the table does not list, or
+a REG_READ count of 0, is answered BAD_ARG.
 Consistency between registers (T <= W, MIDPOINT < N) is checked at PASS_START,
 which then answers BAD_ARG.
 
@@ -881,10 +892,10 @@ Path                              Worst case (grade 8)              Grade 8  Gra
 ================================  ================================  =======  =======
 Card output setup at the bridge   0.6 + 0.3 + 1.02 + 2.19 + 0.6     2.14 ns  1.81 ns
                                   = 4.71 against 9.85 - 3.0
-Card output hold at the bridge    0.3 - 0.3 + 1.02 + 1.82 + 0.2     2.54 ns  2.71 ns
-                                  = 3.04 against 0.5
-Card input setup                  7.0 + 0.6 + 0.97 = 8.57           0.96 ns  0.82 ns
-                                  against 9.85 + 0.3 - 0.3 - 0.32
+Card output hold at the bridge    0.2 - 0.3 + 1.02 + 1.82 + 0.2     2.44 ns  2.61 ns
+                                  = 2.94 against 0.5
+Card input setup                  7.0 + 0.6 + 0.97 = 8.57           0.86 ns  0.71 ns
+                                  against 9.85 + 0.2 - 0.3 - 0.32
 Card input hold                   1.0 + 0.2 + 0.92 = 2.12           0.96 ns  0.97 ns
                                   against 0.6 + 0.3 + 0.26
 ================================  ================================  =======  =======
