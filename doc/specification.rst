@@ -657,8 +657,10 @@ can run on for a while without its reference. When none is seen for
 LOSS_TIME, or PLL C loses lock, it freezes the pass, holds the bridge domain in reset with both ends
 of every bridge FIFO, and drives the bridge device's RESET_N low once for
 RESET_TIME. A bridge device commonly stops its clock during reset, so the
-watchdog then only waits. When bridge_clk has run for STABLE_TIME it releases
-the bridge domain without another pulse. A later loss starts the sequence again.
+watchdog then only waits. When bridge_clk has run for STABLE_TIME after the
+end of the pulse, with PLL C locked, it releases the bridge domain without
+another pulse. A clock stop or PLL C unlock in that wait only restarts the
+count. A later loss starts the sequence again.
 The three times are fixed: LOSS_TIME 10 us, RESET_TIME 1 ms, STABLE_TIME 1 ms.
 
 9.3 Resets of one domain
@@ -771,8 +773,8 @@ REPORT_MIN    17     0 to 2^17 - 1   report threshold
 GUARD         14     0 to 16,383     guard G
 CHUNK_LEN     28     11 to 2^27      chunk length N
 MIDPOINT      27     1 to N - 1      lane ownership split
-REPORT_LO     27                     report window start
-REPORT_HI     28                     report window end (exclusive)
+REPORT_LO     27     0 to 2^27 - 1   report window start
+REPORT_HI     28     0 to 2^27       report window end (exclusive)
 ============  =====  ==============  =====================================
 
 12 Model
