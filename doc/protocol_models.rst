@@ -473,8 +473,11 @@ H3    An accepted chunk-write header at offset 0 clears the buffer's    design c
       committed count before its word is written, so a chunk can be
       restarted. Any other offset must equal the count. A commit sets
       the count to offset plus LEN.
-H4    PASS_START is answered BAD_ARG unless the buffer's committed      design choice
-      count is the chunk length in words.
+H4    The model's chunk has a fixed length. Its host sends PASS_START   design choice
+      only on a buffer that it holds to be fully committed, and its
+      card answers BAD_ARG when the buffer's committed count is below
+      the chunk length in words. The card's rule for any chunk length
+      N is rule 9 of section 3 of the interface specification.
 H5    RESUME is answered ACK when the pass is FROZEN, RUNNING or DONE,  reasoned
       and NOT_FROZEN otherwise. Its replay follows the ACK once no
       RESULTS frame is open. Results read by a host that then died, or
