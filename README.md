@@ -193,14 +193,21 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    into one cycle across the die. The handshake is registered on both sides
    on main (known issue 3), and no routed run contains it. The target stays
    listed under the three-attempt rule with these figures.
-2. **sdram_clk misses 133.33 MHz on grade 7.** The best figure is 133.17 MHz
-   (Z2, seed 4). Z3 (128.45 MHz) and grade 8 seed 1 of Z3 (139.06 MHz) were
-   limited by the SDRAM domain's power-on reset, one register at the clock
-   block driving reset logic across the die, and the release run by the lane
-   FIFO's pointer synchronizer and the fetch FIFO's write enable (110.36 MHz,
-   seed 4) and the lane room compare (132.15 MHz, seed 2). Main gives the
-   SDRAM domain local reset copies and the room flag a registered space
-   count (known issue 3). Grade 8 meets it on every routed seed.
+2. **sdram_clk misses 133.33 MHz on grade 7, and on four grade-8 seeds of
+   the release runs at 120.70 to 132.94 MHz.** The best grade-7 figure is
+   133.17 MHz (Z2, seed 4). Z3 (128.45 MHz) and grade 8 seed 1 of Z3
+   (139.06 MHz) were limited by the SDRAM domain's power-on reset, one
+   register at the clock block driving reset logic across the die, and the
+   grade-7 seeds of the release run by the lane FIFO's pointer synchronizer
+   and the fetch FIFO's write enable (110.36 MHz, seed 4) and the lane room
+   compare (132.15 MHz, seed 2). Main gives the SDRAM domain local reset
+   copies and the room flag a registered space count (known issue 3). On
+   grade 8 it is missed on seed 4 of the release run of 64e8acb
+   (132.94 MHz), on seeds 2 and 3 of that of e6e7738 (126.63 and
+   120.70 MHz) and on seed 2 of that of 58f30a7 (126.44 MHz). The earlier
+   netlists of 1d7c0cf, 63deac1 and 9f4a1bb missed it on two seeds each,
+   down to 119.67 MHz, and attempts X to Z3 meet it on every routed grade-8
+   seed.
 3. **Main's RTL is ahead of every routed run.** After 83993d8 main adds the
    SDRAM domain's local reset copies, the dispatcher's write-lane flag from
    registers with the diagonal table's bank select registered (ec67ac6),
