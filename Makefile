@@ -165,6 +165,8 @@ PNR_THREADS ?= 2
 # The sign-off run has no allow-fail option, so nextpnr ends with an error on
 # a missed clock. It still writes the routed design first, and the route
 # report, the pad report, the picture and the bitstream are made either way.
+# status.txt keeps the exit status of each step and whether a bitstream was
+# written, because the release verdict judges every seed on its own.
 ROUTER ?= router1
 PNR_ARGS = $(DEVICE) --speed $(SPEED) --lpf $(LPF) --json $< --seed $(SEED) \
 	  --placer static --router $(ROUTER) --threads $(PNR_THREADS) \
@@ -186,7 +188,7 @@ PREPLACE_TABLES ?= 0
 
 pnr: $(BUILD)/synth/alzette.json
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit $(PNR_DIR)/routed.json
+	rm -f $(addprefix $(PNR_DIR)/,alzette.config alzette.bit routed.json report.json nextpnr.log status.txt)
 	sha256sum $< > $(PNR_DIR)/netlist.txt
 	CAPTURE_ROUTE=$(CAPTURE_ROUTE) PREPLACE_TABLES=$(PREPLACE_TABLES) nextpnr-ecp5 $(PNR_ARGS); placed=$$?; \
 	  python3 flow/route_report.py $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/route_report.txt; \
@@ -197,12 +199,16 @@ pnr: $(BUILD)/synth/alzette.json
 	    $(CAPTURE_ROUTE) > $(PNR_DIR)/io_report.txt; pads=$$?; cat $(PNR_DIR)/io_report.txt; \
 	  python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; \
 	  ecppack --compress $(PNR_DIR)/alzette.config $(PNR_DIR)/alzette.bit; packed=$$?; \
+	  test -s $(PNR_DIR)/alzette.bit; written=$$?; \
+	  printf '%-12s %d\n' nextpnr $$placed route_report $$routed path_survey $$surveyed io_report $$pads \
+	    ecppack $$packed bitstream $$written > $(PNR_DIR)/status.txt; \
 	  test $$placed -eq 0 -a $$routed -eq 0 -a $$surveyed -eq 0 -a $$pads -eq 0 -a $$packed -eq 0
 
 seeds: $(BUILD)/synth/alzette.json
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4; status=$$?; \
-	  for seed in 1 2 3 4; do echo "grade $(SPEED), seed $$seed:"; \
-	    grep "route_report:\|hold violations\|io_report:" $(BUILD)/pnr/grade$(SPEED)_seed$$seed/*_report.txt; done; \
+	  for seed in 1 2 3 4; do folder=$(BUILD)/pnr/grade$(SPEED)_seed$$seed; echo "grade $(SPEED), seed $$seed:"; \
+	    grep "route_report:\|hold violations\|io_report:" $$folder/*_report.txt; tail -1 $$folder/path_survey.txt; \
+	    awk '$$2 != 0 { print "failed step: " $$1 ", status " $$2 }' $$folder/status.txt; done; \
 	  exit $$status
 
 pnr-seed-%:
@@ -247,9 +253,12 @@ table-place-test: $(CELLS)
 # ----------------------------------------------------------------------------
 # Release: every full-size run on one checkout, then one verdict
 # ----------------------------------------------------------------------------
-# Steps run side by side and each leaves STEP.log and STEP.rc, and each grade's
-# route and pad reports are copied to its own folder. The summary fails on a
-# miss that flow/release_known.txt does not list with its figures.
+# Steps run side by side and each leaves STEP.log and STEP.rc. Each seed's
+# route report, pad report, path survey, netlist digest and step status are
+# copied to its grade's folder. A file that is not there fails the step, and
+# the summary counts it as a miss of that seed.
+# The summary fails on a miss that flow/release_known.txt does not list with
+# its figures.
 RELEASE := $(BUILD)/release
 LONG    := clustered clustered-slow heavy homology-2k homology-8k
 GRADES  := 8 7
@@ -269,8 +278,9 @@ release_full      := $(MAKE) -f tb/top/Makefile tb-top-full BUILD=$(BUILD) TBTOP
 release_tbtop     := $(MAKE) -f tb/top/Makefile tb-top-build BUILD=$(BUILD)
 $(foreach grade,$(GRADES),$(eval release_seeds-grade$(grade) := \
   $(MAKE) seeds SPEED=$(grade) PNR_THREADS=1; status=$$$$?; mkdir -p $(RELEASE)/grade$(grade); \
-  for seed in 1 2 3 4; do for report in route_report io_report netlist; do \
-    cp $(BUILD)/pnr/grade$(grade)_seed$$$$seed/$$$$report.txt $(RELEASE)/grade$(grade)/seed$$$${seed}_$$$$report.txt; \
+  for seed in 1 2 3 4; do for report in route_report io_report path_survey netlist status; do \
+    cp $(BUILD)/pnr/grade$(grade)_seed$$$$seed/$$$$report.txt $(RELEASE)/grade$(grade)/seed$$$${seed}_$$$$report.txt \
+      || status=1; \
   done; done; exit $$$$status))
 
 # A long run's make output shows five failing checks at most, so the whole

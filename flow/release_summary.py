@@ -6,13 +6,21 @@
        release_summary.py --self-test
 
 Reads the status files that `make release` leaves in RELEASE_DIR (STEP.rc
-and STEP.log for each step, and gradeG/seedN_route_report.txt,
-gradeG/seedN_io_report.txt and gradeG/seedN_netlist.txt for the place-and-
-route steps) and judges each step. Place and route of a grade passes when
-every seed of both grades placed the same netlist and the committed seed
-(1) and at least one of seeds 2 to 4 meet every clock, crossing bound, hold
-and pad budget. Line coverage passes at 90 % and above. Every other step passes on
-a zero status.
+and STEP.log for each step) and, for each place-and-route seed, the route
+report, pad report, path survey, netlist digest and step status copied to
+gradeG/seedN_route_report.txt, _io_report.txt, _path_survey.txt,
+_netlist.txt and _status.txt. The status file gives the exit status of
+nextpnr, route_report, path_survey, io_report and ecppack, and of the test
+that the bitstream is not empty.
+
+A seed passes when it meets every clock, crossing bound, hold and pad
+budget, its bitstream was packed and written, its path survey ended on
+its verdict line with status 0, and each report's status agrees with the
+failures that it lists. nextpnr may end with status 1 only on a missed
+clock, and with status 0 only when no clock is missed. Place and route of a
+grade passes when every seed of both grades placed the same netlist and the
+committed seed (1) and at least one of seeds 2 to 4 pass. Line coverage
+passes at 90 % and above. Every other step passes on a zero status.
 
 A step that missed passes only as a listed miss. KNOWN_MISSES then lists
 every kind of miss the step may show, each with the worst figure accepted,
@@ -58,6 +66,10 @@ RATE_ROW = re.compile(r"^rate: .*?([\d.]+) bases per core cycle.*freeze cycles (
 STALL_ROW = re.compile(r"^stalls: pending buffer (\d+), release log (\d+), queue (\d+), lane FIFO (\d+);")
 FAIL_ROW = re.compile(r"^\s*FAIL \[[^\]]*\] \S+:\d+ at [\d.]+ us: (.*)$")
 NUMBER = re.compile(r"-?\d[\d,]*(\.\d+)?")
+STATUS_ROW = re.compile(r"^(\S+)\s+(\d+)$")
+SURVEY_END = re.compile(r"^path_survey: \d+ failing endpoint groups, \d+ endpoints$")
+SURVEY_DIFFERS = re.compile(r"^posedge \$glbnet\$(\S+)\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+differs$")
+PNR_STEPS = ("nextpnr", "route_report", "path_survey", "io_report", "ecppack", "bitstream")
 
 
 def read(path):
@@ -152,7 +164,11 @@ def worse_direction(key):
 # ----------------------------------------------------------------------------
 # Misses of one step, each as (key, figure)
 # ----------------------------------------------------------------------------
-def seed_misses(route, pads):
+def seed_misses(route, pads, status, survey):
+    return route_misses(route) + pad_misses(pads) + step_misses(status, survey, route, pads)
+
+
+def route_misses(route):
     misses = []
     if route is None:
         return [(("check", "no route report"), None)]
@@ -182,10 +198,13 @@ def seed_misses(route, pads):
             misses.append((("check", normal("route report: " + failure)), None))
     if "hold violations reported:" not in route or not clocks or not crossings:
         misses.append((("check", "route report incomplete"), None))
+    return misses
 
+
+def pad_misses(pads):
+    misses = []
     if pads is None:
-        misses.append((("check", "no pad report"), None))
-        return misses
+        return [(("check", "no pad report"), None)]
     errors = [line[len("io_report: "):] for line in pads.splitlines() if line.startswith("io_report: ")]
     if not errors:
         misses.append((("check", "pad report incomplete"), None))
@@ -214,6 +233,75 @@ def seed_misses(route, pads):
     return misses
 
 
+def step_misses(status, survey, route, pads):
+    """Misses of the step status file and the path survey of one seed."""
+    misses = []
+
+    def miss(text):
+        misses.append((("check", normal(text)), None))
+
+    # Status of each step of make pnr
+    steps = {}
+    if status is None:
+        miss("no step status")
+    else:
+        for line in status.splitlines():
+            match = STATUS_ROW.match(line.strip())
+            if match and match.group(1) in PNR_STEPS and match.group(1) not in steps:
+                steps[match.group(1)] = int(match.group(2))
+            elif line.strip():
+                miss("step status line not understood: " + line.strip())
+        for step in PNR_STEPS:
+            if step not in steps:
+                miss("no %s status" % step)
+
+    # nextpnr fails on a missed clock and on nothing else
+    clock_missed = route is not None and any(
+        match and match.group(4) == "missed" for match in map(CLOCK_ROW.match, route.splitlines()))
+    placed = steps.get("nextpnr")
+    if placed == 0 and clock_missed:
+        miss("nextpnr status 0 with a missed clock")
+    elif placed not in (None, 0) and not (placed == 1 and clock_missed):
+        miss("nextpnr status %d without a missed clock" % placed)
+
+    # Report status against the failures it lists
+    route_failed = route is not None and any(line.startswith("route_report: ") for line in route.splitlines())
+    pads_failed = pads is not None and any(line.startswith("io_report: ") and
+                                           not line.startswith("io_report: every pad register")
+                                           for line in pads.splitlines())
+    for step, text, failed, name in (("route_report", route, route_failed, "route report"),
+                                     ("io_report", pads, pads_failed, "pad report")):
+        if text is None or steps.get(step) is None:
+            continue
+        if steps[step] and not failed:
+            miss("%s status %d without a listed failure" % (name, steps[step]))
+        if failed and not steps[step]:
+            miss("%s status 0 with a listed failure" % name)
+
+    # Bitstream
+    if steps.get("ecppack"):
+        miss("bitstream not packed, ecppack status %d" % steps["ecppack"])
+    if steps.get("bitstream"):
+        miss("no bitstream written")
+
+    # Path survey and its agreement with nextpnr
+    if survey is None:
+        miss("no path survey")
+    else:
+        lines = [line.strip() for line in survey.splitlines() if line.strip()]
+        verdict = lines[-1] if lines else ""
+        if verdict.startswith("path_survey: ") and not SURVEY_END.match(verdict):
+            miss("path survey: " + verdict[len("path_survey: "):])
+        elif not SURVEY_END.match(verdict):
+            miss("path survey without its verdict line")
+    if steps.get("path_survey"):
+        differs = [match.group(1) for match in map(SURVEY_DIFFERS.match, (survey or "").splitlines())
+                   if match and float(match.group(3)) > float(match.group(2))]
+        miss("path survey status %d%s" % (steps["path_survey"], " (differs from nextpnr on %s)" %
+                                          " ".join(differs) if differs else ""))
+    return misses
+
+
 def netlist_digest(folder, grade, seed):
     text = read(os.path.join(folder, "grade%d" % grade, "seed%d_netlist.txt" % seed)) or ""
     match = re.match(r"^([0-9a-f]{64})\s", text)
@@ -226,7 +314,8 @@ def judge_seeds(folder, grade):
     notes = []
     for seed in SEEDS:
         base = os.path.join(folder, "grade%d" % grade, "seed%d_" % seed)
-        found = seed_misses(read(base + "route_report.txt"), read(base + "io_report.txt"))
+        found = seed_misses(read(base + "route_report.txt"), read(base + "io_report.txt"),
+                            read(base + "status.txt"), read(base + "path_survey.txt"))
 
         # Every seed of both grades places the one netlist
         digest = netlist_digest(folder, grade, seed)
@@ -234,7 +323,7 @@ def judge_seeds(folder, grade):
             found.append((("check", "netlist missing or not that of grade %d seed 1" % GRADES[0]), None))
         met[seed] = not found
         misses += found
-        notes.append("seed %d: %s" % (seed, "every clock and pad budget met" if not found else
+        notes.append("seed %d: %s" % (seed, "every clock and pad budget met, packed, surveyed" if not found else
                                       "; ".join(describe(key, figure) for key, figure in found)))
     passed = met[1] and any(met[seed] for seed in SEEDS[1:])
     return passed, misses, notes
@@ -394,6 +483,11 @@ core_clk           ext_clk                 4.27     10.00    met
 sdram_capture_clk  sdram_clk               1.23      4.60    met
 
 hold violations reported: %(hold)d
+%(failures)s"""
+SURVEY = """clock                                         period    survey   nextpnr
+posedge $glbnet$core_clk                      10.000  %(core)8.3f  %(core)8.3f
+
+path_survey: %(groups)d failing endpoint groups, %(ends)d endpoints
 """
 PADS_GOOD = ("  phase 101.25 deg (2.11 ns): setup 0.42 ns, hold 1.03 ns; capture to sdram_clk bound 5.09 ns\n\n"
              "io_report: every pad register in its I/O cell as expected, every margin positive\n")
@@ -422,14 +516,23 @@ def make_release(folder, core=96.0, capture=0.42, rate=1.9002, freeze=3523932, e
         os.makedirs(os.path.join(folder, "grade%d" % grade))
         for seed in SEEDS:
             missed = grade == 8 or seed in (2, 4)
-            text = ROUTE % dict(core=core if missed else 101.0, core_result="missed" if missed else "met",
-                                hold=hold if seed == 1 else 0)
+            seed_core = core if missed else 101.0
+            seed_hold = hold if seed == 1 else 0
+            failures = ["core_clk at %.2f MHz against 100.00 MHz" % seed_core] if missed else []
+            failures += ["%d hold violations" % seed_hold] if seed_hold else []
+            text = ROUTE % dict(core=seed_core, core_result="missed" if missed else "met", hold=seed_hold,
+                                failures="".join("route_report: %s\n" % failure for failure in failures))
             base = os.path.join(folder, "grade%d" % grade, "seed%d_" % seed)
             open(base + "route_report.txt", "w").write(text)
             digest = "%064x" % (1 + (grade == 7 and seed == 3 and other_netlist))
             open(base + "netlist.txt", "w").write(digest + "  build/synth/alzette.json\n")
-            pads = PADS_SHORT % capture if (grade == 8 and seed == 4) else PADS_GOOD
-            open(base + "io_report.txt", "w").write(pads)
+            short = grade == 8 and seed == 4
+            open(base + "io_report.txt", "w").write(PADS_SHORT % capture if short else PADS_GOOD)
+            open(base + "path_survey.txt", "w").write(SURVEY % dict(core=1000.0 / seed_core, groups=3 * missed,
+                                                                     ends=12 * missed))
+            steps = dict(nextpnr=int(missed), route_report=int(bool(failures)), path_survey=0,
+                         io_report=int(short), ecppack=0, bitstream=0)
+            open(base + "status.txt", "w").write("".join("%-12s %d\n" % (step, steps[step]) for step in PNR_STEPS))
     statuses = statuses or {}
     for step in STEPS:
         status = statuses.get(step, "2" if step == "clustered" else "0")

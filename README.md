@@ -52,9 +52,9 @@ Targets outside CI:
 | Target | What it runs |
 |---|---|
 | `make synth` | synthesis of the whole design and its cell counts by unit |
-| `make pnr SEED=n SPEED=8` (or `SPEED=7`) | sign-off place and route of the whole design on one seed and grade, without an allow-fail option, with the read capture nets routed first and bounded (`flow/capture_route.py`), then the routed timing, crossing and hold check (`flow/route_report.py`), the list of every failing register group on each clock (`flow/path_survey.py`) and the pad delays against the I/O budgets and the capture route bound (`flow/io_report.py`) |
+| `make pnr SEED=n SPEED=8` (or `SPEED=7`) | sign-off place and route of the whole design on one seed and grade, without an allow-fail option, with the read capture nets routed first and bounded (`flow/capture_route.py`), then the routed timing, crossing and hold check (`flow/route_report.py`), the list of every failing register group on each clock (`flow/path_survey.py`) and the pad delays against the I/O budgets and the capture route bound (`flow/io_report.py`), then the bitstream (`ecppack`). The exit status of each step and whether a bitstream was written are kept in `status.txt` of the seed folder |
 | `make seeds SPEED=8` (or `SPEED=7`) | four seeds side by side; both grades place and route the one netlist of `build/synth`, each in its own `build/pnr/gradeG_seedN` folders |
-| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds on each grade, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, which fails on a miss that `flow/release_known.txt` does not list, a figure worse than the one it records, or a listed timing miss that names fewer than three attempts |
+| `make release` | every full-size run side by side (lint, pins, synthesis, four seeds on each grade, the netlist smoke test, the four-state run, coverage, the full set and the long runs) and one verdict, in which a seed passes only if its bitstream was written and its path survey passed, and which fails on a miss that `flow/release_known.txt` does not list, a figure worse than the one it records, or a listed timing miss that names fewer than three attempts |
 | `make capture-test` | the capture route bound on a test design of the 32 DQ pads, on both grades, with a planted bound that must stop the run |
 | `make model` | the Murphi models (rumur, C built with -O2 -mcx16) |
 | `make tb-gate` | the top-level smoke test on the synthesized netlist |
