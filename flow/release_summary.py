@@ -511,11 +511,12 @@ RECORD = "| O | a |\n| P | b |\n| R | c |\n| S | d |\n| T | e |\n| U | f |\n"
 
 
 def make_release(folder, core=96.0, capture=0.42, rate=1.9002, freeze=3523932, extra="", hold=0,
-                 statuses=None, coverage=95.0, other_netlist=False):
+                 statuses=None, coverage=95.0, other_netlist=False, all_met=False, seed_steps=None,
+                 cut_survey=(), removed=()):
     for grade in GRADES:
         os.makedirs(os.path.join(folder, "grade%d" % grade))
         for seed in SEEDS:
-            missed = grade == 8 or seed in (2, 4)
+            missed = not all_met and (grade == 8 or seed in (2, 4))
             seed_core = core if missed else 101.0
             seed_hold = hold if seed == 1 else 0
             failures = ["core_clk at %.2f MHz against 100.00 MHz" % seed_core] if missed else []
@@ -530,9 +531,15 @@ def make_release(folder, core=96.0, capture=0.42, rate=1.9002, freeze=3523932, e
             open(base + "io_report.txt", "w").write(PADS_SHORT % capture if short else PADS_GOOD)
             open(base + "path_survey.txt", "w").write(SURVEY % dict(core=1000.0 / seed_core, groups=3 * missed,
                                                                      ends=12 * missed))
+            if (grade, seed) in cut_survey:
+                open(base + "path_survey.txt", "w").write(SURVEY.split("\n\n")[0] + "\n")
             steps = dict(nextpnr=int(missed), route_report=int(bool(failures)), path_survey=0,
                          io_report=int(short), ecppack=0, bitstream=0)
+            steps.update((seed_steps or {}).get((grade, seed), {}))
             open(base + "status.txt", "w").write("".join("%-12s %d\n" % (step, steps[step]) for step in PNR_STEPS))
+            for name in removed:
+                if name[:2] == (grade, seed):
+                    os.remove(base + name[2])
     statuses = statuses or {}
     for step in STEPS:
         status = statuses.get(step, "2" if step == "clustered" else "0")
@@ -564,6 +571,18 @@ def self_test():
          "fmax core_clk stands on 2 attempts (O P), 3 are needed"),
         ("attempt not in the record", dict(known=KNOWN.replace("attempts O P R", "attempts O P Q")), 1,
          "names attempts not in the record: Q"),
+        ("every seed met, none packed", dict(all_met=True, statuses={"seeds-grade8": "2", "seeds-grade7": "2"},
+                                             seed_steps={(grade, seed): dict(ecppack=2, bitstream=1)
+                                                         for grade in GRADES for seed in SEEDS}), 1,
+         "bitstream not packed, ecppack status #"),
+        ("committed seed not packed", dict(seed_steps={(7, 1): dict(ecppack=2, bitstream=1)}), 1,
+         "not listed: bitstream not packed, ecppack status #"),
+        ("empty bitstream", dict(seed_steps={(7, 1): dict(bitstream=1)}), 1, "not listed: no bitstream written"),
+        ("survey failed", dict(seed_steps={(7, 1): dict(path_survey=1)}), 1, "not listed: path survey status #"),
+        ("survey without its verdict", dict(cut_survey=[(7, 3)]), 1,
+         "not listed: path survey without its verdict line"),
+        ("no step status", dict(removed=[(7, 1, "status.txt")]), 1, "not listed: no step status"),
+        ("no path survey", dict(removed=[(7, 3, "path_survey.txt")]), 1, "not listed: no path survey"),
     ]
     errors = 0
     with tempfile.TemporaryDirectory() as root:
