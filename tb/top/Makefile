@@ -110,6 +110,9 @@ tbtop_host_post_soft  := --test host_faults --case soft_reset_bridge_loss
 tbtop_host_lost_report := --test host_faults --case lost_stop_report
 tbtop_host_clearing   := --test host_faults --case abort_clearing
 tbtop_host_slot_abort := --test host_faults --case slot_builds_behind_abort
+tbtop_frozen_sdram    := --test frozen.sdram --case frozen_lanes
+tbtop_frozen_host     := --test frozen.host_timeout --case frozen_lanes
+tbtop_frozen_bridge   := --test frozen.bridge --case frozen_lanes
 
 TBTOP_SHORT := dr8 reset_sdram reset_cmd pll_a_loss pll_b_loss abort_restart dr6 basic_a basic_b basic_c stalls \
                errors t1 reset_ext reset_soft reset_bridge host_death abort_flag power_on power_random
@@ -121,6 +124,7 @@ TBTOP_SHORT += host_soft_pll host_post_ext host_post_soft host_lost_report host_
 TBTOP_SHORT += slot_limits
 TBTOP_SHORT += pll_c_loss
 TBTOP_SHORT += freeze_marks
+TBTOP_SHORT += frozen_sdram frozen_host frozen_bridge
 
 $(TBTOP_BUILD)/logs/short/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)
@@ -199,12 +203,15 @@ tbtop_neg_late_loss     := --test pll_a_loss --case basic --plant late_loss
 tbtop_want_late_loss    := PLL A loss not in mid-pass
 tbtop_neg_sweep_miss    := --test protocol --case sdram_reset_confirm_in_flight --plant sweep_miss
 tbtop_want_sweep_miss   := no loss met the restart in phase
+tbtop_neg_lane_moved    := --test frozen.host_timeout --case frozen_lanes --plant lane_moved
+tbtop_want_lane_moved   := frozen pass moved between two stop reports
 
 TBTOP_NEGATIVE := skip_wait early_answer no_lock_loss late_commands core_report frame_answer burst_order \
                   freeze_state flag_lost flag_kept replay_word stale_result late_start abort_state pass_count \
                   expected_pair result_word duplicate drop_result bus_word error_code counter stray_word
 TBTOP_NEGATIVE += short_in_reset short_busy
 TBTOP_NEGATIVE += offer_missing first_cycle_taken hold_refused late_loss sweep_miss
+TBTOP_NEGATIVE += lane_moved
 
 $(TBTOP_BUILD)/logs/negative/%.log: $(TBTOP_BIN)
 	@mkdir -p $(dir $@)

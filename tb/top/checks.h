@@ -59,6 +59,7 @@ struct Planted {
   bool hold_refused  = false;   // a FIFO end is seen refusing a transfer in the first cycle after its hold
   bool late_loss     = false;   // PLL A is made to lose lock after the pass has ended
   bool sweep_miss    = false;   // the SDRAM reset sweep steps by 40 ns again
+  bool lane_moved    = false;   // lane 0 of the second stop report of a freeze one base on
 };
 
 Planted& planted();

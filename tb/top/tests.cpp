@@ -1766,6 +1766,154 @@ void test_abort_flag_kept(const std::string& name) {
 }
 
 // ----------------------------------------------------------------------------
+// 12 frozen pass: two stop reports of one freeze agree
+// ----------------------------------------------------------------------------
+// The frozen_lanes pass freezes while the dispatcher clears its diagonal table
+// after PASS_START, so the front end can stand at the queue mark and advance
+// only once the freeze has begun. The lanes must not take their held words
+// then, so the lane positions and the seeds released of two reports taken
+// 35 us apart with no RESUME between them are equal.
+bool frozen_reports(Host& host, const Expected& e, uint32_t reason, const char* what) {
+  StopReport first = host.status(what);
+  uint64_t first_at = host.bench().now();
+  host.wait(35 * kUs);
+  StopReport second = host.status(what);
+  if (planted().lane_moved) {
+    planted().lane_moved = false;
+    second.words[1] += 1;
+  }
+  std::printf("%s, first:  %s\n", what, first.describe().c_str());
+  std::printf("%s, second: %s, %.1f us later\n", what, second.describe().c_str(),
+              double(host.bench().now() - first_at) / 1e6);
+
+  const alz::Registers& regs = e.search.regs;
+  uint32_t lane0_end = std::min(regs.chunk_len, regs.midpoint + regs.guard);
+  bool ok = EXPECT(first.state() == FROZEN && first.reason() == reason,
+                   "%s: first stop report state %u reason %u, expected FROZEN reason %u", what, first.state(),
+                   first.reason(), reason);
+  ok &= EXPECT(first.lane_position(0) < lane0_end && first.lane_position(1) < regs.chunk_len,
+               "%s: lanes at %u and %u, not in mid-scan", what, first.lane_position(0), first.lane_position(1));
+  ok &= EXPECT(second.state() == first.state() && second.reason() == first.reason() &&
+                   second.lane_position(0) == first.lane_position(0) &&
+                   second.lane_position(1) == first.lane_position(1) && second.seeds(0) == first.seeds(0) &&
+                   second.seeds(1) == first.seeds(1),
+               "%s: frozen pass moved between two stop reports: state %u/%u reason %u/%u, lanes %u and %u, then "
+               "%u and %u, seeds released %u and %u, then %u and %u",
+               what, first.state(), second.state(), first.reason(), second.reason(), first.lane_position(0),
+               first.lane_position(1), second.lane_position(0), second.lane_position(1), first.seeds(0),
+               first.seeds(1), second.seeds(0), second.seeds(1));
+  return ok;
+}
+
+bool finish_frozen_pass(Host& host, const Expected& e, const char* what) {
+  bool ok = host.resume(what);
+  ok &= host.wait_pass_report(pass_time_ps(e));
+  PassChecks checks;
+  checks.stopped = true;
+  return ok & check_pass(host, e, checks);
+}
+
+// Eight SDRAM_RESETs from 60 to 85 us into the pass, the first STATUS 0 to
+// 6 us after the ACK
+void test_frozen_sdram(const std::string& name) {
+  Expected e = expect_case(name);
+  std::unique_ptr<Card> card = power_up(config_for(14));
+  Host& host = card->host;
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  for (unsigned round = 0; round < 8; ++round) {
+    uint64_t into_pass = 60 * kUs + round * 25 * kUs / 7;
+    uint64_t before_status = (round % 4) * 2 * kUs;
+    char what[112];
+    std::snprintf(what, sizeof what, "SDRAM_RESET %.1f us into the pass, STATUS %.0f us after its ACK",
+                  double(into_pass) / 1e6, double(before_status) / 1e6);
+    host.start_pass(0);
+    host.wait(into_pass);
+    host.expect_ack(bridge::command(bridge::SDRAM_RESET, host.next_seq()), "SDRAM_RESET");
+    host.wait(before_status);
+    frozen_reports(host, e, SDRAM_RESET_STOP, what);
+    finish_frozen_pass(host, e, what);
+  }
+}
+
+// The host stops reading and fills the transmit path with REG_DATA answers
+// until 2 words of room are left, so the 5-word ACK of PASS_START waits and
+// the pass freezes HOST_TIMEOUT after it starts. The card places 529 words,
+// one more than its transmit FIFO, the bridge unit and the device hold. The
+// answers take about 27 us to form, so PASS_START follows 40 us after them.
+void test_frozen_host_timeout(const std::string& name) {
+  Expected e = expect_case(name);
+  BenchConfig config = config_for(15);
+  config.bridge.tx_capacity = 12;
+  config.bridge.drain_min = 0;
+  config.bridge.drain_max = 4;
+  std::unique_ptr<Card> card = power_up(config);
+  Host& host = card->host;
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  const uint32_t placed = 512 + 4 + uint32_t(config.bridge.tx_capacity) + 1;
+  for (uint32_t timeout_us : {70u, 78u, 82u}) {
+    char what[96];
+    std::snprintf(what, sizeof what, "HOST_TIMEOUT of %u us behind a full transmit path", timeout_us);
+    host.write_regs(REG_HOST_TIMEOUT, {timeout_us}, "HOST_TIMEOUT");
+    host.auto_ack = false;
+    host.device().set_reading(false);
+    std::vector<uint8_t> reads;
+    uint32_t room = placed - 2;
+    while (room > 0) {
+      uint32_t count = room > 40 ? 32 : room > 36 ? 16 : room - 4;
+      reads.push_back(host.send(bridge::reg_read(host.next_seq(), REG_SLOT_STATUS, count)));
+      room -= 4 + count;
+    }
+    host.wait(40 * kUs);
+    uint8_t start = host.send_pass_start(0);
+    host.wait_until([&] { return host.bench().header_read_cycle(header_of(bridge::PASS_START, start)) != 0; },
+                    1 * kMs, "PASS_START read by the card");
+    host.wait((timeout_us + 1) * kUs);
+    host.device().set_reading(true);
+    frozen_reports(host, e, HOST_TIMEOUT, what);
+    for (uint8_t seq : reads) {
+      CardFrame reply = host.answer(seq, 1 * kUs, "REG_READ ahead of PASS_START");
+      EXPECT(reply.opcode == bridge::CARD_REG_DATA, "%s: REG_READ answered with %s code %u", what,
+             opcode_name(reply.opcode), reply.arg);
+    }
+    CardFrame acked = host.answer(start, 1 * kUs, "PASS_START");
+    EXPECT(acked.opcode == bridge::CARD_ACK, "%s: PASS_START answered with %s code %u", what,
+           opcode_name(acked.opcode), acked.arg);
+    host.auto_ack = true;
+    finish_frozen_pass(host, e, what);
+  }
+}
+
+// The bridge clock stops 70 us into the pass. Both reports follow the bridge
+// reset and STABLE_TIME, so they come 2 ms after the freeze.
+void test_frozen_bridge(const std::string& name) {
+  Expected e = expect_case(name);
+  std::unique_ptr<Card> card = power_up(config_for(16));
+  Host& host = card->host;
+  Bench& bench = host.bench();
+  load_search(host, e);
+  write_chunk(host, e, 0);
+  const char* what = "bridge clock stopped 70 us into the pass";
+  host.auto_ack = false;
+  host.start_pass(0);
+  host.wait(70 * kUs);
+  host.device().stop_clock(bench.now(), 40 * kUs);
+  host.wait_until([&] { return !bench.reset_n(); }, 100 * kUs, "RESET_N low");
+  host.wait_until([&] { return bench.reset_n(); }, 3 * kMs, "RESET_N high");
+  host.restart();
+  frozen_reports(host, e, BRIDGE_LOST, what);
+  uint32_t received = host.results().received();
+  host.ack(received);
+  host.auto_ack = true;
+  host.resume_at(received, what);
+  host.wait_pass_report(pass_time_ps(e));
+  PassChecks checks;
+  checks.stopped = true;
+  check_pass(host, e, checks);
+}
+
+// ----------------------------------------------------------------------------
 // Rate: one long pass, bases per core cycle and the per-pass overhead
 // ----------------------------------------------------------------------------
 void test_rate(const std::string& name) {
@@ -1855,6 +2003,9 @@ const std::map<std::string, TestFunction>& registry() {
       {"pll_b_loss", test_pll_b_loss},
       {"pll_c_loss", [](const std::string& n) { test_resets("pll_c", n); }},
       {"abort_flag_kept", test_abort_flag_kept},
+      {"frozen.sdram", test_frozen_sdram},
+      {"frozen.host_timeout", test_frozen_host_timeout},
+      {"frozen.bridge", test_frozen_bridge},
       {"rate", test_rate},
       {"long.rate",
        [](const std::string& n) { total_ps += long_pass("rate", options.cases_dir + "/" + n, options.seed); }},
@@ -1904,7 +2055,7 @@ int usage() {
   std::printf("\nfaults: expected_pair result_word duplicate drop_result bus_word error_code counter replay_word\n"
               "        stale_result late_start abort_state pass_count skip_wait early_answer no_lock_loss\n"
               "        late_commands core_report frame_answer burst_order freeze_state flag_lost flag_kept\n"
-              "        stray_word offer_missing first_cycle_taken hold_refused late_loss sweep_miss\n");
+              "        stray_word offer_missing first_cycle_taken hold_refused late_loss sweep_miss lane_moved\n");
   return 2;
 }
 
@@ -1966,6 +2117,7 @@ int main(int argc, char** argv) {
         else if (fault == "hold_refused") p.hold_refused = true;
         else if (fault == "late_loss") p.late_loss = true;
         else if (fault == "sweep_miss") p.sweep_miss = true;
+        else if (fault == "lane_moved") p.lane_moved = true;
         else return usage();
       } else if (arg.rfind("+", 0) == 0) {
         continue;

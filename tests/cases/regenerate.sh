@@ -94,6 +94,11 @@ done
 python3 cross_query.py
 
 # ----------------------------------------------------------------------------
+# Pass frozen early, while the dispatcher clears its table
+# ----------------------------------------------------------------------------
+python3 frozen_lanes.py
+
+# ----------------------------------------------------------------------------
 # Slot whose hash selects all fail, and results back to back
 # ----------------------------------------------------------------------------
 c++ -O2 -std=c++17 -I"$root/model/include" hash_fail.cpp "$build/libalz.a" -o "$build/hash_fail"

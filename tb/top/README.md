@@ -126,6 +126,7 @@ chunk buffer, with SOFT_RESET between them.
 | pll_b_loss | a pass on one buffer and a chunk write in 256-word frames to the other lose PLL B for 20 us 100 words into a frame, first with the outputs stopped, then slowed with the buffers swapped: the frame is answered SDRAM_RESET, frames at the committed count kept queued across the end of the reset are answered IN_RESET until exactly one is taken, then OFFSET, COUNTERS show FROZEN with reason SDRAM_RESET, both counts as expected, the abort flag, the pass count and registers unchanged, the frozen pass stands still for 50 us, then RESUME, the rest of the chunk, the pass report with the flag, a STATUS with the flag and one without it, the pass against the model with every result once, and a pass over the chunk written across the loss |
 | pll_c_loss | PLL C loses lock for 5 us with its output stopped while the bridge clock runs on, inside a RESULTS frame during a chunk write: RESET_N falls within 1 us, then as resets.bridge |
 | abort_flag_kept | SDRAM_RESET aborts a chunk write: COUNTERS show the flag and leave it, a STATUS shows it and the next one does not; a SOFT_RESET keeps the count; PLL B loss with the outputs stopped aborts a frame and a SOFT_RESET follows before any stop report: the flag shows after it; PLL B loss with the outputs slowed and a SOFT_RESET inside the SDRAM reset: the flag shows; STATUS and SOFT_RESET back to back: the flag may show once more, then is clear; writes restart from the reported count each time, and a pass over the chunk matches the model |
+| frozen.sdram, frozen.host_timeout, frozen.bridge | the `frozen_lanes` case, whose pass freezes while the dispatcher clears its diagonal table: SDRAM_RESET at eight times from 60 to 85 us into the pass with STATUS 0 to 6 us after its ACK, HOST_TIMEOUT of 70, 78 and 82 us behind a transmit path so full that the ACK of PASS_START waits, and the bridge clock stopped 70 us into the pass; a second STATUS 35 us after the first must show the same state, stop reason, lane positions and seeds released, then RESUME and the pass against the model |
 | rate | one long pass, bases per core cycle and the per-pass overhead |
 | protocol | one scenario of tests/cases/protocol per case name, each on its own card with the basic case (protocol models document, section 7) |
 | ports.soft_slow, ports.pass_wrap, ports.replay_guard, ports.slot_status, ports.hash_fail | SOFT_RESET with a slow host, the pass count wrap from a preset count, the replay guard, SLOT_STATUS after an overlapping STORE_WRITE, a slot whose hash selects all fail; the port probe of reset_ports.sv runs in every test, and the reset tests above also judge the first cycle after each reset (interface specification, section 1.4) |
@@ -151,6 +152,19 @@ to be taken. Behind a stalled host the card can place about 530 words (its
 512-word transmit FIFO, the bridge unit's 4 and the device's 12), and results
 that come one at a time take 8 words each, so the freeze needs more than 66
 waiting results. The tiled chunk gives 160.
+
+The `frozen_lanes` case holds one random 1,024-base query in five pieces
+under one pair of query limits, T = 1 and W = 1, and 80,000 random bases with
+an exact 30-base copy of a query segment in every 200. From about 77 us after
+PASS_START the front end stands at the queue mark until the dispatcher has
+cleared its diagonal table, so a freeze from then on finds lanes that could
+still take the words they hold. Behind a stalled host with a 12-word device
+buffer the card places 529 words, one more than its transmit FIFO, the bridge
+unit and the device hold. The host therefore fills the path with 527 words of
+REG_DATA, and the 5-word ACK of PASS_START waits from the start of the pass.
+The reports after a bridge clock loss come after the bridge reset and
+STABLE_TIME, 2 ms after the freeze, so that run cannot see lanes that move
+early in a freeze.
 
 In the `ext_dense` case an extension starts every 22 core cycles on average
 and takes 100 to 250 extension cycles, so an ABORT is expected to find several
@@ -212,6 +226,7 @@ The planted faults are harness options (`--plant`).
 | hold_refused | pll_a_loss | a FIFO write end takes the transfer offered in the first cycle after its own hold |
 | late_loss | pll_a_loss | the PLL A loss falls in mid-pass |
 | sweep_miss | protocol `sdram_reset_confirm_in_flight` | every phase of the offset-0 restart met by a loss |
+| lane_moved | frozen.host_timeout | two stop reports of one freeze agree |
 
 The stale result is the last record of the aborted pass, taken as the first of
 the new one. The wrong answer of `early_answer` is an IN_RESET error injected
@@ -225,8 +240,8 @@ faults of the PLL and flag runs alter one expected value. `offer_missing`
 drops every offer seen in the first cycle after a reset, `first_cycle_taken`
 counts each such offer as taken, `hold_refused` counts each offer to a FIFO
 write end after its hold as refused, `late_loss` waits for the pass report
-before PLL A loses lock, and `sweep_miss` steps the SDRAM reset sweep by
-40 ns.
+before PLL A loses lock, `sweep_miss` steps the SDRAM reset sweep by
+40 ns, and `lane_moved` moves lane 0 of the second stop report one base on.
 
 With refresh tracked on 256 rows, the SDRAM model leaves 80 us of refresh
 slack per row. A PLL B loss of 20 us, with 2 us to lock again, stays inside
