@@ -91,6 +91,9 @@ start                 1           in      pulse, loads the lanes and clears
                                           one cycle later (section 5.3)
 lanes_restart         1           in      pulse, each lane drops its held words
                                           and keeps its position
+frozen                1           in      the pass is FROZEN, holds both lanes
+                                          one cycle later, as the front end's
+                                          own freeze does
 busy                  1           out     a pass is running
 done                  1           out     both lanes are past their end and
                                           every buffer and queue is empty

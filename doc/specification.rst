@@ -544,7 +544,9 @@ HOST_TIMEOUT, only result output stops and the pass freezes, with no bridge
 reset. A host that pauses while the card has nothing to send is not seen. An SDRAM-domain reset also freezes the
 pass (section 9.3). In every case the tables, the query store, the chunks, the
 retention buffer and every counter stay, and SDRAM refresh goes on unless the
-reset stops PLL B. A frozen pass never ends by itself, even when its last
+reset stops PLL B. The lanes take no base while the pass is frozen, so the
+lane positions and seeds released in the stop report stay as they are from
+the first report of the freeze until RESUME. A frozen pass never ends by itself, even when its last
 extension completes while it is frozen.
 
 The host then reads the stop report (interface specification, section 5), which
