@@ -45,7 +45,9 @@ on the development machine (15 cores) while eight place-and-route runs and
 six full-length simulations shared it, and on 83993d8 in 22 min 13 s beside
 the same release run's synthesis and simulations. On 36f79ec `.ci/run` took
 16 min 21 s with nothing else running. The CI stop of c7a3dd2 passed in
-22 min 53 s.
+22 min 53 s. `make ci` on a clean clone of e401329 with an empty
+HOME passed in 18 min 49 s beside the synthesis, place and route and
+simulations of that commit's release run.
 
 Targets outside CI:
 
@@ -82,7 +84,8 @@ a full device takes that back.
 | Full-size model run | met | 7,096 pairs (4 % divergence) and 7,125 (12 %) on 128 Mbases, and 161,032 on the clustered chunk, each the same with and without suppression; filter loses 0 (4 %) and 1 of 7,126 (12 %) against T = 1 | `runs/model_full_size.md`, 53d25e9; `runs/model_suppression.md` |
 | Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher, its wait ring and feed queue now at 16 seeds a lane, takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches, and 0.0964 offered back to back; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` sections 8 and 9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input; the front end's ring, log, queue and side FIFO marks each fail one step higher | `.ci/run` on a clean clone of 7faf4ea |
-| Top-level testbench, short set | met | 45 of 45 runs, 60 of 60 tests (the poly-A freeze run `freeze_marks` among them), nothing listed; 30 of 30 planted harness faults caught | `.ci/run` on a clean clone of 7faf4ea; `runs/register_trees.md` |
+| Top-level testbench, short set | met | 48 of 48 runs, 63 of 63 tests (the poly-A freeze run `freeze_marks` and the three frozen-lane runs among them), nothing listed; 31 of 31 planted harness faults caught | `make ci` on a clean clone of e401329 |
+| Frozen pass stands still | met | two stop reports 35 us apart in one freeze agree in lane positions and seeds released after SDRAM_RESET (8 timings), HOST_TIMEOUT (3) and a bridge clock stop; on the front end without the frozen hold 3 of 8 SDRAM_RESET and 2 of 3 HOST_TIMEOUT timings fail (lanes 7,589 and 46,554 moved to 7,611 and 46,576) | `make ci` on e401329; `runs/frozen_lanes.md` |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
@@ -403,4 +406,20 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       instead of 6;
     - the lane now reads its next chunk word as soon as its next-word
       register is free, which relies on the mover sending exactly the
-      lane's words of the pass.
+      lane's words of the pass;
+    - the frozen-lane runs catch lanes that move in a freeze only when the
+      pass freezes while the front end stands at the queue mark (from about
+      77 us after PASS_START until the dispatcher has cleared its diagonal
+      table), and the pins cannot show that it does; the bridge-loss run
+      reads its reports only after the bridge reset and STABLE_TIME, so it
+      passes on the front end without the frozen hold, and BRIDGE_RESET is
+      not run there because it starts 1 ms after its ACK;
+    - the HOST_TIMEOUT run fills the transmit path by a measured figure
+      (529 words behind a stalled 12-word device buffer), and fails loudly
+      rather than silently if that path changes;
+    - the release summary fails a seed whose nextpnr status is 1 without a
+      missed clock in the route report, which reads two decimals, so a
+      clock at 99.995 MHz would be a check miss rather than an fmax miss;
+    - a REG_WRITE with LEN 0 is answered ACK at any address, and a header
+      with LEN above 4,096 adds up to three framing errors (the header, then
+      its ARG and LEN words discarded as they are searched again).
