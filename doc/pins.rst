@@ -127,88 +127,91 @@ the SDRAM controller. The script fails the run if it does not find one
 capture register for each DQ bit. A box of nine by five tiles around each pad
 was tried first, and the static placer's final legalisation then ran for more
 than 30 minutes without ending on all four seeds.
-The placer's own placement of the grade-8 image that meets every clock
-(attempt Z2, seed 4, runs/whole_design_pnr.md section 22) is shown below, one
-square per tile, coloured by the unit that holds most of its cells: front end
-red, extension units green, dispatcher blue, loader cyan, SDRAM unit magenta,
-smaller core blocks orange and the rest, the host among them, purple. The
-front end takes the left half of the device with its 32 word tables, the
-extension units the upper right and the dispatcher the right of the lower
-half. The loader sits between the front end and the extension units, and the
-host, the SDRAM unit and the smaller blocks lie along the lower edge near
-their pins.
+The placer's own placement of the committed grade-8 image (seed 1 of the
+release run of e401329, runs/release_1_0.md) is shown below, one square per
+tile, coloured by the unit that holds most of its cells: front end red,
+extension units green, dispatcher blue, host purple, loader cyan, SDRAM unit
+magenta, formatter olive, pad logic brown and smaller core blocks orange.
+The front end takes the upper half of the device with its 32 word tables,
+the extension units the left and middle of the lower half and the dispatcher
+its right. The loader lies in two patches inside the front end, and the
+SDRAM unit takes the lower right corner beside its pins.
 
 .. image:: ../runs/images/placement_grade8.png
-   :alt: Placement of attempt Z2, seed 4, grade 8
+   :alt: Placement of the release run of e401329, grade 8, seed 1
 
-The paths that limit core_clk on U1 to U4 are the formatter's difference of
-its report and send points, inside the formatter, and on U1 a loader
-handshake through the host into the copy FIFO's write enable
-(runs/whole_design_pnr.md section 15). The first is a width that can be cut,
-not a distance, and the second crosses between three units that also serve
-the bridge and the front end. A region constraint was not tried. The
-dispatcher and the front end together hold 68,000 of the 113,000 placed
-cells, and a box around either would have to take a large part of the
-device.
+On that image one endpoint fails core_clk, the host's register of the new
+query part, on a path from the host's received ARG register across the die
+to its slot check and back to the loader's load select. On grade 7 the host,
+the window units' release enables, the arbiter's take loop and, on
+sdram_clk, the lane FIFOs' write level limit the clocks
+(runs/release_1_0.md). A region constraint was not tried. The dispatcher
+and the front end together hold most of the placed cells, and a box around
+either would have to take a large part of the device.
 
 5 Crossings
 ===========
 
 Every crossing is listed with its synchronizer in the design description,
 section 5.2. The table below gives the largest routed delay between each
-pair of clocks on the committed image (seed 1 of the release run of e6e7738,
-run U1) against
-its bound. An asynchronous FIFO or a two-flop synchronizer is bounded by the
-shorter of the two periods, so that a Gray-coded pointer or a held value is
-stable before it is sampled twice. The read capture is a fixed phase and is
-bounded by the part of the sdram_clk period that the phase leaves.
+pair of clocks on the committed images (seed 1 of each grade in the release
+run of e401329) against its bound. An asynchronous FIFO or a two-flop
+synchronizer is bounded by the shorter of the two periods, so that a
+Gray-coded pointer or a held value is stable before it is sampled twice. The
+read capture is a fixed phase and is bounded by the part of the sdram_clk
+period that the phase leaves. On grade 7 seed 3 of the same run the
+ext-domain reset reached the fetch data FIFO's write-side reset synchronizer
+in 8.18 ns, above its 7.50 ns bound.
 
-==================  ==================  ========  ========
-From                To                  Routed    Bound
-==================  ==================  ========  ========
-core_clk            ext_clk             3.88 ns   10.00 ns
-core_clk            sdram_clk           3.07 ns   7.50 ns
-core_clk            bridge_clk          4.13 ns   10.00 ns
-core_clk            osc_clk             2.01 ns   10.00 ns
-ext_clk             core_clk            5.17 ns   10.00 ns
-ext_clk             sdram_clk           3.76 ns   7.50 ns
-sdram_clk           core_clk            4.22 ns   7.50 ns
-sdram_clk           ext_clk             3.20 ns   7.50 ns
-bridge_clk          core_clk            1.99 ns   10.00 ns
-sdram_rclk          sdram_clk           1.12 ns   4.60 ns
-==================  ==================  ========  ========
+==================  ==================  ========  ========  ========
+From                To                  Grade 8   Grade 7   Bound
+==================  ==================  ========  ========  ========
+core_clk            ext_clk             4.75 ns   5.16 ns   10.00 ns
+core_clk            sdram_clk           4.59 ns   6.01 ns   7.50 ns
+core_clk            bridge_clk          3.56 ns   3.25 ns   10.00 ns
+core_clk            osc_clk             2.08 ns   1.85 ns   10.00 ns
+ext_clk             core_clk            5.78 ns   6.96 ns   10.00 ns
+ext_clk             sdram_clk           4.02 ns   6.02 ns   7.50 ns
+sdram_clk           core_clk            2.08 ns   2.43 ns   7.50 ns
+sdram_clk           ext_clk             1.56 ns   2.12 ns   7.50 ns
+bridge_clk          core_clk            3.79 ns   4.42 ns   10.00 ns
+osc_clk             core_clk            5.03 ns   4.67 ns   10.00 ns
+osc_clk             ext_clk             4.37 ns   4.64 ns   13.33 ns
+osc_clk             sdram_clk           5.95 ns   4.13 ns   7.50 ns
+osc_clk             bridge_clk          5.94 ns   5.68 ns   10.00 ns
+usb_clk_i           osc_clk             1.88 ns   1.64 ns   10.00 ns
+sdram_rclk          sdram_clk           1.13 ns   1.34 ns   4.60 ns
+==================  ==================  ========  ========  ========
 
 6 Pad timing
 ============
 
 The budgets of each external interface, with their assumed device and board
 figures marked, are in the interface description, section 7. The routed
-figures of the fabric pad registers on the committed image, read by
-``flow/io_report.py``, are given below.
+figures of the fabric pad registers on the committed images (seed 1 of each
+grade in the release run of e401329), read by ``flow/io_report.py``, are
+given below.
 
-=====================================  =================  ==================
-Path                                   Routed             Result
-=====================================  =================  ==================
-DQ pad to read capture register        capture registers  setup 0.42 ns,
-                                       fixed beside pads  hold 1.03 ns at
-                                                          101.25 degrees
-sdram_clk to DQ drive enable at T      2.11 to 4.54 ns    enable one period
-                                                          ahead, first write
-                                                          beat 0.90 ns
-bridge_clk to DATA and BE enable at T  2.01 to 4.78 ns    reaches the pads
-                                                          7.32 ns after the
-                                                          edge, within one
-                                                          period
-=====================================  =================  ==================
+=====================================  ===================  ===================
+Path                                   Grade 8              Grade 7
+=====================================  ===================  ===================
+DQ pad to read capture register        0.40 to 0.78 ns,     0.46 to 0.90 ns,
+                                       setup 0.97 ns, hold  setup 0.41 ns, hold
+                                       1.03 ns at 101.25    1.27 ns at 101.25
+                                       degrees              degrees
+sdram_clk to DQ drive enable at T      2.41 to 4.24 ns,     2.33 to 4.82 ns,
+                                       first write beat     first write beat
+                                       0.90 ns              0.77 ns
+bridge_clk to DATA and BE enable at T  1.79 to 4.77 ns,     2.28 to 4.80 ns,
+                                       pads reached 7.31    pads reached 7.59
+                                       ns after the edge    ns after the edge
+=====================================  ===================  ===================
 
-On seeds 2 and 3 of the same run the read capture held with 0.36 and
-0.66 ns of setup. On seed 4 one DQ input was routed 1.79 ns to its capture
-register, though the register sits beside its pad, and the capture missed by
-0.04 ns (README known issue 7). The flow now routes each capture net first
-on its path of least delay and bounds it at 1.00 ns, and the capture phase is
-101.25 degrees on both grades (interface specification, section 7.2). U1 to
-U4 routed their capture nets freely, and U1, U2 and U4 have routes above the
-bound. The first write beat held with
-0.90 ns on all four seeds. The DQ drive enable rises
-one cycle ahead of the first beat, where the read-to-write turnaround
-leaves the bus free, so its fabric path has a whole period.
+The flow routes each capture net first on its path of least delay and
+bounds it at 1.00 ns, and the capture phase is 101.25 degrees on both grades
+(interface specification, section 7.2). Every seed of that run passed the
+pad report, with the same capture routes on every seed of a grade and the
+first write beat held with 0.90 ns on every grade-8 seed and 0.77 ns on
+every grade-7 seed. The DQ drive enable rises one cycle ahead of the first
+beat, where the read-to-write turnaround leaves the bus free, so its fabric
+path has a whole period.

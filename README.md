@@ -91,13 +91,13 @@ a full device takes that back.
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
 | No transfer while in reset | met | 30 ports and 11 FIFO write ends watched in every top-level run, none took a transfer in reset or in the first cycle after it; after 6 of the 9 resets a transfer was offered in that first cycle, and the rest of the ports are watched with their reason; 5 planted RTL faults and 3 planted harness faults caught | `runs/reset_port_tests.md` sections 2 and 5, 716af49 |
 | Review cases of the grade-7 structure | met | `newer_diagonal`, `store_rewrite` and `abort_extension` pass, and each fails on a copy of the RTL with its fault planted | `runs/structure_review_checks.md`; `doc/design_review.rst` section 10 |
-| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of 64e8acb (RTL of 83993d8, `runs/release_1_0.md`) |
-| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 783 cycles (0.0012 %) | release run of 64e8acb |
+| Top-level testbench, full set | met | 15 of 15 tests pass, 1 Mbase in two batches among them and the 2^27-base rate run | release run of e401329 (`runs/release_1_0.md`) |
+| Scan rate at 2 % coverage | met | 2.0000 bases per core cycle on a 2^27-base chunk, overhead 783 cycles (0.0012 %) | release run of e401329 |
 | Protocol models | met | 10 runs, 0.3 to 8.9 million states, 22 to 210 s on a loaded machine; 16 bug switches each fail with their own error; the host link model has the free transmit order and BRIDGE_RESET with its RESET_N pulse, the dispatcher model exact-run suppression, the miss and replay, the reserved units and the wait ring | `make -f formal/murphi/Makefile model` and `model-selftest` on 0e82c6a (host link) and 0857359 (dispatcher); `runs/host_link_model.md`, `doc/protocol_models.rst` |
 | Planted bugs | met | 4 caught (one in the LPF, one in the flow's device option), 1 listed as equivalent | `.ci/run` on a clean clone of 7faf4ea |
-| Line coverage under the top-level testbench | met | 98.3 % of 4,221 lines (at least 90 % required, checked) | release run of 64e8acb |
-| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model; a planted wrong pair caught | release run of 64e8acb |
-| Four-state run after reset | met | 340,680 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of 64e8acb |
+| Line coverage under the top-level testbench | met | 98.3 % of 4,268 lines (at least 90 % required, checked) | release run of e401329 |
+| Smoke test on the synthesized netlist | met | `resets.soft` on the hull case equal to the model; a planted wrong pair caught | release run of e401329 |
+| Four-state run after reset | met | 340,680 clock edges, 14 SDRAM commands, no unknown control output or address; planted faults caught | release run of e401329 |
 
 ### Timing, out of context
 
@@ -123,8 +123,9 @@ above its clock. The commit of each figure is given in its record.
 
 | Item | Status | Figure | Run |
 |---|---|---|---|
-| Synthesis and packing | met | 68,424 logic cells after packing, 81 % of the device (70 % aimed), 201 of 208 EBR | release run of 64e8acb (83993d8); 68,483 on Z3 (c7a3dd2) |
-| Place and route, release run of 64e8acb (83993d8) | six seeds routed, core_clk missed on both grades | grade 8, seed 2: core_clk 86.61, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50 MHz; grade 7, seed 2: core_clk 76.07, sdram_clk 132.15, ext_clk 90.55, bridge_clk 148.72; grade 7, seed 4: core_clk 73.68, sdram_clk 110.36, ext_clk 90.11, bridge_clk 153.09; grade 8 seeds 3 and 4: core_clk 99.97 and 81.03; grade 7 seed 3: core_clk 90.23; every crossing within its bound, no hold violation reported, pad report passed; seeds 1 still routing when this was written | `runs/release_1_0.md` |
+| Synthesis and packing | met | 68,393 logic cells after packing, 81.8 % of the device (70 % aimed), 201 of 208 EBR | release run of e401329; 68,424 on 83993d8 |
+| Place and route, release run of e401329 (attempt Z5) | grade 8 meets every clock on seeds 2, 3 and 4, not on the committed seed 1; grade 7 missed | grade 8: core_clk 96.28, 105.57, 107.16, 108.03 MHz and sdram_clk 140.37, 137.65, 137.29, 142.57 on seeds 1 to 4, ext_clk 92.32 to 104.74, bridge_clk 163.13 to 179.95, seed 1 failing one host endpoint by 0.39 ns; grade 7: core_clk 96.81, 94.18, 90.50, 90.95, sdram_clk 129.53, 113.31, 119.95, 123.15, ext_clk 79.78 to 88.08, bridge_clk 140.10 to 155.45; every seed packed and passed its path survey and pad report, no hold violation reported, every crossing within its bound except ext_clk to sdram_clk on grade 7 seed 3 (8.18 ns against 7.50) | `runs/release_1_0.md`, `runs/whole_design_pnr.md` section 24 |
+| Place and route, release run of 64e8acb (83993d8, attempt Z4) | six seeds routed, core_clk missed on both grades | grade 8, seed 2: core_clk 86.61, sdram_clk 144.80, ext_clk 102.48, bridge_clk 179.50 MHz; grade 7, seed 2: core_clk 76.07, sdram_clk 132.15, ext_clk 90.55, bridge_clk 148.72; grade 7, seed 4: core_clk 73.68, sdram_clk 110.36, ext_clk 90.11, bridge_clk 153.09; grade 8 seeds 3 and 4: core_clk 99.97 and 81.03; grade 7 seed 3: core_clk 90.23; every crossing within its bound, no hold violation reported, pad report passed; seeds 1 were unrouted when the session ended | `runs/release_1_0.md` |
 | Place and route, attempt Z3 (c7a3dd2), seed 1 of each grade | grade 8 meets every clock | grade 8: core_clk 108.45, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60 MHz, no failing endpoint; grade 7: core_clk 97.44, sdram_clk 128.45, ext_clk 88.64, bridge_clk 145.96; every crossing within its bound, no hold violation reported, pad report passed; seeds 2 stopped while routing | `runs/whole_design_pnr.md` section 23 |
 | Place and route, attempt Z2, both grades | five seeds routed; grade 8 seeds 4 and 1 meet every clock | grade 8, seed 4: core_clk 106.07, sdram_clk 161.94, ext_clk 96.67, bridge_clk 160.62 MHz, and seed 1: core_clk 100.72, sdram_clk 156.67, ext_clk 100.68, bridge_clk 162.63 MHz, no failing endpoint, bitstreams written; grade 7, seed 3: core_clk 84.34, sdram_clk 129.57; grade 7, seed 4: core_clk 90.87, sdram_clk 133.17, ext_clk 87.18, bridge_clk 144.59 MHz; grade 8, seed 3: core_clk 86.45, sdram_clk 162.10, ext_clk 95.47, bridge_clk 161.79 MHz; every crossing within its bound, no hold violation reported, pad report passed on all five; grade-7 seeds 1 and 2 and grade-8 seed 2 still routing when the session ended | `runs/whole_design_pnr.md` section 22 |
 | Place and route, attempt Z, both grades | routed on seed 2, core_clk missed | grade 7: core_clk 86.93, sdram_clk 130.58, ext_clk 84.70, bridge_clk 156.57 MHz; grade 8: core_clk 99.55, sdram_clk 163.13, ext_clk 95.19, bridge_clk 181.09 MHz; every crossing within its bound, no hold violation reported, pad report passed on both; 67,293 logic cells (80 %); seeds 1 stopped unrouted | `runs/whole_design_pnr.md` section 21 |
@@ -141,92 +142,85 @@ above its clock. The commit of each figure is given in its record.
 
 Release 1.0 is the grade-8 image, and release 2.0 the grade-7 image of the
 same sources. Neither is met. `make release` last ran on a clean clone of
-64e8acb, whose RTL is that of 83993d8 (`runs/release_1_0.md`). Every
-simulation step of that run passed, and the clustered densest load ran
-without a queue freeze. Its routed seeds miss core_clk on the dispatcher's
-HSP handshake, and its two committed seeds (seed 1 of each grade) were still
-routing when this was written, so its summary was not reached. The best routed figures come from
-attempt Z3 (c7a3dd2) and Z2 (9972e48). The RTL of main has moved on since
-83993d8 (the SDRAM domain's local reset copies and the dispatcher's
-write-lane flag, ec67ac6, and the changes listed in known issue 3), and no
-routed run contains it.
+e401329, whose RTL is that of main (`runs/release_1_0.md`). Every simulation
+step passed, and every seed of both grades routed, packed its bitstream and
+passed its path survey and pad report. Grade 8 meets every clock on seeds
+2, 3 and 4, but the committed seed 1 misses core_clk by 0.39 ns on one host
+endpoint, so the grade-8 step is a listed miss. Grade 7 misses core_clk and
+sdram_clk on every seed, and seed 3 also exceeds the ext_clk to sdram_clk
+crossing bound. The summary of the run ends "1 of 15 steps missed other than
+listed", because grade 7's worst sdram_clk (113.31 MHz) is below the 129.57
+MHz that `flow/release_known.txt` accepts and the crossing miss is not
+listed.
 
 | Item | Status | Figure |
 |---|---|---|
-| Routed clocks, grade 8 | met on Z3 seed 1 and Z2 seeds 4 and 1; missed in the release run | Z3 (c7a3dd2), seed 1: every clock met (core_clk 108.45 MHz, sdram_clk 139.06, ext_clk 96.34, bridge_clk 158.60); Z2 (9972e48), seeds 4 and 1: every clock met (core_clk 106.07 and 100.72 MHz); release run of 64e8acb: seed 2 core_clk 86.61 MHz (8 failing endpoints, all in the HSP handshake), seed 3 99.97 MHz (0.03 % short), seed 4 81.03 MHz and sdram_clk 132.94; seed 1 still routing |
-| Routed clocks, grade 7 | missed | Z3, seed 1: core_clk 97.44 MHz (6 failing endpoints), sdram_clk 128.45 (SDRAM power-on reset across the die); Z2, seed 4: core_clk 90.87, sdram_clk 133.17; release run, seeds 2, 3 and 4: core_clk 76.07, 90.23 and 73.68, sdram_clk 132.15, 141.44 and 110.36; seed 1 still routing |
-| Crossings, hold, pads | met on every routed seed | every crossing within its bound, no hold violation reported, pad report passed (capture setup 0.41 ns on grade 7, 0.97 ns on grade 8) |
-| Rate at 2 % coverage, 2^27 bases | met (release run of 64e8acb) | 2.0000 bases per core cycle, overhead 783 cycles, no stall |
+| Routed clocks, grade 8 | met on seeds 2, 3 and 4, missed on the committed seed | release run of e401329: seeds 2, 3 and 4 meet every clock (core_clk 105.57, 107.16 and 108.03 MHz); seed 1 core_clk 96.28 MHz, one failing endpoint (the host's `new_part`, -0.39 ns), every other clock met |
+| Routed clocks, grade 7 | missed | release run of e401329: core_clk 96.81, 94.18, 90.50 and 90.95 MHz, sdram_clk 129.53, 113.31, 119.95 and 123.15 MHz on seeds 1 to 4; the best sdram_clk remains 133.17 MHz (Z2, seed 4) |
+| Crossings, hold, pads | met except one crossing | every crossing within its bound on every seed but grade 7 seed 3 (ext_clk to sdram_clk, 8.18 ns against 7.50, the ext-domain reset's assertion); no hold violation reported; pad report passed on every seed (capture setup 0.41 ns on grade 7 and 0.97 ns on grade 8) |
+| Bitstream and path survey | met | every seed of both grades packed and passed its path survey (release run of e401329) |
+| Rate at 2 % coverage, 2^27 bases | met (release run of e401329) | 2.0000 bases per core cycle, overhead 783 cycles, no stall |
 | 5 % coverage, 2K and 8K homologies | met (release run) | 2.0000, 1.9999 and 1.9997 bases per core cycle, no stall |
 | Densest load, acknowledged every 1.5 ms | met (release run) | 2.0000 bases per core cycle, overhead 796 cycles, no queue freeze (33 lane FIFO cycles at the first fill), every pair equal to the model |
 | Past 2 % (acknowledged every 4.5 ms) | stalls counted (release run) | 1.7937 bases per core cycle, 7,719,399 queue freeze cycles |
-| Line coverage | met (release run) | 98.3 % of 4,221 lines |
+| Line coverage | met (release run) | 98.3 % of 4,268 lines |
 | Netlist smoke test | met (release run) | planted pair caught |
 | Four-state run | met (release run) | 340,680 clock edges, no unknown control output or address |
 | Pins | met | 104 port bits, LVCMOS33 |
 
 The pin and bank plan, the clock and reset plan, the floorplan, the routed
 crossings and the pad figures are in `doc/pins.rst`. The placement picture
-is that of attempt Z2 on grade 7, seed 4, one square per tile, coloured by
-the unit that holds most of its cells (front end red, extension units green,
+is that of the committed grade-7 seed of the release run of e401329, one
+square per tile, coloured by the unit that holds most of its cells (front end red, extension units green,
 dispatcher blue, host purple, loader cyan, SDRAM unit magenta, formatter
 olive, pad logic brown, smaller core blocks orange):
 
-![Placement of attempt Z2, grade 7, seed 4](runs/images/placement_grade7.png)
+![Placement of the release run of e401329, grade 7, seed 1](runs/images/placement_grade7.png)
 
-The grade-8 picture, `runs/images/placement_grade8.png`, is that of attempt Z2, seed 4, the image that meets every clock.
+The grade-8 picture, `runs/images/placement_grade8.png`, is that of the same run's committed seed 1.
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built stand in this one list.
 
-1. **core_clk misses 100 MHz on grade 7, and the release run misses it on
-   grade 8.** On the structure for grade 7 six attempts have run, each
+1. **core_clk misses 100 MHz on grade 7, and on the committed grade-8
+   seed.** On the structure for grade 7 seven attempts have run, each
    answering the limiting paths of a routed report before it
-   (`runs/whole_design_pnr.md` sections 19 to 23 and `runs/release_1_0.md`):
-   X 77.76 / 91.97 MHz (grade 7 / 8), Y unrouted at 83 % fill, Z 86.93 /
-   99.55, Z2 90.87 / 106.07, Z3 97.44 / 108.45, and the release run of
-   83993d8 76.07 / 86.61 on the seeds that had routed. Grade 8 meets every
-   clock on Z3 seed 1 and Z2 seeds 4 and 1, but not on one release netlist
-   with the committed seed and a second seed. The best grade-7 figure is
-   97.44 MHz (Z3, seed 1), with six failing endpoints in the dispatcher's
-   write-lane flag and the arbiter's pair, bank and take registers. The
-   release run's netlist is slower because its table write, decided a cycle
-   ahead, put the formatter's clear decode and the dispatcher's state decode
-   into one cycle across the die. The handshake is registered on both sides
-   on main (known issue 3), and no routed run contains it. The target stays
-   listed under the three-attempt rule with these figures.
+   (`runs/whole_design_pnr.md` sections 19 to 24): X 77.76 / 91.97 MHz
+   (grade 7 / 8), Y unrouted at 83 % fill, Z 86.93 / 99.55, Z2 90.87 /
+   106.07, Z3 97.44 / 108.45, Z4 (release run of 64e8acb) 90.23 / 99.97 and
+   Z5 (release run of e401329) 96.81 / 108.03, best seeds. In Z5 grade 8
+   meets every clock on seeds 2, 3 and 4, and the committed seed 1 reaches
+   96.28 MHz with one failing endpoint, the host's `new_part` register
+   (-0.39 ns), on a path from the received ARG register across the die to
+   the host's slot check and back to the loader's `load_open` select. Grade
+   7 reaches 90.50 to 96.81 MHz, limited by the host's `byte_cut` and
+   `read_part` registers, the window units' release enables and the
+   arbiter's take loop. The best grade-7 figure is 97.44 MHz (Z3, seed 1).
+   The target stays listed under the three-attempt rule with these figures.
 2. **sdram_clk misses 133.33 MHz on grade 7, and on four grade-8 seeds of
-   the release runs at 120.70 to 132.94 MHz.** The best grade-7 figure is
-   133.17 MHz (Z2, seed 4). Z3 (128.45 MHz) and grade 8 seed 1 of Z3
-   (139.06 MHz) were limited by the SDRAM domain's power-on reset, one
-   register at the clock block driving reset logic across the die, and the
-   grade-7 seeds of the release run by the lane FIFO's pointer synchronizer
-   and the fetch FIFO's write enable (110.36 MHz, seed 4) and the lane room
-   compare (132.15 MHz, seed 2). Main gives the SDRAM domain local reset
-   copies and the room flag a registered space count (known issue 3). On
-   grade 8 it is missed on seed 4 of the release run of 64e8acb
+   earlier release runs at 120.70 to 132.94 MHz.** The best grade-7 figure
+   is 133.17 MHz (Z2, seed 4). In Z5 every grade-7 seed misses it (129.53,
+   113.31, 119.95 and 123.15 MHz), limited by the lane FIFO's registered
+   write level: its 11-bit subtraction is mapped to a ten-LUT ripple,
+   because `flow/synth.ys` maps adders up to 12 bits to gates to save cells,
+   and its write pointer register lies 2 ns away. Its worst seed is below
+   the 129.57 MHz that `flow/release_known.txt` accepts, so the release
+   summary of Z5 fails. Every grade-8 seed of Z5 meets it (137.29 to 142.57
+   MHz). On grade 8 it was missed on seed 4 of the release run of 64e8acb
    (132.94 MHz), on seeds 2 and 3 of that of e6e7738 (126.63 and
    120.70 MHz) and on seed 2 of that of 58f30a7 (126.44 MHz). The earlier
    netlists of 1d7c0cf, 63deac1 and 9f4a1bb missed it on two seeds each,
-   down to 119.67 MHz, and attempts X to Z3 meet it on every routed grade-8
-   seed.
-3. **Main's RTL is ahead of every routed run.** After 83993d8 main adds the
-   SDRAM domain's local reset copies, the dispatcher's write-lane flag from
-   registers with the diagonal table's bank select registered (ec67ac6),
-   the registered HSP handshake (the formatter's ready a register formed a
-   cycle ahead, the completion-lane and free flags set from flags of the
-   cycle before, 3a004cf; the dispatcher alone 135.54 and 123.67 MHz on
-   grade 7, the formatter alone 139.96 and 139.88 MHz, down from 152.98 and
-   150.24 because its frame guard now feeds the ready register),
-   and the SDRAM unit's lane room flag from a registered space count
-   (eb779ba; the unit alone 183.65 and 183.32 MHz on grade 7, against 178
-   aimed).
-   Each passed its unit testbench and the short top-level set and was timed
-   alone (`runs/ooc_sdram.md`, `runs/ooc_dispatch.md`), but no whole-design
-   run routes them. `flow/release_known.txt` lists the worst seeds of Z2;
-   the release run's grade-7 core_clk of 73.68 MHz is below its 84.34, so
-   the summary of that run would fail.
+   down to 119.67 MHz.
+3. **One crossing exceeds its bound on grade 7 seed 3 of Z5.** The
+   ext-domain reset leaves the clock block at the die's corner and reaches
+   the fetch data FIFO's write-side reset synchronizer through the FIFO's
+   asynchronous OR of both resets in 8.18 ns, against the 7.50 ns bound that
+   the flow sets on every crossing (the faster clock's period). The
+   assertion is asynchronous and the release is synchronized in each
+   domain, but the bound is not met and `flow/release_known.txt` does not
+   list it, so the release summary of Z5 fails on it as well. The SDRAM
+   domain has local reset copies, and the ext domain has none.
 4. **Release 2.0 is not built beyond exact-run suppression.** The word
    masks are in the model only (SLOT_MASK answers BAD_ARG, and the mask bit
    of review finding G7-2 is not in the RTL). The pass start and freeze
@@ -245,8 +239,8 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    3,000 for the filter and formatter together (11,032 before its rings were
    sized to the suppressed load), the front end 32,685 against 17,300 for the
    word tables and window units, the loader 2,628 against 1,500 and the host
-   3,375 against 2,500. The packed design holds 68,424 logic cells (release run of 64e8acb), 81 % of
-   the device, against the plan's 70 %. The window unit's early compare was
+   3,375 against 2,500. The packed design holds 68,393 logic cells (release run of e401329), 81.8 %
+   of the device, against the plan's 70 %. The window unit's early compare was
    withdrawn because it cost about 2,400 LUT equivalents
    (`runs/ooc_front.md` section 15.6).
 7. **Units alone below their aim on grade 7.** The front end reaches 118.26
@@ -270,12 +264,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
    two, so the densest load puts about 230 MB/s on the SDRAM, 87 % of its
    row-miss capacity, without the next chunk's writes, which the testbench
    does not make. Past 2 % coverage (acknowledged every 4.5 ms) the stalls
-   are counted: 1.7937 bases per core cycle in the release run of 64e8acb,
+   are counted: 1.7937 bases per core cycle in the release runs of 64e8acb
+   and e401329,
    and 1.6303 in the shortened run of the fix, whose retention buffer
    fills. The 1-Mbase homology-8k run of the fix froze the queue for 4,066
    cycles, as it did before the fix, and the cause was not traced. The
-   full-length 8K run of the release run of 64e8acb freezes the lane FIFO
-   only at its first fill (34 cycles), with no queue freeze.
+   full-length 8K runs of both release runs freeze the lane FIFO only at
+   their first fill (34 cycles), with no queue freeze.
 9. **SDRAM read data are captured in fabric registers**, because an I/O
    cell takes one clock and the DQ output registers use sdram_clk
    (`runs/io_timing.md`, confirmed in the Trellis tile database by

@@ -1,3 +1,94 @@
+# Release run of commit e401329, both grades
+
+`make release` ran once on a clean clone of e401329 (`git clone`, then `make
+release` in the clone with an empty build folder) from 17:24 to 19:45 on the
+development machine (15 cores), beside one `make ci` of the same commit. Its
+RTL adds to that of the release run of 64e8acb the SDRAM domain's local reset
+copies, the dispatcher's write-lane flag from registers (ec67ac6), the
+registered HSP handshake (3a004cf), the SDRAM unit's lane room flag from a
+registered space count (eb779ba) and the frozen-pass hold of the lanes
+(86bc517). Every step ended, and the summary was judged with the per-seed
+step status (ecppack, bitstream, path survey) of 8c3e6d8. The synthesized
+netlist is the same file as that of main's build of 86bc517 (SHA-256
+97cc56a7...).
+
+| Step | Result | Figures |
+|---|---|---|
+| lint, pins | passed | Verilator and yosys-slang lint clean; 104 port bits on their pins |
+| synthesis | passed | 50,395 LUT4, 50,310 flip-flops, 201 of 208 DP16KD; 68,393 logic cells after packing (81.8 %) |
+| seeds, grade 8 | listed miss | seeds 2, 3 and 4 meet every clock (core_clk 105.57, 107.16 and 108.03 MHz); seed 1, the committed seed, core_clk 96.28 MHz with one failing endpoint |
+| seeds, grade 7 | missed, not as listed | core_clk 96.81, 94.18, 90.50, 90.95 MHz and sdram_clk 129.53, 113.31, 119.95, 123.15 on seeds 1 to 4; seed 3 also crosses from ext_clk to sdram_clk in 8.18 ns against 7.50 |
+| netlist smoke test | passed | planted pair caught |
+| four-state run | passed | 340,680 clock edges, 14 SDRAM commands, 0 unknown control values, 0 unknown addresses |
+| coverage | passed | 98.3 % of 4,268 RTL lines against the 90 % minimum |
+| full set | passed | 15 of 15; 2^27-base rate run at 2 %: 2.0000 bases per core cycle, overhead 783 cycles, 33 freeze cycles (lane FIFO first fill) |
+| heavy (5 %) | passed | 2.0000, overhead 804 cycles, no queue, log or pending freeze |
+| homology-2k | passed | 1.9999, overhead 2,468 cycles against G = 2,158 |
+| homology-8k | passed | 1.9997, overhead 8,505 cycles against G = 8,302 |
+| clustered | passed | acknowledged every 1.5 ms: 2.0000, overhead 796 cycles, no queue freeze |
+| clustered-slow | passed | acknowledged every 4.5 ms, stalls counted: 1.7937, 7,719,399 queue freeze cycles |
+
+The summary ends "release: 1 of 15 steps missed other than listed":
+
+    seeds-grade8     listed miss    seed 1: fmax core_clk 96.28
+                                    seed 2: every clock and pad budget met, packed, surveyed
+                                    seed 3: every clock and pad budget met, packed, surveyed
+                                    seed 4: every clock and pad budget met, packed, surveyed
+    seeds-grade7     MISSED         seed 1: fmax core_clk 96.81; fmax sdram_clk 129.53
+                                    seed 2: fmax core_clk 94.18; fmax sdram_clk 113.31
+                                    seed 3: fmax core_clk 90.5; fmax sdram_clk 119.95; crossing ext_clk sdram_clk 8.18
+                                    seed 4: fmax core_clk 90.95; fmax sdram_clk 123.15
+                                    worse figure: fmax sdram_clk 113.31 against 129.57 accepted
+                                    new kind of miss: crossing ext_clk sdram_clk 8.18
+
+Every seed of both grades packed its bitstream, its path survey passed with
+status 0, and its pad report passed (capture setup 0.97 ns on grade 8 and
+0.41 ns on grade 7 at 101.25 degrees). No hold violation was reported. The
+routed reports and the summary are in `runs/reports/release_e401329/`.
+
+| Seed | Grade | Placer estimate, core_clk | Routed by | core_clk | sdram_clk | ext_clk | bridge_clk | Failing endpoints |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 8 | 77.39 | 18:57 | 96.28 | 140.37 | 97.28 | 163.13 | 1 |
+| 2 | 8 | 79.89 | 18:48 | 105.57 | 137.65 | 104.74 | 179.95 | 0 |
+| 3 | 8 | 82.10 | 19:14 | 107.16 | 137.29 | 101.62 | 175.96 | 0 |
+| 4 | 8 | 86.30 | 18:59 | 108.03 | 142.57 | 92.32 | 176.71 | 0 |
+| 1 | 7 | 69.93 | 18:44 | 96.81 | 129.53 | 86.95 | 140.10 | 26 |
+| 2 | 7 | 67.25 | 19:07 | 94.18 | 113.31 | 86.07 | 155.45 | 57 |
+| 3 | 7 | 68.90 | 19:40 | 90.50 | 119.95 | 88.08 | 144.03 | 16 |
+| 4 | 7 | 68.98 | 19:05 | 90.95 | 123.15 | 79.78 | 154.73 | 27 |
+
+The HSP handshake that limited the run of 64e8acb no longer fails on any
+seed. What limits each clock now:
+
+- Grade 8 seed 1 fails on one endpoint, the host's `new_part` register
+  (-0.39 ns). Its path starts at the host's received ARG register, whose
+  slot index crosses the die (3.15 ns) to the host's slot check (five LUT
+  levels), crosses back (2.22 ns) through the write check and ends in the
+  loader's `load_open` select: 2.02 ns logic, 8.37 ns routing. The same
+  endpoint fails on grade 7 seed 1 (-0.31 ns).
+- Grade 7 core_clk is limited by the host (`byte_cut` enables -0.33 ns and
+  `read_part` -0.14 ns on seed 1, `read_part` -1.05 ns on seed 3), the
+  window units' release enables and read register (`rel`, `group_write`,
+  `read`, up to -0.62 ns on seed 2) and the arbiter's take loop
+  (`pair_fields` -0.99 ns and `b_slots` -0.81 ns on seed 4).
+- Grade 7 sdram_clk is limited on every seed by the lane FIFO's registered
+  write level (-1.32 ns on seed 2). Its path starts at the write pointer
+  (`wr_bin`), crosses 2.03 ns to the level register and ripples through ten
+  LUTs, because `flow/synth.ys` maps every adder up to 12 bits to gates
+  rather than to a carry chain.
+- The crossing miss of grade 7 seed 3 is the assertion of the ext-domain
+  reset: `ext_rst` leaves the clock block at the die's corner, crosses in
+  5.52 ns to the fetch data FIFO, whose asynchronous OR of both resets
+  drives the write side's reset synchronizer (8.18 ns in all). The same net
+  fails sdram_clk endpoints of that FIFO's reset by -0.32 ns. The
+  assertion is asynchronous and the release is synchronized in each
+  domain, but the flow bounds every crossing by the faster clock's period,
+  and this one is above it.
+
+`flow/release_known.txt` accepts grade-7 sdram_clk down to 129.57 MHz
+(attempt Z2) and lists no crossing miss, so the summary fails. The list was
+left as it is.
+
 # Release run of commit 64e8acb, both grades
 
 `make release` ran once on a clean clone of 64e8acb (`git clone`, then `make

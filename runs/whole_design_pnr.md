@@ -1073,3 +1073,32 @@ run contains them. The reports are in `runs/reports/attempt_z3`.
 |---|---|---|---|---|
 | Z2 | 9972e48 | freeze and start trees, registered tag compare, arbiter, host and loader paths, X-drop look-ahead ramp | 90.87 / 106.07 MHz | 133.17 / 161.94 MHz |
 | Z3 | c7a3dd2 | commit pointer plus one, merge and resolve a cycle ahead, retention write from registers, lane next-word register | 97.44 / 108.45 MHz (seed 1 of each) | 128.45 / 139.06 MHz |
+
+## 24 Release runs of 64e8acb and e401329
+
+Both release runs place and route one netlist on four seeds of each grade
+(`runs/release_1_0.md`). The run of 64e8acb (RTL of 83993d8, Z3 with the path
+fixes of Z2's groups) decided its table write a cycle ahead of the HSP
+handshake, which put the formatter's clear decode and the dispatcher's state
+decode into one cycle across the die, and six of its seeds routed before the
+session ended. The run of e401329 adds the SDRAM domain's local reset copies,
+the dispatcher's write-lane flag from registers, the registered HSP
+handshake, the registered lane room count and the frozen-pass hold of the
+lanes. Every seed of it routed, packed and passed its path survey, and no
+HSP handshake endpoint fails on any seed.
+
+| Attempt | Commit | What changed | core_clk, grade 7 / 8 | sdram_clk, grade 7 / 8 |
+|---|---|---|---|---|
+| Z4 | 64e8acb (RTL of 83993d8) | loader, host, arbiter, formatter and FIFO flag paths of Z2's groups, write decided ahead | 90.23 / 99.97 MHz (best of three seeds each) | 141.44 / 155.18 MHz (best of three) |
+| Z5 | e401329 | SDRAM local resets, registered write-lane flag, HSP handshake and lane room count, frozen-pass hold | 96.81 / 108.03 MHz (best of four seeds each; grade 8 seeds 2 to 4 meet every clock, seed 1 96.28) | 129.53 / 142.57 MHz (grade 7 worst 113.31) |
+
+Grade 8 now meets every clock on three of four seeds of one netlist, and the
+committed seed misses core_clk by 0.39 ns on one host endpoint. Grade 7
+reaches 90.50 to 96.81 MHz on core_clk and 113.31 to 129.53 MHz on
+sdram_clk, limited by the host's ARG and byte paths, the window units'
+release enables, the arbiter's take loop and the lane FIFO's write level,
+an 11-bit subtraction that the flow maps to a ten-LUT ripple. Seed 3 of
+grade 7 also crosses from ext_clk to sdram_clk in 8.18 ns on the ext-domain
+reset's assertion into the fetch data FIFO, against the 7.50 ns bound. The
+reports are in `runs/reports/release_64e8acb` and
+`runs/reports/release_e401329`.
