@@ -65,6 +65,13 @@ Targets outside CI:
 | `make -f tb/top/Makefile tb-top-rate` (also `-clustered`, `-clustered-slow`, `-heavy`, `-homology-2k`, `-homology-8k`) | one full-length pass each, judged for results, rate and stalls; `LONG_BASES` shortens them |
 | `make -f tb/top/Makefile tb-top-coverage` | line coverage of the RTL under the top-level testbench, failing below 90 % |
 
+Two place-and-route aids stay in the tree outside the build and CI. The
+word-table pre-place of `flow/preplace.py` (`PREPLACE_TABLES=1`) ran on the
+netlist of 8b5d688 with the script of 25302af and is checked by `make
+table-place-test`, and `flow/placed_paths.py`, which traces register paths
+through the SDF of a placed design, ran on the same placements
+(`runs/table_placement.md`).
+
 `build/` is a link to a folder under `/var/cache` on the development machine
 and is never committed. Flow stages rerun when the content of their inputs
 changes (`flow/stage.py`).
