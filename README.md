@@ -47,7 +47,8 @@ the same release run's synthesis and simulations. On 36f79ec `.ci/run` took
 16 min 21 s with nothing else running. The CI stop of c7a3dd2 passed in
 22 min 53 s. `make ci` on a clean clone of e401329 with an empty
 HOME passed in 18 min 49 s beside the synthesis, place and route and
-simulations of that commit's release run.
+simulations of that commit's release run. On 65835d2 it passed in 11 min
+57 s with nothing else running.
 
 Targets outside CI:
 
