@@ -432,6 +432,49 @@ t + 7    decoded and written to the output FIFO
 t + 8    offered on the seed stream
 =======  ===============================================================
 
+A frozen pass stops the lanes but not the arbiters, so the seeds found
+before the freeze still reach the queue and are counted in
+``seeds_released``. The bound of the specification, section 7.3, follows
+from the buffer sizes and the take rate, for a pass that enters FROZEN in
+core cycle f:
+
+1. The host's state is registered once in alz_core (``pass_hold``) and once
+   more in the lane copies (``freeze_lane``), so the lanes take their last
+   base in f + 1. That base reaches the window units in f + 10, and its
+   release record is written to the log in f + 12 (section 2.3).
+2. With the pipeline empty, that record is loaded into the split register in
+   f + 14 and emitted as a pair in the same cycle, the pair is in the head
+   register in f + 15 and in the take stage in f + 16. The unit sent the
+   first entry of the same release in f + 12, so it is at hand in the
+   arbiter's buffer from f + 14.
+3. A unit holds at most 32 entries in its ring and 5 sent ahead of the pops,
+   and a ring passes on at most 32 entries after f: a ring below its mark of
+   18 at f receives at most the hits of the ten bases taken from f - 8 to
+   f + 1, 27 entries in all, and a ring at or above it has crossed the mark
+   last at a level of 18 and receives at most 14 entries after that
+   crossing (section 2.3).
+   Each lane therefore has at most 32 x (32 + 5) = 1,184 seeds still to
+   write, the count for which the queue's mark keeps room, so the room
+   limit never stops the take.
+4. From f + 16 on, the take stage writes at least one seed in every cycle
+   until these seeds are gone. The split register emits one pair per cycle
+   and a pair reaches the take stage in the cycle after it is emitted, so
+   the next pair is there whenever the window empties. The lowest slot of
+   the window still to take has no lower slot left in its group, and its
+   entry is at hand, because the five credits keep one entry per cycle
+   moving from a single unit.
+5. A take in cycle t is counted in the write pointer and in ``queued`` in
+   t + 2, and in ``seeds_released`` in t + 3.
+
+The last take is therefore in f + 15 + 1,184 at the latest, and
+``seeds_released`` stops changing by f + 1,202, within the 1,210 cycles of
+the specification. No lane position moves in the drain, and ``regions``,
+which counts the new-run flags of the window units, takes the flag of the
+last hit in f + 15 and then stays. No committed testbench checks the bound.
+The top-level frozen-pass runs require equal seeds released in two reports
+35 us apart, the first sent within about 6 us of the freeze in the
+SDRAM_RESET and HOST_TIMEOUT runs, which is stricter than the bound.
+
 A start during a pass clears the window units two cycles before the arbiters
 (section 2.2). A pop that reached a cleared unit would return a credit that
 the unit never gave, so the arbiters take nothing from the third cycle after

@@ -421,8 +421,9 @@ The words of REG_DATA, STOP_REPORT and PASS_REPORT are read one at a time as
 the frame is sent. They show the effect of every earlier command and of no
 later one, except that the stop report of a STATUS sent just ahead of a chunk
 write at offset 0 can show that buffer's count as 0. In a running pass, and in
-a frozen one whose extensions are still completing, the words of one report
-do not all come from the same cycle.
+a frozen one whose seeds are still reaching the queue (specification, section
+7.3) or whose extensions are still completing, the words of one report do not
+all come from the same cycle.
 
 2.7 Answers by state
 --------------------
@@ -757,7 +758,9 @@ Word    Contents
 
 The words are read one at a time as the frame is sent, at least four core
 cycles apart and later while the transmit FIFO is full. The counters of a
-running pass can therefore advance between the words of one report.
+running pass can therefore advance between the words of one report, and so
+can those of a frozen pass while its seeds reach the queue and its
+extensions complete (section 2.6).
 
 States are IDLE 0, RUNNING 1, FROZEN 2, DONE 3 and ABORTED 4. Stop reasons
 are NONE 0, BRIDGE_LOST 1, HOST_TIMEOUT 2, BRIDGE_RESET 3 and SDRAM_RESET 4.

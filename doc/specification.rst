@@ -545,8 +545,12 @@ reset. A host that pauses while the card has nothing to send is not seen. An SDR
 pass (section 9.3). In every case the tables, the query store, the chunks, the
 retention buffer and every counter stay, and SDRAM refresh goes on unless the
 reset stops PLL B. The lanes take no base while the pass is frozen, so the
-lane positions and seeds released in the stop report stay as they are from
-the first report of the freeze until RESUME. A frozen pass never ends by itself, even when its last
+lane positions in the stop report stay as they are from the first report of
+the freeze until RESUME. Seeds released can still rise for up to 1,210 core
+cycles (12.1 us) after the pass enters FROZEN, while the seeds found before
+the freeze reach the queue: each lane can hold up to 1,184 of them in its
+window units and its arbiter's entry buffers, and the arbiter writes at
+least one per cycle (design document, section 2.5). A frozen pass never ends by itself, even when its last
 extension completes while it is frozen.
 
 The host then reads the stop report (interface specification, section 5), which

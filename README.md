@@ -93,7 +93,7 @@ a full device takes that back.
 | Exact-run suppression | built | at the densest load 0.850 seeds per lane per cycle reach the filter without it and 0.040 with it (model); the dispatcher, its wait ring and feed queue now at 16 seeds a lane, takes 0.0749 seeds per cycle per lane with no seed waiting more than 3 cycles after 47, 147 and 247-cycle fetches, and 0.0964 offered back to back; SLOT_LOAD refuses a query range that meets a loaded slot's under other limits, and `slot_limits` fails on a copy without the refusal | `runs/model_suppression.md`; `runs/area_dispatch.md` sections 8 and 9 |
 | Unit testbenches | met | every unit's testbench passes and fails on its planted bad input; the front end's ring, log, queue and side FIFO marks each fail one step higher | `.ci/run` on a clean clone of 7faf4ea |
 | Top-level testbench, short set | met | 48 of 48 runs, 63 of 63 tests (the poly-A freeze run `freeze_marks` and the three frozen-lane runs among them), nothing listed; 31 of 31 planted harness faults caught | `make ci` on a clean clone of e401329 |
-| Frozen pass stands still | met | two stop reports 35 us apart in one freeze agree in lane positions and seeds released after SDRAM_RESET (8 timings), HOST_TIMEOUT (3) and a bridge clock stop; on the front end without the frozen hold 3 of 8 SDRAM_RESET and 2 of 3 HOST_TIMEOUT timings fail (lanes 7,589 and 46,554 moved to 7,611 and 46,576) | `make ci` on e401329; `runs/frozen_lanes.md` |
+| Frozen pass holds its lanes | met | two stop reports 35 us apart in one freeze agree in lane positions and seeds released after SDRAM_RESET (8 timings), HOST_TIMEOUT (3) and a bridge clock stop; on the front end without the frozen hold 3 of 8 SDRAM_RESET and 2 of 3 HOST_TIMEOUT timings fail (lanes 7,589 and 46,554 moved to 7,611 and 46,576) | `make ci` on e401329; `runs/frozen_lanes.md` |
 | Protocol counterexamples as tests | met | 18 of 18 scenarios executed (11 through the pins, 6 on the dispatcher, 1 on the formatter); each fails on a copy of the RTL without its rule | `runs/protocol_tests.md`, `runs/host_link_model.md` |
 | Host-protocol faults found by reading the interface | fixed | PASS_START during an open RESULTS frame, the abort flag across a core reset, a chunk frame cut by a PLL A unlock: each test failed on the unfixed RTL and passes | `runs/host_faults.md`, 1d32148 |
 | Host and reset faults, second round | fixed | a PLL A unlock inside SOFT_RESET (100 bridge words taken in reset, now 8), RESUME, EXT_RESET and SOFT_RESET lost after a received ACK, the abort flag cleared by a lost stop report: each test failed on the RTL of 92dd43a and passes; the clearing after ABORT timed at 274 to 282 core cycles over 20 ABORTs (interface section 2.8) | `runs/host_faults.md` section 5 |
@@ -417,6 +417,13 @@ Missed targets, failing tests and parts not yet built stand in this one list.
       reads its reports only after the bridge reset and STABLE_TIME, so it
       passes on the front end without the frozen hold, and BRIDGE_RESET is
       not run there because it starts 1 ms after its ACK;
+    - the frozen-lane runs require equal seeds released in two reports 35 us
+      apart, the first sent within about 6 us of the freeze, while the
+      specification (section 7.3) lets seeds released rise for up to 1,210
+      core cycles after the freeze, so they are stricter than the
+      specification and could fail on a card that meets it; no testbench
+      checks the 1,210-cycle bound itself, which rests on the derivation in
+      the design document, section 2.5;
     - the HOST_TIMEOUT run fills the transmit path by a measured figure
       (529 words behind a stalled 12-word device buffer), and fails loudly
       rather than silently if that path changes;
