@@ -454,8 +454,14 @@ core cycle f:
    last at a level of 18 and receives at most 14 entries after that
    crossing (section 2.3).
    Each lane therefore has at most 32 x (32 + 5) = 1,184 seeds still to
-   write, the count for which the queue's mark keeps room, so the room
-   limit never stops the take.
+   write, the count for which the queue's mark keeps room, so the queue's
+   room limit never stops the take. Nor does the side FIFO's stop above 12
+   entries. Seeds are taken in release order, so while at least one is
+   taken per cycle the seeds still to write were released within the last
+   1,200 or so cycles, their release positions span fewer than 2,048 bases
+   and they add at most two side entries. The side level therefore stays
+   at or below ten: seven plus two below the side FIFO's freeze mark of
+   eight, and eight plus two once that mark has frozen the feed.
 4. From f + 16 on, the take stage writes at least one seed in every cycle
    until these seeds are gone. The split register emits one pair per cycle
    and a pair reaches the take stage in the cycle after it is emitted, so
@@ -470,8 +476,8 @@ The last take is therefore in f + 15 + 1,184 at the latest, and
 ``seeds_released`` stops changing by f + 1,202, within the 1,210 cycles of
 the specification. No lane position moves in the drain, and ``regions``,
 which counts the new-run flags of the window units, takes the flag of the
-last hit in f + 15 and then stays. No committed testbench checks the bound.
-The top-level frozen-pass runs require equal seeds released in two reports
+last hit in f + 15 and then stays. The derivation rests on reading the RTL,
+and no committed testbench checks the bound. The top-level frozen-pass runs require equal seeds released in two reports
 35 us apart, the first sent within about 6 us of the freeze in the
 SDRAM_RESET and HOST_TIMEOUT runs, which is stricter than the bound.
 
